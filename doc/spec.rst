@@ -1,0 +1,343 @@
+Kaduna-RFC specification
+========================
+
+Kaduna-RFC compresses reference frames on their way to memory and
+decompresses the blocks that motion compensation fetches back. Each codec core
+of the 8K60 SoC has one. The block is a strip of ASAP7 standard cells and 18
+SRAM macros, six times as wide as it is tall, between the codec pixel pipeline
+on its north edge and the memory fabric endpoint on its south edge. It runs at
+1.125 GHz and makes its own 562.5 MHz and 281.25 MHz clocks with clock gates.
+
+This chapter describes how the block works. The ports, registers and memory
+formats are in the interface chapter, the signals between units in the units
+chapter, the header cache protocol in the header cache chapter and the layout
+in the floorplan chapter.
+
+Units
+-----
+
+============================  ============  =========  ==================================
+Unit                          Instance      Clock      Function
+============================  ============  =========  ==================================
+Clock unit                    ``u_clk``     root       test mux, three clock gates, phase
+                                                       counter, ``div_phase``
+Reset unit                    ``u_rst``     all        one reset synchronizer a domain
+Compressor                    ``u_comp``    ``DIV4``   prediction, residuals, width codes,
+                                                       packing, raw fallback, headers
+Payload buffer                ``u_pbuf``    ``CLK``    128-beat FIFO, AW and W bursts,
+                                                       pending regions
+Header cache                  ``u_hc``      ``CLK``    4 ways, 256 sets, 8 misses,
+                                                       write-back, flush, invalidation
+Fetch front end               ``u_fetch``   ``DIV2``   requests, clamping, unit walk
+Fetch issue                   ``u_issue``   ``CLK``    lookups, unit addresses, payload
+                                                       reads, return buffer entries
+AXI switch                    ``u_axi``     ``CLK``    AR, AW and W arbitration, R and B
+                                                       routing
+Return buffer                 ``u_rbuf``    ``CLK``    128 entries of 256 bits, two reads
+                                                       a ``DIV2`` cycle
+Lanes                         ``u_lane``    ``DIV2``   bit window, bit pointer, one row a
+                                                       cycle each
+Line stores                   ``u_lstore``  ``DIV2``   two sets of ``BANKS`` banks
+Aligner                       ``u_align``   ``DIV2``   16 samples a cycle at the block's
+                                                       position
+AHB interface                 ``u_ahb``     ``HCLK``   AHB-Lite slave
+Configuration crossing        ``u_cfgx``    both       handshake to the registers
+Registers                     ``u_regs``    ``CLK``    bases, frame size, status, counters
+============================  ============  =========  ==================================
+
+The top parameter ``LANES`` sets the decoding rate. The plan is 2 lanes and 1
+to 3 are supported. ``BANKS`` is ``max(2, LANES)``, so the block has 18 macros
+at 1 or 2 lanes and 20 at 3.
+
+Compression
+-----------
+
+The pixel pipeline sends each plane of a frame region by region in raster
+order, and each 16x16 region as 16 rows of 16 samples. The compressor takes one
+row a ``DIV4`` cycle. Rows 0 to 3 form unit 0, rows 4 to 7 unit 1, and so on.
+It predicts each row from the row above in the same unit, with row 0 of a unit
+predicted from the constant 512, so that every unit decodes alone. The
+prediction is the gradient rule of the interface chapter. Its only dependence
+on the same row is through a sum of residuals, which the decoder forms with a
+parallel prefix.
+
+Each row is coded as four width codes and four groups of residuals. A unit
+whose four rows take 640 bits or more is stored raw, 10 bits a sample. Because
+this is only known after the fourth row, the compressor keeps the unit's
+samples until then. It packs the chosen form into 128-bit beats, starting each
+unit on a beat, and writes the beats into the payload buffer.
+
+At the end of each region the compressor builds the 64-bit header (payload
+pointer and four unit lengths) and the header address from the region position
+of its plane. The payload buffer issues AXI write bursts of at most 16 beats
+that never cross 4 KB. Once the B responses of all the region's bursts are in,
+it offers the header to the header cache. A header is therefore never visible
+before its payload is in memory.
+
+Decompression
+-------------
+
+A fetch request names a block of 1 to 23 columns and 1 to 23 rows at any
+sample position. The fetch front end clamps the block to the frame and walks
+the units that it covers, at most 3 unit columns and 7 unit rows. It deals the
+units to line store banks by ``(unit column + unit row) mod BANKS``, so that
+horizontally adjacent units lie in different banks. The fetch issue looks up
+the header of every covered region, computes each unit's address, reserves
+entries in the lane's ring of the return buffer and issues one AXI read a
+unit.
+
+Each lane takes one unit at a time once all its beats are in. It reads at most
+three 256-bit entries, keeps a bit window and a bit pointer, and rebuilds one
+row of 16 samples a ``DIV2`` cycle into its bank of the line store. The aligner
+waits until every unit of a fetch is in the line store, then sends the block
+as response beats of 16 samples, one a ``DIV2`` cycle. Two line store sets let
+the lanes fill one fetch while the aligner reads the previous one.
+
+Memories
+--------
+
+===============  ========================  =====  =======  ======================================
+Memory           Kit macro                 Count  Clock    Organisation
+===============  ========================  =====  =======  ======================================
+Payload buffer   ``fakeram7_128x64``       2      ``CLK``  two 64-bit halves of each beat, 128
+                                                           beats
+Header tags      ``fakeram7_256x32``       4      ``CLK``  one a way: tag [39:11], valid, dirty
+Header data      ``fakeram_256x64``        4      ``CLK``  one a way: one header an entry
+Return buffer    ``fakeregfile_128x64``    4      ``CLK``  four 64-bit quarters of each 256-bit
+                                                           entry
+Line stores      ``fakeram7_64x256``       4      ``DIV2`` two sets of two banks, one row of 16
+                                                           samples an entry
+===============  ========================  =====  =======  ======================================
+
+The kit's macros have a typical timing view only, with 218 ps from clock to
+output and 50 ps of setup and hold. Sign-off derates them by 10%. Every timing
+figure that depends on them is an estimate. The project writes its own
+simulation model of each macro, because the kit ships none that is usable for
+``fakeram7_128x64`` and ``fakeram7_64x256`` and its register file model has
+other ports.
+
+Clocks and dividers
+-------------------
+
+The root clock passes the test mux and then three identical integrated clock
+gates. The ``CLK`` gate is enabled by a register that is 1 in operation. A
+tied enable would stop the timer from passing any edge through the gate. The
+``DIV2`` gate is enabled in phases 1 and 3, and the ``DIV4`` gate in phase 3,
+so their outputs rise on the root edges that start phases 0 and 2, and phase
+0. All three branches have the same cells, so their delays track at every
+corner. ``DIV2`` and ``DIV4`` are generated clocks on the gate outputs. Their
+high time is half a root period, which is legal because every register uses
+the rising edge.
+
+The phase counter, ``div_sync`` and ``div_phase`` behave as the interface
+chapter states. In shift mode the gates' test enables open all three
+branches, every register is clocked by ``SCLK`` and the counter holds.
+
+Crossings between ``CLK`` and the divided clocks are synchronous and have no
+synchronizers. A ``CLK`` register that feeds ``DIV2`` logic, or captures
+``DIV2`` signals, is enabled only in phases 1 and 3, the ``CLK`` cycles that
+end with a ``DIV2`` edge. For ``DIV4`` the phase is 3. Both sides then see each
+other change only on common edges. Every such path is still timed in one
+``CLK`` period, so the design has no multicycle exception.
+
+The return buffer is read twice in every ``DIV2`` cycle. The read in the
+first ``CLK`` slot is held in a ``CLK`` register enabled in the second slot.
+The read in the second slot is captured from the macros by the lane. Both
+reach their lane within one ``CLK`` period.
+
+``HCLK`` meets ``CLK`` only in the configuration crossing, through
+handshake synchronizers and held data.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The insertion delay from ``clk`` must stay below 350 ps on ``CLK`` and 420 ps
+on ``DIV2`` and ``DIV4``. A plain RVT tree with a mux and a gate in front of it
+was estimated at about 433 ps, so the clock cells are SLVT and the trunks run on
+M7 with a double-width rule. The budget below is for the slow corner. It is a
+plan, and the figures measured after clock tree synthesis replace it.
+
+=========================  =========  ============================================
+Stage                      Budget     Notes
+=========================  =========  ============================================
+Test mux                   30 ps      SLVT, beside the ``clk`` pin
+Clock gate                 45 ps      one of three identical gates
+Trunk to the strip's end   120 ps     balanced binary trunk, 250 um, M7
+Leaf levels                100 ps     three levels below each tap
+Margin                     55 ps      wire load and derate
+Total                      350 ps     ``CLK`` limit
+=========================  =========  ============================================
+
+Skew must stay within 80 ps inside each clock, and between ``CLK`` and
+``DIV2`` or ``DIV4`` at the crossing registers, at both corners. The macros'
+clock pins are hung on the register tree after it is built, because the tree
+builder otherwise clocks macros well ahead of their flops.
+
+Resets
+------
+
+========  ======================  ==============================================
+Reset     Minimum length          What it clears
+========  ======================  ==============================================
+``rst_n``  32 ``clk`` cycles      all ``CLK``, ``DIV2`` and ``DIV4`` logic and the
+                                  registers, then 256 ``CLK`` cycles of header
+                                  cache invalidation
+``hrst_n`` 4 ``hclk`` cycles      the AHB slave and the ``HCLK`` side of the
+                                  crossing
+========  ======================  ==============================================
+
+``rst_n`` reaches the ``CLK``, ``DIV2`` and ``DIV4`` logic through reset
+synchronizers, two edges of each clock. Its minimum covers those two
+synchronizer stages on ``DIV4`` (eight root cycles), the deepest ``DIV4``
+pipeline, and the crossing handshake, with margin. The phase counter restarts
+at 0 when ``rst_n`` falls and runs through the reset, so the divided clocks
+clock their synchronous resets.
+
+A reset of one domain alone does this:
+
+* ``rst_n`` alone: every ``CLK``, ``DIV2`` and ``DIV4`` register returns to
+  its reset value, outstanding AXI transactions are abandoned (the fabric
+  endpoint shares the reset), dirty headers are lost, and the cache clears its
+  tags for 256 cycles. An AHB access in progress ends with ERROR, and new ones
+  get ERROR until the reset ends.
+* ``hrst_n`` alone: the AHB slave returns to idle and takes the first transfer
+  after the reset. A register access that had crossed to ``CLK`` completes
+  there, and its answer is dropped. The ``CLK`` side returns its handshake to
+  idle once the ``HCLK`` side has.
+
+No port accepts a transfer while the logic behind it is in reset or while the
+header cache is being cleared.
+
+Ordering rules
+--------------
+
+These rules hold wherever two requests meet on one header or one resource.
+The testbench run that tests each is named in the design review chapter.
+
+1. A header becomes visible only after its payload is written. The payload
+   buffer offers it to the cache after the last B response of the region.
+2. A fetch of a region that the compressor port has taken in full, but whose
+   header is not yet installed, waits for that header. The payload buffer
+   lists such regions (at most 8), and a lookup that matches one stalls until
+   it is installed or dropped.
+3. A miss on a header whose write-back is in flight takes the buffered copy,
+   or waits for the B response.
+4. A compressor insert to a header with a fill in flight wins. The fill's
+   data is dropped and the waiting lookup gets the inserted header.
+5. A flush covers every region taken at the compressor port before the flush
+   request. It waits until those regions' headers are installed, writes back
+   every header that is then dirty, and completes on the last of their B
+   responses. Headers inserted during a flush are written through.
+6. The payload buffer's single port serves the compressor first. The burst
+   engine keeps a small output buffer, so ``axi_wvalid`` and its payload never
+   change before ``axi_wready``. A compressor write only delays the refill of
+   that buffer.
+7. Fetch responses return in request order. Among the reads of one fetch the
+   order is free, because each unit has its own return buffer entries and AXI
+   ID.
+8. Two register accesses never overlap, because the AHB slave holds
+   ``ahb_hreadyout`` low until the crossing completes.
+
+Errors
+------
+
+An error response from memory sets a sticky bit in ``ERROR`` and, where
+``IRQ_EN`` allows, the interrupt.
+
+* A failed header fill is never installed. Each fetch that needs it returns its
+  rows as zeros with ``fetch_rsp_error``.
+* A failed payload read makes its unit's rows zeros and sets the fetch's error
+  flag.
+* A failed payload write drops the region's header and sets the frame
+  buffer's bit in ``FB_WERR``. Every fetch of that frame buffer then returns
+  the error flag until software clears the bit.
+* A failed header write-back sets every bit of ``FB_WERR``, because the cache
+  keeps no frame buffer index with a header.
+* A header with a unit length below 64 was never written. Its fetch returns
+  zeros with the error flag.
+
+Throughput
+----------
+
+Two lanes rebuild 32 samples a ``DIV2`` cycle, which is 18 Gsamples/s. The
+compressor takes 16 samples a ``DIV4`` cycle, which is 4.5 Gsamples/s against
+the 3.0 Gsamples/s of 8K60. The specification's goals are 95% of these peaks,
+30.4 and 16 x 0.95 = 15.2.
+
+A fetch takes the longest of three times, in ``DIV2`` cycles: its lane rows
+divided among the lanes, its aligner beats, and half its AXI read beats,
+because the R channel delivers one beat a ``CLK`` cycle. The rate counts every
+row that the lanes rebuild.
+
+Workload ceiling
+~~~~~~~~~~~~~~~~
+
+The workload fetches 16x16 blocks at random positions on header hits. A block
+covers 2 unit columns unless its column offset is a multiple of 16 (one case in
+16), and 5 unit rows unless its row offset is a multiple of 4 (one case in 4).
+
+===========  =======  ========  ========  =============  ======
+Columns      Rows     Samples   Lanes     Aligner        Cycles
+===========  =======  ========  ========  =============  ======
+2            5        640       20        16             20
+2            4        512       16        16             16
+1            5        320       12        16             16
+1            4        256       8         16             16
+===========  =======  ========  ========  =============  ======
+
+Weighted by their odds, a fetch rebuilds 589 samples in 18.8 cycles, so the
+workload's ceiling is 31.3 samples a cycle. One bubble a fetch would bring it
+to 29.7, below the goal. The lanes must therefore fetch each unit's first
+entries ahead and change sets without a bubble.
+
+Payload bandwidth bound
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A unit of ``L`` bits takes ``ceil(L / 128)`` beats, and its four rows take 4
+lane cycles over 2 lanes, so 2 ``DIV2`` cycles of the whole block. The R
+channel delivers 2 beats a ``DIV2`` cycle. A fetch is therefore bound by
+payload bandwidth when its units average more than 4 beats, which is more than
+512 bits a unit (8 bits a sample). Raw units take 5 beats, so on raw content a
+2 x 5 fetch needs 50 beats and 25 cycles, and the rate falls to 640 / 25 = 25.6
+samples a cycle. The ``raw`` run measures this.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers.
+
+=====================  =========  =========  ==========  ==================
+Ports                  Clock      Input      Output      Source
+=====================  =========  =========  ==========  ==================
+``axi_*``              ``CLK``    400 ps     440 ps      fabric, adjacent
+``fetch_*``            ``DIV2``   700 ps     800 ps      codec
+``comp_*``             ``DIV4``   1800 ps    1800 ps     loop filter, north
+``ahb_*``              ``HCLK``   1250 ps    1250 ps     fabric
+``div_sync``           ``CLK``    400 ps                 clock controller
+``div_phase``          ``CLK``               440 ps      codec comparator
+``hrst_n``             ``HCLK``   1250 ps                fabric
+``scan_in``,           ``SCLK``   2000 ps                tester
+``scan_en``
+``scan_out``           ``SCLK``              2000 ps     tester
+=====================  =========  =========  ==========  ==================
+
+``div_sync`` comes from the clock controller mid-south, beside ``clk``, so it
+takes the AXI input budget. ``div_phase`` leaves from the north edge middle and
+takes the AXI output budget, because the codec compares it within one root
+cycle. ``rst_n`` is asynchronous and reaches only reset synchronizers.
+
+Scan and clock gating
+---------------------
+
+Scan is full. The flow swaps every flop for the kit's scan flop after the
+floorplan and stitches the chains by location after the first global
+placement. Each chain stays in one clock domain, so no lockup latch is needed,
+and no chain ends on a synchronizer's first stage. The 16 chains are shared
+among the domains by their flop counts, at most 1,000 flops a chain. The reset
+synchronizers' asynchronous flops are the only flops off the chains, because
+the kit's scan flop has no asynchronous reset. In shift mode ``scan_mode`` and
+``scan_en`` are 1, only ``SCLK`` runs, and the reset synchronizers are held
+inactive.
+
+Every domain gates the clock of its wide registers with ``rfc_icg``, whose
+test enable is ``scan_en``.
