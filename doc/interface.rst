@@ -175,9 +175,11 @@ as zeros, when a header fill or a payload read returned an error, when a
 header that the fetch needs has a unit length below 64 (never written), or
 when ``FB_WERR`` has the frame buffer's bit set.
 
-A fetch of a region that the compressor port has taken in full, but whose
-header is not yet in the header cache, waits for that header, so it always
-returns the new samples.
+A fetch of a region whose last row the compressor port took at least one
+``DIV4`` cycle before the fetch request, but whose header is not yet in the
+header cache, waits for that header, so it returns the new samples. A fetch
+accepted earlier than that may return either the old or the new header's
+samples.
 
 AXI4 master (``CLK``)
 ~~~~~~~~~~~~~~~~~~~~~
