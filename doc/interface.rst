@@ -172,7 +172,8 @@ columns wide and ``8 * FRAME.HEIGHT`` rows tall, rounded up to whole regions.
 
 A response has ``fetch_rsp_error`` set on every beat, with the affected rows
 as zeros, when a header fill or a payload read returned an error, when a
-header that the fetch needs has a unit length below 64 (never written), or
+header that the fetch needs has a unit length below 64 (never written) or
+above 640, or
 when ``FB_WERR`` has the frame buffer's bit set.
 
 A fetch of a region whose last row the compressor port took at least one
@@ -197,7 +198,8 @@ Transfer           ID      Size   Len    Notes
 =================  ======  =====  =====  ====================================
 payload write      0       16 B   0-15   INCR, never across 4 KB
 header write-back  1       8 B    0      one strobe half
-payload read       0-31    16 B   0-4    INCR, one unit
+payload read       0-31    16 B   0-4    INCR, one unit, or two bursts
+                                         where a unit crosses 4 KB
 header fill        32-39   8 B    0      one miss entry each
 =================  ======  =====  =====  ====================================
 

@@ -182,9 +182,11 @@ Signal                 Width  Meaning
 ``fd_error``           1      ``FB_WERR`` bit of the frame buffer
 =====================  =====  ==============================================
 
-``u_align`` to ``u_fetch``: ``set_free[1:0]``, 1 while a set holds no fetch
-that the aligner still has to read. ``u_fetch`` starts a fetch only into a
-free set.
+``u_align`` to ``u_fetch`` and ``u_issue``: ``set_free[1:0]``, 1 while a set
+holds no fetch that the aligner still has to read. ``u_fetch`` takes a request
+while fewer than two accepted fetches wait for a set, so that header lookups
+and payload reads of the next fetch overlap the current one. ``u_issue``
+releases a fetch's jobs to the lanes only once its set is free.
 
 ``rfc_issue`` (``u_issue``, ``CLK``) looks up each region's header, computes
 unit addresses, reserves return buffer entries, issues payload reads, writes

@@ -1,0 +1,305 @@
+Floorplan
+=========
+
+Kaduna-RFC is a strip six times as wide as it is tall. The codec pixel
+pipeline abuts its north edge and the memory fabric endpoint its south edge,
+so the data flows across the strip's height while the units stand side by
+side along its width: compression at the west end, the header cache and the
+fetch issue in the centre, the decompression lanes east of them and the AHB
+slave at the east end. This chapter gives the sizes and rules that the layout
+scripts in ``flow/`` apply, and how each was derived. The scripts find every
+object by query, so they follow the netlist without edits.
+
+The figures quoted below come from the first layout run of the full netlist
+(70,334 synthesized cells, 14,368 flops), through detailed placement.
+
+.. figure:: images/rfc_placed.png
+   :width: 100%
+
+   Placed layout of the first full netlist, with the macros, their channels
+   and the pins. The supply mesh is not drawn.
+
+Outline
+-------
+
+The core is sized so that the synthesized cells, with their flops already
+counted as scan flops, and the 18 macros fill 50% of it, at six times as wide
+as tall. The floorplan script sums the areas of the netlist and sizes the core
+itself, so you only need to freeze the result in ``frozen_core`` in
+``flow/settings.tcl`` once the RTL is frozen.
+
+====================  ======================  ================================
+Quantity              Value                   Source
+====================  ======================  ================================
+Standard cells        9,798.9 um2             netlist
+Scan flop swap        +1,047.0 um2            14,362 flops, SDFH less DFFHQN
+Macros                12,283.7 um2            18 instances, LEF sizes
+Core area needed      46,259 um2              sum over 0.50
+Core height           88.020 um               sqrt(area / 6), up to 326 rows
+Core width            528.174 um              6 x height, up to 9,781 sites
+Die to core margin    2.16 um                 each side
+Die                   532.494 x 92.340 um     core and margins
+====================  ======================  ================================
+
+Taps stand every 25 um in each row, offset by half that in alternate rows, so
+every cell lies well within the 30 um that the kit allows. The margin of
+2.16 um is a whole number of rows (0.27 um) and of M4 pitches (0.048 um). A south macro that is placed on the core edge therefore has its
+pins on M4 tracks, given where the kit's macros place their pins.
+
+Zones and macros
+----------------
+
+Every macro stands on the north or the south core edge, because rows shorter
+than 14 um beside a macro get no tap. All pins of a kit macro are on its west
+edge on M4, so a macro is placed in R0 (pins west) or MY (pins east),
+whichever faces its logic. Each pin edge has a channel in front of it that is
+kept free of other macros for 17 um, which holds 15 um of rows and a 1 um halo
+on each side. The channels carry a soft placement blockage, so that global
+placement leaves them to the hold buffers and pin escapes that come later.
+
+A north and a south macro may share an x range only where their heights add
+up to at most the core height less 15 um, which is 73.0 um here. The line
+stores (46.8 um) and the header cache (42 um) therefore share no x range with
+the return buffer (33.6 um) or the stacked payload buffer (43.2 um).
+
+The zones are laid out from the east end, where the widths are fixed by the
+macros, and the compression zone takes what is left.
+
+===============  ================  ==================================  ==========================================
+Zone             x (um)            North edge                          South edge
+===============  ================  ==================================  ==========================================
+Compression      2.16 to 102.57    ``comp_*`` pins                     ``axi_aw*``, ``axi_w*``, ``axi_b*`` pins,
+                                                                       payload buffer stack at 85.85, facing west
+Centre           102.57 to 278.89  ``fetch_req_*`` pins (8 um), then   ``axi_ar*``, ``axi_r*`` pins, root clock,
+                                   the header cache from 110.57        sync and reset at the middle (266.25)
+Decompression    278.89 to 500.33  line store pair of set 0,           return buffer at 364.39 to 414.83
+                                   ``fetch_rsp_*`` and ``div_phase``
+                                   pins, line store pair of set 1
+East end         500.33 to 530.33                                      ``ahb_*``, ``hclk`` and ``hrst_n`` on the
+                                                                       east edge
+===============  ================  ==================================  ==========================================
+
+The macros are arranged as follows.
+
+==================  =====  ======  ==================================================  ==========
+Unit                Count  Edge    Arrangement                                         Width (um)
+==================  =====  ======  ==================================================  ==========
+Payload buffer      2      south   one stack, both R0, channel to the west             16.72
+Header cache        8      north   four facing pairs, data MY west of tag R0, one      168.32
+                                   channel per way, pairs back to back
+Line stores         4      north   one facing pair per set, MY and R0                  2 x 83.50
+Return buffer       4      south   two back-to-back pairs (R0 and MY) facing each      50.44
+                                   other across one channel, 2 um clear of the line
+                                   stores on each side
+==================  =====  ======  ==================================================  ==========
+
+The return buffer stands in the gap between the two line store pairs, which
+is also where the fetch response pins leave the block. Its outer channels lie
+under the line stores, whose lower edge is at 43.3 um. The floorplan holds two
+lanes (``LANES`` = 1 or 2). With three lanes there are six line stores, and
+the macro stage stops, because this arrangement has no place for them.
+
+Pins
+----
+
+Pins are placed on M4 and M6 along the east edge and on M5 and M7 along the
+north and south edges, so no signal pin is above M7. The regions are derived
+from the macro positions.
+
+==========================================  =====  ==========================================  =====
+Ports                                       Edge   Region                                      Count
+==========================================  =====  ==========================================  =====
+``comp_*``                                  north  compression zone                            167
+``fetch_req_*``                             north  8 um band west of the header cache          52
+``fetch_rsp_*``, ``div_phase*``             north  gap between the line store pairs            270
+``axi_aw*``, ``axi_w*``, ``axi_b*``         south  compression zone, west of the payload       225
+                                                   buffer
+``axi_ar*``, ``axi_r*``                     south  centre zone, west of the middle             207
+``clk``, ``div_sync``, ``rst_n``,           south  fixed at the die middle, 0.384 um apart     5
+``scan_clk``, ``scan_mode``
+``scan_en``, ``scan_in*``, ``scan_out*``    south  moved beside the ends of each chain after   33
+                                                   stitching
+``ahb_*``, ``hclk``, ``hrst_n``             east   whole edge                                  89
+==========================================  =====  ==========================================  =====
+
+Power grid
+----------
+
+The grid has rails on M1 and M2, a mesh of M8 (horizontal) and M9 (vertical)
+straps, and a via stack from M9 down to the rails at every crossing. M8 runs
+parallel to the rails and reaches none of them, so all rail current comes
+through the M9 stacks. M9 straps are the block's supply pins.
+
+=========  ==========  ==========================  =============================================
+Layer      Width (um)  Pitch (um, each net)        Notes
+=========  ==========  ==========================  =============================================
+M1, M2     0.018       0.54                        rails of the cell rows
+M8         0.08        2.16                        midway between two rails, so that the stacks of
+                                                   both nets pass beside it
+M9         1.6         12.5                        VDD and VSS 6.25 apart, block pins
+M5         0.216       2.0                         over each macro only, joined to its M4 pins and
+                                                   to the M8 straps that cross it
+=========  ==========  ==========================  =============================================
+
+Every cut of a stack uses a pitch of 0.114 um, which meets the M8 to M9 rule
+and also clears the V6 spacing rule that a tighter pitch breaks. Stacks are
+four cuts wide so that they close few signal tracks. Vias between M6 and M7
+inside the macro stacks use a pitch of 0.078 um.
+
+The kit gives M8 and M9 no resistance, so the drop analysis sets them to
+8.4e-3 and 8.9e-3 kohm/um.
+
+M9 pitch
+~~~~~~~~
+
+The drop on each rail must stay within 3% of the supply, which is 21 mV at
+0.70 V. The budget assumes 2 mW for each macro (36 mW) and 40 mW for the logic
+and its clock tree, about twice the placement estimate below, so 76 mW and
+109 mA in each rail. The current density is 2.34 uA/um2 over the core. Where
+cells stand, at the placement density of 0.6, it is 3.05 uA/um2, which is
+1.65 uA for each um of a rail, since one VDD rail serves 0.54 um of rows.
+
+For a pitch ``P`` of the M9 straps of one net, the drop has four parts.
+
+==========================  ==============================  =====================================  =========
+Part                        Model                           Values                                 P = 12.5
+==========================  ==============================  =====================================  =========
+Rail between two stacks     r * i * P^2 / 8                 r = 27.9 ohm/um (M1 and M2 rails in    0.9 mV
+                                                            parallel), i = 1.65 uA/um
+M9 strap to its farthest    R * J * P * L^2 / 2             R = 0.25 ohm/um (1.6 um at 0.4 ohm a   2.3 mV
+row                                                         square), J = 2.34 uA/um2, L = 25 um
+Bump to a strap that no     Rs * J * D^2 / 2                Rs = 5.7 ohm a square (M8 and the      1.9 mV
+bump covers                                                 rails), D = 17 um
+Via stack                   Rv * i * P                      Rv = 29 ohm                            0.6 mV
+==========================  ==============================  =====================================  =========
+
+The sum is 5.7 mV at 12.5 um, 11.3 mV at 25 um and 20.3 mV at 40 um, so the
+drop budget allows a pitch of up to about 40 um. The channels between facing
+macros set the tighter limit. Their rows are 15 um long, and each of them
+needs a strap of each net, so the pitch plus the strap width must not exceed
+15 um. The pitch is therefore 12.5 um.
+
+Feed points
+~~~~~~~~~~~
+
+The SoC feeds the block through its bumps. The model takes 16 um bumps, each
+net's bumps 50 um apart, in two rows 25 um above and below the strip's middle.
+VDD and VSS alternate every 25 um along a row, and the rows are offset by
+25 um, so that each net forms a checkerboard. A bump feeds every strap of its
+net under it. The placement report writes the feed points in
+``build/place/feed_points.toml`` (M9, x, y), in the form that the sign-off
+configuration takes as ``power.sources``, once the outline is frozen.
+
+The placement run of the first full netlist gave the following static drop
+at the slow corner, with a toggle rate of 0.1, 2 mW for each macro and a
+total of 56.9 mW. The five cells that drive whole clock nets are left out,
+because before the tree each of them carries its whole net.
+
+=====  =====  ===================  ==================
+Net    Bumps  Worst macro (mV)     Worst cell (mV)
+=====  =====  ===================  ==================
+VDD    21     9.6                  9.8
+VSS    20     10.4                 7.5
+=====  =====  ===================  ==================
+
+Scan
+----
+
+Every flop is swapped for the kit's scan flop after the floorplan (DFFHQNx1,
+x2 and x3 for SDFHx1, x2 and x3 on the same nets). The SDFH flops have only a
+QN output, so each stage of a chain inverts. Until the chains are stitched,
+each scan input takes its own flop's output, so that no input floats. The six
+asynchronous flops of the reset synchronizers stay off the chains, because
+the kit has no scan flop with a reset, and the swap stage lists each one.
+
+After the first global placement, the flops are sorted by the clock at their
+clock pin. Each domain gets at least enough chains for 1,000 flops a chain,
+and the rest of the 16 go to the domain whose chains are longest. Each
+domain's flops are cut into slices along the strip, each slice is ordered in
+5 um columns up and down, and the chains are numbered from west to east. A
+chain never ends on a synchronizer's first stage, found by its driver in the
+other clock family or by the wrappers' flop name ``stage1_q``. Incremental
+placement then follows the new nets, and ``scan_in`` and ``scan_out`` move to
+the south edge beside the ends of their chain.
+
+======  ======  ===========  =================
+Clock   Flops   Chains       Flops a chain
+======  ======  ===========  =================
+CLK     7,800   8            975
+DIV2    3,784   4            946
+DIV4    2,660   3            886 or 887
+HCLK    118     1            118
+======  ======  ===========  =================
+
+Note that CLK needs exactly eight chains and no chain is spare. If CLK grows
+past 8,000 scan flops, or another domain past a multiple of 1,000, the stitch
+stage stops and the chain count must be raised in the specification.
+
+``build/place/chains.txt`` lists each chain (index, clock, length, ports) and
+then every flop from ``scan_in`` to ``scan_out``. The names are those of the
+placed netlist without escapes. Buffers that repair adds on a chain keep the
+polarity, which the floorplan check confirms.
+
+Running the flow
+----------------
+
+You run the stages with make. Each stage saves its database in
+``build/floorplan`` or ``build/place``, keeps its log beside it and adds its
+runtime to ``runtimes.txt`` there. The place-and-route tool and its command
+line are named in ``tools/``.
+
+======================  ========================================================================
+Target                  What it does
+======================  ========================================================================
+``floorplan``           outline, scan swap, macros and taps, pins, power grid
+``global-place``        timing- and routability-driven global placement
+``place``               scan stitching, design repair, detailed placement, placed DEF and netlist
+``place-report``        WNS and TNS per clock, the 20 worst paths, utilization, static drop
+``check-floorplan``     holds the placed design and the settings to the targets of this chapter,
+                        then checks a broken copy and requires it to fail
+``layout-picture``      ``build/place/rfc_placed.png``, drawn offscreen
+``doc-picture``         copies the picture to ``doc/images``
+======================  ========================================================================
+
+A stage stops the flow on any warning while the SDC is read (a name that
+matches nothing), on an unconstrained endpoint, a missing input or output
+delay, an unclocked register or a loop, on a macro that overlaps another,
+leaves the core, stands off the grid or in a pin channel, on a supply pin that
+is on no net or a grid that is cut apart, and on a placement that
+``check_placement`` rejects. Registers with several clocks are not counted,
+because ``scan_mode`` is left free in the flow's SDC. Each stage runs on four
+threads, the limit of the shared build machine. Set ``FLOW_THREADS`` to change
+it.
+
+First full netlist
+~~~~~~~~~~~~~~~~~~
+
+The first run of the full netlist took 43 s through detailed placement and 4 s
+for the report. Global placement (19 s) and scan stitching with its incremental
+placement (14 s) take most of it. The timing below is at the slow corner with
+ideal clocks, 5% derates, the SDC's uncertainty and parasitics estimated from
+placement.
+
+==========  ========  ========  =========
+Clock       WNS (ps)  TNS (ps)  Endpoints
+==========  ========  ========  =========
+CLK         13.6      0         16,770
+DIV2        139.4     0         8,408
+DIV4        480.3     0         5,319
+HCLK        627.8     0         267
+SCLK        6,470.5   0         24,680
+==========  ========  ========  =========
+
+The worst hold slack before repair was -9.2 ps. After placement the design
+had 77,775 cells in 11,225.5 um2, 180 um2 of taps and 12,283.7 um2 of macros,
+so the utilization was 51.0%. The early sign-off run passed its taps,
+constraints, exceptions and SDC checks on the placed DEF.
+
+Not checked here
+~~~~~~~~~~~~~~~~
+
+The floorplan check takes each chain's clock from ``chains.txt`` and does not
+trace clock nets. The drop analysis runs before the clock tree, at the slow
+corner and with an assumed toggle rate, so it only estimates what sign-off
+measures on the workload. Routing congestion in the channels and at the fetch
+response pins is not judged before global routing.
