@@ -1,0 +1,35 @@
+// fakeram7_256x32 simulation model
+
+module fakeram7_256x32 (
+  input                 clk,
+  input                 ce_in,
+  input                 we_in,
+  input      [7:0]      addr_in,
+  input      [31:0]     wd_in,
+  output reg [31:0]     rd_out
+);
+
+  reg [31:0] mem [0:255];
+  integer i;
+
+  // Write the word, or corrupt every word on an unknown write
+  always @(posedge clk) begin
+    if ((ce_in & we_in) === 1'bx || (ce_in & we_in & ^addr_in) === 1'bx) begin
+      for (i = 0; i < 256; i = i + 1) begin
+        mem[i] <= {32{1'bx}};
+      end
+    end else if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+  // Registered read, unknown after a cycle without a read
+  always @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
