@@ -1,0 +1,494 @@
+// Aligner
+
+module rfc_align #(
+  parameter int  LANES = 2,
+  localparam int BANKS = (LANES > 2) ? LANES : 2,
+  localparam int BANK_BITS = (BANKS > 2) ? 2 : 1
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+
+  input  logic                      fd_valid,
+  output logic                      fd_ready,
+  input  logic                      fd_set,
+  input  logic [13:0]               fd_x,
+  input  logic [13:0]               fd_y,
+  input  logic [4:0]                fd_width,
+  input  logic [4:0]                fd_height,
+  input  logic                      fd_plane,
+  input  logic [7:0]                fd_tag,
+  input  logic [9:0]                fd_ux0,
+  input  logic [11:0]               fd_uy0,
+  input  logic [1:0]                fd_ucols,
+  input  logic [2:0]                fd_urows,
+  input  logic [13:0]               fd_frame_w,
+  input  logic [13:0]               fd_frame_h,
+  input  logic                      fd_error,
+
+  input  logic [LANES-1:0]          lane_done,
+  input  logic [LANES-1:0]          lane_done_set,
+  input  logic [LANES-1:0]          lane_done_error,
+
+  output logic                      ls_rd_set,
+  output logic [BANKS-1:0]          ls_rd_en,
+  output logic [BANKS-1:0][5:0]     ls_rd_row,
+  input  logic [BANKS-1:0][159:0]   ls_rd_data,
+
+  output logic                      fetch_rsp_valid,
+  input  logic                      fetch_rsp_ready,
+  output logic [255:0]              fetch_rsp_data,
+  output logic                      fetch_rsp_last,
+  output logic [7:0]                fetch_rsp_tag,
+  output logic                      fetch_rsp_error,
+
+  output logic [1:0]                set_free,
+  output logic                      fetch_done
+);
+
+  typedef struct packed {
+    logic                 set;
+    logic [13:0]          x;
+    logic [13:0]          y;
+    logic [4:0]           width;
+    logic [4:0]           height;
+    logic                 plane;
+    logic [7:0]           tag;
+    logic [9:0]           ux0;
+    logic [11:0]          uy0;
+    logic [1:0]           ucols;
+    logic [4:0]           units;
+    logic [BANK_BITS-1:0] bank_base;
+    logic [13:0]          frame_w;
+    logic [13:0]          frame_h;
+    logic                 error;
+  } descriptor_t;
+
+  // Build the slot table, indexed by unit columns, unit row and unit column
+  // A unit's slot is its rank among the walk's units of its bank in row-major order.
+  function automatic logic [511:0] slot_table();
+    logic [511:0] table_bits;
+    table_bits = '0;
+    for (int columns = 1; columns < 4; columns++) begin
+      for (int row = 0; row < 8; row++) begin
+        for (int column = 0; column < 4; column++) begin
+          int rank;
+          rank = 0;
+          for (int before_row = 0; before_row <= row; before_row++) begin
+            for (int before_column = 0; before_column < columns; before_column++) begin
+              if ((before_row < row || before_column < column)
+                  && (before_row + before_column) % BANKS == (row + column) % BANKS) begin
+                rank = rank + 1;
+              end
+            end
+          end
+          table_bits[4 * (32 * columns + 4 * row + column) +: 4] = 4'(rank);
+        end
+      end
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [511:0] SLOT_TABLE = slot_table();
+
+  // Reduce a unit coordinate sum to a bank
+  function automatic logic [BANK_BITS-1:0] bank_of(input logic [12:0] value);
+    logic [1:0] remainder;
+    remainder = 2'd0;
+    for (int bit_index = 12; bit_index >= 0; bit_index--) begin
+      remainder = 2'((3'(remainder) * 3'd2 + 3'(value[bit_index])) % 3'(BANKS));
+    end
+    return BANK_BITS'(remainder);
+  endfunction
+
+  descriptor_t          incoming;
+  descriptor_t [1:0]    queue_q;
+  logic [1:0]           queue_count_q;
+  logic [1:0]           queue_count_next;
+  descriptor_t          head;
+  logic                 push;
+  logic                 pop;
+  logic [1:0]           busy_q;
+
+  logic [1:0][4:0]      reported_q;
+  logic [1:0]           unit_error_q;
+  logic [1:0][1:0]      reported_now;
+  logic [1:0]           unit_error_now;
+
+  logic                 started_q;
+  logic [4:0]           beat_row_q;
+  logic                 beat_half_q;
+  logic                 fetch_error_q;
+  logic                 two_beats;
+  logic                 last_beat;
+  logic                 can_generate;
+  logic                 generate_beat;
+  logic                 start;
+  logic                 beat_error;
+
+  logic [2:0]           unit_row;
+  logic [1:0]           unit_left;
+  logic [1:0]           unit_right;
+  logic [1:0]           line;
+  logic [3:0]           offset;
+  logic [4:0]           valid_count;
+  logic [4:0]           left_count;
+  logic [4:0]           right_start;
+
+  logic                 address_valid_q;
+  logic [2:0]           address_unit_row_q;
+  logic [1:0]           address_unit_left_q;
+  logic [1:0]           address_unit_right_q;
+  logic [1:0]           address_line_q;
+  logic [3:0]           address_offset_q;
+  logic [4:0]           address_valid_count_q;
+  logic [4:0]           address_left_count_q;
+  logic [4:0]           address_right_start_q;
+  logic                 address_chroma_q;
+  logic [1:0]           address_ucols_q;
+  logic [BANK_BITS-1:0] address_bank_base_q;
+  logic                 address_set_q;
+  logic                 address_last_q;
+  logic [7:0]           address_tag_q;
+  logic                 address_error_q;
+
+  logic [3:0]           slot_left;
+  logic [3:0]           slot_right;
+  logic [BANK_BITS-1:0] bank_left;
+  logic [BANK_BITS-1:0] bank_right;
+  logic [1:0]           occupancy;
+  logic                 drain;
+  logic                 room;
+  logic                 issue;
+
+  logic                 select_valid_q;
+  logic [BANK_BITS-1:0] select_bank_left_q;
+  logic [BANK_BITS-1:0] select_bank_right_q;
+  logic [3:0]           select_offset_q;
+  logic [4:0]           select_valid_count_q;
+  logic [4:0]           select_left_count_q;
+  logic [4:0]           select_right_start_q;
+  logic                 select_chroma_q;
+  logic                 select_set_q;
+  logic                 select_last_q;
+  logic [7:0]           select_tag_q;
+  logic                 select_error_q;
+  logic [15:0][9:0]     select_samples;
+
+  logic                 out_valid_q;
+  logic [15:0][9:0]     out_samples_q;
+  logic                 out_set_q;
+  logic                 out_last_q;
+  logic [7:0]           out_tag_q;
+  logic                 out_error_q;
+  logic                 skid_valid_q;
+  logic [15:0][9:0]     skid_samples_q;
+  logic                 skid_set_q;
+  logic                 skid_last_q;
+  logic [7:0]           skid_tag_q;
+  logic                 skid_error_q;
+  logic                 out_load;
+  logic                 release_set;
+
+  // Take descriptors in order
+  always_comb begin
+    incoming.set = fd_set;
+    incoming.x = fd_x;
+    incoming.y = fd_y;
+    incoming.width = fd_width;
+    incoming.height = fd_height;
+    incoming.plane = fd_plane;
+    incoming.tag = fd_tag;
+    incoming.ux0 = fd_ux0;
+    incoming.uy0 = fd_uy0;
+    incoming.ucols = fd_ucols;
+    incoming.units = 5'(fd_ucols * fd_urows);
+    incoming.bank_base = bank_of(13'(fd_ux0) + 13'(fd_uy0));
+    incoming.frame_w = fd_frame_w;
+    incoming.frame_h = fd_frame_h;
+    incoming.error = fd_error;
+  end
+
+  assign head = queue_q[0];
+  assign push = fd_valid && fd_ready;
+  assign queue_count_next = queue_count_q + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count_q <= 2'd0;
+      fd_ready <= 1'b0;
+    end else begin
+      queue_count_q <= queue_count_next;
+      fd_ready <= queue_count_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      queue_q[0] <= queue_q[1];
+    end
+    if (push) begin
+      queue_q[queue_count_q[1] || (queue_count_q[0] && !pop)] <= incoming;
+    end
+  end
+
+  // Mark a set busy from its descriptor to its last beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_q <= 2'b00;
+    end else begin
+      for (int set = 0; set < 2; set++) begin
+        if (push && fd_set == 1'(set)) begin
+          busy_q[set] <= 1'b1;
+        end else if (release_set && out_set_q == 1'(set)) begin
+          busy_q[set] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign set_free = ~busy_q;
+
+  // Count the units that the lanes report into each set
+  always_comb begin
+    reported_now = '0;
+    unit_error_now = '0;
+    for (int set = 0; set < 2; set++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_done[lane] && lane_done_set[lane] == 1'(set)) begin
+          reported_now[set] = reported_now[set] + 2'd1;
+          unit_error_now[set] = unit_error_now[set] || lane_done_error[lane];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reported_q <= '0;
+      unit_error_q <= '0;
+    end else begin
+      for (int set = 0; set < 2; set++) begin
+        if (start && head.set == 1'(set)) begin
+          reported_q[set] <= 5'd0;
+          unit_error_q[set] <= 1'b0;
+        end else begin
+          reported_q[set] <= reported_q[set] + 5'(reported_now[set]);
+          unit_error_q[set] <= unit_error_q[set] || unit_error_now[set];
+        end
+      end
+    end
+  end
+
+  // Start a fetch once every unit is in, and step through its beats
+  assign two_beats = head.width > 5'd16;
+  assign last_beat = beat_row_q == head.height - 5'd1 && beat_half_q == two_beats;
+  assign can_generate = queue_count_q != 2'd0 && (started_q || reported_q[head.set] == head.units);
+  assign generate_beat = can_generate && (!address_valid_q || issue);
+  assign start = generate_beat && !started_q;
+  assign pop = generate_beat && last_beat;
+  assign beat_error = started_q ? fetch_error_q : head.error || unit_error_q[head.set];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started_q <= 1'b0;
+      beat_row_q <= 5'd0;
+      beat_half_q <= 1'b0;
+    end else if (generate_beat) begin
+      if (last_beat) begin
+        started_q <= 1'b0;
+        beat_row_q <= 5'd0;
+        beat_half_q <= 1'b0;
+      end else begin
+        started_q <= 1'b1;
+        if (beat_half_q == two_beats) begin
+          beat_row_q <= beat_row_q + 5'd1;
+          beat_half_q <= 1'b0;
+        end else begin
+          beat_half_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fetch_error_q <= beat_error;
+    end
+  end
+
+  rfc_align_beat u_beat (
+    .x            (head.x),
+    .y            (head.y),
+    .width        (head.width),
+    .unit_x0      (head.ux0),
+    .unit_y0      (head.uy0),
+    .frame_width  (head.frame_w),
+    .frame_height (head.frame_h),
+    .row          (beat_row_q),
+    .beat         (beat_half_q),
+    .unit_row     (unit_row),
+    .unit_left    (unit_left),
+    .unit_right   (unit_right),
+    .line         (line),
+    .offset       (offset),
+    .valid_count  (valid_count),
+    .left_count   (left_count),
+    .right_start  (right_start)
+  );
+
+  // Address stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      address_valid_q <= 1'b0;
+    end else if (generate_beat || issue) begin
+      address_valid_q <= generate_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (generate_beat) begin
+      address_unit_row_q <= unit_row;
+      address_unit_left_q <= unit_left;
+      address_unit_right_q <= unit_right;
+      address_line_q <= line;
+      address_offset_q <= offset;
+      address_valid_count_q <= valid_count;
+      address_left_count_q <= left_count;
+      address_right_start_q <= right_start;
+      address_chroma_q <= head.plane;
+      address_ucols_q <= head.ucols;
+      address_bank_base_q <= head.bank_base;
+      address_set_q <= head.set;
+      address_last_q <= last_beat;
+      address_tag_q <= head.tag;
+      address_error_q <= beat_error;
+    end
+  end
+
+  // Find the banks and rows of the beat's one or two units
+  assign slot_left = SLOT_TABLE[4 * {address_ucols_q, address_unit_row_q, address_unit_left_q} +: 4];
+  assign slot_right = SLOT_TABLE[4 * {address_ucols_q, address_unit_row_q, address_unit_right_q} +: 4];
+  assign bank_left = bank_of(13'(address_bank_base_q) + 13'(address_unit_row_q) + 13'(address_unit_left_q));
+  assign bank_right = bank_of(13'(address_bank_base_q) + 13'(address_unit_row_q) + 13'(address_unit_right_q));
+
+  // Read only when the beat is sure of a place at the output
+  // The read data is valid for one cycle only, so a read waits until the output register
+  // and its skid register can take the beat even if the codec stalls.
+  assign drain = out_valid_q && fetch_rsp_ready;
+  assign occupancy = 2'(out_valid_q) + 2'(skid_valid_q) + 2'(select_valid_q);
+  assign room = occupancy < 2'd2 || (occupancy == 2'd2 && drain);
+  assign issue = address_valid_q && room;
+
+  assign ls_rd_set = address_set_q;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_read
+    assign ls_rd_en[bank] = issue && (bank_left == bank || bank_right == bank);
+    assign ls_rd_row[bank] = (bank_left == bank) ? {slot_left, address_line_q} : {slot_right, address_line_q};
+  end
+
+  // Select stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid_q <= 1'b0;
+    end else begin
+      select_valid_q <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      select_bank_left_q <= bank_left;
+      select_bank_right_q <= bank_right;
+      select_offset_q <= address_offset_q;
+      select_valid_count_q <= address_valid_count_q;
+      select_left_count_q <= address_left_count_q;
+      select_right_start_q <= address_right_start_q;
+      select_chroma_q <= address_chroma_q;
+      select_set_q <= address_set_q;
+      select_last_q <= address_last_q;
+      select_tag_q <= address_tag_q;
+      select_error_q <= address_error_q;
+    end
+  end
+
+  rfc_align_select u_select (
+    .left        (ls_rd_data[select_bank_left_q]),
+    .right       (ls_rd_data[select_bank_right_q]),
+    .offset      (select_offset_q),
+    .valid_count (select_valid_count_q),
+    .left_count  (select_left_count_q),
+    .right_start (select_right_start_q),
+    .chroma      (select_chroma_q),
+    .samples     (select_samples)
+  );
+
+  // Output and skid registers
+  // The last and error flags are reset, so that no control output is unknown after reset.
+  assign out_load = !out_valid_q || drain;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+      out_last_q <= 1'b0;
+      out_error_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else if (out_load) begin
+      out_valid_q <= skid_valid_q || select_valid_q;
+      skid_valid_q <= skid_valid_q && select_valid_q;
+      if (skid_valid_q) begin
+        out_last_q <= skid_last_q;
+        out_error_q <= skid_error_q;
+      end else if (select_valid_q) begin
+        out_last_q <= select_last_q;
+        out_error_q <= select_error_q;
+      end
+    end else if (select_valid_q) begin
+      skid_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      if (skid_valid_q) begin
+        out_samples_q <= skid_samples_q;
+        out_set_q <= skid_set_q;
+        out_tag_q <= skid_tag_q;
+      end else if (select_valid_q) begin
+        out_samples_q <= select_samples;
+        out_set_q <= select_set_q;
+        out_tag_q <= select_tag_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_valid_q && (skid_valid_q || !out_load)) begin
+      skid_samples_q <= select_samples;
+      skid_set_q <= select_set_q;
+      skid_last_q <= select_last_q;
+      skid_tag_q <= select_tag_q;
+      skid_error_q <= select_error_q;
+    end
+  end
+
+  assign fetch_rsp_valid = out_valid_q;
+  assign fetch_rsp_last = out_last_q;
+  assign fetch_rsp_tag = out_tag_q;
+  assign fetch_rsp_error = out_error_q;
+
+  for (genvar sample = 0; sample < 16; sample++) begin : g_container
+    assign fetch_rsp_data[16 * sample +: 16] = {6'd0, out_samples_q[sample]};
+  end
+
+  // Free the set after its last beat
+  assign release_set = drain && out_last_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_done <= 1'b0;
+    end else begin
+      fetch_done <= release_set;
+    end
+  end
+
+endmodule

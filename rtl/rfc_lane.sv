@@ -1,0 +1,369 @@
+// Decompression lane
+
+module rfc_lane #(
+  parameter int LANES = 2,
+  parameter int INDEX = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [1:0]   phase,
+
+  input  logic         job_valid,
+  output logic         job_ready,
+  input  logic [6:0]   job_entry,
+  input  logic [9:0]   job_len,
+  input  logic         job_error,
+  input  logic         job_set,
+  input  logic [3:0]   job_slot,
+  input  logic         job_bank,
+
+  output logic         rd_en,
+  output logic [6:0]   rd_entry,
+  input  logic [255:0] rd_data,
+
+  output logic         ls_wr_en,
+  output logic         ls_wr_set,
+  output logic         ls_wr_bank,
+  output logic [5:0]   ls_wr_row,
+  output logic [159:0] ls_wr_data,
+
+  output logic         lane_done,
+  output logic         lane_done_set,
+  output logic         lane_done_error
+);
+
+  // Lane 0 reads in the return buffer's held slot, one DIV2 cycle later than the others.
+  localparam int  READ_LATENCY = (INDEX == 0) ? 2 : 1;
+  localparam bit  SHARED_SLOT = (LANES == 3) && (INDEX != 0);
+  localparam int  RING_SIZE = (128 / LANES) / 2 * 2;
+  localparam int  RING_END = (INDEX + 1) * RING_SIZE;
+
+  typedef struct packed {
+    logic [6:0] entry;
+    logic [1:0] entries;
+    logic       raw;
+    logic       error;
+    logic       set;
+    logic [3:0] slot;
+    logic       bank;
+  } job_t;
+
+  job_t          incoming;
+  job_t [1:0]    queue_q;
+  logic [1:0]    queue_count_q;
+  logic [1:0]    queue_count_next;
+  logic          push;
+  logic          pop;
+
+  logic [1:0]    row_q;
+  logic [7:0]    pointer_q;
+  logic [2:0]    landed_q;
+  logic [2:0]    need;
+  logic [2:0]    all_slots;
+  logic [2:0]    arriving;
+  logic          fire;
+
+  logic [1:0]    read_unit_q;
+  logic [1:0]    read_index_q;
+  logic [6:0]    target_entry;
+  logic [1:0]    target_entries;
+  logic          target_valid;
+  logic          slot_clear;
+  logic          read_turn;
+  logic          issue;
+  logic          target_done;
+  logic [7:0]    entry_sum;
+  logic [6:0]    entry_next;
+  logic [1:0]    read_slot_q;
+  logic          capture;
+  logic [1:0]    capture_slot;
+
+  logic [255:0]  buffer0_q;
+  logic [255:0]  buffer1_q;
+  logic [127:0]  buffer2_q;
+  logic [639:0]  unit_bits;
+  logic [175:0]  window;
+  logic [6:0]    code_sum;
+  logic [7:0]    advance;
+
+  logic          unpack_valid_q;
+  logic [175:0]  unpack_window_q;
+  logic          unpack_raw_q;
+  logic          unpack_error_q;
+  logic [1:0]    unpack_row_q;
+  logic          unpack_set_q;
+  logic [3:0]    unpack_slot_q;
+  logic          unpack_bank_q;
+  logic [15:0][9:0] unpack_values;
+
+  logic          rebuild_valid_q;
+  logic [15:0][9:0] rebuild_values_q;
+  logic          rebuild_raw_q;
+  logic          rebuild_error_q;
+  logic [1:0]    rebuild_row_q;
+  logic          rebuild_set_q;
+  logic [3:0]    rebuild_slot_q;
+  logic          rebuild_bank_q;
+  logic [15:0][9:0] rebuild_samples;
+  logic [15:0][9:0] row_samples_q;
+
+  // Classify the offered job
+  // Lengths above 640 never arrive, because the fetch issue turns them into error jobs.
+  always_comb begin
+    incoming.entry = job_entry;
+    incoming.raw = job_len >= 10'd640;
+    incoming.error = job_error;
+    incoming.set = job_set;
+    incoming.slot = job_slot;
+    incoming.bank = job_bank;
+    if (job_error) begin
+      incoming.entries = 2'd0;
+    end else if (job_len > 10'd512) begin
+      incoming.entries = 2'd3;
+    end else if (job_len > 10'd256) begin
+      incoming.entries = 2'd2;
+    end else begin
+      incoming.entries = 2'd1;
+    end
+  end
+
+  // Job queue, head first
+  assign push = job_valid && job_ready;
+  assign queue_count_next = queue_count_q + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count_q <= 2'd0;
+      job_ready <= 1'b0;
+    end else begin
+      queue_count_q <= queue_count_next;
+      job_ready <= queue_count_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      queue_q[0] <= queue_q[1];
+    end
+    if (push) begin
+      queue_q[queue_count_q[1] || (queue_count_q[0] && !pop)] <= incoming;
+    end
+  end
+
+  // Check the entries that the next row needs
+  // Row r reads bits below 176 * (r + 1), which lie in entries 0 to min(r, 2).
+  assign all_slots = {queue_q[0].entries == 2'd3, queue_q[0].entries >= 2'd2, queue_q[0].entries != 2'd0};
+  assign need = all_slots & {row_q >= 2'd2, row_q != 2'd0, 1'b1};
+  assign arriving = capture ? 3'(1 << capture_slot) : 3'd0;
+  assign fire = queue_count_q != 2'd0 && (landed_q & need) == need;
+  assign pop = fire && row_q == 2'd3;
+
+  // Choose the unit to read
+  // The reader runs one unit ahead of the rows. It may overwrite an entry slot only if the
+  // last row of the current unit is sure to leave the window before the new data lands.
+  // A lane with its own read slot reads a unit's entries in consecutive cycles, so once
+  // row 0 has fired the other rows follow without a stall. A lane that shares its slot
+  // must also wait until every entry of the current unit has landed.
+  assign target_entry = queue_q[read_unit_q[0]].entry;
+  assign target_entries = queue_q[read_unit_q[0]].entries;
+  assign target_valid = read_unit_q < queue_count_q;
+
+  if (READ_LATENCY == 2) begin : g_clear_late
+    assign slot_clear = read_unit_q == 2'd0 || row_q != 2'd0;
+  end else if (!SHARED_SLOT) begin : g_clear_early
+    assign slot_clear = read_unit_q == 2'd0 || row_q[1];
+  end else begin : g_clear_shared
+    logic all_landed;
+
+    assign all_landed = (landed_q & all_slots) == all_slots;
+    assign slot_clear = read_unit_q == 2'd0
+                     || row_q == 2'd3
+                     || (row_q == 2'd2 && all_landed);
+  end
+
+  // Lanes 1 and 2 of three share a read slot, lane 1 in the DIV2 cycles after phase 3.
+  if (SHARED_SLOT) begin : g_turn_shared
+    assign read_turn = phase[1] == (INDEX == 1);
+  end else begin : g_turn_own
+    assign read_turn = 1'b1;
+  end
+
+  assign issue = target_valid && read_index_q < target_entries && slot_clear && read_turn;
+  assign target_done = target_valid
+                    && (read_index_q == target_entries || (issue && read_index_q + 2'd1 == target_entries));
+
+  // Step through the lane's ring of entries
+  always_comb begin
+    entry_sum = {1'b0, target_entry} + 8'(read_index_q);
+    if (entry_sum >= 8'(RING_END)) begin
+      entry_sum = entry_sum - 8'(RING_SIZE);
+    end
+    entry_next = entry_sum[6:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_unit_q <= 2'd0;
+      read_index_q <= 2'd0;
+      rd_en <= 1'b0;
+    end else begin
+      read_unit_q <= read_unit_q + 2'(target_done) - 2'(pop);
+      read_index_q <= target_done ? 2'd0 : read_index_q + 2'(issue);
+      rd_en <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      rd_entry <= entry_next;
+      read_slot_q <= read_index_q;
+    end
+  end
+
+  // Track reads in flight
+  if (READ_LATENCY == 2) begin : g_flight_late
+    logic       flight_valid_q;
+    logic [1:0] flight_slot_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        flight_valid_q <= 1'b0;
+      end else begin
+        flight_valid_q <= rd_en;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      flight_slot_q <= read_slot_q;
+    end
+
+    assign capture = flight_valid_q;
+    assign capture_slot = flight_slot_q;
+  end else begin : g_flight_early
+    assign capture = rd_en;
+    assign capture_slot = read_slot_q;
+  end
+
+  // Capture entries into the unit window
+  always_ff @(posedge clk) begin
+    if (capture && capture_slot == 2'd0) begin
+      buffer0_q <= rd_data;
+    end
+    if (capture && capture_slot == 2'd1) begin
+      buffer1_q <= rd_data;
+    end
+    if (capture && capture_slot == 2'd2) begin
+      buffer2_q <= rd_data[127:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      landed_q <= 3'd0;
+    end else begin
+      landed_q <= (pop ? 3'd0 : landed_q) | arriving;
+    end
+  end
+
+  // Extract the row at the bit pointer
+  // The pointer counts nibbles, because every row takes a multiple of four bits.
+  assign unit_bits = {buffer2_q, buffer1_q, buffer0_q};
+  assign window = 176'(unit_bits >> {pointer_q, 2'b00});
+  assign code_sum = 7'(window[3:0]) + 7'(window[7:4]) + 7'(window[11:8]) + 7'(window[15:12]);
+  assign advance = queue_q[0].raw ? 8'd40 : 8'd4 + 8'(code_sum);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_q <= 2'd0;
+      pointer_q <= 8'd0;
+    end else if (pop) begin
+      row_q <= 2'd0;
+      pointer_q <= 8'd0;
+    end else if (fire) begin
+      row_q <= row_q + 2'd1;
+      pointer_q <= pointer_q + advance;
+    end
+  end
+
+  // Unpack stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unpack_valid_q <= 1'b0;
+    end else begin
+      unpack_valid_q <= fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      unpack_window_q <= window;
+      unpack_raw_q <= queue_q[0].raw;
+      unpack_error_q <= queue_q[0].error;
+      unpack_row_q <= row_q;
+      unpack_set_q <= queue_q[0].set;
+      unpack_slot_q <= queue_q[0].slot;
+      unpack_bank_q <= queue_q[0].bank;
+    end
+  end
+
+  rfc_lane_unpack u_unpack (
+    .window (unpack_window_q),
+    .raw    (unpack_raw_q),
+    .values (unpack_values)
+  );
+
+  // Rebuild stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rebuild_valid_q <= 1'b0;
+    end else begin
+      rebuild_valid_q <= unpack_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unpack_valid_q) begin
+      rebuild_values_q <= unpack_values;
+      rebuild_raw_q <= unpack_raw_q;
+      rebuild_error_q <= unpack_error_q;
+      rebuild_row_q <= unpack_row_q;
+      rebuild_set_q <= unpack_set_q;
+      rebuild_slot_q <= unpack_slot_q;
+      rebuild_bank_q <= unpack_bank_q;
+    end
+  end
+
+  rfc_lane_rebuild u_rebuild (
+    .values    (rebuild_values_q),
+    .up        (row_samples_q),
+    .raw       (rebuild_raw_q),
+    .first_row (rebuild_row_q == 2'd0),
+    .error     (rebuild_error_q),
+    .samples   (rebuild_samples)
+  );
+
+  // Write the row and report the unit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ls_wr_en <= 1'b0;
+      lane_done <= 1'b0;
+    end else begin
+      ls_wr_en <= rebuild_valid_q;
+      lane_done <= rebuild_valid_q && rebuild_row_q == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rebuild_valid_q) begin
+      row_samples_q <= rebuild_samples;
+      ls_wr_set <= rebuild_set_q;
+      ls_wr_bank <= rebuild_bank_q;
+      ls_wr_row <= {rebuild_slot_q, rebuild_row_q};
+      lane_done_set <= rebuild_set_q;
+      lane_done_error <= rebuild_error_q;
+    end
+  end
+
+  assign ls_wr_data = row_samples_q;
+
+endmodule

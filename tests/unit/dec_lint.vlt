@@ -1,0 +1,13 @@
+`verilator_config
+
+// Only the lanes that share the return buffer's read slot with three lanes read the phase
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rfc_lane.sv" -match "*'phase'*"
+
+// The upper phase bit selects between lanes 1 and 2, which exist only with three lanes
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rfc_rbuf.sv" -match "*'phase'[1]*"
+
+// Each lane writes its own bank unless the block has a single lane
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rfc_lstore.sv" -match "*'wr_bank'*"
+
+// The macro models are not part of this unit
+lint_off -file "*tb/macros/*"
