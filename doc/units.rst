@@ -238,13 +238,15 @@ entries of 256 bits. Each ``DIV2`` cycle has two ``CLK`` read slots. Slot 0
 enabled in slot 1. Slot 1 serves lane 1, whose data is captured from the
 macros by the lane's ``DIV2`` register. With three lanes, lane 2 shares slot 1
 with lane 1 in alternate ``DIV2`` cycles. Each lane drives ``rd_en[k]`` and
-``rd_entry[k]`` from ``DIV2`` registers, and gets ``rd_data[k]`` at its next
-``DIV2`` edge.
+``rd_entry[k]`` from ``DIV2`` registers. Lanes 1 and 2 get ``rd_data[k]`` at
+their next ``DIV2`` edge, and lane 0 one ``DIV2`` edge later, because its read
+is held for a ``CLK`` cycle.
 
 ``rfc_lane`` (``u_lane[k]``, ``DIV2``) reads a job's entries, keeps a bit
 window and a bit pointer, and reconstructs one 16-sample row per ``DIV2``
 cycle. It writes row *r* of the unit to line store row ``4 * slot + r`` of its
-bank in the job's set, as 16 containers of 16 bits. It pulses
+bank in the job's set, as 16 samples of 10 bits, and the line store
+zero-extends them to 16-bit containers. It pulses
 ``lane_done[k]`` with ``lane_done_set[k]`` and ``lane_done_error[k]`` after
 the fourth row.
 
