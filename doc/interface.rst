@@ -105,8 +105,8 @@ Pin               Dir  Width  Clock    Function
 ``scan_clk``      in   1               scan shift clock
 ``scan_mode``     in   1               1 in every test mode
 ``scan_en``       in   1      ``SCLK`` 1 while shifting
-``scan_in``       in   16     ``SCLK`` chain inputs
-``scan_out``      out  16     ``SCLK`` chain outputs
+``scan_in``       in   24     ``SCLK`` chain inputs
+``scan_out``      out  24     ``SCLK`` chain outputs
 ================  ===  =====  =======  ===================================
 
 In functional mode hold ``scan_mode`` and ``scan_en`` at 0.

@@ -332,8 +332,11 @@ Scan and clock gating
 Scan is full. The flow swaps every flop for the kit's scan flop after the
 floorplan and stitches the chains by location after the first global
 placement. Each chain stays in one clock domain, so no lockup latch is needed,
-and no chain ends on a synchronizer's first stage. The 16 chains are shared
-among the domains by their flop counts, at most 1,000 flops a chain. The reset
+and no chain ends on a synchronizer's first stage. The first synthesis gave
+10,276 flops on ``CLK``, 3,793 on ``DIV2``, 2,662 on ``DIV4`` and 118 on
+``HCLK``, which need 19 chains of at most 1,000 flops. The block has 24
+chains, shared among the domains by their flop counts, to leave room for
+growth. The reset
 synchronizers' asynchronous flops are the only flops off the chains, because
 the kit's scan flop has no asynchronous reset. In shift mode ``scan_mode`` and
 ``scan_en`` are 1, only ``SCLK`` runs, and the reset synchronizers are held

@@ -12,8 +12,8 @@ module rfc #(
   input  logic         scan_clk,
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out,
+  input  logic [23:0]  scan_in,
+  output logic [23:0]  scan_out,
 
   input  logic         comp_valid,
   output logic         comp_ready,
@@ -813,6 +813,6 @@ module rfc #(
   );
 
   // Scan chains are stitched after placement
-  assign scan_out = 16'd0;
+  assign scan_out = 24'd0;
 
 endmodule
