@@ -10,14 +10,15 @@ slave at the east end. This chapter gives the sizes and rules that the layout
 scripts in ``flow/`` apply, and how each was derived. The scripts find every
 object by query, so they follow the netlist without edits.
 
-The figures quoted below come from the first layout run of the full netlist
-(70,334 synthesized cells, 14,368 flops), through detailed placement.
+The figures quoted below come from the first layout run of the netlist with
+every unit (82,156 synthesized cells, 16,849 flops), through detailed
+placement.
 
 .. figure:: images/rfc_placed.png
    :width: 100%
 
-   Placed layout of the first full netlist, with the macros, their channels
-   and the pins. The supply mesh is not drawn.
+   Placed layout of the netlist with every unit, with the macros, their
+   channels and the pins. The supply mesh is not drawn.
 
 Outline
 -------
@@ -31,20 +32,22 @@ itself, so you only need to freeze the result in ``frozen_core`` in
 ====================  ======================  ================================
 Quantity              Value                   Source
 ====================  ======================  ================================
-Standard cells        9,798.9 um2             netlist
-Scan flop swap        +1,047.0 um2            14,362 flops, SDFH less DFFHQN
+Standard cells        11,487.4 um2            netlist
+Scan flop swap        +1,227.9 um2            16,843 flops, SDFH less DFFHQN
 Macros                12,283.7 um2            18 instances, LEF sizes
-Core area needed      46,259 um2              sum over 0.50
-Core height           88.020 um               sqrt(area / 6), up to 326 rows
-Core width            528.174 um              6 x height, up to 9,781 sites
+Core area needed      49,998 um2              sum over 0.50
+Core height           91.530 um               sqrt(area / 6), up to 339 rows
+Core width            549.234 um              6 x height, up to 10,171 sites
 Die to core margin    2.16 um                 each side
-Die                   532.494 x 92.340 um     core and margins
+Die                   553.554 x 95.850 um     core and margins
 ====================  ======================  ================================
 
-Taps stand every 25 um in each row, offset by half that in alternate rows, so
-every cell lies well within the 30 um that the kit allows. The margin of
-2.16 um is a whole number of rows (0.27 um) and of M4 pitches (0.048 um). A south macro that is placed on the core edge therefore has its
-pins on M4 tracks, given where the kit's macros place their pins.
+Taps stand 50 um apart in each row, alternate rows are offset by 25 um, and
+every row piece ends in a tap cell, so that each well has a tap at least every
+25 um, within the 30 um of the sign-off tap rule. The margin of 2.16 um is a
+whole number of rows (0.27 um) and of M4 pitches (0.048 um). A south macro
+that is placed on the core edge therefore has its pins on M4 tracks, given
+where the kit's macros place their pins.
 
 Zones and macros
 ----------------
@@ -58,7 +61,7 @@ on each side. The channels carry a soft placement blockage, so that global
 placement leaves them to the hold buffers and pin escapes that come later.
 
 A north and a south macro may share an x range only where their heights add
-up to at most the core height less 15 um, which is 73.0 um here. The line
+up to at most the core height less 15 um, which is 76.5 um here. The line
 stores (46.8 um) and the header cache (42 um) therefore share no x range with
 the return buffer (33.6 um) or the stacked payload buffer (43.2 um).
 
@@ -68,14 +71,14 @@ macros, and the compression zone takes what is left.
 ===============  ================  ==================================  ==========================================
 Zone             x (um)            North edge                          South edge
 ===============  ================  ==================================  ==========================================
-Compression      2.16 to 102.57    ``comp_*`` pins                     ``axi_aw*``, ``axi_w*``, ``axi_b*`` pins,
-                                                                       payload buffer stack at 85.85, facing west
-Centre           102.57 to 278.89  ``fetch_req_*`` pins (8 um), then   ``axi_ar*``, ``axi_r*`` pins, root clock,
-                                   the header cache from 110.57        sync and reset at the middle (266.25)
-Decompression    278.89 to 500.33  line store pair of set 0,           return buffer at 364.39 to 414.83
+Compression      2.16 to 123.63    ``comp_*`` pins                     ``axi_aw*``, ``axi_w*``, ``axi_b*`` pins,
+                                                                       payload buffer stack at 106.91, facing west
+Centre           123.63 to 299.95  ``fetch_req_*`` pins (8 um), then   ``axi_ar*``, ``axi_r*`` pins, root clock,
+                                   the header cache from 131.63        sync and reset at the middle (276.78)
+Decompression    299.95 to 521.39  line store pair of set 0,           return buffer at 385.45 to 435.89
                                    ``fetch_rsp_*`` and ``div_phase``
                                    pins, line store pair of set 1
-East end         500.33 to 530.33                                      ``ahb_*``, ``hclk`` and ``hrst_n`` on the
+East end         521.39 to 551.39                                      ``ahb_*``, ``hclk`` and ``hrst_n`` on the
                                                                        east edge
 ===============  ================  ==================================  ==========================================
 
@@ -95,7 +98,7 @@ Return buffer       4      south   two back-to-back pairs (R0 and MY) facing eac
 
 The return buffer stands in the gap between the two line store pairs, which
 is also where the fetch response pins leave the block. Its outer channels lie
-under the line stores, whose lower edge is at 43.3 um. The floorplan holds two
+under the line stores, whose lower edge is at 46.8 um. The floorplan holds two
 lanes (``LANES`` = 1 or 2). With three lanes there are six line stores, and
 the macro stage stops, because this arrangement has no place for them.
 
@@ -154,27 +157,27 @@ M9 pitch
 
 The drop on each rail must stay within 3% of the supply, which is 21 mV at
 0.70 V. The budget assumes 2 mW for each macro (36 mW) and 40 mW for the logic
-and its clock tree, about twice the placement estimate below, so 76 mW and
-109 mA in each rail. The current density is 2.34 uA/um2 over the core. Where
-cells stand, at the placement density of 0.6, it is 3.05 uA/um2, which is
-1.65 uA for each um of a rail, since one VDD rail serves 0.54 um of rows.
+and its clock tree, well above the placement estimate below, so 76 mW and
+109 mA in each rail. The current density is 2.16 uA/um2 over the core. Where
+cells stand, at the placement density of 0.6, it is 2.62 uA/um2, which is
+1.41 uA for each um of a rail, since one VDD rail serves 0.54 um of rows.
 
 For a pitch ``P`` of the M9 straps of one net, the drop has four parts.
 
 ==========================  ==============================  =====================================  =========
 Part                        Model                           Values                                 P = 12.5
 ==========================  ==============================  =====================================  =========
-Rail between two stacks     r * i * P^2 / 8                 r = 27.9 ohm/um (M1 and M2 rails in    0.9 mV
-                                                            parallel), i = 1.65 uA/um
-M9 strap to its farthest    R * J * P * L^2 / 2             R = 0.25 ohm/um (1.6 um at 0.4 ohm a   2.3 mV
-row                                                         square), J = 2.34 uA/um2, L = 25 um
-Bump to a strap that no     Rs * J * D^2 / 2                Rs = 5.7 ohm a square (M8 and the      1.9 mV
+Rail between two stacks     r * i * P^2 / 8                 r = 27.9 ohm/um (M1 and M2 rails in    0.8 mV
+                                                            parallel), i = 1.41 uA/um
+M9 strap to its farthest    R * J * P * L^2 / 2             R = 0.25 ohm/um (1.6 um at 0.4 ohm a   2.1 mV
+row                                                         square), J = 2.16 uA/um2, L = 25 um
+Bump to a strap that no     Rs * J * D^2 / 2                Rs = 5.7 ohm a square (M8 and the      1.8 mV
 bump covers                                                 rails), D = 17 um
-Via stack                   Rv * i * P                      Rv = 29 ohm                            0.6 mV
+Via stack                   Rv * i * P                      Rv = 29 ohm                            0.5 mV
 ==========================  ==============================  =====================================  =========
 
-The sum is 5.7 mV at 12.5 um, 11.3 mV at 25 um and 20.3 mV at 40 um, so the
-drop budget allows a pitch of up to about 40 um. The channels between facing
+The sum is 5.2 mV at 12.5 um, 10.1 mV at 25 um and 21.2 mV at 45 um, so the
+drop budget allows a pitch of up to about 44 um. The channels between facing
 macros set the tighter limit. Their rows are 15 um long, and each of them
 needs a strap of each net, so the pitch plus the strap width must not exceed
 15 um. The pitch is therefore 12.5 um.
@@ -190,16 +193,15 @@ net under it. The placement report writes the feed points in
 ``build/place/feed_points.toml`` (M9, x, y), in the form that the sign-off
 configuration takes as ``power.sources``, once the outline is frozen.
 
-The placement run of the first full netlist gave the following static drop
-at the slow corner, with a toggle rate of 0.1, 2 mW for each macro and a
-total of 56.9 mW. The five cells that drive whole clock nets are left out,
+The placement run gave the following static drop at the slow corner, with a
+toggle rate of 0.1, 2 mW for each macro and a total of 61.1 mW. The five cells that drive whole clock nets are left out,
 because before the tree each of them carries its whole net.
 
 =====  =====  ===================  ==================
 Net    Bumps  Worst macro (mV)     Worst cell (mV)
 =====  =====  ===================  ==================
-VDD    21     9.6                  9.8
-VSS    20     10.4                 7.5
+VDD    22     10.5                 7.5
+VSS    21     10.2                 8.2
 =====  =====  ===================  ==================
 
 Scan
@@ -213,27 +215,30 @@ asynchronous flops of the reset synchronizers stay off the chains, because
 the kit has no scan flop with a reset, and the swap stage lists each one.
 
 After the first global placement, the flops are sorted by the clock at their
-clock pin. Each domain gets at least enough chains for 1,000 flops a chain,
-and the rest of the 16 go to the domain whose chains are longest. Each
-domain's flops are cut into slices along the strip, each slice is ordered in
-5 um columns up and down, and the chains are numbered from west to east. A
-chain never ends on a synchronizer's first stage, found by its driver in the
-other clock family or by the wrappers' flop name ``stage1_q``. Incremental
-placement then follows the new nets, and ``scan_in`` and ``scan_out`` move to
-the south edge beside the ends of their chain.
+clock pin. The 16 chains are shared out so that the longest is as short as it
+can be, with at least one chain for each clock. Each domain's flops are cut
+into slices along the strip, each slice is ordered in 5 um columns up and
+down, and the chains are numbered from west to east. A chain never ends on a
+synchronizer's first stage, found by its driver in the other clock family or
+by the wrappers' flop name ``stage1_q``. Incremental placement then follows
+the new nets, and ``scan_in`` and ``scan_out`` move to the south edge beside
+the ends of their chain.
 
 ======  ======  ===========  =================
 Clock   Flops   Chains       Flops a chain
 ======  ======  ===========  =================
-CLK     7,800   8            975
-DIV2    3,784   4            946
+CLK     10,274  9            1,141 or 1,142
+DIV2    3,791   3            1,263 or 1,264
 DIV4    2,660   3            886 or 887
 HCLK    118     1            118
 ======  ======  ===========  =================
 
-Note that CLK needs exactly eight chains and no chain is spare. If CLK grows
-past 8,000 scan flops, or another domain past a multiple of 1,000, the stitch
-stage stops and the chain count must be raised in the specification.
+The specification's 16 scan ports cannot hold 16,843 flops at 1,000 a chain,
+and one domain a chain needs 19 chains. The port list of the interface fixes
+the ports, so the flow keeps 16 chains and lets them grow, and the longest has
+1,264 flops. The floorplan check reports this as a miss until the chain count
+or the limit changes. Note that the stitch stage stops only if there are more
+clock domains than chains.
 
 ``build/place/chains.txt`` lists each chain (index, clock, length, ports) and
 then every flop from ``scan_in`` to ``scan_out``. The names are those of the
@@ -255,8 +260,8 @@ Target                  What it does
 ``global-place``        timing- and routability-driven global placement
 ``place``               scan stitching, design repair, detailed placement, placed DEF and netlist
 ``place-report``        WNS and TNS per clock, the 20 worst paths, utilization, static drop
-``check-floorplan``     holds the placed design and the settings to the targets of this chapter,
-                        then checks a broken copy and requires it to fail
+``check-floorplan``     checks a broken copy of the placed design and requires it to fail, then
+                        holds the placed design and the settings to the targets of this chapter
 ``layout-picture``      ``build/place/rfc_placed.png``, drawn offscreen
 ``doc-picture``         copies the picture to ``doc/images``
 ======================  ========================================================================
@@ -271,29 +276,35 @@ because ``scan_mode`` is left free in the flow's SDC. Each stage runs on four
 threads, the limit of the shared build machine. Set ``FLOW_THREADS`` to change
 it.
 
-First full netlist
-~~~~~~~~~~~~~~~~~~
+The floorplan check fails on every miss. The chain length is the one miss
+that a row in ``signoff/pending`` can hold open, under the key
+``floorplan-chain-length``, and the check then prints it as open. A row under
+which the check passes fails it, so that the row is removed.
 
-The first run of the full netlist took 43 s through detailed placement and 4 s
-for the report. Global placement (19 s) and scan stitching with its incremental
-placement (14 s) take most of it. The timing below is at the slow corner with
+Results
+~~~~~~~
+
+The netlist with every unit took 43 s through detailed placement and 4 s for
+the report. Global placement (19 s) and scan stitching with its incremental
+placement (16 s) take most of it. The timing below is at the slow corner with
 ideal clocks, 5% derates, the SDC's uncertainty and parasitics estimated from
 placement.
 
-==========  ========  ========  =========
-Clock       WNS (ps)  TNS (ps)  Endpoints
-==========  ========  ========  =========
-CLK         13.6      0         16,770
-DIV2        139.4     0         8,408
-DIV4        480.3     0         5,319
-HCLK        627.8     0         267
-SCLK        6,470.5   0         24,680
-==========  ========  ========  =========
+==========  ========  ========  =========  =========
+Clock       WNS (ps)  TNS (ps)  Failing    Endpoints
+==========  ========  ========  =========  =========
+CLK         -28.2     -38.0     2          21,733
+DIV2        104.6     0         0          8,423
+DIV4        484.3     0         0          5,319
+HCLK        594.9     0         0          267
+SCLK        6,627.2   0         0          32,119
+==========  ========  ========  =========  =========
 
-The worst hold slack before repair was -9.2 ps. After placement the design
-had 77,775 cells in 11,225.5 um2, 180 um2 of taps and 12,283.7 um2 of macros,
-so the utilization was 51.0%. The early sign-off run passed its taps,
-constraints, exceptions and SDC checks on the placed DEF.
+The worst hold slack before repair was -8.9 ps. After placement the design
+had 90,569 cells in 13,101.2 um2, 189.5 um2 of taps and 12,283.7 um2 of macros,
+so the utilization was 50.9%. The floorplan check passed every target but the
+chain length. An early sign-off run on the placed DEF passed its placement
+(taps), constrained, exceptions and SDC checks.
 
 Not checked here
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,125 @@
+# Layout settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_cells {fakeram7_128x64 fakeram7_256x32 fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+foreach cell $macro_cells {
+  lappend slow_libs $platform_dir/lib/NLDM/$cell.lib
+}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set supply_nets {VDD VSS}
+set signal_layers M2-M7
+
+# Floorplan
+set core_utilization 0.50
+set core_aspect 6.0
+set core_margin 2.16
+set frozen_core {}
+set tap_distance 25.0
+
+# Macros
+set channel_width 15.0
+set macro_halo {1.0 0.54}
+set east_end_width 30.0
+set fetch_req_width 8.0
+set rbuf_clearance 2.0
+set height_margin 15.0
+
+# Pins
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+
+# Power grid
+set rail_width 0.018
+set m8_width 0.08
+set m8_pitch 2.16
+set m9_width 1.6
+set m9_pitch 12.5
+set m67_cut_pitch 0.078
+set m89_cut_pitch 0.114
+set stack_columns 4
+set macro_strap_width 0.216
+set macro_strap_pitch 2.0
+set m8_rc {0.0084 0.0}
+set m9_rc {0.0089 0.0}
+set macro_power_w 0.002
+set supply_volts 0.70
+set bump_pitch 50.0
+set bump_size 16.0
+
+# Scan
+set scan_chain_count 24
+set scan_chain_limit 1000
+set scan_domains {CLK DIV2 DIV4 HCLK}
+set clock_families {{CLK DIV2 DIV4} {HCLK}}
+set scan_column_width 5.0
+# The synchronizer wrappers name their first flop stage1_q
+set sync_first_stage {*.stage1_q*}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement
+set place_density 0.60
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# Timing report
+set report_path_count 20
+
+# Read libraries, a stage's database and the constraints
+proc load_stage {db} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  read_db $db
+  set_thread_count $::thread_count
+  read_constraints
+}
+
+# Stop on a supply pin that is on no net, or a grid that is cut apart
+proc check_supplies {args} {
+  global_connect
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[lsearch {POWER GROUND} [$iterm getSigType]] >= 0 && [$iterm getNet] eq "NULL"} {
+        error "supply: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+  }
+  foreach net $::supply_nets {
+    check_power_grid -net $net {*}$args
+  }
+}
+
+# Stop on unconstrained or unclocked items
+# Registers with several clocks are expected, because scan_mode is left free in the flow.
+proc check_constraints {} {
+  tee -quiet -variable setup_log {check_setup -verbose -no_input_delay -no_output_delay -no_clock
+    -unconstrained_endpoints -loops -generated_clocks}
+  if {[string trim $setup_log] ne ""} {
+    puts $setup_log
+    error "constraints: check_setup reports unconstrained or unclocked items"
+  }
+}
+
+# Read the SDC and stop on any warning, so that a name that matches nothing fails the stage
+proc read_constraints {} {
+  tee -quiet -variable sdc_log [list read_sdc $::env(FLOW_SDC)]
+  set warnings [lsearch -all -inline -regexp [split $sdc_log "\n"] {(?i)warning|error}]
+  if {[llength $warnings] > 0} {
+    puts [join $warnings "\n"]
+    error "constraints: [llength $warnings] warnings while reading $::env(FLOW_SDC)"
+  }
+  source $::platform_dir/setRC.tcl
+}
