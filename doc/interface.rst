@@ -176,6 +176,10 @@ header that the fetch needs has a unit length below 64 (never written) or
 above 640, or
 when ``FB_WERR`` has the frame buffer's bit set.
 
+A fetch of a frame buffer whose ``FB_WERR`` bit is set when the request is
+taken makes no header lookup and no payload read, so it adds nothing to
+``CNT_HITS`` and ``CNT_MISSES``.
+
 A fetch of a region whose last row the compressor port took at least one
 ``DIV4`` cycle before the fetch request, but whose header is not yet in the
 header cache, waits for that header, so it returns the new samples. A fetch
