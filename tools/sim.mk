@@ -1,0 +1,83 @@
+# Simulator rules
+
+POPPY ?= poppy
+SIM_TIMEOUT ?= 600
+
+.PHONY: scan-shift scan-shift-broken xcheck xcheck-broken
+
+# Scan shift
+SCAN_DIR := build/scan
+SCAN_NETLIST ?= build/place/rfc_placed.v
+SCAN_CHAINS ?= build/place/chains.txt
+
+# Prepare a run folder, shift every chain in it and judge the log
+# The exit code goes through a file because tee hides it.
+define scan_run
+	python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR)/$(1) $(2)
+	@echo "scan-shift: simulating $(SCAN_DIR)/$(1)"
+	@set +e; timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(SCAN_DIR)/$(1)/files.f --top rfc_scan_tb --timescale 1ns/1ps \
+	  -G CHAINS=$$(cat $(SCAN_DIR)/$(1)/chain_count) +chains=$(SCAN_DIR)/$(1)/chains.tab 2>&1 \
+	  | tee $(SCAN_DIR)/$(1)/sim.log; echo $${PIPESTATUS[0]} > $(SCAN_DIR)/$(1)/sim.status
+	python3 scripts/scan_shift.py report --out $(SCAN_DIR)/$(1) --status $$(cat $(SCAN_DIR)/$(1)/sim.status)
+endef
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call scan_run,netlist,)
+
+# Cut one chain in a copy of the netlist and expect exactly that chain to fail
+scan-shift-broken: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call scan_run,cut,--cut)
+
+# Four-state run from reset
+XCHECK_DIR := build/xcheck
+XCHECK_BENCH ?= tb/rfc_xcheck_tb.sv
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_PASS ?= BENCH PASS
+XCHECK_FAIL ?= BENCH FAIL
+XCHECK_SEED ?= 1
+
+# The broken copy loses every reset of the register file, so the sticky error bits and ahb_irq stay unknown
+XCHECK_CUT_FILE := rtl/rfc_regs.sv
+XCHECK_CUT_RTL = $(patsubst $(XCHECK_CUT_FILE),$(XCHECK_DIR)/cut/$(notdir $(XCHECK_CUT_FILE)),$(XCHECK_RTL))
+
+# Simulate one file list in four states and keep its log and exit code
+define xcheck_run
+	@mkdir -p $(XCHECK_DIR)/$(1)
+	@rm -f $(XCHECK_DIR)/$(1)/sim.log $(XCHECK_DIR)/$(1)/sim.status
+	@for file in $(2) $(XCHECK_BENCH) $(wildcard tb/macros/*.v) $(XCHECK_CELLS); do \
+	  if [ ! -f $$file ]; then echo "xcheck: missing $$file"; echo "xcheck: FAIL"; exit 1; fi; done
+	@if [ -z "$(strip $(2))" ] || [ -z "$(wildcard tb/macros/*.v)" ]; then \
+	  echo "xcheck: no RTL files or no macro models"; echo "xcheck: FAIL"; exit 1; fi
+	@printf '%s\n' $(abspath $(wildcard tb/macros/*.v) $(2) $(XCHECK_BENCH)) > $(XCHECK_DIR)/$(1)/files.f
+	@echo "xcheck: simulating $(words $(2)) RTL files with $(XCHECK_BENCH) in four states"
+	@set +e; timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(XCHECK_DIR)/$(1)/files.f -v $(XCHECK_CELLS) \
+	  --top rfc_xcheck_tb --timescale 1ns/1ps --seed $(XCHECK_SEED) 2>&1 | tee $(XCHECK_DIR)/$(1)/sim.log; \
+	  echo $${PIPESTATUS[0]} > $(XCHECK_DIR)/$(1)/sim.status
+endef
+
+# Pass on exit code 0 with the bench's pass line and no error at run time
+xcheck:
+	$(call xcheck_run,rtl,$(XCHECK_RTL))
+	@log=$(XCHECK_DIR)/rtl/sim.log; status=$$(cat $(XCHECK_DIR)/rtl/sim.status); verdict=PASS; \
+	if [ "$$status" = 124 ]; then echo "xcheck: timed out after $(SIM_TIMEOUT) s"; verdict=FAIL; \
+	elif [ "$$status" != 0 ]; then echo "xcheck: the simulator ended with exit code $$status"; verdict=FAIL; fi; \
+	if grep -q "^\(ERROR\|FATAL\): " $$log; then echo "xcheck: $$(grep -c '^\(ERROR\|FATAL\): ' $$log) errors at run time"; verdict=FAIL; fi; \
+	if grep -q "$(XCHECK_FAIL)" $$log; then echo "xcheck: the bench reported a failure"; verdict=FAIL; fi; \
+	if ! grep -q "$(XCHECK_PASS)" $$log; then echo "xcheck: no '$(XCHECK_PASS)' line in $$log"; verdict=FAIL; fi; \
+	echo "xcheck: $$verdict"; [ $$verdict = PASS ]
+
+# Remove the reset in a copy of one RTL file and expect the bench to stop on unknown outputs
+# A compile error also exits 1, so only an error raised at run time counts as the expected failure.
+xcheck-broken:
+	@mkdir -p $(XCHECK_DIR)/cut
+	@sed -e "s/if (rst) begin/if (1'b0) begin/" $(XCHECK_CUT_FILE) > $(XCHECK_DIR)/cut/$(notdir $(XCHECK_CUT_FILE))
+	@if cmp -s $(XCHECK_CUT_FILE) $(XCHECK_DIR)/cut/$(notdir $(XCHECK_CUT_FILE)); then \
+	  echo "xcheck-broken: $(XCHECK_CUT_FILE) has no reset to remove"; echo "xcheck-broken: FAIL"; exit 1; fi
+	@echo "xcheck-broken: $(XCHECK_CUT_FILE) without its reset"
+	$(call xcheck_run,cut,$(XCHECK_CUT_RTL))
+	@log=$(XCHECK_DIR)/cut/sim.log; status=$$(cat $(XCHECK_DIR)/cut/sim.status); \
+	if [ "$$status" = 124 ]; then echo "xcheck-broken: timed out after $(SIM_TIMEOUT) s"; echo "xcheck-broken: FAIL"; exit 1; fi; \
+	if grep -q "^\(ERROR\|FATAL\): " $$log || grep -q "$(XCHECK_FAIL)" $$log; then \
+	  echo "xcheck-broken: the bench failed on the broken copy as it must"; echo "xcheck-broken: PASS (expected failure seen)"; \
+	else echo "xcheck-broken: the broken copy was not caught (exit code $$status)"; echo "xcheck-broken: FAIL"; exit 1; fi
