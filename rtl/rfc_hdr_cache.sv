@@ -1,0 +1,607 @@
+// Header cache
+
+module rfc_hdr_cache (
+  input  logic          clk,
+  input  logic          rst,
+
+  // Lookups from fetch issue
+  input  logic          lk_valid,
+  output logic          lk_ready,
+  input  logic [36:0]   lk_addr,
+  input  logic [3:0]    lk_id,
+  output logic          lk_rsp_valid,
+  output logic [3:0]    lk_rsp_id,
+  output logic [63:0]   lk_rsp_data,
+  output logic          lk_rsp_error,
+
+  // Inserts and pending regions from the payload buffer
+  input  logic          ins_valid,
+  output logic          ins_ready,
+  input  logic [36:0]   ins_addr,
+  input  logic [63:0]   ins_data,
+  input  logic [7:0]    pend_valid,
+  input  logic [7:0][36:0] pend_addr,
+
+  // Flush, status and events
+  input  logic          flush_start,
+  output logic          flush_busy,
+  output logic          flush_done,
+  output logic          init_busy,
+  output logic          read_error,
+  output logic          writeback_error,
+  output logic          lookup_hit,
+  output logic          lookup_miss,
+
+  // Header fills
+  output logic          hf_ar_valid,
+  input  logic          hf_ar_ready,
+  output logic [39:0]   hf_ar_addr,
+  output logic [2:0]    hf_ar_id,
+  input  logic          hf_r_valid,
+  input  logic [2:0]    hf_r_id,
+  input  logic [63:0]   hf_r_data,
+  input  logic [1:0]    hf_r_resp,
+
+  // Header write-backs
+  output logic          hw_aw_valid,
+  input  logic          hw_aw_ready,
+  output logic [39:0]   hw_aw_addr,
+  output logic          hw_w_valid,
+  input  logic          hw_w_ready,
+  output logic [63:0]   hw_w_data,
+  input  logic          hw_b_valid,
+  input  logic [1:0]    hw_b_resp
+);
+
+  localparam logic [2:0] OP_LOOKUP = 3'd0;
+  localparam logic [2:0] OP_REPLAY = 3'd1;
+  localparam logic [2:0] OP_FILL   = 3'd2;
+  localparam logic [2:0] OP_INSERT = 3'd3;
+  localparam logic [2:0] OP_SCAN   = 3'd4;
+
+  localparam logic [1:0] FLUSH_IDLE      = 2'd0;
+  localparam logic [1:0] FLUSH_WAIT_PEND = 2'd1;
+  localparam logic [1:0] FLUSH_SCAN      = 2'd2;
+  localparam logic [1:0] FLUSH_WAIT_B    = 2'd3;
+
+  // Invalidation after reset
+  logic       init_active;
+  logic [7:0] init_set;
+
+  // Lookup queue and insert register
+  logic [1:0]       queue_count;
+  logic [1:0][36:0] queue_addr;
+  logic [1:0][3:0]  queue_id;
+  logic             lk_take;
+  logic             queue_pop;
+  logic             queue_slot;
+  logic             insert_q_valid;
+  logic [36:0]      insert_q_addr;
+  logic [63:0]      insert_q_data;
+  logic             head_pending;
+
+  // Issue stage
+  logic        stage_block;
+  logic        insert_ok;
+  logic        fill_ok;
+  logic        scan_ok;
+  logic        read_request;
+  logic        insert_go;
+  logic        fill_go;
+  logic        replay_go;
+  logic        scan_go;
+  logic        lookup_go;
+  logic [1:0]  new_lookups;
+  logic        issue_valid;
+  logic [2:0]  issue_op;
+  logic [36:0] issue_addr;
+  logic [3:0]  issue_id;
+  logic [63:0] issue_data;
+  logic [7:0]  issue_set;
+
+  // Compare stage
+  logic        compare_valid;
+  logic [2:0]  compare_op;
+  logic [36:0] compare_addr;
+  logic [3:0]  compare_id;
+  logic [2:0]  compare_entry;
+  logic [63:0] compare_data;
+  logic        compare_error;
+  logic [7:0]  compare_set;
+
+  logic [3:0][31:0] tag_rdata;
+  logic [3:0][63:0] data_rdata;
+  logic [3:0]       way_valid;
+  logic [3:0]       way_dirty;
+  logic [3:0]       hit_vec;
+  logic             hit_any;
+  logic [1:0]       hit_way;
+  logic             invalid_any;
+  logic [1:0]       invalid_way;
+  logic             dirty_any;
+  logic [1:0]       dirty_way;
+  logic [2:0]       dirty_total;
+  logic [1:0]       lru_victim;
+  logic [1:0]       sel_way;
+
+  // Action stage
+  logic        action_valid;
+  logic [2:0]  action_op;
+  logic [36:0] action_addr;
+  logic [3:0]  action_id;
+  logic [2:0]  action_entry;
+  logic [63:0] action_data;
+  logic        action_error;
+  logic [7:0]  action_set;
+  logic        action_hit;
+  logic [1:0]  action_way;
+  logic        action_sel_valid;
+  logic        action_sel_dirty;
+  logic [28:0] action_sel_tag;
+  logic [63:0] action_sel_data;
+  logic        action_more;
+
+  logic        answer_hit;
+  logic        install;
+  logic        scan_clean;
+  logic        tag_write;
+  logic        push_victim;
+  logic        push_through;
+  logic        supersede;
+  logic [31:0] tag_wdata;
+
+  // Miss entries and write-back buffer
+  logic        ready_any;
+  logic [2:0]  ready_index;
+  logic        replay_any;
+  logic [2:0]  replay_index;
+  logic [3:0]  free_count;
+  logic [2:0]  pick_index;
+  logic [36:0] pick_addr;
+  logic [3:0]  pick_id;
+  logic [63:0] pick_data;
+  logic        pick_error;
+  logic        live_match;
+  logic [3:0]  live_id;
+  logic        wb_match;
+  logic [2:0]  wb_count;
+  logic [2:0]  wb_count_next;
+  logic        wb_pop;
+
+  // Flush
+  logic [1:0]  flush_state;
+  logic [7:0]  flush_mask;
+  logic [7:0]  scan_set;
+  logic [1:0]  scan_rest;
+  logic [2:0]  flush_wait;
+  logic        scan_step;
+
+  // SRAM pins
+  logic [3:0]  tag_ce;
+  logic [3:0]  tag_we;
+  logic [7:0]  tag_sram_addr;
+  logic [31:0] tag_sram_wdata;
+  logic [3:0]  data_ce;
+  logic [3:0]  data_we;
+  logic [7:0]  data_sram_addr;
+
+  // Invalidate one set a cycle after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_active <= 1'b1;
+      init_set <= 8'd0;
+    end else if (init_active) begin
+      init_set <= init_set + 8'd1;
+      if (init_set == 8'd255) begin
+        init_active <= 1'b0;
+      end
+    end
+  end
+
+  assign init_busy = init_active;
+
+  // Lookup queue
+  assign lk_ready = !rst && !init_active && queue_count != 2'd2;
+  assign lk_take = lk_valid && lk_ready;
+  assign queue_pop = issue_valid && issue_op == OP_LOOKUP;
+  assign queue_slot = queue_count[0] && !queue_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + {1'b0, lk_take} - {1'b0, queue_pop};
+    end
+    if (queue_pop) begin
+      queue_addr[0] <= queue_addr[1];
+      queue_id[0] <= queue_id[1];
+    end
+    if (lk_take) begin
+      queue_addr[queue_slot] <= lk_addr;
+      queue_id[queue_slot] <= lk_id;
+    end
+  end
+
+  // Insert register
+  assign ins_ready = !rst && !init_active && !insert_q_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_q_valid <= 1'b0;
+    end else if (ins_valid && ins_ready) begin
+      insert_q_valid <= 1'b1;
+    end else if (insert_go) begin
+      insert_q_valid <= 1'b0;
+    end
+    if (ins_valid && ins_ready) begin
+      insert_q_addr <= ins_addr;
+      insert_q_data <= ins_data;
+    end
+  end
+
+  // Hold a lookup whose region is taken but not installed
+  always_comb begin
+    head_pending = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (pend_valid[k] && pend_addr[k] == queue_addr[0]) begin
+        head_pending = 1'b1;
+      end
+    end
+  end
+
+  // Arbitrate the read port
+  assign stage_block = init_active
+                    || (compare_valid && (compare_op == OP_FILL || compare_op == OP_INSERT || compare_op == OP_SCAN))
+                    || (action_valid && (action_op == OP_FILL || action_op == OP_INSERT || action_op == OP_SCAN));
+  assign new_lookups = {1'b0, compare_valid && compare_op == OP_LOOKUP} + {1'b0, action_valid && action_op == OP_LOOKUP};
+
+  // Candidates in priority order, from registers only
+  assign insert_ok = insert_q_valid && wb_count <= 3'd2;
+  assign fill_ok = !insert_ok && ready_any && wb_count <= 3'd3;
+  assign scan_ok = flush_state == FLUSH_SCAN && wb_count <= 3'd3 && scan_rest == 2'd0;
+
+  assign insert_go = !stage_block && insert_ok;
+  assign fill_go = !stage_block && fill_ok;
+  assign replay_go = !stage_block && !insert_ok && !fill_ok && replay_any;
+  assign scan_go = !stage_block && !insert_ok && !fill_ok && !replay_any && scan_ok;
+  assign lookup_go = !stage_block && !insert_ok && !fill_ok && !replay_any && !scan_ok
+                  && queue_count != 2'd0 && !head_pending
+                  && !(insert_q_valid && insert_q_addr == queue_addr[0])
+                  && free_count > {2'd0, new_lookups};
+
+  assign pick_index = fill_ok ? ready_index : replay_index;
+  assign issue_valid = insert_go || fill_go || replay_go || scan_go || lookup_go;
+
+  // Take the read address from the candidates alone, to keep the stall terms off the macro pins.
+  // A candidate that then stalls wastes one read.
+  always_comb begin
+    issue_op = OP_LOOKUP;
+    issue_addr = queue_addr[0];
+    issue_id = queue_id[0];
+    issue_data = insert_q_data;
+    if (insert_ok) begin
+      issue_op = OP_INSERT;
+      issue_addr = insert_q_addr;
+    end else if (fill_ok) begin
+      issue_op = OP_FILL;
+      issue_addr = pick_addr;
+      issue_id = pick_id;
+      issue_data = pick_data;
+    end else if (replay_any) begin
+      issue_op = OP_REPLAY;
+      issue_addr = pick_addr;
+      issue_id = pick_id;
+    end else if (scan_ok) begin
+      issue_op = OP_SCAN;
+    end
+    issue_set = (issue_op == OP_SCAN) ? scan_set : issue_addr[7:0];
+  end
+
+  assign read_request = !init_active && (insert_ok || fill_ok || replay_any || scan_ok || queue_count != 2'd0);
+
+  // Compare stage registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= issue_valid;
+    end
+    if (issue_valid) begin
+      compare_op <= issue_op;
+      compare_addr <= issue_addr;
+      compare_id <= issue_id;
+      compare_entry <= pick_index;
+      compare_data <= issue_data;
+      compare_error <= fill_go && pick_error;
+      compare_set <= issue_set;
+    end
+  end
+
+  // Compare tags in the cycle after the read
+  always_comb begin
+    hit_any = 1'b0;
+    hit_way = 2'd0;
+    invalid_any = 1'b0;
+    invalid_way = 2'd0;
+    dirty_any = 1'b0;
+    dirty_way = 2'd0;
+    dirty_total = 3'd0;
+    for (int w = 3; w >= 0; w--) begin
+      way_valid[w] = tag_rdata[w][29];
+      way_dirty[w] = tag_rdata[w][29] && tag_rdata[w][30];
+      hit_vec[w] = way_valid[w] && tag_rdata[w][28:0] == compare_addr[36:8] && compare_op != OP_SCAN;
+      if (hit_vec[w]) begin
+        hit_any = 1'b1;
+        hit_way = 2'(w);
+      end
+      if (!way_valid[w]) begin
+        invalid_any = 1'b1;
+        invalid_way = 2'(w);
+      end
+      if (way_dirty[w]) begin
+        dirty_any = 1'b1;
+        dirty_way = 2'(w);
+      end
+      dirty_total = dirty_total + {2'd0, way_dirty[w]};
+    end
+  end
+
+  // Pick the dirty, hit or victim way
+  always_comb begin
+    if (compare_op == OP_SCAN) begin
+      sel_way = dirty_way;
+    end else if (hit_any) begin
+      sel_way = hit_way;
+    end else if (invalid_any) begin
+      sel_way = invalid_way;
+    end else begin
+      sel_way = lru_victim;
+    end
+  end
+
+  // Action stage registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      action_valid <= 1'b0;
+    end else begin
+      action_valid <= compare_valid;
+    end
+    if (compare_valid) begin
+      action_op <= compare_op;
+      action_addr <= compare_addr;
+      action_id <= compare_id;
+      action_entry <= compare_entry;
+      action_data <= compare_data;
+      action_error <= compare_error;
+      action_set <= compare_set;
+      action_hit <= hit_any;
+      action_way <= sel_way;
+      action_sel_valid <= (compare_op == OP_SCAN) ? dirty_any : way_valid[sel_way];
+      action_sel_dirty <= way_dirty[sel_way];
+      action_sel_tag <= tag_rdata[sel_way][28:0];
+      action_sel_data <= data_rdata[sel_way];
+      action_more <= dirty_total > 3'd1;
+    end
+  end
+
+  // Decide the action
+  assign answer_hit = action_valid && (action_op == OP_LOOKUP || action_op == OP_REPLAY) && action_hit;
+  assign install = action_valid && ((action_op == OP_FILL && !action_error) || action_op == OP_INSERT);
+  assign scan_clean = action_valid && action_op == OP_SCAN && action_sel_valid;
+  assign tag_write = install || scan_clean;
+  assign supersede = action_valid && action_op == OP_INSERT;
+  assign push_victim = (install && !action_hit && action_sel_valid && action_sel_dirty) || scan_clean;
+  assign push_through = supersede && flush_busy;
+
+  // Inserts during a flush are written through and stay clean
+  always_comb begin
+    tag_wdata = 32'd0;
+    tag_wdata[29] = 1'b1;
+    tag_wdata[30] = action_op == OP_INSERT && !flush_busy;
+    tag_wdata[28:0] = scan_clean ? action_sel_tag : action_addr[36:8];
+  end
+
+  // Answer the lookup
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lk_rsp_valid <= 1'b0;
+      lookup_hit <= 1'b0;
+      lookup_miss <= 1'b0;
+    end else begin
+      lk_rsp_valid <= answer_hit || (action_valid && action_op == OP_FILL) || (supersede && live_match);
+      lookup_hit <= action_valid && action_op == OP_LOOKUP && action_hit;
+      lookup_miss <= action_valid && action_op == OP_LOOKUP && !action_hit;
+    end
+    if (supersede) begin
+      lk_rsp_id <= live_id;
+      lk_rsp_data <= action_data;
+      lk_rsp_error <= 1'b0;
+    end else if (action_op == OP_FILL) begin
+      lk_rsp_id <= action_id;
+      lk_rsp_data <= action_error ? 64'd0 : action_data;
+      lk_rsp_error <= action_error;
+    end else begin
+      lk_rsp_id <= action_id;
+      lk_rsp_data <= action_sel_data;
+      lk_rsp_error <= 1'b0;
+    end
+  end
+
+  rfc_hc_lru u_lru (
+    .clk         (clk),
+    .read_set    (compare_set),
+    .victim      (lru_victim),
+    .touch_valid (answer_hit || install),
+    .touch_set   (action_set),
+    .touch_way   (action_way),
+    .clear_valid (init_active),
+    .clear_set   (init_set)
+  );
+
+  rfc_hc_miss u_miss (
+    .clk           (clk),
+    .rst           (rst),
+    .ready_any     (ready_any),
+    .ready_index   (ready_index),
+    .replay_any    (replay_any),
+    .replay_index  (replay_index),
+    .free_count    (free_count),
+    .pick_index    (pick_index),
+    .pick_addr     (pick_addr),
+    .pick_id       (pick_id),
+    .pick_data     (pick_data),
+    .pick_error    (pick_error),
+    .take_valid    (compare_valid && (compare_op == OP_FILL || compare_op == OP_REPLAY)),
+    .take_index    (compare_entry),
+    .taking_replay (compare_valid && compare_op == OP_REPLAY),
+    .compare_valid (compare_valid),
+    .compare_addr  (compare_addr),
+    .action_addr   (action_addr),
+    .live_match    (live_match),
+    .live_id       (live_id),
+    .alloc_valid   (action_valid && action_op == OP_LOOKUP && !action_hit),
+    .alloc_id      (action_id),
+    .resolve_valid (action_valid && action_op == OP_REPLAY && !action_hit),
+    .resolve_index (action_entry),
+    .wb_match      (wb_match),
+    .free_valid    ((action_valid && action_op == OP_REPLAY && action_hit) || (action_valid && action_op == OP_FILL)),
+    .free_index    (action_entry),
+    .supersede     (supersede),
+    .wb_pop        (wb_pop),
+    .ar_valid      (hf_ar_valid),
+    .ar_ready      (hf_ar_ready),
+    .ar_addr       (hf_ar_addr),
+    .ar_id         (hf_ar_id),
+    .r_valid       (hf_r_valid),
+    .r_id          (hf_r_id),
+    .r_data        (hf_r_data),
+    .r_resp        (hf_r_resp),
+    .read_error    (read_error)
+  );
+
+  rfc_hc_wbuf u_wbuf (
+    .clk             (clk),
+    .rst             (rst),
+    .push_victim     (push_victim),
+    .victim_addr     ({action_sel_tag, action_set}),
+    .victim_data     (action_sel_data),
+    .push_through    (push_through),
+    .through_addr    (action_addr),
+    .through_data    (action_data),
+    .match_valid     (compare_valid),
+    .match_addr      (compare_addr),
+    .match           (wb_match),
+    .count           (wb_count),
+    .pop             (wb_pop),
+    .aw_valid        (hw_aw_valid),
+    .aw_ready        (hw_aw_ready),
+    .aw_addr         (hw_aw_addr),
+    .w_valid         (hw_w_valid),
+    .w_ready         (hw_w_ready),
+    .w_data          (hw_w_data),
+    .b_valid         (hw_b_valid),
+    .b_resp          (hw_b_resp),
+    .writeback_error (writeback_error)
+  );
+
+  // Hold off the next scan step one more cycle, so that lookups still issue during a flush
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_rest <= 2'd0;
+    end else if (scan_go) begin
+      scan_rest <= 2'd3;
+    end else if (scan_rest != 2'd0) begin
+      scan_rest <= scan_rest - 2'd1;
+    end
+  end
+
+  // Flush sequence
+  assign scan_step = action_valid && action_op == OP_SCAN && !action_more;
+  assign wb_count_next = wb_count + {2'd0, push_victim} + {2'd0, push_through} - {2'd0, wb_pop};
+  assign flush_busy = flush_state != FLUSH_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_state <= FLUSH_IDLE;
+      flush_mask <= 8'd0;
+      scan_set <= 8'd0;
+      flush_wait <= 3'd0;
+      flush_done <= 1'b0;
+    end else begin
+      flush_done <= 1'b0;
+      case (flush_state)
+        FLUSH_IDLE: begin
+          if (flush_start) begin
+            flush_mask <= pend_valid;
+            flush_state <= FLUSH_WAIT_PEND;
+          end
+        end
+        FLUSH_WAIT_PEND: begin
+          flush_mask <= flush_mask & pend_valid;
+          if ((flush_mask & pend_valid) == 8'd0 && !insert_q_valid
+              && !(compare_valid && compare_op == OP_INSERT) && !(action_valid && action_op == OP_INSERT)) begin
+            flush_state <= FLUSH_SCAN;
+            scan_set <= 8'd0;
+          end
+        end
+        FLUSH_SCAN: begin
+          if (scan_step) begin
+            scan_set <= scan_set + 8'd1;
+            if (scan_set == 8'd255) begin
+              flush_state <= FLUSH_WAIT_B;
+              flush_wait <= wb_count_next;
+            end
+          end
+        end
+        default: begin
+          if (flush_wait == 3'd0) begin
+            flush_state <= FLUSH_IDLE;
+            flush_done <= 1'b1;
+          end else if (wb_pop) begin
+            flush_wait <= flush_wait - 3'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Macro pins
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      tag_ce[w] = init_active || (tag_write ? action_way == 2'(w) : read_request);
+      tag_we[w] = init_active || (tag_write && action_way == 2'(w));
+      data_ce[w] = install ? action_way == 2'(w) : (read_request && !tag_write);
+      data_we[w] = install && action_way == 2'(w);
+    end
+    if (init_active) begin
+      tag_sram_addr = init_set;
+    end else if (tag_write) begin
+      tag_sram_addr = action_set;
+    end else begin
+      tag_sram_addr = issue_set;
+    end
+    tag_sram_wdata = init_active ? 32'd0 : tag_wdata;
+    data_sram_addr = install ? action_set : issue_set;
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    rfc_ram_256x32 u_tag (
+      .clk   (clk),
+      .ce    (tag_ce[w]),
+      .we    (tag_we[w]),
+      .addr  (tag_sram_addr),
+      .wdata (tag_sram_wdata),
+      .rdata (tag_rdata[w])
+    );
+
+    rfc_ram_256x64 u_data (
+      .clk   (clk),
+      .ce    (data_ce[w]),
+      .we    (data_we[w]),
+      .addr  (data_sram_addr),
+      .wdata (action_data),
+      .rdata (data_rdata[w])
+    );
+  end
+
+endmodule
