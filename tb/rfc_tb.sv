@@ -1,0 +1,1638 @@
+// Kaduna-RFC top-level testbench
+
+`timescale 1ns/1ps
+
+module rfc_tb;
+
+  import rfc_tb_ref_pkg::*;
+  import rfc_tb_sb_pkg::*;
+
+  localparam int SMOOTH = 0;
+  localparam int NOISE = 1;
+  localparam int MIXED = 2;
+  localparam int FLAT = 3;
+  localparam int EXACT_640 = 4;
+  localparam int CODED_636 = 5;
+
+  // Clocks and resets
+  real period_ns = 0.8889;
+  realtime clk_high = 0.444;
+  realtime clk_low = 0.445;
+  logic clk = 0;
+  logic hclk = 0;
+  logic rst_n = 0;
+  logic div_sync = 0;
+  logic hrst_n;
+  logic scan_clk = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
+  logic checks_on = 0;
+
+  // Phase model, in which a root edge that samples div_sync loads phase 3
+  logic [1:0] tb_phase = 2'd0;
+  logic phase_known = 0;
+  logic rst_n_seen = 0;
+  bit sync_request = 0;
+  int sync_phase = -1;
+  logic [1:0] phase_next;
+  logic div2_edge;
+  logic div4_edge;
+  logic [1:0] div_phase;
+
+  // Ports
+  logic         comp_valid;
+  logic         comp_ready;
+  logic [159:0] comp_data;
+  logic         comp_plane;
+  logic         comp_sof;
+  logic [2:0]   comp_fb;
+  logic         fetch_req_valid;
+  logic         fetch_req_ready;
+  logic [13:0]  fetch_req_x;
+  logic [13:0]  fetch_req_y;
+  logic [4:0]   fetch_req_width;
+  logic [4:0]   fetch_req_height;
+  logic         fetch_req_plane;
+  logic [2:0]   fetch_req_fb;
+  logic [7:0]   fetch_req_tag;
+  logic         fetch_rsp_valid;
+  logic         fetch_rsp_ready;
+  logic [255:0] fetch_rsp_data;
+  logic         fetch_rsp_last;
+  logic [7:0]   fetch_rsp_tag;
+  logic         fetch_rsp_error;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [5:0]   axi_awid;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic [3:0]   axi_awcache;
+  logic [2:0]   axi_awprot;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [127:0] axi_wdata;
+  logic [15:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [5:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [5:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [5:0]   axi_rid;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_irq;
+
+  // Single slave, so the bus ready is its own
+  assign ahb_hready = ahb_hreadyout;
+
+  rfc dut (.*);
+
+  rfc_tb_axi_mem u_mem (.*);
+  rfc_tb_ahb u_ahb (.*);
+  rfc_tb_comp u_comp (.*);
+  rfc_tb_fetch u_fetch (.*);
+  rfc_tb_check u_check (.*);
+
+  // Root clock from +period_ns, rounded to whole picoseconds
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
+    clk_high = $floor(period_ns * 500.0) / 1000.0;
+    clk_low = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high;
+    forever begin
+      #(clk_low) clk = 1;
+      #(clk_high) clk = 0;
+    end
+  end
+
+  // AHB clock, started at an offset that keeps its phase against clk wandering
+  initial begin
+    #0.707;
+    forever begin
+      hclk = 1;
+      #1.25;
+      hclk = 0;
+      #1.25;
+    end
+  end
+
+  assign phase_next = div_sync ? 2'd3 : tb_phase + 2'd1;
+  assign div2_edge = phase_known && !phase_next[0];
+  assign div4_edge = phase_known && (phase_next == 2'd0);
+
+  always @(posedge clk) begin
+    clk_count <= clk_count + 1;
+    rst_n_seen <= rst_n;
+
+    // Follow the block's phase counter
+    if (div_sync) begin
+      if (checks_on && rst_n && rst_n_seen && phase_known && tb_phase != 2'd2) begin
+        error_expect[ERR_SYNC] = 1;
+        irq_event();
+      end
+      tb_phase <= 2'd3;
+      phase_known <= 1;
+    end else begin
+      tb_phase <= tb_phase + 2'd1;
+      if (!rst_n && rst_n_seen) phase_known <= 0;
+    end
+
+    // Pulse div_sync in a cycle of the requested phase
+    if (sync_request && (sync_phase < 0 || (phase_known && phase_next == 2'(sync_phase)))) begin
+      div_sync <= 1;
+      sync_request = 0;
+    end else begin
+      div_sync <= 0;
+    end
+  end
+
+  // Random numbers for the tests
+  int unsigned seed = 32'h9E37_79B9;
+
+  function automatic int unsigned random_word();
+    seed ^= seed << 13;
+    seed ^= seed >> 17;
+    seed ^= seed << 5;
+    return seed;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  int rows_pushed = 0;
+  int fetches_pushed = 0;
+  int next_tag = 0;
+  realtime run_limit_ns = 400000.0;
+
+  // Finish the run with its verdict
+  task automatic finish_run();
+    if (fail_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed in test=%s", fail_count, test_name);
+    $finish(0);
+  endtask
+
+  initial begin
+    #(run_limit_ns);
+    fail($sformatf("watchdog: run still going after %0.0f ns", run_limit_ns));
+    finish_run();
+  end
+
+  // Stop early once a run has clearly failed
+  always @(posedge clk) if (fail_count > 25) finish_run();
+
+  task automatic clk_wait(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic hclk_wait(input int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  // Drop rst_n and forget what the CLK side abandons
+  task automatic drop_rst();
+    rst_n = 0;
+    rst_low = 1;
+    rst_fall_time = $realtime;
+    clk_reset();
+    rows_pushed = comp_rows_taken;
+    fetches_pushed = fetch_total_done;
+  endtask
+
+  // Assert rst_n in the middle of the next cycle, or of the next cycle of a given phase
+  task automatic assert_rst();
+    @(posedge clk);
+    #(clk_high / 2.0);
+    drop_rst();
+  endtask
+
+  task automatic assert_rst_in_phase(input logic [1:0] target);
+    do begin
+      @(posedge clk);
+      #(clk_high / 2.0);
+    end while (tb_phase != target);
+    drop_rst();
+  endtask
+
+  task automatic release_rst();
+    @(posedge clk);
+    #(clk_high / 2.0);
+    rst_n = 1;
+    rst_low = 0;
+    rst_rise_time = $realtime;
+  endtask
+
+  // Hold rst_n for the given rising edges with a div_sync pulse inside, as the clock controller does
+  task automatic pulse_rst(input int cycles, input int sync_at);
+    assert_rst();
+    clk_wait(sync_at);
+    sync_phase = -1;
+    sync_request = 1;
+    clk_wait(cycles - sync_at - 1);
+    release_rst();
+  endtask
+
+  // Run an AHB transfer, whose resp is 0 for OKAY, 1 for ERROR and 2 when hrst_n cut it
+  task automatic ahb_run(input ahb_request_t request, output logic [31:0] rdata, output int resp);
+    int target;
+    target = ahb_done + ahb_queue.size() + 1;
+    ahb_queue.push_back(request);
+    while (ahb_done < target) @(posedge hclk);
+    rdata = ahb_rdata;
+    resp = ahb_resp;
+  endtask
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [2:0] size, output logic [31:0] rdata, output int resp);
+    ahb_run('{write: write, addr: address, data: data, size: size, response: 2, check_data: 0, expected: '0, label: ""},
+            rdata, resp);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    int resp;
+    ahb_run('{write: 1, addr: address, data: data, size: 3'b010, response: -1, check_data: 0, expected: '0, label: ""},
+            rdata, resp);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    int resp;
+    ahb_run('{write: 0, addr: address, data: '0, size: 3'b010, response: -1, check_data: 0, expected: '0, label: ""},
+            data, resp);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    int resp;
+    ahb_run('{write: 0, addr: address, data: '0, size: 3'b010, response: -1, check_data: 1, expected: expected,
+              label: name}, data, resp);
+  endtask
+
+  // Reset values of every register that rst_n clears
+  task automatic check_reset_values_body();
+    reg_expect(REG_CTRL, 32'h0, "CTRL after reset");
+    reg_expect(REG_FLUSH, 32'h0, "FLUSH after reset");
+    reg_expect(REG_ERROR, 32'h0, "ERROR after reset");
+    reg_expect(REG_IRQ_EN, 32'h0, "IRQ_EN after reset");
+    reg_expect(REG_FB_WERR, 32'h0, "FB_WERR after reset");
+    reg_expect(REG_FRAME, 32'h0, "FRAME after reset");
+    reg_expect(REG_CHROMA_HDR, 32'h0, "CHROMA_HDR after reset");
+    reg_expect(REG_CHROMA_PAY, 32'h0, "CHROMA_PAY after reset");
+    reg_expect(REG_HDR_BASE0, 32'h0, "HDR_BASE0 after reset");
+    reg_expect(REG_PAY_BASE0 + 12'h01C, 32'h0, "PAY_BASE7 after reset");
+    reg_expect(REG_CNT_REGIONS, 32'h0, "CNT_REGIONS after reset");
+    reg_expect(REG_CNT_FETCHES, 32'h0, "CNT_FETCHES after reset");
+    reg_expect(REG_CNT_HITS, 32'h0, "CNT_HITS after reset");
+    reg_expect(REG_CNT_MISSES, 32'h0, "CNT_MISSES after reset");
+  endtask
+
+  function automatic logic [27:0] hdr_base_value(input int fb);
+    return 28'h100 + 28'(16 * fb);
+  endfunction
+
+  function automatic logic [27:0] pay_base_value(input int fb);
+    return 28'h800 + 28'(256 * fb);
+  endfunction
+
+  // Program the frame, the bases of the listed frame buffers and the enables
+  task automatic configure_body(input int width, input int height, input int chroma_header, input int chroma_payload,
+                           input logic [7:0] fb_mask, input logic [3:0] irq_enable);
+    reg_write(REG_FRAME, {6'd0, 10'(height), 6'd0, 10'(width)});
+    reg_write(REG_CHROMA_HDR, 32'(chroma_header));
+    reg_write(REG_CHROMA_PAY, 32'(chroma_payload));
+    for (int n = 0; n < 8; n++) begin
+      if (fb_mask[n]) begin
+        reg_write(REG_HDR_BASE0 + 12'(4 * n), 32'(hdr_base_value(n)));
+        reg_write(REG_PAY_BASE0 + 12'(4 * n), 32'(pay_base_value(n)));
+      end
+    end
+    reg_write(REG_IRQ_EN, 32'(irq_enable));
+    reg_write(REG_CTRL, 32'h3);
+  endtask
+
+  // Both resets from the start, at their minimum lengths
+  task automatic start_up();
+    note("both resets from time 0");
+    clk_wait(8);
+    sync_phase = -1;
+    sync_request = 1;
+    clk_wait(12);
+    checks_on = 1;
+    clk_wait(11);
+    hreset_hold = 0;
+    release_rst();
+    while (!hrst_n) @(posedge hclk);
+    hclk_wait(8);
+  endtask
+
+  task automatic wait_init_body();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 200);
+    if (status[0]) fail("STATUS.INIT still set after 200 polls");
+  endtask
+
+  // Region contents
+  function automatic unit_t unit_from_residuals(input int residual [4][16]);
+    unit_t unit;
+    int above;
+    int sum;
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 4; r++) begin
+      sum = 0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 16; i++) begin
+        above = (r == 0) ? 512 : int'(unit_sample(unit, r - 1, i));
+        sum += residual[r][i];
+        unit[10 * (16 * r + i) +: 10] = 10'((above + sum) & 1023);
+      end
+    end
+    return unit;
+  endfunction
+
+  function automatic unit_t make_unit(input int style, input int fb, input int plane, input int rx,
+                                      input int ry, input int index);
+    unit_t unit;
+    int residual [4][16];
+    int column;
+    int row;
+    int value;
+    int level;
+    level = random_range(0, 1023);
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 4; r++) begin
+      for (int i = 0; i < 16; i++) begin
+        column = 16 * rx + i;
+        row = 16 * ry + 4 * index + r;
+        case (style)
+          SMOOTH: value = 200 + 3 * column + 2 * row + ((column * row) >> 6) + 37 * fb + 101 * plane;
+          NOISE: value = int'(random_word());
+          MIXED: value = 300 + 5 * column - 3 * row + 64 * fb + int'(random_word() % (1 << (random_word() % 7)));
+          FLAT: value = level;
+          default: value = 0;
+        endcase
+        unit[10 * (16 * r + i) +: 10] = 10'(value & 1023);
+        residual[r][i] = random_range(-256, 255);
+        if (i % 4 == 0) residual[r][i] = (random_word() % 2 == 1) ? 200 : -200;
+        if (style == CODED_636 && r == 0 && i < 4) residual[r][i] = (i == 0) ? 100 : random_range(-128, 127);
+      end
+    end
+    if (style == EXACT_640 || style == CODED_636) unit = unit_from_residuals(residual);
+    return unit;
+  endfunction
+
+  task automatic make_region(input int style, input int fb, input int plane, input int rx, input int ry,
+                             output unit_t units [4]);
+    int kind;
+    for (int k = 0; k < 4; k++) begin
+      kind = style;
+      if (style < 0) kind = random_range(0, 3);
+      units[k] = make_unit(kind, fb, plane, rx, ry, k);
+    end
+  endtask
+
+  // Queue the 16 rows of one region on the compressor port
+  task automatic compress_region(input int fb, input int plane, input unit_t units [4], input bit sof);
+    row_request_t request;
+    for (int r = 0; r < 16; r++) begin
+      request.data = units[r / 4][160 * (r % 4) +: 160];
+      request.plane = plane[0];
+      request.sof = sof && (r == 0);
+      request.fb = 3'(fb);
+      comp_queue.push_back(request);
+      rows_pushed++;
+    end
+  endtask
+
+  task automatic compress_frame_body(input int fb, input int plane, input int style);
+    unit_t units [4];
+    for (int ry = 0; ry < plane_region_rows(frame_height, plane); ry++) begin
+      for (int rx = 0; rx < frame_width; rx++) begin
+        make_region(style, fb, plane, rx, ry, units);
+        compress_region(fb, plane, units, rx == 0 && ry == 0);
+      end
+    end
+  endtask
+
+  // Store a frame in memory as if written earlier, payloads from the given pointer
+  task automatic preload_frame_body(input int fb, input int plane, input int style, input int pointer);
+    unit_t units [4];
+    logic [36:0] key;
+    for (int ry = 0; ry < plane_region_rows(frame_height, plane); ry++) begin
+      for (int rx = 0; rx < frame_width; rx++) begin
+        make_region(style, fb, plane, rx, ry, units);
+        preload_region(fb, plane, rx, ry, pointer, units);
+        key = region_key(fb, plane, rx, ry);
+        pointer += regions[key].beats;
+      end
+    end
+  endtask
+
+  task automatic fetch_block(input int x, input int y, input int width, input int height, input int plane,
+                             input int fb);
+    fetch_queue.push_back('{x: x, y: y, width: width, height: height, plane: plane, fb: fb, tag: next_tag});
+    next_tag = (next_tag * 37 + 11) & 255;
+    fetches_pushed++;
+  endtask
+
+  task automatic random_fetch(input int fb, input int margin);
+    int plane;
+    int width_samples;
+    int height_samples;
+    plane = random_range(0, 1);
+    width_samples = plane_width(frame_width);
+    height_samples = plane_height(frame_height, plane);
+    fetch_block(random_range(-margin - 22, width_samples + margin), random_range(-margin - 22, height_samples + margin),
+                random_range(1, 23), random_range(1, 23), plane, fb);
+  endtask
+
+  // Waits, each failing the run when it runs out
+  task automatic wait_rows(input int limit);
+    int cycles;
+    cycles = 0;
+    while (comp_rows_taken < rows_pushed && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (comp_rows_taken < rows_pushed)
+      fail($sformatf("compressor port took %0d of %0d rows in %0d cycles", comp_rows_taken, rows_pushed, limit));
+  endtask
+
+  task automatic wait_fetches(input int limit);
+    int cycles;
+    cycles = 0;
+    while (fetch_total_done < fetches_pushed && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (fetch_total_done < fetches_pushed)
+      fail($sformatf("%0d of %0d fetches answered in %0d cycles", fetch_total_done, fetches_pushed, limit));
+  endtask
+
+  task automatic wait_installed_body(input int count);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_CNT_REGIONS, data);
+      polls++;
+    end while (int'(data) < count && polls < 300);
+    if (int'(data) < count) fail($sformatf("CNT_REGIONS is %0d, expected %0d headers installed", data, count));
+  endtask
+
+  // Flush and wait for FLUSH to read 0
+  task automatic flush_body();
+    logic [31:0] data;
+    int polls;
+    if (irq_enable_expect[ERR_FLUSH_DONE]) irq_unknown = 1;
+    reg_write(REG_FLUSH, 32'h1);
+    polls = 0;
+    do begin
+      reg_read(REG_FLUSH, data);
+      polls++;
+    end while (data[0] && polls < 400);
+    if (data[0]) fail("FLUSH still reads 1 after 400 polls");
+    error_expect[ERR_FLUSH_DONE] = 1;
+    irq_unknown = 0;
+    irq_event();
+  endtask
+
+  // Every region taken in full before the given cycle has its header in memory
+  function automatic void check_headers_body(input longint limit_cycle, input string when);
+    logic [36:0] key;
+    int checked;
+    checked = 0;
+    if (regions.first(key)) begin
+      do begin
+        if (regions[key].complete && !regions[key].failed && !regions[key].unknown &&
+            regions[key].epoch == reset_epoch && regions[key].taken_cycle < limit_cycle) begin
+          checked++;
+          if (memory_header(key) != regions[key].header)
+            fail($sformatf("%s: header at %h is %h, expected %h (fb %0d plane %0d region %0d,%0d)", when,
+                           {key, 3'b000}, memory_header(key), regions[key].header, regions[key].fb,
+                           regions[key].plane, regions[key].rx, regions[key].ry));
+        end
+      end while (regions.next(key));
+    end
+    note($sformatf("%s: %0d headers checked in memory", when, checked));
+  endfunction
+
+  // Counters against the traffic seen since the last reset
+  task automatic check_counters_body();
+    logic [31:0] hits;
+    logic [31:0] misses;
+    reg_expect(REG_CNT_REGIONS, 32'(regions_installed), "CNT_REGIONS");
+    reg_expect(REG_CNT_FETCHES, 32'(fetches_completed), "CNT_FETCHES");
+    reg_read(REG_CNT_HITS, hits);
+    reg_read(REG_CNT_MISSES, misses);
+    if (hits + misses < 32'(lookups_expected) || hits + misses > 32'(lookups_expected + lookups_optional))
+      fail($sformatf("CNT_HITS %0d + CNT_MISSES %0d, expected %0d lookups and up to %0d more", hits, misses,
+                     lookups_expected, lookups_optional));
+    note($sformatf("%0d regions, %0d fetches, %0d hits, %0d misses", regions_installed, fetches_completed, hits, misses));
+  endtask
+
+  task automatic check_idle_body();
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[3:0] != 4'b1100) fail($sformatf("STATUS %h when idle, expected INIT 0 FLUSH 0 COMP_IDLE 1 FETCH_IDLE 1", status));
+  endtask
+
+  // Decode rate over the fetches after the warm-up
+  function automatic real decode_rate(input int first, input int warm, output real bubbles, output real bound);
+    longint cycles;
+    longint samples;
+    longint beats;
+    longint bound_cycles;
+    int last;
+    last = done_units.size() - 1;
+    samples = 0;
+    beats = 0;
+    bound_cycles = 0;
+    for (int k = first + warm; k <= last; k++) begin
+      samples += 64 * done_units[k];
+      beats += done_beats[k];
+      bound_cycles += done_bound[k];
+    end
+    cycles = done_div2[last] - done_div2[first + warm - 1];
+    bubbles = real'(cycles - beats) / real'(last - first - warm + 1);
+    bound = real'(samples) / real'(bound_cycles);
+    return real'(samples) / real'(cycles);
+  endfunction
+
+  // Heavy steps run in one executor process, so that each is built once
+  localparam int JOB_CONFIGURE = 0;
+  localparam int JOB_WAIT_INIT = 1;
+  localparam int JOB_COMPRESS_FRAME = 2;
+  localparam int JOB_PRELOAD_FRAME = 3;
+  localparam int JOB_COMPRESS_REGION = 4;
+  localparam int JOB_WAIT_INSTALLED = 5;
+  localparam int JOB_FLUSH = 6;
+  localparam int JOB_CHECK_HEADERS = 7;
+  localparam int JOB_CHECK_COUNTERS = 8;
+  localparam int JOB_CHECK_IDLE = 9;
+  localparam int JOB_CHECK_RESET = 10;
+
+  typedef struct {
+    int kind;
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    int f;
+    int styles [4];
+    longint limit;
+    string label;
+  } job_t;
+
+  job_t jobs [$];
+  int jobs_done = 0;
+
+  task automatic run_job(input job_t job);
+    int target;
+    target = jobs_done + jobs.size() + 1;
+    jobs.push_back(job);
+    while (jobs_done < target) @(posedge clk);
+  endtask
+
+  function automatic job_t new_job(input int kind, input int a = 0, input int b = 0, input int c = 0, input int d = 0,
+                                   input int e = 0, input int f = 0);
+    job_t job;
+    job.kind = kind;
+    job.a = a;
+    job.b = b;
+    job.c = c;
+    job.d = d;
+    job.e = e;
+    job.f = f;
+    job.styles = '{0, 0, 0, 0};
+    job.limit = 0;
+    job.label = "";
+    return job;
+  endfunction
+
+  // Compress one region whose units have the given styles
+  task automatic compress_region_body(input int fb, input int plane, input int rx, input int ry, input int styles [4],
+                                      input bit sof);
+    unit_t units [4];
+    code_t code;
+    for (int k = 0; k < 4; k++) begin
+      units[k] = make_unit(styles[k] < 0 ? random_range(0, 3) : styles[k], fb, plane, rx, ry, k);
+      code = code_unit(units[k]);
+      if (styles[k] == EXACT_640 && (code.len != 10'd640 || code.bits != units[k]))
+        fail("bench generator: the 640-bit unit is not stored raw");
+      if (styles[k] == CODED_636 && code.len != 10'd636)
+        fail($sformatf("bench generator: the 636-bit unit codes to %0d bits", code.len));
+    end
+    compress_region(fb, plane, units, sof);
+  endtask
+
+  initial begin
+    job_t job;
+    forever begin
+      while (jobs.size() == 0) @(posedge clk);
+      job = jobs.pop_front();
+      case (job.kind)
+        JOB_CONFIGURE: configure_body(job.a, job.b, job.c, job.d, 8'(job.e), 4'(job.f));
+        JOB_WAIT_INIT: wait_init_body();
+        JOB_COMPRESS_FRAME: compress_frame_body(job.a, job.b, job.c);
+        JOB_PRELOAD_FRAME: preload_frame_body(job.a, job.b, job.c, job.d);
+        JOB_COMPRESS_REGION: compress_region_body(job.a, job.b, job.c, job.d, job.styles, job.e != 0);
+        JOB_WAIT_INSTALLED: wait_installed_body(job.a);
+        JOB_FLUSH: flush_body();
+        JOB_CHECK_HEADERS: check_headers_body(job.limit, job.label);
+        JOB_CHECK_COUNTERS: check_counters_body();
+        JOB_CHECK_IDLE: check_idle_body();
+        JOB_CHECK_RESET: check_reset_values_body();
+        default: fail($sformatf("no job of kind %0d", job.kind));
+      endcase
+      jobs_done++;
+    end
+  end
+
+  task automatic configure(input int width, input int height, input int chroma_header, input int chroma_payload,
+                           input logic [7:0] fb_mask, input logic [3:0] irq_enable);
+    run_job(new_job(JOB_CONFIGURE, width, height, chroma_header, chroma_payload, int'(fb_mask), int'(irq_enable)));
+  endtask
+
+  task automatic wait_init();
+    run_job(new_job(JOB_WAIT_INIT));
+  endtask
+
+  task automatic compress_frame(input int fb, input int plane, input int style);
+    run_job(new_job(JOB_COMPRESS_FRAME, fb, plane, style));
+  endtask
+
+  task automatic preload_frame(input int fb, input int plane, input int style, input int pointer);
+    run_job(new_job(JOB_PRELOAD_FRAME, fb, plane, style, pointer));
+  endtask
+
+  task automatic compress_styled(input int fb, input int plane, input int rx, input int ry, input int style0,
+                                 input int style1, input int style2, input int style3, input bit sof);
+    job_t job;
+    job = new_job(JOB_COMPRESS_REGION, fb, plane, rx, ry, int'(sof));
+    job.styles = '{style0, style1, style2, style3};
+    run_job(job);
+  endtask
+
+  task automatic compress_one(input int fb, input int plane, input int rx, input int ry, input int style, input bit sof);
+    compress_styled(fb, plane, rx, ry, style, style, style, style, sof);
+  endtask
+
+  task automatic wait_installed(input int count);
+    run_job(new_job(JOB_WAIT_INSTALLED, count));
+  endtask
+
+  task automatic flush();
+    run_job(new_job(JOB_FLUSH));
+  endtask
+
+  task automatic check_headers(input longint limit_cycle, input string when);
+    job_t job;
+    job = new_job(JOB_CHECK_HEADERS);
+    job.limit = limit_cycle;
+    job.label = when;
+    run_job(job);
+  endtask
+
+  task automatic check_counters();
+    run_job(new_job(JOB_CHECK_COUNTERS));
+  endtask
+
+  task automatic check_idle();
+    run_job(new_job(JOB_CHECK_IDLE));
+  endtask
+
+  task automatic check_reset_values();
+    run_job(new_job(JOB_CHECK_RESET));
+  endtask
+
+  // Sustained throughput on header hits
+  task automatic test_workload();
+    int first;
+    int rows_before;
+    longint valid_before;
+    real rate;
+    real bubbles;
+    real bound;
+    axi_latency_min = 20;
+    axi_latency_max = 20;
+    start_up();
+    configure(8, 4, 64, 32'h4000, 8'h01, 4'h0);
+    wait_init();
+
+    note("compressing a smooth 128x64 luma frame with comp_valid held");
+    rows_before = comp_rows_taken;
+    valid_before = comp_valid_cycles;
+    compress_frame(0, 0, SMOOTH);
+    wait_rows(20000);
+    rate = 16.0 * real'(comp_rows_taken - rows_before) / real'(comp_valid_cycles - valid_before);
+    $display("FIGURE compress_samples_per_cycle %0.2f", rate);
+    wait_installed(32);
+
+    note("fetching 64 blocks of 16x16 back to back");
+    first = done_units.size();
+    for (int k = 0; k < 64; k++) fetch_block(random_range(0, 112), random_range(0, 48), 16, 16, 0, 0);
+    wait_fetches(40000);
+    if (done_units.size() - first == 64) begin
+      rate = decode_rate(first, 8, bubbles, bound);
+      $display("FIGURE decode_samples_per_cycle %0.2f", rate);
+      $display("FIGURE decode_bubbles_per_fetch %0.2f", bubbles);
+    end
+    check_counters();
+    check_idle();
+  endtask
+
+  // Random compression and fetch traffic against a busy memory
+  task automatic test_random();
+    axi_latency_min = 1;
+    axi_latency_max = 40;
+    axi_shuffle = 1;
+    axi_aw_ready_pct = 70;
+    axi_w_ready_pct = 60;
+    axi_ar_ready_pct = 70;
+    rsp_ready_pct = 70;
+    comp_gap_pct = 30;
+    fetch_gap_pct = 30;
+    start_up();
+    configure(6, 4, 64, 32'h4000, 8'h07, 4'h0);
+    preload_frame(1, 0, -1, 0);
+    preload_frame(1, 1, -1, 32'h4000);
+    preload_frame(2, 0, -1, 0);
+    wait_init();
+
+    note("compressing frame buffer 0 while fetching from both");
+    fork
+      begin
+        int luma;
+        int chroma;
+        int plane;
+        int index;
+        luma = 0;
+        chroma = 0;
+        for (int n = 0; n < 36; n++) begin
+          plane = (chroma < 12 && (luma >= 24 || n % 3 == 2)) ? 1 : 0;
+          index = plane ? chroma : luma;
+          if (plane) chroma++;
+          else luma++;
+          compress_one(0, plane, index % 6, index / 6, -1, index == 0);
+          while (rows_pushed - comp_rows_taken > 24) clk_wait(4);
+        end
+      end
+      begin
+        int x;
+        int y;
+        int width;
+        int height;
+        int plane;
+        bit found;
+        for (int k = 0; k < 70; k++) begin
+          found = 0;
+          if (random_range(0, 9) < 4) begin
+            for (int attempt = 0; attempt < 10 && !found; attempt++) begin
+              plane = random_range(0, 1);
+              width = random_range(1, 23);
+              height = random_range(1, 23);
+              x = random_range(-30, 96);
+              y = random_range(-30, plane ? 32 : 64);
+              found = block_settled(x, y, width, height, plane, 0);
+            end
+          end
+          if (found) fetch_block(x, y, width, height, plane, 0);
+          else random_fetch(1, 8);
+          while (fetches_pushed - fetch_total_done > 6) clk_wait(8);
+          clk_wait(random_range(0, 40));
+        end
+      end
+    join
+    wait_rows(40000);
+    wait_fetches(40000);
+
+    note("back-to-back fetches over nine regions each, missing in the cache, with slow memory");
+    axi_latency_min = 30;
+    axi_latency_max = 90;
+    for (int k = 0; k < 16; k++)
+      fetch_block(16 * random_range(0, 4) - 3 + random_range(0, 6), 16 * random_range(0, 2) - 3 + random_range(0, 6),
+                  23, 23, 0, 2);
+    wait_fetches(40000);
+    axi_latency_min = 1;
+    axi_latency_max = 40;
+
+    flush();
+    check_headers(clk_count, "after flush");
+    check_counters();
+    check_idle();
+  endtask
+
+  // Bus errors on each kind of transfer, and the sticky FB_WERR
+  task automatic test_errors();
+    logic [36:0] key;
+    logic [63:0] header;
+    logic [35:0] beat;
+    axi_latency_min = 2;
+    axi_latency_max = 12;
+    axi_shuffle = 1;
+    start_up();
+    configure(4, 2, 64, 32'h4000, 8'h0F, 4'hF);
+    preload_frame(1, 0, -1, 0);
+    wait_init();
+
+    note("SLVERR on a header fill");
+    key = region_key(1, 0, 1, 0);
+    read_error[key[36:1]] = RESP_SLVERR;
+    fetch_block(16, 0, 16, 16, 0, 1);
+    fetch_block(40, 3, 8, 9, 0, 1);
+    wait_fetches(8000);
+    reg_expect(REG_ERROR, 32'h1, "ERROR after a failed fill");
+    read_error.delete();
+    reg_write(REG_ERROR, 32'h1);
+    reg_expect(REG_ERROR, 32'h0, "ERROR after clearing RERR");
+
+    note("DECERR on a payload read");
+    key = region_key(1, 0, 2, 1);
+    header = memory_header(key);
+    beat = payload_address(pay_base[1], int'(header[23:0]) + unit_beats(header_len(header, 0))) >> 4;
+    read_error[beat] = RESP_DECERR;
+    fetch_block(32, 20, 16, 4, 0, 1);
+    fetch_block(32, 16, 16, 4, 0, 1);
+    fetch_block(30, 10, 23, 23, 0, 1);
+    wait_fetches(8000);
+    reg_expect(REG_ERROR, 32'h1, "ERROR after a failed payload read");
+    read_error.delete();
+    reg_write(REG_ERROR, 32'h1);
+
+    note("SLVERR on a payload write");
+    write_error[payload_address(pay_base[0], 0) >> 4] = RESP_SLVERR;
+    compress_one(0, 0, 0, 0, MIXED, 1);
+    compress_one(0, 0, 1, 0, MIXED, 0);
+    wait_rows(4000);
+    wait_installed(1);
+    clk_wait(200);
+    reg_expect(REG_CNT_REGIONS, 32'h1, "CNT_REGIONS with one payload write failed");
+    reg_expect(REG_FB_WERR, 32'h01, "FB_WERR after a failed payload write");
+    reg_expect(REG_ERROR, 32'h2, "ERROR after a failed payload write");
+    fetch_block(16, 0, 16, 16, 0, 0);
+    fetch_block(0, 0, 16, 16, 0, 1);
+    wait_fetches(8000);
+    clk_wait(300);
+    reg_write(REG_FB_WERR, 32'h0);
+    reg_expect(REG_FB_WERR, 32'h01, "FB_WERR stays set");
+    fetch_block(20, 2, 9, 9, 0, 0);
+    wait_fetches(8000);
+    reg_write(REG_FB_WERR, 32'h01);
+    reg_expect(REG_FB_WERR, 32'h00, "FB_WERR after clearing");
+    reg_write(REG_ERROR, 32'h2);
+    fetch_block(16, 0, 16, 16, 0, 0);
+    fetch_block(0, 0, 16, 16, 0, 0);
+    wait_fetches(8000);
+    write_error.delete();
+
+    note("SLVERR on a header write-back");
+    compress_one(2, 0, 0, 0, MIXED, 1);
+    wait_rows(4000);
+    wait_installed(2);
+    key = region_key(2, 0, 0, 0);
+    write_error[key[36:1]] = RESP_SLVERR;
+    flush();
+    reg_expect(REG_FB_WERR, 32'hFF, "FB_WERR after a failed write-back");
+    reg_expect(REG_ERROR, 32'hA, "ERROR after a failed write-back and its flush");
+    fetch_block(4, 4, 12, 12, 0, 1);
+    wait_fetches(8000);
+    write_error.delete();
+    reg_write(REG_FB_WERR, 32'hFF);
+    reg_write(REG_ERROR, 32'hF);
+    fetch_block(4, 4, 12, 12, 0, 1);
+
+    note("fetch of a header that was never written");
+    fetch_block(0, 0, 8, 8, 0, 3);
+    wait_fetches(8000);
+    reg_expect(REG_ERROR, 32'h0, "ERROR after a fetch of an unwritten header");
+    check_counters();
+  endtask
+
+  // rst_n alone in mid-traffic, at its minimum length, with ports opening straight after init
+  task automatic test_reset_clk();
+    logic [31:0] data;
+    longint released;
+    axi_latency_min = 1;
+    axi_latency_max = 30;
+    axi_shuffle = 1;
+    axi_aw_ready_pct = 80;
+    axi_w_ready_pct = 80;
+    axi_ar_ready_pct = 80;
+    start_up();
+    configure(4, 2, 64, 32'h4000, 8'h07, 4'h0);
+    preload_frame(1, 0, -1, 0);
+    preload_frame(1, 1, -1, 32'h4000);
+    wait_init();
+
+    compress_frame(0, 0, MIXED);
+    for (int k = 0; k < 24; k++) random_fetch(1, 4);
+    clk_wait(500);
+    note("rst_n alone for 32 cycles in mid-traffic, AHB read inside it");
+    fork
+      pulse_rst(32, 10);
+      begin
+        clk_wait(16);
+        reg_read(REG_CTRL, data);
+      end
+    join
+    released = clk_count;
+
+    // Requests wait at the ports while the registers are set again
+    hclk_wait(9);
+    reg_write(REG_FRAME, {6'd0, 10'd2, 6'd0, 10'd4});
+    for (int k = 0; k < 6; k++) random_fetch(1, 4);
+    reg_write(REG_HDR_BASE0 + 12'h004, 32'(hdr_base_value(1)));
+    reg_write(REG_PAY_BASE0 + 12'h004, 32'(pay_base_value(1)));
+    reg_write(REG_HDR_BASE0 + 12'h008, 32'(hdr_base_value(2)));
+    reg_write(REG_PAY_BASE0 + 12'h008, 32'(pay_base_value(2)));
+    compress_frame(2, 0, SMOOTH);
+    reg_write(REG_CHROMA_PAY, 32'h4000);
+    reg_write(REG_CHROMA_HDR, 32'd64);
+    reg_write(REG_CTRL, 32'h3);
+    note($sformatf("enables written %0d cycles after rst_n rose", clk_count - released));
+    wait_rows(20000);
+    wait_fetches(20000);
+
+    note("rst_n for 100 cycles in mid-traffic, then the reset values");
+    for (int k = 0; k < 24; k++) random_fetch(1, 4);
+    compress_frame(2, 0, NOISE);
+    clk_wait(700);
+    pulse_rst(100, 40);
+    hclk_wait(9);
+    reg_read(REG_STATUS, data);
+    if (!data[0]) fail($sformatf("STATUS %h right after rst_n, INIT expected", data));
+    check_reset_values();
+    configure(4, 2, 64, 32'h4000, 8'h07, 4'h0);
+    wait_init();
+    for (int k = 0; k < 16; k++) random_fetch(1, 4);
+    compress_frame(2, 1, MIXED);
+    wait_rows(20000);
+    wait_fetches(20000);
+    flush();
+    check_headers(clk_count, "after flush");
+    check_counters();
+    check_idle();
+  endtask
+
+  // hrst_n alone in mid-traffic and in each cycle of a register access
+  task automatic test_reset_hclk();
+    logic [31:0] data;
+    int resp;
+    int write_length;
+    int read_length;
+    int resets_before;
+    logic [3:0] value;
+    logic [3:0] previous;
+    axi_latency_min = 1;
+    axi_latency_max = 20;
+    axi_shuffle = 1;
+    start_up();
+    configure(4, 2, 64, 32'h4000, 8'h03, 4'h0);
+    preload_frame(1, 0, -1, 0);
+    wait_init();
+
+    fork
+      begin
+        compress_frame(0, 0, MIXED);
+        compress_frame(0, 1, MIXED);
+        for (int k = 0; k < 30; k++) begin
+          random_fetch(1, 4);
+          clk_wait(random_range(20, 120));
+        end
+      end
+      begin
+        reg_write(REG_IRQ_EN, 32'h0);
+        write_length = ahb_cycles;
+        reg_read(REG_FRAME, data);
+        read_length = ahb_cycles;
+        note($sformatf("a register write takes %0d hclk cycles and a read %0d", write_length, read_length));
+
+        note("hrst_n alone with no access in flight");
+        hreset_now = 1;
+        ahb_access(0, REG_FRAME, 32'h0, 3'b010, data, resp);
+        if (resp != 0 || data != {6'd0, 10'd2, 6'd0, 10'd4})
+          fail($sformatf("first access after hrst_n: response %0d data %h", resp, data));
+
+        note("hrst_n in each cycle of a write and of a read");
+        for (int k = 0; k < write_length + read_length; k++) begin
+          resets_before = hresets_done;
+          if (k < write_length) begin
+            // Cut a write, then read in the first cycle after the reset
+            hreset_at = k;
+            previous = irq_enable_expect;
+            value = 4'(k % 15 + 1);
+            ahb_access(1, REG_IRQ_EN, 32'(value), 3'b010, data, resp);
+            if (resp != 2) fail($sformatf("write cut at cycle %0d ended with response %0d", k, resp));
+            ahb_access(0, REG_IRQ_EN, 32'h0, 3'b010, data, resp);
+            if (resp != 0 || (data[3:0] != previous && data[3:0] != value) || data[31:4] != 0)
+              fail($sformatf("IRQ_EN after a write cut at cycle %0d: response %0d data %h, expected %h or %h",
+                             k, resp, data, previous, value));
+            irq_enable_expect = data[3:0];
+            irq_event();
+          end else begin
+            // Cut a read, then read another register in the first cycle after the reset
+            hreset_at = k - write_length;
+            ahb_access(0, REG_FRAME, 32'h0, 3'b010, data, resp);
+            if (resp != 2) fail($sformatf("read cut at cycle %0d ended with response %0d", k - write_length, resp));
+            ahb_access(0, REG_IRQ_EN, 32'h0, 3'b010, data, resp);
+            if (resp != 0 || data != 32'(irq_enable_expect))
+              fail($sformatf("IRQ_EN after a read cut at cycle %0d: response %0d data %h, expected %h",
+                             k - write_length, resp, data, irq_enable_expect));
+          end
+          hreset_at = -1;
+          if (hresets_done == resets_before) fail($sformatf("no hrst_n in step %0d of the sweep", k));
+          hclk_wait(random_range(0, 7));
+        end
+        reg_write(REG_IRQ_EN, 32'h0);
+      end
+    join
+    wait_rows(20000);
+    wait_fetches(20000);
+    flush();
+    check_headers(clk_count, "after flush");
+    check_counters();
+    check_idle();
+  endtask
+
+  // Both resets together and overlapping
+  task automatic test_reset_both();
+    logic [31:0] data;
+    int resp;
+    axi_latency_min = 1;
+    axi_latency_max = 20;
+    axi_shuffle = 1;
+    start_up();
+    configure(4, 2, 64, 32'h4000, 8'h03, 4'h2);
+    preload_frame(1, 0, -1, 0);
+    wait_init();
+
+    compress_frame(0, 0, MIXED);
+    for (int k = 0; k < 16; k++) random_fetch(1, 4);
+    clk_wait(400);
+    note("both resets together in mid-traffic; AHB access right after hrst_n, inside rst_n");
+    fork
+      pulse_rst(32, 12);
+      begin
+        hreset_length = 4;
+        hreset_now = 1;
+        hclk_wait(1);
+        ahb_access(0, REG_CTRL, 32'h0, 3'b010, data, resp);
+        if (resp != 1) fail($sformatf("access after hrst_n while rst_n is low: response %0d, expected ERROR", resp));
+      end
+    join
+    hclk_wait(9);
+    check_reset_values();
+    configure(4, 2, 64, 32'h4000, 8'h03, 4'h2);
+    wait_init();
+    compress_frame(0, 1, MIXED);
+    for (int k = 0; k < 12; k++) random_fetch(1, 4);
+    clk_wait(300);
+
+    note("rst_n first, hrst_n inside it and released first");
+    fork
+      pulse_rst(40, 8);
+      begin
+        clk_wait(9);
+        hreset_length = 5;
+        hreset_now = 1;
+        hclk_wait(1);
+        ahb_access(0, REG_CTRL, 32'h0, 3'b010, data, resp);
+        if (resp != 1) fail($sformatf("access after hrst_n while rst_n is low: response %0d, expected ERROR", resp));
+      end
+    join
+    hclk_wait(9);
+    configure(4, 2, 64, 32'h4000, 8'h03, 4'h2);
+    wait_init();
+    compress_frame(0, 0, SMOOTH);
+    for (int k = 0; k < 12; k++) random_fetch(1, 4);
+    clk_wait(300);
+
+    note("hrst_n first, rst_n inside it and released first");
+    hreset_hold = 1;
+    hreset_now = 1;
+    hclk_wait(2);
+    pulse_rst(32, 9);
+    hclk_wait(12);
+    hreset_hold = 0;
+    hreset_length = 0;
+    ahb_access(0, REG_CTRL, 32'h0, 3'b010, data, resp);
+    if (resp != 0 || data != 32'h0) fail($sformatf("first access after hrst_n: response %0d data %h", resp, data));
+    hreset_length = 4;
+    check_reset_values();
+    configure(4, 2, 64, 32'h4000, 8'h03, 4'h2);
+    wait_init();
+    compress_frame(0, 1, SMOOTH);
+    for (int k = 0; k < 12; k++) random_fetch(1, 4);
+    wait_rows(20000);
+    wait_fetches(20000);
+    flush();
+    check_headers(clk_count, "after flush");
+    check_counters();
+    check_idle();
+  endtask
+
+  // Fetches across every frame edge and corner
+  task automatic test_edges();
+    int xs [14];
+    int ys [14];
+    int widths [7];
+    int heights [7];
+    int size;
+    int plane_height_samples;
+    axi_latency_min = 2;
+    axi_latency_max = 20;
+    axi_shuffle = 1;
+    rsp_ready_pct = 80;
+    start_up();
+    configure(4, 4, 64, 32'h4000, 8'h02, 4'h0);
+    preload_frame(1, 0, -1, 0);
+    preload_frame(1, 1, -1, 32'h4000);
+    wait_init();
+
+    widths = '{23, 17, 1, 16, 5, 23, 1};
+    heights = '{23, 5, 1, 16, 17, 1, 23};
+    size = 0;
+    for (int plane = 0; plane < 2; plane++) begin
+      plane_height_samples = plane ? 32 : 64;
+      note($sformatf("corners and edges of plane %0d", plane));
+      xs = '{-30, -12, -1, 54, 68, -7, 52, 66, -23, 64, -9, 57, 26, 30};
+      ys = '{-30, -7, -1, -5, -23, plane_height_samples - 10, plane_height_samples - 12, plane_height_samples + 3,
+             -23, plane_height_samples, plane_height_samples / 2, plane_height_samples / 2 - 2, -3,
+             plane_height_samples - 2};
+      for (int k = 0; k < 14; k++) begin
+        for (int s = 0; s < 3 - plane; s++) begin
+          fetch_block(xs[k], ys[k], widths[size], heights[size], plane, 1);
+          size = (size + 1) % 7;
+        end
+      end
+    end
+
+    note("chroma column parity at both edges");
+    for (int x = -4; x <= 1; x++) fetch_block(x, 5, 3, 2, 1, 1);
+    for (int x = 61; x <= 66; x++) fetch_block(x, 7, 3, 2, 1, 1);
+    fetch_block(-22, 0, 23, 4, 1, 1);
+    fetch_block(63, 28, 23, 23, 1, 1);
+
+    note("largest fetch at offset (10, 2)");
+    fetch_block(10, 2, 23, 23, 0, 1);
+    fetch_block(26, 18, 23, 23, 0, 1);
+    fetch_block(26, 38, 23, 23, 0, 1);
+    fetch_block(42, 34, 23, 23, 0, 1);
+    fetch_block(10, 2, 23, 23, 1, 1);
+    fetch_block(26, 6, 23, 23, 1, 1);
+    wait_fetches(60000);
+    check_counters();
+    check_idle();
+  endtask
+
+  // Raw content with the 640-bit unit, and rates against the payload bandwidth bound
+  task automatic test_raw();
+    int first;
+    int rows_before;
+    longint valid_before;
+    real rate;
+    real bubbles;
+    real bound;
+    axi_latency_min = 20;
+    axi_latency_max = 20;
+    start_up();
+    configure(4, 4, 64, 32'h4000, 8'h01, 4'h0);
+    wait_init();
+
+    note("compressing noise, with a unit of exactly 640 coded bits and one of 636");
+    rows_before = comp_rows_taken;
+    valid_before = comp_valid_cycles;
+    compress_styled(0, 0, 0, 0, EXACT_640, CODED_636, NOISE, FLAT, 1);
+    for (int region = 1; region < 16; region++) compress_one(0, 0, region % 4, region / 4, NOISE, 0);
+    wait_rows(20000);
+    rate = 16.0 * real'(comp_rows_taken - rows_before) / real'(comp_valid_cycles - valid_before);
+    $display("FIGURE raw_compress_samples_per_cycle %0.2f", rate);
+    wait_installed(16);
+
+    note("fetching the special units, then 40 blocks of 16x16 back to back");
+    fetch_block(0, 0, 16, 16, 0, 0);
+    fetch_block(0, 4, 16, 4, 0, 0);
+    wait_fetches(8000);
+    first = done_units.size();
+    for (int k = 0; k < 40; k++) fetch_block(random_range(0, 48), random_range(0, 48), 16, 16, 0, 0);
+    wait_fetches(40000);
+    if (done_units.size() - first == 40) begin
+      rate = decode_rate(first, 6, bubbles, bound);
+      $display("FIGURE raw_decode_samples_per_cycle %0.2f", rate);
+      $display("FIGURE raw_decode_bound_samples_per_cycle %0.2f", bound);
+    end
+    check_counters();
+    check_idle();
+  endtask
+
+  // Flush coverage, write-through during a flush, and a fetch right behind the compressor
+  task automatic test_flush();
+    logic [31:0] data;
+    logic [31:0] count;
+    logic [31:0] status;
+    longint requested;
+    longint part_start;
+    int installed_during;
+    int in_memory;
+    int polls;
+    logic [36:0] key;
+    axi_latency_min = 2;
+    axi_latency_max = 12;
+    axi_shuffle = 1;
+    axi_aw_ready_pct = 90;
+    axi_w_ready_pct = 90;
+    start_up();
+    configure(4, 2, 64, 32'h4000, 8'h01, 4'h8);
+    preload_frame(0, 0, MIXED, 32'h8000);
+    preload_frame(0, 1, MIXED, 32'hC000);
+    wait_init();
+
+    note("fetch of each region as soon as its last row is taken");
+    fetch_on_complete = 1;
+    fetches_pushed += 8;
+    compress_frame(0, 0, SMOOTH);
+    wait_rows(20000);
+    wait_fetches(20000);
+    fetch_on_complete = 0;
+
+    note("flush during compression, with write-back responses held");
+    reg_write(REG_CNT_REGIONS, 32'h0);
+    part_start = clk_count;
+    compress_frame(0, 1, MIXED);
+    compress_frame(0, 0, MIXED);
+    while (regions_total_done < 10 && comp_rows_taken < rows_pushed) clk_wait(4);
+    axi_hold_writeback = 1;
+    irq_unknown = 1;
+    requested = clk_count;
+    reg_write(REG_FLUSH, 32'h1);
+
+    // Count installs seen while the flush is still busy
+    installed_during = 0;
+    polls = 0;
+    do begin
+      reg_read(REG_CNT_REGIONS, count);
+      reg_read(REG_FLUSH, data);
+      if (data[0]) installed_during = int'(count);
+      if (polls == 4) begin
+        reg_read(REG_STATUS, status);
+        if (!data[0] || !status[1]) fail($sformatf("FLUSH %h STATUS %h while write-back responses are held", data, status));
+      end
+      polls++;
+      if (polls == 12) axi_hold_writeback = 0;
+    end while (data[0] && polls < 400);
+    axi_hold_writeback = 0;
+    if (data[0]) fail("FLUSH still reads 1 after 400 polls");
+    error_expect[ERR_FLUSH_DONE] = 1;
+    irq_unknown = 0;
+    irq_event();
+    check_headers(requested, "when FLUSH reads 0");
+    reg_expect(REG_ERROR, 32'h8, "ERROR after the flush");
+    note($sformatf("%0d headers installed while the flush was busy", installed_during));
+
+    // Headers installed during the flush reach memory without another flush
+    wait_rows(20000);
+    wait_installed(12);
+    clk_wait(600);
+    in_memory = 0;
+    if (regions.first(key)) begin
+      do begin
+        if (regions[key].complete && regions[key].taken_cycle >= part_start &&
+            memory_header(key) == regions[key].header) in_memory++;
+      end while (regions.next(key));
+    end
+    if (in_memory < installed_during)
+      fail($sformatf("%0d headers in memory, but %0d were installed during the flush and must be written through",
+                     in_memory, installed_during));
+    reg_write(REG_ERROR, 32'h8);
+
+    note("final flush");
+    flush();
+    check_headers(clk_count, "after the final flush");
+    check_counters();
+    check_idle();
+  endtask
+
+  // div_phase against the divided edges, div_sync in and out of phase
+  task automatic test_sync();
+    int phases [3];
+    int restarts;
+    start_up();
+    configure(4, 2, 64, 32'h4000, 8'h02, 4'h4);
+    preload_frame(1, 0, -1, 0);
+    wait_init();
+
+    note("div_sync in phase during traffic");
+    for (int k = 0; k < 12; k++) random_fetch(1, 4);
+    for (int k = 0; k < 3; k++) begin
+      sync_phase = 2;
+      sync_request = 1;
+      clk_wait(random_range(30, 90));
+    end
+    wait_fetches(20000);
+    reg_expect(REG_ERROR, 32'h0, "ERROR after div_sync in phase");
+
+    phases = '{0, 1, 3};
+    for (int k = 0; k < 3; k++) begin
+      note($sformatf("div_sync in a cycle of phase %0d", phases[k]));
+      sync_phase = phases[k];
+      sync_request = 1;
+      clk_wait(40);
+      reg_expect(REG_ERROR, 32'h4, "ERROR after div_sync out of phase");
+      hclk_wait(40);
+      reg_write(REG_ERROR, 32'h4);
+      reg_expect(REG_ERROR, 32'h0, "ERROR after clearing SYNC");
+    end
+
+    note("rst_n falling in cycles of phase 0 and of phase 2 restarts the counter");
+    restarts = phase_restarts;
+    for (int k = 0; k < 2; k++) begin
+      assert_rst_in_phase(2'(2 * k));
+      clk_wait(12);
+      sync_phase = -1;
+      sync_request = 1;
+      clk_wait(19);
+      release_rst();
+      clk_wait(40);
+    end
+    if (phase_restarts - restarts < 1) fail("div_phase showed no restart at phase 0 after rst_n fell");
+
+    note("rst_n with div_sync inside it, then traffic");
+    pulse_rst(40, 13);
+    hclk_wait(9);
+    reg_expect(REG_ERROR, 32'h0, "ERROR after a reset with div_sync");
+    configure(4, 2, 64, 32'h4000, 8'h02, 4'h4);
+    wait_init();
+    for (int k = 0; k < 12; k++) random_fetch(1, 4);
+    wait_fetches(20000);
+    check_counters();
+    check_idle();
+  endtask
+
+  // Write-back in flight, insert against a fill, W held under back-pressure
+  task automatic test_hazards();
+    logic [36:0] key;
+    int seen;
+    int waited;
+    region_t region;
+    axi_latency_min = 2;
+    axi_latency_max = 10;
+    axi_shuffle = 1;
+    start_up();
+    configure(2, 1, 8, 32'h100, 8'hFF, 4'h0);
+    preload_frame(0, 0, MIXED, 32'h8000);
+    wait_init();
+
+    note("compressor insert while the fill of the same header is in flight");
+    axi_fill_extra = 400;
+    fetch_block(0, 0, 16, 16, 0, 0);
+    clk_wait(40);
+    compress_one(0, 0, 0, 0, SMOOTH, 1);
+    wait_rows(4000);
+    wait_fetches(8000);
+    axi_fill_extra = 0;
+    fetch_block(0, 0, 16, 16, 0, 0);
+    fetch_block(16, 0, 16, 16, 0, 0);
+    fetch_block(5, 3, 20, 11, 0, 0);
+    wait_fetches(8000);
+
+    note("fetches of headers whose write-back is in flight, W back-pressure on raw payloads");
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_FRAME, {6'd0, 10'd1, 6'd0, 10'd1});
+    reg_write(REG_CHROMA_HDR, 32'd256);
+    reg_write(REG_CTRL, 32'h3);
+    axi_hold_writeback = 1;
+    axi_w_ready_pct = 30;
+    axi_aw_ready_pct = 50;
+    for (int fb = 0; fb < 8; fb++) begin
+      for (int plane = 0; plane < 2; plane++) begin
+        compress_one(fb, plane, 0, 0, (fb + plane) % 2 == 0 ? NOISE : MIXED, 1);
+      end
+    end
+    // Fetch each region as soon as its write-back is seen, and release the responses later
+    seen = 0;
+    waited = 0;
+    for (int cycle = 0; cycle < 6000 && waited < 300; cycle++) begin
+      @(posedge clk);
+      if (comp_rows_taken >= rows_pushed) waited++;
+      while (seen < writeback_keys.size()) begin
+        key = writeback_keys[seen];
+        seen++;
+        if (regions.exists(key)) begin
+          region = regions[key];
+          fetch_queue.push_front('{x: 0, y: 0, width: 16, height: 16, plane: region.plane, fb: region.fb,
+                                   tag: 200 + seen});
+          fetches_pushed++;
+        end
+      end
+    end
+    axi_hold_writeback = 0;
+    wait_rows(20000);
+    wait_fetches(20000);
+    note($sformatf("%0d header write-backs seen before the flush", writeback_seen));
+    if (writeback_seen == 0) fail("no header write-back happened, so no miss met one in flight");
+    for (int fb = 0; fb < 8; fb++) fetch_block(-3, -3, 23, 23, fb % 2, fb);
+    wait_fetches(20000);
+    axi_w_ready_pct = 100;
+    axi_aw_ready_pct = 100;
+    flush();
+    check_headers(clk_count, "after flush");
+
+    // Fill one set with dirty headers, then let a flush meet an insert that evicts one of them
+    note("insert written through during a flush while it evicts a dirty header");
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CHROMA_HDR, 32'd128);
+    reg_write(REG_CTRL, 32'h3);
+    for (int fb = 0; fb < 4; fb++) compress_one(fb, 1, 0, 0, MIXED, 1);
+    wait_rows(8000);
+    wait_installed(21);
+    axi_latency_min = 150;
+    axi_latency_max = 150;
+    compress_one(4, 1, 0, 0, MIXED, 1);
+    wait_rows(8000);
+    flush();
+    axi_latency_min = 2;
+    axi_latency_max = 10;
+    check_headers(clk_count, "after a flush that met an evicting insert");
+
+    // Queue large fetches behind a lookup that waits for a header still pending
+    note("fetches queued behind a lookup that waits for a pending header");
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_FRAME, {6'd0, 10'd2, 6'd0, 10'd4});
+    reg_write(REG_HDR_BASE0 + 12'h018, 32'h300);
+    reg_write(REG_CTRL, 32'h3);
+    preload_frame(6, 0, MIXED, 32'h800);
+    axi_latency_min = 300;
+    axi_latency_max = 300;
+    compress_one(6, 0, 0, 0, SMOOTH, 1);
+    wait_rows(8000);
+    clk_wait(8);
+    fetch_block(0, 0, 16, 16, 0, 6);
+    for (int k = 0; k < 8; k++) fetch_block(13 - 8 * (k % 2), 13 - 10 * (k / 4), 23, 23, 0, 6);
+    wait_fetches(40000);
+    axi_latency_min = 2;
+    axi_latency_max = 10;
+    check_counters();
+    check_idle();
+  endtask
+
+  // Register map, access rules and counters
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] values [16];
+    int resp;
+    logic [11:0] unmapped [7];
+    row_request_t held_rows [$];
+    start_up();
+    check_reset_values();
+    wait_init();
+    reg_read(REG_STATUS, data);
+    if ((data & ~32'h30) != 32'hC) fail($sformatf("STATUS %h when idle after reset", data));
+
+    note("read and write every field");
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h3, "CTRL");
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_IRQ_EN, 32'hFFFF_FFF5);
+    reg_expect(REG_IRQ_EN, 32'h5, "IRQ_EN");
+    reg_write(REG_FRAME, 32'hFFFF_FFFF);
+    reg_expect(REG_FRAME, 32'h03FF_03FF, "FRAME");
+    reg_write(REG_CHROMA_HDR, 32'hFFFF_FFFF);
+    reg_expect(REG_CHROMA_HDR, 32'h00FF_FFFF, "CHROMA_HDR");
+    reg_write(REG_CHROMA_PAY, 32'hA5A5_A5A5);
+    reg_expect(REG_CHROMA_PAY, 32'h00A5_A5A5, "CHROMA_PAY");
+    for (int n = 0; n < 16; n++) begin
+      values[n] = random_word() | 32'hF000_0000;
+      reg_write((n < 8 ? REG_HDR_BASE0 : REG_PAY_BASE0) + 12'(4 * (n % 8)), values[n]);
+    end
+    for (int n = 0; n < 16; n++)
+      reg_expect((n < 8 ? REG_HDR_BASE0 : REG_PAY_BASE0) + 12'(4 * (n % 8)), values[n] & 32'h0FFF_FFFF,
+                 $sformatf("%s_BASE%0d", n < 8 ? "HDR" : "PAY", n % 8));
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_read(REG_STATUS, data);
+    if ((data & ~32'h30) != 32'hC) fail($sformatf("STATUS %h after a write to it", data));
+    reg_write(REG_ERROR, 32'hFFFF_FFFF);
+    reg_expect(REG_ERROR, 32'h0, "ERROR after writing ones");
+    reg_write(REG_FB_WERR, 32'hFFFF_FFFF);
+    reg_expect(REG_FB_WERR, 32'h0, "FB_WERR after writing ones");
+
+    note("unmapped addresses and sizes other than a word get ERROR");
+    unmapped = '{12'h024, 12'h028, 12'h03C, 12'h090, 12'h0FC, 12'h400, 12'hFFC};
+    for (int k = 0; k < 7; k++) begin
+      ahb_access(k % 2, unmapped[k], 32'hFFFF_FFFF, 3'b010, data, resp);
+      if (resp != 1) fail($sformatf("access to unmapped %h: response %0d", unmapped[k], resp));
+    end
+    for (int size = 0; size < 4; size++) begin
+      if (size == 2) continue;
+      ahb_access(1, REG_IRQ_EN, 32'h0, 3'(size), data, resp);
+      if (resp != 1) fail($sformatf("write of size %0d: response %0d", size, resp));
+      ahb_access(0, REG_IRQ_EN, 32'h0, 3'(size), data, resp);
+      if (resp != 1) fail($sformatf("read of size %0d: response %0d", size, resp));
+    end
+    reg_expect(REG_IRQ_EN, 32'h5, "IRQ_EN after refused writes");
+
+    note("flush of a clean cache sets FLUSH_DONE and the interrupt");
+    reg_write(REG_IRQ_EN, 32'h8);
+    flush();
+    reg_expect(REG_ERROR, 32'h8, "ERROR after a flush");
+    hclk_wait(40);
+    reg_write(REG_ERROR, 32'h8);
+    hclk_wait(40);
+
+    note("counters count and clear");
+    configure(4, 2, 64, 32'h4000, 8'h02, 4'h0);
+    preload_frame(1, 0, -1, 0);
+    for (int k = 0; k < 6; k++) random_fetch(1, 2);
+    wait_fetches(20000);
+    check_counters();
+    reg_write(REG_CNT_FETCHES, 32'h1234);
+    reg_write(REG_CNT_HITS, 32'h0);
+    reg_write(REG_CNT_MISSES, 32'h0);
+    lookups_expected = 0;
+    lookups_optional = 0;
+    for (int k = 0; k < 3; k++) random_fetch(1, 2);
+    wait_fetches(20000);
+    check_counters();
+    reg_write(REG_CNT_REGIONS, 32'h0);
+    reg_expect(REG_CNT_REGIONS, 32'h0, "CNT_REGIONS after a write");
+    check_idle();
+
+    note("STATUS with a response held and with half a region taken");
+    rsp_ready_pct = 0;
+    fetch_block(3, 5, 16, 16, 0, 1);
+    clk_wait(600);
+    reg_read(REG_STATUS, data);
+    if (data[3] !== 1'b0) fail($sformatf("STATUS %h with a fetch response held, FETCH_IDLE expected 0", data));
+    rsp_ready_pct = 100;
+    wait_fetches(8000);
+    compress_one(1, 0, 0, 0, MIXED, 1);
+    for (int k = 0; k < 8; k++) held_rows.push_front(comp_queue.pop_back());
+    rows_pushed -= 8;
+    wait_rows(2000);
+    clk_wait(200);
+    reg_read(REG_STATUS, data);
+    if (data[2] !== 1'b0) fail($sformatf("STATUS %h with half a region taken, COMP_IDLE expected 0", data));
+    while (held_rows.size() > 0) begin
+      comp_queue.push_back(held_rows.pop_front());
+      rows_pushed++;
+    end
+    wait_rows(2000);
+    wait_installed(1);
+    check_idle();
+  endtask
+
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    test_name = name;
+    if ($value$plusargs("seed=%d", seed)) seed = seed | 1;
+    $display("rfc_tb: test=%s period_ns=%0.4f", test_name, period_ns);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "errors": test_errors();
+      "reset_clk": test_reset_clk();
+      "reset_hclk": test_reset_hclk();
+      "reset_both": test_reset_both();
+      "edges": test_edges();
+      "raw": test_raw();
+      "flush": test_flush();
+      "sync": test_sync();
+      "hazards": test_hazards();
+      "registers": test_registers();
+      default: fail($sformatf("no test named %s", name));
+    endcase
+    finish_run();
+  end
+
+endmodule
