@@ -1,0 +1,51 @@
+# Kaduna-RFC scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Scan clock
+create_clock -name SCLK -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 75 [get_clocks SCLK]
+set_clock_uncertainty -hold 8 [get_clocks SCLK]
+
+# Shift mode
+# Select scan_clk at both test muxes and open every clock gate, so that SCLK clocks every flop.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Idle functional clocks
+# Hold clk and hclk at 0, because the test muxes ignore them here and their cover terms would otherwise pass them.
+set_case_analysis 0 [get_ports {clk hclk}]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Typical-only SRAM views
+# Derate the macros by 10% because the kit gives them no slow or fast view.
+set macros [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late 1.10 -cell_delay $macros
+
+# Electrical limits
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Tester pins on SCLK
+# The tester drives and strobes every data pin in this mode, so all of them take its budget.
+set outside [at_mean_arrival SCLK]
+set tester_inputs [delete_from_list [all_inputs] [get_ports {clk hclk scan_clk rst_n}]]
+set_input_delay {*}$outside -max 2000 $tester_inputs
+set_input_delay {*}$outside -min 0 $tester_inputs
+set_output_delay {*}$outside -max 2000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Asynchronous reset
+# Bound rst_n instead of timing it, because it is asynchronous and reaches only reset synchronizers.
+set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
