@@ -1,0 +1,130 @@
+# Kaduna-RFC build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+MAKEFLAGS += --no-builtin-rules
+
+THREADS := 4
+export OMP_NUM_THREADS := $(THREADS)
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Build folder
+# build is normally a link made by hand. Create a plain folder where it is missing, and the link's target where
+# the link dangles.
+$(shell if [ -L build ]; then mkdir -p "$$(readlink -f build)"; elif [ ! -d build ]; then mkdir build; fi)
+
+# Sources
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+FLOW_SDC := constraints/rfc_flow.sdc
+SIGNOFF_CONFIG := signoff/rfc.toml
+
+SYNTH_NETLIST := build/synth/rfc.v
+
+# Content stamps
+# A stage depends on the stamps of its inputs, and a stamp is rewritten only when the file's content changes,
+# so that a touched but unchanged file redoes nothing.
+content = $(patsubst %,build/hash/%.sha256,$(1))
+
+build/hash/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.PHONY: FORCE rtl-lint synth eqcheck early check-floorplan bench mutants model ci signoff
+
+# Layout stages
+FLOW_NETLIST := $(SYNTH_NETLIST)
+include tools/pnr.mk
+include flow/flow.mk
+
+# Files that the placement stage leaves beside its database
+PLACED_NETLIST := $(PLACE_DIR)/rfc_placed.v
+PLACED_DEF := $(PLACE_DIR)/rfc_placed.def
+$(PLACED_NETLIST) $(PLACED_DEF): $(PLACE_DIR)/3_place.odb ;
+
+# The layout stages name the netlist by its absolute path
+$(abspath $(SYNTH_NETLIST)): $(SYNTH_NETLIST) ;
+
+# Synthesis and equivalence commands
+include tools/tools.mk
+
+# Layout after placement
+include flow/backend.mk
+FINAL_DEF := $(FINAL_DIR)/rfc_final.def
+FINAL_GDS := $(FINAL_DIR)/rfc_final.gds
+
+# Scan shift and four-state simulations
+include tools/sim.mk
+
+# RTL lint
+# The kit's sequential models give the clock gate, and their specify blocks are ignored.
+rtl-lint:
+	@echo "rtl-lint: design.json against rtl/"
+	@python3 -c 'import glob, json, sys; listed = set(json.load(open("design.json"))["files"]); found = set(glob.glob("rtl/*.sv")); \
+	  missing = sorted(found - listed); extra = sorted(listed - found); \
+	  [print(f"rtl-lint: not in design.json: {name}") for name in missing]; \
+	  [print(f"rtl-lint: listed but missing: {name}") for name in extra]; \
+	  sys.exit(1 if missing or extra else 0)'
+	@echo "rtl-lint: verilator on $(words $(RTL_FILES)) files"
+	@verilator --lint-only --top-module rfc -Wno-MULTITOP -Wno-SPECIFYIGN \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  tb/macros/*.v $(RTL_FILES)
+	@echo "rtl-lint: clean"
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: build/eqcheck/passed
+
+# Constraints and taps on the placed design
+early: build/signoff/early.done
+
+build/signoff/early.done: $(PLACED_DEF) $(call content,$(SIGNOFF_CONFIG) signoff/rfc.limits.toml design.json constraints/rfc_func.sdc constraints/rfc_shift.sdc)
+	@echo "early: sign-off constraints on $(PLACED_DEF)"
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS)
+	@touch $@
+
+# Testbench on the RTL
+bench:
+	@echo "bench: sign-off lock, design and bench checks"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+
+# Mutants caught by the testbench, in a folder of their own so that they can run beside the bench
+mutants:
+	@echo "mutants: sign-off mutant check"
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/rfc.mutants -j $(THREADS)
+
+# Protocol models
+ifneq ($(wildcard formal/model.mk),)
+include formal/model.mk
+else
+model:
+	@echo "model: formal/model.mk is missing"
+	@exit 1
+endif
+
+# Continuous integration
+ci: bench mutants place check-floorplan eqcheck early
+	@echo "ci: every step passed"
+
+# Whole sign-off, outside CI
+# Run the command and every own check even when one fails, and fail at the end if any did.
+SIGNOFF_SCRIPTS := scan-shift xcheck backend-reports
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	@echo "signoff: whole run on $(FINAL_DEF)"
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: make $$script"; \
+	  $(MAKE) --no-print-directory $$script || { echo "signoff: $$script failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -1,0 +1,61 @@
+# Timing repair behind the tree
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+load_corners $::env(FLOW_CTS_DIR)/2_cts.odb
+estimate_parasitics -placement
+report_corners "repair: before"
+
+# Keep to the cells that the kit allows
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# Buffer the ports that still meet logic
+# Sign-off wants a buffer at every switching port. Ports that already reach only buffers are left alone, and so
+# are the clock inputs, whose first cells are the test muxes.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk hclk scan_clk}} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name port_buffer -net_name port_net \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  incr port_count
+}
+puts "repair: $port_count ports buffered"
+
+# Repair slew and load after the tree moved cells
+repair_design
+
+# Repair setup at both corners
+# The margin is what global routing usually takes from a placement estimate on this strip.
+repair_timing -setup -setup_margin 15
+
+# Repair hold
+# The fast corner binds, above all on CLK to DIV2 and DIV4 paths and into the macros.
+repair_timing -hold -hold_margin 5
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners "repair: after"
+report_design_area
+check_supplies
+
+write_db $::env(FLOW_CTS_DIR)/3_repair.odb
