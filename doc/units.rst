@@ -182,11 +182,20 @@ Signal                 Width  Meaning
 ``fd_error``           1      ``FB_WERR`` bit of the frame buffer
 =====================  =====  ==============================================
 
-``u_align`` to ``u_fetch`` and ``u_issue``: ``set_free[1:0]``, 1 while a set
-holds no fetch that the aligner still has to read. ``u_fetch`` takes a request
-while fewer than two accepted fetches wait for a set, so that header lookups
-and payload reads of the next fetch overlap the current one. ``u_issue``
-releases a fetch's jobs to the lanes only once its set is free.
+``u_align`` to ``u_fetch`` and the lanes: ``set_free[1:0]``, 1 while a set
+holds no fetch that the aligner still has to read. It rises in the cycle of the
+aligner's last line store read of a fetch, so it is not a register output.
+``u_fetch`` takes a request while fewer than two accepted fetches wait for a
+set, so that header lookups and payload reads of the next fetch overlap the
+current one. ``u_align`` also gives ``u_fetch`` ``align_idle``, a register that
+is 1 while the aligner holds no descriptor and no beat, and ``u_fetch`` reports
+``fetch_idle`` only when it is 1.
+
+Fetch *q*, counting the requests that ``u_fetch`` has taken since reset, uses
+set *q* mod 2 in turn *q* / 2 of that set, and ``rd_seq`` holds *q* mod 8. Its
+rows may be written once the set has been released *q* / 2 times. Because
+``u_fetch`` takes a request only while fewer than two fetches wait for a set, a
+fetch is never more than one turn ahead, and two bits of the turn suffice.
 
 ``rfc_issue`` (``u_issue``, ``CLK``) looks up each region's header, computes
 unit addresses, reserves return buffer entries, issues payload reads, writes
@@ -211,12 +220,14 @@ Signal                 Width  Meaning
 ``job_error[k]``       1      no data: write four rows of zeros
 ``job_set[k]``         1      line store set
 ``job_slot[k]``        4      slot, rows ``4 * slot`` to ``4 * slot + 3``
+``job_turn[k]``        2      turn of the fetch on its set, modulo 4
 =====================  =====  ==============================================
 
-With ``LANES`` = 1 the single lane takes the units of both banks, and its job
-carries ``job_bank``. Lane *k* pulses ``lane_done[k]`` (``DIV2``) after the
-fourth row of a job, and ``u_issue`` then frees that job's entries, the oldest
-of the lane.
+``u_issue`` offers a job as soon as its data is in the return buffer, which
+may be before its set is free. With ``LANES`` = 1 the single lane takes the
+units of both banks, and its job carries ``job_bank``. Lane *k* pulses
+``lane_done[k]`` (``DIV2``) after the fourth row of a job, and ``u_issue`` then
+frees that job's entries, the oldest of the lane.
 
 ``u_issue`` to ``u_axi``: ``pr_ar_valid``, ``pr_ar_ready``,
 ``pr_ar_addr[39:0]``, ``pr_ar_len[2:0]``, ``pr_ar_id[4:0]``; ``pr_r_valid``,
@@ -250,15 +261,22 @@ zero-extends them to 16-bit containers. It pulses
 ``lane_done[k]`` with ``lane_done_set[k]`` and ``lane_done_error[k]`` after
 the fourth row.
 
+Each lane counts the rises of ``set_free`` for each set. It writes a row of a
+job only in a cycle after the one in which that count, a rise in that cycle
+included, equals ``job_turn``, modulo 4. Until then it keeps reading entries
+and unpacking rows, and holds the job's first rows in its pipeline.
+
 ``rfc_lstore`` (``u_lstore``, ``DIV2``) holds two sets of ``BANKS`` banks of
 ``rfc_ram_64x256``. Each bank has one write port from its lane and one read
 port for the aligner, arbitrated with writes first.
 
 ``rfc_align`` (``u_align``, ``DIV2``) takes descriptors in order, waits until
-the lanes have reported every unit of the fetch, and then sends the response
-beats of the interface page, one a cycle, reading each bank at most once a
-cycle. After the last beat it frees the set and pulses ``fetch_done`` for one
-``DIV2`` cycle, which ``u_regs`` samples with the phase rule.
+the lanes have reported every unit of the fetch, a ``lane_done`` in the same
+cycle included, and then sends the response beats of the interface page, one a
+cycle, reading each bank at most once a cycle. It frees the set in the cycle of
+its last line store read of the fetch. After the last beat has been taken at
+the port it pulses ``fetch_done`` for one ``DIV2`` cycle, which ``u_regs``
+samples with the phase rule.
 
 AXI switch
 ----------

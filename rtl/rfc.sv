@@ -237,6 +237,7 @@ module rfc #(
   logic [13:0] fd_frame_h;
   logic        fd_error;
   logic [1:0]  set_free;
+  logic        align_idle;
 
   // Region descriptors from fetch to issue
   logic                      rd_valid;
@@ -267,6 +268,7 @@ module rfc #(
   logic [LANES-1:0]         job_set;
   logic [LANES-1:0][3:0]    job_slot;
   logic [LANES-1:0]         job_bank;
+  logic [LANES-1:0][1:0]    job_turn;
   logic [LANES-1:0]         lane_done;
   logic [LANES-1:0]         lane_done_set;
   logic [LANES-1:0]         lane_done_error;
@@ -477,6 +479,7 @@ module rfc #(
     .fd_frame_h       (fd_frame_h),
     .fd_error         (fd_error),
     .set_free         (set_free),
+    .align_idle       (align_idle),
     .rd_valid         (rd_valid),
     .rd_ready         (rd_ready),
     .rd_addr          (rd_addr),
@@ -512,7 +515,6 @@ module rfc #(
     .rd_slot      (rd_slot),
     .rd_seq       (rd_seq),
     .rd_error     (rd_error),
-    .set_free     (set_free),
     .lk_valid     (lk_valid),
     .lk_ready     (lk_ready),
     .lk_addr      (lk_addr),
@@ -543,6 +545,7 @@ module rfc #(
     .job_set      (job_set),
     .job_slot     (job_slot),
     .job_bank     (job_bank),
+    .job_turn     (job_turn),
     .lane_done    (lane_done),
     .read_error   (payload_read_error)
   );
@@ -655,6 +658,8 @@ module rfc #(
       .job_set         (job_set[k]),
       .job_slot        (job_slot[k]),
       .job_bank        (job_bank[k]),
+      .job_turn        (job_turn[k]),
+      .set_free        (set_free),
       .rd_en           (rbuf_rd_en[k]),
       .rd_entry        (rbuf_rd_entry[k]),
       .rd_data         (rbuf_rd_data[k]),
@@ -721,7 +726,8 @@ module rfc #(
     .fetch_rsp_tag   (fetch_rsp_tag),
     .fetch_rsp_error (fetch_rsp_error),
     .set_free        (set_free),
-    .fetch_done      (fetch_done)
+    .fetch_done      (fetch_done),
+    .align_idle      (align_idle)
   );
 
   // AHB slave

@@ -42,7 +42,8 @@ module rfc_align #(
   output logic                      fetch_rsp_error,
 
   output logic [1:0]                set_free,
-  output logic                      fetch_done
+  output logic                      fetch_done,
+  output logic                      align_idle
 );
 
   typedef struct packed {
@@ -62,6 +63,13 @@ module rfc_align #(
     logic [13:0]          frame_h;
     logic                 error;
   } descriptor_t;
+
+  typedef struct packed {
+    logic [15:0][9:0] samples;
+    logic             last;
+    logic [7:0]       tag;
+    logic             error;
+  } beat_t;
 
   // Build the slot table, indexed by unit columns, unit row and unit column
   // A unit's slot is its rank among the walk's units of its bank in row-major order.
@@ -155,7 +163,7 @@ module rfc_align #(
   logic [3:0]           slot_right;
   logic [BANK_BITS-1:0] bank_left;
   logic [BANK_BITS-1:0] bank_right;
-  logic [1:0]           occupancy;
+  logic [2:0]           occupancy;
   logic                 drain;
   logic                 room;
   logic                 issue;
@@ -168,26 +176,22 @@ module rfc_align #(
   logic [4:0]           select_left_count_q;
   logic [4:0]           select_right_start_q;
   logic                 select_chroma_q;
-  logic                 select_set_q;
   logic                 select_last_q;
   logic [7:0]           select_tag_q;
   logic                 select_error_q;
   logic [15:0][9:0]     select_samples;
 
+  beat_t                select_beat;
   logic                 out_valid_q;
-  logic [15:0][9:0]     out_samples_q;
-  logic                 out_set_q;
-  logic                 out_last_q;
-  logic [7:0]           out_tag_q;
-  logic                 out_error_q;
-  logic                 skid_valid_q;
-  logic [15:0][9:0]     skid_samples_q;
-  logic                 skid_set_q;
-  logic                 skid_last_q;
-  logic [7:0]           skid_tag_q;
-  logic                 skid_error_q;
+  beat_t                out_q;
+  logic [1:0]           skid_count_q;
+  beat_t [1:0]          skid_q;
+  logic                 skid_pop;
+  logic                 skid_push;
   logic                 out_load;
   logic                 release_set;
+  logic                 fetch_end;
+  logic                 idle_q;
 
   // Take descriptors in order
   always_comb begin
@@ -231,7 +235,11 @@ module rfc_align #(
     end
   end
 
-  // Mark a set busy from its descriptor to its last beat
+  // Mark a set busy from its descriptor to its last line store read
+  // The set is shown free in the cycle of that read, so the lanes write it from the next
+  // cycle on while the last beats are still on their way to the port.
+  assign release_set = issue && address_last_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_q <= 2'b00;
@@ -239,14 +247,16 @@ module rfc_align #(
       for (int set = 0; set < 2; set++) begin
         if (push && fd_set == 1'(set)) begin
           busy_q[set] <= 1'b1;
-        end else if (release_set && out_set_q == 1'(set)) begin
+        end else if (release_set && address_set_q == 1'(set)) begin
           busy_q[set] <= 1'b0;
         end
       end
     end
   end
 
-  assign set_free = ~busy_q;
+  for (genvar set = 0; set < 2; set++) begin : g_free
+    assign set_free[set] = !busy_q[set] || (release_set && address_set_q == 1'(set));
+  end
 
   // Count the units that the lanes report into each set
   always_comb begin
@@ -280,13 +290,16 @@ module rfc_align #(
   end
 
   // Start a fetch once every unit is in, and step through its beats
+  // The reports of this cycle count, so the first read follows the last row's write at once.
   assign two_beats = head.width > 5'd16;
   assign last_beat = beat_row_q == head.height - 5'd1 && beat_half_q == two_beats;
-  assign can_generate = queue_count_q != 2'd0 && (started_q || reported_q[head.set] == head.units);
+  assign can_generate = queue_count_q != 2'd0
+                     && (started_q || reported_q[head.set] + 5'(reported_now[head.set]) == head.units);
   assign generate_beat = can_generate && (!address_valid_q || issue);
   assign start = generate_beat && !started_q;
   assign pop = generate_beat && last_beat;
-  assign beat_error = started_q ? fetch_error_q : head.error || unit_error_q[head.set];
+  assign beat_error = started_q ? fetch_error_q
+                              : head.error || unit_error_q[head.set] || unit_error_now[head.set];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -373,10 +386,11 @@ module rfc_align #(
 
   // Read only when the beat is sure of a place at the output
   // The read data is valid for one cycle only, so a read waits until the output register
-  // and its skid register can take the beat even if the codec stalls.
+  // and the two skid entries can take the beat even if the codec stalls. The rule leaves
+  // out fetch_rsp_ready, so that the read and the set release are known early in the cycle.
   assign drain = out_valid_q && fetch_rsp_ready;
-  assign occupancy = 2'(out_valid_q) + 2'(skid_valid_q) + 2'(select_valid_q);
-  assign room = occupancy < 2'd2 || (occupancy == 2'd2 && drain);
+  assign occupancy = 3'(out_valid_q) + 3'(skid_count_q) + 3'(select_valid_q);
+  assign room = occupancy < 3'd3;
   assign issue = address_valid_q && room;
 
   assign ls_rd_set = address_set_q;
@@ -404,7 +418,6 @@ module rfc_align #(
       select_left_count_q <= address_left_count_q;
       select_right_start_q <= address_right_start_q;
       select_chroma_q <= address_chroma_q;
-      select_set_q <= address_set_q;
       select_last_q <= address_last_q;
       select_tag_q <= address_tag_q;
       select_error_q <= address_error_q;
@@ -422,73 +435,91 @@ module rfc_align #(
     .samples     (select_samples)
   );
 
-  // Output and skid registers
+  // Output register and skid entries, oldest beat first
   // The last and error flags are reset, so that no control output is unknown after reset.
+  always_comb begin
+    select_beat.samples = select_samples;
+    select_beat.last = select_last_q;
+    select_beat.tag = select_tag_q;
+    select_beat.error = select_error_q;
+  end
+
   assign out_load = !out_valid_q || drain;
+  assign skid_pop = out_load && skid_count_q != 2'd0;
+  assign skid_push = select_valid_q && !(out_load && skid_count_q == 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
-      out_last_q <= 1'b0;
-      out_error_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-    end else if (out_load) begin
-      out_valid_q <= skid_valid_q || select_valid_q;
-      skid_valid_q <= skid_valid_q && select_valid_q;
-      if (skid_valid_q) begin
-        out_last_q <= skid_last_q;
-        out_error_q <= skid_error_q;
-      end else if (select_valid_q) begin
-        out_last_q <= select_last_q;
-        out_error_q <= select_error_q;
+      out_q.last <= 1'b0;
+      out_q.error <= 1'b0;
+      skid_count_q <= 2'd0;
+    end else begin
+      skid_count_q <= skid_count_q + 2'(skid_push) - 2'(skid_pop);
+      if (out_load) begin
+        out_valid_q <= skid_count_q != 2'd0 || select_valid_q;
+        if (skid_count_q != 2'd0) begin
+          out_q.last <= skid_q[0].last;
+          out_q.error <= skid_q[0].error;
+        end else if (select_valid_q) begin
+          out_q.last <= select_last_q;
+          out_q.error <= select_error_q;
+        end
       end
-    end else if (select_valid_q) begin
-      skid_valid_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_load) begin
-      if (skid_valid_q) begin
-        out_samples_q <= skid_samples_q;
-        out_set_q <= skid_set_q;
-        out_tag_q <= skid_tag_q;
+      if (skid_count_q != 2'd0) begin
+        out_q.samples <= skid_q[0].samples;
+        out_q.tag <= skid_q[0].tag;
       end else if (select_valid_q) begin
-        out_samples_q <= select_samples;
-        out_set_q <= select_set_q;
-        out_tag_q <= select_tag_q;
+        out_q.samples <= select_samples;
+        out_q.tag <= select_tag_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select_valid_q && (skid_valid_q || !out_load)) begin
-      skid_samples_q <= select_samples;
-      skid_set_q <= select_set_q;
-      skid_last_q <= select_last_q;
-      skid_tag_q <= select_tag_q;
-      skid_error_q <= select_error_q;
+    if (skid_pop) begin
+      skid_q[0] <= skid_q[1];
+    end
+    if (skid_push) begin
+      skid_q[skid_count_q - 2'(skid_pop)] <= select_beat;
     end
   end
 
   assign fetch_rsp_valid = out_valid_q;
-  assign fetch_rsp_last = out_last_q;
-  assign fetch_rsp_tag = out_tag_q;
-  assign fetch_rsp_error = out_error_q;
+  assign fetch_rsp_last = out_q.last;
+  assign fetch_rsp_tag = out_q.tag;
+  assign fetch_rsp_error = out_q.error;
 
   for (genvar sample = 0; sample < 16; sample++) begin : g_container
-    assign fetch_rsp_data[16 * sample +: 16] = {6'd0, out_samples_q[sample]};
+    assign fetch_rsp_data[16 * sample +: 16] = {6'd0, out_q.samples[sample]};
   end
 
-  // Free the set after its last beat
-  assign release_set = drain && out_last_q;
+  // Report the fetch after its last beat
+  assign fetch_end = drain && out_q.last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_done <= 1'b0;
     end else begin
-      fetch_done <= release_set;
+      fetch_done <= fetch_end;
     end
   end
+
+  // Idle once no descriptor or beat is left
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_q <= 1'b1;
+    end else begin
+      idle_q <= !push && queue_count_q == 2'd0 && !address_valid_q && !select_valid_q && !out_valid_q
+             && skid_count_q == 2'd0;
+    end
+  end
+
+  assign align_idle = idle_q;
 
 endmodule

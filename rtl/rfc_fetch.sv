@@ -43,6 +43,7 @@ module rfc_fetch #(
   output logic [13:0]               fd_frame_h,
   output logic                      fd_error,
   input  logic [1:0]                set_free,
+  input  logic                      align_idle,
 
   output logic                      rd_valid,
   input  logic                      rd_ready,
@@ -496,7 +497,7 @@ module rfc_fetch #(
       pending_q <= pending_next;
       ready_q <= fetch_en_q && !init_busy_q && !req_valid_next && pending_next < MAX_WAITING;
       idle_q <= pending_next == 2'd0 && !req_valid_next && !walk_valid_q && !rd_valid_q
-             && !fd_valid_q && held_q == 2'b00 && set_free == 2'b11;
+             && !fd_valid_q && held_q == 2'b00 && set_free == 2'b11 && align_idle;
     end
   end
 

@@ -21,7 +21,6 @@ module rfc_issue #(
   input  logic [3:0][3:0]           rd_slot,
   input  logic [2:0]                rd_seq,
   input  logic                      rd_error,
-  input  logic [1:0]                set_free,
 
   output logic                      lk_valid,
   input  logic                      lk_ready,
@@ -56,6 +55,7 @@ module rfc_issue #(
   output logic [LANES-1:0]          job_set,
   output logic [LANES-1:0][3:0]     job_slot,
   output logic [LANES-1:0]          job_bank,
+  output logic [LANES-1:0][1:0]     job_turn,
   input  logic [LANES-1:0]          lane_done,
 
   output logic                      read_error
@@ -182,11 +182,6 @@ module rfc_issue #(
   logic [6:0]              beat_entry;
   logic [7:0]              beat_sum;
   logic [7:0]              ring_end;
-
-  // Turns of each line store set
-  logic [1:0]              free_before_q;
-  logic [1:0][1:0]         released_q;
-  logic [1:0][1:0]         set_turns;
 
   logic                    rb_wr_en_q;
   logic [6:0]              rb_wr_entry_q;
@@ -416,23 +411,6 @@ module rfc_issue #(
     end
   end
 
-  // Count the aligner's releases of each set
-  // A rising set_free ends a fetch on that set. The count seen by the lane queues already
-  // includes a rise on this edge, which saves a DIV2 cycle on every change of set.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      free_before_q <= 2'b11;
-      released_q <= '0;
-    end else if (phase[0]) begin
-      free_before_q <= set_free;
-      released_q <= set_turns;
-    end
-  end
-
-  for (genvar set = 0; set < 2; set++) begin : g_turns
-    assign set_turns[set] = released_q[set] + 2'(set_free[set] && !free_before_q[set]);
-  end
-
   // Lane queues and rings
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     rfc_issue_lane #(
@@ -442,7 +420,6 @@ module rfc_issue #(
       .clk          (clk),
       .rst          (rst),
       .div2_edge    (phase[0]),
-      .set_turns    (set_turns),
       .need_entries (unit_entries),
       .room         (room[lane]),
       .alloc_entry  (alloc_entry[lane]),
@@ -454,7 +431,7 @@ module rfc_issue #(
       .alloc_set    (row_seq_q[0]),
       .alloc_slot   (unit_column.slot[unit_row]),
       .alloc_bank   (unit_bank[0]),
-      .alloc_seq    (row_seq_q),
+      .alloc_turn   (row_seq_q[2:1]),
       .fill         (pr_r_valid && beat_read.lane == LANE_BITS'(lane)),
       .fill_index   (beat_read.index),
       .fill_last    (pr_r_last),
@@ -467,6 +444,7 @@ module rfc_issue #(
       .job_set      (job_set[lane]),
       .job_slot     (job_slot[lane]),
       .job_bank     (job_bank[lane]),
+      .job_turn     (job_turn[lane]),
       .lane_done    (lane_done[lane])
     );
   end

@@ -7,7 +7,6 @@ module rfc_issue_lane #(
   input  logic            clk,
   input  logic            rst,
   input  logic            div2_edge,
-  input  logic [1:0][1:0] set_turns,
 
   input  logic [1:0]      need_entries,
   output logic            room,
@@ -20,7 +19,7 @@ module rfc_issue_lane #(
   input  logic            alloc_set,
   input  logic [3:0]      alloc_slot,
   input  logic            alloc_bank,
-  input  logic [2:0]      alloc_seq,
+  input  logic [1:0]      alloc_turn,
 
   input  logic            fill,
   input  logic [3:0]      fill_index,
@@ -35,6 +34,7 @@ module rfc_issue_lane #(
   output logic            job_set,
   output logic [3:0]      job_slot,
   output logic            job_bank,
+  output logic [1:0]      job_turn,
   input  logic            lane_done
 );
 
@@ -47,7 +47,7 @@ module rfc_issue_lane #(
     logic       set;
     logic [3:0] slot;
     logic       bank;
-    logic [2:0] seq;
+    logic [1:0] turn;
   } job_t;
 
   job_t [DEPTH-1:0]      queue_q;
@@ -70,7 +70,6 @@ module rfc_issue_lane #(
   logic [1:0]            done_entries;
   logic                  done_event;
   job_t                  head;
-  logic                  head_granted;
   logic                  head_ready;
   logic                  offer;
   logic                  job_valid_q;
@@ -80,6 +79,7 @@ module rfc_issue_lane #(
   logic                  job_set_q;
   logic [3:0]            job_slot_q;
   logic                  job_bank_q;
+  logic [1:0]            job_turn_q;
 
   // Room in the ring and in the queue, worked out a cycle ahead for each size of unit
   assign room = room_q[need_entries];
@@ -135,7 +135,7 @@ module rfc_issue_lane #(
       queue_q[write_q[3:0]].set <= alloc_set;
       queue_q[write_q[3:0]].slot <= alloc_slot;
       queue_q[write_q[3:0]].bank <= alloc_bank;
-      queue_q[write_q[3:0]].seq <= alloc_seq;
+      queue_q[write_q[3:0]].turn <= alloc_turn;
     end
   end
 
@@ -151,13 +151,11 @@ module rfc_issue_lane #(
     end
   end
 
-  // Offer the oldest job once its data is in and its set is free
-  // Fetch q is turn q / 2 of set q mod 2, and its set is free once the aligner has let go
-  // of that set as many times. Its jobs are queued only while at most one turn is missing,
-  // so two bits of the sequence number suffice.
+  // Offer the oldest job once its data is in
+  // Fetch q is turn q / 2 of set q mod 2. The lane holds the job's rows until the aligner
+  // has released that set as many times, so a job may leave before its set is free.
   assign head = queue_q[hand_q[3:0]];
-  assign head_granted = set_turns[head.seq[0]] == head.seq[2:1];
-  assign head_ready = hand_q != write_q && reads_q[hand_q[3:0]] == 2'd0 && head_granted;
+  assign head_ready = hand_q != write_q && reads_q[hand_q[3:0]] == 2'd0;
   assign offer = div2_edge && (!job_valid_q || job_ready);
 
   always_ff @(posedge clk) begin
@@ -178,6 +176,7 @@ module rfc_issue_lane #(
       job_set_q <= head.set;
       job_slot_q <= head.slot;
       job_bank_q <= head.bank;
+      job_turn_q <= head.turn;
     end
   end
 
@@ -188,5 +187,6 @@ module rfc_issue_lane #(
   assign job_set = job_set_q;
   assign job_slot = job_slot_q;
   assign job_bank = job_bank_q;
+  assign job_turn = job_turn_q;
 
 endmodule

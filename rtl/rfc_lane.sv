@@ -16,6 +16,8 @@ module rfc_lane #(
   input  logic         job_set,
   input  logic [3:0]   job_slot,
   input  logic         job_bank,
+  input  logic [1:0]   job_turn,
+  input  logic [1:0]   set_free,
 
   output logic         rd_en,
   output logic [6:0]   rd_entry,
@@ -35,6 +37,7 @@ module rfc_lane #(
   // Lane 0 reads in the return buffer's held slot, one DIV2 cycle later than the others.
   localparam int  READ_LATENCY = (INDEX == 0) ? 2 : 1;
   localparam bit  SHARED_SLOT = (LANES == 3) && (INDEX != 0);
+  localparam bit  SPARE = READ_LATENCY == 2;
   localparam int  RING_SIZE = (128 / LANES) / 2 * 2;
   localparam int  RING_END = (INDEX + 1) * RING_SIZE;
 
@@ -46,6 +49,7 @@ module rfc_lane #(
     logic       set;
     logic [3:0] slot;
     logic       bank;
+    logic [1:0] turn;
   } job_t;
 
   job_t          incoming;
@@ -54,6 +58,14 @@ module rfc_lane #(
   logic [1:0]    queue_count_next;
   logic          push;
   logic          pop;
+
+  logic [1:0]      free_before_q;
+  logic [1:0][1:0] released_q;
+  logic [1:0][1:0] set_turns;
+  logic            head_granted;
+  logic            write_granted;
+  logic            rebuild_open;
+  logic            unpack_open;
 
   logic [1:0]    row_q;
   logic [7:0]    pointer_q;
@@ -77,6 +89,11 @@ module rfc_lane #(
   logic [1:0]    read_slot_q;
   logic          capture;
   logic [1:0]    capture_slot;
+  logic          to_spare;
+  logic          spare_open;
+  logic          spare_to_head;
+  logic          spare_copy;
+  logic [255:0]  spare_data;
 
   logic [255:0]  buffer0_q;
   logic [255:0]  buffer1_q;
@@ -94,6 +111,7 @@ module rfc_lane #(
   logic          unpack_set_q;
   logic [3:0]    unpack_slot_q;
   logic          unpack_bank_q;
+  logic [1:0]    unpack_turn_q;
   logic [15:0][9:0] unpack_values;
 
   logic          rebuild_valid_q;
@@ -104,6 +122,7 @@ module rfc_lane #(
   logic          rebuild_set_q;
   logic [3:0]    rebuild_slot_q;
   logic          rebuild_bank_q;
+  logic [1:0]    rebuild_turn_q;
   logic [15:0][9:0] rebuild_samples;
   logic [15:0][9:0] row_samples_q;
 
@@ -116,6 +135,7 @@ module rfc_lane #(
     incoming.set = job_set;
     incoming.slot = job_slot;
     incoming.bank = job_bank;
+    incoming.turn = job_turn;
     if (job_error) begin
       incoming.entries = 2'd0;
     end else if (job_len > 10'd512) begin
@@ -150,12 +170,38 @@ module rfc_lane #(
     end
   end
 
+  // Count the aligner's releases of each set
+  // Turn t of a set may write once the set has been released t times, counting a release on
+  // this edge. A job is never more than one turn ahead, so two bits suffice.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_before_q <= 2'b11;
+      released_q <= '0;
+    end else begin
+      free_before_q <= set_free;
+      released_q <= set_turns;
+    end
+  end
+
+  for (genvar set = 0; set < 2; set++) begin : g_turns
+    assign set_turns[set] = released_q[set] + 2'(set_free[set] && !free_before_q[set]);
+  end
+
+  assign head_granted = set_turns[queue_q[0].set] == queue_q[0].turn;
+  assign write_granted = set_turns[rebuild_set_q] == rebuild_turn_q;
+
+  // Hold rows of a set that the aligner still reads
+  // A row waits in the rebuild stage until its turn comes and the unpack stage fills behind it,
+  // so the first rows of a fetch are written from the cycle after the set is released.
+  assign rebuild_open = !rebuild_valid_q || write_granted;
+  assign unpack_open = !unpack_valid_q || rebuild_open;
+
   // Check the entries that the next row needs
   // Row r reads bits below 176 * (r + 1), which lie in entries 0 to min(r, 2).
   assign all_slots = {queue_q[0].entries == 2'd3, queue_q[0].entries >= 2'd2, queue_q[0].entries != 2'd0};
   assign need = all_slots & {row_q >= 2'd2, row_q != 2'd0, 1'b1};
-  assign arriving = capture ? 3'(1 << capture_slot) : 3'd0;
-  assign fire = queue_count_q != 2'd0 && (landed_q & need) == need;
+  assign arriving = (capture ? 3'(1 << capture_slot) : 3'd0) | {2'd0, spare_to_head || spare_copy};
+  assign fire = queue_count_q != 2'd0 && (landed_q & need) == need && unpack_open;
   assign pop = fire && row_q == 2'd3;
 
   // Choose the unit to read
@@ -163,22 +209,23 @@ module rfc_lane #(
   // last row of the current unit is sure to leave the window before the new data lands.
   // A lane with its own read slot reads a unit's entries in consecutive cycles, so once
   // row 0 has fired the other rows follow without a stall. A lane that shares its slot
-  // must also wait until every entry of the current unit has landed.
+  // must also wait until every entry of the current unit has landed. The rows of a unit
+  // whose turn has not come can stall, so the reader moves past it only once its turn has come.
   assign target_entry = queue_q[read_unit_q[0]].entry;
   assign target_entries = queue_q[read_unit_q[0]].entries;
   assign target_valid = read_unit_q < queue_count_q;
 
   if (READ_LATENCY == 2) begin : g_clear_late
-    assign slot_clear = read_unit_q == 2'd0 || row_q != 2'd0;
+    assign slot_clear = read_unit_q == 2'd0 || (row_q != 2'd0 && head_granted);
   end else if (!SHARED_SLOT) begin : g_clear_early
-    assign slot_clear = read_unit_q == 2'd0 || row_q[1];
+    assign slot_clear = read_unit_q == 2'd0 || (row_q[1] && head_granted);
   end else begin : g_clear_shared
     logic all_landed;
 
     assign all_landed = (landed_q & all_slots) == all_slots;
     assign slot_clear = read_unit_q == 2'd0
-                     || row_q == 2'd3
-                     || (row_q == 2'd2 && all_landed);
+                     || (row_q == 2'd3 && head_granted)
+                     || (row_q == 2'd2 && all_landed && head_granted);
   end
 
   // Lanes 1 and 2 of three share a read slot, lane 1 in the DIV2 cycles after phase 3.
@@ -188,7 +235,14 @@ module rfc_lane #(
     assign read_turn = 1'b1;
   end
 
-  assign issue = target_valid && read_index_q < target_entries && slot_clear && read_turn;
+  // Read the next unit's first entry into the spare buffer
+  // Lane 0's data lands two cycles after its read. When the head unit waits for its turn, the
+  // next unit's first entry would land a cycle late, so it is read into a spare buffer early
+  // and moved into slot 0 when that unit becomes the head. A read in the cycle of a pop is
+  // already for the new head, so it goes to slot 0.
+  assign to_spare = SPARE && read_unit_q == 2'd1 && read_index_q == 2'd0 && !pop;
+
+  assign issue = target_valid && read_index_q < target_entries && read_turn && (to_spare ? spare_open : slot_clear);
   assign target_done = target_valid
                     && (read_index_q == target_entries || (issue && read_index_q + 2'd1 == target_entries));
 
@@ -216,7 +270,7 @@ module rfc_lane #(
   always_ff @(posedge clk) begin
     if (issue) begin
       rd_entry <= entry_next;
-      read_slot_q <= read_index_q;
+      read_slot_q <= to_spare ? 2'd3 : read_index_q;
     end
   end
 
@@ -244,10 +298,64 @@ module rfc_lane #(
     assign capture_slot = read_slot_q;
   end
 
+  // Keep the spare entry until its unit becomes the head
+  // Slot 3 marks a read into the spare. Data that arrives after its unit has become the head
+  // goes straight to slot 0.
+  if (SPARE) begin : g_spare
+    logic         spare_capture;
+    logic         spare_wait_q;
+    logic         spare_full_q;
+    logic         spare_head_q;
+    logic [255:0] spare_q;
+
+    assign spare_capture = capture && capture_slot == 2'd3;
+    assign spare_open = !spare_wait_q && !spare_full_q;
+    assign spare_to_head = spare_capture && (spare_head_q || pop);
+    assign spare_copy = pop && spare_full_q;
+    assign spare_data = spare_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        spare_wait_q <= 1'b0;
+        spare_full_q <= 1'b0;
+        spare_head_q <= 1'b0;
+      end else begin
+        if (issue && to_spare) begin
+          spare_wait_q <= 1'b1;
+        end else if (spare_capture) begin
+          spare_wait_q <= 1'b0;
+        end
+        if (spare_capture && !spare_to_head) begin
+          spare_full_q <= 1'b1;
+        end else if (pop) begin
+          spare_full_q <= 1'b0;
+        end
+        if (pop && spare_wait_q && !spare_capture) begin
+          spare_head_q <= 1'b1;
+        end else if (spare_capture) begin
+          spare_head_q <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (spare_capture && !spare_to_head) begin
+        spare_q <= rd_data;
+      end
+    end
+  end else begin : g_no_spare
+    assign spare_open = 1'b0;
+    assign spare_to_head = 1'b0;
+    assign spare_copy = 1'b0;
+    assign spare_data = '0;
+  end
+
   // Capture entries into the unit window
   always_ff @(posedge clk) begin
-    if (capture && capture_slot == 2'd0) begin
+    if ((capture && capture_slot == 2'd0) || spare_to_head) begin
       buffer0_q <= rd_data;
+    end else if (spare_copy) begin
+      buffer0_q <= spare_data;
     end
     if (capture && capture_slot == 2'd1) begin
       buffer1_q <= rd_data;
@@ -289,7 +397,7 @@ module rfc_lane #(
   always_ff @(posedge clk) begin
     if (rst) begin
       unpack_valid_q <= 1'b0;
-    end else begin
+    end else if (unpack_open) begin
       unpack_valid_q <= fire;
     end
   end
@@ -303,6 +411,7 @@ module rfc_lane #(
       unpack_set_q <= queue_q[0].set;
       unpack_slot_q <= queue_q[0].slot;
       unpack_bank_q <= queue_q[0].bank;
+      unpack_turn_q <= queue_q[0].turn;
     end
   end
 
@@ -316,13 +425,13 @@ module rfc_lane #(
   always_ff @(posedge clk) begin
     if (rst) begin
       rebuild_valid_q <= 1'b0;
-    end else begin
+    end else if (rebuild_open) begin
       rebuild_valid_q <= unpack_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (unpack_valid_q) begin
+    if (unpack_valid_q && rebuild_open) begin
       rebuild_values_q <= unpack_values;
       rebuild_raw_q <= unpack_raw_q;
       rebuild_error_q <= unpack_error_q;
@@ -330,6 +439,7 @@ module rfc_lane #(
       rebuild_set_q <= unpack_set_q;
       rebuild_slot_q <= unpack_slot_q;
       rebuild_bank_q <= unpack_bank_q;
+      rebuild_turn_q <= unpack_turn_q;
     end
   end
 
@@ -348,13 +458,13 @@ module rfc_lane #(
       ls_wr_en <= 1'b0;
       lane_done <= 1'b0;
     end else begin
-      ls_wr_en <= rebuild_valid_q;
-      lane_done <= rebuild_valid_q && rebuild_row_q == 2'd3;
+      ls_wr_en <= rebuild_valid_q && write_granted;
+      lane_done <= rebuild_valid_q && write_granted && rebuild_row_q == 2'd3;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rebuild_valid_q) begin
+    if (rebuild_valid_q && write_granted) begin
       row_samples_q <= rebuild_samples;
       ls_wr_set <= rebuild_set_q;
       ls_wr_bank <= rebuild_bank_q;

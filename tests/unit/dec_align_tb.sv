@@ -56,6 +56,7 @@ module dec_align_tb;
   logic                      fetch_rsp_error;
   logic [1:0]                set_free;
   logic                      fetch_done;
+  logic                      align_idle;
 
   // Fetches under test
   int  fetch_x [MAX_FETCHES];
@@ -100,6 +101,8 @@ module dec_align_tb;
   int  first_beat = -1;
   int  last_beat_cycle = -1;
   int  beats_in_phase = 0;
+  int  beats_taken = 0;
+  int  idle_errors = 0;
   logic         held_valid = 1'b0;
   logic [255:0] held_data;
 
@@ -159,7 +162,8 @@ module dec_align_tb;
     .fetch_rsp_tag   (fetch_rsp_tag),
     .fetch_rsp_error (fetch_rsp_error),
     .set_free        (set_free),
-    .fetch_done      (fetch_done)
+    .fetch_done      (fetch_done),
+    .align_idle      (align_idle)
   );
 
   rfc_lstore #(
@@ -369,6 +373,30 @@ module dec_align_tb;
     end
   end
 
+  // The aligner reads idle only once every beat of the fetches it took has left
+  // The flag is registered, so it is held against the beats owed at the edge before.
+  int beats_owed_before = 0;
+
+  always @(posedge clk_div2) begin
+    if (in_reset || rst) begin
+      beats_taken = 0;
+      beats_owed_before = 0;
+    end else begin
+      if (align_idle && beats_owed_before != 0) begin
+        $display("FAIL align_idle while %0d beats are owed", beats_owed_before);
+        failures++;
+        idle_errors++;
+      end
+      if (fd_valid && fd_ready) begin
+        beats_taken += int'(fd_height) * ((fd_width > 5'd16) ? 2 : 1);
+      end
+      if (fetch_rsp_valid && fetch_rsp_ready) begin
+        beats_taken--;
+      end
+      beats_owed_before = beats_taken;
+    end
+  end
+
   // The lanes must never write a macro that the aligner reads
   always @(posedge clk_div2) begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -409,6 +437,10 @@ module dec_align_tb;
       @(posedge clk_div2);
     end
     repeat (4) @(posedge clk_div2);
+    if (!align_idle) begin
+      $display("FAIL %s: align_idle is 0 once every beat has left", name);
+      failures++;
+    end
     rate = real'(beats_in_phase) / real'(last_beat_cycle - first_beat + 1);
     $display("%-10s: fetches %3d to %3d, %4d beats in %4d DIV2 cycles, %0.3f beats per cycle", name,
              first, last, beats_in_phase, last_beat_cycle - first_beat + 1, rate);

@@ -37,6 +37,8 @@ module dec_lane_tb;
   logic [LANES-1:0]        job_set;
   logic [LANES-1:0][3:0]   job_slot;
   logic [LANES-1:0]        job_bank;
+  logic [LANES-1:0][1:0]   job_turn;
+  logic [1:0]              set_free = 2'b11;
 
   logic [LANES-1:0]          ls_wr_en;
   logic [LANES-1:0]          ls_wr_set;
@@ -60,6 +62,7 @@ module dec_lane_tb;
     bit  set;
     int  slot;
     bit  bank;
+    int  fetch;
   } job_t;
 
   job_t batch_jobs [LANES][64];
@@ -85,6 +88,22 @@ module dec_lane_tb;
   int   lane_first [LANES];
   int   lane_last [LANES];
   int   lane_rows [LANES];
+
+  // Line store sets as the aligner hands them back
+  // Fetch g uses set g mod 2 in turn g / 2. A job of a fetch is offered once the fetch four
+  // before it has been released, and its rows may be written once the fetch two before it has.
+  int   released [2] = '{0, 0};
+  bit   free_before [2] = '{1'b1, 1'b1};
+  int   fetch_units [256];
+  int   fetch_done [256];
+  int   fetch_base = 0;
+  int   fetch_count = 0;
+  int   next_release = 0;
+  int   release_wait = 0;
+  bit   in_turns = 1'b0;
+  int   turn_errors = 0;
+  int   spare_copies = 0;
+  int   spare_direct = 0;
 
   // Gate both clocks alike from one root, as the clock unit does
   always #444 clk_root = ~clk_root;
@@ -149,6 +168,8 @@ module dec_lane_tb;
       .job_set         (job_set[lane]),
       .job_slot        (job_slot[lane]),
       .job_bank        (job_bank[lane]),
+      .job_turn        (job_turn[lane]),
+      .set_free        (set_free),
       .rd_en           (rd_en[lane]),
       .rd_entry        (rd_entry[lane]),
       .rd_data         (rd_data[lane]),
@@ -368,7 +389,8 @@ module dec_lane_tb;
       if (rst_div2) begin
         job_valid[lane] <= 1'b0;
       end else if (!job_valid[lane] || job_ready[lane]) begin
-        if (next_job[lane] < batch_size && $urandom_range(99) >= gap_percent) begin
+        if (next_job[lane] < batch_size && $urandom_range(99) >= gap_percent
+            && batch_jobs[lane][next_job[lane]].fetch - 4 < next_release) begin
           job_t job;
           job = batch_jobs[lane][next_job[lane]];
           next_job[lane]++;
@@ -379,6 +401,7 @@ module dec_lane_tb;
           job_set[lane] <= job.set;
           job_slot[lane] <= 4'(job.slot);
           job_bank[lane] <= job.bank;
+          job_turn[lane] <= 2'((job.fetch / 2) % 4);
           pending[lane][pending_tail[lane] % 64] = job;
           pending_tail[lane]++;
         end else begin
@@ -413,6 +436,12 @@ module dec_lane_tb;
                      expected, job.set, 4 * job.slot + row);
             failures++;
           end
+          if (released[job.set] < job.fetch / 2) begin
+            $display("FAIL lane %0d wrote a row of fetch %0d into set %0d, released only %0d times", lane,
+                     job.fetch, job.set, released[job.set]);
+            failures++;
+            turn_errors++;
+          end
           rows_checked++;
           rows_in_batch++;
           if (first_write < 0) begin
@@ -429,6 +458,9 @@ module dec_lane_tb;
             failures++;
           end
           if (lane_done[lane]) begin
+            if (in_turns) begin
+              fetch_done[job.fetch - fetch_base]++;
+            end
             if (lane_done_set[lane] !== job.set || lane_done_error[lane] !== unit_error[job.unit]) begin
               $display("FAIL lane %0d unit %0d: done with set %0d error %0d", lane, job.unit,
                        lane_done_set[lane], lane_done_error[lane]);
@@ -484,6 +516,7 @@ module dec_lane_tb;
         end
         job.unit = (kind == "known") ? index % KNOWN_UNITS : make_unit(unit_kind);
         job.set = 1'($urandom_range(1));
+        job.fetch = 2 * released[job.set] + int'(job.set);
         job.slot = slot_next[lane];
         job.bank = (LANES == 1) ? 1'($urandom_range(1)) : 1'(lane % 2);
         slot_next[lane] = (slot_next[lane] + 1) % 16;
@@ -546,6 +579,10 @@ module dec_lane_tb;
       pending_head[lane] = pending_tail[lane];
       ring_next[lane] = lane * RING_SIZE;
     end
+    released = '{0, 0};
+    free_before = '{1'b1, 1'b1};
+    set_free <= 2'b11;
+    next_release = 0;
     @(posedge clk);
     rst_clk <= 1'b0;
     @(posedge clk_div2);
@@ -553,6 +590,111 @@ module dec_lane_tb;
     @(posedge clk_div2);
     in_reset = 1'b0;
     $display("reset in mid-batch: lanes idle and not ready during reset");
+  endtask
+
+  // Count the releases that the lanes have seen, after the rows of this edge are checked
+  // A lane may write in the cycle after it sees a release, so a row written in the cycle of
+  // the release itself is a fault.
+  always @(posedge clk_div2) begin
+    logic [1:0] free_now;
+    free_now = set_free;
+    #1;
+    for (int set = 0; set < 2; set++) begin
+      if (free_now[set] && !free_before[set]) begin
+        released[set]++;
+      end
+      free_before[set] = free_now[set];
+    end
+  end
+
+  // Aligner stand-in: release fetches in order, a while after their last unit
+  always @(posedge clk_div2) begin
+    if (in_turns && next_release < fetch_base + fetch_count) begin
+      int index;
+      index = next_release - fetch_base;
+      if (fetch_done[index] == fetch_units[index]) begin
+        if (release_wait < 0) begin
+          release_wait = $urandom_range(0, 12);
+          set_free[next_release % 2] <= 1'b0;
+        end else if (release_wait == 0) begin
+          set_free[next_release % 2] <= 1'b1;
+          next_release++;
+          release_wait = -1;
+        end else begin
+          release_wait--;
+        end
+      end
+    end
+  end
+
+  // Count the ways lane 0 fills slot 0 from its spare read
+  always @(posedge clk_div2) begin
+    if (!rst_div2) begin
+      spare_copies += g_lane[0].u_lane.spare_copy;
+      spare_direct += g_lane[0].u_lane.spare_to_head;
+    end
+  end
+
+  // Group each lane's units into fetches on alternating sets and hold each set until released
+  task automatic run_turns(input int gaps);
+    int fetches;
+    fetches = 2 * (BATCH / 2);
+    fetch_base = 2 * released[0];
+    if (released[1] != released[0]) begin
+      $display("FAIL set 0 was released %0d times and set 1 %0d times", released[0], released[1]);
+      failures++;
+    end
+    gap_percent = gaps;
+    fetch_count = fetches;
+    for (int index = 0; index < fetches; index++) begin
+      fetch_units[index] = 0;
+      fetch_done[index] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      int fetch;
+      fetch = 0;
+      for (int index = 0; index < BATCH; index++) begin
+        job_t job;
+        string unit_kind;
+        case ($urandom_range(3))
+          0: unit_kind = "random";
+          1: unit_kind = "error";
+          default: unit_kind = "smooth";
+        endcase
+        if (fetch < fetches - 1 && $urandom_range(2) == 0) begin
+          fetch += $urandom_range(1, 2);
+        end
+        job.unit = make_unit(unit_kind);
+        job.fetch = fetch_base + fetch;
+        job.set = 1'(job.fetch % 2);
+        job.slot = slot_next[lane];
+        job.bank = (LANES == 1) ? 1'($urandom_range(1)) : 1'(lane % 2);
+        slot_next[lane] = (slot_next[lane] + 1) % 16;
+        fetch_units[fetch]++;
+        load_unit(lane, job.unit, job.entry);
+        batch_jobs[lane][index] = job;
+      end
+    end
+    first_write = -1;
+    last_write = -1;
+    rows_in_batch = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_job[lane] = 0;
+      lane_first[lane] = -1;
+      lane_last[lane] = -1;
+      lane_rows[lane] = 0;
+    end
+    release_wait = -1;
+    next_release = fetch_base;
+    in_turns = 1'b1;
+    batch_size = BATCH;
+    while (next_release < fetch_base + fetches) begin
+      @(posedge clk_div2);
+    end
+    repeat (4) @(posedge clk_div2);
+    in_turns = 1'b0;
+    $display("batch turns  : %4d rows in %2d fetches, gaps %0d%%, rows held until their set was released",
+             rows_in_batch, fetches, gaps);
   endtask
 
   // Watchdog
@@ -579,6 +721,7 @@ module dec_lane_tb;
     job_set = '0;
     job_slot = '0;
     job_bank = '0;
+    job_turn = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       ring_next[lane] = lane * RING_SIZE + RING_SIZE - 5;
       slot_next[lane] = 0;
@@ -605,8 +748,18 @@ module dec_lane_tb;
     run_batch("mixed", 0, full_rate);
     run_batch("mixed", 30, 0.0);
     run_batch("mixed", 70, 0.0);
+    run_turns(0);
+    run_turns(30);
+    run_turns(0);
+    $display("turns: lane 0 filled slot 0 from the spare buffer %0d times and from a late spare read %0d times",
+             spare_copies, spare_direct);
+    if (spare_copies == 0 || spare_direct == 0) begin
+      $display("FAIL lane 0 did not take both ways from its spare buffer");
+      failures++;
+    end
     reset_mid_batch();
     run_batch("after", 0, full_rate);
+    run_turns(30);
 
     $display("dec_lane_tb: %0d rows and %0d units checked", rows_checked, units_checked);
     if (failures != 0) begin

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/unit_dec
+build=${1:-build/unit_dec}
 mkdir -p "$build"
 passed=0
 failed=0

@@ -57,6 +57,7 @@ module fetch_path_tb;
   logic [13:0] fd_frame_h;
   logic        fd_error;
   logic [1:0]  set_free = 2'b11;
+  logic        align_idle = 1'b1;
 
   // Between the front end and the issue unit
   logic                      rd_valid;
@@ -107,6 +108,7 @@ module fetch_path_tb;
   logic [LANES-1:0]       job_set;
   logic [LANES-1:0][3:0]  job_slot;
   logic [LANES-1:0]       job_bank;
+  logic [LANES-1:0][1:0]  job_turn;
   logic [LANES-1:0]       lane_done = '0;
   logic [LANES-1:0]       lane_done_set = '0;
   logic                   read_error;
@@ -192,6 +194,7 @@ module fetch_path_tb;
     .fd_frame_h       (fd_frame_h),
     .fd_error         (fd_error),
     .set_free         (set_free),
+    .align_idle       (align_idle),
     .rd_valid         (rd_valid),
     .rd_ready         (rd_ready),
     .rd_addr          (rd_addr),
@@ -226,7 +229,6 @@ module fetch_path_tb;
     .rd_slot      (rd_slot),
     .rd_seq       (rd_seq),
     .rd_error     (rd_error),
-    .set_free     (set_free),
     .lk_valid     (lk_valid),
     .lk_ready     (lk_ready),
     .lk_addr      (lk_addr),
@@ -257,6 +259,7 @@ module fetch_path_tb;
     .job_set      (job_set),
     .job_slot     (job_slot),
     .job_bank     (job_bank),
+    .job_turn     (job_turn),
     .lane_done    (lane_done),
     .read_error   (read_error)
   );
@@ -747,6 +750,7 @@ module fetch_path_tb;
       fd_count = 0;
       started = 1'b0;
       set_free <= 2'b11;
+      align_idle <= 1'b1;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_done[lane]) begin
@@ -779,13 +783,17 @@ module fetch_path_tb;
           end
         end
       end
+      align_idle <= blocks.size() == 0;
     end
   end
 
   // Lane stand-ins: a two-job queue, four rows a job
+  // Each holds a job's rows until the aligner has released the job's set for its turn, as a
+  // lane does, so jobs may arrive before their set is free.
   typedef struct {
     int set;
     int fetch;
+    int turn;
     int rows;
   } work_t;
 
@@ -796,6 +804,9 @@ module fetch_path_tb;
   int     jobs_seen = 0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_stub
+    int         turns_seen [2];
+    logic [1:0] free_before;
+
     always @(posedge clk_div2) begin
       int next_count;
       lane_done[lane] <= 1'b0;
@@ -805,7 +816,16 @@ module fetch_path_tb;
         busy_cycles[lane] = 0;
         first_row[lane] = -1;
         last_row[lane] = -1;
+        turns_seen = '{0, 0};
+        free_before = 2'b11;
       end else begin
+        // Count the releases of each set
+        for (int set = 0; set < 2; set++) begin
+          if (set_free[set] && !free_before[set]) begin
+            turns_seen[set]++;
+          end
+        end
+        free_before = set_free;
         // Take a job and check it against the expected one
         if (job_valid[lane] && job_ready[lane]) begin
           job_e  want;
@@ -815,7 +835,8 @@ module fetch_path_tb;
             check(1'b0, $sformatf("lane %0d job that no request asked for", lane));
             want = '{default: 0};
           end
-          same = int'(job_set[lane]) == want.set && int'(job_slot[lane]) == want.slot && job_error[lane] == want.error;
+          same = int'(job_set[lane]) == want.set && int'(job_slot[lane]) == want.slot && job_error[lane] == want.error
+              && int'(job_turn[lane]) == (want.fetch / 2) % 4;
           if (LANES == 1) begin
             same = same && int'(job_bank[lane]) == want.bank;
           end
@@ -829,8 +850,8 @@ module fetch_path_tb;
             end
           end
           if (!same) begin
-            $display("  lane %0d got set %0d slot %0d len %0d error %0d entry %0d", lane, job_set[lane],
-                     job_slot[lane], job_len[lane], job_error[lane], job_entry[lane]);
+            $display("  lane %0d got set %0d turn %0d slot %0d len %0d error %0d entry %0d", lane, job_set[lane],
+                     job_turn[lane], job_slot[lane], job_len[lane], job_error[lane], job_entry[lane]);
             $display("  lane %0d want fetch %0d set %0d slot %0d len %0d error %0d beat %h", lane, want.fetch,
                      want.set, want.slot, want.len, want.error, want.beat);
           end
@@ -838,11 +859,16 @@ module fetch_path_tb;
           jobs_seen++;
           item.set = want.set;
           item.fetch = want.fetch;
+          item.turn = int'(job_turn[lane]);
           item.rows = 0;
           work[lane].push_back(item);
         end
         // Write one row a cycle into a set that the aligner has let go
-        if (work[lane].size() != 0) begin
+        if (work[lane].size() != 0 && turns_seen[work[lane][0].set] % 4 != work[lane][0].turn) begin
+          if (count_idle) begin
+            idle_no_set[lane]++;
+          end
+        end else if (work[lane].size() != 0) begin
           if (work[lane][0].rows == 0) begin
             check(released[work[lane][0].set] >= work[lane][0].fetch / 2,
                   $sformatf("lane %0d writes set %0d of fetch %0d before the aligner has let it go", lane,
@@ -879,12 +905,10 @@ module fetch_path_tb;
   // Look into each lane queue of the issue unit
   logic [LANES-1:0] queue_empty;
   logic [LANES-1:0] data_missing;
-  logic [LANES-1:0] set_missing;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_peek
     assign queue_empty[lane] = u_issue.g_lane[lane].u_lane.hand_q == u_issue.g_lane[lane].u_lane.write_q;
     assign data_missing[lane] = u_issue.g_lane[lane].u_lane.reads_q[u_issue.g_lane[lane].u_lane.hand_q[3:0]] != 2'd0;
-    assign set_missing[lane] = !u_issue.g_lane[lane].u_lane.head_granted;
   end
 
   // Classify an idle lane cycle from the issue unit's state before the edge
@@ -895,8 +919,6 @@ module fetch_path_tb;
       idle_no_job[lane]++;
     end else if (data_missing[lane]) begin
       idle_no_data[lane]++;
-    end else if (set_missing[lane]) begin
-      idle_no_set[lane]++;
     end else begin
       idle_handoff[lane]++;
     end

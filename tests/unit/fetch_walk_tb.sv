@@ -45,6 +45,7 @@ module fetch_walk_tb;
   logic [13:0]                    fd_frame_h;
   logic                           fd_error;
   logic [1:0]                     set_free = 2'b11;
+  logic                           align_idle = 1'b1;
 
   logic                           rd_valid;
   logic                           rd_ready = 1'b0;
@@ -98,6 +99,7 @@ module fetch_walk_tb;
     .fd_frame_h       (fd_frame_h),
     .fd_error         (fd_error),
     .set_free         (set_free),
+    .align_idle       (align_idle),
     .rd_valid         (rd_valid),
     .rd_ready         (rd_ready),
     .rd_addr          (rd_addr),
@@ -318,18 +320,26 @@ module fetch_walk_tb;
   end
 
   // Aligner stand-in: takes descriptors and keeps each set for a while
+  // After a set is released its last beats still take a few cycles to leave, and the aligner
+  // is not idle until they have.
   int busy_cycles [2] = '{0, 0};
+  int tail_cycles = 0;
 
   always @(posedge clk) begin
     fd_ready <= $urandom_range(0, 2) != 0;
+    if (tail_cycles > 0) begin
+      tail_cycles--;
+    end
     for (int set = 0; set < 2; set++) begin
       if (busy_cycles[set] > 1) begin
         busy_cycles[set]--;
       end else if (busy_cycles[set] == 1) begin
         busy_cycles[set] = 0;
         set_free[set] <= 1'b1;
+        tail_cycles = $urandom_range(1, 6);
       end
     end
+    align_idle <= tail_cycles == 0 && busy_cycles[0] == 0 && busy_cycles[1] == 0;
     if (!rst && fd_valid && fd_ready) begin
       block_e want;
       bit     same;
@@ -372,6 +382,17 @@ module fetch_walk_tb;
     end
   end
 
+  // fetch_idle follows the aligner's idle flag by one cycle
+  logic align_idle_before = 1'b1;
+  int   idle_errors = 0;
+
+  always @(posedge clk) begin
+    if (!rst && fetch_idle && !align_idle_before) begin
+      idle_errors++;
+    end
+    align_idle_before <= align_idle;
+  end
+
   task automatic drain();
     int cycles = 0;
     while ((expected_regions.size() != 0 || expected_blocks.size() != 0 || !fetch_idle) && cycles < 2000) begin
@@ -400,8 +421,10 @@ module fetch_walk_tb;
     accepted = 0;
     grants = 0;
     set_free <= 2'b11;
+    align_idle <= 1'b1;
     busy_cycles[0] = 0;
     busy_cycles[1] = 0;
+    tail_cycles = 0;
   endtask
 
   // Edges and corners of a frame, in both planes
@@ -506,6 +529,7 @@ module fetch_walk_tb;
     drain();
     slow_sets = 1'b0;
     check(waiting_errors == 0, $sformatf("at most two fetches wait for a set, %0d cycles over", waiting_errors));
+    check(idle_errors == 0, $sformatf("fetch_idle only after the aligner is idle, %0d cycles early", idle_errors));
 
     $display("fetch_walk: reset in mid-traffic, then a request on the first ready edge");
     fork
