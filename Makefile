@@ -37,7 +37,7 @@ build/hash/%.sha256: FORCE
 
 FORCE:
 
-.PHONY: FORCE rtl-lint synth eqcheck early check-floorplan bench mutants model ci signoff
+.PHONY: FORCE rtl-lint synth eqcheck early check-floorplan bench mutants coverage model ci signoff
 
 # Layout stages
 FLOW_NETLIST := $(SYNTH_NETLIST)
@@ -102,6 +102,11 @@ mutants:
 	@echo "mutants: sign-off mutant check"
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/rfc.mutants -j $(THREADS)
 
+# Line and branch coverage of the testbench runs, from RTL freeze on
+coverage:
+	@echo "coverage: sign-off coverage check"
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/rfc.coverage -j $(THREADS)
+
 # Protocol models
 ifneq ($(wildcard formal/model.mk),)
 include formal/model.mk
@@ -112,7 +117,7 @@ model:
 endif
 
 # Continuous integration
-ci: bench mutants place check-floorplan eqcheck early
+ci: bench mutants coverage place check-floorplan eqcheck early
 	@echo "ci: every step passed"
 
 # Whole sign-off, outside CI
