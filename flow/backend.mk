@@ -65,7 +65,7 @@ $(FINAL_DIR)/rfc_final.gds: flow/gds.py $(call content,flow/gds.py) $(FINAL_DIR)
 
 # Clock, crossing and SLVT reports
 # Each corner is timed in a session of its own, as sign-off does. The report behind the tree is for diagnosis only,
-# because the placement estimate prices the trunks at the least width and reads about 45 ps late.
+# because the placement estimate prices the trunks at the least width and reads about 40 ps late.
 REPORT_RUN = $(PNR_RUN)
 
 $(CTS_DIR)/clock_report.rpt: scripts/clock_report.tcl $(CTS_DIR)/3_repair.odb

@@ -41,21 +41,26 @@ foreach iterm [$root_net getITerms] {
 }
 
 # Swap the test mux and the three gates to SLVT
-# The gates keep their drive strength, so that the three branches stay identical.
-proc swap_vt {inst vt} {
+# All three gates take the same cell, one size up, so that the branches stay identical and each gate drives its
+# two root buffers quickly.
+proc swap_cell {inst new_name} {
   set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_[A-Z]+$} $name "_ASAP7_75t_$vt" new_name]} {
-    error "trunk: $name is not a kit cell"
-  }
   set master [[ord::get_db] findMaster $new_name]
   if {$master eq "NULL" || ![$inst swapMaster $master]} {
     error "trunk: cannot swap [$inst getName] to $new_name"
   }
   puts "trunk: [$inst getName] $name -> $new_name"
 }
-swap_vt $test_mux SL
+proc slvt_name {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[A-Z]+$} $name "_ASAP7_75t_SL" new_name]} {
+    error "trunk: $name is not a kit cell"
+  }
+  return $new_name
+}
+swap_cell $test_mux [slvt_name $test_mux]
 dict for {clock gate} $gates {
-  swap_vt $gate SL
+  swap_cell $gate ICGx2_ASAP7_75t_SL
 }
 
 # Find the free spot nearest to a point
@@ -124,7 +129,7 @@ foreach iterm [[$hclk_term getNet] getITerms] {
 if {$hclk_mux eq ""} {
   error "trunk: hclk drives no cell"
 }
-swap_vt $hclk_mux SL
+swap_cell $hclk_mux [slvt_name $hclk_mux]
 set hclk_box [[lindex [$hclk_term getBPins] 0] getBBox]
 set hclk_y [expr {([$hclk_box yMin] + [$hclk_box yMax]) / 2.0 / $dbu}]
 place_at $hclk_mux {*}[free_spot [expr {$x1 - 2.0}] $hclk_y]
@@ -142,6 +147,7 @@ set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set scan_x [expr {([$scan_box xMin] + [$scan_box xMax]) / 2.0 / $dbu}]
 set scan_buffer [insert_buffer -load_pins [get_pins $scan_loads] -buffer_cell BUFx12f_ASAP7_75t_SL \
   -location [list $scan_x [expr {$y0 + 1.0}]] -buffer_name scan_clock_east -net_name scan_clock_east_net]
+set_dont_touch $scan_buffer
 puts [format "trunk: HCLK mux at the east edge, y %.2f, scan clock buffered at x %.2f" $hclk_y $scan_x]
 
 # Buffer the clock pins
@@ -159,7 +165,8 @@ foreach port {clk hclk} {
 
 # Trunk shape
 # Every clock gets the same binary trunk from the middle of the strip to taps at the centres of equal slices, so
-# that every tap lies at the same wire length from clk. Only the branches that lead to sinks are built.
+# that every tap lies at the same wire length from clk. Only the branches that lead to sinks are built. The root is
+# two buffers beside the gate, one for each half, because one buffer on both wide branches was the slowest stage.
 set tap_levels 2
 set tap_count [expr {1 << $tap_levels}]
 set slice_width [expr {($x1 - $x0) / $tap_count}]
@@ -168,6 +175,7 @@ set trunk_cells [dict create 0 BUFx24_ASAP7_75t_SL 1 BUFx24_ASAP7_75t_SL 2 BUFx1
 
 # Name the trunk nodes
 # Node (level, index) covers the slices index * 2^(levels - level) onwards, and stands at the middle of that span.
+# The two root nodes (level 0) take the index of the half they drive.
 proc node_x {level index} {
   set span [expr {1 << ($::tap_levels - $level)}]
   return [expr {$::x0 + ($index * $span + $span / 2.0) * $::slice_width}]
@@ -201,9 +209,10 @@ dict for {clock gate} $gates {
   set used [dict create]
   for {set index 0} {$index < $tap_count} {incr index} {
     if {[llength $slice($index)] > 0} {
-      for {set level $tap_levels} {$level >= 0} {incr level -1} {
+      for {set level $tap_levels} {$level >= 1} {incr level -1} {
         dict set used [list $level [expr {$index >> ($tap_levels - $level)}]] 1
       }
+      dict set used [list 0 [expr {$index >> ($tap_levels - 1)}]] 1
     }
   }
 
@@ -217,11 +226,12 @@ dict for {clock gate} $gates {
     [$inst findITerm Y] connect $net
     if {$level == 0} {
       set gate_box [$gate getBBox]
-      set spot [list [expr {[$gate_box xMin] / double($dbu)}] [expr {$unit_y + 1.08}]]
+      set spot [list [expr {[$gate_box xMin] / double($dbu) + 1.0 * $index}] [expr {$unit_y + 1.08}]]
       [$inst findITerm A] connect $gate_net
     } else {
       set spot [free_spot [node_x $level $index] $trunk_y]
-      set parent [$block findNet "${prefix}_[expr {$level - 1}]_[expr {$index >> 1}]_net"]
+      set parent_index [expr {$level == 1 ? $index : $index >> 1}]
+      set parent [$block findNet "${prefix}_[expr {$level - 1}]_${parent_index}_net"]
       [$inst findITerm A] connect $parent
     }
     place_at $inst {*}$spot

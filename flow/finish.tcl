@@ -1,10 +1,9 @@
-# Fill, final views and sign-off timing
+# Fill and final views
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 load_corners $::env(FLOW_ROUTE_DIR)/2_route.odb
 set final_dir $::env(FLOW_FINAL_DIR)
-set block [ord::get_db_block]
 
 # Fill every row
 # Each threshold flavour has its own implant layer, so each gets fillers of its own kind.
@@ -34,7 +33,7 @@ foreach corner {slow fast} {
 }
 report_corners "final: extracted"
 set report $final_dir/timing.rpt
-report_check_types -violators -digits 1 > $report
+report_check_types -violators -max_slew -max_capacitance -max_fanout -digits 1 > $report
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 >> $report

@@ -11,7 +11,7 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 # Buffer the ports that still meet logic
 # Sign-off wants a buffer at every switching port. Ports that already reach only buffers are left alone, and so
-# are the clock inputs, whose first cells are the test muxes.
+# are the clock inputs, which the trunk stage has buffered.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_count 0
@@ -41,11 +41,10 @@ puts "repair: $port_count ports buffered"
 repair_design
 
 # Repair setup at both corners
-# The margin is what global routing usually takes from a placement estimate on this strip.
+# Keep 15 ps in hand for the wires that global routing will find.
 repair_timing -setup -setup_margin 15
 
-# Repair hold
-# The fast corner binds, above all on CLK to DIV2 and DIV4 paths and into the macros.
+# Repair hold at both corners
 repair_timing -hold -hold_margin 5
 
 # Legalize

@@ -6,7 +6,7 @@ load_corners $::env(FLOW_ROUTE_DIR)/1_global_route.odb
 set route_dir $::env(FLOW_ROUTE_DIR)
 
 # Refuse a design that is far from timing
-# Detailed routing takes most of the run and gains little slack, so it starts only within a few ps of closure.
+# Detailed routing gains little slack, so it starts only within a few ps of closure on the global routes.
 estimate_parasitics -global_routing
 report_corners "route: on the global routes"
 set setup_floor -20.0

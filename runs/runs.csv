@@ -1,0 +1,11 @@
+run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
+clk-01,clock tree,-,-,-,-,-,-
+clk-02,clock tree,-,-,-,-,-,-
+clk-03,timing repair,15.4,0,5.1,-,-,24168
+route-01,final,13.2,0,-6.5,0,14174,24325
+route-02,global route (stopped),13.9,0,5.0,-,-,-
+route-03,final,15.4,0,-10.3,0,14195,26241
+route-04,final,25.6,0,6.3,0,14218,26272
+route-05,final,21.2,0,6.0,0,14183,26300
+route-06,final,6.3,0,5.1,0,14205,26179
+route-07,final,20.1,0,4.2,0,14191,26239
