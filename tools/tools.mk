@@ -38,6 +38,8 @@ build/synth/synth.done: $(call content,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC))
 # inputs one folder below. The scan outputs are removed from both sides and scan_en is held at 0.
 EQCHECK_DIR = $(realpath build)/eqcheck
 
+EQUIV_DONE := build/eqcheck/passed
+
 build/eqcheck/passed: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(call content,$(RTL_FILES) tools/eqcheck.yaml tools/eqcheck_netlist.py)
 	@rm -f $@
 	@rm -rf $(EQCHECK_DIR)/in
