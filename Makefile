@@ -37,7 +37,7 @@ build/hash/%.sha256: FORCE
 
 FORCE:
 
-.PHONY: FORCE rtl-lint synth eqcheck early check-floorplan bench mutants coverage model ci signoff
+.PHONY: FORCE rtl-lint synth equiv early check-floorplan bench mutants coverage model ci signoff
 
 # Layout stages
 FLOW_NETLIST := $(SYNTH_NETLIST)
@@ -82,7 +82,7 @@ rtl-lint:
 synth: $(SYNTH_NETLIST)
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: build/eqcheck/passed
+equiv: $(EQUIV_DONE)
 
 # Constraints and taps on the placed design
 early: build/signoff/early.done
@@ -117,7 +117,7 @@ model:
 endif
 
 # Continuous integration
-ci: bench mutants coverage place check-floorplan eqcheck early
+ci: bench mutants coverage place check-floorplan equiv early
 	@echo "ci: every step passed"
 
 # Whole sign-off, outside CI

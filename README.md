@@ -29,7 +29,7 @@ clone of commit 3b71901, which also gave the placement report.
 | Testbench | 12 runs pass | 12 of 12 | `signoff --only lock,design,bench`, CI run | met |
 | Mutants | 26 of 30, 14 of 20 | both draws pass, 3 survivors | `signoff --only mutants`, CI run | met, survivors open |
 | Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | `signoff --only coverage` at commit 21d2554 | met, not yet in CI |
-| Equivalence | placed netlist equal to RTL | equivalent | `make eqcheck`, CI run | met |
+| Equivalence | placed netlist equal to RTL | equivalent | `make equiv`, CI run | met |
 | Constraints | every mode | sdc, constrained, exceptions pass | `signoff --early` on the placed DEF, CI run | met |
 | Insertion delay, skew | 350 ps CLK, 420 ps DIV2/DIV4, 80 ps | not yet measured on a routed layout | | open |
 | Static IR drop | 3% a rail | estimate 10.5 mV (1.5%) before the clock tree | `make place-report`, commit 3b71901 | estimate |
