@@ -245,6 +245,29 @@ foreach inst [$block getInsts] {
     lappend south_macros [list [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]]
   }
 }
+# Keep the scan ports off the other south pins, which global routing refuses to share
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match "scan_in*" [$bterm getName]] || [string match "scan_out*" [$bterm getName]]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] == [[$block getDieArea] yMin]} {
+        lappend south_pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+}
+proc pin_taken {x} {
+  global south_pins used_x
+  foreach other [concat $south_pins $used_x] {
+    if {abs($x - $other) < 0.3} {
+      return 1
+    }
+  }
+  return 0
+}
 proc free_x {x} {
   global south_macros used_x
   foreach range $south_macros {
@@ -253,10 +276,10 @@ proc free_x {x} {
       set x [expr {$x - $west < $east - $x ? $west - 1 : $east + 1}]
     }
   }
-  while {[lsearch -exact $used_x [format %.2f $x]] >= 0} {
+  while {[pin_taken $x]} {
     set x [expr {$x + 0.4}]
   }
-  lappend used_x [format %.2f $x]
+  lappend used_x $x
   return $x
 }
 set used_x {}
