@@ -63,6 +63,9 @@ FINAL_GDS := $(FINAL_DIR)/rfc_final.gds
 # Scan shift and four-state simulations
 include tools/sim.mk
 
+# Hand-off views
+include flow/handoff.mk
+
 # RTL lint
 # The kit's sequential models give the clock gate, and their specify blocks are ignored.
 rtl-lint:

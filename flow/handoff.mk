@@ -1,0 +1,149 @@
+# Hand-off views
+
+HANDOFF_DIR := build/handoff
+HANDOFF_LAYOUT ?= $(FINAL_DIR)
+HANDOFF_DB = $(HANDOFF_LAYOUT)/rfc_final.odb
+HANDOFF_DEF = $(HANDOFF_LAYOUT)/rfc_final.def
+HANDOFF_STA ?= sta -no_splash -exit
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,rfc.lef rfc.v rfc_physical.v)
+HANDOFF_SHEETS := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_DIR)/ports_$(mode)_$(corner).csv))
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_DIR)/,rfc.lef.check rfc_slow.lib.check rfc_fast.lib.check)
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(addprefix $(HANDOFF_DIR)/,rfc.gds rfc_slow.spef rfc_fast.spef rfc_slow.lib \
+  rfc_fast.lib rfc_func.sdc rfc_shift.sdc port_sheet.txt crossing_report.rpt clock_report.rpt)
+
+handoff_run = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_DB=$(abspath $(HANDOFF_DB))
+
+.PHONY: handoff handoff-checks
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
+	@echo "handoff: every view written and checked, from $(HANDOFF_LAYOUT)"
+	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_FILES)) rfc_pins.txt | awk '{printf "handoff:   %-22s %12d bytes\n", $$9, $$5}'
+
+# Abstract and netlists
+$(HANDOFF_DIR)/views.done: flow/handoff.tcl flow/settings.tcl $(HANDOFF_DB)
+	@mkdir -p $(@D)
+	@echo "handoff: abstract and netlists of $(HANDOFF_DB)"
+	@HANDOFF_STEP=views $(handoff_run) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_DIR)/views.log
+	@touch $@
+
+$(HANDOFF_VIEWS): $(HANDOFF_DIR)/views.done ;
+
+# Parasitics of each corner
+# The kit has one set of extraction rules, so the extraction of the final stage serves both corners.
+$(HANDOFF_DIR)/rfc_slow.spef $(HANDOFF_DIR)/rfc_fast.spef: $(HANDOFF_LAYOUT)/rfc_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Constraints for the timing views
+# Drop the input driving cell, because the timing model would count that slow-corner buffer into every arc
+# of both views.
+$(HANDOFF_DIR)/rfc_model.sdc: constraints/rfc_func.sdc
+	@mkdir -p $(@D)
+	@grep -v -E '^[[:space:]]*set_driving_cell' $< > $@.part
+	@if grep -q set_driving_cell $@.part; then echo "handoff: $@ still sets a driving cell"; exit 1; fi
+	@mv $@.part $@
+
+# Liberty of one corner, in a session of its own
+# With both corners loaded, the fast view would get the slow corner's clock tree and clock-to-output delays.
+$(HANDOFF_DIR)/rfc_%.lib: flow/handoff.tcl $(HANDOFF_DIR)/rfc_model.sdc $(HANDOFF_DIR)/rfc_%.spef $(HANDOFF_DB)
+	@echo "handoff: $* Liberty"
+	@HANDOFF_STEP=liberty HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/rfc_model.sdc) $(handoff_run) \
+	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/liberty_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/liberty_$*.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_DIR)/liberty_$*.log
+
+# Copies of the mode constraints, the layout and the clock reports
+$(HANDOFF_DIR)/rfc_func.sdc $(HANDOFF_DIR)/rfc_shift.sdc: $(HANDOFF_DIR)/rfc_%.sdc: constraints/rfc_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/rfc.gds: $(HANDOFF_LAYOUT)/rfc_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Say how many limits a report misses, because a report kept after a miss is not made again
+$(HANDOFF_DIR)/crossing_report.rpt $(HANDOFF_DIR)/clock_report.rpt: $(HANDOFF_DIR)/%: $(HANDOFF_LAYOUT)/%
+	@mkdir -p $(@D)
+	cp $< $@
+	@echo "handoff: $(notdir $@) has $$(grep -c ' miss$$' $@ || true) rows that miss a limit"
+
+# Port timing, one session for each mode and corner
+$(HANDOFF_SHEETS): $(HANDOFF_DIR)/ports_%.csv: scripts/port_sheet.tcl flow/settings.tcl $(HANDOFF_DB) \
+  $(HANDOFF_DIR)/rfc_slow.spef $(HANDOFF_DIR)/rfc_fast.spef $(HANDOFF_DIR)/rfc_func.sdc $(HANDOFF_DIR)/rfc_shift.sdc
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	SHEET_DB=$(HANDOFF_DB) SHEET_SPEF=$(HANDOFF_DIR)/rfc_$$corner.spef SHEET_SDC=$(HANDOFF_DIR)/rfc_$$mode.sdc \
+	  SHEET_MODE=$$mode SHEET_CORNER=$$corner SHEET_OUT=$@ $(PNR_RUN) $< > $(HANDOFF_DIR)/ports_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/ports_$*.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/ports_$*.log
+
+# Port sheet against the budgets of the specification
+# Keep a sheet that shows a miss.
+$(HANDOFF_DIR)/port_sheet.txt: scripts/port_sheet.py $(HANDOFF_SHEETS) signoff/rfc.limits.toml signoff/rfc.toml
+	@status=0; python3 $< $(HANDOFF_SHEETS) --limits signoff/rfc.limits.toml signoff/rfc.toml --out $@.part \
+	  > $(HANDOFF_DIR)/port_sheet.log 2>&1 || status=$$?; \
+	grep "^port_sheet:" $(HANDOFF_DIR)/port_sheet.log || true; \
+	if [ -f $@.part ]; then mv $@.part $@; fi; \
+	exit $$status
+
+.PRECIOUS: $(HANDOFF_DIR)/port_sheet.txt
+
+# Abstract and physical netlist against the DEF
+$(HANDOFF_DIR)/rfc.lef.check: flow/handoff.tcl $(HANDOFF_DIR)/views.done $(HANDOFF_DEF)
+	@echo "handoff: abstract and physical netlist against $(HANDOFF_DEF)"
+	@HANDOFF_STEP=check_abstract HANDOFF_LEF=$(HANDOFF_DIR)/rfc.lef HANDOFF_DEF=$(HANDOFF_DEF) \
+	  HANDOFF_PHYSICAL=$(HANDOFF_DIR)/rfc_physical.v HANDOFF_PINS=$(HANDOFF_DIR)/rfc_pins.txt $(handoff_run) \
+	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/check_abstract.log 2>&1 \
+	  || { grep "^handoff:\|Error" $(HANDOFF_DIR)/check_abstract.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_DIR)/check_abstract.log | tee $@
+
+# Liberty read back by OpenSTA against the netlist, the fast view after the slow one
+$(HANDOFF_DIR)/rfc_slow.lib.check: flow/handoff.tcl $(HANDOFF_DIR)/rfc_slow.lib $(HANDOFF_DIR)/views.done
+$(HANDOFF_DIR)/rfc_fast.lib.check: flow/handoff.tcl $(HANDOFF_DIR)/rfc_fast.lib $(HANDOFF_DIR)/views.done \
+  $(HANDOFF_DIR)/rfc_slow.lib.check
+
+$(HANDOFF_DIR)/rfc_%.lib.check:
+	@echo "handoff: $* Liberty against $(HANDOFF_DIR)/rfc.v"
+	@HANDOFF_STEP=check_liberty HANDOFF_CORNER=$* HANDOFF_LIB=$(HANDOFF_DIR)/rfc_$*.lib HANDOFF_RECORD=$@ \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/rfc.v HANDOFF_SLOWER=$(if $(filter fast,$*),$(HANDOFF_DIR)/rfc_slow.lib.check) \
+	  $(handoff_run) $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_DIR)/check_liberty_$*.log 2>&1 \
+	  || { grep "^handoff:\|Error" $(HANDOFF_DIR)/check_liberty_$*.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_DIR)/check_liberty_$*.log
+
+# See each check fail on a bad input
+# A narrower abstract without one pin, a Liberty with one pin renamed, the slow view checked as the faster
+# one, and a port table with one setup slack made negative.
+HANDOFF_BROKEN := $(HANDOFF_DIR)/broken
+
+handoff-checks: $(HANDOFF_DIR)/views.done $(HANDOFF_DIR)/rfc_fast.lib.check $(HANDOFF_SHEETS)
+	@mkdir -p $(HANDOFF_BROKEN)
+	@echo "handoff-checks: abstract 500 um wide and without fetch_req_valid"
+	@sed -e 's/^  SIZE [0-9.]* BY/  SIZE 500.000 BY/' -e '/^  PIN fetch_req_valid$$/,/^  END fetch_req_valid$$/d' \
+	  $(HANDOFF_DIR)/rfc.lef > $(HANDOFF_BROKEN)/rfc.lef
+	@if HANDOFF_STEP=check_abstract HANDOFF_LEF=$(HANDOFF_BROKEN)/rfc.lef HANDOFF_DEF=$(HANDOFF_DEF) \
+	  HANDOFF_PINS=$(HANDOFF_BROKEN)/rfc_pins.txt $(handoff_run) $(PNR_RUN) flow/handoff.tcl \
+	  > $(HANDOFF_BROKEN)/abstract.log 2>&1; then echo "handoff-checks: the abstract check passed"; exit 1; fi
+	@grep "^handoff:" $(HANDOFF_BROKEN)/abstract.log | tail -3
+	@echo "handoff-checks: slow Liberty with fetch_req_valid renamed"
+	@sed 's/pin("fetch_req_valid")/pin("fetch_req_valid_n")/' $(HANDOFF_DIR)/rfc_slow.lib > $(HANDOFF_BROKEN)/rfc_slow.lib
+	@if HANDOFF_STEP=check_liberty HANDOFF_CORNER=slow HANDOFF_LIB=$(HANDOFF_BROKEN)/rfc_slow.lib \
+	  HANDOFF_RECORD=$(HANDOFF_BROKEN)/renamed.check HANDOFF_NETLIST=$(HANDOFF_DIR)/rfc.v $(handoff_run) \
+	  $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_BROKEN)/renamed.log 2>&1; then \
+	  echo "handoff-checks: the Liberty check passed a renamed pin"; exit 1; fi
+	@grep "^handoff:" $(HANDOFF_BROKEN)/renamed.log | tail -3
+	@echo "handoff-checks: slow Liberty checked as faster than the fast one"
+	@if HANDOFF_STEP=check_liberty HANDOFF_CORNER=slow HANDOFF_LIB=$(HANDOFF_DIR)/rfc_slow.lib \
+	  HANDOFF_RECORD=$(HANDOFF_BROKEN)/swapped.check HANDOFF_NETLIST=$(HANDOFF_DIR)/rfc.v \
+	  HANDOFF_SLOWER=$(HANDOFF_DIR)/rfc_fast.lib.check $(handoff_run) \
+	  $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_BROKEN)/swapped.log 2>&1; then \
+	  echo "handoff-checks: the Liberty check passed swapped corners"; exit 1; fi
+	@grep -E "^handoff:|^Error" $(HANDOFF_BROKEN)/swapped.log | tail -2
+	@echo "handoff-checks: port table with one setup slack of -5 ps"
+	@awk -F, 'BEGIN { OFS = "," } NR > 1 && !done && $$8 != "-" { $$8 = "-5.0"; done = 1 } { print }' \
+	  $(HANDOFF_DIR)/ports_func_slow.csv > $(HANDOFF_BROKEN)/ports_func_slow.csv
+	@if python3 scripts/port_sheet.py $(HANDOFF_BROKEN)/ports_func_slow.csv $(HANDOFF_DIR)/ports_func_fast.csv \
+	  --limits signoff/rfc.limits.toml signoff/rfc.toml --out $(HANDOFF_BROKEN)/port_sheet.txt \
+	  > $(HANDOFF_BROKEN)/port_sheet.log 2>&1; then echo "handoff-checks: the port sheet passed"; exit 1; fi
+	@grep "^port_sheet:" $(HANDOFF_BROKEN)/port_sheet.log | tail -1
+	@echo "handoff-checks: every check failed on its bad input"
