@@ -10,15 +10,15 @@ slave at the east end. This chapter gives the sizes and rules that the layout
 scripts in ``flow/`` apply, and how each was derived. The scripts find every
 object by query, so they follow the netlist without edits.
 
-The figures quoted below come from the first layout run of the netlist with
-every unit (82,156 synthesized cells, 16,849 flops), through detailed
-placement.
+The figures quoted below come from run ``pdn-05`` (see ``runs/``), a layout
+of the netlist with every unit (83,803 synthesized cells, 17,294 registers)
+through detailed routing.
 
 .. figure:: images/rfc_placed.png
    :width: 100%
 
-   Placed layout of the netlist with every unit, with the macros, their
-   channels and the pins. The supply mesh is not drawn.
+   Placed layout of run ``pdn-05``, with the macros, their channels and the
+   pins. The supply mesh is not drawn.
 
 Outline
 -------
@@ -32,14 +32,14 @@ itself, so you only need to freeze the result in ``frozen_core`` in
 ====================  ======================  ================================
 Quantity              Value                   Source
 ====================  ======================  ================================
-Standard cells        11,487.4 um2            netlist
-Scan flop swap        +1,227.9 um2            16,843 flops, SDFH less DFFHQN
+Standard cells        11,766.8 um2            netlist
+Scan flop swap        +1,260.3 um2            17,288 flops, SDFH less DFFHQN
 Macros                12,283.7 um2            18 instances, LEF sizes
-Core area needed      49,998 um2              sum over 0.50
-Core height           91.530 um               sqrt(area / 6), up to 339 rows
-Core width            549.234 um              6 x height, up to 10,171 sites
+Core area needed      50,622 um2              sum over 0.50
+Core height           92.070 um               sqrt(area / 6), up to 341 rows
+Core width            552.474 um              6 x height, up to 10,231 sites
 Die to core margin    2.16 um                 each side
-Die                   553.554 x 95.850 um     core and margins
+Die                   556.794 x 96.390 um     core and margins
 ====================  ======================  ================================
 
 Taps stand 50 um apart in each row, alternate rows are offset by 25 um, and
@@ -61,9 +61,9 @@ on each side. The channels carry a soft placement blockage, so that global
 placement leaves them to the hold buffers and pin escapes that come later.
 
 A north and a south macro may share an x range only where their heights add
-up to at most the core height less 15 um, which is 76.5 um here. The line
+up to at most the core height less 15 um, which is 77.1 um here. The line
 stores (46.8 um) and the header cache (42 um) therefore share no x range with
-the return buffer (33.6 um) or the stacked payload buffer (43.2 um).
+the return buffer (33.6 um) or the stacked payload buffer (43.3 um).
 
 The zones are laid out from the east end, where the widths are fixed by the
 macros, and the compression zone takes what is left.
@@ -71,14 +71,14 @@ macros, and the compression zone takes what is left.
 ===============  ================  ==================================  ==========================================
 Zone             x (um)            North edge                          South edge
 ===============  ================  ==================================  ==========================================
-Compression      2.16 to 123.63    ``comp_*`` pins                     ``axi_aw*``, ``axi_w*``, ``axi_b*`` pins,
-                                                                       payload buffer stack at 106.91, facing west
-Centre           123.63 to 299.95  ``fetch_req_*`` pins (8 um), then   ``axi_ar*``, ``axi_r*`` pins, root clock,
-                                   the header cache from 131.63        sync and reset at the middle (276.78)
-Decompression    299.95 to 521.39  line store pair of set 0,           return buffer at 385.45 to 435.89
+Compression      2.16 to 125.72    ``comp_*`` pins                     ``axi_aw*``, ``axi_w*``, ``axi_b*`` pins,
+                                                                       payload buffer stack at 109.02, facing west
+Centre           125.72 to 302.81  ``fetch_req_*`` pins (8 um), then   ``axi_ar*``, ``axi_r*`` pins, root clock,
+                                   the header cache from 133.72        sync and reset at the middle (278.40)
+Decompression    302.81 to 524.73  line store pair of set 0,           return buffer at 388.38 to 439.12
                                    ``fetch_rsp_*`` and ``div_phase``
                                    pins, line store pair of set 1
-East end         521.39 to 551.39                                      ``ahb_*``, ``hclk`` and ``hrst_n`` on the
+East end         524.73 to 554.63                                      ``ahb_*``, ``hclk`` and ``hrst_n`` on the
                                                                        east edge
 ===============  ================  ==================================  ==========================================
 
@@ -88,10 +88,10 @@ The macros are arranged as follows.
 Unit                Count  Edge    Arrangement                                         Width (um)
 ==================  =====  ======  ==================================================  ==========
 Payload buffer      2      south   one stack, both R0, channel to the west             16.72
-Header cache        8      north   four facing pairs, data MY west of tag R0, one      168.32
+Header cache        8      north   four facing pairs, data MY west of tag R0, one      168.84
                                    channel per way, pairs back to back
-Line stores         4      north   one facing pair per set, MY and R0                  2 x 83.50
-Return buffer       4      south   two back-to-back pairs (R0 and MY) facing each      50.44
+Line stores         4      north   one facing pair per set, MY and R0                  2 x 83.54
+Return buffer       4      south   two back-to-back pairs (R0 and MY) facing each      50.74
                                    other across one channel, 2 um clear of the line
                                    stores on each side
 ==================  =====  ======  ==================================================  ==========
@@ -101,6 +101,26 @@ is also where the fetch response pins leave the block. Its outer channels lie
 under the line stores, whose lower edge is at 46.8 um. The floorplan holds two
 lanes (``LANES`` = 1 or 2). With three lanes there are six line stores, and
 the macro stage stops, because this arrangement has no place for them.
+
+Macro edges
+~~~~~~~~~~~
+
+Two rules keep the router clean where signal wires reach the macros.
+
+* Each pin edge stands on an M5 track. M5 is the lowest layer above the pins
+  that the macros leave open, and a via that the router drops from an M5
+  track crossing a pin puts its M4 beyond the pin. The return buffer macros
+  leave a 0.1 um strip at their edges outside their M4 obstruction, where the
+  ends of their own supply pins lie, and such a via met those supply pins. A
+  via on the edge keeps its M4 (0.023 um each side) within the 0.024 um pin.
+* Two macros stand at least 0.096 um (two M4 pitches) apart. The
+  obstruction of a kit macro counts as wide metal on M4, which needs
+  0.072 um to any other metal. Abutting macros left the wire on the lowest
+  pin of the upper payload buffer, which is 0.048 um above its edge, too
+  close to the lower macro, and any gap below 0.072 um is a spacing fault
+  between the two obstructions. Macros that would abut therefore stand
+  0.096 um apart, and those that follow a pin edge move east by up to one M5
+  pitch, so a back-to-back pair stands 0.096 to 0.144 um apart.
 
 Pins
 ----
@@ -120,7 +140,7 @@ Ports                                       Edge   Region                       
 ``axi_ar*``, ``axi_r*``                     south  centre zone, west of the middle             207
 ``clk``, ``div_sync``, ``rst_n``,           south  fixed at the die middle, 0.384 um apart     5
 ``scan_clk``, ``scan_mode``
-``scan_en``, ``scan_in*``, ``scan_out*``    south  moved beside the ends of each chain after   33
+``scan_en``, ``scan_in*``, ``scan_out*``    south  moved beside the ends of each chain after   49
                                                    stitching
 ``ahb_*``, ``hclk``, ``hrst_n``             east   whole edge                                  89
 ==========================================  =====  ==========================================  =====
@@ -137,17 +157,47 @@ through the M9 stacks. M9 straps are the block's supply pins.
 Layer      Width (um)  Pitch (um, each net)        Notes
 =========  ==========  ==========================  =============================================
 M1, M2     0.018       0.54                        rails of the cell rows
-M8         0.08        2.16                        midway between two rails, so that the stacks of
-                                                   both nets pass beside it
+M8         0.12        2.16                        centred between two rails, VDD and VSS
+                                                   1.08 apart
 M9         1.6         12.5                        VDD and VSS 6.25 apart, block pins
 M5         0.216       2.0                         over each macro only, joined to its M4 pins and
                                                    to the M8 straps that cross it
 =========  ==========  ==========================  =============================================
 
-Every cut of a stack uses a pitch of 0.114 um, which meets the M8 to M9 rule
-and also clears the V6 spacing rule that a tighter pitch breaks. Stacks are
-four cuts wide so that they close few signal tracks. Vias between M6 and M7
-inside the macro stacks use a pitch of 0.078 um.
+Stacks and straps
+~~~~~~~~~~~~~~~~~
+
+Every cut of the grid uses a pitch of 0.114 um. That meets the M8 to M9 rule
+of the kit and also clears the 45 nm V6 and V7 spacing of the kit's layout
+rules, which a tighter pitch breaks. Each stack is two cuts wide, except on
+V5, where the generated via holds one cut, and its M8 pad is drawn out to the
+M8 minimum area (0.188 x 0.04 um). The stack is kept narrow because it closes
+the vertical signal tracks beneath it along the whole strap. A column of
+two-cut stacks closes about 5 M5 and 4 M7 tracks, so with two columns every
+12.5 um the stacks take about 4% of the M5 and M7 tracks over the logic,
+against 8% with the four-cut stacks of the first grid.
+
+The rails stand 0.27 um apart, and at every M9 crossing a stack puts an M8 pad
+0.04 um tall on the rail. An M8 strap runs between two rails, so it must clear
+the pads on both sides. The kit's layout rules ask 80 nm between M8 shapes
+where one has an edge from 80 to 120 nm long, so a strap of 0.08 um would need
+more room than the rails leave. A strap of 0.12 um leaves 0.055 um to each
+pad, above the 0.04 um of the technology rules.
+
+The straps are placed by their centre line. Note that an offset that is
+computed for the strap's edge puts the strap 0.04 um off the middle, next to
+the pads and cuts of one rail.
+
+The M4 to M5 vias on the macro pins hold one cut row with an M4 enclosure of
+0.011 um. The generated via would fill the 0.096 um height of the pin, a
+height that the kit's M4 rules forbid (an even multiple of the 0.024 um
+minimum width), so the flow trims it after the grid is built.
+
+Where a rail ends under an M9 strap, at a macro halo, the stack does not fit
+and is left out with a warning. This depends on the outline. In run
+``pdn-04`` it happened to 78 VSS rails west of the first header cache macro,
+which still had stacks at every other VSS strap that they cross, and in run
+``pdn-05`` to none.
 
 The kit gives M8 and M9 no resistance, so the drop analysis sets them to
 8.4e-3 and 8.9e-3 kohm/um.
@@ -171,12 +221,13 @@ Rail between two stacks     r * i * P^2 / 8                 r = 27.9 ohm/um (M1 
                                                             parallel), i = 1.41 uA/um
 M9 strap to its farthest    R * J * P * L^2 / 2             R = 0.25 ohm/um (1.6 um at 0.4 ohm a   2.1 mV
 row                                                         square), J = 2.16 uA/um2, L = 25 um
-Bump to a strap that no     Rs * J * D^2 / 2                Rs = 5.7 ohm a square (M8 and the      1.8 mV
+Bump to a strap that no     Rs * J * D^2 / 2                Rs = 4.3 ohm a square (M8 and the      1.3 mV
 bump covers                                                 rails), D = 17 um
-Via stack                   Rv * i * P                      Rv = 29 ohm                            0.5 mV
+Via stack                   Rv * i * P                      Rv = 46 ohm (two cuts a level, one     0.8 mV
+                                                            on V5)
 ==========================  ==============================  =====================================  =========
 
-The sum is 5.2 mV at 12.5 um, 10.1 mV at 25 um and 21.2 mV at 45 um, so the
+The sum is 5.0 mV at 12.5 um, 10.3 mV at 25 um and 21.2 mV at 44 um, so the
 drop budget allows a pitch of up to about 44 um. The channels between facing
 macros set the tighter limit. Their rows are 15 um long, and each of them
 needs a strap of each net, so the pitch plus the strap width must not exceed
@@ -193,15 +244,16 @@ net under it. The placement report writes the feed points in
 ``build/place/feed_points.toml`` (M9, x, y), in the form that the sign-off
 configuration takes as ``power.sources``, once the outline is frozen.
 
-The placement run gave the following static drop at the slow corner, with a
-toggle rate of 0.1, 2 mW for each macro and a total of 61.1 mW. The five cells that drive whole clock nets are left out,
+Run ``pdn-05`` gave the following static drop at the slow corner, with a
+toggle rate of 0.1, 2 mW for each macro and the cells at the report's own
+estimate (28.2 mW). The five cells that drive whole clock nets are left out,
 because before the tree each of them carries its whole net.
 
 =====  =====  ===================  ==================
 Net    Bumps  Worst macro (mV)     Worst cell (mV)
 =====  =====  ===================  ==================
-VDD    22     10.5                 7.5
-VSS    21     10.2                 8.2
+VDD    22     8.6                  9.1
+VSS    21     7.8                  6.6
 =====  =====  ===================  ==================
 
 Scan
@@ -215,30 +267,37 @@ asynchronous flops of the reset synchronizers stay off the chains, because
 the kit has no scan flop with a reset, and the swap stage lists each one.
 
 After the first global placement, the flops are sorted by the clock at their
-clock pin. The 16 chains are shared out so that the longest is as short as it
+clock pin. The 24 chains are shared out so that the longest is as short as it
 can be, with at least one chain for each clock. Each domain's flops are cut
 into slices along the strip, each slice is ordered in 5 um columns up and
 down, and the chains are numbered from west to east. A chain never ends on a
 synchronizer's first stage, found by its driver in the other clock family or
-by the wrappers' flop name ``stage1_q``. Incremental placement then follows
-the new nets, and ``scan_in`` and ``scan_out`` move to the south edge beside
-the ends of their chain.
+by the wrappers' flop name ``stage1_q``.
 
 ======  ======  ===========  =================
 Clock   Flops   Chains       Flops a chain
 ======  ======  ===========  =================
-CLK     10,274  9            1,141 or 1,142
-DIV2    3,791   3            1,263 or 1,264
-DIV4    2,660   3            886 or 887
+CLK     10,263  13           789 or 790
+DIV2    4,247   6            707 or 708
+DIV4    2,660   4            665
 HCLK    118     1            118
 ======  ======  ===========  =================
 
-The specification's 16 scan ports cannot hold 16,843 flops at 1,000 a chain,
-and one domain a chain needs 19 chains. The port list of the interface fixes
-the ports, so the flow keeps 16 chains and lets them grow, and the longest has
-1,264 flops. The floorplan check reports this as a miss until the chain count
-or the limit changes. Note that the stitch stage stops only if there are more
-clock domains than chains.
+The longest chain has 790 flops, within the limit of 1,000.
+
+The first flop of each chain hangs on the net of its ``scan_in`` port, and
+the net of the last flop's output takes the name of its ``scan_out`` port.
+The netlist that is written from the placed design reads a port only through
+the net that carries its name. A chain head on a net of another name leaves
+the port unread and the head undriven, as the sign-off structure check
+showed.
+
+Incremental placement then follows the new nets, and ``scan_in`` and
+``scan_out`` move to the south edge beside the ends of their chain. Each
+takes the nearest M5 track that lies outside the south macros and has a free
+track on each side, because the pin placer has already filled much of that
+edge. Two scan ports on the same track as an AXI port stopped global routing
+before this rule.
 
 ``build/place/chains.txt`` lists each chain (index, clock, length, ports) and
 then every flop from ``scan_in`` to ``scan_out``. The names are those of the
@@ -266,45 +325,60 @@ Target                  What it does
 ``doc-picture``         copies the picture to ``doc/images``
 ======================  ========================================================================
 
+You can see the router's markers of the grid and the macro edges before any
+signal is routed. Load ``build/place/3_place.odb`` in the place-and-route tool
+and run ``drt::check_drc`` with an ``-output_file``. It takes about a second,
+and it must report no violation.
+
 A stage stops the flow on any warning while the SDC is read (a name that
 matches nothing), on an unconstrained endpoint, a missing input or output
 delay, an unclocked register or a loop, on a macro that overlaps another,
-leaves the core, stands off the grid or in a pin channel, on a supply pin that
-is on no net or a grid that is cut apart, and on a placement that
-``check_placement`` rejects. Registers with several clocks are not counted,
-because ``scan_mode`` is left free in the flow's SDC. Each stage runs on four
-threads, the limit of the shared build machine. Set ``FLOW_THREADS`` to change
-it.
+leaves the core, stands off the grid, has its pin edge off the M5 tracks or
+stands in a pin channel, on a supply pin that is on no net or a grid that is
+cut apart, and on a placement that ``check_placement`` rejects. Registers with
+several clocks are not counted, because ``scan_mode`` is left free in the
+flow's SDC. Each stage runs on four threads, the limit of the shared build
+machine. Set ``FLOW_THREADS`` to change it.
 
-The floorplan check fails on every miss. The chain length is the one miss
-that a row in ``signoff/pending`` can hold open, under the key
-``floorplan-chain-length``, and the check then prints it as open. A row under
-which the check passes fails it, so that the row is removed.
+The floorplan check fails on every miss, macros closer than 0.096 um and pin
+edges off the M5 tracks included. Its broken copy turns one macro, moves one
+return buffer macro off the M5 tracks and puts ``clk`` on the north edge. The
+chain length is the one miss that a row in ``signoff/pending`` can hold open,
+under the key ``floorplan-chain-length``, and a row under which the check
+passes fails it, so that the row is removed.
 
 Results
 ~~~~~~~
 
-The netlist with every unit took 43 s through detailed placement and 4 s for
-the report. Global placement (19 s) and scan stitching with its incremental
-placement (16 s) take most of it. The timing below is at the slow corner with
+The netlist with every unit took 39 s through detailed placement and 3 s for
+the report. Global placement (18 s) and scan stitching with its incremental
+placement (14 s) take most of it. The timing below is at the slow corner with
 ideal clocks, 5% derates, the SDC's uncertainty and parasitics estimated from
 placement.
 
 ==========  ========  ========  =========  =========
 Clock       WNS (ps)  TNS (ps)  Failing    Endpoints
 ==========  ========  ========  =========  =========
-CLK         -28.2     -38.0     2          21,733
-DIV2        104.6     0         0          8,423
-DIV4        484.3     0         0          5,319
-HCLK        594.9     0         0          267
-SCLK        6,627.2   0         0          32,119
+CLK         -21.6     -228.2    15         21,707
+DIV2        166.9     0         0          9,332
+DIV4        512.2     0         0          5,318
+HCLK        626.2     0         0          267
+SCLK        6,237.0   0         0          32,090
 ==========  ========  ========  =========  =========
 
+The 15 failing endpoints lie on one ``u_issue`` path, from ``load_q`` to
+``column_q``, which synthesis already met with 1 ps to spare. Note that this
+figure moves by some 20 ps with small changes of the floorplan (see
+``pdn-05``). Timing repair after the clock tree closes it, and the routed
+design had 30.8 ps of setup slack at the slow corner and 6.6 ps of hold slack
+at the fast corner on extracted parasitics.
+
 The worst hold slack before repair was -8.9 ps. After placement the design
-had 90,569 cells in 13,101.2 um2, 189.5 um2 of taps and 12,283.7 um2 of macros,
-so the utilization was 50.9%. The floorplan check passed every target but the
-chain length. An early sign-off run on the placed DEF passed its placement
-(taps), constrained, exceptions and SDC checks.
+had 92,788 cells in 13,461.1 um2, 190.9 um2 of taps and 12,283.7 um2 of macros,
+so the utilization was 51.0%. The router's check of the placed design, with
+the grid and before any signal routing, found no marker, and the floorplan
+check passed every target. After the stages that follow placement, detailed
+routing ended with no marker.
 
 Not checked here
 ~~~~~~~~~~~~~~~~
@@ -312,5 +386,7 @@ Not checked here
 The floorplan check takes each chain's clock from ``chains.txt`` and does not
 trace clock nets. The drop analysis runs before the clock tree, at the slow
 corner and with an assumed toggle rate, so it only estimates what sign-off
-measures on the workload. Routing congestion in the channels and at the fetch
-response pins is not judged before global routing.
+measures on the workload. The kit's layout rules were run on the grid alone
+in five windows of 10 to 13 um, not on the whole die and not with the signal
+wires, so a fault of the grid elsewhere or against the signal wires is not
+excluded by them.

@@ -81,17 +81,25 @@ proc size_of {name} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# Keep the pins on M4 tracks, and the macros flush with the north and south edges
-# A macro whose y is a whole number of M4 pitches has its pins on M4 tracks, given the kit's pin offsets.
-set track_pitch [expr {[[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu)}]
+# Put the pins on tracks and the macros flush with the north and south edges
+# A via dropped from an M5 track that crosses a pin puts its M4 beyond the pin, where the return buffer macros
+# have the ends of their own supply pins outside their obstruction. A pin edge on an M5 track keeps that M4 within
+# the pin. A macro whose y is a whole number of M4 pitches has its pins on M4 tracks, given the kit's pin offsets.
+set tech [[ord::get_db] getTech]
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m5_origin [expr {[lindex $m5_tracks 0] / double($dbu)}]
+set m5_pitch [expr {([lindex $m5_tracks 1] - [lindex $m5_tracks 0]) / double($dbu)}]
+set m4_pitch [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
 proc place_at {name x y orient side} {
-  global y1 track_pitch dbu
+  global y1 m4_pitch m5_origin m5_pitch dbu
   lassign [size_of $name] width height
-  set x [expr {round($x * $dbu) / double($dbu)}]
+  set edge [expr {$orient eq "MY" ? $x + $width : $x}]
+  set edge [expr {$m5_origin + ceil(($edge - $m5_origin) / $m5_pitch - 1e-6) * $m5_pitch}]
+  set x [expr {round(($orient eq "MY" ? $edge - $width : $edge) * $dbu) / double($dbu)}]
   if {$side eq "north"} {
-    set y [expr {floor(($y1 - $height) / $track_pitch + 1e-6) * $track_pitch}]
+    set y [expr {floor(($y1 - $height) / $m4_pitch + 1e-6) * $m4_pitch}]
   } else {
-    set y [expr {ceil($y / $track_pitch - 1e-6) * $track_pitch}]
+    set y [expr {ceil($y / $m4_pitch - 1e-6) * $m4_pitch}]
   }
   place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orient -exact
   [[ord::get_db_block] findInst $name] setPlacementStatus LOCKED
@@ -109,11 +117,11 @@ lassign [size_of [lindex $found(pbuf) 0]] pbuf_width pbuf_height
 
 # Lay out the zones from the east end
 set store_pair [expr {2 * $store_width + $channel}]
-set rbuf_group [expr {4 * $rbuf_width + $channel}]
+set rbuf_group [expr {4 * $rbuf_width + $channel + 2 * $macro_gap + 4 * $m5_pitch}]
 set rbuf_gap [expr {$rbuf_group + 2 * $rbuf_clearance}]
 set store_x [expr {$x1 - $east_end_width - 2 * $store_pair - $rbuf_gap}]
 set hc_pair [expr {$data_width + $channel + $tag_width}]
-set hc_x [expr {$store_x - 4 * $hc_pair}]
+set hc_x [expr {$store_x - 4 * ($hc_pair + $macro_gap) - [llength $found(hc)] * $m5_pitch}]
 set pbuf_x [expr {$hc_x - $fetch_req_width - $pbuf_width}]
 if {$pbuf_x - $channel - $x0 < $channel_width} {
   error [format "macros: compression zone too narrow (%.1f um)" [expr {$pbuf_x - $x0}]]
@@ -123,7 +131,7 @@ if {$pbuf_x - $channel - $x0 < $channel_width} {
 set y $y0
 foreach name $found(pbuf) {
   place_at $name $pbuf_x $y R0 south
-  set y [expr {$y + $pbuf_height}]
+  set y [expr {$y + $pbuf_height + $macro_gap}]
 }
 
 # Place the header cache as facing pairs, data west of tag
@@ -131,6 +139,7 @@ set x $hc_x
 foreach tag $tags entry $data {
   set x [place_at $entry $x 0 MY north]
   set x [place_at $tag [expr {$x + $channel}] 0 R0 north]
+  set x [expr {$x + $macro_gap}]
 }
 
 # Place the line stores as one facing pair for each set
@@ -138,14 +147,17 @@ set x $store_x
 foreach {west east} $found(lstore) {
   set x [place_at $west $x 0 MY north]
   set x [place_at $east [expr {$x + $channel}] 0 R0 north]
+  if {![info exists gap_x]} {
+    set gap_x $x
+  }
   set x [expr {$x + $rbuf_gap}]
 }
 
 # Place the return buffer in the gap between the line store pairs
-set x [expr {$store_x + $store_pair + $rbuf_clearance}]
+set x [expr {$gap_x + $rbuf_clearance}]
 foreach {west east} $found(rbuf) {
   set x [place_at $west $x $y0 R0 south]
-  set x [place_at $east $x $y0 MY south]
+  set x [place_at $east [expr {$x + $macro_gap}] $y0 MY south]
   set x [expr {$x + $channel}]
 }
 
@@ -160,8 +172,9 @@ foreach unit {pbuf hc rbuf lstore} {
 set limit [expr {round(($core_height - $height_margin) * $dbu)}]
 set reach [expr {round($channel_width * $dbu)}]
 set core_dbu [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-set grid [[[ord::get_db] getTech] getManufacturingGrid]
-set track [expr {round($track_pitch * $dbu)}]
+set grid [$tech getManufacturingGrid]
+set track [expr {round($m4_pitch * $dbu)}]
+set gap [expr {round($macro_gap * $dbu)}]
 foreach a $macros {
   lassign $a name ax0 ay0 ax1 ay1 orient
   lassign $core_dbu cx0 cy0 cx1 cy1
@@ -170,6 +183,9 @@ foreach a $macros {
   }
   if {$ax0 % $grid || $ay0 % $grid || $ay0 % $track} {
     error "macros: $name is off the manufacturing grid or its pins are off the M4 tracks"
+  }
+  if {([expr {$orient eq "R0" ? $ax0 : $ax1}] - [lindex $m5_tracks 0]) % round($m5_pitch * $dbu)} {
+    error "macros: the pin edge of $name is off the M5 tracks"
   }
   if {$orient ne "R0" && $orient ne "MY"} {
     error "macros: $name has orientation $orient"
@@ -183,6 +199,9 @@ foreach a $macros {
     }
     if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
       error "macros: $name overlaps $other"
+    }
+    if {$ax0 < $bx1 + $gap && $bx0 < $ax1 + $gap && $ay0 < $by1 + $gap && $by0 < $ay1 + $gap} {
+      error "macros: $name and $other stand closer than $macro_gap um"
     }
     if {$pin_x0 < $bx1 && $bx0 < $pin_x1 && $ay0 < $by1 && $by0 < $ay1} {
       error "macros: $other stands in the pin channel of $name"

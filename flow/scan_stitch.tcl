@@ -207,13 +207,48 @@ proc release_port {name} {
   }
   return $bterm
 }
+
+# Keep each chain on the ports' own nets
+# The exported netlist reads a port only through the net that carries its name, so a chain head on a net of
+# another name leaves scan_in unread and the head undriven.
+proc input_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    if {$net eq "NULL"} {
+      error "scan: net $name exists apart from its port"
+    }
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      error "scan: port $name already drives [[$iterm getInst] getName]"
+    }
+  }
+  return $net
+}
+proc drive_output {name net} {
+  set bterm [release_port $name]
+  if {[llength [$net getBTerms]] > 0} {
+    error "scan: the chain tail net [$net getName] already drives a port"
+  }
+  if {![$net rename $name]} {
+    error "scan: net $name is still in use"
+  }
+  $bterm connect $net
+}
+
 set report [open $::env(FLOW_PLACE_DIR)/chains.txt w]
 puts $report "# chain index, clock, flops, scan input, scan output, then one line for each flop from input to output"
 set index 0
 foreach chain $chain_list {
   lassign $chain clock ordered
-  set net [odb::dbNet_create $block "scan_chain_$index"]
-  [release_port "scan_in\[$index\]"] connect $net
+  set net [input_net "scan_in\[$index\]"]
   foreach name $ordered {
     set inst [$block findInst $name]
     set si [$inst findITerm SI]
@@ -225,7 +260,7 @@ foreach chain $chain_list {
     }
     set net [$qn getNet]
   }
-  [release_port "scan_out\[$index\]"] connect $net
+  drive_output "scan_out\[$index\]" $net
   puts $report "chain $index $clock [llength $ordered] scan_in\[$index\] scan_out\[$index\]"
   set position 0
   foreach name $ordered {
@@ -239,57 +274,66 @@ foreach chain $chain_list {
 close $report
 
 # Move each chain's ports to the south edge beside its ends
-set south_macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [[$block getCoreArea] yMin]} {
-    lappend south_macros [list [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]]
-  }
-}
-# Keep the scan ports off the other south pins, which global routing refuses to share
-set south_pins {}
+# A port takes the nearest track that is clear of the south macros and has a free track to each side, because the
+# pin placer has already filled much of the edge.
+set pin_layer [[ord::get_db_tech] findLayer [lindex $pin_ver_layers 0]]
+set tracks [[$block findTrackGrid $pin_layer] getGridX]
+set track_step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set die_bottom [[$block getDieArea] yMin]
+set taken {}
 foreach bterm [$block getBTerms] {
-  if {[string match "scan_in*" [$bterm getName]] || [string match "scan_out*" [$bterm getName]]} {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
     continue
   }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[$box yMin] == [[$block getDieArea] yMin]} {
-        lappend south_pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      if {[$box getTechLayer] eq $pin_layer && [$box yMin] == $die_bottom} {
+        lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
       }
     }
   }
 }
-proc pin_taken {x} {
-  global south_pins used_x
-  foreach other [concat $south_pins $used_x] {
-    if {abs($x - $other) < 0.3} {
-      return 1
+set south_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [[$block getCoreArea] yMin]} {
+    lappend south_macros [list [expr {[[$inst getBBox] xMin] - $dbu}] [expr {[[$inst getBBox] xMax] + $dbu}]]
+  }
+}
+proc free_track {x} {
+  global tracks track_step taken south_macros dbu
+  set nearest [expr {int(round(($x * $dbu - [lindex $tracks 0]) / double($track_step)))}]
+  for {set step 0} {$step < [llength $tracks]} {incr step} {
+    foreach index [list [expr {$nearest + $step}] [expr {$nearest - $step}]] {
+      set track [lindex $tracks $index]
+      if {$index < 0 || $track eq ""} {
+        continue
+      }
+      set clear 1
+      foreach range $south_macros {
+        if {$track > [lindex $range 0] && $track < [lindex $range 1]} {
+          set clear 0
+        }
+      }
+      foreach other $taken {
+        if {abs($track - $other) < 2 * $track_step} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend taken $track
+        return [expr {$track / double($dbu)}]
+      }
     }
   }
-  return 0
+  error "scan: no free track on the south edge near x $x"
 }
-proc free_x {x} {
-  global south_macros used_x
-  foreach range $south_macros {
-    lassign $range west east
-    if {$x > $west - 1 && $x < $east + 1} {
-      set x [expr {$x - $west < $east - $x ? $west - 1 : $east + 1}]
-    }
-  }
-  while {[pin_taken $x]} {
-    set x [expr {$x + 0.4}]
-  }
-  lappend used_x $x
-  return $x
-}
-set used_x {}
 set index 0
 foreach chain $chain_list {
   set ordered [lindex $chain 1]
-  place_pin -pin_name "scan_in\[$index\]" -layer [lindex $pin_ver_layers 0] -force_to_die_boundary \
-    -location [list [free_x [flop_x [lindex $ordered 0]]] 0]
-  place_pin -pin_name "scan_out\[$index\]" -layer [lindex $pin_ver_layers 0] -force_to_die_boundary \
-    -location [list [free_x [flop_x [lindex $ordered end]]] 0]
+  place_pin -pin_name "scan_in\[$index\]" -layer [$pin_layer getName] -force_to_die_boundary \
+    -location [list [free_track [flop_x [lindex $ordered 0]]] 0]
+  place_pin -pin_name "scan_out\[$index\]" -layer [$pin_layer getName] -force_to_die_boundary \
+    -location [list [free_track [flop_x [lindex $ordered end]]] 0]
   incr index
 }
 

@@ -36,6 +36,7 @@ set macro_halo {1.0 0.54}
 set east_end_width 30.0
 set fetch_req_width 8.0
 set rbuf_clearance 2.0
+set macro_gap 0.096
 set height_margin 15.0
 
 # Pins
@@ -44,15 +45,15 @@ set pin_ver_layers {M5 M7}
 
 # Power grid
 set rail_width 0.018
-set m8_width 0.08
+set m8_width 0.12
 set m8_pitch 2.16
 set m9_width 1.6
 set m9_pitch 12.5
-set m67_cut_pitch 0.078
-set m89_cut_pitch 0.114
-set stack_columns 4
+set cut_pitch 0.114
+set stack_columns 2
 set macro_strap_width 0.216
 set macro_strap_pitch 2.0
+set v4_enclosure 0.011
 set m8_rc {0.0084 0.0}
 set m9_rc {0.0089 0.0}
 set macro_power_w 0.002

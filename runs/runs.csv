@@ -9,3 +9,8 @@ route-04,final,25.6,0,6.3,0,14218,26272
 route-05,final,21.2,0,6.0,0,14183,26300
 route-06,final,6.3,0,5.1,0,14205,26179
 route-07,final,20.1,0,4.2,0,14191,26239
+pdn-01,floorplan,-,-,-,-,0,-
+pdn-02,placement,10.2,0,-,-,5,25647
+pdn-03,detailed route,16.9,0,6.4,0,0,26336
+pdn-04,final,33.3,0,6.4,0,0,26336
+pdn-05,final,30.8,0,6.6,0,0,26444

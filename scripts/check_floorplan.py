@@ -29,10 +29,10 @@ PIN_EDGES = [
     (r"scan_", "bottom"),
     (r"(ahb_|hclk$|hrst_n$)", "right"),
 ]
-BROKEN = [r"orientation$", r"^pins: clk on the bottom edge"]
+BROKEN = [r"orientation$", r"pin edge on an M5 track$", r" apart$", r"^pins: clk on the bottom edge"]
 SETTINGS = [
     "platform_dir", "cell_lefs", "macro_cells", "core_utilization", "core_aspect", "channel_width",
-    "height_margin", "signal_layers", "pin_hor_layers", "pin_ver_layers", "scan_chain_count",
+    "height_margin", "macro_gap", "signal_layers", "pin_hor_layers", "pin_ver_layers", "scan_chain_count",
     "scan_chain_limit", "scan_domains", "tap_cell", "sync_first_stage",
 ]
 
@@ -110,7 +110,7 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "rows": []}
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "rows": [], "tracks": {}}
     section = None
     statement = ""
     with open(path) as text:
@@ -122,6 +122,8 @@ def read_def(path):
                 design["dbu"] = int(words[3])
             elif words[0] == "DIEAREA":
                 design["die"] = [int(words[i]) for i in (2, 3, 6, 7)]
+            elif words[0] == "TRACKS" and words[1] == "X" and section is None:
+                design["tracks"][words[-2]] = (int(words[2]), int(words[6]))
             elif words[0] == "ROW":
                 design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
             elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
@@ -174,11 +176,12 @@ def follow(design, loads, net, target, depth=0):
 
 
 def break_copy(source, target):
-    """Write a copy with one macro turned by 180 degrees and the clock pin on the north edge"""
+    """Write a copy with one macro turned by 180 degrees, one moved off the M5 tracks towards its neighbour and the
+    clock pin on the north edge"""
     os.makedirs(os.path.dirname(target), exist_ok=True)
     with open(source) as text:
         lines = text.readlines()
-    rotated = moved = False
+    rotated = moved = shifted = False
     section = None
     for i, line in enumerate(lines):
         words = line.split()
@@ -187,6 +190,9 @@ def break_copy(source, target):
         if section == "COMPONENTS" and not rotated and re.search(r"fakeram|fakeregfile", line):
             lines[i] = re.sub(r"\) (N|FN) ;", ") S ;", line)
             rotated = True
+        elif section == "COMPONENTS" and not shifted and "fakeregfile" in line:
+            lines[i] = re.sub(r"\( (-?\d+) (-?\d+) \)", lambda m: f"( {int(m.group(1)) + 72} {m.group(2)} )", line)
+            shifted = True
         if section == "PINS" and re.match(r"\s*- clk \+", line):
             moved = True
         if moved and "PLACED" in line or moved and "FIXED" in line:
@@ -269,12 +275,13 @@ def main():
             w, h = (round(v * dbu) for v in sizes[master])
             unit = name.split(".")[0].split("/")[0]
             macros.append({"name": name, "unit": unit, "box": (x, y, x + w, y + h), "orient": orient, "master": master})
+    gap = round(float(settings["macro_gap"]) * dbu)
     for unit, (edge, count) in MACRO_UNITS.items():
         found = [m for m in macros if m["unit"] == unit]
         check(f"macros: {unit} count", len(found) == count, f"{len(found)} of {count}")
         for m in found:
             x0, y0, x1, y1 = m["box"]
-            stacked = any(o is not m and o["box"][3] == y0 and o["box"][0] < x1 and x0 < o["box"][2] for o in found)
+            stacked = any(o is not m and 0 <= y0 - o["box"][3] <= gap and o["box"][0] < x1 and x0 < o["box"][2] for o in found)
             if edge == "south":
                 flush = abs(y0 - core[1]) <= 0.1 * dbu or stacked
             else:
@@ -287,6 +294,10 @@ def main():
         check(f"macros: {m['name']} inside the core", inside)
         lef_west = all(x < 0.1 for x, _ in pin_x[m["master"]])
         pins_west = lef_west == (m["orient"] == "N")
+        origin, step = design["tracks"].get("M5", (0, 0))
+        pin_edge = x0 if pins_west else x1
+        check(f"macros: {m['name']} pin edge on an M5 track", step > 0 and (pin_edge - origin) % step == 0,
+              f"x {um(pin_edge):.3f}")
         reach = round(CHANNEL_MIN * dbu)
         channel = (x0 - reach, y0, x0, y1) if pins_west else (x1, y0, x1 + reach, y1)
         for other in macros:
@@ -295,6 +306,8 @@ def main():
             a, b = m["box"], other["box"]
             if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
                 check(f"macros: {m['name']} overlaps {other['name']}", False)
+            elif a[0] < b[2] + gap and b[0] < a[2] + gap and a[1] < b[3] + gap and b[1] < a[3] + gap:
+                check(f"macros: {m['name']} and {other['name']} apart", False, f"closer than {um(gap)} um")
             if channel[0] < b[2] and b[0] < channel[2] and channel[1] < b[3] and b[1] < channel[3]:
                 check(f"macros: {other['name']} in the pin channel of {m['name']}", False)
             if a[0] < b[2] and b[0] < a[2] and (a[3] - a[1]) + (b[3] - b[1]) > (core[3] - core[1]) - HEIGHT_MARGIN * dbu:
