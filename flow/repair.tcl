@@ -12,30 +12,39 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 # Buffer the ports that still meet logic
 # Sign-off wants a buffer at every switching port. Ports that already reach only buffers are left alone, and so
 # are the clock inputs, which the trunk stage has buffered.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set port_count 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk hclk scan_clk}} {
-    continue
-  }
-  set buffered 1
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 0
+proc buffer_ports {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk hclk scan_clk}} {
+      continue
     }
+    set buffered 1
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+    if {$buffered} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name port_buffer -net_name port_net \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    incr port_count
   }
-  if {$buffered} {
-    continue
+
+  # Keep later repairs from taking the port buffers out again
+  set port_buffers [get_cells -quiet port_buffer*]
+  if {[llength $port_buffers] > 0} {
+    set_dont_touch $port_buffers
   }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell BUFx2_ASAP7_75t_R \
-    -buffer_name port_buffer -net_name port_net \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  incr port_count
+  return $port_count
 }
-puts "repair: $port_count ports buffered"
+puts "repair: [buffer_ports] ports buffered"
 
 # Repair slew and load after the tree moved cells
 repair_design
@@ -46,6 +55,9 @@ repair_timing -setup -setup_margin 15
 
 # Repair hold at both corners
 repair_timing -hold -hold_margin 5
+
+# Buffer again the ports whose buffer the repairs removed
+puts "repair: [buffer_ports] ports buffered again"
 
 # Legalize
 detailed_placement
