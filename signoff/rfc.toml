@@ -156,3 +156,8 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "outside pin, asserted asynchronously and released through one synchronizer a domain"
+
+# Supply feed points: the SoC's bumps, 16 um pads 50 um apart for each rail in two rows, on the M9 straps under them (the floorplan chapter derives them)
+[power]
+sources.VDD = [["M9", 536.535, 73.195], ["M9", 511.535, 23.195], ["M9", 486.535, 73.195], ["M9", 461.535, 23.195], ["M9", 436.535, 73.195], ["M9", 411.535, 23.195], ["M9", 386.535, 73.195], ["M9", 361.535, 23.195], ["M9", 336.535, 73.195], ["M9", 311.535, 23.195], ["M9", 286.535, 73.195], ["M9", 261.535, 23.195], ["M9", 236.535, 73.195], ["M9", 211.535, 23.195], ["M9", 186.535, 73.195], ["M9", 161.535, 23.195], ["M9", 136.535, 73.195], ["M9", 111.535, 23.195], ["M9", 86.535, 73.195], ["M9", 61.535, 23.195], ["M9", 36.535, 73.195], ["M9", 11.535, 23.195]]
+sources.VSS = [["M9", 542.785, 23.195], ["M9", 517.785, 73.195], ["M9", 492.785, 23.195], ["M9", 467.785, 73.195], ["M9", 442.785, 23.195], ["M9", 417.785, 73.195], ["M9", 392.785, 23.195], ["M9", 367.785, 73.195], ["M9", 342.785, 23.195], ["M9", 317.785, 73.195], ["M9", 292.785, 23.195], ["M9", 267.785, 73.195], ["M9", 242.785, 23.195], ["M9", 217.785, 73.195], ["M9", 192.785, 23.195], ["M9", 167.785, 73.195], ["M9", 142.785, 23.195], ["M9", 117.785, 73.195], ["M9", 92.785, 23.195], ["M9", 67.785, 73.195], ["M9", 42.785, 23.195]]
