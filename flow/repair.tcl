@@ -22,10 +22,19 @@ proc buffer_ports {} {
       continue
     }
     set buffered 1
+    set has_port_buffer 0
     foreach iterm [$net getITerms] {
       if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set buffered 0
       }
+      if {[string match port_buffer* [[$iterm getInst] getName]]} {
+        set has_port_buffer 1
+      }
+    }
+
+    # Leave a port that keeps its own buffer, which hold repair may have padded with a delay cell
+    if {$has_port_buffer} {
+      continue
     }
     if {$buffered} {
       continue
