@@ -14,3 +14,4 @@ pdn-02,placement,10.2,0,-,-,5,25647
 pdn-03,detailed route,16.9,0,6.4,0,0,26336
 pdn-04,final,33.3,0,6.4,0,0,26336
 pdn-05,final,30.8,0,6.6,0,0,26444
+signoff-01,sign-off (stopped),-,-,-,0,14123,-
