@@ -171,6 +171,46 @@ action stage can push two entries in one cycle: the evicted victim first, then
 a header written through during a flush. Lookups see every entry until its B
 response, as described under ordering rules.
 
+Replacement
+-----------
+
+Each set keeps three pseudo-LRU bits in ``rfc_hc_lru``. Bit 0 selects a pair
+of ways (0 for ways 0 and 1, 1 for ways 2 and 3), bit 1 selects the way in
+pair 0 and bit 2 the way in pair 1. The compare stage takes, in this order:
+
+1. the way that hits,
+2. the lowest-numbered invalid way,
+3. way 2 plus bit 2 when bit 0 is 1, else way 0 plus bit 1.
+
+A lookup or replay that hits, a fill that is installed and every insert then
+mark their way as used. Bit 0 is set to point at the other pair, and the bit
+of the way's own pair to point at the other way of that pair. The third bit
+keeps its value. A lookup that misses, a failed fill and a scan step leave the
+bits alone, and the invalidation after reset clears them.
+
+The bits are read in the compare stage and written at the end of the action
+stage. An operation that issues in the cycle right after another one on the
+same set therefore sees the bits from before that operation. Operations on one
+set that issue two or more cycles apart follow the rule exactly.
+
+The table follows one set from the state that fills of headers A, B, C and D
+leave behind: ways 0 to 3 in that order and all three bits at 0. Note that at
+step 2 a true LRU order would replace B.
+
+====  ======  ======  ===  ====================
+Step  Lookup  Result  Way  Bits 0, 1, 2 after
+====  ======  ======  ===  ====================
+1     A       hit     0    1, 1, 0
+2     E       miss    2    0, 1, 1
+3     C       miss    1    1, 0, 1
+4     B       miss    3    0, 0, 0
+5     D       miss    0    1, 1, 0
+6     C       hit     1    1, 0, 0
+====  ======  ======  ===  ====================
+
+The flush run of the top-level testbench runs the four fills and these six
+lookups in all 256 sets at once and checks every header fill at the AXI port.
+
 Ordering rules
 --------------
 
@@ -185,7 +225,8 @@ specification (section Ordering rules) are met through them.
    compare covers the cycles between that edge and the insert's issue.
 2. A lookup that misses on a header in the write-back buffer waits for a B
    response and looks up again. It never fills from memory while a
-   write-back of the same header is outstanding.
+   write-back of the same header is outstanding. A miss on any other header
+   fills at once, even while write-backs wait for their B responses.
 3. An insert installs its header whether or not a fill of it is in flight. If
    a live fill exists, the insert answers that fill's lookup with the inserted
    header in the same action stage, and the fill's data is dropped when it
@@ -208,6 +249,19 @@ specification (section Ordering rules) are met through them.
    reason, one for a dirty victim and one for the header itself.
 8. A failed fill is never installed. Its lookup gets ``lk_rsp_error`` with zero
    data, and the next lookup of that header fills again.
+
+Flush timing
+------------
+
+A scan step issues every fourth ``CLK`` cycle while no insert, fill or replay
+waits and the write-back buffer holds at most three headers. The scan stays
+on a set with *d* dirty headers for *d* steps and on a clean set for one, so a
+flush takes 256 + *E* steps, where *E* counts the dirty headers beyond the
+first of each set. Each step on a dirty set pushes one write-back. On an
+otherwise idle block whose AW channel is always ready, the write-backs of a
+flush therefore reach AW exactly 4 ``CLK`` cycles apart for each scan step
+between them. The flush run of the top-level testbench checks this spacing
+with sets of one and two dirty headers.
 
 Invalidation and reset
 ----------------------
@@ -440,6 +494,5 @@ as follows:
 * Replays do not check ``pend_addr`` again. The order between a lookup already
   taken and a region taken later is free.
 * A lookup answered after waiting on a fill or a write-back counts as a miss.
-* The victim is the first invalid way, else the pseudo-LRU way. The pseudo-LRU
-  bits are read in the compare stage and can miss the action stage's update of
-  the same cycle, which only changes the choice of victim.
+* The victim is the first invalid way, else the pseudo-LRU way, as section
+  Replacement gives it.

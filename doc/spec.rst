@@ -301,6 +301,31 @@ payload bandwidth when its units average more than 4 beats, which is more than
 2 x 5 fetch needs 50 beats and 25 cycles, and the rate falls to 640 / 25 = 25.6
 samples a cycle. The ``raw`` run measures this.
 
+Requests in flight
+~~~~~~~~~~~~~~~~~~
+
+The fetch port takes a request while fewer than two taken requests wait for a
+line store set and the region walk of the previous request has begun. With
+two more requests holding the two sets, at most four fetches are in flight.
+A walk begins once the walk before it has ended and the front end's
+descriptor register is empty or passes its descriptor on in that cycle. It
+does not wait for room in the fetch issue. Ahead of the header lookups,
+descriptors wait in the header cache's lookup queue (two), in the fetch issue
+(four) and in the front end's register (one).
+
+While the lookups are held, for example behind a region that is still pending
+(ordering rule 2), the walks go on until seven descriptors wait. If the first
+request holds the pending region and each request after the second covers one
+region, the port takes requests as the table shows. The ``hazards`` run tests
+both cases.
+
+=============  ==============  ===================  ==============
+First request  Second request  Descriptors waiting  Requests taken
+=============  ==============  ===================  ==============
+2 regions      4 regions       6                    4
+1 region       6 regions       7                    3
+=============  ==============  ===================  ==============
+
 Port budgets
 ------------
 

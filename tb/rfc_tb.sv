@@ -145,9 +145,16 @@ module rfc_tb;
   assign div2_edge = phase_known && !phase_next[0];
   assign div4_edge = phase_known && (phase_next == 2'd0);
 
+  // CLK rises, counted from 1, for placing AHB transfers and div_sync pulses against each other
+  longint rises = 0;
+  realtime rise_time = 0.0;
+  longint sync_rise = -1;
+
   always @(posedge clk) begin
     clk_count <= clk_count + 1;
     rst_n_seen <= rst_n;
+    rises++;
+    rise_time = $realtime;
 
     // Follow the block's phase counter
     if (div_sync) begin
@@ -162,12 +169,12 @@ module rfc_tb;
       if (!rst_n && rst_n_seen) phase_known <= 0;
     end
 
-    // Pulse div_sync in a cycle of the requested phase
+    // Pulse div_sync in a cycle of the requested phase, or for the rise in sync_rise
     if (sync_request && (sync_phase < 0 || (phase_known && phase_next == 2'(sync_phase)))) begin
       div_sync <= 1;
       sync_request = 0;
     end else begin
-      div_sync <= 0;
+      div_sync <= (rises + 1 == sync_rise);
     end
   end
 
@@ -291,6 +298,103 @@ module rfc_tb;
     int resp;
     ahb_run('{write: 0, addr: address, data: '0, size: 3'b010, response: -1, check_data: 1, expected: expected,
               label: name}, data, resp);
+  endtask
+
+  // Timing of an HCLK edge against CLK: the CLK rise after each of it and its next seven HCLK edges.
+  // Transfers started on edges with the same offsets reach the registers the same number of rises
+  // after their edge. Edges within 5 ps of a rise are refused, so that no edge order is left to the simulator.
+  localparam longint HCLK_PS = 2500;
+  longint timing_target [8];
+
+  function automatic longint to_ps(input realtime value);
+    return longint'($rtoi(value * 1000.0 + 0.5));
+  endfunction
+
+  function automatic bit edge_timing(input realtime edge_time, output longint first_rise, output longint offsets [8]);
+    longint period;
+    longint delta;
+    longint rest;
+    longint rise;
+    period = to_ps(clk_low + clk_high);
+    first_rise = 0;
+    for (int j = 0; j < 8; j++) begin
+      delta = to_ps(edge_time) + HCLK_PS * j - to_ps(rise_time);
+      rest = delta % period;
+      if (rest < 5 || rest > period - 5) return 0;
+      rise = rises + delta / period + 1;
+      if (j == 0) first_rise = rise;
+      offsets[j] = rise - first_rise;
+    end
+    return 1;
+  endfunction
+
+  // Phase of the CLK cycle that starts on a given rise, with no div_sync before it
+  function automatic logic [1:0] phase_from(input longint rise);
+    return tb_phase + 2'(rise - rises);
+  endfunction
+
+  // Pick the most frequent timing among the next 64 HCLK edges
+  task automatic choose_timing();
+    longint offsets [64][8];
+    bit usable [64];
+    longint first;
+    int best;
+    int best_count;
+    int count;
+    bit same;
+    realtime edge_time;
+    @(negedge hclk);
+    edge_time = $realtime + 1.25;
+    @(negedge clk);
+    for (int m = 0; m < 64; m++) usable[m] = edge_timing(edge_time + 2.5 * m, first, offsets[m]);
+    best = -1;
+    best_count = 0;
+    for (int m = 0; m < 64; m++) begin
+      if (!usable[m]) continue;
+      count = 0;
+      for (int n = 0; n < 64; n++) begin
+        same = usable[n];
+        for (int j = 0; j < 8; j++) if (offsets[n][j] != offsets[m][j]) same = 0;
+        if (same) count++;
+      end
+      if (count > best_count) begin
+        best = m;
+        best_count = count;
+      end
+    end
+    if (best < 0) fail("no HCLK edge clear of the CLK rises");
+    else timing_target = offsets[best];
+    note($sformatf("HCLK edges with CLK rises %0d %0d %0d %0d %0d %0d %0d %0d after them: %0d of the next 64",
+                   timing_target[0], timing_target[1], timing_target[2], timing_target[3], timing_target[4],
+                   timing_target[5], timing_target[6], timing_target[7], best_count));
+  endtask
+
+  // Start a register access lag HCLK edges after an edge of the chosen timing, with a div_sync pulse
+  // sampled out of phase on the rise that lies pulse rises after that edge (none for a negative pulse)
+  task automatic timed_access(input bit write, input logic [11:0] address, input logic [31:0] data, input int lag,
+                              input int pulse, output logic [31:0] rdata, output logic [1:0] start_phase);
+    longint offsets [8];
+    longint first;
+    bit ok;
+    int target;
+    realtime edge_time;
+    do begin
+      @(negedge hclk);
+      edge_time = $realtime + 1.25;
+      @(negedge clk);
+      ok = edge_timing(edge_time, first, offsets);
+      for (int j = 0; j < 8; j++) if (offsets[j] != timing_target[j]) ok = 0;
+      if (pulse >= 0 && (first + pulse - 1 <= rises || phase_from(first + pulse - 1) == 2'd2)) ok = 0;
+    end while (!ok);
+    if (pulse >= 0) sync_rise = first + pulse;
+    start_phase = phase_from(first);
+    repeat (lag) @(negedge hclk);
+    target = ahb_done + 1;
+    ahb_queue.push_back('{write: write, addr: address, data: data, size: 3'b010, response: -1, check_data: 0,
+                          expected: '0, label: ""});
+    while (ahb_done < target) @(posedge hclk);
+    rdata = ahb_rdata;
+    while (pulse >= 0 && rises < sync_rise + 4) @(posedge clk);
   endtask
 
   // Reset values of every register that rst_n clears
@@ -1162,6 +1266,65 @@ module rfc_tb;
     check_idle();
   endtask
 
+  // Right and bottom edges of frames 511 and 512 regions across or tall, where the plane size
+  // reaches bits 12 and 13. Only the regions at the far edge are stored, and a coordinate stays
+  // within the 14-bit request range, so no column past 8191 is asked for.
+  task automatic far_edges();
+    int across [4];
+    int down [4];
+    int width_samples;
+    int height_samples;
+    int pointer;
+    int rx;
+    int ry;
+    int x;
+    int y;
+    unit_t units [4];
+    across = '{511, 512, 2, 2};
+    down = '{2, 2, 511, 512};
+    pointer = 32'h1000;
+    for (int size = 0; size < 4; size++) begin
+      note($sformatf("far edges of a frame of %0d x %0d regions", across[size], down[size]));
+      reg_write(REG_CTRL, 32'h0);
+      reg_write(REG_FRAME, {6'd0, 10'(down[size]), 6'd0, 10'(across[size])});
+      reg_write(REG_CHROMA_HDR, 32'(across[size] * down[size]));
+      // Headers of each size at a base of their own: the cache may still hold the headers of the
+      // last size's addresses, and the regions below are stored behind it, not through the block
+      reg_write(REG_HDR_BASE0 + 12'h008, 32'(hdr_base_value(2) + 28'h4000 + 28'(16 * size)));
+      reg_write(REG_PAY_BASE0 + 12'h008, 32'(pay_base_value(2)));
+      reg_write(REG_CTRL, 32'h3);
+
+      // Store the last two regions of each plane along the far edge
+      for (int plane = 0; plane < 2; plane++) begin
+        for (int k = 0; k < 4; k++) begin
+          rx = (size < 2) ? across[size] - 2 + k % 2 : k % 2;
+          ry = (size < 2) ? k / 2 : plane_region_rows(down[size], plane) - 2 + k / 2;
+          if (ry < 0 || ry >= plane_region_rows(down[size], plane)) continue;
+          make_region(-1, 2, plane, rx, ry, units);
+          preload_region(2, plane, rx, ry, pointer, units);
+          pointer += regions[region_key(2, plane, rx, ry)].beats;
+        end
+      end
+
+      // Fetch across the edge, and past it where the coordinate range allows
+      for (int plane = 0; plane < 2; plane++) begin
+        width_samples = plane_width(across[size]);
+        height_samples = plane_height(down[size], plane);
+        for (int k = 0; k < 6; k++) begin
+          if (size < 2) begin
+            x = min_int(width_samples - 23 + 6 * k, 8191);
+            y = random_range(-4, height_samples - 1);
+          end else begin
+            x = random_range(-4, width_samples - 1);
+            y = min_int(height_samples - 23 + 6 * k, 8191);
+          end
+          fetch_block(x, y, random_range(1, 23), random_range(1, 23), plane, 2);
+        end
+      end
+      wait_fetches(20000);
+    end
+  endtask
+
   // Fetches across every frame edge and corner
   task automatic test_edges();
     int xs [14];
@@ -1212,6 +1375,7 @@ module rfc_tb;
     fetch_block(10, 2, 23, 23, 1, 1);
     fetch_block(26, 6, 23, 23, 1, 1);
     wait_fetches(60000);
+    far_edges();
     check_counters();
     check_idle();
   endtask
@@ -1256,6 +1420,160 @@ module rfc_tb;
     check_idle();
   endtask
 
+  // Replacement order in every set, over ten rounds of lookups of five frame buffers (A to E).
+  // The headers were never written, so each fetch carries the error flag and reads no payload.
+  // Every set sees the same lookups, so one model of a set serves all 256.
+  task automatic replacement_rounds();
+    string order;
+    string outcome;
+    string missing;
+    int ways [4];
+    logic [2:0] lru;
+    logic [1:0] way;
+    bit hit;
+    bit found;
+    int letter;
+    int fb;
+    int first;
+    int hits;
+    int misses;
+    bit seen [256];
+    logic [36:0] key;
+    order = "ABCDAECBDC";
+    ways = '{-1, -1, -1, -1};
+    lru = 3'b000;
+    hits = 0;
+    misses = 0;
+    for (int round = 0; round < order.len(); round++) begin
+      letter = int'(order[round]) - int'("A");
+      fb = 3 + letter;
+
+      // Predict a hit, else the lowest invalid way, else the way that the bits point to
+      hit = 0;
+      for (int w = 0; w < 4; w++) begin
+        if (ways[w] == letter) begin
+          hit = 1;
+          way = 2'(w);
+        end
+      end
+      if (!hit) begin
+        found = 0;
+        for (int w = 0; w < 4 && !found; w++) begin
+          if (ways[w] < 0) begin
+            found = 1;
+            way = 2'(w);
+          end
+        end
+        if (!found) way = lru[0] ? {1'b1, lru[2]} : {1'b0, lru[1]};
+        ways[way] = letter;
+      end
+      lru[0] = !way[1];
+      if (way[1]) lru[2] = !way[0];
+      else lru[1] = !way[0];
+      if (hit) hits++;
+      else misses++;
+
+      // Look up the frame buffer's header in every set, four regions a fetch
+      first = fill_keys.size();
+      for (int by = 0; by < 8; by++)
+        for (int bx = 0; bx < 8; bx++) fetch_block(32 * bx + 15, 32 * by + 15, 2, 2, 0, fb);
+      wait_fetches(40000);
+
+      // Compare the fills with the prediction, set by set
+      seen = '{default: 0};
+      for (int k = first; k < fill_keys.size(); k++) begin
+        key = fill_keys[k];
+        if (key != region_key(fb, 0, int'(key[3:0]), int'(key[7:4])))
+          fail($sformatf("round %0d: fill of %h, which is not a header of frame buffer %0d", round, {key, 3'b000}, fb));
+        else if (seen[key[7:0]])
+          fail($sformatf("round %0d: second fill of set %0d", round, key[7:0]));
+        else
+          seen[key[7:0]] = 1;
+      end
+      if (fill_keys.size() - first != (hit ? 0 : 256)) begin
+        missing = "";
+        for (int set = 0; set < 256 && missing.len() < 40; set++)
+          if (seen[set] == hit) missing = {missing, $sformatf(" %0d", set)};
+        fail($sformatf("round %0d (%s): %0d fills, expected %0d, sets differing:%s", round, order.substr(round, round),
+                       fill_keys.size() - first, hit ? 0 : 256, missing));
+      end
+      outcome = "misses and goes";
+      if (hit) outcome = "hits";
+      note($sformatf("round %0d: frame buffer %0d %s in way %0d of every set, %0d fills", round, fb, outcome, way,
+                     fill_keys.size() - first));
+    end
+    reg_expect(REG_CNT_HITS, 32'(256 * hits), "CNT_HITS after the replacement rounds");
+    reg_expect(REG_CNT_MISSES, 32'(256 * misses), "CNT_MISSES after the replacement rounds");
+  endtask
+
+  // Scan timing of a flush on an idle cache, with single dirty headers outside way 0.
+  // After the replacement rounds every set holds D, C, E and B in ways 0 to 3.
+  task automatic flush_scan_timing();
+    logic [36:0] keys [$];
+    int dirty [256];
+    int steps_ahead [256];
+    int rank [256];
+    int first;
+    int position;
+    int start;
+    int set;
+    longint expected;
+    longint gap;
+    int found;
+
+    // Dirty C alone in sets 3 to 5, C and E in sets 0 to 2, and D alone in sets 128 and 129 through its chroma headers
+    note("dirtying 11 headers in 8 sets for a timed flush");
+    for (int rx = 0; rx < 6; rx++) compress_one(5, 0, rx, 0, MIXED, rx == 0);
+    for (int rx = 0; rx < 3; rx++) compress_one(7, 0, rx, 0, MIXED, rx == 0);
+    for (int rx = 0; rx < 2; rx++) compress_one(6, 1, rx, 0, MIXED, rx == 0);
+    for (int rx = 0; rx < 6; rx++) keys.push_back(region_key(5, 0, rx, 0));
+    for (int rx = 0; rx < 3; rx++) keys.push_back(region_key(7, 0, rx, 0));
+    for (int rx = 0; rx < 2; rx++) keys.push_back(region_key(6, 1, rx, 0));
+    wait_rows(8000);
+    wait_installed(11);
+
+    // Place every write-back on its scan step
+    dirty = '{default: 0};
+    foreach (keys[k]) dirty[keys[k][7:0]]++;
+    position = 0;
+    for (int s = 0; s < 256; s++) begin
+      steps_ahead[s] = position;
+      position += (dirty[s] > 1) ? dirty[s] : 1;
+    end
+    note($sformatf("a flush of this cache takes %0d scan steps", position));
+
+    axi_latency_min = 2;
+    axi_latency_max = 2;
+    axi_aw_ready_pct = 100;
+    axi_w_ready_pct = 100;
+    first = writeback_aw_keys.size();
+    flush();
+
+    // Every write-back leaves 4 cycles per scan step after the first one
+    if (writeback_aw_keys.size() - first != keys.size())
+      fail($sformatf("timed flush wrote back %0d headers, expected %0d", writeback_aw_keys.size() - first, keys.size()));
+    rank = '{default: 0};
+    start = 0;
+    for (int k = first; k < writeback_aw_keys.size(); k++) begin
+      found = 0;
+      foreach (keys[n]) if (keys[n] == writeback_aw_keys[k]) found++;
+      if (found != 1) fail($sformatf("timed flush wrote back %h, which was not dirty", {writeback_aw_keys[k], 3'b000}));
+      set = int'(writeback_aw_keys[k][7:0]);
+      position = steps_ahead[set] + rank[set];
+      rank[set]++;
+      if (k == first) start = position;
+      expected = 4 * longint'(position - start);
+      gap = writeback_aw_cycles[k] - writeback_aw_cycles[first];
+      if (gap != expected)
+        fail($sformatf("write-back of set %0d left %0d cycles after the first, expected %0d (scan step %0d)", set, gap,
+                       expected, position));
+    end
+    note($sformatf("timed flush: %0d write-backs over %0d cycles", writeback_aw_keys.size() - first,
+                   writeback_aw_cycles[writeback_aw_cycles.size() - 1] - writeback_aw_cycles[first]));
+    check_headers(clk_count, "after the timed flush");
+    reg_write(REG_ERROR, 32'h8);
+  endtask
+
   // Flush coverage, write-through during a flush, and a fetch right behind the compressor
   task automatic test_flush();
     logic [31:0] data;
@@ -1273,10 +1591,19 @@ module rfc_tb;
     axi_aw_ready_pct = 90;
     axi_w_ready_pct = 90;
     start_up();
+    configure(16, 16, 128, 32'h2000, 8'hF8, 4'h0);
+    wait_init();
+    replacement_rounds();
+    flush_scan_timing();
+
+    reg_write(REG_CTRL, 32'h0);
+    axi_latency_min = 2;
+    axi_latency_max = 12;
+    axi_aw_ready_pct = 90;
+    axi_w_ready_pct = 90;
     configure(4, 2, 64, 32'h4000, 8'h01, 4'h8);
     preload_frame(0, 0, MIXED, 32'h8000);
     preload_frame(0, 1, MIXED, 32'hC000);
-    wait_init();
 
     note("fetch of each region as soon as its last row is taken");
     fetch_on_complete = 1;
@@ -1347,6 +1674,17 @@ module rfc_tb;
   task automatic test_sync();
     int phases [3];
     int restarts;
+    logic [31:0] data;
+    bit kept [24];
+    bit seen [2][24];
+    int split;
+    bit exact;
+    int first_kept;
+    logic [3:0] values_seen;
+    logic [1:0] difference;
+    logic [1:0] offset;
+    logic [1:0] start_phase;
+    int mismatches;
     start_up();
     configure(4, 2, 64, 32'h4000, 8'h02, 4'h4);
     preload_frame(1, 0, -1, 0);
@@ -1373,6 +1711,67 @@ module rfc_tb;
       reg_write(REG_ERROR, 32'h4);
       reg_expect(REG_ERROR, 32'h0, "ERROR after clearing SYNC");
     end
+
+    // A read of ERROR that reaches the registers in some cycle sees the events before it, and a write
+    // of 1 there keeps the events of that cycle and later. For transfers of one timing, each pulse is
+    // therefore seen by the read or kept by the write, and exactly one of the two. A write crosses an
+    // HCLK edge after a read, because its data follows its address, so reads are also started one
+    // edge late, and one of the two lags must split the pulses that way.
+    note("W1C write of ERROR.SYNC against a SYNC event in each cycle of the access");
+    reg_write(REG_IRQ_EN, 32'h0);
+    choose_timing();
+    for (int pulse = 0; pulse < 24; pulse++) begin
+      kept[pulse] = 0;
+      seen[0][pulse] = 0;
+      seen[1][pulse] = 0;
+    end
+    for (int pulse = 1; pulse < 24; pulse++) begin
+      timed_access(1, REG_ERROR, 32'h4, 0, pulse, data, start_phase);
+      reg_read(REG_ERROR, data);
+      kept[pulse] = data[2];
+      reg_write(REG_ERROR, 32'h4);
+      for (int lag = 0; lag < 2; lag++) begin
+        timed_access(0, REG_ERROR, 32'h0, lag, pulse, data, start_phase);
+        seen[lag][pulse] = data[2];
+        reg_write(REG_ERROR, 32'h4);
+      end
+    end
+    split = -1;
+    for (int lag = 1; lag >= 0; lag--) begin
+      exact = 1;
+      for (int pulse = 1; pulse < 24; pulse++) if (seen[lag][pulse] == kept[pulse]) exact = 0;
+      if (exact && split < 0) split = lag;
+    end
+    first_kept = -1;
+    for (int pulse = 23; pulse >= 1; pulse--) if (kept[pulse]) first_kept = pulse;
+    if (first_kept <= 1 || !kept[23]) fail("the pulses did not span the cycle in which the write reached ERROR");
+    else if (split < 0) begin
+      for (int pulse = 1; pulse < 24; pulse++)
+        note($sformatf("pulse %0d: kept by the write %0b, seen by the read %0b, by the late read %0b", pulse,
+                       kept[pulse], seen[0][pulse], seen[1][pulse]));
+      fail("a SYNC event was lost to, or seen by both, a read and a write of ERROR that reach it in the same cycle");
+    end else begin
+      note($sformatf("the write keeps pulses from rise %0d after its edge, the read with lag %0d sees all before",
+                     first_kept, split));
+    end
+
+    // Sample the phase counter through STATUS, at the same timing
+    note("STATUS phase counter against the model");
+    values_seen = 4'b0000;
+    mismatches = 0;
+    for (int k = 0; k < 16; k++) begin
+      timed_access(0, REG_STATUS, 32'h0, 0, -1, data, start_phase);
+      values_seen[data[5:4]] = 1;
+      difference = data[5:4] - start_phase;
+      if (k == 0) offset = difference;
+      else if (difference != offset) mismatches++;
+    end
+    if (mismatches > 0)
+      fail($sformatf("%0d of 16 STATUS reads at one timing were not %0d phases ahead of the counter like the first",
+                     mismatches, offset));
+    if (values_seen != 4'b1111) fail($sformatf("STATUS phase showed only the values %b", values_seen));
+    note($sformatf("STATUS reads the counter %0d phases after the edge that starts the read", offset));
+    reg_write(REG_IRQ_EN, 32'h4);
 
     note("rst_n falling in cycles of phase 0 and of phase 2 restarts the counter");
     restarts = phase_restarts;
@@ -1404,6 +1803,8 @@ module rfc_tb;
     logic [36:0] key;
     int seen;
     int waited;
+    int taken;
+    int first;
     region_t region;
     axi_latency_min = 2;
     axi_latency_max = 10;
@@ -1502,6 +1903,52 @@ module rfc_tb;
     wait_fetches(40000);
     axi_latency_min = 2;
     axi_latency_max = 10;
+
+    // Hold every lookup behind a pending region and count the requests taken meanwhile
+    for (int waiting = 6; waiting <= 7; waiting++) begin
+      note($sformatf("requests taken while the lookups wait, with %0d region descriptors queued", waiting));
+      axi_hold_payload = 1;
+      compress_one(5, 0, 0, 0, SMOOTH, 1);
+      wait_rows(8000);
+      clk_wait(16);
+      taken = fetch_next_id;
+
+      // Queue the descriptors behind the pending region, then offer three one-region requests
+      if (waiting == 6) begin
+        fetch_block(8, 0, 16, 4, 0, 5);
+        fetch_block(8, 8, 16, 16, 0, 6);
+      end else begin
+        fetch_block(0, 0, 16, 16, 0, 5);
+        fetch_block(15, 8, 18, 16, 0, 6);
+      end
+      clk_wait(400);
+      if (fetch_next_id - taken != 2) fail($sformatf("%0d of the first 2 requests taken", fetch_next_id - taken));
+      fetch_block(40, 2, 8, 8, 0, 6);
+      fetch_block(52, 20, 8, 8, 0, 6);
+      fetch_block(20, 18, 8, 8, 0, 6);
+      clk_wait(400);
+      if (fetch_next_id - taken != (waiting == 6 ? 4 : 3))
+        fail($sformatf("%0d requests taken with %0d descriptors queued, expected %0d", fetch_next_id - taken, waiting,
+                       waiting == 6 ? 4 : 3));
+      axi_hold_payload = 0;
+      wait_fetches(20000);
+    end
+
+    // Flush the dirty headers with their B responses held, and miss on a header that none of them is
+    note("miss on another header while write-backs wait for their responses");
+    axi_hold_writeback = 1;
+    first = writeback_aw_keys.size();
+    fork
+      flush();
+      begin
+        for (int cycle = 0; cycle < 4000 && writeback_aw_keys.size() == first; cycle++) @(posedge clk);
+        if (writeback_aw_keys.size() == first) fail("the flush wrote nothing back");
+        fetch_block(52, 20, 8, 8, 0, 4);
+        wait_fetches(3000);
+        axi_hold_writeback = 0;
+      end
+    join
+    check_headers(clk_count, "after a flush with its responses held");
     check_counters();
     check_idle();
   endtask

@@ -152,6 +152,8 @@ module rfc_tb_axi_mem (
       if (axi_awsize != 3'd3) fail($sformatf("write-back AW size %0d at %h", axi_awsize, axi_awaddr));
       if (axi_awlen != 8'd0) fail($sformatf("write-back AW len %0d at %h", axi_awlen, axi_awaddr));
       if (axi_awaddr[2:0] != 3'd0) fail($sformatf("write-back AW address %h not on a header", axi_awaddr));
+      writeback_aw_keys.push_back(axi_awaddr[39:3]);
+      writeback_aw_cycles.push_back(clk_count);
     end else begin
       fail($sformatf("AW with ID %0d at %h", axi_awid, axi_awaddr));
     end
@@ -213,6 +215,7 @@ module rfc_tb_axi_mem (
       if (axi_arsize != 3'd3) fail($sformatf("fill AR size %0d at %h", axi_arsize, axi_araddr));
       if (axi_arlen != 8'd0) fail($sformatf("fill AR len %0d at %h", axi_arlen, axi_araddr));
       if (axi_araddr[2:0] != 3'd0) fail($sformatf("fill AR address %h not on a header", axi_araddr));
+      fill_keys.push_back(axi_araddr[39:3]);
     end else if (axi_arid < 6'd32) begin
       if (axi_arsize != 3'd4) fail($sformatf("payload AR size %0d at %h", axi_arsize, axi_araddr));
       if (axi_arlen > 8'd4) fail($sformatf("payload AR len %0d at %h", axi_arlen, axi_araddr));
@@ -279,6 +282,7 @@ module rfc_tb_axi_mem (
     foreach (b_queue[i]) begin
       if (b_queue[i].due > clk_count) continue;
       if (axi_hold_writeback && b_queue[i].id == 6'd1) continue;
+      if (axi_hold_payload && b_queue[i].id == 6'd0) continue;
       older = 0;
       for (int j = 0; j < i; j++) if (b_queue[j].id == b_queue[i].id) older = 1;
       if (older) continue;

@@ -160,6 +160,7 @@ package rfc_tb_sb_pkg;
   int axi_w_ready_pct = 100;
   int axi_ar_ready_pct = 100;
   bit axi_hold_writeback = 0;
+  bit axi_hold_payload = 0;
   bit axi_shuffle = 0;
   int writeback_seen = 0;
   logic [36:0] writeback_keys [$];
@@ -171,6 +172,11 @@ package rfc_tb_sb_pkg;
   int last_done_rx = 0;
   int last_done_ry = 0;
   int lanes = 2;
+
+  // Header fills and write-back addresses as they are taken at AR and AW
+  logic [36:0] fill_keys [$];
+  logic [36:0] writeback_aw_keys [$];
+  longint writeback_aw_cycles [$];
 
   // AHB reset requests, at cycle hreset_at of the next transfer or at once
   int hreset_at = -1;
