@@ -82,7 +82,11 @@ register access that was crossing to ``CLK`` completes there and its answer is
 dropped.
 
 While ``rst_n`` is low, an AHB transfer gets an ERROR response. While either
-reset is asserted, no port behind it accepts a transfer.
+reset is asserted, no port behind it accepts a transfer. From the eighth
+``clk`` cycle of ``rst_n`` low on, ``comp_ready``, ``fetch_req_ready``,
+``fetch_rsp_valid``, ``fetch_rsp_last``, ``fetch_rsp_error``, ``axi_awvalid``,
+``axi_wvalid`` and ``axi_arvalid`` are 0. The data, tag and address outputs
+hold no defined value until their port's first transfer.
 
 Port list
 ---------

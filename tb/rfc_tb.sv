@@ -145,6 +145,20 @@ module rfc_tb;
   assign div2_edge = phase_known && !phase_next[0];
   assign div4_edge = phase_known && (phase_next == 2'd0);
 
+  // Control outputs in reset (interface specification, section Resets): from the eighth CLK cycle
+  // of a reset on, when every DIV4 register has seen a reset edge, no port offers or takes a transfer,
+  // and fetch_rsp_last and fetch_rsp_error are 0.
+  int reset_low_cycles = 0;
+  always @(posedge clk) begin
+    reset_low_cycles <= rst_n ? 0 : reset_low_cycles + 1;
+    if (checks_on && !rst_n && reset_low_cycles >= 8 &&
+        {comp_ready, fetch_req_ready, fetch_rsp_valid, fetch_rsp_last, fetch_rsp_error, axi_awvalid, axi_wvalid,
+         axi_arvalid} !== 8'd0)
+      fail($sformatf("in reset: comp_ready %b fetch_req_ready %b fetch_rsp_valid %b last %b error %b awvalid %b wvalid %b arvalid %b",
+                     comp_ready, fetch_req_ready, fetch_rsp_valid, fetch_rsp_last, fetch_rsp_error, axi_awvalid,
+                     axi_wvalid, axi_arvalid));
+  end
+
   // CLK rises, counted from 1, for placing AHB transfers and div_sync pulses against each other
   longint rises = 0;
   realtime rise_time = 0.0;
