@@ -125,12 +125,14 @@ ci: bench mutants coverage place check-floorplan equiv early
 
 # Whole sign-off, outside CI
 # Run the command and every own check even when one fails, and fail at the end if any did.
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, for the record check of later runs.
 SIGNOFF_SCRIPTS := scan-shift xcheck backend-reports
+SIGNOFF_ARGS ?=
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@echo "signoff: whole run on $(FINAL_DEF)"
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: make $$script"; \
 	  $(MAKE) --no-print-directory $$script || { echo "signoff: $$script failed"; status=1; }; \

@@ -12,7 +12,7 @@ export FLOW_FINAL_DIR := $(abspath $(FINAL_DIR))
 BACKEND_SDC := $(patsubst $(CURDIR)/%,%,$(FLOW_SDC))
 BACKEND_COMMON := $(call content,flow/settings.tcl flow/corners.tcl $(BACKEND_SDC))
 
-.PHONY: cts route final gds backend-reports backend-checks
+.PHONY: cts route final gds backend-reports backend-checks routed-picture doc-routed-picture
 
 cts: $(CTS_DIR)/3_repair.odb
 route: $(ROUTE_DIR)/2_route.odb
@@ -100,6 +100,16 @@ $(FINAL_DIR)/crossing_report.rpt: scripts/crossing_report.tcl $(FINAL_DIR)/rfc_f
 
 $(FINAL_DIR)/slvt_share.txt: scripts/slvt_share.py $(FINAL_DIR)/rfc_final.def
 	status=0; python3 $< $(FINAL_DIR)/rfc_final.def > $@.part || status=$$?; cat $@.part; mv $@.part $@; exit $$status
+
+# Picture of the routed layout, for the documents
+routed-picture: $(FINAL_DIR)/rfc_routed.png
+
+$(FINAL_DIR)/rfc_routed.png: scripts/picture.tcl $(FINAL_DIR)/rfc_final.def
+	PICTURE_DEF=$(FINAL_DIR)/rfc_final.def PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl
+
+doc-routed-picture: $(FINAL_DIR)/rfc_routed.png
+	cp $< doc/images/rfc_routed.png
 
 backend-reports: $(FINAL_DIR)/clock_report.rpt $(FINAL_DIR)/crossing_report.rpt $(FINAL_DIR)/slvt_share.txt
 

@@ -3,7 +3,15 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set place_dir $::env(FLOW_PLACE_DIR)
 
-# Read the placed design
+# The placed design by default; PICTURE_DEF and PICTURE_OUT name another layout and its picture
+set picture_def $place_dir/rfc_placed.def
+set picture_out $place_dir/rfc_placed.png
+if {[info exists ::env(PICTURE_DEF)]} {
+  set picture_def $::env(PICTURE_DEF)
+  set picture_out $::env(PICTURE_OUT)
+}
+
+# Read the layout
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
@@ -11,9 +19,9 @@ foreach lef $cell_lefs {
 foreach cell $macro_cells {
   read_lef $platform_dir/lef/$cell.lef
 }
-read_def $place_dir/rfc_placed.def
+read_def $picture_def
 
 # Draw macros, channels and pins without the supply mesh
-puts "picture: writing $place_dir/rfc_placed.png"
+puts "picture: writing $picture_out"
 save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {{Misc/Scale bar} true} $place_dir/rfc_placed.png
+  -display_option {{Misc/Scale bar} true} $picture_out
