@@ -174,6 +174,11 @@ repeats Cb and Cr repeats Cr: a column below 0 is read at ``c & 1``, a column
 beyond the right edge at ``W - 2 + (c & 1)``. The chroma plane is ``W``
 columns wide and ``8 * FRAME.HEIGHT`` rows tall, rounded up to whole regions.
 
+``fetch_req_x`` and ``fetch_req_y`` reach 8191 at most, so in a frame wider or
+taller than 512 regions no block can start beyond column or row 8191, although
+``FRAME`` accepts up to 1023 regions. The testbench fetches from no frame
+larger than 512 regions in either direction.
+
 A response has ``fetch_rsp_error`` set on every beat, with the affected rows
 as zeros, when a header fill or a payload read returned an error, when a
 header that the fetch needs has a unit length below 64 (never written) or
