@@ -15,3 +15,4 @@ pdn-03,detailed route,16.9,0,6.4,0,0,26336
 pdn-04,final,33.3,0,6.4,0,0,26336
 pdn-05,final,30.8,0,6.6,0,0,26444
 signoff-01,sign-off (stopped),-,-,-,0,14123,-
+signoff-02,sign-off,24.6,0,6.5,0,0,26232
