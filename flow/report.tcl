@@ -140,14 +140,19 @@ foreach net $supply_nets volts [list $supply_volts 0.0] shift {0.0 0.5} {
   close $sources
 
   # List the points where the bumps meet the M9 straps, for the sign-off drop check
+  # A bump touches each strap under it over its whole height, so the points run along the strap at
+  # feed_step apart, and not only at the bump's centre.
   set points {}
+  set steps [expr {int(floor(($bump_size - $m9_width) / 2.0 / $feed_step))}]
   foreach bterm [[$block findNet $net] getBTerms] {
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         foreach bump $bumps {
           if {abs($x - [lindex $bump 0]) <= $bump_size / 2} {
-            lappend points [format {["M9", %.3f, %.3f]} $x [lindex $bump 1]]
+            for {set step -$steps} {$step <= $steps} {incr step} {
+              lappend points [format {["M9", %.3f, %.3f]} $x [expr {[lindex $bump 1] + $step * $feed_step}]]
+            }
           }
         }
       }

@@ -47,8 +47,8 @@ set pin_ver_layers {M5 M7}
 set rail_width 0.018
 set m8_width 0.12
 set m8_pitch 2.16
-set m9_width 1.6
-set m9_pitch 12.5
+set m9_width 2.0
+set m9_pitch 6.25
 set cut_pitch 0.114
 set stack_columns 2
 set macro_strap_width 0.216
@@ -60,6 +60,7 @@ set macro_power_w 0.002
 set supply_volts 0.70
 set bump_pitch 50.0
 set bump_size 16.0
+set feed_step 2.0
 
 # Scan
 set scan_chain_count 24

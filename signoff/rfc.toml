@@ -159,5 +159,5 @@ reason = "outside pin, asserted asynchronously and released through one synchron
 
 # Supply feed points: the SoC's bumps, 16 um pads 50 um apart for each rail in two rows, on the M9 straps under them (the floorplan chapter derives them)
 [power]
-sources.VDD = [["M9", 536.535, 73.195], ["M9", 511.535, 23.195], ["M9", 486.535, 73.195], ["M9", 461.535, 23.195], ["M9", 436.535, 73.195], ["M9", 411.535, 23.195], ["M9", 386.535, 73.195], ["M9", 361.535, 23.195], ["M9", 336.535, 73.195], ["M9", 311.535, 23.195], ["M9", 286.535, 73.195], ["M9", 261.535, 23.195], ["M9", 236.535, 73.195], ["M9", 211.535, 23.195], ["M9", 186.535, 73.195], ["M9", 161.535, 23.195], ["M9", 136.535, 73.195], ["M9", 111.535, 23.195], ["M9", 86.535, 73.195], ["M9", 61.535, 23.195], ["M9", 36.535, 73.195], ["M9", 11.535, 23.195]]
-sources.VSS = [["M9", 542.785, 23.195], ["M9", 517.785, 73.195], ["M9", 492.785, 23.195], ["M9", 467.785, 73.195], ["M9", 442.785, 23.195], ["M9", 417.785, 73.195], ["M9", 392.785, 23.195], ["M9", 367.785, 73.195], ["M9", 342.785, 23.195], ["M9", 317.785, 73.195], ["M9", 292.785, 23.195], ["M9", 267.785, 73.195], ["M9", 242.785, 23.195], ["M9", 217.785, 73.195], ["M9", 192.785, 23.195], ["M9", 167.785, 73.195], ["M9", 142.785, 23.195], ["M9", 117.785, 73.195], ["M9", 92.785, 23.195], ["M9", 67.785, 73.195], ["M9", 42.785, 23.195]]
+sources.VDD = [["M9", 544.348, 67.195], ["M9", 544.348, 69.195], ["M9", 544.348, 71.195], ["M9", 544.348, 73.195], ["M9", 544.348, 75.195], ["M9", 544.348, 77.195], ["M9", 544.348, 79.195], ["M9", 538.098, 67.195], ["M9", 538.098, 69.195], ["M9", 538.098, 71.195], ["M9", 538.098, 73.195], ["M9", 538.098, 75.195], ["M9", 538.098, 77.195], ["M9", 538.098, 79.195], ["M9", 531.848, 67.195], ["M9", 531.848, 69.195], ["M9", 531.848, 71.195], ["M9", 531.848, 73.195], ["M9", 531.848, 75.195], ["M9", 531.848, 77.195], ["M9", 531.848, 79.195], ["M9", 519.348, 17.195], ["M9", 519.348, 19.195], ["M9", 519.348, 21.195], ["M9", 519.348, 23.195], ["M9", 519.348, 25.195], ["M9", 519.348, 27.195], ["M9", 519.348, 29.195], ["M9", 513.098, 17.195], ["M9", 513.098, 19.195], ["M9", 513.098, 21.195], ["M9", 513.098, 23.195], ["M9", 513.098, 25.195], ["M9", 513.098, 27.195], ["M9", 513.098, 29.195], ["M9", 506.848, 17.195], ["M9", 506.848, 19.195], ["M9", 506.848, 21.195], ["M9", 506.848, 23.195], ["M9", 506.848, 25.195], ["M9", 506.848, 27.195], ["M9", 506.848, 29.195], ["M9", 494.348, 67.195], ["M9", 494.348, 69.195], ["M9", 494.348, 71.195], ["M9", 494.348, 73.195], ["M9", 494.348, 75.195], ["M9", 494.348, 77.195], ["M9", 494.348, 79.195], ["M9", 488.098, 67.195], ["M9", 488.098, 69.195], ["M9", 488.098, 71.195], ["M9", 488.098, 73.195], ["M9", 488.098, 75.195], ["M9", 488.098, 77.195], ["M9", 488.098, 79.195], ["M9", 481.848, 67.195], ["M9", 481.848, 69.195], ["M9", 481.848, 71.195], ["M9", 481.848, 73.195], ["M9", 481.848, 75.195], ["M9", 481.848, 77.195], ["M9", 481.848, 79.195], ["M9", 469.348, 17.195], ["M9", 469.348, 19.195], ["M9", 469.348, 21.195], ["M9", 469.348, 23.195], ["M9", 469.348, 25.195], ["M9", 469.348, 27.195], ["M9", 469.348, 29.195], ["M9", 463.098, 17.195], ["M9", 463.098, 19.195], ["M9", 463.098, 21.195], ["M9", 463.098, 23.195], ["M9", 463.098, 25.195], ["M9", 463.098, 27.195], ["M9", 463.098, 29.195], ["M9", 456.848, 17.195], ["M9", 456.848, 19.195], ["M9", 456.848, 21.195], ["M9", 456.848, 23.195], ["M9", 456.848, 25.195], ["M9", 456.848, 27.195], ["M9", 456.848, 29.195], ["M9", 444.348, 67.195], ["M9", 444.348, 69.195], ["M9", 444.348, 71.195], ["M9", 444.348, 73.195], ["M9", 444.348, 75.195], ["M9", 444.348, 77.195], ["M9", 444.348, 79.195], ["M9", 438.098, 67.195], ["M9", 438.098, 69.195], ["M9", 438.098, 71.195], ["M9", 438.098, 73.195], ["M9", 438.098, 75.195], ["M9", 438.098, 77.195], ["M9", 438.098, 79.195], ["M9", 431.848, 67.195], ["M9", 431.848, 69.195], ["M9", 431.848, 71.195], ["M9", 431.848, 73.195], ["M9", 431.848, 75.195], ["M9", 431.848, 77.195], ["M9", 431.848, 79.195], ["M9", 419.348, 17.195], ["M9", 419.348, 19.195], ["M9", 419.348, 21.195], ["M9", 419.348, 23.195], ["M9", 419.348, 25.195], ["M9", 419.348, 27.195], ["M9", 419.348, 29.195], ["M9", 413.098, 17.195], ["M9", 413.098, 19.195], ["M9", 413.098, 21.195], ["M9", 413.098, 23.195], ["M9", 413.098, 25.195], ["M9", 413.098, 27.195], ["M9", 413.098, 29.195], ["M9", 406.848, 17.195], ["M9", 406.848, 19.195], ["M9", 406.848, 21.195], ["M9", 406.848, 23.195], ["M9", 406.848, 25.195], ["M9", 406.848, 27.195], ["M9", 406.848, 29.195], ["M9", 394.348, 67.195], ["M9", 394.348, 69.195], ["M9", 394.348, 71.195], ["M9", 394.348, 73.195], ["M9", 394.348, 75.195], ["M9", 394.348, 77.195], ["M9", 394.348, 79.195], ["M9", 388.098, 67.195], ["M9", 388.098, 69.195], ["M9", 388.098, 71.195], ["M9", 388.098, 73.195], ["M9", 388.098, 75.195], ["M9", 388.098, 77.195], ["M9", 388.098, 79.195], ["M9", 381.848, 67.195], ["M9", 381.848, 69.195], ["M9", 381.848, 71.195], ["M9", 381.848, 73.195], ["M9", 381.848, 75.195], ["M9", 381.848, 77.195], ["M9", 381.848, 79.195], ["M9", 369.348, 17.195], ["M9", 369.348, 19.195], ["M9", 369.348, 21.195], ["M9", 369.348, 23.195], ["M9", 369.348, 25.195], ["M9", 369.348, 27.195], ["M9", 369.348, 29.195], ["M9", 363.098, 17.195], ["M9", 363.098, 19.195], ["M9", 363.098, 21.195], ["M9", 363.098, 23.195], ["M9", 363.098, 25.195], ["M9", 363.098, 27.195], ["M9", 363.098, 29.195], ["M9", 356.848, 17.195], ["M9", 356.848, 19.195], ["M9", 356.848, 21.195], ["M9", 356.848, 23.195], ["M9", 356.848, 25.195], ["M9", 356.848, 27.195], ["M9", 356.848, 29.195], ["M9", 344.348, 67.195], ["M9", 344.348, 69.195], ["M9", 344.348, 71.195], ["M9", 344.348, 73.195], ["M9", 344.348, 75.195], ["M9", 344.348, 77.195], ["M9", 344.348, 79.195], ["M9", 338.098, 67.195], ["M9", 338.098, 69.195], ["M9", 338.098, 71.195], ["M9", 338.098, 73.195], ["M9", 338.098, 75.195], ["M9", 338.098, 77.195], ["M9", 338.098, 79.195], ["M9", 331.848, 67.195], ["M9", 331.848, 69.195], ["M9", 331.848, 71.195], ["M9", 331.848, 73.195], ["M9", 331.848, 75.195], ["M9", 331.848, 77.195], ["M9", 331.848, 79.195], ["M9", 319.348, 17.195], ["M9", 319.348, 19.195], ["M9", 319.348, 21.195], ["M9", 319.348, 23.195], ["M9", 319.348, 25.195], ["M9", 319.348, 27.195], ["M9", 319.348, 29.195], ["M9", 313.098, 17.195], ["M9", 313.098, 19.195], ["M9", 313.098, 21.195], ["M9", 313.098, 23.195], ["M9", 313.098, 25.195], ["M9", 313.098, 27.195], ["M9", 313.098, 29.195], ["M9", 306.848, 17.195], ["M9", 306.848, 19.195], ["M9", 306.848, 21.195], ["M9", 306.848, 23.195], ["M9", 306.848, 25.195], ["M9", 306.848, 27.195], ["M9", 306.848, 29.195], ["M9", 294.348, 67.195], ["M9", 294.348, 69.195], ["M9", 294.348, 71.195], ["M9", 294.348, 73.195], ["M9", 294.348, 75.195], ["M9", 294.348, 77.195], ["M9", 294.348, 79.195], ["M9", 288.098, 67.195], ["M9", 288.098, 69.195], ["M9", 288.098, 71.195], ["M9", 288.098, 73.195], ["M9", 288.098, 75.195], ["M9", 288.098, 77.195], ["M9", 288.098, 79.195], ["M9", 281.848, 67.195], ["M9", 281.848, 69.195], ["M9", 281.848, 71.195], ["M9", 281.848, 73.195], ["M9", 281.848, 75.195], ["M9", 281.848, 77.195], ["M9", 281.848, 79.195], ["M9", 269.348, 17.195], ["M9", 269.348, 19.195], ["M9", 269.348, 21.195], ["M9", 269.348, 23.195], ["M9", 269.348, 25.195], ["M9", 269.348, 27.195], ["M9", 269.348, 29.195], ["M9", 263.098, 17.195], ["M9", 263.098, 19.195], ["M9", 263.098, 21.195], ["M9", 263.098, 23.195], ["M9", 263.098, 25.195], ["M9", 263.098, 27.195], ["M9", 263.098, 29.195], ["M9", 256.848, 17.195], ["M9", 256.848, 19.195], ["M9", 256.848, 21.195], ["M9", 256.848, 23.195], ["M9", 256.848, 25.195], ["M9", 256.848, 27.195], ["M9", 256.848, 29.195], ["M9", 244.348, 67.195], ["M9", 244.348, 69.195], ["M9", 244.348, 71.195], ["M9", 244.348, 73.195], ["M9", 244.348, 75.195], ["M9", 244.348, 77.195], ["M9", 244.348, 79.195], ["M9", 238.098, 67.195], ["M9", 238.098, 69.195], ["M9", 238.098, 71.195], ["M9", 238.098, 73.195], ["M9", 238.098, 75.195], ["M9", 238.098, 77.195], ["M9", 238.098, 79.195], ["M9", 231.848, 67.195], ["M9", 231.848, 69.195], ["M9", 231.848, 71.195], ["M9", 231.848, 73.195], ["M9", 231.848, 75.195], ["M9", 231.848, 77.195], ["M9", 231.848, 79.195], ["M9", 219.348, 17.195], ["M9", 219.348, 19.195], ["M9", 219.348, 21.195], ["M9", 219.348, 23.195], ["M9", 219.348, 25.195], ["M9", 219.348, 27.195], ["M9", 219.348, 29.195], ["M9", 213.098, 17.195], ["M9", 213.098, 19.195], ["M9", 213.098, 21.195], ["M9", 213.098, 23.195], ["M9", 213.098, 25.195], ["M9", 213.098, 27.195], ["M9", 213.098, 29.195], ["M9", 206.848, 17.195], ["M9", 206.848, 19.195], ["M9", 206.848, 21.195], ["M9", 206.848, 23.195], ["M9", 206.848, 25.195], ["M9", 206.848, 27.195], ["M9", 206.848, 29.195], ["M9", 194.348, 67.195], ["M9", 194.348, 69.195], ["M9", 194.348, 71.195], ["M9", 194.348, 73.195], ["M9", 194.348, 75.195], ["M9", 194.348, 77.195], ["M9", 194.348, 79.195], ["M9", 188.098, 67.195], ["M9", 188.098, 69.195], ["M9", 188.098, 71.195], ["M9", 188.098, 73.195], ["M9", 188.098, 75.195], ["M9", 188.098, 77.195], ["M9", 188.098, 79.195], ["M9", 181.848, 67.195], ["M9", 181.848, 69.195], ["M9", 181.848, 71.195], ["M9", 181.848, 73.195], ["M9", 181.848, 75.195], ["M9", 181.848, 77.195], ["M9", 181.848, 79.195], ["M9", 169.348, 17.195], ["M9", 169.348, 19.195], ["M9", 169.348, 21.195], ["M9", 169.348, 23.195], ["M9", 169.348, 25.195], ["M9", 169.348, 27.195], ["M9", 169.348, 29.195], ["M9", 163.098, 17.195], ["M9", 163.098, 19.195], ["M9", 163.098, 21.195], ["M9", 163.098, 23.195], ["M9", 163.098, 25.195], ["M9", 163.098, 27.195], ["M9", 163.098, 29.195], ["M9", 156.848, 17.195], ["M9", 156.848, 19.195], ["M9", 156.848, 21.195], ["M9", 156.848, 23.195], ["M9", 156.848, 25.195], ["M9", 156.848, 27.195], ["M9", 156.848, 29.195], ["M9", 144.348, 67.195], ["M9", 144.348, 69.195], ["M9", 144.348, 71.195], ["M9", 144.348, 73.195], ["M9", 144.348, 75.195], ["M9", 144.348, 77.195], ["M9", 144.348, 79.195], ["M9", 138.098, 67.195], ["M9", 138.098, 69.195], ["M9", 138.098, 71.195], ["M9", 138.098, 73.195], ["M9", 138.098, 75.195], ["M9", 138.098, 77.195], ["M9", 138.098, 79.195], ["M9", 131.848, 67.195], ["M9", 131.848, 69.195], ["M9", 131.848, 71.195], ["M9", 131.848, 73.195], ["M9", 131.848, 75.195], ["M9", 131.848, 77.195], ["M9", 131.848, 79.195], ["M9", 119.348, 17.195], ["M9", 119.348, 19.195], ["M9", 119.348, 21.195], ["M9", 119.348, 23.195], ["M9", 119.348, 25.195], ["M9", 119.348, 27.195], ["M9", 119.348, 29.195], ["M9", 113.098, 17.195], ["M9", 113.098, 19.195], ["M9", 113.098, 21.195], ["M9", 113.098, 23.195], ["M9", 113.098, 25.195], ["M9", 113.098, 27.195], ["M9", 113.098, 29.195], ["M9", 106.848, 17.195], ["M9", 106.848, 19.195], ["M9", 106.848, 21.195], ["M9", 106.848, 23.195], ["M9", 106.848, 25.195], ["M9", 106.848, 27.195], ["M9", 106.848, 29.195], ["M9", 94.348, 67.195], ["M9", 94.348, 69.195], ["M9", 94.348, 71.195], ["M9", 94.348, 73.195], ["M9", 94.348, 75.195], ["M9", 94.348, 77.195], ["M9", 94.348, 79.195], ["M9", 88.098, 67.195], ["M9", 88.098, 69.195], ["M9", 88.098, 71.195], ["M9", 88.098, 73.195], ["M9", 88.098, 75.195], ["M9", 88.098, 77.195], ["M9", 88.098, 79.195], ["M9", 81.848, 67.195], ["M9", 81.848, 69.195], ["M9", 81.848, 71.195], ["M9", 81.848, 73.195], ["M9", 81.848, 75.195], ["M9", 81.848, 77.195], ["M9", 81.848, 79.195], ["M9", 69.348, 17.195], ["M9", 69.348, 19.195], ["M9", 69.348, 21.195], ["M9", 69.348, 23.195], ["M9", 69.348, 25.195], ["M9", 69.348, 27.195], ["M9", 69.348, 29.195], ["M9", 63.098, 17.195], ["M9", 63.098, 19.195], ["M9", 63.098, 21.195], ["M9", 63.098, 23.195], ["M9", 63.098, 25.195], ["M9", 63.098, 27.195], ["M9", 63.098, 29.195], ["M9", 56.848, 17.195], ["M9", 56.848, 19.195], ["M9", 56.848, 21.195], ["M9", 56.848, 23.195], ["M9", 56.848, 25.195], ["M9", 56.848, 27.195], ["M9", 56.848, 29.195], ["M9", 44.348, 67.195], ["M9", 44.348, 69.195], ["M9", 44.348, 71.195], ["M9", 44.348, 73.195], ["M9", 44.348, 75.195], ["M9", 44.348, 77.195], ["M9", 44.348, 79.195], ["M9", 38.098, 67.195], ["M9", 38.098, 69.195], ["M9", 38.098, 71.195], ["M9", 38.098, 73.195], ["M9", 38.098, 75.195], ["M9", 38.098, 77.195], ["M9", 38.098, 79.195], ["M9", 31.848, 67.195], ["M9", 31.848, 69.195], ["M9", 31.848, 71.195], ["M9", 31.848, 73.195], ["M9", 31.848, 75.195], ["M9", 31.848, 77.195], ["M9", 31.848, 79.195], ["M9", 19.348, 17.195], ["M9", 19.348, 19.195], ["M9", 19.348, 21.195], ["M9", 19.348, 23.195], ["M9", 19.348, 25.195], ["M9", 19.348, 27.195], ["M9", 19.348, 29.195], ["M9", 13.098, 17.195], ["M9", 13.098, 19.195], ["M9", 13.098, 21.195], ["M9", 13.098, 23.195], ["M9", 13.098, 25.195], ["M9", 13.098, 27.195], ["M9", 13.098, 29.195], ["M9", 6.848, 17.195], ["M9", 6.848, 19.195], ["M9", 6.848, 21.195], ["M9", 6.848, 23.195], ["M9", 6.848, 25.195], ["M9", 6.848, 27.195], ["M9", 6.848, 29.195]]
+sources.VSS = [["M9", 547.473, 17.195], ["M9", 547.473, 19.195], ["M9", 547.473, 21.195], ["M9", 547.473, 23.195], ["M9", 547.473, 25.195], ["M9", 547.473, 27.195], ["M9", 547.473, 29.195], ["M9", 541.223, 17.195], ["M9", 541.223, 19.195], ["M9", 541.223, 21.195], ["M9", 541.223, 23.195], ["M9", 541.223, 25.195], ["M9", 541.223, 27.195], ["M9", 541.223, 29.195], ["M9", 534.973, 17.195], ["M9", 534.973, 19.195], ["M9", 534.973, 21.195], ["M9", 534.973, 23.195], ["M9", 534.973, 25.195], ["M9", 534.973, 27.195], ["M9", 534.973, 29.195], ["M9", 522.473, 67.195], ["M9", 522.473, 69.195], ["M9", 522.473, 71.195], ["M9", 522.473, 73.195], ["M9", 522.473, 75.195], ["M9", 522.473, 77.195], ["M9", 522.473, 79.195], ["M9", 516.223, 67.195], ["M9", 516.223, 69.195], ["M9", 516.223, 71.195], ["M9", 516.223, 73.195], ["M9", 516.223, 75.195], ["M9", 516.223, 77.195], ["M9", 516.223, 79.195], ["M9", 509.973, 67.195], ["M9", 509.973, 69.195], ["M9", 509.973, 71.195], ["M9", 509.973, 73.195], ["M9", 509.973, 75.195], ["M9", 509.973, 77.195], ["M9", 509.973, 79.195], ["M9", 497.473, 17.195], ["M9", 497.473, 19.195], ["M9", 497.473, 21.195], ["M9", 497.473, 23.195], ["M9", 497.473, 25.195], ["M9", 497.473, 27.195], ["M9", 497.473, 29.195], ["M9", 491.223, 17.195], ["M9", 491.223, 19.195], ["M9", 491.223, 21.195], ["M9", 491.223, 23.195], ["M9", 491.223, 25.195], ["M9", 491.223, 27.195], ["M9", 491.223, 29.195], ["M9", 484.973, 17.195], ["M9", 484.973, 19.195], ["M9", 484.973, 21.195], ["M9", 484.973, 23.195], ["M9", 484.973, 25.195], ["M9", 484.973, 27.195], ["M9", 484.973, 29.195], ["M9", 472.473, 67.195], ["M9", 472.473, 69.195], ["M9", 472.473, 71.195], ["M9", 472.473, 73.195], ["M9", 472.473, 75.195], ["M9", 472.473, 77.195], ["M9", 472.473, 79.195], ["M9", 466.223, 67.195], ["M9", 466.223, 69.195], ["M9", 466.223, 71.195], ["M9", 466.223, 73.195], ["M9", 466.223, 75.195], ["M9", 466.223, 77.195], ["M9", 466.223, 79.195], ["M9", 459.973, 67.195], ["M9", 459.973, 69.195], ["M9", 459.973, 71.195], ["M9", 459.973, 73.195], ["M9", 459.973, 75.195], ["M9", 459.973, 77.195], ["M9", 459.973, 79.195], ["M9", 447.473, 17.195], ["M9", 447.473, 19.195], ["M9", 447.473, 21.195], ["M9", 447.473, 23.195], ["M9", 447.473, 25.195], ["M9", 447.473, 27.195], ["M9", 447.473, 29.195], ["M9", 441.223, 17.195], ["M9", 441.223, 19.195], ["M9", 441.223, 21.195], ["M9", 441.223, 23.195], ["M9", 441.223, 25.195], ["M9", 441.223, 27.195], ["M9", 441.223, 29.195], ["M9", 434.973, 17.195], ["M9", 434.973, 19.195], ["M9", 434.973, 21.195], ["M9", 434.973, 23.195], ["M9", 434.973, 25.195], ["M9", 434.973, 27.195], ["M9", 434.973, 29.195], ["M9", 422.473, 67.195], ["M9", 422.473, 69.195], ["M9", 422.473, 71.195], ["M9", 422.473, 73.195], ["M9", 422.473, 75.195], ["M9", 422.473, 77.195], ["M9", 422.473, 79.195], ["M9", 416.223, 67.195], ["M9", 416.223, 69.195], ["M9", 416.223, 71.195], ["M9", 416.223, 73.195], ["M9", 416.223, 75.195], ["M9", 416.223, 77.195], ["M9", 416.223, 79.195], ["M9", 409.973, 67.195], ["M9", 409.973, 69.195], ["M9", 409.973, 71.195], ["M9", 409.973, 73.195], ["M9", 409.973, 75.195], ["M9", 409.973, 77.195], ["M9", 409.973, 79.195], ["M9", 397.473, 17.195], ["M9", 397.473, 19.195], ["M9", 397.473, 21.195], ["M9", 397.473, 23.195], ["M9", 397.473, 25.195], ["M9", 397.473, 27.195], ["M9", 397.473, 29.195], ["M9", 391.223, 17.195], ["M9", 391.223, 19.195], ["M9", 391.223, 21.195], ["M9", 391.223, 23.195], ["M9", 391.223, 25.195], ["M9", 391.223, 27.195], ["M9", 391.223, 29.195], ["M9", 384.973, 17.195], ["M9", 384.973, 19.195], ["M9", 384.973, 21.195], ["M9", 384.973, 23.195], ["M9", 384.973, 25.195], ["M9", 384.973, 27.195], ["M9", 384.973, 29.195], ["M9", 372.473, 67.195], ["M9", 372.473, 69.195], ["M9", 372.473, 71.195], ["M9", 372.473, 73.195], ["M9", 372.473, 75.195], ["M9", 372.473, 77.195], ["M9", 372.473, 79.195], ["M9", 366.223, 67.195], ["M9", 366.223, 69.195], ["M9", 366.223, 71.195], ["M9", 366.223, 73.195], ["M9", 366.223, 75.195], ["M9", 366.223, 77.195], ["M9", 366.223, 79.195], ["M9", 359.973, 67.195], ["M9", 359.973, 69.195], ["M9", 359.973, 71.195], ["M9", 359.973, 73.195], ["M9", 359.973, 75.195], ["M9", 359.973, 77.195], ["M9", 359.973, 79.195], ["M9", 347.473, 17.195], ["M9", 347.473, 19.195], ["M9", 347.473, 21.195], ["M9", 347.473, 23.195], ["M9", 347.473, 25.195], ["M9", 347.473, 27.195], ["M9", 347.473, 29.195], ["M9", 341.223, 17.195], ["M9", 341.223, 19.195], ["M9", 341.223, 21.195], ["M9", 341.223, 23.195], ["M9", 341.223, 25.195], ["M9", 341.223, 27.195], ["M9", 341.223, 29.195], ["M9", 334.973, 17.195], ["M9", 334.973, 19.195], ["M9", 334.973, 21.195], ["M9", 334.973, 23.195], ["M9", 334.973, 25.195], ["M9", 334.973, 27.195], ["M9", 334.973, 29.195], ["M9", 322.473, 67.195], ["M9", 322.473, 69.195], ["M9", 322.473, 71.195], ["M9", 322.473, 73.195], ["M9", 322.473, 75.195], ["M9", 322.473, 77.195], ["M9", 322.473, 79.195], ["M9", 316.223, 67.195], ["M9", 316.223, 69.195], ["M9", 316.223, 71.195], ["M9", 316.223, 73.195], ["M9", 316.223, 75.195], ["M9", 316.223, 77.195], ["M9", 316.223, 79.195], ["M9", 309.973, 67.195], ["M9", 309.973, 69.195], ["M9", 309.973, 71.195], ["M9", 309.973, 73.195], ["M9", 309.973, 75.195], ["M9", 309.973, 77.195], ["M9", 309.973, 79.195], ["M9", 297.473, 17.195], ["M9", 297.473, 19.195], ["M9", 297.473, 21.195], ["M9", 297.473, 23.195], ["M9", 297.473, 25.195], ["M9", 297.473, 27.195], ["M9", 297.473, 29.195], ["M9", 291.223, 17.195], ["M9", 291.223, 19.195], ["M9", 291.223, 21.195], ["M9", 291.223, 23.195], ["M9", 291.223, 25.195], ["M9", 291.223, 27.195], ["M9", 291.223, 29.195], ["M9", 284.973, 17.195], ["M9", 284.973, 19.195], ["M9", 284.973, 21.195], ["M9", 284.973, 23.195], ["M9", 284.973, 25.195], ["M9", 284.973, 27.195], ["M9", 284.973, 29.195], ["M9", 272.473, 67.195], ["M9", 272.473, 69.195], ["M9", 272.473, 71.195], ["M9", 272.473, 73.195], ["M9", 272.473, 75.195], ["M9", 272.473, 77.195], ["M9", 272.473, 79.195], ["M9", 266.223, 67.195], ["M9", 266.223, 69.195], ["M9", 266.223, 71.195], ["M9", 266.223, 73.195], ["M9", 266.223, 75.195], ["M9", 266.223, 77.195], ["M9", 266.223, 79.195], ["M9", 259.973, 67.195], ["M9", 259.973, 69.195], ["M9", 259.973, 71.195], ["M9", 259.973, 73.195], ["M9", 259.973, 75.195], ["M9", 259.973, 77.195], ["M9", 259.973, 79.195], ["M9", 247.473, 17.195], ["M9", 247.473, 19.195], ["M9", 247.473, 21.195], ["M9", 247.473, 23.195], ["M9", 247.473, 25.195], ["M9", 247.473, 27.195], ["M9", 247.473, 29.195], ["M9", 241.223, 17.195], ["M9", 241.223, 19.195], ["M9", 241.223, 21.195], ["M9", 241.223, 23.195], ["M9", 241.223, 25.195], ["M9", 241.223, 27.195], ["M9", 241.223, 29.195], ["M9", 234.973, 17.195], ["M9", 234.973, 19.195], ["M9", 234.973, 21.195], ["M9", 234.973, 23.195], ["M9", 234.973, 25.195], ["M9", 234.973, 27.195], ["M9", 234.973, 29.195], ["M9", 222.473, 67.195], ["M9", 222.473, 69.195], ["M9", 222.473, 71.195], ["M9", 222.473, 73.195], ["M9", 222.473, 75.195], ["M9", 222.473, 77.195], ["M9", 222.473, 79.195], ["M9", 216.223, 67.195], ["M9", 216.223, 69.195], ["M9", 216.223, 71.195], ["M9", 216.223, 73.195], ["M9", 216.223, 75.195], ["M9", 216.223, 77.195], ["M9", 216.223, 79.195], ["M9", 209.973, 67.195], ["M9", 209.973, 69.195], ["M9", 209.973, 71.195], ["M9", 209.973, 73.195], ["M9", 209.973, 75.195], ["M9", 209.973, 77.195], ["M9", 209.973, 79.195], ["M9", 197.473, 17.195], ["M9", 197.473, 19.195], ["M9", 197.473, 21.195], ["M9", 197.473, 23.195], ["M9", 197.473, 25.195], ["M9", 197.473, 27.195], ["M9", 197.473, 29.195], ["M9", 191.223, 17.195], ["M9", 191.223, 19.195], ["M9", 191.223, 21.195], ["M9", 191.223, 23.195], ["M9", 191.223, 25.195], ["M9", 191.223, 27.195], ["M9", 191.223, 29.195], ["M9", 184.973, 17.195], ["M9", 184.973, 19.195], ["M9", 184.973, 21.195], ["M9", 184.973, 23.195], ["M9", 184.973, 25.195], ["M9", 184.973, 27.195], ["M9", 184.973, 29.195], ["M9", 172.473, 67.195], ["M9", 172.473, 69.195], ["M9", 172.473, 71.195], ["M9", 172.473, 73.195], ["M9", 172.473, 75.195], ["M9", 172.473, 77.195], ["M9", 172.473, 79.195], ["M9", 166.223, 67.195], ["M9", 166.223, 69.195], ["M9", 166.223, 71.195], ["M9", 166.223, 73.195], ["M9", 166.223, 75.195], ["M9", 166.223, 77.195], ["M9", 166.223, 79.195], ["M9", 159.973, 67.195], ["M9", 159.973, 69.195], ["M9", 159.973, 71.195], ["M9", 159.973, 73.195], ["M9", 159.973, 75.195], ["M9", 159.973, 77.195], ["M9", 159.973, 79.195], ["M9", 147.473, 17.195], ["M9", 147.473, 19.195], ["M9", 147.473, 21.195], ["M9", 147.473, 23.195], ["M9", 147.473, 25.195], ["M9", 147.473, 27.195], ["M9", 147.473, 29.195], ["M9", 141.223, 17.195], ["M9", 141.223, 19.195], ["M9", 141.223, 21.195], ["M9", 141.223, 23.195], ["M9", 141.223, 25.195], ["M9", 141.223, 27.195], ["M9", 141.223, 29.195], ["M9", 134.973, 17.195], ["M9", 134.973, 19.195], ["M9", 134.973, 21.195], ["M9", 134.973, 23.195], ["M9", 134.973, 25.195], ["M9", 134.973, 27.195], ["M9", 134.973, 29.195], ["M9", 122.473, 67.195], ["M9", 122.473, 69.195], ["M9", 122.473, 71.195], ["M9", 122.473, 73.195], ["M9", 122.473, 75.195], ["M9", 122.473, 77.195], ["M9", 122.473, 79.195], ["M9", 116.223, 67.195], ["M9", 116.223, 69.195], ["M9", 116.223, 71.195], ["M9", 116.223, 73.195], ["M9", 116.223, 75.195], ["M9", 116.223, 77.195], ["M9", 116.223, 79.195], ["M9", 109.973, 67.195], ["M9", 109.973, 69.195], ["M9", 109.973, 71.195], ["M9", 109.973, 73.195], ["M9", 109.973, 75.195], ["M9", 109.973, 77.195], ["M9", 109.973, 79.195], ["M9", 97.473, 17.195], ["M9", 97.473, 19.195], ["M9", 97.473, 21.195], ["M9", 97.473, 23.195], ["M9", 97.473, 25.195], ["M9", 97.473, 27.195], ["M9", 97.473, 29.195], ["M9", 91.223, 17.195], ["M9", 91.223, 19.195], ["M9", 91.223, 21.195], ["M9", 91.223, 23.195], ["M9", 91.223, 25.195], ["M9", 91.223, 27.195], ["M9", 91.223, 29.195], ["M9", 84.973, 17.195], ["M9", 84.973, 19.195], ["M9", 84.973, 21.195], ["M9", 84.973, 23.195], ["M9", 84.973, 25.195], ["M9", 84.973, 27.195], ["M9", 84.973, 29.195], ["M9", 72.473, 67.195], ["M9", 72.473, 69.195], ["M9", 72.473, 71.195], ["M9", 72.473, 73.195], ["M9", 72.473, 75.195], ["M9", 72.473, 77.195], ["M9", 72.473, 79.195], ["M9", 66.223, 67.195], ["M9", 66.223, 69.195], ["M9", 66.223, 71.195], ["M9", 66.223, 73.195], ["M9", 66.223, 75.195], ["M9", 66.223, 77.195], ["M9", 66.223, 79.195], ["M9", 59.973, 67.195], ["M9", 59.973, 69.195], ["M9", 59.973, 71.195], ["M9", 59.973, 73.195], ["M9", 59.973, 75.195], ["M9", 59.973, 77.195], ["M9", 59.973, 79.195], ["M9", 47.473, 17.195], ["M9", 47.473, 19.195], ["M9", 47.473, 21.195], ["M9", 47.473, 23.195], ["M9", 47.473, 25.195], ["M9", 47.473, 27.195], ["M9", 47.473, 29.195], ["M9", 41.223, 17.195], ["M9", 41.223, 19.195], ["M9", 41.223, 21.195], ["M9", 41.223, 23.195], ["M9", 41.223, 25.195], ["M9", 41.223, 27.195], ["M9", 41.223, 29.195], ["M9", 34.973, 17.195], ["M9", 34.973, 19.195], ["M9", 34.973, 21.195], ["M9", 34.973, 23.195], ["M9", 34.973, 25.195], ["M9", 34.973, 27.195], ["M9", 34.973, 29.195]]
