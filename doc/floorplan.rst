@@ -159,7 +159,7 @@ Layer      Width (um)  Pitch (um, each net)        Notes
 M1, M2     0.018       0.54                        rails of the cell rows
 M8         0.12        2.16                        centred between two rails, VDD and VSS
                                                    1.08 apart
-M9         1.6         12.5                        VDD and VSS 6.25 apart, block pins
+M9         2.0         6.25                        VDD and VSS 3.125 apart, block pins
 M5         0.216       2.0                         over each macro only, joined to its M4 pins and
                                                    to the M8 straps that cross it
 =========  ==========  ==========================  =============================================
@@ -174,8 +174,8 @@ V5, where the generated via holds one cut, and its M8 pad is drawn out to the
 M8 minimum area (0.188 x 0.04 um). The stack is kept narrow because it closes
 the vertical signal tracks beneath it along the whole strap. A column of
 two-cut stacks closes about 5 M5 and 4 M7 tracks, so with two columns every
-12.5 um the stacks take about 4% of the M5 and M7 tracks over the logic,
-against 8% with the four-cut stacks of the first grid.
+6.25 um the stacks take about 8% of the M5 and M7 tracks over the logic. Run
+``pdn-06`` routed with no router violation at this density.
 
 The rails stand 0.27 um apart, and at every M9 crossing a stack puts an M8 pad
 0.04 um tall on the rail. An M8 strap runs between two rails, so it must clear
@@ -227,11 +227,22 @@ Via stack                   Rv * i * P                      Rv = 46 ohm (two cut
                                                             on V5)
 ==========================  ==============================  =====================================  =========
 
-The sum is 5.0 mV at 12.5 um, 10.3 mV at 25 um and 21.2 mV at 44 um, so the
-drop budget allows a pitch of up to about 44 um. The channels between facing
-macros set the tighter limit. Their rows are 15 um long, and each of them
+The sum is 5.0 mV at 12.5 um, 10.3 mV at 25 um and 21.2 mV at 44 um, so this
+budget allows a pitch of up to about 44 um. The channels between facing
+macros set a tighter limit. Their rows are 15 um long, and each of them
 needs a strap of each net, so the pitch plus the strap width must not exceed
-15 um. The pitch is therefore 12.5 um.
+15 um. The first grid therefore took 12.5 um.
+
+The sign-off power at the workload is much higher and far less even than this
+budget: 128.5 mW, of which 99.1 mW is in the macros, and the four return
+buffer register files draw 8.2 mW each from a strip about 45 um wide at the
+south edge (run ``signoff-02``). Their current reaches the macro grid along
+M9, and the cell rows between them end at the macro halos, so a rail run can
+be as long as the pitch. With 1.6 um straps every 12.5 um the drop was 6.4%.
+The grid now has 2.0 um straps every 6.25 um, which halves the rail runs,
+doubles the stacks and gives each net 32% of M9 over the whole core. The
+straps of the two nets stand 1.125 um apart, above the 1.0 um that the kit
+asks between wide M9 shapes.
 
 Feed points
 ~~~~~~~~~~~
@@ -240,13 +251,28 @@ The SoC feeds the block through its bumps. The model takes 16 um bumps, each
 net's bumps 50 um apart, in two rows 25 um above and below the strip's middle.
 VDD and VSS alternate every 25 um along a row, and the rows are offset by
 25 um, so that each net forms a checkerboard. A bump feeds every strap of its
-net under it. The placement report writes the feed points in
-``build/place/feed_points.toml`` (M9, x, y), in the form that the sign-off
-configuration takes as ``power.sources``, once the outline is frozen.
+net under it, over the bump's whole height, so the feed points of each strap
+stand 2 um apart along the 16 um of the bump. The placement report writes
+them in ``build/place/feed_points.toml`` (M9, x, y), in the form that the
+sign-off configuration takes as ``power.sources``, once the outline is
+frozen.
 
-Run ``pdn-05`` gave the following static drop at the slow corner, with a
-toggle rate of 0.1, 2 mW for each macro and the cells at the report's own
-estimate (28.2 mW). The five cells that drive whole clock nets are left out,
+The sign-off drop check, at the workload's power and the typical corner,
+gave these figures. Each bump was one point on one strap in the first grid.
+
+=================================  =============  =============
+Grid                               VDD            VSS
+=================================  =============  =============
+1.6 um every 12.5 um, one point    5.83%          6.37%
+3.2 um every 12.5 um, pad points   3.69%          3.58%
+2.0 um every 6.25 um, pad points   2.70%          2.22%
+=================================  =============  =============
+
+The first row is run ``signoff-02``, the others run ``pdn-06``.
+
+The placement report's own estimate is far lower, because it takes a toggle
+rate of 0.1, 2 mW for each macro and the cells at the report's own estimate
+(28.2 mW). Run ``pdn-05`` gave the following static drop at the slow corner. The five cells that drive whole clock nets are left out,
 because before the tree each of them carries its whole net.
 
 =====  =====  ===================  ==================

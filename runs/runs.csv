@@ -16,3 +16,5 @@ pdn-04,final,33.3,0,6.4,0,0,26336
 pdn-05,final,30.8,0,6.6,0,0,26444
 signoff-01,sign-off (stopped),-,-,-,0,14123,-
 signoff-02,sign-off,24.6,0,6.5,0,0,26232
+pdn-06,final,11.1,0,6.2,0,0,-
+signoff-03,sign-off,21.0,0,6.1,0,0,26361
