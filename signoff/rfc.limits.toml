@@ -92,3 +92,8 @@ min = 30.4
 [[goal]]
 figure = "bench_compress_samples_per_cycle"
 min = 15.2
+
+# outline fixed at RTL freeze: the frozen netlist at 50% starting utilization, six times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 54000
