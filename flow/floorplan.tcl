@@ -55,11 +55,35 @@ foreach lib [$db getLibs] {
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
 set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set needed [expr {($cell_area + $scan_area + $macro_area) / $core_utilization}]
+
+# Derive the outline
+# The die, not the core, is six times as wide as tall. Take the fewest rows whose core, at that die aspect and with
+# the margins, holds the needed area.
+set margins [expr {2 * $core_margin}]
+set rows [expr {int(sqrt($needed / $die_aspect) / $row_height) - 10}]
+while {1} {
+  set derived_height [expr {$rows * $row_height}]
+  set sites [expr {round(($die_aspect * ($derived_height + $margins) - $margins) / $site_width)}]
+  set derived_width [expr {$sites * $site_width}]
+  if {$derived_width * $derived_height >= $needed} {
+    break
+  }
+  incr rows
+}
+puts [format "floorplan: %.1f um2 of cells with scan flops and macros, %.1f um2 needed at %.0f%%" \
+  [expr {$cell_area + $scan_area + $macro_area}] $needed [expr {100 * $core_utilization}]]
+puts [format "floorplan: derived core %.3f x %.3f um (%d rows, %d sites), die %.3f x %.3f um" \
+  $derived_width $derived_height $rows $sites [expr {$derived_width + $margins}] [expr {$derived_height + $margins}]]
+
+# Keep the outline frozen at RTL freeze
 if {[llength $frozen_core] == 2} {
   lassign $frozen_core core_width core_height
+  if {abs($core_width - $derived_width) > 1e-3 || abs($core_height - $derived_height) > 1e-3} {
+    puts "floorplan: the frozen core differs from the derived one"
+  }
 } else {
-  set core_height [expr {ceil(sqrt($needed / $core_aspect) / $row_height) * $row_height}]
-  set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
+  set core_width $derived_width
+  set core_height $derived_height
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

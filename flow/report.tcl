@@ -120,8 +120,6 @@ report_power >> $report
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-set feed [open $::env(FLOW_PLACE_DIR)/feed_points.toml w]
-puts $feed "\[power\]"
 set ir [open $::env(FLOW_PLACE_DIR)/ir.rpt w]
 puts $ir "Static drop at the slow corner, toggle rate 0.1, [llength $clock_drivers] clock drivers left out"
 puts $ir [format "%-4s %8s %14s %14s" net "bumps" "macros (mV)" "cells (mV)"]
@@ -138,27 +136,6 @@ foreach net $supply_nets volts [list $supply_volts 0.0] shift {0.0 0.5} {
     puts $sources [format "%.3f, %.3f, %.1f, %.3f" {*}$bump $bump_size $volts]
   }
   close $sources
-
-  # List the points where the bumps meet the M9 straps, for the sign-off drop check
-  # A bump touches each strap under it over its whole height, so the points run along the strap at
-  # feed_step apart, and not only at the bump's centre.
-  set points {}
-  set steps [expr {int(floor(($bump_size - $m9_width) / 2.0 / $feed_step))}]
-  foreach bterm [[$block findNet $net] getBTerms] {
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        foreach bump $bumps {
-          if {abs($x - [lindex $bump 0]) <= $bump_size / 2} {
-            for {set step -$steps} {$step <= $steps} {incr step} {
-              lappend points [format {["M9", %.3f, %.3f]} $x [expr {[lindex $bump 1] + $step * $feed_step}]]
-            }
-          }
-        }
-      }
-    }
-  }
-  puts $feed "sources.$net = \[[join $points {, }]\]"
 
   analyze_power_grid -net $net -vsrc $::env(FLOW_PLACE_DIR)/bumps_$net.txt \
     -voltage_file $::env(FLOW_PLACE_DIR)/ir_$net.csv
@@ -180,5 +157,4 @@ foreach net $supply_nets volts [list $supply_volts 0.0] shift {0.0 0.5} {
   puts $ir [format "%-4s %8d %14.1f %14.1f" $net [llength $bumps] \
     [expr {1000 * $drop(macros)}] [expr {1000 * $drop(cells)}]]
 }
-close $feed
 close $ir

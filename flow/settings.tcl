@@ -25,9 +25,9 @@ set signal_layers M2-M7
 
 # Floorplan
 set core_utilization 0.50
-set core_aspect 6.0
+set die_aspect 6.0
 set core_margin 2.16
-set frozen_core {552.474 92.070}
+set frozen_core {562.680 90.180}
 set tap_distance 25.0
 
 # Macros

@@ -10,7 +10,6 @@ import sys
 
 # Targets of the specification's floorplan and scan plan
 ASPECT = 6.0
-ASPECT_TOLERANCE = 0.05
 UTILIZATION_TOLERANCE = 0.05
 CHANNEL_MIN = 15.0
 HEIGHT_MARGIN = 15.0
@@ -31,7 +30,7 @@ PIN_EDGES = [
 ]
 BROKEN = [r"orientation$", r"pin edge on an M5 track$", r" apart$", r"^pins: clk on the bottom edge"]
 SETTINGS = [
-    "platform_dir", "cell_lefs", "macro_cells", "core_utilization", "core_aspect", "channel_width",
+    "platform_dir", "cell_lefs", "macro_cells", "core_utilization", "die_aspect", "channel_width",
     "height_margin", "macro_gap", "signal_layers", "pin_hor_layers", "pin_ver_layers", "scan_chain_count",
     "scan_chain_limit", "scan_domains", "tap_cell", "sync_first_stage",
 ]
@@ -234,7 +233,7 @@ def main():
     # Settings against the targets
     check("settings: utilization target", abs(float(settings["core_utilization"]) - 0.5) < 1e-6,
           settings["core_utilization"])
-    check("settings: aspect ratio", abs(float(settings["core_aspect"]) - ASPECT) < 1e-6, settings["core_aspect"])
+    check("settings: aspect ratio", abs(float(settings["die_aspect"]) - ASPECT) < 1e-6, settings["die_aspect"])
     check("settings: channel width", float(settings["channel_width"]) >= CHANNEL_MIN, settings["channel_width"])
     check("settings: north-south height margin", float(settings["height_margin"]) >= HEIGHT_MARGIN,
           settings["height_margin"])
@@ -251,8 +250,10 @@ def main():
     core = [min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[0] + r[2] * r[3] for r in design["rows"]), max(r[1] for r in design["rows"]) + row_height]
     width, height = um(core[2] - core[0]), um(core[3] - core[1])
-    check("outline: aspect ratio", abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-          f"core {width:.2f} x {height:.2f} um, {width / height:.2f}")
+    die_width, die_height = um(design["die"][2] - design["die"][0]), um(design["die"][3] - design["die"][1])
+    rounding = ASPECT * um(row_height) + site[0]
+    check("outline: die aspect ratio", abs(die_width - ASPECT * die_height) <= rounding,
+          f"die {die_width:.3f} x {die_height:.3f} um, {die_width / die_height:.3f}, core {width:.3f} x {height:.3f} um")
     area = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
     for name, (master, location) in design["components"].items():
         if master not in sizes:
