@@ -119,22 +119,54 @@ model:
 	@exit 1
 endif
 
+# Supply feed points of the sign-off configuration, generated from the placed DEF
+feed-points: $(PLACED_DEF)
+	python3 scripts/feed_points.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --config $(SIGNOFF_CONFIG) --write
+
+# See the check fail on a copy with one point moved, then hold the configuration to the layout
+check-feed-points: $(PLACED_DEF)
+	@mkdir -p build/signoff/broken
+	@sed '0,/\["M9", [0-9.]*, /s//["M9", 1.000, /' $(SIGNOFF_CONFIG) > build/signoff/broken/rfc.toml
+	@if python3 scripts/feed_points.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) \
+	  --config build/signoff/broken/rfc.toml --check > build/signoff/broken/feed_points.log 2>&1; then \
+	  echo "check-feed-points: a copy with one point moved passed"; exit 1; fi
+	@grep "is stale" build/signoff/broken/feed_points.log
+	python3 scripts/feed_points.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --config $(SIGNOFF_CONFIG) --check
+
 # Continuous integration
-ci: bench mutants coverage place check-floorplan equiv early
+ci: bench mutants coverage place check-floorplan check-feed-points equiv early
 	@echo "ci: every step passed"
 
 # Whole sign-off, outside CI
 # Run the command and every own check even when one fails, and fail at the end if any did.
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, for the record check of later runs.
-SIGNOFF_SCRIPTS := scan-shift xcheck backend-reports
 SIGNOFF_ARGS ?=
+
+# Own checks on the current layout
+# The reports are deleted first, because make would keep a report from an earlier call as up to date and hide a miss.
+OWN_CHECKS := check-floorplan check-feed-points scan-shift xcheck clock-report crossing-report slvt-share
+OWN_REPORTS := $(FINAL_DIR)/clock_report.rpt $(FINAL_DIR)/crossing_report.rpt $(FINAL_DIR)/slvt_share.txt
+
+.PHONY: own-checks clock-report crossing-report slvt-share feed-points check-feed-points
+
+clock-report: $(FINAL_DIR)/clock_report.rpt
+crossing-report: $(FINAL_DIR)/crossing_report.rpt
+slvt-share: $(FINAL_DIR)/slvt_share.txt
+
+own-checks:
+	@rm -f $(OWN_REPORTS)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: make $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "own-checks: $$check pass"; \
+	  else echo "own-checks: $$check FAIL"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: all $(words $(OWN_CHECKS)) pass"
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@echo "signoff: whole run on $(FINAL_DEF)"
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-	  echo "signoff: make $$script"; \
-	  $(MAKE) --no-print-directory $$script || { echo "signoff: $$script failed"; status=1; }; \
-	done; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) || { echo "signoff: the sign-off command failed"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks || { echo "signoff: an own check failed"; status=1; }; \
 	exit $$status
