@@ -12,10 +12,11 @@ export FLOW_FINAL_DIR := $(abspath $(FINAL_DIR))
 BACKEND_SDC := $(patsubst $(CURDIR)/%,%,$(FLOW_SDC))
 BACKEND_COMMON := $(call content,flow/settings.tcl flow/corners.tcl $(BACKEND_SDC))
 
-.PHONY: cts route final gds backend-reports backend-checks routed-picture doc-routed-picture
+.PHONY: cts route eco final gds backend-reports backend-checks routed-picture doc-routed-picture
 
 cts: $(CTS_DIR)/3_repair.odb
 route: $(ROUTE_DIR)/2_route.odb
+eco: $(ROUTE_DIR)/3_eco.odb
 final: $(FINAL_DIR)/rfc_final.odb
 gds: $(FINAL_DIR)/rfc_final.gds
 
@@ -38,8 +39,12 @@ $(ROUTE_DIR)/1_global_route.odb: flow/global_route.tcl $(call content,flow/globa
 $(ROUTE_DIR)/2_route.odb: flow/route.tcl $(call content,flow/route.tcl) $(BACKEND_COMMON) $(ROUTE_DIR)/1_global_route.odb
 	$(run_stage)
 
+# Repair on the extracted routes of both corners
+$(ROUTE_DIR)/3_eco.odb: flow/eco.tcl $(call content,flow/eco.tcl) $(BACKEND_COMMON) $(ROUTE_DIR)/2_route.odb
+	$(run_stage)
+
 # Fill, final database, DEF, netlist and parasitics
-$(FINAL_DIR)/rfc_final.odb: flow/finish.tcl $(call content,flow/finish.tcl) $(BACKEND_COMMON) $(ROUTE_DIR)/2_route.odb
+$(FINAL_DIR)/rfc_final.odb: flow/finish.tcl $(call content,flow/finish.tcl) $(BACKEND_COMMON) $(ROUTE_DIR)/3_eco.odb
 	$(run_stage)
 
 $(FINAL_DIR)/rfc_final.def $(FINAL_DIR)/rfc_final.v $(FINAL_DIR)/rfc_final.spef: $(FINAL_DIR)/rfc_final.odb ;

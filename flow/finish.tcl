@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-load_corners $::env(FLOW_ROUTE_DIR)/2_route.odb
+load_corners $::env(FLOW_ROUTE_DIR)/3_eco.odb
 set final_dir $::env(FLOW_FINAL_DIR)
 
 # Fill every row
