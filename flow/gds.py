@@ -5,6 +5,12 @@ import sys
 
 import pya
 
+
+# Print the reason and exit with 1, because KLayout exits with 0 on sys.exit with a message
+def fail(message):
+    print(message, flush=True)
+    sys.exit(1)
+
 # Values from the command line (klayout -rd NAME=VALUE)
 tech_file = globals()["tech"]
 def_file = globals()["def_file"]
@@ -25,7 +31,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"gds: the DEF has no cell {top_name}")
+    fail(f"gds: the DEF has no cell {top_name}")
 
 # Empty the cells that the LEF views made, keeping the vias
 for cell in layout.each_cell():
@@ -56,7 +62,7 @@ for cell in merged.each_cell():
         print(f"gds: error, {cell.name} is not placed in {top_name}")
         errors += 1
 if errors:
-    sys.exit(f"gds: {errors} errors, nothing written")
+    fail(f"gds: {errors} errors, nothing written")
 
 merged.write(out_file)
 print(f"gds: wrote {out_file}")
