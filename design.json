@@ -81,6 +81,7 @@
       "tb/rfc_tb_check.sv",
       "tb/rfc_tb_comp.sv",
       "tb/rfc_tb_fetch.sv",
+      "tb/rfc_tb_hit.sv",
       "tb/rfc_tb.sv"
     ],
     "inc": [],

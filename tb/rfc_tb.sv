@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module rfc_tb;
+module rfc_tb #(
+  parameter int LANES = 2
+);
 
   import rfc_tb_ref_pkg::*;
   import rfc_tb_sb_pkg::*;
@@ -111,13 +113,29 @@ module rfc_tb;
   // Single slave, so the bus ready is its own
   assign ahb_hready = ahb_hreadyout;
 
+  // Pass LANES down only in direct runs (make bench-lanes), because the sign-off bench must run the design
+  // with its own parameters. Without RFC_TB_DIRECT the bench refuses any LANES but the design's 2.
+`ifdef RFC_TB_DIRECT
+  rfc #(
+    .LANES (LANES)
+  ) dut (.*);
+`else
   rfc dut (.*);
+`endif
 
   rfc_tb_axi_mem u_mem (.*);
   rfc_tb_ahb u_ahb (.*);
   rfc_tb_comp u_comp (.*);
   rfc_tb_fetch u_fetch (.*);
   rfc_tb_check u_check (.*);
+  rfc_tb_hit u_hit (.*);
+
+  initial begin
+    lanes = LANES;
+`ifndef RFC_TB_DIRECT
+    if (LANES != 2) fail($sformatf("LANES %0d reaches the design only with RFC_TB_DIRECT", LANES));
+`endif
+  end
 
   // Root clock from +period_ns, rounded to whole picoseconds
   initial begin
@@ -213,6 +231,8 @@ module rfc_tb;
 
   // Finish the run with its verdict
   task automatic finish_run();
+    note($sformatf("%0d header hits taken without contention reached axi_arvalid in at most %0d CLK cycles (limit %0d)",
+                   hit_count, hit_worst, hit_cycles_limit));
     if (fail_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed in test=%s", fail_count, test_name);
     $finish(0);
@@ -888,6 +908,7 @@ module rfc_tb;
     end
     check_counters();
     check_idle();
+    if (hit_count == 0) fail("no header hit was taken without contention, so the hit latency went unchecked");
   endtask
 
   // Random compression and fetch traffic against a busy memory
@@ -2077,7 +2098,7 @@ module rfc_tb;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     test_name = name;
     if ($value$plusargs("seed=%d", seed)) seed = seed | 1;
-    $display("rfc_tb: test=%s period_ns=%0.4f", test_name, period_ns);
+    $display("rfc_tb: test=%s period_ns=%0.4f LANES=%0d", test_name, period_ns, LANES);
     case (name)
       "workload": test_workload();
       "random": test_random();

@@ -52,6 +52,7 @@ module rfc_tb_ahb (
     if (request.check_data && resp == 0 && rdata !== request.expected)
       fail($sformatf("%s reads %h, expected %h", request.label, rdata, request.expected));
     if (request.write && resp == 0) register_written(request.addr, request.data);
+    if (!request.write && resp == 0 && request.addr == REG_FLUSH && !rdata[0]) flush_open = 0;
     if (irq_write_pending) begin
       irq_write_pending = 0;
       irq_event();
@@ -59,6 +60,7 @@ module rfc_tb_ahb (
     ahb_resp = resp;
     ahb_rdata = rdata;
     ahb_cycles = cycle;
+    ahb_end_time = $realtime;
     ahb_done++;
   endfunction
 
@@ -151,6 +153,8 @@ module rfc_tb_ahb (
       ahb_hsize <= request.size;
       state = ADDRESS;
       cycle = 0;
+      ahb_start_time = $realtime;
+      ahb_started++;
       if (hreset_at == 0) begin
         // A reset in cycle 0 lands with the address phase
         hrst_n <= 0;

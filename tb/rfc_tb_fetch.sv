@@ -61,8 +61,14 @@ module rfc_tb_fetch (
         rsp_waiting <= 0;
         first_beat = 1;
       end else begin
-        // Request taken on this edge
-        if (fetch_req_valid && fetch_req_ready) fetch_accepted(current);
+        // Request taken on this edge, watched for its first AR when nothing else is in flight
+        if (fetch_req_valid && fetch_req_ready) begin
+          if (checks_on && fetch_expect.size() == 0 && !flush_open && clk_count - busy_cycle > 16) begin
+            hit_watch = 1;
+            hit_taken_cycle = clk_count;
+          end
+          fetch_accepted(current);
+        end
 
         // Response beat taken on this edge
         if (checks_on && rsp_waiting && (!fetch_rsp_valid ||

@@ -114,6 +114,9 @@ package rfc_tb_sb_pkg;
   logic [31:0] ahb_rdata = '0;
   int ahb_resp = 0;
   int ahb_cycles = 0;
+  int ahb_started = 0;
+  realtime ahb_start_time = 0.0;
+  realtime ahb_end_time = 0.0;
 
   // Expected fetch responses, in request order
   typedef struct {
@@ -172,6 +175,15 @@ package rfc_tb_sb_pkg;
   int last_done_rx = 0;
   int last_done_ry = 0;
   int lanes = 2;
+
+  // Hit latency, from the DIV2 edge that takes a quiet fetch to its first AR
+  int hit_cycles_limit = 10;
+  bit hit_watch = 0;
+  longint hit_taken_cycle = 0;
+  longint busy_cycle = -1000;
+  bit flush_open = 0;
+  int hit_count = 0;
+  int hit_worst = 0;
 
   // Header fills and write-back addresses as they are taken at AR and AW
   logic [36:0] fill_keys [$];
@@ -688,6 +700,7 @@ package rfc_tb_sb_pkg;
       end
       REG_CHROMA_HDR: chroma_hdr = int'(data[23:0]);
       REG_CHROMA_PAY: chroma_pay = int'(data[23:0]);
+      REG_FLUSH: if (data[0]) flush_open = 1;
       REG_CNT_REGIONS: regions_installed = 0;
       REG_CNT_FETCHES: fetches_completed = 0;
       default: begin
@@ -730,6 +743,8 @@ package rfc_tb_sb_pkg;
     fetches_completed = 0;
     lookups_expected = 0;
     lookups_optional = 0;
+    flush_open = 0;
+    hit_watch = 0;
     irq_event();
   endfunction
 
