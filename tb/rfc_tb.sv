@@ -298,6 +298,28 @@ module rfc_tb #(
     release_rst();
   endtask
 
+  task automatic wait_rise(input longint target);
+    while (rises < target) @(posedge clk);
+  endtask
+
+  // Drop rst_n in the given CLK cycle of the next register access, counting the cycle that starts with the
+  // first CLK rise after its address phase as 1, and hold it for 32 cycles with a div_sync pulse inside
+  task automatic pulse_rst_in_access(input int cycle, output realtime fall_time);
+    int started;
+    longint dropped;
+    started = ahb_started;
+    while (ahb_started == started) @(posedge clk);
+    repeat (cycle - 1) @(posedge clk);
+    #(clk_high / 2.0);
+    drop_rst();
+    fall_time = $realtime;
+    dropped = rises;
+    wait_rise(dropped + 10);
+    sync_phase = -1;
+    sync_request = 1;
+    wait_rise(dropped + 31);
+  endtask
+
   // Run an AHB transfer, whose resp is 0 for OKAY, 1 for ERROR and 2 when hrst_n cut it
   task automatic ahb_run(input ahb_request_t request, output logic [31:0] rdata, output int resp);
     int target;
@@ -1140,6 +1162,172 @@ module rfc_tb #(
     wait_fetches(20000);
     flush();
     check_headers(clk_count, "after flush");
+    check_counters();
+    check_idle();
+    reset_access_sweep();
+    reset_crossing_sweep();
+  endtask
+
+  // Judge an access that rst_n may have cut. It ends with OKAY before the fall, with ERROR once the
+  // reset has had 10 ns to reach HCLK, and with either in between.
+  function automatic void judge_cut(input string what, input int cycle, input int resp, input realtime fall_time);
+    realtime late;
+    late = ahb_end_time - fall_time;
+    if (resp != 0 && resp != 1) fail($sformatf("%s cut by rst_n in cycle %0d ended with response %0d", what, cycle, resp));
+    else if (late < 0.0 && resp != 0)
+      fail($sformatf("%s ended with ERROR %0.3f ns before rst_n fell in cycle %0d", what, -late, cycle));
+    else if (late > 10.0 && resp != 1)
+      fail($sformatf("%s ended with OKAY %0.3f ns after rst_n fell in cycle %0d, ERROR expected", what, late, cycle));
+    if (late > 31.0 * period_ns)
+      fail($sformatf("%s cut by rst_n in cycle %0d was still open when the reset ran out", what, cycle));
+  endfunction
+
+  // rst_n in each CLK cycle of a register write and of a read, each followed by an access in the first
+  // HCLK cycle after rst_n rises
+  task automatic reset_access_sweep();
+    logic [31:0] data;
+    logic [31:0] frame_value;
+    logic [3:0] value;
+    logic [3:0] next_value;
+    int resp;
+    int write_length;
+    int read_length;
+    int okay [2];
+    int refused [2];
+    realtime fall_time;
+
+    // Measure both accesses in CLK cycles
+    reg_write(REG_IRQ_EN, 32'h0);
+    write_length = $rtoi((ahb_end_time - ahb_start_time) / period_ns) + 1;
+    reg_read(REG_FRAME, data);
+    read_length = $rtoi((ahb_end_time - ahb_start_time) / period_ns) + 1;
+    note($sformatf("rst_n in each of the %0d CLK cycles of a register write and the %0d of a read", write_length,
+                   read_length));
+    okay = '{0, 0};
+    refused = '{0, 0};
+
+    for (int cycle = 1; cycle <= write_length + 1; cycle++) begin
+      // Cut a write, then write again and read back
+      value = 4'(cycle % 15 + 1);
+      next_value = ~value;
+      fork
+        ahb_access(1, REG_IRQ_EN, 32'(value), 3'b010, data, resp);
+        pulse_rst_in_access(cycle, fall_time);
+      join
+      judge_cut("IRQ_EN write", cycle, resp, fall_time);
+      if (ahb_end_time > fall_time && resp == 0) okay[0]++;
+      irq_enable_expect = 4'h0;
+      irq_event();
+      release_rst();
+      ahb_access(1, REG_IRQ_EN, 32'(next_value), 3'b010, data, resp);
+      if (resp == 0) okay[1]++;
+      else if (resp == 1) refused[1]++;
+      else fail($sformatf("IRQ_EN write after rst_n (cut in cycle %0d) ended with response %0d", cycle, resp));
+      hclk_wait(8);
+      reg_expect(REG_IRQ_EN, (resp == 0) ? 32'(next_value) : 32'h0, "IRQ_EN written right after rst_n");
+      reg_write(REG_IRQ_EN, 32'h0);
+    end
+
+    for (int cycle = 1; cycle <= read_length + 1; cycle++) begin
+      // Cut a read of a known FRAME, then read FRAME at its reset value
+      frame_value = {6'd0, 10'(cycle + 1), 6'd0, 10'(3 * cycle + 2)};
+      reg_write(REG_FRAME, frame_value);
+      fork
+        ahb_access(0, REG_FRAME, 32'h0, 3'b010, data, resp);
+        pulse_rst_in_access(cycle, fall_time);
+      join
+      judge_cut("FRAME read", cycle, resp, fall_time);
+      if (resp == 0 && data != frame_value && !(ahb_end_time > fall_time && data == 32'h0))
+        fail($sformatf("FRAME read cut by rst_n in cycle %0d returned %h, expected %h%s", cycle, data, frame_value,
+                       ahb_end_time > fall_time ? " or its reset value 0" : ""));
+      if (ahb_end_time > fall_time && resp == 0) okay[0]++;
+      release_rst();
+      ahb_access(0, REG_FRAME, 32'h0, 3'b010, data, resp);
+      if (resp == 0) okay[1]++;
+      else if (resp == 1) refused[1]++;
+      else fail($sformatf("FRAME read after rst_n (cut in cycle %0d) ended with response %0d", cycle, resp));
+      if (resp == 0 && data != 32'h0)
+        fail($sformatf("FRAME read right after rst_n (cut in cycle %0d) returned %h, expected 0", cycle, data));
+      hclk_wait(8);
+    end
+    note($sformatf("%0d accesses ended with OKAY after rst_n fell, the first access after rst_n got OKAY %0d times and ERROR %0d times",
+                   okay[0], okay[1], refused[1]));
+  endtask
+
+  // rst_n in every phase while compressor beats cross into the payload buffer and while the lanes read the
+  // return buffer, each followed by an access and transfers offered in the first cycle after rst_n rises
+  task automatic reset_crossing_sweep();
+    logic [31:0] data;
+    int resp;
+    int base;
+    int busy [2][4];
+    bit crossing;
+    longint dropped;
+    string kinds [2];
+    kinds = '{"compressor beats into the payload buffer", "return buffer reads into the lanes"};
+    busy = '{default: 0};
+    configure(4, 2, 64, 32'h4000, 8'h03, 4'h0);
+    preload_frame(1, 0, NOISE, 0);
+    wait_init();
+
+    // Raw units keep both crossings busy in most cycles. A unit takes 4 cycles of the divided clock on
+    // either side, so four successive cycles meet every alignment of the stream.
+    for (int kind = 0; kind < 2; kind++) begin
+      note($sformatf("rst_n in each phase of 4 successive %s cycles, with %s in flight", kind == 0 ? "DIV4" : "DIV2",
+                     kinds[kind]));
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          // Raw compression or back-to-back fetches until the stream is steady
+          if (kind == 0) begin
+            base = comp_rows_taken;
+            compress_frame(0, 0, NOISE);
+            while (comp_rows_taken - base < 20 || (comp_rows_taken - base) % 4 != 0) @(posedge clk);
+            clk_wait(4 * offset);
+          end else begin
+            base = fetch_total_done;
+            for (int n = 0; n < 12; n++) fetch_block(random_range(0, 48), random_range(0, 16), 16, 16, 0, 1);
+            while (fetch_total_done - base < 2) @(posedge clk);
+            clk_wait(2 * offset);
+          end
+
+          assert_rst_in_phase(2'(phase));
+          dropped = rises;
+          crossing = 0;
+`ifdef RFC_TB_DIRECT
+          crossing = (kind == 0) ? (dut.beat_count != 2'd0) : (|dut.rbuf_rd_en);
+`endif
+          if (crossing) busy[kind][phase]++;
+
+          // Offer a region and a fetch from the first cycle after the reset
+          compress_one(0, 0, 0, 0, MIXED, 1);
+          fetch_block(5, 3, 20, 11, 0, 1);
+          wait_rise(dropped + 10);
+          sync_phase = -1;
+          sync_request = 1;
+          wait_rise(dropped + 31);
+          release_rst();
+          ahb_access(0, REG_CTRL, 32'h0, 3'b010, data, resp);
+          if (resp > 1 || (resp == 0 && data != 32'h0))
+            fail($sformatf("CTRL read right after rst_n in phase %0d: response %0d data %h", phase, resp, data));
+
+          // Open the ports and read the new region back
+          hclk_wait(8);
+          configure(4, 2, 64, 32'h4000, 8'h03, 4'h0);
+          wait_init();
+          wait_rows(8000);
+          wait_fetches(8000);
+          wait_installed(1);
+          fetch_block(0, 0, 16, 16, 0, 0);
+          wait_fetches(8000);
+        end
+      end
+`ifdef RFC_TB_DIRECT
+      note($sformatf("resets that found %s busy, by phase: %0d %0d %0d %0d", kinds[kind], busy[kind][0], busy[kind][1],
+                     busy[kind][2], busy[kind][3]));
+      for (int phase = 0; phase < 4; phase++)
+        if (busy[kind][phase] == 0) fail($sformatf("no reset in phase %0d found %s busy", phase, kinds[kind]));
+`endif
+    end
     check_counters();
     check_idle();
   endtask
