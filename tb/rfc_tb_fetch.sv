@@ -66,6 +66,7 @@ module rfc_tb_fetch (
           if (checks_on && fetch_expect.size() == 0 && !flush_open && clk_count - busy_cycle > 16) begin
             hit_watch = 1;
             hit_taken_cycle = clk_count;
+            hit_fetch_id = fetch_next_id;
           end
           fetch_accepted(current);
         end

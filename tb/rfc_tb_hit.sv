@@ -11,16 +11,17 @@
 //   BENCH FAIL 2170.494 ns test=workload: header hit reached axi_arvalid 9 CLK cycles after the DIV2 edge that took the fetch, limit 1
 
 module rfc_tb_hit (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       checks_on,
-  input  logic       comp_valid,
-  input  logic       comp_ready,
-  input  logic       axi_awvalid,
-  input  logic       axi_wvalid,
-  input  logic       axi_bvalid,
-  input  logic       axi_arvalid,
-  input  logic [5:0] axi_arid
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        checks_on,
+  input  logic        comp_valid,
+  input  logic        comp_ready,
+  input  logic        axi_awvalid,
+  input  logic        axi_wvalid,
+  input  logic        axi_bvalid,
+  input  logic        axi_arvalid,
+  input  logic [5:0]  axi_arid,
+  input  logic [39:0] axi_araddr
 );
 
   import rfc_tb_sb_pkg::*;
@@ -43,8 +44,12 @@ module rfc_tb_hit (
         hit_watch = 0;
       end
 
-      // Count from the accepting edge to the edge that raised axi_arvalid
-      if (hit_watch && axi_arvalid) begin
+      // A fetch that reads no payload ends the watch with its last beat
+      if (hit_watch && (fetch_expect.size() == 0 || fetch_expect[0].id != hit_fetch_id)) hit_watch = 0;
+
+      // Count from the accepting edge to the edge that raised axi_arvalid. A payload read of a later fetch
+      // goes first when the watched one reads no payload, so it is passed over.
+      if (hit_watch && axi_arvalid && !(axi_arid < 6'd32 && !fetch_reads(fetch_expect[0], axi_araddr))) begin
         cycles = int'(clk_count - hit_taken_cycle) - 1;
         hit_watch = 0;
         if (axi_arid < 6'd32 && cycles >= 1) begin
@@ -55,9 +60,6 @@ module rfc_tb_hit (
                            cycles, hit_cycles_limit));
         end
       end
-
-      // A fetch that reads no payload ends the watch with its last beat
-      if (hit_watch && fetch_expect.size() == 0) hit_watch = 0;
     end
   end
 

@@ -180,6 +180,7 @@ package rfc_tb_sb_pkg;
   int hit_cycles_limit = 10;
   bit hit_watch = 0;
   longint hit_taken_cycle = 0;
+  int hit_fetch_id = 0;
   longint busy_cycle = -1000;
   bit flush_open = 0;
   int hit_count = 0;
@@ -478,6 +479,21 @@ package rfc_tb_sb_pkg;
     if (lanes == 1) lane_rows = 4 * (bank_units[0] + bank_units[1]);
     else for (int b = 0; b < banks; b++) lane_rows = max_int(lane_rows, 4 * bank_units[b]);
     return max_int(max_int(lane_rows, request.height * per_row), (axi_beats + 1) / 2);
+  endfunction
+
+  // Whether a payload read address lies in a unit of one of the regions that a fetch covers
+  function automatic bit fetch_reads(input fetch_expect_t record, input logic [39:0] address);
+    logic [63:0] header;
+    logic [35:0] first;
+    int beats;
+    for (int n = 0; n < record.nregions; n++) begin
+      header = visible_header(record.region_key[n]);
+      first = payload_address(pay_base[record.fb], int'(header[23:0])) >> 4;
+      beats = 0;
+      for (int u = 0; u < 4; u++) beats += unit_beats(header_len(header, u));
+      if (address[39:4] >= first && address[39:4] < first + 36'(beats)) return 1;
+    end
+    return 0;
   endfunction
 
   // Whether every region that a block covers holds settled samples of this reset epoch or a preload
