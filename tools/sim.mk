@@ -3,7 +3,7 @@
 POPPY ?= poppy
 SIM_TIMEOUT ?= 600
 
-.PHONY: scan-shift scan-shift-broken xcheck xcheck-broken
+.PHONY: scan-shift scan-shift-broken xcheck xcheck-broken bench-lanes
 
 # Scan shift
 SCAN_DIR := build/scan
@@ -81,3 +81,38 @@ xcheck-broken:
 	if grep -q "^\(ERROR\|FATAL\): " $$log || grep -q "$(XCHECK_FAIL)" $$log; then \
 	  echo "xcheck-broken: the bench failed on the broken copy as it must"; echo "xcheck-broken: PASS (expected failure seen)"; \
 	else echo "xcheck-broken: the broken copy was not caught (exit code $$status)"; echo "xcheck-broken: FAIL"; exit 1; fi
+
+# Testbench at both ends of the lane range
+# The sign-off bench cannot override parameters, so these runs call the simulator directly. RFC_TB_DIRECT
+# passes LANES to the design and turns on the bench's probes of the crossings.
+LANES_DIR := build/lanes
+LANES_VALUES ?= 1 3
+LANES_RUNS ?= $(shell python3 -c 'import json; print(" ".join(arg.replace(" ", ",") for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+LANES_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# Run every bench run at each lane count, print its figures and fail at the end if any run failed
+bench-lanes:
+	@mkdir -p $(LANES_DIR)
+	@python3 -c 'import glob, json, os; design = json.load(open("design.json")); \
+	  files = sorted(glob.glob("tb/macros/*.v")) + design["files"] + design["bench"]["files"]; \
+	  print("\n".join(os.path.abspath(name) for name in files))' > $(LANES_DIR)/files.f
+	@failed=""; \
+	for lanes in $(LANES_VALUES); do \
+	  for run in $(LANES_RUNS); do \
+	    name=lanes$$lanes$$(echo "$$run" | tr -d '+' | tr '=,' '-_'); log=$(LANES_DIR)/$$name.log; \
+	    echo "bench-lanes: LANES=$$lanes $${run//,/ }"; \
+	    status=0; timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(LANES_DIR)/files.f -v $(XCHECK_CELLS) --top rfc_tb \
+	      --timescale 1ns/1ps --seed 1 -D RFC_TB_DIRECT -G LANES=$$lanes $${run//,/ } +period_ns=$(LANES_PERIOD) \
+	      > $$log 2>&1 || status=$$?; \
+	    grep "^FIGURE" $$log | sed "s/^FIGURE /bench-lanes:   /" || true; \
+	    verdict=PASS; \
+	    if [ $$status = 124 ]; then echo "bench-lanes:   timed out after $(SIM_TIMEOUT) s"; verdict=FAIL; \
+	    elif [ $$status != 0 ]; then echo "bench-lanes:   the simulator ended with exit code $$status"; verdict=FAIL; fi; \
+	    if grep -q "^\(ERROR\|FATAL\): \|^BENCH FAIL" $$log; then grep -m 3 "^\(ERROR\|FATAL\): \|^BENCH FAIL" $$log | sed "s/^/bench-lanes:   /"; verdict=FAIL; fi; \
+	    if [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" != "BENCH PASS" ]; then echo "bench-lanes:   the last line of $$log is not BENCH PASS"; verdict=FAIL; fi; \
+	    echo "bench-lanes:   $$verdict"; \
+	    if [ $$verdict = FAIL ]; then failed="$$failed $$name"; fi; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-lanes: FAIL:$$failed"; exit 1; fi; \
+	echo "bench-lanes: PASS"
