@@ -1265,7 +1265,7 @@ module rfc_tb #(
     longint dropped;
     string kinds [2];
     kinds = '{"compressor beats into the payload buffer", "return buffer reads into the lanes"};
-    busy = '{default: 0};
+    for (int kind = 0; kind < 2; kind++) busy[kind] = '{0, 0, 0, 0};
     configure(4, 2, 64, 32'h4000, 8'h03, 4'h0);
     preload_frame(1, 0, NOISE, 0);
     wait_init();
