@@ -34,26 +34,22 @@ build/synth/synth.done: $(call content,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC))
 	@touch $@
 
 # Equivalence
-# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with the
-# inputs one folder below. The scan outputs are removed from both sides and scan_en is held at 0.
-EQCHECK_DIR = $(realpath build)/eqcheck
-
+# The placed netlist is compared with the synthesized one register by register, then with the RTL. The scan
+# outputs are removed from both sides and scan_en is held at 0.
 EQUIV_DONE := build/eqcheck/passed
+EQUIV_TOOLS := tools/eqcheck_run.sh tools/eqcheck_netlist.py tools/eqcheck_report.py tools/eqcheck_rtl.yaml \
+  tools/eqcheck_layout.yaml tools/eqcheck_open.txt
+EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) LIBS="$(strip $(SLOW_LIBS))" tools/eqcheck_run.sh
 
-build/eqcheck/passed: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(call content,$(RTL_FILES) tools/eqcheck.yaml tools/eqcheck_netlist.py)
+build/eqcheck/passed: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(call content,$(RTL_FILES) $(EQUIV_TOOLS))
 	@rm -f $@
-	@rm -rf $(EQCHECK_DIR)/in
-	@mkdir -p $(EQCHECK_DIR)/in
-	@echo "eqcheck: reference from $(words $(RTL_FILES)) RTL files"
-	@$(GATESYN) ref --top rfc $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	@echo "eqcheck: the reference holds $$(grep -c '^x ' $(EQCHECK_DIR)/in/findings.txt) values that the RTL leaves open (x in findings.txt)"
-	@python3 tools/eqcheck_netlist.py $(PLACED_NETLIST) $(EQCHECK_DIR)/in/net.v --top rfc --remove scan_out
-	@cp -r build/synth/stages $(EQCHECK_DIR)/in/stages
-	@sed -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|" -e 's|@THREADS@|$(THREADS)|' \
-	  tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
-	@echo "eqcheck: $(PLACED_NETLIST) against the RTL"
-	@cd $(EQCHECK_DIR) && status=0 && $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
-	  grep -i "verdict\|pass" $(EQCHECK_DIR)/run.log | tail -5; echo "eqcheck: exit $$status"; exit $$status
+	@echo "eqcheck: $(PLACED_NETLIST) against $(SYNTH_NETLIST) and the RTL"
+	@$(EQUIV_RUN) build/eqcheck $(SYNTH_NETLIST) build/synth/stages $(PLACED_NETLIST) $(RTL_FILES)
 	@touch $@
+
+# Change one AND gate of a copy of the placed netlist to OR, and expect the check to show the difference
+.PHONY: equiv-broken
+equiv-broken: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	@echo "eqcheck: a copy of $(PLACED_NETLIST) with one gate changed"
+	@$(EQUIV_RUN) build/eqcheck-broken $(SYNTH_NETLIST) build/synth/stages $(PLACED_NETLIST) $(RTL_FILES) \
+	  --broken AND2x2_ASAP7_75t_R=OR2x2_ASAP7_75t_R
