@@ -167,10 +167,13 @@ foreach port {clk hclk} {
 # Every clock gets the same binary trunk from the middle of the strip to taps at the centres of equal slices, so
 # that every tap lies at the same wire length from clk. Only the branches that lead to sinks are built. The root is
 # two buffers beside the gate, one for each half, because one buffer on both wide branches was the slowest stage.
+# The trunk buffers stand in the south row beside the clock unit, so that no trunk net carries the rise to mid height.
+# A wide M6 wire over the rows jogs to M7 at every M9 strap, whose supply stacks block it, so the rise is left to the
+# net below each tap, which runs on M7 between the stacks.
 set tap_levels 2
 set tap_count [expr {1 << $tap_levels}]
 set slice_width [expr {($x1 - $x0) / $tap_count}]
-set trunk_y [expr {($y0 + $y1) / 2.0}]
+set trunk_y [expr {$y0 + 1.08}]
 set trunk_cells [dict create 0 BUFx24_ASAP7_75t_SL 1 BUFx24_ASAP7_75t_SL 2 BUFx16f_ASAP7_75t_SL]
 
 # Name the trunk nodes

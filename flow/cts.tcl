@@ -165,8 +165,9 @@ proc mean_latency {names clock} {
 }
 
 # Pad the early taps
-# CLK, DIV2 and DIV4 taps all get the latency of the latest tap, so that the crossing registers line up. Each round
-# puts one buffer behind every tap that is still early, weaker buffers for larger gaps.
+# The taps of each clock get the latency of that clock's latest tap. Padding CLK up to the later DIV2 tree put CLK
+# over its insertion limit, while the crossing registers stay well within the skew limit without it. Each round puts
+# one buffer behind every tap that is still early, weaker buffers for larger gaps.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -187,11 +188,19 @@ for {set round 1} {$round <= 8} {incr round} {
     dict set latency $tap [mean_latency [tap_sample [$block findNet $tap]] [string toupper $clock]]
   }
   if {$round == 1} {
-    set target [tcl::mathfunc::max {*}[dict values $latency]]
+    set targets [dict create]
+    dict for {tap value} $latency {
+      regexp {^clock_trunk_([^_]+)_} $tap -> clock
+      set clock [string toupper $clock]
+      if {![dict exists $targets $clock] || $value > [dict get $targets $clock]} {
+        dict set targets $clock $value
+      }
+    }
   }
   set padded 0
   dict for {tap value} $latency {
-    set gap [expr {$target - $value}]
+    regexp {^clock_trunk_([^_]+)_} $tap -> clock
+    set gap [expr {[dict get $targets [string toupper $clock]] - $value}]
     puts [format "cts: round %d %-22s %6.1f ps, %5.1f ps early" $round $tap $value $gap]
     if {$gap <= $pad_tolerance} {
       continue
@@ -219,7 +228,7 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
-puts "cts: $pad_count pad buffers, target latency [format %.1f $target] ps"
+puts "cts: $pad_count pad buffers, target latency [join [lmap {clock value} $targets {format "%s %.1f ps" $clock $value}] {, }]"
 foreach inst [$block getInsts] {
   if {[string match clock_pad_* [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -256,6 +265,7 @@ foreach pass {1 2} {
         if {$slew > $macro_slew_limit} {
           continue
         }
+        set target [dict get $targets $clock]
         if {$best eq "" || abs($value - $target) < abs($best_value - $target)} {
           set best [list $choice $cell]
           set best_value $value
