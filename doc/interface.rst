@@ -81,7 +81,14 @@ The slave accepts a transfer in the first ``hclk`` cycle after it. An
 register access that was crossing to ``CLK`` completes there and its answer is
 dropped.
 
-While ``rst_n`` is low, an AHB transfer gets an ERROR response. While either
+While ``rst_n`` is low, an AHB transfer gets an ERROR response. The reset
+state reaches ``HCLK`` through a synchronizer, so the edges of that window are
+not exact. A transfer in flight when ``rst_n`` falls can still end OKAY up to
+10 ns after the fall, and such a read may return 0, because the read data on
+the ``CLK`` side is already reset. A transfer that starts within 20 ns after
+``rst_n`` rises can still end with ERROR, so software should wait that long
+before its first access. ``test=reset_clk`` holds the block to both windows.
+While either
 reset is asserted, no port behind it accepts a transfer. From the eighth
 ``clk`` cycle of ``rst_n`` low on, ``comp_ready``, ``fetch_req_ready``,
 ``fetch_rsp_valid``, ``fetch_rsp_last``, ``fetch_rsp_error``, ``axi_awvalid``,
