@@ -65,6 +65,7 @@ include tools/sim.mk
 
 # Hand-off views
 include flow/handoff.mk
+include flow/reports.mk
 
 # RTL lint
 # The kit's sequential models give the clock gate, and their specify blocks are ignored.

@@ -1,0 +1,67 @@
+# Crossing and size reports
+
+# These targets read the layout as it stands and never rebuild them, so that they can be
+# run on any finished layout. Set REPORT_LAYOUT to a folder that holds rfc_final.odb and rfc_final.spef.
+REPORTS_DIR := build/reports
+REPORT_LAYOUT ?= $(FINAL_DIR)
+
+.PHONY: crossing-report crossing-checks
+
+# Stop when an input is missing
+define need_files
+@for file in $(1); do \
+  if [ ! -f $$file ]; then echo "$@: $$file is missing, so the report cannot run"; exit 1; fi; \
+done
+endef
+
+# Crossing report, one session a corner
+crossing-report:
+	$(call need_files,$(REPORT_LAYOUT)/rfc_final.odb $(REPORT_LAYOUT)/rfc_final.spef)
+	@mkdir -p $(REPORTS_DIR)
+	@echo "crossing-report: $(REPORT_LAYOUT)/rfc_final.odb at the slow and fast corners"
+	@status=0; \
+	for corner in slow fast; do \
+	  REPORT_DB=$(REPORT_LAYOUT)/rfc_final.odb REPORT_SPEF=$(REPORT_LAYOUT)/rfc_final.spef REPORT_CORNER=$$corner \
+	    REPORT_OUT=$(REPORTS_DIR)/crossing_$$corner.rpt FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/crossing_report.tcl \
+	    > $(REPORTS_DIR)/crossing_$$corner.log 2>&1 || status=1; \
+	  grep "^crossing_report: miss:" $(REPORTS_DIR)/crossing_$$corner.log || true; \
+	  tail -1 $(REPORTS_DIR)/crossing_$$corner.log; \
+	done; \
+	cat $(REPORTS_DIR)/crossing_slow.rpt $(REPORTS_DIR)/crossing_fast.rpt > $(REPORTS_DIR)/crossing_report.rpt \
+	  || status=1; \
+	echo "crossing-report: written to $(REPORTS_DIR)/crossing_report.rpt"; \
+	exit $$status
+
+# See the crossing report fail on bad inputs
+# The placed design has no clock tree. The broken constraints bound HCLK to CLK at 300 ps, drop the reason
+# of the rst_n exceptions, and make the DIV2 gate six times slower, which moves the DIV2 tree about 120 ps
+# later than CLK.
+REPORTS_BROKEN := $(REPORTS_DIR)/broken
+
+crossing-checks:
+	$(call need_files,$(PLACE_DIR)/3_place.odb $(REPORT_LAYOUT)/rfc_final.odb $(REPORT_LAYOUT)/rfc_final.spef)
+	@mkdir -p $(REPORTS_BROKEN)
+	@echo "crossing-checks: crossing report on the placed design, which has no tree"
+	@if REPORT_DB=$(PLACE_DIR)/3_place.odb REPORT_CORNER=slow REPORT_OUT=$(REPORTS_BROKEN)/placed.rpt \
+	  FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/crossing_report.tcl > $(REPORTS_BROKEN)/placed.log 2>&1; then \
+	  echo "crossing-checks: the report passed a design without a tree"; exit 1; fi
+	@grep "crossing_report: the clocks have no tree" $(REPORTS_BROKEN)/placed.log
+	@echo "crossing-checks: crossing report with a tightened bound, a missing reason and a slow DIV2 gate"
+	@sed -e 's/^set_max_delay 888 \(-ignore_clock_latency -from \[get_clocks HCLK\] -to \[get_clocks CLK\]\)/set_max_delay 300 \1/' \
+	  -e '/^# Bound rst_n to one CLK period/d' constraints/rfc_func.sdc > $(REPORTS_BROKEN)/rfc_func.sdc
+	@echo 'set_timing_derate -early 6.0 -cell_delay [get_cells u_clk.u_gate_div2.*]' >> $(REPORTS_BROKEN)/rfc_func.sdc
+	@echo 'set_timing_derate -late 6.0 -cell_delay [get_cells u_clk.u_gate_div2.*]' >> $(REPORTS_BROKEN)/rfc_func.sdc
+	@if REPORT_DB=$(REPORT_LAYOUT)/rfc_final.odb REPORT_SPEF=$(REPORT_LAYOUT)/rfc_final.spef REPORT_CORNER=slow \
+	  REPORT_SDC=$(REPORTS_BROKEN)/rfc_func.sdc REPORT_OUT=$(REPORTS_BROKEN)/crossing.rpt FLOW_THREADS=$(THREADS) \
+	  $(PNR_RUN) scripts/crossing_report.tcl > $(REPORTS_BROKEN)/crossing.log 2>&1; then \
+	  echo "crossing-checks: the report passed the broken constraints"; exit 1; fi
+	@status=0; \
+	for pattern in "HCLK>CLK setup slack -[0-9.]* ps against the bound of 300 ps" \
+	  "set_max_delay at line [0-9]* has no written reason" "set_false_path at line [0-9]* has no written reason" \
+	  "CLK>DIV2 skew [0-9.]* ps over the limit" "DIV2>CLK skew [0-9.]* ps over the limit"; do \
+	  grep "crossing_report: miss: $$pattern" $(REPORTS_BROKEN)/crossing.log \
+	    || { echo "crossing-checks: no miss matching '$$pattern'"; status=1; }; \
+	done; \
+	tail -1 $(REPORTS_BROKEN)/crossing.log; \
+	exit $$status
+	@echo "crossing-checks: the report failed on every bad input"
