@@ -1,11 +1,12 @@
 # Crossing and size reports
 
-# These targets read the layout as it stands and never rebuild them, so that they can be
+# These targets read the layout and the netlist as they stand and never rebuild them, so that they can be
 # run on any finished layout. Set REPORT_LAYOUT to a folder that holds rfc_final.odb and rfc_final.spef.
 REPORTS_DIR := build/reports
 REPORT_LAYOUT ?= $(FINAL_DIR)
+REPORT_NETLIST ?= $(SYNTH_NETLIST)
 
-.PHONY: crossing-report crossing-checks
+.PHONY: crossing-report crossing-checks unit-size unit-size-checks
 
 # Stop when an input is missing
 define need_files
@@ -65,3 +66,31 @@ crossing-checks:
 	tail -1 $(REPORTS_BROKEN)/crossing.log; \
 	exit $$status
 	@echo "crossing-checks: the report failed on every bad input"
+
+# Size of each unit in the synthesized netlist
+unit-size:
+	$(call need_files,$(REPORT_NETLIST))
+	@mkdir -p $(REPORTS_DIR)
+	@status=0; python3 scripts/unit_size.py $(REPORT_NETLIST) --kit $(FLOW_HOME)/platforms/asap7 \
+	  > $(REPORTS_DIR)/unit_size.txt || status=$$?; \
+	cat $(REPORTS_DIR)/unit_size.txt; \
+	exit $$status
+
+# See the size table fail on bad inputs
+# One copy of the netlist names a cell that the kit does not have, and another ends inside an instance.
+unit-size-checks:
+	$(call need_files,$(REPORT_NETLIST))
+	@mkdir -p $(REPORTS_BROKEN)
+	@echo "unit-size-checks: netlist with one cell of an unknown type"
+	@sed '0,/^  INVx1_ASAP7_75t_R /s//  INVx9_ASAP7_75t_R /' $(REPORT_NETLIST) > $(REPORTS_BROKEN)/unknown_cell.v
+	@if python3 scripts/unit_size.py $(REPORTS_BROKEN)/unknown_cell.v --kit $(FLOW_HOME)/platforms/asap7 \
+	  > $(REPORTS_BROKEN)/unknown_cell.txt 2> $(REPORTS_BROKEN)/unknown_cell.log; then \
+	  echo "unit-size-checks: the table passed an unknown cell"; exit 1; fi
+	@cat $(REPORTS_BROKEN)/unknown_cell.log
+	@echo "unit-size-checks: netlist cut off inside an instance"
+	@awk '{ print } / \($$/ && ++headers == 40000 { getline; print; exit }' $(REPORT_NETLIST) > $(REPORTS_BROKEN)/cut.v
+	@if python3 scripts/unit_size.py $(REPORTS_BROKEN)/cut.v --kit $(FLOW_HOME)/platforms/asap7 \
+	  > $(REPORTS_BROKEN)/cut.txt 2> $(REPORTS_BROKEN)/cut.log; then \
+	  echo "unit-size-checks: the table passed a cut netlist"; exit 1; fi
+	@cat $(REPORTS_BROKEN)/cut.log
+	@echo "unit-size-checks: the table failed on every bad input"
