@@ -397,37 +397,100 @@ Crossings and clock skew
 ------------------------
 
 Paths between ``CLK`` and ``DIV2`` or ``DIV4`` are timed as synchronous, with
-no synchronizer and no multicycle exception. Skew at the crossing registers
-is the largest latency difference between a register that launches into the
-other clock and one that captures from it. The limit is 80 ps at both
-corners. Both tables come from ``scripts/clock_report.tcl`` and
-``scripts/crossing_report.tcl`` on the extracted layout of run
-``signoff-03`` (``clock_report.rpt`` and ``crossing_report.rpt`` in the
-hand-off folder).
+no synchronizer and no multicycle exception. A ``CLK`` register on such a
+path is enabled only in the ``CLK`` cycle that ends with an edge of the
+divided clock, so every crossing is timed in one ``CLK`` period. ``HCLK``
+meets ``CLK`` only in the configuration crossing, whose paths are bounded
+instead of timed.
 
-===============  ========  ========  ==========  ==========
-Group            Launch    Capture   Skew SS     Skew FF
-===============  ========  ========  ==========  ==========
-``CLK>DIV2``     591       2,114     32.1 ps     19.7 ps
-``DIV2>CLK``     95        1,107     31.7 ps     19.7 ps
-``CLK>DIV4``     275       78        11.9 ps     6.3 ps
-``DIV4>CLK``     371       1,061     14.4 ps     12.8 ps
-===============  ========  ========  ==========  ==========
+``make crossing-report`` times the finished layout in one session for each
+corner, with the extracted parasitics and the functional constraints, and
+writes ``build/reports/crossing_report.rpt``. It reads the layout as it
+stands and never rebuilds it, so you can point it at another layout with
+``REPORT_LAYOUT``. The target fails when a group misses its slack or skew
+limit, when an exception has no written reason, or when the layout has no
+clock tree. ``crossing_report.rpt`` in the hand-off folder comes from the
+same script. The figures below were taken with ``make crossing-report`` on
+the layout of run ``signoff-03``, rebuilt from the same scripts, and it met
+every limit at both corners.
 
-Worst slack of each crossing group in the functional mode:
+=============  ============  =========  ========  =========  ========  =========
+Group          Timing        Endpoints  Setup SS  Hold SS    Setup FF  Hold FF
+=============  ============  =========  ========  =========  ========  =========
+``CLK>DIV2``   one period    2,114      259.3 ps  60.7 ps    475.2 ps  14.6 ps
+``DIV2>CLK``   one period    1,135      66.0 ps   66.6 ps    431.8 ps  24.4 ps
+``CLK>DIV4``   one period    78         364.2 ps  134.6 ps   588.1 ps  51.3 ps
+``DIV4>CLK``   one period    1,205      143.0 ps  63.9 ps    464.8 ps  22.5 ps
+``HCLK>CLK``   888 ps bound  698        105.9 ps  not timed  484.7 ps  not timed
+``CLK>HCLK``   888 ps bound  36         481.7 ps  not timed  687.5 ps  not timed
+=============  ============  =========  ========  =========  ========  =========
 
-===============  ==========  ==========  ==========  ==========  ==========
-Group            Endpoints   Setup SS    Hold SS     Setup FF    Hold FF
-===============  ==========  ==========  ==========  ==========  ==========
-``CLK>DIV2``     2,114       259.3 ps    60.7 ps     475.2 ps    14.6 ps
-``DIV2>CLK``     1,135       66.0 ps     66.6 ps     431.8 ps    24.4 ps
-``CLK>DIV4``     78          364.2 ps    134.6 ps    588.1 ps    51.3 ps
-``DIV4>CLK``     1,205       143.0 ps    63.9 ps     464.8 ps    22.5 ps
-===============  ==========  ==========  ==========  ==========  ==========
+Setup and hold are the worst slack over the group's endpoints, and no
+endpoint of any group fails. The tightest crossing is ``DIV2>CLK`` at the
+slow corner, from a lane's ``lane_done`` to the room counter of its job
+queue in the fetch issue. Hold is tightest at the fast corner, with 14.6 ps
+on ``CLK>DIV2`` from the return buffer's hold register to a lane's data
+buffer.
 
-No crossing endpoint fails at either corner. Skew inside each clock is at
-most 41.6 ps (``CLK``, slow corner), and ``HCLK`` meets ``CLK`` only in the
-configuration crossing, through handshake synchronizers.
+Skew at the crossing registers is taken from the clock latency at each
+register's clock pin, midway between its early and late arrival so that the
+5% derates cancel. The launch registers of a group are the registers of the
+first clock in the fan-in of its endpoints, and the capture registers are
+those endpoints. The skew is the largest latency difference between any
+launch register and any capture register, and the limit is 80 ps at both
+corners. The pair columns give capture less launch latency along the worst
+setup and hold path of each endpoint, so a positive figure means that the
+capturing clock arrives later.
+
+=============  ======  =======  ========  ================  ========  ================
+Group          Launch  Capture  Skew SS   Pairs SS          Skew FF   Pairs FF
+=============  ======  =======  ========  ================  ========  ================
+``CLK>DIV2``   591     2,114    32.1 ps   -26.0 to 15.4 ps  19.7 ps   -17.7 to 12.0 ps
+``DIV2>CLK``   95      1,107    31.7 ps   -23.9 to 14.2 ps  19.7 ps   -18.2 to 8.9 ps
+``CLK>DIV4``   275     78       11.9 ps   -11.3 to 6.2 ps   6.3 ps    -5.6 to 5.6 ps
+``DIV4>CLK``   371     1,061    14.4 ps   -13.0 to 14.3 ps  12.8 ps   -11.2 to 8.4 ps
+=============  ======  =======  ========  ================  ========  ================
+
+The skew between ``CLK`` and ``DIV2`` is therefore at most 32.1 ps, and
+between ``CLK`` and ``DIV4`` at most 14.4 ps, both at the slow corner. The
+clock report gives the same skew figures, and skew inside each clock is at
+most 41.6 ps (``CLK``, slow corner).
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The functional constraints hold no multicycle path. These are all of their
+exceptions, each with the reason written above it in the SDC:
+
+==================================  ================  =========  ==============================
+Paths                               Setup             Hold       Reason
+==================================  ================  =========  ==============================
+Between ``HCLK`` and ``CLK``        at most 888 ps,   not timed  The clocks are asynchronous
+                                    clock latency                and meet only at the
+                                    ignored                      configuration crossing's
+                                                                 synchronizers and the data
+                                                                 that its handshake holds.
+From ``rst_n``                      at most 888 ps,   not timed  The reset is asynchronous and
+                                    clock latency                reaches only reset
+                                    ignored                      synchronizers.
+From ``scan_in``, to ``scan_out``   at most 2000 ps,  not timed  ``scan_en`` is 0 in this
+                                    clock latency                mode, so ``scan_in`` is never
+                                    ignored                      selected and ``scan_out``
+                                                                 carries no function.
+==================================  ================  =========  ==============================
+
+The report also compares each kind of exception in the SDC with those that
+the timer holds after reading it, so an exception added by a sourced file
+would show up as a miss.
+
+``make crossing-checks`` shows the report failing. On the placed database,
+whose clock gates still drive every register directly, it stops with "the
+clocks have no tree". With the functional constraints changed to bound
+``HCLK>CLK`` at 300 ps, to drop the reason above the ``rst_n`` exceptions
+and to make the ``DIV2`` gate six times slower, it reports seven misses on
+the layout of run ``signoff-03``, among them ``HCLK>CLK`` at -482.1 ps,
+both ``rst_n`` exceptions without a reason, and ``CLK>DIV2`` skew of
+152.0 ps.
 
 Known limits
 ------------
