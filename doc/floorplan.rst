@@ -416,3 +416,144 @@ measures on the workload. The kit's layout rules were run on the grid alone
 in five windows of 10 to 13 um, not on the whole die and not with the signal
 wires, so a fault of the grid elsewhere or against the signal wires is not
 excluded by them.
+
+Size by unit
+------------
+
+Synthesis flattens the design and keeps hierarchical names only on
+registers, macros and clock gates, such as
+``u_issue.g_lane[0].u_lane.queue_q[3]``. Every other cell has a plain number
+for a name. ``make unit-size`` runs ``scripts/unit_size.py`` on
+``build/synth/rfc.v`` and prints the figures of this section into
+``build/reports/unit_size.txt``. It counts a named cell in the top-level
+instance of ``rfc`` that its name begins with. It counts any other cell in
+the unit whose registers or macros it feeds. A cell that feeds several units
+goes to the one among them that also feeds it, and otherwise to the unit
+that feeds it. Areas are the width times the height of each cell in the
+kit's LEF, and they add up to the 11,766.8 um2 of standard cells and
+12,283.7 um2 of macros that size the outline.
+
+The table below was printed by ``make unit-size`` from the netlist of run
+``signoff-03`` (83,803 instances). The share is that of the standard cell
+area.
+
+===============  =============  ======  =========  ==========  ======  ======  ================
+Unit             Module         Cells   Registers  Area (um2)  Share   Macros  Macro area (um2)
+===============  =============  ======  =========  ==========  ======  ======  ================
+u_issue          rfc_issue      14,857  4,082      2,264.7     19.2%
+u_comp           rfc_comp       14,655  2,660      2,045.5     17.4%
+u_hc             rfc_hdr_cache  13,452  2,799      1,884.2     16.0%   8       4,213.4
+u_lane[0]        rfc_lane       9,589   1,505      1,274.1     10.8%
+u_lane[1]        rfc_lane       8,619   1,243      1,130.2     9.6%
+u_pbuf           rfc_pbuf       6,642   1,725      968.6       8.2%    2       722.3
+u_align          rfc_align      5,066   797        670.8       5.7%
+u_fetch          rfc_fetch      3,470   701        472.8       4.0%
+u_axi            rfc_axi        2,906   688        426.2       3.6%
+u_regs           rfc_regs       2,944   701        408.2       3.5%
+u_rbuf           rfc_rbuf       793     257        118.3       1.0%    4       1,123.6
+u_ahb            rfc_ahb        260     77         37.2        0.3%
+u_cfgx           rfc_cfg_cross  127     43         20.9        0.2%
+u_rst            rfc_reset      32      9          4.6         0.0%
+u_clk            rfc_clk_unit   24      6          3.9         0.0%
+u_lstore         rfc_lstore     15      1          1.4         0.0%    4       6,224.4
+u_hclk_mux       rfc_clkmux     1       0          0.2         0.0%
+(between units)                 195     0          25.1        0.2%
+(top level)                     138     0          10.1        0.1%
+Total                           83,785  17,294     11,766.8    100.0%  18      12,283.7
+===============  =============  ======  =========  ==========  ======  ======  ================
+
+Of the cells without a name, 64,146 feed one unit, 1,725 feed several and are
+fed by one of them, and 282 are fed by one unit only. The 195 cells between
+units feed several units and are fed by several others. The 138 at the top
+level are the port buffers of the constant outputs (``scan_out``, the fixed
+AXI attributes and the unused bits of ``fetch_rsp_data``). Two cells of the
+test muxes are counted by the clock port that they pass. Because a cell is
+counted where its logic ends, a unit's figure can include a few cells of a
+neighbour's output logic. Lane 0 is larger than lane 1 because it reads the
+return buffer's held slot a ``DIV2`` cycle later and keeps a 256-bit spare
+entry (``spare_q``) for it.
+
+Note that 341 cells (39.3 um2) drive no register, macro or port. They are
+counted like the others, and the routed netlist still holds them.
+
+Against the estimate
+~~~~~~~~~~~~~~~~~~~~
+
+The plan estimated about 50,000 cells, of which 14,000 were flops. The
+netlist has 83,785 standard cells, 33,785 more. The script splits them as
+follows:
+
+========================================  ========  ========
+Cells                                     Estimate  Netlist
+========================================  ========  ========
+Registers                                 14,000    17,294
+Inverters on a register output                      13,377
+Hold multiplexers in front of a register            14,937
+Other cells                               36,000    38,177
+Total                                     50,000    83,785
+========================================  ========  ========
+
+Most of the difference lies in two kinds of cell that serve the registers.
+The kit's flop ``DFFHQNx1`` has only an inverted output, and synthesis keeps
+every register at its RTL polarity so that the equivalence and sign-off
+checks can pair registers one to one, so 13,377 registers drive an inverter.
+The RTL instantiates ``rfc_icg`` only in the clock unit, so the netlist has
+three clock gates, and each of 14,937 registers with an enable holds its
+value through a multiplexer in front of its D pin. The other cells come
+within 6% of the estimate, and the registers are 3,294 more than it assumed.
+Nothing was padded or cut to reach either figure.
+
+Register arrays
+~~~~~~~~~~~~~~~
+
+The kit's memories take their address on the clock edge and give their data
+218 ps later, and each has one port, or one read and one write port. The
+largest arrays of registers need more than that, as the table gives. Entries
+and bits come from the RTL, and registers from the netlist.
+
+=================  ===============================  ========  =========  ======================================
+Array              RTL name                         Entries   Registers  Why registers
+=================  ===============================  ========  =========  ======================================
+Lookup headers     ``u_issue.header_q``             16 x 64   1,024      Headers are written at their lookup
+                                                                         ID in the order in which the header
+                                                                         cache answers, and read in lookup
+                                                                         order in the same cycle, with a
+                                                                         bypass of the answer that arrives in
+                                                                         that cycle.
+Pseudo-LRU bits    ``u_hc.u_lru.bits``              256 x 3   768        Each cycle reads the victim bits of
+                                                                         one set while it writes two of the
+                                                                         three bits of another set, or clears
+                                                                         a set, which needs a read port and a
+                                                                         write port with a bit mask.
+Region table       ``u_issue.table_q``              16 x 35   560        A region is written at allocation
+                                                                         while the region at the load index is
+                                                                         read and used in the same cycle.
+Miss entries       ``u_hc.u_miss.addr``,            8 x 37,   808        The address of every entry is
+                   ``u_hc.u_miss.data``             8 x 64               compared with the compare stage's
+                                                                         header in one cycle, and the picked
+                                                                         entry is read in the cycle that it is
+                                                                         picked.
+Pending regions    ``u_pbuf.u_track.addr_q``,       8 x 37,   808        All eight addresses go to the header
+                   ``u_pbuf.u_track.header_q``      8 x 64               cache at once for the pending-region
+                                                                         check, and the headers are read at
+                                                                         two slots while a third is written.
+Unit store         ``u_comp.u_pack.coded_q``,       4 x 128,  992        The stored beats or rows of a unit
+                   ``u_comp.u_pack.raw_q``          3 x 160              are read together in one cycle to
+                                                                         form its 640-bit image once raw or
+                                                                         coded is decided.
+Read IDs           ``u_issue.read_q``               32 x 15   480        An R beat reads its entry by AXI ID
+                                                                         and writes the next beat count in the
+                                                                         cycle that it arrives, while a new
+                                                                         read is written at another ID.
+Lane job queues    ``u_issue.g_lane[k]``            16 x 26   400 each   A job is written at the tail while
+                   ``.u_lane.queue_q``                                   the head is read and offered in the
+                                                                         same cycle. At two lanes the bank bit
+                                                                         is constant in each lane, so
+                                                                         synthesis removed it.
+Write-back buffer  ``u_hc.u_wbuf.addr``,            4 x 37,   404        Every entry's address is compared
+                   ``u_hc.u_wbuf.data``             4 x 64               with each lookup, and two entries can
+                                                                         be written in one cycle.
+=================  ===============================  ========  =========  ======================================
+
+No array holds more than 1,024 bits, which is less than the smallest kit
+memory (``fakeram_64x20``, 1,280 bits).
