@@ -485,12 +485,13 @@ would show up as a miss.
 
 ``make crossing-checks`` shows the report failing. On the placed database,
 whose clock gates still drive every register directly, it stops with "the
-clocks have no tree". With the functional constraints changed to bound
-``HCLK>CLK`` at 300 ps, to drop the reason above the ``rst_n`` exceptions
-and to make the ``DIV2`` gate six times slower, it reports seven misses on
-the layout of run ``signoff-03``, among them ``HCLK>CLK`` at -482.1 ps,
-both ``rst_n`` exceptions without a reason, and ``CLK>DIV2`` skew of
-152.0 ps.
+clocks have no tree". It then changes the functional constraints to bound
+``HCLK>CLK`` at 300 ps, to drop the reason above the ``rst_n`` exceptions,
+to make the ``DIV2`` gate six times slower and to source a file with a
+multicycle path. On the layout of run ``signoff-03`` the report then gives
+nine misses, among them ``HCLK>CLK`` at -482.1 ps, both ``rst_n`` exceptions
+without a reason, the multicycle path that the SDC text does not show, and
+``CLK>DIV2`` skew of 152.0 ps.
 
 Known limits
 ------------

@@ -35,8 +35,8 @@ crossing-report:
 
 # See the crossing report fail on bad inputs
 # The placed design has no clock tree. The broken constraints bound HCLK to CLK at 300 ps, drop the reason
-# of the rst_n exceptions, and make the DIV2 gate six times slower, which moves the DIV2 tree about 120 ps
-# later than CLK.
+# of the rst_n exceptions, make the DIV2 gate six times slower, which moves the DIV2 tree about 120 ps
+# later than CLK, and source a file with a multicycle path that the report cannot read in the SDC itself.
 REPORTS_BROKEN := $(REPORTS_DIR)/broken
 
 crossing-checks:
@@ -47,11 +47,13 @@ crossing-checks:
 	  FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/crossing_report.tcl > $(REPORTS_BROKEN)/placed.log 2>&1; then \
 	  echo "crossing-checks: the report passed a design without a tree"; exit 1; fi
 	@grep "crossing_report: the clocks have no tree" $(REPORTS_BROKEN)/placed.log
-	@echo "crossing-checks: crossing report with a tightened bound, a missing reason and a slow DIV2 gate"
+	@echo "crossing-checks: crossing report with a tightened bound, a missing reason, a slow DIV2 gate and a hidden multicycle path"
 	@sed -e 's/^set_max_delay 888 \(-ignore_clock_latency -from \[get_clocks HCLK\] -to \[get_clocks CLK\]\)/set_max_delay 300 \1/' \
 	  -e '/^# Bound rst_n to one CLK period/d' constraints/rfc_func.sdc > $(REPORTS_BROKEN)/rfc_func.sdc
 	@echo 'set_timing_derate -early 6.0 -cell_delay [get_cells u_clk.u_gate_div2.*]' >> $(REPORTS_BROKEN)/rfc_func.sdc
 	@echo 'set_timing_derate -late 6.0 -cell_delay [get_cells u_clk.u_gate_div2.*]' >> $(REPORTS_BROKEN)/rfc_func.sdc
+	@echo 'set_multicycle_path 2 -setup -from [get_clocks DIV4] -to [get_clocks CLK]' > $(REPORTS_BROKEN)/extra.sdc
+	@echo 'source $(abspath $(REPORTS_BROKEN))/extra.sdc' >> $(REPORTS_BROKEN)/rfc_func.sdc
 	@if REPORT_DB=$(REPORT_LAYOUT)/rfc_final.odb REPORT_SPEF=$(REPORT_LAYOUT)/rfc_final.spef REPORT_CORNER=slow \
 	  REPORT_SDC=$(REPORTS_BROKEN)/rfc_func.sdc REPORT_OUT=$(REPORTS_BROKEN)/crossing.rpt FLOW_THREADS=$(THREADS) \
 	  $(PNR_RUN) scripts/crossing_report.tcl > $(REPORTS_BROKEN)/crossing.log 2>&1; then \
@@ -59,7 +61,8 @@ crossing-checks:
 	@status=0; \
 	for pattern in "HCLK>CLK setup slack -[0-9.]* ps against the bound of 300 ps" \
 	  "set_max_delay at line [0-9]* has no written reason" "set_false_path at line [0-9]* has no written reason" \
-	  "CLK>DIV2 skew [0-9.]* ps over the limit" "DIV2>CLK skew [0-9.]* ps over the limit"; do \
+	  "CLK>DIV2 skew [0-9.]* ps over the limit" "DIV2>CLK skew [0-9.]* ps over the limit" \
+	  "set_multicycle_path is in the timer but not in"; do \
 	  grep "crossing_report: miss: $$pattern" $(REPORTS_BROKEN)/crossing.log \
 	    || { echo "crossing-checks: no miss matching '$$pattern'"; status=1; }; \
 	done; \

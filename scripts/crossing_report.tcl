@@ -90,8 +90,12 @@ set handle [open $timer_sdc]
 set timer_text [read $handle]
 close $handle
 file delete $timer_sdc
+set timer_kinds {}
 foreach kind $exception_kinds {
   set in_timer [regexp -line "^$kind\\M" $timer_text]
+  if {$in_timer} {
+    lappend timer_kinds $kind
+  }
   set in_source [dict exists $source_kinds $kind]
   if {$in_timer && !$in_source} {
     lappend misses "$kind is in the timer but not in $sdc_file"
@@ -331,7 +335,7 @@ foreach exception $exceptions {
   }
   puts $out [format "    line %-4d %s" $line_number $text]
 }
-if {![dict exists $source_kinds set_multicycle_path]} {
+if {![dict exists $source_kinds set_multicycle_path] && [lsearch -exact $timer_kinds set_multicycle_path] < 0} {
   puts $out "  No multicycle path: every path between CLK, DIV2 and DIV4 is timed in one CLK period."
 }
 puts $out ""
