@@ -250,11 +250,16 @@ foreach {from to} {CLK DIV2 DIV2 CLK CLK DIV4 DIV4 CLK} {
   foreach side {max min} {
     foreach path [dict get $group_ends $group $side] {
       set end_pin [get_property $path endpoint]
-      set capture_pin [clock_pin [get_cells -quiet -of_objects $end_pin] $clock_pins($to)]
-      set launch_pin [clock_pin [get_cells -quiet -of_objects [get_property $path startpoint]] $clock_pins($from)]
-      if {$capture_pin eq "" || $launch_pin eq ""} {
+      set end_cell [get_cells -quiet -of_objects $end_pin]
+      set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+      if {[llength $end_cell] == 0 || [llength $start_cell] == 0} {
         incr port_paths
         continue
+      }
+      set capture_pin [clock_pin $end_cell $clock_pins($to)]
+      set launch_pin [clock_pin $start_cell $clock_pins($from)]
+      if {$capture_pin eq "" || $launch_pin eq ""} {
+        error "crossing_report: no $from or $to clock pin on [get_full_name $start_cell] or [get_full_name $end_cell]"
       }
       lappend capture $capture_pin
       lappend data_pins $end_pin
