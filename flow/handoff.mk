@@ -10,7 +10,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,rfc.lef rfc.v rfc_physical.v)
 HANDOFF_SHEETS := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_DIR)/ports_$(mode)_$(corner).csv))
 HANDOFF_CHECKS := $(addprefix $(HANDOFF_DIR)/,rfc.lef.check rfc_slow.lib.check rfc_fast.lib.check)
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(addprefix $(HANDOFF_DIR)/,rfc.gds rfc_slow.spef rfc_fast.spef rfc_slow.lib \
-  rfc_fast.lib rfc_func.sdc rfc_shift.sdc port_sheet.txt crossing_report.rpt clock_report.rpt)
+  rfc_fast.lib rfc_func.sdc rfc_shift.sdc port_sheet.txt port_sheet.csv crossing_report.rpt clock_report.rpt)
 
 handoff_run = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_DB=$(abspath $(HANDOFF_DB))
 
@@ -82,12 +82,15 @@ $(HANDOFF_SHEETS): $(HANDOFF_DIR)/ports_%.csv: scripts/port_sheet.tcl flow/setti
 # Keep a sheet that shows a miss.
 $(HANDOFF_DIR)/port_sheet.txt: scripts/port_sheet.py $(HANDOFF_SHEETS) signoff/rfc.limits.toml signoff/rfc.toml
 	@status=0; python3 $< $(HANDOFF_SHEETS) --limits signoff/rfc.limits.toml signoff/rfc.toml --out $@.part \
-	  > $(HANDOFF_DIR)/port_sheet.log 2>&1 || status=$$?; \
+	  --bits $(HANDOFF_DIR)/port_sheet.csv > $(HANDOFF_DIR)/port_sheet.log 2>&1 || status=$$?; \
 	grep "^port_sheet:" $(HANDOFF_DIR)/port_sheet.log || true; \
+	grep " miss: " $(HANDOFF_DIR)/port_sheet.log || true; \
 	if [ -f $@.part ]; then mv $@.part $@; fi; \
 	exit $$status
 
-.PRECIOUS: $(HANDOFF_DIR)/port_sheet.txt
+$(HANDOFF_DIR)/port_sheet.csv: $(HANDOFF_DIR)/port_sheet.txt ;
+
+.PRECIOUS: $(HANDOFF_DIR)/port_sheet.txt $(HANDOFF_DIR)/port_sheet.csv
 
 # Abstract and physical netlist against the DEF
 $(HANDOFF_DIR)/rfc.lef.check: flow/handoff.tcl $(HANDOFF_DIR)/views.done $(HANDOFF_DEF)
@@ -113,7 +116,7 @@ $(HANDOFF_DIR)/rfc_%.lib.check:
 
 # See each check fail on a bad input
 # A narrower abstract without one pin, a Liberty with one pin renamed, the slow view checked as the faster
-# one, and a port table with one setup slack made negative.
+# one, a port table with one setup slack made negative and one with a fetch port on the root clock.
 HANDOFF_BROKEN := $(HANDOFF_DIR)/broken
 
 handoff-checks: $(HANDOFF_DIR)/views.done $(HANDOFF_DIR)/rfc_fast.lib.check $(HANDOFF_SHEETS)
@@ -146,4 +149,13 @@ handoff-checks: $(HANDOFF_DIR)/views.done $(HANDOFF_DIR)/rfc_fast.lib.check $(HA
 	  --limits signoff/rfc.limits.toml signoff/rfc.toml --out $(HANDOFF_BROKEN)/port_sheet.txt \
 	  > $(HANDOFF_BROKEN)/port_sheet.log 2>&1; then echo "handoff-checks: the port sheet passed"; exit 1; fi
 	@grep "^port_sheet:" $(HANDOFF_BROKEN)/port_sheet.log | tail -1
+	@echo "handoff-checks: port table with fetch_req_valid timed on CLK"
+	@for corner in slow fast; do \
+	  awk -F, 'BEGIN { OFS = "," } $$3 == "fetch_req_valid" { $$5 = "CLK"; $$7 = "CLK" } { print }' \
+	    $(HANDOFF_DIR)/ports_func_$$corner.csv > $(HANDOFF_BROKEN)/clock_$$corner.csv; \
+	done
+	@if python3 scripts/port_sheet.py $(HANDOFF_BROKEN)/clock_slow.csv $(HANDOFF_BROKEN)/clock_fast.csv \
+	  --limits signoff/rfc.limits.toml signoff/rfc.toml --out $(HANDOFF_BROKEN)/port_clock.txt \
+	  > $(HANDOFF_BROKEN)/port_clock.log 2>&1; then echo "handoff-checks: the port sheet passed a wrong clock"; exit 1; fi
+	@grep -o "fetch_req_valid .*miss: .*" $(HANDOFF_BROKEN)/port_clock.log | tr -s ' ' | cut -c1-160
 	@echo "handoff-checks: every check failed on its bad input"

@@ -9,15 +9,37 @@ import sys
 import tomllib
 
 CORNERS = ("slow", "fast")
-ACCEPTED = ("constant", "unread", "held by case analysis", "asynchronous bound")
+
+# Clock and root edges of each port group in the functional mode, from the interface chapter's port list.
+# A divided-clock port is driven and sampled on the root edges that div_phase marks.
+INTERFACE = (
+    ("axi_*", "CLK", "every"),
+    ("div_sync", "CLK", "every"),
+    ("div_phase*", "CLK", "every"),
+    ("fetch_*", "DIV2", "div_phase 0, 2"),
+    ("comp_*", "DIV4", "div_phase 0"),
+    ("ahb_*", "HCLK", "-"),
+    ("hrst_n", "HCLK", "-"),
+)
+
+# Reasons for a port bit without a timed path
+UNTIMED = ("constant", "unread", "held by case analysis", "clock pin")
+
+# Ports that the constraints bound with a maximum delay in every mode instead of a budget
+BOUNDED = ("rst_n", "scan_in", "scan_out")
 
 
 def budget_entries(paths):
     entries = []
+    allowed = {"constant_output": set(), "unread_input": set()}
     for path in paths:
         with open(path, "rb") as file:
-            entries += tomllib.load(file).get("timing", {}).get("port", [])
-    return entries
+            config = tomllib.load(file)
+        entries += config.get("timing", {}).get("port", [])
+        for entry in config.get("allow", []):
+            if entry.get("what") in allowed:
+                allowed[entry["what"]].update(entry.get("names", []))
+    return entries, allowed
 
 
 def budget(entries, port, mode, direction):
@@ -34,6 +56,15 @@ def budget(entries, port, mode, direction):
     return None
 
 
+def interface_clock(port, mode):
+    if mode == "shift":
+        return "SCLK", "-"
+    for pattern, clock, edges in INTERFACE:
+        if fnmatch.fnmatchcase(port, pattern):
+            return clock, edges
+    return None, "-"
+
+
 def read_rows(paths):
     rows = []
     for path in paths:
@@ -41,9 +72,99 @@ def read_rows(paths):
             found = list(csv.DictReader(file))
         if not found:
             sys.exit(f"port_sheet: {path} holds no ports")
+        for number, row in enumerate(found, start=2):
+            if None in row.values() or None in row:
+                sys.exit(f"port_sheet: {path} line {number} does not have the header's columns")
         print(f"port_sheet: {len(found)} port bits from {path}")
         rows += found
     return rows
+
+
+def number(text):
+    return None if text == "-" else float(text)
+
+
+def cell(value, width, digits=1):
+    return f"{'-':>{width}}" if value is None else f"{value:{width}.{digits}f}"
+
+
+def check_port(mode, base, port, limit, allowed):
+    """Gather one port's bits over both corners and list its faults."""
+    direction = port["direction"]
+    expected, edges = interface_clock(base, mode)
+    faults = []
+    notes = {}
+    clocks = set()
+    setup = {corner: None for corner in CORNERS}
+    hold = {corner: None for corner in CORNERS}
+    register = {}
+    period = None
+    for bit, corners in sorted(port["bits"].items()):
+        for corner in CORNERS:
+            if corner not in corners:
+                faults.append(f"{bit} has no {corner} row")
+                continue
+            row = corners[corner]
+            note = row["note"]
+            if note == "clock pin":
+                clocks.add(row["clock"])
+                notes[note] = notes.get(note, 0) + (corner == "slow")
+                continue
+            if row["setup_ps"] == "-":
+                if not note.startswith(UNTIMED):
+                    faults.append(f"{bit} {note} at the {corner} corner")
+                elif limit is not None and note.startswith("constant") and direction == "output" \
+                        and not {bit, base} & allowed["constant_output"]:
+                    faults.append(f"{bit} is {note} and not listed as a constant output")
+                elif limit is not None and note == "unread" and not {bit, base} & allowed["unread_input"]:
+                    faults.append(f"{bit} is unread and not listed as an unread input")
+                notes[note] = notes.get(note, 0) + (corner == "slow")
+                continue
+            if note == "asynchronous bound":
+                notes[note] = notes.get(note, 0) + (corner == "slow")
+                if base not in BOUNDED:
+                    faults.append(f"{bit} is bounded, not timed against a budget")
+                elif float(row["setup_ps"]) < 0:
+                    faults.append(f"{bit} misses its bound by {-float(row['setup_ps']):.1f} ps at the {corner} corner")
+                continue
+            if note:
+                faults.append(f"{bit} {note} at the {corner} corner")
+            if row["clock"] == "-":
+                continue
+            clocks.add(row["clock"])
+            period = float(row["period_ps"])
+            if row["register_clock"] not in ("-", row["clock"]):
+                faults.append(f"{bit} is timed on {row['clock']} against a {row['register_clock']} register")
+            slack = float(row["setup_ps"])
+            if setup[corner] is None or slack < setup[corner]:
+                setup[corner] = slack
+                register[corner] = row["register"].rsplit("/", 1)[0]
+            slack = number(row["hold_ps"])
+            if slack is not None and (hold[corner] is None or slack < hold[corner]):
+                hold[corner] = slack
+    if len(clocks) > 1:
+        faults.append("bits on several clocks: " + ", ".join(sorted(clocks)))
+    clock = "/".join(sorted(clocks)) or "-"
+    timed = any(value is not None for value in setup.values())
+    if limit is None and timed:
+        faults.append(f"timed on {clock} without a budget")
+    if timed and expected is not None and clock != expected:
+        faults.append(f"timed on {clock}, the interface gives {expected}")
+    if timed:
+        for corner in CORNERS:
+            if setup[corner] is None:
+                faults.append(f"no setup path at the {corner} corner")
+            elif setup[corner] < 0:
+                faults.append(f"setup slack {setup[corner]:.1f} ps at the {corner} corner")
+            if hold[corner] is None:
+                faults.append(f"no hold check at the {corner} corner")
+            elif hold[corner] < 0:
+                faults.append(f"hold slack {hold[corner]:.1f} ps at the {corner} corner")
+    return {
+        "direction": direction, "clock": clock, "edges": edges if timed else "-", "period": period,
+        "setup": setup, "hold": hold, "register": register.get("slow", register.get("fast", "-")),
+        "timed": timed, "faults": faults, "notes": notes,
+    }
 
 
 def main():
@@ -51,9 +172,10 @@ def main():
     parser.add_argument("tables", nargs="+", help="CSV tables of scripts/port_sheet.tcl")
     parser.add_argument("--limits", nargs="+", required=True, help="sign-off files with [[timing.port]] budgets")
     parser.add_argument("--out", required=True, help="the sheet")
+    parser.add_argument("--bits", help="a CSV of every port bit at both corners")
     args = parser.parse_args()
 
-    entries = budget_entries(args.limits)
+    entries, allowed = budget_entries(args.limits)
     rows = read_rows(args.tables)
 
     # Gather every bit by mode, port and corner
@@ -69,92 +191,74 @@ def main():
             if not any(row["mode"] == mode and row["corner"] == corner for row in rows):
                 sys.exit(f"port_sheet: no {corner} table for the {mode} mode")
 
-    lines = []
-    misses = 0
-    met = 0
-    untimed = 0
-    header = (f"{'mode':<6} {'port':<18} {'dir':<4} {'bits':>4}  {'clock':<6} {'budget':>7} "
-              f"{'used slow':>9} {'used fast':>9} {'setup':>8} {'hold':>7}  verdict")
-    lines.append("Port timing, ps. Used = period - budget - setup slack of the worst bit. Setup and hold are the")
-    lines.append("worst slack over both corners, against the budget of the specification and a hold budget of 0.")
-    lines.append("")
-    lines.append(header)
+    lines = [
+        "Port timing, ps. Used = period - budget - setup slack of the worst bit. Slack is taken against the",
+        "budget of the specification and a hold budget of 0, at SS and FF. The register is the first or last",
+        "register of the worst setup bit at SS.",
+        "",
+        (f"{'mode':<6} {'port':<18} {'dir':<4} {'bits':>4}  {'clock':<6} {'root edges':<15} {'budget':>6} "
+         f"{'used SS':>8} {'used FF':>8} {'setup SS':>8} {'hold SS':>8} {'setup FF':>8} {'hold FF':>8}  "
+         f"{'register':<44} verdict"),
+    ]
+    misses = met = listed = 0
     for (mode, base), port in sorted(ports.items()):
-        direction = port["direction"]
-        limit = budget(entries, base, mode, direction)
-        if limit is None:
-            continue
-        high = limit[1]
-        clocks = set()
-        notes = {}
-        faults = []
-        setup = {corner: None for corner in CORNERS}
-        hold = None
-        period = None
-        for bit, corners in port["bits"].items():
+        limit = budget(entries, base, mode, port["direction"])
+        result = check_port(mode, base, port, limit, allowed)
+        high = None if limit is None else limit[1]
+        used = {corner: None for corner in CORNERS}
+        if result["period"] is not None and high is not None:
             for corner in CORNERS:
-                if corner not in corners:
-                    faults.append(f"{bit} has no {corner} row")
-                    continue
-                row = corners[corner]
-                note = row["note"]
-                if row["setup_ps"] == "-":
-                    if not note.startswith(ACCEPTED):
-                        faults.append(f"{bit} {note} at the {corner} corner")
-                    notes[note] = notes.get(note, 0) + (corner == "slow")
-                    continue
-                if note == "asynchronous bound":
-                    notes[note] = notes.get(note, 0) + (corner == "slow")
-                elif note:
-                    faults.append(f"{bit} {note} at the {corner} corner")
-                if row["clock"] != "-":
-                    clocks.add(row["clock"])
-                    period = float(row["period_ps"])
-                    if row["register_clock"] not in ("-", row["clock"]):
-                        faults.append(f"{bit} is timed on {row['clock']} against a {row['register_clock']} register")
-                slack = float(row["setup_ps"])
-                setup[corner] = slack if setup[corner] is None else min(setup[corner], slack)
-                if row["hold_ps"] != "-":
-                    slack = float(row["hold_ps"])
-                    hold = slack if hold is None else min(hold, slack)
-        if len(clocks) > 1:
-            faults.append("bits on several clocks: " + ", ".join(sorted(clocks)))
-        clock = "/".join(sorted(clocks)) or "-"
-        timed = all(value is not None for value in setup.values())
-        if timed:
-            margin = min(setup.values())
-            if margin < 0:
-                faults.append(f"setup slack {margin:.1f} ps")
-            if hold is not None and hold < 0:
-                faults.append(f"hold slack {hold:.1f} ps")
-        if timed and period is not None:
-            used = [f"{period - high - setup[corner]:9.1f}" for corner in CORNERS]
-        else:
-            used = [f"{'-':>9}"] * 2
-        text_setup = f"{min(setup.values()):8.1f}" if timed else f"{'-':>8}"
-        text_hold = f"{hold:7.1f}" if hold is not None else f"{'-':>7}"
-        if faults:
-            verdict = "miss: " + "; ".join(faults[:3])
+                if result["setup"][corner] is not None:
+                    used[corner] = result["period"] - high - result["setup"][corner]
+        if result["faults"]:
+            verdict = "miss: " + "; ".join(result["faults"][:3])
             misses += 1
-        elif timed:
+        elif result["timed"]:
             verdict = "met"
             met += 1
         else:
-            verdict = "not timed"
-            untimed += 1
-        if notes:
-            verdict += " (" + ", ".join(f"{count} {note}" for note, count in sorted(notes.items())) + ")"
-        short = "in" if direction == "input" else "out"
-        lines.append(f"{mode:<6} {base:<18} {short:<4} {len(port['bits']):>4}  {clock:<6} {high:7.0f} "
-                     f"{used[0]} {used[1]} {text_setup} {text_hold}  {verdict}")
+            verdict = "no budget" if high is None else "bounded" if "asynchronous bound" in result["notes"] \
+                else "no path"
+            listed += 1
+        if result["notes"]:
+            verdict += " (" + ", ".join(f"{count} {note}" for note, count in sorted(result["notes"].items())) + ")"
+        short = "in" if result["direction"] == "input" else "out"
+        lines.append(
+            f"{mode:<6} {base:<18} {short:<4} {len(port['bits']):>4}  {result['clock']:<6} {result['edges']:<15} "
+            f"{cell(high, 6, 0)} {cell(used['slow'], 8)} {cell(used['fast'], 8)} "
+            f"{cell(result['setup']['slow'], 8)} {cell(result['hold']['slow'], 8)} "
+            f"{cell(result['setup']['fast'], 8)} {cell(result['hold']['fast'], 8)}  "
+            f"{result['register']:<44} {verdict}")
 
     with open(args.out, "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+
+    # Write every bit
+    if args.bits:
+        with open(args.bits, "w", newline="") as file:
+            writer = csv.writer(file)
+            writer.writerow(["mode", "port", "direction", "clock", "root_edges", "budget_ps", "setup_ss_ps",
+                             "hold_ss_ps", "setup_ff_ps", "hold_ff_ps", "register", "note"])
+            for (mode, base), port in sorted(ports.items()):
+                limit = budget(entries, base, mode, port["direction"])
+                for bit, corners in sorted(port["bits"].items()):
+                    slow = corners.get("slow", {})
+                    fast = corners.get("fast", {})
+                    timed = slow.get("clock", "-") not in ("-", "") and slow.get("note") != "clock pin"
+                    writer.writerow([
+                        mode, bit, port["direction"], slow.get("clock", "-"),
+                        interface_clock(base, mode)[1] if timed else "-",
+                        "-" if limit is None else f"{limit[1]:.0f}",
+                        slow.get("setup_ps", "-"), slow.get("hold_ps", "-"),
+                        fast.get("setup_ps", "-"), fast.get("hold_ps", "-"),
+                        slow.get("register", "-").rsplit("/", 1)[0], slow.get("note", "")])
+        print(f"port_sheet: every bit written to {args.bits}")
+
     if misses:
-        print(f"port_sheet: {misses} ports miss, {met} met, {untimed} not timed")
+        print(f"port_sheet: {misses} ports miss, {met} met, {listed} listed without a timed path")
         sys.exit(1)
-    print(f"port_sheet: {met} ports met their budgets, {untimed} are tied, unread or held and not timed")
+    print(f"port_sheet: {met} ports met their budgets at both corners, {listed} listed without a timed path")
 
 
 if __name__ == "__main__":

@@ -26,11 +26,13 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 read_spef $::env(SHEET_SPEF)
 
-# Leave out the clock pins
+# Find the clock pins
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
+    if {[get_ports -quiet [get_full_name $source]] ne ""} {
+      dict lappend clock_ports [get_full_name $source] [get_name $clock]
+    }
   }
 }
 
@@ -68,14 +70,33 @@ proc clock_name {clock} {
   expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}
 }
 
+# Give the register of a path and the time at its port pin
+# For an input that is the arrival, for an output the required time, so that a model of the block can be
+# timed against the same outside.
+proc inside {path direction side} {
+  set points [get_property $path points]
+  if {$direction eq "input"} {
+    set register [get_full_name [get_property $path endpoint]]
+    set at [get_property [lindex $points 0] arrival]
+  } else {
+    set register [get_full_name [get_property $path startpoint]]
+    set last [get_property [lindex $points end] arrival]
+    set slack [get_property $path slack]
+    set at [expr {$side eq "min" ? $last - $slack : $last + $slack}]
+  }
+  return [list $register [format %.1f $at]]
+}
+
 # Time every port bit
 set out [open $::env(SHEET_OUT) w]
-puts $out "mode,corner,port,direction,clock,period_ps,register_clock,setup_ps,hold_ps,register,note"
+puts $out "mode,corner,port,direction,clock,period_ps,register_clock,setup_ps,hold_ps,register,note,hold_register,setup_at_ps,hold_at_ps"
 set timed 0
 set untimed 0
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
-  if {$name in $clock_ports} {
+  if {[dict exists $clock_ports $name]} {
+    set clock [join [dict get $clock_ports $name] /]
+    puts $out [join [list $mode $corner $name input $clock - - - - - "clock pin" - - -] ,]
     continue
   }
   set direction [get_property $port direction]
@@ -95,22 +116,24 @@ foreach port [concat [all_inputs] [all_outputs]] {
     } else {
       set note "unconstrained"
     }
-    puts $out [join [list $mode $corner $name $direction - - - - - - $note] ,]
+    puts $out [join [list $mode $corner $name $direction - - - - - - $note - - -] ,]
     incr untimed
     continue
   }
   if {$direction eq "input"} {
     set clock [clock_name [get_property $setup startpoint_clock]]
     set register_clock [clock_name [get_property $setup endpoint_clock]]
-    set register [get_full_name [get_property $setup endpoint]]
   } else {
     set clock [clock_name [get_property $setup endpoint_clock]]
     set register_clock [clock_name [get_property $setup startpoint_clock]]
-    set register [get_full_name [get_property $setup startpoint]]
   }
+  lassign [inside $setup $direction max] register setup_at
   set hold_slack -
+  set hold_register -
+  set hold_at -
   if {$hold ne ""} {
     set hold_slack [format %.1f [get_property $hold slack]]
+    lassign [inside $hold $direction min] hold_register hold_at
   } elseif {$clock eq "-"} {
     set note "asynchronous bound"
   } else {
@@ -121,7 +144,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
     set period [format %.3f [get_property [get_clocks $clock] period]]
   }
   puts $out [join [list $mode $corner $name $direction $clock $period $register_clock \
-    [format %.1f [get_property $setup slack]] $hold_slack $register $note] ,]
+    [format %.1f [get_property $setup slack]] $hold_slack $register $note $hold_register $setup_at $hold_at] ,]
   incr timed
 }
 close $out
