@@ -159,3 +159,91 @@ handoff-checks: $(HANDOFF_DIR)/views.done $(HANDOFF_DIR)/rfc_fast.lib.check $(HA
 	  > $(HANDOFF_BROKEN)/port_clock.log 2>&1; then echo "handoff-checks: the port sheet passed a wrong clock"; exit 1; fi
 	@grep -o "fetch_req_valid .*miss: .*" $(HANDOFF_BROKEN)/port_clock.log | tr -s ' ' | cut -c1-160
 	@echo "handoff-checks: every check failed on its bad input"
+
+# Read-back of the views as integration uses them
+# The GDS against the abstract in KLayout, the abstract and the Liberty views in a small routed top, and every
+# pin of the views against the port sheet. Run every step, then fail on any miss.
+READBACK_DIR := $(HANDOFF_DIR)/readback
+READBACK_TOLERANCE := 10
+READBACK_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+HANDOFF_FUNC_SHEETS := $(HANDOFF_DIR)/ports_func_slow.csv $(HANDOFF_DIR)/ports_func_fast.csv
+
+.PHONY: handoff-readback handoff-readback-checks
+
+handoff-readback: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF_DIR)/rfc_slow.lib $(HANDOFF_DIR)/rfc_fast.lib \
+  $(HANDOFF_FUNC_SHEETS) scripts/readback_gds.py scripts/readback_top.tcl scripts/readback_timing.tcl \
+  scripts/readback_compare.py
+	@mkdir -p $(READBACK_DIR)
+	@failed=""; \
+	echo "handoff-readback: GDS against the abstract"; \
+	klayout -zz -r scripts/readback_gds.py -rd gds=$(HANDOFF_DIR)/rfc.gds -rd lef=$(HANDOFF_DIR)/rfc.lef \
+	  -rd tech=$(READBACK_TECH) -rd top=rfc > $(READBACK_DIR)/gds.log 2>&1 || failed="$$failed gds"; \
+	grep "^readback_gds:" $(READBACK_DIR)/gds.log | tail -4; \
+	echo "handoff-readback: abstract routed to in a small top"; \
+	READBACK_LEF=$(HANDOFF_DIR)/rfc.lef READBACK_DIR=$(abspath $(READBACK_DIR))/top \
+	  READBACK_SHEET=$(HANDOFF_DIR)/ports_func_slow.csv $(PNR_RUN) scripts/readback_top.tcl \
+	  > $(READBACK_DIR)/top.log 2>&1 || failed="$$failed top"; \
+	grep "^readback_top: [^ ]" $(READBACK_DIR)/top.log | tail -4; \
+	for corner in slow fast; do \
+	  echo "handoff-readback: routed top timed with the $$corner view"; \
+	  READBACK_DESIGN=top READBACK_CORNER=$$corner READBACK_LIB=$(HANDOFF_DIR)/rfc_$$corner.lib \
+	    READBACK_DB=$(READBACK_DIR)/top/rfc_top.odb READBACK_SHEET=$(HANDOFF_DIR)/ports_func_$$corner.csv \
+	    READBACK_OUT=$(READBACK_DIR)/top_$$corner.csv $(PNR_RUN) scripts/readback_timing.tcl \
+	    > $(READBACK_DIR)/top_$$corner.log 2>&1 || failed="$$failed top_$$corner"; \
+	  grep "^readback_timing:" $(READBACK_DIR)/top_$$corner.log | tail -1; \
+	  echo "handoff-readback: every pin of the $$corner view in a wrapper"; \
+	  READBACK_DESIGN=wrapper READBACK_CORNER=$$corner READBACK_LIB=$(HANDOFF_DIR)/rfc_$$corner.lib \
+	    READBACK_SHEET=$(HANDOFF_DIR)/ports_func_$$corner.csv READBACK_OUT=$(READBACK_DIR)/wrapper_$$corner.csv \
+	    $(HANDOFF_STA) scripts/readback_timing.tcl > $(READBACK_DIR)/wrapper_$$corner.log 2>&1 \
+	    || failed="$$failed wrapper_$$corner"; \
+	  grep "^readback_timing:" $(READBACK_DIR)/wrapper_$$corner.log | tail -1; \
+	done; \
+	echo "handoff-readback: routed top against the port sheet, for the record"; \
+	python3 scripts/readback_compare.py --sheet $(HANDOFF_FUNC_SHEETS) \
+	  --readback $(READBACK_DIR)/top_slow.csv $(READBACK_DIR)/top_fast.csv --limits signoff/rfc.limits.toml \
+	  --tolerance $(READBACK_TOLERANCE) --out $(READBACK_DIR)/top_compare.csv > $(READBACK_DIR)/top_compare.log 2>&1 \
+	  || true; \
+	grep "largest\|checks" $(READBACK_DIR)/top_compare.log; \
+	echo "handoff-readback: views against the port sheet within $(READBACK_TOLERANCE) ps"; \
+	python3 scripts/readback_compare.py --sheet $(HANDOFF_FUNC_SHEETS) \
+	  --readback $(READBACK_DIR)/wrapper_slow.csv $(READBACK_DIR)/wrapper_fast.csv --limits signoff/rfc.limits.toml \
+	  --tolerance $(READBACK_TOLERANCE) --out $(READBACK_DIR)/compare.csv > $(READBACK_DIR)/compare.log 2>&1 \
+	  || failed="$$failed compare"; \
+	grep "largest\|checks" $(READBACK_DIR)/compare.log; \
+	if [ -n "$$failed" ]; then echo "handoff-readback: failed:$$failed"; exit 1; fi; \
+	echo "handoff-readback: every view read back as integration uses it"
+
+# See each read-back fail on a bad input
+# An abstract 500 um wide with ahb_hsel renamed against the GDS, an abstract with ahb_hsel moved under the
+# blockage in the middle of the die for the router, and the fast view against the slow sheet.
+READBACK_BROKEN := $(READBACK_DIR)/broken
+
+handoff-readback-checks: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF_DIR)/rfc_fast.lib $(HANDOFF_FUNC_SHEETS)
+	@mkdir -p $(READBACK_BROKEN)
+	@echo "handoff-readback-checks: GDS against an abstract 500 um wide with ahb_hsel renamed"
+	@sed -e 's/^  SIZE [0-9.]* BY/  SIZE 500.000 BY/' -e 's/^\(  \(PIN\|END\) \)ahb_hsel$$/\1ahb_hselect/' \
+	  $(HANDOFF_DIR)/rfc.lef > $(READBACK_BROKEN)/renamed.lef
+	@if klayout -zz -r scripts/readback_gds.py -rd gds=$(HANDOFF_DIR)/rfc.gds -rd lef=$(READBACK_BROKEN)/renamed.lef \
+	  -rd tech=$(READBACK_TECH) -rd top=rfc > $(READBACK_BROKEN)/gds.log 2>&1; then \
+	  echo "handoff-readback-checks: the GDS read-back passed"; exit 1; fi
+	@grep "^readback_gds:" $(READBACK_BROKEN)/gds.log | grep -i "box\|hsel\|faults"
+	@echo "handoff-readback-checks: router top with ahb_hsel moved to the middle of the die"
+	@awk '/^  PIN ahb_hsel$$/ { inside = 1 } inside && $$1 == "RECT" { $$2 = 278.0; $$4 = 278.1; $$0 = "        " $$0 } \
+	  /^  END ahb_hsel$$/ { inside = 0 } { print }' $(HANDOFF_DIR)/rfc.lef > $(READBACK_BROKEN)/moved.lef
+	@awk -F, 'NR == 1 || $$3 == "ahb_hsel"' $(HANDOFF_DIR)/ports_func_slow.csv > $(READBACK_BROKEN)/moved_sheet.csv
+	@if READBACK_LEF=$(READBACK_BROKEN)/moved.lef READBACK_DIR=$(abspath $(READBACK_BROKEN))/top \
+	  READBACK_SHEET=$(READBACK_BROKEN)/moved_sheet.csv $(PNR_RUN) scripts/readback_top.tcl \
+	  > $(READBACK_BROKEN)/top.log 2>&1; then echo "handoff-readback-checks: the router top passed"; exit 1; fi
+	@grep -E "^readback_top: [^ ]|^Error" $(READBACK_BROKEN)/top.log | tail -2 | cut -c1-160
+	@echo "handoff-readback-checks: fast view against the slow sheet"
+	@awk -F, 'BEGIN { OFS = "," } NR > 1 { $$2 = "fast" } { print }' $(HANDOFF_DIR)/ports_func_slow.csv \
+	  > $(READBACK_BROKEN)/slow_as_fast.csv
+	@if READBACK_DESIGN=wrapper READBACK_CORNER=fast READBACK_LIB=$(HANDOFF_DIR)/rfc_fast.lib \
+	  READBACK_SHEET=$(READBACK_BROKEN)/slow_as_fast.csv READBACK_OUT=$(READBACK_BROKEN)/wrapper.csv \
+	  $(HANDOFF_STA) scripts/readback_timing.tcl > $(READBACK_BROKEN)/wrapper.log 2>&1 \
+	  && python3 scripts/readback_compare.py --sheet $(READBACK_BROKEN)/slow_as_fast.csv \
+	  --readback $(READBACK_BROKEN)/wrapper.csv --limits signoff/rfc.limits.toml --tolerance $(READBACK_TOLERANCE) \
+	  --out $(READBACK_BROKEN)/compare.csv > $(READBACK_BROKEN)/compare.log 2>&1; then \
+	  echo "handoff-readback-checks: the view comparison passed"; exit 1; fi
+	@grep "largest\|checks" $(READBACK_BROKEN)/compare.log
+	@echo "handoff-readback-checks: every read-back failed on its bad input"
