@@ -44,6 +44,7 @@ File                      Contents
 ``rfc_func.sdc``          constraints of the functional mode
 ``rfc_shift.sdc``         constraints of the scan shift mode
 ``port_sheet.txt``        the port timing sheet of this page
+``port_sheet.csv``        the same sheet for every port bit
 ``clock_report.rpt``      insertion delay and skew at both corners
 ``crossing_report.rpt``   slack of the crossing groups at both corners
 ``rfc_pins.txt``          each port's edge, layers and extent
@@ -77,9 +78,42 @@ and checked every view.
 
 ``make handoff-checks`` gives each check a bad input and fails unless the
 check fails: an abstract 500 um wide without ``fetch_req_valid``, a Liberty
-view with that pin renamed, the slow view checked as the faster one, and a
-port table with one setup slack of -5 ps. It was not part of run
-``signoff-03``. On run ``route-07`` all four checks failed as they must.
+view with that pin renamed, the slow view checked as the faster one, a port
+table with one setup slack of -5 ps and one with ``fetch_req_valid`` timed on
+``CLK``. On run ``handoff-01`` all five failed as they must.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-readback`` reads each view the way you will use it, runs every
+step and fails if any of them misses:
+
+* KLayout reads ``rfc.gds``. Its top cell must have the abstract's outline,
+  and every pin of the abstract must have its label on its own layer inside
+  its shape.
+* The router reads ``rfc.lef`` with the kit's technology LEF and cells in a
+  small top. The block is placed at (28.80, 25.92) um, a multiple of every
+  track pitch and of the row height, and kit buffers drive or load two inputs
+  and two outputs on each edge and layer. Detailed routing must end without
+  violations, reach each pin on its own layer and leave the block clear.
+* The routed top is extracted and timed with each Liberty view, one corner a
+  session. Every chosen pin must have setup and hold paths through the view.
+* Each Liberty view is wrapped with every pin and timed against the port
+  sheet. Inputs get the arrival and outputs the required time that the sheet
+  found at the pin, and the slack through the view must be within 10 ps of
+  the sheet's.
+
+On run ``handoff-01`` the GDS, the routed top and its timing passed, and the
+comparison with the sheet failed. Setup and hold into the block agree with
+the sheet within 3 ps at the median, but every output reads about 25 ps (SS)
+and 15 ps (FF) more setup and hold slack through the views than in flat
+timing, about the 5% derate of the constraints. Keep that much margin of
+your own on the block's outputs when you time with the views. The views also
+hold a second arc from ``clk`` to ``axi_rready`` that reads -56.4 ps at the
+slow corner, where flat timing reads 144.5 ps, and seven fetch inputs read up
+to 35.9 ps worse setup and 28.9 ps better hold. Time the block flat for
+sign-off. ``make handoff-readback-checks`` shows each read-back fail on a bad
+input, and the record of run ``handoff-01`` has the details.
 
 Placing the block
 -----------------
@@ -273,7 +307,14 @@ Port timing
 -----------
 
 The sheet gives, for each port, the clock and budget of the specification,
-what the block uses of the period, and the margin. What the block uses is the
+the root edges on which a divided-clock port is driven and sampled (the
+``div_phase`` values of the interface chapter), what the block uses of the
+period, the setup and hold slack at each corner, and the first register of
+an input or the last register of an output, taken from its worst bit. Clock
+pins, tied or unread bits and ports without a budget are listed with the
+reason. ``make handoff`` fails on any miss, on a port timed on another clock
+than the interface gives, and on a tied or unread bit that the sign-off
+configuration does not list. ``port_sheet.csv`` has every bit. What the block uses is the
 period less the budget less the setup slack of the worst bit, so it holds the
 path from the pin to the register or from the register to the pin, the
 register's setup time, the clock uncertainty and the offset of the register's
@@ -284,8 +325,10 @@ input, or how much later the block's output may be sampled.
 
 The sheet below comes from run ``signoff-03`` in the functional mode, timed
 by the router's own timer on the extracted layout, one session for each
-corner with propagated clocks and the 5% derates of the SDC. Every port meets
-its budget. Times are in ps.
+corner with propagated clocks and the 5% derates of the SDC. Run
+``handoff-01`` read the same figures. Every port meets its budget. Setup and
+hold here are the worst of both corners, and the sheet gives each corner.
+Times are in ps.
 
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
 Port                  Dir  Bits  Clock  Budget  Used SS  Used FF  Setup   Hold   Bits not timed
