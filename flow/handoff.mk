@@ -37,14 +37,23 @@ $(HANDOFF_DIR)/rfc_slow.spef $(HANDOFF_DIR)/rfc_fast.spef: $(HANDOFF_LAYOUT)/rfc
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Constraints for the timing views
+# Constraints for the timing views, from the SDC $(1) to $(2)
 # Drop the input driving cell, because the timing model would count that slow-corner buffer into every arc
-# of both views.
-$(HANDOFF_DIR)/rfc_model.sdc: constraints/rfc_func.sdc
+# of both views. Limit the load of every output to the one that the constraints give it, because the model
+# times an output that is buffered from another output's net (axi_rready behind axi_bready) with the largest
+# load allowed there, and only a limit of the design reaches the model. That limit then stands as
+# max_capacitance on every output of the views.
+model_sdc = grep -v -E '^[[:space:]]*set_driving_cell' $(1) > $(2).part; \
+  if grep -q set_driving_cell $(2).part; then echo "handoff: $(2) still sets a driving cell"; exit 1; fi; \
+  load=$$(awk '$$1 == "set_load" && $$3 == "[all_outputs]" { print $$2 }' $(1)); \
+  if [ -z "$$load" ]; then echo "handoff: $(1) sets no load on all outputs"; exit 1; fi; \
+  echo "set_max_capacitance $$load [current_design]" >> $(2).part; \
+  mv $(2).part $(2); \
+  echo "handoff: outputs of the views limited to $$load fF"
+
+$(HANDOFF_DIR)/rfc_model.sdc: constraints/rfc_func.sdc flow/handoff.mk
 	@mkdir -p $(@D)
-	@grep -v -E '^[[:space:]]*set_driving_cell' $< > $@.part
-	@if grep -q set_driving_cell $@.part; then echo "handoff: $@ still sets a driving cell"; exit 1; fi
-	@mv $@.part $@
+	@$(call model_sdc,$<,$@)
 
 # Liberty of one corner, in a session of its own
 # With both corners loaded, the fast view would get the slow corner's clock tree and clock-to-output delays.
@@ -116,7 +125,8 @@ $(HANDOFF_DIR)/rfc_%.lib.check:
 
 # See each check fail on a bad input
 # A narrower abstract without one pin, a Liberty with one pin renamed, the slow view checked as the faster
-# one, a port table with one setup slack made negative and one with a fetch port on the root clock.
+# one, a port table with one setup slack made negative, one with a fetch port on the root clock, and view
+# constraints without an output load.
 HANDOFF_BROKEN := $(HANDOFF_DIR)/broken
 
 handoff-checks: $(HANDOFF_DIR)/views.done $(HANDOFF_DIR)/rfc_fast.lib.check $(HANDOFF_SHEETS)
@@ -158,6 +168,11 @@ handoff-checks: $(HANDOFF_DIR)/views.done $(HANDOFF_DIR)/rfc_fast.lib.check $(HA
 	  --limits signoff/rfc.limits.toml signoff/rfc.toml --out $(HANDOFF_BROKEN)/port_clock.txt \
 	  > $(HANDOFF_BROKEN)/port_clock.log 2>&1; then echo "handoff-checks: the port sheet passed a wrong clock"; exit 1; fi
 	@grep -o "fetch_req_valid .*miss: .*" $(HANDOFF_BROKEN)/port_clock.log | tr -s ' ' | cut -c1-160
+	@echo "handoff-checks: view constraints from an SDC without a load on the outputs"
+	@grep -v '^set_load' constraints/rfc_func.sdc > $(HANDOFF_BROKEN)/no_load.sdc
+	@if ( $(call model_sdc,$(HANDOFF_BROKEN)/no_load.sdc,$(HANDOFF_BROKEN)/rfc_model.sdc) ) \
+	  > $(HANDOFF_BROKEN)/model_sdc.log 2>&1; then echo "handoff-checks: the view constraints passed"; exit 1; fi
+	@cat $(HANDOFF_BROKEN)/model_sdc.log
 	@echo "handoff-checks: every check failed on its bad input"
 
 # Read-back of the views as integration uses them
