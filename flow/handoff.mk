@@ -186,8 +186,8 @@ HANDOFF_FUNC_SHEETS := $(HANDOFF_DIR)/ports_func_slow.csv $(HANDOFF_DIR)/ports_f
 .PHONY: handoff-readback handoff-readback-checks
 
 handoff-readback: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF_DIR)/rfc_slow.lib $(HANDOFF_DIR)/rfc_fast.lib \
-  $(HANDOFF_FUNC_SHEETS) scripts/readback_gds.py scripts/readback_top.tcl scripts/readback_timing.tcl \
-  scripts/readback_compare.py
+  $(HANDOFF_DIR)/rfc_func.sdc $(HANDOFF_FUNC_SHEETS) scripts/readback_gds.py scripts/readback_top.tcl \
+  scripts/readback_timing.tcl scripts/readback_compare.py
 	@mkdir -p $(READBACK_DIR)
 	@failed=""; \
 	echo "handoff-readback: GDS against the abstract"; \
@@ -202,12 +202,14 @@ handoff-readback: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF_DIR)/r
 	for corner in slow fast; do \
 	  echo "handoff-readback: routed top timed with the $$corner view"; \
 	  READBACK_DESIGN=top READBACK_CORNER=$$corner READBACK_LIB=$(HANDOFF_DIR)/rfc_$$corner.lib \
+	    READBACK_SDC=$(HANDOFF_DIR)/rfc_func.sdc \
 	    READBACK_DB=$(READBACK_DIR)/top/rfc_top.odb READBACK_SHEET=$(HANDOFF_DIR)/ports_func_$$corner.csv \
 	    READBACK_OUT=$(READBACK_DIR)/top_$$corner.csv $(PNR_RUN) scripts/readback_timing.tcl \
 	    > $(READBACK_DIR)/top_$$corner.log 2>&1 || failed="$$failed top_$$corner"; \
 	  grep "^readback_timing:" $(READBACK_DIR)/top_$$corner.log | tail -1; \
 	  echo "handoff-readback: every pin of the $$corner view in a wrapper"; \
 	  READBACK_DESIGN=wrapper READBACK_CORNER=$$corner READBACK_LIB=$(HANDOFF_DIR)/rfc_$$corner.lib \
+	    READBACK_SDC=$(HANDOFF_DIR)/rfc_func.sdc \
 	    READBACK_SHEET=$(HANDOFF_DIR)/ports_func_$$corner.csv READBACK_OUT=$(READBACK_DIR)/wrapper_$$corner.csv \
 	    $(HANDOFF_STA) scripts/readback_timing.tcl > $(READBACK_DIR)/wrapper_$$corner.log 2>&1 \
 	    || failed="$$failed wrapper_$$corner"; \
@@ -230,10 +232,12 @@ handoff-readback: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF_DIR)/r
 
 # See each read-back fail on a bad input
 # An abstract 500 um wide with ahb_hsel renamed against the GDS, an abstract with ahb_hsel moved under the
-# blockage in the middle of the die for the router, and the fast view against the slow sheet.
+# blockage in the middle of the die for the router, the fast view against the slow sheet, and the slow view
+# timed without derates.
 READBACK_BROKEN := $(READBACK_DIR)/broken
 
-handoff-readback-checks: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF_DIR)/rfc_fast.lib $(HANDOFF_FUNC_SHEETS)
+handoff-readback-checks: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF_DIR)/rfc_slow.lib $(HANDOFF_DIR)/rfc_fast.lib \
+  $(HANDOFF_DIR)/rfc_func.sdc $(HANDOFF_FUNC_SHEETS)
 	@mkdir -p $(READBACK_BROKEN)
 	@echo "handoff-readback-checks: GDS against an abstract 500 um wide with ahb_hsel renamed"
 	@sed -e 's/^  SIZE [0-9.]* BY/  SIZE 500.000 BY/' -e 's/^\(  \(PIN\|END\) \)ahb_hsel$$/\1ahb_hselect/' \
@@ -254,6 +258,7 @@ handoff-readback-checks: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF
 	@awk -F, 'BEGIN { OFS = "," } NR > 1 { $$2 = "fast" } { print }' $(HANDOFF_DIR)/ports_func_slow.csv \
 	  > $(READBACK_BROKEN)/slow_as_fast.csv
 	@if READBACK_DESIGN=wrapper READBACK_CORNER=fast READBACK_LIB=$(HANDOFF_DIR)/rfc_fast.lib \
+	  READBACK_SDC=$(HANDOFF_DIR)/rfc_func.sdc \
 	  READBACK_SHEET=$(READBACK_BROKEN)/slow_as_fast.csv READBACK_OUT=$(READBACK_BROKEN)/wrapper.csv \
 	  $(HANDOFF_STA) scripts/readback_timing.tcl > $(READBACK_BROKEN)/wrapper.log 2>&1 \
 	  && python3 scripts/readback_compare.py --sheet $(READBACK_BROKEN)/slow_as_fast.csv \
@@ -261,4 +266,17 @@ handoff-readback-checks: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF
 	  --out $(READBACK_BROKEN)/compare.csv > $(READBACK_BROKEN)/compare.log 2>&1; then \
 	  echo "handoff-readback-checks: the view comparison passed"; exit 1; fi
 	@grep "largest\|checks" $(READBACK_BROKEN)/compare.log
+	@echo "handoff-readback-checks: slow view timed without derates"
+	@sed -E 's/^(set_timing_derate -(early|late)) [0-9.]+ (-cell_delay|-net_delay)$$/\1 1.00 \3/' \
+	  $(HANDOFF_DIR)/rfc_func.sdc > $(READBACK_BROKEN)/no_derate.sdc
+	@if READBACK_DESIGN=wrapper READBACK_CORNER=slow READBACK_LIB=$(HANDOFF_DIR)/rfc_slow.lib \
+	  READBACK_SDC=$(READBACK_BROKEN)/no_derate.sdc READBACK_SHEET=$(HANDOFF_DIR)/ports_func_slow.csv \
+	  READBACK_OUT=$(READBACK_BROKEN)/no_derate.csv $(HANDOFF_STA) scripts/readback_timing.tcl \
+	  > $(READBACK_BROKEN)/no_derate.log 2>&1 \
+	  && python3 scripts/readback_compare.py --sheet $(HANDOFF_DIR)/ports_func_slow.csv \
+	  --readback $(READBACK_BROKEN)/no_derate.csv --limits signoff/rfc.limits.toml --tolerance $(READBACK_TOLERANCE) \
+	  --out $(READBACK_BROKEN)/no_derate_compare.csv > $(READBACK_BROKEN)/no_derate_compare.log 2>&1; then \
+	  echo "handoff-readback-checks: the view comparison passed without derates"; exit 1; fi
+	@grep "derates\|largest\|checks" $(READBACK_BROKEN)/no_derate.log $(READBACK_BROKEN)/no_derate_compare.log \
+	  | cut -d: -f2-
 	@echo "handoff-readback-checks: every read-back failed on its bad input"

@@ -89,14 +89,14 @@ proc inside {path direction side} {
 
 # Time every port bit
 set out [open $::env(SHEET_OUT) w]
-puts $out "mode,corner,port,direction,clock,period_ps,register_clock,setup_ps,hold_ps,register,note,hold_register,setup_at_ps,hold_at_ps"
+puts $out "mode,corner,port,direction,clock,period_ps,register_clock,setup_ps,hold_ps,register,note,hold_register,setup_at_ps,hold_at_ps,setup_slew_ps,hold_slew_ps"
 set timed 0
 set untimed 0
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
   if {[dict exists $clock_ports $name]} {
     set clock [join [dict get $clock_ports $name] /]
-    puts $out [join [list $mode $corner $name input $clock - - - - - "clock pin" - - -] ,]
+    puts $out [join [list $mode $corner $name input $clock - - - - - "clock pin" - - - - -] ,]
     continue
   }
   set direction [get_property $port direction]
@@ -116,7 +116,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
     } else {
       set note "unconstrained"
     }
-    puts $out [join [list $mode $corner $name $direction - - - - - - $note - - -] ,]
+    puts $out [join [list $mode $corner $name $direction - - - - - - $note - - - - -] ,]
     incr untimed
     continue
   }
@@ -143,8 +143,20 @@ foreach port [concat [all_inputs] [all_outputs]] {
   if {$clock ne "-"} {
     set period [format %.3f [get_property [get_clocks $clock] period]]
   }
+
+  # Give the slew at an input pin
+  # The arrival at the pin already holds the driving cell's delay, so a model of the block takes this slew
+  # at its pin instead of a driving cell of its own.
+  set setup_slew -
+  set hold_slew -
+  if {$direction eq "input"} {
+    set pin [sta::get_port_pin $port]
+    set setup_slew [format %.1f [get_property $pin slew_max]]
+    set hold_slew [format %.1f [get_property $pin slew_min]]
+  }
   puts $out [join [list $mode $corner $name $direction $clock $period $register_clock \
-    [format %.1f [get_property $setup slack]] $hold_slack $register $note $hold_register $setup_at $hold_at] ,]
+    [format %.1f [get_property $setup slack]] $hold_slack $register $note $hold_register $setup_at $hold_at \
+    $setup_slew $hold_slew] ,]
   incr timed
 }
 close $out

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-foreach name {READBACK_DESIGN READBACK_CORNER READBACK_LIB READBACK_SHEET READBACK_OUT} {
+foreach name {READBACK_DESIGN READBACK_CORNER READBACK_LIB READBACK_SHEET READBACK_SDC READBACK_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "readback_timing: $name is not set"
   }
@@ -47,6 +47,26 @@ foreach lib $slow_libs {
 }
 read_liberty $::env(READBACK_LIB)
 
+# Read the design-wide derates of the block's constraints
+# The views carry them in their setup and hold arcs but not in their clock-to-output arcs, so the top derates
+# the view's delays as it derates its own cells.
+set derates {}
+set file [open $::env(READBACK_SDC)]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell_delay|net_delay)\s*$} $line -> side factor kind]} {
+    dict set derates $kind $side $factor
+  }
+}
+close $file
+foreach kind {cell_delay net_delay} {
+  foreach side {early late} {
+    if {![dict exists $derates $kind $side]} {
+      error "readback_timing: $::env(READBACK_SDC) gives no design-wide -$side -$kind derate"
+    }
+  }
+}
+puts "readback_timing: derates $derates from $::env(READBACK_SDC)"
+
 switch -- $design {
   wrapper {
 
@@ -67,7 +87,10 @@ switch -- $design {
     close $file
     read_verilog $wrapper
     link_design rfc_wrapper
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+    # Drive the clock pins as the constraints do
+    # Data inputs get the sheet's slew at the pin further down, because its arrival already holds the driver.
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
     set_load 10 [all_outputs]
   }
   top {
@@ -83,16 +106,16 @@ switch -- $design {
     write_spef $spef
     read_spef $spef
     set_load 10 [all_outputs]
-
-    # Derate the kit cells and the wires as the block's constraints do
-    set kit_cells [get_lib_cells */*ASAP7*]
-    set_timing_derate -early 0.95 -cell_delay $kit_cells
-    set_timing_derate -late 1.05 -cell_delay $kit_cells
-    set_timing_derate -early 0.95 -net_delay
-    set_timing_derate -late 1.05 -net_delay
   }
   default {
     error "readback_timing: unknown design $design (wrapper or top)"
+  }
+}
+
+# Derate every cell and wire, the view among them
+dict for {kind sides} $derates {
+  dict for {side factor} $sides {
+    set_timing_derate -$side $factor -$kind
   }
 }
 
@@ -105,8 +128,9 @@ set_propagated_clock [all_clocks]
 set root [dict create CLK {CLK 1} DIV2 {CLK 2} DIV4 {CLK 4} HCLK {HCLK 1}]
 
 # Place the sheet's times at the ports
-# An input gets the arrival that the sheet found at the pin. An output gets the delay that leaves the sheet's
-# required time at the pin. Divided-clock ports take multicycle paths, as the integration notes give them.
+# An input gets the arrival that the sheet found at the pin, and in the wrapper also its slew there. An output
+# gets the delay that leaves the sheet's required time at the pin. Divided-clock ports take multicycle paths,
+# as the integration notes give them.
 set pins {}
 foreach pin [get_pins u_rfc/*] {
   set bit [get_property $pin lib_pin_name]
@@ -133,6 +157,10 @@ foreach pin [get_pins u_rfc/*] {
   if {$direction eq "input"} {
     set_input_delay -max [dict get $row setup_at_ps] -clock $design_clock $port
     set_input_delay -min [dict get $row hold_at_ps] -clock $design_clock $port
+    if {$design eq "wrapper"} {
+      set_input_transition -max [dict get $row setup_slew_ps] $port
+      set_input_transition -min [dict get $row hold_slew_ps] $port
+    }
     set side -from
   } else {
     set_output_delay -max [expr {$cycles * $period - [dict get $row setup_at_ps]}] -clock $design_clock $port
