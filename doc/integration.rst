@@ -99,21 +99,22 @@ step and fails if any of them misses:
 * The routed top is extracted and timed with each Liberty view, one corner a
   session. Every chosen pin must have setup and hold paths through the view.
 * Each Liberty view is wrapped with every pin and timed against the port
-  sheet. Inputs get the arrival and outputs the required time that the sheet
-  found at the pin, and the slack through the view must be within 10 ps of
-  the sheet's.
+  sheet. Inputs get the arrival and the slew, and outputs the required
+  time, that the sheet found at the pin. Every cell, the view included,
+  takes the design-wide derates of ``rfc_func.sdc``, as the next section
+  asks of your top. The slack through the view must be within 10 ps of the
+  sheet's.
 
-On run ``handoff-01`` the GDS, the routed top and its timing passed, and the
-comparison with the sheet failed. Setup and hold into the block agree with
-the sheet within 3 ps at the median, but every output reads about 25 ps (SS)
-and 15 ps (FF) more setup and hold slack through the views than in flat
-timing, about the 5% derate of the constraints. Keep that much margin of
-your own on the block's outputs when you time with the views. The views also
-hold a second arc from ``clk`` to ``axi_rready`` that reads -56.4 ps at the
-slow corner, where flat timing reads 144.5 ps, and seven fetch inputs read up
-to 35.9 ps worse setup and 28.9 ps better hold. Time the block flat for
-sign-off. ``make handoff-readback-checks`` shows each read-back fail on a bad
-input, and the record of run ``handoff-01`` has the details.
+On run ``handoff-01`` the GDS, the routed top and its timing passed. Through
+the views, all but one of the 1,764 setup and hold checks at each corner
+agree with the sheet within 10 ps, and the median difference is under 1 ps
+in each group. The two misses are ``axi_rready`` setup, which reads 13.0 ps
+(SS) and 10.6 ps (FF) less slack than flat timing. The view bounds that output because
+it depends on the load of another pin (see the next section), so it errs on
+the safe side. ``make handoff-readback`` fails on these two checks.
+``make handoff-readback-checks`` shows each read-back fail on a bad input,
+the slow view timed without derates among them, and the record of run
+``handoff-01`` has the figures.
 
 Placing the block
 -----------------
@@ -273,9 +274,27 @@ when you time through the views:
   tree out of the fast arcs. On the views of run ``route-07``, ``clk`` to
   ``axi_awvalid`` then read -52.1 ps at the fast corner against 67.2 ps with
   the fast view alone.
+* Derate the views as your own cells, by 0.95 early and 1.05 late
+  (``set_timing_derate -early 0.95 -late 1.05 -cell_delay`` covers them).
+  The views carry the block's derates in their setup and hold arcs but not
+  in their clock-to-output arcs, and OpenSTA applies ``-cell_delay`` only to
+  the latter. Without it every output reads about 25 ps (SS) and 15 ps (FF)
+  more setup and hold slack than flat timing.
+* Load each output with at most 10 fF, the load that the block was signed
+  off with. The views give it as ``max_capacitance`` on every output, so
+  your timer reports a larger load. 357 output nets also feed logic inside
+  the block, and ``axi_rready`` is buffered from the net of ``axi_bready``,
+  so a larger load slows paths that the views cannot show. The views bound
+  the load of ``axi_bready`` when they time ``axi_rready``, so that output
+  reads up to 13 ps less slack than flat timing with 10 fF there.
 * The views were written without the driving cell of the SDC, and they leave
   out exceptions given with ``-through`` or ``-to``, here the bounds on
-  ``scan_out``.
+  ``scan_out``. The sheet was timed with that driving cell, so its times at
+  an input pin hold the cell's delay, and the read-back gives each input the
+  slew that the cell leaves at the pin rather than a driver of its own.
+  Seven fetch inputs (``fetch_req_width[0,1,4]``, ``fetch_req_tag[2,4]`` and
+  ``fetch_req_y[11,12]``) carry 4.1 to 10.9 fF of wire before their first
+  buffer, so your driver sees that load there.
 
 For sign-off at the top, time the block flat from ``rfc.v`` and the SPEF,
 with ``DIV2`` and ``DIV4`` created on the block's gate outputs as

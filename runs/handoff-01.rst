@@ -94,12 +94,120 @@ Two further faults stand out:
   28.9 ps better at SS than the sheet, the signature of a capture clock
   later in the view than in flat timing.
 
-The cause of all three has not been traced. The target fails and the views
-are handed over with this record.
+The first read-back did not trace the cause of the three. The second
+read-back below found and fixed them.
 
 The routed top differs more from the sheet, since its buffers and wires come
 on top of the view (median -30.9 ps setup and +28.6 ps hold on its inputs at
 SS). That comparison is printed for the record and is not judged.
+
+Second read-back
+----------------
+
+The three faults were traced on the same layout by timing single paths flat
+in the router's timer and through the views in OpenSTA, and by writing views
+of a small netlist of kit cells with and without derates.
+
+**Outputs about 5% optimistic.** The views leave the derates out of their
+clock-to-output arcs and keep them in their setup and hold arcs. Flat,
+``clk`` to ``axi_arvalid`` arrives at 542.5 ps (setup) and 451.2 ps (hold)
+at SS. Through the slow view it arrived at 517.3 ps and 474.6 ps, which is
+542.5 / 1.05 and 451.2 / 0.95 within 0.6 ps. Into the block,
+``fetch_req_valid`` read 351.3 ps flat and 351.3 ps through the view once
+its driver was counted once (below). The writer gave the same
+clock-to-output tables with and without ``set_timing_derate``, also when the
+derates named the cells, the instances, the nets or ``-data`` and
+``-clock``, so it can't be made to carry them. The integration notes now
+ask the top to derate the views' cell delays by 0.95 and 1.05, as its own
+cells, and the read-back does so in the wrapper and in the routed top. It
+takes the factors from the design-wide derates of ``rfc_func.sdc`` and stops
+if that file has none.
+
+**The second arc of axi_rready.** The two arcs from ``clk`` of every output
+are the early and the late one (the view holds its early times in the groups
+with an ``sdf_cond``). ``axi_rready`` has no second path. Its buffer hangs on
+the net of ``axi_bready`` (``rebuffer4117/Y`` drives the ``axi_bready`` pin and
+``_152835_``, which drives ``axi_rready``), and the writer times it with the
+largest load that the view allows on that net, 92.16 fF without a limit.
+Flat, with 92.16 fF on ``axi_bready`` and no derates, ``axi_rready`` arrives
+at 809.4 ps, against 592.5 ps with the 10 fF of the constraints::
+
+    bready 10.00: (CLK ^) r 557.77:592.45 f 540.23:574.49
+    bready 92.16: (CLK ^) r 774.77:809.44 f 713.42:747.61
+
+Only a limit of the whole design reaches the writer (one on the port alone
+was ignored), so the view constraints now add
+``set_max_capacitance 10 [current_design]``, with the load taken from
+``set_load`` in ``rfc_func.sdc``. Every output of both views now has
+``max_capacitance : 10``. The same limit also moved the setup and hold arcs
+of ``axi_arready``, ``axi_awready`` and ``axi_wready`` by up to 5.1 ps and
+the ``clk`` minimum period from 888.9 to 856.3 ps, because 357 output nets
+also feed logic inside the block. The view still bounds that load rather
+than taking 10 fF, so ``axi_rready`` reads as flat timing does with about
+14 fF (SS) and 20 fF (FF) on ``axi_bready`` for setup, and about 6 fF at FF
+for hold.
+
+**Seven fetch inputs.** The wrapper drove every input with
+``BUFx2_ASAP7_75t_R`` on top of the sheet's arrival at the pin, which already
+holds that driver's delay. The seven inputs carry 4.1 to 10.9 fF of wire
+before their first buffer, where the others carry under 1 fF, so the second
+driver cost them 12.5 to 35.9 ps of setup::
+
+    1111.2 1111.2 ^ input external delay
+      36.7 1147.9 ^ fetch_req_width[0] (in)
+
+The port sheet now gives the slew at each input pin (87.3 ps there, against
+a median of 12.8 ps), and the wrapper places the sheet's arrival and slew at
+each input without a driver. The clock pins keep the driver of the
+constraints.
+
+The figures below come from ``make handoff-readback
+HANDOFF_LAYOUT=build/layout``, before and after the fixes. A positive
+difference means the view reads more slack than the sheet.
+
+=================  ======  ===================  ===================  ==============
+Pins               Check   Median SS / FF       Largest SS           Outside
+                           before, after        before, after        before, after
+=================  ======  ===================  ===================  ==============
+inputs (408)       setup   -2.9 / -1.5,         -35.9, -3.4          11, 0
+                           -0.2 / 0.0
+inputs (408)       hold    +2.7 / +1.4,         +28.9, +1.3          11, 0
+                           -0.1 / 0.0
+outputs (474)      setup   +25.2 / +14.8,       -200.9, -13.0        948, 2
+                           -0.5 / -0.2
+outputs (474)      hold    +23.1 / +13.9,       +35.9, -0.8          948, 0
+                           -0.4 / -0.3
+=================  ======  ===================  ===================  ==============
+
+================================  ===========  ===========  ==========
+Check at SS                       Sheet        View before  View after
+================================  ===========  ===========  ==========
+``axi_arvalid`` setup             229.3 ps     254.5 ps     228.7 ps
+``axi_rready`` setup              144.5 ps     -56.4 ps     131.5 ps
+``fetch_req_width[0]`` setup      708.2 ps     672.3 ps     704.8 ps
+``fetch_req_width[0]`` hold       171.2 ps     200.1 ps     171.9 ps
+================================  ===========  ===========  ==========
+
+The sheet's input figures include the clock uncertainty that the wrapper
+leaves out. The target still fails, on two checks::
+
+    readback_compare: slow output setup median   -0.5 ps, largest   -13.0 ps (axi_rready), 1 of 474 outside
+    readback_compare: fast output setup median   -0.2 ps, largest   -10.6 ps (axi_rready), 1 of 474 outside
+    readback_compare: 2 checks differ from the sheet by more than 10 ps
+
+Both are ``axi_rready`` setup, and both err on the safe side. They stay as
+misses, because the view cannot give that output the load of another pin.
+Giving ``axi_rready`` a buffer of its own on the net of ``ready_q`` would
+remove them, and that is a change of the layout. The routed top, for the
+record, differs from the sheet by a median of -30.9 ps (setup) and +28.6 ps
+(hold) on its inputs at SS, as before, because its buffers and wires come on
+top of the view.
+
+``make handoff-checks`` also failed on view constraints from an SDC without
+an output load, and ``make handoff-readback-checks`` on the slow view timed
+without derates (948 checks outside 10 ps, output setup median +25.2 ps).
+Every other bad input failed as before. The sheet, the abstract, the GDS and
+the router top gave the same figures as the first read-back.
 
 Port sheet
 ----------
