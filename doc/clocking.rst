@@ -11,7 +11,7 @@ macros get their clocks from buffers of their own that are balanced against
 the flops. ``HCLK`` has its own test mux at the east end and a small tree.
 
 The layout scripts are ``flow/clock_trunk.tcl``, ``flow/cts.tcl`` and
-``flow/repair.tcl``. The figures in this chapter come from run ``route-07``
+``flow/repair.tcl``. The figures in this chapter come from run ``signoff-04``
 unless a table says otherwise (see ``runs/``).
 
 Stages
@@ -20,7 +20,8 @@ Stages
 Each stage reads the database of the one before and writes its own, so you
 can restart from the stage whose script changed. ``make final`` runs them
 all from the placed design, ``make gds`` adds the GDS, and
-``make backend-reports`` the clock, crossing and SLVT reports.
+``make own-checks`` the clock, crossing and SLVT reports with the other own
+checks.
 
 =====================  ==========================  ==================================
 Stage                  Script                      Result
@@ -30,6 +31,7 @@ Clock tree             ``flow/cts.tcl``            ``build/cts/2_cts.odb``
 Timing repair          ``flow/repair.tcl``         ``build/cts/3_repair.odb``
 Global route           ``flow/global_route.tcl``   ``build/route/1_global_route.odb``
 Detailed route         ``flow/route.tcl``          ``build/route/2_route.odb``
+Post-route ECO         ``flow/eco.tcl``            ``build/route/3_eco.odb``
 Fill and final views   ``flow/finish.tcl``         ``build/final/rfc_final.*``
 GDS                    ``flow/gds.py``             ``build/final/rfc_final.gds``
 =====================  ==========================  ==================================
@@ -37,8 +39,16 @@ GDS                    ``flow/gds.py``             ``build/final/rfc_final.gds``
 Timing repair, routing and the final report load the slow and the fast
 corner together (``flow/corners.tcl``). Global routing stops on any overflow,
 and detailed routing refuses to start more than 20 ps short of setup or
-10 ps short of hold on the global routes. In run ``route-07`` the whole back
-end took about 5 minutes on 4 threads.
+10 ps short of hold on the global routes. In run ``signoff-04`` the whole back
+end took about 9 minutes on 4 threads, 54 s of it in the ECO stage.
+
+The ECO stage extracts the routed design, reads the parasitics at both
+corners and repairs any setup, hold, slew, capacitance or fanout violation.
+Where a clock is over its insertion limit it sizes up the leaf buffers of the
+latest registers, up to three rounds. It legalizes only new and resized
+cells, routes the touched nets again and extracts once more, and it prints
+every change or that there was none. In run ``signoff-04`` it found nothing
+to repair and kept the routed database as it was.
 
 Structure
 ---------
@@ -73,13 +83,21 @@ Trunks
 ~~~~~~
 
 The strip is cut into four slices of equal width. Each clock gets a binary
-trunk: two root buffers beside the gate, one for each half, a vertical run
-to mid height, a branch buffer at the centre of each half, and a tap buffer
-at the centre of each slice. Every tap therefore lies the same wire length
-from ``clk``. Branches with no sinks below them are not built, so ``DIV4``
-has taps only in the two west slices and ``DIV2`` in the three east ones.
-The root is split because a single root on both wide branches was the
-slowest stage of the tree (run ``route-06``).
+trunk: two root buffers beside the gate, one for each half, a branch buffer
+below the centre of each half, and a tap buffer below the centre of each
+slice. Every trunk buffer stands in the south row, so every tap lies the same
+wire length from ``clk``, and the rise to mid height is made once below each
+tap, on M7. Branches with no sinks below them are not built, so ``DIV4`` has
+taps only in the three west slices and ``DIV2`` in the three east ones. The
+root is split because a single root on both wide branches was the slowest
+stage of the tree (run ``route-06``).
+
+The trunks stood at mid height until run ``clk-04``. A wide M6 wire over the
+rows must jog to M7 at every M9 strap, because the supply stacks of the strap
+stand on every rail and leave no room for the trunk rule between their pads.
+With the straps 6.25 um apart the root net had 80 such jogs and 44 um of
+vertical run, and it took 27 ps. From the south row it has no vertical run,
+0.025 pF against 0.044 pF, and takes 16 ps.
 
 Trunk nets above the taps carry the non-default rule ``clock_trunk``. The kit
 allows no double width on M6 and M7 (their width table steps from 0.032 um
@@ -97,11 +115,13 @@ which is each tap net and the ``HCLK`` root, with ``-max_skew 20`` and
 ``-max_slew 60``. Clock wires are estimated on M5, because the platform's
 clock value of about 51 ohm/um would make the builder buffer far too often.
 
-The taps differ in load (from 260 to 4,240 sinks), so their subtrees differ
-by up to 50 ps. ``flow/cts.tcl`` measures the mean latency below every tap at
+The taps differ in load (from 6 to 4,400 sinks), so their subtrees differ
+by up to 60 ps. ``flow/cts.tcl`` measures the mean latency below every tap at
 the slow corner and puts buffers between the tap and its subtree until each
-tap lies within a few ps of the latest one, across all three clocks. This is
-what lines up ``CLK`` with ``DIV2`` and ``DIV4`` at the crossing registers.
+tap lies within a few ps of the latest tap of its own clock. Padding every
+clock to the latest tap of all three lifted ``CLK`` toward the ``DIV2`` tree,
+whose limit is 420 ps, and put it over its own limit (run ``clk-04``). The
+crossing registers stay within 32 ps of skew without that.
 
 Macros
 ~~~~~~
@@ -112,7 +132,7 @@ well ahead of their flops. Each macro then gets a buffer at its clock pin,
 driven from the parent net of the nearest leaf buffer of the same clock or
 from one level higher. A macro clock pin loads 25 fF, so the script tries
 five buffer sizes at both levels and keeps the one whose latency comes
-nearest to the tap target, leaving out any size whose slew at the macro
+nearest to the target of its clock, leaving out any size whose slew at the macro
 passes 50 ps at the slow corner.
 
 HCLK and the scan clock
@@ -126,107 +146,106 @@ within the limit.
 Stage budget
 ------------
 
-The table compares the budget of the specification with the latencies of
-run ``route-07`` at the slow corner, from extracted parasitics. Each figure
-is midway between the early and the late arrival, so the 5% derates cancel.
+The table compares the budget of the specification with the path of the
+latest ``CLK`` register of the closing layout (run ``signoff-04``) at the slow
+corner, from extracted parasitics. ``scripts/clock_trace.tcl`` gives each stage
+with its cell, wire length, layers and delay. Each figure is midway between
+the early and the late arrival, so the 5% derates cancel.
 
 =====================  =========  ==========  =========================================
 Stage                  Budget     Measured    Notes
 =====================  =========  ==========  =========================================
-Test mux               30 ps      73 ps       pin driver, pin buffer and mux
-Clock gate             45 ps      27 ps       mux output to gate output
-Trunk                  120 ps     103-119 ps  gate output to tap output
-Leaf levels            100 ps     90-130 ps   tap output to register, padding included
-Margin                 55 ps      10 ps       350 ps less the latest register
-Total (latest)         350 ps     340 ps      ``CLK``
+Test mux               30 ps      72 ps       pin driver, pin buffer and mux
+Clock gate             45 ps      25 ps       mux output to gate output
+Trunk                  120 ps     105 ps      gate output to tap output
+Leaf levels            100 ps     131 ps      tap output to register, padding included
+Margin                 55 ps      17 ps       350 ps less the latest register
+Total (latest)         350 ps     333 ps      ``CLK``
 =====================  =========  ==========  =========================================
 
 The budget left out the pin's own driver and the pin buffer, which take
-about 26 ps together. The mux drives three gates and a register and takes
-about 47 ps. The trunk is close to its budget, and most of it is
-the RC of the wide run of about 180 um from each root to its branch buffer.
-The padding brings the light taps up to the heaviest one, whose subtree has
-four levels. Note that the placement estimate prices the trunks at the
-least width, so the report behind the tree (``build/cts/clock_report.rpt``)
-reads about 40 ps later than the routed design. Only the report on the
-extracted layout counts.
+about 24 ps together. The mux drives three gates and a register and takes
+47 ps. The latest register lies below the east tap, whose small subtree is
+padded with three buffers (58 ps) up to the latest ``CLK`` tap, so the
+insertion is set by the padding target, which is chosen on the placement
+estimate. Only the report on the extracted layout counts.
 
 Insertion delay and skew
 ------------------------
 
-You get these tables with ``make backend-reports``, which runs
+You get these tables with ``make clock-report``, which runs
 ``scripts/clock_report.tcl`` once for each corner on the final database and
-its SPEF. Insertion delay is the latency from ``clk`` to every register and
-macro clock pin. Skew is the latest less the earliest pin of a clock. At the
-crossings, skew is the largest difference between a register that launches
-into the other clock and one that captures from it. The clock unit's own
-enable register is clocked ahead of the gates and is left out, as the report
-states. The limits are 350 ps of insertion on ``CLK``, 420 ps on ``DIV2``
-and ``DIV4``, and 80 ps of skew everywhere, at both corners.
+its SPEF, and ``make crossing-report``. Insertion delay is the latency from
+``clk`` to every register and macro clock pin. Skew is the latest less the
+earliest pin of a clock. At the crossings, skew is the largest difference
+between a register that launches into the other clock and one that captures
+from it. The clock unit's own enable register is clocked ahead of the gates
+and is left out, as the report states. The limits are 350 ps of insertion on
+``CLK``, 420 ps on ``DIV2`` and ``DIV4``, and 80 ps of skew everywhere, at
+both corners.
 
-Run ``route-07``, slow corner (SS, 0.63 V, 100 C):
-
-=========  ==========  ==========  ==========  ========
-Clock      Earliest    Mean        Latest      Skew
-=========  ==========  ==========  ==========  ========
-CLK        307.6 ps    325.0 ps    339.9 ps    32.3 ps
-DIV2       323.3 ps    330.7 ps    340.7 ps    17.3 ps
-DIV4       318.9 ps    323.9 ps    326.4 ps    7.5 ps
-HCLK       193.0 ps    194.8 ps    196.6 ps    3.6 ps
-=========  ==========  ==========  ==========  ========
-
-Run ``route-07``, fast corner (FF):
+Run ``signoff-04``, slow corner (SS, 0.63 V, 100 C):
 
 =========  ==========  ==========  ==========  ========
 Clock      Earliest    Mean        Latest      Skew
 =========  ==========  ==========  ==========  ========
-CLK        200.8 ps    211.6 ps    222.9 ps    22.1 ps
-DIV2       210.7 ps    216.3 ps    223.0 ps    12.3 ps
-DIV4       208.9 ps    212.1 ps    214.7 ps    5.8 ps
-HCLK       134.2 ps    135.7 ps    137.0 ps    2.8 ps
+CLK        303.1 ps    315.2 ps    332.9 ps    29.8 ps
+DIV2       318.6 ps    333.2 ps    341.8 ps    23.2 ps
+DIV4       288.2 ps    293.3 ps    304.3 ps    16.2 ps
+HCLK       181.7 ps    182.3 ps    183.0 ps    1.3 ps
 =========  ==========  ==========  ==========  ========
 
-Skew at the crossing registers, run ``route-07``:
+Run ``signoff-04``, fast corner (FF):
+
+=========  ==========  ==========  ==========  ========
+Clock      Earliest    Mean        Latest      Skew
+=========  ==========  ==========  ==========  ========
+CLK        199.6 ps    206.8 ps    219.7 ps    20.1 ps
+DIV2       209.8 ps    218.1 ps    223.3 ps    13.5 ps
+DIV4       187.3 ps    190.4 ps    200.0 ps    12.7 ps
+HCLK       125.7 ps    126.4 ps    127.2 ps    1.4 ps
+=========  ==========  ==========  ==========  ========
+
+Skew at the crossing registers, run ``signoff-04``:
 
 ===========  ===============  ===============  ==========  ==========
 Group        Launch regs      Capture regs     Slow        Fast
 ===========  ===============  ===============  ==========  ==========
-CLK to DIV2  587              1,850            17.7 ps     12.6 ps
-DIV2 to CLK  97               1,109            19.3 ps     13.6 ps
-CLK to DIV4  275              78               6.8 ps      5.5 ps
-DIV4 to CLK  371              1,061            15.3 ps     11.4 ps
+CLK to DIV2  591              2,114            26.2 ps     15.7 ps
+DIV2 to CLK  95               1,107            30.0 ps     21.5 ps
+CLK to DIV4  275              78               31.6 ps     22.3 ps
+DIV4 to CLK  371              1,061            30.8 ps     21.2 ps
 ===========  ===============  ===============  ==========  ==========
 
-Worst slack of each crossing group, functional mode, run ``route-07``:
+Worst slack of each crossing group, functional mode, run ``signoff-04``:
 
 ===========  ==========  ==========  ==========  ==========
 Group        Setup slow  Hold slow   Setup fast  Hold fast
 ===========  ==========  ==========  ==========  ==========
-CLK to DIV2  246.2 ps    68.4 ps     457.2 ps    21.2 ps
-DIV2 to CLK  70.6 ps     90.2 ps     443.9 ps    30.6 ps
-CLK to DIV4  432.2 ps    69.8 ps     626.7 ps    24.7 ps
-DIV4 to CLK  101.9 ps    98.8 ps     444.5 ps    27.2 ps
+CLK to DIV2  259.4 ps    81.1 ps     474.5 ps    24.8 ps
+DIV2 to CLK  116.5 ps    85.4 ps     453.3 ps    27.3 ps
+CLK to DIV4  431.4 ps    66.0 ps     618.9 ps    24.8 ps
+DIV4 to CLK  67.7 ps     131.1 ps    451.1 ps    46.9 ps
 ===========  ==========  ==========  ==========  ==========
 
 ``scripts/crossing_report.tcl`` gives the worst setup and hold slack of each
-crossing group at each corner, in the functional mode (table above), and
+crossing group at each corner (table above), the bounded paths between
+``HCLK`` and ``CLK``, and every exception of the functional constraints, and
 ``scripts/slvt_share.py`` the SLVT share of the final DEF (limit 32%), which
-is 3.1% in run ``route-07``.
-``make backend-checks`` runs each of the three on a bad input (the placed
-design, which has no tree, and an all-SLVT copy of the DEF) and fails unless
-each of them fails.
+is 3.6% in run ``signoff-04``. ``make backend-checks`` and
+``make crossing-checks`` run them on bad inputs and fail unless each of them
+fails. ``make own-checks`` deletes the reports and makes them again, so a
+report kept from an earlier call cannot stand for the current layout.
 
 Known limits
 ------------
 
-* Runs ``route-03`` to ``route-07`` were made on a copy of the placed
-  design in which two scan input pins were moved by 0.192 um, because the
-  placed design had them on top of two AXI pins and global routing stopped
-  there (run ``route-02``). Their figures stand until the placement is
-  mended and the flow is run again from ``build/place``.
-* The margin on the ``CLK`` insertion limit is 10 ps, and repeated runs of
-  the same scripts moved the latest register by up to 10 ps, because the
-  padding is chosen on the placement estimate.
+* The margin on the ``CLK`` insertion limit is 17 ps. The padding is chosen on
+  the placement estimate, and earlier runs of the same scripts moved the
+  latest register by up to 10 ps.
+* The wide trunk rule still jogs to M7 at the M9 straps along each
+  horizontal trunk (56 jogs on the root net). An M6 blockage over the south
+  rail did not move the trunks into the core margin (run ``clk-04``).
 * The macros have only a typical timing view, so every latency and slack
   that involves a macro is an estimate.
 * The padding and the macro buffers are chosen on the placement estimate at

@@ -10,9 +10,10 @@ slave at the east end. This chapter gives the sizes and rules that the layout
 scripts in ``flow/`` apply, and how each was derived. The scripts find every
 object by query, so they follow the netlist without edits.
 
-The figures quoted below come from run ``pdn-05`` (see ``runs/``), a layout
-of the netlist with every unit (83,803 synthesized cells, 17,294 registers)
-through detailed routing.
+The figures quoted below come from the layout of the closing run on the frozen
+netlist (83,785 synthesized cells, 17,294 registers), unless a section names
+another run. The picture is of an earlier layout (run ``pdn-05``) on the
+previous outline, with the same arrangement.
 
 .. figure:: images/rfc_placed.png
    :width: 100%
@@ -23,11 +24,15 @@ through detailed routing.
 Outline
 -------
 
-The core is sized so that the synthesized cells, with their flops already
-counted as scan flops, and the 18 macros fill 50% of it, at six times as wide
-as tall. The floorplan script sums the areas of the netlist and sizes the core
-itself, so you only need to freeze the result in ``frozen_core`` in
-``flow/settings.tcl`` once the RTL is frozen.
+The outline that the SoC reserves is the die, which is six times as wide as
+tall. Its core holds the synthesized cells, with their flops already counted
+as scan flops, and the 18 macros at 50% utilization, with a margin of 2.16 um
+on every side. ``flow/floorplan.tcl`` sums the areas of the netlist and takes
+the fewest rows whose core, inside a 6:1 die, holds the needed area. The die
+is then 6:1 within one row and one site of rounding. The result of the first
+synthesis of the frozen RTL is kept in ``frozen_core`` in
+``flow/settings.tcl``, and the script says so if a later netlist would derive
+another outline.
 
 ====================  ======================  ================================
 Quantity              Value                   Source
@@ -35,11 +40,14 @@ Quantity              Value                   Source
 Standard cells        11,766.8 um2            netlist
 Scan flop swap        +1,260.3 um2            17,288 flops, SDFH less DFFHQN
 Macros                12,283.7 um2            18 instances, LEF sizes
-Core area needed      50,622 um2              sum over 0.50
-Core height           92.070 um               sqrt(area / 6), up to 341 rows
-Core width            552.474 um              6 x height, up to 10,231 sites
+Cells and macros      25,310.8 um2            sum, as the floorplan script
+                                              prints it
+Core area needed      50,621.6 um2            sum over 0.50
+Core height           90.180 um               334 rows of 0.27 um
+Core width            562.680 um              10,420 sites of 0.054 um, so
+                                              that the die is 6:1
 Die to core margin    2.16 um                 each side
-Die                   556.794 x 96.390 um     core and margins
+Die                   567.000 x 94.500 um     53,581.5 um2, 6.000:1
 ====================  ======================  ================================
 
 Taps stand 50 um apart in each row, alternate rows are offset by 25 um, and
@@ -61,7 +69,7 @@ on each side. The channels carry a soft placement blockage, so that global
 placement leaves them to the hold buffers and pin escapes that come later.
 
 A north and a south macro may share an x range only where their heights add
-up to at most the core height less 15 um, which is 77.1 um here. The line
+up to at most the core height less 15 um, which is 75.2 um here. The line
 stores (46.8 um) and the header cache (42 um) therefore share no x range with
 the return buffer (33.6 um) or the stacked payload buffer (43.3 um).
 
@@ -71,14 +79,14 @@ macros, and the compression zone takes what is left.
 ===============  ================  ==================================  ==========================================
 Zone             x (um)            North edge                          South edge
 ===============  ================  ==================================  ==========================================
-Compression      2.16 to 125.72    ``comp_*`` pins                     ``axi_aw*``, ``axi_w*``, ``axi_b*`` pins,
-                                                                       payload buffer stack at 109.02, facing west
-Centre           125.72 to 302.81  ``fetch_req_*`` pins (8 um), then   ``axi_ar*``, ``axi_r*`` pins, root clock,
-                                   the header cache from 133.72        sync and reset at the middle (278.40)
-Decompression    302.81 to 524.73  line store pair of set 0,           return buffer at 388.38 to 439.12
+Compression      2.16 to 135.95    ``comp_*`` pins                     ``axi_aw*``, ``axi_w*``, ``axi_b*`` pins,
+                                                                       payload buffer stack at 119.24, facing west
+Centre           135.95 to 313.03  ``fetch_req_*`` pins (8 um), then   ``axi_ar*``, ``axi_r*`` pins, root clock,
+                                   the header cache from 143.95        sync and reset at the middle (283.50)
+Decompression    313.03 to 534.96  line store pair of set 0,           return buffer at 398.60 to 449.34
                                    ``fetch_rsp_*`` and ``div_phase``
                                    pins, line store pair of set 1
-East end         524.73 to 554.63                                      ``ahb_*``, ``hclk`` and ``hrst_n`` on the
+East end         534.96 to 564.84                                      ``ahb_*``, ``hclk`` and ``hrst_n`` on the
                                                                        east edge
 ===============  ================  ==================================  ==========================================
 
@@ -98,7 +106,7 @@ Return buffer       4      south   two back-to-back pairs (R0 and MY) facing eac
 
 The return buffer stands in the gap between the two line store pairs, which
 is also where the fetch response pins leave the block. Its outer channels lie
-under the line stores, whose lower edge is at 46.8 um. The floorplan holds two
+under the line stores, whose lower edge is at 45.5 um. The floorplan holds two
 lanes (``LANES`` = 1 or 2). With three lanes there are six line stores, and
 the macro stage stops, because this arrangement has no place for them.
 
