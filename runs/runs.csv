@@ -18,3 +18,5 @@ signoff-01,sign-off (stopped),-,-,-,0,14123,-
 signoff-02,sign-off,24.6,0,6.5,0,0,26232
 pdn-06,final,11.1,0,6.2,0,0,-
 signoff-03,sign-off,21.0,0,6.1,0,0,26361
+clk-04,final,40.7,0,7.0,0,-,-
+signoff-04,sign-off,58.1,0,6.2,0,0,26332
