@@ -10,51 +10,59 @@ and its own 2:1 and 4:1 clock dividers.
 
 ![Routed layout](doc/images/rfc_routed.png)
 
-The design is **not signed off**. The whole sign-off has run on the routed
-layout in both modes (run `signoff-03`), and its open items are listed below
-and in `signoff/pending`.
+The block is signed off on the layout of run `signoff-04`: the sign-off
+command gave SIGNOFF PASS in both modes at both corners, every own check
+passed, and `signoff/pending` is empty. Its figures come from commit be131a1,
+built from a clean clone. The release run is recorded in the section Release
+1.0 below.
 
 ## RTL freeze
 
 The RTL is frozen at commit 76a7ddb. From then on an RTL change needs a reason
-from a report, a review or a failing test. The outline comes from the first
-synthesis of the frozen RTL: 23,753 um2 of cells with scan flops and macros,
-at 50% utilization and six times as wide as tall, gives a core of
-552.474 x 92.070 um and a die of 556.794 x 96.390 um (2.16 um margin on every
-side). The floorplan chapter derives the zones and channels inside it.
+from a report, a review or a failing test. The outline comes from the frozen
+netlist: 25,310.8 um2 of cells with scan flops and macros (the figure that
+the floorplan script prints) at 50% utilization gives a core of
+562.680 x 90.180 um and a die of 567.000 x 94.500 um, six times as wide as
+tall, with a 2.16 um margin on every side (53,581.5 um2, under the 54,000 um2
+goal). The floorplan chapter derives the zones and channels inside it.
 
 ## Targets and results
 
-Every figure names the run that made it. Run `signoff-03` is
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 14bf034: it
-rebuilt synthesis and the layout to GDS, ran the sign-off command and the
-project's scripts, and recorded `runs/signoff.csv` (record
-`runs/signoff-03.rst`). "Layout report" is the final timing report of the
-layout that the same run built (`build/final/rfc_final.log`).
+Every figure names the run that made it. Run `signoff-04` is
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit be131a1: it
+rebuilt synthesis and the layout to GDS, ran the sign-off command and every
+own check, and recorded `runs/signoff.csv` (record `runs/signoff-04.rst`).
+"Layout report" is the final timing report of the layout that the same run
+built (`build/final/rfc_final.log`).
 
-| Target | Limit | Result | Run | Status |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS rfc: 28 passed, 6 not applicable | `signoff-03` | met; one own-script miss open (below) |
-| Setup, slow corner, extracted | 0 ps | CLK +11.1, DIV2 +73.6, DIV4 +363.7, HCLK +481.7, SCLK +2209.2 | layout report, `signoff-03` | met |
-| Hold, fast corner, extracted | 0 ps | CLK +14.7, DIV2 +6.2, DIV4 +10.0, HCLK +14.4, SCLK +14.4 | layout report, `signoff-03` | met |
-| Setup and hold, sign-off, both modes | 0 ps | setup +21.0 ps (func, slow), +812.9 ps (shift); hold +6.1 ps (fast) | `signoff-03` | met |
-| CLK insertion, skew (slow / fast) | 350 ps, 80 ps | 361.0 / 41.6 ps, 238.5 / 27.6 ps | clock report, `signoff-03` | insertion missed by 11.0 ps at the slow corner |
-| DIV2 insertion, skew (slow / fast) | 420 ps, 80 ps | 356.2 / 27.8 ps, 241.7 / 21.8 ps | clock report, `signoff-03` | met |
-| DIV4 insertion, skew (slow / fast) | 420 ps, 80 ps | 336.2 / 8.4 ps, 224.7 / 5.7 ps | clock report, `signoff-03` | met |
-| Skew at crossing registers (slow) | 80 ps | CLK>DIV2 32.1, DIV2>CLK 31.7, CLK>DIV4 11.9, DIV4>CLK 14.4 | clock report, `signoff-03` | met |
-| Crossing groups, worst setup / hold | 0 ps | all four groups met at both corners, worst hold +14.6 ps (CLK>DIV2, fast) | crossing report, `signoff-03` | met |
-| Static IR drop | 3% a rail | VDD 2.70% (18.9 mV), VSS 2.22% (15.6 mV) at 128.8 mW | `signoff-03` | met, estimate (typical-only macro power) |
-| SLVT share | 32% | 3.0% | `scripts/slvt_share.py`, `signoff-03` | met |
-| Router and DRC markers | 0 | 0 router violations, 0 DRC violations | `signoff-03` | met |
-| Scan chains | 24 chains, at most 1,000 flops | 24 chains, 118 to 790 flops, all shifted | `make scan-shift`, `signoff-03` | met |
-| Size | 100,000 locked | 83,785 cells after synthesis, 18 macros | `signoff-03` | under the limit, over the 50,000 estimate |
-| Placed CLK WNS (ideal clocks) | about 5% of the period | -6.5 ps (0.7%), DIV2 +145.3, DIV4 +483.2, HCLK +628.0 | `make place-report` on the clone of `signoff-03` | within 5% |
-| Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 | testbench `test=workload`, `signoff-03` | met |
-| Decode throughput | 30.4 samples a DIV2 cycle | 30.86, 3.00 bubbles a fetch | testbench `test=workload`, `signoff-03` | met |
-| Testbench | 12 runs pass | 12 of 12 | `signoff-03`, and CI | met |
-| Mutants | both draws | all caught, no survivor | `signoff-03` | met |
-| Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | `signoff-03` | met |
-| Equivalence | routed netlist equal to RTL | equivalent (825 of 54,742 points by random simulation in signoff-02) | `signoff-03` | met |
+| Target | Limit | Result | Margin | Run | Status |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS rfc: 28 passed, 6 not applicable | | `signoff-04` | met |
+| Own checks | all pass | 7 of 7: floorplan, feed points, scan shift, four-state, clock report, crossing report, SLVT | | `signoff-04` | met |
+| Setup, sign-off, both modes | 0 ps | +58.1 ps (func, slow), +816.6 ps (shift, slow) | 58.1 ps | `signoff-04` | met |
+| Hold, sign-off | 0 ps | +6.2 ps (fast) | 6.2 ps | `signoff-04` | met |
+| Setup, slow corner, extracted | 0 ps | CLK +40.7, DIV2 +46.4, DIV4 +430.9, HCLK +422.9, SCLK +2438.4 | 40.7 ps | layout report, `signoff-04` | met |
+| Hold, fast corner, extracted | 0 ps | CLK +9.5, DIV2 +7.0, DIV4 +8.1, HCLK +12.7, SCLK +12.7 | 7.0 ps | layout report, `signoff-04` | met |
+| CLK insertion, skew (slow / fast) | 350 ps, 80 ps | 332.9 / 29.8 ps, 219.7 / 20.1 ps | 17.1 ps | clock report, `signoff-04` | met |
+| DIV2 insertion, skew (slow / fast) | 420 ps, 80 ps | 341.8 / 23.2 ps, 223.3 / 13.5 ps | 78.2 ps | clock report, `signoff-04` | met |
+| DIV4 insertion, skew (slow / fast) | 420 ps, 80 ps | 304.3 / 16.2 ps, 200.0 / 12.7 ps | 115.7 ps | clock report, `signoff-04` | met |
+| Skew at crossing registers (slow / fast) | 80 ps | worst 31.6 / 22.3 ps (CLK>DIV4) | 48.4 ps | clock report, `signoff-04` | met |
+| Crossing groups, worst setup / hold | 0 ps | all six groups met at both corners, worst hold +24.8 ps (fast) | 24.8 ps | crossing report, `signoff-04` | met |
+| Static IR drop | 3% a rail | VDD 2.71% (19.0 mV), VSS 2.52% (17.6 mV) at 128.7 mW | 0.29 points | `signoff-04` | met, estimate (typical-only macro power) |
+| Die area | 54,000 um2 | 53,581.5 um2, 567.000 x 94.500 um | 418.5 um2 | `signoff-04` | met |
+| SLVT share | 32% | 3.6% | | `scripts/slvt_share.py`, `signoff-04` | met |
+| Router and DRC markers | 0 | 0 router violations, 0 DRC violations (114 of 570 windows) | | `signoff-04` | met |
+| Scan chains | 24 chains, at most 1,000 flops | 24 chains, 118 to 790 flops, all shifted | | `make scan-shift`, `signoff-04` | met |
+| Size | 100,000 locked | 83,785 cells after synthesis, 18 macros | | `signoff-04` | under the limit, over the 50,000 estimate (floorplan chapter, Size by unit) |
+| Placed CLK WNS (ideal clocks) | about 5% of the period | -1.6 ps (0.2%, one endpoint), DIV2 +43.9, DIV4 +483.7, HCLK +611.2 | | placement report of the `signoff-04` layout | within 5% |
+| Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 | | testbench `test=workload`, `signoff-04` | met |
+| Decode throughput | 30.4 samples a DIV2 cycle | 30.86, 3.00 bubbles a fetch | | testbench `test=workload`, `signoff-04` | met |
+| Testbench | 12 runs pass | 12 of 12 | | `signoff-04`, and CI | met |
+| LANES = 1 and 3 | every run passes | 24 of 24, decode 16.00 and 36.45 | | `make bench-lanes`, CI | met |
+| Mutants | both draws | all caught, no survivor | | `signoff-04` | met |
+| Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | | `signoff-04` | met |
+| Equivalence, own step | every point proved | placed against synthesized 37,461 of 37,461, RTL against placed 2,861 of 2,861 | | `make equiv` in the CI run of be131a1 (tools/README.rst) | met |
+| Equivalence, sign-off | routed netlist equal to RTL | equiv 6 of 6 items | | `signoff-04` | met |
 
 Figures that depend on the SRAM macros rest on their typical-only timing and
 power views and are estimates. The block is flat, so the sign-off timing is
@@ -63,18 +71,31 @@ needed.
 
 ## Open items
 
-The sign-off tool's misses and those of the project's own scripts stand in
-`signoff/pending`. These are open now:
+Nothing stands in `signoff/pending`. These weaknesses remain:
 
-- The project's clock report misses the CLK insertion limit at the slow
-  corner: 361.0 ps against 350 ps (`signoff/pending`, key `clock_report`).
-  `make signoff` kept that report from an earlier call, so its own exit
-  status did not show the miss in run `signoff-03`.
-- The cell count is 83,785 against the plan's estimate of 50,000. `LANES` = 1
-  would remove about 8,000 cells and still be far from the estimate, and it
-  would miss the decode goal, so the block keeps the planned 2 lanes.
-- The testbench cannot override parameters, so `LANES` = 1 and 3 are tested
-  only by the unit testbenches.
+- The macros have typical-only timing and power views, so macro paths, the
+  drop and the power are estimates. The DRC deck ran on 114 of the die's 570
+  windows, and 70,399 markers in 17 rules that stock blocks also break are not
+  judged.
+- The hand-off read-back finds 7 checks where the timing views read up to
+  58 ps less slack than flat timing (`axi_rready` setup, `axi_wdata[117]`
+  hold). The views are pessimistic there, and `make handoff-readback` stays a
+  listed miss (integration notes, section on the views).
+- The wide clock trunks still jog to M7 at the M9 straps (run `clk-04`), and
+  the `CLK` insertion is set by the padding target, which is chosen on the
+  placement estimate.
+- The ECO stage has sized clock buffers on a trial layout, but its repair of
+  setup, hold and electrical violations has not yet met a layout that needed
+  it.
+- The RTL has 135 register bits that nothing reads (for example 34 of
+  `u_fetch.wait_q` and 34 of `u_align.queue_q`), and the units gate no wide
+  registers with clock gates, against the specification's section on scan
+  and clock gating, which gives 14,937 hold multiplexers. The RTL is frozen,
+  so both stay as they are.
+- The equivalence step proves registers one by one only from the synthesized
+  to the placed netlist. From the RTL it proves outputs and macro pins.
+- At `LANES` = 2 the simulator gives a decode figure of 31.28 and the sign-off
+  run 30.86 on the same workload. The cause is not traced.
 - One random draw of the workload in 21 has a fetch mix whose two-set ceiling
   (30.27) lies below the goal. The sign-off run uses the default draw.
 - Fetch coordinates reach 8191, so in frames of more than 512 regions across
@@ -90,14 +111,23 @@ survive a fresh clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, mutants, coverage, synthesis, layout through placement, floorplan check, equivalence, early sign-off |
-| `make signoff` | every stage to GDS, then the whole sign-off run and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make ci` | the test command: testbench, the testbench at `LANES` = 1 and 3, mutants, coverage, synthesis, layout through placement, floorplan and feed-point checks, equivalence, early sign-off |
+| `make signoff` | every stage to GDS, then the whole sign-off run and every own check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
+| `make own-checks` | the own checks on the current layout, each report made again: floorplan, feed points, scan shift, four-state simulation, clock report, crossing report, SLVT share |
+| `make eco` | the post-route ECO stage on the routed database |
+| `make feed-points` | the sign-off feed points, generated from the placed DEF into `signoff/rfc.toml` |
+| `make bench-lanes` | the top-level testbench at `LANES` = 1 and 3 through the simulator |
+| `make handoff` | the hand-off views: GDS, abstract LEF, Liberty at both corners, netlists, SPEF, both modes' SDCs and the port sheet |
+| `make handoff-readback` | the views read back as integration uses them |
+| `make crossing-report`, `make unit-size` | the crossing report and the size table of the units |
 | `make model` | the header cache's Murphi models (outside CI) |
-| `make handoff` | the hand-off views: GDS, abstract LEF, Liberty at both corners, netlists, SPEF and both modes' SDCs |
 | `make coverage` | line and branch coverage of the testbench runs |
 | `make scan-shift` | a pattern through every scan chain of the placed netlist |
 | `make xcheck` | the four-state simulation after reset |
 | `make routed-picture` | a picture of the routed layout |
+
+`scripts/clock_trace.tcl` prints the clock path of one register stage by
+stage, with each cell, wire length, layer and delay (see `runs/clk-04.rst`).
 
 CI runs `.ci/run`, which installs the Debian packages and calls `make ci`.
 
