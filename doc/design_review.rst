@@ -56,8 +56,8 @@ First review
        64-row macro.
      - serious
      - Banks by ``(column + row) mod max(2, LANES)``, two sets.
-     - ``test=edges`` at ``LANES`` = 2; the other values are open, because the
-       testbench cannot override parameters
+     - ``test=edges`` at ``LANES`` = 2 in the sign-off bench, and every bench
+       run at ``LANES`` = 1 and 3 in ``make bench-lanes``
    * - R6
      - A unit coded in exactly 640 bits has the length of a raw unit.
      - serious
