@@ -442,8 +442,9 @@ kit's LEF, and they add up to the 11,766.8 um2 of standard cells and
 12,283.7 um2 of macros that size the outline.
 
 The table below was printed by ``make unit-size`` from the netlist of run
-``signoff-03`` (83,803 instances). The share is that of the standard cell
-area.
+``signoff-03``, and the netlist of run ``signoff-04`` gives the same table
+(83,803 instances: 83,785 standard cells and 18 macros). The share is that of
+the standard cell area.
 
 ===============  =============  ======  =========  ==========  ======  ======  ================
 Unit             Module         Cells   Registers  Area (um2)  Share   Macros  Macro area (um2)
