@@ -9,12 +9,17 @@ reset enter at the middle of the south edge. The block makes its own ``DIV2``
 and ``DIV4`` clocks from ``clk`` with clock gates, so you give it one root
 clock, one AHB clock and, for test, the scan clock.
 
-Every figure on this page comes from the layout of run ``signoff-03`` unless
-the text or a table says otherwise. That run rebuilt the layout from a clean
-checkout with ``make signoff``, using the scripts of commit 14bf034. The
-layout has 99,485 standard cells (fill and taps left out) and 18 SRAM macros
-on a die of 556.794 x 96.390 um. It has the 24 scan chains of the interface
-chapter, and its views have 1,064 signal pins.
+Every figure on this page comes from the closing layout, run ``signoff-04``,
+unless the text or a table names another run. That run rebuilt the layout
+from a clean checkout with ``make signoff``, using the scripts of commit
+be131a1. Its hand-off views were written and read back in run
+``handoff-02`` from a copy of that layout, with the scripts of commit
+0f9d75d, which differ from be131a1 only in the hand-off and read-back
+scripts and the documents. The layout has 98,904 standard cells (fill, taps
+and decaps left out) and 18 SRAM macros on a die of 567.000 x 94.500 um. The
+core is 562.680 x 90.180 um, with a margin of 2.16 um on every side, and the
+floorplan chapter derives it under Outline. The layout has the 24 scan
+chains of the interface chapter, and its views have 1,064 signal pins.
 
 Hand-off views
 --------------
@@ -22,8 +27,8 @@ Hand-off views
 ``make handoff`` reads the final database in ``build/final`` and writes the
 views below into ``build/handoff``. Set ``HANDOFF_LAYOUT`` to another folder
 that holds ``rfc_final.odb``, ``.def``, ``.spef``, ``.gds`` and the clock and
-crossing reports to take the views from there. The run time of the target was
-not recorded on run ``signoff-03``.
+crossing reports to take the views from there, as run ``handoff-02`` did with
+``HANDOFF_LAYOUT=build/layout``. The run time of the target was not recorded.
 
 ========================  ====================================================
 File                      Contents
@@ -45,6 +50,8 @@ File                      Contents
 ``rfc_shift.sdc``         constraints of the scan shift mode
 ``port_sheet.txt``        the port timing sheet of this page
 ``port_sheet.csv``        the same sheet for every port bit
+``ports_*.csv``           each mode and corner on its own, with the arrival,
+                          required time and slew at every pin
 ``clock_report.rpt``      insertion delay and skew at both corners
 ``crossing_report.rpt``   slack of the crossing groups at both corners
 ``rfc_pins.txt``          each port's edge, layers and extent
@@ -56,31 +63,33 @@ Each view is checked after it is written, and the target fails on any fault:
   direction and every shape of each pin, must equal the DEF's. Each signal
   pin must reach the outline, and M1 to M9 must be blocked over the whole
   die.
-* The physical netlist must hold as many instances as the DEF (915,481 on
-  run ``signoff-03``, fill and taps included).
+* The physical netlist must hold as many instances as the DEF (911,598 on
+  run ``handoff-02``, fill and taps included).
 * Each Liberty view is read back by OpenSTA in a session of its own. Its pins
   must equal the ports of ``rfc.v`` in name and direction, every cell of
   ``rfc.v`` must have a Liberty view, and the view must hold setup, hold and
-  clock-to-output arcs. An output is then timed through the view with a
+  clock-to-output arcs (433, 408 and 996 in both views of run
+  ``handoff-02``). An output is then timed through the view with a
   propagated clock, and the fast view must be faster than the slow one (on
-  run ``signoff-03``, ``clk`` to ``axi_arvalid`` took 477.7 ps slow and
-  289.6 ps fast).
+  run ``handoff-02``, ``clk`` to ``axi_arvalid`` took 468.2 ps slow and
+  276.1 ps fast).
 * Each Liberty session reads the SPEF onto the layout and stops on a loaded
   net without parasitics. Only tie cells and pins that drive nothing may lack
-  them (487 drivers on run ``signoff-03``).
+  them (485 drivers on run ``handoff-02``).
 
 The clock and crossing reports are written with the final stage and copied,
 and the target prints how many of their rows miss a limit. A report with a
 miss stops ``make`` once and is kept, so the next ``make handoff`` copies it
-and goes on. On run ``signoff-03`` the clock report missed one limit (see
-Clocks), so the first ``make handoff`` stopped there. The second call wrote
-and checked every view.
+and goes on. On run ``handoff-02`` neither report had a miss, so one call
+wrote and checked every view.
 
 ``make handoff-checks`` gives each check a bad input and fails unless the
 check fails: an abstract 500 um wide without ``fetch_req_valid``, a Liberty
 view with that pin renamed, the slow view checked as the faster one, a port
-table with one setup slack of -5 ps and one with ``fetch_req_valid`` timed on
-``CLK``. On run ``handoff-01`` all five failed as they must.
+table with one setup slack of -5 ps, one with ``fetch_req_valid`` timed on
+``CLK``, and view constraints from an SDC without a load on the outputs. The
+target was not run in run ``handoff-02``. In run ``handoff-01``, with the
+same scripts, all six failed as they must.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -105,16 +114,39 @@ step and fails if any of them misses:
   asks of your top. The slack through the view must be within 10 ps of the
   sheet's.
 
-On run ``handoff-01`` the GDS, the routed top and its timing passed. Through
-the views, all but one of the 1,764 setup and hold checks at each corner
-agree with the sheet within 10 ps, and the median difference is under 1 ps
-in each group. The two misses are ``axi_rready`` setup, which reads 13.0 ps
-(SS) and 10.6 ps (FF) less slack than flat timing. The view bounds that output because
-it depends on the load of another pin (see the next section), so it errs on
-the safe side. ``make handoff-readback`` fails on these two checks.
-``make handoff-readback-checks`` shows each read-back fail on a bad input,
-the slow view timed without derates among them, and the record of run
-``handoff-01`` has the figures.
+On run ``handoff-02`` the GDS had the abstract's 567.000 x 94.500 um and
+all 1,066 pin labels. The top, a 626 x 146 um die, reached 24 pins in 12
+edge, layer and direction groups with no router violation and no wire over
+the block, and each of them had setup and hold paths through both views.
+The wrapper timed 882 pins at each corner. Of their 3,528 setup and hold
+checks, 7 differ from the sheet by more than 10 ps, and the median
+difference is under 1 ps in every group. A positive difference means that
+the view reads more slack than the sheet.
+
+=====================  ======  ======  ==========  ==========  ==========
+Check                  Corner  Kind    Sheet       View        Difference
+=====================  ======  ======  ==========  ==========  ==========
+``axi_rready``         SS      setup   97.7 ps     39.7 ps     -58.0 ps
+``axi_rready``         FF      setup   273.0 ps    256.2 ps    -16.8 ps
+``axi_rready``         SS      hold    218.8 ps    243.9 ps    +25.1 ps
+``axi_wdata[117]``     SS      hold    142.9 ps    101.9 ps    -41.0 ps
+``axi_wdata[117]``     FF      hold    63.8 ps     46.9 ps     -16.9 ps
+``axi_wstrb[10]``      SS      hold    144.2 ps    103.5 ps    -40.7 ps
+``axi_wstrb[10]``      FF      hold    63.9 ps     47.5 ps     -16.4 ps
+=====================  ======  ======  ==========  ==========  ==========
+
+Six of the seven err on the safe side. The view bounds ``axi_rready``,
+because that output depends on the load of another pin (see the next
+section), so it reads less setup slack, and at SS also 25.1 ps more hold
+slack, than flat timing. The cause of the two hold figures on the
+W channel has not been traced. ``make handoff-readback`` fails on these
+seven checks, and they stay open. The routed top differs from the sheet by a
+median of -31.5 ps (setup) and +29.2 ps (hold) on its inputs at SS, because
+its buffers and wires come on top of the view. That comparison is printed
+for the record and is not judged. ``make handoff-readback-checks`` shows each
+read-back fail on a bad input, the slow view timed without derates among
+them. It was not run in run ``handoff-02``, and the record of run
+``handoff-01`` has its figures.
 
 Placing the block
 -----------------
@@ -127,26 +159,28 @@ and M9. So you must route nothing across the block and place no cell on it.
 
 Signal pins stand on M5 and M7 along the north and south edges and on M4 and
 M6 along the east edge. The west edge has none. The table gives where each
-group of ports leaves the block on run ``signoff-03``, measured along its
+group of ports leaves the block on run ``signoff-04``, measured along its
 edge from the die origin. ``rfc_pins.txt`` has every port.
 
 ===========================================  =====  ============  =============
 Ports                                        Edge   From (um)     To (um)
 ===========================================  =====  ============  =============
-``comp_*``                                   north  40.908        125.712
-``fetch_req_*``                              north  130.860       133.648
-``div_phase``, ``fetch_rsp_*``               north  386.412       422.288
-``axi_aw*``, ``axi_w*``, ``axi_b*``          south  2.192         108.972
-``axi_ar*``, ``axi_r*``                      south  125.772       275.344
-``div_sync``, ``scan_clk``, ``clk``,         south  277.644       279.180
+``comp_*``                                   north  43.024        135.948
+``fetch_req_*``                              north  141.132       143.916
+``div_phase``, ``fetch_rsp_*``               north  396.588       433.740
+``axi_aw*``, ``axi_w*``, ``axi_b*``          south  2.192         119.184
+``axi_ar*``, ``axi_r*``                      south  136.044       280.464
+``div_sync``, ``scan_clk``, ``clk``,         south  282.732       284.268
 ``rst_n``, ``scan_mode``
-``scan_en``                                  south  284.048       284.048
-``scan_in``, ``scan_out``                    south  24.780        545.100
-``ahb_*``, ``hclk``, ``hrst_n``              east   2.028         94.284
+``scan_en``                                  south  286.572       286.572
+``scan_in``, ``scan_out``                    south  24.924        550.044
+``ahb_*``, ``hclk``, ``hrst_n``              east   2.028         92.304
 ===========================================  =====  ============  =============
 
 The scan ports stand beside the ends of their chains, so they are spread
-along the whole south edge.
+along the whole south edge. The outline and every pin position differ from
+those of run ``signoff-03`` (556.794 x 96.390 um), so a top that placed the
+earlier abstract must be placed and routed again.
 
 The port budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and a load
 of 10 fF on each output. Every output leaves a register, except
@@ -259,42 +293,43 @@ your ``DIV4`` to ``comp_*``        -end, into the block       4       3
 ``comp_*`` to your ``DIV4``        -start, out of the block   4       3
 =================================  =========================  ======  ======
 
-These exceptions were tried on a small wrapper of the slow view of run
-``route-07`` with a virtual ``DIV2``, and not again on run ``signoff-03``.
-There ``fetch_req_valid``, arriving 1,052.1 ps after the root edge, read
--523.4 ps of slack without them and 365.5 ps with them, and
-``fetch_rsp_valid`` with an output budget of 800 ps read -464.7 ps and
-424.2 ps. Flat timing of ``fetch_req_valid`` in OpenROAD read 343.0 ps on
-that layout, so the view was 22.5 ps optimistic there. Note the following
-when you time through the views:
+The read-back of run ``handoff-02`` gives every fetch and compressor pin of
+its wrapper these multiples on the root clock, and each of them agreed with
+the sheet within 10 ps at both corners. The form of the table, with a
+``DIV2`` clock of your own, was tried only on a small wrapper of the slow
+view of run ``route-07``, and its figures are not repeated here. Note the
+following when you time through the views:
 
 * Propagate your clocks. The views count the block's clock tree into their
   arcs only then. With an ideal clock, OpenSTA 3.1.0 took the tree out of the
   clock-to-output arcs, and with both views in one session it took the slow
-  tree out of the fast arcs. On the views of run ``route-07``, ``clk`` to
-  ``axi_awvalid`` then read -52.1 ps at the fast corner against 67.2 ps with
-  the fast view alone.
+  tree out of the fast arcs. This was seen on the views of run ``route-07``
+  and has not been tried since.
 * Derate the views as your own cells, by 0.95 early and 1.05 late
   (``set_timing_derate -early 0.95 -late 1.05 -cell_delay`` covers them).
   The views carry the block's derates in their setup and hold arcs but not
   in their clock-to-output arcs, and OpenSTA applies ``-cell_delay`` only to
-  the latter. Without it every output reads about 25 ps (SS) and 15 ps (FF)
-  more setup and hold slack than flat timing.
+  the latter. Without it every output read about 25 ps (SS) and 15 ps (FF)
+  more setup and hold slack than flat timing in run ``handoff-01``. The
+  read-back of run ``handoff-02`` applied the derates and did not repeat the
+  case without them.
 * Load each output with at most 10 fF, the load that the block was signed
   off with. The views give it as ``max_capacitance`` on every output, so
-  your timer reports a larger load. 357 output nets also feed logic inside
-  the block, and ``axi_rready`` is buffered from the net of ``axi_bready``,
-  so a larger load slows paths that the views cannot show. The views bound
-  the load of ``axi_bready`` when they time ``axi_rready``, so that output
-  reads up to 13 ps less slack than flat timing with 10 fF there.
+  your timer reports a larger load. 358 output nets of the netlist of run
+  ``signoff-04`` also feed logic inside the block, and ``axi_rready`` is
+  buffered from the net of ``axi_bready``, so a larger load slows paths that
+  the views cannot show. The views bound the load of ``axi_bready`` when
+  they time ``axi_rready``, so that output reads up to 58.0 ps less setup
+  slack (SS) than flat timing with 10 fF there (run ``handoff-02``).
 * The views were written without the driving cell of the SDC, and they leave
   out exceptions given with ``-through`` or ``-to``, here the bounds on
   ``scan_out``. The sheet was timed with that driving cell, so its times at
   an input pin hold the cell's delay, and the read-back gives each input the
   slew that the cell leaves at the pin rather than a driver of its own.
-  Seven fetch inputs (``fetch_req_width[0,1,4]``, ``fetch_req_tag[2,4]`` and
-  ``fetch_req_y[11,12]``) carry 4.1 to 10.9 fF of wire before their first
-  buffer, so your driver sees that load there.
+  Five inputs (``ahb_haddr[9]``, ``ahb_hwdata[18,23]`` and
+  ``fetch_req_y[5,6]``) carry 2.4 to 8.9 fF of wire before their first
+  buffer on run ``signoff-04``, against a median of 0.4 fF, so your driver
+  sees that load there.
 
 For sign-off at the top, time the block flat from ``rfc.v`` and the SPEF,
 with ``DIV2`` and ``DIV4`` created on the block's gate outputs as
@@ -333,127 +368,133 @@ an input or the last register of an output, taken from its worst bit. Clock
 pins, tied or unread bits and ports without a budget are listed with the
 reason. ``make handoff`` fails on any miss, on a port timed on another clock
 than the interface gives, and on a tied or unread bit that the sign-off
-configuration does not list. ``port_sheet.csv`` has every bit. What the block uses is the
-period less the budget less the setup slack of the worst bit, so it holds the
-path from the pin to the register or from the register to the pin, the
-register's setup time, the clock uncertainty and the offset of the register's
-clock from the mean arrival. Setup and hold give the worst slack over both
-corners, against the budget and against a hold budget of 0 ps. A hold margin
-tells how much earlier than the mean arrival your register may change the
-input, or how much later the block's output may be sampled.
+configuration does not list. ``port_sheet.csv`` has every bit. What the block
+uses is the period less the budget less the setup slack of the worst bit, so
+it holds the path from the pin to the register or from the register to the
+pin, the register's setup time, the clock uncertainty and the offset of the
+register's clock from the mean arrival. Setup and hold give the worst slack
+over both corners, against the budget and against a hold budget of 0 ps. A
+hold margin tells how much earlier than the mean arrival your register may
+change the input, or how much later the block's output may be sampled.
 
-The sheet below comes from run ``signoff-03`` in the functional mode, timed
-by the router's own timer on the extracted layout, one session for each
-corner with propagated clocks and the 5% derates of the SDC. Run
-``handoff-01`` read the same figures. Every port meets its budget. Setup and
-hold here are the worst of both corners, and the sheet gives each corner.
-Times are in ps.
+The sheet below comes from run ``handoff-02`` in the functional mode, timed
+by the router's own timer on the extracted layout of run ``signoff-04``, one
+session for each corner with propagated clocks and the 5% derates of the
+SDC. Every port meets its budget. 125 ports met their budgets in both modes
+at both corners, and 27 are listed without a timed path. Setup and hold here
+are the worst of both corners, and the sheet gives each corner. Times are
+in ps.
 
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
 Port                  Dir  Bits  Clock  Budget  Used SS  Used FF  Setup   Hold   Bits not timed
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
-``ahb_haddr``         in   12    HCLK   1250    512.1    304.3    737.9   107.3  2 not read
-``ahb_hrdata``        out  32    HCLK   1250    560.8    300.1    689.2   128.1
-``ahb_hready``        in   1     HCLK   1250    644.3    365.8    605.7   122.5
-``ahb_hreadyout``     out  1     HCLK   1250    457.4    259.8    792.6   149.0
-``ahb_hresp``         out  1     HCLK   1250    492.7    274.4    757.3   158.9
-``ahb_hsel``          in   1     HCLK   1250    646.2    366.9    603.8   123.2
-``ahb_hsize``         in   3     HCLK   1250    601.7    336.4    648.3   123.9
-``ahb_htrans``        in   2     HCLK   1250    642.5    364.7    607.5   121.8  1 not read
-``ahb_hwdata``        in   32    HCLK   1250    585.1    328.6    664.9   94.7   4 not read
-``ahb_hwrite``        in   1     HCLK   1250    607.0    342.4    643.0   126.3
-``ahb_irq``           out  1     HCLK   1250    470.0    275.9    780.0   158.9
-``axi_araddr``        out  40    CLK    440     194.9    125.8    254.0   39.1
+``ahb_haddr``         in   12    HCLK   1250    511.3    295.3    738.7   93.3   2 not read
+``ahb_hrdata``        out  32    HCLK   1250    557.8    304.2    692.2   150.2
+``ahb_hready``        in   1     HCLK   1250    689.8    400.1    560.2   143.1
+``ahb_hreadyout``     out  1     HCLK   1250    453.4    257.5    796.6   143.1
+``ahb_hresp``         out  1     HCLK   1250    517.5    289.8    732.5   174.3
+``ahb_hsel``          in   1     HCLK   1250    691.3    401.1    558.7   143.9
+``ahb_hsize``         in   3     HCLK   1250    690.3    377.0    559.7   159.0
+``ahb_htrans``        in   2     HCLK   1250    689.5    399.6    560.5   142.5  1 not read
+``ahb_hwdata``        in   32    HCLK   1250    594.5    330.9    655.5   101.1  4 not read
+``ahb_hwrite``        in   1     HCLK   1250    601.2    343.1    648.8   115.3
+``ahb_irq``           out  1     HCLK   1250    552.0    304.9    698.0   184.8
+``axi_araddr``        out  40    CLK    440     208.1    113.8    240.8   34.9
 ``axi_arburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
 ``axi_arcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
-``axi_arid``          out  6     CLK    440     200.5    128.3    248.4   41.5
-``axi_arlen``         out  8     CLK    440     189.1    123.6    259.8   43.9
+``axi_arid``          out  6     CLK    440     208.8    113.9    240.1   39.6
+``axi_arlen``         out  8     CLK    440     216.0    117.2    232.9   41.0
 ``axi_arprot``        out  3     none   440     -        -        -       -      3 tied to 0
-``axi_arready``       in   1     CLK    400     453.1    242.9    35.8    36.3
-``axi_arsize``        out  3     CLK    440     188.8    123.3    260.1   41.0
-``axi_arvalid``       out  1     CLK    440     219.6    134.9    229.3   55.3
-``axi_awaddr``        out  40    CLK    440     276.1    149.2    172.8   47.5
+``axi_arready``       in   1     CLK    400     433.8    258.8    55.1    33.9
+``axi_arsize``        out  3     CLK    440     204.1    112.9    244.8   40.7
+``axi_arvalid``       out  1     CLK    440     234.4    123.7    214.5   54.2
+``axi_awaddr``        out  40    CLK    440     255.9    140.2    193.0   37.5
 ``axi_awburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
 ``axi_awcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
-``axi_awid``          out  6     CLK    440     197.4    111.0    251.5   47.6
-``axi_awlen``         out  8     CLK    440     203.8    120.3    245.1   49.8
+``axi_awid``          out  6     CLK    440     210.9    119.6    238.0   38.9
+``axi_awlen``         out  8     CLK    440     222.1    128.1    226.8   36.7
 ``axi_awprot``        out  3     none   440     -        -        -       -      3 tied to 0
-``axi_awready``       in   1     CLK    400     437.5    240.7    51.4    40.3
-``axi_awsize``        out  3     CLK    440     201.4    116.6    247.5   47.4
-``axi_awvalid``       out  1     CLK    440     250.8    135.4    198.1   67.5
-``axi_bid``           in   6     CLK    400     384.2    196.8    104.7   51.1   5 not read
-``axi_bready``        out  1     CLK    440     249.0    151.9    199.9   70.7
-``axi_bresp``         in   2     CLK    400     384.5    196.8    104.4   49.9   1 not read
-``axi_bvalid``        in   1     CLK    400     425.3    218.1    63.6    49.3
-``axi_rdata``         in   128   CLK    400     457.1    229.3    31.8    22.4
-``axi_rid``           in   6     CLK    400     438.8    212.9    50.1    32.6
-``axi_rlast``         in   1     CLK    400     414.4    202.7    74.5    52.3
-``axi_rready``        out  1     CLK    440     304.4    175.6    144.5   92.4
-``axi_rresp``         in   2     CLK    400     385.9    192.6    103.0   38.0   1 not read
-``axi_rvalid``        in   1     CLK    400     462.7    254.7    26.2    35.1
-``axi_wdata``         out  128   CLK    440     229.9    125.5    219.0   44.7
-``axi_wlast``         out  1     CLK    440     205.7    113.3    243.2   57.7
-``axi_wready``        in   1     CLK    400     462.0    255.4    26.9    36.8
-``axi_wstrb``         out  16    CLK    440     197.6    111.9    251.3   45.3
-``axi_wvalid``        out  1     CLK    440     242.2    130.6    206.7   62.3
-``comp_data``         in   160   DIV4   1800    385.6    223.1    1370.0  16.5
-``comp_fb``           in   3     DIV4   1800    372.9    221.1    1382.7  28.2
-``comp_plane``        in   1     DIV4   1800    380.8    223.5    1374.8  36.4
-``comp_ready``        out  1     DIV4   1800    709.1    403.2    1046.5  120.5
-``comp_sof``          in   1     DIV4   1800    380.6    226.4    1375.0  31.1
-``comp_valid``        in   1     DIV4   1800    1013.1   530.9    742.5   57.0
-``div_phase``         out  2     CLK    440     296.4    197.5    152.5   97.5
-``div_sync``          in   1     CLK    400     481.2    235.5    7.7     46.3
-``fetch_req_fb``      in   3     DIV2   700     820.7    432.3    257.1   90.2
-``fetch_req_height``  in   5     DIV2   700     443.0    244.8    634.8   50.6
-``fetch_req_plane``   in   1     DIV2   700     695.0    419.5    382.8   62.8
-``fetch_req_ready``   out  1     DIV2   800     501.8    265.8    476.0   162.2
-``fetch_req_tag``     in   8     DIV2   700     443.0    242.8    634.8   48.0
-``fetch_req_valid``   in   1     DIV2   700     766.5    402.7    311.3   84.9
-``fetch_req_width``   in   5     DIV2   700     426.8    246.9    651.0   49.5
-``fetch_req_x``       in   14    DIV2   700     462.8    254.9    615.0   59.4
-``fetch_req_y``       in   14    DIV2   700     670.5    392.9    407.3   57.1
-``fetch_rsp_data``    out  256   DIV2   800     318.0    174.2    659.8   56.2   96 tied to 0
-``fetch_rsp_error``   out  1     DIV2   800     316.2    175.4    661.6   82.0
-``fetch_rsp_last``    out  1     DIV2   800     318.2    175.9    659.6   82.2
-``fetch_rsp_ready``   in   1     DIV2   700     929.5    469.8    148.3   45.9
-``fetch_rsp_tag``     out  8     DIV2   800     301.6    168.7    676.2   65.1
-``fetch_rsp_valid``   out  1     DIV2   800     298.5    168.4    679.3   76.0
-``hrst_n``            in   1     HCLK   1250    630.4    367.5    619.6   96.3
+``axi_awready``       in   1     CLK    400     410.3    239.2    78.6    30.3
+``axi_awsize``        out  3     CLK    440     204.2    118.2    244.7   37.2
+``axi_awvalid``       out  1     CLK    440     255.5    137.7    193.4   58.8
+``axi_bid``           in   6     CLK    400     335.6    177.7    153.3   31.4   5 not read
+``axi_bready``        out  1     CLK    440     261.0    137.4    187.9   65.8
+``axi_bresp``         in   2     CLK    400     341.2    180.7    147.7   33.9   1 not read
+``axi_bvalid``        in   1     CLK    400     377.3    202.0    111.6   31.5
+``axi_rdata``         in   128   CLK    400     421.7    223.0    67.2    26.5
+``axi_rid``           in   6     CLK    400     319.8    172.9    169.1   17.1
+``axi_rlast``         in   1     CLK    400     281.2    158.1    207.7   17.2
+``axi_rready``        out  1     CLK    440     351.2    175.9    97.7    100.8
+``axi_rresp``         in   2     CLK    400     360.5    194.9    128.4   44.5   1 not read
+``axi_rvalid``        in   1     CLK    400     436.1    251.6    52.8    23.0
+``axi_wdata``         out  128   CLK    440     253.4    141.2    195.5   35.7
+``axi_wlast``         out  1     CLK    440     206.2    119.1    242.7   44.5
+``axi_wready``        in   1     CLK    400     421.8    243.9    67.1    28.5
+``axi_wstrb``         out  16    CLK    440     254.3    141.1    194.6   35.5
+``axi_wvalid``        out  1     CLK    440     255.7    136.4    193.2   54.3
+``comp_data``         in   160   DIV4   1800    367.2    218.6    1388.4  15.7
+``comp_fb``           in   3     DIV4   1800    353.6    212.9    1402.0  29.2
+``comp_plane``        in   1     DIV4   1800    347.4    209.6    1408.2  28.6
+``comp_ready``        out  1     DIV4   1800    744.0    417.4    1011.6  105.7
+``comp_sof``          in   1     DIV4   1800    363.8    217.6    1391.8  30.8
+``comp_valid``        in   1     DIV4   1800    845.7    447.3    909.9   31.5
+``div_phase``         out  2     CLK    440     294.0    187.3    154.9   82.7
+``div_sync``          in   1     CLK    400     366.1    208.4    122.8   29.6
+``fetch_req_fb``      in   3     DIV2   700     797.0    441.1    280.8   56.3
+``fetch_req_height``  in   5     DIV2   700     432.6    232.7    645.2   29.1
+``fetch_req_plane``   in   1     DIV2   700     701.8    416.9    376.0   66.4
+``fetch_req_ready``   out  1     DIV2   800     507.8    267.7    470.0   160.8
+``fetch_req_tag``     in   8     DIV2   700     524.6    273.6    553.2   44.9
+``fetch_req_valid``   in   1     DIV2   700     840.5    442.7    237.3   79.3
+``fetch_req_width``   in   5     DIV2   700     577.8    296.7    500.0   59.6
+``fetch_req_x``       in   14    DIV2   700     436.9    248.1    640.9   49.0
+``fetch_req_y``       in   14    DIV2   700     712.3    404.8    365.5   51.9
+``fetch_rsp_data``    out  256   DIV2   800     336.2    176.3    641.6   49.5   96 tied to 0
+``fetch_rsp_error``   out  1     DIV2   800     299.7    162.0    678.1   68.7
+``fetch_rsp_last``    out  1     DIV2   800     315.3    168.5    662.5   74.1
+``fetch_rsp_ready``   in   1     DIV2   700     861.1    474.9    216.7   26.8
+``fetch_rsp_tag``     out  8     DIV2   800     296.7    161.8    681.1   57.8
+``fetch_rsp_valid``   out  1     DIV2   800     364.5    198.2    613.3   98.9
+``hrst_n``            in   1     HCLK   1250    727.6    408.7    522.4   107.0
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
 
 In the shift mode every data pin takes the tester's budget of 2000 ps on
-``SCLK``. ``scan_in`` used 551.9 ps and ``scan_out`` 482.2 ps at the slow
-corner, and every data pin kept at least 6,986 ps of setup and 9.5 ps of hold
-margin. ``scan_en`` and ``scan_mode`` are held at 1 there, and
+``SCLK``. ``scan_in`` used 570.2 ps and ``scan_out`` 426.4 ps at the slow
+corner, and every data pin kept at least 7,114.7 ps of setup and 17.2 ps of
+hold margin. ``scan_en`` and ``scan_mode`` are held at 1 there, and
 ``hrst_n`` reaches only logic that ``scan_mode`` holds, so none of them is
 timed in that mode. ``rst_n`` is bounded as in the functional mode.
 
+The tightest ports are ``axi_rvalid``, with 52.8 ps of setup slack at SS,
+``axi_arready`` (55.1 ps) and ``axi_wready`` (67.1 ps). Hold is tightest on
+``comp_data``, with 15.7 ps at FF.
+
 The sign-off command times the layout with OpenROAD, whose figures differ
-from the router's timer. This comparison was not repeated on run
-``signoff-03``. On the views of run ``route-07``, a spot check of ten ports in
-the functional mode at the slow corner read this setup slack:
+from the router's timer. The table compares the same path in both, at the
+slow corner in the functional mode: the sheet's worst bit of each port, and
+the worst path that the sign-off timing of run ``signoff-04`` gives at that
+bit's register, which starts or ends at the same port. Ports whose worst
+register differs between the two timers are left out of the table.
 
-=====================  ===========  ==========
-Port                   Sheet        OpenROAD
-=====================  ===========  ==========
-``axi_awvalid``        194.9 ps     215.2 ps
-``axi_rdata[0]``       56.6 ps      53.7 ps
-``axi_rvalid``         36.7 ps      29.3 ps
-``div_sync``           40.7 ps      32.6 ps
-``div_phase[0]``       139.7 ps     178.6 ps
-``fetch_req_valid``    318.6 ps     343.0 ps
-``fetch_rsp_ready``    260.4 ps     289.9 ps
-``comp_valid``         895.5 ps     918.6 ps
-``ahb_hsel``           616.1 ps     619.7 ps
-``hrst_n``             605.9 ps     621.0 ps
-=====================  ===========  ==========
+=====================  ====================================  ===========  ==========
+Port                   Register                              Sheet        OpenROAD
+=====================  ====================================  ===========  ==========
+``axi_awvalid``        ``u_axi.u_aw.out_valid_q``            193.4 ps     221.1 ps
+``axi_rready``         ``u_axi.ready_q``                     97.7 ps      118.2 ps
+``div_phase[1]``       ``u_clk.div_phase_q[1]``              154.9 ps     192.5 ps
+``axi_wready``         ``u_axi.u_w.out_q[23]``               67.1 ps      72.6 ps
+``div_sync``           ``u_clk.phase_q[1]``                  122.8 ps     131.0 ps
+``fetch_req_valid``    ``u_fetch.idle_q``                    237.3 ps     263.3 ps
+``fetch_rsp_ready``    ``u_align.skid_q[116]``               216.7 ps     245.8 ps
+``ahb_hsel``           ``u_ahb.write_q``                     558.7 ps     578.4 ps
+``hrst_n``             ``u_cfgx.error_q``                    522.4 ps     540.8 ps
+=====================  ====================================  ===========  ==========
 
-On run ``signoff-03`` the tightest port of the sheet is ``div_sync``, with
-7.7 ps of setup slack, followed by ``axi_rvalid`` (26.2 ps) and
-``axi_wready`` (26.9 ps). On run ``route-07`` OpenROAD read ``div_sync``
-8.1 ps tighter than the sheet, so its margin in OpenROAD may be gone. That
-has not been measured on run ``signoff-03``.
+OpenROAD reads 5.5 to 37.6 ps more slack on each of these paths, so the
+sheet errs on the safe side there. The tightest setup path of the whole
+sign-off timing starts at ``axi_rvalid``, with 58.1 ps into
+``u_axi.r_data_q[9]``, while the sheet's worst bit of that port ends at
+``u_axi.r_data_q[63]`` with 52.8 ps.
 
 Crossings and clock skew
 ------------------------
