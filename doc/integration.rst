@@ -209,21 +209,37 @@ The block's drop is computed with feed points that stand for your bumps:
 * the first ``VDD`` bump of the south row 12.5 um from the west end of the
   core.
 
-Each bump feeds every strap of its net that it covers, along the bump's
-whole height, at points 2 um apart. The placement report lists these points
-for the current outline in ``build/place/feed_points.toml``. You must feed
+A bump feeds every strap of its net whose centre line lies under the pad, at
+seven points 2 um apart and centred on the bump. On this outline that gives
+23 ``VDD`` and 22 ``VSS`` bumps, with 476 and 448 feed points. You must feed
 the straps at these points or more densely, because the block's drop holds
 only for that supply.
+
+The feed points are generated. ``scripts/feed_points.py`` derives them from
+the core and the M9 straps of the placed DEF and writes them into a marked
+block of the sign-off configuration as ``power.sources``, each point as
+layer, x and y in um from the die origin. ``make feed-points`` rewrites the
+block, and ``make check-feed-points``, which CI runs, fails when the block no
+longer matches the layout. The bump pitch, pad size and point spacing are
+``bump_pitch``, ``bump_size`` and ``feed_step`` in ``flow/settings.tcl``,
+and the rows and offsets above are fixed in the script. To try your own
+bumps, run the script with ``--write`` and ``--settings`` pointing at a copy
+of the settings with your values, then run the power and drop checks of the
+sign-off command again (``signoff run signoff/rfc.toml --only power,ir``).
+Leave ``flow/settings.tcl`` itself as it is, because ``make`` rebuilds the
+layout from the floorplan when that file changes. The drop figures below
+hold for the bumps above only.
 
 Static drop is limited to 3% of the supply on each rail, which is 21 mV at
 0.70 V. That limit is the block's share, counted from the bump to the
 farthest cell. The drop from your supply to the bumps adds to it, so your own
 budget must leave the block its 3%. The sign-off drop check of run
-``signoff-03`` gave 2.70% on ``VDD`` (18.9 mV) and 2.22% on ``VSS`` (15.6 mV) at the workload's power of 128.8 mW at the
-typical corner, of which about 99 mW is in the macros. The worst points lie
-at the return buffer's four register files near the south edge, at
-x = 390 to 435 um, which draw 8.2 mW each. The macros' power comes from their
-typical-only views, so these figures are estimates.
+``signoff-04`` gave 2.71% on ``VDD`` (19.0 mV) and 2.52% on ``VSS``
+(17.6 mV), at the workload's power of 128.7 mW at the typical corner, of
+which 99.1 mW is in the macros. The worst points lie at the return buffer's
+four register files on the south edge of the core, at x = 399 to 449 um,
+which draw 8.2 mW each. These figures rest on the macros' typical-only views
+and are estimates (see Estimates).
 
 Clocks
 ------
@@ -239,22 +255,23 @@ Pin               Period        Use
 Port budgets count from the mean clock arrival at the block's registers, so
 your registers that talk to the block must be clocked at that insertion
 delay. The table gives it from the ``clk`` and ``hclk`` pins on run
-``signoff-03``.
+``signoff-04``. The mean counts the macro clock pins with the registers.
 
 =========  ==============  ==============  ==============  ==============
 Clock      Mean SS         Range SS        Mean FF         Range FF
 =========  ==============  ==============  ==============  ==============
-``CLK``    334.9 ps        319.4-361.0     221.4 ps        210.8-238.5
-``DIV2``   349.0 ps        328.5-356.2     233.5 ps        219.9-241.7
-``DIV4``   333.8 ps        327.8-336.2     222.6 ps        219.0-224.7
-``HCLK``   176.1 ps        175.0-177.3     119.0 ps        118.1-120.9
+``CLK``    315.2 ps        303.1-332.9     206.8 ps        199.6-219.7
+``DIV2``   333.2 ps        318.6-341.8     218.1 ps        209.8-223.3
+``DIV4``   293.3 ps        288.2-304.3     190.4 ps        187.3-200.0
+``HCLK``   182.3 ps        181.7-183.0     126.4 ps        125.7-127.2
 =========  ==============  ==============  ==============  ==============
 
 The specification limits the insertion delay to 350 ps for ``CLK`` and 420 ps
-for ``DIV2`` and ``DIV4``. On run ``signoff-03`` the latest ``CLK`` pin at
-the slow corner is at 361.0 ps (a register of the issue lane), so the clock
-report marks ``CLK`` as a miss there. Every other insertion and skew limit
-is met at both corners.
+for ``DIV2`` and ``DIV4``, and the skew to 80 ps. On run ``signoff-04`` every
+insertion and skew limit is met at both corners. The latest ``CLK`` pin at
+the slow corner is at 332.9 ps (``u_rbuf.hold_data_q[141]``), 17.1 ps inside
+the limit, and the largest skew within a clock is 29.8 ps (``CLK``, slow
+corner). The clock chapter gives the tree and why that margin can move.
 
 Dividers
 ~~~~~~~~
@@ -263,7 +280,8 @@ Your own ``DIV2`` and ``DIV4`` must rise on the same root edges as the
 block's. Drive ``div_sync`` from the pulse that restarts your dividers, so
 that both restart on the root edge that follows the one that samples it, as
 the interface chapter states under Clocks and phases. The pulse is a ``CLK``
-input with a budget of 400 ps. You may pulse it while ``rst_n`` is low, and a
+input with a budget of 400 ps, and on run ``handoff-02`` it kept 122.8 ps of
+setup (SS) and 29.6 ps of hold (FF) margin. You may pulse it while ``rst_n`` is low, and a
 pulse there never sets ``ERROR.SYNC``. A pulse outside reset that disagrees
 with the running phase realigns the block, sets ``ERROR.SYNC`` and leaves
 data in flight on ``DIV2`` and ``DIV4`` undefined until the next ``rst_n``.
@@ -352,10 +370,17 @@ Pin         Minimum length  Timing
 
 ``rst_n`` is shared with the fabric endpoint, so outstanding AXI transactions
 end with it. After it rises the header cache clears itself for 256 ``CLK``
-cycles, and ``comp_ready`` and ``fetch_req_ready`` stay low until then. While
-``rst_n`` is low, every AHB access gets an ERROR response. In scan mode the
-block holds every internal reset inactive, and in functional mode you must
-hold ``scan_mode`` and ``scan_en`` at 0.
+cycles, and ``comp_ready`` and ``fetch_req_ready`` stay low until then. An
+``hrst_n`` alone leaves the registers and the ``CLK`` logic as they are. In
+scan mode the block holds every internal reset inactive, and in functional
+mode you must hold ``scan_mode`` and ``scan_en`` at 0.
+
+While ``rst_n`` is low, an AHB transfer gets an ERROR response. The reset
+state reaches ``HCLK`` through a synchronizer, so the edges of that window
+are not exact. The interface chapter gives, under Resets, how long after
+``rst_n`` falls a transfer can still end OKAY and how long after it rises a
+transfer can still end with ERROR. Your software must wait that long after
+``rst_n`` rises before its first register access.
 
 Port timing
 -----------
@@ -512,28 +537,27 @@ writes ``build/reports/crossing_report.rpt``. It reads the layout as it
 stands and never rebuilds it, so you can point it at another layout with
 ``REPORT_LAYOUT``. The target fails when a group misses its slack or skew
 limit, when an exception has no written reason, or when the layout has no
-clock tree. ``crossing_report.rpt`` in the hand-off folder comes from the
-same script. The figures below were taken with ``make crossing-report`` on
-the layout of run ``signoff-03``, rebuilt from the same scripts, and it met
-every limit at both corners.
+clock tree. ``crossing_report.rpt`` in the hand-off folder is a copy of it.
+The figures below come from the report that ``make signoff`` wrote for run
+``signoff-04``, which met every limit at both corners.
 
 =============  ============  =========  ========  =========  ========  =========
 Group          Timing        Endpoints  Setup SS  Hold SS    Setup FF  Hold FF
 =============  ============  =========  ========  =========  ========  =========
-``CLK>DIV2``   one period    2,114      259.3 ps  60.7 ps    475.2 ps  14.6 ps
-``DIV2>CLK``   one period    1,135      66.0 ps   66.6 ps    431.8 ps  24.4 ps
-``CLK>DIV4``   one period    78         364.2 ps  134.6 ps   588.1 ps  51.3 ps
-``DIV4>CLK``   one period    1,205      143.0 ps  63.9 ps    464.8 ps  22.5 ps
-``HCLK>CLK``   888 ps bound  698        105.9 ps  not timed  484.7 ps  not timed
-``CLK>HCLK``   888 ps bound  36         481.7 ps  not timed  687.5 ps  not timed
+``CLK>DIV2``   one period    2,114      259.4 ps  81.1 ps    474.5 ps  24.8 ps
+``DIV2>CLK``   one period    1,135      116.5 ps  85.4 ps    453.3 ps  27.3 ps
+``CLK>DIV4``   one period    78         431.4 ps  66.0 ps    618.9 ps  24.8 ps
+``DIV4>CLK``   one period    1,205      67.7 ps   131.1 ps   451.1 ps  46.9 ps
+``HCLK>CLK``   888 ps bound  698        147.2 ps  not timed  493.4 ps  not timed
+``CLK>HCLK``   888 ps bound  36         422.9 ps  not timed  670.5 ps  not timed
 =============  ============  =========  ========  =========  ========  =========
 
 Setup and hold are the worst slack over the group's endpoints, and no
-endpoint of any group fails. The tightest crossing is ``DIV2>CLK`` at the
-slow corner, from a lane's ``lane_done`` to the room counter of its job
-queue in the fetch issue. Hold is tightest at the fast corner, with 14.6 ps
-on ``CLK>DIV2`` from the return buffer's hold register to a lane's data
-buffer.
+endpoint of any group fails. The tightest crossing is ``DIV4>CLK`` at the
+slow corner, from the compressor packer's ``region_beats_q`` to the
+payload buffer's ``accept_region_q``. Hold is tightest at the fast corner, with
+24.8 ps on ``CLK>DIV2`` and on ``CLK>DIV4``, in both cases from a
+configuration register to the unit that reads it.
 
 Skew at the crossing registers is taken from the clock latency at each
 register's clock pin, midway between its early and late arrival so that the
@@ -545,25 +569,26 @@ corners. The pair columns give capture less launch latency along the worst
 setup and hold path of each endpoint, so a positive figure means that the
 capturing clock arrives later.
 
-=============  ======  =======  ========  ================  ========  ================
-Group          Launch  Capture  Skew SS   Pairs SS          Skew FF   Pairs FF
-=============  ======  =======  ========  ================  ========  ================
-``CLK>DIV2``   591     2,114    32.1 ps   -26.0 to 15.4 ps  19.7 ps   -17.7 to 12.0 ps
-``DIV2>CLK``   95      1,107    31.7 ps   -23.9 to 14.2 ps  19.7 ps   -18.2 to 8.9 ps
-``CLK>DIV4``   275     78       11.9 ps   -11.3 to 6.2 ps   6.3 ps    -5.6 to 5.6 ps
-``DIV4>CLK``   371     1,061    14.4 ps   -13.0 to 14.3 ps  12.8 ps   -11.2 to 8.4 ps
-=============  ======  =======  ========  ================  ========  ================
+=============  ======  =======  ========  =================  ========  =================
+Group          Launch  Capture  Skew SS   Pairs SS           Skew FF   Pairs FF
+=============  ======  =======  ========  =================  ========  =================
+``CLK>DIV2``   591     2,114    26.2 ps   -3.7 to 18.4 ps    15.7 ps   -3.2 to 12.8 ps
+``DIV2>CLK``   95      1,107    30.0 ps   -22.6 to 6.4 ps    21.5 ps   -19.8 to 5.6 ps
+``CLK>DIV4``   275     78       31.6 ps   -26.6 to -12.4 ps  22.3 ps   -19.4 to -8.4 ps
+``DIV4>CLK``   371     1,061    30.8 ps   5.8 to 28.5 ps     21.2 ps   1.8 to 20.6 ps
+=============  ======  =======  ========  =================  ========  =================
 
-The skew between ``CLK`` and ``DIV2`` is therefore at most 32.1 ps, and
-between ``CLK`` and ``DIV4`` at most 14.4 ps, both at the slow corner. The
-clock report gives the same skew figures, and skew inside each clock is at
-most 41.6 ps (``CLK``, slow corner).
+The skew between ``CLK`` and ``DIV2`` is therefore at most 30.0 ps, and
+between ``CLK`` and ``DIV4`` at most 31.6 ps, both at the slow corner. The
+clock report gives the same skew figures.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-The functional constraints hold no multicycle path. These are all of their
-exceptions, each with the reason written above it in the SDC:
+The functional constraints hold no multicycle path, and the crossing report
+of run ``signoff-04`` confirms that every path between ``CLK``, ``DIV2`` and
+``DIV4`` is timed in one ``CLK`` period. These are all of their exceptions,
+each with the reason written above it in the SDC:
 
 ==================================  ================  =========  ==============================
 Paths                               Setup             Hold       Reason
@@ -591,24 +616,59 @@ whose clock gates still drive every register directly, it stops with "the
 clocks have no tree". It then changes the functional constraints to bound
 ``HCLK>CLK`` at 300 ps, to drop the reason above the ``rst_n`` exceptions,
 to make the ``DIV2`` gate six times slower and to source a file with a
-multicycle path. On the layout of run ``signoff-03`` the report then gives
-nine misses, among them ``HCLK>CLK`` at -482.1 ps, both ``rst_n`` exceptions
-without a reason, the multicycle path that the SDC text does not show, and
-``CLK>DIV2`` skew of 152.0 ps.
+multicycle path. The target is not part of ``make signoff`` and was not run
+on the layout of run ``signoff-04``. On the layout of run ``signoff-03`` the
+report then gave nine misses, among them ``HCLK>CLK`` at -482.1 ps, both
+``rst_n`` exceptions without a reason, the multicycle path that the SDC text
+does not show, and ``CLK>DIV2`` skew of 152.0 ps.
+
+Estimates
+---------
+
+The SRAM macros have a typical timing view and power model only. These
+figures rest on them and are estimates:
+
+* Every slack and clock latency on a path through a macro, at both corners.
+  On run ``signoff-04`` this includes the earliest ``CLK`` pin at the slow
+  corner (a header cache data macro), the latest ``CLK`` pin at the fast
+  corner (a return buffer register file) and, at the fast corner, the worst
+  ``CLK>DIV2`` setup path (from a return buffer register file), the worst
+  ``DIV2>CLK`` hold path (into one) and the worst ``DIV4>CLK`` hold path
+  (into a payload buffer macro). The sign-off slack check notes the same.
+* The macro power of Supply, 99.1 of the 128.7 mW, which is what the
+  macros' Liberty gives plus the specification's 2 mW for each macro.
+* The static drop of Supply, which takes that power.
+
+The port sheet and the views do not depend on a macro view, because every
+port path starts or ends at a register.
 
 Known limits
 ------------
 
-* The clock report of run ``signoff-03`` misses the 350 ps insertion limit
-  of ``CLK`` at the slow corner, by 11.0 ps at its latest pin.
-* The router of run ``signoff-03`` ended with no violations. Its sign-off
-  verdict is not covered on this page.
-* The SRAM macros have a typical timing view only, so every figure that
-  involves a macro is an estimate.
+* The read-back of run ``handoff-02`` fails on seven checks (see Reading the
+  views back). Six err on the safe side, and ``axi_rready`` hold at SS reads
+  25.1 ps more slack through the view than flat timing. The cause of the
+  ``axi_wdata[117]`` and ``axi_wstrb[10]`` hold figures has not been traced.
+* The sign-off command gave SIGNOFF PASS on run ``signoff-04``, and the
+  project's own checks of ``make signoff`` passed. The read-back of the
+  views is not part of that run and fails (see above).
+* The ``CLK`` insertion at the slow corner is 17.1 ps inside its limit. The
+  clock chapter gives why it can move between runs of the same scripts.
+* The figures of Estimates rest on typical-only macro views.
 * The slow and the fast SPEF hold the same parasitics.
 * The kit has no layout for the SRAM macros, so ``rfc.gds`` holds them as
-  empty cells. The GDS is copied from the flow and not checked here. DRC,
-  LVS and the drop of the routed layout are not part of ``make handoff`` and
-  are not reported on this page for run ``signoff-03``.
-* The multicycle paths for the views were tried on two fetch ports of a
-  wrapper of the ``route-07`` views only, not at a top.
+  empty cells. ``make handoff-readback`` checks the GDS outline and its pin
+  labels against the abstract, and nothing more of its geometry. On run
+  ``signoff-04`` the sign-off DRC and LVS passed, with the macros taken as
+  their LEF pins. DRC ran the kit's deck on 114 of the die's 570 windows and
+  did not judge 70,399 markers in 17 rules that stock blocks break too. LVS
+  traced the metal and vias to the cells' pins and extracted no device,
+  because the kit has no LVS deck.
+* The outline changed with run ``signoff-04``, so the views of earlier runs
+  do not fit it.
+* The read-back top connects no supply and routes to 24 of the 1,064 signal
+  pins. The shift mode has no Liberty view, so only the functional mode was
+  read back.
+* The multicycle paths for the views were tried in the read-back wrapper on
+  the root clock, and with a ``DIV2`` clock of your own only on a wrapper of
+  the ``route-07`` views, never at a top.
