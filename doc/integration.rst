@@ -28,7 +28,8 @@ Hand-off views
 views below into ``build/handoff``. Set ``HANDOFF_LAYOUT`` to another folder
 that holds ``rfc_final.odb``, ``.def``, ``.spef``, ``.gds`` and the clock and
 crossing reports to take the views from there, as run ``handoff-02`` did with
-``HANDOFF_LAYOUT=build/layout``. The run time of the target was not recorded.
+``HANDOFF_LAYOUT=build/layout``. There the target took about 100 s, judged
+from the times of the files that it wrote.
 
 ========================  ====================================================
 File                      Contents
@@ -178,7 +179,7 @@ Ports                                        Edge   From (um)     To (um)
 ===========================================  =====  ============  =============
 
 The scan ports stand beside the ends of their chains, so they are spread
-along the whole south edge. The outline and every pin position differ from
+along the whole south edge. The outline and the pin positions differ from
 those of run ``signoff-03`` (556.794 x 96.390 um), so a top that placed the
 earlier abstract must be placed and routed again.
 
@@ -639,8 +640,9 @@ figures rest on them and are estimates:
   macros' Liberty gives plus the specification's 2 mW for each macro.
 * The static drop of Supply, which takes that power.
 
-The port sheet and the views do not depend on a macro view, because every
-port path starts or ends at a register.
+The port sheet depends on a macro view only through the mean clock arrival,
+which counts the macro clock pins, because every port path starts or ends at
+a register.
 
 Known limits
 ------------
