@@ -260,10 +260,12 @@ net's bumps 50 um apart, in two rows 25 um above and below the strip's middle.
 VDD and VSS alternate every 25 um along a row, and the rows are offset by
 25 um, so that each net forms a checkerboard. A bump feeds every strap of its
 net under it, over the bump's whole height, so the feed points of each strap
-stand 2 um apart along the 16 um of the bump. The placement report writes
-them in ``build/place/feed_points.toml`` (M9, x, y), in the form that the
-sign-off configuration takes as ``power.sources``, once the outline is
-frozen.
+stand 2 um apart along the 16 um of the bump. ``make feed-points`` runs
+``scripts/feed_points.py``, which reads the straps from the placed DEF and
+writes the points (M9, x, y) into a marked block of ``signoff/rfc.toml`` as
+``power.sources``. ``make check-feed-points``, part of CI, fails when that
+block no longer matches the layout. On the 6:1 outline there are 23 VDD and
+22 VSS bumps, with 476 and 448 feed points.
 
 The sign-off drop check, at the workload's power and the typical corner,
 gave these figures. Each bump was one point on one strap in the first grid.
@@ -276,7 +278,9 @@ Grid                               VDD            VSS
 2.0 um every 6.25 um, pad points   2.70%          2.22%
 =================================  =============  =============
 
-The first row is run ``signoff-02``, the others run ``pdn-06``.
+The first row is run ``signoff-02``, the others run ``pdn-06``, all on the
+earlier outline. On the 6:1 outline run ``signoff-04`` gave 2.71% on VDD
+(19.0 mV) and 2.52% on VSS (17.6 mV).
 
 The placement report's own estimate is far lower, because it takes a toggle
 rate of 0.1, 2 mW for each macro and the cells at the report's own estimate
