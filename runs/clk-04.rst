@@ -7,11 +7,12 @@ the layout before the grid change of ``pdn-06`` had 338.5 ps. Both layouts
 were built again from their scripts (commits b3b6a58 and 1a50b46, the same
 netlist) and gave the same clock reports to 0.1 ps. The path of that register
 was then traced stage by stage with ``scripts/clock_trace.tcl`` on the final
-database and its SPEF, one corner a session::
+database and its SPEF, one corner a session, in the router (the command line
+of ``PNR_RUN`` in ``tools/pnr.mk``)::
 
     TRACE_DB=build/final/rfc_final.odb TRACE_SPEF=build/final/rfc_final.spef TRACE_CORNER=slow \
       TRACE_PIN='u_issue.g_lane[0].u_lane.queue_q[93]$_DFFE_PP_/CLK' TRACE_OUT=trace.rpt \
-      laypnr -no_init -no_splash -exit scripts/clock_trace.tcl
+      <router> scripts/clock_trace.tcl
 
 Trace
 -----
