@@ -69,6 +69,17 @@ power views and are estimates. The block is flat, so the sign-off timing is
 the flat timing of the whole design, and no separate flat-timing run is
 needed.
 
+## Release 1.0
+
+Release 1.0 is commit 249e0bf. A clean clone of it rebuilt synthesis and the
+layout to GDS, ran the sign-off command with its release bars
+(`signoff run signoff/rfc.toml --release`), every own check,
+`make handoff` and `make handoff-readback` (record `runs/release-1.0.rst`).
+The verdict was `SIGNOFF PASS rfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (its record check passed 21 of 21 items against `runs/signoff.csv`), and every own check passed. The layout
+and the views equal those of run `signoff-04` and `handoff-02`, so the
+figures above hold for the release. The hand-off read-back stays a listed
+miss (below).
+
 ## Open items
 
 Nothing stands in `signoff/pending`. These weaknesses remain:
