@@ -331,6 +331,7 @@ module rfc #(
   rfc_comp u_comp (
     .clk                (clk_div4),
     .rst                (rst_div4),
+    .scan_en            (scan_en),
     .comp_valid         (comp_valid),
     .comp_ready         (comp_ready),
     .comp_data          (comp_data),
@@ -359,6 +360,7 @@ module rfc #(
   rfc_pbuf u_pbuf (
     .clk                    (clk_main),
     .rst                    (rst_clk),
+    .scan_en                (scan_en),
     .phase                  (phase),
     .cfg_comp_en            (cfg_comp_en),
     .init_busy              (init_busy),
@@ -400,6 +402,7 @@ module rfc #(
   rfc_hdr_cache u_hc (
     .clk             (clk_main),
     .rst             (rst_clk),
+    .scan_en         (scan_en),
     .lk_valid        (lk_valid),
     .lk_ready        (lk_ready),
     .lk_addr         (lk_addr),
@@ -446,6 +449,7 @@ module rfc #(
   ) u_fetch (
     .clk              (clk_div2),
     .rst              (rst_div2),
+    .scan_en          (scan_en),
     .cfg_fetch_en     (cfg_fetch_en),
     .init_busy        (init_busy),
     .cfg_width        (cfg_width),
@@ -501,6 +505,7 @@ module rfc #(
   ) u_issue (
     .clk          (clk_main),
     .rst          (rst_clk),
+    .scan_en      (scan_en),
     .phase        (phase),
     .cfg_pay_base (cfg_pay_base),
     .rd_valid     (rd_valid),
@@ -554,6 +559,7 @@ module rfc #(
   rfc_axi u_axi (
     .clk         (clk_main),
     .rst         (rst_clk),
+    .scan_en     (scan_en),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
     .axi_awid    (axi_awid),
@@ -631,6 +637,7 @@ module rfc #(
   ) u_rbuf (
     .clk         (clk_main),
     .rst         (rst_clk),
+    .scan_en     (scan_en),
     .phase       (phase),
     .rb_wr_en    (rb_wr_en),
     .rb_wr_entry (rb_wr_entry),
@@ -649,6 +656,7 @@ module rfc #(
     ) u_lane (
       .clk             (clk_div2),
       .rst             (rst_div2),
+      .scan_en         (scan_en),
       .phase           (phase),
       .job_valid       (job_valid[k]),
       .job_ready       (job_ready[k]),
@@ -679,6 +687,7 @@ module rfc #(
     .LANES (LANES)
   ) u_lstore (
     .clk     (clk_div2),
+    .scan_en (scan_en),
     .wr_en   (ls_wr_en),
     .wr_set  (ls_wr_set),
     .wr_bank (ls_wr_bank),
@@ -696,6 +705,7 @@ module rfc #(
   ) u_align (
     .clk             (clk_div2),
     .rst             (rst_div2),
+    .scan_en         (scan_en),
     .fd_valid        (fd_valid),
     .fd_ready        (fd_ready),
     .fd_set          (fd_set),
@@ -734,6 +744,7 @@ module rfc #(
   rfc_ahb u_ahb (
     .hclk          (hclk_root),
     .rst           (rst_hclk),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -757,6 +768,7 @@ module rfc #(
   rfc_cfg_cross u_cfgx (
     .hclk         (hclk_root),
     .rst_hclk     (rst_hclk),
+    .scan_en      (scan_en),
     .acc_valid    (acc_valid),
     .acc_write    (acc_write),
     .acc_addr     (acc_addr),
@@ -783,6 +795,7 @@ module rfc #(
   rfc_regs u_regs (
     .clk                    (clk_main),
     .rst                    (rst_clk),
+    .scan_en                (scan_en),
     .phase                  (phase),
     .reg_req                (reg_req),
     .reg_write              (reg_write),

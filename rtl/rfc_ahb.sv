@@ -3,6 +3,7 @@
 module rfc_ahb (
   input  logic        hclk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,

@@ -7,6 +7,7 @@ module rfc_align #(
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   input  logic                      fd_valid,
   output logic                      fd_ready,

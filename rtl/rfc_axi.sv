@@ -3,6 +3,7 @@
 module rfc_axi (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   output logic         axi_awvalid,
   input  logic         axi_awready,

@@ -3,6 +3,7 @@
 module rfc_cfg_cross (
   input  logic        hclk,
   input  logic        rst_hclk,
+  input  logic        scan_en,
   input  logic        acc_valid,
   input  logic        acc_write,
   input  logic [11:2] acc_addr,

@@ -3,6 +3,7 @@
 module rfc_comp (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             comp_valid,
   output logic             comp_ready,
   input  logic [159:0]     comp_data,

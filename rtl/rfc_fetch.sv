@@ -7,6 +7,7 @@ module rfc_fetch #(
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   input  logic                      cfg_fetch_en,
   input  logic                      init_busy,

@@ -3,6 +3,7 @@
 module rfc_hdr_cache (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   // Lookups from fetch issue
   input  logic          lk_valid,
@@ -586,21 +587,23 @@ module rfc_hdr_cache (
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     rfc_ram_256x32 u_tag (
-      .clk   (clk),
-      .ce    (tag_ce[w]),
-      .we    (tag_we[w]),
-      .addr  (tag_sram_addr),
-      .wdata (tag_sram_wdata),
-      .rdata (tag_rdata[w])
+      .clk     (clk),
+      .test_en (scan_en),
+      .ce      (tag_ce[w]),
+      .we      (tag_we[w]),
+      .addr    (tag_sram_addr),
+      .wdata   (tag_sram_wdata),
+      .rdata   (tag_rdata[w])
     );
 
     rfc_ram_256x64 u_data (
-      .clk   (clk),
-      .ce    (data_ce[w]),
-      .we    (data_we[w]),
-      .addr  (data_sram_addr),
-      .wdata (action_data),
-      .rdata (data_rdata[w])
+      .clk     (clk),
+      .test_en (scan_en),
+      .ce      (data_ce[w]),
+      .we      (data_we[w]),
+      .addr    (data_sram_addr),
+      .wdata   (action_data),
+      .rdata   (data_rdata[w])
     );
   end
 

@@ -6,6 +6,7 @@ module rfc_issue #(
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
   input  logic [1:0]                phase,
   input  logic [7:0][27:0]          cfg_pay_base,
 

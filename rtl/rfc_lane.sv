@@ -6,6 +6,7 @@ module rfc_lane #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [1:0]   phase,
 
   input  logic         job_valid,

@@ -5,6 +5,7 @@ module rfc_lstore #(
   localparam int BANKS = (LANES > 2) ? LANES : 2
 ) (
   input  logic                      clk,
+  input  logic                      scan_en,
 
   input  logic [LANES-1:0]          wr_en,
   input  logic [LANES-1:0]          wr_set,
@@ -46,12 +47,13 @@ module rfc_lstore #(
 
       // Writes take the port first
       rfc_ram_64x256 u_ram (
-        .clk   (clk),
-        .ce    (write || read),
-        .we    (write),
-        .addr  (write ? wr_row[WRITER] : rd_row[bank]),
-        .wdata (write_data),
-        .rdata (macro_data[set][bank])
+        .clk     (clk),
+        .test_en (scan_en),
+        .ce      (write || read),
+        .we      (write),
+        .addr    (write ? wr_row[WRITER] : rd_row[bank]),
+        .wdata   (write_data),
+        .rdata   (macro_data[set][bank])
       );
     end
   end

@@ -3,6 +3,7 @@
 module rfc_pbuf (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic [1:0]       phase,
   input  logic             cfg_comp_en,
   input  logic             init_busy,
@@ -110,21 +111,23 @@ module rfc_pbuf (
 
   // Keep the beat FIFO in two macros, low half in u_ram_low
   rfc_ram_128x64 u_ram_low (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_write),
-    .addr  (ram_addr),
-    .wdata (ram_wdata[63:0]),
-    .rdata (ram_rdata[63:0])
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_write),
+    .addr    (ram_addr),
+    .wdata   (ram_wdata[63:0]),
+    .rdata   (ram_rdata[63:0])
   );
 
   rfc_ram_128x64 u_ram_high (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_write),
-    .addr  (ram_addr),
-    .wdata (ram_wdata[127:64]),
-    .rdata (ram_rdata[127:64])
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_write),
+    .addr    (ram_addr),
+    .wdata   (ram_wdata[127:64]),
+    .rdata   (ram_rdata[127:64])
   );
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 
 module rfc_ram_64x256 (
   input  logic clk,
+  input  logic test_en,
   input  logic ce,
   input  logic we,
   input  logic [5:0] addr,
@@ -9,8 +10,18 @@ module rfc_ram_64x256 (
   output logic [255:0] rdata
 );
 
-  fakeram7_64x256 u_macro (
+  logic clk_gated;
+
+  // Clock the macro only in cycles that access it
+  rfc_icg u_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (test_en),
+    .gclk    (clk_gated)
+  );
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk_gated),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

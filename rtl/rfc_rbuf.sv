@@ -5,6 +5,7 @@ module rfc_rbuf #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic [1:0]              phase,
 
   input  logic                    rb_wr_en,
@@ -52,14 +53,15 @@ module rfc_rbuf #(
   // Quarter q of an entry in macro q
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
     rfc_rf_128x64 u_rf (
-      .wclk  (clk),
-      .we    (rb_wr_en && rb_wr_half == (quarter >= 2)),
-      .waddr (rb_wr_entry),
-      .wdata (rb_wr_data[64 * (quarter % 2) +: 64]),
-      .rclk  (clk),
-      .re    (read_en),
-      .raddr (read_entry),
-      .rdata (macro_data[64 * quarter +: 64])
+      .wclk    (clk),
+      .we      (rb_wr_en && rb_wr_half == (quarter >= 2)),
+      .waddr   (rb_wr_entry),
+      .wdata   (rb_wr_data[64 * (quarter % 2) +: 64]),
+      .rclk    (clk),
+      .re      (read_en),
+      .raddr   (read_entry),
+      .test_en (scan_en),
+      .rdata   (macro_data[64 * quarter +: 64])
     );
   end
 

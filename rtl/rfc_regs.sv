@@ -3,6 +3,7 @@
 module rfc_regs (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic [1:0]       phase,
   input  logic             reg_req,
   input  logic             reg_write,
