@@ -120,6 +120,12 @@ model:
 	@exit 1
 endif
 
+# Sign-off power by group, from the power check of a sign-off run
+POWER_RUN ?= build/signoff/rfc
+power-split:
+	python3 scripts/power_split.py --instances $(POWER_RUN)/power/instances.tsv \
+	  --activity $(POWER_RUN)/activity/activity.tcl --report $(POWER_RUN)/report.json --limits signoff/rfc.limits.toml
+
 # Supply feed points of the sign-off configuration, generated from the placed DEF
 feed-points: $(PLACED_DEF)
 	python3 scripts/feed_points.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --config $(SIGNOFF_CONFIG) --write
@@ -149,7 +155,7 @@ OWN_CHECKS := check-floorplan check-feed-points scan-shift xcheck clock-report c
 OWN_REPORTS = $(FINAL_DIR)/clock_report.rpt $(FINAL_DIR)/slvt_share.txt $(REPORTS_DIR)/crossing_report.rpt \
   $(REPORTS_DIR)/crossing_slow.rpt $(REPORTS_DIR)/crossing_fast.rpt
 
-.PHONY: own-checks clock-report slvt-share feed-points check-feed-points
+.PHONY: own-checks clock-report slvt-share feed-points check-feed-points power-split
 
 clock-report: $(FINAL_DIR)/clock_report.rpt
 slvt-share: $(FINAL_DIR)/slvt_share.txt

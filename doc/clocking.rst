@@ -237,6 +237,60 @@ is 3.6% in run ``signoff-04``. ``make backend-checks`` and
 fails. ``make own-checks`` deletes the reports and makes them again, so a
 report kept from an earlier call cannot stand for the current layout.
 
+Power and clock gating
+----------------------
+
+Release 1.0 gated no register, and its sign-off power at the workload was
+128.7 mW (run ``power-01``). You get the split below with
+``make power-split`` after a sign-off run. It sums the command's power of
+each instance into its group, and the sums equal the command's own figures.
+
+=================  ==========  ==================================================
+Group              Power       What gating can take from it
+=================  ==========  ==================================================
+Macros             99.1 mW     52.5 mW of internal power on idle clock edges
+Registers          18.0 mW     part of the 17.0 mW of registers that load under
+                               an enable, in groups of 8 bits or more
+Clock network      8.6 mW      the leaf buffers behind the gates, less the
+                               gates' own power
+Combinational      2.9 mW      nothing
+=================  ==========  ==================================================
+
+Of the macros' 99.1 mW, 36.0 mW is the 2 mW that the sign-off configuration
+adds to each macro, which no design change moves. The other 63.1 mW comes
+from the macro views, which charge the same internal power on every clock
+edge whether or not the macro is accessed. In the workload the macros are
+enabled in 5% to 12% of their cycles (the line store banks in 42%), so
+52.5 mW is drawn on edges without an access.
+
+The macro clocks are gated in their wrappers whenever the macro is idle. A
+real memory also draws power at its clock input on an idle edge, and a gate
+in front of it removes that too, for one gate of about 4 uW a macro (the
+root gates' figure in run ``power-01``). The whole
+macro saving of up to 52.5 mW rests on the views' per-edge power, however.
+A memory whose own deselected edge costs a tenth of an access would save
+about a tenth of that figure, so the macro share of the saving is a property
+of these views, not a measured one.
+
+The gated registers stop drawing clock-pin power in cycles without a load.
+How many cycles those are was not measured before the revision, so the
+derivation takes half of their 17.0 mW. The goal is then:
+
+=========================================  ==========
+Term                                       Power
+=========================================  ==========
+Release 1.0, run ``power-01``              128.7 mW
+Macro edges without an access              -52.5 mW
+Half of the enabled registers              -8.5 mW
+Expected                                   67.7 mW
+Allowance for the gates' own power and     +12.3 mW
+lower enable duty than assumed
+Goal on ``power_mw``                       80.0 mW
+=========================================  ==========
+
+The goal stands in the sign-off configuration as a ``[[goal]]`` on
+``power_mw``, so every whole sign-off run judges it.
+
 Known limits
 ------------
 
