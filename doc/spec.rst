@@ -367,5 +367,76 @@ the kit's scan flop has no asynchronous reset. In shift mode ``scan_mode`` and
 ``scan_en`` are 1, only ``SCLK`` runs, and the reset synchronizers are held
 inactive.
 
+Clock gates
+~~~~~~~~~~~
+
 Every domain gates the clock of its wide registers with ``rfc_icg``, whose
-test enable is ``scan_en``.
+test enable is ``scan_en``. A register group is the set of registers in one
+module that load under exactly one condition. Every group of 8 bits or more
+that loads under an enable has a gate of its own, and its registers load
+without a hold term, so synthesis gives them no hold multiplexer. The gate's
+enable is the group's load condition, together with the synchronous reset
+where the group has one. Every register therefore holds the same value in
+every cycle as it would on the free clock, and no latency changes.
+
+These stay on the free clock of their domain:
+
+* groups of fewer than 8 bits, and registers that load in every cycle,
+* the clock unit, the reset synchronizers and the synchronizers of the
+  configuration crossing, with its handshake registers,
+* a group whose load condition depends in the same cycle on a macro's read
+  data or on an input port without a register, each listed in the RTL with
+  its reason.
+
+Each macro wrapper gates its macro's clock on access: ``ce`` on the
+single-port RAMs, and ``we`` and ``re`` on the register file's write and read
+clocks. A macro's read data then stays as it was in cycles without a read, in
+place of the unknown value that the macro's model gives.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate latches its enable while its clock input is low and passes the next
+rising edge. The enable must therefore reach the gate a setup time before the
+edge at the gate, which comes ahead of the edge at the group's registers by
+the gate's own delay and its subtree. At the slow corner that costs an
+enable about 100 ps against a D input launched in the same cycle:
+
+=========  ==========  ===========  ============  ==========  ============
+Clock      Period      Uncertainty  Gate setup    Subtree     Enable path
+=========  ==========  ===========  ============  ==========  ============
+``CLK``    888.9 ps    30 ps        30 ps         80 ps       750 ps
+``DIV2``   1777.8 ps   40 ps        30 ps         80 ps       1,630 ps
+``DIV4``   3555.6 ps   75 ps        30 ps         80 ps       3,370 ps
+``HCLK``   2500 ps     50 ps        30 ps         80 ps       2,340 ps
+=========  ==========  ===========  ============  ==========  ============
+
+The enable path is counted from the clock edge at the launching register to
+the gate's enable pin. Enables are taken from registers or shallow logic
+wherever the load condition allows it.
+
+Gates in the clock trees
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate is a node of its clock's tree below the trunk taps. The flow places
+each gate at the centre of its registers after placement, and a macro's gate
+at the macro's clock pin. The tree builder treats each gate's clock pin as a
+sink of its tap's tree and builds a subtree below every gate. The gated
+branches then carry one cell more than the free ones, which the tree builder
+balances only coarsely. The flow therefore measures the mean latency of every
+gated and free branch after the tree is built and pads the early branches of
+each clock up to its latest one, so that gated and free registers meet the
+same skew limits. The insertion and skew limits of the clock tree budget
+apply with the gates included.
+
+Scan, capture and reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode ``scan_en`` opens every gate through its test enable, so every
+register of every chain takes each ``SCLK`` edge. In capture, with
+``scan_en`` at 0, each gate follows its enable as in operation, so the
+capture cycle tests the enables too. A gate's latch is not on a chain, and
+its enable is observed through the group that it clocks. The synchronous
+reset of a domain opens the gates of its reset groups in every reset cycle,
+so a domain reset alone loads every reset value while the other domains run
+on.
