@@ -40,7 +40,6 @@ module rfc_comp (
   logic [2:0]       in_fb_q;
   logic [23:0]      chroma_hdr_q;
   logic [23:0]      chroma_pay_q;
-  logic [1:0][23:0] next_index_q;
   logic             index_valid_q;
   logic [23:0]      index_q;
   logic [27:0]      hdr_base_q;
@@ -62,6 +61,13 @@ module rfc_comp (
   logic [175:0]     coded_bits;
   logic [7:0]       coded_length;
   logic             drained;
+  logic [1:0][23:0] next_index;
+  logic             index_load;
+  logic             clk_index;
+  logic             header_addr_load;
+  logic             clk_header_addr;
+  logic             row_load;
+  logic             clk_row;
 
   // Take rows at the port
   // Rows of a started region need only COMP_EN, so a region never waits for buffer room halfway.
@@ -91,6 +97,7 @@ module rfc_comp (
     end
   end
 
+  // Left ungated because take follows comp_valid, which has no register in front of it
   always_ff @(posedge clk) begin
     if (take) begin
       in_samples_q <= comp_data;
@@ -113,29 +120,67 @@ module rfc_comp (
   // Count the header index of each plane
   // Regions arrive in raster order, so p * CHROMA_HDR + ry * WIDTH + rx grows by one a region.
   assign in_region_first = in_valid_q && in_row_q == 4'd0;
-  assign region_index = in_sof_q ? (in_plane_q ? chroma_hdr_q : 24'd0) : next_index_q[in_plane_q];
+  assign region_index = in_sof_q ? (in_plane_q ? chroma_hdr_q : 24'd0) : next_index[in_plane_q];
+
+  for (genvar p = 0; p < 2; p++) begin : g_plane
+    logic [23:0] next_index_q;
+    logic        next_index_load;
+    logic        clk_next_index;
+
+    assign next_index_load = rst || (in_region_first && in_plane_q == 1'(p));
+
+    rfc_icg u_gate_next_index (
+      .clk     (clk),
+      .en      (next_index_load),
+      .test_en (scan_en),
+      .gclk    (clk_next_index)
+    );
+
+    always_ff @(posedge clk_next_index) begin
+      if (rst) begin
+        next_index_q <= '0;
+      end else begin
+        next_index_q <= region_index + 24'd1;
+      end
+    end
+
+    assign next_index[p] = next_index_q;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_index_q <= '0;
       index_valid_q <= 1'b0;
     end else begin
-      if (in_region_first) begin
-        next_index_q[in_plane_q] <= region_index + 24'd1;
-      end
       index_valid_q <= in_region_first;
     end
   end
 
   // Add the header base one cycle after the first row
-  always_ff @(posedge clk) begin
-    if (in_region_first) begin
-      index_q <= region_index;
-      hdr_base_q <= cfg_hdr_base[in_fb_q];
-    end
-    if (index_valid_q) begin
-      header_addr_q <= {hdr_base_q, 9'd0} + {13'd0, index_q};
-    end
+  assign index_load = in_region_first;
+
+  rfc_icg u_gate_index (
+    .clk     (clk),
+    .en      (index_load),
+    .test_en (scan_en),
+    .gclk    (clk_index)
+  );
+
+  always_ff @(posedge clk_index) begin
+    index_q <= region_index;
+    hdr_base_q <= cfg_hdr_base[in_fb_q];
+  end
+
+  assign header_addr_load = index_valid_q;
+
+  rfc_icg u_gate_header_addr (
+    .clk     (clk),
+    .en      (header_addr_load),
+    .test_en (scan_en),
+    .gclk    (clk_header_addr)
+  );
+
+  always_ff @(posedge clk_header_addr) begin
+    header_addr_q <= {hdr_base_q, 9'd0} + {13'd0, index_q};
   end
 
   // Code the row
@@ -155,22 +200,30 @@ module rfc_comp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid_q) begin
-      row_bits_q <= coded_bits;
-      row_length_q <= coded_length;
-      row_samples_q <= in_samples_q;
-      row_index_q <= in_row_q;
-      row_plane_q <= in_plane_q;
-      row_sof_q <= in_sof_q;
-      row_fb_q <= in_fb_q;
-    end
+  assign row_load = in_valid_q;
+
+  rfc_icg u_gate_row (
+    .clk     (clk),
+    .en      (row_load),
+    .test_en (scan_en),
+    .gclk    (clk_row)
+  );
+
+  always_ff @(posedge clk_row) begin
+    row_bits_q <= coded_bits;
+    row_length_q <= coded_length;
+    row_samples_q <= in_samples_q;
+    row_index_q <= in_row_q;
+    row_plane_q <= in_plane_q;
+    row_sof_q <= in_sof_q;
+    row_fb_q <= in_fb_q;
   end
 
   // Pack units and send their beats
   rfc_comp_pack u_pack (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .row_valid      (row_valid_q),
     .row_bits       (row_bits_q),
     .row_length     (row_length_q),

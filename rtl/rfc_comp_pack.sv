@@ -3,6 +3,7 @@
 module rfc_comp_pack (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         row_valid,
   input  logic [175:0] row_bits,
   input  logic [7:0]   row_length,
@@ -25,11 +26,7 @@ module rfc_comp_pack (
   logic [6:0]        fill_q;
   logic [2:0]        full_beats_q;
   logic [9:0]        unit_bits_q;
-  logic [3:0][127:0] coded_q;
-  logic [2:0][159:0] raw_q;
-  logic [2:0][9:0]   lengths_q;
   logic [4:0]        beats_so_far_q;
-  logic [1:0][23:0]  pointer_q;
   logic [639:0]      image_q;
   logic [1:0]        beat_count_q;
   logic [2:0]        remaining_q;
@@ -55,6 +52,16 @@ module rfc_comp_pack (
   logic [23:0]       start_pointer;
   logic [1:0]        first_pair;
   logic [1:0]        next_pair;
+  logic [3:0][127:0] coded;
+  logic [2:0][159:0] raw;
+  logic [2:0][9:0]   lengths;
+  logic [1:0][23:0]  pointer;
+  logic              unit_load;
+  logic              clk_unit;
+  logic              region_load;
+  logic              clk_region;
+  logic              image_load;
+  logic              clk_image;
 
   assign last_row = row_index[1:0] == 2'd3;
   assign last_unit = row_index[3:2] == 2'd3;
@@ -75,56 +82,96 @@ module rfc_comp_pack (
     kept = 640'd0;
     for (int j = 0; j < 4; j++) begin
       if (3'(j) < full_beats_q) begin
-        kept[128*j +: 128] = coded_q[j];
+        kept[128*j +: 128] = coded[j];
       end
     end
   end
 
   assign coded_image = kept | ({336'd0, merged} << {full_beats_q, 7'd0});
-  assign raw_image = {row_samples, raw_q[2], raw_q[1], raw_q[0]};
+  assign raw_image = {row_samples, raw[2], raw[1], raw[0]};
 
   // Size the region and find its payload pointer
   assign region_total = beats_so_far_q + {2'd0, unit_beats};
-  assign start_pointer = row_sof ? (row_plane ? cfg_chroma_pay : 24'd0) : pointer_q[row_plane];
+  assign start_pointer = row_sof ? (row_plane ? cfg_chroma_pay : 24'd0) : pointer[row_plane];
 
   // Track the bits of the unit
-  always_ff @(posedge clk) begin
+  assign unit_load = rst || row_valid;
+
+  rfc_icg u_gate_unit (
+    .clk     (clk),
+    .en      (unit_load),
+    .test_en (scan_en),
+    .gclk    (clk_unit)
+  );
+
+  always_ff @(posedge clk_unit) begin
     if (rst) begin
       partial_q <= '0;
       fill_q <= '0;
       full_beats_q <= '0;
       unit_bits_q <= '0;
-    end else if (row_valid) begin
-      if (last_row) begin
-        partial_q <= '0;
-        fill_q <= '0;
-        full_beats_q <= '0;
-        unit_bits_q <= '0;
-      end else begin
-        case (new_beats)
-          2'd0: partial_q <= merged[127:0];
-          2'd1: partial_q <= merged[255:128];
-          default: partial_q <= {80'd0, merged[303:256]};
-        endcase
-        fill_q <= merged_bits[6:0];
-        full_beats_q <= full_beats_q + {1'd0, new_beats};
-        unit_bits_q <= unit_length;
-      end
+    end else if (last_row) begin
+      partial_q <= '0;
+      fill_q <= '0;
+      full_beats_q <= '0;
+      unit_bits_q <= '0;
+    end else begin
+      case (new_beats)
+        2'd0: partial_q <= merged[127:0];
+        2'd1: partial_q <= merged[255:128];
+        default: partial_q <= {80'd0, merged[303:256]};
+      endcase
+      fill_q <= merged_bits[6:0];
+      full_beats_q <= full_beats_q + {1'd0, new_beats};
+      unit_bits_q <= unit_length;
     end
   end
 
-  // Store complete coded beats and raw rows until the unit is decided
+  // Store complete coded beats until the unit is decided
   // Rows 0 to 2 fill at most 528 bits, so at most beats 0 to 3 are written here.
-  always_ff @(posedge clk) begin
-    if (row_valid && !last_row) begin
-      if (new_beats != 2'd0) begin
-        coded_q[full_beats_q[1:0]] <= merged[127:0];
-      end
-      if (new_beats == 2'd2) begin
-        coded_q[full_beats_q[1:0] + 2'd1] <= merged[255:128];
-      end
-      raw_q[row_index[1:0]] <= row_samples;
+  for (genvar k = 0; k < 4; k++) begin : g_coded
+    logic [127:0] coded_q;
+    logic         coded_load;
+    logic         clk_coded;
+
+    assign coded_load = row_valid && !last_row
+                        && ((new_beats != 2'd0 && full_beats_q[1:0] == 2'(k))
+                            || (new_beats == 2'd2 && full_beats_q[1:0] + 2'd1 == 2'(k)));
+
+    rfc_icg u_gate_coded (
+      .clk     (clk),
+      .en      (coded_load),
+      .test_en (scan_en),
+      .gclk    (clk_coded)
+    );
+
+    always_ff @(posedge clk_coded) begin
+      coded_q <= new_beats == 2'd2 && full_beats_q[1:0] + 2'd1 == 2'(k) ? merged[255:128] : merged[127:0];
     end
+
+    assign coded[k] = coded_q;
+  end
+
+  // Store raw rows 0 to 2 until the unit is decided
+  for (genvar k = 0; k < 3; k++) begin : g_raw
+    logic [159:0] raw_q;
+    logic         raw_load;
+    logic         clk_raw;
+
+    assign raw_load = row_valid && row_index[1:0] == 2'(k);
+
+    rfc_icg u_gate_raw (
+      .clk     (clk),
+      .en      (raw_load),
+      .test_en (scan_en),
+      .gclk    (clk_raw)
+    );
+
+    always_ff @(posedge clk_raw) begin
+      raw_q <= row_samples;
+    end
+
+    assign raw[k] = raw_q;
   end
 
   // Count the beats and lengths of the region
@@ -140,28 +187,67 @@ module rfc_comp_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_valid && last_row && !last_unit) begin
-      lengths_q[row_index[3:2]] <= unit_field;
+  for (genvar k = 0; k < 3; k++) begin : g_lengths
+    logic [9:0] lengths_q;
+    logic       lengths_load;
+    logic       clk_lengths;
+
+    assign lengths_load = row_valid && last_row && row_index[3:2] == 2'(k);
+
+    rfc_icg u_gate_lengths (
+      .clk     (clk),
+      .en      (lengths_load),
+      .test_en (scan_en),
+      .gclk    (clk_lengths)
+    );
+
+    always_ff @(posedge clk_lengths) begin
+      lengths_q <= unit_field;
     end
+
+    assign lengths[k] = lengths_q;
   end
 
   // Advance the payload pointer of the plane
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pointer_q <= '0;
-    end else if (row_valid && last_row && last_unit) begin
-      pointer_q[row_plane] <= start_pointer + {19'd0, region_total};
+  for (genvar p = 0; p < 2; p++) begin : g_plane
+    logic [23:0] pointer_q;
+    logic        pointer_load;
+    logic        clk_pointer;
+
+    assign pointer_load = rst || (row_valid && last_row && last_unit && row_plane == 1'(p));
+
+    rfc_icg u_gate_pointer (
+      .clk     (clk),
+      .en      (pointer_load),
+      .test_en (scan_en),
+      .gclk    (clk_pointer)
+    );
+
+    always_ff @(posedge clk_pointer) begin
+      if (rst) begin
+        pointer_q <= '0;
+      end else begin
+        pointer_q <= start_pointer + {19'd0, region_total};
+      end
     end
+
+    assign pointer[p] = pointer_q;
   end
 
   // Hold the region header until the next region ends
-  always_ff @(posedge clk) begin
-    if (row_valid && last_row && last_unit) begin
-      region_header_q <= {unit_field, lengths_q[2], lengths_q[1], lengths_q[0], start_pointer};
-      region_fb_q <= row_fb;
-      region_beats_q <= region_total;
-    end
+  assign region_load = row_valid && last_row && last_unit;
+
+  rfc_icg u_gate_region (
+    .clk     (clk),
+    .en      (region_load),
+    .test_en (scan_en),
+    .gclk    (clk_region)
+  );
+
+  always_ff @(posedge clk_region) begin
+    region_header_q <= {unit_field, lengths[2], lengths[1], lengths[0], start_pointer};
+    region_fb_q <= row_fb;
+    region_beats_q <= region_total;
   end
 
   // Send the beats in pairs to the payload buffer
@@ -189,10 +275,19 @@ module rfc_comp_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign image_load = (row_valid && last_row) || remaining_q != 3'd0;
+
+  rfc_icg u_gate_image (
+    .clk     (clk),
+    .en      (image_load),
+    .test_en (scan_en),
+    .gclk    (clk_image)
+  );
+
+  always_ff @(posedge clk_image) begin
     if (row_valid && last_row) begin
       image_q <= unit_raw ? raw_image : coded_image;
-    end else if (remaining_q != 3'd0) begin
+    end else begin
       image_q <= {256'd0, image_q[639:256]};
     end
   end
