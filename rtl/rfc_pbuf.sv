@@ -53,8 +53,6 @@ module rfc_pbuf (
   logic              landing_q;
   logic              landing_last_q;
   logic [1:0]        out_count_q;
-  logic [2:0][127:0] out_data_q;
-  logic [2:0]        out_last_q;
   logic              accept_rows_q;
   logic              accept_region_q;
   logic              idle_q;
@@ -80,6 +78,11 @@ module rfc_pbuf (
   logic [1:0]        occupancy;
   logic              pop;
   logic              run;
+  logic [1:0]        landing_entry;
+  logic [2:0][127:0] out_data;
+  logic [2:0]        out_last;
+  logic              second_beat_load;
+  logic              clk_second_beat;
 
   // Take compressor outputs only in the CLK cycle that ends on a DIV4 edge
   assign capture = phase == 2'd3;
@@ -103,10 +106,17 @@ module rfc_pbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      second_beat_q <= beat_data[255:128];
-    end
+  assign second_beat_load = capture;
+
+  rfc_icg u_gate_second_beat (
+    .clk     (clk),
+    .en      (second_beat_load),
+    .test_en (scan_en),
+    .gclk    (clk_second_beat)
+  );
+
+  always_ff @(posedge clk_second_beat) begin
+    second_beat_q <= beat_data[255:128];
   end
 
   // Keep the beat FIFO in two macros, low half in u_ram_low
@@ -214,26 +224,54 @@ module rfc_pbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      out_data_q[0] <= out_data_q[1];
-      out_data_q[1] <= out_data_q[2];
-      out_last_q[0] <= out_last_q[1];
-      out_last_q[1] <= out_last_q[2];
+  // Shift the entries on a pop and land the read beat behind the last one kept
+  assign landing_entry = out_count_q - {1'd0, pop};
+
+  for (genvar k = 0; k < 3; k++) begin : g_out
+    logic [127:0] out_data_q;
+    logic         out_last_q;
+    logic         out_entry_load;
+    logic         clk_out_entry;
+
+    assign out_entry_load = (pop && k < 2) || (landing_q && landing_entry == 2'(k));
+
+    rfc_icg u_gate_out_entry (
+      .clk     (clk),
+      .en      (out_entry_load),
+      .test_en (scan_en),
+      .gclk    (clk_out_entry)
+    );
+
+    // Load the last entry only from the macro, because no entry shifts into it
+    if (k < 2) begin : g_shift
+      always_ff @(posedge clk_out_entry) begin
+        if (landing_q && landing_entry == 2'(k)) begin
+          out_data_q <= ram_rdata;
+          out_last_q <= landing_last_q;
+        end else begin
+          out_data_q <= out_data[k + 1];
+          out_last_q <= out_last[k + 1];
+        end
+      end
+    end else begin : g_land
+      always_ff @(posedge clk_out_entry) begin
+        out_data_q <= ram_rdata;
+        out_last_q <= landing_last_q;
+      end
     end
-    if (landing_q) begin
-      out_data_q[out_count_q - {1'd0, pop}] <= ram_rdata;
-      out_last_q[out_count_q - {1'd0, pop}] <= landing_last_q;
-    end
+
+    assign out_data[k] = out_data_q;
+    assign out_last[k] = out_last_q;
   end
 
   assign pw_w_valid = out_count_q != 2'd0;
-  assign pw_w_data = out_data_q[0];
-  assign pw_w_last = out_last_q[0];
+  assign pw_w_data = out_data[0];
+  assign pw_w_last = out_last[0];
 
   rfc_pbuf_track u_track (
     .clk                    (clk),
     .rst                    (rst),
+    .scan_en                (scan_en),
     .cfg_pay_base           (cfg_pay_base),
     .start_event            (start_event),
     .full_event             (full_event),

@@ -3,6 +3,7 @@
 module rfc_pbuf_track (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic [7:0][27:0] cfg_pay_base,
   input  logic             start_event,
   input  logic             full_event,
@@ -41,10 +42,10 @@ module rfc_pbuf_track (
   logic [7:0]       ended_q;
   logic [7:0]       done_q;
   logic [7:0]       failed_q;
-  logic [7:0][36:0] addr_q;
-  logic [7:0][63:0] header_q;
-  logic [7:0][2:0]  fb_q;
-  logic [7:0][4:0]  beats_q;
+  logic [7:0][36:0] addr;
+  logic [7:0][63:0] header;
+  logic [7:0][2:0]  fb;
+  logic [7:0][4:0]  beats;
 
   // Burst splitting
   logic [3:0]       split_q;
@@ -58,9 +59,9 @@ module rfc_pbuf_track (
   logic [3:0]       queue_push_q;
   logic [3:0]       queue_w_q;
   logic [3:0]       queue_b_q;
-  logic [7:0][3:0]  queue_len_q;
-  logic [7:0][2:0]  queue_region_q;
-  logic [7:0]       queue_last_q;
+  logic [7:0][3:0]  queue_len;
+  logic [7:0][2:0]  queue_region;
+  logic [7:0]       queue_last;
 
   logic             ins_valid_q;
   logic [36:0]      ins_addr_q;
@@ -88,6 +89,12 @@ module rfc_pbuf_track (
   logic             burst_last;
   logic [27:0]      base;
   logic             b_error;
+  logic             ins_load;
+  logic             clk_ins;
+  logic             pointer_load;
+  logic             clk_pointer;
+  logic             aw_load;
+  logic             clk_aw;
 
   assign full_slot = 3'(alloc_q - 4'd1);
   assign head_slot = head_q[2:0];
@@ -109,11 +116,18 @@ module rfc_pbuf_track (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!ins_valid_q) begin
-      ins_addr_q <= addr_q[head_slot];
-      ins_data_q <= header_q[head_slot];
-    end
+  assign ins_load = !ins_valid_q;
+
+  rfc_icg u_gate_ins (
+    .clk     (clk),
+    .en      (ins_load),
+    .test_en (scan_en),
+    .gclk    (clk_ins)
+  );
+
+  always_ff @(posedge clk_ins) begin
+    ins_addr_q <= addr[head_slot];
+    ins_data_q <= header[head_slot];
   end
 
   // Count room for one more region after this cycle's events
@@ -138,7 +152,7 @@ module rfc_pbuf_track (
   end
 
   // Fail the region on SLVERR or DECERR
-  assign b_region = queue_region_q[queue_b_q[2:0]];
+  assign b_region = queue_region[queue_b_q[2:0]];
   assign b_error = pw_b_valid && (pw_b_resp == 2'b10 || pw_b_resp == 2'b11);
 
   // Update the record flags
@@ -165,21 +179,55 @@ module rfc_pbuf_track (
         full_q[b_region] <= 1'b0;
         failed_q[b_region] <= 1'b1;
       end
-      if (pw_b_valid && queue_last_q[queue_b_q[2:0]]) begin
+      if (pw_b_valid && queue_last[queue_b_q[2:0]]) begin
         done_q[b_region] <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (full_event) begin
-      addr_q[full_slot] <= full_addr;
+  // Store the address and the ended record of each slot
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic [36:0] addr_q;
+    logic [63:0] header_q;
+    logic [2:0]  fb_q;
+    logic [4:0]  beats_q;
+    logic        addr_load;
+    logic        clk_addr;
+    logic        header_load;
+    logic        clk_header;
+
+    assign addr_load = full_event && full_slot == 3'(slot);
+
+    rfc_icg u_gate_addr (
+      .clk     (clk),
+      .en      (addr_load),
+      .test_en (scan_en),
+      .gclk    (clk_addr)
+    );
+
+    always_ff @(posedge clk_addr) begin
+      addr_q <= full_addr;
     end
-    if (end_event) begin
-      header_q[end_slot_q] <= end_header;
-      fb_q[end_slot_q] <= end_fb;
-      beats_q[end_slot_q] <= end_beats;
+
+    assign header_load = end_event && end_slot_q == 3'(slot);
+
+    rfc_icg u_gate_header (
+      .clk     (clk),
+      .en      (header_load),
+      .test_en (scan_en),
+      .gclk    (clk_header)
+    );
+
+    always_ff @(posedge clk_header) begin
+      header_q <= end_header;
+      fb_q <= end_fb;
+      beats_q <= end_beats;
     end
+
+    assign addr[slot] = addr_q;
+    assign header[slot] = header_q;
+    assign fb[slot] = fb_q;
+    assign beats[slot] = beats_q;
   end
 
   // Split each ended region into bursts of at most 16 beats within 4 KB
@@ -199,7 +247,7 @@ module rfc_pbuf_track (
   end
 
   assign burst_last = burst_beats == left_q;
-  assign base = cfg_pay_base[fb_q[split_slot]];
+  assign base = cfg_pay_base[fb[split_slot]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -208,7 +256,7 @@ module rfc_pbuf_track (
       aw_valid_q <= 1'b0;
     end else begin
       if (split_load) begin
-        left_q <= beats_q[split_slot];
+        left_q <= beats[split_slot];
       end else if (issue) begin
         left_q <= left_q - burst_beats;
         if (burst_last) begin
@@ -223,16 +271,35 @@ module rfc_pbuf_track (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign pointer_load = split_load || issue;
+
+  rfc_icg u_gate_pointer (
+    .clk     (clk),
+    .en      (pointer_load),
+    .test_en (scan_en),
+    .gclk    (clk_pointer)
+  );
+
+  always_ff @(posedge clk_pointer) begin
     if (split_load) begin
-      pointer_q <= header_q[split_slot][23:0];
-    end else if (issue) begin
+      pointer_q <= header[split_slot][23:0];
+    end else begin
       pointer_q <= pointer_q + {19'd0, burst_beats};
     end
-    if (issue) begin
-      aw_addr_q <= {base + {12'd0, pointer_q[23:8]}, pointer_q[7:0], 4'd0};
-      aw_len_q <= 4'(burst_beats - 5'd1);
-    end
+  end
+
+  assign aw_load = issue;
+
+  rfc_icg u_gate_aw (
+    .clk     (clk),
+    .en      (aw_load),
+    .test_en (scan_en),
+    .gclk    (clk_aw)
+  );
+
+  always_ff @(posedge clk_aw) begin
+    aw_addr_q <= {base + {12'd0, pointer_q[23:8]}, pointer_q[7:0], 4'd0};
+    aw_len_q <= 4'(burst_beats - 5'd1);
   end
 
   // Queue the bursts for W and B
@@ -254,16 +321,35 @@ module rfc_pbuf_track (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      queue_len_q[queue_push_q[2:0]] <= 4'(burst_beats - 5'd1);
-      queue_region_q[queue_push_q[2:0]] <= split_slot;
-      queue_last_q[queue_push_q[2:0]] <= burst_last;
+  for (genvar entry = 0; entry < 8; entry++) begin : g_queue
+    logic [3:0] queue_len_q;
+    logic [2:0] queue_region_q;
+    logic       queue_last_q;
+    logic       queue_load;
+    logic       clk_queue;
+
+    assign queue_load = issue && queue_push_q[2:0] == 3'(entry);
+
+    rfc_icg u_gate_queue (
+      .clk     (clk),
+      .en      (queue_load),
+      .test_en (scan_en),
+      .gclk    (clk_queue)
+    );
+
+    always_ff @(posedge clk_queue) begin
+      queue_len_q <= 4'(burst_beats - 5'd1);
+      queue_region_q <= split_slot;
+      queue_last_q <= burst_last;
     end
+
+    assign queue_len[entry] = queue_len_q;
+    assign queue_region[entry] = queue_region_q;
+    assign queue_last[entry] = queue_last_q;
   end
 
   assign burst_valid = queue_w_q != queue_push_q;
-  assign burst_length = queue_len_q[queue_w_q[2:0]];
+  assign burst_length = queue_len[queue_w_q[2:0]];
 
   // Pulse error and install events for the registers
   always_ff @(posedge clk) begin
@@ -278,7 +364,7 @@ module rfc_pbuf_track (
 
   always_ff @(posedge clk) begin
     if (b_error) begin
-      error_fb_q <= fb_q[b_region];
+      error_fb_q <= fb[b_region];
     end
   end
 
@@ -286,7 +372,7 @@ module rfc_pbuf_track (
   assign ins_addr = ins_addr_q;
   assign ins_data = ins_data_q;
   assign pend_valid = full_q;
-  assign pend_addr = addr_q;
+  assign pend_addr = addr;
   assign pw_aw_valid = aw_valid_q;
   assign pw_aw_addr = aw_addr_q;
   assign pw_aw_len = aw_len_q;
