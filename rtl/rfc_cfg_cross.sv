@@ -32,6 +32,8 @@ module rfc_cfg_cross (
   logic        launch;
   logic        req_sync;
   logic        clk_in_reset;
+  logic        rdata_load;
+  logic        clk_rdata;
 
   // Synchronizers into HCLK
   rfc_sync #(
@@ -85,10 +87,17 @@ module rfc_cfg_cross (
   end
 
   // Take the answer that the CLK side holds with its acknowledge
-  always_ff @(posedge hclk) begin
-    if (req_q && ack_sync) begin
-      rdata_q <= reg_rdata;
-    end
+  assign rdata_load = req_q && ack_sync;
+
+  rfc_icg u_gate_rdata (
+    .clk     (hclk),
+    .en      (rdata_load),
+    .test_en (scan_en),
+    .gclk    (clk_rdata)
+  );
+
+  always_ff @(posedge clk_rdata) begin
+    rdata_q <= reg_rdata;
   end
 
   assign acc_done = done_q;

@@ -67,8 +67,8 @@ module rfc_regs (
   logic [9:0]        height_q;
   logic [23:0]       chroma_hdr_q;
   logic [23:0]       chroma_pay_q;
-  logic [7:0][27:0]  hdr_base_q;
-  logic [7:0][27:0]  pay_base_q;
+  logic [7:0][27:0]  hdr_base;
+  logic [7:0][27:0]  pay_base;
   logic [31:0]       cnt_regions_q;
   logic [31:0]       cnt_fetches_q;
   logic [31:0]       cnt_hits_q;
@@ -87,6 +87,22 @@ module rfc_regs (
   logic [7:0]        fb_werr_clear;
   logic              div2_edge;
   logic              div4_edge;
+  logic              response_load;
+  logic              clk_response;
+  logic              frame_load;
+  logic              clk_frame;
+  logic              chroma_hdr_load;
+  logic              clk_chroma_hdr;
+  logic              chroma_pay_load;
+  logic              clk_chroma_pay;
+  logic              cnt_regions_load;
+  logic              clk_cnt_regions;
+  logic              cnt_fetches_load;
+  logic              clk_cnt_fetches;
+  logic              cnt_hits_load;
+  logic              clk_cnt_hits;
+  logic              cnt_misses_load;
+  logic              clk_cnt_misses;
 
   // Access strobes
   assign access = reg_req && !ack_q;
@@ -134,9 +150,9 @@ module rfc_regs (
       ADDR_CNT_MISSES: read_value = cnt_misses_q;
       default: begin
         if (base_hit && !reg_addr[5]) begin
-          read_value = {4'd0, hdr_base_q[reg_addr[4:2]]};
+          read_value = {4'd0, hdr_base[reg_addr[4:2]]};
         end else if (base_hit) begin
-          read_value = {4'd0, pay_base_q[reg_addr[4:2]]};
+          read_value = {4'd0, pay_base[reg_addr[4:2]]};
         end
       end
     endcase
@@ -153,26 +169,31 @@ module rfc_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign response_load = rst || access;
+
+  rfc_icg u_gate_response (
+    .clk     (clk),
+    .en      (response_load),
+    .test_en (scan_en),
+    .gclk    (clk_response)
+  );
+
+  always_ff @(posedge clk_response) begin
     if (rst) begin
       rdata_q <= 32'd0;
       error_q <= 1'b0;
-    end else if (access) begin
+    end else begin
       rdata_q <= reg_write ? 32'd0 : read_value;
       error_q <= !mapped;
     end
   end
 
-  // Control and frame registers
+  // Control registers
   always_ff @(posedge clk) begin
     if (rst) begin
       comp_en_q <= 1'b0;
       fetch_en_q <= 1'b0;
       irq_en_q <= 4'd0;
-      width_q <= 10'd0;
-      height_q <= 10'd0;
-      chroma_hdr_q <= 24'd0;
-      chroma_pay_q <= 24'd0;
     end else if (write) begin
       case (reg_addr)
         ADDR_CTRL: begin
@@ -180,27 +201,110 @@ module rfc_regs (
           fetch_en_q <= reg_wdata[1];
         end
         ADDR_IRQ_EN: irq_en_q <= reg_wdata[3:0];
-        ADDR_FRAME: begin
-          width_q <= reg_wdata[9:0];
-          height_q <= reg_wdata[25:16];
-        end
-        ADDR_CHROMA_HDR: chroma_hdr_q <= reg_wdata[23:0];
-        ADDR_CHROMA_PAY: chroma_pay_q <= reg_wdata[23:0];
         default: ;
       endcase
     end
   end
 
-  // Frame buffer bases
-  always_ff @(posedge clk) begin
+  // Frame registers
+  assign frame_load = rst || (write && reg_addr == ADDR_FRAME);
+
+  rfc_icg u_gate_frame (
+    .clk     (clk),
+    .en      (frame_load),
+    .test_en (scan_en),
+    .gclk    (clk_frame)
+  );
+
+  always_ff @(posedge clk_frame) begin
     if (rst) begin
-      hdr_base_q <= '0;
-      pay_base_q <= '0;
-    end else if (write && base_hit && !reg_addr[5]) begin
-      hdr_base_q[reg_addr[4:2]] <= reg_wdata[27:0];
-    end else if (write && base_hit) begin
-      pay_base_q[reg_addr[4:2]] <= reg_wdata[27:0];
+      width_q <= 10'd0;
+      height_q <= 10'd0;
+    end else begin
+      width_q <= reg_wdata[9:0];
+      height_q <= reg_wdata[25:16];
     end
+  end
+
+  assign chroma_hdr_load = rst || (write && reg_addr == ADDR_CHROMA_HDR);
+
+  rfc_icg u_gate_chroma_hdr (
+    .clk     (clk),
+    .en      (chroma_hdr_load),
+    .test_en (scan_en),
+    .gclk    (clk_chroma_hdr)
+  );
+
+  always_ff @(posedge clk_chroma_hdr) begin
+    if (rst) begin
+      chroma_hdr_q <= 24'd0;
+    end else begin
+      chroma_hdr_q <= reg_wdata[23:0];
+    end
+  end
+
+  assign chroma_pay_load = rst || (write && reg_addr == ADDR_CHROMA_PAY);
+
+  rfc_icg u_gate_chroma_pay (
+    .clk     (clk),
+    .en      (chroma_pay_load),
+    .test_en (scan_en),
+    .gclk    (clk_chroma_pay)
+  );
+
+  always_ff @(posedge clk_chroma_pay) begin
+    if (rst) begin
+      chroma_pay_q <= 24'd0;
+    end else begin
+      chroma_pay_q <= reg_wdata[23:0];
+    end
+  end
+
+  // Frame buffer bases
+  for (genvar fb = 0; fb < 8; fb++) begin : g_base
+    logic [27:0] hdr_base_q;
+    logic [27:0] pay_base_q;
+    logic        hdr_base_load;
+    logic        clk_hdr_base;
+    logic        pay_base_load;
+    logic        clk_pay_base;
+
+    assign hdr_base_load = rst || (write && base_hit && !reg_addr[5] && reg_addr[4:2] == 3'(fb));
+
+    rfc_icg u_gate_hdr_base (
+      .clk     (clk),
+      .en      (hdr_base_load),
+      .test_en (scan_en),
+      .gclk    (clk_hdr_base)
+    );
+
+    always_ff @(posedge clk_hdr_base) begin
+      if (rst) begin
+        hdr_base_q <= '0;
+      end else begin
+        hdr_base_q <= reg_wdata[27:0];
+      end
+    end
+
+    assign pay_base_load = rst || (write && base_hit && reg_addr[5] && reg_addr[4:2] == 3'(fb));
+
+    rfc_icg u_gate_pay_base (
+      .clk     (clk),
+      .en      (pay_base_load),
+      .test_en (scan_en),
+      .gclk    (clk_pay_base)
+    );
+
+    always_ff @(posedge clk_pay_base) begin
+      if (rst) begin
+        pay_base_q <= '0;
+      end else begin
+        pay_base_q <= reg_wdata[27:0];
+      end
+    end
+
+    assign hdr_base[fb] = hdr_base_q;
+    assign pay_base[fb] = pay_base_q;
   end
 
   // Flush request
@@ -237,42 +341,78 @@ module rfc_regs (
 
   // Event counters
   // A write clears a counter and keeps an event of the same cycle.
-  always_ff @(posedge clk) begin
+  assign cnt_regions_load = rst || (write && reg_addr == ADDR_CNT_REGIONS) || region_installed;
+
+  rfc_icg u_gate_cnt_regions (
+    .clk     (clk),
+    .en      (cnt_regions_load),
+    .test_en (scan_en),
+    .gclk    (clk_cnt_regions)
+  );
+
+  always_ff @(posedge clk_cnt_regions) begin
     if (rst) begin
       cnt_regions_q <= 32'd0;
     end else if (write && reg_addr == ADDR_CNT_REGIONS) begin
       cnt_regions_q <= {31'd0, region_installed};
-    end else if (region_installed) begin
+    end else begin
       cnt_regions_q <= cnt_regions_q + 32'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign cnt_fetches_load = rst || (write && reg_addr == ADDR_CNT_FETCHES) || (fetch_done && div2_edge);
+
+  rfc_icg u_gate_cnt_fetches (
+    .clk     (clk),
+    .en      (cnt_fetches_load),
+    .test_en (scan_en),
+    .gclk    (clk_cnt_fetches)
+  );
+
+  always_ff @(posedge clk_cnt_fetches) begin
     if (rst) begin
       cnt_fetches_q <= 32'd0;
     end else if (write && reg_addr == ADDR_CNT_FETCHES) begin
       cnt_fetches_q <= {31'd0, fetch_done && div2_edge};
-    end else if (fetch_done && div2_edge) begin
+    end else begin
       cnt_fetches_q <= cnt_fetches_q + 32'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign cnt_hits_load = rst || (write && reg_addr == ADDR_CNT_HITS) || lookup_hit;
+
+  rfc_icg u_gate_cnt_hits (
+    .clk     (clk),
+    .en      (cnt_hits_load),
+    .test_en (scan_en),
+    .gclk    (clk_cnt_hits)
+  );
+
+  always_ff @(posedge clk_cnt_hits) begin
     if (rst) begin
       cnt_hits_q <= 32'd0;
     end else if (write && reg_addr == ADDR_CNT_HITS) begin
       cnt_hits_q <= {31'd0, lookup_hit};
-    end else if (lookup_hit) begin
+    end else begin
       cnt_hits_q <= cnt_hits_q + 32'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign cnt_misses_load = rst || (write && reg_addr == ADDR_CNT_MISSES) || lookup_miss;
+
+  rfc_icg u_gate_cnt_misses (
+    .clk     (clk),
+    .en      (cnt_misses_load),
+    .test_en (scan_en),
+    .gclk    (clk_cnt_misses)
+  );
+
+  always_ff @(posedge clk_cnt_misses) begin
     if (rst) begin
       cnt_misses_q <= 32'd0;
     end else if (write && reg_addr == ADDR_CNT_MISSES) begin
       cnt_misses_q <= {31'd0, lookup_miss};
-    end else if (lookup_miss) begin
+    end else begin
       cnt_misses_q <= cnt_misses_q + 32'd1;
     end
   end
@@ -310,8 +450,8 @@ module rfc_regs (
   assign cfg_height = height_q;
   assign cfg_chroma_hdr = chroma_hdr_q;
   assign cfg_chroma_pay = chroma_pay_q;
-  assign cfg_hdr_base = hdr_base_q;
-  assign cfg_pay_base = pay_base_q;
+  assign cfg_hdr_base = hdr_base;
+  assign cfg_pay_base = pay_base;
   assign cfg_fb_werr = fb_werr_q;
   assign flush_start = flush_start_q;
   assign irq = irq_q;
