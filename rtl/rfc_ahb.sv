@@ -38,10 +38,14 @@ module rfc_ahb (
   logic        acc_valid_q;
   logic        write_q;
   logic [11:2] addr_q;
-  logic [31:0] wdata_q;
+  logic [27:0] wdata_q;
   logic        accepting;
   logic        take;
   logic        size_ok;
+  logic        wdata_load;
+  logic        clk_wdata;
+  logic        hrdata_load;
+  logic        clk_hrdata;
 
   // Address phase
   assign accepting = state_q == IDLE || state_q == ERROR_LAST;
@@ -108,21 +112,40 @@ module rfc_ahb (
 
   // Hold the access for the crossing
   // These registers have no reset, so that an access cut short by hrst_n still sees steady values on the CLK side.
+  // The address and direction stay ungated because take follows ahb_hsel, ahb_hready and ahb_htrans directly.
   always_ff @(posedge hclk) begin
     if (take && !rst) begin
       addr_q <= ahb_haddr[11:2];
       write_q <= ahb_hwrite;
     end
-    if (state_q == WDATA) begin
-      wdata_q <= ahb_hwdata;
-    end
+  end
+
+  // Keep write data bits 27 to 0, because no register takes more
+  assign wdata_load = state_q == WDATA;
+
+  rfc_icg u_gate_wdata (
+    .clk     (hclk),
+    .en      (wdata_load),
+    .test_en (scan_en),
+    .gclk    (clk_wdata)
+  );
+
+  always_ff @(posedge clk_wdata) begin
+    wdata_q <= ahb_hwdata[27:0];
   end
 
   // Capture read data
-  always_ff @(posedge hclk) begin
-    if (state_q == BUSY && acc_done) begin
-      hrdata_q <= acc_rdata;
-    end
+  assign hrdata_load = state_q == BUSY && acc_done;
+
+  rfc_icg u_gate_hrdata (
+    .clk     (hclk),
+    .en      (hrdata_load),
+    .test_en (scan_en),
+    .gclk    (clk_hrdata)
+  );
+
+  always_ff @(posedge clk_hrdata) begin
+    hrdata_q <= acc_rdata;
   end
 
   assign ahb_hreadyout = hreadyout_q;
@@ -131,6 +154,6 @@ module rfc_ahb (
   assign acc_valid = acc_valid_q;
   assign acc_write = write_q;
   assign acc_addr = addr_q;
-  assign acc_wdata = wdata_q;
+  assign acc_wdata = {4'd0, wdata_q};
 
 endmodule
