@@ -6,6 +6,7 @@ module comp_tb;
   timeprecision 1ps;
 
   localparam int HALF_PERIOD = 444;
+  localparam int RELEASE_DELAY = 40;
   localparam int FRAME_WIDTH = 3;
   localparam logic [23:0] CHROMA_HDR = 24'h000140;
   localparam logic [23:0] CHROMA_PAY = 24'h0003F5;
@@ -109,6 +110,7 @@ module comp_tb;
   rfc_comp dut_comp (
     .clk                (clk_div4),
     .rst                (rst_div4),
+    .scan_en            (1'b0),
     .comp_valid         (comp_valid),
     .comp_ready         (comp_ready),
     .comp_data          (comp_data),
@@ -136,6 +138,7 @@ module comp_tb;
   rfc_pbuf dut_pbuf (
     .clk                    (clk),
     .rst                    (rst_clk),
+    .scan_en                (1'b0),
     .phase                  (phase),
     .cfg_comp_en            (cfg_comp_en),
     .init_busy              (init_busy),
@@ -968,13 +971,15 @@ module comp_tb;
   endtask
 
   // Release after the minimum length, CLK first, then DIV4 two of its edges later
+  // Each release comes a clock-to-output delay after its edge, as from a synchronizer flop. Released in the same
+  // step, it would race the gated clocks, whose registers can then see reset already low at that edge.
   task automatic release_reset(input int init_cycles);
     repeat (32) @(negedge clk);
     @(posedge clk);
     @(posedge clk);
-    rst_clk <= 1'b0;
+    rst_clk <= #(RELEASE_DELAY) 1'b0;
     repeat (2) @(posedge clk_div4);
-    rst_div4 <= 1'b0;
+    rst_div4 <= #(RELEASE_DELAY) 1'b0;
     repeat (init_cycles) @(posedge clk);
     init_busy <= 1'b0;
   endtask

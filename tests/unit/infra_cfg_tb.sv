@@ -111,6 +111,7 @@ module infra_cfg_tb;
   rfc_ahb u_ahb (
     .hclk          (hclk),
     .rst           (rst_hclk),
+    .scan_en       (1'b0),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -133,6 +134,7 @@ module infra_cfg_tb;
   rfc_cfg_cross u_cfgx (
     .hclk         (hclk),
     .rst_hclk     (rst_hclk),
+    .scan_en      (1'b0),
     .acc_valid    (acc_valid),
     .acc_write    (acc_write),
     .acc_addr     (acc_addr),
@@ -156,6 +158,7 @@ module infra_cfg_tb;
   rfc_regs u_regs (
     .clk                    (clk_main),
     .rst                    (rst_clk),
+    .scan_en                (1'b0),
     .phase                  (phase),
     .reg_req                (reg_req),
     .reg_write              (reg_write),
