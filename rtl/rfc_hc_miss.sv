@@ -3,6 +3,7 @@
 module rfc_hc_miss (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // Issue stage
   output logic         ready_any,
@@ -70,8 +71,6 @@ module rfc_hc_miss (
   logic [7:0]       is_replay;
 
   logic [7:0][3:0]  state_next;
-  logic [7:0][36:0] addr_next;
-  logic [7:0][3:0]  id_next;
   logic [7:0][2:0]  wait_next;
   logic [7:0]       drop_next;
 
@@ -79,7 +78,8 @@ module rfc_hc_miss (
   logic [2:0]       free_index_first;
   logic             wait_ar_any;
   logic [2:0]       wait_ar_index;
-  logic             load_ar;
+  logic             ar_load;
+  logic             clk_ar;
   logic [3:0]       resolved_state;
   logic             wake_valid;
   logic [2:0]       wake_index;
@@ -174,14 +174,12 @@ module rfc_hc_miss (
   assign new_primary = (alloc_valid || resolve_valid) && resolved_state == WAIT_AR;
   assign wake_valid = free_valid || (supersede && live_match);
   assign wake_index = free_valid ? free_index : live_index;
-  assign load_ar = wait_ar_any && (!ar_valid || ar_ready);
+  assign ar_load = wait_ar_any && (!ar_valid || ar_ready);
   assign r_error = r_resp == 2'b10 || r_resp == 2'b11;
 
   // Next state of every entry
   always_comb begin
     state_next = state;
-    addr_next = addr;
-    id_next = id;
     wait_next = wait_index;
     drop_next = drop;
     fill_write = 8'd0;
@@ -195,8 +193,6 @@ module rfc_hc_miss (
       // New lookup that missed
       if (alloc_valid && free_index_first == 3'(i)) begin
         state_next[i] = resolved_state;
-        addr_next[i] = action_addr;
-        id_next[i] = alloc_id;
         wait_next[i] = live_index;
         drop_next[i] = 1'b0;
       end
@@ -224,7 +220,7 @@ module rfc_hc_miss (
         state_next[i] = REPLAY;
       end
 
-      if (load_ar && wait_ar_index == 3'(i)) begin
+      if (ar_load && wait_ar_index == 3'(i)) begin
         state_next[i] = WAIT_R;
       end
 
@@ -265,14 +261,43 @@ module rfc_hc_miss (
         is_replay[i] <= state_next[i] == REPLAY;
       end
     end
-    addr <= addr_next;
-    id <= id_next;
     wait_index <= wait_next;
-    for (int i = 0; i < 8; i++) begin
-      if (fill_write[i]) begin
-        data[i] <= r_error ? 64'd0 : r_data;
-        error[i] <= r_error;
-      end
+  end
+
+  // Entry address and ID, written by a new miss
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic entry_load;
+    logic clk_entry;
+    logic data_load;
+    logic clk_data;
+
+    assign entry_load = alloc_valid && free_index_first == 3'(i);
+
+    rfc_icg u_gate_entry (
+      .clk     (clk),
+      .en      (entry_load),
+      .test_en (scan_en),
+      .gclk    (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      addr[i] <= action_addr;
+      id[i] <= alloc_id;
+    end
+
+    // Fill data
+    assign data_load = fill_write[i];
+
+    rfc_icg u_gate_data (
+      .clk     (clk),
+      .en      (data_load),
+      .test_en (scan_en),
+      .gclk    (clk_data)
+    );
+
+    always_ff @(posedge clk_data) begin
+      data[i] <= r_error ? 64'd0 : r_data;
+      error[i] <= r_error;
     end
   end
 
@@ -280,15 +305,23 @@ module rfc_hc_miss (
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_valid <= 1'b0;
-    end else if (load_ar) begin
+    end else if (ar_load) begin
       ar_valid <= 1'b1;
     end else if (ar_ready) begin
       ar_valid <= 1'b0;
     end
-    if (load_ar) begin
-      ar_id <= wait_ar_index;
-      ar_addr <= {addr[wait_ar_index], 3'b000};
-    end
+  end
+
+  rfc_icg u_gate_ar (
+    .clk     (clk),
+    .en      (ar_load),
+    .test_en (scan_en),
+    .gclk    (clk_ar)
+  );
+
+  always_ff @(posedge clk_ar) begin
+    ar_id <= wait_ar_index;
+    ar_addr <= {addr[wait_ar_index], 3'b000};
   end
 
   // Flag every failed fill, dropped or not

@@ -3,6 +3,7 @@
 module rfc_hc_wbuf (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // Pushes from the action stage, victim first
   input  logic         push_victim,
@@ -105,14 +106,25 @@ module rfc_hc_wbuf (
   end
 
   // Entry contents
-  always_ff @(posedge clk) begin
-    if (push_victim) begin
-      addr[tail[1:0]] <= victim_addr;
-      data[tail[1:0]] <= victim_data;
-    end
-    if (push_through) begin
-      addr[second] <= through_addr;
-      data[second] <= through_data;
+  // A write-through in the same cycle as a victim goes to the entry after it.
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic through;
+    logic entry_load;
+    logic clk_entry;
+
+    assign through = push_through && second == 2'(i);
+    assign entry_load = (push_victim && tail[1:0] == 2'(i)) || through;
+
+    rfc_icg u_gate_entry (
+      .clk     (clk),
+      .en      (entry_load),
+      .test_en (scan_en),
+      .gclk    (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      addr[i] <= through ? through_addr : victim_addr;
+      data[i] <= through ? through_data : victim_data;
     end
   end
 

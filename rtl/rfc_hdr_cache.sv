@@ -68,6 +68,8 @@ module rfc_hdr_cache (
   // Invalidation after reset
   logic       init_active;
   logic [7:0] init_set;
+  logic       init_set_load;
+  logic       clk_init_set;
 
   // Lookup queue and insert register
   logic [1:0]       queue_count;
@@ -80,6 +82,12 @@ module rfc_hdr_cache (
   logic [36:0]      insert_q_addr;
   logic [63:0]      insert_q_data;
   logic             head_pending;
+  logic             queue_head_load;
+  logic             clk_queue_head;
+  logic             queue_tail_load;
+  logic             clk_queue_tail;
+  logic             insert_load;
+  logic             clk_insert;
 
   // Issue stage
   logic        stage_block;
@@ -99,6 +107,8 @@ module rfc_hdr_cache (
   logic [3:0]  issue_id;
   logic [63:0] issue_data;
   logic [7:0]  issue_set;
+  logic        compare_load;
+  logic        clk_compare;
 
   // Compare stage
   logic        compare_valid;
@@ -141,6 +151,8 @@ module rfc_hdr_cache (
   logic [28:0] action_sel_tag;
   logic [63:0] action_sel_data;
   logic        action_more;
+  logic        action_load;
+  logic        clk_action;
 
   logic        answer_hit;
   logic        install;
@@ -176,6 +188,11 @@ module rfc_hdr_cache (
   logic [1:0]  scan_rest;
   logic [2:0]  flush_wait;
   logic        scan_step;
+  logic        pend_clear;
+  logic        flush_mask_load;
+  logic        clk_flush_mask;
+  logic        scan_set_load;
+  logic        clk_scan_set;
 
   // SRAM pins
   logic [3:0]  tag_ce;
@@ -190,12 +207,25 @@ module rfc_hdr_cache (
   always_ff @(posedge clk) begin
     if (rst) begin
       init_active <= 1'b1;
+    end else if (init_active && init_set == 8'd255) begin
+      init_active <= 1'b0;
+    end
+  end
+
+  assign init_set_load = rst || init_active;
+
+  rfc_icg u_gate_init_set (
+    .clk     (clk),
+    .en      (init_set_load),
+    .test_en (scan_en),
+    .gclk    (clk_init_set)
+  );
+
+  always_ff @(posedge clk_init_set) begin
+    if (rst) begin
       init_set <= 8'd0;
-    end else if (init_active) begin
+    end else begin
       init_set <= init_set + 8'd1;
-      if (init_set == 8'd255) begin
-        init_active <= 1'b0;
-      end
     end
   end
 
@@ -213,14 +243,37 @@ module rfc_hdr_cache (
     end else begin
       queue_count <= queue_count + {1'b0, lk_take} - {1'b0, queue_pop};
     end
-    if (queue_pop) begin
-      queue_addr[0] <= queue_addr[1];
-      queue_id[0] <= queue_id[1];
-    end
-    if (lk_take) begin
-      queue_addr[queue_slot] <= lk_addr;
-      queue_id[queue_slot] <= lk_id;
-    end
+  end
+
+  // Queue head, which a lookup enters or moves into
+  // The enable follows queue_pop, the end of the issue arbitration, so it is among the latest gate enables.
+  assign queue_head_load = queue_pop || (lk_take && !queue_slot);
+
+  rfc_icg u_gate_queue_head (
+    .clk     (clk),
+    .en      (queue_head_load),
+    .test_en (scan_en),
+    .gclk    (clk_queue_head)
+  );
+
+  always_ff @(posedge clk_queue_head) begin
+    queue_addr[0] <= (lk_take && !queue_slot) ? lk_addr : queue_addr[1];
+    queue_id[0] <= (lk_take && !queue_slot) ? lk_id : queue_id[1];
+  end
+
+  // Second queue entry
+  assign queue_tail_load = lk_take && queue_slot;
+
+  rfc_icg u_gate_queue_tail (
+    .clk     (clk),
+    .en      (queue_tail_load),
+    .test_en (scan_en),
+    .gclk    (clk_queue_tail)
+  );
+
+  always_ff @(posedge clk_queue_tail) begin
+    queue_addr[1] <= lk_addr;
+    queue_id[1] <= lk_id;
   end
 
   // Insert register
@@ -234,10 +287,20 @@ module rfc_hdr_cache (
     end else if (insert_go) begin
       insert_q_valid <= 1'b0;
     end
-    if (ins_valid && ins_ready) begin
-      insert_q_addr <= ins_addr;
-      insert_q_data <= ins_data;
-    end
+  end
+
+  assign insert_load = ins_valid && ins_ready;
+
+  rfc_icg u_gate_insert (
+    .clk     (clk),
+    .en      (insert_load),
+    .test_en (scan_en),
+    .gclk    (clk_insert)
+  );
+
+  always_ff @(posedge clk_insert) begin
+    insert_q_addr <= ins_addr;
+    insert_q_data <= ins_data;
   end
 
   // Hold a lookup whose region is taken but not installed
@@ -307,15 +370,26 @@ module rfc_hdr_cache (
     end else begin
       compare_valid <= issue_valid;
     end
-    if (issue_valid) begin
-      compare_op <= issue_op;
-      compare_addr <= issue_addr;
-      compare_id <= issue_id;
-      compare_entry <= pick_index;
-      compare_data <= issue_data;
-      compare_error <= fill_go && pick_error;
-      compare_set <= issue_set;
-    end
+  end
+
+  // The enable is issue_valid itself, which carries the stall terms, so it is among the latest gate enables.
+  assign compare_load = issue_valid;
+
+  rfc_icg u_gate_compare (
+    .clk     (clk),
+    .en      (compare_load),
+    .test_en (scan_en),
+    .gclk    (clk_compare)
+  );
+
+  always_ff @(posedge clk_compare) begin
+    compare_op <= issue_op;
+    compare_addr <= issue_addr;
+    compare_id <= issue_id;
+    compare_entry <= pick_index;
+    compare_data <= issue_data;
+    compare_error <= fill_go && pick_error;
+    compare_set <= issue_set;
   end
 
   // Compare tags in the cycle after the read
@@ -367,22 +441,32 @@ module rfc_hdr_cache (
     end else begin
       action_valid <= compare_valid;
     end
-    if (compare_valid) begin
-      action_op <= compare_op;
-      action_addr <= compare_addr;
-      action_id <= compare_id;
-      action_entry <= compare_entry;
-      action_data <= compare_data;
-      action_error <= compare_error;
-      action_set <= compare_set;
-      action_hit <= hit_any;
-      action_way <= sel_way;
-      action_sel_valid <= (compare_op == OP_SCAN) ? dirty_any : way_valid[sel_way];
-      action_sel_dirty <= way_dirty[sel_way];
-      action_sel_tag <= tag_rdata[sel_way][28:0];
-      action_sel_data <= data_rdata[sel_way];
-      action_more <= dirty_total > 3'd1;
-    end
+  end
+
+  assign action_load = compare_valid;
+
+  rfc_icg u_gate_action (
+    .clk     (clk),
+    .en      (action_load),
+    .test_en (scan_en),
+    .gclk    (clk_action)
+  );
+
+  always_ff @(posedge clk_action) begin
+    action_op <= compare_op;
+    action_addr <= compare_addr;
+    action_id <= compare_id;
+    action_entry <= compare_entry;
+    action_data <= compare_data;
+    action_error <= compare_error;
+    action_set <= compare_set;
+    action_hit <= hit_any;
+    action_way <= sel_way;
+    action_sel_valid <= (compare_op == OP_SCAN) ? dirty_any : way_valid[sel_way];
+    action_sel_dirty <= way_dirty[sel_way];
+    action_sel_tag <= tag_rdata[sel_way][28:0];
+    action_sel_data <= data_rdata[sel_way];
+    action_more <= dirty_total > 3'd1;
   end
 
   // Decide the action
@@ -442,6 +526,7 @@ module rfc_hdr_cache (
   rfc_hc_miss u_miss (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .ready_any     (ready_any),
     .ready_index   (ready_index),
     .replay_any    (replay_any),
@@ -483,6 +568,7 @@ module rfc_hdr_cache (
   rfc_hc_wbuf u_wbuf (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .push_victim     (push_victim),
     .victim_addr     ({action_sel_tag, action_set}),
     .victim_data     (action_sel_data),
@@ -521,11 +607,12 @@ module rfc_hdr_cache (
   assign wb_count_next = wb_count + {2'd0, push_victim} + {2'd0, push_through} - {2'd0, wb_pop};
   assign flush_busy = flush_state != FLUSH_IDLE;
 
+  assign pend_clear = (flush_mask & pend_valid) == 8'd0 && !insert_q_valid
+                   && !(compare_valid && compare_op == OP_INSERT) && !(action_valid && action_op == OP_INSERT);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_state <= FLUSH_IDLE;
-      flush_mask <= 8'd0;
-      scan_set <= 8'd0;
       flush_wait <= 3'd0;
       flush_done <= 1'b0;
     end else begin
@@ -533,25 +620,18 @@ module rfc_hdr_cache (
       case (flush_state)
         FLUSH_IDLE: begin
           if (flush_start) begin
-            flush_mask <= pend_valid;
             flush_state <= FLUSH_WAIT_PEND;
           end
         end
         FLUSH_WAIT_PEND: begin
-          flush_mask <= flush_mask & pend_valid;
-          if ((flush_mask & pend_valid) == 8'd0 && !insert_q_valid
-              && !(compare_valid && compare_op == OP_INSERT) && !(action_valid && action_op == OP_INSERT)) begin
+          if (pend_clear) begin
             flush_state <= FLUSH_SCAN;
-            scan_set <= 8'd0;
           end
         end
         FLUSH_SCAN: begin
-          if (scan_step) begin
-            scan_set <= scan_set + 8'd1;
-            if (scan_set == 8'd255) begin
-              flush_state <= FLUSH_WAIT_B;
-              flush_wait <= wb_count_next;
-            end
+          if (scan_step && scan_set == 8'd255) begin
+            flush_state <= FLUSH_WAIT_B;
+            flush_wait <= wb_count_next;
           end
         end
         default: begin
@@ -563,6 +643,42 @@ module rfc_hdr_cache (
           end
         end
       endcase
+    end
+  end
+
+  // Regions still pending from the flush request
+  assign flush_mask_load = rst || (flush_state == FLUSH_IDLE && flush_start) || flush_state == FLUSH_WAIT_PEND;
+
+  rfc_icg u_gate_flush_mask (
+    .clk     (clk),
+    .en      (flush_mask_load),
+    .test_en (scan_en),
+    .gclk    (clk_flush_mask)
+  );
+
+  always_ff @(posedge clk_flush_mask) begin
+    if (rst) begin
+      flush_mask <= 8'd0;
+    end else begin
+      flush_mask <= (flush_state == FLUSH_IDLE) ? pend_valid : flush_mask & pend_valid;
+    end
+  end
+
+  // Set under scan
+  assign scan_set_load = rst || (flush_state == FLUSH_WAIT_PEND && pend_clear) || (flush_state == FLUSH_SCAN && scan_step);
+
+  rfc_icg u_gate_scan_set (
+    .clk     (clk),
+    .en      (scan_set_load),
+    .test_en (scan_en),
+    .gclk    (clk_scan_set)
+  );
+
+  always_ff @(posedge clk_scan_set) begin
+    if (rst) begin
+      scan_set <= 8'd0;
+    end else begin
+      scan_set <= (flush_state == FLUSH_SCAN) ? scan_set + 8'd1 : 8'd0;
     end
   end
 

@@ -12,7 +12,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module hc_tb -Mdir "$out/obj" -o hc_tb \
   "$root/tests/unit/hc_tb.sv" \
   "$root/rtl/rfc_hdr_cache.sv" "$root/rtl/rfc_hc_miss.sv" "$root/rtl/rfc_hc_wbuf.sv" "$root/rtl/rfc_hc_lru.sv" \
-  "$root/rtl/rfc_ram_256x32.sv" "$root/rtl/rfc_ram_256x64.sv" \
+  "$root/rtl/rfc_ram_256x32.sv" "$root/rtl/rfc_ram_256x64.sv" "$root/rtl/rfc_icg.sv" \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "$root/tb/macros/fakeram7_256x32.v" "$root/tb/macros/fakeram_256x64.v" \
   > "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; echo "hc_run: build failed"; exit 1; }
 

@@ -6,6 +6,7 @@ module hc_tb;
 
   logic          clk = 1'b0;
   logic          rst = 1'b1;
+  logic          scan_en = 1'b0;
 
   logic          lk_valid = 1'b0;
   logic          lk_ready;
