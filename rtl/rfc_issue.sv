@@ -92,13 +92,12 @@ module rfc_issue #(
     logic [LANE_BITS-1:0] lane;
     logic [3:0]           index;
     logic [6:0]           entry;
-    logic [2:0]           beat;
   } read_t;
 
   // Region descriptors from the fetch front end
   region_t                 incoming;
-  region_t [3:0]           inbox_q;
-  logic [3:0][36:0]        inbox_addr_q;
+  region_t [3:0]           inbox;
+  logic [3:0][36:0]        inbox_addr;
   logic [2:0]              inbox_write_q;
   logic [2:0]              inbox_read_q;
   logic [2:0]              inbox_count_next;
@@ -111,8 +110,8 @@ module rfc_issue #(
   region_t                 inbox_head;
 
   // Region table, indexed by lookup ID
-  region_t [15:0]          table_q;
-  logic [15:0][63:0]       header_q;
+  region_t [15:0]          region_table;
+  logic [15:0][63:0]       header;
   logic [15:0]             answered_q;
   logic [15:0]             fill_error_q;
   logic [4:0]              alloc_q;
@@ -132,7 +131,7 @@ module rfc_issue #(
   logic [3:0]              load_short;
   logic [3:0]              load_long;
   column_t                 load_column;
-  column_t [2:0]           column_q;
+  column_t [2:0]           columns;
   logic [2:0]              column_valid_q;
   logic [1:0]              row_last_q;
   logic [1:0]              row_cols_q;
@@ -164,6 +163,8 @@ module rfc_issue #(
   logic                    second_q;
   logic [3:0]              second_index_q;
   logic [6:0]              second_entry_q;
+  logic                    second_load;
+  logic                    clk_second;
 
   // Lane queues
   logic [LANES-1:0]        room;
@@ -177,13 +178,17 @@ module rfc_issue #(
   logic                    next_id_valid_q;
   logic [4:0]              free_id;
   logic                    free_found;
-  read_t [31:0]            read_q;
+  read_t [31:0]            reads;
+  logic [31:0][2:0]        beat_q;
   read_t                   beat_read;
+  logic [2:0]              beat_count;
   logic                    beat_error;
   logic [6:0]              beat_entry;
   logic [7:0]              beat_sum;
   logic [7:0]              ring_end;
 
+  logic                    write_load;
+  logic                    clk_write;
   logic                    rb_wr_en_q;
   logic [6:0]              rb_wr_entry_q;
   logic                    rb_wr_half_q;
@@ -205,14 +210,31 @@ module rfc_issue #(
 
   assign inbox_push = phase[0] && rd_valid && rd_ready_q && !direct_take;
   assign inbox_empty = inbox_write_q == inbox_read_q;
-  assign inbox_head = inbox_q[inbox_read_q[1:0]];
+  assign inbox_head = inbox[inbox_read_q[1:0]];
   assign inbox_count_next = inbox_write_q - inbox_read_q + 3'(inbox_push) - 3'(inbox_pop);
 
-  always_ff @(posedge clk) begin
-    if (inbox_push) begin
-      inbox_q[inbox_write_q[1:0]] <= incoming;
-      inbox_addr_q[inbox_write_q[1:0]] <= rd_addr;
+  for (genvar slot = 0; slot < 4; slot++) begin : g_inbox
+    logic        inbox_load;
+    logic        clk_inbox;
+    region_t     inbox_q;
+    logic [36:0] inbox_addr_q;
+
+    assign inbox_load = inbox_push && inbox_write_q[1:0] == 2'(slot);
+
+    rfc_icg u_gate_inbox (
+      .clk     (clk),
+      .en      (inbox_load),
+      .test_en (scan_en),
+      .gclk    (clk_inbox)
+    );
+
+    always_ff @(posedge clk_inbox) begin
+      inbox_q <= incoming;
+      inbox_addr_q <= rd_addr;
     end
+
+    assign inbox[slot] = inbox_q;
+    assign inbox_addr[slot] = inbox_addr_q;
   end
 
   // Ready changes only on DIV2 edges, and promises room for one more descriptor
@@ -239,19 +261,48 @@ module rfc_issue #(
   assign direct = phase[0] && rd_valid && rd_ready_q && inbox_empty && !table_full && !rd_error;
   assign direct_take = direct && lk_ready;
   assign lk_valid = direct || (!inbox_empty && !table_full && !inbox_head.error);
-  assign lk_addr = inbox_empty ? rd_addr : inbox_addr_q[inbox_read_q[1:0]];
+  assign lk_addr = inbox_empty ? rd_addr : inbox_addr[inbox_read_q[1:0]];
   assign lk_id = alloc_q[3:0];
   assign inbox_pop = !inbox_empty && !table_full && (inbox_head.error || lk_ready);
 
-  always_ff @(posedge clk) begin
-    if (inbox_pop) begin
-      table_q[alloc_q[3:0]] <= inbox_head;
-    end else if (direct_take) begin
-      table_q[alloc_q[3:0]] <= incoming;
+  for (genvar index = 0; index < 16; index++) begin : g_table
+    logic        table_load;
+    logic        clk_table;
+    region_t     table_q;
+    logic        header_load;
+    logic        clk_header;
+    logic [63:0] header_q;
+
+    assign table_load = (inbox_pop || direct_take) && alloc_q[3:0] == 4'(index);
+
+    rfc_icg u_gate_table (
+      .clk     (clk),
+      .en      (table_load),
+      .test_en (scan_en),
+      .gclk    (clk_table)
+    );
+
+    always_ff @(posedge clk_table) begin
+      table_q <= inbox_pop ? inbox_head : incoming;
     end
-    if (lk_rsp_valid) begin
-      header_q[lk_rsp_id] <= lk_rsp_data;
+
+    assign region_table[index] = table_q;
+
+    // Header answered by the cache
+    assign header_load = lk_rsp_valid && lk_rsp_id == 4'(index);
+
+    rfc_icg u_gate_header (
+      .clk     (clk),
+      .en      (header_load),
+      .test_en (scan_en),
+      .gclk    (clk_header)
+    );
+
+    always_ff @(posedge clk_header) begin
+      header_q <= lk_rsp_data;
     end
+
+    assign header[index] = header_q;
   end
 
   always_ff @(posedge clk) begin
@@ -270,11 +321,11 @@ module rfc_issue #(
   // An answer for the next region to load is taken straight from the cache port, which
   // saves a cycle on the header hit path.
   assign load_index = load_q[3:0];
-  assign load_region = table_q[load_index];
+  assign load_region = region_table[load_index];
   assign load_bypass = lk_rsp_valid && lk_rsp_id == load_index;
   assign load_pending = load_q != alloc_q && (answered_q[load_index] || load_bypass);
   assign load = load_pending && !column_valid_q[load_region.col];
-  assign load_header = load_bypass ? lk_rsp_data : header_q[load_index];
+  assign load_header = load_bypass ? lk_rsp_data : header[load_index];
   assign load_fill_error = load_bypass ? lk_rsp_error : fill_error_q[load_index];
 
   // Unit lengths, beats and start offsets
@@ -308,16 +359,32 @@ module rfc_issue #(
   // Keep writing the next region into every free column and let the valid bits decide.
   // The wide column registers then wait only for their own valid bit, not for the answer.
   // The first column of a region row brings the row's shape.
-  always_ff @(posedge clk) begin
-    for (int col = 0; col < 3; col++) begin
-      if (!column_valid_q[col]) begin
-        column_q[col] <= load_column;
-      end
+  for (genvar col = 0; col < 3; col++) begin : g_column
+    logic    column_load;
+    logic    clk_column;
+    column_t column_q;
+
+    assign column_load = !column_valid_q[col];
+
+    rfc_icg u_gate_column (
+      .clk     (clk),
+      .en      (column_load),
+      .test_en (scan_en),
+      .gclk    (clk_column)
+    );
+
+    always_ff @(posedge clk_column) begin
+      column_q <= load_column;
     end
-    if (!column_valid_q[0]) begin
-      row_last_q <= load_region.last;
-      row_cols_q <= load_region.cols;
-      row_seq_q <= load_region.seq;
+
+    assign columns[col] = column_q;
+
+    if (col == 0) begin : g_row
+      always_ff @(posedge clk_column) begin
+        row_last_q <= load_region.last;
+        row_cols_q <= load_region.cols;
+        row_seq_q <= load_region.seq;
+      end
     end
   end
 
@@ -332,7 +399,7 @@ module rfc_issue #(
   end
 
   // Walk the units of the row in row-major order
-  assign unit_column = column_q[walk_col_q];
+  assign unit_column = columns[walk_col_q];
   assign unit_row = walk_unit_q;
   assign unit_valid = column_valid_q[walk_col_q];
   assign unit_bad = unit_column.bad;
@@ -380,11 +447,18 @@ module rfc_issue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_take && !second_q) begin
-      second_index_q <= alloc_index[unit_lane];
-      second_entry_q <= alloc_entry[unit_lane];
-    end
+  assign second_load = read_take && !second_q;
+
+  rfc_icg u_gate_second (
+    .clk     (clk),
+    .en      (second_load),
+    .test_en (scan_en),
+    .gclk    (clk_second)
+  );
+
+  always_ff @(posedge clk_second) begin
+    second_index_q <= alloc_index[unit_lane];
+    second_entry_q <= alloc_entry[unit_lane];
   end
 
   // A row starts at its first unit row, taken while its first column loads
@@ -415,11 +489,13 @@ module rfc_issue #(
   // Lane queues and rings
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     rfc_issue_lane #(
-      .RING (RING),
-      .BASE (lane * RING)
+      .RING       (RING),
+      .BASE       (lane * RING),
+      .FIXED_BANK ((LANES == 1) ? -1 : lane)
     ) u_lane (
       .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
       .div2_edge    (phase[0]),
       .need_entries (unit_entries),
       .room         (room[lane]),
@@ -487,23 +563,45 @@ module rfc_issue #(
   end
 
   // Record where each read's beats go
+  for (genvar id = 0; id < 32; id++) begin : g_read
+    logic  read_load;
+    logic  clk_read;
+    read_t read_q;
+
+    assign read_load = read_take && next_id_q == 5'(id);
+
+    rfc_icg u_gate_read (
+      .clk     (clk),
+      .en      (read_load),
+      .test_en (scan_en),
+      .gclk    (clk_read)
+    );
+
+    always_ff @(posedge clk_read) begin
+      read_q.lane <= unit_lane;
+      read_q.index <= second_q ? second_index_q : alloc_index[unit_lane];
+      read_q.entry <= second_q ? second_entry_q : alloc_entry[unit_lane];
+    end
+
+    assign reads[id] = read_q;
+  end
+
+  // Count the beats of each read
   always_ff @(posedge clk) begin
     if (read_take) begin
-      read_q[next_id_q].lane <= unit_lane;
-      read_q[next_id_q].index <= second_q ? second_index_q : alloc_index[unit_lane];
-      read_q[next_id_q].entry <= second_q ? second_entry_q : alloc_entry[unit_lane];
-      read_q[next_id_q].beat <= second_q ? first_beats : 3'd0;
+      beat_q[next_id_q] <= second_q ? first_beats : 3'd0;
     end
     if (pr_r_valid) begin
-      read_q[pr_r_id].beat <= beat_read.beat + 3'd1;
+      beat_q[pr_r_id] <= beat_count + 3'd1;
     end
   end
 
   // Place each beat in its entry and half
-  assign beat_read = read_q[pr_r_id];
+  assign beat_read = reads[pr_r_id];
+  assign beat_count = beat_q[pr_r_id];
   assign beat_error = pr_r_resp == 2'b10 || pr_r_resp == 2'b11;
   assign ring_end = 8'((32'(beat_read.lane) + 1) * RING);
-  assign beat_sum = {1'b0, beat_read.entry} + 8'(beat_read.beat[2:1]);
+  assign beat_sum = {1'b0, beat_read.entry} + 8'(beat_count[2:1]);
   assign beat_entry = (beat_sum >= ring_end) ? 7'(beat_sum - 8'(RING)) : beat_sum[6:0];
 
   always_ff @(posedge clk) begin
@@ -516,12 +614,19 @@ module rfc_issue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pr_r_valid) begin
-      rb_wr_entry_q <= beat_entry;
-      rb_wr_half_q <= beat_read.beat[0];
-      rb_wr_data_q <= pr_r_data;
-    end
+  assign write_load = pr_r_valid;
+
+  rfc_icg u_gate_write (
+    .clk     (clk),
+    .en      (write_load),
+    .test_en (scan_en),
+    .gclk    (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
+    rb_wr_entry_q <= beat_entry;
+    rb_wr_half_q <= beat_count[0];
+    rb_wr_data_q <= pr_r_data;
   end
 
   assign rd_ready = rd_ready_q;

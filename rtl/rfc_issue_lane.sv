@@ -2,10 +2,12 @@
 
 module rfc_issue_lane #(
   parameter int RING = 64,
-  parameter int BASE = 0
+  parameter int BASE = 0,
+  parameter int FIXED_BANK = -1
 ) (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
   input  logic            div2_edge,
 
   input  logic [1:0]      need_entries,
@@ -46,12 +48,12 @@ module rfc_issue_lane #(
     logic       error;
     logic       set;
     logic [3:0] slot;
-    logic       bank;
     logic [1:0] turn;
   } job_t;
 
-  job_t [DEPTH-1:0]      queue_q;
-  logic [DEPTH-1:0][1:0] entries_q;
+  job_t [DEPTH-1:0]      queue;
+  logic [DEPTH-1:0]      clk_entry;
+  logic [DEPTH-1:0][1:0] entries;
   logic [DEPTH-1:0][1:0] reads_q;
   logic [DEPTH-1:0]      read_error_q;
   logic [4:0]            write_q;
@@ -72,13 +74,14 @@ module rfc_issue_lane #(
   job_t                  head;
   logic                  head_ready;
   logic                  offer;
+  logic                  job_load;
+  logic                  clk_job;
   logic                  job_valid_q;
   logic [6:0]            job_entry_q;
   logic [9:0]            job_len_q;
   logic                  job_error_q;
   logic                  job_set_q;
   logic [3:0]            job_slot_q;
-  logic                  job_bank_q;
   logic [1:0]            job_turn_q;
 
   // Room in the ring and in the queue, worked out a cycle ahead for each size of unit
@@ -93,7 +96,7 @@ module rfc_issue_lane #(
   // Free the oldest job's entries when the lane reports it
   // lane_done is a DIV2 pulse, so it is sampled once, on the edge that ends its DIV2 cycle.
   assign done_event = div2_edge && lane_done;
-  assign done_entries = entries_q[free_q[3:0]];
+  assign done_entries = entries[free_q[3:0]];
 
   // Work out the next room both with and without this cycle's job, and pick by alloc last,
   // because alloc settles late in the cycle.
@@ -126,17 +129,32 @@ module rfc_issue_lane #(
 
   // Store the job and count its reads
   // A unit that crosses a 4 KB line is read in two bursts.
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      queue_q[write_q[3:0]].entry <= alloc_entry;
-      entries_q[write_q[3:0]] <= need_entries;
-      queue_q[write_q[3:0]].len <= alloc_len;
-      queue_q[write_q[3:0]].error <= alloc_error;
-      queue_q[write_q[3:0]].set <= alloc_set;
-      queue_q[write_q[3:0]].slot <= alloc_slot;
-      queue_q[write_q[3:0]].bank <= alloc_bank;
-      queue_q[write_q[3:0]].turn <= alloc_turn;
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic       entry_load;
+    job_t       queue_q;
+    logic [1:0] entries_q;
+
+    assign entry_load = alloc && write_q[3:0] == 4'(index);
+
+    rfc_icg u_gate_entry (
+      .clk     (clk),
+      .en      (entry_load),
+      .test_en (scan_en),
+      .gclk    (clk_entry[index])
+    );
+
+    always_ff @(posedge clk_entry[index]) begin
+      queue_q.entry <= alloc_entry;
+      entries_q <= need_entries;
+      queue_q.len <= alloc_len;
+      queue_q.error <= alloc_error;
+      queue_q.set <= alloc_set;
+      queue_q.slot <= alloc_slot;
+      queue_q.turn <= alloc_turn;
     end
+
+    assign queue[index] = queue_q;
+    assign entries[index] = entries_q;
   end
 
   always_ff @(posedge clk) begin
@@ -154,7 +172,7 @@ module rfc_issue_lane #(
   // Offer the oldest job once its data is in
   // Fetch q is turn q / 2 of set q mod 2. The lane holds the job's rows until the aligner
   // has released that set as many times, so a job may leave before its set is free.
-  assign head = queue_q[hand_q[3:0]];
+  assign head = queue[hand_q[3:0]];
   assign head_ready = hand_q != write_q && reads_q[hand_q[3:0]] == 2'd0;
   assign offer = div2_edge && (!job_valid_q || job_ready);
 
@@ -168,16 +186,47 @@ module rfc_issue_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (offer && head_ready) begin
-      job_entry_q <= head.entry;
-      job_len_q <= head.len;
-      job_error_q <= head.error || read_error_q[hand_q[3:0]];
-      job_set_q <= head.set;
-      job_slot_q <= head.slot;
-      job_bank_q <= head.bank;
-      job_turn_q <= head.turn;
+  assign job_load = offer && head_ready;
+
+  rfc_icg u_gate_job (
+    .clk     (clk),
+    .en      (job_load),
+    .test_en (scan_en),
+    .gclk    (clk_job)
+  );
+
+  always_ff @(posedge clk_job) begin
+    job_entry_q <= head.entry;
+    job_len_q <= head.len;
+    job_error_q <= head.error || read_error_q[hand_q[3:0]];
+    job_set_q <= head.set;
+    job_slot_q <= head.slot;
+    job_turn_q <= head.turn;
+  end
+
+  // Bank of each job
+  // A lane that serves one bank only carries no bank bit, and its jobs name that bank.
+  if (FIXED_BANK < 0) begin : g_bank
+    logic [DEPTH-1:0] bank;
+    logic             job_bank_q;
+
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+      logic bank_q;
+
+      always_ff @(posedge clk_entry[index]) begin
+        bank_q <= alloc_bank;
+      end
+
+      assign bank[index] = bank_q;
     end
+
+    always_ff @(posedge clk_job) begin
+      job_bank_q <= bank[hand_q[3:0]];
+    end
+
+    assign job_bank = job_bank_q;
+  end else begin : g_fixed_bank
+    assign job_bank = 1'(FIXED_BANK);
   end
 
   assign job_valid = job_valid_q;
@@ -186,7 +235,6 @@ module rfc_issue_lane #(
   assign job_error = job_error_q;
   assign job_set = job_set_q;
   assign job_slot = job_slot_q;
-  assign job_bank = job_bank_q;
   assign job_turn = job_turn_q;
 
 endmodule

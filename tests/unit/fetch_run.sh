@@ -13,6 +13,10 @@ fetch_files="$rtl/rfc_fetch.sv $rtl/rfc_fetch_units.sv"
 issue_files="$rtl/rfc_issue.sv $rtl/rfc_issue_lane.sv"
 axi_files="$rtl/rfc_axi.sv $rtl/rfc_axi_slice.sv"
 
+# Clock gate wrapper and the kit's cell model, for every unit
+cells=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+gate_files="$rtl/rfc_icg.sv $root/tests/unit/infra_kit.vlt -v $cells"
+
 passed=0
 failed=0
 
@@ -28,7 +32,8 @@ record() {
 # Warnings that lint is expected to give, each with its reason
 # The issue unit takes the shared phase[1:0] but needs only phase[0], the DIV2 edge.
 # B responses carry only IDs 0 and 1, so the switch routes them by axi_bid[0] alone.
-expected_warnings="rfc_issue.sv:.*'phase'\[1\]|rfc_axi.sv:.*'axi_bid'\[5:1\]"
+# With two or three lanes each lane serves one bank, so its queue ignores the bank of a unit.
+expected_warnings="rfc_issue.sv:.*'phase'\[1\]|rfc_axi.sv:.*'axi_bid'\[5:1\]|rfc_issue_lane.sv:.*'alloc_bank'"
 
 # Lint one unit, allowing only the expected warnings
 lint_unit() {
@@ -38,7 +43,7 @@ lint_unit() {
   local files=$4
   local log="$build/lint_${top}_$tag.log"
   echo "fetch_run: lint $top $tag"
-  verilator --lint-only -Wall $options --top-module $top $files > "$log" 2>&1
+  verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps $options --top-module $top $files $gate_files > "$log" 2>&1
   if grep -E "^%(Warning|Error)" "$log" | grep -v "Exiting due to" | grep -Ev "$expected_warnings" | sed "s/^/fetch_run:   /" | grep .; then
     record 1
   elif ! grep -q "V e r i l a t i o n" "$log" && ! grep -q "Exiting due to" "$log"; then
@@ -66,7 +71,7 @@ run_bench() {
   echo "fetch_run: build $name $tag"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style $options \
       --top-module "$name" -Mdir "$build/obj_${name}_$tag" \
-      "$root/tests/unit/$name.sv" $files > "$build/${name}_$tag.build.log" 2>&1; then
+      "$root/tests/unit/$name.sv" $files $gate_files > "$build/${name}_$tag.build.log" 2>&1; then
     echo "fetch_run: $name $tag does not build, see $build/${name}_$tag.build.log"
     record 1
     return
