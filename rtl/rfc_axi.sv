@@ -137,6 +137,7 @@ module rfc_axi (
   ) u_ar (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (ar_in_valid),
     .in_ready  (ar_in_ready),
     .in_data   (ar_in_data),
@@ -179,6 +180,7 @@ module rfc_axi (
   ) u_aw (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (aw_in_valid),
     .in_ready  (aw_in_ready),
     .in_data   (aw_in_data),
@@ -236,6 +238,7 @@ module rfc_axi (
   ) u_w (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (w_in_valid),
     .in_ready  (w_in_ready),
     .in_data   (w_in_data),
@@ -264,6 +267,10 @@ module rfc_axi (
       b_header_q <= axi_bid[0];
       b_resp_q <= axi_bresp;
     end
+  end
+
+  // Ungated, because the load follows the axi_rvalid input in the same cycle
+  always_ff @(posedge clk) begin
     if (axi_rvalid) begin
       r_id_q <= axi_rid;
       r_data_q <= axi_rdata;

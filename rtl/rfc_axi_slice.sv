@@ -5,6 +5,7 @@ module rfc_axi_slice #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -17,6 +18,8 @@ module rfc_axi_slice #(
   logic [WIDTH-1:0] out_q;
   logic             spare_valid_q;
   logic [WIDTH-1:0] spare_q;
+  logic             spare_load;
+  logic             clk_spare;
   logic             take;
   logic             out_free;
 
@@ -37,16 +40,27 @@ module rfc_axi_slice #(
     end
   end
 
-  // The spare register loads on every take, so the port's ready steers only the output register
+  // Output register, ungated because out_free follows the port's ready input in the same cycle
   always_ff @(posedge clk) begin
     if (out_free && spare_valid_q) begin
       out_q <= spare_q;
     end else if (out_free && take) begin
       out_q <= in_data;
     end
-    if (take) begin
-      spare_q <= in_data;
-    end
+  end
+
+  // The spare register loads on every take, so the port's ready steers only the output register
+  assign spare_load = take;
+
+  rfc_icg u_gate_spare (
+    .clk     (clk),
+    .en      (spare_load),
+    .test_en (scan_en),
+    .gclk    (clk_spare)
+  );
+
+  always_ff @(posedge clk_spare) begin
+    spare_q <= in_data;
   end
 
   assign out_valid = out_valid_q;

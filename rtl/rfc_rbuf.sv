@@ -22,6 +22,8 @@ module rfc_rbuf #(
   logic [6:0]   read_entry;
   logic [255:0] macro_data;
   logic         hold_en_q;
+  logic         hold_load;
+  logic         clk_hold;
   logic [255:0] hold_data_q;
 
   // Select the lane that reads in this cycle
@@ -74,10 +76,17 @@ module rfc_rbuf #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_en_q) begin
-      hold_data_q <= macro_data;
-    end
+  assign hold_load = hold_en_q;
+
+  rfc_icg u_gate_hold (
+    .clk     (clk),
+    .en      (hold_load),
+    .test_en (scan_en),
+    .gclk    (clk_hold)
+  );
+
+  always_ff @(posedge clk_hold) begin
+    hold_data_q <= macro_data;
   end
 
   // Route data to the lanes

@@ -6,6 +6,7 @@ module fetch_axi_tb;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
+  logic         scan_en = 1'b0;
 
   logic         axi_awvalid;
   logic         axi_awready = 1'b0;
