@@ -266,10 +266,14 @@ module rfc_hc_miss (
 
   // Entry address and ID, written by a new miss
   for (genvar i = 0; i < 8; i++) begin : g_entry
-    logic entry_load;
-    logic clk_entry;
-    logic data_load;
-    logic clk_data;
+    logic        entry_load;
+    logic        clk_entry;
+    logic [36:0] addr_q;
+    logic [3:0]  id_q;
+    logic        data_load;
+    logic        clk_data;
+    logic [63:0] data_q;
+    logic        error_q;
 
     assign entry_load = alloc_valid && free_index_first == 3'(i);
 
@@ -281,9 +285,12 @@ module rfc_hc_miss (
     );
 
     always_ff @(posedge clk_entry) begin
-      addr[i] <= action_addr;
-      id[i] <= alloc_id;
+      addr_q <= action_addr;
+      id_q <= alloc_id;
     end
+
+    assign addr[i] = addr_q;
+    assign id[i] = id_q;
 
     // Fill data
     assign data_load = fill_write[i];
@@ -296,9 +303,12 @@ module rfc_hc_miss (
     );
 
     always_ff @(posedge clk_data) begin
-      data[i] <= r_error ? 64'd0 : r_data;
-      error[i] <= r_error;
+      data_q <= r_error ? 64'd0 : r_data;
+      error_q <= r_error;
     end
+
+    assign data[i] = data_q;
+    assign error[i] = error_q;
   end
 
   // AR register, held until taken

@@ -108,9 +108,11 @@ module rfc_hc_wbuf (
   // Entry contents
   // A write-through in the same cycle as a victim goes to the entry after it.
   for (genvar i = 0; i < 4; i++) begin : g_entry
-    logic through;
-    logic entry_load;
-    logic clk_entry;
+    logic        through;
+    logic        entry_load;
+    logic        clk_entry;
+    logic [36:0] addr_q;
+    logic [63:0] data_q;
 
     assign through = push_through && second == 2'(i);
     assign entry_load = (push_victim && tail[1:0] == 2'(i)) || through;
@@ -123,9 +125,12 @@ module rfc_hc_wbuf (
     );
 
     always_ff @(posedge clk_entry) begin
-      addr[i] <= through ? through_addr : victim_addr;
-      data[i] <= through ? through_data : victim_data;
+      addr_q <= through ? through_addr : victim_addr;
+      data_q <= through ? through_data : victim_data;
     end
+
+    assign addr[i] = addr_q;
+    assign data[i] = data_q;
   end
 
   always_ff @(posedge clk) begin

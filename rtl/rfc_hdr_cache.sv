@@ -73,8 +73,10 @@ module rfc_hdr_cache (
 
   // Lookup queue and insert register
   logic [1:0]       queue_count;
-  logic [1:0][36:0] queue_addr;
-  logic [1:0][3:0]  queue_id;
+  logic [36:0]      queue_head_addr;
+  logic [3:0]       queue_head_id;
+  logic [36:0]      queue_tail_addr;
+  logic [3:0]       queue_tail_id;
   logic             lk_take;
   logic             queue_pop;
   logic             queue_slot;
@@ -257,8 +259,8 @@ module rfc_hdr_cache (
   );
 
   always_ff @(posedge clk_queue_head) begin
-    queue_addr[0] <= (lk_take && !queue_slot) ? lk_addr : queue_addr[1];
-    queue_id[0] <= (lk_take && !queue_slot) ? lk_id : queue_id[1];
+    queue_head_addr <= (lk_take && !queue_slot) ? lk_addr : queue_tail_addr;
+    queue_head_id <= (lk_take && !queue_slot) ? lk_id : queue_tail_id;
   end
 
   // Second queue entry
@@ -272,8 +274,8 @@ module rfc_hdr_cache (
   );
 
   always_ff @(posedge clk_queue_tail) begin
-    queue_addr[1] <= lk_addr;
-    queue_id[1] <= lk_id;
+    queue_tail_addr <= lk_addr;
+    queue_tail_id <= lk_id;
   end
 
   // Insert register
@@ -307,7 +309,7 @@ module rfc_hdr_cache (
   always_comb begin
     head_pending = 1'b0;
     for (int k = 0; k < 8; k++) begin
-      if (pend_valid[k] && pend_addr[k] == queue_addr[0]) begin
+      if (pend_valid[k] && pend_addr[k] == queue_head_addr) begin
         head_pending = 1'b1;
       end
     end
@@ -330,7 +332,7 @@ module rfc_hdr_cache (
   assign scan_go = !stage_block && !insert_ok && !fill_ok && !replay_any && scan_ok;
   assign lookup_go = !stage_block && !insert_ok && !fill_ok && !replay_any && !scan_ok
                   && queue_count != 2'd0 && !head_pending
-                  && !(insert_q_valid && insert_q_addr == queue_addr[0])
+                  && !(insert_q_valid && insert_q_addr == queue_head_addr)
                   && free_count > {2'd0, new_lookups};
 
   assign pick_index = fill_ok ? ready_index : replay_index;
@@ -340,8 +342,8 @@ module rfc_hdr_cache (
   // A candidate that then stalls wastes one read.
   always_comb begin
     issue_op = OP_LOOKUP;
-    issue_addr = queue_addr[0];
-    issue_id = queue_id[0];
+    issue_addr = queue_head_addr;
+    issue_id = queue_head_id;
     issue_data = insert_q_data;
     if (insert_ok) begin
       issue_op = OP_INSERT;
