@@ -187,3 +187,124 @@ Second review
      - Frame width and height registers, signed positions, clamping in the
        walk and edge repetition in the aligner.
      - ``test=edges``
+
+Clock-gating review
+-------------------
+
+The gating plan of the specification's section Scan and clock gating was read
+by a reviewer who had no part in it, with the requirements, the plan, the
+tree scripts and the release 1.0 layout. The cases were worked with the
+kit's Liberty and read-only timing of that layout. The plan and the flow carry
+the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A gate hung on a leaf like a register adds a gate and a subtree to its
+       branch. With the RVT gate of the wrapper that is 80 to 120 ps, so
+       ``CLK`` reaches 413 to 453 ps against 350, and ``DIV2`` 422 ps
+       against 420.
+     - serious
+     - The flow swaps every gate to SLVT. A gate of at most 24 registers
+       within 40 um drives them directly, in place of a leaf buffer. Every
+       gate is then hung on the net up its tree whose arrival brings its
+       registers nearest the clock's target.
+     - the clock report of the gated layout at both corners
+   * - G2
+     - The enable budget took 30 ps of gate setup. Liberty gives 65 to 79 ps
+       for the RVT gate at SS and 43 to 50 ps for ``ICGx2`` SLVT, the
+       ``HCLK`` setup uncertainty is 75 ps, and the early branch to the gate
+       costs about 10 ps of derate. The ``CLK`` budget is then about 740 ps,
+       not 750.
+     - serious
+     - The budget table uses the SLVT gate's setup, a gate and one level of
+       65 ps, a derate allowance and the ``HCLK`` uncertainty of 75 ps.
+     - sign-off ``slack`` (clock gating setup) at SS, and the worst enable
+       paths at placement and after routing
+   * - G3
+     - The macro step took each macro clock pin off its net and hung it on a
+       new buffer, which bypasses the wrapper's gate. The RVT gate itself
+       drives the 25 fF pin with a 357 ps slew at SS.
+     - serious
+     - The wrapper's gate stands in for the macro buffer. It is placed at
+       the pin and takes the SLVT size and level whose latency comes
+       nearest the target with a slew of at most 50 ps.
+     - the tree step's log, the clock report's macro pins
+   * - G4
+     - Hold into the macros at FF had 8.7 to 27.3 ps of slack in release 1.0,
+       and a gate that tracks the tree worse than a buffer eats it.
+     - serious
+     - SLVT gates, which track the SLVT tree, and hold repair at both
+       corners as before.
+     - sign-off ``slack`` (hold) at FF
+   * - G5
+     - Padding and gate levels are chosen at the slow corner on the
+       placement estimate, which left about 9 ps of mismatch at FF with RVT
+       gates.
+     - moderate
+     - SLVT gates. The clock and crossing reports measure both corners after
+       routing.
+     - the clock and crossing reports
+   * - G6
+     - ``scan_en`` is held by case analysis in both sign-off modes, so its
+       change from shift to capture at every gate and scan flop is timed in
+       neither.
+     - moderate
+     - Not fixed. The sign-off modes are functional and shift, and no capture
+       mode is timed. Listed as open.
+     - none
+   * - G7
+     - The kit's gate model passes an unknown edge for an unknown enable,
+       which the register takes as a load, so the four-state run of the
+       control outputs does not show an unknown enable.
+     - moderate
+     - The four-state bench checks the enable and test enable of every gate
+       at every clock edge after reset.
+     - ``make xcheck``
+   * - G8
+     - The reset term of a gate's enable is fixed at 0 in scan, and ``CLK``,
+       ``DIV2`` and ``DIV4`` reset together apart from the staggered release.
+       A gate whose enable took ``rst_hclk`` would take a port without a
+       register.
+     - minor
+     - The reset loading of gated groups is covered by the reset tests, not
+       by scan. ``HCLK`` gates take no reset term.
+     - ``test=reset_clk``
+   * - G9
+     - Groups that load in nearly every workload cycle (lane unpack and
+       rebuild, the AXI slice spares, the compressor row) gain a gate and
+       save nearly nothing. The macro saving comes from the views' per-edge
+       power.
+     - minor
+     - Kept, because the rule gates every group that loads under an enable.
+       The power run of the gated layout gives the saving by group.
+     - ``make power-split`` on the sign-off run
+   * - G10
+     - The padding sampled a gate's clock pin as a register, and every gated
+       net got a root buffer of its own, one more level.
+     - minor
+     - Gates are not sampled as registers, and compact groups are driven by
+       their gate directly.
+     - the tree step's log
+   * - G11
+     - The AHB write and read data registers are behind gates. An ``HCLK``
+       gated branch about 80 ps from the mean fails the sign-off bar on
+       port registers (5% or 30 ps of the mean).
+     - minor
+     - ``HCLK`` gates are hung by the same rule, towards the mean latency of
+       the free ``HCLK`` registers.
+     - sign-off ``clocks``
+   * - G12
+     - The macro gates open with ``scan_en``, so the macros take ``SCLK``
+       during shift with whatever ``ce`` and ``we`` the chains set.
+     - minor
+     - Accepted. The macros took every shift edge before the gates too, and
+       their contents after shift are undefined either way.
+     - ``make scan-shift``

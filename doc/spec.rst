@@ -96,18 +96,18 @@ the lanes fill one fetch while the aligner reads the previous one.
 Memories
 --------
 
-===============  ========================  =====  =======  ======================================
-Memory           Kit macro                 Count  Clock    Organisation
-===============  ========================  =====  =======  ======================================
-Payload buffer   ``fakeram7_128x64``       2      ``CLK``  two 64-bit halves of each beat, 128
-                                                           beats
-Header tags      ``fakeram7_256x32``       4      ``CLK``  one a way: tag [39:11], valid, dirty
-Header data      ``fakeram_256x64``        4      ``CLK``  one a way: one header an entry
-Return buffer    ``fakeregfile_128x64``    4      ``CLK``  four 64-bit quarters of each 256-bit
-                                                           entry
-Line stores      ``fakeram7_64x256``       4      ``DIV2`` two sets of two banks, one row of 16
-                                                           samples an entry
-===============  ========================  =====  =======  ======================================
+===============  ========================  =====  ========  ======================================
+Memory           Kit macro                 Count  Clock     Organisation
+===============  ========================  =====  ========  ======================================
+Payload buffer   ``fakeram7_128x64``       2      ``CLK``   two 64-bit halves of each beat, 128
+                                                            beats
+Header tags      ``fakeram7_256x32``       4      ``CLK``   one a way: tag [39:11], valid, dirty
+Header data      ``fakeram_256x64``        4      ``CLK``   one a way: one header an entry
+Return buffer    ``fakeregfile_128x64``    4      ``CLK``   four 64-bit quarters of each 256-bit
+                                                            entry
+Line stores      ``fakeram7_64x256``       4      ``DIV2``  two sets of two banks, one row of 16
+                                                            samples an entry
+===============  ========================  =====  ========  ======================================
 
 The kit's macros have a typical timing view only, with 218 ps from clock to
 output and 50 ps of setup and hold. Sign-off derates them by 10%. Every timing
@@ -399,35 +399,41 @@ Enable timing
 A gate latches its enable while its clock input is low and passes the next
 rising edge. The enable must therefore reach the gate a setup time before the
 edge at the gate, which comes ahead of the edge at the group's registers by
-the gate's own delay and its subtree. At the slow corner that costs an
-enable about 100 ps against a D input launched in the same cycle:
+the gate's own delay and the level below it. The flow uses SLVT gates, whose
+setup at the slow corner is 43 to 50 ps. The budget below also allows 10 ps
+for the derate on the early branch to the gate:
 
-=========  ==========  ===========  ============  ==========  ============
-Clock      Period      Uncertainty  Gate setup    Subtree     Enable path
-=========  ==========  ===========  ============  ==========  ============
-``CLK``    888.9 ps    30 ps        30 ps         80 ps       750 ps
-``DIV2``   1777.8 ps   40 ps        30 ps         80 ps       1,630 ps
-``DIV4``   3555.6 ps   75 ps        30 ps         80 ps       3,370 ps
-``HCLK``   2500 ps     50 ps        30 ps         80 ps       2,340 ps
-=========  ==========  ===========  ============  ==========  ============
+=========  ==========  ===========  ==========  ==============  ======  ============
+Clock      Period      Uncertainty  Gate setup  Gate and level  Derate  Enable path
+=========  ==========  ===========  ==========  ==============  ======  ============
+``CLK``    888.9 ps    30 ps        50 ps       65 ps           10 ps   734 ps
+``DIV2``   1777.8 ps   40 ps        50 ps       65 ps           10 ps   1,613 ps
+``DIV4``   3555.6 ps   75 ps        50 ps       65 ps           10 ps   3,356 ps
+``HCLK``   2500 ps     75 ps        50 ps       65 ps           10 ps   2,300 ps
+=========  ==========  ===========  ==========  ==============  ======  ============
 
 The enable path is counted from the clock edge at the launching register to
 the gate's enable pin. Enables are taken from registers or shallow logic
-wherever the load condition allows it.
+wherever the load condition allows it. ``HCLK`` gates take no reset term,
+because ``rst_hclk`` follows the ``hrst_n`` pin without a register.
 
 Gates in the clock trees
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each gate is a node of its clock's tree below the trunk taps. The flow places
-each gate at the centre of its registers after placement, and a macro's gate
-at the macro's clock pin. The tree builder treats each gate's clock pin as a
-sink of its tap's tree and builds a subtree below every gate. The gated
-branches then carry one cell more than the free ones, which the tree builder
-balances only coarsely. The flow therefore measures the mean latency of every
-gated and free branch after the tree is built and pads the early branches of
-each clock up to its latest one, so that gated and free registers meet the
-same skew limits. The insertion and skew limits of the clock tree budget
-apply with the gates included.
+Each gate is a node of its clock's tree below the trunk taps, and the flow
+swaps it to an SLVT gate. After placement the flow places each gate at the
+centre of its registers. A gate of at most 24 registers within 40 um drives
+them directly and takes the place of a leaf buffer. The tree builder builds a
+subtree below every other gate, and hangs each gate's clock pin on a leaf of
+its tap's tree like a register, which would make the gated branch one gate
+later than a free one. The flow therefore moves each gate up to the net on
+the way to its tap whose arrival, with the gate's own delay and subtree,
+brings its registers nearest the clock's target latency. ``HCLK`` has no
+trunk, and its target is the mean latency of its free registers. A macro's
+gate stands at the macro's clock pin in place of the macro's buffer, and
+takes the size and level that bring the pin nearest the target. The
+insertion and skew limits of the clock tree budget apply with the gates
+included.
 
 Scan, capture and reset
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -169,3 +169,28 @@ module rfc_xcheck_tb;
   end
 
 endmodule
+
+// Unknown enables at the clock gates
+// A gate with an unknown enable passes an unknown edge, which a register then takes as a load, so the control
+// outputs alone would not show it.
+module rfc_xcheck_gate (
+  input logic clk,
+  input logic en,
+  input logic test_en,
+  input logic gclk
+);
+
+  always @(posedge clk) begin
+    if (rfc_xcheck_tb.checking && ($isunknown(en) || $isunknown(test_en))) begin
+      $error("%0.3f ns: clock gate %m has enable %b and test enable %b", $realtime, en, test_en);
+    end
+  end
+
+endmodule
+
+bind rfc_icg rfc_xcheck_gate u_xcheck (
+  .clk     (clk),
+  .en      (en),
+  .test_en (test_en),
+  .gclk    (gclk)
+);
