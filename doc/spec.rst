@@ -176,15 +176,15 @@ builder otherwise clocks macros well ahead of their flops.
 Resets
 ------
 
-========  ======================  ==============================================
-Reset     Minimum length          What it clears
-========  ======================  ==============================================
-``rst_n``  32 ``clk`` cycles      all ``CLK``, ``DIV2`` and ``DIV4`` logic and the
-                                  registers, then 256 ``CLK`` cycles of header
-                                  cache invalidation
-``hrst_n`` 4 ``hclk`` cycles      the AHB slave and the ``HCLK`` side of the
-                                  crossing
-========  ======================  ==============================================
+==========  ======================  ==============================================
+Reset       Minimum length          What it clears
+==========  ======================  ==============================================
+``rst_n``   32 ``clk`` cycles       all ``CLK``, ``DIV2`` and ``DIV4`` logic and the
+                                    registers, then 256 ``CLK`` cycles of header
+                                    cache invalidation
+``hrst_n``  4 ``hclk`` cycles       the AHB slave and the ``HCLK`` side of the
+                                    crossing
+==========  ======================  ==============================================
 
 ``rst_n`` reaches the ``CLK``, ``DIV2`` and ``DIV4`` logic through reset
 synchronizers, two edges of each clock. Its minimum covers those two
