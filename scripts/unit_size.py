@@ -310,6 +310,48 @@ def main():
           f"({sum(area[cells[index][0]] for index in dead):.1f} um2), "
           + ", ".join(f"{unit} {totals[unit]['dead']}" for unit in ranked if totals[unit]["dead"]))
 
+    # Count the clock gates of each domain by the root gate or mux that clocks them
+    root_domains = {"u_clk.u_gate_main": "CLK", "u_clk.u_gate_div2": "DIV2", "u_clk.u_gate_div4": "DIV4"}
+
+    def domain_of(index):
+        net = cells[index][2].get("CLK")
+        for step in range(64):
+            source = driver.get(net)
+            if source is None:
+                return None
+            name = cells[source][1]
+            for root, domain in root_domains.items():
+                if name.startswith(root + "."):
+                    return domain
+            if assigned[source] == CLOCK_SOURCES["hclk"]:
+                return "HCLK"
+            inputs = input_nets[source]
+            if len(inputs) != 1:
+                return None
+            net = inputs[0]
+        return None
+
+    gate_domains = collections.Counter()
+    gate_kinds = collections.Counter()
+    for index, (kind, name, pins) in enumerate(cells):
+        if not kind.startswith("ICG") or name.startswith("u_clk."):
+            continue
+        domain = domain_of(index)
+        if domain is None:
+            fail(f"no domain found for the clock gate {name}")
+        feeds_macro = any(is_macro[load] for net in output_nets[index] for load, pin in loads.get(net, []))
+        gate_domains[domain] += 1
+        gate_kinds[(domain, "macro" if feeds_macro else "register")] += 1
+    print()
+    print("Clock gates by domain, besides the three root gates of u_clk:")
+    print()
+    gate_rows = [[domain, f"{gate_kinds[(domain, 'register')]:,}", f"{gate_kinds[(domain, 'macro')]:,}",
+                  f"{gate_domains[domain]:,}"] for domain in ("CLK", "DIV2", "DIV4", "HCLK")]
+    gate_rows.append(["Total", f"{sum(gate_kinds[key] for key in gate_kinds if key[1] == 'register'):,}",
+                      f"{sum(gate_kinds[key] for key in gate_kinds if key[1] == 'macro'):,}",
+                      f"{sum(gate_domains.values()):,}"])
+    print_table(["Domain", "Register gates", "Macro gates", "Total"], gate_rows)
+
     # Print the largest register groups
     groups = collections.Counter()
     for kind, name, pins in cells:
