@@ -115,39 +115,13 @@ step and fails if any of them misses:
   asks of your top. The slack through the view must be within 10 ps of the
   sheet's.
 
-On run ``handoff-02`` the GDS had the abstract's 567.000 x 94.500 um and
-all 1,066 pin labels. The top, a 626 x 146 um die, reached 24 pins in 12
-edge, layer and direction groups with no router violation and no wire over
-the block, and each of them had setup and hold paths through both views.
-The wrapper timed 882 pins at each corner. Of their 3,528 setup and hold
-checks, 7 differ from the sheet by more than 10 ps, and the median
-difference is under 1 ps in every group. A positive difference means that
-the view reads more slack than the sheet.
-
-=====================  ======  ======  ==========  ==========  ==========
-Check                  Corner  Kind    Sheet       View        Difference
-=====================  ======  ======  ==========  ==========  ==========
-``axi_rready``         SS      setup   97.7 ps     39.7 ps     -58.0 ps
-``axi_rready``         FF      setup   273.0 ps    256.2 ps    -16.8 ps
-``axi_rready``         SS      hold    218.8 ps    243.9 ps    +25.1 ps
-``axi_wdata[117]``     SS      hold    142.9 ps    101.9 ps    -41.0 ps
-``axi_wdata[117]``     FF      hold    63.8 ps     46.9 ps     -16.9 ps
-``axi_wstrb[10]``      SS      hold    144.2 ps    103.5 ps    -40.7 ps
-``axi_wstrb[10]``      FF      hold    63.9 ps     47.5 ps     -16.4 ps
-=====================  ======  ======  ==========  ==========  ==========
-
-Six of the seven err on the safe side. The view bounds ``axi_rready``,
-because that output depends on the load of another pin (see the next
-section), so it reads less setup slack, and at SS also 25.1 ps more hold
-slack, than flat timing. The cause of the two hold figures on the
-W channel has not been traced. ``make handoff-readback`` fails on these
-seven checks, and they stay open. The routed top differs from the sheet by a
-median of -31.5 ps (setup) and +29.2 ps (hold) on its inputs at SS, because
-its buffers and wires come on top of the view. That comparison is printed
-for the record and is not judged. ``make handoff-readback-checks`` shows each
-read-back fail on a bad input, the slow view timed without derates among
-them. It was not run in run ``handoff-02``, and the record of run
-``handoff-01`` has its figures.
+On run ``handoff-03`` every step passed. Through the views, all 1,764 setup
+and hold checks at each corner agree with the sheet within 10 ps, the
+largest difference is 2.5 ps and the median difference is under 1 ps in
+each group. ``make handoff-readback-checks`` shows each read-back fail on a
+bad input, among them the slow view timed without derates and the slow view
+as the model writer left it, and the records of runs ``handoff-01`` and
+``handoff-03`` have the figures.
 
 Placing the block
 -----------------
@@ -328,18 +302,27 @@ following when you time through the views:
   (``set_timing_derate -early 0.95 -late 1.05 -cell_delay`` covers them).
   The views carry the block's derates in their setup and hold arcs but not
   in their clock-to-output arcs, and OpenSTA applies ``-cell_delay`` only to
-  the latter. Without it every output read about 25 ps (SS) and 15 ps (FF)
-  more setup and hold slack than flat timing in run ``handoff-01``. The
-  read-back of run ``handoff-02`` applied the derates and did not repeat the
-  case without them.
-* Load each output with at most 10 fF, the load that the block was signed
-  off with. The views give it as ``max_capacitance`` on every output, so
-  your timer reports a larger load. 358 output nets of the netlist of run
-  ``signoff-04`` also feed logic inside the block, and ``axi_rready`` is
-  buffered from the net of ``axi_bready``, so a larger load slows paths that
-  the views cannot show. The views bound the load of ``axi_bready`` when
-  they time ``axi_rready``, so that output reads up to 58.0 ps less setup
-  slack (SS) than flat timing with 10 fF there (run ``handoff-02``).
+  the latter. Without it every output reads about 25 ps (SS) and 15 ps (FF)
+  more setup and hold slack than flat timing.
+* Load each output with 10 fF, the load that the block was signed off with.
+  The views give it as ``max_capacitance`` on every output, so your timer
+  reports a larger load. 357 output nets also feed logic inside the block,
+  so a larger load slows paths that the views cannot show.
+* Three outputs are fed from the net of another output, and their arcs in the
+  views assume 10 fF on that other output:
+
+  ==================  ===============
+  Output              Fed from
+  ==================  ===============
+  ``axi_rready``      ``axi_bready``
+  ``axi_wdata[117]``  ``scan_out[5]``
+  ``axi_wstrb[10]``   ``scan_out[1]``
+  ==================  ===============
+
+  A Liberty arc depends on the load of its own pin only. With no load on
+  ``scan_out[5]``, flat timing gives ``axi_wdata[117]`` about 40 ps (SS) less
+  hold slack than its view, so keep the scan outputs loaded as in the
+  constraints, or time these three outputs flat.
 * The views were written without the driving cell of the SDC, and they leave
   out exceptions given with ``-through`` or ``-to``, here the bounds on
   ``scan_out``. The sheet was timed with that driving cell, so its times at
