@@ -132,6 +132,7 @@ module dec_align_tb;
   ) u_align (
     .clk             (clk_div2),
     .rst             (rst),
+    .scan_en         (1'b0),
     .fd_valid        (fd_valid),
     .fd_ready        (fd_ready),
     .fd_set          (fd_set),
@@ -170,6 +171,7 @@ module dec_align_tb;
     .LANES (LANES)
   ) u_lstore (
     .clk     (clk_div2),
+    .scan_en (1'b0),
     .wr_en   (wr_en),
     .wr_set  (wr_set),
     .wr_bank (wr_bank),
@@ -411,6 +413,7 @@ module dec_align_tb;
   end
 
   // Send the fetches in order, each into a free set
+  // Stimulus changes on falling edges, so that the clock gates latch the same enables that the registers see.
   task automatic run_fetches(input string name, input int first, input int last, input real minimum_rate);
     real rate;
     first_beat = -1;
@@ -421,22 +424,22 @@ module dec_align_tb;
       bit set;
       set = 1'(index % 2);
       while (!set_free[set]) begin
-        @(posedge clk_div2);
+        @(negedge clk_div2);
       end
       prepare_fetch(index, set, descriptor);
-      repeat ($urandom_range(3) * (lane_gap_percent > 0 ? 1 : 0)) @(posedge clk_div2);
+      repeat ($urandom_range(3) * (lane_gap_percent > 0 ? 1 : 0)) @(negedge clk_div2);
       fd_valid <= 1'b1;
       {fd_set, fd_x, fd_y, fd_width, fd_height, fd_plane, fd_tag, fd_ux0, fd_uy0, fd_ucols,
        fd_urows, fd_frame_w, fd_frame_h, fd_error} <= descriptor;
       do begin
-        @(posedge clk_div2);
+        @(negedge clk_div2);
       end while (!fd_ready);
       fd_valid <= 1'b0;
     end
     while (beat_head != beat_tail) begin
-      @(posedge clk_div2);
+      @(negedge clk_div2);
     end
-    repeat (4) @(posedge clk_div2);
+    repeat (4) @(negedge clk_div2);
     if (!align_idle) begin
       $display("FAIL %s: align_idle is 0 once every beat has left", name);
       failures++;
@@ -463,20 +466,20 @@ module dec_align_tb;
       {fd_set, fd_x, fd_y, fd_width, fd_height, fd_plane, fd_tag, fd_ux0, fd_uy0, fd_ucols,
        fd_urows, fd_frame_w, fd_frame_h, fd_error} <= descriptor;
       do begin
-        @(posedge clk_div2);
+        @(negedge clk_div2);
       end while (!fd_ready);
       fd_valid <= 1'b0;
     end
-    repeat (30) @(posedge clk_div2);
+    repeat (30) @(negedge clk_div2);
     in_reset = 1'b1;
     rst <= 1'b1;
-    repeat (6) @(posedge clk_div2);
+    repeat (6) @(negedge clk_div2);
     for (int lane = 0; lane < LANES; lane++) begin
       row_head[lane] = row_tail[lane];
     end
     beat_head = beat_tail;
     rst <= 1'b0;
-    @(posedge clk_div2);
+    @(negedge clk_div2);
     in_reset = 1'b0;
     $display("reset in mid-fetch: aligner idle, sets free and not ready during reset");
   endtask
@@ -514,9 +517,9 @@ module dec_align_tb;
       row_tail[lane] = 0;
     end
     $display("dec_align_tb: %0d lanes, %0d banks a set", LANES, BANKS);
-    repeat (4) @(posedge clk_div2);
+    repeat (4) @(negedge clk_div2);
     rst <= 1'b0;
-    repeat (2) @(posedge clk_div2);
+    repeat (2) @(negedge clk_div2);
 
     // Largest fetch, at offset (10, 2)
     first = fetch_count;

@@ -142,6 +142,7 @@ module dec_lane_tb;
   ) u_rbuf (
     .clk         (clk),
     .rst         (rst_clk),
+    .scan_en     (1'b0),
     .phase       (phase),
     .rb_wr_en    (rb_wr_en),
     .rb_wr_entry (rb_wr_entry),
@@ -159,6 +160,7 @@ module dec_lane_tb;
     ) u_lane (
       .clk             (clk_div2),
       .rst             (rst_div2),
+      .scan_en         (1'b0),
       .phase           (phase),
       .job_valid       (job_valid[lane]),
       .job_ready       (job_ready[lane]),
@@ -367,18 +369,19 @@ module dec_lane_tb;
   endtask
 
   // Write a unit's beats into the lane's ring
+  // Stimulus changes on falling edges, so that the clock gates latch the same enables that the registers see.
   task automatic load_unit(input int lane, input int unit, output int entry);
     int beats;
     entry = ring_next[lane];
     beats = unit_error[unit] ? 0 : (unit_length[unit] + 127) / 128;
     for (int beat = 0; beat < beats; beat++) begin
-      @(posedge clk);
+      @(negedge clk);
       rb_wr_en <= 1'b1;
       rb_wr_entry <= 7'(lane * RING_SIZE + (entry - lane * RING_SIZE + beat / 2) % RING_SIZE);
       rb_wr_half <= 1'(beat % 2);
       rb_wr_data <= unit_bits[unit][128 * beat +: 128];
     end
-    @(posedge clk);
+    @(negedge clk);
     rb_wr_en <= 1'b0;
     ring_next[lane] = lane * RING_SIZE + (entry - lane * RING_SIZE + (beats + 1) / 2) % RING_SIZE;
   endtask
@@ -541,12 +544,12 @@ module dec_lane_tb;
     real rate;
     int bubbles;
     while (!drivers_idle()) begin
-      @(posedge clk_div2);
+      @(negedge clk_div2);
     end
     while (!lanes_idle()) begin
-      @(posedge clk_div2);
+      @(negedge clk_div2);
     end
-    repeat (4) @(posedge clk_div2);
+    repeat (4) @(negedge clk_div2);
     rate = real'(rows_in_batch) / real'(last_write - first_write + 1);
     bubbles = 0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -569,12 +572,12 @@ module dec_lane_tb;
   // Reset both domains in the middle of a batch
   task automatic reset_mid_batch();
     load_batch("mixed", 0);
-    repeat (30) @(posedge clk_div2);
+    repeat (30) @(negedge clk_div2);
     in_reset = 1'b1;
     rst_clk <= 1'b1;
     rst_div2 <= 1'b1;
     batch_size = 0;
-    repeat (6) @(posedge clk_div2);
+    repeat (6) @(negedge clk_div2);
     for (int lane = 0; lane < LANES; lane++) begin
       pending_head[lane] = pending_tail[lane];
       ring_next[lane] = lane * RING_SIZE;
@@ -583,11 +586,11 @@ module dec_lane_tb;
     free_before = '{1'b1, 1'b1};
     set_free <= 2'b11;
     next_release = 0;
-    @(posedge clk);
+    @(negedge clk);
     rst_clk <= 1'b0;
-    @(posedge clk_div2);
+    @(negedge clk_div2);
     rst_div2 <= 1'b0;
-    @(posedge clk_div2);
+    @(negedge clk_div2);
     in_reset = 1'b0;
     $display("reset in mid-batch: lanes idle and not ready during reset");
   endtask
@@ -689,9 +692,9 @@ module dec_lane_tb;
     in_turns = 1'b1;
     batch_size = BATCH;
     while (next_release < fetch_base + fetches) begin
-      @(posedge clk_div2);
+      @(negedge clk_div2);
     end
-    repeat (4) @(posedge clk_div2);
+    repeat (4) @(negedge clk_div2);
     in_turns = 1'b0;
     $display("batch turns  : %4d rows in %2d fetches, gaps %0d%%, rows held until their set was released",
              rows_in_batch, fetches, gaps);
@@ -731,12 +734,12 @@ module dec_lane_tb;
     end
     $display("dec_lane_tb: %0d lanes, ring of %0d entries, %0d units a batch", LANES, RING_SIZE, BATCH);
     check_known_units();
-    repeat (8) @(posedge clk_div2);
-    @(posedge clk);
+    repeat (8) @(negedge clk_div2);
+    @(negedge clk);
     rst_clk <= 1'b0;
-    @(posedge clk_div2);
+    @(negedge clk_div2);
     rst_div2 <= 1'b0;
-    repeat (2) @(posedge clk_div2);
+    repeat (2) @(negedge clk_div2);
 
     run_batch("known", 0, full_rate);
     run_batch("widths", 0, full_rate);

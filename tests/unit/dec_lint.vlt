@@ -11,3 +11,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/rfc_lstore.sv" -match "*'wr_bank'*"
 
 // The macro models are not part of this unit
 lint_off -file "*tb/macros/*"
+
+// The kit's cell models are read as they are shipped
+lint_off -file "*/asap7sc7p5t_SEQ_RVT_TT_220101.v"

@@ -161,6 +161,7 @@ module fetch_path_tb;
   ) u_fetch (
     .clk              (clk_div2),
     .rst              (rst_div2),
+    .scan_en          (1'b0),
     .cfg_fetch_en     (cfg_fetch_en),
     .init_busy        (init_busy),
     .cfg_width        (cfg_width),
@@ -215,6 +216,7 @@ module fetch_path_tb;
   ) u_issue (
     .clk          (clk),
     .rst          (rst_clk),
+    .scan_en      (1'b0),
     .phase        (phase),
     .cfg_pay_base (cfg_pay_base),
     .rd_valid     (rd_valid),
@@ -267,6 +269,7 @@ module fetch_path_tb;
   rfc_axi u_axi (
     .clk         (clk),
     .rst         (rst_clk),
+    .scan_en     (1'b0),
     .axi_awvalid (axi_awvalid),
     .axi_awready (1'b1),
     .axi_awid    (axi_awid),

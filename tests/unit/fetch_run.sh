@@ -9,6 +9,8 @@ rtl=$root/rtl
 seeds=${SEEDS:-"1 2 3"}
 mkdir -p "$build"
 
+kit_options="-Wno-SPECIFYIGN --timescale 1ns/1ps $root/tests/unit/fetch_lint.vlt"
+
 fetch_files="$rtl/rfc_fetch.sv $rtl/rfc_fetch_units.sv"
 issue_files="$rtl/rfc_issue.sv $rtl/rfc_issue_lane.sv"
 axi_files="$rtl/rfc_axi.sv $rtl/rfc_axi_slice.sv"
@@ -43,7 +45,7 @@ lint_unit() {
   local files=$4
   local log="$build/lint_${top}_$tag.log"
   echo "fetch_run: lint $top $tag"
-  verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps $options --top-module $top $files $gate_files > "$log" 2>&1
+  verilator --lint-only -Wall $kit_options $options --top-module $top $files $gate_files > "$log" 2>&1
   if grep -E "^%(Warning|Error)" "$log" | grep -v "Exiting due to" | grep -Ev "$expected_warnings" | sed "s/^/fetch_run:   /" | grep .; then
     record 1
   elif ! grep -q "V e r i l a t i o n" "$log" && ! grep -q "Exiting due to" "$log"; then
@@ -69,7 +71,7 @@ run_bench() {
   local seed
   local status
   echo "fetch_run: build $name $tag"
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style $options \
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style $kit_options $options \
       --top-module "$name" -Mdir "$build/obj_${name}_$tag" \
       "$root/tests/unit/$name.sv" $files $gate_files > "$build/${name}_$tag.build.log" 2>&1; then
     echo "fetch_run: $name $tag does not build, see $build/${name}_$tag.build.log"

@@ -66,6 +66,7 @@ module fetch_walk_tb;
   ) dut (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (1'b0),
     .cfg_fetch_en     (cfg_fetch_en),
     .init_busy        (init_busy),
     .cfg_width        (cfg_width),
