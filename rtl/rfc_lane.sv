@@ -49,16 +49,21 @@ module rfc_lane #(
     logic       error;
     logic       set;
     logic [3:0] slot;
-    logic       bank;
     logic [1:0] turn;
   } job_t;
 
   job_t          incoming;
-  job_t [1:0]    queue_q;
+  job_t          queue_head_q;
+  job_t          queue_second_q;
   logic [1:0]    queue_count_q;
   logic [1:0]    queue_count_next;
   logic          push;
+  logic          push_slot;
   logic          pop;
+  logic          queue_head_load;
+  logic          queue_second_load;
+  logic          clk_queue_head;
+  logic          clk_queue_second;
 
   logic [1:0]      free_before_q;
   logic [1:0][1:0] released_q;
@@ -75,6 +80,8 @@ module rfc_lane #(
   logic [2:0]    all_slots;
   logic [2:0]    arriving;
   logic          fire;
+  logic          pointer_load;
+  logic          clk_pointer;
 
   logic [1:0]    read_unit_q;
   logic [1:0]    read_index_q;
@@ -88,6 +95,8 @@ module rfc_lane #(
   logic [7:0]    entry_sum;
   logic [6:0]    entry_next;
   logic [1:0]    read_slot_q;
+  logic          read_load;
+  logic          clk_read;
   logic          capture;
   logic [1:0]    capture_slot;
   logic          to_spare;
@@ -99,6 +108,12 @@ module rfc_lane #(
   logic [255:0]  buffer0_q;
   logic [255:0]  buffer1_q;
   logic [127:0]  buffer2_q;
+  logic          buffer0_load;
+  logic          buffer1_load;
+  logic          buffer2_load;
+  logic          clk_buffer0;
+  logic          clk_buffer1;
+  logic          clk_buffer2;
   logic [639:0]  unit_bits;
   logic [175:0]  window;
   logic [6:0]    code_sum;
@@ -111,9 +126,10 @@ module rfc_lane #(
   logic [1:0]    unpack_row_q;
   logic          unpack_set_q;
   logic [3:0]    unpack_slot_q;
-  logic          unpack_bank_q;
   logic [1:0]    unpack_turn_q;
   logic [15:0][9:0] unpack_values;
+  logic          unpack_load;
+  logic          clk_unpack;
 
   logic          rebuild_valid_q;
   logic [15:0][9:0] rebuild_values_q;
@@ -122,10 +138,13 @@ module rfc_lane #(
   logic [1:0]    rebuild_row_q;
   logic          rebuild_set_q;
   logic [3:0]    rebuild_slot_q;
-  logic          rebuild_bank_q;
   logic [1:0]    rebuild_turn_q;
   logic [15:0][9:0] rebuild_samples;
+  logic          rebuild_load;
+  logic          clk_rebuild;
   logic [15:0][9:0] row_samples_q;
+  logic          write_load;
+  logic          clk_write;
 
   // Classify the offered job
   // Lengths above 640 never arrive, because the fetch issue turns them into error jobs.
@@ -135,7 +154,6 @@ module rfc_lane #(
     incoming.error = job_error;
     incoming.set = job_set;
     incoming.slot = job_slot;
-    incoming.bank = job_bank;
     incoming.turn = job_turn;
     if (job_error) begin
       incoming.entries = 2'd0;
@@ -150,6 +168,7 @@ module rfc_lane #(
 
   // Job queue, head first
   assign push = job_valid && job_ready;
+  assign push_slot = queue_count_q[1] || (queue_count_q[0] && !pop);
   assign queue_count_next = queue_count_q + 2'(push) - 2'(pop);
 
   always_ff @(posedge clk) begin
@@ -162,13 +181,33 @@ module rfc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      queue_q[0] <= queue_q[1];
+  assign queue_head_load = pop || (push && !push_slot);
+  assign queue_second_load = push && push_slot;
+
+  rfc_icg u_gate_queue_head (
+    .clk     (clk),
+    .en      (queue_head_load),
+    .test_en (scan_en),
+    .gclk    (clk_queue_head)
+  );
+
+  rfc_icg u_gate_queue_second (
+    .clk     (clk),
+    .en      (queue_second_load),
+    .test_en (scan_en),
+    .gclk    (clk_queue_second)
+  );
+
+  always_ff @(posedge clk_queue_head) begin
+    if (push && !push_slot) begin
+      queue_head_q <= incoming;
+    end else begin
+      queue_head_q <= queue_second_q;
     end
-    if (push) begin
-      queue_q[queue_count_q[1] || (queue_count_q[0] && !pop)] <= incoming;
-    end
+  end
+
+  always_ff @(posedge clk_queue_second) begin
+    queue_second_q <= incoming;
   end
 
   // Count the aligner's releases of each set
@@ -188,7 +227,7 @@ module rfc_lane #(
     assign set_turns[set] = released_q[set] + 2'(set_free[set] && !free_before_q[set]);
   end
 
-  assign head_granted = set_turns[queue_q[0].set] == queue_q[0].turn;
+  assign head_granted = set_turns[queue_head_q.set] == queue_head_q.turn;
   assign write_granted = set_turns[rebuild_set_q] == rebuild_turn_q;
 
   // Hold rows of a set that the aligner still reads
@@ -199,7 +238,7 @@ module rfc_lane #(
 
   // Check the entries that the next row needs
   // Row r reads bits below 176 * (r + 1), which lie in entries 0 to min(r, 2).
-  assign all_slots = {queue_q[0].entries == 2'd3, queue_q[0].entries >= 2'd2, queue_q[0].entries != 2'd0};
+  assign all_slots = {queue_head_q.entries == 2'd3, queue_head_q.entries >= 2'd2, queue_head_q.entries != 2'd0};
   assign need = all_slots & {row_q >= 2'd2, row_q != 2'd0, 1'b1};
   assign arriving = (capture ? 3'(1 << capture_slot) : 3'd0) | {2'd0, spare_to_head || spare_copy};
   assign fire = queue_count_q != 2'd0 && (landed_q & need) == need && unpack_open;
@@ -212,8 +251,8 @@ module rfc_lane #(
   // row 0 has fired the other rows follow without a stall. A lane that shares its slot
   // must also wait until every entry of the current unit has landed. The rows of a unit
   // whose turn has not come can stall, so the reader moves past it only once its turn has come.
-  assign target_entry = queue_q[read_unit_q[0]].entry;
-  assign target_entries = queue_q[read_unit_q[0]].entries;
+  assign target_entry = read_unit_q[0] ? queue_second_q.entry : queue_head_q.entry;
+  assign target_entries = read_unit_q[0] ? queue_second_q.entries : queue_head_q.entries;
   assign target_valid = read_unit_q < queue_count_q;
 
   if (READ_LATENCY == 2) begin : g_clear_late
@@ -268,11 +307,18 @@ module rfc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      rd_entry <= entry_next;
-      read_slot_q <= to_spare ? 2'd3 : read_index_q;
-    end
+  assign read_load = issue;
+
+  rfc_icg u_gate_read (
+    .clk     (clk),
+    .en      (read_load),
+    .test_en (scan_en),
+    .gclk    (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    rd_entry <= entry_next;
+    read_slot_q <= to_spare ? 2'd3 : read_index_q;
   end
 
   // Track reads in flight
@@ -308,6 +354,8 @@ module rfc_lane #(
     logic         spare_full_q;
     logic         spare_head_q;
     logic [255:0] spare_q;
+    logic         spare_load;
+    logic         clk_spare;
 
     assign spare_capture = capture && capture_slot == 2'd3;
     assign spare_open = !spare_wait_q && !spare_full_q;
@@ -339,10 +387,17 @@ module rfc_lane #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (spare_capture && !spare_to_head) begin
-        spare_q <= rd_data;
-      end
+    assign spare_load = spare_capture && !spare_to_head;
+
+    rfc_icg u_gate_spare (
+      .clk     (clk),
+      .en      (spare_load),
+      .test_en (scan_en),
+      .gclk    (clk_spare)
+    );
+
+    always_ff @(posedge clk_spare) begin
+      spare_q <= rd_data;
     end
   end else begin : g_no_spare
     assign spare_open = 1'b0;
@@ -352,18 +407,46 @@ module rfc_lane #(
   end
 
   // Capture entries into the unit window
-  always_ff @(posedge clk) begin
-    if ((capture && capture_slot == 2'd0) || spare_to_head) begin
-      buffer0_q <= rd_data;
-    end else if (spare_copy) begin
+  assign buffer0_load = (capture && capture_slot == 2'd0) || spare_to_head || spare_copy;
+  assign buffer1_load = capture && capture_slot == 2'd1;
+  assign buffer2_load = capture && capture_slot == 2'd2;
+
+  rfc_icg u_gate_buffer0 (
+    .clk     (clk),
+    .en      (buffer0_load),
+    .test_en (scan_en),
+    .gclk    (clk_buffer0)
+  );
+
+  rfc_icg u_gate_buffer1 (
+    .clk     (clk),
+    .en      (buffer1_load),
+    .test_en (scan_en),
+    .gclk    (clk_buffer1)
+  );
+
+  rfc_icg u_gate_buffer2 (
+    .clk     (clk),
+    .en      (buffer2_load),
+    .test_en (scan_en),
+    .gclk    (clk_buffer2)
+  );
+
+  // Take the spare copy only when no entry lands in slot 0, so that lanes without a spare need no select.
+  always_ff @(posedge clk_buffer0) begin
+    if (spare_copy && !(capture && capture_slot == 2'd0) && !spare_to_head) begin
       buffer0_q <= spare_data;
+    end else begin
+      buffer0_q <= rd_data;
     end
-    if (capture && capture_slot == 2'd1) begin
-      buffer1_q <= rd_data;
-    end
-    if (capture && capture_slot == 2'd2) begin
-      buffer2_q <= rd_data[127:0];
-    end
+  end
+
+  always_ff @(posedge clk_buffer1) begin
+    buffer1_q <= rd_data;
+  end
+
+  always_ff @(posedge clk_buffer2) begin
+    buffer2_q <= rd_data[127:0];
   end
 
   always_ff @(posedge clk) begin
@@ -379,16 +462,26 @@ module rfc_lane #(
   assign unit_bits = {buffer2_q, buffer1_q, buffer0_q};
   assign window = 176'(unit_bits >> {pointer_q, 2'b00});
   assign code_sum = 7'(window[3:0]) + 7'(window[7:4]) + 7'(window[11:8]) + 7'(window[15:12]);
-  assign advance = queue_q[0].raw ? 8'd40 : 8'd4 + 8'(code_sum);
+  assign advance = queue_head_q.raw ? 8'd40 : 8'd4 + 8'(code_sum);
 
-  always_ff @(posedge clk) begin
+  // Every pop is also a fire.
+  assign pointer_load = rst || fire;
+
+  rfc_icg u_gate_pointer (
+    .clk     (clk),
+    .en      (pointer_load),
+    .test_en (scan_en),
+    .gclk    (clk_pointer)
+  );
+
+  always_ff @(posedge clk_pointer) begin
     if (rst) begin
       row_q <= 2'd0;
       pointer_q <= 8'd0;
     end else if (pop) begin
       row_q <= 2'd0;
       pointer_q <= 8'd0;
-    end else if (fire) begin
+    end else begin
       row_q <= row_q + 2'd1;
       pointer_q <= pointer_q + advance;
     end
@@ -403,17 +496,23 @@ module rfc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      unpack_window_q <= window;
-      unpack_raw_q <= queue_q[0].raw;
-      unpack_error_q <= queue_q[0].error;
-      unpack_row_q <= row_q;
-      unpack_set_q <= queue_q[0].set;
-      unpack_slot_q <= queue_q[0].slot;
-      unpack_bank_q <= queue_q[0].bank;
-      unpack_turn_q <= queue_q[0].turn;
-    end
+  assign unpack_load = fire;
+
+  rfc_icg u_gate_unpack (
+    .clk     (clk),
+    .en      (unpack_load),
+    .test_en (scan_en),
+    .gclk    (clk_unpack)
+  );
+
+  always_ff @(posedge clk_unpack) begin
+    unpack_window_q <= window;
+    unpack_raw_q <= queue_head_q.raw;
+    unpack_error_q <= queue_head_q.error;
+    unpack_row_q <= row_q;
+    unpack_set_q <= queue_head_q.set;
+    unpack_slot_q <= queue_head_q.slot;
+    unpack_turn_q <= queue_head_q.turn;
   end
 
   rfc_lane_unpack u_unpack (
@@ -431,17 +530,23 @@ module rfc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (unpack_valid_q && rebuild_open) begin
-      rebuild_values_q <= unpack_values;
-      rebuild_raw_q <= unpack_raw_q;
-      rebuild_error_q <= unpack_error_q;
-      rebuild_row_q <= unpack_row_q;
-      rebuild_set_q <= unpack_set_q;
-      rebuild_slot_q <= unpack_slot_q;
-      rebuild_bank_q <= unpack_bank_q;
-      rebuild_turn_q <= unpack_turn_q;
-    end
+  assign rebuild_load = unpack_valid_q && rebuild_open;
+
+  rfc_icg u_gate_rebuild (
+    .clk     (clk),
+    .en      (rebuild_load),
+    .test_en (scan_en),
+    .gclk    (clk_rebuild)
+  );
+
+  always_ff @(posedge clk_rebuild) begin
+    rebuild_values_q <= unpack_values;
+    rebuild_raw_q <= unpack_raw_q;
+    rebuild_error_q <= unpack_error_q;
+    rebuild_row_q <= unpack_row_q;
+    rebuild_set_q <= unpack_set_q;
+    rebuild_slot_q <= unpack_slot_q;
+    rebuild_turn_q <= unpack_turn_q;
   end
 
   rfc_lane_rebuild u_rebuild (
@@ -464,17 +569,59 @@ module rfc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rebuild_valid_q && write_granted) begin
-      row_samples_q <= rebuild_samples;
-      ls_wr_set <= rebuild_set_q;
-      ls_wr_bank <= rebuild_bank_q;
-      ls_wr_row <= {rebuild_slot_q, rebuild_row_q};
-      lane_done_set <= rebuild_set_q;
-      lane_done_error <= rebuild_error_q;
-    end
+  assign write_load = rebuild_valid_q && write_granted;
+
+  rfc_icg u_gate_write (
+    .clk     (clk),
+    .en      (write_load),
+    .test_en (scan_en),
+    .gclk    (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
+    row_samples_q <= rebuild_samples;
+    ls_wr_set <= rebuild_set_q;
+    ls_wr_row <= {rebuild_slot_q, rebuild_row_q};
+    lane_done_set <= rebuild_set_q;
+    lane_done_error <= rebuild_error_q;
   end
 
   assign ls_wr_data = row_samples_q;
+
+  // Carry the bank with each row
+  // Only a single lane writes both banks. With more lanes each writes its own bank, which the line
+  // stores know, so the bank is not stored.
+  if (LANES == 1) begin : g_bank
+    logic       queue_head_bank_q;
+    logic       queue_second_bank_q;
+    logic       unpack_bank_q;
+    logic       rebuild_bank_q;
+
+    always_ff @(posedge clk_queue_head) begin
+      if (push && !push_slot) begin
+        queue_head_bank_q <= job_bank;
+      end else begin
+        queue_head_bank_q <= queue_second_bank_q;
+      end
+    end
+
+    always_ff @(posedge clk_queue_second) begin
+      queue_second_bank_q <= job_bank;
+    end
+
+    always_ff @(posedge clk_unpack) begin
+      unpack_bank_q <= queue_head_bank_q;
+    end
+
+    always_ff @(posedge clk_rebuild) begin
+      rebuild_bank_q <= unpack_bank_q;
+    end
+
+    always_ff @(posedge clk_write) begin
+      ls_wr_bank <= rebuild_bank_q;
+    end
+  end else begin : g_own_bank
+    assign ls_wr_bank = 1'b0;
+  end
 
 endmodule

@@ -12,5 +12,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/rfc_lstore.sv" -match "*'wr_bank'*"
 // The macro models are not part of this unit
 lint_off -file "*tb/macros/*"
 
+// A lane stores the bank of its rows only when it is the single lane
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rfc_lane.sv" -match "*'job_bank'*"
+
 // The kit's cell models are read as they are shipped
 lint_off -file "*/asap7sc7p5t_SEQ_RVT_TT_220101.v"
