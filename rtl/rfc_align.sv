@@ -55,8 +55,8 @@ module rfc_align #(
     logic [4:0]           height;
     logic                 plane;
     logic [7:0]           tag;
-    logic [9:0]           ux0;
-    logic [11:0]          uy0;
+    logic [1:0]           ux0;
+    logic [2:0]           uy0;
     logic [1:0]           ucols;
     logic [4:0]           units;
     logic [BANK_BITS-1:0] bank_base;
@@ -110,12 +110,17 @@ module rfc_align #(
   endfunction
 
   descriptor_t          incoming;
-  descriptor_t [1:0]    queue_q;
+  descriptor_t          queue_head_q;
+  descriptor_t          queue_second_q;
   logic [1:0]           queue_count_q;
   logic [1:0]           queue_count_next;
-  descriptor_t          head;
   logic                 push;
+  logic                 push_slot;
   logic                 pop;
+  logic                 queue_head_load;
+  logic                 queue_second_load;
+  logic                 clk_queue_head;
+  logic                 clk_queue_second;
   logic [1:0]           busy_q;
 
   logic [1:0][4:0]      reported_q;
@@ -159,6 +164,8 @@ module rfc_align #(
   logic                 address_last_q;
   logic [7:0]           address_tag_q;
   logic                 address_error_q;
+  logic                 address_load;
+  logic                 clk_address;
 
   logic [3:0]           slot_left;
   logic [3:0]           slot_right;
@@ -180,6 +187,8 @@ module rfc_align #(
   logic                 select_last_q;
   logic [7:0]           select_tag_q;
   logic                 select_error_q;
+  logic                 select_load;
+  logic                 clk_select;
   logic [15:0][9:0]     select_samples;
 
   beat_t                select_beat;
@@ -195,6 +204,8 @@ module rfc_align #(
   logic                 idle_q;
 
   // Take descriptors in order
+  // Only the low bits of the first unit's column and row are kept, because the beat geometry
+  // needs them modulo 4 and 8. The bank of the first unit is found here from the whole values.
   always_comb begin
     incoming.set = fd_set;
     incoming.x = fd_x;
@@ -203,8 +214,8 @@ module rfc_align #(
     incoming.height = fd_height;
     incoming.plane = fd_plane;
     incoming.tag = fd_tag;
-    incoming.ux0 = fd_ux0;
-    incoming.uy0 = fd_uy0;
+    incoming.ux0 = fd_ux0[1:0];
+    incoming.uy0 = fd_uy0[2:0];
     incoming.ucols = fd_ucols;
     incoming.units = 5'(fd_ucols * fd_urows);
     incoming.bank_base = bank_of(13'(fd_ux0) + 13'(fd_uy0));
@@ -213,8 +224,8 @@ module rfc_align #(
     incoming.error = fd_error;
   end
 
-  assign head = queue_q[0];
   assign push = fd_valid && fd_ready;
+  assign push_slot = queue_count_q[1] || (queue_count_q[0] && !pop);
   assign queue_count_next = queue_count_q + 2'(push) - 2'(pop);
 
   always_ff @(posedge clk) begin
@@ -227,13 +238,33 @@ module rfc_align #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      queue_q[0] <= queue_q[1];
+  assign queue_head_load = pop || (push && !push_slot);
+  assign queue_second_load = push && push_slot;
+
+  rfc_icg u_gate_queue_head (
+    .clk     (clk),
+    .en      (queue_head_load),
+    .test_en (scan_en),
+    .gclk    (clk_queue_head)
+  );
+
+  rfc_icg u_gate_queue_second (
+    .clk     (clk),
+    .en      (queue_second_load),
+    .test_en (scan_en),
+    .gclk    (clk_queue_second)
+  );
+
+  always_ff @(posedge clk_queue_head) begin
+    if (push && !push_slot) begin
+      queue_head_q <= incoming;
+    end else begin
+      queue_head_q <= queue_second_q;
     end
-    if (push) begin
-      queue_q[queue_count_q[1] || (queue_count_q[0] && !pop)] <= incoming;
-    end
+  end
+
+  always_ff @(posedge clk_queue_second) begin
+    queue_second_q <= incoming;
   end
 
   // Mark a set busy from its descriptor to its last line store read
@@ -279,7 +310,7 @@ module rfc_align #(
       unit_error_q <= '0;
     end else begin
       for (int set = 0; set < 2; set++) begin
-        if (start && head.set == 1'(set)) begin
+        if (start && queue_head_q.set == 1'(set)) begin
           reported_q[set] <= 5'd0;
           unit_error_q[set] <= 1'b0;
         end else begin
@@ -292,15 +323,15 @@ module rfc_align #(
 
   // Start a fetch once every unit is in, and step through its beats
   // The reports of this cycle count, so the first read follows the last row's write at once.
-  assign two_beats = head.width > 5'd16;
-  assign last_beat = beat_row_q == head.height - 5'd1 && beat_half_q == two_beats;
+  assign two_beats = queue_head_q.width > 5'd16;
+  assign last_beat = beat_row_q == queue_head_q.height - 5'd1 && beat_half_q == two_beats;
   assign can_generate = queue_count_q != 2'd0
-                     && (started_q || reported_q[head.set] + 5'(reported_now[head.set]) == head.units);
+                     && (started_q || reported_q[queue_head_q.set] + 5'(reported_now[queue_head_q.set]) == queue_head_q.units);
   assign generate_beat = can_generate && (!address_valid_q || issue);
   assign start = generate_beat && !started_q;
   assign pop = generate_beat && last_beat;
   assign beat_error = started_q ? fetch_error_q
-                              : head.error || unit_error_q[head.set] || unit_error_now[head.set];
+                              : queue_head_q.error || unit_error_q[queue_head_q.set] || unit_error_now[queue_head_q.set];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -331,13 +362,13 @@ module rfc_align #(
   end
 
   rfc_align_beat u_beat (
-    .x            (head.x),
-    .y            (head.y),
-    .width        (head.width),
-    .unit_x0      (head.ux0),
-    .unit_y0      (head.uy0),
-    .frame_width  (head.frame_w),
-    .frame_height (head.frame_h),
+    .x            (queue_head_q.x),
+    .y            (queue_head_q.y),
+    .width        (queue_head_q.width),
+    .unit_x0      (queue_head_q.ux0),
+    .unit_y0      (queue_head_q.uy0),
+    .frame_width  (queue_head_q.frame_w),
+    .frame_height (queue_head_q.frame_h),
     .row          (beat_row_q),
     .beat         (beat_half_q),
     .unit_row     (unit_row),
@@ -359,24 +390,31 @@ module rfc_align #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (generate_beat) begin
-      address_unit_row_q <= unit_row;
-      address_unit_left_q <= unit_left;
-      address_unit_right_q <= unit_right;
-      address_line_q <= line;
-      address_offset_q <= offset;
-      address_valid_count_q <= valid_count;
-      address_left_count_q <= left_count;
-      address_right_start_q <= right_start;
-      address_chroma_q <= head.plane;
-      address_ucols_q <= head.ucols;
-      address_bank_base_q <= head.bank_base;
-      address_set_q <= head.set;
-      address_last_q <= last_beat;
-      address_tag_q <= head.tag;
-      address_error_q <= beat_error;
-    end
+  assign address_load = generate_beat;
+
+  rfc_icg u_gate_address (
+    .clk     (clk),
+    .en      (address_load),
+    .test_en (scan_en),
+    .gclk    (clk_address)
+  );
+
+  always_ff @(posedge clk_address) begin
+    address_unit_row_q <= unit_row;
+    address_unit_left_q <= unit_left;
+    address_unit_right_q <= unit_right;
+    address_line_q <= line;
+    address_offset_q <= offset;
+    address_valid_count_q <= valid_count;
+    address_left_count_q <= left_count;
+    address_right_start_q <= right_start;
+    address_chroma_q <= queue_head_q.plane;
+    address_ucols_q <= queue_head_q.ucols;
+    address_bank_base_q <= queue_head_q.bank_base;
+    address_set_q <= queue_head_q.set;
+    address_last_q <= last_beat;
+    address_tag_q <= queue_head_q.tag;
+    address_error_q <= beat_error;
   end
 
   // Find the banks and rows of the beat's one or two units
@@ -410,19 +448,26 @@ module rfc_align #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      select_bank_left_q <= bank_left;
-      select_bank_right_q <= bank_right;
-      select_offset_q <= address_offset_q;
-      select_valid_count_q <= address_valid_count_q;
-      select_left_count_q <= address_left_count_q;
-      select_right_start_q <= address_right_start_q;
-      select_chroma_q <= address_chroma_q;
-      select_last_q <= address_last_q;
-      select_tag_q <= address_tag_q;
-      select_error_q <= address_error_q;
-    end
+  assign select_load = issue;
+
+  rfc_icg u_gate_select (
+    .clk     (clk),
+    .en      (select_load),
+    .test_en (scan_en),
+    .gclk    (clk_select)
+  );
+
+  always_ff @(posedge clk_select) begin
+    select_bank_left_q <= bank_left;
+    select_bank_right_q <= bank_right;
+    select_offset_q <= address_offset_q;
+    select_valid_count_q <= address_valid_count_q;
+    select_left_count_q <= address_left_count_q;
+    select_right_start_q <= address_right_start_q;
+    select_chroma_q <= address_chroma_q;
+    select_last_q <= address_last_q;
+    select_tag_q <= address_tag_q;
+    select_error_q <= address_error_q;
   end
 
   rfc_align_select u_select (
@@ -470,6 +515,7 @@ module rfc_align #(
     end
   end
 
+  // No clock gate, because the load follows fetch_rsp_ready from the port in the same cycle
   always_ff @(posedge clk) begin
     if (out_load) begin
       if (skid_count_q != 2'd0) begin
@@ -482,6 +528,7 @@ module rfc_align #(
     end
   end
 
+  // No clock gate, because the loads follow fetch_rsp_ready from the port in the same cycle
   always_ff @(posedge clk) begin
     if (skid_pop) begin
       skid_q[0] <= skid_q[1];

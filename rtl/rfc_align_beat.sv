@@ -4,8 +4,8 @@ module rfc_align_beat (
   input  logic [13:0] x,
   input  logic [13:0] y,
   input  logic [4:0]  width,
-  input  logic [9:0]  unit_x0,
-  input  logic [11:0] unit_y0,
+  input  logic [1:0]  unit_x0,
+  input  logic [2:0]  unit_y0,
   input  logic [13:0] frame_width,
   input  logic [13:0] frame_height,
   input  logic [4:0]  row,
@@ -23,29 +23,30 @@ module rfc_align_beat (
 
   logic signed [15:0] source_row;
   logic signed [15:0] row_limit;
-  logic [13:0]        clamped_row;
+  logic [4:0]         clamped_row;
   logic signed [15:0] first;
   logic signed [15:0] last;
   logic signed [15:0] column_limit;
   logic signed [15:0] right_span;
-  logic [9:0]         column_left;
-  logic [9:0]         column_right;
+  logic [1:0]         column_left;
+  logic [1:0]         column_right;
 
   // Clamp the source row to the plane
   assign source_row = 16'($signed(y)) + 16'(row);
   assign row_limit = 16'(frame_height) - 16'sd1;
 
+  // Keep only the low row bits, because the unit row is taken modulo 8
   always_comb begin
     if (source_row < 0) begin
-      clamped_row = 14'd0;
+      clamped_row = 5'd0;
     end else if (source_row > row_limit) begin
-      clamped_row = row_limit[13:0];
+      clamped_row = row_limit[4:0];
     end else begin
-      clamped_row = source_row[13:0];
+      clamped_row = source_row[4:0];
     end
   end
 
-  assign unit_row = 3'(clamped_row[13:2] - unit_y0);
+  assign unit_row = clamped_row[4:2] - unit_y0;
   assign line = clamped_row[1:0];
 
   // Find the beat's first and last valid columns
@@ -57,26 +58,27 @@ module rfc_align_beat (
 
   // Locate the unit columns of those two samples
   // Both clamp rules keep an outside sample in the edge unit, so the luma rule serves here.
+  // The unit columns are taken modulo 4.
   always_comb begin
     if (first < 0) begin
-      column_left = 10'd0;
+      column_left = 2'd0;
     end else if (first > column_limit) begin
-      column_left = column_limit[13:4];
+      column_left = column_limit[5:4];
     end else begin
-      column_left = first[13:4];
+      column_left = first[5:4];
     end
 
     if (last < 0) begin
-      column_right = 10'd0;
+      column_right = 2'd0;
     end else if (last > column_limit) begin
-      column_right = column_limit[13:4];
+      column_right = column_limit[5:4];
     end else begin
-      column_right = last[13:4];
+      column_right = last[5:4];
     end
   end
 
-  assign unit_left = 2'(column_left - unit_x0);
-  assign unit_right = 2'(column_right - unit_x0);
+  assign unit_left = column_left - unit_x0;
+  assign unit_right = column_right - unit_x0;
 
   // Count the samples left of the plane and find the first one right of it
   assign right_span = 16'(frame_width) - first;
