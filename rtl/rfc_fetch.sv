@@ -65,6 +65,11 @@ module rfc_fetch #(
   // At most this many accepted fetches wait for a line store set
   localparam logic [1:0] MAX_WAITING = 2'd2;
 
+  // With two banks the aligner takes the first unit's column modulo 4 and its row modulo 8, and
+  // finds the bank from their sum's parity. With three banks it needs the whole values for the bank.
+  localparam int UNIT_X_BITS = (BANKS > 2) ? 10 : 2;
+  localparam int UNIT_Y_BITS = (BANKS > 2) ? 12 : 3;
+
   typedef struct packed {
     logic        set;
     logic [13:0] x;
@@ -73,8 +78,8 @@ module rfc_fetch #(
     logic [4:0]  height;
     logic        plane;
     logic [7:0]  tag;
-    logic [9:0]  ux0;
-    logic [11:0] uy0;
+    logic [UNIT_X_BITS-1:0] ux0;
+    logic [UNIT_Y_BITS-1:0] uy0;
     logic [1:0]  ucols;
     logic [2:0]  urows;
     logic [13:0] frame_w;
@@ -165,12 +170,22 @@ module rfc_fetch #(
   logic [2:0]                     walk_seq_q;
   logic                           walk_error_q;
   logic [10:0]                    walk_row_step;
+  logic                           walk_load;
+  logic                           clk_walk;
   region_t                        walk_region;
   logic                           rd_valid_q;
   region_t                        rd_q;
+  logic                           region_load;
+  logic                           clk_region;
 
   // Sets and grants
-  block_t [1:0]                   wait_q;
+  block_t                         wait0_q;
+  block_t                         wait1_q;
+  block_t                         waiting;
+  logic                           wait0_load;
+  logic                           wait1_load;
+  logic                           clk_wait0;
+  logic                           clk_wait1;
   logic                           wait_read_q;
   logic                           wait_write_q;
   logic [1:0]                     pending_q;
@@ -182,6 +197,8 @@ module rfc_fetch #(
   logic [1:0]                     handed_q;
   logic                           fd_valid_q;
   block_t                         fd_q;
+  logic                           descriptor_load;
+  logic                           clk_descriptor;
   logic                           idle_q;
 
   // Fill one region descriptor from the unit table
@@ -262,6 +279,7 @@ module rfc_fetch #(
   // Clamp the first region row as the request arrives, to keep it off the multiplier's path
   assign port_last_row = fetch_req_plane ? chroma_last_q : luma_last_q;
 
+  // No clock gate, because the load follows fetch_req_valid from the port in the same cycle
   always_ff @(posedge clk) begin
     if (accept) begin
       req_x_q <= fetch_req_x;
@@ -328,8 +346,8 @@ module rfc_fetch #(
     block.height = req_height_q;
     block.plane = req_plane_q;
     block.tag = req_tag_q;
-    block.ux0 = ux_first;
-    block.uy0 = uy_first;
+    block.ux0 = UNIT_X_BITS'(ux_first);
+    block.uy0 = UNIT_Y_BITS'(uy_first);
     block.ucols = unit_cols;
     block.urows = unit_rows;
     block.frame_w = {width_q, 4'd0};
@@ -388,17 +406,6 @@ module rfc_fetch #(
     if (start) begin
       walk_col_q <= (unit_cols != 2'd1) ? 2'd1 : 2'd0;
       walk_row_q <= (unit_cols != 2'd1) ? 2'd0 : 2'd1;
-      walk_cols_q <= unit_cols;
-      walk_rows_q <= region_rows;
-      walk_first_q <= uy_first[1:0];
-      walk_last_q <= uy_last[1:0];
-      walk_base_q <= hdr_first;
-      walk_width_q <= width_q;
-      walk_bank_q <= unit_bank;
-      walk_slot_q <= unit_slot;
-      walk_fb_q <= req_fb_q;
-      walk_seq_q <= req_seq_q;
-      walk_error_q <= req_error_q;
     end else if (walk_step) begin
       if (walk_col_q != walk_cols_q - 2'd1) begin
         walk_col_q <= walk_col_q + 2'd1;
@@ -407,6 +414,29 @@ module rfc_fetch #(
         walk_row_q <= walk_row_q + 2'd1;
       end
     end
+  end
+
+  assign walk_load = start;
+
+  rfc_icg u_gate_walk (
+    .clk     (clk),
+    .en      (walk_load),
+    .test_en (scan_en),
+    .gclk    (clk_walk)
+  );
+
+  always_ff @(posedge clk_walk) begin
+    walk_cols_q <= unit_cols;
+    walk_rows_q <= region_rows;
+    walk_first_q <= uy_first[1:0];
+    walk_last_q <= uy_last[1:0];
+    walk_base_q <= hdr_first;
+    walk_width_q <= width_q;
+    walk_bank_q <= unit_bank;
+    walk_slot_q <= unit_slot;
+    walk_fb_q <= req_fb_q;
+    walk_seq_q <= req_seq_q;
+    walk_error_q <= req_error_q;
   end
 
   // Region descriptors for the issue unit
@@ -420,22 +450,51 @@ module rfc_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign region_load = start || walk_step;
+
+  rfc_icg u_gate_region (
+    .clk     (clk),
+    .en      (region_load),
+    .test_en (scan_en),
+    .gclk    (clk_region)
+  );
+
+  always_ff @(posedge clk_region) begin
     if (walk_step) begin
       rd_q <= walk_region;
-    end else if (start) begin
+    end else begin
       rd_q <= first_region;
     end
   end
 
   // Blocks waiting for a line store set, oldest first
-  assign grant_set = wait_q[wait_read_q].set;
+  assign waiting = wait_read_q ? wait1_q : wait0_q;
+  assign grant_set = waiting.set;
   assign grant = queued_q != 2'd0 && set_free[grant_set] && !held_q[grant_set] && (!fd_valid_q || fd_ready);
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      wait_q[wait_write_q] <= block;
-    end
+  assign wait0_load = start && !wait_write_q;
+  assign wait1_load = start && wait_write_q;
+
+  rfc_icg u_gate_wait0 (
+    .clk     (clk),
+    .en      (wait0_load),
+    .test_en (scan_en),
+    .gclk    (clk_wait0)
+  );
+
+  rfc_icg u_gate_wait1 (
+    .clk     (clk),
+    .en      (wait1_load),
+    .test_en (scan_en),
+    .gclk    (clk_wait1)
+  );
+
+  always_ff @(posedge clk_wait0) begin
+    wait0_q <= block;
+  end
+
+  always_ff @(posedge clk_wait1) begin
+    wait1_q <= block;
   end
 
   always_ff @(posedge clk) begin
@@ -480,10 +539,17 @@ module rfc_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant) begin
-      fd_q <= wait_q[wait_read_q];
-    end
+  assign descriptor_load = grant;
+
+  rfc_icg u_gate_descriptor (
+    .clk     (clk),
+    .en      (descriptor_load),
+    .test_en (scan_en),
+    .gclk    (clk_descriptor)
+  );
+
+  always_ff @(posedge clk_descriptor) begin
+    fd_q <= waiting;
   end
 
   // Accept while fewer than two fetches wait for a set
@@ -513,8 +579,8 @@ module rfc_fetch #(
   assign fd_height = fd_q.height;
   assign fd_plane = fd_q.plane;
   assign fd_tag = fd_q.tag;
-  assign fd_ux0 = fd_q.ux0;
-  assign fd_uy0 = fd_q.uy0;
+  assign fd_ux0 = 10'(fd_q.ux0);
+  assign fd_uy0 = 12'(fd_q.uy0);
   assign fd_ucols = fd_q.ucols;
   assign fd_urows = fd_q.urows;
   assign fd_frame_w = fd_q.frame_w;

@@ -8,6 +8,10 @@ module fetch_walk_tb;
   localparam int BANKS = (LANES > 2) ? LANES : 2;
   localparam int BANK_BITS = (BANKS > 2) ? 2 : 1;
 
+  // With two banks the aligner descriptor carries the first unit's column modulo 4 and row modulo 8
+  localparam int UNIT_X_MODULUS = (BANKS > 2) ? 1024 : 4;
+  localparam int UNIT_Y_MODULUS = (BANKS > 2) ? 4096 : 8;
+
   logic                           clk = 1'b0;
   logic                           rst = 1'b1;
   logic                           cfg_fetch_en = 1'b0;
@@ -353,14 +357,16 @@ module fetch_walk_tb;
         want = expected_blocks.pop_front();
         same = int'(fd_set) == want.set && fd_x == want.x && fd_y == want.y && int'(fd_width) == want.width
             && int'(fd_height) == want.height && int'(fd_plane) == want.plane && int'(fd_tag) == want.tag
-            && int'(fd_ux0) == want.ux0 && int'(fd_uy0) == want.uy0 && int'(fd_ucols) == want.ucols
+            && int'(fd_ux0) == want.ux0 % UNIT_X_MODULUS && int'(fd_uy0) == want.uy0 % UNIT_Y_MODULUS
+            && int'(fd_ucols) == want.ucols
             && int'(fd_urows) == want.urows && int'(fd_frame_w) == want.frame_w
             && int'(fd_frame_h) == want.frame_h && fd_error == want.error;
         if (!same) begin
           $display("  block got set %0d ux0 %0d uy0 %0d cols %0d rows %0d frame %0dx%0d error %0d",
                    fd_set, fd_ux0, fd_uy0, fd_ucols, fd_urows, fd_frame_w, fd_frame_h, fd_error);
           $display("  block want set %0d ux0 %0d uy0 %0d cols %0d rows %0d frame %0dx%0d error %0d",
-                   want.set, want.ux0, want.uy0, want.ucols, want.urows, want.frame_w, want.frame_h, want.error);
+                   want.set, want.ux0 % UNIT_X_MODULUS, want.uy0 % UNIT_Y_MODULUS, want.ucols, want.urows, want.frame_w,
+                   want.frame_h, want.error);
         end
         check(same, $sformatf("aligner descriptor %0d", block_count));
         block_count++;
