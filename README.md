@@ -26,6 +26,17 @@ the floorplan script prints) at 50% utilization gives a core of
 tall, with a 2.16 um margin on every side (53,581.5 um2, under the 54,000 um2
 goal). The floorplan chapter derives the zones and channels inside it.
 
+Release 1.1 is a new RTL revision on that outline, made for two reasons. The
+specification's section Scan and clock gating asks every domain to gate the
+clocks of its wide registers, and release 1.0 gated none: the size table of
+the floorplan chapter counted 14,937 hold multiplexers and only the three
+root gates, and 135 register bits that nothing read. The power split of
+release 1.0 (run `power-01`) also showed that 52.5 mW of its 128.7 mW of
+sign-off power was drawn by the macros on clock edges without an access. The revision gates
+every register group of 8 bits or more that loads under an enable, gates
+each macro's clock on access, and removes the unread bits. The die stays
+567.000 x 94.500 um, because the strip is the SoC's.
+
 ## Targets and results
 
 Every figure names the run that made it. Run `signoff-04` is
