@@ -3,7 +3,7 @@
 POPPY ?= poppy
 SIM_TIMEOUT ?= 600
 
-.PHONY: scan-shift scan-shift-broken xcheck xcheck-broken bench-lanes
+.PHONY: scan-shift scan-shift-broken xcheck xcheck-broken xcheck-gate-broken bench-lanes
 
 # Scan shift
 SCAN_DIR := build/scan
@@ -32,7 +32,8 @@ scan-shift-broken: $(SCAN_NETLIST) $(SCAN_CHAINS)
 XCHECK_DIR := build/xcheck
 XCHECK_BENCH ?= tb/rfc_xcheck_tb.sv
 XCHECK_RTL ?= $(RTL_FILES)
-XCHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 XCHECK_PASS ?= BENCH PASS
 XCHECK_FAIL ?= BENCH FAIL
 XCHECK_SEED ?= 1
@@ -51,7 +52,7 @@ define xcheck_run
 	  echo "xcheck: no RTL files or no macro models"; echo "xcheck: FAIL"; exit 1; fi
 	@printf '%s\n' $(abspath $(wildcard tb/macros/*.v) $(2) $(XCHECK_BENCH)) > $(XCHECK_DIR)/$(1)/files.f
 	@echo "xcheck: simulating $(words $(2)) RTL files with $(XCHECK_BENCH) in four states"
-	@set +e; timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(XCHECK_DIR)/$(1)/files.f -v $(XCHECK_CELLS) \
+	@set +e; timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(XCHECK_DIR)/$(1)/files.f $(addprefix -v ,$(XCHECK_CELLS)) \
 	  --top rfc_xcheck_tb --timescale 1ns/1ps --seed $(XCHECK_SEED) 2>&1 | tee $(XCHECK_DIR)/$(1)/sim.log; \
 	  echo $${PIPESTATUS[0]} > $(XCHECK_DIR)/$(1)/sim.status
 endef
@@ -82,6 +83,22 @@ xcheck-broken:
 	  echo "xcheck-broken: the bench failed on the broken copy as it must"; echo "xcheck-broken: PASS (expected failure seen)"; \
 	else echo "xcheck-broken: the broken copy was not caught (exit code $$status)"; echo "xcheck-broken: FAIL"; exit 1; fi
 
+# Give one clock gate an unknown enable in a copy of its unit and expect the gate check to report it
+XCHECK_GATE_FILE := rtl/rfc_rbuf.sv
+XCHECK_GATE_RTL = $(patsubst $(XCHECK_GATE_FILE),$(XCHECK_DIR)/gate/$(notdir $(XCHECK_GATE_FILE)),$(XCHECK_RTL))
+
+xcheck-gate-broken:
+	@mkdir -p $(XCHECK_DIR)/gate
+	@sed -e "s/^\( *assign hold_load = \).*;/\11'bx;/" $(XCHECK_GATE_FILE) > $(XCHECK_DIR)/gate/$(notdir $(XCHECK_GATE_FILE))
+	@if cmp -s $(XCHECK_GATE_FILE) $(XCHECK_DIR)/gate/$(notdir $(XCHECK_GATE_FILE)); then \
+	  echo "xcheck-gate-broken: $(XCHECK_GATE_FILE) has no hold_load to break"; echo "xcheck-gate-broken: FAIL"; exit 1; fi
+	@echo "xcheck-gate-broken: $(XCHECK_GATE_FILE) with an unknown gate enable"
+	$(call xcheck_run,gate,$(XCHECK_GATE_RTL))
+	@if grep -q "clock gate .*u_gate_hold.* has enable x" $(XCHECK_DIR)/gate/sim.log; then \
+	  grep -m 1 "clock gate" $(XCHECK_DIR)/gate/sim.log; \
+	  echo "xcheck-gate-broken: PASS (the gate check caught the unknown enable)"; \
+	else echo "xcheck-gate-broken: the gate check did not report u_gate_hold"; echo "xcheck-gate-broken: FAIL"; exit 1; fi
+
 # Testbench at both ends of the lane range
 # The sign-off bench cannot override parameters, so these runs call the simulator directly. RFC_TB_DIRECT
 # passes LANES to the design and turns on the bench's probes of the crossings.
@@ -101,7 +118,7 @@ bench-lanes:
 	  for run in $(LANES_RUNS); do \
 	    name=lanes$$lanes$$(echo "$$run" | tr -d '+' | tr '=,' '-_'); log=$(LANES_DIR)/$$name.log; \
 	    echo "bench-lanes: LANES=$$lanes $${run//,/ }"; \
-	    status=0; timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(LANES_DIR)/files.f -v $(XCHECK_CELLS) --top rfc_tb \
+	    status=0; timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(LANES_DIR)/files.f $(addprefix -v ,$(XCHECK_CELLS)) --top rfc_tb \
 	      --timescale 1ns/1ps --seed 1 -D RFC_TB_DIRECT -G LANES=$$lanes $${run//,/ } +period_ns=$(LANES_PERIOD) \
 	      > $$log 2>&1 || status=$$?; \
 	    grep "^FIGURE" $$log | sed "s/^FIGURE /bench-lanes:   /" || true; \
