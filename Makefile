@@ -79,6 +79,8 @@ rtl-lint:
 	@echo "rtl-lint: verilator on $(words $(RTL_FILES)) files"
 	@verilator --lint-only --top-module rfc -Wno-MULTITOP -Wno-SPECIFYIGN \
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+	  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	  tb/macros/*.v $(RTL_FILES)
 	@echo "rtl-lint: clean"
 

@@ -5,7 +5,9 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${1:-$root/build/unit_infra}
-cells=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+models=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
+cells=$models/asap7sc7p5t_SEQ_RVT_TT_220101.v
+mux_cells="-v $models/asap7sc7p5t_AO_RVT_TT_201020.v -v $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 mkdir -p "$build"
 
 passed=0
@@ -15,7 +17,7 @@ for lanes in 1 2 3; do
   log=$build/lint_lanes$lanes.log
   echo "lint: LANES=$lanes"
   verilator --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps -GLANES=$lanes \
-    --top-module rfc "$root/tests/unit/infra_kit.vlt" "$root"/rtl/*.sv "$root"/tb/macros/*.v -v "$cells" > "$log" 2>&1
+    --top-module rfc "$root/tests/unit/infra_kit.vlt" "$root"/rtl/*.sv "$root"/tb/macros/*.v -v "$cells" $mux_cells > "$log" 2>&1
   status=$?
   errors=$(grep -c "^%Error" "$log")
   warnings=$(grep -c "^%Warning" "$log")

@@ -6,7 +6,9 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${1:-$root/build/unit_infra}
 rtl=$root/rtl
-cells=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+models=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
+cells=$models/asap7sc7p5t_SEQ_RVT_TT_220101.v
+mux_cells="-v $models/asap7sc7p5t_AO_RVT_TT_201020.v -v $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 mkdir -p "$build"
 
 clock_files="$rtl/rfc_clk_unit.sv $rtl/rfc_reset.sv $rtl/rfc_reset_sync.sv $rtl/rfc_sync.sv $rtl/rfc_icg.sv $rtl/rfc_clkmux.sv"
@@ -24,7 +26,7 @@ run_bench() {
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
       --x-assign unique --x-initial unique --timescale 1ns/1ps \
       --top-module "${name}_tb" -Mdir "$build/obj_$name" \
-      "$root/tests/unit/${name}_tb.sv" $files -v "$cells" > "$build/$name.build.log" 2>&1; then
+      "$root/tests/unit/${name}_tb.sv" $files -v "$cells" $mux_cells > "$build/$name.build.log" 2>&1; then
     echo "infra: $name does not build, see $build/$name.build.log"
     benches_failed=$((benches_failed + 1))
     return
