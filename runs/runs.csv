@@ -24,3 +24,4 @@ handoff-02,hand-off views,-,-,-,-,-,-
 release-1.0,sign-off (release),58.1,0,6.2,0,0,26332
 power-01,sign-off power,-,-,-,-,-,-
 handoff-03,hand-off views,-,-,-,-,-,-
+decode-01,testbench (RTL),-,-,-,-,-,-

@@ -117,7 +117,10 @@ Nothing stands in `signoff/pending`. These weaknesses remain:
 - The equivalence step proves registers one by one only from the synthesized
   to the placed netlist. From the RTL it proves outputs and macro pins.
 - At `LANES` = 2 the simulator gives a decode figure of 31.28 and the sign-off
-  run 30.86 on the same workload. The cause is not traced.
+  run 30.86. The testbench passes a block's two random offsets as arguments of
+  one call, and the two simulators evaluate them in opposite order, so they
+  place different blocks (run `decode-01`). The goal rests on the sign-off
+  figure, and `make bench-lanes` runs a different draw from sign-off.
 - One random draw of the workload in 21 has a fetch mix whose two-set ceiling
   (30.27) lies below the goal. The sign-off run uses the default draw.
 - Fetch coordinates reach 8191, so in frames of more than 512 regions across
