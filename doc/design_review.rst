@@ -212,10 +212,10 @@ the fixes below.
        ``CLK`` reaches 413 to 453 ps against 350, and ``DIV2`` 422 ps
        against 420.
      - serious
-     - The flow swaps every gate to SLVT. A gate of at most 24 registers
-       within 40 um drives them directly, in place of a leaf buffer. Every
-       gate is then hung on the net up its tree whose arrival brings its
-       registers nearest the clock's target.
+     - The flow swaps every gate to SLVT and copies it until each copy drives
+       at most 40 registers within 50 um directly, in place of a leaf
+       buffer. The tree builder then balances the copies against the free
+       registers of each tap, and the flow pads early taps and copies.
      - the clock report of the gated layout at both corners
    * - G2
      - The enable budget took 30 ps of gate setup. Liberty gives 65 to 79 ps
@@ -290,8 +290,8 @@ the fixes below.
      - The padding sampled a gate's clock pin as a register, and every gated
        net got a root buffer of its own, one more level.
      - minor
-     - Gates are not sampled as registers, and compact groups are driven by
-       their gate directly.
+     - Gates are not sampled as registers, and every gate is copied down to
+       compact groups that it drives directly.
      - the tree step's log
    * - G11
      - The AHB write and read data registers are behind gates. An ``HCLK``

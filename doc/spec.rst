@@ -421,19 +421,21 @@ Gates in the clock trees
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each gate is a node of its clock's tree below the trunk taps, and the flow
-swaps it to an SLVT gate. After placement the flow places each gate at the
-centre of its registers. A gate of at most 24 registers within 40 um drives
-them directly and takes the place of a leaf buffer. The tree builder builds a
-subtree below every other gate, and hangs each gate's clock pin on a leaf of
-its tap's tree like a register, which would make the gated branch one gate
-later than a free one. The flow therefore moves each gate up to the net on
-the way to its tap whose arrival, with the gate's own delay and subtree,
-brings its registers nearest the clock's target latency. ``HCLK`` has no
-trunk, and its target is the mean latency of its free registers. A macro's
-gate stands at the macro's clock pin in place of the macro's buffer, and
-takes the size and level that bring the pin nearest the target. The
-insertion and skew limits of the clock tree budget apply with the gates
-included.
+swaps it to an SLVT gate. Before the tree is built, the flow copies each
+register gate until every copy drives at most 40 registers within a half
+perimeter of 50 um, and places each copy at the centre of its registers. A
+copy has the gate's enable and test enable, so its registers see the same
+gated clock. Each copy then drives its registers directly and stands in the
+tree where a leaf buffer would. The tree builder counts the delay behind
+each gate when it balances a tap's tree, so the gated and free registers of
+a tap meet its skew limit. A gate with a subtree of its own came 60 to 120 ps
+later than the free registers of its tap, and the whole tap was then delayed
+to match it. After the tree, the flow pads the early taps, and any early gate
+copy, up to the latest tap of their clock. ``HCLK`` has no trunk, and its
+target is the mean latency of its free registers. A macro's gate stands at
+the macro's clock pin in place of the macro's buffer, and takes the size and
+level that bring the pin nearest the target. The insertion and skew limits
+of the clock tree budget apply with the gates included.
 
 Scan, capture and reset
 ~~~~~~~~~~~~~~~~~~~~~~~

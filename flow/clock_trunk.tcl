@@ -163,6 +163,42 @@ foreach port {clk hclk} {
   set_dont_touch $buffer
 }
 
+# Stand each register gate at the centre of its registers
+# A gate is a node of its clock's tree, so it goes where its subtree will be. The gates take the SLVT cell one size
+# up, as the root gates do. A macro's gate is left where it is and stands at the macro's clock pin after the tree.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in [dict values $gates]} {
+    continue
+  }
+  set sinks {}
+  set to_macro 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set to_macro 1
+      }
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {![$inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]]} {
+    error "trunk: cannot swap [$inst getName] to ICGx2_ASAP7_75t_SL"
+  }
+  if {$to_macro || [llength $sinks] == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    set box [$sink getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  place_at $inst [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  incr gate_count
+}
+puts "trunk: $gate_count register gates at the centres of their registers"
+
 # Trunk shape
 # Every clock gets the same binary trunk from the middle of the strip to taps at the centres of equal slices, so
 # that every tap lies at the same wire length from clk. Only the branches that lead to sinks are built. The root is

@@ -30,30 +30,159 @@ puts "cts: [llength $clock_nets] nets drive register clock pins"
 
 # Disconnect the macro clock pins
 # The tree builder would put the macros on a tree of their own, clocked well ahead of their flops, so each pin is
-# joined to the register tree after it is built.
+# joined to the register tree after it is built. A pin behind its wrapper's clock gate keeps the gate, whose clock
+# input is taken off the tree instead, and the gate then stands in for the macro's buffer.
 set macro_pins {}
+set macro_gates [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [lsearch -exact $clock_nets [$net getName]] >= 0} {
+    if {$net eq "NULL" || [lsearch -exact $clock_nets [$net getName]] < 0} {
+      continue
+    }
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq ""} {
       lappend macro_pins [list $iterm [$net getName]]
       $iterm disconnect
+      continue
     }
+    set gate_clock [$gate findITerm CLK]
+    if {![dict exists $macro_gates [$gate getName]]} {
+      dict set macro_gates [$gate getName] [[$gate_clock getNet] getName]
+      set clock_nets [lsearch -all -inline -not -exact $clock_nets [$net getName]]
+      $gate_clock disconnect
+    }
+    lappend macro_pins [list $iterm [dict get $macro_gates [$gate getName]] $gate]
   }
 }
-puts "cts: [llength $macro_pins] macro clock pins disconnected"
+puts "cts: [llength $macro_pins] macro clock pins taken off the tree, [dict size $macro_gates] of them behind their own gate"
+
+# Follow hclk through its pin buffer to the HCLK mux
+set hclk_root [[$block findBTerm hclk] getNet]
+foreach step {buffer mux} {
+  set next ""
+  foreach iterm [$hclk_root getITerms] {
+    if {[$iterm isInputSignal]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          set next [$output getNet]
+        }
+      }
+    }
+  }
+  set hclk_root $next
+  if {$hclk_root eq ""} {
+    break
+  }
+}
+if {$hclk_root eq "" || $hclk_root eq "NULL"} {
+  error "cts: no HCLK mux behind the hclk pin buffer"
+}
+# Split every register gate into copies that drive their registers directly
+# Each copy takes a compact cluster of the gate's registers, so it stands where a leaf buffer would, and its branch
+# is one gate deep like a free leaf. Below a gate, a subtree of its own came 60 to 120 ps later than the free
+# registers of its tap. Clusters are halved along their longer side until each is small enough.
+proc split_sinks {sinks} {
+  set left 1e12
+  set right -1e12
+  set bottom 1e12
+  set top -1e12
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set left [expr {min($left, $x)}]
+    set right [expr {max($right, $x)}]
+    set bottom [expr {min($bottom, $y)}]
+    set top [expr {max($top, $y)}]
+  }
+  set span [expr {($right - $left + $top - $bottom) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {[llength $sinks] <= $::gate_direct_sinks && $span <= $::gate_direct_span} {
+    return [list $sinks]
+  }
+  set index [expr {$right - $left >= $top - $bottom ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+set gate_clocks [dict create]
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clk.* [$inst getName]] \
+    || [dict exists $macro_gates [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[regexp {^clock_trunk_([a-z0-9]+)_} [$net getName] -> clock]} {
+    set clock [string toupper $clock]
+  } elseif {$net eq $hclk_root} {
+    set clock HCLK
+  } else {
+    error "cts: [$inst getName] hangs on [$net getName], which is no tap and not the HCLK root"
+  }
+  dict set gate_clocks [$inst getName] $clock
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set clock_nets [lsearch -all -inline -not -exact $clock_nets [$gated_net getName]]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set clusters [split_sinks $sinks]
+  set master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+  set copy 0
+  foreach cluster $clusters {
+    if {$copy == 0} {
+      set gate $inst
+      $gate swapMaster $master
+    } else {
+      set gate [odb::dbInst_create $block $master "[$inst getName]_copy$copy"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
+      $copy_net setSigType CLOCK
+      [$gate findITerm GCLK] connect $copy_net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      dict set gate_clocks [$gate getName] $clock
+      incr gate_copies
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $cluster {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    $gate setLocation [expr {round($sum_x / [llength $cluster])}] [expr {round($sum_y / [llength $cluster])}]
+    $gate setPlacementStatus PLACED
+    incr copy
+  }
+}
+puts "cts: [expr {[dict size $gate_clocks] - $gate_copies}] register gates, $gate_copies copies added"
 
 # Build the trees below the taps
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
 clock_tree_synthesis -clk_nets $clock_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -root_buf BUFx12f_ASAP7_75t_SL -no_inverters -max_skew 20 -max_slew 60 -apply_ndr none
+  -root_buf BUFx12f_ASAP7_75t_SL -no_inverters -max_skew 40 -max_slew 60 -apply_ndr none
 
 # Find the leaf nets of a tree
-proc leaf_nets {net} {
+proc leaf_nets {net {through_gates 0}} {
   set leaves {}
   set registers 0
   foreach iterm [$net getITerms] {
@@ -63,8 +192,10 @@ proc leaf_nets {net} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[string match BUF* [$master getName]]} {
-      lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet]]
-    } elseif {[$master isSequential]} {
+      lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet] $through_gates]
+    } elseif {$through_gates && [string match ICG* [$master getName]] && [$iterm getMTerm] eq [$master findMTerm CLK]} {
+      lappend leaves {*}[leaf_nets [[$inst findITerm GCLK] getNet] $through_gates]
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
       incr registers
     }
   }
@@ -74,18 +205,22 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# Hang each macro on a buffer of its own
-# The buffer stands at the macro's clock pin, which loads 25 fF, and is driven for now beside the nearest leaf buffer
-# of the same clock.
+# Hang each macro on a buffer or gate of its own
+# The buffer or gate stands at the macro's clock pin, which loads 25 fF, and is driven for now beside the nearest
+# leaf buffer of the same clock. A gate serves the pins behind it, a buffer all other pins of its macro.
 set macro_nets [dict create]
 foreach pin $macro_pins {
-  lassign $pin iterm tap_name
-  dict lappend macro_nets [[$iterm getInst] getName] $pin
+  lassign $pin iterm tap_name gate
+  if {$gate ne ""} {
+    dict lappend macro_nets [$gate getName] $pin
+  } else {
+    dict lappend macro_nets [[$iterm getInst] getName] $pin
+  }
 }
 set index 0
 set macro_choices [dict create]
 dict for {macro pins} $macro_nets {
-  lassign [lindex $pins 0] iterm tap_name
+  lassign [lindex $pins 0] iterm tap_name gate
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest ""
   set nearest_distance 0
@@ -111,25 +246,39 @@ dict for {macro pins} $macro_nets {
   if {$nearest eq ""} {
     error "cts: no leaf buffer of $trunk for $macro"
   }
-  set name clock_macro_$index
-  incr index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
   set parent_net [[$nearest findITerm A] getNet]
   set choices [list $parent_net]
-  foreach iterm [$parent_net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match clkbuf_* [$driver getName]]} {
-      lappend choices [[$driver findITerm A] getNet]
+  set net $parent_net
+  while {1} {
+    set upper ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+        set upper [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$upper eq "" || [string match clock_trunk_* [$upper getName]]} {
+      break
+    }
+    lappend choices $upper
+    set net $upper
+  }
+  if {$gate ne ""} {
+    set name [$gate getName]
+    set buffer $gate
+    [$gate findITerm CLK] connect $parent_net
+  } else {
+    set name clock_macro_$index
+    incr index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      [lindex $pin 0] connect $net
     }
   }
   dict set macro_choices $name [list [string toupper [string range $trunk 12 end]] $choices]
-  [$buffer findITerm A] connect $parent_net
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [lindex $pin 0] connect $net
-  }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s on %s beside %s, %.1f um away" $macro $name [$nearest getName] \
@@ -137,12 +286,29 @@ dict for {macro pins} $macro_nets {
 }
 
 # Find a sample register below each tap
-# Skew inside a tap is a few ps, so one register of each leaf net stands for the tap.
+# Skew inside a tap is a few ps, so one register of each leaf net stands for the tap. Gated registers count too,
+# because a tap may have no free register left.
 proc tap_sample {net} {
+  set names {}
+  foreach leaf [leaf_nets $net 1] {
+    foreach iterm [$leaf getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Find a sample free register below each leaf net of a tap
+proc free_samples {net} {
   set names {}
   foreach leaf [leaf_nets $net] {
     foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
         lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         break
       }
@@ -185,7 +351,11 @@ for {set round 1} {$round <= 8} {incr round} {
   set latency [dict create]
   foreach tap $taps {
     regexp {^clock_trunk_([^_]+)_} $tap -> clock
-    dict set latency $tap [mean_latency [tap_sample [$block findNet $tap]] [string toupper $clock]]
+    set names [free_samples [$block findNet $tap]]
+    if {[llength $names] == 0} {
+      set names [tap_sample [$block findNet $tap]]
+    }
+    dict set latency $tap [mean_latency $names [string toupper $clock]]
   }
   if {$round == 1} {
     set targets [dict create]
@@ -229,26 +399,103 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 puts "cts: $pad_count pad buffers, target latency [join [lmap {clock value} $targets {format "%s %.1f ps" $clock $value}] {, }]"
+
+# Pad the early gated branches
+# Each round puts one buffer in front of every gate whose registers are still early against their clock's target,
+# weaker buffers for larger gaps. A gated branch later than the target is left and reported, because lifting the
+# target would lift the whole clock. HCLK has no trunk, and its target is the mean of its free registers.
+estimate_parasitics -placement
+dict set targets HCLK [mean_latency [free_samples $hclk_root] HCLK]
+set gate_pads 0
+for {set round 1} {$round <= 6} {incr round} {
+  if {$round > 1} {
+    estimate_parasitics -placement
+  }
+  set padded 0
+  dict for {name clock} $gate_clocks {
+    set gate [$block findInst $name]
+    set names [tap_sample [[$gate findITerm GCLK] getNet]]
+    if {[llength $names] == 0} {
+      continue
+    }
+    set gap [expr {[dict get $targets $clock] - [mean_latency $names $clock]}]
+    if {$gap <= $pad_tolerance} {
+      continue
+    }
+    if {$gap > 24} {
+      set cell BUFx4_ASAP7_75t_SL
+    } elseif {$gap > 14} {
+      set cell BUFx8_ASAP7_75t_SL
+    } else {
+      set cell BUFx16f_ASAP7_75t_SL
+    }
+    set box [$gate getBBox]
+    insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $cell -buffer_name clock_pad_$pad_count \
+      -net_name clock_pad_${pad_count}_net -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    incr pad_count
+    incr gate_pads
+    incr padded
+  }
+  puts "cts: gate round $round, $padded gates padded"
+  if {$padded == 0} {
+    break
+  }
+}
+puts "cts: $gate_pads pad buffers in front of register gates"
+
+# Report each clock's gated branches against its target
+estimate_parasitics -placement
+set spread [dict create]
+dict for {name clock} $gate_clocks {
+  set names [tap_sample [[[$block findInst $name] findITerm GCLK] getNet]]
+  if {[llength $names] == 0} {
+    continue
+  }
+  set gap [expr {[mean_latency $names $clock] - [dict get $targets $clock]}]
+  if {![dict exists $spread $clock]} {
+    dict set spread $clock [list $gap $gap 0]
+  }
+  lassign [dict get $spread $clock] low high count
+  dict set spread $clock [list [expr {min($low, $gap)}] [expr {max($high, $gap)}] [incr count]]
+}
+dict for {clock entry} $spread {
+  lassign $entry low high count
+  puts [format "cts: %-4s %4d gated branches from %+.1f to %+.1f ps of the %.1f ps target" $clock $count $low $high \
+    [dict get $targets $clock]]
+}
+
 foreach inst [$block getInsts] {
   if {[string match clock_pad_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
 
-# Choose the level and size of each macro buffer
-# A macro buffer beside a leaf buffer, or one level higher, in one of five sizes, is kept where its macro comes
-# nearest to the target. A second pass corrects for the macros that share a parent net. Sizes whose slew at the
-# macro passes 50 ps at this corner are left out, to keep within the sign-off clock slew limit of 60 ps at the
+# Choose the level and size of each macro buffer or gate
+# A macro buffer or gate on the net of the nearest leaf buffer, or on any net above it short of the tap net, in one
+# of five or four sizes, is kept where its macro comes nearest to the target. A gate is slower than a buffer, so it
+# often takes a higher net. Gates on the tap net itself, and the large gates with three times the input load, slowed
+# the whole tap by up to 50 ps. A second pass corrects for the macros that share a parent net. Sizes whose slew at
+# the macro passes 50 ps at this corner are left out, to keep within the sign-off clock slew limit of 60 ps at the
 # typical corner.
 set db [ord::get_db]
 set macro_slew_limit 50.0
+set buffer_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 foreach pass {1 2} {
   dict for {name entry} $macro_choices {
     lassign $entry clock choices
     set buffer [$block findInst $name]
-    set input [$buffer findITerm A]
+    if {[string match ICG* [[$buffer getMaster] getName]]} {
+      set input [$buffer findITerm CLK]
+      set output [$buffer findITerm GCLK]
+      set sizes $gate_sizes
+    } else {
+      set input [$buffer findITerm A]
+      set output [$buffer findITerm Y]
+      set sizes $buffer_sizes
+    }
     set loads {}
-    foreach load [[$block findNet ${name}_net] getITerms] {
+    foreach load [[$output getNet] getITerms] {
       if {[$load isInputSignal]} {
         lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
       }
@@ -257,7 +504,7 @@ foreach pass {1 2} {
     foreach choice $choices {
       $input disconnect
       $input connect $choice
-      foreach cell {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} {
+      foreach cell $sizes {
         $buffer swapMaster [$db findMaster $cell]
         estimate_parasitics -placement
         set value [mean_latency $loads $clock]

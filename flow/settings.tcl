@@ -72,6 +72,12 @@ set scan_column_width 5.0
 set sync_first_stage {*.stage1_q*}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# Clock gates
+# Each register gate is copied until every copy drives at most this many registers within this half perimeter in
+# um, so that it stands in the tree where a leaf buffer would.
+set gate_direct_sinks 40
+set gate_direct_span 50.0
+
 # Placement
 set place_density 0.60
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
