@@ -37,6 +37,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 75 $scan_clocks
 set_clock_groups -logically_exclusive -group $scan_clocks -group [get_clocks {CLK DIV2 DIV4 HCLK}]
 
+# No clock gating check on the clock muxes
+# Their select is scan_mode, a mode pin that is held in both sign-off modes. Left free here, it gives each AND-OR
+# mux a gating hold check against the falling SCLK edge, 4.7 ns short, which hold repair cannot and need not mend.
+set_disable_inferred_clock_gating [get_cells {u_clk.u_test_mux.u_cell u_hclk_mux.u_cell}]
+
 # Hold margin on every clock
 set_clock_uncertainty -hold 8 [all_clocks]
 
