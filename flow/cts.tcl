@@ -176,7 +176,7 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[dict size $gate_clocks] - $gate_copies}] register gates, $gate_copies copies added"
 
 # Build the trees below the taps
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*}]
 clock_tree_synthesis -clk_nets $clock_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL -no_inverters -max_skew 40 -max_slew 60 -apply_ndr none
@@ -333,7 +333,8 @@ proc mean_latency {names clock} {
 # Pad the early taps
 # The taps of each clock get the latency of that clock's latest tap. Padding CLK up to the later DIV2 tree put CLK
 # over its insertion limit, while the crossing registers stay well within the skew limit without it. Each round puts
-# one buffer behind every tap that is still early, weaker buffers for larger gaps.
+# one buffer behind every tap that is still early, weaker buffers for larger gaps. A tap or gate within 12 ps is
+# left, because the smallest pad adds about 16 ps and an early branch padded past the target raised the insertion.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -344,7 +345,7 @@ foreach net [$block getNets] {
     lappend taps [$net getName]
   }
 }
-set pad_tolerance 4.0
+set pad_tolerance 12.0
 set pad_count 0
 for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement

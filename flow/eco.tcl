@@ -108,9 +108,10 @@ if {$repair_needed} {
 }
 
 # Trim the clock where a tree is over its insertion limit
-# The leaf buffers that drive the latest registers are sized up one step at a time, on the extracted wires. With both
+# The leaf buffers and gates that drive the latest registers are sized up one step at a time, on the extracted wires. With both
 # corners loaded the divided clocks read a few ps off, so the clock report, one corner a session, has the last word.
 set buffer_steps {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set gate_steps {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 set trimmed {}
 for {set round 1} {$round <= $trim_rounds} {incr round} {
   set leaves [latest_leaves]
@@ -135,13 +136,14 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
   set swapped 0
   foreach name $late_drivers {
     set inst [$block findInst $name]
-    set step [lsearch -exact $buffer_steps [[$inst getMaster] getName]]
-    if {$step < 0 || $step == [llength $buffer_steps] - 1} {
-      puts "eco: no larger buffer for $name ([[$inst getMaster] getName])"
+    set steps [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_steps : $buffer_steps}]
+    set step [lsearch -exact $steps [[$inst getMaster] getName]]
+    if {$step < 0 || $step == [llength $steps] - 1} {
+      puts "eco: no larger buffer or gate for $name ([[$inst getMaster] getName])"
       continue
     }
     $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_steps [expr {$step + 1}]]]
+    $inst swapMaster [[ord::get_db] findMaster [lindex $steps [expr {$step + 1}]]]
     $inst setPlacementStatus PLACED
     lappend trimmed $name
     incr swapped
