@@ -6,7 +6,7 @@ REPORTS_DIR := build/reports
 REPORT_LAYOUT ?= $(FINAL_DIR)
 REPORT_NETLIST ?= $(SYNTH_NETLIST)
 
-.PHONY: crossing-report crossing-checks unit-size unit-size-checks
+.PHONY: crossing-report crossing-checks unit-size unit-size-checks enable-report
 
 # Stop when an input is missing
 define need_files
@@ -69,6 +69,20 @@ crossing-checks:
 	tail -1 $(REPORTS_BROKEN)/crossing.log; \
 	exit $$status
 	@echo "crossing-checks: the report failed on every bad input"
+
+# Worst clock gate enable paths of each clock, at placement and on the final layout, slow corner
+REPORT_PLACED ?= $(PLACE_DIR)/3_place.odb
+enable-report:
+	$(call need_files,$(REPORT_PLACED) $(REPORT_LAYOUT)/rfc_final.odb $(REPORT_LAYOUT)/rfc_final.spef)
+	@mkdir -p $(REPORTS_DIR)
+	@status=0; \
+	REPORT_DB=$(REPORT_PLACED) REPORT_CORNER=slow FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/enable_paths.tcl \
+	  > $(REPORTS_DIR)/enable_placed.rpt 2>&1 || status=1; \
+	REPORT_DB=$(REPORT_LAYOUT)/rfc_final.odb REPORT_SPEF=$(REPORT_LAYOUT)/rfc_final.spef REPORT_TREE=built \
+	  REPORT_CORNER=slow FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/enable_paths.tcl \
+	  > $(REPORTS_DIR)/enable_final.rpt 2>&1 || status=1; \
+	grep -h "^enable_paths:\|^Error" $(REPORTS_DIR)/enable_placed.rpt $(REPORTS_DIR)/enable_final.rpt; \
+	exit $$status
 
 # Size of each unit in the synthesized netlist
 unit-size:
