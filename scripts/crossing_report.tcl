@@ -247,6 +247,7 @@ foreach {from to} {CLK DIV2 DIV2 CLK CLK DIV4 DIV4 CLK} {
   set data_pins {}
   set pairs {}
   set port_paths 0
+  set gate_paths 0
   foreach side {max min} {
     foreach path [dict get $group_ends $group $side] {
       set end_pin [get_property $path endpoint]
@@ -254,6 +255,10 @@ foreach {from to} {CLK DIV2 DIV2 CLK CLK DIV4 DIV4 CLK} {
       set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
       if {[llength $end_cell] == 0 || [llength $start_cell] == 0} {
         incr port_paths
+        continue
+      }
+      if {[string match ICG* [get_property $end_cell ref_name]]} {
+        incr gate_paths
         continue
       }
       set capture_pin [clock_pin $end_cell $clock_pins($to)]
@@ -305,8 +310,8 @@ foreach {from to} {CLK DIV2 DIV2 CLK CLK DIV4 DIV4 CLK} {
     set verdict miss
     lappend misses [format "%s skew %.1f ps over the limit of %d ps" $group $bound $skew_limit]
   }
-  lappend skew_rows [format "%-10s %7d %7d %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %6d  %s" $group \
-    [llength $launch] [llength $capture] $port_paths $launch_low $launch_high $capture_low $capture_high $pair_low \
+  lappend skew_rows [format "%-10s %7d %7d %6d %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %6d  %s" $group \
+    [llength $launch] [llength $capture] $port_paths $gate_paths $launch_low $launch_high $capture_low $capture_high $pair_low \
     $pair_high $bound $skew_limit $verdict]
   puts "crossing_report: $group skew measured"
 }
@@ -325,8 +330,9 @@ puts $out "Hold false: the constraints make hold a false path between HCLK and C
 puts $out ""
 puts $out "Skew at the crossing registers, clock latency from clk midway between early and late arrival"
 puts $out "Pair: capture less launch latency along the worst paths. Bound: any launch register against any capture"
-puts $out "register. Ports: worst paths that start or end at a port, which have no register on that side."
-puts $out [format "%-10s %7s %7s %6s %8s %8s %8s %8s %8s %8s %8s %6s  %s" group launch capture ports "l min" \
+puts $out "register. Ports: worst paths that start or end at a port, which have no register on that side. Gates: worst"
+puts $out "paths that end at a clock gate's enable, which are timed against the gate's own clock pin and are not registers."
+puts $out [format "%-10s %7s %7s %6s %6s %8s %8s %8s %8s %8s %8s %8s %6s  %s" group launch capture ports gates "l min" \
   "l max" "c min" "c max" "pair min" "pair max" bound limit verdict]
 puts $out [join $skew_rows "\n"]
 puts $out ""
