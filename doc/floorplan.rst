@@ -10,15 +10,14 @@ slave at the east end. This chapter gives the sizes and rules that the layout
 scripts in ``flow/`` apply, and how each was derived. The scripts find every
 object by query, so they follow the netlist without edits.
 
-The figures quoted below come from the layout of the closing run on the frozen
-netlist (83,785 synthesized cells, 17,294 registers), unless a section names
-another run. The picture is of an earlier layout (run ``pdn-05``) on the
-previous outline, with the same arrangement.
+The figures quoted below come from the release 1.1 netlist (62,727
+synthesized cells, 17,294 registers) and its layout, unless a section names
+another run. The outline was derived from the release 1.0 netlist and kept.
 
 .. figure:: images/rfc_placed.png
    :width: 100%
 
-   Placed layout of run ``pdn-05``, with the macros, their channels and the
+   Placed layout of release 1.1, with the macros, their channels and the
    pins. The supply mesh is not drawn.
 
 Outline
@@ -49,6 +48,14 @@ Core width            562.680 um              10,420 sites of 0.054 um, so
 Die to core margin    2.16 um                 each side
 Die                   567.000 x 94.500 um     53,581.5 um2, 6.000:1
 ====================  ======================  ================================
+
+The figures above are those of the release 1.0 netlist, which fixed the
+outline. The clock-gating revision of release 1.1 removed the hold
+multiplexers, and its netlist has 9,808.7 um2 of cells, or 23,352.7 um2 with
+scan flops and macros. From that the script would derive a die of
+545.940 x 90.990 um, and it says that the frozen core differs. The die stays
+567.000 x 94.500 um, because the strip is the SoC's, so the placement starts
+at 46.0% utilization.
 
 Taps stand 50 um apart in each row, alternate rows are offset by 25 um, and
 every row piece ends in a tap cell, so that each well has a tap at least every
@@ -445,76 +452,94 @@ that feeds it. Areas are the width times the height of each cell in the
 kit's LEF, and they add up to the 11,766.8 um2 of standard cells and
 12,283.7 um2 of macros that size the outline.
 
-The table below was printed by ``make unit-size`` from the netlist of run
-``signoff-03``, and the netlist of run ``signoff-04`` gives the same table
-(83,803 instances: 83,785 standard cells and 18 macros). The share is that of
-the standard cell area.
+The table below was printed by ``make unit-size`` from the synthesized
+netlist of release 1.1 (62,745 instances: 62,727 standard cells and 18
+macros). The share is that of the standard cell area, and the areas add up to
+9,808.7 um2 of standard cells and 12,283.7 um2 of macros.
 
 ===============  =============  ======  =========  ==========  ======  ======  ================
 Unit             Module         Cells   Registers  Area (um2)  Share   Macros  Macro area (um2)
 ===============  =============  ======  =========  ==========  ======  ======  ================
-u_issue          rfc_issue      14,857  4,082      2,264.7     19.2%
-u_comp           rfc_comp       14,655  2,660      2,045.5     17.4%
-u_hc             rfc_hdr_cache  13,452  2,799      1,884.2     16.0%   8       4,213.4
-u_lane[0]        rfc_lane       9,589   1,505      1,274.1     10.8%
-u_lane[1]        rfc_lane       8,619   1,243      1,130.2     9.6%
-u_pbuf           rfc_pbuf       6,642   1,725      968.6       8.2%    2       722.3
-u_align          rfc_align      5,066   797        670.8       5.7%
-u_fetch          rfc_fetch      3,470   701        472.8       4.0%
-u_axi            rfc_axi        2,906   688        426.2       3.6%
-u_regs           rfc_regs       2,944   701        408.2       3.5%
-u_rbuf           rfc_rbuf       793     257        118.3       1.0%    4       1,123.6
-u_ahb            rfc_ahb        260     77         37.2        0.3%
-u_cfgx           rfc_cfg_cross  127     43         20.9        0.2%
-u_rst            rfc_reset      32      9          4.6         0.0%
-u_clk            rfc_clk_unit   24      6          3.9         0.0%
-u_lstore         rfc_lstore     15      1          1.4         0.0%    4       6,224.4
-u_hclk_mux       rfc_clkmux     1       0          0.2         0.0%
-(between units)                 195     0          25.1        0.2%
+u_comp           rfc_comp       11,386  2,660      1,713.6     17.5%
+u_issue          rfc_issue      8,723   4,082      1,704.6     17.4%
+u_hc             rfc_hdr_cache  11,312  2,799      1,673.3     17.1%   8       4,213.4
+u_lane[0]        rfc_lane       7,778   1,505      1,091.5     11.1%
+u_lane[1]        rfc_lane       6,642   1,243      953.8       9.7%
+u_pbuf           rfc_pbuf       4,132   1,725      745.2       7.6%    2       722.3
+u_align          rfc_align      4,903   797        645.3       6.6%
+u_fetch          rfc_fetch      2,514   701        400.8       4.1%
+u_axi            rfc_axi        2,673   688        399.1       4.1%
+u_regs           rfc_regs       1,692   701        311.2       3.2%
+u_rbuf           rfc_rbuf       272     257        77.8        0.8%    4       1,123.6
+u_ahb            rfc_ahb        203     77         30.7        0.3%
+u_cfgx           rfc_cfg_cross  94      43         15.4        0.2%
+u_rst            rfc_reset      37      9          4.8         0.0%
+u_clk            rfc_clk_unit   24      6          3.8         0.0%
+u_lstore         rfc_lstore     19      1          2.4         0.0%    4       6,224.4
+u_hclk_mux       rfc_clkmux     2       0          0.2         0.0%
+(between units)                 183     0          25.0        0.3%
 (top level)                     138     0          10.1        0.1%
-Total                           83,785  17,294     11,766.8    100.0%  18      12,283.7
+Total                           62,727  17,294     9,808.7     100.0%  18      12,283.7
 ===============  =============  ======  =========  ==========  ======  ======  ================
 
-Of the cells without a name, 64,146 feed one unit, 1,725 feed several and are
-fed by one of them, and 282 are fed by one unit only. The 195 cells between
+Of the cells without a name, 43,728 feed one unit, 449 feed several and are
+fed by one of them, and 658 are fed by one unit only. The 183 cells between
 units feed several units and are fed by several others. The 138 at the top
 level are the port buffers of the constant outputs (``scan_out``, the fixed
-AXI attributes and the unused bits of ``fetch_rsp_data``). Two cells of the
-test muxes are counted by the clock port that they pass. Because a cell is
-counted where its logic ends, a unit's figure can include a few cells of a
+AXI attributes and the unused bits of ``fetch_rsp_data``). The cells of the
+clock muxes are instantiated kit cells and keep their names. Because a cell
+is counted where its logic ends, a unit's figure can include a few cells of a
 neighbour's output logic. Lane 0 is larger than lane 1 because it reads the
 return buffer's held slot a ``DIV2`` cycle later and keeps a 256-bit spare
 entry (``spare_q``) for it.
 
-Note that 341 cells (39.3 um2) drive no register, macro or port. They are
-counted like the others, and the routed netlist still holds them.
+Note that 634 cells (53.2 um2) drive no register, macro or port, against 341
+in release 1.0. They are counted like the others, and the routed netlist
+still holds them. Why the gated lanes and aligner add about 90 cells each
+was not traced.
+
+The clock gates, which keep their RTL names, are counted by domain:
+
+======  ==============  ===========  =====
+Domain  Register gates  Macro gates  Total
+======  ==============  ===========  =====
+CLK     195             18           213
+DIV2    30              4            34
+DIV4    20              0            20
+HCLK    3               0            3
+Total   248             22           270
+======  ==============  ===========  =====
+
+The layout copies each register gate for the clock tree (the clocking
+chapter), so the routed netlist holds more gate instances than this.
 
 Against the estimate
 ~~~~~~~~~~~~~~~~~~~~
 
 The plan estimated about 50,000 cells, of which 14,000 were flops. The
-netlist has 83,785 standard cells, 33,785 more. The script splits them as
-follows:
+netlists have these cells:
 
-========================================  ========  ========
-Cells                                     Estimate  Netlist
-========================================  ========  ========
-Registers                                 14,000    17,294
-Inverters on a register output                      13,377
-Hold multiplexers in front of a register            14,937
-Other cells                               36,000    38,177
-Total                                     50,000    83,785
-========================================  ========  ========
+========================================  ========  ===========  ===========
+Cells                                     Estimate  Release 1.0  Release 1.1
+========================================  ========  ===========  ===========
+Registers                                 14,000    17,294       17,294
+Inverters on a register output                      13,377       6,444
+Hold multiplexers in front of a register            14,937       1,646
+Other cells                               36,000    38,177       37,343
+Total                                     50,000    83,785       62,727
+========================================  ========  ===========  ===========
 
-Most of the difference lies in two kinds of cell that serve the registers.
 The kit's flop ``DFFHQNx1`` has only an inverted output, and synthesis keeps
 every register at its RTL polarity so that the equivalence and sign-off
-checks can pair registers one to one, so 13,377 registers drive an inverter.
-The RTL instantiates ``rfc_icg`` only in the clock unit, so the netlist has
-three clock gates, and each of 14,937 registers with an enable holds its
-value through a multiplexer in front of its D pin. The other cells come
-within 6% of the estimate, and the registers are 3,294 more than it assumed.
-Nothing was padded or cut to reach either figure.
+checks can pair registers one to one, so registers drive inverters. Release
+1.0 instantiated ``rfc_icg`` only in the clock unit, so each of 14,937
+registers with an enable held its value through a multiplexer in front of its
+D pin. Release 1.1 gates those groups, and 1,646 hold multiplexers remain in
+groups under 8 bits and in the groups whose load follows an input port in
+the same cycle. With fewer multiplexers, synthesis also needed fewer output
+inverters. The other cells come within 4% of the estimate, and the registers
+are 3,294 more than it assumed. Nothing was padded or cut to reach either
+figure.
 
 Register arrays
 ~~~~~~~~~~~~~~~
@@ -522,12 +547,13 @@ Register arrays
 The kit's memories take their address on the clock edge and give their data
 218 ps later, and each has one port, or one read and one write port. The
 largest arrays of registers need more than that, as the table gives. Entries
-and bits come from the RTL, and registers from the netlist.
+and bits come from the RTL, and registers from the release 1.1 netlist. Each
+entry of an array is a register group of its own, with its own clock gate.
 
 =================  ===============================  ========  =========  ======================================
 Array              RTL name                         Entries   Registers  Why registers
 =================  ===============================  ========  =========  ======================================
-Lookup headers     ``u_issue.header_q``             16 x 64   1,024      Headers are written at their lookup
+Lookup headers     ``u_issue.g_table[i]``           16 x 64   1,024      Headers are written at their lookup
                                                                          ID in the order in which the header
                                                                          cache answers, and read in lookup
                                                                          order in the same cycle, with a
@@ -538,33 +564,33 @@ Pseudo-LRU bits    ``u_hc.u_lru.bits``              256 x 3   768        Each cy
                                                                          three bits of another set, or clears
                                                                          a set, which needs a read port and a
                                                                          write port with a bit mask.
-Region table       ``u_issue.table_q``              16 x 35   560        A region is written at allocation
+Region table       ``u_issue.g_table[i]``           16 x 35   560        A region is written at allocation
                                                                          while the region at the load index is
                                                                          read and used in the same cycle.
-Miss entries       ``u_hc.u_miss.addr``,            8 x 37,   808        The address of every entry is
-                   ``u_hc.u_miss.data``             8 x 64               compared with the compare stage's
+Miss entries       ``u_hc.u_miss.g_entry[i]``       8 x 37,   808        The address of every entry is
+                   ``.addr_q``, ``.data_q``         8 x 64               compared with the compare stage's
                                                                          header in one cycle, and the picked
                                                                          entry is read in the cycle that it is
                                                                          picked.
-Pending regions    ``u_pbuf.u_track.addr_q``,       8 x 37,   808        All eight addresses go to the header
-                   ``u_pbuf.u_track.header_q``      8 x 64               cache at once for the pending-region
+Pending regions    ``u_pbuf.u_track.g_slot[i]``     8 x 37,   808        All eight addresses go to the header
+                   ``.addr_q``, ``.header_q``       8 x 64               cache at once for the pending-region
                                                                          check, and the headers are read at
                                                                          two slots while a third is written.
-Unit store         ``u_comp.u_pack.coded_q``,       4 x 128,  992        The stored beats or rows of a unit
-                   ``u_comp.u_pack.raw_q``          3 x 160              are read together in one cycle to
+Unit store         ``u_comp.u_pack.g_coded[i]``,    4 x 128,  992        The stored beats or rows of a unit
+                   ``u_comp.u_pack.g_raw[i]``       3 x 160              are read together in one cycle to
                                                                          form its 640-bit image once raw or
                                                                          coded is decided.
-Read IDs           ``u_issue.read_q``               32 x 15   480        An R beat reads its entry by AXI ID
+Read IDs           ``u_issue.g_read[i]``            32 x 12   384        An R beat reads its entry by AXI ID
                                                                          and writes the next beat count in the
                                                                          cycle that it arrives, while a new
                                                                          read is written at another ID.
-Lane job queues    ``u_issue.g_lane[k]``            16 x 26   400 each   A job is written at the tail while
-                   ``.u_lane.queue_q``                                   the head is read and offered in the
-                                                                         same cycle. At two lanes the bank bit
-                                                                         is constant in each lane, so
-                                                                         synthesis removed it.
-Write-back buffer  ``u_hc.u_wbuf.addr``,            4 x 37,   404        Every entry's address is compared
-                   ``u_hc.u_wbuf.data``             4 x 64               with each lookup, and two entries can
+Lane job queues    ``u_issue.g_lane[k]``            16 x 25   400 each   A job is written at the tail while
+                   ``.u_lane.g_entry[i]``                                the head is read and offered in the
+                                                                         same cycle. At two lanes each lane
+                                                                         serves one bank, so the entries hold
+                                                                         no bank bit.
+Write-back buffer  ``u_hc.u_wbuf.g_entry[i]``       4 x 37,   404        Every entry's address is compared
+                   ``.addr_q``, ``.data_q``         4 x 64               with each lookup, and two entries can
                                                                          be written in one cycle.
 =================  ===============================  ========  =========  ======================================
 

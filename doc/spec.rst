@@ -388,6 +388,19 @@ These stay on the free clock of their domain:
   data or on an input port without a register, each listed in the RTL with
   its reason.
 
+The RTL instantiates these gates, counted in the synthesized netlist by
+``make unit-size``:
+
+=========  ==============  ===========  =====================================
+Domain     Register gates  Macro gates  Units
+=========  ==============  ===========  =====================================
+``CLK``    195             18           issue, header cache, payload buffer,
+                                        AXI switch, return buffer, registers
+``DIV2``   30              4            lanes, aligner, fetch front end
+``DIV4``   20              0            compressor
+``HCLK``   3               0            AHB slave, configuration crossing
+=========  ==============  ===========  =====================================
+
 Each macro wrapper gates its macro's clock on access: ``ce`` on the
 single-port RAMs, and ``we`` and ``re`` on the register file's write and read
 clocks. A macro's read data then stays as it was in cycles without a read, in
