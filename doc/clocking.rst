@@ -291,6 +291,12 @@ Goal on ``power_mw``                       80.0 mW
 The goal stands in the sign-off configuration as a ``[[goal]]`` on
 ``power_mw``, so every whole sign-off run judges it.
 
+The gated layout of release 1.1 draws 60.41 mW (run ``power-02``): 6.13 mW
+in the clock network, 5.20 mW in the registers, 2.49 mW of combinational
+logic and 46.59 mW in the macros, 10.59 mW of that from their views. The
+macros saved the 52.5 mW that the derivation expected, and the registers
+12.9 mW where it took 8.5 mW. The goal is met with 19.6 mW to spare.
+
 Known limits
 ------------
 

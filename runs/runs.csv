@@ -25,3 +25,4 @@ release-1.0,sign-off (release),58.1,0,6.2,0,0,26332
 power-01,sign-off power,-,-,-,-,-,-
 handoff-03,hand-off views,-,-,-,-,-,-
 decode-01,testbench (RTL),-,-,-,-,-,-
+power-02,sign-off power,-,-,-,-,-,-

@@ -144,7 +144,8 @@ def main():
           f"{enabled_power * 1000:.2f} mW")
 
     print()
-    print("Macros by power (views' power, then the enable duty that gating would leave):")
+    print("Macros by power: view internal power, enable duty, and internal power times one less the duty, which is")
+    print("the power on edges without an access while the macro clock runs free:")
     print(f"  {'Macro':<44} {'Cell':<20} {'Internal':>10} {'Total':>10} {'Duty':>6} {'Idle edges':>11}")
     idle_total = 0.0
     for name, cell, internal, value, added, duty in sorted(macros, key=lambda item: -item[3]):
@@ -153,7 +154,7 @@ def main():
         idle_total += idle
         print(f"  {name:<44} {cell:<20} {internal * 1000:7.3f} mW {value * 1000:7.3f} mW {clock_duty:6.3f} "
               f"{idle * 1000:8.3f} mW")
-    print(f"  internal power on idle edges, all macros: {idle_total * 1000:.2f} mW")
+    print(f"  internal power times one less the duty, all macros: {idle_total * 1000:.2f} mW")
 
 
 if __name__ == "__main__":
