@@ -6,13 +6,17 @@ of the south edge. The clock unit ``u_clk`` stands at that pin: a pin buffer,
 the test mux, then the three identical clock gates for ``CLK``, ``DIV2`` and
 ``DIV4``. Each gate drives a trunk of its own, and the three trunks are built
 alike, so that the three clocks reach every part of the strip through the
-same cells and the same wire lengths. The tree builder works only below the trunk taps. The
-macros get their clocks from buffers of their own that are balanced against
-the flops. ``HCLK`` has its own test mux at the east end and a small tree.
+same cells and the same wire lengths. The tree builder works only below the
+trunk taps. Below the taps, the register groups that load under an enable
+take their clock through gates of their own, which stand in the tree where a
+leaf buffer would. Each macro gets its clock through the gate of its own
+wrapper, which stands at the macro clock pin and is balanced against the
+flops. ``HCLK`` has its own test mux at the east end and a small tree.
 
 The layout scripts are ``flow/clock_trunk.tcl``, ``flow/cts.tcl`` and
-``flow/repair.tcl``. The figures in this chapter come from run ``signoff-04``
-unless a table says otherwise (see ``runs/``).
+``flow/repair.tcl``. The figures in this chapter come from run ``signoff-05``,
+the layout of release 1.1, unless the text or a table names another run (see
+``runs/``).
 
 Stages
 ------
@@ -44,11 +48,14 @@ end took about 9 minutes on 4 threads, 54 s of it in the ECO stage.
 
 The ECO stage extracts the routed design, reads the parasitics at both
 corners and repairs any setup, hold, slew, capacitance or fanout violation.
-Where a clock is over its insertion limit it sizes up the leaf buffers of the
-latest registers, up to three rounds. It legalizes only new and resized
-cells, routes the touched nets again and extracts once more, and it prints
-every change or that there was none. In run ``signoff-04`` it found nothing
-to repair and kept the routed database as it was.
+Where a clock is over its insertion limit it sizes up the leaf buffers and
+gates that drive the latest registers, one step at a time, for up to three
+rounds. It legalizes only new and resized cells, routes the touched nets
+again and extracts once more, and it prints every change or that there was
+none. In run ``signoff-05`` it found no violation to repair. The latest
+``CLK`` register read 351.9 ps against 350 ps, but the four gates that drive
+the latest registers are already ``ICGx5`` SLVT, the largest size, so the
+routed database was kept as it was.
 
 Structure
 ---------
@@ -57,7 +64,8 @@ Structure
 Stage                  Cells                       Placement
 =====================  ==========================  ==============================
 Pin buffer             ``BUFx4`` SLVT              at the ``clk`` pin
-Test mux               ``OA222x2`` SLVT            beside the pin buffer
+Test mux               ``AO22x2`` SLVT, with an    beside the pin buffer
+                       ``INVx1`` on the select
 Clock gates            3 x ``ICGx2`` SLVT          beside the mux, one a clock
 Trunk roots            2 x ``BUFx24`` SLVT         beside the gate, one for each
                                                    half of the strip
@@ -68,16 +76,27 @@ Tap padding            ``BUFx4`` to ``BUFx16f``    beside the tap
                        SLVT
 Tree below the taps    ``BUFx4`` to ``BUFx12f``    tree builder
                        SLVT
-Macro clock buffers    ``BUFx6f`` to ``BUFx24``    at the macro clock pin
+Register gates and     ``ICGx1`` to ``ICGx5``      at the centre of the registers
+their copies           SLVT                        that each copy drives
+Gate padding           ``BUFx4`` to ``BUFx16f``    beside the gate
+                       SLVT
+Macro gates            ``ICGx2`` to ``ICGx5``      at the macro clock pin
                        SLVT
 =====================  ==========================  ==============================
 
-The trunk flow script swaps the mux from the synthesized RVT cell to the
-same cell in SLVT, and the three gates from ``ICGx1`` RVT to ``ICGx2`` SLVT.
-All three gates take the same cell, so that their delays track at every
-corner. Sign-off wants a buffer at every switching pin, clocks included, so
-a small buffer stands between the ``clk`` pin and the mux, and another at
-the ``hclk`` pin.
+The trunk flow script swaps the mux from the RVT cell of the RTL to the same
+cell in SLVT, and the three gates from ``ICGx1`` RVT to ``ICGx2`` SLVT. All
+three gates take the same cell, so that their delays track at every corner.
+The RTL builds the mux from one ``AO22x2`` and an inverter on the select,
+so each clock passes one AND-OR stage. Synthesis had mapped it to a
+three-level ``OA222``, which took 47 ps at the slow corner in run
+``signoff-04`` against 33.8 ps for the ``AO22x2`` now. The inverter only
+switches with ``scan_mode`` and stays RVT. Sign-off wants a buffer at every
+switching pin, clocks included, so a small buffer stands between the ``clk``
+pin and the mux, and another at the ``hclk`` pin.
+
+The layout of run ``signoff-05`` holds 248 register gates with 505 copies,
+22 macro gates, 6 tap pads and 51 gate pads.
 
 Trunks
 ~~~~~~
@@ -88,7 +107,7 @@ below the centre of each half, and a tap buffer below the centre of each
 slice. Every trunk buffer stands in the south row, so every tap lies the same
 wire length from ``clk``, and the rise to mid height is made once below each
 tap, on M7. Branches with no sinks below them are not built, so ``DIV4`` has
-taps only in the three west slices and ``DIV2`` in the three east ones. The
+taps only in the two west slices and ``DIV2`` in the three east ones. The
 root is split because a single root on both wide branches was the slowest
 stage of the tree (run ``route-06``).
 
@@ -110,30 +129,83 @@ M7 runs vertically in this kit, so the long horizontal runs lie on M6.
 Tree below the taps
 ~~~~~~~~~~~~~~~~~~~
 
-``clock_tree_synthesis`` gets every net that drives a register clock pin,
-which is each tap net and the ``HCLK`` root, with ``-max_skew 20`` and
-``-max_slew 60``. Clock wires are estimated on M5, because the platform's
-clock value of about 51 ohm/um would make the builder buffer far too often.
+Before the tree is built, ``flow/cts.tcl`` swaps every register gate to
+``ICGx4`` SLVT and copies it until each copy drives at most 40 registers
+within a half perimeter of 50 um (``gate_direct_sinks`` and
+``gate_direct_span`` in ``flow/settings.tcl``). The gate's registers are
+halved along the longer side of their box until each group is small enough,
+and each copy is placed at the centre of its group. Every copy takes the
+gate's enable and test enable, so all of them pass the same edges. A copy
+drives its registers directly, so a gated register sits one gate below a
+leaf net, as a free register sits below its leaf buffer.
 
-The taps differ in load (from 6 to 4,400 sinks), so their subtrees differ
-by up to 60 ps. ``flow/cts.tcl`` measures the mean latency below every tap at
-the slow corner and puts buffers between the tap and its subtree until each
-tap lies within a few ps of the latest tap of its own clock. Padding every
-clock to the latest tap of all three lifted ``CLK`` toward the ``DIV2`` tree,
-whose limit is 420 ps, and put it over its own limit (run ``clk-04``). The
-crossing registers stay within 32 ps of skew without that.
+``clock_tree_synthesis`` then gets every net that drives a register clock
+pin, which is each tap net and the ``HCLK`` root, with ``-max_skew 40`` and
+``-max_slew 60``. The gate copies are sinks of the tap's tree, and the
+builder counts the delay behind each copy when it balances the tap, so the
+gated and free registers of a tap come out within the skew limit together.
+The large-input ``ICG*DC`` gates are kept out of the tree, because they load
+their driver three times as much as the others. Clock wires are estimated on
+M5, because the platform's clock value of about 51 ohm/um would make the
+builder buffer far too often.
+
+In trial builds at placement, a gate that kept all its registers got a
+subtree of its own below it, which the builder balanced only at the gate's
+clock pin. Its registers then had the gate and two or three levels of their
+own on top of the free registers' path, and came 60 to 120 ps later than the
+free registers of the same tap. The whole tap had to be delayed to match
+them. A separate feed tree for the gates came later still.
+
+The taps differ in load (from 5 to 1,101 sinks on ``CLK``, where each
+register gate counts as one), so their subtrees differ by up to 63 ps. ``flow/cts.tcl``
+measures the mean latency of the free registers below every tap at the slow
+corner and puts buffers between the tap and its subtree until each tap lies
+within 12 ps of the latest tap of its own clock. It then does the same in
+front of every gate copy whose registers are more than 12 ps early. The
+smallest pad adds about 16 ps, so a branch closer than 12 ps would be padded
+past the target and could become the latest of its clock. ``HCLK`` has no
+trunk, and its target is the mean of its free registers. Padding every clock
+to the latest tap of all three lifted ``CLK`` toward the ``DIV2`` tree, whose
+limit is 420 ps, and put it over its own limit (run ``clk-04``). The crossing
+registers stay within 42 ps of skew without that.
+
+The tree step of run ``signoff-05`` gave these targets at the placement
+estimate, with the gated branches after padding:
+
+=========  =========  ================  ================================
+Clock      Target     Gated branches    Spread against the target
+=========  =========  ================  ================================
+``CLK``    355.0 ps   478               -11.9 to +17.9 ps
+``DIV2``   342.5 ps   169               -11.5 to +8.7 ps
+``DIV4``   332.5 ps   96                -10.1 to +9.3 ps
+``HCLK``   253.7 ps   10                -3.3 to +4.3 ps
+=========  =========  ================  ================================
 
 Macros
 ~~~~~~
 
-The macro clock pins are disconnected before the tree is built, because the
-builder would otherwise give the macros a tree of their own and clock them
-well ahead of their flops. Each macro then gets a buffer at its clock pin,
-driven from the parent net of the nearest leaf buffer of the same clock or
-from one level higher. A macro clock pin loads 25 fF, so the script tries
-five buffer sizes at both levels and keeps the one whose latency comes
-nearest to the target of its clock, leaving out any size whose slew at the macro
-passes 50 ps at the slow corner.
+Every macro clock pin sits behind the clock gate of its wrapper: ``ce`` on
+the single-port RAMs, and ``we`` and ``re`` on the write and read clocks of
+the return buffer's register files. That gives 22 macro gates, 18 on
+``CLK`` and 4 on ``DIV2``. The gates' clock inputs are taken off their nets
+before the tree is built, because the builder would otherwise give the
+macros a tree of their own and clock them well ahead of their flops. Each
+macro gate then stands at its macro clock pin, in place of the macro buffer
+of release 1.0, and is hung on the net of the nearest leaf buffer of the same
+clock or on any net above it, short of the tap net. A macro clock pin loads
+25 fF, so the script tries ``ICGx2`` to ``ICGx5`` SLVT at each level and keeps
+the size and level whose latency comes nearest to the target of its clock,
+leaving out any size whose slew at the macro passes 50 ps at the slow corner.
+A gate is slower than a buffer, so it often takes a higher net. A second pass
+corrects for the macros that share a parent net. Gates on the tap net itself
+slowed the whole tap by up to 50 ps, so the tap net is never used.
+
+In run ``signoff-05`` every macro gate is an ``ICGx5``. On the final layout at
+the slow corner the ``CLK`` macro pins lie between 303.3 ps (a header cache
+tag macro) and 335.1 ps (a return buffer read clock), and the ``DIV2`` pins
+between 277.4 ps and 319.1 ps (the line store). The two line store macros
+of the first set are the earliest ``DIV2`` pins, and they set the ``DIV2``
+skew.
 
 HCLK and the scan clock
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,28 +219,32 @@ Stage budget
 ------------
 
 The table compares the budget of the specification with the path of the
-latest ``CLK`` register of the closing layout (run ``signoff-04``) at the slow
-corner, from extracted parasitics. ``scripts/clock_trace.tcl`` gives each stage
-with its cell, wire length, layers and delay. Each figure is midway between
-the early and the late arrival, so the 5% derates cancel.
+latest ``CLK`` register of the final layout of run ``signoff-05``
+(``u_issue.g_lane[0].u_lane.g_entry[11].entries_q[1]``) at the slow corner,
+from extracted parasitics. ``scripts/clock_trace.tcl`` gives each stage with
+its cell, wire length, layers and delay. Each figure is midway between the
+early and the late arrival, so the 5% derates cancel.
 
-=====================  =========  ==========  =========================================
-Stage                  Budget     Measured    Notes
-=====================  =========  ==========  =========================================
-Test mux               30 ps      72 ps       pin driver, pin buffer and mux
-Clock gate             45 ps      25 ps       mux output to gate output
-Trunk                  120 ps     105 ps      gate output to tap output
-Leaf levels            100 ps     131 ps      tap output to register, padding included
-Margin                 55 ps      17 ps       350 ps less the latest register
-Total (latest)         350 ps     333 ps      ``CLK``
-=====================  =========  ==========  =========================================
+=====================  =========  ==========  ==============  =========================================
+Stage                  Budget     Measured    ``signoff-04``  Notes
+=====================  =========  ==========  ==============  =========================================
+Test mux               30 ps      58.2 ps     72 ps           pin driver, pin buffer and mux
+Clock gate             45 ps      25.2 ps     25 ps           mux output to gate output
+Trunk                  120 ps     100.9 ps    105 ps          gate output to tap output
+Leaf levels            100 ps     167.8 ps    131 ps          tap output to register, padding and
+                                                              register gate included
+Margin                 55 ps      -2.1 ps     17 ps           350 ps less the latest register
+Total (latest)         350 ps     352.1 ps    333 ps          ``CLK``
+=====================  =========  ==========  ==============  =========================================
 
 The budget left out the pin's own driver and the pin buffer, which take
-about 24 ps together. The mux drives three gates and a register and takes
-47 ps. The latest register lies below the east tap, whose small subtree is
-padded with three buffers (58 ps) up to the latest ``CLK`` tap, so the
-insertion is set by the padding target, which is chosen on the placement
-estimate. Only the report on the extracted layout counts.
+24.4 ps together. The ``AO22x2`` takes 33.8 ps. The latest register lies
+below the tap of the third slice, whose tree was 16.7 ps early at
+placement. One ``BUFx8`` pad (27.5 ps with its wire) lifted it 6.2 ps past
+the target. Below the pad, three levels of the tree builder take 97.9 ps
+and the register gate ``ICGx5``, which drives 27 registers, takes 42.4 ps.
+The padding and gate sizes are chosen on the placement estimate, and only
+the report on the extracted layout counts.
 
 Insertion delay and skew
 ------------------------
@@ -176,63 +252,71 @@ Insertion delay and skew
 You get these tables with ``make clock-report``, which runs
 ``scripts/clock_report.tcl`` once for each corner on the final database and
 its SPEF, and ``make crossing-report``. Insertion delay is the latency from
-``clk`` to every register and macro clock pin. Skew is the latest less the
-earliest pin of a clock. At the crossings, skew is the largest difference
-between a register that launches into the other clock and one that captures
-from it. The clock unit's own enable register is clocked ahead of the gates
-and is left out, as the report states. The limits are 350 ps of insertion on
-``CLK``, 420 ps on ``DIV2`` and ``DIV4``, and 80 ps of skew everywhere, at
-both corners.
+``clk`` to every register and macro clock pin, gated ones included. Skew is
+the latest less the earliest pin of a clock. At the crossings, skew is the
+largest difference between a register that launches into the other clock and
+one that captures from it. The clock unit's own enable register is clocked
+ahead of the gates and is left out, as the report states. The limits are
+350 ps of insertion on ``CLK``, 420 ps on ``DIV2`` and ``DIV4``, and 80 ps of
+skew everywhere, at both corners.
 
-Run ``signoff-04``, slow corner (SS, 0.63 V, 100 C):
+Run ``signoff-05``, slow corner (SS, 0.63 V, 100 C):
 
-=========  ==========  ==========  ==========  ========
-Clock      Earliest    Mean        Latest      Skew
-=========  ==========  ==========  ==========  ========
-CLK        303.1 ps    315.2 ps    332.9 ps    29.8 ps
-DIV2       318.6 ps    333.2 ps    341.8 ps    23.2 ps
-DIV4       288.2 ps    293.3 ps    304.3 ps    16.2 ps
-HCLK       181.7 ps    182.3 ps    183.0 ps    1.3 ps
-=========  ==========  ==========  ==========  ========
+=========  ======  ==========  ==========  ==========  ========
+Clock      Pins    Earliest    Mean        Latest      Skew
+=========  ======  ==========  ==========  ==========  ========
+CLK        10,278  299.4 ps    324.3 ps    352.1 ps    52.7 ps
+DIV2       4,253   277.4 ps    316.5 ps    334.5 ps    57.2 ps
+DIV4       2,662   293.3 ps    301.2 ps    308.9 ps    15.6 ps
+HCLK       118     216.5 ps    221.7 ps    227.9 ps    11.5 ps
+=========  ======  ==========  ==========  ==========  ========
 
-Run ``signoff-04``, fast corner (FF):
+Run ``signoff-05``, fast corner (FF):
 
-=========  ==========  ==========  ==========  ========
-Clock      Earliest    Mean        Latest      Skew
-=========  ==========  ==========  ==========  ========
-CLK        199.6 ps    206.8 ps    219.7 ps    20.1 ps
-DIV2       209.8 ps    218.1 ps    223.3 ps    13.5 ps
-DIV4       187.3 ps    190.4 ps    200.0 ps    12.7 ps
-HCLK       125.7 ps    126.4 ps    127.2 ps    1.4 ps
-=========  ==========  ==========  ==========  ========
+=========  ======  ==========  ==========  ==========  ========
+Clock      Pins    Earliest    Mean        Latest      Skew
+=========  ======  ==========  ==========  ==========  ========
+CLK        10,278  193.9 ps    210.8 ps    232.3 ps    38.4 ps
+DIV2       4,253   178.7 ps    207.4 ps    228.2 ps    49.5 ps
+DIV4       2,662   192.1 ps    199.0 ps    205.2 ps    13.1 ps
+HCLK       118     143.9 ps    147.5 ps    151.6 ps    7.8 ps
+=========  ======  ==========  ==========  ==========  ========
 
-Skew at the crossing registers, run ``signoff-04``:
+``CLK`` misses its insertion limit at the slow corner by 2.1 ps (see Known
+limits). Every other insertion and skew limit is met at both corners.
+
+Skew at the crossing registers, run ``signoff-05``:
 
 ===========  ===============  ===============  ==========  ==========
 Group        Launch regs      Capture regs     Slow        Fast
 ===========  ===============  ===============  ==========  ==========
-CLK to DIV2  591              2,114            26.2 ps     15.7 ps
-DIV2 to CLK  95               1,107            30.0 ps     21.5 ps
-CLK to DIV4  275              78               31.6 ps     22.3 ps
-DIV4 to CLK  371              1,061            30.8 ps     21.2 ps
+CLK to DIV2  591              1,773            41.3 ps     30.8 ps
+DIV2 to CLK  95               1,022            41.9 ps     27.7 ps
+CLK to DIV4  275              78               36.1 ps     24.2 ps
+DIV4 to CLK  371              1,061            36.2 ps     21.3 ps
 ===========  ===============  ===============  ==========  ==========
 
-Worst slack of each crossing group, functional mode, run ``signoff-04``:
+Paths that end at a clock gate's enable are timed against the gate's own
+clock pin, which is no register, so the crossing report counts them apart
+and leaves them out of the skew (44 ``CLK`` to ``DIV2``, 146 ``DIV2`` to
+``CLK`` and 116 ``DIV4`` to ``CLK``).
+
+Worst slack of each crossing group, functional mode, run ``signoff-05``:
 
 ===========  ==========  ==========  ==========  ==========
 Group        Setup slow  Hold slow   Setup fast  Hold fast
 ===========  ==========  ==========  ==========  ==========
-CLK to DIV2  259.4 ps    81.1 ps     474.5 ps    24.8 ps
-DIV2 to CLK  116.5 ps    85.4 ps     453.3 ps    27.3 ps
-CLK to DIV4  431.4 ps    66.0 ps     618.9 ps    24.8 ps
-DIV4 to CLK  67.7 ps     131.1 ps    451.1 ps    46.9 ps
+CLK to DIV2  200.5 ps    101.3 ps    468.6 ps    41.1 ps
+DIV2 to CLK  149.6 ps    89.0 ps     489.7 ps    32.7 ps
+CLK to DIV4  399.9 ps    103.1 ps    603.8 ps    42.8 ps
+DIV4 to CLK  190.3 ps    63.3 ps     484.3 ps    21.7 ps
 ===========  ==========  ==========  ==========  ==========
 
 ``scripts/crossing_report.tcl`` gives the worst setup and hold slack of each
 crossing group at each corner (table above), the bounded paths between
 ``HCLK`` and ``CLK``, and every exception of the functional constraints, and
 ``scripts/slvt_share.py`` the SLVT share of the final DEF (limit 32%), which
-is 3.6% in run ``signoff-04``. ``make backend-checks`` and
+is 3.5% in run ``signoff-05``. ``make backend-checks`` and
 ``make crossing-checks`` run them on bad inputs and fail unless each of them
 fails. ``make own-checks`` deletes the reports and makes them again, so a
 report kept from an earlier call cannot stand for the current layout.
@@ -300,16 +384,41 @@ macros saved the 52.5 mW that the derivation expected, and the registers
 Known limits
 ------------
 
-* The margin on the ``CLK`` insertion limit is 17 ps. The padding is chosen on
-  the placement estimate, and earlier runs of the same scripts moved the
-  latest register by up to 10 ps.
+* The ``CLK`` insertion is over its limit. The latest register is at
+  352.1 ps at the slow corner against 350 ps. A margin of 15 ps, enough for
+  the 10 ps by which runs of the same scripts have moved the latest
+  register, is therefore missed by 17 ps. The gate copy adds a level below
+  each tap, about 25 ps, and the ``AO22x2`` mux won that back only in part.
+  Against run ``signoff-04`` the leaf levels take 36.8 ps more and the path
+  from the pin to the mux output 13.8 ps less. The latest tap is not padded,
+  so its own tree sets the target of every other tap. These attempts were
+  made:
+
+  ========================================  ==========================================
+  Attempt                                   Result
+  ========================================  ==========================================
+  Each gate with a subtree of its own       gated registers 60 to 120 ps later than
+                                            the free ones, trial builds at placement
+  A separate feed tree for the gates        later still
+  Gate copies balanced by the tree builder  ``CLK`` about 378 ps at placement
+  ``AO22x2`` mux in place of the ``OA222``  about 25 ps expected, 13.8 ps less from
+                                            the pin to the mux output on the routed
+                                            layout
+  12 ps pad tolerance, no large-input       ``CLK`` 352.1 ps on the routed layout,
+  gates, ECO trim of the gates              against 357.2 ps before
+  ========================================  ==========================================
+
+* The padding can overshoot. The tap of the latest register was 16.7 ps
+  early at placement and one pad lifted it 6.2 ps past the target.
 * The wide trunk rule still jogs to M7 at the M9 straps along each
-  horizontal trunk (56 jogs on the root net). An M6 blockage over the south
-  rail did not move the trunks into the core margin (run ``clk-04``).
+  horizontal trunk (56 jogs on the root net in run ``signoff-04``). An M6
+  blockage over the south rail did not move the trunks into the core margin
+  (run ``clk-04``).
 * The macros have only a typical timing view, so every latency and slack
   that involves a macro is an estimate.
-* The padding and the macro buffers are chosen on the placement estimate at
-  the slow corner. The fast corner is only measured afterwards.
+* The padding, the gate copies and the macro gates are chosen on the
+  placement estimate at the slow corner. The fast corner is only measured
+  afterwards.
 * Clock slew at the typical corner (sign-off limit 60 ps) is not measured
   by these scripts. The sign-off clocks check, which covers it, passed on
-  runs ``route-05`` and ``route-07``.
+  runs ``route-05`` and ``route-07``, before the clocks were gated.
