@@ -9,14 +9,13 @@ reset enter at the middle of the south edge. The block makes its own ``DIV2``
 and ``DIV4`` clocks from ``clk`` with clock gates, so you give it one root
 clock, one AHB clock and, for test, the scan clock.
 
-Every figure on this page comes from the closing layout, run ``signoff-04``,
-unless the text or a table names another run. That run rebuilt the layout
-from a clean checkout with ``make signoff``, using the scripts of commit
-be131a1. Its hand-off views were written and read back in run
-``handoff-02`` from a copy of that layout, with the scripts of commit
-0f9d75d, which differ from be131a1 only in the hand-off and read-back
-scripts and the documents. The layout has 98,904 standard cells (fill, taps
-and decaps left out) and 18 SRAM macros on a die of 567.000 x 94.500 um. The
+Every figure on this page comes from the layout of release 1.1, run
+``signoff-05``, which gates the clocks of the wide registers and of the
+macros, unless the text or a table names another run. The layout was built
+with the layout scripts of commit 4486543. Its hand-off views were written
+and read back in run ``handoff-04``, with the hand-off and read-back scripts
+of run ``handoff-03``. The layout has 78,347 standard cells (fill, taps and
+decaps left out) and 18 SRAM macros on a die of 567.000 x 94.500 um. The
 core is 562.680 x 90.180 um, with a margin of 2.16 um on every side, and the
 floorplan chapter derives it under Outline. The layout has the 24 scan
 chains of the interface chapter, and its views have 1,064 signal pins.
@@ -64,25 +63,26 @@ Each view is checked after it is written, and the target fails on any fault:
   direction and every shape of each pin, must equal the DEF's. Each signal
   pin must reach the outline, and M1 to M9 must be blocked over the whole
   die.
-* The physical netlist must hold as many instances as the DEF (911,598 on
-  run ``handoff-02``, fill and taps included).
+* The physical netlist must hold as many instances as the DEF (945,471 on
+  run ``handoff-04``, fill and taps included).
 * Each Liberty view is read back by OpenSTA in a session of its own. Its pins
   must equal the ports of ``rfc.v`` in name and direction, every cell of
   ``rfc.v`` must have a Liberty view, and the view must hold setup, hold and
   clock-to-output arcs (433, 408 and 996 in both views of run
-  ``handoff-02``). An output is then timed through the view with a
+  ``handoff-04``). An output is then timed through the view with a
   propagated clock, and the fast view must be faster than the slow one (on
-  run ``handoff-02``, ``clk`` to ``axi_arvalid`` took 468.2 ps slow and
-  276.1 ps fast).
+  run ``handoff-04``, ``clk`` to ``axi_arvalid`` took 459.9 ps slow and
+  276.2 ps fast).
 * Each Liberty session reads the SPEF onto the layout and stops on a loaded
   net without parasitics. Only tie cells and pins that drive nothing may lack
-  them (485 drivers on run ``handoff-02``).
+  them (511 drivers on run ``handoff-04``).
 
 The clock and crossing reports are written with the final stage and copied,
 and the target prints how many of their rows miss a limit. A report with a
 miss stops ``make`` once and is kept, so the next ``make handoff`` copies it
-and goes on. On run ``handoff-02`` neither report had a miss, so one call
-wrote and checked every view.
+and goes on. On run ``handoff-04`` the clock report has one row that misses
+a limit, the ``CLK`` insertion at the slow corner (see Clocks), and the
+crossing report has none.
 
 ``make handoff-checks`` gives each check a bad input and fails unless the
 check fails: an abstract 500 um wide without ``fetch_req_valid``, a Liberty
@@ -115,9 +115,10 @@ step and fails if any of them misses:
   asks of your top. The slack through the view must be within 10 ps of the
   sheet's.
 
-On run ``handoff-03`` every step passed. Through the views, all 1,764 setup
-and hold checks at each corner agree with the sheet within 10 ps, the
-largest difference is 2.5 ps and the median difference is under 1 ps in
+On run ``handoff-04`` every step passed. Through the views, all 1,764 setup
+and hold checks at each corner agree with the sheet within 10 ps. The
+largest difference is 8.6 ps (``fetch_req_tag[1]`` setup at SS), the
+largest on an output is 1.1 ps, and the median difference is under 1 ps in
 each group. ``make handoff-readback-checks`` shows each read-back fail on a
 bad input, among them the slow view timed without derates and the slow view
 as the model writer left it, and the records of runs ``handoff-01`` and
@@ -134,28 +135,31 @@ and M9. So you must route nothing across the block and place no cell on it.
 
 Signal pins stand on M5 and M7 along the north and south edges and on M4 and
 M6 along the east edge. The west edge has none. The table gives where each
-group of ports leaves the block on run ``signoff-04``, measured along its
+group of ports leaves the block on run ``signoff-05``, measured along its
 edge from the die origin. ``rfc_pins.txt`` has every port.
 
 ===========================================  =====  ============  =============
 Ports                                        Edge   From (um)     To (um)
 ===========================================  =====  ============  =============
-``comp_*``                                   north  43.024        135.948
+``comp_*``                                   north  63.248        135.948
 ``fetch_req_*``                              north  141.132       143.916
-``div_phase``, ``fetch_rsp_*``               north  396.588       433.740
+``div_phase``, ``fetch_rsp_*``               north  396.588       423.084
 ``axi_aw*``, ``axi_w*``, ``axi_b*``          south  2.192         119.184
 ``axi_ar*``, ``axi_r*``                      south  136.044       280.464
 ``div_sync``, ``scan_clk``, ``clk``,         south  282.732       284.268
 ``rst_n``, ``scan_mode``
 ``scan_en``                                  south  286.572       286.572
-``scan_in``, ``scan_out``                    south  24.924        550.044
+``scan_in``, ``scan_out``                    south  49.548        545.388
 ``ahb_*``, ``hclk``, ``hrst_n``              east   2.028         92.304
 ===========================================  =====  ============  =============
 
 The scan ports stand beside the ends of their chains, so they are spread
 along the whole south edge. The outline and the pin positions differ from
 those of run ``signoff-03`` (556.794 x 96.390 um), so a top that placed the
-earlier abstract must be placed and routed again.
+earlier abstract must be placed and routed again. The outline of release 1.1
+is that of release 1.0, but the ``comp_*``, ``fetch_rsp_*`` and scan pins
+have moved, so a top built on the views of run ``handoff-03`` must be routed
+again.
 
 The port budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and a load
 of 10 fF on each output. Every output leaves a register, except
@@ -230,23 +234,25 @@ Pin               Period        Use
 Port budgets count from the mean clock arrival at the block's registers, so
 your registers that talk to the block must be clocked at that insertion
 delay. The table gives it from the ``clk`` and ``hclk`` pins on run
-``signoff-04``. The mean counts the macro clock pins with the registers.
+``signoff-05``. The mean counts the macro clock pins with the registers.
 
 =========  ==============  ==============  ==============  ==============
 Clock      Mean SS         Range SS        Mean FF         Range FF
 =========  ==============  ==============  ==============  ==============
-``CLK``    315.2 ps        303.1-332.9     206.8 ps        199.6-219.7
-``DIV2``   333.2 ps        318.6-341.8     218.1 ps        209.8-223.3
-``DIV4``   293.3 ps        288.2-304.3     190.4 ps        187.3-200.0
-``HCLK``   182.3 ps        181.7-183.0     126.4 ps        125.7-127.2
+``CLK``    324.3 ps        299.4-352.1     210.8 ps        193.9-232.3
+``DIV2``   316.5 ps        277.4-334.5     207.4 ps        178.7-228.2
+``DIV4``   301.2 ps        293.3-308.9     199.0 ps        192.1-205.2
+``HCLK``   221.7 ps        216.5-227.9     147.5 ps        143.9-151.6
 =========  ==============  ==============  ==============  ==============
 
 The specification limits the insertion delay to 350 ps for ``CLK`` and 420 ps
-for ``DIV2`` and ``DIV4``, and the skew to 80 ps. On run ``signoff-04`` every
-insertion and skew limit is met at both corners. The latest ``CLK`` pin at
-the slow corner is at 332.9 ps (``u_rbuf.hold_data_q[141]``), 17.1 ps inside
-the limit, and the largest skew within a clock is 29.8 ps (``CLK``, slow
-corner). The clock chapter gives the tree and why that margin can move.
+for ``DIV2`` and ``DIV4``, and the skew to 80 ps. On run ``signoff-05`` the
+latest ``CLK`` pin at the slow corner is at 352.1 ps
+(``u_issue.g_lane[0].u_lane.g_entry[11].entries_q[1]``), 2.1 ps over the
+limit. Every other insertion and skew limit is met at both corners. The
+largest skew within a clock is 57.2 ps (``DIV2``, slow corner), from a line
+store macro clock pin at 277.4 ps to a register at 334.5 ps. The clock chapter gives the tree and the causes
+of the ``CLK`` miss under Known limits.
 
 Dividers
 ~~~~~~~~
@@ -255,8 +261,8 @@ Your own ``DIV2`` and ``DIV4`` must rise on the same root edges as the
 block's. Drive ``div_sync`` from the pulse that restarts your dividers, so
 that both restart on the root edge that follows the one that samples it, as
 the interface chapter states under Clocks and phases. The pulse is a ``CLK``
-input with a budget of 400 ps, and on run ``handoff-02`` it kept 122.8 ps of
-setup (SS) and 29.6 ps of hold (FF) margin. You may pulse it while ``rst_n`` is low, and a
+input with a budget of 400 ps, and on run ``handoff-04`` it kept 71.7 ps of
+setup (SS) and 25.3 ps of hold (FF) margin. You may pulse it while ``rst_n`` is low, and a
 pulse there never sets ``ERROR.SYNC``. A pulse outside reset that disagrees
 with the running phase realigns the block, sets ``ERROR.SYNC`` and leaves
 data in flight on ``DIV2`` and ``DIV4`` undefined until the next ``rst_n``.
@@ -286,7 +292,7 @@ your ``DIV4`` to ``comp_*``        -end, into the block       4       3
 ``comp_*`` to your ``DIV4``        -start, out of the block   4       3
 =================================  =========================  ======  ======
 
-The read-back of run ``handoff-02`` gives every fetch and compressor pin of
+The read-back of run ``handoff-04`` gives every fetch and compressor pin of
 its wrapper these multiples on the root clock, and each of them agreed with
 the sheet within 10 ps at both corners. The form of the table, with a
 ``DIV2`` clock of your own, was tried only on a small wrapper of the slow
@@ -306,23 +312,19 @@ following when you time through the views:
   more setup and hold slack than flat timing.
 * Load each output with 10 fF, the load that the block was signed off with.
   The views give it as ``max_capacitance`` on every output, so your timer
-  reports a larger load. 357 output nets also feed logic inside the block,
-  so a larger load slows paths that the views cannot show.
-* Three outputs are fed from the net of another output, and their arcs in the
-  views assume 10 fF on that other output:
-
-  ==================  ===============
-  Output              Fed from
-  ==================  ===============
-  ``axi_rready``      ``axi_bready``
-  ``axi_wdata[117]``  ``scan_out[5]``
-  ``axi_wstrb[10]``   ``scan_out[1]``
-  ==================  ===============
-
-  A Liberty arc depends on the load of its own pin only. With no load on
-  ``scan_out[5]``, flat timing gives ``axi_wdata[117]`` about 40 ps (SS) less
-  hold slack than its view, so keep the scan outputs loaded as in the
-  constraints, or time these three outputs flat.
+  reports a larger load. On run ``signoff-04``, 357 output nets also fed
+  logic inside the block, so a larger load slows paths that the views
+  cannot show.
+* One output, ``axi_arsize[1]``, is fed from the net of another output,
+  ``scan_out[8]``, through an inverter and its pin buffer. Its arcs in the
+  views assume 10 fF on ``scan_out[8]``. A Liberty arc depends on the load
+  of its own pin only, so the hand-off times these arcs again at that load,
+  which changed them by up to 52.4 ps (SS). In release 1.0 three other
+  outputs (``axi_rready``, ``axi_wdata[117]`` and ``axi_wstrb[10]``) were fed
+  this way, and none of them is in this netlist. On release 1.0, a scan
+  output without load took about 40 ps (SS) of hold slack from the output
+  behind it. That was not measured for ``axi_arsize[1]``, so keep the scan
+  outputs loaded as in the constraints, or time that output flat.
 * The views were written without the driving cell of the SDC, and they leave
   out exceptions given with ``-through`` or ``-to``, here the bounds on
   ``scan_out``. The sheet was timed with that driving cell, so its times at
@@ -386,8 +388,8 @@ over both corners, against the budget and against a hold budget of 0 ps. A
 hold margin tells how much earlier than the mean arrival your register may
 change the input, or how much later the block's output may be sampled.
 
-The sheet below comes from run ``handoff-02`` in the functional mode, timed
-by the router's own timer on the extracted layout of run ``signoff-04``, one
+The sheet below comes from run ``handoff-04`` in the functional mode, timed
+by the router's own timer on the extracted layout of run ``signoff-05``, one
 session for each corner with propagated clocks and the 5% derates of the
 SDC. Every port meets its budget. 125 ports met their budgets in both modes
 at both corners, and 27 are listed without a timed path. Setup and hold here
@@ -397,93 +399,97 @@ in ps.
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
 Port                  Dir  Bits  Clock  Budget  Used SS  Used FF  Setup   Hold   Bits not timed
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
-``ahb_haddr``         in   12    HCLK   1250    511.3    295.3    738.7   93.3   2 not read
-``ahb_hrdata``        out  32    HCLK   1250    557.8    304.2    692.2   150.2
-``ahb_hready``        in   1     HCLK   1250    689.8    400.1    560.2   143.1
-``ahb_hreadyout``     out  1     HCLK   1250    453.4    257.5    796.6   143.1
-``ahb_hresp``         out  1     HCLK   1250    517.5    289.8    732.5   174.3
-``ahb_hsel``          in   1     HCLK   1250    691.3    401.1    558.7   143.9
-``ahb_hsize``         in   3     HCLK   1250    690.3    377.0    559.7   159.0
-``ahb_htrans``        in   2     HCLK   1250    689.5    399.6    560.5   142.5  1 not read
-``ahb_hwdata``        in   32    HCLK   1250    594.5    330.9    655.5   101.1  4 not read
-``ahb_hwrite``        in   1     HCLK   1250    601.2    343.1    648.8   115.3
-``ahb_irq``           out  1     HCLK   1250    552.0    304.9    698.0   184.8
-``axi_araddr``        out  40    CLK    440     208.1    113.8    240.8   34.9
+``ahb_haddr``         in   12    HCLK   1250    621.9    353.3    628.1   83.7   2 not read
+``ahb_hrdata``        out  32    HCLK   1250    540.5    300.0    709.5   111.8
+``ahb_hready``        in   1     HCLK   1250    645.3    376.0    604.7   97.5
+``ahb_hreadyout``     out  1     HCLK   1250    486.4    288.6    763.6   160.2
+``ahb_hresp``         out  1     HCLK   1250    453.7    264.0    796.3   140.3
+``ahb_hsel``          in   1     HCLK   1250    645.2    376.3    604.8   97.5
+``ahb_hsize``         in   3     HCLK   1250    576.3    332.0    673.7   107.9
+``ahb_htrans``        in   2     HCLK   1250    642.0    374.3    608.0   96.3   1 not read
+``ahb_hwdata``        in   32    HCLK   1250    463.9    279.6    786.1   49.3   4 not read
+``ahb_hwrite``        in   1     HCLK   1250    631.4    353.0    618.6   101.6
+``ahb_irq``           out  1     HCLK   1250    456.1    271.6    793.9   144.8
+``axi_araddr``        out  40    CLK    440     206.3    118.0    242.6   32.8
 ``axi_arburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
 ``axi_arcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
-``axi_arid``          out  6     CLK    440     208.8    113.9    240.1   39.6
-``axi_arlen``         out  8     CLK    440     216.0    117.2    232.9   41.0
+``axi_arid``          out  6     CLK    440     209.3    119.9    239.6   39.2
+``axi_arlen``         out  8     CLK    440     216.6    122.6    232.3   34.1
 ``axi_arprot``        out  3     none   440     -        -        -       -      3 tied to 0
-``axi_arready``       in   1     CLK    400     433.8    258.8    55.1    33.9
-``axi_arsize``        out  3     CLK    440     204.1    112.9    244.8   40.7
-``axi_arvalid``       out  1     CLK    440     234.4    123.7    214.5   54.2
-``axi_awaddr``        out  40    CLK    440     255.9    140.2    193.0   37.5
+``axi_arready``       in   1     CLK    400     428.8    240.4    60.1    19.8
+``axi_arsize``        out  3     CLK    440     243.3    136.5    205.6   34.9
+``axi_arvalid``       out  1     CLK    440     220.0    122.6    228.9   47.9
+``axi_awaddr``        out  40    CLK    440     270.7    141.7    178.2   29.6
 ``axi_awburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
 ``axi_awcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
-``axi_awid``          out  6     CLK    440     210.9    119.6    238.0   38.9
-``axi_awlen``         out  8     CLK    440     222.1    128.1    226.8   36.7
+``axi_awid``          out  6     CLK    440     223.1    123.8    225.8   28.8
+``axi_awlen``         out  8     CLK    440     224.0    124.3    224.9   26.5
 ``axi_awprot``        out  3     none   440     -        -        -       -      3 tied to 0
-``axi_awready``       in   1     CLK    400     410.3    239.2    78.6    30.3
-``axi_awsize``        out  3     CLK    440     204.2    118.2    244.7   37.2
-``axi_awvalid``       out  1     CLK    440     255.5    137.7    193.4   58.8
-``axi_bid``           in   6     CLK    400     335.6    177.7    153.3   31.4   5 not read
-``axi_bready``        out  1     CLK    440     261.0    137.4    187.9   65.8
-``axi_bresp``         in   2     CLK    400     341.2    180.7    147.7   33.9   1 not read
-``axi_bvalid``        in   1     CLK    400     377.3    202.0    111.6   31.5
-``axi_rdata``         in   128   CLK    400     421.7    223.0    67.2    26.5
-``axi_rid``           in   6     CLK    400     319.8    172.9    169.1   17.1
-``axi_rlast``         in   1     CLK    400     281.2    158.1    207.7   17.2
-``axi_rready``        out  1     CLK    440     351.2    175.9    97.7    100.8
-``axi_rresp``         in   2     CLK    400     360.5    194.9    128.4   44.5   1 not read
-``axi_rvalid``        in   1     CLK    400     436.1    251.6    52.8    23.0
-``axi_wdata``         out  128   CLK    440     253.4    141.2    195.5   35.7
-``axi_wlast``         out  1     CLK    440     206.2    119.1    242.7   44.5
-``axi_wready``        in   1     CLK    400     421.8    243.9    67.1    28.5
-``axi_wstrb``         out  16    CLK    440     254.3    141.1    194.6   35.5
-``axi_wvalid``        out  1     CLK    440     255.7    136.4    193.2   54.3
-``comp_data``         in   160   DIV4   1800    367.2    218.6    1388.4  15.7
-``comp_fb``           in   3     DIV4   1800    353.6    212.9    1402.0  29.2
-``comp_plane``        in   1     DIV4   1800    347.4    209.6    1408.2  28.6
-``comp_ready``        out  1     DIV4   1800    744.0    417.4    1011.6  105.7
-``comp_sof``          in   1     DIV4   1800    363.8    217.6    1391.8  30.8
-``comp_valid``        in   1     DIV4   1800    845.7    447.3    909.9   31.5
-``div_phase``         out  2     CLK    440     294.0    187.3    154.9   82.7
-``div_sync``          in   1     CLK    400     366.1    208.4    122.8   29.6
-``fetch_req_fb``      in   3     DIV2   700     797.0    441.1    280.8   56.3
-``fetch_req_height``  in   5     DIV2   700     432.6    232.7    645.2   29.1
-``fetch_req_plane``   in   1     DIV2   700     701.8    416.9    376.0   66.4
-``fetch_req_ready``   out  1     DIV2   800     507.8    267.7    470.0   160.8
-``fetch_req_tag``     in   8     DIV2   700     524.6    273.6    553.2   44.9
-``fetch_req_valid``   in   1     DIV2   700     840.5    442.7    237.3   79.3
-``fetch_req_width``   in   5     DIV2   700     577.8    296.7    500.0   59.6
-``fetch_req_x``       in   14    DIV2   700     436.9    248.1    640.9   49.0
-``fetch_req_y``       in   14    DIV2   700     712.3    404.8    365.5   51.9
-``fetch_rsp_data``    out  256   DIV2   800     336.2    176.3    641.6   49.5   96 tied to 0
-``fetch_rsp_error``   out  1     DIV2   800     299.7    162.0    678.1   68.7
-``fetch_rsp_last``    out  1     DIV2   800     315.3    168.5    662.5   74.1
-``fetch_rsp_ready``   in   1     DIV2   700     861.1    474.9    216.7   26.8
-``fetch_rsp_tag``     out  8     DIV2   800     296.7    161.8    681.1   57.8
-``fetch_rsp_valid``   out  1     DIV2   800     364.5    198.2    613.3   98.9
-``hrst_n``            in   1     HCLK   1250    727.6    408.7    522.4   107.0
+``axi_awready``       in   1     CLK    400     406.1    242.6    82.8    17.5
+``axi_awsize``        out  3     CLK    440     209.0    114.5    239.9   25.8
+``axi_awvalid``       out  1     CLK    440     242.4    124.6    206.5   41.4
+``axi_bid``           in   6     CLK    400     275.1    153.8    213.8   17.2   5 not read
+``axi_bready``        out  1     CLK    440     249.2    138.7    199.7   62.0
+``axi_bresp``         in   2     CLK    400     276.7    154.3    212.2   17.7   1 not read
+``axi_bvalid``        in   1     CLK    400     324.8    179.2    164.1   19.1
+``axi_rdata``         in   128   CLK    400     386.2    208.5    102.7   18.6
+``axi_rid``           in   6     CLK    400     344.2    187.8    144.7   18.6
+``axi_rlast``         in   1     CLK    400     340.0    186.5    148.9   50.6
+``axi_rready``        out  1     CLK    440     249.0    138.7    199.9   61.9
+``axi_rresp``         in   2     CLK    400     327.8    180.9    161.1   30.3   1 not read
+``axi_rvalid``        in   1     CLK    400     451.5    255.0    37.4    22.7
+``axi_wdata``         out  128   CLK    440     226.8    125.8    222.1   26.3
+``axi_wlast``         out  1     CLK    440     201.3    113.5    247.6   33.1
+``axi_wready``        in   1     CLK    400     379.9    229.5    109.0   23.1
+``axi_wstrb``         out  16    CLK    440     226.8    125.8    222.1   26.8
+``axi_wvalid``        out  1     CLK    440     253.5    129.3    195.4   43.3
+``comp_data``         in   160   DIV4   1800    345.2    210.4    1410.4  16.1
+``comp_fb``           in   3     DIV4   1800    338.6    217.8    1417.0  34.2
+``comp_plane``        in   1     DIV4   1800    333.5    217.9    1422.1  41.1
+``comp_ready``        out  1     DIV4   1800    665.0    367.3    1090.6  112.5
+``comp_sof``          in   1     DIV4   1800    326.3    211.5    1429.3  35.2
+``comp_valid``        in   1     DIV4   1800    922.7    485.6    832.9   48.6
+``div_phase``         out  2     CLK    440     328.0    181.7    120.9   82.7
+``div_sync``          in   1     CLK    400     417.2    222.8    71.7    25.3
+``fetch_req_fb``      in   3     DIV2   700     769.9    414.0    307.9   47.9
+``fetch_req_height``  in   5     DIV2   700     441.5    239.4    636.3   54.2
+``fetch_req_plane``   in   1     DIV2   700     867.7    474.3    210.1   71.2
+``fetch_req_ready``   out  1     DIV2   800     455.1    245.1    522.7   130.4
+``fetch_req_tag``     in   8     DIV2   700     426.2    226.0    651.6   45.9
+``fetch_req_valid``   in   1     DIV2   700     731.8    388.2    346.0   66.5
+``fetch_req_width``   in   5     DIV2   700     380.9    205.1    696.9   43.6
+``fetch_req_x``       in   14    DIV2   700     382.3    206.7    695.5   40.2
+``fetch_req_y``       in   14    DIV2   700     821.8    429.3    256.0   42.8
+``fetch_rsp_data``    out  256   DIV2   800     333.8    192.9    644.0   66.8   96 tied to 0
+``fetch_rsp_error``   out  1     DIV2   800     318.0    187.7    659.8   91.3
+``fetch_rsp_last``    out  1     DIV2   800     318.9    187.4    658.9   90.8
+``fetch_rsp_ready``   in   1     DIV2   700     939.4    464.2    138.4   46.1
+``fetch_rsp_tag``     out  8     DIV2   800     314.3    185.3    663.5   69.6
+``fetch_rsp_valid``   out  1     DIV2   800     330.1    193.0    647.7   94.8
+``hrst_n``            in   1     HCLK   1250    634.1    370.2    615.9   95.1
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
 
 In the shift mode every data pin takes the tester's budget of 2000 ps on
-``SCLK``. ``scan_in`` used 570.2 ps and ``scan_out`` 426.4 ps at the slow
-corner, and every data pin kept at least 7,114.7 ps of setup and 17.2 ps of
-hold margin. ``scan_en`` and ``scan_mode`` are held at 1 there, and
+``SCLK``. ``scan_in`` used 496.3 ps and ``scan_out`` 425.5 ps at the slow
+corner, and every data pin kept at least 7,023.9 ps of setup and 10.6 ps of
+hold margin (``scan_in`` at FF). ``scan_en`` and ``scan_mode`` are held at 1 there, and
 ``hrst_n`` reaches only logic that ``scan_mode`` holds, so none of them is
 timed in that mode. ``rst_n`` is bounded as in the functional mode.
 
-The tightest ports are ``axi_rvalid``, with 52.8 ps of setup slack at SS,
+The tightest ports are ``axi_rvalid``, with 37.4 ps of setup slack at SS
+into ``u_axi.r_data_q[56]``, ``axi_arready`` (60.1 ps) and ``div_sync``
+(71.7 ps). On run ``handoff-02`` they were ``axi_rvalid`` (52.8 ps),
 ``axi_arready`` (55.1 ps) and ``axi_wready`` (67.1 ps). Hold is tightest on
-``comp_data``, with 15.7 ps at FF.
+``comp_data``, with 16.1 ps at FF.
 
 The sign-off command times the layout with OpenROAD, whose figures differ
-from the router's timer. The table compares the same path in both, at the
-slow corner in the functional mode: the sheet's worst bit of each port, and
-the worst path that the sign-off timing of run ``signoff-04`` gives at that
-bit's register, which starts or ends at the same port. Ports whose worst
-register differs between the two timers are left out of the table.
+from the router's timer. The table compares the same path in both on the
+release 1.0 layout, at the slow corner in the functional mode: the worst bit
+of each port in the sheet of run ``handoff-02``, and the worst path that the
+sign-off timing of run ``signoff-04`` gives at that bit's register, which
+starts or ends at the same port. Ports whose worst register differs between
+the two timers are left out of the table. The comparison has not been made
+on the gated layout.
 
 =====================  ====================================  ===========  ==========
 Port                   Register                              Sheet        OpenROAD
@@ -522,55 +528,57 @@ stands and never rebuilds it, so you can point it at another layout with
 ``REPORT_LAYOUT``. The target fails when a group misses its slack or skew
 limit, when an exception has no written reason, or when the layout has no
 clock tree. ``crossing_report.rpt`` in the hand-off folder is a copy of it.
-The figures below come from the report that ``make signoff`` wrote for run
-``signoff-04``, which met every limit at both corners.
+The figures below come from the report on the final layout of run
+``signoff-05``, which meets every limit at both corners.
 
 =============  ============  =========  ========  =========  ========  =========
 Group          Timing        Endpoints  Setup SS  Hold SS    Setup FF  Hold FF
 =============  ============  =========  ========  =========  ========  =========
-``CLK>DIV2``   one period    2,114      259.4 ps  81.1 ps    474.5 ps  24.8 ps
-``DIV2>CLK``   one period    1,135      116.5 ps  85.4 ps    453.3 ps  27.3 ps
-``CLK>DIV4``   one period    78         431.4 ps  66.0 ps    618.9 ps  24.8 ps
-``DIV4>CLK``   one period    1,205      67.7 ps   131.1 ps   451.1 ps  46.9 ps
-``HCLK>CLK``   888 ps bound  698        147.2 ps  not timed  493.4 ps  not timed
-``CLK>HCLK``   888 ps bound  36         422.9 ps  not timed  670.5 ps  not timed
+``CLK>DIV2``   one period    1,795      200.5 ps  101.3 ps   468.6 ps  41.1 ps
+``DIV2>CLK``   one period    1,123      149.6 ps  89.0 ps    489.7 ps  32.7 ps
+``CLK>DIV4``   one period    78         399.9 ps  103.1 ps   603.8 ps  42.8 ps
+``DIV4>CLK``   one period    1,263      190.3 ps  63.3 ps    484.3 ps  21.7 ps
+``HCLK>CLK``   888 ps bound  721        167.0 ps  not timed  493.2 ps  not timed
+``CLK>HCLK``   888 ps bound  36         436.0 ps  not timed  665.4 ps  not timed
 =============  ============  =========  ========  =========  ========  =========
 
 Setup and hold are the worst slack over the group's endpoints, and no
-endpoint of any group fails. The tightest crossing is ``DIV4>CLK`` at the
-slow corner, from the compressor packer's ``region_beats_q`` to the
-payload buffer's ``accept_region_q``. Hold is tightest at the fast corner, with
-24.8 ps on ``CLK>DIV2`` and on ``CLK>DIV4``, in both cases from a
-configuration register to the unit that reads it.
+endpoint of any group fails. The tightest crossing is ``DIV2>CLK`` at the
+slow corner, from lane 1's ``lane_done`` to the issue unit's ``room_q``
+for that lane. Hold is tightest at the fast corner, with 21.7 ps on
+``DIV4>CLK`` from the compressor packer's ``image_q`` into a payload buffer
+macro.
 
 Skew at the crossing registers is taken from the clock latency at each
 register's clock pin, midway between its early and late arrival so that the
 5% derates cancel. The launch registers of a group are the registers of the
 first clock in the fan-in of its endpoints, and the capture registers are
-those endpoints. The skew is the largest latency difference between any
-launch register and any capture register, and the limit is 80 ps at both
-corners. The pair columns give capture less launch latency along the worst
+those endpoints. Paths that end at a clock gate's enable are counted in the
+gates column and left out of the skew, because a gate's enable is timed
+against the gate's own clock pin, which is not a register clock pin. The
+skew is the largest latency difference between any launch register and any
+capture register, and the limit is 80 ps at both corners. The pair columns give capture less launch latency along the worst
 setup and hold path of each endpoint, so a positive figure means that the
 capturing clock arrives later.
 
-=============  ======  =======  ========  =================  ========  =================
-Group          Launch  Capture  Skew SS   Pairs SS           Skew FF   Pairs FF
-=============  ======  =======  ========  =================  ========  =================
-``CLK>DIV2``   591     2,114    26.2 ps   -3.7 to 18.4 ps    15.7 ps   -3.2 to 12.8 ps
-``DIV2>CLK``   95      1,107    30.0 ps   -22.6 to 6.4 ps    21.5 ps   -19.8 to 5.6 ps
-``CLK>DIV4``   275     78       31.6 ps   -26.6 to -12.4 ps  22.3 ps   -19.4 to -8.4 ps
-``DIV4>CLK``   371     1,061    30.8 ps   5.8 to 28.5 ps     21.2 ps   1.8 to 20.6 ps
-=============  ======  =======  ========  =================  ========  =================
+=============  ======  =======  =====  ========  =================  ========  =================
+Group          Launch  Capture  Gates  Skew SS   Pairs SS           Skew FF   Pairs FF
+=============  ======  =======  =====  ========  =================  ========  =================
+``CLK>DIV2``   591     1,773    44     41.3 ps   -29.6 to 13.1 ps   30.8 ps   -27.6 to 8.5 ps
+``DIV2>CLK``   95      1,022    146    41.9 ps   -4.8 to 30.1 ps    27.7 ps   1.4 to 22.2 ps
+``CLK>DIV4``   275     78       0      36.1 ps   -35.4 to -16.4 ps  24.2 ps   -20.9 to -9.1 ps
+``DIV4>CLK``   371     1,061    116    36.2 ps   -4.8 to 34.6 ps    21.3 ps   -10.2 to 19.6 ps
+=============  ======  =======  =====  ========  =================  ========  =================
 
-The skew between ``CLK`` and ``DIV2`` is therefore at most 30.0 ps, and
-between ``CLK`` and ``DIV4`` at most 31.6 ps, both at the slow corner. The
+The skew between ``CLK`` and ``DIV2`` is therefore at most 41.9 ps, and
+between ``CLK`` and ``DIV4`` at most 36.2 ps, both at the slow corner. The
 clock report gives the same skew figures.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
 The functional constraints hold no multicycle path, and the crossing report
-of run ``signoff-04`` confirms that every path between ``CLK``, ``DIV2`` and
+of run ``signoff-05`` confirms that every path between ``CLK``, ``DIV2`` and
 ``DIV4`` is timed in one ``CLK`` period. These are all of their exceptions,
 each with the reason written above it in the SDC:
 
@@ -601,7 +609,8 @@ clocks have no tree". It then changes the functional constraints to bound
 ``HCLK>CLK`` at 300 ps, to drop the reason above the ``rst_n`` exceptions,
 to make the ``DIV2`` gate six times slower and to source a file with a
 multicycle path. The target is not part of ``make signoff`` and was not run
-on the layout of run ``signoff-04``. On the layout of run ``signoff-03`` the
+on the layouts of runs ``signoff-04`` and ``signoff-05``. On the layout of
+run ``signoff-03`` the
 report then gave nine misses, among them ``HCLK>CLK`` at -482.1 ps, both
 ``rst_n`` exceptions without a reason, the multicycle path that the SDC text
 does not show, and ``CLK>DIV2`` skew of 152.0 ps.
@@ -613,12 +622,11 @@ The SRAM macros have a typical timing view and power model only. These
 figures rest on them and are estimates:
 
 * Every slack and clock latency on a path through a macro, at both corners.
-  On run ``signoff-04`` this includes the earliest ``CLK`` pin at the slow
-  corner (a header cache data macro), the latest ``CLK`` pin at the fast
-  corner (a return buffer register file) and, at the fast corner, the worst
-  ``CLK>DIV2`` setup path (from a return buffer register file), the worst
-  ``DIV2>CLK`` hold path (into one) and the worst ``DIV4>CLK`` hold path
-  (into a payload buffer macro). The sign-off slack check notes the same.
+  On run ``signoff-05`` this includes the earliest ``DIV2`` pin at both
+  corners (a line store macro), which sets the ``DIV2`` skew, and, at the
+  fast corner, the worst ``CLK>DIV2`` setup path (from a return buffer
+  register file) and the worst ``DIV4>CLK`` hold path (into a payload
+  buffer macro).
 * The macro power of Supply, 99.1 of the 128.7 mW, which is what the
   macros' Liberty gives plus the specification's 2 mW for each macro.
 * The static drop of Supply, which takes that power.
@@ -630,21 +638,19 @@ a register.
 Known limits
 ------------
 
-* The read-back of run ``handoff-02`` fails on seven checks (see Reading the
-  views back). Six err on the safe side, and ``axi_rready`` hold at SS reads
-  25.1 ps more slack through the view than flat timing. The cause of the
-  ``axi_wdata[117]`` and ``axi_wstrb[10]`` hold figures has not been traced.
-* The sign-off command gave SIGNOFF PASS on run ``signoff-04``, and the
-  project's own checks of ``make signoff`` passed. The read-back of the
-  views is not part of that run and fails (see above).
-* The ``CLK`` insertion at the slow corner is 17.1 ps inside its limit. The
-  clock chapter gives why it can move between runs of the same scripts.
+* The ``CLK`` insertion at the slow corner is 352.1 ps, 2.1 ps over its
+  limit of 350 ps, on the layout of release 1.1. The clock chapter gives the
+  cause and the attempts made under Known limits. Release 1.0 (run
+  ``signoff-04``) met it with 17.1 ps to spare.
+* The sign-off figures of Supply and Estimates (power, drop, DRC and LVS)
+  are those of release 1.0, run ``signoff-04``. The sign-off command has not
+  been judged on the gated layout in these notes.
 * The figures of Estimates rest on typical-only macro views.
 * The slow and the fast SPEF hold the same parasitics.
 * The kit has no layout for the SRAM macros, so ``rfc.gds`` holds them as
   empty cells. ``make handoff-readback`` checks the GDS outline and its pin
   labels against the abstract, and nothing more of its geometry. On run
-  ``signoff-04`` the sign-off DRC and LVS passed, with the macros taken as
+  ``signoff-04`` (release 1.0) the sign-off DRC and LVS passed, with the macros taken as
   their LEF pins. DRC ran the kit's deck on 114 of the die's 570 windows and
   did not judge 70,399 markers in 17 rules that stock blocks break too. LVS
   traced the metal and vias to the cells' pins and extracted no device,
