@@ -26,3 +26,4 @@ power-01,sign-off power,-,-,-,-,-,-
 handoff-03,hand-off views,-,-,-,-,-,-
 decode-01,testbench (RTL),-,-,-,-,-,-
 power-02,sign-off power,-,-,-,-,-,-
+handoff-04,hand-off views,-,-,-,-,-,-
