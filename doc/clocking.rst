@@ -321,6 +321,32 @@ is 3.5% in run ``signoff-05``. ``make backend-checks`` and
 fails. ``make own-checks`` deletes the reports and makes them again, so a
 report kept from an earlier call cannot stand for the current layout.
 
+Enable paths
+------------
+
+``make enable-report`` times the enable pin of every register and macro gate
+at the slow corner, once on the placed design with ideal clocks and once on
+the final layout with its extracted parasitics and the built tree, and prints
+the five worst of each clock into ``build/reports/enable_placed.rpt`` and
+``enable_final.rpt``. On the layout of run ``signoff-05``:
+
+=========  ==================  ==============  ==================  ==============
+Clock      Gates (placed)      Worst, placed   Gates (final)       Worst, final
+=========  ==================  ==============  ==================  ==============
+``CLK``    213                 +164.4 ps       496                 +79.1 ps
+``DIV2``   34                  +465.8 ps       173                 +286.6 ps
+``DIV4``   20                  +2,444.9 ps     96                  +2,363.9 ps
+``HCLK``   3                   +2,036.4 ps     10                  +1,945.7 ps
+=========  ==================  ==============  ==================  ==============
+
+The final layout counts every copy of a gate. The worst enable of ``CLK`` on
+the placed design is a lane queue entry of the fetch issue, fed from the
+issue's column register, and on the final layout the compare stage of the
+header cache, fed from its queue head address. The worst ``CLK`` enable slack
+falls by 85 ps from placement to the final layout, mostly because a gate's
+clock arrives ahead of its registers by the gate copy and its wire, which is
+what the specification's enable budget allows for.
+
 Power and clock gating
 ----------------------
 
