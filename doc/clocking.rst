@@ -130,7 +130,7 @@ Tree below the taps
 ~~~~~~~~~~~~~~~~~~~
 
 Before the tree is built, ``flow/cts.tcl`` swaps every register gate to
-``ICGx4`` SLVT and copies it until each copy drives at most 40 registers
+``ICGx4`` SLVT and copies it until each copy drives at most 32 registers
 within a half perimeter of 50 um (``gate_direct_sinks`` and
 ``gate_direct_span`` in ``flow/settings.tcl``). The gate's registers are
 halved along the longer side of their box until each group is small enough,

@@ -213,7 +213,7 @@ the fixes below.
        against 420.
      - serious
      - The flow swaps every gate to SLVT and copies it until each copy drives
-       at most 40 registers within 50 um directly, in place of a leaf
+       at most 32 registers within 50 um directly, in place of a leaf
        buffer. The tree builder then balances the copies against the free
        registers of each tap, and the flow pads early taps and copies.
      - the clock report of the gated layout at both corners

@@ -435,8 +435,9 @@ Gates in the clock trees
 
 Each gate is a node of its clock's tree below the trunk taps, and the flow
 swaps it to an SLVT gate. Before the tree is built, the flow copies each
-register gate until every copy drives at most 40 registers within a half
-perimeter of 50 um, and places each copy at the centre of its registers. A
+register gate until every copy drives at most 32 registers within a half
+perimeter of 50 um, within the sign-off fanout limit of 32, and places each
+copy at the centre of its registers. A
 copy has the gate's enable and test enable, so its registers see the same
 gated clock. Each copy then drives its registers directly and stands in the
 tree where a leaf buffer would. The tree builder counts the delay behind

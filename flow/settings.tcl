@@ -74,8 +74,8 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Clock gates
 # Each register gate is copied until every copy drives at most this many registers within this half perimeter in
-# um, so that it stands in the tree where a leaf buffer would.
-set gate_direct_sinks 40
+# um, so that it stands in the tree where a leaf buffer would. The sign-off fanout limit is 32.
+set gate_direct_sinks 32
 set gate_direct_span 50.0
 
 # Placement
