@@ -14,7 +14,7 @@ wrapper, which stands at the macro clock pin and is balanced against the
 flops. ``HCLK`` has its own test mux at the east end and a small tree.
 
 The layout scripts are ``flow/clock_trunk.tcl``, ``flow/cts.tcl`` and
-``flow/repair.tcl``. The figures in this chapter come from run ``signoff-05``,
+``flow/repair.tcl``. The figures in this chapter come from run ``signoff-06``,
 the layout of release 1.1, unless the text or a table names another run (see
 ``runs/``).
 
@@ -52,10 +52,11 @@ Where a clock is over its insertion limit it sizes up the leaf buffers and
 gates that drive the latest registers, one step at a time, for up to three
 rounds. It legalizes only new and resized cells, routes the touched nets
 again and extracts once more, and it prints every change or that there was
-none. In run ``signoff-05`` it found no violation to repair. The latest
-``CLK`` register read 351.9 ps against 350 ps, but the four gates that drive
-the latest registers are already ``ICGx5`` SLVT, the largest size, so the
-routed database was kept as it was.
+none. In run ``signoff-06`` it found no violation to repair. The latest
+``CLK`` leaf read 355.1 ps against 350 ps. The ECO sized six gates of the
+issue unit from ``ICGx4`` to ``ICGx5`` and then stopped, because every other
+gate that drives the latest registers is already an ``ICGx5`` SLVT, the
+largest size.
 
 Structure
 ---------
@@ -90,12 +91,12 @@ three gates take the same cell, so that their delays track at every corner.
 The RTL builds the mux from one ``AO22x2`` and an inverter on the select,
 so each clock passes one AND-OR stage. Synthesis had mapped it to a
 three-level ``OA222``, which took 47 ps at the slow corner in run
-``signoff-04`` against 33.8 ps for the ``AO22x2`` now. The inverter only
+``signoff-04`` against 34.8 ps for the ``AO22x2`` now. The inverter only
 switches with ``scan_mode`` and stays RVT. Sign-off wants a buffer at every
 switching pin, clocks included, so a small buffer stands between the ``clk``
 pin and the mux, and another at the ``hclk`` pin.
 
-The layout of run ``signoff-05`` holds 248 register gates with 505 copies,
+The layout of run ``signoff-06`` holds 248 register gates with 581 copies,
 22 macro gates, 6 tap pads and 51 gate pads.
 
 Trunks
@@ -167,17 +168,17 @@ past the target and could become the latest of its clock. ``HCLK`` has no
 trunk, and its target is the mean of its free registers. Padding every clock
 to the latest tap of all three lifted ``CLK`` toward the ``DIV2`` tree, whose
 limit is 420 ps, and put it over its own limit (run ``clk-04``). The crossing
-registers stay within 42 ps of skew without that.
+registers stay within 54 ps of skew without that.
 
-The tree step of run ``signoff-05`` gave these targets at the placement
+The tree step of run ``signoff-06`` gave these targets at the placement
 estimate, with the gated branches after padding:
 
 =========  =========  ================  ================================
 Clock      Target     Gated branches    Spread against the target
 =========  =========  ================  ================================
-``CLK``    355.0 ps   478               -11.9 to +17.9 ps
-``DIV2``   342.5 ps   169               -11.5 to +8.7 ps
-``DIV4``   332.5 ps   96                -10.1 to +9.3 ps
+``CLK``    355.5 ps   522               -12.0 to +11.2 ps
+``DIV2``   344.1 ps   171               -9.4 to +8.2 ps
+``DIV4``   342.4 ps   126               -10.6 to +7.1 ps
 ``HCLK``   253.7 ps   10                -3.3 to +4.3 ps
 =========  =========  ================  ================================
 
@@ -200,12 +201,12 @@ A gate is slower than a buffer, so it often takes a higher net. A second pass
 corrects for the macros that share a parent net. Gates on the tap net itself
 slowed the whole tap by up to 50 ps, so the tap net is never used.
 
-In run ``signoff-05`` every macro gate is an ``ICGx5``. On the final layout at
-the slow corner the ``CLK`` macro pins lie between 303.3 ps (a header cache
-tag macro) and 335.1 ps (a return buffer read clock), and the ``DIV2`` pins
-between 277.4 ps and 319.1 ps (the line store). The two line store macros
-of the first set are the earliest ``DIV2`` pins, and they set the ``DIV2``
-skew.
+In run ``signoff-06`` every macro gate is an ``ICGx5``. On the final layout at
+the slow corner the ``CLK`` macro pins lie between 304.2 ps (a return buffer
+write clock) and 323.5 ps (the upper payload buffer RAM), and the ``DIV2``
+pins between 272.9 ps and 314.7 ps (the line store). The macro of the second
+line store bank of the first set is the earliest ``DIV2`` pin, and it sets
+the ``DIV2`` skew.
 
 HCLK and the scan clock
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,8 +220,8 @@ Stage budget
 ------------
 
 The table compares the budget of the specification with the path of the
-latest ``CLK`` register of the final layout of run ``signoff-05``
-(``u_issue.g_lane[0].u_lane.g_entry[11].entries_q[1]``) at the slow corner,
+latest ``CLK`` register of the final layout of run ``signoff-06``
+(``u_hc.u_miss.g_entry[6].data_q[8]``) at the slow corner,
 from extracted parasitics. ``scripts/clock_trace.tcl`` gives each stage with
 its cell, wire length, layers and delay. Each figure is midway between the
 early and the late arrival, so the 5% derates cancel.
@@ -228,23 +229,24 @@ early and the late arrival, so the 5% derates cancel.
 =====================  =========  ==========  ==============  =========================================
 Stage                  Budget     Measured    ``signoff-04``  Notes
 =====================  =========  ==========  ==============  =========================================
-Test mux               30 ps      58.2 ps     72 ps           pin driver, pin buffer and mux
-Clock gate             45 ps      25.2 ps     25 ps           mux output to gate output
-Trunk                  120 ps     100.9 ps    105 ps          gate output to tap output
-Leaf levels            100 ps     167.8 ps    131 ps          tap output to register, padding and
+Test mux               30 ps      60.1 ps     72 ps           pin driver, pin buffer and mux
+Clock gate             45 ps      26.2 ps     25 ps           mux output to gate output
+Trunk                  120 ps     115.5 ps    105 ps          gate output to tap output
+Leaf levels            100 ps     153.6 ps    131 ps          tap output to register, padding and
                                                               register gate included
-Margin                 55 ps      -2.1 ps     17 ps           350 ps less the latest register
-Total (latest)         350 ps     352.1 ps    333 ps          ``CLK``
+Margin                 55 ps      -5.4 ps     17 ps           350 ps less the latest register
+Total (latest)         350 ps     355.4 ps    333 ps          ``CLK``
 =====================  =========  ==========  ==============  =========================================
 
 The budget left out the pin's own driver and the pin buffer, which take
-24.4 ps together. The ``AO22x2`` takes 33.8 ps. The latest register lies
-below the tap of the third slice, whose tree was 16.7 ps early at
-placement. One ``BUFx8`` pad (27.5 ps with its wire) lifted it 6.2 ps past
-the target. Below the pad, three levels of the tree builder take 97.9 ps
-and the register gate ``ICGx5``, which drives 27 registers, takes 42.4 ps.
-The padding and gate sizes are chosen on the placement estimate, and only
-the report on the extracted layout counts.
+24.4 ps together. The ``AO22x2`` takes 34.8 ps and its wire 0.9 ps. The
+latest register lies below the tap of the third slice, whose tree was
+3.6 ps early at placement and was not padded. The tap therefore drives the
+44.5 um rise to mid height itself, and those 26.8 ps count in the trunk
+row. Below the tap, four levels of the tree builder take 118.8 ps and
+the gate copy, an ``ICGx5`` that drives 16 registers, takes 34.8 ps. The
+padding and gate sizes are chosen on the placement estimate, and only the
+report on the extracted layout counts.
 
 Insertion delay and skew
 ------------------------
@@ -260,63 +262,63 @@ ahead of the gates and is left out, as the report states. The limits are
 350 ps of insertion on ``CLK``, 420 ps on ``DIV2`` and ``DIV4``, and 80 ps of
 skew everywhere, at both corners.
 
-Run ``signoff-05``, slow corner (SS, 0.63 V, 100 C):
+Run ``signoff-06``, slow corner (SS, 0.63 V, 100 C):
 
 =========  ======  ==========  ==========  ==========  ========
 Clock      Pins    Earliest    Mean        Latest      Skew
 =========  ======  ==========  ==========  ==========  ========
-CLK        10,278  299.4 ps    324.3 ps    352.1 ps    52.7 ps
-DIV2       4,253   277.4 ps    316.5 ps    334.5 ps    57.2 ps
-DIV4       2,662   293.3 ps    301.2 ps    308.9 ps    15.6 ps
-HCLK       118     216.5 ps    221.7 ps    227.9 ps    11.5 ps
+CLK        10,278  302.6 ps    325.2 ps    355.4 ps    52.7 ps
+DIV2       4,253   272.9 ps    305.7 ps    330.3 ps    57.4 ps
+DIV4       2,662   303.5 ps    313.0 ps    325.3 ps    21.9 ps
+HCLK       118     216.9 ps    221.9 ps    227.2 ps    10.3 ps
 =========  ======  ==========  ==========  ==========  ========
 
-Run ``signoff-05``, fast corner (FF):
+Run ``signoff-06``, fast corner (FF):
 
 =========  ======  ==========  ==========  ==========  ========
 Clock      Pins    Earliest    Mean        Latest      Skew
 =========  ======  ==========  ==========  ==========  ========
-CLK        10,278  193.9 ps    210.8 ps    232.3 ps    38.4 ps
-DIV2       4,253   178.7 ps    207.4 ps    228.2 ps    49.5 ps
-DIV4       2,662   192.1 ps    199.0 ps    205.2 ps    13.1 ps
-HCLK       118     143.9 ps    147.5 ps    151.6 ps    7.8 ps
+CLK        10,278  196.4 ps    211.4 ps    235.4 ps    39.0 ps
+DIV2       4,253   174.7 ps    196.7 ps    218.6 ps    43.8 ps
+DIV4       2,662   197.1 ps    205.1 ps    212.4 ps    15.2 ps
+HCLK       118     145.5 ps    147.8 ps    150.8 ps    5.3 ps
 =========  ======  ==========  ==========  ==========  ========
 
-``CLK`` misses its insertion limit at the slow corner by 2.1 ps (see Known
+``CLK`` misses its insertion limit at the slow corner by 5.4 ps (see Known
 limits). Every other insertion and skew limit is met at both corners.
 
-Skew at the crossing registers, run ``signoff-05``:
+Skew at the crossing registers, run ``signoff-06``:
 
 ===========  ===============  ===============  ==========  ==========
 Group        Launch regs      Capture regs     Slow        Fast
 ===========  ===============  ===============  ==========  ==========
-CLK to DIV2  591              1,773            41.3 ps     30.8 ps
-DIV2 to CLK  95               1,022            41.9 ps     27.7 ps
-CLK to DIV4  275              78               36.1 ps     24.2 ps
-DIV4 to CLK  371              1,061            36.2 ps     21.3 ps
+CLK to DIV2  591              1,773            53.3 ps     45.7 ps
+DIV2 to CLK  95               1,022            48.4 ps     33.2 ps
+CLK to DIV4  275              78               29.0 ps     18.2 ps
+DIV4 to CLK  371              1,061            27.6 ps     16.2 ps
 ===========  ===============  ===============  ==========  ==========
 
 Paths that end at a clock gate's enable are timed against the gate's own
 clock pin, which is no register, so the crossing report counts them apart
-and leaves them out of the skew (44 ``CLK`` to ``DIV2``, 146 ``DIV2`` to
-``CLK`` and 116 ``DIV4`` to ``CLK``).
+and leaves them out of the skew (48 ``CLK`` to ``DIV2``, 154 ``DIV2`` to
+``CLK`` and 148 ``DIV4`` to ``CLK``).
 
-Worst slack of each crossing group, functional mode, run ``signoff-05``:
+Worst slack of each crossing group, functional mode, run ``signoff-06``:
 
 ===========  ==========  ==========  ==========  ==========
 Group        Setup slow  Hold slow   Setup fast  Hold fast
 ===========  ==========  ==========  ==========  ==========
-CLK to DIV2  200.5 ps    101.3 ps    468.6 ps    41.1 ps
-DIV2 to CLK  149.6 ps    89.0 ps     489.7 ps    32.7 ps
-CLK to DIV4  399.9 ps    103.1 ps    603.8 ps    42.8 ps
-DIV4 to CLK  190.3 ps    63.3 ps     484.3 ps    21.7 ps
+CLK to DIV2  259.0 ps    75.8 ps     480.3 ps    40.0 ps
+DIV2 to CLK  136.2 ps    73.7 ps     498.6 ps    30.5 ps
+CLK to DIV4  378.1 ps    129.8 ps    598.3 ps    52.5 ps
+DIV4 to CLK  111.7 ps    72.8 ps     453.6 ps    18.7 ps
 ===========  ==========  ==========  ==========  ==========
 
 ``scripts/crossing_report.tcl`` gives the worst setup and hold slack of each
 crossing group at each corner (table above), the bounded paths between
 ``HCLK`` and ``CLK``, and every exception of the functional constraints, and
 ``scripts/slvt_share.py`` the SLVT share of the final DEF (limit 32%), which
-is 3.5% in run ``signoff-05``. ``make backend-checks`` and
+is 4.1% in run ``signoff-06``. ``make backend-checks`` and
 ``make crossing-checks`` run them on bad inputs and fail unless each of them
 fails. ``make own-checks`` deletes the reports and makes them again, so a
 report kept from an earlier call cannot stand for the current layout.
@@ -328,24 +330,25 @@ Enable paths
 at the slow corner, once on the placed design with ideal clocks and once on
 the final layout with its extracted parasitics and the built tree, and prints
 the five worst of each clock into ``build/reports/enable_placed.rpt`` and
-``enable_final.rpt``. On the layout of run ``signoff-05``:
+``enable_final.rpt``. On the layout of run ``signoff-06``:
 
 =========  ==================  ==============  ==================  ==============
 Clock      Gates (placed)      Worst, placed   Gates (final)       Worst, final
 =========  ==================  ==============  ==================  ==============
-``CLK``    213                 +164.4 ps       496                 +79.1 ps
-``DIV2``   34                  +465.8 ps       173                 +286.6 ps
-``DIV4``   20                  +2,444.9 ps     96                  +2,363.9 ps
-``HCLK``   3                   +2,036.4 ps     10                  +1,945.7 ps
+``CLK``    213                 +164.4 ps       540                 +104.5 ps
+``DIV2``   34                  +465.8 ps       175                 +310.1 ps
+``DIV4``   20                  +2,444.9 ps     126                 +2,353.3 ps
+``HCLK``   3                   +2,036.4 ps     10                  +1,944.0 ps
 =========  ==================  ==============  ==================  ==============
 
 The final layout counts every copy of a gate. The worst enable of ``CLK`` on
 the placed design is a lane queue entry of the fetch issue, fed from the
-issue's column register, and on the final layout the compare stage of the
-header cache, fed from its queue head address. The worst ``CLK`` enable slack
-falls by 85 ps from placement to the final layout, mostly because a gate's
-clock arrives ahead of its registers by the gate copy and its wire, which is
-what the specification's enable budget allows for.
+issue's column register, and on the final layout the tag macro gate of the
+fourth header cache way, fed from the cache's compare entry register. The
+worst ``CLK`` enable slack falls by 60 ps from placement to the final
+layout, mostly because a gate's clock arrives ahead of its registers or its
+macro by the gate's own delay and wire, which is what the specification's
+enable budget allows for.
 
 Power and clock gating
 ----------------------
@@ -411,14 +414,14 @@ Known limits
 ------------
 
 * The ``CLK`` insertion is over its limit. The latest register is at
-  352.1 ps at the slow corner against 350 ps. A margin of 15 ps, enough for
+  355.4 ps at the slow corner against 350 ps. A margin of 15 ps, enough for
   the 10 ps by which runs of the same scripts have moved the latest
-  register, is therefore missed by 17 ps. The gate copy adds a level below
+  register, is therefore missed by 20.4 ps. The gate copy adds a level below
   each tap, about 25 ps, and the ``AO22x2`` mux won that back only in part.
-  Against run ``signoff-04`` the leaf levels take 36.8 ps more and the path
-  from the pin to the mux output 13.8 ps less. The latest tap is not padded,
-  so its own tree sets the target of every other tap. These attempts were
-  made:
+  Against run ``signoff-04`` the leaf levels take 22.6 ps more, the trunk
+  10.5 ps more and the path from the pin to the mux output 11.9 ps less.
+  The latest tap is not padded, so its own tree sets the target of every
+  other tap. These attempts were made:
 
   ========================================  ==========================================
   Attempt                                   Result
@@ -427,15 +430,19 @@ Known limits
                                             the free ones, trial builds at placement
   A separate feed tree for the gates        later still
   Gate copies balanced by the tree builder  ``CLK`` about 378 ps at placement
-  ``AO22x2`` mux in place of the ``OA222``  about 25 ps expected, 13.8 ps less from
+  ``AO22x2`` mux in place of the ``OA222``  about 25 ps expected, 11.9 ps less from
                                             the pin to the mux output on the routed
                                             layout
-  12 ps pad tolerance, no large-input       ``CLK`` 352.1 ps on the routed layout,
-  gates, ECO trim of the gates              against 357.2 ps before
+  12 ps pad tolerance, no large-input       ``CLK`` 352.1 ps on the routed layout
+  gates, ECO trim of the gates              (run ``signoff-05``), against 357.2 ps
+                                            before
+  Copies of at most 32 registers, for the   ``CLK`` 355.4 ps on the routed layout,
+  sign-off fanout limit in place of 40      3.3 ps more
   ========================================  ==========================================
 
-* The padding can overshoot. The tap of the latest register was 16.7 ps
-  early at placement and one pad lifted it 6.2 ps past the target.
+* The padding can overshoot. In run ``signoff-05`` one pad lifted the tap
+  of the then latest register 6.2 ps past the target. In run ``signoff-06``
+  that tap was 3.6 ps early and was left unpadded.
 * The wide trunk rule still jogs to M7 at the M9 straps along each
   horizontal trunk (56 jogs on the root net in run ``signoff-04``). An M6
   blockage over the south rail did not move the trunks into the core margin
