@@ -10,11 +10,11 @@ and ``DIV4`` clocks from ``clk`` with clock gates, so you give it one root
 clock, one AHB clock and, for test, the scan clock.
 
 Every figure on this page comes from the layout of release 1.1, run
-``signoff-05``, which gates the clocks of the wide registers and of the
+``signoff-06``, which gates the clocks of the wide registers and of the
 macros, unless the text or a table names another run. The layout was built
-with the layout scripts of commit 4486543. Its hand-off views were written
-and read back in run ``handoff-04``, with the hand-off and read-back scripts
-of run ``handoff-03``. The layout has 78,347 standard cells (fill, taps and
+with the layout scripts of commit 592dfc6. Its hand-off views were written
+and read back in run ``handoff-05``, with the hand-off and read-back scripts
+of run ``handoff-03``. The layout has 78,043 standard cells (fill, taps and
 decaps left out) and 18 SRAM macros on a die of 567.000 x 94.500 um. The
 core is 562.680 x 90.180 um, with a margin of 2.16 um on every side, and the
 floorplan chapter derives it under Outline. The layout has the 24 scan
@@ -63,24 +63,24 @@ Each view is checked after it is written, and the target fails on any fault:
   direction and every shape of each pin, must equal the DEF's. Each signal
   pin must reach the outline, and M1 to M9 must be blocked over the whole
   die.
-* The physical netlist must hold as many instances as the DEF (945,471 on
-  run ``handoff-04``, fill and taps included).
+* The physical netlist must hold as many instances as the DEF (945,962 on
+  run ``handoff-05``, fill and taps included).
 * Each Liberty view is read back by OpenSTA in a session of its own. Its pins
   must equal the ports of ``rfc.v`` in name and direction, every cell of
   ``rfc.v`` must have a Liberty view, and the view must hold setup, hold and
   clock-to-output arcs (433, 408 and 996 in both views of run
-  ``handoff-04``). An output is then timed through the view with a
+  ``handoff-05``). An output is then timed through the view with a
   propagated clock, and the fast view must be faster than the slow one (on
-  run ``handoff-04``, ``clk`` to ``axi_arvalid`` took 459.9 ps slow and
-  276.2 ps fast).
+  run ``handoff-05``, ``clk`` to ``axi_arvalid`` took 462.7 ps slow and
+  275.2 ps fast).
 * Each Liberty session reads the SPEF onto the layout and stops on a loaded
   net without parasitics. Only tie cells and pins that drive nothing may lack
-  them (511 drivers on run ``handoff-04``).
+  them (501 drivers on run ``handoff-05``).
 
 The clock and crossing reports are written with the final stage and copied,
 and the target prints how many of their rows miss a limit. A report with a
 miss stops ``make`` once and is kept, so the next ``make handoff`` copies it
-and goes on. On run ``handoff-04`` the clock report has one row that misses
+and goes on. On run ``handoff-05`` the clock report has one row that misses
 a limit, the ``CLK`` insertion at the slow corner (see Clocks), and the
 crossing report has none.
 
@@ -115,9 +115,9 @@ step and fails if any of them misses:
   asks of your top. The slack through the view must be within 10 ps of the
   sheet's.
 
-On run ``handoff-04`` every step passed. Through the views, all 1,764 setup
+On run ``handoff-05`` every step passed. Through the views, all 1,764 setup
 and hold checks at each corner agree with the sheet within 10 ps. The
-largest difference is 8.6 ps (``fetch_req_tag[1]`` setup at SS), the
+largest difference is 6.2 ps (``fetch_req_tag[1]`` setup at SS), the
 largest on an output is 1.1 ps, and the median difference is under 1 ps in
 each group. ``make handoff-readback-checks`` shows each read-back fail on a
 bad input, among them the slow view timed without derates and the slow view
@@ -135,7 +135,7 @@ and M9. So you must route nothing across the block and place no cell on it.
 
 Signal pins stand on M5 and M7 along the north and south edges and on M4 and
 M6 along the east edge. The west edge has none. The table gives where each
-group of ports leaves the block on run ``signoff-05``, measured along its
+group of ports leaves the block on run ``signoff-06``, measured along its
 edge from the die origin. ``rfc_pins.txt`` has every port.
 
 ===========================================  =====  ============  =============
@@ -234,25 +234,25 @@ Pin               Period        Use
 Port budgets count from the mean clock arrival at the block's registers, so
 your registers that talk to the block must be clocked at that insertion
 delay. The table gives it from the ``clk`` and ``hclk`` pins on run
-``signoff-05``. The mean counts the macro clock pins with the registers.
+``signoff-06``. The mean counts the macro clock pins with the registers.
 
 =========  ==============  ==============  ==============  ==============
 Clock      Mean SS         Range SS        Mean FF         Range FF
 =========  ==============  ==============  ==============  ==============
-``CLK``    324.3 ps        299.4-352.1     210.8 ps        193.9-232.3
-``DIV2``   316.5 ps        277.4-334.5     207.4 ps        178.7-228.2
-``DIV4``   301.2 ps        293.3-308.9     199.0 ps        192.1-205.2
-``HCLK``   221.7 ps        216.5-227.9     147.5 ps        143.9-151.6
+``CLK``    325.2 ps        302.6-355.4     211.4 ps        196.4-235.4
+``DIV2``   305.7 ps        272.9-330.3     196.7 ps        174.7-218.6
+``DIV4``   313.0 ps        303.5-325.3     205.1 ps        197.1-212.4
+``HCLK``   221.9 ps        216.9-227.2     147.8 ps        145.5-150.8
 =========  ==============  ==============  ==============  ==============
 
 The specification limits the insertion delay to 350 ps for ``CLK`` and 420 ps
-for ``DIV2`` and ``DIV4``, and the skew to 80 ps. On run ``signoff-05`` the
-latest ``CLK`` pin at the slow corner is at 352.1 ps
-(``u_issue.g_lane[0].u_lane.g_entry[11].entries_q[1]``), 2.1 ps over the
-limit. Every other insertion and skew limit is met at both corners. The
-largest skew within a clock is 57.2 ps (``DIV2``, slow corner), from a line
-store macro clock pin at 277.4 ps to a register at 334.5 ps. The clock chapter gives the tree and the causes
-of the ``CLK`` miss under Known limits.
+for ``DIV2`` and ``DIV4``, and the skew to 80 ps. On run ``signoff-06`` the
+latest ``CLK`` pin at the slow corner is at 355.4 ps
+(``u_hc.u_miss.g_entry[6].data_q[8]``), 5.4 ps over the limit. Every other
+insertion and skew limit is met at both corners. The largest skew within a
+clock is 57.4 ps (``DIV2``, slow corner), from a line store macro clock pin
+at 272.9 ps to a register at 330.3 ps. The clock chapter gives the tree and
+the causes of the ``CLK`` miss under Known limits.
 
 Dividers
 ~~~~~~~~
@@ -261,8 +261,8 @@ Your own ``DIV2`` and ``DIV4`` must rise on the same root edges as the
 block's. Drive ``div_sync`` from the pulse that restarts your dividers, so
 that both restart on the root edge that follows the one that samples it, as
 the interface chapter states under Clocks and phases. The pulse is a ``CLK``
-input with a budget of 400 ps, and on run ``handoff-04`` it kept 71.7 ps of
-setup (SS) and 25.3 ps of hold (FF) margin. You may pulse it while ``rst_n`` is low, and a
+input with a budget of 400 ps, and on run ``handoff-05`` it kept 79.3 ps of
+setup (SS) and 12.2 ps of hold (FF) margin. You may pulse it while ``rst_n`` is low, and a
 pulse there never sets ``ERROR.SYNC``. A pulse outside reset that disagrees
 with the running phase realigns the block, sets ``ERROR.SYNC`` and leaves
 data in flight on ``DIV2`` and ``DIV4`` undefined until the next ``rst_n``.
@@ -292,7 +292,7 @@ your ``DIV4`` to ``comp_*``        -end, into the block       4       3
 ``comp_*`` to your ``DIV4``        -start, out of the block   4       3
 =================================  =========================  ======  ======
 
-The read-back of run ``handoff-04`` gives every fetch and compressor pin of
+The read-back of run ``handoff-05`` gives every fetch and compressor pin of
 its wrapper these multiples on the root clock, and each of them agreed with
 the sheet within 10 ps at both corners. The form of the table, with a
 ``DIV2`` clock of your own, was tried only on a small wrapper of the slow
@@ -319,7 +319,7 @@ following when you time through the views:
   ``scan_out[8]``, through an inverter and its pin buffer. Its arcs in the
   views assume 10 fF on ``scan_out[8]``. A Liberty arc depends on the load
   of its own pin only, so the hand-off times these arcs again at that load,
-  which changed them by up to 52.4 ps (SS). In release 1.0 three other
+  which changed them by up to 52.3 ps (SS). In release 1.0 three other
   outputs (``axi_rready``, ``axi_wdata[117]`` and ``axi_wstrb[10]``) were fed
   this way, and none of them is in this netlist. On release 1.0, a scan
   output without load took about 40 ps (SS) of hold slack from the output
@@ -388,8 +388,8 @@ over both corners, against the budget and against a hold budget of 0 ps. A
 hold margin tells how much earlier than the mean arrival your register may
 change the input, or how much later the block's output may be sampled.
 
-The sheet below comes from run ``handoff-04`` in the functional mode, timed
-by the router's own timer on the extracted layout of run ``signoff-05``, one
+The sheet below comes from run ``handoff-05`` in the functional mode, timed
+by the router's own timer on the extracted layout of run ``signoff-06``, one
 session for each corner with propagated clocks and the 5% derates of the
 SDC. Every port meets its budget. 125 ports met their budgets in both modes
 at both corners, and 27 are listed without a timed path. Setup and hold here
@@ -399,88 +399,88 @@ in ps.
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
 Port                  Dir  Bits  Clock  Budget  Used SS  Used FF  Setup   Hold   Bits not timed
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
-``ahb_haddr``         in   12    HCLK   1250    621.9    353.3    628.1   83.7   2 not read
-``ahb_hrdata``        out  32    HCLK   1250    540.5    300.0    709.5   111.8
-``ahb_hready``        in   1     HCLK   1250    645.3    376.0    604.7   97.5
-``ahb_hreadyout``     out  1     HCLK   1250    486.4    288.6    763.6   160.2
-``ahb_hresp``         out  1     HCLK   1250    453.7    264.0    796.3   140.3
-``ahb_hsel``          in   1     HCLK   1250    645.2    376.3    604.8   97.5
-``ahb_hsize``         in   3     HCLK   1250    576.3    332.0    673.7   107.9
-``ahb_htrans``        in   2     HCLK   1250    642.0    374.3    608.0   96.3   1 not read
-``ahb_hwdata``        in   32    HCLK   1250    463.9    279.6    786.1   49.3   4 not read
-``ahb_hwrite``        in   1     HCLK   1250    631.4    353.0    618.6   101.6
-``ahb_irq``           out  1     HCLK   1250    456.1    271.6    793.9   144.8
-``axi_araddr``        out  40    CLK    440     206.3    118.0    242.6   32.8
+``ahb_haddr``         in   12    HCLK   1250    626.5    359.5    623.5   87.4   2 not read
+``ahb_hrdata``        out  32    HCLK   1250    552.5    307.7    697.5   106.2
+``ahb_hready``        in   1     HCLK   1250    660.1    385.3    589.9   110.5
+``ahb_hreadyout``     out  1     HCLK   1250    471.2    280.5    778.8   152.6
+``ahb_hresp``         out  1     HCLK   1250    453.9    266.0    796.1   140.5
+``ahb_hsel``          in   1     HCLK   1250    658.8    385.2    591.2   110.3
+``ahb_hsize``         in   3     HCLK   1250    569.0    329.7    681.0   107.0
+``ahb_htrans``        in   2     HCLK   1250    658.0    384.1    592.0   109.2  1 not read
+``ahb_hwdata``        in   32    HCLK   1250    504.4    284.0    745.6   49.8   4 not read
+``ahb_hwrite``        in   1     HCLK   1250    628.2    353.9    621.8   103.2
+``ahb_irq``           out  1     HCLK   1250    462.3    274.7    787.7   146.2
+``axi_araddr``        out  40    CLK    440     226.4    122.3    222.5   40.5
 ``axi_arburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
 ``axi_arcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
-``axi_arid``          out  6     CLK    440     209.3    119.9    239.6   39.2
-``axi_arlen``         out  8     CLK    440     216.6    122.6    232.3   34.1
+``axi_arid``          out  6     CLK    440     221.7    119.3    227.2   47.7
+``axi_arlen``         out  8     CLK    440     228.1    122.5    220.8   42.8
 ``axi_arprot``        out  3     none   440     -        -        -       -      3 tied to 0
-``axi_arready``       in   1     CLK    400     428.8    240.4    60.1    19.8
-``axi_arsize``        out  3     CLK    440     243.3    136.5    205.6   34.9
-``axi_arvalid``       out  1     CLK    440     220.0    122.6    228.9   47.9
-``axi_awaddr``        out  40    CLK    440     270.7    141.7    178.2   29.6
+``axi_arready``       in   1     CLK    400     398.0    229.3    90.9    12.3
+``axi_arsize``        out  3     CLK    440     258.3    138.1    190.6   43.4
+``axi_arvalid``       out  1     CLK    440     235.9    124.3    213.0   56.4
+``axi_awaddr``        out  40    CLK    440     295.0    150.1    153.9   38.3
 ``axi_awburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
 ``axi_awcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
-``axi_awid``          out  6     CLK    440     223.1    123.8    225.8   28.8
-``axi_awlen``         out  8     CLK    440     224.0    124.3    224.9   26.5
+``axi_awid``          out  6     CLK    440     239.8    135.6    209.1   37.5
+``axi_awlen``         out  8     CLK    440     235.3    133.7    213.6   40.9
 ``axi_awprot``        out  3     none   440     -        -        -       -      3 tied to 0
-``axi_awready``       in   1     CLK    400     406.1    242.6    82.8    17.5
-``axi_awsize``        out  3     CLK    440     209.0    114.5    239.9   25.8
-``axi_awvalid``       out  1     CLK    440     242.4    124.6    206.5   41.4
-``axi_bid``           in   6     CLK    400     275.1    153.8    213.8   17.2   5 not read
-``axi_bready``        out  1     CLK    440     249.2    138.7    199.7   62.0
-``axi_bresp``         in   2     CLK    400     276.7    154.3    212.2   17.7   1 not read
-``axi_bvalid``        in   1     CLK    400     324.8    179.2    164.1   19.1
-``axi_rdata``         in   128   CLK    400     386.2    208.5    102.7   18.6
-``axi_rid``           in   6     CLK    400     344.2    187.8    144.7   18.6
-``axi_rlast``         in   1     CLK    400     340.0    186.5    148.9   50.6
-``axi_rready``        out  1     CLK    440     249.0    138.7    199.9   61.9
-``axi_rresp``         in   2     CLK    400     327.8    180.9    161.1   30.3   1 not read
-``axi_rvalid``        in   1     CLK    400     451.5    255.0    37.4    22.7
-``axi_wdata``         out  128   CLK    440     226.8    125.8    222.1   26.3
-``axi_wlast``         out  1     CLK    440     201.3    113.5    247.6   33.1
-``axi_wready``        in   1     CLK    400     379.9    229.5    109.0   23.1
-``axi_wstrb``         out  16    CLK    440     226.8    125.8    222.1   26.8
-``axi_wvalid``        out  1     CLK    440     253.5    129.3    195.4   43.3
-``comp_data``         in   160   DIV4   1800    345.2    210.4    1410.4  16.1
-``comp_fb``           in   3     DIV4   1800    338.6    217.8    1417.0  34.2
-``comp_plane``        in   1     DIV4   1800    333.5    217.9    1422.1  41.1
-``comp_ready``        out  1     DIV4   1800    665.0    367.3    1090.6  112.5
-``comp_sof``          in   1     DIV4   1800    326.3    211.5    1429.3  35.2
-``comp_valid``        in   1     DIV4   1800    922.7    485.6    832.9   48.6
-``div_phase``         out  2     CLK    440     328.0    181.7    120.9   82.7
-``div_sync``          in   1     CLK    400     417.2    222.8    71.7    25.3
-``fetch_req_fb``      in   3     DIV2   700     769.9    414.0    307.9   47.9
-``fetch_req_height``  in   5     DIV2   700     441.5    239.4    636.3   54.2
-``fetch_req_plane``   in   1     DIV2   700     867.7    474.3    210.1   71.2
-``fetch_req_ready``   out  1     DIV2   800     455.1    245.1    522.7   130.4
-``fetch_req_tag``     in   8     DIV2   700     426.2    226.0    651.6   45.9
-``fetch_req_valid``   in   1     DIV2   700     731.8    388.2    346.0   66.5
-``fetch_req_width``   in   5     DIV2   700     380.9    205.1    696.9   43.6
-``fetch_req_x``       in   14    DIV2   700     382.3    206.7    695.5   40.2
-``fetch_req_y``       in   14    DIV2   700     821.8    429.3    256.0   42.8
-``fetch_rsp_data``    out  256   DIV2   800     333.8    192.9    644.0   66.8   96 tied to 0
-``fetch_rsp_error``   out  1     DIV2   800     318.0    187.7    659.8   91.3
-``fetch_rsp_last``    out  1     DIV2   800     318.9    187.4    658.9   90.8
-``fetch_rsp_ready``   in   1     DIV2   700     939.4    464.2    138.4   46.1
-``fetch_rsp_tag``     out  8     DIV2   800     314.3    185.3    663.5   69.6
-``fetch_rsp_valid``   out  1     DIV2   800     330.1    193.0    647.7   94.8
-``hrst_n``            in   1     HCLK   1250    634.1    370.2    615.9   95.1
+``axi_awready``       in   1     CLK    400     410.8    230.5    78.1    14.7
+``axi_awsize``        out  3     CLK    440     219.2    124.1    229.7   42.1
+``axi_awvalid``       out  1     CLK    440     262.2    138.2    186.7   54.9
+``axi_bid``           in   6     CLK    400     248.1    143.5    240.8   13.1   5 not read
+``axi_bready``        out  1     CLK    440     260.0    134.1    188.9   69.5
+``axi_bresp``         in   2     CLK    400     243.7    141.3    245.2   11.2   1 not read
+``axi_bvalid``        in   1     CLK    400     290.5    165.4    198.4   12.5
+``axi_rdata``         in   128   CLK    400     397.4    208.2    91.5    6.9
+``axi_rid``           in   6     CLK    400     367.1    191.8    121.8   7.4
+``axi_rlast``         in   1     CLK    400     358.7    187.7    130.2   50.8
+``axi_rready``        out  1     CLK    440     259.8    134.2    189.1   69.6
+``axi_rresp``         in   2     CLK    400     268.6    154.1    220.3   9.8    1 not read
+``axi_rvalid``        in   1     CLK    400     456.9    251.4    32.0    14.6
+``axi_wdata``         out  128   CLK    440     241.3    135.5    207.6   36.6
+``axi_wlast``         out  1     CLK    440     224.0    128.4    224.9   48.5
+``axi_wready``        in   1     CLK    400     394.9    230.7    94.0    18.9
+``axi_wstrb``         out  16    CLK    440     241.0    136.6    207.9   37.3
+``axi_wvalid``        out  1     CLK    440     243.7    130.0    205.2   45.1
+``comp_data``         in   160   DIV4   1800    370.7    208.8    1384.9  19.3
+``comp_fb``           in   3     DIV4   1800    342.7    209.7    1412.9  30.1
+``comp_plane``        in   1     DIV4   1800    347.4    210.5    1408.2  38.2
+``comp_ready``        out  1     DIV4   1800    667.2    372.9    1088.4  125.9
+``comp_sof``          in   1     DIV4   1800    339.6    207.9    1416.0  35.9
+``comp_valid``        in   1     DIV4   1800    879.2    459.6    876.4   37.6
+``div_phase``         out  2     CLK    440     351.3    196.6    97.6    83.3
+``div_sync``          in   1     CLK    400     409.6    216.1    79.3    12.2
+``fetch_req_fb``      in   3     DIV2   700     773.3    409.4    304.5   63.8
+``fetch_req_height``  in   5     DIV2   700     456.4    242.0    621.4   53.3
+``fetch_req_plane``   in   1     DIV2   700     849.2    463.3    228.6   79.5
+``fetch_req_ready``   out  1     DIV2   800     431.2    236.8    546.6   125.5
+``fetch_req_tag``     in   8     DIV2   700     424.1    221.8    653.7   51.2
+``fetch_req_valid``   in   1     DIV2   700     735.5    387.4    342.3   73.3
+``fetch_req_width``   in   5     DIV2   700     418.5    219.9    659.3   56.4
+``fetch_req_x``       in   14    DIV2   700     452.9    235.4    624.9   55.8
+``fetch_req_y``       in   14    DIV2   700     805.4    426.0    272.4   59.7
+``fetch_rsp_data``    out  256   DIV2   800     340.6    188.2    637.2   69.5   96 tied to 0
+``fetch_rsp_error``   out  1     DIV2   800     323.9    178.8    653.9   92.4
+``fetch_rsp_last``    out  1     DIV2   800     314.3    174.7    663.5   88.8
+``fetch_rsp_ready``   in   1     DIV2   700     828.8    419.8    249.0   36.7
+``fetch_rsp_tag``     out  8     DIV2   800     308.2    172.3    669.6   74.0
+``fetch_rsp_valid``   out  1     DIV2   800     345.6    190.2    632.2   101.2
+``hrst_n``            in   1     HCLK   1250    638.7    375.6    611.3   97.4
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
 
 In the shift mode every data pin takes the tester's budget of 2000 ps on
-``SCLK``. ``scan_in`` used 496.3 ps and ``scan_out`` 425.5 ps at the slow
-corner, and every data pin kept at least 7,023.9 ps of setup and 10.6 ps of
-hold margin (``scan_in`` at FF). ``scan_en`` and ``scan_mode`` are held at 1 there, and
+``SCLK``. ``scan_in`` used 527.2 ps and ``scan_out`` 418.7 ps at the slow
+corner, and every data pin kept at least 7,094.4 ps of setup and 6.7 ps of
+hold margin (``axi_rdata`` at FF). ``scan_en`` and ``scan_mode`` are held at 1 there, and
 ``hrst_n`` reaches only logic that ``scan_mode`` holds, so none of them is
 timed in that mode. ``rst_n`` is bounded as in the functional mode.
 
-The tightest ports are ``axi_rvalid``, with 37.4 ps of setup slack at SS
-into ``u_axi.r_data_q[56]``, ``axi_arready`` (60.1 ps) and ``div_sync``
-(71.7 ps). On run ``handoff-02`` they were ``axi_rvalid`` (52.8 ps),
+The tightest ports are ``axi_rvalid``, with 32.0 ps of setup slack at SS
+into ``u_axi.r_data_q[60]``, ``axi_awready`` (78.1 ps) and ``div_sync``
+(79.3 ps). On run ``handoff-02`` they were ``axi_rvalid`` (52.8 ps),
 ``axi_arready`` (55.1 ps) and ``axi_wready`` (67.1 ps). Hold is tightest on
-``comp_data``, with 16.1 ps at FF.
+``axi_rdata``, with 6.9 ps at FF.
 
 The sign-off command times the layout with OpenROAD, whose figures differ
 from the router's timer. The table compares the same path in both on the
@@ -529,25 +529,27 @@ stands and never rebuilds it, so you can point it at another layout with
 limit, when an exception has no written reason, or when the layout has no
 clock tree. ``crossing_report.rpt`` in the hand-off folder is a copy of it.
 The figures below come from the report on the final layout of run
-``signoff-05``, which meets every limit at both corners.
+``signoff-06``, which meets every limit at both corners.
 
 =============  ============  =========  ========  =========  ========  =========
 Group          Timing        Endpoints  Setup SS  Hold SS    Setup FF  Hold FF
 =============  ============  =========  ========  =========  ========  =========
-``CLK>DIV2``   one period    1,795      200.5 ps  101.3 ps   468.6 ps  41.1 ps
-``DIV2>CLK``   one period    1,123      149.6 ps  89.0 ps    489.7 ps  32.7 ps
-``CLK>DIV4``   one period    78         399.9 ps  103.1 ps   603.8 ps  42.8 ps
-``DIV4>CLK``   one period    1,263      190.3 ps  63.3 ps    484.3 ps  21.7 ps
-``HCLK>CLK``   888 ps bound  721        167.0 ps  not timed  493.2 ps  not timed
-``CLK>HCLK``   888 ps bound  36         436.0 ps  not timed  665.4 ps  not timed
+``CLK>DIV2``   one period    1,797      259.0 ps  75.8 ps    480.3 ps  40.0 ps
+``DIV2>CLK``   one period    1,127      136.2 ps  73.7 ps    498.6 ps  30.5 ps
+``CLK>DIV4``   one period    78         378.1 ps  129.8 ps   598.3 ps  52.5 ps
+``DIV4>CLK``   one period    1,279      111.7 ps  72.8 ps    453.6 ps  18.7 ps
+``HCLK>CLK``   888 ps bound  721        87.2 ps   not timed  488.3 ps  not timed
+``CLK>HCLK``   888 ps bound  36         448.6 ps  not timed  681.3 ps  not timed
 =============  ============  =========  ========  =========  ========  =========
 
 Setup and hold are the worst slack over the group's endpoints, and no
-endpoint of any group fails. The tightest crossing is ``DIV2>CLK`` at the
-slow corner, from lane 1's ``lane_done`` to the issue unit's ``room_q``
-for that lane. Hold is tightest at the fast corner, with 21.7 ps on
-``DIV4>CLK`` from the compressor packer's ``image_q`` into a payload buffer
-macro.
+endpoint of any group fails. The tightest crossing timed in one period is
+``DIV4>CLK`` at the slow corner, from the compressor packer's
+``beat_count_q`` to the payload buffer's ``accept_region_q``. The
+``HCLK>CLK`` bound keeps 87.2 ps there, from the AHB address register to
+the register block's read data. Hold is tightest at the fast corner, with
+18.7 ps on ``DIV4>CLK`` from the compressor packer's ``image_q`` into a
+payload buffer macro.
 
 Skew at the crossing registers is taken from the clock latency at each
 register's clock pin, midway between its early and late arrival so that the
@@ -564,21 +566,21 @@ capturing clock arrives later.
 =============  ======  =======  =====  ========  =================  ========  =================
 Group          Launch  Capture  Gates  Skew SS   Pairs SS           Skew FF   Pairs FF
 =============  ======  =======  =====  ========  =================  ========  =================
-``CLK>DIV2``   591     1,773    44     41.3 ps   -29.6 to 13.1 ps   30.8 ps   -27.6 to 8.5 ps
-``DIV2>CLK``   95      1,022    146    41.9 ps   -4.8 to 30.1 ps    27.7 ps   1.4 to 22.2 ps
-``CLK>DIV4``   275     78       0      36.1 ps   -35.4 to -16.4 ps  24.2 ps   -20.9 to -9.1 ps
-``DIV4>CLK``   371     1,061    116    36.2 ps   -4.8 to 34.6 ps    21.3 ps   -10.2 to 19.6 ps
+``CLK>DIV2``   591     1,773    48     53.3 ps   -46.3 to -0.1 ps   45.7 ps   -39.5 to 3.4 ps
+``DIV2>CLK``   95      1,022    154    48.4 ps   -9.6 to 44.7 ps    33.2 ps   -3.8 to 33.0 ps
+``CLK>DIV4``   275     78       0      29.0 ps   -27.3 to -10.6 ps  18.2 ps   -14.7 to -2.8 ps
+``DIV4>CLK``   371     1,061    148    27.6 ps   -10.6 to 26.0 ps   16.2 ps   -9.5 to 16.2 ps
 =============  ======  =======  =====  ========  =================  ========  =================
 
-The skew between ``CLK`` and ``DIV2`` is therefore at most 41.9 ps, and
-between ``CLK`` and ``DIV4`` at most 36.2 ps, both at the slow corner. The
+The skew between ``CLK`` and ``DIV2`` is therefore at most 53.3 ps, and
+between ``CLK`` and ``DIV4`` at most 29.0 ps, both at the slow corner. The
 clock report gives the same skew figures.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
 The functional constraints hold no multicycle path, and the crossing report
-of run ``signoff-05`` confirms that every path between ``CLK``, ``DIV2`` and
+of run ``signoff-06`` confirms that every path between ``CLK``, ``DIV2`` and
 ``DIV4`` is timed in one ``CLK`` period. These are all of their exceptions,
 each with the reason written above it in the SDC:
 
@@ -609,9 +611,8 @@ clocks have no tree". It then changes the functional constraints to bound
 ``HCLK>CLK`` at 300 ps, to drop the reason above the ``rst_n`` exceptions,
 to make the ``DIV2`` gate six times slower and to source a file with a
 multicycle path. The target is not part of ``make signoff`` and was not run
-on the layouts of runs ``signoff-04`` and ``signoff-05``. On the layout of
-run ``signoff-03`` the
-report then gave nine misses, among them ``HCLK>CLK`` at -482.1 ps, both
+on the layouts of runs ``signoff-04`` to ``signoff-06``. On the layout of
+run ``signoff-03`` the report then gave nine misses, among them ``HCLK>CLK`` at -482.1 ps, both
 ``rst_n`` exceptions without a reason, the multicycle path that the SDC text
 does not show, and ``CLK>DIV2`` skew of 152.0 ps.
 
@@ -622,7 +623,7 @@ The SRAM macros have a typical timing view and power model only. These
 figures rest on them and are estimates:
 
 * Every slack and clock latency on a path through a macro, at both corners.
-  On run ``signoff-05`` this includes the earliest ``DIV2`` pin at both
+  On run ``signoff-06`` this includes the earliest ``DIV2`` pin at both
   corners (a line store macro), which sets the ``DIV2`` skew, and, at the
   fast corner, the worst ``CLK>DIV2`` setup path (from a return buffer
   register file) and the worst ``DIV4>CLK`` hold path (into a payload
@@ -638,7 +639,7 @@ a register.
 Known limits
 ------------
 
-* The ``CLK`` insertion at the slow corner is 352.1 ps, 2.1 ps over its
+* The ``CLK`` insertion at the slow corner is 355.4 ps, 5.4 ps over its
   limit of 350 ps, on the layout of release 1.1. The clock chapter gives the
   cause and the attempts made under Known limits. Release 1.0 (run
   ``signoff-04``) met it with 17.1 ps to spare.
