@@ -28,3 +28,4 @@ decode-01,testbench (RTL),-,-,-,-,-,-
 power-02,sign-off power,-,-,-,-,-,-
 handoff-04,hand-off views,-,-,-,-,-,-
 signoff-05,sign-off (failed electrical),41.2,0,6.0,0,0,24835
+handoff-05,hand-off views,-,-,-,-,-,-
