@@ -86,3 +86,6 @@ Not run or not checked
 * The routed top reaches 24 pins and has no power grid. It was not checked
   with DRC or LVS. The shift mode has no Liberty view.
 * The sign-off command was not run for this record.
+
+The layout of this run failed sign-off on the fanout limit (run
+``signoff-05``), and run ``handoff-05`` replaces this record.
