@@ -408,7 +408,10 @@ The gated layout of release 1.1 draws 60.41 mW (run ``power-02``): 6.13 mW
 in the clock network, 5.20 mW in the registers, 2.49 mW of combinational
 logic and 46.59 mW in the macros, 10.59 mW of that from their views. The
 macros saved the 52.5 mW that the derivation expected, and the registers
-12.9 mW where it took 8.5 mW. The goal is met with 19.6 mW to spare.
+12.9 mW where it took 8.5 mW. The goal is met with 19.6 mW to spare. The
+layout of run ``signoff-06``, whose gate copies drive at most 32 registers,
+draws 60.81 mW, 0.43 mW more in the clock network for its additional copies,
+and meets the goal with 19.2 mW to spare.
 
 Known limits
 ------------

@@ -213,12 +213,13 @@ Static drop is limited to 3% of the supply on each rail, which is 21 mV at
 0.70 V. That limit is the block's share, counted from the bump to the
 farthest cell. The drop from your supply to the bumps adds to it, so your own
 budget must leave the block its 3%. The sign-off drop check of run
-``signoff-04`` gave 2.71% on ``VDD`` (19.0 mV) and 2.52% on ``VSS``
-(17.6 mV), at the workload's power of 128.7 mW at the typical corner, of
-which 99.1 mW is in the macros. The worst points lie at the return buffer's
-four register files on the south edge of the core, at x = 399 to 449 um,
-which draw 8.2 mW each. These figures rest on the macros' typical-only views
-and are estimates (see Estimates).
+``signoff-06`` gave 0.96% on ``VDD`` (6.71 mV, at a return buffer register
+file on the south edge, x = 436.7 um) and 1.15% on ``VSS`` (8.05 mV, at a
+``CLK`` trunk buffer in the south row, x = 425.0 um), at the workload's
+power of 60.81 mW at the typical corner, of which 46.59 mW is in the macros.
+Release 1.0 drew 128.7 mW and dropped 2.71% and 2.52%, because it clocked
+every macro and register on every edge. These figures rest on the macros'
+typical-only views and are estimates (see Estimates).
 
 Clocks
 ------
@@ -628,8 +629,9 @@ figures rest on them and are estimates:
   fast corner, the worst ``CLK>DIV2`` setup path (from a return buffer
   register file) and the worst ``DIV4>CLK`` hold path (into a payload
   buffer macro).
-* The macro power of Supply, 99.1 of the 128.7 mW, which is what the
-  macros' Liberty gives plus the specification's 2 mW for each macro.
+* The macro power of Supply, 46.59 of the 60.81 mW, which is what the
+  macros' Liberty gives for their gated clocks plus the specification's 2 mW
+  for each macro.
 * The static drop of Supply, which takes that power.
 
 The port sheet depends on a macro view only through the mean clock arrival,
@@ -643,19 +645,15 @@ Known limits
   limit of 350 ps, on the layout of release 1.1. The clock chapter gives the
   cause and the attempts made under Known limits. Release 1.0 (run
   ``signoff-04``) met it with 17.1 ps to spare.
-* The sign-off figures of Supply and Estimates (power, drop, DRC and LVS)
-  are those of release 1.0, run ``signoff-04``. The sign-off command has not
-  been judged on the gated layout in these notes.
 * The figures of Estimates rest on typical-only macro views.
 * The slow and the fast SPEF hold the same parasitics.
 * The kit has no layout for the SRAM macros, so ``rfc.gds`` holds them as
   empty cells. ``make handoff-readback`` checks the GDS outline and its pin
   labels against the abstract, and nothing more of its geometry. On run
-  ``signoff-04`` (release 1.0) the sign-off DRC and LVS passed, with the macros taken as
-  their LEF pins. DRC ran the kit's deck on 114 of the die's 570 windows and
-  did not judge 70,399 markers in 17 rules that stock blocks break too. LVS
-  traced the metal and vias to the cells' pins and extracted no device,
-  because the kit has no LVS deck.
+  ``signoff-06`` the sign-off DRC and LVS passed, with the macros taken as
+  their LEF pins. DRC ran the kit's deck and did not judge 72,301 markers in
+  rules that stock blocks break too. LVS traced the metal and vias to the
+  cells' pins and extracted no device, because the kit has no LVS deck.
 * The outline changed with run ``signoff-04``, so the views of earlier runs
   do not fit it.
 * The read-back top connects no supply and routes to 24 of the 1,064 signal

@@ -10,11 +10,13 @@ and its own 2:1 and 4:1 clock dividers.
 
 ![Routed layout](doc/images/rfc_routed.png)
 
-The block is signed off on the layout of run `signoff-04`: the sign-off
-command gave SIGNOFF PASS in both modes at both corners, every own check
-passed, and `signoff/pending` is empty. Its figures come from commit be131a1,
-built from a clean clone. The release run is recorded in the section Release
-1.0 below.
+The block is signed off on the layout of run `signoff-06`, release 1.1: the
+sign-off command gave SIGNOFF PASS in both modes at both corners,
+`signoff/pending` is empty, and six of the seven own checks passed. The
+seventh, the clock report, finds the `CLK` insertion 5.4 ps over its limit
+(below). Every register group of 8 bits or more that loads under an enable,
+and every macro, now has a clock gate, which halved the sign-off power. The
+release run is recorded in the section Release 1.1 below.
 
 ## RTL freeze
 
@@ -39,83 +41,99 @@ each macro's clock on access, and removes the unread bits. The die stays
 
 ## Targets and results
 
-Every figure names the run that made it. Run `signoff-04` is
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit be131a1: it
-rebuilt synthesis and the layout to GDS, ran the sign-off command and every
-own check, and recorded `runs/signoff.csv` (record `runs/signoff-04.rst`).
-"Layout report" is the final timing report of the layout that the same run
-built (`build/final/rfc_final.log`).
+Every figure names the run that made it. Run `signoff-06` is
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 592dfc6, with
+12 jobs for the sign-off command: it rebuilt synthesis and the layout to GDS,
+ran the sign-off command and every own check, and recorded
+`runs/signoff.csv` (record `runs/signoff-06.rst`). "Layout report" is the
+final timing report of the layout that the same run built.
 
 | Target | Limit | Result | Margin | Run | Status |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS rfc: 28 passed, 6 not applicable | | `signoff-04` | met |
-| Own checks | all pass | 7 of 7: floorplan, feed points, scan shift, four-state, clock report, crossing report, SLVT | | `signoff-04` | met |
-| Setup, sign-off, both modes | 0 ps | +58.1 ps (func, slow), +816.6 ps (shift, slow) | 58.1 ps | `signoff-04` | met |
-| Hold, sign-off | 0 ps | +6.2 ps (fast) | 6.2 ps | `signoff-04` | met |
-| Setup, slow corner, extracted | 0 ps | CLK +40.7, DIV2 +46.4, DIV4 +430.9, HCLK +422.9, SCLK +2438.4 | 40.7 ps | layout report, `signoff-04` | met |
-| Hold, fast corner, extracted | 0 ps | CLK +9.5, DIV2 +7.0, DIV4 +8.1, HCLK +12.7, SCLK +12.7 | 7.0 ps | layout report, `signoff-04` | met |
-| CLK insertion, skew (slow / fast) | 350 ps, 80 ps | 332.9 / 29.8 ps, 219.7 / 20.1 ps | 17.1 ps | clock report, `signoff-04` | met |
-| DIV2 insertion, skew (slow / fast) | 420 ps, 80 ps | 341.8 / 23.2 ps, 223.3 / 13.5 ps | 78.2 ps | clock report, `signoff-04` | met |
-| DIV4 insertion, skew (slow / fast) | 420 ps, 80 ps | 304.3 / 16.2 ps, 200.0 / 12.7 ps | 115.7 ps | clock report, `signoff-04` | met |
-| Skew at crossing registers (slow / fast) | 80 ps | worst 31.6 / 22.3 ps (CLK>DIV4) | 48.4 ps | clock report, `signoff-04` | met |
-| Crossing groups, worst setup / hold | 0 ps | all six groups met at both corners, worst hold +24.8 ps (fast) | 24.8 ps | crossing report, `signoff-04` | met |
-| Static IR drop | 3% a rail | VDD 2.71% (19.0 mV), VSS 2.52% (17.6 mV) at 128.7 mW | 0.29 points | `signoff-04` | met, estimate (typical-only macro power) |
-| Die area | 54,000 um2 | 53,581.5 um2, 567.000 x 94.500 um | 418.5 um2 | `signoff-04` | met |
-| SLVT share | 32% | 3.6% | | `scripts/slvt_share.py`, `signoff-04` | met |
-| Router and DRC markers | 0 | 0 router violations, 0 DRC violations (114 of 570 windows) | | `signoff-04` | met |
-| Scan chains | 24 chains, at most 1,000 flops | 24 chains, 118 to 790 flops, all shifted | | `make scan-shift`, `signoff-04` | met |
-| Size | 100,000 locked | 83,785 cells after synthesis, 18 macros | | `signoff-04` | under the limit, over the 50,000 estimate (floorplan chapter, Size by unit) |
-| Placed CLK WNS (ideal clocks) | about 5% of the period | -1.6 ps (0.2%, one endpoint), DIV2 +43.9, DIV4 +483.7, HCLK +611.2 | | placement report of the `signoff-04` layout | within 5% |
-| Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 | | testbench `test=workload`, `signoff-04` | met |
-| Decode throughput | 30.4 samples a DIV2 cycle | 30.86, 3.00 bubbles a fetch | | testbench `test=workload`, `signoff-04` | met |
-| Testbench | 12 runs pass | 12 of 12 | | `signoff-04`, and CI | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS rfc: 28 passed, 6 not applicable | | `signoff-06` | met |
+| Own checks | all pass | 6 of 7: floorplan, feed points, scan shift, four-state, crossing report, SLVT pass, clock report fails on `CLK` insertion | | `signoff-06` | missed, open |
+| Setup, sign-off, both modes | 0 ps | +24.1 ps (func, slow), +771.9 ps (shift, slow) | 24.1 ps | `signoff-06` | met |
+| Hold, sign-off | 0 ps | +5.9 ps (fast) | 5.9 ps | `signoff-06` | met |
+| Setup, slow corner, extracted | 0 ps | CLK +13.8, DIV2 +148.5, DIV4 +377.9, HCLK +448.6, SCLK +6161.5 | 13.8 ps | layout report, `signoff-06` | met |
+| Hold, fast corner, extracted | 0 ps | CLK +6.0, DIV2 +9.1, DIV4 +7.2, HCLK +9.6, SCLK +6.0 | 6.0 ps | layout report, `signoff-06` | met |
+| CLK insertion, skew (slow / fast) | 350 ps with 15 ps of margin, 80 ps | 355.4 / 52.7 ps, 235.4 / 39.0 ps | -5.4 ps | clock report, `signoff-06` | missed, open |
+| DIV2 insertion, skew (slow / fast) | 420 ps, 80 ps | 330.3 / 57.4 ps, 218.6 / 43.8 ps | 89.7 ps | clock report, `signoff-06` | met |
+| DIV4 insertion, skew (slow / fast) | 420 ps, 80 ps | 325.3 / 21.9 ps, 212.4 / 15.2 ps | 94.7 ps | clock report, `signoff-06` | met |
+| Skew at crossing registers (slow / fast) | 80 ps | worst 53.3 / 45.7 ps (CLK>DIV2) | 26.7 ps | clock report, `signoff-06` | met |
+| Crossing groups, worst setup / hold | 0 ps | all six groups met at both corners | | crossing report, `signoff-06` | met |
+| Gate enables, worst setup (slow) | 0 ps | CLK +104.5, DIV2 +310.1, DIV4 +2,353.3, HCLK +1,944.0 ps | 104.5 ps | `make enable-report`, `signoff-06` layout | met |
+| Workload power | 80 mW (clocking chapter) | 60.81 mW | 19.2 mW | `signoff-06` | met |
+| Static IR drop | 3% a rail | VDD 0.96% (6.71 mV), VSS 1.15% (8.05 mV) at 60.81 mW | 1.85 points | `signoff-06` | met, estimate (typical-only macro power) |
+| Die area | 54,000 um2 | 53,581.5 um2, 567.000 x 94.500 um | 418.5 um2 | `signoff-06` | met |
+| SLVT share | 32% | 4.1% | | `scripts/slvt_share.py`, `signoff-06` | met |
+| Router and DRC markers | 0 | 0 router violations, 0 DRC violations | | `signoff-06` | met |
+| Scan chains | 24 chains, at most 1,000 flops | 24 chains, 17,288 scan flops, all shifted with every gate open | | `make scan-shift`, `signoff-06` | met |
+| Size | 100,000 locked | 62,727 cells after synthesis, 18 macros | | `signoff-06` | under the limit, over the 50,000 estimate (floorplan chapter, Size by unit) |
+| Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 | | testbench `test=workload`, `signoff-06` | met |
+| Decode throughput | 30.4 samples a DIV2 cycle | 30.86, 3.00 bubbles a fetch | | testbench `test=workload`, `signoff-06` | met |
+| Testbench | 12 runs pass | 12 of 12 | | `signoff-06`, and CI | met |
 | LANES = 1 and 3 | every run passes | 24 of 24, decode 16.00 and 36.45 | | `make bench-lanes`, CI | met |
-| Mutants | both draws | all caught, no survivor | | `signoff-04` | met |
-| Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | | `signoff-04` | met |
-| Equivalence, own step | every point proved | placed against synthesized 37,461 of 37,461, RTL against placed 2,861 of 2,861 | | `make equiv` in the CI run of be131a1 (tools/README.rst) | met |
-| Equivalence, sign-off | routed netlist equal to RTL | equiv 6 of 6 items | | `signoff-04` | met |
+| Mutants | 85% and 70% of control | 93.3% and 95.0% | | `signoff-06` | met |
+| Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | | `signoff-06` | met |
+| Equivalence, own step | every point proved | placed against synthesized 38,271 of 38,271, RTL against placed 3,671 of 3,671 | | `make equiv` on the layout scripts of 4486543 (tools/README.rst), and CI | met |
+| Equivalence, sign-off | routed netlist equal to RTL | equiv 6 of 6 items, rtl 7 of 7 | | `signoff-06` | met |
+| Hand-off read-back | every check within 10 ps | 3,528 of 3,528 | | `handoff-05` | met |
 
 Figures that depend on the SRAM macros rest on their typical-only timing and
 power views and are estimates. The block is flat, so the sign-off timing is
 the flat timing of the whole design, and no separate flat-timing run is
 needed.
 
+## Release 1.1
+
+RELEASE11
+
 ## Release 1.0
 
-Release 1.0 is commit 249e0bf. A clean clone of it rebuilt synthesis and the
-layout to GDS, ran the sign-off command with its release bars
-(`signoff run signoff/rfc.toml --release`), every own check,
-`make handoff` and `make handoff-readback` (record `runs/release-1.0.rst`).
-The verdict was `SIGNOFF PASS rfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (its record check passed 21 of 21 items against `runs/signoff.csv`), and every own check passed. The layout
-and the views equal those of run `signoff-04` and `handoff-02`, so the
-figures above hold for the release. The hand-off read-back stays a listed
-miss (below).
+Release 1.0 is commit 249e0bf, and it builds from its own checkout: a clean
+clone of that commit rebuilt synthesis and the layout to GDS, ran the
+sign-off command with its release bars, every own check, `make handoff` and
+`make handoff-readback` (record `runs/release-1.0.rst`). Its verdict was
+`SIGNOFF PASS rfc: 29 passed`, on the layout of run `signoff-04`. It gated
+no register, and its hand-off read-back failed on 7 checks, whose cause run
+`handoff-03` traced and mended.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. These weaknesses remain:
+Nothing stands in `signoff/pending`, whose rows must name a check of the
+sign-off command. These misses and weaknesses remain:
 
+- The `CLK` insertion is 355.4 ps at the slow corner against its limit of
+  350 ps, so the own clock report fails, and the 15 ps of margin asked for is
+  missed by 20.4 ps. Each register gate is copied down to compact groups of
+  at most 32 registers, which stand where leaf buffers would, and the tree
+  builder balances them against the free registers of each tap. The gate
+  still adds about a level below each tap. The AND-OR clock mux won back
+  about 14 ps, and a gate subtree of its own, a separate feed tree for the
+  gates and larger copies all came out later (clocking chapter, Known
+  limits). The latest tap is set by its own tree.
 - The macros have typical-only timing and power views, so macro paths, the
-  drop and the power are estimates. The DRC deck ran on 114 of the die's 570
-  windows, and 70,399 markers in 17 rules that stock blocks also break are not
-  judged.
-- The hand-off read-back finds 7 checks where the timing views read up to
-  58 ps less slack than flat timing (`axi_rready` setup, `axi_wdata[117]`
-  hold). The views are pessimistic there, and `make handoff-readback` stays a
-  listed miss (integration notes, section on the views).
-- The wide clock trunks still jog to M7 at the M9 straps (run `clk-04`), and
-  the `CLK` insertion is set by the padding target, which is chosen on the
-  placement estimate.
-- The ECO stage has sized clock buffers on a trial layout, but its repair of
-  setup, hold and electrical violations has not yet met a layout that needed
-  it.
-- The RTL has 135 register bits that nothing reads (for example 34 of
-  `u_fetch.wait_q` and 34 of `u_align.queue_q`), and the units gate no wide
-  registers with clock gates, against the specification's section on scan
-  and clock gating, which gives 14,937 hold multiplexers. The RTL is frozen,
-  so both stay as they are.
+  drop and the power are estimates. The macro share of the power saving,
+  52.5 mW, rests on the views' charge for every clock edge (clocking
+  chapter, Power and clock gating). The sign-off DRC leaves 72,301 markers
+  in rules that stock blocks also break unjudged (its figure
+  `drc_stock_markers`).
+- The change of `scan_en` from shift to capture is timed in neither sign-off
+  mode, at the gates or at the scan flops, because both modes hold it by
+  case analysis (design review G6).
+- Hold at the fast corner has 5.9 ps of margin at sign-off, and the worst
+  port hold is `axi_rdata` at 6.9 ps (integration notes).
+- One output, `axi_arsize[1]`, is fed from the net of `scan_out[8]`, so its
+  view assumes the constraints' 10 fF on that pin (integration notes).
+- The wide clock trunks still jog to M7 at the M9 straps (run `clk-04`).
+- The ECO stage's repair of setup, hold and electrical violations has not yet
+  met a layout that needed it. On the gated layout it only sized gates.
+- 634 cells drive no register, macro or port, against 341 in release 1.0
+  (floorplan chapter, Size by unit). Why the gated lanes and aligner add
+  about 90 each was not traced.
 - The equivalence step proves registers one by one only from the synthesized
-  to the placed netlist. From the RTL it proves outputs and macro pins.
+  to the placed netlist. With the unread register bits now gone from the RTL,
+  the register-paired proof from the RTL was not tried again.
 - At `LANES` = 2 the simulator gives a decode figure of 31.28 and the sign-off
   run 30.86. The testbench passes a block's two random offsets as arguments of
   one call, and the two simulators evaluate them in opposite order, so they
@@ -144,7 +162,10 @@ survive a fresh clone.
 | `make bench-lanes` | the top-level testbench at `LANES` = 1 and 3 through the simulator |
 | `make handoff` | the hand-off views: GDS, abstract LEF, Liberty at both corners, netlists, SPEF, both modes' SDCs and the port sheet |
 | `make handoff-readback` | the views read back as integration uses them |
-| `make crossing-report`, `make unit-size` | the crossing report and the size table of the units |
+| `make crossing-report`, `make unit-size` | the crossing report and the size table of the units, with the clock gates of each domain |
+| `make enable-report` | the worst clock gate enable paths of each clock, placed and on the final layout |
+| `make power-split` | the sign-off power by group, register group and macro, from a sign-off run's power check |
+| `make xcheck-gate-broken` | the four-state run on a copy with one unknown gate enable, which must fail |
 | `make model` | the header cache's Murphi models (outside CI) |
 | `make coverage` | line and branch coverage of the testbench runs |
 | `make scan-shift` | a pattern through every scan chain of the placed netlist |
