@@ -1,7 +1,7 @@
 signoff-06: record run of release 1.1
 =======================================
 
-A clean clone of commit 592dfc6, with ``../shared`` beside it, built the
+A clean clone of commit 592dfc6 built the
 layout to GDS with ``make gds`` at 4 threads (9 minutes), ran
 ``signoff run signoff/rfc.toml --record -j 12`` (34 minutes) and then
 ``make own-checks``. This is ``make signoff SIGNOFF_ARGS=--record`` with 12
