@@ -86,7 +86,44 @@ needed.
 
 ## Release 1.1
 
-RELEASE11
+Release 1.1 is commit 9c46671, the commit that holds the record of run
+`signoff-06`. A clean clone of it rebuilt
+synthesis and the layout to GDS at 4 threads, ran
+`signoff run signoff/rfc.toml --release -j 12`, every own check,
+`make handoff` and `make handoff-readback` (record `runs/release-1.1.rst`).
+The verdict was `SIGNOFF PASS rfc: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`, with its record check passing 21 of 21
+items against `runs/signoff.csv`. Six of the seven own checks passed, and the
+clock report failed on the `CLK` insertion, a listed miss. The layout is
+byte-identical to that of run `signoff-06`, the views to those of run
+`handoff-05` (the GDS but for its dates), and the read-back passed all 3,528
+checks.
+Everything after 9c46671 is documents and records.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Cells after synthesis | 83,785 | 62,727 |
+| Registers | 17,294 | 17,294 |
+| Clock gates in the RTL, CLK / DIV2 / DIV4 / HCLK | the 3 root gates only | 213 / 34 / 20 / 3, besides the 3 root gates (22 of them for macros) |
+| Gate instances in the layout | 3 | 854: 3 root gates, 248 register gates with 581 copies, 22 macro gates |
+| Hold multiplexers | 14,937 | 1,646 |
+| Cell area, synthesized | 11,766.8 um2 | 9,808.7 um2 |
+| Cell area, sign-off | 14,048 um2 | 12,344 um2 |
+| Placed cells, utilization | 98,904, 52% | 78,043, 49% |
+| Power at the workload | 128.67 mW | 60.81 mW |
+| Clock network, registers, logic, macros | 8.57, 18.05, 2.92, 99.13 mW | 6.56, 5.20, 2.46, 46.59 mW |
+| Setup, worst (func, shift, slow) | +58.1, +816.6 ps | +24.1, +771.9 ps |
+| Hold, worst (fast) | +6.2 ps | +5.9 ps |
+| CLK insertion and skew, slow / fast | 332.9 and 29.8 / 219.7 and 20.1 ps | 355.4 and 52.7 / 235.4 and 39.0 ps |
+| DIV2 insertion and skew, slow / fast | 341.8 and 23.2 / 223.3 and 13.5 ps | 330.3 and 57.4 / 218.6 and 43.8 ps |
+| DIV4 insertion and skew, slow / fast | 304.3 and 16.2 / 200.0 and 12.7 ps | 325.3 and 21.9 / 212.4 and 15.2 ps |
+| HCLK insertion and skew, slow / fast | 183.0 and 1.3 / 127.2 and 1.4 ps | 227.2 and 10.3 / 150.8 and 5.3 ps |
+| Static drop, VDD / VSS | 2.71% (19.0 mV) / 2.52% (17.6 mV) | 0.96% (6.71 mV) / 1.15% (8.05 mV) |
+
+Release 1.0 figures are those of run `signoff-04`, its clock report and run
+`power-01`, except the placed cells and utilization, which come from the
+rebuild of 249e0bf in run `power-01`. Release 1.1 figures are those of run
+`signoff-06` and `make unit-size`.
 
 ## Release 1.0
 
