@@ -15,7 +15,8 @@ sign-off command gave SIGNOFF PASS in both modes at both corners,
 `signoff/pending` is empty, and six of the seven own checks passed. The
 seventh, the clock report, finds the `CLK` insertion 5.4 ps over its limit
 (below). Every register group of 8 bits or more that loads under an enable,
-and every macro, now has a clock gate, which halved the sign-off power. The
+but for a few whose load follows an input port in the same cycle, and every
+macro now has a clock gate, which halved the sign-off power. The
 release run is recorded in the section Release 1.1 below.
 
 ## RTL freeze
@@ -34,9 +35,10 @@ clocks of its wide registers, and release 1.0 gated none: the size table of
 the floorplan chapter counted 14,937 hold multiplexers and only the three
 root gates, and 135 register bits that nothing read. The power split of
 release 1.0 (run `power-01`) also showed that 52.5 mW of its 128.7 mW of
-sign-off power was drawn by the macros on clock edges without an access. The revision gates
-every register group of 8 bits or more that loads under an enable, gates
-each macro's clock on access, and removes the unread bits. The die stays
+sign-off power was drawn by the macros on clock edges without an access. The
+revision gates every register group of 8 bits or more that loads under an enable, gates
+each macro's clock on access, and removes the unread bits. Its RTL, last
+changed in commit c607e87, is frozen for release 1.1. The die stays
 567.000 x 94.500 um, because the strip is the SoC's.
 
 ## Targets and results
