@@ -75,7 +75,7 @@ final timing report of the layout that the same run built.
 | Decode throughput | 30.4 samples a DIV2 cycle | 30.86, 3.00 bubbles a fetch | | testbench `test=workload`, `signoff-06` | met |
 | Testbench | 12 runs pass | 12 of 12 | | `signoff-06`, and CI | met |
 | LANES = 1 and 3 | every run passes | 24 of 24, decode 16.00 and 36.45 | | `make bench-lanes`, CI | met |
-| Mutants | 85% and 70% of control | 93.3% and 95.0% | | `signoff-06` | met |
+| Mutants | 85% and 70% of control | 93.3% and 95.0%, three survivors (open items) | | `signoff-06` | met |
 | Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | | `signoff-06` | met |
 | Equivalence, own step | every point proved | placed against synthesized 38,271 of 38,271, RTL against placed 3,671 of 3,671 | | `make equiv` on the layout scripts of 4486543 (tools/README.rst), and CI | met |
 | Equivalence, sign-off | routed netlist equal to RTL | equiv 6 of 6 items, rtl 7 of 7 | | `signoff-06` | met |
@@ -173,6 +173,12 @@ sign-off command. These misses and weaknesses remain:
 - The equivalence step proves registers one by one only from the synthesized
   to the placed netlist. With the unread register bits now gone from the RTL,
   the register-paired proof from the RTL was not tried again.
+- Three mutants survive the locked testbench in run `signoff-06`, against
+  none in release 1.0, so the mutant figures are 93.3% and 95.0% (bars 85%
+  and 70%): the select of the `HCLK` test mux stuck at 0 (the bench never
+  enters scan mode), bit 3 of `room_taken` in the second issue lane stuck at
+  0, and bit 25 of the miss counter stuck at 0 (the workload never counts that
+  far). No better test was written for them in this revision.
 - At `LANES` = 2 the simulator gives a decode figure of 31.28 and the sign-off
   run 30.86. The testbench passes a block's two random offsets as arguments of
   one call, and the two simulators evaluate them in opposite order, so they
