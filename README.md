@@ -172,7 +172,9 @@ sign-off command. These misses and weaknesses remain:
   about 90 each was not traced.
 - The equivalence step proves registers one by one only from the synthesized
   to the placed netlist. With the unread register bits now gone from the RTL,
-  the register-paired proof from the RTL was not tried again.
+  the register-paired proof from the RTL was tried again and ended
+  inconclusive, with 2,788 registers of the RTL without a partner
+  (tools/README.rst).
 - Three mutants survive the locked testbench in run `signoff-06`, against
   none in release 1.0, so the mutant figures are 93.3% and 95.0% (bars 85%
   and 70%): the select of the `HCLK` test mux stuck at 0 (the bench never
