@@ -94,7 +94,9 @@ unit-size:
 	exit $$status
 
 # See the size table fail on bad inputs
-# One copy of the netlist names a cell that the kit does not have, and another ends inside an instance.
+# One copy of the netlist names a cell that the kit does not have, another ends inside an instance and a third
+# connects one bit too few to a macro. In a fourth, bit 0 of the write data of every macro is moved to a new net,
+# so that some of their drivers must be counted among the cells that drive nothing.
 unit-size-checks:
 	$(call need_files,$(REPORT_NETLIST))
 	@mkdir -p $(REPORTS_BROKEN)
@@ -110,4 +112,17 @@ unit-size-checks:
 	  > $(REPORTS_BROKEN)/cut.txt 2> $(REPORTS_BROKEN)/cut.log; then \
 	  echo "unit-size-checks: the table passed a cut netlist"; exit 1; fi
 	@cat $(REPORTS_BROKEN)/cut.log
+	@echo "unit-size-checks: netlist with one bit missing from a macro's write data"
+	@sed '0,/\.wd_in({ [^,]*, /s//.wd_in({ /' $(REPORT_NETLIST) > $(REPORTS_BROKEN)/short_bus.v
+	@if python3 scripts/unit_size.py $(REPORTS_BROKEN)/short_bus.v --kit $(FLOW_HOME)/platforms/asap7 \
+	  > $(REPORTS_BROKEN)/short_bus.txt 2> $(REPORTS_BROKEN)/short_bus.log; then \
+	  echo "unit-size-checks: the table passed a short macro bus"; exit 1; fi
+	@cat $(REPORTS_BROKEN)/short_bus.log
+	@echo "unit-size-checks: netlist with bit 0 of every macro's write data moved to a new net"
+	@sed 's/\(\.wd_in({.*, \)[^,]* })/\1_cut_ })/' $(REPORT_NETLIST) > $(REPORTS_BROKEN)/cut_bit.v
+	@python3 scripts/unit_size.py $(REPORTS_BROKEN)/cut_bit.v --kit $(FLOW_HOME)/platforms/asap7 \
+	  > $(REPORTS_BROKEN)/cut_bit.txt 2> $(REPORTS_BROKEN)/cut_bit.log
+	@if grep -q "drive no register, macro or port: 0 " $(REPORTS_BROKEN)/cut_bit.txt; then \
+	  echo "unit-size-checks: the table found no cell without a load"; exit 1; fi
+	@grep "drive no register, macro or port" $(REPORTS_BROKEN)/cut_bit.txt
 	@echo "unit-size-checks: the table failed on every bad input"

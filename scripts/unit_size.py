@@ -25,10 +25,11 @@ def fail(message):
     sys.exit(1)
 
 
-# Read sizes and output pins from the kit's LEF
+# Read sizes, bus widths and output pins from the kit's LEF
 def read_lef(paths):
     area = {}
     outputs = collections.defaultdict(set)
+    widths = collections.defaultdict(collections.Counter)
     for path in paths:
         if not path.is_file():
             fail(f"{path} is missing")
@@ -44,15 +45,19 @@ def read_lef(paths):
                 area[macro] = float(words[1]) * float(words[3])
             elif words[0] == "PIN":
                 pin = words[1]
+                if "[" in pin:
+                    widths[macro][pin.split("[")[0]] += 1
             elif words[0] == "DIRECTION" and pin and words[1].startswith("OUTPUT"):
                 outputs[macro].add(pin)
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return area, outputs
+    return area, outputs, widths
 
 
 # Read the instances and output ports of the flat netlist
-def read_netlist(path):
+# A macro's bus pin is connected by a concatenation, most significant bit first, and each bit is kept as a pin of
+# its own, such as wd_in[63].
+def read_netlist(path, widths):
     text = path.read_text()
     modules = re.findall(r"^module\s+(\w+)", text, re.M)
     if len(modules) != 1:
@@ -71,7 +76,17 @@ def read_netlist(path):
     statement = re.compile(r"^  (\w+) (\\\S+ |\w+) \((.*?)\);", re.M | re.S)
     for match in statement.finditer(body):
         kind, name, pins = match.group(1), match.group(2).strip().lstrip("\\"), match.group(3)
-        connections = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins))
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins):
+            net = net.strip()
+            if not net.startswith("{"):
+                connections[pin] = net
+                continue
+            bits = [bit.strip() for bit in net.strip("{}").split(",")]
+            if len(bits) != widths[kind][pin]:
+                fail(f"{name} connects {len(bits)} bits to {pin}, which has {widths[kind][pin]} in the LEF of {kind}")
+            for number, bit in enumerate(reversed(bits)):
+                connections[f"{pin}[{number}]"] = bit
         cells.append((kind, name, connections))
     declared = len(re.findall(r"^  (?!wire |input |output )\S+ \S+.*\($", body, re.M))
     if declared != len(cells):
@@ -126,10 +141,10 @@ def main():
     args = parser.parse_args()
 
     print(f"unit_size: reading the kit's LEF in {args.kit / 'lef'}", file=sys.stderr)
-    area, outputs = read_lef([args.kit / "lef" / name for name in CELL_LEFS]
-                             + [args.kit / "lef" / f"{name}.lef" for name in MACRO_CELLS])
+    area, outputs, widths = read_lef([args.kit / "lef" / name for name in CELL_LEFS]
+                                     + [args.kit / "lef" / f"{name}.lef" for name in MACRO_CELLS])
     print(f"unit_size: reading {args.netlist}", file=sys.stderr)
-    cells, output_ports = read_netlist(args.netlist)
+    cells, output_ports = read_netlist(args.netlist, widths)
     if not cells:
         fail(f"no instances in {args.netlist}")
     unknown = sorted({kind for kind, name, pins in cells if kind not in area})
@@ -306,9 +321,9 @@ def main():
              ["Total", f"{grand['cells']:,}"]]
     print_table(["Kind", "Cells"], kinds)
     print()
+    dead_units = [f"{unit} {totals[unit]['dead']}" for unit in ranked if totals[unit]["dead"]]
     print(f"Cells that drive no register, macro or port: {len(dead):,} "
-          f"({sum(area[cells[index][0]] for index in dead):.1f} um2), "
-          + ", ".join(f"{unit} {totals[unit]['dead']}" for unit in ranked if totals[unit]["dead"]))
+          f"({sum(area[cells[index][0]] for index in dead):.1f} um2)" + "".join(", " + text for text in dead_units))
 
     # Count the clock gates of each domain by the root gate or mux that clocks them
     root_domains = {"u_clk.u_gate_main": "CLK", "u_clk.u_gate_div2": "DIV2", "u_clk.u_gate_div4": "DIV4"}
