@@ -126,3 +126,52 @@ unit-size-checks:
 	  echo "unit-size-checks: the table found no cell without a load"; exit 1; fi
 	@grep "drive no register, macro or port" $(REPORTS_BROKEN)/cut_bit.txt
 	@echo "unit-size-checks: the table failed on every bad input"
+
+# Cells that drive nothing, stage by stage
+# Each stage's database is read as it stands, and a missing one fails the count.
+DEAD_STAGES = $(FLOORPLAN_DIR)/1_floorplan.odb $(FLOORPLAN_DIR)/2_scan_swap.odb $(FLOORPLAN_DIR)/3_macros.odb \
+  $(FLOORPLAN_DIR)/4_pins.odb $(FLOORPLAN_DIR)/5_pdn.odb $(PLACE_DIR)/1_global_place.odb \
+  $(PLACE_DIR)/2_scan_stitch.odb $(PLACE_DIR)/3_place.odb $(CTS_DIR)/1_clock_trunk.odb $(CTS_DIR)/2_cts.odb \
+  $(CTS_DIR)/3_repair.odb $(ROUTE_DIR)/1_global_route.odb $(ROUTE_DIR)/2_route.odb $(ROUTE_DIR)/3_eco.odb \
+  $(FINAL_DIR)/rfc_final.odb
+
+.PHONY: dead-cells dead-cells-checks
+
+dead-cells:
+	$(call need_files,$(DEAD_STAGES))
+	@mkdir -p $(REPORTS_DIR)
+	@rm -f $(REPORTS_DIR)/dead_cells.txt
+	@status=0; \
+	for database in $(DEAD_STAGES); do \
+	  REPORT_DB=$$database $(PNR_RUN) scripts/dead_cells.tcl > $(REPORTS_DIR)/dead_cells.log 2>&1 || status=1; \
+	  grep "^dead_cells:" $(REPORTS_DIR)/dead_cells.log >> $(REPORTS_DIR)/dead_cells.txt \
+	    || { echo "dead-cells: no count for $$database"; status=1; }; \
+	  grep "cells drive no register" $(REPORTS_DIR)/dead_cells.log || tail -3 $(REPORTS_DIR)/dead_cells.log; \
+	done; \
+	echo "dead-cells: every cell listed in $(REPORTS_DIR)/dead_cells.txt"; \
+	exit $$status
+
+# See the count fail on a copy of the placed database with the D pin of one register taken off a net that
+# only it loads, so that the cell driving that net drives nothing
+dead-cells-checks:
+	$(call need_files,$(PLACE_DIR)/3_place.odb)
+	@mkdir -p $(REPORTS_BROKEN)
+	@echo "dead-cells-checks: placed database with one register input cut"
+	@printf '%s\n' 'read_db $(PLACE_DIR)/3_place.odb' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  set pin [$$inst findITerm D]' \
+	  '  if {![[$$inst getMaster] isSequential] || $$pin eq "NULL" || [$$pin getNet] eq "NULL" || [llength [[$$pin getNet] getITerms]] != 2} continue' \
+	  '  set source [lsearch -inline -not [[$$pin getNet] getITerms] $$pin]' \
+	  '  if {[[[$$source getInst] getMaster] isSequential]} continue' \
+	  '  puts "dead-cells-checks: cut [$$inst getName]/D from [[$$pin getNet] getName]"' \
+	  '  $$pin disconnect' \
+	  '  break' \
+	  '}' \
+	  'write_db $(REPORTS_BROKEN)/dead_cut.odb' > $(REPORTS_BROKEN)/dead_cut.tcl
+	@$(PNR_RUN) $(REPORTS_BROKEN)/dead_cut.tcl > $(REPORTS_BROKEN)/dead_cut.log 2>&1
+	@grep "^dead-cells-checks: cut" $(REPORTS_BROKEN)/dead_cut.log
+	@if REPORT_DB=$(REPORTS_BROKEN)/dead_cut.odb $(PNR_RUN) scripts/dead_cells.tcl \
+	  > $(REPORTS_BROKEN)/dead_cells.log 2>&1; then \
+	  echo "dead-cells-checks: the count passed a database with a cell that drives nothing"; exit 1; fi
+	@grep "cells drive no register" $(REPORTS_BROKEN)/dead_cells.log
+	@echo "dead-cells-checks: the count failed on its bad input"
