@@ -243,15 +243,50 @@ proc drive_output {name net} {
   $bterm connect $net
 }
 
+# Remove the buffers and inverters left without a load on a scan input's placeholder net
+# Timing-driven global placement buffers the placeholder like any other net, and stitching takes the scan
+# input off it. The walk stops at a port, at any other load and at a cell with more than one input.
+proc drop_placeholder {net} {
+  set dropped 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $dropped
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential]} {
+      return $dropped
+    }
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      return $dropped
+    }
+    set input [[lindex $inputs 0] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr dropped
+    set net $input
+  }
+  return $dropped
+}
+
 set report [open $::env(FLOW_PLACE_DIR)/chains.txt w]
 puts $report "# chain index, clock, flops, scan input, scan output, then one line for each flop from input to output"
 set index 0
+set placeholders {}
 foreach chain $chain_list {
   lassign $chain clock ordered
   set net [input_net "scan_in\[$index\]"]
   foreach name $ordered {
     set inst [$block findInst $name]
     set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      lappend placeholders [[$si getNet] getName]
+    }
     $si disconnect
     $si connect $net
     set qn [$inst findITerm QN]
@@ -272,6 +307,16 @@ foreach chain $chain_list {
   incr index
 }
 close $report
+
+# Look each placeholder up again by name, because one walk can remove another's net
+set dropped 0
+foreach name [lsort -unique $placeholders] {
+  set placeholder [$block findNet $name]
+  if {$placeholder ne "NULL"} {
+    incr dropped [drop_placeholder $placeholder]
+  }
+}
+puts "scan: $dropped buffers and inverters removed from the scan inputs' placeholder nets"
 
 # Move each chain's ports to the south edge beside its ends
 # A port takes the nearest track that is clear of the south macros and has a free track to each side, because the
