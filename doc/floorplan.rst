@@ -461,42 +461,49 @@ macros). The share is that of the standard cell area, and the areas add up to
 Unit             Module         Cells   Registers  Area (um2)  Share   Macros  Macro area (um2)
 ===============  =============  ======  =========  ==========  ======  ======  ================
 u_comp           rfc_comp       11,386  2,660      1,713.6     17.5%
-u_issue          rfc_issue      8,723   4,082      1,704.6     17.4%
+u_issue          rfc_issue      8,588   4,082      1,698.7     17.3%
 u_hc             rfc_hdr_cache  11,312  2,799      1,673.3     17.1%   8       4,213.4
-u_lane[0]        rfc_lane       7,778   1,505      1,091.5     11.1%
-u_lane[1]        rfc_lane       6,642   1,243      953.8       9.7%
-u_pbuf           rfc_pbuf       4,132   1,725      745.2       7.6%    2       722.3
-u_align          rfc_align      4,903   797        645.3       6.6%
+u_lane[0]        rfc_lane       7,688   1,505      1,087.5     11.1%
+u_lane[1]        rfc_lane       6,552   1,243      949.8       9.7%
+u_pbuf           rfc_pbuf       4,267   1,725      764.6       7.8%    2       722.3
+u_align          rfc_align      4,808   797        636.2       6.5%
 u_fetch          rfc_fetch      2,514   701        400.8       4.1%
 u_axi            rfc_axi        2,673   688        399.1       4.1%
 u_regs           rfc_regs       1,692   701        311.2       3.2%
-u_rbuf           rfc_rbuf       272     257        77.8        0.8%    4       1,123.6
+u_rbuf           rfc_rbuf       414     257        84.8        0.9%    4       1,123.6
 u_ahb            rfc_ahb        203     77         30.7        0.3%
+u_lstore         rfc_lstore     318     1          22.7        0.2%    4       6,224.4
 u_cfgx           rfc_cfg_cross  94      43         15.4        0.2%
-u_rst            rfc_reset      37      9          4.8         0.0%
+u_rst            rfc_reset      36      9          4.8         0.0%
 u_clk            rfc_clk_unit   24      6          3.8         0.0%
-u_lstore         rfc_lstore     19      1          2.4         0.0%    4       6,224.4
 u_hclk_mux       rfc_clkmux     2       0          0.2         0.0%
-(between units)                 183     0          25.0        0.3%
 (top level)                     138     0          10.1        0.1%
+(between units)                 18      0          1.3         0.0%
 Total                           62,727  17,294     9,808.7     100.0%  18      12,283.7
 ===============  =============  ======  =========  ==========  ======  ======  ================
 
-Of the cells without a name, 43,728 feed one unit, 449 feed several and are
-fed by one of them, and 658 are fed by one unit only. The 183 cells between
+Of the cells without a name, 44,214 feed one unit, 596 feed several and are
+fed by one of them, and 190 are fed by one unit only. The 18 cells between
 units feed several units and are fed by several others. The 138 at the top
 level are the port buffers of the constant outputs (``scan_out``, the fixed
 AXI attributes and the unused bits of ``fetch_rsp_data``). The cells of the
 clock muxes are instantiated kit cells and keep their names. Because a cell
 is counted where its logic ends, a unit's figure can include a few cells of a
-neighbour's output logic. Lane 0 is larger than lane 1 because it reads the
-return buffer's held slot a ``DIV2`` cycle later and keeps a 256-bit spare
-entry (``spare_q``) for it.
+neighbour's output logic. The cells in front of a macro's pins count in the
+macro's unit, so ``u_lstore`` holds the 173 inverters from the lanes'
+``row_samples_q`` to the line store's write data and the aligner's address
+logic. Lane 0 is larger than lane 1 because it reads the return buffer's held
+slot a ``DIV2`` cycle later and keeps a 256-bit spare entry (``spare_q``) for
+it.
 
-Note that 634 cells (53.2 um2) drive no register, macro or port, against 341
-in release 1.0. They are counted like the others, and the routed netlist
-still holds them. Why the gated lanes and aligner add about 90 cells each
-was not traced.
+No cell of the synthesized netlist drives nothing. Earlier versions of the
+script read a macro's bus connection, such as ``.wd_in({...})``, as a single
+net, so they took the 634 cells that drive only macro data and address bits
+(341 in release 1.0) for cells without a load. Most of them are the inverters
+from the lanes' ``row_samples_q`` to the line store's write data and from
+``rb_wr_data_q`` to the return buffer's. ``make dead-cells`` makes the same
+count in the database of every layout stage, and finds none from the
+floorplan to the final layout (run ``deadcells-01``).
 
 The clock gates, which keep their RTL names, are counted by domain:
 

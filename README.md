@@ -167,9 +167,15 @@ sign-off command. These misses and weaknesses remain:
 - The wide clock trunks still jog to M7 at the M9 straps (run `clk-04`).
 - The ECO stage's repair of setup, hold and electrical violations has not yet
   met a layout that needed it. On the gated layout it only sized gates.
-- 634 cells drive no register, macro or port, against 341 in release 1.0
-  (floorplan chapter, Size by unit). Why the gated lanes and aligner add
-  about 90 each was not traced.
+- The 634 cells that the size table counted as driving no register, macro or
+  port (341 in release 1.0) drive macro data and address bits, which the
+  table's script read as one net per bus. With the bus read bit by bit the
+  synthesized netlist has none, and `make dead-cells` finds none in any
+  layout stage (run `deadcells-01`, floorplan chapter, Size by unit). One
+  inverter that stitching left on a scan input's placeholder net is now
+  removed, which gives a different layout from the release's. Of the
+  sign-off checks only slack and electrical have run on it (passed, setup
+  +58.4 ps, hold +5.5 ps), so a whole sign-off run is still to be made.
 - The equivalence step proves registers one by one only from the synthesized
   to the placed netlist. With the unread register bits now gone from the RTL,
   the register-paired proof from the RTL was tried again and ended
@@ -210,6 +216,7 @@ survive a fresh clone.
 | `make handoff` | the hand-off views: GDS, abstract LEF, Liberty at both corners, netlists, SPEF, both modes' SDCs and the port sheet |
 | `make handoff-readback` | the views read back as integration uses them |
 | `make crossing-report`, `make unit-size` | the crossing report and the size table of the units, with the clock gates of each domain |
+| `make dead-cells` | the cells that drive no register, macro or port, in the database of every layout stage |
 | `make enable-report` | the worst clock gate enable paths of each clock, placed and on the final layout |
 | `make power-split` | the sign-off power by group, register group and macro, from a sign-off run's power check |
 | `make xcheck-gate-broken` | the four-state run on a copy with one unknown gate enable, which must fail |
