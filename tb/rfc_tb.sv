@@ -138,11 +138,15 @@ module rfc_tb #(
   end
 
   // Root clock from +period_ns, rounded to whole picoseconds
+  // The scan capture test stops it at its low level through clk_held, as a tester does in scan mode.
+  bit clk_held = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
     clk_high = $floor(period_ns * 500.0) / 1000.0;
     clk_low = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high;
     forever begin
+      if (clk_held) wait (!clk_held);
       #(clk_low) clk = 1;
       #(clk_high) clk = 0;
     end
@@ -207,6 +211,20 @@ module rfc_tb #(
       sync_request = 0;
     end else begin
       div_sync <= (rises + 1 == sync_rise);
+    end
+  end
+
+  // Payload and fill addresses taken on AR while a test watches the channel
+  bit ar_watch = 0;
+  longint ar_cycles [$];
+  logic [39:0] ar_addresses [$];
+  logic [5:0] ar_ids [$];
+
+  always @(posedge clk) begin
+    if (ar_watch && axi_arvalid && axi_arready) begin
+      ar_cycles.push_back(clk_count);
+      ar_addresses.push_back(axi_araddr);
+      ar_ids.push_back(axi_arid);
     end
   end
 
@@ -1641,6 +1659,59 @@ module rfc_tb #(
     end
     check_counters();
     check_idle();
+    read_cadence();
+  endtask
+
+  // A region row's payload reads leave one a CLK cycle once its last region is loaded (interface chapter,
+  // section AXI4 master). Every unit here is raw and takes three return buffer entries, and every row wrap
+  // puts two units of one lane back to back, so each lane must reserve a unit's entries in the cycle after
+  // its last.
+  task automatic read_cadence();
+    int block_x [2] = '{16, 0};
+    int block_y [2] = '{16, 32};
+    logic [36:0] key;
+    logic [39:0] start;
+    int position;
+    int late;
+    for (int k = 0; k < 2; k++) begin
+      note($sformatf("payload reads of the raw 23x16 block at %0d,%0d with axi_arready held at 1", block_x[k], block_y[k]));
+      axi_ar_ready_pct = 100;
+      key = region_key(0, 0, block_x[k] / 16 + 1, block_y[k] / 16);
+      start = {regions[key].first_beat, 4'h0};
+      ar_cycles.delete();
+      ar_addresses.delete();
+      ar_ids.delete();
+      ar_watch = 1;
+      fetch_block(block_x[k], block_y[k], 23, 16, 0, 0);
+      wait_fetches(8000);
+      ar_watch = 0;
+
+      // Find the read of the second region's first unit
+      position = -1;
+      foreach (ar_addresses[n]) begin
+        if (ar_ids[n] >= 6'd32) fail($sformatf("header fill at %h, but every region of the block hits", ar_addresses[n]));
+        if (ar_addresses[n] == start && position < 0) position = n;
+      end
+      if (position < 0) begin
+        fail($sformatf("no payload read at %h, the first unit of the block's second region", start));
+        continue;
+      end
+      if (ar_addresses.size() - position < 7)
+        fail($sformatf("%0d payload reads from the second region's first unit on, expected 7 or more",
+                       ar_addresses.size() - position));
+
+      // Check that every later read follows the one before in the next cycle
+      late = 0;
+      for (int n = position + 1; n < ar_cycles.size(); n++) begin
+        if (ar_cycles[n] - ar_cycles[n - 1] != 1) begin
+          late++;
+          fail($sformatf("payload read %0d at %h left %0d CLK cycles after read %0d, expected 1", n, ar_addresses[n],
+                         ar_cycles[n] - ar_cycles[n - 1], n - 1));
+        end
+      end
+      note($sformatf("%0d payload reads, from read %0d on one a cycle but for %0d", ar_cycles.size(), position, late));
+    end
+    check_idle();
   endtask
 
   // Replacement order in every set, over ten rounds of lookups of five frame buffers (A to E).
@@ -2018,6 +2089,68 @@ module rfc_tb #(
     for (int k = 0; k < 12; k++) random_fetch(1, 4);
     wait_fetches(20000);
     check_counters();
+    check_idle();
+    scan_capture();
+  endtask
+
+  // Capture in scan mode, where every register takes scan_clk alone (specification, section Scan,
+  // capture and reset). clk stops, hclk runs on, and a div_sync pulse outside reset sets ERROR.SYNC.
+  // The flag then reaches ahb_irq through the HCLK synchronizer only on scan_clk edges, so ahb_irq
+  // must rise within a few of them and never change between them.
+  task automatic scan_capture();
+    logic settled;
+    int raised_on;
+    note("capture on scan_clk in scan mode, with clk stopped and hclk running");
+    reg_write(REG_IRQ_EN, 32'h4);
+    reg_expect(REG_ERROR, 32'h0, "ERROR before the scan capture");
+    hclk_wait(8);
+    if (ahb_irq !== 1'b0) fail($sformatf("ahb_irq %b before the scan capture, ERROR clear", ahb_irq));
+
+    // Stop clk after the rise that starts a cycle of phase 0, where a div_sync pulse sets SYNC
+    do begin
+      @(posedge clk);
+      #(clk_high / 2.0);
+    end while (tb_phase != 2'd0);
+    clk_held = 1;
+    @(negedge clk);
+    #1.0;
+    irq_unknown = 1;
+    scan_mode = 1;
+    div_sync = 1;
+
+    // Pulse scan_clk at its 10 ns period and compare ahb_irq just after each rise with its value
+    // just before the next. The pulses are 1 ns wide, so that hclk rises at least three times in
+    // every gap and a register that still takes hclk shows within one gap.
+    raised_on = 0;
+    for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+      #0.5;
+      scan_clk = 1;
+      #0.5;
+      settled = ahb_irq;
+      if (edge_count == 1) div_sync = 0;
+      if (settled === 1'b1 && raised_on == 0) raised_on = edge_count;
+      #0.5;
+      scan_clk = 0;
+      #8.0;
+      if (ahb_irq !== settled)
+        fail($sformatf("ahb_irq went from %b to %b between scan_clk edges %0d and %0d, while hclk ran", settled,
+                       ahb_irq, edge_count, edge_count + 1));
+      #0.5;
+    end
+    if (raised_on == 0) fail($sformatf("ahb_irq %b after 8 scan_clk edges in scan mode, expected 1 from ERROR.SYNC",
+                                       ahb_irq));
+    else note($sformatf("ahb_irq rose on scan_clk edge %0d", raised_on));
+
+    // Return to functional mode with SYNC set
+    scan_mode = 0;
+    #1.0;
+    error_expect[ERR_SYNC] = 1;
+    irq_unknown = 0;
+    irq_event();
+    clk_held = 0;
+    reg_expect(REG_ERROR, 32'h4, "ERROR after the scan capture");
+    reg_write(REG_ERROR, 32'h4);
+    reg_expect(REG_ERROR, 32'h0, "ERROR after clearing SYNC");
     check_idle();
   endtask
 
