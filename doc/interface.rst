@@ -233,6 +233,15 @@ on a payload write sets the frame buffer's bit in ``FB_WERR``. One on a
 header write-back sets every bit of ``FB_WERR``, because the cache does not
 keep the frame buffer of a header.
 
+Payload reads leave at most one a ``CLK`` cycle. A fetch is read one region
+row at a time, unit row by unit row. Once the read of the first unit that the
+fetch covers in the row's last region has been taken, every later read of
+that region row follows in the next ``CLK`` cycle, as long as ``axi_arready``
+is 1, no header fill waits, fewer than 32 payload reads are outstanding and
+the unit's lane has room for it (units page, section Fetch side). The ``raw``
+run checks this on two blocks of two raw regions each, which hit in the
+header cache.
+
 AHB-Lite slave (``HCLK``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

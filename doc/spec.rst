@@ -462,3 +462,14 @@ its enable is observed through the group that it clocks. The synchronous
 reset of a domain opens the gates of its reset groups in every reset cycle,
 so a domain reset alone loads every reset value while the other domains run
 on.
+
+The test muxes of ``CLK`` and ``HCLK`` pass ``SCLK`` whenever ``scan_mode`` is
+1, so in capture too every register takes ``SCLK`` edges alone, whatever
+``clk`` and ``hclk`` do. The phase counter holds and the reset synchronizers
+stay inactive. The ``sync`` run checks a capture through the ports. It stops
+``clk``, leaves ``hclk`` running and sets ``ERROR.SYNC`` with a ``div_sync``
+pulse in scan mode. ``ahb_irq`` must then rise within eight ``scan_clk``
+pulses and stay unchanged between them, and ``ERROR.SYNC`` must read 1 back
+in functional mode. The chains are stitched only in the layout, so the RTL
+testbench shifts nothing. ``make scan-shift`` shifts every chain of the
+placed netlist.

@@ -203,6 +203,10 @@ the R beats into the return buffer and hands each finished unit to its lane.
 The return buffer is split into one ring for each lane of ``128 / LANES``
 entries (rounded down to an even number). A unit of ``n`` beats takes
 ``ceil(n / 2)`` entries, beat ``b`` in entry ``b / 2``, half ``b mod 2``.
+Each lane also holds at most 16 units between their reservation and their
+``lane_done``. ``u_issue`` works out each lane's room a cycle ahead, for every
+unit size and both with and without the unit of the current cycle, so that it
+can reserve entries and issue a read in every ``CLK`` cycle.
 
 ``u_issue`` to ``u_rbuf`` (``CLK``): ``rb_wr_en``, ``rb_wr_entry[6:0]``,
 ``rb_wr_half``, ``rb_wr_data[127:0]``.
