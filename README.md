@@ -73,10 +73,10 @@ final timing report of the layout that the same run built.
 | Size | 100,000 locked | 62,727 cells after synthesis, 18 macros | | `signoff-06` | under the limit, over the 50,000 estimate (floorplan chapter, Size by unit) |
 | Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 | | testbench `test=workload`, `signoff-06` | met |
 | Decode throughput | 30.4 samples a DIV2 cycle | 30.86, 3.00 bubbles a fetch | | testbench `test=workload`, `signoff-06` | met |
-| Testbench | 12 runs pass | 12 of 12 | | `signoff-06`, and CI | met |
+| Testbench | 12 runs pass | 12 of 12 | | `signoff-06`, `mutants-01`, and CI | met |
 | LANES = 1 and 3 | every run passes | 24 of 24, decode 16.00 and 36.45 | | `make bench-lanes`, CI | met |
-| Mutants | 85% and 70% of control | 93.3% and 95.0%, three survivors (open items) | | `signoff-06` | met |
-| Coverage | 90% lines and branches | 99.4% lines, 99.2% branches | | `signoff-06` | met |
+| Mutants | 85% and 70% of control | 100% and 95.0%, one survivor (open items) | | `mutants-01` | met |
+| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | | `mutants-01` | met |
 | Equivalence, own step | every point proved | placed against synthesized 38,271 of 38,271, RTL against placed 3,671 of 3,671 | | `make equiv` on the layout scripts of 4486543 (tools/README.rst), and CI | met |
 | Equivalence, sign-off | routed netlist equal to RTL | equiv 6 of 6 items, rtl 7 of 7 | | `signoff-06` | met |
 | Hand-off read-back | every check within 10 ps | 3,528 of 3,528 | | `handoff-05` | met |
@@ -100,7 +100,9 @@ clock report failed on the `CLK` insertion, a listed miss. The layout is
 byte-identical to that of run `signoff-06`, the views to those of run
 `handoff-05` (the GDS but for its dates), and the read-back passed all 3,528
 checks.
-Everything after 9c46671 is documents and records.
+Everything after 9c46671 is documents and records, but for the two tests
+that run `mutants-01` added to the testbench and the `scan_clk` period that
+`design.json` now states for them. The RTL is unchanged.
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
@@ -181,12 +183,17 @@ sign-off command. These misses and weaknesses remain:
   the register-paired proof from the RTL was tried again and ended
   inconclusive, with 2,788 registers of the RTL without a partner
   (tools/README.rst).
-- Three mutants survive the locked testbench in run `signoff-06`, against
-  none in release 1.0, so the mutant figures are 93.3% and 95.0% (bars 85%
-  and 70%): the select of the `HCLK` test mux stuck at 0 (the bench never
-  enters scan mode), bit 3 of `room_taken` in the second issue lane stuck at
-  0, and bit 25 of the miss counter stuck at 0 (the workload never counts that
-  far). No better test was written for them in this revision.
+- One mutant survives the testbench in run `mutants-01`, so the mutant
+  figures are 100% and 95.0% (bars 85% and 70%): bit 25 of `CNT_MISSES`
+  stuck at 0. A write clears the counter and nothing presets it, so the bit
+  needs 2^25 missing lookups. At the `flush` run's rate of about one miss in
+  4.3 ns that is about 144 ms of simulated time, some 70 minutes of the
+  bench in Verilator, against 40 s for all runs together. The two other
+  survivors of run `signoff-06`, the select of the `HCLK` test mux and bit 3
+  of `room_taken` in lane 1 of the fetch issue, are caught by the scan
+  capture of the `sync` run and the read cadence check of the `raw` run. These
+  two tests have not yet run on the netlists, which the sign-off `gatesim`
+  check does in `make signoff`.
 - At `LANES` = 2 the simulator gives a decode figure of 31.28 and the sign-off
   run 30.86. The testbench passes a block's two random offsets as arguments of
   one call, and the two simulators evaluate them in opposite order, so they
