@@ -308,3 +308,139 @@ the fixes below.
      - Accepted. The macros took every shift edge before the gates too, and
        their contents after shift are undefined either way.
      - ``make scan-shift``
+
+Review of the stem and branch tree
+----------------------------------
+
+A proposal for the tree below the trunk taps replaces the tree builder with
+fixed levels. Each tap drives stem buffers (``BUFx16f``), each stem drives
+branch buffers (``BUFx12f``) in groups of at most 12 within 80 um, and each
+branch drives leaf drivers, which are gate copies of at most 16 registers
+within 40 um or leaf buffers (``BUFx6f``) of free registers in the same
+clusters. Macro gates hang on the output or input net of the nearest branch.
+The findings below come from working cases through the tree step's database
+of a trial of that proposal at the placement estimate, before routing, at the
+slow and fast corners with the functional and shift constraints. Limits are
+the specification's, with 335 ps as the ``CLK`` insertion target after its
+15 ps margin. The release 1.1 figures are those of run ``signoff-06``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The latest ``CLK`` register, ``u_issue.g_table[10].header_q[34]``,
+       reads 363.2 ps at the slow corner (265.2 ps fast) against 335 ps,
+       already past the 355.4 ps that release 1.1 read after extraction.
+       Its path is the tap (215.1 ps), stem ``clock_stem_clk_0_3``, branch
+       ``clock_branch_clk_0_31`` 78 um away (323.9 ps, 71.8 ps for that
+       stage), and an ``ICGx4`` copy of 16 registers (359.0 ps). Stems are
+       grouped with no span limit and placed half way to their branches, so
+       stem nets reach up to 143 um of half perimeter. The same long stage
+       makes the latest ``DIV2`` register
+       (``u_lane[1].u_lane.rebuild_turn_q[1]``, 88.6 um and 66.7 ps, 342.9 ps) and the latest ``DIV4`` register
+       (``u_comp.row_plane_q``, 99.6 um and 57.8 ps, 331.3 ps).
+     - serious
+     - Bound every stem group by span, as the branch groups are, and place
+       each stem at the centre of its branches. Give late leaf drivers a
+       limit as early ones have, since the padding leaves a late branch as
+       it is.
+     - the final layout's clock report at both corners
+   * - C2
+     - The macro gates are hung after the padding and the spread report.
+       Both way 0 header cache gates (``ICGx5``) hang on
+       ``clock_stem_clk_0_3`` 129 um from it, so the tag macro clock reads
+       353.4 ps slow and 259.4 ps fast, and the data macro 352.7 ps, over
+       both 335 and 350 ps. Their wire also delays every branch of that
+       stem. With the two gates taken off the net, the register of C1 reads
+       346.1 ps instead of 363.2 ps. The step's log gives the latest gated
+       ``CLK`` branch as +26.4 ps of the 324.7 ps target, and the database
+       holds +38.5 ps. The line store gates of the first set hang on
+       ``clock_stem_div2_2_1`` 87 um away, and their macros read 351.5 ps,
+       31 ps after the ``DIV2`` target and the latest ``DIV2`` pins.
+     - serious
+     - Hang the macro gates before the padding and count their load on the
+       parent net. A macro more than about 50 um from every branch of its
+       clock gets a branch of its own.
+     - the clock report's macro pins, the tree step's log
+   * - C3
+     - Every register was to lie four cells below the tap input, but the
+       padding puts one or two buffers between branch and leaf driver for
+       4,047 of 10,278 ``CLK`` registers, 2,073 of 4,253 ``DIV2`` and 410 of
+       2,662 ``DIV4``. The trial holds 510 gate pads and 3 tap pads,
+       against 51 and 6 in release 1.1. Pads are sized at the slow corner,
+       and at the fast corner the earliest ``CLK`` register sits behind a
+       ``BUFx4`` pad (``u_issue.g_lane[1].u_lane.g_entry[9].queue_q[22]``,
+       212.2 ps fast, 312.1 ps slow). ``CLK`` skew is 54.3 ps slow and
+       53.0 ps fast, against 52.7 ps and 39.0 ps on the extracted layout of
+       release 1.1, and
+       54.3 ps of it lies inside the tap of the first slice (free
+       ``u_axi.u_aw.out_q[34]`` at 308.9 ps, gated ``header_q[34]`` at
+       363.2 ps).
+     - moderate
+     - Balance the leaf drivers of a tap by their size and cluster load
+       before padding, and pad only what is left. The skew must be read at
+       both corners after routing.
+     - the final layout's clock report at both corners
+   * - C4
+     - Copies of 16 registers within 40 um give 1,087 copies against 581,
+       and an enable or test enable net reaches every copy. The compressor's
+       image gate has 63 copies on a 65-load enable net, the row gate 37,
+       and the test enable nets that feed copies reach up to 83 loads. Two
+       enable and six test enable nets pass the sign-off fanout limit of 32. At the placement estimate with
+       the built tree, the worst enable slack at the slow corner is
+       -270.6 ps on ``CLK`` (``u_hc.u_gate_compare.u_cell_copy10`` from
+       ``u_hc.compare_valid``, an ``OR3x1`` driving 15 enable pins over
+       56.6 fF in 250.5 ps) and -29.6 ps on ``DIV2`` (copies of
+       ``u_lane[1].u_lane.u_gate_rebuild``, a ``NOR2xp33`` driving 16 pins in
+       622.6 ps). Release 1.1 ended at +104.5 ps on ``CLK`` after repair.
+     - serious
+     - Keep fewer and larger copies for gates with late enables, or copy
+       the last stage of the enable logic with each group of copies. The
+       buffer tree that repair puts on each enable net must fit the enable
+       budget.
+     - ``make enable-report`` on the final layout, sign-off ``slack``
+       (clock gating setup) and ``electrical`` (fanout)
+   * - C5
+     - Clock pins of one tap differ by up to 39.5 ps at the fast corner
+       across a timed hold path (``u_lane[1].u_lane.ls_wr_en`` into a line
+       store macro). Between registers, ``u_align.address_last_q`` launches from copy 4 of
+       the address gate and ``u_align.select_last_q`` captures from copy 4 of
+       the select gate, both below tap ``clock_trunk_div2_2_2``, with 27.4 ps
+       of skew and -1.4 ps of hold slack before repair. At the fast corner
+       279 endpoints fail hold between clock pins of one tap (-1,243.5 ps
+       in total) and 440 between taps.
+     - moderate
+     - Hold repair at the fast corner as now. The fix of C3 narrows the
+       spread inside a tap.
+     - sign-off ``slack`` (hold) at the fast corner
+   * - C6
+     - At a crossing, ``u_lane[0].u_lane.rd_en`` (``DIV2``, behind a
+       ``BUFx4`` pad and a leaf buffer, 202.7 ps early arrival) launches
+       into the read enable of the first return buffer quarter, whose read
+       gate hangs on ``clock_branch_clk_2_33`` 42 um away (247.8 ps late
+       arrival). Hold slack at the fast corner is -20.9 ps before repair,
+       and ``DIV4`` to ``CLK`` has 213 failing endpoints (worst -17.3 ps,
+       into the lower payload buffer RAM). The crossing skews pass at 17.3 to 46.8 ps.
+     - minor
+     - Hold repair at both corners. The fix of C2 moves the return buffer
+       gates.
+     - the crossing report, sign-off ``slack`` (hold) at the fast corner
+   * - C7
+     - In shift mode ``SCLK`` reaches the ``HCLK`` registers at 442.0 to
+       453.0 ps slow and 338.8 to 346.2 ps fast, but the other three trees
+       at 285.4 to 350.5 ps and 196.3 to 255.5 ps. The 35 configuration
+       read paths from ``u_regs.rdata_q`` to ``u_cfgx.rdata_q``, bounded
+       without hold in the functional mode, are one clock in shift with
+       130.4 ps of skew, and fail hold by up to 137.8 ps at the fast corner
+       before repair. The proposal leaves ``HCLK`` as it is, so release 1.1
+       is likely to share this case, which was not measured on its layout.
+     - moderate
+     - Hold repair in the shift mode must cover these paths, or the scan
+       clock must reach the ``HCLK`` tree earlier.
+     - sign-off ``slack`` (hold) in the shift mode at the fast corner
