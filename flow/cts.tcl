@@ -5,6 +5,7 @@ load_stage $::env(FLOW_CTS_DIR)/1_clock_trunk.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
 
 # Estimate clock wires on M5
 # The platform's clock value is about 51 ohm/um, which would make the tree builder buffer far too often.
@@ -90,26 +91,30 @@ if {$hclk_root eq "" || $hclk_root eq "NULL"} {
 # Each copy takes a compact cluster of the gate's registers, so it stands where a leaf buffer would, and its branch
 # is one gate deep like a free leaf. Below a gate, a subtree of its own came 60 to 120 ps later than the free
 # registers of its tap. Clusters are halved along their longer side until each is small enough.
-proc split_sinks {sinks} {
+proc split_points {points limit span} {
+  if {[llength $points] == 0} {
+    return {}
+  }
   set left 1e12
   set right -1e12
   set bottom 1e12
   set top -1e12
-  foreach sink $sinks {
-    lassign $sink iterm x y
+  foreach point $points {
+    lassign $point item x y
     set left [expr {min($left, $x)}]
     set right [expr {max($right, $x)}]
     set bottom [expr {min($bottom, $y)}]
     set top [expr {max($top, $y)}]
   }
-  set span [expr {($right - $left + $top - $bottom) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  if {[llength $sinks] <= $::gate_direct_sinks && $span <= $::gate_direct_span} {
-    return [list $sinks]
+  set extent [expr {($right - $left + $top - $bottom) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {[llength $points] <= $limit && $extent <= $span} {
+    return [list $points]
   }
   set index [expr {$right - $left >= $top - $bottom ? 1 : 2}]
-  set sorted [lsort -real -index $index $sinks]
+  set sorted [lsort -real -index $index $points]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_points [lrange $sorted $half end] $limit $span]]
 }
 set gate_clocks [dict create]
 set gate_copies 0
@@ -139,7 +144,7 @@ foreach inst [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set clusters [split_sinks $sinks]
+  set clusters [split_points $sinks $::gate_direct_sinks $::gate_direct_span]
   set master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
   set copy 0
   foreach cluster $clusters {
@@ -175,9 +180,96 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[dict size $gate_clocks] - $gate_copies}] register gates, $gate_copies copies added"
 
-# Build the trees below the taps
+# Hang a group of clock pins on a new buffer
+# The buffer stands at the centre of the pins and is driven from the net that they leave.
+proc hang_group {net group cell name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set group_net [odb::dbNet_create $block ${name}_net]
+  $group_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $group_net
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $group {
+    lassign $point iterm x y
+    $iterm disconnect
+    $iterm connect $group_net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Find the clock pins on a net with their places
+proc pin_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+  }
+  return $points
+}
+
+# Build the levels below the taps
+# Every register of a tap hangs on exactly one leaf driver, a gate copy or a leaf buffer that takes a cluster of free
+# registers like a copy. The leaf drivers are grouped under branch buffers and the branches under stem buffers, which
+# the tap drives, so that every register lies four cells below the tap input. Left to the tree builder, the copies
+# came a level below its own leaf buffers, and free registers got extra levels to match them. A stem stands part of
+# the way from the tap towards its branches, so that the tap and the stem share the long wire between them.
+set taps {}
+foreach net_name $clock_nets {
+  if {![regexp {^clock_trunk_(\w+)_\d+_(\d+)_net$} $net_name -> clock index]} {
+    continue
+  }
+  lappend taps $net_name
+  set net [$block findNet $net_name]
+
+  set sinks {}
+  foreach point [pin_points $net] {
+    set master [[[lindex $point 0] getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend sinks $point
+    }
+  }
+  set count 0
+  foreach cluster [split_points $sinks $::gate_direct_sinks $::gate_direct_span] {
+    set buffer [hang_group $net $cluster $::leaf_cell clock_leaf_${clock}_${index}_$count]
+    dict set gate_clocks [$buffer getName] [string toupper $clock]
+    incr count
+  }
+
+  set count 0
+  foreach group [split_points [pin_points $net] $::branch_fanout $::branch_span] {
+    hang_group $net $group $::branch_cell clock_branch_${clock}_${index}_$count
+    incr count
+  }
+  set branches $count
+
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found tap_x tap_y
+    }
+  }
+  set count 0
+  foreach group [split_points [pin_points $net] $::stem_fanout $::stem_span] {
+    set stem [hang_group $net $group $::stem_cell clock_stem_${clock}_${index}_$count]
+    lassign [$stem getLocation] stem_x stem_y
+    $stem setLocation [expr {round($tap_x + $::stem_pull * ($stem_x - $tap_x))}] \
+      [expr {round($tap_y + $::stem_pull * ($stem_y - $tap_y))}]
+    incr count
+  }
+  puts "cts: $net_name drives $count stems and $branches branches"
+}
+
+# Build the HCLK tree
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*}]
-clock_tree_synthesis -clk_nets $clock_nets \
+set builder_nets [lsearch -all -inline -not -regexp $clock_nets {^clock_trunk_}]
+clock_tree_synthesis -clk_nets $builder_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL -no_inverters -max_skew 40 -max_slew 60 -apply_ndr none
 
@@ -206,8 +298,8 @@ proc leaf_nets {net {through_gates 0}} {
 }
 
 # Hang each macro on a buffer or gate of its own
-# The buffer or gate stands at the macro's clock pin, which loads 25 fF, and is driven for now beside the nearest
-# leaf buffer of the same clock. A gate serves the pins behind it, a buffer all other pins of its macro.
+# The buffer or gate stands at the macro's clock pin, which loads 25 fF, and is driven for now from the nearest
+# branch buffer of the same clock. A gate serves the pins behind it, a buffer all other pins of its macro.
 set macro_nets [dict create]
 foreach pin $macro_pins {
   lassign $pin iterm tap_name gate
@@ -222,45 +314,32 @@ set macro_choices [dict create]
 dict for {macro pins} $macro_nets {
   lassign [lindex $pins 0] iterm tap_name gate
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set nearest ""
-  set nearest_distance 0
-  regexp {^(clock_trunk_[^_]+)_} $tap_name -> trunk
-  set leaves {}
-  foreach tap $clock_nets {
-    if {[string match ${trunk}_* $tap]} {
-      lappend leaves {*}[leaf_nets [$block findNet $tap]]
+  regexp {^clock_trunk_([^_]+)_} $tap_name -> clock
+  set trunk clock_trunk_$clock
+  set nearby {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_branch_${clock}_* [$inst getName]]} {
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      lappend nearby [list $inst $distance]
     }
   }
-  foreach leaf $leaves {
-    foreach driver [$leaf getITerms] {
-      if {[$driver isOutputSignal] && ![string match clock_macro_* [[$driver getInst] getName]]} {
-        set box [[$driver getInst] getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-          set nearest [$driver getInst]
-          set nearest_distance $distance
-        }
+  if {[llength $nearby] == 0} {
+    error "cts: no branch buffer of $clock for $macro"
+  }
+  set nearby [lrange [lsort -real -index 1 $nearby] 0 2]
+  lassign [lindex $nearby 0] nearest nearest_distance
+  set parent_net [[$nearest findITerm Y] getNet]
+  set choices [lmap entry $nearby {[[lindex $entry 0] findITerm Y] getNet}]
+  set stem_net [[$nearest findITerm A] getNet]
+  foreach iterm [$stem_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$distance <= $::macro_stem_reach * $dbu} {
+        lappend choices $stem_net
       }
     }
-  }
-  if {$nearest eq ""} {
-    error "cts: no leaf buffer of $trunk for $macro"
-  }
-  set parent_net [[$nearest findITerm A] getNet]
-  set choices [list $parent_net]
-  set net $parent_net
-  while {1} {
-    set upper ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
-        set upper [[[$iterm getInst] findITerm A] getNet]
-      }
-    }
-    if {$upper eq "" || [string match clock_trunk_* [$upper getName]]} {
-      break
-    }
-    lappend choices $upper
-    set net $upper
   }
   if {$gate ne ""} {
     set name [$gate getName]
@@ -317,6 +396,14 @@ proc free_samples {net} {
   return $names
 }
 
+# Name the clock input and output of a leaf driver
+proc driver_pins {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return {CLK GCLK}
+  }
+  return {A Y}
+}
+
 # Read the mean rising latency of a clock at some pins
 proc mean_latency {names clock} {
   set sum 0.0
@@ -352,10 +439,7 @@ for {set round 1} {$round <= 8} {incr round} {
   set latency [dict create]
   foreach tap $taps {
     regexp {^clock_trunk_([^_]+)_} $tap -> clock
-    set names [free_samples [$block findNet $tap]]
-    if {[llength $names] == 0} {
-      set names [tap_sample [$block findNet $tap]]
-    }
+    set names [tap_sample [$block findNet $tap]]
     dict set latency $tap [mean_latency $names [string toupper $clock]]
   }
   if {$round == 1} {
@@ -415,7 +499,8 @@ for {set round 1} {$round <= 6} {incr round} {
   set padded 0
   dict for {name clock} $gate_clocks {
     set gate [$block findInst $name]
-    set names [tap_sample [[$gate findITerm GCLK] getNet]]
+    lassign [driver_pins $gate] input output
+    set names [tap_sample [[$gate findITerm $output] getNet]]
     if {[llength $names] == 0} {
       continue
     }
@@ -431,7 +516,7 @@ for {set round 1} {$round <= 6} {incr round} {
       set cell BUFx16f_ASAP7_75t_SL
     }
     set box [$gate getBBox]
-    insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $cell -buffer_name clock_pad_$pad_count \
+    insert_buffer -load_pins [get_pins $name/$input] -buffer_cell $cell -buffer_name clock_pad_$pad_count \
       -net_name clock_pad_${pad_count}_net -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     incr pad_count
     incr gate_pads
@@ -448,7 +533,9 @@ puts "cts: $gate_pads pad buffers in front of register gates"
 estimate_parasitics -placement
 set spread [dict create]
 dict for {name clock} $gate_clocks {
-  set names [tap_sample [[[$block findInst $name] findITerm GCLK] getNet]]
+  set gate [$block findInst $name]
+  lassign [driver_pins $gate] input output
+  set names [tap_sample [[$gate findITerm $output] getNet]]
   if {[llength $names] == 0} {
     continue
   }
@@ -472,13 +559,12 @@ foreach inst [$block getInsts] {
 }
 
 # Choose the level and size of each macro buffer or gate
-# A macro buffer or gate on the net of the nearest leaf buffer, or on any net above it short of the tap net, in one
-# of five or four sizes, is kept where its macro comes nearest to the target. A gate is slower than a buffer, so it
-# often takes a higher net. Gates on the tap net itself, and the large gates with three times the input load, slowed
-# the whole tap by up to 50 ps. A second pass corrects for the macros that share a parent net. Sizes whose slew at
+# A macro buffer or gate on the output net of one of the three nearest branch buffers, in one of five or four sizes,
+# is kept where its macro comes nearest to the target. The stem net above the nearest branch is tried only when its
+# stem stands near the macro, because a gate far out on a stem net slowed every register below that stem by 17 ps. A
+# second pass corrects for the macros that share a parent net. Sizes whose slew at
 # the macro passes 50 ps at this corner are left out, to keep within the sign-off clock slew limit of 60 ps at the
 # typical corner.
-set db [ord::get_db]
 set macro_slew_limit 50.0
 set buffer_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
@@ -541,5 +627,21 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
+
+# Report the latest register of each clock
+# This is the placement estimate of the insertion delay, midway between early and late arrival. It prices every clock
+# wire as M5, while the nets above the leaf drivers are routed on M6 and M7.
+foreach clock {CLK DIV2 DIV4} {
+  set latest -1.0
+  set latest_pin ""
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock"] {
+    tee -quiet -variable text [list report_arrival -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] && ($early + $late) / 2.0 > $latest} {
+      set latest [expr {($early + $late) / 2.0}]
+      set latest_pin [get_full_name $pin]
+    }
+  }
+  puts [format "cts: latest %-4s register %.1f ps at %s" $clock $latest $latest_pin]
+}
 
 write_db $::env(FLOW_CTS_DIR)/2_cts.odb

@@ -72,11 +72,22 @@ set scan_column_width 5.0
 set sync_first_stage {*.stage1_q*}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# Clock gates
+# Clock tree
 # Each register gate is copied until every copy drives at most this many registers within this half perimeter in
-# um, so that it stands in the tree where a leaf buffer would. The sign-off fanout limit is 32.
-set gate_direct_sinks 32
-set gate_direct_span 50.0
+# um, and the free registers are clustered the same way under leaf buffers. The leaf drivers go under branch
+# buffers, and the branches under stem buffers that stand this share of the way from the tap to their branches.
+set gate_direct_sinks 16
+set gate_direct_span 40.0
+set leaf_cell BUFx6f_ASAP7_75t_SL
+set branch_cell BUFx12f_ASAP7_75t_SL
+set branch_fanout 12
+set branch_span 80.0
+set stem_cell BUFx16f_ASAP7_75t_SL
+set stem_fanout 8
+set stem_span 100.0
+set stem_pull 0.5
+# A macro gate may hang on a stem net only within this many um of the stem
+set macro_stem_reach 50.0
 
 # Placement
 set place_density 0.60
