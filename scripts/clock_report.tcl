@@ -64,8 +64,22 @@ foreach pin [get_pins -of_objects $unit_net -filter "direction == input"] {
 foreach clock $clocks {
   set arrival($clock) {}
 }
+# The register file's write clock is no register clock in its timing view, so the macros' clock pins are added
+set clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
-  set name [get_full_name $pin]
+  dict set clock_pins [get_full_name $pin] $pin
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        dict set clock_pins [get_full_name [get_pins $name]] [get_pins $name]
+      }
+    }
+  }
+}
+dict for {name pin} $clock_pins {
   if {[lsearch -exact $ahead $name] >= 0} {
     continue
   }
