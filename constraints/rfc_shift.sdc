@@ -7,10 +7,11 @@ create_clock -name SCLK -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 75 [get_clocks SCLK]
 set_clock_uncertainty -hold 8 [get_clocks SCLK]
 
-# Shift mode
-# Select scan_clk at both test muxes and open every clock gate, so that SCLK clocks every flop.
+# Shift and capture
+# Select scan_clk at both test muxes, so that SCLK clocks every flop. Leave scan_en free, so that its change
+# between shift and capture is timed at every scan flop and gate test enable. The capture edge reaches every
+# flop on SCLK, so paths between the functional clock domains are single-cycle here and none is false.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Idle functional clocks
 # Hold clk and hclk at 0, because the test muxes ignore them here and their cover terms would otherwise pass them.
@@ -37,7 +38,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Tester pins on SCLK
-# The tester drives and strobes every data pin in this mode, so all of them take its budget.
+# The tester drives and strobes every data pin in this mode, scan_en included, so all of them take its budget.
 set outside [at_mean_arrival SCLK]
 set tester_inputs [delete_from_list [all_inputs] [get_ports {clk hclk scan_clk rst_n}]]
 set_input_delay {*}$outside -max 2000 $tester_inputs
