@@ -6,7 +6,7 @@ REPORTS_DIR := build/reports
 REPORT_LAYOUT ?= $(FINAL_DIR)
 REPORT_NETLIST ?= $(SYNTH_NETLIST)
 
-.PHONY: crossing-report crossing-checks unit-size unit-size-checks enable-report
+.PHONY: crossing-report crossing-checks unit-size unit-size-checks enable-report scan-enable-report scan-enable-checks
 
 # Stop when an input is missing
 define need_files
@@ -83,6 +83,36 @@ enable-report:
 	  > $(REPORTS_DIR)/enable_final.rpt 2>&1 || status=1; \
 	grep -h "^enable_paths:\|^Error" $(REPORTS_DIR)/enable_placed.rpt $(REPORTS_DIR)/enable_final.rpt; \
 	exit $$status
+
+# Worst scan_en paths of the shift mode on the final layout, one session a corner
+scan-enable-report:
+	$(call need_files,$(REPORT_LAYOUT)/rfc_final.odb $(REPORT_LAYOUT)/rfc_final.spef)
+	@mkdir -p $(REPORTS_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  echo "scan-enable-report: $(REPORT_LAYOUT)/rfc_final.odb at the $$corner corner"; \
+	  REPORT_DB=$(REPORT_LAYOUT)/rfc_final.odb REPORT_SPEF=$(REPORT_LAYOUT)/rfc_final.spef REPORT_CORNER=$$corner \
+	    FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/scan_enable_paths.tcl \
+	    > $(REPORTS_DIR)/scan_enable_$$corner.rpt 2>&1 || status=1; \
+	  grep "^scan_enable: \|^Error" $(REPORTS_DIR)/scan_enable_$$corner.rpt | grep -v "^scan_enable: worst [a-z]* path"; \
+	done; \
+	exit $$status
+
+# See the scan_en report fail on shift constraints that hold scan_en at 1, as the mode did before
+scan-enable-checks:
+	$(call need_files,$(REPORT_LAYOUT)/rfc_final.odb $(REPORT_LAYOUT)/rfc_final.spef)
+	@mkdir -p $(REPORTS_BROKEN)
+	@echo "scan-enable-checks: scan_en report with scan_en held at 1"
+	@sed 's/^set_case_analysis 1 \[get_ports scan_mode\]$$/&\nset_case_analysis 1 [get_ports scan_en]/' \
+	  constraints/rfc_shift.sdc > $(REPORTS_BROKEN)/rfc_shift.sdc
+	@grep -q "^set_case_analysis 1 \[get_ports scan_en\]" $(REPORTS_BROKEN)/rfc_shift.sdc \
+	  || { echo "scan-enable-checks: the broken constraints do not hold scan_en"; exit 1; }
+	@if REPORT_DB=$(REPORT_LAYOUT)/rfc_final.odb REPORT_SPEF=$(REPORT_LAYOUT)/rfc_final.spef REPORT_CORNER=slow \
+	  REPORT_SDC=$(REPORTS_BROKEN)/rfc_shift.sdc FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/scan_enable_paths.tcl \
+	  > $(REPORTS_BROKEN)/scan_enable.rpt 2>&1; then \
+	  echo "scan-enable-checks: the report passed with scan_en held"; exit 1; fi
+	@grep "^scan_enable: miss:" $(REPORTS_BROKEN)/scan_enable.rpt
+	@echo "scan-enable-checks: the report failed with scan_en held"
 
 # Size of each unit in the synthesized netlist
 unit-size:
