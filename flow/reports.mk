@@ -98,7 +98,9 @@ scan-enable-report:
 	done; \
 	exit $$status
 
-# See the scan_en report fail on shift constraints that hold scan_en at 1, as the mode did before
+# See the scan_en report fail on bad shift constraints
+# One copy holds scan_en at 1, as the mode did before, and another gives the tester inputs 9000 ps, which leaves
+# scan_en no setup slack.
 scan-enable-checks:
 	$(call need_files,$(REPORT_LAYOUT)/rfc_final.odb $(REPORT_LAYOUT)/rfc_final.spef)
 	@mkdir -p $(REPORTS_BROKEN)
@@ -112,7 +114,17 @@ scan-enable-checks:
 	  > $(REPORTS_BROKEN)/scan_enable.rpt 2>&1; then \
 	  echo "scan-enable-checks: the report passed with scan_en held"; exit 1; fi
 	@grep "^scan_enable: miss:" $(REPORTS_BROKEN)/scan_enable.rpt
-	@echo "scan-enable-checks: the report failed with scan_en held"
+	@echo "scan-enable-checks: scan_en report with a tester budget of 9000 ps"
+	@sed 's/-max 2000 $$tester_inputs/-max 9000 $$tester_inputs/' constraints/rfc_shift.sdc \
+	  > $(REPORTS_BROKEN)/rfc_shift_late.sdc
+	@grep -q -- "-max 9000 \$$tester_inputs" $(REPORTS_BROKEN)/rfc_shift_late.sdc \
+	  || { echo "scan-enable-checks: the late constraints do not change the budget"; exit 1; }
+	@if REPORT_DB=$(REPORT_LAYOUT)/rfc_final.odb REPORT_SPEF=$(REPORT_LAYOUT)/rfc_final.spef REPORT_CORNER=slow \
+	  REPORT_SDC=$(REPORTS_BROKEN)/rfc_shift_late.sdc FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/scan_enable_paths.tcl \
+	  > $(REPORTS_BROKEN)/scan_enable_late.rpt 2>&1; then \
+	  echo "scan-enable-checks: the report passed with a late scan_en"; exit 1; fi
+	@grep "^scan_enable: miss: setup: -" $(REPORTS_BROKEN)/scan_enable_late.rpt | head -3
+	@echo "scan-enable-checks: the report failed on every bad input"
 
 # Size of each unit in the synthesized netlist
 unit-size:

@@ -50,8 +50,8 @@ foreach pin [get_pins -hierarchical */SE] {
     error "scan_enable: [get_full_name $pin] is on an unknown cell $master"
   }
 }
-dict set groups "clock unit enable" [get_pins u_clk.clk_enable_q*/D]
-foreach group {"scan flop" "clock gate" "clock unit enable"} {
+dict set groups "CLK gate enable" [get_pins u_clk.clk_enable_q*/D]
+foreach group {"scan flop" "clock gate" "CLK gate enable"} {
   if {![dict exists $groups $group] || [llength [dict get $groups $group]] == 0} {
     error "scan_enable: no $group pin found"
   }
