@@ -413,6 +413,38 @@ layout of run ``signoff-06``, whose gate copies drive at most 32 registers,
 draws 60.81 mW, 0.43 mW more in the clock network for its additional copies,
 and meets the goal with 19.2 mW to spare.
 
+Test enables
+~~~~~~~~~~~~
+
+The test enable of every gate, the three root gates included, is
+``scan_en``, which the shift constraints time as a tester input on ``SCLK``
+(2000 ps late, 0 ps early, from the mean ``SCLK`` arrival at the registers).
+The flow's constraints give it the same budget, so timing repair and the ECO
+already see these paths. ``make scan-enable-report`` times ``scan_en`` at
+both corners to every scan flop, every gate and the ``CLK`` gate's enable
+register (``u_clk.clk_enable_q``). It writes
+``build/reports/scan_enable_slow.rpt`` and ``scan_enable_fast.rpt``, and
+fails on a negative slack or an untimed pin. ``make scan-enable-checks`` shows it failing on shift constraints
+that hold ``scan_en`` at 1 and on a tester budget of 9000 ps. On the layout
+of run ``shift-01``:
+
+======================  ======  ===========  =========  ===========  =========
+Endpoints               Pins    Setup slow   Hold slow  Setup fast   Hold fast
+======================  ======  ===========  =========  ===========  =========
+Scan flops              17,288  6,144.5 ps   166.7 ps   7,038.4 ps   60.2 ps
+Gate test enables       854     6,414.8 ps   254.8 ps   7,168.4 ps   125.3 ps
+``CLK`` gate's enable   1       7,081.1 ps   605.3 ps   7,480.9 ps   329.9 ps
+======================  ======  ===========  =========  ===========  =========
+
+The worst hold at both corners is at a miss entry of the header cache
+(``u_hc.u_miss.g_entry[2].data_q[55]``), whose clock comes 55 ps after the
+mean at FF. The worst setup at the slow corner ends at a lane's unpack
+window (``u_lane[1].u_lane.unpack_window_q[67]``). From the pin, ``scan_en``
+passes the pin buffer, nine hold buffers and 18 inverters and buffers of
+the repair before that flop, 1,632 ps at the slow corner. That is well
+inside the 7,925 ps that the tester budget and the setup uncertainty leave,
+so the net was left as the repair built it.
+
 Known limits
 ------------
 

@@ -257,9 +257,14 @@ the fixes below.
        change from shift to capture at every gate and scan flop is timed in
        neither.
      - moderate
-     - Not fixed. The sign-off modes are functional and shift, and no capture
-       mode is timed. Listed as open.
-     - none
+     - The shift constraints leave ``scan_en`` free as a tester input on
+       ``SCLK`` with the tester budget, so its change is timed at every scan
+       flop, every gate test enable and the register that enables the
+       ``CLK`` root gate. The capture edge reaches every flop on ``SCLK``,
+       so no path of the mode is false. The flow already timed ``scan_en``
+       on ``SCLK``.
+     - sign-off ``slack`` in the ``shift`` mode at both corners, and
+       ``make scan-enable-report`` (run ``shift-01``)
    * - G7
      - The kit's gate model passes an unknown edge for an unknown enable,
        which the register takes as a load, so the four-state run of the

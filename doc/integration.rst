@@ -471,11 +471,20 @@ Port                  Dir  Bits  Clock  Budget  Used SS  Used FF  Setup   Hold  
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
 
 In the shift mode every data pin takes the tester's budget of 2000 ps on
-``SCLK``. ``scan_in`` used 527.2 ps and ``scan_out`` 418.7 ps at the slow
-corner, and every data pin kept at least 7,094.4 ps of setup and 6.7 ps of
-hold margin (``axi_rdata`` at FF). ``scan_en`` and ``scan_mode`` are held at 1 there, and
-``hrst_n`` reaches only logic that ``scan_mode`` holds, so none of them is
-timed in that mode. ``rst_n`` is bounded as in the functional mode.
+``SCLK``, so an input may change from the mean ``SCLK`` arrival to 2000 ps
+after it. ``scan_in`` used 527.2 ps and ``scan_out`` 418.7 ps at the slow
+corner, and every data pin in the sheet kept at least 7,094.4 ps of setup
+and 6.7 ps of hold margin (``axi_rdata`` at FF). ``scan_mode`` is held at 1
+there, and ``hrst_n`` reaches only logic that ``scan_mode`` holds, so
+neither is timed in that mode. ``rst_n`` is bounded as in the functional
+mode.
+
+``scan_en`` takes the same budget, and its change between shift and capture
+is timed at every scan flop and gate test enable (clock chapter, Test
+enables). On the layout of run ``shift-01`` it kept 6,144.5 ps of setup at
+SS and 60.2 ps of hold at FF. The sheet of run ``handoff-05`` was made
+while the shift constraints still held ``scan_en`` at 1, and it has not been
+made again since.
 
 The tightest ports are ``axi_rvalid``, with 32.0 ps of setup slack at SS
 into ``u_axi.r_data_q[60]``, ``axi_awready`` (78.1 ps) and ``div_sync``

@@ -130,8 +130,9 @@ high time is half a root period, which is legal because every register uses
 the rising edge.
 
 The phase counter, ``div_sync`` and ``div_phase`` behave as the interface
-chapter states. In shift mode the gates' test enables open all three
-branches, every register is clocked by ``SCLK`` and the counter holds.
+chapter states. In shift mode every register is clocked by ``SCLK`` and the
+counter holds, and while ``scan_en`` is 1 the gates' test enables open all
+three branches.
 
 Crossings between ``CLK`` and the divided clocks are synchronous and have no
 synchronizers. A ``CLK`` register that feeds ``DIV2`` logic, or captures
@@ -363,9 +364,10 @@ and no chain ends on a synchronizer's first stage. The first synthesis gave
 chains, shared among the domains by their flop counts, to leave room for
 growth. The reset
 synchronizers' asynchronous flops are the only flops off the chains, because
-the kit's scan flop has no asynchronous reset. In shift mode ``scan_mode`` and
-``scan_en`` are 1, only ``SCLK`` runs, and the reset synchronizers are held
-inactive.
+the kit's scan flop has no asynchronous reset. In shift mode ``scan_mode`` is
+1, only ``SCLK`` runs, and the reset synchronizers are held inactive.
+``scan_en`` is 1 while the chains shift and 0 for a capture edge, and the
+tester changes it between ``SCLK`` edges.
 
 Clock gates
 ~~~~~~~~~~~
@@ -473,3 +475,10 @@ pulses and stay unchanged between them, and ``ERROR.SYNC`` must read 1 back
 in functional mode. The chains are stitched only in the layout, so the RTL
 testbench shifts nothing. ``make scan-shift`` shifts every chain of the
 placed netlist.
+
+The shift constraints time capture as well. ``scan_en`` takes the tester
+budget of the port table on ``SCLK``, so its change is timed at every scan
+flop, every gate test enable and the register that enables the ``CLK`` root
+gate (``u_clk.clk_enable_q``), at both corners. The capture edge reaches
+every flop on ``SCLK``, so the paths between the functional clock domains
+are single-cycle paths in this mode, and none of them is false.
