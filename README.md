@@ -12,7 +12,7 @@ and its own 2:1 and 4:1 clock dividers.
 
 The block is signed off on the layout of run `signoff-06`, release 1.1: the
 sign-off command gave SIGNOFF PASS in both modes at both corners,
-`signoff/pending` is empty, and six of the seven own checks passed. The
+`signoff/pending` was empty, and six of the seven own checks passed. The
 seventh, the clock report, finds the `CLK` insertion 5.4 ps over its limit
 (below). Every register group of 8 bits or more that loads under an enable,
 but for a few whose load follows an input port in the same cycle, and every
@@ -64,6 +64,7 @@ final timing report of the layout that the same run built.
 | Skew at crossing registers (slow / fast) | 80 ps | worst 53.3 / 45.7 ps (CLK>DIV2) | 26.7 ps | clock report, `signoff-06` | met |
 | Crossing groups, worst setup / hold | 0 ps | all six groups met at both corners | | crossing report, `signoff-06` | met |
 | Gate enables, worst setup (slow) | 0 ps | CLK +104.5, DIV2 +310.1, DIV4 +2,353.3, HCLK +1,944.0 ps | 104.5 ps | `make enable-report`, `signoff-06` layout | met |
+| `scan_en` in the shift mode, worst setup / hold | 0 ps | +6,144.5 ps (slow), +60.2 ps (fast), at every scan flop and gate | 60.2 ps | `make scan-enable-report`, `shift-01` (`signoff-06` layout rebuilt) | met |
 | Workload power | 80 mW (clocking chapter) | 60.81 mW | 19.2 mW | `signoff-06` | met |
 | Static IR drop | 3% a rail | VDD 0.96% (6.71 mV), VSS 1.15% (8.05 mV) at 60.81 mW | 1.85 points | `signoff-06` | met, estimate (typical-only macro power) |
 | Die area | 54,000 um2 | 53,581.5 um2, 567.000 x 94.500 um | 418.5 um2 | `signoff-06` | met |
@@ -141,8 +142,11 @@ no register, and its hand-off read-back failed on 7 checks, whose cause run
 
 ## Open items
 
-Nothing stands in `signoff/pending`, whose rows must name a check of the
-sign-off command. These misses and weaknesses remain:
+`signoff/pending` holds two rows, each naming a check of the sign-off
+command. Since run `shift-01` the shift constraints time `scan_en`,
+which adds 18,143 timed endpoints and removes one exception, so the record
+check fails on both figures until a record run writes them again. These
+misses and weaknesses remain:
 
 - The `CLK` insertion is 355.4 ps at the slow corner against its limit of
   350 ps, so the own clock report fails, and the 15 ps of margin asked for is
@@ -159,9 +163,10 @@ sign-off command. These misses and weaknesses remain:
   chapter, Power and clock gating). The sign-off DRC leaves 72,301 markers
   in rules that stock blocks also break unjudged (its figure
   `drc_stock_markers`).
-- The change of `scan_en` from shift to capture is timed in neither sign-off
-  mode, at the gates or at the scan flops, because both modes hold it by
-  case analysis (design review G6).
+- The shift constraints now time the change of `scan_en` at every gate and
+  scan flop (design review G6, run `shift-01`), which release 1.1 left
+  untimed. The hand-off views and port sheet of run `handoff-05` were made
+  before that change and have not been made again.
 - Hold at the fast corner has 5.9 ps of margin at sign-off, and the worst
   port hold is `axi_rdata` at 6.9 ps (integration notes).
 - One output, `axi_arsize[1]`, is fed from the net of `scan_out[8]`, so its
