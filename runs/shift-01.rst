@@ -20,6 +20,7 @@ layout was then judged on commit 54a7fa4, and on 9d9ee8d where noted::
     signoff run signoff/rfc.toml --only lock --out build/signoff/lock -j 4
     make scan-enable-report scan-enable-checks                                  (on 9d9ee8d)
     signoff run signoff/rfc.toml --only timing,record --out build/signoff/record -j 4   (on 9d9ee8d)
+    signoff run signoff/rfc.toml --early build/place/rfc_placed.def --out build/signoff/early -j 4
 
 What opened
 -----------
@@ -73,6 +74,10 @@ Every timing check passed, and the lock check passed::
     PASS  sdc          22 of 22 items passed, 1412 s
     figures: period_ns=0.88889 setup_slack_ns=0.024072 hold_slack_ns=0.005927 timed_endpoints=93020 exceptions=17 excepted_endpoints=1634 max_delays_ns=2.888
     PASS  lock         2 of 2 items passed, 0 s
+
+The early run that CI makes on the placed design passed as well (lock,
+placement, exceptions, constrained and sdc, with 91,277 timed endpoints and
+17 exceptions).
 
 The sign-off's worst setup of the shift mode is now a ``scan_en`` path at
 both corners (``setup/shift/SS`` 6.1731 ns to
