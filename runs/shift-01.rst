@@ -135,7 +135,9 @@ Not checked
 
   Both stand in ``signoff/pending`` until a record run
   (``make signoff SIGNOFF_ARGS=--record``) writes them to
-  ``runs/signoff.csv``.
+  ``runs/signoff.csv``. The same command with the rows in place
+  (``--out build/signoff/record2``) gave ``OPEN  record       6 of 8 items
+  passed`` and every timing check passed again.
 * The port sheet and the hand-off views of run ``handoff-05`` were made with
   ``scan_en`` held and were not made again.
 * The timer's reading of the Liberty checks of the scan flop and the gate was
