@@ -69,37 +69,37 @@ set_load 10 [all_outputs]
 set outside [at_mean_arrival CLK]
 set clk_inputs [concat [get_ports -filter "direction == input" axi_*] [get_ports div_sync]]
 set clk_outputs [concat [get_ports -filter "direction == output" axi_*] [get_ports div_phase*]]
-set_input_delay {*}$outside -max 400 $clk_inputs
-set_input_delay {*}$outside -min 0 $clk_inputs
-set_output_delay {*}$outside -max 440 $clk_outputs
-set_output_delay {*}$outside -min 0 $clk_outputs
+set_input_delay {*}$outside -add_delay -max 400 $clk_inputs
+set_input_delay {*}$outside -add_delay -min 0 $clk_inputs
+set_output_delay {*}$outside -add_delay -max 440 $clk_outputs
+set_output_delay {*}$outside -add_delay -min 0 $clk_outputs
 
 # Fetch port on DIV2
 set outside [at_mean_arrival DIV2]
 set fetch_inputs [get_ports -filter "direction == input" fetch_*]
 set fetch_outputs [get_ports -filter "direction == output" fetch_*]
-set_input_delay {*}$outside -max 700 $fetch_inputs
-set_input_delay {*}$outside -min 0 $fetch_inputs
-set_output_delay {*}$outside -max 800 $fetch_outputs
-set_output_delay {*}$outside -min 0 $fetch_outputs
+set_input_delay {*}$outside -add_delay -max 700 $fetch_inputs
+set_input_delay {*}$outside -add_delay -min 0 $fetch_inputs
+set_output_delay {*}$outside -add_delay -max 800 $fetch_outputs
+set_output_delay {*}$outside -add_delay -min 0 $fetch_outputs
 
 # Compressor port on DIV4
 set outside [at_mean_arrival DIV4]
 set comp_inputs [get_ports -filter "direction == input" comp_*]
 set comp_outputs [get_ports -filter "direction == output" comp_*]
-set_input_delay {*}$outside -max 1800 $comp_inputs
-set_input_delay {*}$outside -min 0 $comp_inputs
-set_output_delay {*}$outside -max 1800 $comp_outputs
-set_output_delay {*}$outside -min 0 $comp_outputs
+set_input_delay {*}$outside -add_delay -max 1800 $comp_inputs
+set_input_delay {*}$outside -add_delay -min 0 $comp_inputs
+set_output_delay {*}$outside -add_delay -max 1800 $comp_outputs
+set_output_delay {*}$outside -add_delay -min 0 $comp_outputs
 
 # AHB port and its reset on HCLK
 set outside [at_mean_arrival HCLK]
 set ahb_inputs [concat [get_ports -filter "direction == input" ahb_*] [get_ports hrst_n]]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
-set_input_delay {*}$outside -max 1250 $ahb_inputs
-set_input_delay {*}$outside -min 0 $ahb_inputs
-set_output_delay {*}$outside -max 1250 $ahb_outputs
-set_output_delay {*}$outside -min 0 $ahb_outputs
+set_input_delay {*}$outside -add_delay -max 1250 $ahb_inputs
+set_input_delay {*}$outside -add_delay -min 0 $ahb_inputs
+set_output_delay {*}$outside -add_delay -max 1250 $ahb_outputs
+set_output_delay {*}$outside -add_delay -min 0 $ahb_outputs
 
 # Configuration crossing
 # Bound HCLK and CLK paths to one CLK period instead of timing them, because the two clocks are asynchronous
@@ -123,3 +123,17 @@ set_input_delay {*}$outside -max 2000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Tester budget on the other data pins
+# In shift mode the tester drives and strobes every data pin on SCLK, so each functional port also gets the
+# tester's budget on SCLK in the post-route ECO and the final report, and the ECO repairs hold on those paths.
+# Earlier stages leave it out, because a build that repaired them before routing routed a trunk root partly on M4
+# and M5 and put the latest CLK pin 11.5 ps later.
+if {[info exists ::tester_budget] && $::tester_budget} {
+  set tester_inputs [delete_from_list [all_inputs] [get_ports {clk hclk scan_clk rst_n scan_in* scan_en scan_mode}]]
+  set_input_delay {*}$outside -add_delay -max 2000 $tester_inputs
+  set_input_delay {*}$outside -add_delay -min 0 $tester_inputs
+  set tester_outputs [delete_from_list [all_outputs] [get_ports scan_out*]]
+  set_output_delay {*}$outside -add_delay -max 2000 $tester_outputs
+  set_output_delay {*}$outside -add_delay -min 0 $tester_outputs
+}

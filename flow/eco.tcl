@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+set ::tester_budget 1
 load_corners $::env(FLOW_ROUTE_DIR)/2_route.odb
 set route_dir $::env(FLOW_ROUTE_DIR)
 set block [ord::get_db_block]

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+set ::tester_budget 1
 load_corners $::env(FLOW_ROUTE_DIR)/3_eco.odb
 set final_dir $::env(FLOW_FINAL_DIR)
 
