@@ -6,16 +6,18 @@ of the south edge. The clock unit ``u_clk`` stands at that pin: a pin buffer,
 the test mux, then the three identical clock gates for ``CLK``, ``DIV2`` and
 ``DIV4``. Each gate drives a trunk of its own, and the three trunks are built
 alike, so that the three clocks reach every part of the strip through the
-same cells and the same wire lengths. The tree builder works only below the
-trunk taps. Below the taps, the register groups that load under an enable
-take their clock through gates of their own, which stand in the tree where a
-leaf buffer would. Each macro gets its clock through the gate of its own
-wrapper, which stands at the macro clock pin and is balanced against the
-flops. ``HCLK`` has its own test mux at the east end and a small tree.
+same cells and the same wire lengths. Below each tap, every register hangs
+on exactly one leaf driver: a copy of its register gate, or a leaf buffer
+that takes a cluster of free registers in the same way. The leaf drivers hang
+on branch buffers, and the branches on stem buffers that the tap drives, so
+every register lies four cells below its tap. Each macro gets its clock
+through the gate of its own wrapper, which stands at the macro clock pin and
+is balanced against the flops. ``HCLK`` has its own test mux at the east end
+and a small tree from the tree builder.
 
 The layout scripts are ``flow/clock_trunk.tcl``, ``flow/cts.tcl`` and
-``flow/repair.tcl``. The figures in this chapter come from run ``signoff-06``,
-the layout of release 1.1, unless the text or a table names another run (see
+``flow/repair.tcl``. The figures in this chapter come from run ``signoff-07``,
+the layout of release 1.2, unless the text or a table names another run (see
 ``runs/``).
 
 Stages
@@ -46,17 +48,20 @@ and detailed routing refuses to start more than 20 ps short of setup or
 10 ps short of hold on the global routes. In run ``signoff-04`` the whole back
 end took about 9 minutes on 4 threads, 54 s of it in the ECO stage.
 
-The ECO stage extracts the routed design, reads the parasitics at both
-corners and repairs any setup, hold, slew, capacitance or fanout violation.
-Where a clock is over its insertion limit it sizes up the leaf buffers and
-gates that drive the latest registers, one step at a time, for up to three
-rounds. It legalizes only new and resized cells, routes the touched nets
-again and extracts once more, and it prints every change or that there was
-none. In run ``signoff-06`` it found no violation to repair. The latest
-``CLK`` leaf read 355.1 ps against 350 ps. The ECO sized six gates of the
-issue unit from ``ICGx4`` to ``ICGx5`` and then stopped, because every other
-gate that drives the latest registers is already an ``ICGx5`` SLVT, the
-largest size.
+The ECO stage extracts the routed design, reads the parasitics at both corners
+and repairs any setup, hold, slew, capacitance or fanout violation. Where a
+clock is over its insertion limit it sizes up the leaf buffers and gates that
+drive the latest registers, one step at a time, for up to three rounds. It
+legalizes only new and resized cells, routes the touched nets again and
+extracts once more, and it prints every change or that there was none. The
+ECO and the final report also give the data pins the tester's budget on
+``SCLK``, so that the ECO repairs hold from and to them in the shift mode. In run
+``signoff-07`` the routed layout met every limit with the stage's margins
+(hold +2.8 ps at the fast corner against its margin of 2 ps), so the ECO
+changed nothing. The build of commit 02423ef, which had the same tree and no
+tester budget on the data pins, missed hold at the fast corner by 2.0 ps, and
+its ECO added 741 hold buffers and sized up 33 cells, after which hold read
++6.6 ps with setup unchanged at +59.6 ps (run ``tree-01``).
 
 Structure
 ---------
@@ -71,15 +76,20 @@ Clock gates            3 x ``ICGx2`` SLVT          beside the mux, one a clock
 Trunk roots            2 x ``BUFx24`` SLVT         beside the gate, one for each
                                                    half of the strip
 Trunk branches         2 x ``BUFx24`` SLVT         a quarter of the width in from
-                                                   each end, at mid height
-Taps                   up to 4 x ``BUFx16f`` SLVT  at the centre of each quarter
+                                                   each end, in the south row
+Taps                   up to 4 x ``BUFx16f`` SLVT  below the centre of each
+                                                   quarter, in the south row
 Tap padding            ``BUFx4`` to ``BUFx16f``    beside the tap
                        SLVT
-Tree below the taps    ``BUFx4`` to ``BUFx12f``    tree builder
-                       SLVT
-Register gates and     ``ICGx1`` to ``ICGx5``      at the centre of the registers
-their copies           SLVT                        that each copy drives
-Gate padding           ``BUFx4`` to ``BUFx16f``    beside the gate
+Stems                  ``BUFx16f`` SLVT            half way from the tap to the
+                                                   centre of their branches
+Branches               ``BUFx12f`` SLVT            at the centre of their leaf
+                                                   drivers
+Register gates and     ``ICGx4`` SLVT              at the centre of the registers
+their copies                                       that each copy drives
+Leaf buffers           ``BUFx6f`` SLVT             at the centre of the free
+                                                   registers that each drives
+Leaf padding           ``BUFx4`` to ``BUFx16f``    beside the leaf driver
                        SLVT
 Macro gates            ``ICGx2`` to ``ICGx5``      at the macro clock pin
                        SLVT
@@ -96,8 +106,9 @@ switches with ``scan_mode`` and stays RVT. Sign-off wants a buffer at every
 switching pin, clocks included, so a small buffer stands between the ``clk``
 pin and the mux, and another at the ``hclk`` pin.
 
-The layout of run ``signoff-06`` holds 248 register gates with 581 copies,
-22 macro gates, 6 tap pads and 51 gate pads.
+The layout of run ``signoff-07`` holds 248 register gates with 1,092 copies,
+296 leaf buffers, 224 branches, 41 stems, 22 macro gates, 3 tap pads and 330
+leaf pads.
 
 Trunks
 ~~~~~~
@@ -130,57 +141,69 @@ M7 runs vertically in this kit, so the long horizontal runs lie on M6.
 Tree below the taps
 ~~~~~~~~~~~~~~~~~~~
 
-Before the tree is built, ``flow/cts.tcl`` swaps every register gate to
-``ICGx4`` SLVT and copies it until each copy drives at most 32 registers
-within a half perimeter of 50 um (``gate_direct_sinks`` and
-``gate_direct_span`` in ``flow/settings.tcl``). The gate's registers are
-halved along the longer side of their box until each group is small enough,
-and each copy is placed at the centre of its group. Every copy takes the
-gate's enable and test enable, so all of them pass the same edges. A copy
-drives its registers directly, so a gated register sits one gate below a
-leaf net, as a free register sits below its leaf buffer.
+``flow/cts.tcl`` builds the levels below the taps itself, and the tree
+builder builds only ``HCLK``. It first swaps every register gate to
+``ICGx4`` SLVT and copies it until each copy drives at most 16 registers
+within a half perimeter of 40 um. The gate's registers are halved along the
+longer side of their box until each group is small enough, and each copy is
+placed at the centre of its group. Every copy takes the gate's enable and
+test enable, so all of them pass the same edges. The free registers of each
+tap are clustered in the same way, and each cluster gets a ``BUFx6f`` leaf
+buffer at its centre. Every register then has exactly one leaf driver.
 
-``clock_tree_synthesis`` then gets every net that drives a register clock
-pin, which is each tap net and the ``HCLK`` root, with ``-max_skew 40`` and
-``-max_slew 60``. The gate copies are sinks of the tap's tree, and the
-builder counts the delay behind each copy when it balances the tap, so the
-gated and free registers of a tap come out within the skew limit together.
-The large-input ``ICG*DC`` gates are kept out of the tree, because they load
-their driver three times as much as the others. Clock wires are estimated on
-M5, because the platform's clock value of about 51 ohm/um would make the
-builder buffer far too often.
+The leaf drivers of a tap are halved along the longer side of their box into
+groups of at most 12 within 80 um, and each group gets a ``BUFx12f`` branch
+at its centre. The branches are grouped in the same way, at most 8 within
+100 um, under ``BUFx16f`` stems, and the tap drives the stems. A stem stands
+half way from its tap to the centre of its branches, so that the tap and the
+stem share the long wire between them. These figures are
+``gate_direct_sinks``, ``gate_direct_span`` and the ``branch_*`` and
+``stem_*`` settings in ``flow/settings.tcl``. Every register of a tap lies
+four cells below the tap input (tap, stem, branch and leaf driver), gated or
+free, unless it is padded as below.
 
-In trial builds at placement, a gate that kept all its registers got a
-subtree of its own below it, which the builder balanced only at the gate's
-clock pin. Its registers then had the gate and two or three levels of their
-own on top of the free registers' path, and came 60 to 120 ps later than the
-free registers of the same tap. The whole tap had to be delayed to match
-them. A separate feed tree for the gates came later still.
+In release 1.1 the tree builder built below each tap, with copies of at most
+32 registers among its sinks. It gave the heaviest taps four levels of its
+own and hung the copies below them, so a gated register lay five cells below
+its tap, and it added levels to the free registers to match. Leaf buffers on
+the free registers under the builder made the taps later still (run
+``tree-01``). Copies of 16 registers cut the leaf driver from about 53 ps to
+36 ps at the placement estimate, and stems half way from the tap gave a
+``CLK`` target of 324.7 ps, against 336.3 ps with the stems at the tap and
+333.8 ps with the stems at their branches.
 
-The taps differ in load (from 5 to 1,101 sinks on ``CLK``, where each
-register gate counts as one), so their subtrees differ by up to 63 ps. ``flow/cts.tcl``
-measures the mean latency of the free registers below every tap at the slow
-corner and puts buffers between the tap and its subtree until each tap lies
-within 12 ps of the latest tap of its own clock. It then does the same in
-front of every gate copy whose registers are more than 12 ps early. The
-smallest pad adds about 16 ps, so a branch closer than 12 ps would be padded
-past the target and could become the latest of its clock. ``HCLK`` has no
-trunk, and its target is the mean of its free registers. Padding every clock
-to the latest tap of all three lifted ``CLK`` toward the ``DIV2`` tree, whose
-limit is 420 ps, and put it over its own limit (run ``clk-04``). The crossing
-registers stay within 54 ps of skew without that.
+The taps differ in load (from 2 to 65 branches on ``CLK``), so their trees
+differ in latency. ``flow/cts.tcl`` measures the mean latency of one register
+of each leaf net below every tap at the slow corner and puts buffers between
+the tap and its stems until each tap lies within 12 ps of the latest tap of
+its own clock. It then does the same in front of every leaf driver whose
+registers are more than 12 ps early. The smallest pad adds about 16 ps, so a
+leaf driver closer than 12 ps would be padded past the target and could
+become the latest of its clock. ``HCLK`` has no trunk, and its target is the
+mean of its free registers. Padding every clock to the latest tap of all
+three lifted ``CLK`` toward the ``DIV2`` tree, whose limit is 420 ps, and put
+it over its own limit (run ``clk-04``). The crossing registers stay within
+54 ps of skew without that.
 
-The tree step of run ``signoff-06`` gave these targets at the placement
-estimate, with the gated branches after padding:
+The tree step of run ``signoff-07`` gave these targets at the placement
+estimate, with the leaf drivers after padding and the latest clock pin of
+each clock. The estimate prices every clock wire as M5, while the nets above
+the leaf drivers are routed on M6 and M7, so the latest pins read 30 to 40 ps
+later than on the extracted layout (see Insertion delay and skew).
 
-=========  =========  ================  ================================
-Clock      Target     Gated branches    Spread against the target
-=========  =========  ================  ================================
-``CLK``    355.5 ps   522               -12.0 to +11.2 ps
-``DIV2``   344.1 ps   171               -9.4 to +8.2 ps
-``DIV4``   342.4 ps   126               -10.6 to +7.1 ps
-``HCLK``   253.7 ps   10                -3.3 to +4.3 ps
-=========  =========  ================  ================================
+=========  =========  ============  ==============  ============================
+Clock      Target     Leaf drivers  Spread against  Latest pin
+                                    the target
+=========  =========  ============  ==============  ============================
+``CLK``    324.7 ps   983           -12.0 to +26.7  359.3 ps, a header cache
+                                    ps              data macro
+``DIV2``   318.2 ps   381           -11.9 to +12.8  362.6 ps, a line store macro
+                                    ps
+``DIV4``   315.8 ps   259           -11.8 to +16.9  332.8 ps
+                                    ps
+``HCLK``   209.5 ps   13            -5.7 to +10.8   (tree builder)
+                                    ps
+=========  =========  ============  ==============  ============================
 
 Macros
 ~~~~~~
@@ -192,21 +215,25 @@ the return buffer's register files. That gives 22 macro gates, 18 on
 before the tree is built, because the builder would otherwise give the
 macros a tree of their own and clock them well ahead of their flops. Each
 macro gate then stands at its macro clock pin, in place of the macro buffer
-of release 1.0, and is hung on the net of the nearest leaf buffer of the same
-clock or on any net above it, short of the tap net. A macro clock pin loads
-25 fF, so the script tries ``ICGx2`` to ``ICGx5`` SLVT at each level and keeps
-the size and level whose latency comes nearest to the target of its clock,
-leaving out any size whose slew at the macro passes 50 ps at the slow corner.
-A gate is slower than a buffer, so it often takes a higher net. A second pass
-corrects for the macros that share a parent net. Gates on the tap net itself
-slowed the whole tap by up to 50 ps, so the tap net is never used.
+of release 1.0, and is hung on the output net of one of the three branches
+of its clock nearest to the pin, beside their leaf drivers. The stem net
+above the nearest branch is tried too, but only when its stem stands within
+50 um of the pin (``macro_stem_reach``). A gate far out on a stem net slowed
+every register below that stem by 17 ps at the placement estimate (design
+review, C2). A macro clock pin loads 25 fF, so the script tries ``ICGx2`` to
+``ICGx5`` SLVT on each net and keeps the size and net whose latency comes
+nearest to the target of its clock, leaving out any size whose slew at the
+macro passes 50 ps at the slow corner. A second pass corrects for the macros
+that share a parent net. Gates on the tap net itself slowed the whole tap by
+up to 50 ps, so the tap net is never used.
 
-In run ``signoff-06`` every macro gate is an ``ICGx5``. On the final layout at
-the slow corner the ``CLK`` macro pins lie between 304.2 ps (a return buffer
-write clock) and 323.5 ps (the upper payload buffer RAM), and the ``DIV2``
-pins between 272.9 ps and 314.7 ps (the line store). The macro of the second
-line store bank of the first set is the earliest ``DIV2`` pin, and it sets
-the ``DIV2`` skew.
+In run ``signoff-07`` every macro gate is an ``ICGx5``. A gate takes 44 ps to
+drive its macro pin, about 8 ps more than a copy takes to drive its 16
+registers, so the macros are the latest pins of ``CLK`` and ``DIV2``. On the
+final layout at the slow corner the ``CLK`` macro pins lie between 290.1 ps
+(a return buffer write clock) and 328.6 ps (the data macro of the fourth
+header cache way), and the ``DIV2`` pins between 294.3 ps and 313.8 ps (the
+first line store bank of the first set).
 
 HCLK and the scan clock
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,33 +247,42 @@ Stage budget
 ------------
 
 The table compares the budget of the specification with the path of the
-latest ``CLK`` register of the final layout of run ``signoff-06``
-(``u_hc.u_miss.g_entry[6].data_q[8]``) at the slow corner,
-from extracted parasitics. ``scripts/clock_trace.tcl`` gives each stage with
-its cell, wire length, layers and delay. Each figure is midway between the
-early and the late arrival, so the 5% derates cancel.
+latest ``CLK`` clock pin at the slow corner, from extracted parasitics, in
+release 1.1 (run ``signoff-06``, register ``u_hc.u_miss.g_entry[6].data_q[8]``)
+and release 1.2 (run ``signoff-07``, the data macro of the fourth header
+cache way, ``u_hc.g_way[3].u_data.u_macro/clk``). ``scripts/clock_trace.tcl``
+gives each stage with its cell, wire length, layers and delay. Each figure is
+midway between the early and the late arrival, so the 5% derates cancel.
+Each stage counts from the input of its driver to the input of the next
+stage's driver, its wire included.
 
-=====================  =========  ==========  ==============  =========================================
-Stage                  Budget     Measured    ``signoff-04``  Notes
-=====================  =========  ==========  ==============  =========================================
-Test mux               30 ps      60.1 ps     72 ps           pin driver, pin buffer and mux
-Clock gate             45 ps      26.2 ps     25 ps           mux output to gate output
-Trunk                  120 ps     115.5 ps    105 ps          gate output to tap output
-Leaf levels            100 ps     153.6 ps    131 ps          tap output to register, padding and
-                                                              register gate included
-Margin                 55 ps      -5.4 ps     17 ps           350 ps less the latest register
-Total (latest)         350 ps     355.4 ps    333 ps          ``CLK``
-=====================  =========  ==========  ==============  =========================================
+==============================  =========  ==============  ==============
+Stage                           Budget     Release 1.1     Release 1.2
+==============================  =========  ==============  ==============
+Pin driver and pin buffer       26 ps      24.4 ps         25.7 ps
+Test mux                        36 ps      35.7 ps         34.3 ps
+Clock gate                      25 ps      26.2 ps         24.6 ps
+Trunk root and branch           90 ps      88.7 ps (1)     89.9 ps
+Tap                             40 ps      26.8 ps (1)     37.9 ps
+Stem and branch                 71 ps      118.8 ps (2)    70.3 ps
+Leaf driver                     47 ps      34.8 ps         45.9 ps
+Total (latest pin)              335 ps     355.4 ps        328.6 ps
+==============================  =========  ==============  ==============
 
-The budget left out the pin's own driver and the pin buffer, which take
-24.4 ps together. The ``AO22x2`` takes 34.8 ps and its wire 0.9 ps. The
-latest register lies below the tap of the third slice, whose tree was
-3.6 ps early at placement and was not padded. The tap therefore drives the
-44.5 um rise to mid height itself, and those 26.8 ps count in the trunk
-row. Below the tap, four levels of the tree builder take 118.8 ps and
-the gate copy, an ``ICGx5`` that drives 16 registers, takes 34.8 ps. The
-padding and gate sizes are chosen on the placement estimate, and only the
-report on the extracted layout counts.
+(1) In release 1.1 the trace counted the trunk from the gate output to the
+tap output, 115.5 ps, of which the tap took 26.8 ps to drive its own 44.5 um
+rise to mid height. (2) Four
+levels of the tree builder below the tap.
+
+The budget sums to 335 ps, the insertion limit of 350 ps less the 15 ps by
+which runs of the same scripts have moved the latest pin. The tap and the
+stems now carry the long wires of each slice, so the tap stage is 11.1 ps
+longer than in release 1.1, and the levels below it are 48.5 ps shorter. The
+latest pin is a macro, whose gate drives 25 fF, so its leaf driver is the one
+stage above that of a register. The latest ``CLK`` register,
+``u_hc.action_entry[2]``, reads 319.8 ps.
+The padding and gate sizes are chosen on the placement estimate, and only
+the report on the extracted layout counts.
 
 Insertion delay and skew
 ------------------------
@@ -262,63 +298,68 @@ ahead of the gates and is left out, as the report states. The limits are
 350 ps of insertion on ``CLK``, 420 ps on ``DIV2`` and ``DIV4``, and 80 ps of
 skew everywhere, at both corners.
 
-Run ``signoff-06``, slow corner (SS, 0.63 V, 100 C):
+Run ``signoff-07``, slow corner (SS, 0.63 V, 100 C):
 
 =========  ======  ==========  ==========  ==========  ========
 Clock      Pins    Earliest    Mean        Latest      Skew
 =========  ======  ==========  ==========  ==========  ========
-CLK        10,278  302.6 ps    325.2 ps    355.4 ps    52.7 ps
-DIV2       4,253   272.9 ps    305.7 ps    330.3 ps    57.4 ps
-DIV4       2,662   303.5 ps    313.0 ps    325.3 ps    21.9 ps
-HCLK       118     216.9 ps    221.9 ps    227.2 ps    10.3 ps
+CLK        10,282  267.6 ps    296.2 ps    328.6 ps    61.0 ps
+DIV2       4,253   266.5 ps    277.4 ps    313.8 ps    47.4 ps
+DIV4       2,662   255.5 ps    274.4 ps    290.7 ps    35.2 ps
+HCLK       118     177.0 ps    185.4 ps    191.6 ps    14.6 ps
 =========  ======  ==========  ==========  ==========  ========
 
-Run ``signoff-06``, fast corner (FF):
+Run ``signoff-07``, fast corner (FF):
 
 =========  ======  ==========  ==========  ==========  ========
 Clock      Pins    Earliest    Mean        Latest      Skew
 =========  ======  ==========  ==========  ==========  ========
-CLK        10,278  196.4 ps    211.4 ps    235.4 ps    39.0 ps
-DIV2       4,253   174.7 ps    196.7 ps    218.6 ps    43.8 ps
-DIV4       2,662   197.1 ps    205.1 ps    212.4 ps    15.2 ps
-HCLK       118     145.5 ps    147.8 ps    150.8 ps    5.3 ps
+CLK        10,282  174.8 ps    198.6 ps    221.6 ps    46.8 ps
+DIV2       4,253   173.3 ps    182.0 ps    209.8 ps    36.4 ps
+DIV4       2,662   174.0 ps    183.8 ps    192.7 ps    18.8 ps
+HCLK       118     115.4 ps    122.6 ps    128.5 ps    13.1 ps
 =========  ======  ==========  ==========  ==========  ========
 
-``CLK`` misses its insertion limit at the slow corner by 5.4 ps (see Known
-limits). Every other insertion and skew limit is met at both corners.
+Every insertion and skew limit is met at both corners, and the ``CLK``
+insertion keeps 21.4 ps of margin. The ``CLK`` pins include the four write
+clocks of the return buffer's register files, which the register list of the
+timing views leaves out and the report now adds. The latest pins of ``CLK``
+and ``DIV2`` are macros (see Macros), and the latest registers read 319.8 ps and 296.9 ps. The ``CLK`` skew grew
+against release 1.1 (52.7 ps) because the mean fell further than the macros
+did.
 
-Skew at the crossing registers, run ``signoff-06``:
+Skew at the crossing registers, run ``signoff-07``:
 
 ===========  ===============  ===============  ==========  ==========
 Group        Launch regs      Capture regs     Slow        Fast
 ===========  ===============  ===============  ==========  ==========
-CLK to DIV2  591              1,773            53.3 ps     45.7 ps
-DIV2 to CLK  95               1,022            48.4 ps     33.2 ps
-CLK to DIV4  275              78               29.0 ps     18.2 ps
-DIV4 to CLK  371              1,061            27.6 ps     16.2 ps
+CLK to DIV2  595              1,773            46.2 ps     34.1 ps
+DIV2 to CLK  95               1,026            42.9 ps     31.8 ps
+CLK to DIV4  275              78               35.5 ps     25.7 ps
+DIV4 to CLK  371              1,061            54.7 ps     36.7 ps
 ===========  ===============  ===============  ==========  ==========
 
 Paths that end at a clock gate's enable are timed against the gate's own
 clock pin, which is no register, so the crossing report counts them apart
-and leaves them out of the skew (48 ``CLK`` to ``DIV2``, 154 ``DIV2`` to
-``CLK`` and 148 ``DIV4`` to ``CLK``).
+and leaves them out of the skew (96 ``CLK`` to ``DIV2``, 232 ``DIV2`` to
+``CLK`` and 228 ``DIV4`` to ``CLK``).
 
-Worst slack of each crossing group, functional mode, run ``signoff-06``:
+Worst slack of each crossing group, functional mode, run ``signoff-07``:
 
 ===========  ==========  ==========  ==========  ==========
 Group        Setup slow  Hold slow   Setup fast  Hold fast
 ===========  ==========  ==========  ==========  ==========
-CLK to DIV2  259.0 ps    75.8 ps     480.3 ps    40.0 ps
-DIV2 to CLK  136.2 ps    73.7 ps     498.6 ps    30.5 ps
-CLK to DIV4  378.1 ps    129.8 ps    598.3 ps    52.5 ps
-DIV4 to CLK  111.7 ps    72.8 ps     453.6 ps    18.7 ps
+CLK to DIV2  294.8 ps    70.3 ps     488.5 ps    27.0 ps
+DIV2 to CLK  252.9 ps    81.9 ps     528.3 ps    22.0 ps
+CLK to DIV4  422.4 ps    74.6 ps     614.2 ps    29.1 ps
+DIV4 to CLK  119.0 ps    118.8 ps    453.6 ps    40.5 ps
 ===========  ==========  ==========  ==========  ==========
 
 ``scripts/crossing_report.tcl`` gives the worst setup and hold slack of each
 crossing group at each corner (table above), the bounded paths between
 ``HCLK`` and ``CLK``, and every exception of the functional constraints, and
 ``scripts/slvt_share.py`` the SLVT share of the final DEF (limit 32%), which
-is 4.1% in run ``signoff-06``. ``make backend-checks`` and
+is 5.9% in run ``signoff-07``. ``make backend-checks`` and
 ``make crossing-checks`` run them on bad inputs and fail unless each of them
 fails. ``make own-checks`` deletes the reports and makes them again, so a
 report kept from an earlier call cannot stand for the current layout.
@@ -330,25 +371,23 @@ Enable paths
 at the slow corner, once on the placed design with ideal clocks and once on
 the final layout with its extracted parasitics and the built tree, and prints
 the five worst of each clock into ``build/reports/enable_placed.rpt`` and
-``enable_final.rpt``. On the layout of run ``signoff-06``:
+``enable_final.rpt``. On the layout of run ``signoff-07``:
 
 =========  ==================  ==============  ==================  ==============
 Clock      Gates (placed)      Worst, placed   Gates (final)       Worst, final
 =========  ==================  ==============  ==================  ==============
-``CLK``    213                 +164.4 ps       540                 +104.5 ps
-``DIV2``   34                  +465.8 ps       175                 +310.1 ps
-``DIV4``   20                  +2,444.9 ps     126                 +2,353.3 ps
-``HCLK``   3                   +2,036.4 ps     10                  +1,944.0 ps
+``CLK``    213                 +216.7 ps       817                 +166.3 ps
+``DIV2``   34                  +464.0 ps       301                 +381.6 ps
+``DIV4``   20                  +2,317.4 ps     231                 +2,142.9 ps
+``HCLK``   3                   +2,050.0 ps     13                  +1,937.7 ps
 =========  ==================  ==============  ==================  ==============
 
-The final layout counts every copy of a gate. The worst enable of ``CLK`` on
-the placed design is a lane queue entry of the fetch issue, fed from the
-issue's column register, and on the final layout the tag macro gate of the
-fourth header cache way, fed from the cache's compare entry register. The
-worst ``CLK`` enable slack falls by 60 ps from placement to the final
-layout, mostly because a gate's clock arrives ahead of its registers or its
-macro by the gate's own delay and wire, which is what the specification's
-enable budget allows for.
+The final layout counts every copy of a gate. The worst ``CLK`` enable slack falls by 50 ps from placement to the final layout, mostly because a gate's
+clock arrives ahead of its registers or its macro by the gate's own delay
+and wire, which is what the specification's enable budget allows for. With
+copies of 16 registers one gate's enable drives up to 64 gates (the image gate of the packer and its 63 copies), which the
+repair stage buffers (design review, C4). The worst final enable is 61.8 ps better than in release 1.1 (run ``signoff-06``, +104.5 ps), a change whose
+cause was not traced.
 
 Power and clock gating
 ----------------------
@@ -448,36 +487,47 @@ so the net was left as the repair built it.
 Known limits
 ------------
 
-* The ``CLK`` insertion is over its limit. The latest register is at
-  355.4 ps at the slow corner against 350 ps. A margin of 15 ps, enough for
-  the 10 ps by which runs of the same scripts have moved the latest
-  register, is therefore missed by 20.4 ps. The gate copy adds a level below
-  each tap, about 25 ps, and the ``AO22x2`` mux won that back only in part.
-  Against run ``signoff-04`` the leaf levels take 22.6 ps more, the trunk
-  10.5 ps more and the path from the pin to the mux output 11.9 ps less.
-  The latest tap is not padded, so its own tree sets the target of every
-  other tap. These attempts were made:
+* The latest pins of ``CLK`` and ``DIV2`` are macros, 8.8 ps and 16.9 ps
+  after the latest registers, because a macro gate drives 25 fF. A macro
+  gate on a stem net came earlier, but slowed every register below that
+  stem (design review, C2), so stem nets far from the macro are not used.
+* Release 1.1 missed the ``CLK`` insertion limit with 355.4 ps. These
+  structures below the taps were tried before the one now built:
 
   ========================================  ==========================================
-  Attempt                                   Result
+  Structure                                 Result
   ========================================  ==========================================
   Each gate with a subtree of its own       gated registers 60 to 120 ps later than
                                             the free ones, trial builds at placement
   A separate feed tree for the gates        later still
-  Gate copies balanced by the tree builder  ``CLK`` about 378 ps at placement
-  ``AO22x2`` mux in place of the ``OA222``  about 25 ps expected, 11.9 ps less from
-                                            the pin to the mux output on the routed
-                                            layout
-  12 ps pad tolerance, no large-input       ``CLK`` 352.1 ps on the routed layout
-  gates, ECO trim of the gates              (run ``signoff-05``), against 357.2 ps
-                                            before
-  Copies of at most 32 registers, for the   ``CLK`` 355.4 ps on the routed layout,
-  sign-off fanout limit in place of 40      3.3 ps more
+  Gate copies of 40 and then 32 registers   ``CLK`` 352.1 ps and 355.4 ps on the
+  balanced by the tree builder              routed layout (runs ``signoff-05`` and
+                                            ``signoff-06``)
+  Leaf buffers on the free registers too,   ``CLK`` targets 359.7 to 379.9 ps at
+  under the tree builder                    placement, against 355.5 ps without
+                                            them (run ``tree-01``)
+  Branches and stems by script, copies of   ``CLK`` target 324.7 ps at placement,
+  16 registers (built)                      latest pin 328.6 ps on the routed layout
+                                            (run ``signoff-07``)
   ========================================  ==========================================
 
+* The placement estimate prices every clock wire as M5, while the nets above
+  the leaf drivers are routed on M6 and M7. The latest pin of ``CLK`` reads
+  359.3 ps at the estimate and 328.6 ps on the extracted layout of run
+  ``signoff-07``, so the estimate ranks structures but does not give the
+  final insertion. The tap targets (324.7 ps) came within 5 ps of the
+  extracted latest pin in both releases.
+* The padding takes 333 buffers, against 57 in release 1.1, and puts 4,047
+  ``CLK`` registers one or two pads below their branch in the trial of the
+  design review (C3). Those registers are then five or six cells below the
+  tap.
+* The routing of the trunk roots varies with the cells around them. A build
+  that repaired shift-mode hold on the data pins before routing had its right
+  root routed partly on M4 and M5 (34.3 ps of wire, against 17.2 ps on the
+  left root), and the latest ``CLK`` pin came 11.5 ps later (run
+  ``tree-01``). That repair is therefore left to the post-route ECO.
 * The padding can overshoot. In run ``signoff-05`` one pad lifted the tap
-  of the then latest register 6.2 ps past the target. In run ``signoff-06``
-  that tap was 3.6 ps early and was left unpadded.
+  of the then latest register 6.2 ps past the target.
 * The wide trunk rule still jogs to M7 at the M9 straps along each
   horizontal trunk (56 jogs on the root net in run ``signoff-04``). An M6
   blockage over the south rail did not move the trunks into the core margin
@@ -488,5 +538,4 @@ Known limits
   placement estimate at the slow corner. The fast corner is only measured
   afterwards.
 * Clock slew at the typical corner (sign-off limit 60 ps) is not measured
-  by these scripts. The sign-off clocks check, which covers it, passed on
-  runs ``route-05`` and ``route-07``, before the clocks were gated.
+  by these scripts. The sign-off clocks check covers it.

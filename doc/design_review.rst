@@ -351,11 +351,13 @@ the specification's, with 335 ps as the ``CLK`` insertion target after its
        (``u_lane[1].u_lane.rebuild_turn_q[1]``, 88.6 um and 66.7 ps, 342.9 ps) and the latest ``DIV4`` register
        (``u_comp.row_plane_q``, 99.6 um and 57.8 ps, 331.3 ps).
      - serious
-     - Bound every stem group by span, as the branch groups are, and place
-       each stem at the centre of its branches. Give late leaf drivers a
-       limit as early ones have, since the padding leaves a late branch as
-       it is.
-     - the final layout's clock report at both corners
+     - Stem groups are bounded to 100 um (``stem_span``). The stems stay
+       half way to their branches, which gave the earliest tap targets of
+       the placements tried (run ``tree-01``). Sizing the late leaf drivers
+       and their branches up moved none of them, so late ones are still
+       left as they are.
+     - run ``signoff-07``, clock report: latest ``CLK`` register 319.8 ps
+       and latest pin 328.6 ps slow, 221.6 ps fast
    * - C2
      - The macro gates are hung after the padding and the spread report.
        Both way 0 header cache gates (``ICGx5``) hang on
@@ -369,10 +371,13 @@ the specification's, with 335 ps as the ``CLK`` insertion target after its
        ``clock_stem_div2_2_1`` 87 um away, and their macros read 351.5 ps,
        31 ps after the ``DIV2`` target and the latest ``DIV2`` pins.
      - serious
-     - Hang the macro gates before the padding and count their load on the
-       parent net. A macro more than about 50 um from every branch of its
-       clock gets a branch of its own.
-     - the clock report's macro pins, the tree step's log
+     - A macro gate hangs on the output net of one of the three branches of
+       its clock nearest to its pin, or on the stem net above the nearest
+       branch only when that stem stands within 50 um
+       (``macro_stem_reach``). The gates are still hung and sized after the
+       padding, and no macro got a branch of its own. The macros are now the
+       latest pins of ``CLK`` and ``DIV2``.
+     - run ``signoff-07``, clock report: ``CLK`` macros 290.1 to 328.6 ps, ``DIV2`` macros 294.3 to 313.8 ps, slow corner
    * - C3
      - Every register was to lie four cells below the tap input, but the
        padding puts one or two buffers between branch and leaf driver for
@@ -388,10 +393,9 @@ the specification's, with 335 ps as the ``CLK`` insertion target after its
        ``u_axi.u_aw.out_q[34]`` at 308.9 ps, gated ``header_q[34]`` at
        363.2 ps).
      - moderate
-     - Balance the leaf drivers of a tap by their size and cluster load
-       before padding, and pad only what is left. The skew must be read at
-       both corners after routing.
-     - the final layout's clock report at both corners
+     - Not fixed. The padding stays as it was, with 333 pads in run
+       ``signoff-07``, and is listed in the clocking chapter's Known limits.
+     - run ``signoff-07``, clock report: ``CLK`` skew 61.0 ps slow and 46.8 ps fast, every skew limit met
    * - C4
      - Copies of 16 registers within 40 um give 1,087 copies against 581,
        and an enable or test enable net reaches every copy. The compressor's
@@ -405,12 +409,10 @@ the specification's, with 335 ps as the ``CLK`` insertion target after its
        ``u_lane[1].u_lane.u_gate_rebuild``, a ``NOR2xp33`` driving 16 pins in
        622.6 ps). Release 1.1 ended at +104.5 ps on ``CLK`` after repair.
      - serious
-     - Keep fewer and larger copies for gates with late enables, or copy
-       the last stage of the enable logic with each group of copies. The
-       buffer tree that repair puts on each enable net must fit the enable
-       budget.
-     - ``make enable-report`` on the final layout, sign-off ``slack``
-       (clock gating setup) and ``electrical`` (fanout)
+     - No change to the structure. The repair stage buffers the enable and
+       test enable nets, and the enables close on the final layout.
+     - run ``signoff-07``: ``make enable-report`` worst final enable +166.3 ps on ``CLK`` and +381.6 ps on ``DIV2``, sign-off ``slack``
+       and ``electrical`` passed
    * - C5
      - Clock pins of one tap differ by up to 39.5 ps at the fast corner
        across a timed hold path (``u_lane[1].u_lane.ls_wr_en`` into a line
@@ -421,9 +423,11 @@ the specification's, with 335 ps as the ``CLK`` insertion target after its
        279 endpoints fail hold between clock pins of one tap (-1,243.5 ps
        in total) and 440 between taps.
      - moderate
-     - Hold repair at the fast corner as now. The fix of C3 narrows the
-       spread inside a tap.
-     - sign-off ``slack`` (hold) at the fast corner
+     - Hold repair at the fast corner as before. In the build of commit
+       02423ef the post-route ECO found hold 2.0 ps short and added 741 hold
+       buffers (run ``tree-01``), and in run ``signoff-07`` the repair stage
+       alone closed it.
+     - run ``signoff-07``, sign-off ``slack`` (hold) at the fast corner
    * - C6
      - At a crossing, ``u_lane[0].u_lane.rd_en`` (``DIV2``, behind a
        ``BUFx4`` pad and a leaf buffer, 202.7 ps early arrival) launches
@@ -433,9 +437,8 @@ the specification's, with 335 ps as the ``CLK`` insertion target after its
        and ``DIV4`` to ``CLK`` has 213 failing endpoints (worst -17.3 ps,
        into the lower payload buffer RAM). The crossing skews pass at 17.3 to 46.8 ps.
      - minor
-     - Hold repair at both corners. The fix of C2 moves the return buffer
-       gates.
-     - the crossing report, sign-off ``slack`` (hold) at the fast corner
+     - Hold repair at both corners, as before.
+     - run ``signoff-07``, crossing report: worst crossing hold +22.0 ps (``DIV2`` to ``CLK``, fast), sign-off ``slack``
    * - C7
      - In shift mode ``SCLK`` reaches the ``HCLK`` registers at 442.0 to
        453.0 ps slow and 338.8 to 346.2 ps fast, but the other three trees
@@ -446,6 +449,10 @@ the specification's, with 335 ps as the ``CLK`` insertion target after its
        before repair. The proposal leaves ``HCLK`` as it is, so release 1.1
        is likely to share this case, which was not measured on its layout.
      - moderate
-     - Hold repair in the shift mode must cover these paths, or the scan
-       clock must reach the ``HCLK`` tree earlier.
-     - sign-off ``slack`` (hold) in the shift mode at the fast corner
+     - No change. The flow's constraints leave ``scan_mode`` free, so its
+       hold repair sees these paths, and run ``shift-01`` found them timed
+       and passing on the layout of release 1.1 too. The post-route ECO now
+       also repairs hold from and to the data pins on ``SCLK``, with the
+       tester's budget of the shift mode.
+     - run ``signoff-07``, sign-off ``slack`` (hold) in the shift mode at
+       the fast corner

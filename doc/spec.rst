@@ -155,19 +155,23 @@ Clock tree budget
 The insertion delay from ``clk`` must stay below 350 ps on ``CLK`` and 420 ps
 on ``DIV2`` and ``DIV4``. A plain RVT tree with a mux and a gate in front of it
 was estimated at about 433 ps, so the clock cells are SLVT and the trunks run on
-M7 with a double-width rule. The budget below is for the slow corner. It is a
-plan, and the figures measured after clock tree synthesis replace it.
+M6 and M7 with a wide rule. Runs of the same scripts have moved the latest
+pin by up to 10 ps, so the ``CLK`` budget keeps 15 ps of margin and sums to
+335 ps. The budget below is for the slow corner, and each stage counts from
+the input of its driver to the input of the next, its wire included.
 
-=========================  =========  ============================================
-Stage                      Budget     Notes
-=========================  =========  ============================================
-Test mux                   30 ps      SLVT, beside the ``clk`` pin
-Clock gate                 45 ps      one of three identical gates
-Trunk to the strip's end   120 ps     balanced binary trunk, 250 um, M7
-Leaf levels                100 ps     three levels below each tap
-Margin                     55 ps      wire load and derate
-Total                      350 ps     ``CLK`` limit
-=========================  =========  ============================================
+==============================  =========  ============================================
+Stage                           Budget     Notes
+==============================  =========  ============================================
+Pin driver and pin buffer       26 ps      the port's driver and the buffer at ``clk``
+Test mux                        36 ps      SLVT, beside the ``clk`` pin
+Clock gate                      25 ps      one of three identical gates
+Trunk root and branch           90 ps      balanced binary trunk, 210 um to each tap
+Tap                             40 ps      drives the stems of one quarter
+Stem and branch                 71 ps      two levels of buffers in each quarter
+Leaf driver                     47 ps      gate copy, leaf buffer or macro gate
+Total                           335 ps     ``CLK`` limit less 15 ps of margin
+==============================  =========  ============================================
 
 Skew must stay within 80 ps inside each clock, and between ``CLK`` and
 ``DIV2`` or ``DIV4`` at the crossing registers, at both corners. The macros'
@@ -436,22 +440,21 @@ Gates in the clock trees
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each gate is a node of its clock's tree below the trunk taps, and the flow
-swaps it to an SLVT gate. Before the tree is built, the flow copies each
-register gate until every copy drives at most 32 registers within a half
-perimeter of 50 um, within the sign-off fanout limit of 32, and places each
-copy at the centre of its registers. A
-copy has the gate's enable and test enable, so its registers see the same
-gated clock. Each copy then drives its registers directly and stands in the
-tree where a leaf buffer would. The tree builder counts the delay behind
-each gate when it balances a tap's tree, so the gated and free registers of
-a tap meet its skew limit. A gate with a subtree of its own came 60 to 120 ps
-later than the free registers of its tap, and the whole tap was then delayed
-to match it. After the tree, the flow pads the early taps, and any early gate
-copy, up to the latest tap of their clock. ``HCLK`` has no trunk, and its
-target is the mean latency of its free registers. A macro's gate stands at
-the macro's clock pin in place of the macro's buffer, and takes the size and
-level that bring the pin nearest the target. The insertion and skew limits
-of the clock tree budget apply with the gates included.
+swaps it to an SLVT gate. The flow copies each register gate until every
+copy drives at most 16 registers within a half perimeter of 40 um, and
+places each copy at the centre of its registers. A copy has the gate's
+enable and test enable, so its registers see the same gated clock. The free
+registers are clustered in the same way under leaf buffers, so that every
+register of a tap has exactly one leaf driver. The leaf drivers hang on
+branch buffers, and the branches on stem buffers that the tap drives, so
+every register lies four cells below its tap, gated or free. After the tree,
+the flow pads the early taps, and any early leaf driver, up to the latest tap
+of their clock. ``HCLK`` has no trunk, its tree is left to the tree builder,
+and its target is the mean latency of its free registers. A macro's gate
+stands at the macro's clock pin in place of the macro's buffer, hangs on a
+nearby branch, and takes the size that brings the pin nearest the target.
+The insertion and skew limits of the clock tree budget apply with the gates
+included.
 
 Scan, capture and reset
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -49,6 +49,8 @@ passed: decode 30.86, compress 16, die area 53,582 um2 and ``power_mw``
 
 The own checks failed on one, the clock report, which finds the ``CLK``
 insertion at 355.4 ps against its limit of 350 ps (the clocking chapter,
-Known limits). That limit is the project's own, so it cannot stand in
-``signoff/pending``, whose rows must name a check of the sign-off command.
-The other six own checks passed.
+Known limits). That limit is the project's own. A row under a key of the
+project's own, without a colon (``clock-report``), can stand in
+``signoff/pending``, but only the key ``rfc:own:clock-report`` was tried, and
+the command refused it, so the miss was listed in the README instead. The
+other six own checks passed.
