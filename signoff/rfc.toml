@@ -157,6 +157,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "outside pin, asserted asynchronously and released through one synchronizer a domain"
 
+# The same pin in the shift mode, where scan_en is free and capture is timed
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst.u_sync_clk.stage1_q", "u_rst.u_sync_clk.stage2_q", "u_rst.u_sync_div*.stage*_q"]
+modes = ["shift"]
+reason = "outside pin, asynchronous in scan mode too, reaching only the reset synchronizers, whose output scan_mode masks from every other register"
+
 # Workload power with the clock gates, derived in the clocking chapter, section Power and clock gating
 [[goal]]
 figure = "power_mw"
