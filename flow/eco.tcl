@@ -15,6 +15,13 @@ set setup_margin 2
 set hold_margin 2
 set trim_rounds 3
 
+# Hold margin on the data pins in the shift mode
+# The sign-off timer read the paths from the data pins on SCLK up to 6.5 ps worse than this stage did (run
+# signoff-07), so the ECO takes their tester minimum 10 ps early.
+set port_hold_margin 10
+set tester_inputs [delete_from_list [all_inputs] [get_ports {clk hclk scan_clk rst_n scan_in* scan_en scan_mode}]]
+set_input_delay {*}[at_mean_arrival SCLK] -add_delay -min [expr {-$port_hold_margin}] $tester_inputs
+
 # Extract and read the parasitics of each corner
 proc extract {tag} {
   set spef $::route_dir/eco_$tag.spef
