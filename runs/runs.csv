@@ -35,3 +35,4 @@ deadcells-01,sign-off (slack and electrical only),58.4,0,5.5,0,0,25018
 mutants-01,mutants (RTL),-,-,-,-,-,-
 shift-01,sign-off timing and lock,24.1,0,5.9,0,0,24816
 tree-01,clock tree (placement estimate and one routed trial),18.8,0,6.5,0,0,-
+handoff-06,hand-off views,-,-,-,-,-,-
