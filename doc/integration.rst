@@ -9,12 +9,13 @@ reset enter at the middle of the south edge. The block makes its own ``DIV2``
 and ``DIV4`` clocks from ``clk`` with clock gates, so you give it one root
 clock, one AHB clock and, for test, the scan clock.
 
-Every figure on this page comes from the layout of release 1.1, run
-``signoff-06``, which gates the clocks of the wide registers and of the
-macros, unless the text or a table names another run. The layout was built
-with the layout scripts of commit 592dfc6. Its hand-off views were written
-and read back in run ``handoff-05``, with the hand-off and read-back scripts
-of run ``handoff-03``. The layout has 78,043 standard cells (fill, taps and
+Every figure on this page comes from the layout of release 1.2, run
+``signoff-07``, unless the text or a table names another run. Release 1.2
+builds the clock levels below the trunk taps by script and times ``scan_en``
+in the shift mode, and keeps the RTL of release 1.1. The layout was built
+with the layout scripts of commit fbe614b. Its hand-off views were written
+and read back in run ``handoff-06``, with the hand-off and read-back scripts
+of run ``handoff-03``. The layout has 79,634 standard cells (fill, taps and
 decaps left out) and 18 SRAM macros on a die of 567.000 x 94.500 um. The
 core is 562.680 x 90.180 um, with a margin of 2.16 um on every side, and the
 floorplan chapter derives it under Outline. The layout has the 24 scan
@@ -63,34 +64,34 @@ Each view is checked after it is written, and the target fails on any fault:
   direction and every shape of each pin, must equal the DEF's. Each signal
   pin must reach the outline, and M1 to M9 must be blocked over the whole
   die.
-* The physical netlist must hold as many instances as the DEF (945,962 on
-  run ``handoff-05``, fill and taps included).
+* The physical netlist must hold as many instances as the DEF (936,618 on
+  run ``handoff-06``, fill and taps included).
 * Each Liberty view is read back by OpenSTA in a session of its own. Its pins
   must equal the ports of ``rfc.v`` in name and direction, every cell of
   ``rfc.v`` must have a Liberty view, and the view must hold setup, hold and
   clock-to-output arcs (433, 408 and 996 in both views of run
-  ``handoff-05``). An output is then timed through the view with a
+  ``handoff-06``). An output is then timed through the view with a
   propagated clock, and the fast view must be faster than the slow one (on
-  run ``handoff-05``, ``clk`` to ``axi_arvalid`` took 462.7 ps slow and
-  275.2 ps fast).
+  run ``handoff-06``, ``clk`` to ``axi_arvalid`` took 447.9 ps slow and
+  272.7 ps fast).
 * Each Liberty session reads the SPEF onto the layout and stops on a loaded
   net without parasitics. Only tie cells and pins that drive nothing may lack
-  them (501 drivers on run ``handoff-05``).
+  them (500 drivers on run ``handoff-06``).
 
 The clock and crossing reports are written with the final stage and copied,
 and the target prints how many of their rows miss a limit. A report with a
 miss stops ``make`` once and is kept, so the next ``make handoff`` copies it
-and goes on. On run ``handoff-05`` the clock report has one row that misses
-a limit, the ``CLK`` insertion at the slow corner (see Clocks), and the
-crossing report has none.
+and goes on. On run ``handoff-06`` neither report has a row that misses a
+limit. On run ``handoff-05`` the clock report had one, the ``CLK`` insertion
+of release 1.1 at the slow corner.
 
 ``make handoff-checks`` gives each check a bad input and fails unless the
 check fails: an abstract 500 um wide without ``fetch_req_valid``, a Liberty
 view with that pin renamed, the slow view checked as the faster one, a port
 table with one setup slack of -5 ps, one with ``fetch_req_valid`` timed on
 ``CLK``, and view constraints from an SDC without a load on the outputs. The
-target was not run in run ``handoff-02``. In run ``handoff-01``, with the
-same scripts, all six failed as they must.
+target was not run in runs ``handoff-02``, ``handoff-05`` and ``handoff-06``.
+In run ``handoff-01``, with the same scripts, all six failed as they must.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -115,13 +116,15 @@ step and fails if any of them misses:
   asks of your top. The slack through the view must be within 10 ps of the
   sheet's.
 
-On run ``handoff-05`` every step passed. Through the views, all 1,764 setup
+On run ``handoff-06`` every step passed. Through the views, all 1,764 setup
 and hold checks at each corner agree with the sheet within 10 ps. The
-largest difference is 6.2 ps (``fetch_req_tag[1]`` setup at SS), the
-largest on an output is 1.1 ps, and the median difference is under 1 ps in
-each group. ``make handoff-readback-checks`` shows each read-back fail on a
-bad input, among them the slow view timed without derates and the slow view
-as the model writer left it, and the records of runs ``handoff-01`` and
+largest difference is 1.1 ps (``fetch_rsp_valid`` hold at SS), the largest
+on an input is 0.8 ps (``fetch_req_tag[5]`` hold at SS), and the median
+difference is under 0.5 ps in each group. On run ``handoff-05`` the largest
+was 6.2 ps (``fetch_req_tag[1]`` setup at SS).
+``make handoff-readback-checks`` shows each read-back fail on a bad input,
+among them the slow view timed without derates and the slow view as the
+model writer left it, and the records of runs ``handoff-01`` and
 ``handoff-03`` have the figures.
 
 Placing the block
@@ -135,7 +138,7 @@ and M9. So you must route nothing across the block and place no cell on it.
 
 Signal pins stand on M5 and M7 along the north and south edges and on M4 and
 M6 along the east edge. The west edge has none. The table gives where each
-group of ports leaves the block on run ``signoff-06``, measured along its
+group of ports leaves the block on run ``signoff-07``, measured along its
 edge from the die origin. ``rfc_pins.txt`` has every port.
 
 ===========================================  =====  ============  =============
@@ -159,7 +162,10 @@ those of run ``signoff-03`` (556.794 x 96.390 um), so a top that placed the
 earlier abstract must be placed and routed again. The outline of release 1.1
 is that of release 1.0, but the ``comp_*``, ``fetch_rsp_*`` and scan pins
 have moved, so a top built on the views of run ``handoff-03`` must be routed
-again.
+again. Release 1.2 keeps the outline of release 1.1, and every group in the
+table spans the same extent as on run ``signoff-06``. The single pins were
+not compared between the two releases, so route a top that was built on the
+views of run ``handoff-05`` again.
 
 The port budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and a load
 of 10 fF on each output. Every output leaves a register, except
@@ -235,25 +241,31 @@ Pin               Period        Use
 Port budgets count from the mean clock arrival at the block's registers, so
 your registers that talk to the block must be clocked at that insertion
 delay. The table gives it from the ``clk`` and ``hclk`` pins on run
-``signoff-06``. The mean counts the macro clock pins with the registers.
+``signoff-07``. The mean counts the macro clock pins, the write clocks of the
+return buffer's register files included, with the registers.
 
 =========  ==============  ==============  ==============  ==============
 Clock      Mean SS         Range SS        Mean FF         Range FF
 =========  ==============  ==============  ==============  ==============
-``CLK``    325.2 ps        302.6-355.4     211.4 ps        196.4-235.4
-``DIV2``   305.7 ps        272.9-330.3     196.7 ps        174.7-218.6
-``DIV4``   313.0 ps        303.5-325.3     205.1 ps        197.1-212.4
-``HCLK``   221.9 ps        216.9-227.2     147.8 ps        145.5-150.8
+``CLK``    296.2 ps        267.6-328.6     198.6 ps        174.8-221.6
+``DIV2``   277.4 ps        266.5-313.8     182.0 ps        173.3-209.8
+``DIV4``   274.4 ps        255.5-290.7     183.8 ps        174.0-192.7
+``HCLK``   185.4 ps        177.0-191.6     122.6 ps        115.4-128.5
 =========  ==============  ==============  ==============  ==============
 
+The means at the slow corner are 28 to 39 ps earlier than in release 1.1
+(run ``signoff-06``, 325.2 ps on ``CLK``), so a top balanced to the clocks of
+release 1.1 must be balanced again.
+
 The specification limits the insertion delay to 350 ps for ``CLK`` and 420 ps
-for ``DIV2`` and ``DIV4``, and the skew to 80 ps. On run ``signoff-06`` the
-latest ``CLK`` pin at the slow corner is at 355.4 ps
-(``u_hc.u_miss.g_entry[6].data_q[8]``), 5.4 ps over the limit. Every other
-insertion and skew limit is met at both corners. The largest skew within a
-clock is 57.4 ps (``DIV2``, slow corner), from a line store macro clock pin
-at 272.9 ps to a register at 330.3 ps. The clock chapter gives the tree and
-the causes of the ``CLK`` miss under Known limits.
+for ``DIV2`` and ``DIV4``, and the skew to 80 ps. Every insertion and skew
+limit is met at both corners. The latest ``CLK`` pin at the slow corner is at
+328.6 ps, 21.4 ps under the limit, and is the clock pin of the data macro of
+the fourth header cache way (``u_hc.g_way[3].u_data.u_macro``). The largest
+skew within a clock is 61.0 ps (``CLK``, slow corner), from a register at
+267.6 ps to that macro. Release 1.1 missed the ``CLK`` limit with 355.4 ps.
+The clock chapter gives the tree under Tree below the taps and the path of
+the latest pin under Stage budget.
 
 Dividers
 ~~~~~~~~
@@ -262,9 +274,9 @@ Your own ``DIV2`` and ``DIV4`` must rise on the same root edges as the
 block's. Drive ``div_sync`` from the pulse that restarts your dividers, so
 that both restart on the root edge that follows the one that samples it, as
 the interface chapter states under Clocks and phases. The pulse is a ``CLK``
-input with a budget of 400 ps, and on run ``handoff-05`` it kept 79.3 ps of
-setup (SS) and 12.2 ps of hold (FF) margin. You may pulse it while ``rst_n`` is low, and a
-pulse there never sets ``ERROR.SYNC``. A pulse outside reset that disagrees
+input with a budget of 400 ps, and on run ``handoff-06`` it kept 158.3 ps of
+setup (SS) and 22.1 ps of hold (FF) margin. You may pulse it while ``rst_n``
+is low, and a pulse there never sets ``ERROR.SYNC``. A pulse outside reset that disagrees
 with the running phase realigns the block, sets ``ERROR.SYNC`` and leaves
 data in flight on ``DIV2`` and ``DIV4`` undefined until the next ``rst_n``.
 
@@ -293,7 +305,7 @@ your ``DIV4`` to ``comp_*``        -end, into the block       4       3
 ``comp_*`` to your ``DIV4``        -start, out of the block   4       3
 =================================  =========================  ======  ======
 
-The read-back of run ``handoff-05`` gives every fetch and compressor pin of
+The read-back of run ``handoff-06`` gives every fetch and compressor pin of
 its wrapper these multiples on the root clock, and each of them agreed with
 the sheet within 10 ps at both corners. The form of the table, with a
 ``DIV2`` clock of your own, was tried only on a small wrapper of the slow
@@ -320,9 +332,10 @@ following when you time through the views:
   ``scan_out[8]``, through an inverter and its pin buffer. Its arcs in the
   views assume 10 fF on ``scan_out[8]``. A Liberty arc depends on the load
   of its own pin only, so the hand-off times these arcs again at that load,
-  which changed them by up to 52.3 ps (SS). In release 1.0 three other
-  outputs (``axi_rready``, ``axi_wdata[117]`` and ``axi_wstrb[10]``) were fed
-  this way, and none of them is in this netlist. On release 1.0, a scan
+  which changed them by up to 50.4 ps (SS) on run ``handoff-06``. In
+  release 1.0 three other outputs (``axi_rready``, ``axi_wdata[117]`` and
+  ``axi_wstrb[10]``) were fed this way, and none of them is in this
+  netlist. On release 1.0, a scan
   output without load took about 40 ps (SS) of hold slack from the output
   behind it. That was not measured for ``axi_arsize[1]``, so keep the scan
   outputs loaded as in the constraints, or time that output flat.
@@ -389,108 +402,112 @@ over both corners, against the budget and against a hold budget of 0 ps. A
 hold margin tells how much earlier than the mean arrival your register may
 change the input, or how much later the block's output may be sampled.
 
-The sheet below comes from run ``handoff-05`` in the functional mode, timed
-by the router's own timer on the extracted layout of run ``signoff-06``, one
+The sheet below comes from run ``handoff-06`` in the functional mode, timed
+by the router's own timer on the extracted layout of run ``signoff-07``, one
 session for each corner with propagated clocks and the 5% derates of the
-SDC. Every port meets its budget. 125 ports met their budgets in both modes
-at both corners, and 27 are listed without a timed path. Setup and hold here
-are the worst of both corners, and the sheet gives each corner. Times are
-in ps.
+SDC. Every port meets its budget. 126 ports met their budgets in both modes
+at both corners, and 26 are listed without a timed path. In run
+``handoff-05`` the counts were 125 and 27, because ``scan_en`` was held in
+the shift mode then. Setup and hold here are the worst of both corners, and
+the sheet gives each corner. The table is transcribed from
+``port_sheet.txt``, which ``scripts/port_sheet.py`` writes. Times are in ps.
 
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
 Port                  Dir  Bits  Clock  Budget  Used SS  Used FF  Setup   Hold   Bits not timed
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
-``ahb_haddr``         in   12    HCLK   1250    626.5    359.5    623.5   87.4   2 not read
-``ahb_hrdata``        out  32    HCLK   1250    552.5    307.7    697.5   106.2
-``ahb_hready``        in   1     HCLK   1250    660.1    385.3    589.9   110.5
-``ahb_hreadyout``     out  1     HCLK   1250    471.2    280.5    778.8   152.6
-``ahb_hresp``         out  1     HCLK   1250    453.9    266.0    796.1   140.5
-``ahb_hsel``          in   1     HCLK   1250    658.8    385.2    591.2   110.3
-``ahb_hsize``         in   3     HCLK   1250    569.0    329.7    681.0   107.0
-``ahb_htrans``        in   2     HCLK   1250    658.0    384.1    592.0   109.2  1 not read
-``ahb_hwdata``        in   32    HCLK   1250    504.4    284.0    745.6   49.8   4 not read
-``ahb_hwrite``        in   1     HCLK   1250    628.2    353.9    621.8   103.2
-``ahb_irq``           out  1     HCLK   1250    462.3    274.7    787.7   146.2
-``axi_araddr``        out  40    CLK    440     226.4    122.3    222.5   40.5
+``ahb_haddr``         in   12    HCLK   1250    630.3    349.3    619.7   95.7   2 not read
+``ahb_hrdata``        out  32    HCLK   1250    550.7    290.4    699.3   111.4
+``ahb_hready``        in   1     HCLK   1250    634.9    364.1    615.1   118.8
+``ahb_hreadyout``     out  1     HCLK   1250    528.5    286.9    721.5   172.5
+``ahb_hresp``         out  1     HCLK   1250    531.7    287.3    718.3   171.4
+``ahb_hsel``          in   1     HCLK   1250    636.2    364.9    613.8   119.6
+``ahb_hsize``         in   3     HCLK   1250    561.7    326.2    688.3   116.0
+``ahb_htrans``        in   2     HCLK   1250    635.1    364.0    614.9   118.4  1 not read
+``ahb_hwdata``        in   32    HCLK   1250    460.1    266.5    789.9   57.9   4 not read
+``ahb_hwrite``        in   1     HCLK   1250    593.8    327.4    656.2   121.3
+``ahb_irq``           out  1     HCLK   1250    501.7    271.7    748.3   158.5
+``axi_araddr``        out  40    CLK    440     217.8    116.3    231.1   32.3
 ``axi_arburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
 ``axi_arcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
-``axi_arid``          out  6     CLK    440     221.7    119.3    227.2   47.7
-``axi_arlen``         out  8     CLK    440     228.1    122.5    220.8   42.8
+``axi_arid``          out  6     CLK    440     224.1    118.7    224.8   34.8
+``axi_arlen``         out  8     CLK    440     222.0    120.2    226.9   30.7
 ``axi_arprot``        out  3     none   440     -        -        -       -      3 tied to 0
-``axi_arready``       in   1     CLK    400     398.0    229.3    90.9    12.3
-``axi_arsize``        out  3     CLK    440     258.3    138.1    190.6   43.4
-``axi_arvalid``       out  1     CLK    440     235.9    124.3    213.0   56.4
-``axi_awaddr``        out  40    CLK    440     295.0    150.1    153.9   38.3
+``axi_arready``       in   1     CLK    400     357.9    218.8    131.0   18.8
+``axi_arsize``        out  3     CLK    440     261.3    137.5    187.6   33.6
+``axi_arvalid``       out  1     CLK    440     238.8    122.9    210.1   46.2
+``axi_awaddr``        out  40    CLK    440     307.7    159.3    141.2   31.5
 ``axi_awburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
 ``axi_awcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
-``axi_awid``          out  6     CLK    440     239.8    135.6    209.1   37.5
-``axi_awlen``         out  8     CLK    440     235.3    133.7    213.6   40.9
+``axi_awid``          out  6     CLK    440     214.8    111.5    234.1   24.7
+``axi_awlen``         out  8     CLK    440     214.5    119.7    234.4   25.0
 ``axi_awprot``        out  3     none   440     -        -        -       -      3 tied to 0
-``axi_awready``       in   1     CLK    400     410.8    230.5    78.1    14.7
-``axi_awsize``        out  3     CLK    440     219.2    124.1    229.7   42.1
-``axi_awvalid``       out  1     CLK    440     262.2    138.2    186.7   54.9
-``axi_bid``           in   6     CLK    400     248.1    143.5    240.8   13.1   5 not read
-``axi_bready``        out  1     CLK    440     260.0    134.1    188.9   69.5
-``axi_bresp``         in   2     CLK    400     243.7    141.3    245.2   11.2   1 not read
-``axi_bvalid``        in   1     CLK    400     290.5    165.4    198.4   12.5
-``axi_rdata``         in   128   CLK    400     397.4    208.2    91.5    6.9
-``axi_rid``           in   6     CLK    400     367.1    191.8    121.8   7.4
-``axi_rlast``         in   1     CLK    400     358.7    187.7    130.2   50.8
-``axi_rready``        out  1     CLK    440     259.8    134.2    189.1   69.6
-``axi_rresp``         in   2     CLK    400     268.6    154.1    220.3   9.8    1 not read
-``axi_rvalid``        in   1     CLK    400     456.9    251.4    32.0    14.6
-``axi_wdata``         out  128   CLK    440     241.3    135.5    207.6   36.6
-``axi_wlast``         out  1     CLK    440     224.0    128.4    224.9   48.5
-``axi_wready``        in   1     CLK    400     394.9    230.7    94.0    18.9
-``axi_wstrb``         out  16    CLK    440     241.0    136.6    207.9   37.3
-``axi_wvalid``        out  1     CLK    440     243.7    130.0    205.2   45.1
-``comp_data``         in   160   DIV4   1800    370.7    208.8    1384.9  19.3
-``comp_fb``           in   3     DIV4   1800    342.7    209.7    1412.9  30.1
-``comp_plane``        in   1     DIV4   1800    347.4    210.5    1408.2  38.2
-``comp_ready``        out  1     DIV4   1800    667.2    372.9    1088.4  125.9
-``comp_sof``          in   1     DIV4   1800    339.6    207.9    1416.0  35.9
-``comp_valid``        in   1     DIV4   1800    879.2    459.6    876.4   37.6
-``div_phase``         out  2     CLK    440     351.3    196.6    97.6    83.3
-``div_sync``          in   1     CLK    400     409.6    216.1    79.3    12.2
-``fetch_req_fb``      in   3     DIV2   700     773.3    409.4    304.5   63.8
-``fetch_req_height``  in   5     DIV2   700     456.4    242.0    621.4   53.3
-``fetch_req_plane``   in   1     DIV2   700     849.2    463.3    228.6   79.5
-``fetch_req_ready``   out  1     DIV2   800     431.2    236.8    546.6   125.5
-``fetch_req_tag``     in   8     DIV2   700     424.1    221.8    653.7   51.2
-``fetch_req_valid``   in   1     DIV2   700     735.5    387.4    342.3   73.3
-``fetch_req_width``   in   5     DIV2   700     418.5    219.9    659.3   56.4
-``fetch_req_x``       in   14    DIV2   700     452.9    235.4    624.9   55.8
-``fetch_req_y``       in   14    DIV2   700     805.4    426.0    272.4   59.7
-``fetch_rsp_data``    out  256   DIV2   800     340.6    188.2    637.2   69.5   96 tied to 0
-``fetch_rsp_error``   out  1     DIV2   800     323.9    178.8    653.9   92.4
-``fetch_rsp_last``    out  1     DIV2   800     314.3    174.7    663.5   88.8
-``fetch_rsp_ready``   in   1     DIV2   700     828.8    419.8    249.0   36.7
-``fetch_rsp_tag``     out  8     DIV2   800     308.2    172.3    669.6   74.0
-``fetch_rsp_valid``   out  1     DIV2   800     345.6    190.2    632.2   101.2
-``hrst_n``            in   1     HCLK   1250    638.7    375.6    611.3   97.4
+``axi_awready``       in   1     CLK    400     373.5    234.5    115.4   30.0
+``axi_awsize``        out  3     CLK    440     220.1    116.0    228.8   25.4
+``axi_awvalid``       out  1     CLK    440     251.1    123.7    197.8   42.3
+``axi_bid``           in   6     CLK    400     271.6    160.3    217.3   22.7   5 not read
+``axi_bready``        out  1     CLK    440     207.2    115.7    241.7   40.1
+``axi_bresp``         in   2     CLK    400     280.7    164.9    208.2   26.5   1 not read
+``axi_bvalid``        in   1     CLK    400     320.4    185.7    168.5   14.5
+``axi_rdata``         in   128   CLK    400     305.3    187.5    183.6   12.3
+``axi_rid``           in   6     CLK    400     282.6    165.5    206.3   12.5
+``axi_rlast``         in   1     CLK    400     239.8    161.1    249.1   33.9
+``axi_rready``        out  1     CLK    440     265.1    139.6    183.8   59.1
+``axi_rresp``         in   2     CLK    400     267.2    163.6    221.7   14.0   1 not read
+``axi_rvalid``        in   1     CLK    400     390.0    231.5    98.9    26.4
+``axi_wdata``         out  128   CLK    440     238.9    123.5    210.0   25.9
+``axi_wlast``         out  1     CLK    440     209.5    111.6    239.4   33.1
+``axi_wready``        in   1     CLK    400     390.9    238.4    98.0    30.1
+``axi_wstrb``         out  16    CLK    440     221.6    116.8    227.3   26.0
+``axi_wvalid``        out  1     CLK    440     245.6    124.3    203.3   41.6
+``comp_data``         in   160   DIV4   1800    349.4    203.3    1406.2  18.4
+``comp_fb``           in   3     DIV4   1800    419.7    241.5    1335.9  56.1
+``comp_plane``        in   1     DIV4   1800    427.3    245.6    1328.3  67.0
+``comp_ready``        out  1     DIV4   1800    727.2    403.4    1028.4  133.9
+``comp_sof``          in   1     DIV4   1800    423.0    243.0    1332.6  64.5
+``comp_valid``        in   1     DIV4   1800    771.0    415.6    984.6   21.3
+``div_phase``         out  2     CLK    440     324.6    179.8    124.3   78.1
+``div_sync``          in   1     CLK    400     330.6    197.2    158.3   22.1
+``fetch_req_fb``      in   3     DIV2   700     736.8    391.0    341.0   35.6
+``fetch_req_height``  in   5     DIV2   700     369.1    195.7    708.7   38.0
+``fetch_req_plane``   in   1     DIV2   700     759.5    396.3    318.3   52.8
+``fetch_req_ready``   out  1     DIV2   800     442.1    247.2    535.7   138.8
+``fetch_req_tag``     in   8     DIV2   700     376.9    199.2    700.9   15.1
+``fetch_req_valid``   in   1     DIV2   700     709.8    360.0    368.0   44.7
+``fetch_req_width``   in   5     DIV2   700     380.9    206.5    696.9   34.5
+``fetch_req_x``       in   14    DIV2   700     395.6    208.5    682.2   27.7
+``fetch_req_y``       in   14    DIV2   700     733.0    375.7    344.8   42.5
+``fetch_rsp_data``    out  256   DIV2   800     321.4    182.0    656.4   59.3   96 tied to 0
+``fetch_rsp_error``   out  1     DIV2   800     309.3    176.8    668.5   85.9
+``fetch_rsp_last``    out  1     DIV2   800     300.3    173.0    677.5   82.2
+``fetch_rsp_ready``   in   1     DIV2   700     769.0    391.1    308.8   31.1
+``fetch_rsp_tag``     out  8     DIV2   800     285.8    166.2    692.0   65.7
+``fetch_rsp_valid``   out  1     DIV2   800     348.1    197.0    629.7   101.7
+``hrst_n``            in   1     HCLK   1250    615.9    364.5    634.1   107.9
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
 
 In the shift mode every data pin takes the tester's budget of 2000 ps on
 ``SCLK``, so an input may change from the mean ``SCLK`` arrival to 2000 ps
-after it. ``scan_in`` used 527.2 ps and ``scan_out`` 418.7 ps at the slow
-corner, and every data pin in the sheet kept at least 7,094.4 ps of setup
-and 6.7 ps of hold margin (``axi_rdata`` at FF). ``scan_mode`` is held at 1
-there, and ``hrst_n`` reaches only logic that ``scan_mode`` holds, so
-neither is timed in that mode. ``rst_n`` is bounded as in the functional
-mode.
+after it. ``scan_in`` used 543.6 ps and ``scan_out`` 425.9 ps at the slow
+corner, and every data pin in the sheet kept at least 7,149.9 ps of setup
+(``fetch_rsp_ready`` at SS) and 8.8 ps of hold margin (``fetch_rsp_data`` at
+FF). ``scan_mode`` is held at 1 there, and ``hrst_n`` reaches only logic
+that ``scan_mode`` holds, so neither is timed in that mode. ``rst_n`` is
+bounded as in the functional mode.
 
 ``scan_en`` takes the same budget, and its change between shift and capture
 is timed at every scan flop and gate test enable (clock chapter, Test
-enables). On the layout of run ``shift-01`` it kept 6,144.5 ps of setup at
-SS and 60.2 ps of hold at FF. The sheet of run ``handoff-05`` was made
-while the shift constraints still held ``scan_en`` at 1, and it has not been
-made again since.
+enables). In the sheet of run ``handoff-06`` it used 2,106.9 ps at the slow
+corner and kept 5,893.1 ps of setup at SS and 145.9 ps of hold at FF. The
+``scan_en`` report of the clock chapter gave 6,144.5 ps of setup at SS and
+60.2 ps of hold at FF on the layout of release 1.1 (run ``shift-01``), and
+it has not been made on the layout of release 1.2.
 
-The tightest ports are ``axi_rvalid``, with 32.0 ps of setup slack at SS
-into ``u_axi.r_data_q[60]``, ``axi_awready`` (78.1 ps) and ``div_sync``
-(79.3 ps). On run ``handoff-02`` they were ``axi_rvalid`` (52.8 ps),
-``axi_arready`` (55.1 ps) and ``axi_wready`` (67.1 ps). Hold is tightest on
-``axi_rdata``, with 6.9 ps at FF.
+The tightest ports are ``axi_wready``, with 98.0 ps of setup slack at SS
+into ``u_axi.u_w.out_q[3]``, ``axi_rvalid`` (98.9 ps, into
+``u_axi.r_data_q[80]``) and ``axi_awready`` (115.4 ps). Hold is tightest on
+``axi_rdata``, with 12.3 ps at FF. On run ``handoff-05`` they were
+``axi_rvalid`` (32.0 ps), ``axi_awready`` (78.1 ps) and ``div_sync``
+(79.3 ps), and hold was tightest on ``axi_rdata`` (6.9 ps).
 
 The sign-off command times the layout with OpenROAD, whose figures differ
 from the router's timer. The table compares the same path in both on the
@@ -539,27 +556,27 @@ stands and never rebuilds it, so you can point it at another layout with
 limit, when an exception has no written reason, or when the layout has no
 clock tree. ``crossing_report.rpt`` in the hand-off folder is a copy of it.
 The figures below come from the report on the final layout of run
-``signoff-06``, which meets every limit at both corners.
+``signoff-07``, which meets every limit at both corners.
 
 =============  ============  =========  ========  =========  ========  =========
 Group          Timing        Endpoints  Setup SS  Hold SS    Setup FF  Hold FF
 =============  ============  =========  ========  =========  ========  =========
-``CLK>DIV2``   one period    1,797      259.0 ps  75.8 ps    480.3 ps  40.0 ps
-``DIV2>CLK``   one period    1,127      136.2 ps  73.7 ps    498.6 ps  30.5 ps
-``CLK>DIV4``   one period    78         378.1 ps  129.8 ps   598.3 ps  52.5 ps
-``DIV4>CLK``   one period    1,279      111.7 ps  72.8 ps    453.6 ps  18.7 ps
-``HCLK>CLK``   888 ps bound  721        87.2 ps   not timed  488.3 ps  not timed
-``CLK>HCLK``   888 ps bound  36         448.6 ps  not timed  681.3 ps  not timed
+``CLK>DIV2``   one period    1,821      294.8 ps  70.3 ps    488.5 ps  27.0 ps
+``DIV2>CLK``   one period    1,166      252.9 ps  81.9 ps    528.3 ps  22.0 ps
+``CLK>DIV4``   one period    78         422.4 ps  74.6 ps    614.2 ps  29.1 ps
+``DIV4>CLK``   one period    1,319      119.0 ps  118.8 ps   453.6 ps  40.5 ps
+``HCLK>CLK``   888 ps bound  744        178.1 ps  not timed  496.2 ps  not timed
+``CLK>HCLK``   888 ps bound  36         441.8 ps  not timed  682.9 ps  not timed
 =============  ============  =========  ========  =========  ========  =========
 
 Setup and hold are the worst slack over the group's endpoints, and no
 endpoint of any group fails. The tightest crossing timed in one period is
 ``DIV4>CLK`` at the slow corner, from the compressor packer's
 ``beat_count_q`` to the payload buffer's ``accept_region_q``. The
-``HCLK>CLK`` bound keeps 87.2 ps there, from the AHB address register to
+``HCLK>CLK`` bound keeps 178.1 ps there, from the AHB address register to
 the register block's read data. Hold is tightest at the fast corner, with
-18.7 ps on ``DIV4>CLK`` from the compressor packer's ``image_q`` into a
-payload buffer macro.
+22.0 ps on ``DIV2>CLK`` from a lane's ``rd_en`` into the read enable of a
+return buffer register file.
 
 Skew at the crossing registers is taken from the clock latency at each
 register's clock pin, midway between its early and late arrival so that the
@@ -576,21 +593,23 @@ capturing clock arrives later.
 =============  ======  =======  =====  ========  =================  ========  =================
 Group          Launch  Capture  Gates  Skew SS   Pairs SS           Skew FF   Pairs FF
 =============  ======  =======  =====  ========  =================  ========  =================
-``CLK>DIV2``   591     1,773    48     53.3 ps   -46.3 to -0.1 ps   45.7 ps   -39.5 to 3.4 ps
-``DIV2>CLK``   95      1,022    154    48.4 ps   -9.6 to 44.7 ps    33.2 ps   -3.8 to 33.0 ps
-``CLK>DIV4``   275     78       0      29.0 ps   -27.3 to -10.6 ps  18.2 ps   -14.7 to -2.8 ps
-``DIV4>CLK``   371     1,061    148    27.6 ps   -10.6 to 26.0 ps   16.2 ps   -9.5 to 16.2 ps
+``CLK>DIV2``   591     1,773    96     46.2 ps   -28.2 to 4.6 ps    34.1 ps   -22.0 to 4.0 ps
+``DIV2>CLK``   95      1,022    232    42.9 ps   -4.9 to 42.4 ps    31.8 ps   -2.9 to 30.1 ps
+``CLK>DIV4``   275     78       0      35.5 ps   -32.9 to -7.0 ps   25.7 ps   -23.7 to -5.2 ps
+``DIV4>CLK``   371     1,061    228    54.7 ps   4.1 to 48.6 ps     36.7 ps   6.0 to 33.0 ps
 =============  ======  =======  =====  ========  =================  ========  =================
 
-The skew between ``CLK`` and ``DIV2`` is therefore at most 53.3 ps, and
-between ``CLK`` and ``DIV4`` at most 29.0 ps, both at the slow corner. The
-clock report gives the same skew figures.
+The skew between ``CLK`` and ``DIV2`` is therefore at most 46.2 ps, and
+between ``CLK`` and ``DIV4`` at most 54.7 ps, both at the slow corner. The
+clock report gives the same skew figures. Its ``CLK`` register counts are
+four higher (595 and 1,026), because it adds the write clocks of the return
+buffer's register files.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
 The functional constraints hold no multicycle path, and the crossing report
-of run ``signoff-06`` confirms that every path between ``CLK``, ``DIV2`` and
+of run ``signoff-07`` confirms that every path between ``CLK``, ``DIV2`` and
 ``DIV4`` is timed in one ``CLK`` period. These are all of their exceptions,
 each with the reason written above it in the SDC:
 
@@ -620,8 +639,9 @@ whose clock gates still drive every register directly, it stops with "the
 clocks have no tree". It then changes the functional constraints to bound
 ``HCLK>CLK`` at 300 ps, to drop the reason above the ``rst_n`` exceptions,
 to make the ``DIV2`` gate six times slower and to source a file with a
-multicycle path. The target is not part of ``make signoff`` and was not run
-on the layouts of runs ``signoff-04`` to ``signoff-06``. On the layout of
+multicycle path. The target is not part of ``make signoff``, and no record
+since run ``signoff-03`` shows it run, so it was not run on the layouts of
+runs ``signoff-04`` to ``signoff-07``. On the layout of
 run ``signoff-03`` the report then gave nine misses, among them ``HCLK>CLK`` at -482.1 ps, both
 ``rst_n`` exceptions without a reason, the multicycle path that the SDC text
 does not show, and ``CLK>DIV2`` skew of 152.0 ps.
@@ -633,11 +653,12 @@ The SRAM macros have a typical timing view and power model only. These
 figures rest on them and are estimates:
 
 * Every slack and clock latency on a path through a macro, at both corners.
-  On run ``signoff-06`` this includes the earliest ``DIV2`` pin at both
-  corners (a line store macro), which sets the ``DIV2`` skew, and, at the
-  fast corner, the worst ``CLK>DIV2`` setup path (from a return buffer
-  register file) and the worst ``DIV4>CLK`` hold path (into a payload
-  buffer macro).
+  On run ``signoff-07`` this includes the latest ``CLK`` pin at both corners
+  (a header cache data macro), which sets the ``CLK`` insertion and skew,
+  the latest ``DIV2`` pin at both corners (a line store macro), which sets
+  the ``DIV2`` skew, and, at the fast corner, the worst ``CLK>DIV2`` setup
+  path (from a return buffer register file) and the worst ``DIV2>CLK`` hold
+  path (into a return buffer register file).
 * The macro power of Supply, 46.59 of the 60.81 mW, which is what the
   macros' Liberty gives for their gated clocks plus the specification's 2 mW
   for each macro.
@@ -650,10 +671,6 @@ a register.
 Known limits
 ------------
 
-* The ``CLK`` insertion at the slow corner is 355.4 ps, 5.4 ps over its
-  limit of 350 ps, on the layout of release 1.1. The clock chapter gives the
-  cause and the attempts made under Known limits. Release 1.0 (run
-  ``signoff-04``) met it with 17.1 ps to spare.
 * The figures of Estimates rest on typical-only macro views.
 * The slow and the fast SPEF hold the same parasitics.
 * The kit has no layout for the SRAM macros, so ``rfc.gds`` holds them as
