@@ -219,12 +219,15 @@ Static drop is limited to 3% of the supply on each rail, which is 21 mV at
 0.70 V. That limit is the block's share, counted from the bump to the
 farthest cell. The drop from your supply to the bumps adds to it, so your own
 budget must leave the block its 3%. The sign-off drop check of run
-``signoff-06`` gave 0.96% on ``VDD`` (6.71 mV, at a return buffer register
-file on the south edge, x = 436.7 um) and 1.15% on ``VSS`` (8.05 mV, at a
-``CLK`` trunk buffer in the south row, x = 425.0 um), at the workload's
-power of 60.81 mW at the typical corner, of which 46.59 mW is in the macros.
-Release 1.0 drew 128.7 mW and dropped 2.71% and 2.52%, because it clocked
-every macro and register on every edge. These figures rest on the macros'
+``signoff-07`` gave 0.96% on ``VDD`` (6.72 mV, at a return buffer register
+file on the south edge, x = 436.7 um) and 1.09% on ``VSS`` (7.61 mV, at the
+``CLK`` and ``DIV2`` trunk buffers in the south row, x = 425.0 um), with a
+total power of 64.4 mW at the typical corner. The split of that power by
+group was not taken from run ``signoff-07``. Release 1.1 (run
+``signoff-06``) drew 60.81 mW at the workload, of which 46.59 mW is in the
+macros, and dropped 0.96% and 1.15%. Release 1.0 drew 128.7 mW and dropped
+2.71% and 2.52%, because it clocked every macro and register on every
+edge. These figures rest on the macros'
 typical-only views and are estimates (see Estimates).
 
 Clocks
@@ -659,9 +662,9 @@ figures rest on them and are estimates:
   the ``DIV2`` skew, and, at the fast corner, the worst ``CLK>DIV2`` setup
   path (from a return buffer register file) and the worst ``DIV2>CLK`` hold
   path (into a return buffer register file).
-* The macro power of Supply, 46.59 of the 60.81 mW, which is what the
-  macros' Liberty gives for their gated clocks plus the specification's 2 mW
-  for each macro.
+* The power of Supply, and the macro power of release 1.1, 46.59 of the
+  60.81 mW (run ``signoff-06``), which is what the macros' Liberty gives for
+  their gated clocks plus the specification's 2 mW for each macro.
 * The static drop of Supply, which takes that power.
 
 The port sheet depends on a macro view only through the mean clock arrival,
@@ -671,14 +674,21 @@ a register.
 Known limits
 ------------
 
+* Run ``signoff-07`` failed two checks of the sign-off command. Hold in the
+  shift mode at the fast corner missed by 3.7 ps at 3 of 56,098 endpoints,
+  the worst from ``axi_rid[0]`` to ``u_axi.r_id_q[0]``, where the sheet of
+  run ``handoff-06`` gives that port 17.4 ps. The crossing check found six
+  crossings of the shift mode from ``rst_n`` into the reset synchronizers
+  with no entry in the sign-off configuration. Its drop, DRC and LVS
+  checks, which this page quotes, passed.
 * The figures of Estimates rest on typical-only macro views.
 * The slow and the fast SPEF hold the same parasitics.
 * The kit has no layout for the SRAM macros, so ``rfc.gds`` holds them as
   empty cells. ``make handoff-readback`` checks the GDS outline and its pin
   labels against the abstract, and nothing more of its geometry. On run
-  ``signoff-06`` the sign-off DRC and LVS passed, with the macros taken as
-  their LEF pins. DRC ran the kit's deck and did not judge 72,301 markers in
-  rules that stock blocks break too. LVS traced the metal and vias to the
+  ``signoff-07`` the sign-off DRC and LVS passed, with the macros taken as
+  their LEF pins. DRC ran the kit's deck on 114 of the die's 570 windows and
+  did not judge 72,963 markers in 17 rules that stock blocks break too. LVS traced the metal and vias to the
   cells' pins and extracted no device, because the kit has no LVS deck.
 * The outline changed with run ``signoff-04``, so the views of earlier runs
   do not fit it.
