@@ -53,9 +53,9 @@ and repairs any setup, hold, slew, capacitance or fanout violation. Where a
 clock is over its insertion limit it sizes up the leaf buffers and gates that
 drive the latest registers, one step at a time, for up to three rounds. It
 legalizes only new and resized cells, routes the touched nets again and
-extracts once more, and it prints every change or that there was none. The
-ECO and the final report also give the data pins the tester's budget on
-``SCLK``, so that the ECO repairs hold from and to them in the shift mode. In run
+extracts once more, and it prints every change or that there was none. The ECO
+and the final report also give the data pins the tester's budget on ``SCLK``,
+so that the ECO repairs hold from and to them in the shift mode. In run
 ``signoff-07`` the routed layout met every limit with the stage's margins
 (hold +2.8 ps at the fast corner against its margin of 2 ps), so the ECO
 changed nothing. The build of commit 02423ef, which had the same tree and no
@@ -232,7 +232,7 @@ drive its macro pin, about 8 ps more than a copy takes to drive its 16
 registers, so the macros are the latest pins of ``CLK`` and ``DIV2``. On the
 final layout at the slow corner the ``CLK`` macro pins lie between 290.1 ps
 (a return buffer write clock) and 328.6 ps (the data macro of the fourth
-header cache way), and the ``DIV2`` pins between 294.3 ps and 313.8 ps (the
+header cache way), and the ``DIV2`` pins between 294.4 ps and 314.1 ps (the
 first line store bank of the first set).
 
 HCLK and the scan clock
@@ -280,7 +280,7 @@ stems now carry the long wires of each slice, so the tap stage is 11.1 ps
 longer than in release 1.1, and the levels below it are 48.5 ps shorter. The
 latest pin is a macro, whose gate drives 25 fF, so its leaf driver is the one
 stage above that of a register. The latest ``CLK`` register,
-``u_hc.action_entry[2]``, reads 319.8 ps.
+``u_hc.action_entry[2]``, reads 319.9 ps.
 The padding and gate sizes are chosen on the placement estimate, and only
 the report on the extracted layout counts.
 
@@ -303,9 +303,9 @@ Run ``signoff-07``, slow corner (SS, 0.63 V, 100 C):
 =========  ======  ==========  ==========  ==========  ========
 Clock      Pins    Earliest    Mean        Latest      Skew
 =========  ======  ==========  ==========  ==========  ========
-CLK        10,282  267.6 ps    296.2 ps    328.6 ps    61.0 ps
-DIV2       4,253   266.5 ps    277.4 ps    313.8 ps    47.4 ps
-DIV4       2,662   255.5 ps    274.4 ps    290.7 ps    35.2 ps
+CLK        10,282  267.6 ps    296.3 ps    328.6 ps    61.0 ps
+DIV2       4,253   266.5 ps    277.5 ps    314.1 ps    47.5 ps
+DIV4       2,662   255.5 ps    274.4 ps    290.8 ps    35.2 ps
 HCLK       118     177.0 ps    185.4 ps    191.6 ps    14.6 ps
 =========  ======  ==========  ==========  ==========  ========
 
@@ -315,8 +315,8 @@ Run ``signoff-07``, fast corner (FF):
 Clock      Pins    Earliest    Mean        Latest      Skew
 =========  ======  ==========  ==========  ==========  ========
 CLK        10,282  174.8 ps    198.6 ps    221.6 ps    46.8 ps
-DIV2       4,253   173.3 ps    182.0 ps    209.8 ps    36.4 ps
-DIV4       2,662   174.0 ps    183.8 ps    192.7 ps    18.8 ps
+DIV2       4,253   173.4 ps    182.0 ps    209.9 ps    36.5 ps
+DIV4       2,662   174.0 ps    183.8 ps    192.8 ps    18.8 ps
 HCLK       118     115.4 ps    122.6 ps    128.5 ps    13.1 ps
 =========  ======  ==========  ==========  ==========  ========
 
@@ -324,9 +324,9 @@ Every insertion and skew limit is met at both corners, and the ``CLK``
 insertion keeps 21.4 ps of margin. The ``CLK`` pins include the four write
 clocks of the return buffer's register files, which the register list of the
 timing views leaves out and the report now adds. The latest pins of ``CLK``
-and ``DIV2`` are macros (see Macros), and the latest registers read 319.8 ps and 296.9 ps. The ``CLK`` skew grew
-against release 1.1 (52.7 ps) because the mean fell further than the macros
-did.
+and ``DIV2`` are macros (see Macros), and the latest registers read 319.9 ps
+and 297.0 ps. The ``CLK`` skew grew against release 1.1 (52.7 ps) because the
+mean fell further than the macros did.
 
 Skew at the crossing registers, run ``signoff-07``:
 
@@ -335,7 +335,7 @@ Group        Launch regs      Capture regs     Slow        Fast
 ===========  ===============  ===============  ==========  ==========
 CLK to DIV2  595              1,773            46.2 ps     34.1 ps
 DIV2 to CLK  95               1,026            42.9 ps     31.8 ps
-CLK to DIV4  275              78               35.5 ps     25.7 ps
+CLK to DIV4  275              78               35.6 ps     25.7 ps
 DIV4 to CLK  371              1,061            54.7 ps     36.7 ps
 ===========  ===============  ===============  ==========  ==========
 
@@ -349,9 +349,9 @@ Worst slack of each crossing group, functional mode, run ``signoff-07``:
 ===========  ==========  ==========  ==========  ==========
 Group        Setup slow  Hold slow   Setup fast  Hold fast
 ===========  ==========  ==========  ==========  ==========
-CLK to DIV2  294.8 ps    70.3 ps     488.5 ps    27.0 ps
-DIV2 to CLK  252.9 ps    81.9 ps     528.3 ps    22.0 ps
-CLK to DIV4  422.4 ps    74.6 ps     614.2 ps    29.1 ps
+CLK to DIV2  294.8 ps    70.2 ps     488.5 ps    27.0 ps
+DIV2 to CLK  252.8 ps    82.0 ps     528.2 ps    28.5 ps
+CLK to DIV4  422.1 ps    74.6 ps     614.0 ps    29.1 ps
 DIV4 to CLK  119.0 ps    118.8 ps    453.6 ps    40.5 ps
 ===========  ==========  ==========  ==========  ==========
 
@@ -382,12 +382,14 @@ Clock      Gates (placed)      Worst, placed   Gates (final)       Worst, final
 ``HCLK``   3                   +2,050.0 ps     13                  +1,937.7 ps
 =========  ==================  ==============  ==================  ==============
 
-The final layout counts every copy of a gate. The worst ``CLK`` enable slack falls by 50 ps from placement to the final layout, mostly because a gate's
-clock arrives ahead of its registers or its macro by the gate's own delay
-and wire, which is what the specification's enable budget allows for. With
-copies of 16 registers one gate's enable drives up to 64 gates (the image gate of the packer and its 63 copies), which the
-repair stage buffers (design review, C4). The worst final enable is 61.8 ps better than in release 1.1 (run ``signoff-06``, +104.5 ps), a change whose
-cause was not traced.
+The final layout counts every copy of a gate. The worst ``CLK`` enable slack
+falls by 50 ps from placement to the final layout, mostly because a gate's
+clock arrives ahead of its registers or its macro by the gate's own delay and
+wire, which is what the specification's enable budget allows for. With copies
+of 16 registers one gate's enable drives up to 64 gates (the image gate of the
+packer and its 63 copies), which the repair stage buffers (design review, C4).
+The worst final enable is 61.8 ps better than in release 1.1 (run
+``signoff-06``, +104.5 ps), a change whose cause was not traced.
 
 Power and clock gating
 ----------------------
@@ -455,17 +457,17 @@ and meets the goal with 19.2 mW to spare.
 Test enables
 ~~~~~~~~~~~~
 
-The test enable of every gate, the three root gates included, is
-``scan_en``, which the shift constraints time as a tester input on ``SCLK``
-(2000 ps late, 0 ps early, from the mean ``SCLK`` arrival at the registers).
-The flow's constraints give it the same budget, so timing repair and the ECO
-already see these paths. ``make scan-enable-report`` times ``scan_en`` at
-both corners to every scan flop, every gate and the ``CLK`` gate's enable
-register (``u_clk.clk_enable_q``). It writes
-``build/reports/scan_enable_slow.rpt`` and ``scan_enable_fast.rpt``, and
-fails on a negative slack or an untimed pin. ``make scan-enable-checks`` shows it failing on shift constraints
-that hold ``scan_en`` at 1 and on a tester budget of 9000 ps. On the layout
-of run ``shift-01``:
+The test enable of every gate, the three root gates included, is ``scan_en``,
+which the shift constraints time as a tester input on ``SCLK`` (2000 ps late,
+0 ps early, from the mean ``SCLK`` arrival at the registers). The flow's
+constraints give it the same budget, so timing repair and the ECO already see
+these paths. ``make scan-enable-report`` times ``scan_en`` at both corners to
+every scan flop, every gate and the ``CLK`` gate's enable register
+(``u_clk.clk_enable_q``). It writes ``build/reports/scan_enable_slow.rpt`` and
+``scan_enable_fast.rpt``, and fails on a negative slack or an untimed pin.
+``make scan-enable-checks`` shows it failing on shift constraints that hold
+``scan_en`` at 1 and on a tester budget of 9000 ps. On the layout of run
+``shift-01``:
 
 ======================  ======  ===========  =========  ===========  =========
 Endpoints               Pins    Setup slow   Hold slow  Setup fast   Hold fast
@@ -487,7 +489,7 @@ so the net was left as the repair built it.
 Known limits
 ------------
 
-* The latest pins of ``CLK`` and ``DIV2`` are macros, 8.8 ps and 16.9 ps
+* The latest pins of ``CLK`` and ``DIV2`` are macros, 8.7 ps and 17.1 ps
   after the latest registers, because a macro gate drives 25 fF. A macro
   gate on a stem net came earlier, but slowed every register below that
   stem (design review, C2), so stem nets far from the macro are not used.

@@ -356,7 +356,7 @@ the specification's, with 335 ps as the ``CLK`` insertion target after its
        the placements tried (run ``tree-01``). Sizing the late leaf drivers
        and their branches up moved none of them, so late ones are still
        left as they are.
-     - run ``signoff-07``, clock report: latest ``CLK`` register 319.8 ps
+     - run ``signoff-07``, clock report: latest ``CLK`` register 319.9 ps
        and latest pin 328.6 ps slow, 221.6 ps fast
    * - C2
      - The macro gates are hung after the padding and the spread report.
@@ -377,7 +377,7 @@ the specification's, with 335 ps as the ``CLK`` insertion target after its
        (``macro_stem_reach``). The gates are still hung and sized after the
        padding, and no macro got a branch of its own. The macros are now the
        latest pins of ``CLK`` and ``DIV2``.
-     - run ``signoff-07``, clock report: ``CLK`` macros 290.1 to 328.6 ps, ``DIV2`` macros 294.3 to 313.8 ps, slow corner
+     - run ``signoff-07``, clock report: ``CLK`` macros 290.1 to 328.6 ps, ``DIV2`` macros 294.4 to 314.1 ps, slow corner
    * - C3
      - Every register was to lie four cells below the tap input, but the
        padding puts one or two buffers between branch and leaf driver for
@@ -438,7 +438,7 @@ the specification's, with 335 ps as the ``CLK`` insertion target after its
        into the lower payload buffer RAM). The crossing skews pass at 17.3 to 46.8 ps.
      - minor
      - Hold repair at both corners, as before.
-     - run ``signoff-07``, crossing report: worst crossing hold +22.0 ps (``DIV2`` to ``CLK``, fast), sign-off ``slack``
+     - run ``signoff-07``, crossing report: worst crossing hold +27.0 ps (``CLK`` to ``DIV2``, fast), sign-off ``slack``
    * - C7
      - In shift mode ``SCLK`` reaches the ``HCLK`` registers at 442.0 to
        453.0 ps slow and 338.8 to 346.2 ps fast, but the other three trees

@@ -453,7 +453,7 @@ kit's LEF, and they add up to the 11,766.8 um2 of standard cells and
 12,283.7 um2 of macros that size the outline.
 
 The table below was printed by ``make unit-size`` from the synthesized
-netlist of release 1.1 (62,745 instances: 62,727 standard cells and 18
+netlist of release 1.1, which release 1.2 keeps unchanged (62,745 instances: 62,727 standard cells and 18
 macros). The share is that of the standard cell area, and the areas add up to
 9,808.7 um2 of standard cells and 12,283.7 um2 of macros.
 
@@ -518,7 +518,8 @@ Total   248             22           270
 ======  ==============  ===========  =====
 
 The layout copies each register gate for the clock tree (the clocking
-chapter), so the routed netlist holds more gate instances than this.
+chapter), so the routed netlist of release 1.2 holds 1,365 gate instances: the
+3 root gates, 248 register gates with 1,092 copies, and 22 macro gates.
 
 Against the estimate
 ~~~~~~~~~~~~~~~~~~~~
