@@ -5,16 +5,16 @@ rfc,bench_decode_samples_per_cycle,30.86
 rfc,bench_raw_compress_samples_per_cycle,16
 rfc,bench_raw_decode_bound_samples_per_cycle,25.25
 rfc,bench_raw_decode_samples_per_cycle,25.62
-rfc,cell_area_um2,12344
+rfc,cell_area_um2,12683.4
 rfc,core_area_um2,50742.5
 rfc,die_area_um2,53581.5
-rfc,excepted_endpoints,1634
-rfc,exceptions,18
-rfc,hold_slack_ns,0.005927
+rfc,excepted_endpoints,1680
+rfc,exceptions,17
+rfc,hold_slack_ns,0.0066
 rfc,max_delays_ns,2.888
 rfc,period_ns,0.888888
-rfc,power_mw,60.8092
-rfc,setup_slack_ns,0.024072
+rfc,power_mw,64.4132
+rfc,setup_slack_ns,0.084025
 rfc,synth_cells,62727
-rfc,timed_endpoints,74877
-rfc,wire_length_um,725585
+rfc,timed_endpoints,94553
+rfc,wire_length_um,740884
