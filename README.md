@@ -10,14 +10,15 @@ and its own 2:1 and 4:1 clock dividers.
 
 ![Routed layout](doc/images/rfc_routed.png)
 
-The block is signed off on the layout of run `signoff-06`, release 1.1: the
+The block is signed off on the layout of run `signoff-07`, release 1.2: the
 sign-off command gave SIGNOFF PASS in both modes at both corners,
-`signoff/pending` was empty, and six of the seven own checks passed. The
-seventh, the clock report, finds the `CLK` insertion 5.4 ps over its limit
-(below). Every register group of 8 bits or more that loads under an enable,
-but for a few whose load follows an input port in the same cycle, and every
-macro now has a clock gate, which halved the sign-off power. The
-release run is recorded in the section Release 1.1 below.
+`signoff/pending` is empty, and all seven own checks passed. Every register
+group of 8 bits or more that loads under an enable, but for a few whose load
+follows an input port in the same cycle, and every macro has a clock gate.
+Release 1.2 rebuilt the clock tree below the trunk taps, so that every
+register hangs on one leaf driver, which brought the `CLK` insertion from
+355.4 ps back within its limit, at 328.6 ps. The release run is recorded in
+the section Release 1.2 below.
 
 ## RTL freeze
 
@@ -41,51 +42,102 @@ each macro's clock on access, and removes the unread bits. Its RTL, last
 changed in commit c607e87, is frozen for release 1.1. The die stays
 567.000 x 94.500 um, because the strip is the SoC's.
 
+Release 1.2 keeps that RTL and its synthesized netlist unchanged. It changes
+the clock tree below the trunk taps, the shift-mode constraints of `scan_en`
+and the flow's repair of shift-mode hold at the data pins, and adds two tests
+to the testbench. Every check that the testbench made before stays as it
+was.
+
 ## Targets and results
 
-Every figure names the run that made it. Run `signoff-06` is
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 592dfc6, with
+Every figure names the run that made it. Run `signoff-07` is
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit b49d68a, with
 12 jobs for the sign-off command: it rebuilt synthesis and the layout to GDS,
 ran the sign-off command and every own check, and recorded
-`runs/signoff.csv` (record `runs/signoff-06.rst`). "Layout report" is the
+`runs/signoff.csv` (record `runs/signoff-07.rst`). "Layout report" is the
 final timing report of the layout that the same run built.
 
 | Target | Limit | Result | Margin | Run | Status |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS rfc: 28 passed, 6 not applicable | | `signoff-06` | met |
-| Own checks | all pass | 6 of 7: floorplan, feed points, scan shift, four-state, crossing report, SLVT pass, clock report fails on `CLK` insertion | | `signoff-06` | missed, open |
-| Setup, sign-off, both modes | 0 ps | +24.1 ps (func, slow), +771.9 ps (shift, slow) | 24.1 ps | `signoff-06` | met |
-| Hold, sign-off | 0 ps | +5.9 ps (fast) | 5.9 ps | `signoff-06` | met |
-| Setup, slow corner, extracted | 0 ps | CLK +13.8, DIV2 +148.5, DIV4 +377.9, HCLK +448.6, SCLK +6161.5 | 13.8 ps | layout report, `signoff-06` | met |
-| Hold, fast corner, extracted | 0 ps | CLK +6.0, DIV2 +9.1, DIV4 +7.2, HCLK +9.6, SCLK +6.0 | 6.0 ps | layout report, `signoff-06` | met |
-| CLK insertion, skew (slow / fast) | 350 ps with 15 ps of margin, 80 ps | 355.4 / 52.7 ps, 235.4 / 39.0 ps | -5.4 ps | clock report, `signoff-06` | missed, open |
-| DIV2 insertion, skew (slow / fast) | 420 ps, 80 ps | 330.3 / 57.4 ps, 218.6 / 43.8 ps | 89.7 ps | clock report, `signoff-06` | met |
-| DIV4 insertion, skew (slow / fast) | 420 ps, 80 ps | 325.3 / 21.9 ps, 212.4 / 15.2 ps | 94.7 ps | clock report, `signoff-06` | met |
-| Skew at crossing registers (slow / fast) | 80 ps | worst 53.3 / 45.7 ps (CLK>DIV2) | 26.7 ps | clock report, `signoff-06` | met |
-| Crossing groups, worst setup / hold | 0 ps | all six groups met at both corners | | crossing report, `signoff-06` | met |
-| Gate enables, worst setup (slow) | 0 ps | CLK +104.5, DIV2 +310.1, DIV4 +2,353.3, HCLK +1,944.0 ps | 104.5 ps | `make enable-report`, `signoff-06` layout | met |
-| `scan_en` in the shift mode, worst setup / hold | 0 ps | +6,144.5 ps (slow), +60.2 ps (fast), at every scan flop and gate | 60.2 ps | `make scan-enable-report`, `shift-01` (`signoff-06` layout rebuilt) | met |
-| Workload power | 80 mW (clocking chapter) | 60.81 mW | 19.2 mW | `signoff-06` | met |
-| Static IR drop | 3% a rail | VDD 0.96% (6.71 mV), VSS 1.15% (8.05 mV) at 60.81 mW | 1.85 points | `signoff-06` | met, estimate (typical-only macro power) |
-| Die area | 54,000 um2 | 53,581.5 um2, 567.000 x 94.500 um | 418.5 um2 | `signoff-06` | met |
-| SLVT share | 32% | 4.1% | | `scripts/slvt_share.py`, `signoff-06` | met |
-| Router and DRC markers | 0 | 0 router violations, 0 DRC violations | | `signoff-06` | met |
-| Scan chains | 24 chains, at most 1,000 flops | 24 chains, 17,288 scan flops, all shifted with every gate open | | `make scan-shift`, `signoff-06` | met |
-| Size | 100,000 locked | 62,727 cells after synthesis, 18 macros | | `signoff-06` | under the limit, over the 50,000 estimate (floorplan chapter, Size by unit) |
-| Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 | | testbench `test=workload`, `signoff-06` | met |
-| Decode throughput | 30.4 samples a DIV2 cycle | 30.86, 3.00 bubbles a fetch | | testbench `test=workload`, `signoff-06` | met |
-| Testbench | 12 runs pass | 12 of 12 | | `signoff-06`, `mutants-01`, and CI | met |
-| LANES = 1 and 3 | every run passes | 24 of 24, decode 16.00 and 36.45 | | `make bench-lanes`, CI | met |
-| Mutants | 85% and 70% of control | 100% and 95.0%, one survivor (open items) | | `mutants-01` | met |
-| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | | `mutants-01` | met |
-| Equivalence, own step | every point proved | placed against synthesized 38,271 of 38,271, RTL against placed 3,671 of 3,671 | | `make equiv` on the layout scripts of 4486543 (tools/README.rst), and CI | met |
-| Equivalence, sign-off | routed netlist equal to RTL | equiv 6 of 6 items, rtl 7 of 7 | | `signoff-06` | met |
-| Hand-off read-back | every check within 10 ps | 3,528 of 3,528 | | `handoff-05` | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS rfc: 28 passed, 6 not applicable | | `signoff-07` | met |
+| Own checks | all pass | 7 of 7: floorplan, feed points, scan shift, four-state, clock report, crossing report, SLVT | | `signoff-07` | met |
+| Setup, sign-off, both modes | 0 ps | +84.0 ps (func, slow), +5,959.1 ps (shift, slow) | 84.0 ps | `signoff-07` | met |
+| Hold, sign-off | 0 ps | +6.6 ps (shift, fast) | 6.6 ps | `signoff-07` | met |
+| Setup, slow corner, extracted | 0 ps | CLK +64.3, DIV2 +127.4, DIV4 +421.9, HCLK +441.8, SCLK +5,088.9 | 64.3 ps | layout report, `signoff-07` | met |
+| Hold, fast corner, extracted | 0 ps | CLK +7.0, DIV2 +9.8, DIV4 +9.1, HCLK +6.5, SCLK +6.5 | 6.5 ps | layout report, `signoff-07` | met |
+| CLK insertion, skew (slow / fast) | 350 ps with 15 ps of margin, 80 ps | 328.6 / 61.0 ps, 221.6 / 46.8 ps | 21.4 ps | clock report, `signoff-07` | met, 6.4 ps inside the margin |
+| DIV2 insertion, skew (slow / fast) | 420 ps, 80 ps | 314.1 / 47.5 ps, 209.9 / 36.5 ps | 105.9 ps | clock report, `signoff-07` | met |
+| DIV4 insertion, skew (slow / fast) | 420 ps, 80 ps | 290.8 / 35.2 ps, 192.8 / 18.8 ps | 129.2 ps | clock report, `signoff-07` | met |
+| Skew at crossing registers (slow / fast) | 80 ps | worst 54.7 / 36.7 ps (DIV4>CLK) | 25.3 ps | clock report, `signoff-07` | met |
+| Crossing groups, worst setup / hold | 0 ps | all six groups met at both corners | | crossing report, `signoff-07` | met |
+| Gate enables, worst setup (slow) | 0 ps | CLK +166.3, DIV2 +381.6, DIV4 +2,142.9, HCLK +1,937.7 ps | 166.3 ps | `make enable-report`, `signoff-07` layout | met |
+| `scan_en` in the shift mode, worst setup / hold | 0 ps | +5,893.1 ps (slow), +145.9 ps (fast), at every scan flop and gate | 145.9 ps | `make scan-enable-report`, `signoff-07` layout | met |
+| Workload power | 80 mW (clocking chapter) | 64.41 mW | 15.6 mW | `signoff-07` | met |
+| Static IR drop | 3% a rail | VDD 0.96% (6.72 mV), VSS 1.09% (7.61 mV) at 64.41 mW | 1.91 points | `signoff-07` | met, estimate (typical-only macro power) |
+| Die area | 54,000 um2 | 53,581.5 um2, 567.000 x 94.500 um | 418.5 um2 | `signoff-07` | met |
+| SLVT share | 32% | 6.5% | | `scripts/slvt_share.py`, `signoff-07` | met |
+| Router and DRC markers | 0 | 0 router violations, 0 DRC violations | | `signoff-07` | met |
+| Scan chains | 24 chains, at most 1,000 flops | 24 chains, 17,288 scan flops, all shifted with every gate open | | `make scan-shift`, `signoff-07` | met |
+| Size | 100,000 locked | 62,727 cells after synthesis, 18 macros | | `signoff-07` | under the limit, over the 50,000 estimate (floorplan chapter, Size by unit) |
+| Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 | | testbench `test=workload`, `signoff-07` | met |
+| Decode throughput | 30.4 samples a DIV2 cycle | 30.86, 3.00 bubbles a fetch | | testbench `test=workload`, `signoff-07` | met |
+| Testbench | 12 runs pass | 12 of 12, and on the synthesized and final netlists | | `signoff-07`, and CI | met |
+| LANES = 1 and 3 | every run passes | 24 of 24, decode 16.00 and 36.45 | | `make bench-lanes` (`mutants-01`), CI | met |
+| Mutants | 85% and 70% of control | 100% and 95.0%, one survivor in control logic (open items) | | `signoff-07` | met |
+| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | | `signoff-07` | met |
+| Equivalence, own step | every point proved | placed against synthesized 38,271 of 38,271, RTL against placed 3,671 of 3,671 | | `make equiv` (`deadcells-01`), and CI | met |
+| Equivalence, sign-off | routed netlist equal to RTL | equiv 6 of 6 items, rtl 7 of 7 | | `signoff-07` | met |
+| Hand-off read-back | every check within 10 ps | 3,528 of 3,528 | | `handoff-06` | met |
 
 Figures that depend on the SRAM macros rest on their typical-only timing and
 power views and are estimates. The block is flat, so the sign-off timing is
 the flat timing of the whole design, and no separate flat-timing run is
 needed.
+
+## Release 1.2
+
+Release 1.2 is commit 0893c63, the commit that holds the record of run
+`signoff-07`. Release 1.1 is commit 9c46671. The release run on a clean clone
+of 0893c63 is recorded in `runs/release-1.2.rst`.
+
+Release 1.1 missed the `CLK` insertion limit: a gate copy hung below the tree
+builder's leaf level added a level instead of taking the place of one. Below
+each tap, every register now hangs on exactly one leaf driver, a gate copy of
+at most 16 registers or a leaf buffer of free registers, with branch and
+stem buffers above them placed by script (clocking chapter, Tree below the
+taps). The structure was reviewed by worked cases before it was built
+(design review, C1 to C7), and the trials are recorded in run `tree-01`. The
+shift mode now times `scan_en` as a tester input (design review G6, run
+`shift-01`), and the post-route ECO repairs shift-mode hold at the data pins.
+Two tests were added to the testbench for two of the three mutants that
+survived release 1.1 (run `mutants-01`). The size table's count of cells that
+drive nothing was a miscount of macro buses (run `deadcells-01`).
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| CLK insertion and skew, slow / fast | 355.4 and 52.7 / 235.4 and 39.0 ps | 328.6 and 61.0 / 221.6 and 46.8 ps |
+| DIV2 insertion and skew, slow / fast | 330.3 and 57.4 / 218.6 and 43.8 ps | 314.1 and 47.5 / 209.9 and 36.5 ps |
+| DIV4 insertion and skew, slow / fast | 325.3 and 21.9 / 212.4 and 15.2 ps | 290.8 and 35.2 / 192.8 and 18.8 ps |
+| HCLK insertion and skew, slow / fast | 227.2 and 10.3 / 150.8 and 5.3 ps | 191.6 and 14.6 / 128.5 and 13.1 ps |
+| Crossing skew, worst slow / fast | 53.3 / 45.7 ps | 54.7 / 36.7 ps |
+| Latest CLK pin, stages (slow) | pin to gate output 86.3, trunk to tap output 115.5, tree builder 118.8, gate copy 34.8 ps | pin to gate output 84.6, trunk to tap output 127.8, stem and branch 70.3, macro gate 45.9 ps |
+| Setup, worst (func, shift, slow) | +24.1, +771.9 ps | +84.0, +774.7 ps |
+| Hold, worst (fast) | +5.9 ps | +6.6 ps |
+| Power at the workload | 60.81 mW | 64.41 mW |
+| Clock network, registers, logic, macros | 6.56, 5.20, 2.46, 46.59 mW | 10.11, 5.23, 2.49, 46.59 mW |
+| Cells after synthesis | 62,727 | 62,727 |
+| Gate instances in the layout | 854: 3 root gates, 248 register gates with 581 copies, 22 macro gates | 1,365: 3 root gates, 248 register gates with 1,092 copies, 22 macro gates |
+| Other cells of the tree below the taps | tree builder's buffers, 57 pads | 296 leaf buffers, 224 branches, 41 stems, 333 pads |
+| Cell area (sign-off), utilization | 12,344 um2, 49% | 12,683 um2, 50% |
+| Mutants, control mutants | 93.3%, 95.0% (three survivors) | 100%, 95.0% (one survivor) |
+| Timed endpoints, exceptions | 74,877, 18 | 94,553, 17 |
+
+Release 1.1 figures are those of run `signoff-06` and its clock report,
+release 1.2 figures those of run `signoff-07`, its clock, crossing and enable
+reports and `make power-split` on its power check. The stage rows come from
+`scripts/clock_trace.tcl` (clocking chapter, Stage budget). The shift figures of that row are the recovery of `rst_n` into the reset
+synchronizers, the worst setup-side check in that mode. The worst shift
+setup of release 1.2 is 5,959.1 ps, from `scan_en`, which release 1.1 held.
 
 ## Release 1.1
 
@@ -101,9 +153,7 @@ clock report failed on the `CLK` insertion, a listed miss. The layout is
 byte-identical to that of run `signoff-06`, the views to those of run
 `handoff-05` (the GDS but for its dates), and the read-back passed all 3,528
 checks.
-Everything after 9c46671 is documents and records, but for the two tests
-that run `mutants-01` added to the testbench and the `scan_clk` period that
-`design.json` now states for them. The RTL is unchanged.
+Release 1.2 followed it (above).
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
@@ -142,63 +192,50 @@ no register, and its hand-off read-back failed on 7 checks, whose cause run
 
 ## Open items
 
-`signoff/pending` holds two rows, each naming a check of the sign-off
-command. Since run `shift-01` the shift constraints time `scan_en`,
-which adds 18,143 timed endpoints and removes one exception, so the record
-check fails on both figures until a record run writes them again. These
-misses and weaknesses remain:
+Nothing stands in `signoff/pending`. A miss of a sign-off check stands there
+under its check's key, and a miss of an own check under a key of the
+project's own without a colon (such as `clock-report`), each with its figure
+and cause. These weaknesses remain:
 
-- The `CLK` insertion is 355.4 ps at the slow corner against its limit of
-  350 ps, so the own clock report fails, and the 15 ps of margin asked for is
-  missed by 20.4 ps. Each register gate is copied down to compact groups of
-  at most 32 registers, which stand where leaf buffers would, and the tree
-  builder balances them against the free registers of each tap. The gate
-  still adds about a level below each tap. The AND-OR clock mux won back
-  about 14 ps, and a gate subtree of its own, a separate feed tree for the
-  gates and larger copies all came out later (clocking chapter, Known
-  limits). The latest tap is set by its own tree.
+- The latest `CLK` and `DIV2` pins are macro clock pins, whose gates drive
+  25 fF, 8.7 ps and 17.1 ps after the latest registers. The `CLK` insertion
+  keeps 6.4 ps inside its 15 ps margin. The placement estimate overstates the routed insertion by about 30 ps (359.3 ps against 328.6 ps), because it
+  prices the stem and tap nets as M5 while they are routed on M6 and M7, so
+  structures are judged by their tap targets (clocking chapter, Known limits).
+- The routing of the trunk roots varies with the cells around them: one build
+  that repaired shift-mode hold at the data pins before routing put the
+  latest `CLK` pin 11.5 ps later (run `tree-01`), so that repair is left to
+  the post-route ECO. The wide trunks still jog to M7 at the M9 straps (run
+  `clk-04`).
+- The tree below the taps takes 333 pad buffers, and the clock network draws
+  10.11 mW against 6.56 mW in release 1.1. The design review's C3 (pads in
+  front of leaf drivers) is not fixed.
+- The post-route ECO takes the data pins' shift-mode tester minimum 10 ps
+  early, because its timer read those paths up to 6.5 ps better than the
+  sign-off timer did. The cause of that difference was not traced.
+- Hold at the fast corner has 6.6 ps of margin at sign-off (integration
+  notes give the worst port hold).
+- One mutant survives the testbench in run `signoff-07`, so the mutant
+  figures are 100% and 95.0% (bars 85% and 70%): bit 25 of `CNT_MISSES`
+  stuck at 0. A write clears the counter and nothing presets it, so the bit
+  needs 2^25 missing lookups. At the `flush` run's rate of about one miss in
+  4.3 ns that is about 144 ms of simulated time, some 70 minutes of the
+  bench in Verilator, against 40 s for all runs together. No test through
+  the ports reaches it within the bench's time.
 - The macros have typical-only timing and power views, so macro paths, the
   drop and the power are estimates. The macro share of the power saving,
   52.5 mW, rests on the views' charge for every clock edge (clocking
-  chapter, Power and clock gating). The sign-off DRC leaves 72,301 markers
-  in rules that stock blocks also break unjudged (its figure
+  chapter, Power and clock gating). The sign-off DRC leaves 72,970 markers
+  in 17 rules that stock blocks also break unjudged (its figure
   `drc_stock_markers`).
-- The shift constraints now time the change of `scan_en` at every gate and
-  scan flop (design review G6, run `shift-01`), which release 1.1 left
-  untimed. The hand-off views and port sheet of run `handoff-05` were made
-  before that change and have not been made again.
-- Hold at the fast corner has 5.9 ps of margin at sign-off, and the worst
-  port hold is `axi_rdata` at 6.9 ps (integration notes).
 - One output, `axi_arsize[1]`, is fed from the net of `scan_out[8]`, so its
   view assumes the constraints' 10 fF on that pin (integration notes).
-- The wide clock trunks still jog to M7 at the M9 straps (run `clk-04`).
-- The ECO stage's repair of setup, hold and electrical violations has not yet
-  met a layout that needed it. On the gated layout it only sized gates.
-- The 634 cells that the size table counted as driving no register, macro or
-  port (341 in release 1.0) drive macro data and address bits, which the
-  table's script read as one net per bus. With the bus read bit by bit the
-  synthesized netlist has none, and `make dead-cells` finds none in any
-  layout stage (run `deadcells-01`, floorplan chapter, Size by unit). One
-  inverter that stitching left on a scan input's placeholder net is now
-  removed, which gives a different layout from the release's. Of the
-  sign-off checks only slack and electrical have run on it (passed, setup
-  +58.4 ps, hold +5.5 ps), so a whole sign-off run is still to be made.
+
 - The equivalence step proves registers one by one only from the synthesized
   to the placed netlist. With the unread register bits now gone from the RTL,
   the register-paired proof from the RTL was tried again and ended
   inconclusive, with 2,788 registers of the RTL without a partner
   (tools/README.rst).
-- One mutant survives the testbench in run `mutants-01`, so the mutant
-  figures are 100% and 95.0% (bars 85% and 70%): bit 25 of `CNT_MISSES`
-  stuck at 0. A write clears the counter and nothing presets it, so the bit
-  needs 2^25 missing lookups. At the `flush` run's rate of about one miss in
-  4.3 ns that is about 144 ms of simulated time, some 70 minutes of the
-  bench in Verilator, against 40 s for all runs together. The two other
-  survivors of run `signoff-06`, the select of the `HCLK` test mux and bit 3
-  of `room_taken` in lane 1 of the fetch issue, are caught by the scan
-  capture of the `sync` run and the read cadence check of the `raw` run. These
-  two tests have not yet run on the netlists, which the sign-off `gatesim`
-  check does in `make signoff`.
 - At `LANES` = 2 the simulator gives a decode figure of 31.28 and the sign-off
   run 30.86. The testbench passes a block's two random offsets as arguments of
   one call, and the two simulators evaluate them in opposite order, so they
@@ -230,6 +267,7 @@ survive a fresh clone.
 | `make crossing-report`, `make unit-size` | the crossing report and the size table of the units, with the clock gates of each domain |
 | `make dead-cells` | the cells that drive no register, macro or port, in the database of every layout stage |
 | `make enable-report` | the worst clock gate enable paths of each clock, placed and on the final layout |
+| `make scan-enable-report` | the worst `scan_en` paths of the shift mode at both corners, by scan flop, gate and clock unit enable |
 | `make power-split` | the sign-off power by group, register group and macro, from a sign-off run's power check |
 | `make xcheck-gate-broken` | the four-state run on a copy with one unknown gate enable, which must fail |
 | `make model` | the header cache's Murphi models (outside CI) |
