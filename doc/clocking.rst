@@ -452,7 +452,11 @@ macros saved the 52.5 mW that the derivation expected, and the registers
 12.9 mW where it took 8.5 mW. The goal is met with 19.6 mW to spare. The
 layout of run ``signoff-06``, whose gate copies drive at most 32 registers,
 draws 60.81 mW, 0.43 mW more in the clock network for its additional copies,
-and meets the goal with 19.2 mW to spare.
+and meets the goal with 19.2 mW to spare. The layout of release 1.2 (run
+``signoff-07``) draws 64.41 mW: 10.11 mW in the clock network, for its leaf
+buffers, branches, stems, pads and copies of 16 registers, 5.23 mW in the
+registers, 2.49 mW of combinational logic and 46.59 mW in the macros. It
+meets the goal with 15.6 mW to spare.
 
 Test enables
 ~~~~~~~~~~~~
@@ -540,4 +544,5 @@ Known limits
   placement estimate at the slow corner. The fast corner is only measured
   afterwards.
 * Clock slew at the typical corner (sign-off limit 60 ps) is not measured
-  by these scripts. The sign-off clocks check covers it.
+  by these scripts. The sign-off clocks check, which covers it, passed in run
+  ``signoff-07``.
