@@ -13,10 +13,12 @@ Every figure on this page comes from the layout of release 1.2, run
 ``signoff-07``, unless the text or a table names another run. Release 1.2
 builds the clock levels below the trunk taps by script and times ``scan_en``
 in the shift mode, and keeps the RTL of release 1.1. The layout was built
-with the layout scripts of commit fbe614b. Its hand-off views were written
-and read back in run ``handoff-06``, with the hand-off and read-back scripts
-of run ``handoff-03``. The layout has 79,634 standard cells (fill, taps and
-decaps left out) and 18 SRAM macros on a die of 567.000 x 94.500 um. The
+with the layout scripts of commit b49d68a, whose post-route ECO takes the
+tester's minimum at the data pins 10 ps early and adds 478 hold buffers on
+paths from those pins. Its hand-off views were written and read back in run
+``handoff-06``, with the hand-off and read-back scripts of run
+``handoff-03``. The layout has 80,112 standard cells (fill, taps and decaps
+left out) and 18 SRAM macros on a die of 567.000 x 94.500 um. The
 core is 562.680 x 90.180 um, with a margin of 2.16 um on every side, and the
 floorplan chapter derives it under Outline. The layout has the 24 scan
 chains of the interface chapter, and its views have 1,064 signal pins.
@@ -64,7 +66,7 @@ Each view is checked after it is written, and the target fails on any fault:
   direction and every shape of each pin, must equal the DEF's. Each signal
   pin must reach the outline, and M1 to M9 must be blocked over the whole
   die.
-* The physical netlist must hold as many instances as the DEF (936,618 on
+* The physical netlist must hold as many instances as the DEF (935,919 on
   run ``handoff-06``, fill and taps included).
 * Each Liberty view is read back by OpenSTA in a session of its own. Its pins
   must equal the ports of ``rfc.v`` in name and direction, every cell of
@@ -72,8 +74,8 @@ Each view is checked after it is written, and the target fails on any fault:
   clock-to-output arcs (433, 408 and 996 in both views of run
   ``handoff-06``). An output is then timed through the view with a
   propagated clock, and the fast view must be faster than the slow one (on
-  run ``handoff-06``, ``clk`` to ``axi_arvalid`` took 447.9 ps slow and
-  272.7 ps fast).
+  run ``handoff-06``, ``clk`` to ``axi_arvalid`` took 447.8 ps slow and
+  272.6 ps fast).
 * Each Liberty session reads the SPEF onto the layout and stops on a loaded
   net without parasitics. Only tie cells and pins that drive nothing may lack
   them (500 drivers on run ``handoff-06``).
@@ -118,8 +120,8 @@ step and fails if any of them misses:
 
 On run ``handoff-06`` every step passed. Through the views, all 1,764 setup
 and hold checks at each corner agree with the sheet within 10 ps. The
-largest difference is 1.1 ps (``fetch_rsp_valid`` hold at SS), the largest
-on an input is 0.8 ps (``fetch_req_tag[5]`` hold at SS), and the median
+largest difference is 4.2 ps (``fetch_req_tag[3]`` setup at SS), the largest
+on an output is 1.1 ps (``fetch_rsp_valid`` hold at SS), and the median
 difference is under 0.5 ps in each group. On run ``handoff-05`` the largest
 was 6.2 ps (``fetch_req_tag[1]`` setup at SS).
 ``make handoff-readback-checks`` shows each read-back fail on a bad input,
@@ -222,8 +224,9 @@ budget must leave the block its 3%. The sign-off drop check of run
 ``signoff-07`` gave 0.96% on ``VDD`` (6.72 mV, at a return buffer register
 file on the south edge, x = 436.7 um) and 1.09% on ``VSS`` (7.61 mV, at the
 ``CLK`` and ``DIV2`` trunk buffers in the south row, x = 425.0 um), with a
-total power of 64.4 mW at the typical corner. The split of that power by
-group was not taken from run ``signoff-07``. Release 1.1 (run
+total power of 64.41 mW at the workload and the typical corner. Of that,
+10.11 mW is in the clock network, 5.23 mW in the registers, 2.49 mW in the
+other logic and 46.59 mW in the macros. Release 1.1 (run
 ``signoff-06``) drew 60.81 mW at the workload, of which 46.59 mW is in the
 macros, and dropped 0.96% and 1.15%. Release 1.0 drew 128.7 mW and dropped
 2.71% and 2.52%, because it clocked every macro and register on every
@@ -250,9 +253,9 @@ return buffer's register files included, with the registers.
 =========  ==============  ==============  ==============  ==============
 Clock      Mean SS         Range SS        Mean FF         Range FF
 =========  ==============  ==============  ==============  ==============
-``CLK``    296.2 ps        267.6-328.6     198.6 ps        174.8-221.6
-``DIV2``   277.4 ps        266.5-313.8     182.0 ps        173.3-209.8
-``DIV4``   274.4 ps        255.5-290.7     183.8 ps        174.0-192.7
+``CLK``    296.3 ps        267.6-328.6     198.6 ps        174.8-221.6
+``DIV2``   277.5 ps        266.5-314.1     182.0 ps        173.4-209.9
+``DIV4``   274.4 ps        255.5-290.8     183.8 ps        174.0-192.8
 ``HCLK``   185.4 ps        177.0-191.6     122.6 ps        115.4-128.5
 =========  ==============  ==============  ==============  ==============
 
@@ -277,8 +280,8 @@ Your own ``DIV2`` and ``DIV4`` must rise on the same root edges as the
 block's. Drive ``div_sync`` from the pulse that restarts your dividers, so
 that both restart on the root edge that follows the one that samples it, as
 the interface chapter states under Clocks and phases. The pulse is a ``CLK``
-input with a budget of 400 ps, and on run ``handoff-06`` it kept 158.3 ps of
-setup (SS) and 22.1 ps of hold (FF) margin. You may pulse it while ``rst_n``
+input with a budget of 400 ps, and on run ``handoff-06`` it kept 158.5 ps of
+setup (SS) and 36.6 ps of hold (FF) margin. You may pulse it while ``rst_n``
 is low, and a pulse there never sets ``ERROR.SYNC``. A pulse outside reset that disagrees
 with the running phase realigns the block, sets ``ERROR.SYNC`` and leaves
 data in flight on ``DIV2`` and ``DIV4`` undefined until the next ``rst_n``.
@@ -420,69 +423,69 @@ Port                  Dir  Bits  Clock  Budget  Used SS  Used FF  Setup   Hold  
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
 ``ahb_haddr``         in   12    HCLK   1250    630.3    349.3    619.7   95.7   2 not read
 ``ahb_hrdata``        out  32    HCLK   1250    550.7    290.4    699.3   111.4
-``ahb_hready``        in   1     HCLK   1250    634.9    364.1    615.1   118.8
+``ahb_hready``        in   1     HCLK   1250    634.8    364.0    615.2   118.8
 ``ahb_hreadyout``     out  1     HCLK   1250    528.5    286.9    721.5   172.5
 ``ahb_hresp``         out  1     HCLK   1250    531.7    287.3    718.3   171.4
-``ahb_hsel``          in   1     HCLK   1250    636.2    364.9    613.8   119.6
+``ahb_hsel``          in   1     HCLK   1250    636.2    364.9    613.8   119.5
 ``ahb_hsize``         in   3     HCLK   1250    561.7    326.2    688.3   116.0
-``ahb_htrans``        in   2     HCLK   1250    635.1    364.0    614.9   118.4  1 not read
+``ahb_htrans``        in   2     HCLK   1250    635.0    364.0    615.0   118.4  1 not read
 ``ahb_hwdata``        in   32    HCLK   1250    460.1    266.5    789.9   57.9   4 not read
 ``ahb_hwrite``        in   1     HCLK   1250    593.8    327.4    656.2   121.3
 ``ahb_irq``           out  1     HCLK   1250    501.7    271.7    748.3   158.5
 ``axi_araddr``        out  40    CLK    440     217.8    116.3    231.1   32.3
 ``axi_arburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
 ``axi_arcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
-``axi_arid``          out  6     CLK    440     224.1    118.7    224.8   34.8
+``axi_arid``          out  6     CLK    440     224.2    118.7    224.7   34.8
 ``axi_arlen``         out  8     CLK    440     222.0    120.2    226.9   30.7
 ``axi_arprot``        out  3     none   440     -        -        -       -      3 tied to 0
-``axi_arready``       in   1     CLK    400     357.9    218.8    131.0   18.8
-``axi_arsize``        out  3     CLK    440     261.3    137.5    187.6   33.6
-``axi_arvalid``       out  1     CLK    440     238.8    122.9    210.1   46.2
+``axi_arready``       in   1     CLK    400     409.4    241.2    79.5    29.9
+``axi_arsize``        out  3     CLK    440     261.3    137.5    187.6   33.7
+``axi_arvalid``       out  1     CLK    440     238.7    122.8    210.2   46.2
 ``axi_awaddr``        out  40    CLK    440     307.7    159.3    141.2   31.5
 ``axi_awburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
 ``axi_awcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
 ``axi_awid``          out  6     CLK    440     214.8    111.5    234.1   24.7
 ``axi_awlen``         out  8     CLK    440     214.5    119.7    234.4   25.0
 ``axi_awprot``        out  3     none   440     -        -        -       -      3 tied to 0
-``axi_awready``       in   1     CLK    400     373.5    234.5    115.4   30.0
+``axi_awready``       in   1     CLK    400     387.4    234.5    101.5   36.2
 ``axi_awsize``        out  3     CLK    440     220.1    116.0    228.8   25.4
 ``axi_awvalid``       out  1     CLK    440     251.1    123.7    197.8   42.3
 ``axi_bid``           in   6     CLK    400     271.6    160.3    217.3   22.7   5 not read
 ``axi_bready``        out  1     CLK    440     207.2    115.7    241.7   40.1
 ``axi_bresp``         in   2     CLK    400     280.7    164.9    208.2   26.5   1 not read
-``axi_bvalid``        in   1     CLK    400     320.4    185.7    168.5   14.5
-``axi_rdata``         in   128   CLK    400     305.3    187.5    183.6   12.3
-``axi_rid``           in   6     CLK    400     282.6    165.5    206.3   12.5
-``axi_rlast``         in   1     CLK    400     239.8    161.1    249.1   33.9
-``axi_rready``        out  1     CLK    440     265.1    139.6    183.8   59.1
-``axi_rresp``         in   2     CLK    400     267.2    163.6    221.7   14.0   1 not read
-``axi_rvalid``        in   1     CLK    400     390.0    231.5    98.9    26.4
+``axi_bvalid``        in   1     CLK    400     320.4    185.7    168.5   25.0
+``axi_rdata``         in   128   CLK    400     328.3    198.0    160.6   24.0
+``axi_rid``           in   6     CLK    400     311.7    178.8    177.2   24.6
+``axi_rlast``         in   1     CLK    400     246.6    163.2    242.3   35.7
+``axi_rready``        out  1     CLK    440     265.2    139.6    183.7   59.1
+``axi_rresp``         in   2     CLK    400     292.8    176.3    196.1   25.6   1 not read
+``axi_rvalid``        in   1     CLK    400     401.7    244.6    87.2    49.3
 ``axi_wdata``         out  128   CLK    440     238.9    123.5    210.0   25.9
 ``axi_wlast``         out  1     CLK    440     209.5    111.6    239.4   33.1
-``axi_wready``        in   1     CLK    400     390.9    238.4    98.0    30.1
-``axi_wstrb``         out  16    CLK    440     221.6    116.8    227.3   26.0
+``axi_wready``        in   1     CLK    400     388.7    237.1    100.2   41.6
+``axi_wstrb``         out  16    CLK    440     221.8    116.9    227.1   26.0
 ``axi_wvalid``        out  1     CLK    440     245.6    124.3    203.3   41.6
 ``comp_data``         in   160   DIV4   1800    349.4    203.3    1406.2  18.4
 ``comp_fb``           in   3     DIV4   1800    419.7    241.5    1335.9  56.1
-``comp_plane``        in   1     DIV4   1800    427.3    245.6    1328.3  67.0
+``comp_plane``        in   1     DIV4   1800    427.4    245.7    1328.2  67.1
 ``comp_ready``        out  1     DIV4   1800    727.2    403.4    1028.4  133.9
-``comp_sof``          in   1     DIV4   1800    423.0    243.0    1332.6  64.5
+``comp_sof``          in   1     DIV4   1800    423.1    243.0    1332.5  64.5
 ``comp_valid``        in   1     DIV4   1800    771.0    415.6    984.6   21.3
 ``div_phase``         out  2     CLK    440     324.6    179.8    124.3   78.1
-``div_sync``          in   1     CLK    400     330.6    197.2    158.3   22.1
+``div_sync``          in   1     CLK    400     330.4    197.1    158.5   36.6
 ``fetch_req_fb``      in   3     DIV2   700     736.8    391.0    341.0   35.6
 ``fetch_req_height``  in   5     DIV2   700     369.1    195.7    708.7   38.0
 ``fetch_req_plane``   in   1     DIV2   700     759.5    396.3    318.3   52.8
 ``fetch_req_ready``   out  1     DIV2   800     442.1    247.2    535.7   138.8
-``fetch_req_tag``     in   8     DIV2   700     376.9    199.2    700.9   15.1
+``fetch_req_tag``     in   8     DIV2   700     376.9    199.2    700.9   33.3
 ``fetch_req_valid``   in   1     DIV2   700     709.8    360.0    368.0   44.7
-``fetch_req_width``   in   5     DIV2   700     380.9    206.5    696.9   34.5
-``fetch_req_x``       in   14    DIV2   700     395.6    208.5    682.2   27.7
-``fetch_req_y``       in   14    DIV2   700     733.0    375.7    344.8   42.5
+``fetch_req_width``   in   5     DIV2   700     381.1    206.6    696.7   34.5
+``fetch_req_x``       in   14    DIV2   700     395.6    208.5    682.2   39.2
+``fetch_req_y``       in   14    DIV2   700     733.0    375.7    344.8   42.9
 ``fetch_rsp_data``    out  256   DIV2   800     321.4    182.0    656.4   59.3   96 tied to 0
 ``fetch_rsp_error``   out  1     DIV2   800     309.3    176.8    668.5   85.9
 ``fetch_rsp_last``    out  1     DIV2   800     300.3    173.0    677.5   82.2
-``fetch_rsp_ready``   in   1     DIV2   700     769.0    391.1    308.8   31.1
+``fetch_rsp_ready``   in   1     DIV2   700     769.1    391.1    308.7   31.1
 ``fetch_rsp_tag``     out  8     DIV2   800     285.8    166.2    692.0   65.7
 ``fetch_rsp_valid``   out  1     DIV2   800     348.1    197.0    629.7   101.7
 ``hrst_n``            in   1     HCLK   1250    615.9    364.5    634.1   107.9
@@ -491,7 +494,7 @@ Port                  Dir  Bits  Clock  Budget  Used SS  Used FF  Setup   Hold  
 In the shift mode every data pin takes the tester's budget of 2000 ps on
 ``SCLK``, so an input may change from the mean ``SCLK`` arrival to 2000 ps
 after it. ``scan_in`` used 543.6 ps and ``scan_out`` 425.9 ps at the slow
-corner, and every data pin in the sheet kept at least 7,149.9 ps of setup
+corner, and every data pin in the sheet kept at least 7,149.8 ps of setup
 (``fetch_rsp_ready`` at SS) and 8.8 ps of hold margin (``fetch_rsp_data`` at
 FF). ``scan_mode`` is held at 1 there, and ``hrst_n`` reaches only logic
 that ``scan_mode`` holds, so neither is timed in that mode. ``rst_n`` is
@@ -505,10 +508,12 @@ corner and kept 5,893.1 ps of setup at SS and 145.9 ps of hold at FF. The
 60.2 ps of hold at FF on the layout of release 1.1 (run ``shift-01``), and
 it has not been made on the layout of release 1.2.
 
-The tightest ports are ``axi_wready``, with 98.0 ps of setup slack at SS
-into ``u_axi.u_w.out_q[3]``, ``axi_rvalid`` (98.9 ps, into
-``u_axi.r_data_q[80]``) and ``axi_awready`` (115.4 ps). Hold is tightest on
-``axi_rdata``, with 12.3 ps at FF. On run ``handoff-05`` they were
+The tightest ports are ``axi_arready``, with 79.5 ps of setup slack at SS
+into ``u_axi.u_ar.out_q[36]``, ``axi_rvalid`` (87.2 ps, into
+``u_axi.r_data_q[125]``) and ``axi_wready`` (100.2 ps). Hold is tightest on
+``comp_data``, with 18.4 ps at FF. One of the hold buffers of the
+post-route ECO follows the pin buffer of ``axi_arready`` and adds to that
+input's setup path. On run ``handoff-05`` they were
 ``axi_rvalid`` (32.0 ps), ``axi_awready`` (78.1 ps) and ``div_sync``
 (79.3 ps), and hold was tightest on ``axi_rdata`` (6.9 ps).
 
@@ -518,8 +523,10 @@ release 1.0 layout, at the slow corner in the functional mode: the worst bit
 of each port in the sheet of run ``handoff-02``, and the worst path that the
 sign-off timing of run ``signoff-04`` gives at that bit's register, which
 starts or ends at the same port. Ports whose worst register differs between
-the two timers are left out of the table. The comparison has not been made
-on the gated layout.
+the two timers are left out of the table. On the gated layout only one path
+was compared: the worst setup path of the sign-off timing of run
+``signoff-07`` (functional mode, SS) runs from ``axi_arready`` into
+``u_axi.u_ar.out_q[36]`` with 84.0 ps, where the sheet gives 79.5 ps.
 
 =====================  ====================================  ===========  ==========
 Port                   Register                              Sheet        OpenROAD
@@ -564,11 +571,11 @@ The figures below come from the report on the final layout of run
 =============  ============  =========  ========  =========  ========  =========
 Group          Timing        Endpoints  Setup SS  Hold SS    Setup FF  Hold FF
 =============  ============  =========  ========  =========  ========  =========
-``CLK>DIV2``   one period    1,821      294.8 ps  70.3 ps    488.5 ps  27.0 ps
-``DIV2>CLK``   one period    1,166      252.9 ps  81.9 ps    528.3 ps  22.0 ps
-``CLK>DIV4``   one period    78         422.4 ps  74.6 ps    614.2 ps  29.1 ps
+``CLK>DIV2``   one period    1,821      294.8 ps  70.2 ps    488.5 ps  27.0 ps
+``DIV2>CLK``   one period    1,166      252.8 ps  82.0 ps    528.2 ps  28.5 ps
+``CLK>DIV4``   one period    78         422.1 ps  74.6 ps    614.0 ps  29.1 ps
 ``DIV4>CLK``   one period    1,319      119.0 ps  118.8 ps   453.6 ps  40.5 ps
-``HCLK>CLK``   888 ps bound  744        178.1 ps  not timed  496.2 ps  not timed
+``HCLK>CLK``   888 ps bound  744        178.1 ps  not timed  496.1 ps  not timed
 ``CLK>HCLK``   888 ps bound  36         441.8 ps  not timed  682.9 ps  not timed
 =============  ============  =========  ========  =========  ========  =========
 
@@ -578,8 +585,8 @@ endpoint of any group fails. The tightest crossing timed in one period is
 ``beat_count_q`` to the payload buffer's ``accept_region_q``. The
 ``HCLK>CLK`` bound keeps 178.1 ps there, from the AHB address register to
 the register block's read data. Hold is tightest at the fast corner, with
-22.0 ps on ``DIV2>CLK`` from a lane's ``rd_en`` into the read enable of a
-return buffer register file.
+27.0 ps on ``CLK>DIV2`` from the issue unit's ``job_slot_q`` of lane 1 into
+that lane's ``queue_second_q``.
 
 Skew at the crossing registers is taken from the clock latency at each
 register's clock pin, midway between its early and late arrival so that the
@@ -596,10 +603,10 @@ capturing clock arrives later.
 =============  ======  =======  =====  ========  =================  ========  =================
 Group          Launch  Capture  Gates  Skew SS   Pairs SS           Skew FF   Pairs FF
 =============  ======  =======  =====  ========  =================  ========  =================
-``CLK>DIV2``   591     1,773    96     46.2 ps   -28.2 to 4.6 ps    34.1 ps   -22.0 to 4.0 ps
-``DIV2>CLK``   95      1,022    232    42.9 ps   -4.9 to 42.4 ps    31.8 ps   -2.9 to 30.1 ps
-``CLK>DIV4``   275     78       0      35.5 ps   -32.9 to -7.0 ps   25.7 ps   -23.7 to -5.2 ps
-``DIV4>CLK``   371     1,061    228    54.7 ps   4.1 to 48.6 ps     36.7 ps   6.0 to 33.0 ps
+``CLK>DIV2``   591     1,773    96     46.2 ps   -28.1 to 4.7 ps    34.1 ps   -22.0 to 4.0 ps
+``DIV2>CLK``   95      1,022    232    42.9 ps   -5.0 to 42.4 ps    31.8 ps   -2.9 to 30.1 ps
+``CLK>DIV4``   275     78       0      35.6 ps   -32.9 to -7.0 ps   25.7 ps   -23.7 to -5.2 ps
+``DIV4>CLK``   371     1,061    228    54.7 ps   4.2 to 48.6 ps     36.7 ps   6.0 to 33.0 ps
 =============  ======  =======  =====  ========  =================  ========  =================
 
 The skew between ``CLK`` and ``DIV2`` is therefore at most 46.2 ps, and
@@ -660,11 +667,10 @@ figures rest on them and are estimates:
   (a header cache data macro), which sets the ``CLK`` insertion and skew,
   the latest ``DIV2`` pin at both corners (a line store macro), which sets
   the ``DIV2`` skew, and, at the fast corner, the worst ``CLK>DIV2`` setup
-  path (from a return buffer register file) and the worst ``DIV2>CLK`` hold
-  path (into a return buffer register file).
-* The power of Supply, and the macro power of release 1.1, 46.59 of the
-  60.81 mW (run ``signoff-06``), which is what the macros' Liberty gives for
-  their gated clocks plus the specification's 2 mW for each macro.
+  path (from a return buffer register file).
+* The power of Supply, with the macro power of 46.59 of the 64.41 mW, which
+  is what the macros' Liberty gives for their gated clocks plus the
+  specification's 2 mW for each macro.
 * The static drop of Supply, which takes that power.
 
 The port sheet depends on a macro view only through the mean clock arrival,
@@ -674,22 +680,27 @@ a register.
 Known limits
 ------------
 
-* Run ``signoff-07`` failed two checks of the sign-off command. Hold in the
-  shift mode at the fast corner missed by 3.7 ps at 3 of 56,098 endpoints,
-  the worst from ``axi_rid[0]`` to ``u_axi.r_id_q[0]``, where the sheet of
-  run ``handoff-06`` gives that port 17.4 ps. The crossing check found six
-  crossings of the shift mode from ``rst_n`` into the reset synchronizers
-  with no entry in the sign-off configuration. Its drop, DRC and LVS
-  checks, which this page quotes, passed.
+* Run ``signoff-07`` passed every check of the sign-off command. An earlier
+  whole run on commit fbe614b failed two of them: hold in the shift mode at
+  the fast corner, by up to 3.7 ps on paths from data pins into
+  ``u_axi.r_id_q``, and the crossing check, which found crossings of the
+  shift mode from ``rst_n`` into the reset synchronizers with no entry in
+  the sign-off configuration. Commit 9d329ce lists ``rst_n`` into the reset
+  synchronizers as a crossing of the shift mode too, and commit b49d68a
+  takes the data pins' tester minimum 10 ps early in the post-route ECO.
+  On run ``signoff-07`` the worst hold in the shift mode is 6.6 ps at the
+  fast corner, on a scan path in the AHB port, and ``axi_rid`` keeps
+  29.5 ps of hold in the shift sheet of run ``handoff-06``.
 * The figures of Estimates rest on typical-only macro views.
 * The slow and the fast SPEF hold the same parasitics.
 * The kit has no layout for the SRAM macros, so ``rfc.gds`` holds them as
   empty cells. ``make handoff-readback`` checks the GDS outline and its pin
   labels against the abstract, and nothing more of its geometry. On run
   ``signoff-07`` the sign-off DRC and LVS passed, with the macros taken as
-  their LEF pins. DRC ran the kit's deck on 114 of the die's 570 windows and
-  did not judge 72,963 markers in 17 rules that stock blocks break too. LVS traced the metal and vias to the
-  cells' pins and extracted no device, because the kit has no LVS deck.
+  their LEF pins. DRC ran the kit's deck on 114 of the die's 570 windows
+  and did not judge 72,970 markers in 17 rules that stock blocks break too.
+  LVS traced the metal and vias to the cells' pins and extracted no device,
+  because the kit has no LVS deck.
 * The outline changed with run ``signoff-04``, so the views of earlier runs
   do not fit it.
 * The read-back top connects no supply and routes to 24 of the 1,064 signal
