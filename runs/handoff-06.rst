@@ -97,10 +97,10 @@ Against the earlier build
 
 The hold buffers moved the input figures most. One of them follows the pin
 buffer of ``axi_arready``, which lost 51.5 ps of setup and became the
-tightest port, and several AXI and fetch inputs lost setup and gained hold in
-the same way. The outputs, the clock tree and the checks of the views moved
-by at most 0.3 ps. The worst crossing hold at FF rose from 22.0 ps to
-27.0 ps.
+tightest port. Every AXI read input lost setup and gained hold in the same
+way, and ``fetch_req_tag`` and ``fetch_req_x`` gained hold. The outputs, the
+clock tree and the view checks of ``make handoff`` moved by at most 0.3 ps.
+The worst crossing hold at FF rose from 22.0 ps to 27.0 ps.
 
 ==================================  ========================  =========================
 Figure                              fbe614b                   b49d68a
