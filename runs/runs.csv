@@ -37,3 +37,4 @@ shift-01,sign-off timing and lock,24.1,0,5.9,0,0,24816
 tree-01,clock tree (placement estimate and one routed trial),18.8,0,6.5,0,0,-
 handoff-06,hand-off views,-,-,-,-,-,-
 signoff-07,sign-off,84.0,0,6.6,0,0,25155
+release-1.2,sign-off (release),84.0,0,6.6,0,0,25155

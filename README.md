@@ -97,8 +97,16 @@ needed.
 ## Release 1.2
 
 Release 1.2 is commit 0893c63, the commit that holds the record of run
-`signoff-07`. Release 1.1 is commit 9c46671. The release run on a clean clone
-of 0893c63 is recorded in `runs/release-1.2.rst`.
+`signoff-07`. Release 1.1 is commit 9c46671. A clean clone of 0893c63
+rebuilt synthesis and the layout to GDS at 4 threads, ran
+`signoff run signoff/rfc.toml --release -j 12`, every own check,
+`make handoff` and `make handoff-readback` (record `runs/release-1.2.rst`).
+The verdict was `SIGNOFF PASS rfc: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`, with its record check passing 21 of 21
+items. All seven own checks passed, the layout is byte-identical to that of
+run `signoff-07`, the views to those of run `handoff-06` (the GDS but for its
+dates), and the read-back passed all 3,528 checks. Everything after 0893c63
+is documents and records.
 
 Release 1.1 missed the `CLK` insertion limit: a gate copy hung below the tree
 builder's leaf level added a level instead of taking the place of one. Below
