@@ -6,9 +6,9 @@ A clean clone of commit 0893c63, which holds the record of run
 ``signoff run signoff/rfc.toml --release -j 12``, then ``make own-checks``,
 ``make handoff`` and ``make handoff-readback``::
 
-    PASS  slack        42 of 42 items passed
-    PASS  clocks       19 of 19 items passed
-    PASS  routing      6 of 6 items passed
+    PASS  slack        42 of 42 items passed, 633 s
+    PASS  clocks       19 of 19 items passed, 1327 s
+    PASS  routing      6 of 6 items passed, 1589 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS rfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     own-checks: all 7 pass
