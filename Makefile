@@ -113,6 +113,46 @@ coverage:
 	@echo "coverage: sign-off coverage check"
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/rfc.coverage -j $(THREADS)
 
+# Functional ECO sources
+# The patches in eco/ apply to a copy of the frozen design and bench, which the ECO's sign-off configuration reads.
+# The frozen rtl/ and tb/ are never changed, so the release 1.2 layout rebuilds from them.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/rfc_eco.toml
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+FROZEN_SOURCES := $(shell find rtl tb -type f | sort)
+
+.PHONY: eco-src eco-bench eco-mutants eco-coverage
+
+eco-src: $(ECO_DIR)/src.done
+
+$(ECO_RTL_FILES) $(ECO_SRC)/design.json: $(ECO_DIR)/src.done ;
+
+$(ECO_DIR)/src.done: $(call content,$(ECO_PATCHES) eco/bench_runs.txt design.json scripts/eco_design.py $(FROZEN_SOURCES))
+	@rm -rf $(ECO_SRC) $@
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-src: applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch --batch < $$patch; \
+	done
+	@python3 scripts/eco_design.py design.json $(ECO_SRC) --bench-plusargs eco/bench_runs.txt -o $(ECO_SRC)/design.json
+	@touch $@
+
+# Testbench on the patched RTL
+eco-bench: $(ECO_DIR)/src.done
+	@echo "eco-bench: sign-off lock, design and bench checks of the patched copy"
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/rfc_eco.bench -j $(THREADS)
+
+eco-mutants: $(ECO_DIR)/src.done
+	@echo "eco-mutants: sign-off mutant check of the patched copy"
+	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/rfc_eco.mutants -j $(THREADS)
+
+eco-coverage: $(ECO_DIR)/src.done
+	@echo "eco-coverage: sign-off coverage check of the patched copy"
+	signoff run $(ECO_CONFIG) --only coverage --out build/signoff/rfc_eco.coverage -j $(THREADS)
+
 # Protocol models
 ifneq ($(wildcard formal/model.mk),)
 include formal/model.mk

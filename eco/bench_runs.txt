@@ -1,0 +1,1 @@
+# Runs that the bench patch adds, one plusarg a line
