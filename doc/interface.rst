@@ -11,15 +11,15 @@ the block or to verify it.
 Clocks and phases
 -----------------
 
-=========  ==========  ===========  ==========================================
-Clock      Pin         Period       Use
-=========  ==========  ===========  ==========================================
-``CLK``    ``clk``     888.888 ps   AXI, header cache, buffers, registers
-``DIV2``   (internal)  1777.777 ps  fetch port, lanes, line stores, aligner
-``DIV4``   (internal)  3555.555 ps  compressor port
-``HCLK``   ``hclk``    2500 ps      AHB-Lite, asynchronous to ``clk``
-``SCLK``   ``scan_clk`` 10000 ps    scan shift only
-=========  ==========  ===========  ==========================================
+=========  ============  ===========  ========================================
+Clock      Pin           Period       Use
+=========  ============  ===========  ========================================
+``CLK``    ``clk``       888.888 ps   AXI, header cache, buffers, registers
+``DIV2``   (internal)    1777.777 ps  fetch port, lanes, line stores, aligner
+``DIV4``   (internal)    3555.555 ps  compressor port
+``HCLK``   ``hclk``      2500 ps      AHB-Lite, asynchronous to ``clk``
+``SCLK``   ``scan_clk``  10000 ps     scan shift only
+=========  ============  ===========  ========================================
 
 The block divides ``clk`` by 2 and by 4 with clock gates. A two-bit phase
 counter on ``CLK`` selects the root edges that pass. The phase of a ``CLK``
@@ -103,22 +103,22 @@ Outputs are driven from registers, apart from the scan outputs.
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-================  ===  =====  =======  ===================================
-Pin               Dir  Width  Clock    Function
-================  ===  =====  =======  ===================================
-``clk``           in   1               root clock
-``rst_n``         in   1               reset of the ``CLK``, ``DIV2`` and
-                                       ``DIV4`` logic, active low
-``div_sync``      in   1      ``CLK``  divider restart pulse
-``div_phase``     out  2      ``CLK``  phase of the current ``CLK`` cycle
-``hclk``          in   1               AHB clock
-``hrst_n``        in   1      ``HCLK`` AHB reset, active low
-``scan_clk``      in   1               scan shift clock
-``scan_mode``     in   1               1 in every test mode
-``scan_en``       in   1      ``SCLK`` 1 while shifting
-``scan_in``       in   24     ``SCLK`` chain inputs
-``scan_out``      out  24     ``SCLK`` chain outputs
-================  ===  =====  =======  ===================================
+================  ===  =====  ========  ==================================
+Pin               Dir  Width  Clock     Function
+================  ===  =====  ========  ==================================
+``clk``           in   1                root clock
+``rst_n``         in   1                reset of the ``CLK``, ``DIV2`` and
+                                        ``DIV4`` logic, active low
+``div_sync``      in   1      ``CLK``   divider restart pulse
+``div_phase``     out  2      ``CLK``   phase of the current ``CLK`` cycle
+``hclk``          in   1                AHB clock
+``hrst_n``        in   1      ``HCLK``  AHB reset, active low
+``scan_clk``      in   1                scan shift clock
+``scan_mode``     in   1                1 in every test mode
+``scan_en``       in   1      ``SCLK``  1 while shifting
+``scan_in``       in   24     ``SCLK``  chain inputs
+``scan_out``      out  24     ``SCLK``  chain outputs
+================  ===  =====  ========  ==================================
 
 In functional mode hold ``scan_mode`` and ``scan_en`` at 0.
 

@@ -162,25 +162,25 @@ that order. Rows of unit slot *s* occupy line store rows ``4s`` to
 
 ``u_fetch`` to ``u_align`` (``DIV2``), one descriptor per fetch:
 
-=====================  =====  ==============================================
-Signal                 Width  Meaning
-=====================  =====  ==============================================
-``fd_valid``           1      a descriptor
-``fd_ready``           1      from ``u_align``
-``fd_set``             1      line store set
-``fd_x``, ``fd_y``     14+14  request position, two's complement
-``fd_width``           5      1 to 23
-``fd_height``          5      1 to 23
-``fd_plane``           1      for the clamp rule
-``fd_tag``             8      returned on the response
-``fd_ux0``, ``fd_uy0`` 10+12  absolute unit column and row of the walk's
-                              first unit (after clamping)
-``fd_ucols``           2      1 to 3
-``fd_urows``           3      1 to 7
-``fd_frame_w``         14     frame width in samples
-``fd_frame_h``         14     plane height in samples
-``fd_error``           1      ``FB_WERR`` bit of the frame buffer
-=====================  =====  ==============================================
+=======================  =====  ============================================
+Signal                   Width  Meaning
+=======================  =====  ============================================
+``fd_valid``             1      a descriptor
+``fd_ready``             1      from ``u_align``
+``fd_set``               1      line store set
+``fd_x``, ``fd_y``       14+14  request position, two's complement
+``fd_width``             5      1 to 23
+``fd_height``            5      1 to 23
+``fd_plane``             1      for the clamp rule
+``fd_tag``               8      returned on the response
+``fd_ux0``, ``fd_uy0``   10+12  absolute unit column and row of the walk's
+                                first unit (after clamping)
+``fd_ucols``             2      1 to 3
+``fd_urows``             3      1 to 7
+``fd_frame_w``           14     frame width in samples
+``fd_frame_h``           14     plane height in samples
+``fd_error``             1      ``FB_WERR`` bit of the frame buffer
+=======================  =====  ============================================
 
 ``u_align`` to ``u_fetch`` and the lanes: ``set_free[1:0]``, 1 while a set
 holds no fetch that the aligner still has to read. It rises in the cycle of the
