@@ -292,6 +292,8 @@ Offset  Name               Type  Fields
                                  first header
 0x020   ``CHROMA_PAY``     RW    [23:0] payload pointer of the chroma plane's
                                  first region, in 16-byte beats
+0x02C   ``HDR_STRIDE``     RW    [11:0] ``STRIDE``, pitch of the header rows
+                                 in regions (0 to 4095), reset value 0
 0x040   ``HDR_BASE0`` ..   RW    [27:0] address bits [39:12] of the frame
 0x05C   ``HDR_BASE7``            buffer's headers, at offset 0x040 + 4n
 0x060   ``PAY_BASE0`` ..   RW    [27:0] address bits [39:12] of the frame
@@ -308,8 +310,8 @@ set by an error response to a header fill or a payload read, ``WERR`` by one
 to a payload write or a header write-back, ``SYNC`` by an out-of-phase
 ``div_sync`` and ``FLUSH_DONE`` when a flush completes. A write of 1 to a W1C
 bit in the same cycle as the event that sets it leaves it set. Change
-``FRAME``, the bases and the offsets only while ``COMP_EN`` and ``FETCH_EN``
-are 0 and the block is idle.
+``FRAME``, ``HDR_STRIDE``, the bases and the offsets only while ``COMP_EN``
+and ``FETCH_EN`` are 0 and the block is idle.
 
 Memory format
 -------------
@@ -318,10 +320,18 @@ Headers
 ~~~~~~~
 
 Each plane of a frame buffer has one 64-bit header for each 16x16 region, in
-raster order. The header of region (``rx``, ``ry``) of plane ``p`` in frame
-buffer ``n`` is at byte address::
+raster order. Consecutive rows of regions have their headers ``S`` headers
+apart, where ``S`` is the effective stride::
 
-    (HDR_BASE[n] << 12) + 8 * (p * CHROMA_HDR + ry * FRAME.WIDTH + rx)
+    S = max(HDR_STRIDE.STRIDE, FRAME.WIDTH)
+
+The header of region (``rx``, ``ry``) of plane ``p`` in frame buffer ``n`` is
+at byte address::
+
+    (HDR_BASE[n] << 12) + 8 * (p * CHROMA_HDR + ry * S + rx)
+
+The header index ``p * CHROMA_HDR + ry * S + rx`` must stay below 2^24 for
+every region of the frame, because the compressor counts it in 24 bits.
 
 =======  ==================================================================
 Bits     Field
@@ -342,6 +352,83 @@ length below 64 marks a header that was never written.
 
 The payload pointer of a plane starts at 0 for luma and at ``CHROMA_PAY`` for
 chroma with each ``comp_sof``, and advances by the beats of each region.
+
+Header row stride
+~~~~~~~~~~~~~~~~~
+
+The stride lets the header array of a frame be wider than the frame, so that
+you can, for example, give frames of different widths one header layout. The
+headers of columns ``FRAME.WIDTH`` to ``S - 1`` of each row are not used. The
+block never writes or reads them.
+
+With ``HDR_STRIDE.STRIDE`` at its reset value 0, or at any value up to
+``FRAME.WIDTH``, ``S`` equals ``FRAME.WIDTH`` and the headers lie exactly as
+without a stride. A stride below the width is therefore not an error. The
+block uses the width, sets no error bit, and a read of ``HDR_STRIDE`` returns
+the value written. The stride applies to both planes, so choose
+``CHROMA_HDR`` at least ``(FRAME.HEIGHT - 1) * S + FRAME.WIDTH`` to keep the
+chroma headers clear of the luma headers.
+
+The stride changes where a header lies, not how many regions a row has.
+Every header index, and with it every header address, is formed with ``S``
+in these places:
+
+* The compressor counts the index of each plane by one a region, and from
+  the last region of a row to the first region of the next by
+  ``S - FRAME.WIDTH + 1``.
+* The fetch front end forms the first region's header address with the
+  region row times ``S``, and walks to the further regions of the block with
+  row steps of ``S`` and ``2 * S``.
+* Header cache fills and dirty write-backs use the address that the fetch or
+  the compressor formed, and a lookup waits for a pending region by comparing
+  those addresses.
+
+``FRAME.WIDTH`` keeps bounding the frame:
+
+* The fetch front end clamps a block to the last region column,
+  ``FRAME.WIDTH - 1``.
+* The aligner clamps sample columns to ``16 * FRAME.WIDTH`` as section Fetch
+  port states.
+* The compressor ends a row of regions after ``FRAME.WIDTH`` regions, by a
+  column count of its own for each plane that restarts with ``comp_sof``.
+* ``CNT_REGIONS`` counts installed headers, wherever they lie.
+
+Set the stride, like ``FRAME``, while ``COMP_EN`` and ``FETCH_EN`` are 0 and
+``STATUS.COMP_IDLE`` and ``STATUS.FETCH_IDLE`` are 1. The value then holds
+for every frame that you compress or fetch after ``COMP_EN`` or ``FETCH_EN``
+is set again. If the stride changes while a port is enabled, nothing hangs
+and no error bit is set, but headers in flight may be placed or looked up
+with either value. The compressor takes ``S`` at the last region of each row,
+so a row placed after the change starts ``S`` headers, with the new ``S``,
+after the row before it, and the frame can end up in neither layout. A fetch
+takes ``S`` once for all its regions, so it reads one of the two layouts.
+Compress the frame again after such a change.
+
+``HDR_STRIDE`` is a ``CLK`` register and is written through the
+configuration crossing like every other register. The fetch front end on
+``DIV2`` and the compressor on ``DIV4`` keep copies that load from it on
+every edge of their own clock, as they do for ``FRAME``. ``CLK``, ``DIV2``
+and ``DIV4`` come from one root, so these are synchronous paths timed in one
+``CLK`` period, with no synchronizer and no timing exception. Like the other
+configuration registers, it loads in any phase and not only in the phases
+that the units page prescribes for ``CLK`` registers feeding a divided clock
+(section Crossings between CLK and the divided clocks), because its value
+changes only while the units that read it are idle. The copies follow a write within two cycles of their own clock, which
+is shorter than the time between two register accesses, so the access that
+sets ``COMP_EN`` or ``FETCH_EN`` again finds them up to date.
+
+The stride's registers follow the rules of the specification, section Scan
+and clock gating, with no exception. The 12-bit register in ``u_regs`` loads
+under its own clock gate on a write or a reset. The copies on ``DIV2`` and
+``DIV4`` load in every cycle, so they stay on the free clock, and the
+compressor's column counts load with the header index under its gate. Every
+new flop is a scan flop on a chain of its own clock domain. The units page
+lists them. The register adds one gate to the ``CLK`` register gates that the
+specification's gate table counts.
+
+The stride register was added after release 1.2 as a functional change.
+Release 1.2 forms every header address with ``FRAME.WIDTH``, which is the
+layout that the reset value gives.
 
 Coded units
 ~~~~~~~~~~~
