@@ -34,6 +34,14 @@ multicycle exception, so the phase enable is a functional rule and not a
 timing one. Pure combinational paths across the boundary are not allowed:
 every crossing signal leaves a register.
 
+The configuration registers of ``u_regs`` are the exception to the phase
+enable. They load in any ``CLK`` cycle, and the ``DIV2`` and ``DIV4`` units
+copy the ones that they use into registers of their own clock on every edge.
+A copy therefore takes a new value at its next edge, which is not a common
+edge, and for a cycle the two sides can disagree. This is harmless because
+software changes these registers only while the units that read them are
+idle.
+
 Clock and reset units
 ---------------------
 
@@ -67,6 +75,7 @@ Signal                      Width  Meaning
 ``cfg_height``              10     ``FRAME.HEIGHT``
 ``cfg_chroma_hdr``          24     ``CHROMA_HDR``
 ``cfg_chroma_pay``          24     ``CHROMA_PAY``
+``cfg_hdr_stride``          12     ``HDR_STRIDE.STRIDE``
 ``cfg_hdr_base``            8x28   ``HDR_BASE0`` to ``7``
 ``cfg_pay_base``            8x28   ``PAY_BASE0`` to ``7``
 ``cfg_fb_werr``             8      ``FB_WERR``
@@ -81,6 +90,11 @@ It takes these events (one-cycle pulses on ``CLK`` unless noted):
 ``fetch_done`` and ``fetch_idle`` come from ``DIV2`` registers and ``comp_idle``
 from ``DIV4``, so ``u_regs`` also takes ``phase``.
 
+``HDR_STRIDE.STRIDE`` is held in ``stride_q`` (12 bits), which loads through
+its own gate ``u_gate_hdr_stride``, enabled by a write to 0x02C or by
+``rst``. ``cfg_hdr_stride`` goes to ``u_comp`` and ``u_fetch``, and
+``cfg_width`` to both of them too.
+
 ``rfc_cfg_cross`` (``u_cfgx``) carries one register access at a time from
 ``rfc_ahb`` to ``rfc_regs`` with a four-phase handshake through ``rfc_sync``
 cells. Its ``CLK`` side: ``reg_req`` (level, from the handshake), ``reg_write``,
@@ -94,6 +108,25 @@ Compression side
 ``rfc_comp`` (``u_comp``, ``DIV4``) codes rows and hands payload beats and
 region headers to ``rfc_pbuf`` (``u_pbuf``, ``CLK``). The interface between
 them is internal to the compression side.
+
+``u_comp`` counts the header index of each plane in ``g_plane[p].next_index_q``
+(24 bits) and the region column in ``g_plane[p].col_q`` (10 bits). Both load
+under the plane's gate ``u_gate_next_index`` when the first row of a region
+of that plane is registered. A region with ``comp_sof`` starts at column 0
+and at index 0 (luma) or ``CHROMA_HDR`` (chroma). After the region in column
+``FRAME.WIDTH - 1`` the column returns to 0 and the index grows by
+``1 + pad_q``. After any other region the column and the index grow by 1.
+The stride comes in through three registers on the free ``DIV4`` clock, which
+load in every cycle beside the copies of ``CHROMA_HDR`` and ``CHROMA_PAY``:
+
+===============  =====  ===================================================
+Register         Width  Value
+===============  =====  ===================================================
+``width_q``      10     ``cfg_width``
+``stride_q``     12     ``cfg_hdr_stride``
+``pad_q``        12     ``stride_q - width_q`` where the stride is larger,
+                        else 0
+===============  =====  ===================================================
 
 ``u_pbuf`` to ``u_hc`` (``CLK``):
 
@@ -181,6 +214,15 @@ Signal                   Width  Meaning
 ``fd_frame_h``           14     plane height in samples
 ``fd_error``             1      ``FB_WERR`` bit of the frame buffer
 =======================  =====  ============================================
+
+``u_fetch`` forms the header address of a block's first region from the
+region row times the effective stride, and walks the block's further regions
+in row steps of one or two strides. It copies ``cfg_hdr_stride`` into
+``stride_q`` (12 bits) and takes ``row_stride_q``, ``max(stride_q,
+width_q)`` (12 bits), from it, both on the free ``DIV2`` clock in every
+cycle. The walk keeps the stride of its block in ``walk_width_q``, which is
+12 bits wide and loads with the other walk registers under ``u_gate_walk``.
+Clamping, ``fd_ux0`` and ``fd_frame_w`` keep ``FRAME.WIDTH``.
 
 ``u_align`` to ``u_fetch`` and the lanes: ``set_free[1:0]``, 1 while a set
 holds no fetch that the aligner still has to read. It rises in the cycle of the
