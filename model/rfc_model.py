@@ -124,6 +124,48 @@ def header_fields(header):
     return pointer, lengths
 
 
+def effective_stride(stride, width_regions):
+    """Header row pitch in regions: HDR_STRIDE.STRIDE, but never below FRAME.WIDTH."""
+    return max(stride & 0xFFF, width_regions)
+
+
+def header_index(plane, rx, ry, width_regions, stride=0, chroma_hdr=0):
+    return plane * chroma_hdr + ry * effective_stride(stride, width_regions) + rx
+
+
+def header_address(hdr_base, plane, rx, ry, width_regions, stride=0, chroma_hdr=0):
+    """Byte address of the header of region (rx, ry)."""
+    return (hdr_base << 12) + 8 * header_index(plane, rx, ry, width_regions, stride, chroma_hdr)
+
+
+def compressed_indices(regions, width_regions, stride=0, start=0):
+    """Header indices that the compressor gives a plane's regions in raster order.
+
+    It counts one a region and adds the padding S - WIDTH after the last region of a row.
+    """
+    pad = effective_stride(stride, width_regions) - width_regions
+    indices = []
+    index = start
+    column = 0
+    for _ in range(regions):
+        indices.append(index & 0xFFFFFF)
+        if column == width_regions - 1:
+            index += 1 + pad
+            column = 0
+        else:
+            index += 1
+            column += 1
+    return indices
+
+
+def fetch_regions(x, y, width, height, plane, width_regions, height_regions):
+    """Regions (rx, ry) whose headers a fetch reads, row by row."""
+    units = walk(x, y, width, height, plane, width_regions, height_regions)
+    columns = sorted({unit[0] for unit in units})
+    rows = sorted({unit[1] // 4 for unit in units})
+    return [(column, row) for row in rows for column in columns]
+
+
 def clamp_column(column, width, plane):
     if plane == 0:
         return min(max(column, 0), width - 1)

@@ -76,5 +76,31 @@ ceiling = samples / cycles
 print(f"workload ceiling {ceiling:.2f} samples per DIV2 cycle", flush=True)
 check("workload ceiling is 31.3", abs(ceiling - 31.31) < 0.01)
 
+# header layout with and without a stride
+for stride in (0, 1, 6):
+    check(f"stride {stride} up to the width keeps the width as pitch",
+          model.header_index(0, 2, 3, 6, stride) == 3 * 6 + 2)
+check("a stride above the width sets the pitch", model.header_index(0, 2, 3, 6, 10) == 32)
+check("the stride applies to chroma after CHROMA_HDR", model.header_index(1, 1, 2, 6, 10, 100) == 121)
+check("only the stride field counts", model.effective_stride(0xF00A, 6) == 10)
+check("header address of region (5, 1) of buffer 0x300 with stride 8",
+      model.header_address(0x300, 0, 5, 1, 6, 8) == 0x300000 + 8 * 13)
+
+# compressor count against the address formula
+for width, height, stride in ((6, 4, 0), (6, 4, 6), (6, 4, 3), (6, 4, 9), (1, 5, 4), (5, 3, 4095)):
+    counted = model.compressed_indices(width * height, width, stride)
+    expected = [model.header_index(0, rx, ry, width, stride) for ry in range(height) for rx in range(width)]
+    check(f"compressor count of {width}x{height} regions with stride {stride}", counted == expected)
+counted = model.compressed_indices(12, 4, 7, 500)
+check("chroma count starts at CHROMA_HDR", counted == [500 + model.header_index(0, i % 4, i // 4, 4, 7) for i in range(12)])
+
+# fetch header walk with a stride, clamped by the width
+regions = model.fetch_regions(40, 20, 23, 23, 0, 4, 4)
+check("23x23 at (40, 20) covers regions 2 to 3 of rows 1 to 2", regions == [(2, 1), (3, 1), (2, 2), (3, 2)])
+regions = model.fetch_regions(60, 0, 16, 4, 0, 4, 4)
+check("a fetch past the right edge stays in the last region column", regions == [(3, 0)])
+addresses = [model.header_address(1, 0, rx, ry, 4, 10) for rx, ry in model.fetch_regions(40, 20, 23, 23, 0, 4, 4)]
+check("walk addresses step by the stride", [a - 0x1000 for a in addresses] == [8 * 12, 8 * 13, 8 * 22, 8 * 23])
+
 print(f"{passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)
