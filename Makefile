@@ -63,6 +63,9 @@ FINAL_GDS := $(FINAL_DIR)/rfc_final.gds
 # Scan shift and four-state simulations
 include tools/sim.mk
 
+# Functional ECO stage
+include flow/functional_eco.mk
+
 # Hand-off views
 include flow/handoff.mk
 include flow/reports.mk

@@ -4,10 +4,20 @@ design = "build/eco/src/design.json"
 # CLK and the divided clocks come from one root through identical gates
 related_clocks = [["CLK", "DIV2", "DIV4"]]
 
+# The patched RTL, synthesized by the same script as the frozen design, and the layout after the functional ECO
 [files]
-synth = "build/synth/rfc.v"
-def = "build/final/rfc_final.def"
-gds = "build/final/rfc_final.gds"
+synth = "build/eco/synth/rfc.v"
+def = "build/eco/final/rfc_eco.def"
+gds = "build/eco/final/rfc_eco.gds"
+
+# The ECO starts from the rebuilt release 1.2 layout and keeps its pins, pin order, outline and placement.
+# Pins, pin order and outline are what the chip's floorplan and routing rely on, so a change there would
+# reach past the block. Placement holds every cell of release 1.2 where it was, so that its routing and timing
+# stay valid and only the ECO's own cells and nets are new.
+[frozen]
+start = "build/final/rfc_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "a functional ECO on the signed-off release 1.2 layout, which the chip's floorplan already holds"
 
 # Port budgets that the limits leave to the implementation, from the specification's port table
 [[timing.port]]
@@ -164,6 +174,11 @@ from = ["rst_n"]
 to = ["u_rst.u_sync_clk.stage1_q", "u_rst.u_sync_clk.stage2_q", "u_rst.u_sync_div*.stage*_q"]
 modes = ["shift"]
 reason = "outside pin, asynchronous in scan mode too, reaching only the reset synchronizers, whose output scan_mode masks from every other register"
+
+# Changes against the start layout, derived in the ECO's run record from the synthesized difference
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # Workload power with the clock gates, derived in the clocking chapter, section Power and clock gating
 [[goal]]
