@@ -79,6 +79,10 @@ if exit_code == 1 or differences > 0:
     fail("the netlists differ")
 if exit_code not in (0, 2):
     fail("eqcheck refused the job or could not run")
+if points == 0:
+    fail("the job compared no points")
+if exit_code == 2 and arguments.job not in listed:
+    fail("eqcheck gave no answer (exit 2), and the job is not listed")
 if undecided or left_out:
     if arguments.job not in listed:
         fail(f"{undecided + left_out} compare points are not proved, and the job is not listed")
