@@ -15,20 +15,21 @@ functional-eco: $(ECO_DB)
 functional-eco-gds: $(ECO_GDS)
 
 # Cells to add, pins to move, from the two synthesized netlists
-$(ECO_DIFF_DIR)/edit.tcl: scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+$(ECO_DIFF_DIR)/edit.tcl: scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/rfc_final.v
 	@mkdir -p $(@D)
-	python3 scripts/eco_diff.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --lef $(ECO_LEFS) \
+	python3 scripts/eco_diff.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --database $(FINAL_DIR)/rfc_final.v --lef $(ECO_LEFS) \
 	  --liberty $(ECO_LIBERTY) --tcl $@.part --report $(ECO_DIFF_DIR)/diff.txt
 	@mv $@.part $@
 
 # The ECO stage starts from the final database of the frozen design
 $(ECO_DB): flow/functional_eco.tcl $(call content,flow/functional_eco.tcl) $(BACKEND_COMMON) $(FINAL_DIR)/rfc_final.odb \
-  $(ECO_DIFF_DIR)/edit.tcl $(PLACE_DIR)/chains.txt
+  $(ECO_DIFF_DIR)/edit.tcl $(PLACE_DIR)/chains.txt $(ECO_SYNTH_NETLIST) scripts/eco_diff.py
 	@mkdir -p $(@D)
 	@echo "stage functional eco: $<"
 	@start=$$(date +%s); status=0; \
 	ECO_START_DB=$(abspath $(FINAL_DIR)/rfc_final.odb) ECO_OUT_DIR=$(abspath $(@D)) ECO_EDIT=$(abspath $(ECO_DIFF_DIR)/edit.tcl) \
 	  ECO_CHAINS=$(abspath $(PLACE_DIR)/chains.txt) \
+	  ECO_CHECK="python3 $(abspath scripts/eco_diff.py) --patched $(abspath $(ECO_SYNTH_NETLIST)) --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY)" \
 	  bash -o pipefail -c '$(PNR_RUN) $< 2>&1 | tee $(@D)/functional_eco.log' || status=$$?; \
 	echo "functional_eco $$(( $$(date +%s) - start )) s exit $$status" >> $(@D)/runtimes.txt; \
 	exit $$status
@@ -45,3 +46,67 @@ $(ECO_GDS): flow/gds.py $(call content,flow/gds.py) $(ECO_DEF)
 	grep "^gds:" $(ECO_LAYOUT_DIR)/gds.log; \
 	exit $$status
 	@mv $(basename $@).part.gds $@
+
+# Own checks on the ECO layout
+# The same scripts as for the frozen layout, on the ECO's database, netlist and chains. The reports are deleted
+# first, so that a report from an earlier call cannot hide a miss.
+ECO_OWN_CHECKS := eco-check-floorplan eco-check-feed-points eco-scan-shift eco-xcheck eco-clock-report \
+  eco-crossing-report eco-slvt-share
+ECO_OWN_REPORTS := $(ECO_LAYOUT_DIR)/clock_report.rpt $(ECO_LAYOUT_DIR)/crossing_report.rpt \
+  $(ECO_LAYOUT_DIR)/slvt_share.txt
+
+.PHONY: eco-own-checks $(ECO_OWN_CHECKS)
+
+eco-check-floorplan: $(ECO_DB)
+	python3 scripts/check_floorplan.py --def $(ECO_LAYOUT_DIR)/rfc_eco_unfilled.def --settings $(FLOW_SETTINGS) \
+	  --chains $(ECO_LAYOUT_DIR)/chains.txt
+
+eco-check-feed-points: $(ECO_DB)
+	python3 scripts/feed_points.py --def $(ECO_LAYOUT_DIR)/rfc_eco_unfilled.def --settings $(FLOW_SETTINGS) \
+	  --config $(ECO_CONFIG) --check
+
+eco-scan-shift: $(ECO_DB)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_LAYOUT_DIR)/rfc_eco.v \
+	  SCAN_CHAINS=$(ECO_LAYOUT_DIR)/chains.txt SCAN_DIR=$(ECO_DIR)/scan
+
+eco-xcheck: $(ECO_DIR)/src.done
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_BENCH=$(ECO_SRC)/tb/rfc_xcheck_tb.sv \
+	  XCHECK_DIR=$(ECO_DIR)/xcheck
+
+eco-clock-report: $(ECO_DB)
+	@rm -f $(ECO_LAYOUT_DIR)/clock_report.rpt
+	for corner in slow fast; do \
+	  REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_LAYOUT_DIR)/rfc_eco.spef REPORT_CORNER=$$corner \
+	    REPORT_OUT=$(ECO_LAYOUT_DIR)/clock_$$corner.rpt $(REPORT_RUN) scripts/clock_report.tcl \
+	    > $(ECO_LAYOUT_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	  tail -1 $(ECO_LAYOUT_DIR)/clock_$$corner.log; \
+	done; \
+	cat $(ECO_LAYOUT_DIR)/clock_slow.rpt $(ECO_LAYOUT_DIR)/clock_fast.rpt > $(ECO_LAYOUT_DIR)/clock_report.rpt; \
+	exit $${status:-0}
+
+eco-crossing-report: $(ECO_DB)
+	@rm -f $(ECO_LAYOUT_DIR)/crossing_report.rpt
+	for corner in slow fast; do \
+	  REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_LAYOUT_DIR)/rfc_eco.spef REPORT_CORNER=$$corner \
+	    REPORT_OUT=$(ECO_LAYOUT_DIR)/crossing_$$corner.rpt $(REPORT_RUN) scripts/crossing_report.tcl \
+	    > $(ECO_LAYOUT_DIR)/crossing_$$corner.log 2>&1 || status=1; \
+	  tail -1 $(ECO_LAYOUT_DIR)/crossing_$$corner.log; \
+	done; \
+	cat $(ECO_LAYOUT_DIR)/crossing_slow.rpt $(ECO_LAYOUT_DIR)/crossing_fast.rpt > $(ECO_LAYOUT_DIR)/crossing_report.rpt; \
+	exit $${status:-0}
+
+eco-slvt-share: $(ECO_DB)
+	status=0; python3 scripts/slvt_share.py $(ECO_DEF) > $(ECO_LAYOUT_DIR)/slvt_share.txt.part || status=$$?; \
+	cat $(ECO_LAYOUT_DIR)/slvt_share.txt.part; mv $(ECO_LAYOUT_DIR)/slvt_share.txt.part $(ECO_LAYOUT_DIR)/slvt_share.txt; \
+	exit $$status
+
+eco-own-checks:
+	@rm -f $(ECO_OWN_REPORTS)
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "eco-own-checks: make $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "eco-own-checks: $$check pass"; \
+	  else echo "eco-own-checks: $$check FAIL"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco-own-checks: all $(words $(ECO_OWN_CHECKS)) pass"

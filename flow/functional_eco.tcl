@@ -50,6 +50,7 @@ global_route -start_incremental
 
 # Find the database net of a reference from the edit list
 set tie_count 0
+set output_count 0
 proc net_of {ref} {
   set block [ord::get_db_block]
   lassign $ref kind name pin
@@ -72,7 +73,8 @@ proc net_of {ref} {
       }
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "eco_net_[string map {/ _ . _ [ _ ] _ $ _} $name]_$pin"]
+        set net [odb::dbNet_create $block "eco_out_$::output_count"]
+        incr ::output_count
         $iterm connect $net
       }
       return $net
@@ -81,7 +83,7 @@ proc net_of {ref} {
       # Read an input through its port buffer, as every other load does
       set net [[$block findBTerm $name] getNet]
       set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
       }
       return $net
@@ -102,19 +104,26 @@ proc net_of {ref} {
 # Create the new registers and gates
 # Registers take the scan flop that the flop swap after the floorplan gives their flop, and gates the
 # clock tree's gate cell.
+set gate_cell ""
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *_copy* [$inst getName]]} {
+    set gate_cell [[$inst getMaster] getName]
+    break
+  }
+}
+puts "functional eco: new gates take $gate_cell, as the gate copies of the tree do"
 set new_cells {}
 set new_flops {}
 set new_gates {}
 foreach entry $eco_state {
-  lassign $entry name master connections outputs peers
+  lassign $entry name master connections outputs group
   if {[string match ICG* $master]} {
-    set cell ICGx4_ASAP7_75t_SL
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    lappend new_gates [list $inst $peers]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $gate_cell] $name]
+    lappend new_gates [list $inst $group]
   } else {
     regexp {^(DFFHQNx\d)(_ASAP7_75t_\w+)$} $master -> flop flavour
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster "[dict get $scan_flop_map $flop]$flavour"] $name]
-    lappend new_flops [list $inst $peers]
+    lappend new_flops [list $inst $group]
   }
   if {$inst eq "NULL"} {
     error "functional eco: cannot create $name"
@@ -139,7 +148,7 @@ foreach entry $eco_logic {
   }
 }
 foreach entry $eco_state {
-  lassign $entry name master connections outputs peers
+  lassign $entry name master connections outputs group
   set inst [$block findInst $name]
   foreach connection [concat $connections $outputs] {
     [$inst findITerm [lindex $connection 0]] connect [net_of [lrange $connection 1 end]]
@@ -213,10 +222,7 @@ proc neighbours {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    if {[llength [$net getITerms]] > 40} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 40} {
       continue
     }
     foreach other [$net getITerms] {
@@ -253,9 +259,162 @@ for {set round 0} {$round < 40} {incr round} {
   }
 }
 foreach inst $new_cells {
-  lassign [dict get $position [$inst getName]] x y
-  $inst setLocation $x $y
+  $inst setLocation {*}[dict get $position [$inst getName]]
   $inst setPlacementStatus PLACED
+}
+
+# Clock the new cells from the tree
+# A register hangs on the nearest leaf driver, among those of the kept registers that share its clock in the
+# synthesized netlist, that has room below the gate copies' load within the gate copies' span. Where no
+# driver has room, the nearest one is copied beside the new registers, as the tree builder copies a gate. A
+# new gate hangs on the nearest net that drives the kept gates of its clock, a branch of the tree.
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc clock_pin {inst} {
+  foreach pin {CLK clk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "functional eco: [$inst getName] has no clock pin"
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc clock_nets {group} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach peer [dict get $::eco_peers [lindex $group 1]] {
+    set found [$block findInst $peer]
+    set copies [expr {$found ne "NULL" ? [list $found] : {}}]
+    if {[dict exists $::gate_copies $peer]} {
+      lappend copies {*}[dict get $::gate_copies $peer]
+    }
+    foreach copy $copies {
+      set net [[clock_pin $copy] getNet]
+      if {$net ne "NULL" && [driver_of $net] ne ""} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {[dict size $nets] == 0} {
+    error "functional eco: no clock net among the peers of $group"
+  }
+  return [dict values $nets]
+}
+proc nearest_net {nets x y} {
+  set best ""
+  foreach net $nets {
+    lassign [centre_of [driver_of $net]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+proc register_loads {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+}
+set clone_count 0
+proc clone_driver {driver x y} {
+  set block [ord::get_db_block]
+  set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_eco$::clone_count"]
+  incr ::clone_count
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set output [lindex [lmap iterm [$clone getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  $output connect [odb::dbNet_create $block "[$clone getName]_net"]
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  lappend ::new_cells $clone
+  dict set ::new_set [$clone getName] 1
+  puts "functional eco: [$clone getName] copies [$driver getName] for new registers"
+  return [$output getNet]
+}
+set gate_copies [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_copy\d+$} [$inst getName] -> base]} {
+    dict lappend gate_copies $base $inst
+  }
+}
+set span [expr {$gate_direct_span * $dbu}]
+foreach entry $new_gates {
+  lassign $entry inst group
+  lassign [nearest_net [clock_nets $group] {*}[centre_of $inst]] net distance
+  [clock_pin $inst] connect $net
+  puts [format "functional eco: gate %s on %s, driven by %s %.1f um away" [$inst getName] [$net getName] \
+    [[driver_of $net] getName] [expr {$distance / double($dbu)}]]
+}
+set groups [dict create]
+foreach entry $new_flops {
+  lassign $entry inst group
+  dict lappend groups $group $inst
+}
+dict for {group members} $groups {
+  if {[lindex $group 0] eq "new"} {
+    set gate [$block findInst [lindex $group 1]]
+    set output [$gate findITerm GCLK]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$gate getName]_gclk"]
+    }
+    foreach inst $members {
+      [clock_pin $inst] connect [$output getNet]
+    }
+    puts "functional eco: [llength $members] registers on the new gate [$gate getName]"
+    continue
+  }
+  set nets [clock_nets $group]
+  foreach inst $members {
+    lassign [centre_of $inst] x y
+    set roomy {}
+    foreach net $nets {
+      lassign [centre_of [driver_of $net]] dx dy
+      if {[register_loads $net] < $gate_direct_sinks && abs($dx - $x) + abs($dy - $y) <= $span} {
+        lappend roomy $net
+      }
+    }
+    if {[llength $roomy]} {
+      lassign [nearest_net $roomy $x $y] net distance
+    } else {
+      lassign [nearest_net $nets $x $y] nearest distance
+      set net [clone_driver [driver_of $nearest] $x $y]
+      lappend nets $net
+    }
+    [clock_pin $inst] connect $net
+    puts [format "functional eco: register %s on %s (%d loads)" [$inst getName] [$net getName] [register_loads $net]]
+  }
+}
+
+# Give each new gate the test enable of the nearest kept gate
+foreach entry $new_gates {
+  lassign $entry inst group
+  lassign [centre_of $inst] x y
+  set best ""
+  foreach other [$block getInsts] {
+    if {![string match ICG* [[$other getMaster] getName]] || [dict exists $new_set [$other getName]]} {
+      continue
+    }
+    lassign [centre_of $other] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
 }
 
 # Legalize the new cells only
@@ -272,113 +431,15 @@ foreach inst $locked {
 }
 set displacement 0.0
 foreach inst $new_cells {
+  if {![dict exists $position [$inst getName]]} {
+    continue
+  }
   lassign [dict get $position [$inst getName]] x y
   lassign [$inst getLocation] new_x new_y
   set displacement [expr {max($displacement, (abs($new_x - $x) + abs($new_y - $y)) / double($dbu))}]
 }
-puts [format "functional eco: new cells placed, at most %.1f um from their estimates" $displacement]
-
-# Clock each new cell from the nearest leaf of its peers
-# A register takes the leaf driver nearest to it among those of the kept registers that share its clock in the
-# synthesized netlist, preferring drivers below the gate copies' load. A gate hangs on the nearest net that
-# drives gates of its clock.
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc clock_pin {inst} {
-  foreach pin {CLK clk} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
-  }
-  error "functional eco: [$inst getName] has no clock pin"
-}
-proc hang {inst peers} {
-  set block [ord::get_db_block]
-  if {[lindex $peers 0] eq "gate"} {
-    set gate [$block findInst [lindex $peers 1]]
-    set iterm [$gate findITerm GCLK]
-    if {[$iterm getNet] eq "NULL"} {
-      $iterm connect [odb::dbNet_create $block "[$gate getName]_gclk"]
-    }
-    [clock_pin $inst] connect [$iterm getNet]
-    return [$iterm getNet]
-  }
-  set nets [dict create]
-  foreach peer $peers {
-    set found [$block findInst $peer]
-    set copies [expr {$found ne "NULL" ? [list $found] : {}}]
-    if {![llength $copies]} {
-      set copies [lmap other [get_cells -quiet "${peer}_copy*"] {sta::sta_to_db_inst $other}]
-    }
-    foreach copy $copies {
-      set net [[clock_pin $copy] getNet]
-      if {$net ne "NULL"} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  if {[dict size $nets] == 0} {
-    error "functional eco: no clock net among the peers of [$inst getName]"
-  }
-  lassign [centre_of $inst] x y
-  set best ""
-  dict for {name net} $nets {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [centre_of $driver] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    set full [expr {$loads >= $::gate_direct_sinks}]
-    set score [list $full $distance]
-    if {$best eq "" || [lindex $score 0] < [lindex $best_score 0]
-        || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
-      set best $net
-      set best_score $score
-    }
-  }
-  [clock_pin $inst] connect $best
-  return $best
-}
-foreach entry $new_gates {
-  lassign $entry inst peers
-  set net [hang $inst $peers]
-  puts "functional eco: gate [$inst getName] on [$net getName]"
-}
-foreach entry $new_flops {
-  lassign $entry inst peers
-  set net [hang $inst $peers]
-  puts "functional eco: register [$inst getName] on [$net getName] ([expr {[llength [$net getITerms]] - 1}] loads)"
-}
-
-# Give each new gate the test enable of the nearest kept gate
-foreach entry $new_gates {
-  lassign $entry inst peers
-  lassign [centre_of $inst] x y
-  set best ""
-  foreach other [get_cells -filter "ref_name =~ ICG*" *] {
-    set other [sta::sta_to_db_inst $other]
-    if {[dict exists $new_set [$other getName]]} {
-      continue
-    }
-    lassign [centre_of $other] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $other
-      set best_distance $distance
-    }
-  }
-  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
-}
+puts [format "functional eco: %d new cells placed, at most %.1f um from their estimates" [llength $new_cells] \
+  $displacement]
 
 # Stitch each new register into the nearest chain of its clock
 # The register goes in front of the nearest chain flop of its clock that is not a chain's head, so that the
@@ -402,7 +463,7 @@ proc clock_of {inst} {
   return [lsearch -inline -all -not -exact [lsearch -inline -all $clocks {[A-Z]*}] SCLK]
 }
 foreach entry $new_flops {
-  lassign $entry inst peers
+  lassign $entry inst group
   set clock [clock_of $inst]
   if {[llength $clock] != 1} {
     error "functional eco: [$inst getName] is clocked by {$clock}"
@@ -456,6 +517,17 @@ dict for {index names} $chains {
   }
 }
 close $report
+
+# Compare the edited netlist with the patched one before routing
+# Every register, gate, macro pin and output is simulated on the same random patterns in both. This checks the
+# edit itself, and the sign-off equivalence of the final netlist is the proof.
+write_verilog $eco_dir/rfc_edit.v
+if {![info exists ::env(ECO_CHECK)] || $::env(ECO_CHECK) eq ""} {
+  error "functional eco: ECO_CHECK names no comparison command, so the edit cannot be checked"
+}
+if {[catch {exec {*}$::env(ECO_CHECK) --edited $eco_dir/rfc_edit.v >@ stdout 2>@ stderr}]} {
+  error "functional eco: the edited netlist differs from the patched synthesized netlist"
+}
 
 # List what changed and route the touched nets again
 proc changes {} {
@@ -587,6 +659,7 @@ set antenna_count [check_antennas -report_file $eco_dir/antenna.rpt]
 if {$antenna_count > 0} {
   error "functional eco: $antenna_count antenna violations"
 }
+write_def $eco_dir/rfc_eco_unfilled.def
 filler_placement $fillers
 global_connect
 check_placement -verbose

@@ -243,7 +243,14 @@ class Vectors:
             if not netlist.is_state(name):
                 return None
             key = ("state", name, pin)
-        return random.Random(f"{self.seed}/{key}").getrandbits(self.width)
+        # Draw a quarter of the patterns with ones rare and a quarter with ones common, so that wide compares
+        # and long carries also toggle
+        source = random.Random(f"{self.seed}/{key}")
+        quarter = self.width // 4
+        uniform = source.getrandbits(self.width - 2 * quarter)
+        rare = source.getrandbits(quarter) & source.getrandbits(quarter) & source.getrandbits(quarter)
+        common = source.getrandbits(quarter) | source.getrandbits(quarter) | source.getrandbits(quarter)
+        return uniform | (rare << (self.width - 2 * quarter)) | (common << (self.width - quarter))
 
     def of(self, net):
         # Walk the cone depth first, and evaluate each cell once all its inputs are known
@@ -274,6 +281,34 @@ class Vectors:
             self.memo[top] = evaluate(function, {p: self.memo[n] for p, n in inputs}, self.mask)
             open_nets.discard(top)
         return self.memo[net]
+
+
+def support(netlist, net, memo):
+    """State outputs and ports that the cone behind a net reads."""
+    if net in memo:
+        return memo[net]
+    stack = [(net, False)]
+    while stack:
+        top, expanded = stack.pop()
+        if top in memo:
+            continue
+        if re.match(r"\d+'[bh]", top):
+            memo[top] = frozenset()
+            continue
+        if top not in netlist.driver:
+            memo[top] = frozenset([("port", top)])
+            continue
+        name, pin = netlist.driver[top]
+        if netlist.is_state(name):
+            memo[top] = frozenset([(name, pin)])
+            continue
+        inputs = [n for p, n in netlist.pins[name].items() if netlist.direction(name, p) != "OUTPUT"]
+        if not expanded:
+            stack.append((top, True))
+            stack.extend((n, False) for n in inputs if n not in memo)
+            continue
+        memo[top] = frozenset().union(*(memo[n] for n in inputs))
+    return memo[net]
 
 
 def points(netlist):
@@ -309,37 +344,69 @@ def tcl_word(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--frozen", required=True, help="synthesized netlist of the frozen RTL")
+    parser.add_argument("--frozen", help="synthesized netlist of the frozen RTL")
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--database", help="netlist of the start database")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of every cell and macro")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the logic cells")
+    parser.add_argument("--edited", help="netlist of the edited database, to compare with the patched netlist")
     parser.add_argument("--patterns", type=int, default=16384, help="random patterns a net")
     parser.add_argument("--seed", default="eco")
-    parser.add_argument("--tcl", required=True, help="edit list for the ECO stage")
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--tcl", help="edit list for the ECO stage")
+    parser.add_argument("--report")
     args = parser.parse_args()
 
     lefs = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
     directions = read_directions(lefs)
     print(f"eco_diff: pin directions of {len(directions)} cells from {len(lefs)} LEF files")
-    frozen = Netlist(args.frozen, directions)
     patched = Netlist(args.patched, directions)
-    print(f"eco_diff: frozen netlist {len(frozen.cells)} cells, patched netlist {len(patched.cells)} cells")
-
-    # Compare the logic in front of every state cell, macro and output
-    frozen_points = points(frozen)
-    patched_points = points(patched)
     liberty = [path for pattern in args.liberty for path in sorted(glob.glob(pattern))]
     functions = read_functions(liberty)
     print(f"eco_diff: functions of {len(functions)} cells from {len(liberty)} Liberty files")
+
+    # Compare the edited database with the patched netlist at every register, gate, macro pin and output
+    if args.edited:
+        edited = Netlist(args.edited, directions)
+        edited_vectors = Vectors(edited, functions, args.patterns, args.seed)
+        patched_vectors = Vectors(patched, functions, args.patterns, args.seed)
+        edited_points = points(edited)
+        missing = 0
+        differ = 0
+        compared = 0
+        for key, net in sorted(points(patched).items()):
+            if key not in edited_points:
+                print(f"eco_diff: the edited netlist has no point {key[0]}/{key[1]}")
+                missing += 1
+                continue
+            compared += 1
+            if edited_vectors.of(edited_points[key]) != patched_vectors.of(net):
+                print(f"eco_diff: the edited netlist differs at {key[0]}/{key[1]}")
+                differ += 1
+        print(f"eco_diff: {compared} points compared over {args.patterns} patterns, {differ} differ, {missing} missing")
+        return 1 if differ or missing or compared == 0 else 0
+
+    # Compare the logic in front of every state cell, macro and output
+    if not (args.frozen and args.database and args.tcl and args.report):
+        parser.error("--frozen, --database, --tcl and --report are needed to derive the ECO")
+    frozen = Netlist(args.frozen, directions)
+    print(f"eco_diff: frozen netlist {len(frozen.cells)} cells, patched netlist {len(patched.cells)} cells")
+    frozen_points = points(frozen)
+    patched_points = points(patched)
     frozen_signatures = Vectors(frozen, functions, args.patterns, args.seed)
     patched_signatures = Vectors(patched, functions, args.patterns, args.seed)
+    # A point has changed where its logic reads other registers or ports than before, or where random patterns
+    # tell the two apart. Equal patterns over the same inputs are no proof, so the ECO stage checks the edited
+    # netlist against the patched one by equivalence before it routes.
     changed = []
     new_points = []
+    frozen_support = {}
+    patched_support = {}
     for key, net in sorted(patched_points.items()):
         if key[0] != "port" and key[0] not in frozen.cells:
             new_points.append(key)
         elif key not in frozen_points:
+            changed.append(key)
+        elif support(patched, net, patched_support) != support(frozen, frozen_points[key], frozen_support):
             changed.append(key)
         elif patched_signatures.of(net) != frozen_signatures.of(frozen_points[key]):
             changed.append(key)
@@ -365,13 +432,18 @@ def main():
                       f"{clock_source(patched, name)}")
                 return 1
 
-    # Find the nets of the frozen netlist that the copied logic can read instead of computing them again
+    # Find the nets of the start database that the copied logic can read instead of computing them again
     # A net stands in only where its random patterns are neither almost all zeros nor almost all ones, because
     # such a net can match another one by chance.
+    database = Netlist(args.database, directions)
+    database_signatures = Vectors(database, functions, args.patterns, args.seed)
+    print(f"eco_diff: start database {len(database.cells)} cells")
     frozen_nets = {}
     low = args.patterns // 100
-    for net, (name, pin) in sorted(frozen.driver.items(), key=lambda item: frozen.is_buffer(item[1][0])):
-        vector = frozen_signatures.of(net)
+    for net, (name, pin) in sorted(database.driver.items(), key=lambda item: database.is_buffer(item[1][0])):
+        if database.is_state(name) or database.cells[name].startswith(("TIE", "TAPCELL")):
+            continue
+        vector = database_signatures.of(net)
         ones = bin(vector).count("1")
         if low < ones < args.patterns - low and vector not in frozen_nets:
             frozen_nets[vector] = (name, pin)
@@ -437,25 +509,36 @@ def main():
     lines.append("}")
 
     # New state cells: master, data connections, and the kept cells that share their clock
+    # Registers and gates of the frozen netlist by clock source, each kind apart, since a new gate hangs where
+    # the gates of its clock hang and a new register where the registers do
     sources = defaultdict(list)
     for name in frozen.cells:
         if frozen.is_state(name) and not frozen.cells[name].startswith("fake"):
-            sources[clock_source(frozen, name)].append(name)
+            kind = "gate" if frozen.cells[name].startswith("ICG") else "register"
+            sources[(clock_source(frozen, name), kind)].append(name)
+    used = {}
     lines.append("set eco_state {")
     for name in new_cells:
         source = clock_source(patched, name)
-        peers = sorted(sources.get(source, []))
+        kind = "gate" if patched.cells[name].startswith("ICG") else "register"
         if source.split("/")[0] in new_cells:
-            peers = ["gate", source.split("/")[0]]
-        if not peers:
-            print(f"eco_diff: no kept cell shares the clock {source} of {name}")
-            return 1
+            group = f"new {tcl_word(source.split('/')[0])}"
+        else:
+            peers = sorted(sources.get((source, kind), []))
+            if not peers:
+                print(f"eco_diff: no kept {kind} shares the clock {source} of {name}")
+                return 1
+            group = f"peers {tcl_word(source + ' ' + kind)}"
+            used[source + " " + kind] = peers
         connections = " ".join(f"{{{pin} {reference(net)}}}" for pin, net in sorted(patched.pins[name].items())
-                               if pin not in CLOCK_PINS and patched.direction(name, pin) != "OUTPUT")
+                               if pin not in CLOCK_PINS and pin != "SE" and patched.direction(name, pin) != "OUTPUT")
         outputs = " ".join(f"{{{pin} {reference(net)}}}" for pin, net in sorted(patched.pins[name].items())
                            if patched.direction(name, pin) == "OUTPUT")
-        lines.append(f"  {{{tcl_word(name)} {patched.cells[name]} {{{connections}}} {{{outputs}}} "
-                     f"{{{' '.join(tcl_word(peer) for peer in peers[:400])}}}}}")
+        lines.append(f"  {{{tcl_word(name)} {patched.cells[name]} {{{connections}}} {{{outputs}}} {{{group}}}}}")
+    lines.append("}")
+    lines.append("set eco_peers {")
+    for key, peers in sorted(used.items()):
+        lines.append(f"  {tcl_word(key)} {{{' '.join(tcl_word(peer) for peer in peers)}}}")
     lines.append("}")
 
     # Kept pins whose logic changed
