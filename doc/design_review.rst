@@ -456,3 +456,109 @@ the specification's, with 335 ps as the ``CLK`` insertion target after its
        tester's budget of the shift mode.
      - run ``signoff-07``, sign-off ``slack`` (hold) in the shift mode at
        the fast corner
+
+Header row stride review
+------------------------
+
+Release 1.3 adds ``HDR_STRIDE`` to the frozen release 1.2 as a functional
+ECO. The register, its copies on ``DIV2`` and ``DIV4`` and the new index and
+address logic were read by a reviewer who had no part in them, with the
+interface and units pages, the RTL patch, the netlist difference and the ECO
+stage. Cases were worked through the patched RTL, the two synthesized
+netlists (timed with ideal clocks), the release 1.2 layout and a second run of
+the netlist difference with 65,536 patterns and another seed.
+
+No fault was found in the compressor's indices, the fetch's first address,
+walk and edge clamps for ``WIDTH`` 3 and ``STRIDE`` 5, in write-backs at
+strided addresses, in the reset value and strides up to the width, in the
+index widths below 2^24, in the crossing of the copies (timed in one ``CLK``
+period with 680 to 715 ps of slack, and at the fast corner every ``CLK`` to
+``DIV4`` launch latency is above every capture latency), in the multiplier
+and adders (``walk_base_q`` 318.3 to 258.3 ps, ``rd_q`` 228.3 to 227.2 ps on
+``DIV2``, ``next_index_q`` 2,305 to 1,662 ps on ``DIV4``), or in the chain
+ends and lengths (at most 790 + 54 flops).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The netlist difference lists bits 0 to 15 of
+       ``g_plane[p].next_index_q`` as changed but not bits 16 to 23, so the
+       ECO keeps release 1.2 logic there and loses the carry of the pad. The
+       row end is a 10-bit compare, true in about 16 of 16,384 patterns, and
+       a carry into bit 16 also needs index bits 15 to 12 at 1. With
+       ``WIDTH`` 480, ``STRIDE`` 512 and ``HEIGHT`` 270, row 127 ends at
+       index 65,503 and the ECO netlist starts row 128 at index 0, over the
+       headers of row 0. With ``WIDTH`` 3, ``STRIDE`` 5, ``HEIGHT`` 4 and
+       ``CHROMA_HDR`` 65,532, chroma row 1 goes to indices 1 to 3, over luma
+       regions (1, 0) and (2, 0). A run with 65,536 patterns finds all 16
+       bits, but misses ``rd_q[70]`` and ``rd_q[71]``, which the stored run
+       found.
+     - serious
+     - Take the changed registers from an equivalence run of the two
+       synthesized netlists, with random simulation only as a filter. Check
+       the edited database's netlist against the patched synthesized netlist
+       in the ECO stage, before routing.
+     - sign-off equivalence of the ECO configuration, to be covered by the
+       stride bench run
+   * - E2
+     - ``u_regs.rdata_q[5]`` is missing from the changed registers, because
+       a read of 0x02C is 1 in 1,024 random addresses. After a write of
+       0x020 to ``HDR_STRIDE``, the ECO netlist reads back 0.
+     - serious
+     - As E1.
+     - sign-off equivalence of the ECO configuration, to be covered by the
+       stride bench run
+   * - E3
+     - The ECO stage on this machine stops at the edit with ``no cell
+       _081573_ in the database``. The edit list reuses nets of the frozen
+       synthesized netlist by their driver's name, and 17 of those drivers
+       (inverters and ``OA22``, ``AO21``, ``AO32``, ``XOR2``, ``OAI22``
+       cells) are not in the routed release 1.2 database.
+     - serious
+     - Give the netlist difference the routed netlist and let a net stand in
+       only where its driver is there. Copy the logic of every other net.
+     - the ECO stage (``make functional-eco``)
+   * - E4
+     - A new register's peers are the first 400 registers of its clock by
+       name. For ``u_fetch.stride_q`` and ``row_stride_q`` they are all
+       ``u_align`` registers, the nearest 67 um from the fetch's
+       configuration copies (x = 237 um), and the gate of ``HDR_STRIDE``
+       gets only ``u_axi`` registers, the nearest 34 um away. The choice
+       also prefers a leaf driver below 16 loads to a nearer full one at any
+       distance, so the 24 ``DIV2`` crossing registers can be clocked from
+       anywhere in the aligner (up to x = 418 um), outside the 40 um
+       clusters of the tree.
+     - minor
+     - Choose peers by distance from the placed cell, take the nearest leaf
+       driver within 40 um below 16 loads, and else the nearest one.
+     - the ECO's clock report, sign-off skew at the crossing registers
+   * - E5
+     - The new gate ``u_regs.u_gate_hdr_stride`` is hung on a register clock
+       net, which a leaf driver drives, not on a branch net like the other
+       gates, although the script's comment says it hangs on a net that
+       drives gates. Its 12 registers then lie five cells below the tap, a
+       leaf driver (47 ps at the slow corner) later than the rest of
+       ``CLK``. From the release 1.2 mean of 296.3 ps that gives about
+       343 ps against the 350 ps insertion limit, and about 77 ps of
+       ``CLK`` to ``DIV2`` crossing skew against the earliest capture
+       register (266.7 ps, limit 80 ps). These figures are estimates.
+     - minor
+     - Hang a new gate on the branch net of the nearest kept gate copy of
+       its clock, such as a copy of ``u_regs.u_gate_frame``.
+     - the ECO's clock report, sign-off insertion and skew
+   * - E6
+     - Each plane's ``u_gate_next_index`` has two copies with 12 registers
+       each in the release 1.2 layout. The 10 ``col_q`` registers make 34
+       loads on two copies, so at least one copy drives 17 or more
+       registers against the tree's limit of 16.
+     - minor
+     - Add a copy of the gate in the ECO for the column registers, placed
+       at their centre.
+     - the ECO's clock report
