@@ -186,7 +186,7 @@ check-feed-points: $(PLACED_DEF)
 	python3 scripts/feed_points.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --config $(SIGNOFF_CONFIG) --check
 
 # Continuous integration
-ci: bench bench-lanes mutants coverage place check-floorplan check-feed-points equiv early
+ci: bench bench-lanes eco-bench mutants coverage place check-floorplan check-feed-points equiv early
 	@echo "ci: every step passed"
 
 # Whole sign-off, outside CI

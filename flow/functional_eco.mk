@@ -11,8 +11,8 @@ ECO_LIBERTY := $(KIT_LIB_DIR)/asap7sc7p5t_*_SS_nldm_2*.lib*
 .PHONY: functional-eco functional-eco-gds eco-diff
 
 eco-diff: $(ECO_DIFF_DIR)/edit.tcl
-functional-eco: $(ECO_DB)
-functional-eco-gds: $(ECO_GDS)
+functional-eco: $(ECO_DB) $(addprefix $(ECO_LAYOUT_DIR)/rfc_final.,odb def v spef)
+functional-eco-gds: $(ECO_GDS) $(ECO_LAYOUT_DIR)/rfc_final.gds
 
 # Cells to add, pins to move, from the two synthesized netlists
 $(ECO_DIFF_DIR)/edit.tcl: scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/rfc_final.v
@@ -29,12 +29,19 @@ $(ECO_DB): flow/functional_eco.tcl $(call content,flow/functional_eco.tcl) $(BAC
 	@start=$$(date +%s); status=0; \
 	ECO_START_DB=$(abspath $(FINAL_DIR)/rfc_final.odb) ECO_OUT_DIR=$(abspath $(@D)) ECO_EDIT=$(abspath $(ECO_DIFF_DIR)/edit.tcl) \
 	  ECO_CHAINS=$(abspath $(PLACE_DIR)/chains.txt) \
-	  ECO_CHECK="python3 $(abspath scripts/eco_diff.py) --patched $(abspath $(ECO_SYNTH_NETLIST)) --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY)" \
+	  ECO_CHECK="python3 $(abspath scripts/eco_diff.py) --patched $(abspath $(ECO_SYNTH_NETLIST)) --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --inserted scan_out" \
 	  bash -o pipefail -c '$(PNR_RUN) $< 2>&1 | tee $(@D)/functional_eco.log' || status=$$?; \
 	echo "functional_eco $$(( $$(date +%s) - start )) s exit $$status" >> $(@D)/runtimes.txt; \
 	exit $$status
 
 $(ECO_DEF) $(ECO_LAYOUT_DIR)/rfc_eco.v $(ECO_LAYOUT_DIR)/rfc_eco.spef $(ECO_LAYOUT_DIR)/chains.txt: $(ECO_DB) ;
+
+# Give the ECO layout the names of a final layout, so that the hand-off and report targets take it as they are
+$(addprefix $(ECO_LAYOUT_DIR)/rfc_final.,odb def v spef): $(ECO_LAYOUT_DIR)/rfc_final.%: $(ECO_LAYOUT_DIR)/rfc_eco.%
+	ln -sf $(notdir $<) $@
+
+$(ECO_LAYOUT_DIR)/rfc_final.gds: $(ECO_GDS)
+	ln -sf $(notdir $<) $@
 
 $(ECO_GDS): flow/gds.py $(call content,flow/gds.py) $(ECO_DEF)
 	@echo "stage gds: $(ECO_DEF)"
@@ -56,6 +63,7 @@ ECO_OWN_REPORTS := $(ECO_LAYOUT_DIR)/clock_report.rpt $(ECO_LAYOUT_DIR)/crossing
   $(ECO_LAYOUT_DIR)/slvt_share.txt
 
 .PHONY: eco-own-checks $(ECO_OWN_CHECKS)
+.PRECIOUS: $(ECO_OWN_REPORTS)
 
 eco-check-floorplan: $(ECO_DB)
 	python3 scripts/check_floorplan.py --def $(ECO_LAYOUT_DIR)/rfc_eco_unfilled.def --settings $(FLOW_SETTINGS) \
@@ -73,26 +81,28 @@ eco-xcheck: $(ECO_DIR)/src.done
 	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_BENCH=$(ECO_SRC)/tb/rfc_xcheck_tb.sv \
 	  XCHECK_DIR=$(ECO_DIR)/xcheck
 
-eco-clock-report: $(ECO_DB)
-	@rm -f $(ECO_LAYOUT_DIR)/clock_report.rpt
+eco-clock-report: $(ECO_LAYOUT_DIR)/clock_report.rpt
+
+$(ECO_LAYOUT_DIR)/clock_report.rpt: $(ECO_DB)
 	for corner in slow fast; do \
 	  REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_LAYOUT_DIR)/rfc_eco.spef REPORT_CORNER=$$corner \
 	    REPORT_OUT=$(ECO_LAYOUT_DIR)/clock_$$corner.rpt $(REPORT_RUN) scripts/clock_report.tcl \
 	    > $(ECO_LAYOUT_DIR)/clock_$$corner.log 2>&1 || status=1; \
 	  tail -1 $(ECO_LAYOUT_DIR)/clock_$$corner.log; \
 	done; \
-	cat $(ECO_LAYOUT_DIR)/clock_slow.rpt $(ECO_LAYOUT_DIR)/clock_fast.rpt > $(ECO_LAYOUT_DIR)/clock_report.rpt; \
+	cat $(ECO_LAYOUT_DIR)/clock_slow.rpt $(ECO_LAYOUT_DIR)/clock_fast.rpt > $@.part && mv $@.part $@; \
 	exit $${status:-0}
 
-eco-crossing-report: $(ECO_DB)
-	@rm -f $(ECO_LAYOUT_DIR)/crossing_report.rpt
+eco-crossing-report: $(ECO_LAYOUT_DIR)/crossing_report.rpt
+
+$(ECO_LAYOUT_DIR)/crossing_report.rpt: $(ECO_DB)
 	for corner in slow fast; do \
 	  REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_LAYOUT_DIR)/rfc_eco.spef REPORT_CORNER=$$corner \
 	    REPORT_OUT=$(ECO_LAYOUT_DIR)/crossing_$$corner.rpt $(REPORT_RUN) scripts/crossing_report.tcl \
 	    > $(ECO_LAYOUT_DIR)/crossing_$$corner.log 2>&1 || status=1; \
 	  tail -1 $(ECO_LAYOUT_DIR)/crossing_$$corner.log; \
 	done; \
-	cat $(ECO_LAYOUT_DIR)/crossing_slow.rpt $(ECO_LAYOUT_DIR)/crossing_fast.rpt > $(ECO_LAYOUT_DIR)/crossing_report.rpt; \
+	cat $(ECO_LAYOUT_DIR)/crossing_slow.rpt $(ECO_LAYOUT_DIR)/crossing_fast.rpt > $@.part && mv $@.part $@; \
 	exit $${status:-0}
 
 eco-slvt-share: $(ECO_DB)

@@ -460,7 +460,7 @@ while {[gets $source line] >= 0} {
 close $source
 proc clock_of {inst} {
   set clocks [lmap clock [get_property [sta::db_to_sta_pin [clock_pin $inst]] clocks] {get_name $clock}]
-  return [lsearch -inline -all -not -exact [lsearch -inline -all $clocks {[A-Z]*}] SCLK]
+  return [lmap clock $clocks {expr {[lsearch -exact $::scan_domains $clock] >= 0 ? $clock : [continue]}}]
 }
 foreach entry $new_flops {
   lassign $entry inst group
@@ -607,7 +607,10 @@ puts [format "functional eco: after the edit, setup slow %.1f fast %.1f ps, hold
 report_corners "functional eco: after the edit"
 
 # Repair on the extracted wires, with every cell of the start database held
-# New buffers and resized new cells are legalized with the start cells locked, so nothing of the start moves.
+# The start cells are locked before the repair, whose own legalization would otherwise shift a neighbour of a
+# resized new cell. The setup margin covers the difference between this timer and sign-off's on new paths.
+set setup_margin 10
+set hold_margin 5
 set repair_needed [expr {[lindex $before 4] > 0}]
 foreach slack [lrange $before 0 3] {
   if {$slack < 0} {
@@ -623,11 +626,6 @@ if {$repair_needed} {
     }
   }
   set routed_nets [net_pins]
-  global_route -start_incremental
-  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
-  repair_design
-  repair_timing -setup -setup_margin 2
-  repair_timing -hold -hold_margin 2
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -635,6 +633,11 @@ if {$repair_needed} {
       lappend locked $inst
     }
   }
+  global_route -start_incremental
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -350,6 +350,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of every cell and macro")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the logic cells")
     parser.add_argument("--edited", help="netlist of the edited database, to compare with the patched netlist")
+    parser.add_argument("--inserted", nargs="*", default=[], help="outputs that layout inserts, left out of the comparison")
     parser.add_argument("--patterns", type=int, default=16384, help="random patterns a net")
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--tcl", help="edit list for the ECO stage")
@@ -374,6 +375,8 @@ def main():
         differ = 0
         compared = 0
         for key, net in sorted(points(patched).items()):
+            if key[0] == "port" and any(key[1].startswith(prefix) for prefix in args.inserted):
+                continue
             if key not in edited_points:
                 print(f"eco_diff: the edited netlist has no point {key[0]}/{key[1]}")
                 missing += 1
