@@ -501,20 +501,25 @@ ends and lengths (at most 790 + 54 flops).
        bits, but misses ``rd_q[70]`` and ``rd_q[71]``, which the stored run
        found.
      - serious
-     - Take the changed registers from an equivalence run of the two
-       synthesized netlists, with random simulation only as a filter. Check
-       the edited database's netlist against the patched synthesized netlist
-       in the ECO stage, before routing.
-     - sign-off equivalence of the ECO configuration, to be covered by the
-       stride bench run
+     - A register now counts as changed where its logic reads other
+       registers or ports than before, or where random patterns tell it
+       apart, and a quarter of the patterns each have ones rare and common,
+       so that long carries and wide compares toggle. All 48 bits of both
+       counters and 12 bits of ``rdata_q`` are now listed. An equivalence
+       run of the two netlists was tried and stops at the first difference,
+       so it cannot list them. The ECO stage compares its edited netlist
+       with the patched one at every register before routing, and the
+       sign-off equivalence proves the final netlist.
+     - run ``eco-01``, sign-off equivalence of the ECO configuration,
+       ``test=stride``
    * - E2
      - ``u_regs.rdata_q[5]`` is missing from the changed registers, because
        a read of 0x02C is 1 in 1,024 random addresses. After a write of
        0x020 to ``HDR_STRIDE``, the ECO netlist reads back 0.
      - serious
      - As E1.
-     - sign-off equivalence of the ECO configuration, to be covered by the
-       stride bench run
+     - run ``eco-01``, sign-off equivalence of the ECO configuration,
+       ``test=stride``
    * - E3
      - The ECO stage on this machine stops at the edit with ``no cell
        _081573_ in the database``. The edit list reuses nets of the frozen
@@ -522,9 +527,9 @@ ends and lengths (at most 790 + 54 flops).
        (inverters and ``OA22``, ``AO21``, ``AO32``, ``XOR2``, ``OAI22``
        cells) are not in the routed release 1.2 database.
      - serious
-     - Give the netlist difference the routed netlist and let a net stand in
-       only where its driver is there. Copy the logic of every other net.
-     - the ECO stage (``make functional-eco``)
+     - Fixed as proposed. The difference simulates the routed netlist and
+       reuses only its nets.
+     - run ``eco-01``
    * - E4
      - A new register's peers are the first 400 registers of its clock by
        name. For ``u_fetch.stride_q`` and ``row_stride_q`` they are all
@@ -536,9 +541,10 @@ ends and lengths (at most 790 + 54 flops).
        anywhere in the aligner (up to x = 418 um), outside the 40 um
        clusters of the tree.
      - minor
-     - Choose peers by distance from the placed cell, take the nearest leaf
-       driver within 40 um below 16 loads, and else the nearest one.
-     - the ECO's clock report, sign-off skew at the crossing registers
+     - Every kept register of the same clock source is a peer. A register
+       takes the nearest leaf driver within 40 um below 16 loads, and where
+       none has room a copy of the nearest driver is placed beside it.
+     - run ``eco-01``, the ECO's clock report
    * - E5
      - The new gate ``u_regs.u_gate_hdr_stride`` is hung on a register clock
        net, which a leaf driver drives, not on a branch net like the other
@@ -550,15 +556,15 @@ ends and lengths (at most 790 + 54 flops).
        ``CLK`` to ``DIV2`` crossing skew against the earliest capture
        register (266.7 ps, limit 80 ps). These figures are estimates.
      - minor
-     - Hang a new gate on the branch net of the nearest kept gate copy of
-       its clock, such as a copy of ``u_regs.u_gate_frame``.
-     - the ECO's clock report, sign-off insertion and skew
+     - A new gate now takes only the clock nets of the kept gates of its
+       clock, and hangs on the nearest of them, as the gate copies do.
+     - run ``eco-01``, the ECO's clock report
    * - E6
      - Each plane's ``u_gate_next_index`` has two copies with 12 registers
        each in the release 1.2 layout. The 10 ``col_q`` registers make 34
        loads on two copies, so at least one copy drives 17 or more
        registers against the tree's limit of 16.
      - minor
-     - Add a copy of the gate in the ECO for the column registers, placed
-       at their centre.
-     - the ECO's clock report
+     - Fixed as proposed. Each plane gets a copy of its gate for the column
+       registers.
+     - run ``eco-01``, the ECO's clock report

@@ -8,17 +8,25 @@ ECO_GDS := $(ECO_LAYOUT_DIR)/rfc_eco.gds
 ECO_LEFS := $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(KIT_DIR)/lef/fake*.lef
 ECO_LIBERTY := $(KIT_LIB_DIR)/asap7sc7p5t_*_SS_nldm_2*.lib*
 
-.PHONY: functional-eco functional-eco-gds eco-diff
+.PHONY: functional-eco functional-eco-gds eco-diff eco-except check-eco-except
+
+# List the cells that the ECO removed in the ECO configuration, and hold the list to the layout
+eco-except: $(ECO_DB)
+	python3 scripts/eco_except.py --changes $(ECO_LAYOUT_DIR)/changes.txt --config $(ECO_CONFIG) --write
+
+check-eco-except: $(ECO_DB)
+	python3 scripts/eco_except.py --changes $(ECO_LAYOUT_DIR)/changes.txt --config $(ECO_CONFIG) --check
 
 eco-diff: $(ECO_DIFF_DIR)/edit.tcl
 functional-eco: $(ECO_DB) $(addprefix $(ECO_LAYOUT_DIR)/rfc_final.,odb def v spef)
 functional-eco-gds: $(ECO_GDS) $(ECO_LAYOUT_DIR)/rfc_final.gds
 
 # Cells to add, pins to move, from the two synthesized netlists
-$(ECO_DIFF_DIR)/edit.tcl: scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/rfc_final.v
+$(ECO_DIFF_DIR)/edit.tcl: scripts/eco_diff.py $(call content,eco/whole.txt) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) \
+  $(FINAL_DIR)/rfc_final.v
 	@mkdir -p $(@D)
 	python3 scripts/eco_diff.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --database $(FINAL_DIR)/rfc_final.v --lef $(ECO_LEFS) \
-	  --liberty $(ECO_LIBERTY) --tcl $@.part --report $(ECO_DIFF_DIR)/diff.txt
+	  --liberty $(ECO_LIBERTY) --whole eco/whole.txt --tcl $@.part --report $(ECO_DIFF_DIR)/diff.txt
 	@mv $@.part $@
 
 # The ECO stage starts from the final database of the frozen design
@@ -57,7 +65,7 @@ $(ECO_GDS): flow/gds.py $(call content,flow/gds.py) $(ECO_DEF)
 # Own checks on the ECO layout
 # The same scripts as for the frozen layout, on the ECO's database, netlist and chains. The reports are deleted
 # first, so that a report from an earlier call cannot hide a miss.
-ECO_OWN_CHECKS := eco-check-floorplan eco-check-feed-points eco-scan-shift eco-xcheck eco-clock-report \
+ECO_OWN_CHECKS := check-eco-except eco-check-floorplan eco-check-feed-points eco-scan-shift eco-xcheck eco-clock-report \
   eco-crossing-report eco-slvt-share
 ECO_OWN_REPORTS := $(ECO_LAYOUT_DIR)/clock_report.rpt $(ECO_LAYOUT_DIR)/crossing_report.rpt \
   $(ECO_LAYOUT_DIR)/slvt_share.txt

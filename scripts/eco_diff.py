@@ -2,6 +2,7 @@
 """Derive a functional ECO from the synthesized netlists of the frozen and the patched RTL."""
 
 import argparse
+import fnmatch
 import glob
 import gzip
 import random
@@ -353,6 +354,7 @@ def main():
     parser.add_argument("--inserted", nargs="*", default=[], help="outputs that layout inserts, left out of the comparison")
     parser.add_argument("--patterns", type=int, default=16384, help="random patterns a net")
     parser.add_argument("--seed", default="eco")
+    parser.add_argument("--whole", default="", help="file of registers whose logic is copied whole, one a line")
     parser.add_argument("--tcl", help="edit list for the ECO stage")
     parser.add_argument("--report")
     args = parser.parse_args()
@@ -451,6 +453,10 @@ def main():
         if low < ones < args.patterns - low and vector not in frozen_nets:
             frozen_nets[vector] = (name, pin)
     kept = {}
+    whole = set()
+    if args.whole:
+        with open(args.whole) as handle:
+            whole = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
     for net in patched.driver:
         name, pin = patched.driver[net]
         if patched.is_state(name):
@@ -462,7 +468,23 @@ def main():
 
     # Collect the cones to copy
     copy = set()
+    whole_nets = set()
     stack = [patched_points[key] for key in changed + new_points]
+    for key in changed + new_points:
+        if any(fnmatch.fnmatchcase(key[0].replace("\\", ""), pattern) for pattern in whole):
+            stack_whole = [patched_points[key]]
+            while stack_whole:
+                net = stack_whole.pop()
+                if net in whole_nets or net not in patched.driver:
+                    continue
+                name, pin = patched.driver[net]
+                if patched.is_state(name):
+                    continue
+                whole_nets.add(net)
+                stack_whole.extend(n for p, n in patched.pins[name].items() if patched.direction(name, p) != "OUTPUT")
+    for net in whole_nets:
+        kept.pop(net, None)
+    print(f"eco_diff: {len(whole_nets)} nets copied whole for {len(whole)} listed registers")
     seen = set()
     while stack:
         net = stack.pop()
