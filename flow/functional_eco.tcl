@@ -608,9 +608,10 @@ report_corners "functional eco: after the edit"
 
 # Repair on the extracted wires, with every cell of the start database held
 # The start cells are locked before the repair, whose own legalization would otherwise shift a neighbour of a
-# resized new cell. The setup margin covers the difference between this timer and sign-off's on new paths.
+# resized new cell. The setup margin covers the difference between this timer and sign-off's on new paths, and
+# the hold margin is the post-route repair stage's, since a larger one buffered about 900 untouched scan paths.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 2
 set repair_needed [expr {[lindex $before 4] > 0}]
 foreach slack [lrange $before 0 3] {
   if {$slack < 0} {
