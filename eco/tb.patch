@@ -1,6 +1,6 @@
-diff -ruN a/rfc_tb.sv steps/1/rfc_tb.sv
+diff -ruN a/rfc_tb.sv steps/2/rfc_tb.sv
 --- a/tb/rfc_tb.sv	2026-12-24 10:52:41.783192117 +0000
-+++ b/tb/rfc_tb.sv	2026-12-24 11:18:42.139631457 +0000
++++ b/tb/rfc_tb.sv	2026-12-24 11:18:42.145706888 +0000
 @@ -481,6 +481,7 @@
      reg_expect(REG_FRAME, 32'h0, "FRAME after reset");
      reg_expect(REG_CHROMA_HDR, 32'h0, "CHROMA_HDR after reset");
@@ -24,7 +24,124 @@ diff -ruN a/rfc_tb.sv steps/1/rfc_tb.sv
      for (int n = 0; n < 16; n++) begin
        values[n] = random_word() | 32'hF000_0000;
        reg_write((n < 8 ? REG_HDR_BASE0 : REG_PAY_BASE0) + 12'(4 * (n % 8)), values[n]);
-diff -ruN a/rfc_tb_ref_pkg.sv steps/1/rfc_tb_ref_pkg.sv
+@@ -2412,6 +2421,116 @@
+     wait_rows(2000);
+     wait_installed(1);
+     check_idle();
++    stride_changes();
++  endtask
++
++  // Header rows at a stride
++
++  // Header and payload areas that no earlier step of a run has used
++  logic [27:0] next_header_page = 28'h1_0000;
++  logic [27:0] next_payload_page = 28'h4_0000;
++
++  task automatic fresh_bases(input int fb);
++    reg_write(REG_HDR_BASE0 + 12'(4 * fb), 32'(next_header_page));
++    reg_write(REG_PAY_BASE0 + 12'(4 * fb), 32'(next_payload_page));
++    next_header_page += 28'h2000;
++    next_payload_page += 28'h100;
++  endtask
++
++  // Set the frame and its stride while the ports are off and the block is idle
++  task automatic set_layout(input int width, input int height, input int stride, input int chroma_header);
++    reg_write(REG_CTRL, 32'h0);
++    check_idle();
++    reg_write(REG_FRAME, {6'd0, 10'(height), 6'd0, 10'(width)});
++    reg_write(REG_CHROMA_HDR, 32'(chroma_header));
++    reg_write(REG_CHROMA_PAY, 32'h4000);
++    reg_write(REG_HDR_STRIDE, 32'hFFFF_F000 | 32'(stride));
++    reg_expect(REG_HDR_STRIDE, 32'(stride), "HDR_STRIDE");
++  endtask
++
++  // Header addresses that the block may use, with the pitch given by the test
++  bit layout_keys [logic [36:0]];
++
++  function automatic void expect_headers(input int fb, input int plane, input int pitch, input int count);
++    logic [39:0] address;
++    for (int n = 0; n < count; n++) begin
++      address = header_address(hdr_base[fb], plane, chroma_hdr, pitch, n % frame_width, n / frame_width);
++      layout_keys[address[39:3]] = 1;
++    end
++  endfunction
++
++  function automatic void expect_frame(input int fb, input int pitch);
++    for (int plane = 0; plane < 2; plane++)
++      expect_headers(fb, plane, pitch, frame_width * plane_region_rows(frame_height, plane));
++  endfunction
++
++  // Every header written back from position first on lies at an expected address, and every expected one was written
++  function automatic void check_writebacks(input int first, input string when);
++    bit written [logic [36:0]];
++    logic [36:0] key;
++    int stray;
++    int missing;
++    stray = 0;
++    missing = 0;
++    for (int k = first; k < writeback_keys.size(); k++) begin
++      key = writeback_keys[k];
++      written[key] = 1;
++      if (!layout_keys.exists(key)) begin
++        stray++;
++        if (stray <= 3) fail($sformatf("%s: header written back at %h, where no region of the layout has its header", when,
++                                       {key, 3'b000}));
++      end
++    end
++    if (layout_keys.first(key)) begin
++      do begin
++        if (!written.exists(key)) begin
++          missing++;
++          if (missing <= 3) fail($sformatf("%s: no header written back at %h", when, {key, 3'b000}));
++        end
++      end while (layout_keys.next(key));
++    end
++    note($sformatf("%s: %0d write-backs to %0d header addresses, %0d elsewhere, %0d missing", when,
++                   writeback_keys.size() - first, layout_keys.size(), stray, missing));
++  endfunction
++
++  // Frames of one buffer at strides above, equal to and below the width, and 0, each set while idle
++  // (run test=registers). The buffer keeps its bases, so each frame overwrites headers of the one before.
++  task automatic stride_changes();
++    int strides [6];
++    int pitch;
++    int first;
++    string when;
++    strides = '{7, 4, 3, 1, 0, 4095};
++
++    // Write back what the register checks left dirty, so that each flush below holds one frame alone
++    flush();
++    reg_write(REG_CTRL, 32'h0);
++    fresh_bases(0);
++    for (int k = 0; k < 6; k++) begin
++      pitch = max_int(strides[k], 4);
++      when = $sformatf("frame at stride %0d", strides[k]);
++      note($sformatf("%s, header rows %0d apart", when, pitch));
++      set_layout(4, 2, strides[k], 8192);
++      reg_write(REG_CTRL, 32'h3);
++      layout_keys.delete();
++      expect_frame(0, pitch);
++      first = writeback_keys.size();
++      compress_frame(0, 0, MIXED);
++      compress_frame(0, 1, MIXED);
++      wait_rows(20000);
++      wait_installed(regions_installed);
++      fetch_block(0, 0, 16, 16, 0, 0);
++      fetch_block(10, 6, 23, 23, 0, 0);
++      fetch_block(50, 20, 23, 12, 0, 0);
++      fetch_block(-3, 2, 23, 16, 1, 0);
++      fetch_block(44, 0, 23, 16, 1, 0);
++      wait_fetches(20000);
++      flush();
++      check_headers(clk_count, when);
++      check_writebacks(first, when);
++    end
++    check_counters();
++    check_idle();
+   endtask
+ 
+   initial begin
+diff -ruN a/rfc_tb_ref_pkg.sv steps/2/rfc_tb_ref_pkg.sv
 --- a/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:52:41.783596415 +0000
 +++ b/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:55:26.068390166 +0000
 @@ -21,6 +21,7 @@
@@ -52,7 +169,7 @@ diff -ruN a/rfc_tb_ref_pkg.sv steps/1/rfc_tb_ref_pkg.sv
    endfunction
  
    function automatic logic [39:0] payload_address(input logic [27:0] base, input int beat);
-diff -ruN a/rfc_tb_sb_pkg.sv steps/1/rfc_tb_sb_pkg.sv
+diff -ruN a/rfc_tb_sb_pkg.sv steps/2/rfc_tb_sb_pkg.sv
 --- a/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.783706149 +0000
 +++ b/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.879101587 +0000
 @@ -19,6 +19,7 @@
