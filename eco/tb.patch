@@ -1,6 +1,6 @@
-diff -ruN a/rfc_tb.sv steps/2/rfc_tb.sv
+diff -ruN a/rfc_tb.sv steps/3/rfc_tb.sv
 --- a/tb/rfc_tb.sv	2026-12-24 10:52:41.783192117 +0000
-+++ b/tb/rfc_tb.sv	2026-12-24 11:18:42.145706888 +0000
++++ b/tb/rfc_tb.sv	2026-12-24 11:18:42.151416575 +0000
 @@ -481,6 +481,7 @@
      reg_expect(REG_FRAME, 32'h0, "FRAME after reset");
      reg_expect(REG_CHROMA_HDR, 32'h0, "CHROMA_HDR after reset");
@@ -9,7 +9,15 @@ diff -ruN a/rfc_tb.sv steps/2/rfc_tb.sv
      reg_expect(REG_HDR_BASE0, 32'h0, "HDR_BASE0 after reset");
      reg_expect(REG_PAY_BASE0 + 12'h01C, 32'h0, "PAY_BASE7 after reset");
      reg_expect(REG_CNT_REGIONS, 32'h0, "CNT_REGIONS after reset");
-@@ -2334,6 +2335,14 @@
+@@ -1619,6 +1620,7 @@
+     far_edges();
+     check_counters();
+     check_idle();
++    stride_edges();
+   endtask
+ 
+   // Raw content with the 640-bit unit, and rates against the payload bandwidth bound
+@@ -2334,6 +2336,14 @@
      reg_expect(REG_CHROMA_HDR, 32'h00FF_FFFF, "CHROMA_HDR");
      reg_write(REG_CHROMA_PAY, 32'hA5A5_A5A5);
      reg_expect(REG_CHROMA_PAY, 32'h00A5_A5A5, "CHROMA_PAY");
@@ -24,7 +32,7 @@ diff -ruN a/rfc_tb.sv steps/2/rfc_tb.sv
      for (int n = 0; n < 16; n++) begin
        values[n] = random_word() | 32'hF000_0000;
        reg_write((n < 8 ? REG_HDR_BASE0 : REG_PAY_BASE0) + 12'(4 * (n % 8)), values[n]);
-@@ -2412,6 +2421,116 @@
+@@ -2412,6 +2422,316 @@
      wait_rows(2000);
      wait_installed(1);
      check_idle();
@@ -100,6 +108,206 @@ diff -ruN a/rfc_tb.sv steps/2/rfc_tb.sv
 +                   writeback_keys.size() - first, layout_keys.size(), stray, missing));
 +  endfunction
 +
++  // Header slots from the width to the pitch in every region row of a plane hold nothing
++  function automatic void check_padding(input int fb, input int plane, input int pitch, input string when);
++    logic [39:0] address;
++    int slots;
++    int written;
++    slots = 0;
++    written = 0;
++    for (int ry = 0; ry < plane_region_rows(frame_height, plane); ry++) begin
++      for (int rx = frame_width; rx < pitch; rx++) begin
++        address = header_address(hdr_base[fb], plane, chroma_hdr, pitch, rx, ry);
++        slots++;
++        if (memory_header(address[39:3]) != 64'd0) begin
++          written++;
++          if (written <= 3) fail($sformatf("%s: padding slot %0d,%0d of plane %0d at %h holds %h", when, rx, ry, plane,
++                                           address, memory_header(address[39:3])));
++        end
++      end
++    end
++    note($sformatf("%s: %0d of %0d padding slots of plane %0d written", when, written, slots, plane));
++  endfunction
++
++  // Every header fill from position first on reads an expected address
++  function automatic int check_fills(input int first, input string when);
++    int stray;
++    stray = 0;
++    for (int k = first; k < fill_keys.size(); k++) begin
++      if (!layout_keys.exists(fill_keys[k])) begin
++        stray++;
++        if (stray <= 3) fail($sformatf("%s: header fill at %h, where no region of the layout has its header", when,
++                                       {fill_keys[k], 3'b000}));
++      end
++    end
++    note($sformatf("%s: %0d header fills, %0d elsewhere", when, fill_keys.size() - first, stray));
++    return fill_keys.size() - first;
++  endfunction
++
++  // Blocks over every edge and corner of both planes, 23x23 ones walking three region rows where the frame allows
++  task automatic fetch_edges(input int fb);
++    int width_samples;
++    int height_samples;
++    int xs [3];
++    int ys [3];
++    width_samples = plane_width(frame_width);
++    for (int plane = 0; plane < 2; plane++) begin
++      height_samples = plane_height(frame_height, plane);
++      xs = '{-9, width_samples / 2 - 11, width_samples - 14};
++      ys = '{-9, height_samples / 2 - 11, height_samples - 14};
++      for (int i = 0; i < 3; i++)
++        for (int j = 0; j < 3; j++) fetch_block(xs[i], ys[j], 23, 23, plane, fb);
++      fetch_block(width_samples - 1, height_samples - 1, 1, 1, plane, fb);
++      fetch_block(-40, -40, 5, 17, plane, fb);
++      fetch_block(width_samples + 20, 3, 17, 5, plane, fb);
++      fetch_block(7, height_samples + 8, 16, 16, plane, fb);
++    end
++  endtask
++
++  // One frame compressed and one preloaded at a layout, the headers checked in memory and both fetched twice
++  task automatic stride_frame(input int width, input int height, input int stride, input int chroma_header,
++                              input int compressed, input int preloaded);
++    int pitch;
++    int first;
++    int first_fill;
++    int fills;
++    logic [31:0] hits [2];
++    logic [31:0] misses [2];
++    string when;
++    pitch = max_int(stride, width);
++    when = $sformatf("%0d x %0d regions at stride %0d", width, height, stride);
++    set_layout(width, height, stride, chroma_header);
++    fresh_bases(compressed);
++    fresh_bases(preloaded);
++    reg_write(REG_CTRL, 32'h3);
++    preload_frame(preloaded, 0, -1, 0);
++    preload_frame(preloaded, 1, -1, 32'h4000);
++
++    // Fetch each region as soon as its last row is taken, so that the lookup waits for the pending header
++    note($sformatf("%s: compressing frame buffer %0d, each region fetched right behind", when, compressed));
++    layout_keys.delete();
++    expect_frame(compressed, pitch);
++    first = writeback_keys.size();
++    first_fill = fill_keys.size();
++    fetch_on_complete = 1;
++    fetches_pushed += width * (height + (height + 1) / 2);
++    compress_frame(compressed, 0, MIXED);
++    compress_frame(compressed, 1, MIXED);
++    wait_rows(40000);
++    wait_fetches(40000);
++    fetch_on_complete = 0;
++    wait_installed(regions_installed);
++    flush();
++    check_headers(clk_count, when);
++    check_writebacks(first, when);
++    check_padding(compressed, 0, pitch, when);
++    check_padding(compressed, 1, pitch, when);
++
++    note($sformatf("%s: fetching frame buffers %0d and %0d twice", when, compressed, preloaded));
++    expect_frame(preloaded, pitch);
++    reg_read(REG_CNT_HITS, hits[0]);
++    reg_read(REG_CNT_MISSES, misses[0]);
++    for (int pass = 0; pass < 2; pass++) begin
++      fetch_edges(compressed);
++      fetch_edges(preloaded);
++      wait_fetches(60000);
++    end
++    fills = check_fills(first_fill, when);
++    reg_read(REG_CNT_HITS, hits[1]);
++    reg_read(REG_CNT_MISSES, misses[1]);
++    note($sformatf("%s: %0d hits and %0d misses", when, hits[1] - hits[0], misses[1] - misses[0]));
++    if (fills == 0 || misses[1] == misses[0] || hits[1] == hits[0])
++      fail($sformatf("%s: the fetches gave %0d fills, %0d hits and %0d misses, so hits and misses were not both checked",
++                     when, fills, hits[1] - hits[0], misses[1] - misses[0]));
++  endtask
++
++  // Regions at the far right or bottom edge of a large frame, stored behind the block and fetched across the edge
++  task automatic stride_far_edge(input int across, input int down, input int stride, input int fb);
++    int pitch;
++    int rx;
++    int ry;
++    int pointer;
++    int first;
++    int width_samples;
++    int height_samples;
++    int x;
++    int y;
++    unit_t units [4];
++    string when;
++    pitch = max_int(stride, across);
++    when = $sformatf("far edges of %0d x %0d regions at stride %0d", across, down, stride);
++    note(when);
++    set_layout(across, down, stride, down * pitch);
++    fresh_bases(fb);
++    reg_write(REG_CTRL, 32'h3);
++    layout_keys.delete();
++    pointer = 0;
++    for (int plane = 0; plane < 2; plane++) begin
++      for (int k = 0; k < 4; k++) begin
++        rx = (across > 2) ? across - 2 + k % 2 : k % 2;
++        ry = (across > 2) ? k / 2 : plane_region_rows(down, plane) - 2 + k / 2;
++        if (ry < 0 || ry >= plane_region_rows(down, plane)) continue;
++        make_region(-1, fb, plane, rx, ry, units);
++        preload_region(fb, plane, rx, ry, pointer, units);
++        layout_keys[region_key(fb, plane, rx, ry)] = 1;
++        pointer += regions[region_key(fb, plane, rx, ry)].beats;
++      end
++    end
++    first = fill_keys.size();
++    width_samples = plane_width(across);
++    for (int plane = 0; plane < 2; plane++) begin
++      height_samples = plane_height(down, plane);
++      for (int k = 0; k < 6; k++) begin
++        if (across > 2) begin
++          x = min_int(width_samples - 23 + 6 * k, 8191);
++          y = random_range(-4, height_samples - 1);
++        end else begin
++          x = random_range(-4, width_samples - 1);
++          y = min_int(height_samples - 23 + 6 * k, 8191);
++        end
++        fetch_block(x, y, random_range(1, 23), random_range(1, 23), plane, fb);
++      end
++    end
++    wait_fetches(20000);
++    if (check_fills(first, when) == 0) fail($sformatf("%s: no header fill", when));
++  endtask
++
++  // A row of 1023 regions, so that the column count reaches every bit, and the start of the next row
++  task automatic stride_wide_row(input int fb);
++    int first;
++    set_layout(1023, 2, 1100, 2 * 1100);
++    fresh_bases(fb);
++    reg_write(REG_CTRL, 32'h3);
++    note("compressing 1023 regions and two more at stride 1100");
++    layout_keys.delete();
++    expect_headers(fb, 0, 1100, 1025);
++    first = writeback_keys.size();
++    for (int n = 0; n < 1025; n++) begin
++      compress_one(fb, 0, n % 1023, n / 1023, FLAT, n == 0);
++      while (rows_pushed - comp_rows_taken > 64) clk_wait(16);
++    end
++    wait_rows(20000);
++    wait_installed(regions_installed);
++    flush();
++    check_headers(clk_count, "row of 1023 regions at stride 1100");
++    check_writebacks(first, "row of 1023 regions at stride 1100");
++    check_padding(fb, 0, 1100, "row of 1023 regions at stride 1100");
++  endtask
++
++  // Strided layouts over the stride's bit patterns and the frame edges (run test=edges)
++  task automatic stride_edges();
++    stride_frame(4, 4, 6, 29, 4, 5);
++    stride_frame(2, 4, 4095, 4 * 4095 + 3, 6, 7);
++    stride_frame(3, 3, 12'hAAA, 3 * 12'hAAA, 4, 5);
++    stride_frame(5, 2, 12'h555, 2 * 12'h555 + 1, 6, 7);
++    stride_far_edge(512, 2, 600, 3);
++    stride_far_edge(512, 2, 300, 3);
++    stride_far_edge(2, 512, 3000, 3);
++    stride_wide_row(6);
++    check_counters();
++    check_idle();
++  endtask
++
 +  // Frames of one buffer at strides above, equal to and below the width, and 0, each set while idle
 +  // (run test=registers). The buffer keeps its bases, so each frame overwrites headers of the one before.
 +  task automatic stride_changes();
@@ -141,7 +349,7 @@ diff -ruN a/rfc_tb.sv steps/2/rfc_tb.sv
    endtask
  
    initial begin
-diff -ruN a/rfc_tb_ref_pkg.sv steps/2/rfc_tb_ref_pkg.sv
+diff -ruN a/rfc_tb_ref_pkg.sv steps/3/rfc_tb_ref_pkg.sv
 --- a/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:52:41.783596415 +0000
 +++ b/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:55:26.068390166 +0000
 @@ -21,6 +21,7 @@
@@ -169,7 +377,7 @@ diff -ruN a/rfc_tb_ref_pkg.sv steps/2/rfc_tb_ref_pkg.sv
    endfunction
  
    function automatic logic [39:0] payload_address(input logic [27:0] base, input int beat);
-diff -ruN a/rfc_tb_sb_pkg.sv steps/2/rfc_tb_sb_pkg.sv
+diff -ruN a/rfc_tb_sb_pkg.sv steps/3/rfc_tb_sb_pkg.sv
 --- a/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.783706149 +0000
 +++ b/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.879101587 +0000
 @@ -19,6 +19,7 @@
