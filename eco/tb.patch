@@ -1,6 +1,6 @@
-diff -ruN a/rfc_tb.sv steps/3/rfc_tb.sv
+diff -ruN a/rfc_tb.sv steps/4/rfc_tb.sv
 --- a/tb/rfc_tb.sv	2026-12-24 10:52:41.783192117 +0000
-+++ b/tb/rfc_tb.sv	2026-12-24 11:18:42.151416575 +0000
++++ b/tb/rfc_tb.sv	2026-12-24 11:18:42.157157826 +0000
 @@ -481,6 +481,7 @@
      reg_expect(REG_FRAME, 32'h0, "FRAME after reset");
      reg_expect(REG_CHROMA_HDR, 32'h0, "CHROMA_HDR after reset");
@@ -17,7 +17,15 @@ diff -ruN a/rfc_tb.sv steps/3/rfc_tb.sv
    endtask
  
    // Raw content with the 640-bit unit, and rates against the payload bandwidth bound
-@@ -2334,6 +2336,14 @@
+@@ -1962,6 +1964,7 @@
+     check_headers(clk_count, "after the final flush");
+     check_counters();
+     check_idle();
++    stride_evictions();
+   endtask
+ 
+   // div_phase against the divided edges, div_sync in and out of phase
+@@ -2334,6 +2337,14 @@
      reg_expect(REG_CHROMA_HDR, 32'h00FF_FFFF, "CHROMA_HDR");
      reg_write(REG_CHROMA_PAY, 32'hA5A5_A5A5);
      reg_expect(REG_CHROMA_PAY, 32'h00A5_A5A5, "CHROMA_PAY");
@@ -32,7 +40,7 @@ diff -ruN a/rfc_tb.sv steps/3/rfc_tb.sv
      for (int n = 0; n < 16; n++) begin
        values[n] = random_word() | 32'hF000_0000;
        reg_write((n < 8 ? REG_HDR_BASE0 : REG_PAY_BASE0) + 12'(4 * (n % 8)), values[n]);
-@@ -2412,6 +2422,316 @@
+@@ -2412,6 +2423,359 @@
      wait_rows(2000);
      wait_installed(1);
      check_idle();
@@ -346,10 +354,53 @@ diff -ruN a/rfc_tb.sv steps/3/rfc_tb.sv
 +    end
 +    check_counters();
 +    check_idle();
++  endtask
++
++  // Five frame buffers at one strided layout put five dirty headers in each set that they use, so dirty
++  // headers are evicted at strided addresses before the flush (run test=flush)
++  task automatic stride_evictions();
++    int first;
++    int evicted;
++    set_layout(4, 2, 6, 16);
++    for (int fb = 0; fb < 5; fb++) fresh_bases(fb);
++    reg_write(REG_CTRL, 32'h3);
++    note("compressing five frame buffers at stride 6 into the same 12 sets");
++    layout_keys.delete();
++    for (int fb = 0; fb < 5; fb++) expect_frame(fb, 6);
++    first = writeback_keys.size();
++    for (int fb = 0; fb < 5; fb++) begin
++      compress_frame(fb, 0, MIXED);
++      compress_frame(fb, 1, MIXED);
++    end
++    wait_rows(40000);
++    wait_installed(regions_installed);
++    clk_wait(200);
++    evicted = writeback_keys.size() - first;
++    note($sformatf("%0d dirty headers evicted before the flush", evicted));
++    if (evicted < 12) fail($sformatf("%0d dirty headers evicted, expected at least one in each of the 12 sets", evicted));
++    flush();
++    check_headers(clk_count, "five frame buffers at stride 6");
++    check_writebacks(first, "five frame buffers at stride 6");
++    for (int fb = 0; fb < 5; fb++) begin
++      check_padding(fb, 0, 6, "five frame buffers at stride 6");
++      check_padding(fb, 1, 6, "five frame buffers at stride 6");
++    end
++
++    note("fetching the five frame buffers, partly from memory");
++    first = fill_keys.size();
++    for (int fb = 0; fb < 5; fb++) begin
++      fetch_block(-5, -5, 23, 23, 0, fb);
++      fetch_block(30, 12, 23, 23, 0, fb);
++      fetch_block(44, 0, 23, 16, 1, fb);
++    end
++    wait_fetches(40000);
++    if (check_fills(first, "five frame buffers at stride 6") == 0) fail("no header fill after the evictions");
++    check_counters();
++    check_idle();
    endtask
  
    initial begin
-diff -ruN a/rfc_tb_ref_pkg.sv steps/3/rfc_tb_ref_pkg.sv
+diff -ruN a/rfc_tb_ref_pkg.sv steps/4/rfc_tb_ref_pkg.sv
 --- a/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:52:41.783596415 +0000
 +++ b/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:55:26.068390166 +0000
 @@ -21,6 +21,7 @@
@@ -377,7 +428,7 @@ diff -ruN a/rfc_tb_ref_pkg.sv steps/3/rfc_tb_ref_pkg.sv
    endfunction
  
    function automatic logic [39:0] payload_address(input logic [27:0] base, input int beat);
-diff -ruN a/rfc_tb_sb_pkg.sv steps/3/rfc_tb_sb_pkg.sv
+diff -ruN a/rfc_tb_sb_pkg.sv steps/4/rfc_tb_sb_pkg.sv
 --- a/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.783706149 +0000
 +++ b/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.879101587 +0000
 @@ -19,6 +19,7 @@
