@@ -1,6 +1,6 @@
-diff -ruN a/rfc_tb.sv steps/4/rfc_tb.sv
+diff -ruN a/rfc_tb.sv steps/5/rfc_tb.sv
 --- a/tb/rfc_tb.sv	2026-12-24 10:52:41.783192117 +0000
-+++ b/tb/rfc_tb.sv	2026-12-24 11:18:42.157157826 +0000
++++ b/tb/rfc_tb.sv	2026-12-24 11:18:42.162366284 +0000
 @@ -481,6 +481,7 @@
      reg_expect(REG_FRAME, 32'h0, "FRAME after reset");
      reg_expect(REG_CHROMA_HDR, 32'h0, "CHROMA_HDR after reset");
@@ -9,7 +9,15 @@ diff -ruN a/rfc_tb.sv steps/4/rfc_tb.sv
      reg_expect(REG_HDR_BASE0, 32'h0, "HDR_BASE0 after reset");
      reg_expect(REG_PAY_BASE0 + 12'h01C, 32'h0, "PAY_BASE7 after reset");
      reg_expect(REG_CNT_REGIONS, 32'h0, "CNT_REGIONS after reset");
-@@ -1619,6 +1620,7 @@
+@@ -1184,6 +1185,7 @@
+     check_idle();
+     reset_access_sweep();
+     reset_crossing_sweep();
++    stride_reset();
+   endtask
+ 
+   // Judge an access that rst_n may have cut. It ends with OKAY before the fall, with ERROR once the
+@@ -1619,6 +1621,7 @@
      far_edges();
      check_counters();
      check_idle();
@@ -17,7 +25,7 @@ diff -ruN a/rfc_tb.sv steps/4/rfc_tb.sv
    endtask
  
    // Raw content with the 640-bit unit, and rates against the payload bandwidth bound
-@@ -1962,6 +1964,7 @@
+@@ -1962,6 +1965,7 @@
      check_headers(clk_count, "after the final flush");
      check_counters();
      check_idle();
@@ -25,7 +33,7 @@ diff -ruN a/rfc_tb.sv steps/4/rfc_tb.sv
    endtask
  
    // div_phase against the divided edges, div_sync in and out of phase
-@@ -2334,6 +2337,14 @@
+@@ -2334,6 +2338,14 @@
      reg_expect(REG_CHROMA_HDR, 32'h00FF_FFFF, "CHROMA_HDR");
      reg_write(REG_CHROMA_PAY, 32'hA5A5_A5A5);
      reg_expect(REG_CHROMA_PAY, 32'h00A5_A5A5, "CHROMA_PAY");
@@ -40,7 +48,7 @@ diff -ruN a/rfc_tb.sv steps/4/rfc_tb.sv
      for (int n = 0; n < 16; n++) begin
        values[n] = random_word() | 32'hF000_0000;
        reg_write((n < 8 ? REG_HDR_BASE0 : REG_PAY_BASE0) + 12'(4 * (n % 8)), values[n]);
-@@ -2412,6 +2423,359 @@
+@@ -2412,6 +2424,420 @@
      wait_rows(2000);
      wait_installed(1);
      check_idle();
@@ -356,6 +364,67 @@ diff -ruN a/rfc_tb.sv steps/4/rfc_tb.sv
 +    check_idle();
 +  endtask
 +
++  // rst_n in mid-traffic with a stride set, after which HDR_STRIDE reads 0 and the width sets the layout
++  // (run test=reset_clk). Frame buffer 1 is stored at stride 9 and fetched again after the reset, when its
++  // second region row must be looked up at the width, where nothing was written.
++  task automatic stride_reset();
++    logic [27:0] stored_header;
++    logic [27:0] stored_payload;
++    int first;
++    set_layout(4, 2, 9, 64);
++    fresh_bases(0);
++    stored_header = next_header_page;
++    stored_payload = next_payload_page;
++    fresh_bases(1);
++    reg_write(REG_CTRL, 32'h3);
++    preload_frame(1, 0, -1, 0);
++    preload_frame(1, 1, -1, 32'h4000);
++    note("rst_n for 32 cycles in mid-traffic with HDR_STRIDE at 9");
++    compress_frame(0, 0, MIXED);
++    for (int k = 0; k < 24; k++) random_fetch(1, 4);
++    clk_wait(500);
++    pulse_rst(32, 10);
++    hclk_wait(9);
++    check_reset_values();
++
++    note("first frame after the reset, with HDR_STRIDE left at 0");
++    configure(4, 2, 64, 32'h4000, 8'h07, 4'h0);
++    reg_write(REG_CTRL, 32'h0);
++    fresh_bases(0);
++    fresh_bases(2);
++    reg_write(REG_HDR_BASE0 + 12'h004, 32'(stored_header));
++    reg_write(REG_PAY_BASE0 + 12'h004, 32'(stored_payload));
++    reg_write(REG_CTRL, 32'h3);
++    wait_init();
++    preload_frame(2, 0, -1, 0);
++    layout_keys.delete();
++    expect_frame(0, 4);
++    first = writeback_keys.size();
++    compress_frame(0, 0, MIXED);
++    compress_frame(0, 1, MIXED);
++    wait_rows(20000);
++    wait_installed(regions_installed);
++    flush();
++    check_headers(clk_count, "first frame after the reset");
++    check_writebacks(first, "first frame after the reset");
++
++    note("fetches after the reset at the width layout");
++    expect_frame(1, 4);
++    expect_frame(2, 4);
++    first = fill_keys.size();
++    fetch_block(0, 0, 16, 16, 0, 0);
++    fetch_block(30, 10, 23, 23, 0, 0);
++    fetch_block(0, 0, 16, 16, 0, 1);
++    fetch_block(20, 16, 16, 16, 0, 1);
++    fetch_block(40, 10, 23, 23, 0, 1);
++    fetch_block(10, 10, 23, 23, 0, 2);
++    fetch_block(45, -5, 23, 23, 0, 2);
++    wait_fetches(20000);
++    if (check_fills(first, "fetches after the reset") == 0) fail("no header fill after the reset");
++    check_counters();
++    check_idle();
++  endtask
++
 +  // Five frame buffers at one strided layout put five dirty headers in each set that they use, so dirty
 +  // headers are evicted at strided addresses before the flush (run test=flush)
 +  task automatic stride_evictions();
@@ -400,7 +469,7 @@ diff -ruN a/rfc_tb.sv steps/4/rfc_tb.sv
    endtask
  
    initial begin
-diff -ruN a/rfc_tb_ref_pkg.sv steps/4/rfc_tb_ref_pkg.sv
+diff -ruN a/rfc_tb_ref_pkg.sv steps/5/rfc_tb_ref_pkg.sv
 --- a/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:52:41.783596415 +0000
 +++ b/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:55:26.068390166 +0000
 @@ -21,6 +21,7 @@
@@ -428,7 +497,7 @@ diff -ruN a/rfc_tb_ref_pkg.sv steps/4/rfc_tb_ref_pkg.sv
    endfunction
  
    function automatic logic [39:0] payload_address(input logic [27:0] base, input int beat);
-diff -ruN a/rfc_tb_sb_pkg.sv steps/4/rfc_tb_sb_pkg.sv
+diff -ruN a/rfc_tb_sb_pkg.sv steps/5/rfc_tb_sb_pkg.sv
 --- a/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.783706149 +0000
 +++ b/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.879101587 +0000
 @@ -19,6 +19,7 @@
