@@ -9,8 +9,13 @@ reset enter at the middle of the south edge. The block makes its own ``DIV2``
 and ``DIV4`` clocks from ``clk`` with clock gates, so you give it one root
 clock, one AHB clock and, for test, the scan clock.
 
-Every figure on this page comes from the layout of release 1.2, run
-``signoff-07``, unless the text or a table names another run. Release 1.2
+Release 1.3 adds the header row stride register ``HDR_STRIDE`` (interface
+chapter, section Registers) as a functional ECO on the release 1.2 layout,
+with no cell of that layout moved. The section Release 1.3 below gives its
+effect on the ports, clocks and crossings, and ``make handoff`` now writes the
+views of the ECO layout. The rest of this page describes release 1.2: every
+figure comes from the layout of run ``signoff-07``, unless the text or a
+table names another run. Release 1.2
 builds the clock levels below the trunk taps by script and times ``scan_en``
 in the shift mode, and keeps the RTL of release 1.1. The layout was built
 with the layout scripts of commit b49d68a, whose post-route ECO takes the
@@ -709,3 +714,88 @@ Known limits
 * The multicycle paths for the views were tried in the read-back wrapper on
   the root clock, and with a ``DIV2`` clock of your own only on a wrapper of
   the ``route-07`` views, never at a top.
+
+Release 1.3
+-----------
+
+Release 1.3 is the release 1.2 layout with the functional ECO of run
+``eco-01``. The ports, the pin shapes, the outline and the place of every
+release 1.2 cell are unchanged, so a top that holds the release 1.2 abstract
+needs no floorplan change. The ECO adds the register ``HDR_STRIDE`` at
+offset 0x02C on the AHB-Lite port, reset to 0. With 0, or any value up to
+``FRAME.WIDTH``, the block lays out headers as release 1.2 does, so software
+that never writes the register sees no change.
+
+The views were written from ``build/eco/final`` by ``make handoff`` and read
+back by ``make handoff-readback`` in run ``handoff-07``, and
+``make handoff-checks`` and ``make handoff-readback-checks`` passed: every
+check failed on its bad input. All 3,528 read-back checks lie within 10 ps of
+the port sheet, the largest at 4.2 ps (``fetch_req_tag[3]``, slow setup). The
+GDS carries 1,066 pin labels and matches the abstract.
+
+Ports
+~~~~~
+
+``scripts/port_sheet_diff.py`` compares the port sheet of the ECO layout
+with that of the release 1.2 layout, rebuilt from commit 0893c63 with the
+same hand-off scripts, bit by bit. No port misses its budget in either. The
+largest changes are listed below. Every ``CLK`` port of the AXI interface
+moved by 11 to 15 ps, inputs later and outputs earlier, with the same sign at
+every port. Port budgets count from the register that the sign-off
+constraints' helper finds nearest the mean ``CLK`` arrival, and that choice
+was made again on the ECO layout. The reason was not traced further.
+
+==================  ==========  ================  ===================
+Port                Slack       Change            After the ECO
+==================  ==========  ================  ===================
+``comp_ready``      setup SS    -134.1 ps         894.3 ps
+``div_sync``        setup SS    -29.9 ps          128.6 ps
+``axi_arready``     setup SS    -14.6 ps          64.9 ps
+``axi_rvalid``      setup SS    -14.1 ps          73.1 ps
+``axi_awaddr``      hold SS     -14.7 ps          85.6 ps
+``axi_wready``      setup SS    -14.7 ps          85.5 ps
+``fetch_req_*``     any         at most 6.2 ps    at least 108.5 ps
+``ahb_*``           any         at most 9.0 ps    at least 58.0 ps
+==================  ==========  ================  ===================
+
+``axi_arready`` stays the tightest port, now at 64.9 ps of setup slack at the
+slow corner, against 79.5 ps in release 1.2.
+
+Clocks and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO hangs its 92 registers on the existing tree: the register of
+``HDR_STRIDE`` on a new gate beside a kept gate of ``CLK``, the stride copies
+of ``DIV2`` and ``DIV4`` on leaf buffers of their clocks, and the column
+counters on two new copies of their gates. The latest ``CLK`` pin is now a
+register of ``HDR_STRIDE``. The clock report of the ECO layout gives:
+
+=========  ==============  ==============  ==============  ==============
+Clock      Mean SS         Range SS        Mean FF         Range FF
+=========  ==============  ==============  ==============  ==============
+``CLK``    296.5 ps        267.6-331.9     198.7 ps        174.8-221.7
+``DIV2``   277.8 ps        266.5-314.1     182.3 ps        173.4-209.9
+``DIV4``   275.2 ps        255.5-294.3     184.2 ps        174.0-195.0
+``HCLK``   185.7 ps        177.3-192.1     122.8 ps        115.6-128.9
+=========  ==============  ==============  ==============  ==============
+
+The ``CLK`` skew is 64.3 ps at the slow corner (61.0 ps before). The crossing
+skew grows to 65.2 ps on ``CLK>DIV2`` (61.5 ps), against 80 ps. The crossing
+report of the ECO layout meets every limit. The configuration paths from
+``HCLK`` into the read-back now keep 12.6 ps of their 888 ps bound (178.1 ps
+before), through the new read-back logic, and are the tightest crossing.
+
+=============  ============  =========  ========  =========
+Group          Timing        Endpoints  Setup SS  Hold SS
+=============  ============  =========  ========  =========
+``CLK>DIV2``   one period    1,833      204.7 ps  69.0 ps
+``DIV2>CLK``   one period    1,166      251.6 ps  81.7 ps
+``CLK>DIV4``   one period    100        410.6 ps  61.9 ps
+``DIV4>CLK``   one period    1,319      118.0 ps  119.3 ps
+``HCLK>CLK``   888 ps bound  757        12.6 ps   not timed
+``CLK>HCLK``   888 ps bound  36         441.8 ps  not timed
+=============  ============  =========  ========  =========
+
+The new stride copies add 12 ``CLK>DIV2`` and 22 ``CLK>DIV4`` endpoints, and
+13 ``HCLK>CLK`` endpoints come from the new register and its gate.
+

@@ -407,6 +407,9 @@ Domain     Register gates  Macro gates  Units
 ``HCLK``   3               0            AHB slave, configuration crossing
 =========  ==============  ===========  =====================================
 
+The patched RTL of release 1.3 adds one ``CLK`` register gate, that of
+``HDR_STRIDE`` in the registers (196 in all), and no other.
+
 Each macro wrapper gates its macro's clock on access: ``ce`` on the
 single-port RAMs, and ``we`` and ``re`` on the register file's write and read
 clocks. A macro's read data then stays as it was in cycles without a read, in

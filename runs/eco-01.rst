@@ -7,8 +7,9 @@ applies the patches in ``eco/`` to a copy of the frozen RTL, synthesizes the
 copy with the frozen script and constraints, derives the edit from the two
 synthesized netlists, and edits the rebuilt release 1.2 database
 (``build/final/rfc_final.odb``). The figures below are from the build of
-commit 6b434d2 with the stage's hold margin at 2 ps, in the project's build
-folder, at 4 threads. That release 1.2 database is byte-identical to a clean
+commit 2f7451c in a clean clone at 4 threads (``make functional-eco
+functional-eco-gds``), whose layout scripts are those of the release. That
+release 1.2 database is byte-identical to a clean
 build of commit 0893c63 (DEF sha256 ``16b1b740...``), the commit that holds
 the record of run ``signoff-07``, so the frozen scripts are unchanged in
 effect.
@@ -31,7 +32,7 @@ Item                               Count
 New registers                      92
 New clock gates                    1
 Changed register and gate pins     261
-Logic cells copied                 888
+Logic cells copied                 1,008
 Nets of the database reused        36,783
 =================================  =======
 
@@ -42,7 +43,17 @@ counters, 48 bits, the fetch's ``walk_base_q``, ``rd_q`` address bits and
 synthesis built from other register outputs, although the RTL there is
 unchanged. Copying their logic is harmless and cost 18 cells. A copied cell
 reads a net of the database wherever that net carries the same patterns and
-is neither almost all zeros nor almost all ones.
+is neither almost all zeros nor almost all ones, except in the logic of the
+registers that ``eco/whole.txt`` lists, which is copied whole.
+
+The first sign-off of the ECO layout (the equivalence and RTL checks of a
+partial run on the build of commit 6b434d2) failed at one register:
+``u_regs.rdata_q[1]``'s next state differed from the patched netlist. Its
+copied read-back logic had reused a release 1.2 net that agreed with the
+patched one on every pattern, but not at the new address 0x02C under the
+access strobe. The read-back logic of ``u_regs.rdata_q`` and ``error_q`` is
+now copied whole (120 more cells), and the equivalence and frozen checks of
+the rebuilt ECO layout passed (``equiv`` 6 of 6 items, ``frozen`` 5 of 5).
 
 Three faults of the first version came from the review (E1 to E3 in the
 design review): with uniform patterns only, bits 16 to 23 of the index
@@ -56,12 +67,13 @@ Edit
 
 ``flow/functional_eco.tcl`` removes the fill, creates the new cells (the
 registers as ``SDFHx1`` scan flops, the gate as the tree's ``ICGx2``), moves
-the 261 changed pins onto the copied logic, and removes the 329 cells that
-then drive nothing (48 ``OA332``, 42 inverters, 42 ``AO32`` and others of the
-old index, address and read-back logic; each is named in
-``build/eco/final/changes.txt``). Each new cell is placed at the mean of the
-cells it connects to and legalized with every start cell locked. The largest
-move from the estimate was 10.8 um.
+the 261 changed pins onto the copied logic, and removes the 398 cells that
+then drive nothing (83 ``OA332``, 47 inverters, 44 ``AO32`` and others of the
+old index, address and read-back logic). Each is named in
+``build/eco/final/changes.txt``, and ``make eco-except`` writes the list into
+``signoff/rfc_eco.toml``, whose frozen check excuses exactly those cells.
+Each new cell is placed at the mean of the cells it connects to and legalized
+with every start cell locked. The largest move from the estimate was 9.4 um.
 
 New registers hang on the nearest leaf driver of the kept registers that
 share their clock in the synthesized netlist, below the tree's 16 loads
@@ -80,7 +92,9 @@ flop. ``build/eco/final/chains.txt`` lists the new order.
 
 Before routing, the stage writes the edited netlist and simulates it against
 the patched synthesized netlist at all 20,784 points, the scan outputs aside
-because layout inserts the chains: 0 differ. The same comparison of the
+because layout inserts the chains: 0 differ. The simulation shares the
+difference's blind spot, as ``rdata_q[1]`` showed, so it checks the edit's
+mechanics and not the choice of reused nets. The same comparison of the
 frozen netlist against the patched one shows 143 differing points, so the
 comparison fails on a wrong netlist. An equivalence run of the edited netlist
 was tried first and ended without an answer, because it could not pair the
@@ -91,22 +105,22 @@ equivalence of the final netlist is the proof.
 Routing and repair
 ------------------
 
-Only the 1,819 nets whose pins changed were routed again. After that route,
-setup missed by 258.8 ps on ``DIV2`` (``u_fetch.rd_q[69]``, through the new
-row offset multiplier, whose cells the placement estimate had spread) and
-hold by 9.4 ps at the fast corner (``u_regs.stride_q[9]/SI``). The repair,
-with every start cell locked and held, resized 60 new cells and added 80
-buffers. Its nets were routed again, with no DRC violation and no antenna
-violation.
+Only the 2,045 nets whose pins changed were routed again. After that route,
+setup missed by 234.3 ps on ``DIV2`` (``u_fetch.rd_q``, through the new row
+offset multiplier, whose cells the placement estimate had spread) and by
+131.3 ps on ``CLK`` (the copied read-back), and hold by 12.7 ps at the fast
+corner (``u_regs.stride_q`` scan inputs). The repair, with every start cell
+locked and held, resized 72 new cells and added 81 buffers. Its 159 nets
+were routed again, with no DRC violation and no antenna violation.
 
 ==================================  =============  =============
 Figure                              After edit     Final
 ==================================  =============  =============
-Setup, worst (SS), ``CLK``          -78.9 ps       +12.5 ps
-Setup, worst (SS), ``DIV2``         -258.8 ps      +13.7 ps
-Hold, worst (FF)                    -9.4 ps        +6.5 ps
-Cells added, removed, moved         983, 329, 0    1,063, 329, 0
-Nets changed                        1,819          1,955
+Setup, worst (SS), ``CLK``          -131.3 ps      +12.6 ps
+Setup, worst (SS), ``DIV2``         -234.3 ps      +9.2 ps
+Hold, worst (FF)                    -12.7 ps       +7.0 ps
+Cells added, removed, moved         1,103, 398, 0  1,184, 398, 0
+Nets changed                        2,045          2,184
 ==================================  =============  =============
 
 Trials
@@ -121,6 +135,13 @@ locked the start cells; they are now locked first. A run with a hold margin
 of 5 ps added 920 hold buffers on untouched scan paths and touched 3,660
 nets, so the margin stays at the post-route repair stage's 2 ps. The setup
 margin is 10 ps.
+
+The sign-off frozen check counts the same 1,184 cells added, 398 removed
+and 0 moved, and 2,913 nets rerouted: the 2,184 nets whose pins changed and
+729 neighbours whose wires the router redrew. The goals of
+``signoff/rfc_eco.toml`` bound these figures from the difference: 0 moved,
+the 398 listed cells removed, 1,103 to 1,200 cells added (the difference's
+1,103 and up to 97 repair buffers) and at most 3,000 nets.
 
 Not done here: the stage is judged by the ECO configuration's sign-off
 (run ``signoff-08``), not by these figures, which are the stage's own timer.

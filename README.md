@@ -264,10 +264,14 @@ survive a fresh clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, the testbench at `LANES` = 1 and 3, mutants, coverage, synthesis, layout through placement, floorplan and feed-point checks, equivalence, early sign-off |
-| `make signoff` | every stage to GDS, then the whole sign-off run and every own check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
-| `make own-checks` | the own checks on the current layout, each report made again: floorplan, feed points, scan shift, four-state simulation, clock report, crossing report, SLVT share |
-| `make eco` | the post-route ECO stage on the routed database |
+| `make ci` | the test command: testbench, the testbench at `LANES` = 1 and 3, the testbench of the patched copy, mutants, coverage, synthesis, layout through placement, floorplan and feed-point checks, equivalence, early sign-off |
+| `make signoff` | every stage of release 1.2 to GDS and the functional ECO on it, then the whole sign-off run of `signoff/rfc.toml` on the release 1.2 layout and of `signoff/rfc_eco.toml` on the ECO layout, each with every own check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
+| `make own-checks` | the own checks on the release 1.2 layout, each report made again: floorplan, feed points, scan shift, four-state simulation, clock report, crossing report, SLVT share |
+| `make eco-own-checks` | the same checks on the ECO layout, with the patched RTL and the ECO's chains, and the check that `signoff/rfc_eco.toml` lists exactly the cells that the ECO removed |
+| `make eco` | the post-route repair stage on the routed database |
+| `make functional-eco` | the functional ECO: the patches in `eco/` applied to a copy of the RTL and bench, the copy synthesized, the netlist difference, and the ECO stage on the release 1.2 database (`build/eco/final`) |
+| `make eco-bench`, `make eco-mutants` | the testbench checks and the mutants of the patched copy |
+| `make eco-except` | the ECO's removed cells written into `signoff/rfc_eco.toml` |
 | `make feed-points` | the sign-off feed points, generated from the placed DEF into `signoff/rfc.toml` |
 | `make bench-lanes` | the top-level testbench at `LANES` = 1 and 3 through the simulator |
 | `make handoff` | the hand-off views: GDS, abstract LEF, Liberty at both corners, netlists, SPEF, both modes' SDCs and the port sheet |
