@@ -1,6 +1,6 @@
-diff -ruN a/rfc_tb.sv steps/5/rfc_tb.sv
+diff -ruN a/rfc_tb.sv steps/6/rfc_tb.sv
 --- a/tb/rfc_tb.sv	2026-12-24 10:52:41.783192117 +0000
-+++ b/tb/rfc_tb.sv	2026-12-24 11:18:42.162366284 +0000
++++ b/tb/rfc_tb.sv	2026-12-24 11:54:19.743745735 +0000
 @@ -481,6 +481,7 @@
      reg_expect(REG_FRAME, 32'h0, "FRAME after reset");
      reg_expect(REG_CHROMA_HDR, 32'h0, "CHROMA_HDR after reset");
@@ -48,7 +48,7 @@ diff -ruN a/rfc_tb.sv steps/5/rfc_tb.sv
      for (int n = 0; n < 16; n++) begin
        values[n] = random_word() | 32'hF000_0000;
        reg_write((n < 8 ? REG_HDR_BASE0 : REG_PAY_BASE0) + 12'(4 * (n % 8)), values[n]);
-@@ -2412,6 +2424,420 @@
+@@ -2412,6 +2424,422 @@
      wait_rows(2000);
      wait_installed(1);
      check_idle();
@@ -57,14 +57,15 @@ diff -ruN a/rfc_tb.sv steps/5/rfc_tb.sv
 +
 +  // Header rows at a stride
 +
-+  // Header and payload areas that no earlier step of a run has used
-+  logic [27:0] next_header_page = 28'h1_0000;
-+  logic [27:0] next_payload_page = 28'h4_0000;
++  // Header and payload areas that no earlier step of a run has used. Header areas are 128 MB apart, so that
++  // a chroma plane can start near the top of the 24-bit header index.
++  logic [27:0] next_header_page = 28'h10_0000;
++  logic [27:0] next_payload_page = 28'h100_0000;
 +
 +  task automatic fresh_bases(input int fb);
 +    reg_write(REG_HDR_BASE0 + 12'(4 * fb), 32'(next_header_page));
 +    reg_write(REG_PAY_BASE0 + 12'(4 * fb), 32'(next_payload_page));
-+    next_header_page += 28'h2000;
++    next_header_page += 28'h8000;
 +    next_payload_page += 28'h100;
 +  endtask
 +
@@ -314,7 +315,8 @@ diff -ruN a/rfc_tb.sv steps/5/rfc_tb.sv
 +  task automatic stride_edges();
 +    stride_frame(4, 4, 6, 29, 4, 5);
 +    stride_frame(2, 4, 4095, 4 * 4095 + 3, 6, 7);
-+    stride_frame(3, 3, 12'hAAA, 3 * 12'hAAA, 4, 5);
++    // Chroma headers near the top of the index, so that the compressor's count reaches bits 15 to 23 at a row end
++    stride_frame(3, 3, 12'hAAA, 24'hFF8000, 4, 5);
 +    stride_frame(5, 2, 12'h555, 2 * 12'h555 + 1, 6, 7);
 +    stride_far_edge(512, 2, 600, 3);
 +    stride_far_edge(512, 2, 300, 3);
@@ -469,9 +471,9 @@ diff -ruN a/rfc_tb.sv steps/5/rfc_tb.sv
    endtask
  
    initial begin
-diff -ruN a/rfc_tb_ref_pkg.sv steps/5/rfc_tb_ref_pkg.sv
+diff -ruN a/rfc_tb_ref_pkg.sv steps/6/rfc_tb_ref_pkg.sv
 --- a/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:52:41.783596415 +0000
-+++ b/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:55:26.068390166 +0000
++++ b/tb/rfc_tb_ref_pkg.sv	2026-12-24 11:54:19.594535138 +0000
 @@ -21,6 +21,7 @@
    localparam logic [11:0] REG_FRAME = 12'h018;
    localparam logic [11:0] REG_CHROMA_HDR = 12'h01C;
@@ -497,9 +499,9 @@ diff -ruN a/rfc_tb_ref_pkg.sv steps/5/rfc_tb_ref_pkg.sv
    endfunction
  
    function automatic logic [39:0] payload_address(input logic [27:0] base, input int beat);
-diff -ruN a/rfc_tb_sb_pkg.sv steps/5/rfc_tb_sb_pkg.sv
+diff -ruN a/rfc_tb_sb_pkg.sv steps/6/rfc_tb_sb_pkg.sv
 --- a/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.783706149 +0000
-+++ b/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.879101587 +0000
++++ b/tb/rfc_tb_sb_pkg.sv	2026-12-24 11:54:19.594680872 +0000
 @@ -19,6 +19,7 @@
    int frame_height = 1;
    int chroma_hdr = 0;
