@@ -1,6 +1,6 @@
-diff -ruN a/rfc_tb.sv steps/6/rfc_tb.sv
+diff -ruN a/rfc_tb.sv b/rfc_tb.sv
 --- a/tb/rfc_tb.sv	2026-12-24 10:52:41.783192117 +0000
-+++ b/tb/rfc_tb.sv	2026-12-24 11:54:19.743745735 +0000
++++ b/tb/rfc_tb.sv	2026-12-24 11:49:58.233114418 +0000
 @@ -481,6 +481,7 @@
      reg_expect(REG_FRAME, 32'h0, "FRAME after reset");
      reg_expect(REG_CHROMA_HDR, 32'h0, "CHROMA_HDR after reset");
@@ -48,7 +48,7 @@ diff -ruN a/rfc_tb.sv steps/6/rfc_tb.sv
      for (int n = 0; n < 16; n++) begin
        values[n] = random_word() | 32'hF000_0000;
        reg_write((n < 8 ? REG_HDR_BASE0 : REG_PAY_BASE0) + 12'(4 * (n % 8)), values[n]);
-@@ -2412,6 +2424,422 @@
+@@ -2412,6 +2424,449 @@
      wait_rows(2000);
      wait_installed(1);
      check_idle();
@@ -433,8 +433,9 @@ diff -ruN a/rfc_tb.sv steps/6/rfc_tb.sv
 +    int first;
 +    int evicted;
 +    set_layout(4, 2, 6, 16);
-+    for (int fb = 0; fb < 5; fb++) fresh_bases(fb);
++    for (int fb = 0; fb < 6; fb++) fresh_bases(fb);
 +    reg_write(REG_CTRL, 32'h3);
++    preload_frame(5, 0, -1, 0);
 +    note("compressing five frame buffers at stride 6 into the same 12 sets");
 +    layout_keys.delete();
 +    for (int fb = 0; fb < 5; fb++) expect_frame(fb, 6);
@@ -466,14 +467,40 @@ diff -ruN a/rfc_tb.sv steps/6/rfc_tb.sv
 +    end
 +    wait_fetches(40000);
 +    if (check_fills(first, "five frame buffers at stride 6") == 0) fail("no header fill after the evictions");
++
++    // Hold the B responses of a flush, and miss on a header that none of its write-backs holds. The fill must
++    // leave at once. Its install needs a free write-back entry, so the fetch ends only after the responses.
++    note("miss at stride 6 while the write-backs of a flush wait for their responses");
++    compress_frame(0, 0, MIXED);
++    wait_rows(8000);
++    wait_installed(regions_installed);
++    axi_hold_writeback = 1;
++    first = writeback_aw_keys.size();
++    fork
++      flush();
++      begin
++        for (int cycle = 0; cycle < 4000 && writeback_aw_keys.size() == first; cycle++) @(posedge clk);
++        if (writeback_aw_keys.size() == first) fail("the flush wrote nothing back");
++        first = fill_keys.size();
++        fetch_block(20, 20, 8, 8, 0, 5);
++        clk_wait(600);
++        if (fill_keys.size() == first)
++          fail("the miss on frame buffer 5 sent no header fill while the write-back responses were held");
++        else
++          note($sformatf("header fill at %h while the write-back responses were held", {fill_keys[first], 3'b000}));
++        axi_hold_writeback = 0;
++      end
++    join
++    wait_fetches(8000);
++    check_headers(clk_count, "after a flush with its responses held");
 +    check_counters();
 +    check_idle();
    endtask
  
    initial begin
-diff -ruN a/rfc_tb_ref_pkg.sv steps/6/rfc_tb_ref_pkg.sv
+diff -ruN a/rfc_tb_ref_pkg.sv b/rfc_tb_ref_pkg.sv
 --- a/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:52:41.783596415 +0000
-+++ b/tb/rfc_tb_ref_pkg.sv	2026-12-24 11:54:19.594535138 +0000
++++ b/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:55:26.068390166 +0000
 @@ -21,6 +21,7 @@
    localparam logic [11:0] REG_FRAME = 12'h018;
    localparam logic [11:0] REG_CHROMA_HDR = 12'h01C;
@@ -499,9 +526,9 @@ diff -ruN a/rfc_tb_ref_pkg.sv steps/6/rfc_tb_ref_pkg.sv
    endfunction
  
    function automatic logic [39:0] payload_address(input logic [27:0] base, input int beat);
-diff -ruN a/rfc_tb_sb_pkg.sv steps/6/rfc_tb_sb_pkg.sv
+diff -ruN a/rfc_tb_sb_pkg.sv b/rfc_tb_sb_pkg.sv
 --- a/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.783706149 +0000
-+++ b/tb/rfc_tb_sb_pkg.sv	2026-12-24 11:54:19.594680872 +0000
++++ b/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.879101587 +0000
 @@ -19,6 +19,7 @@
    int frame_height = 1;
    int chroma_hdr = 0;
