@@ -10,15 +10,20 @@ and its own 2:1 and 4:1 clock dividers.
 
 ![Routed layout](doc/images/rfc_routed.png)
 
-The block is signed off on the layout of run `signoff-07`, release 1.2: the
-sign-off command gave SIGNOFF PASS in both modes at both corners,
-`signoff/pending` is empty, and all seven own checks passed. Every register
-group of 8 bits or more that loads under an enable, but for a few whose load
-follows an input port in the same cycle, and every macro has a clock gate.
-Release 1.2 rebuilt the clock tree below the trunk taps, so that every
-register hangs on one leaf driver, which brought the `CLK` insertion from
-355.4 ps back within its limit, at 328.6 ps. The release run is recorded in
-the section Release 1.2 below.
+The block is signed off on the layout of run `signoff-07`, release 1.2
+(commit 0893c63): the sign-off command gave SIGNOFF PASS in both modes at both
+corners and all seven own checks passed. Release 1.2 rebuilt the clock tree
+below the trunk taps, which brought the `CLK` insertion back within its
+limit, at 328.6 ps.
+
+The header row stride register `HDR_STRIDE` is added as a functional ECO on
+that layout (section Release 1.3 below). The ECO layout is not signed off:
+its sign-off run `signoff-08` passed every check but one, the gate-level
+simulation of one testbench run, which stands in `signoff/pending`, and the
+release bars were not run on it. Until that item is closed, the database to
+hand over is release 1.2's, and the ECO layout is for evaluation. The release
+1.2 layout stays reproducible: `make` rebuilds it byte for byte from the
+frozen RTL and scripts (run `signoff-08`).
 
 ## RTL freeze
 
@@ -93,6 +98,49 @@ Figures that depend on the SRAM macros rest on their typical-only timing and
 power views and are estimates. The block is flat, so the sign-off timing is
 the flat timing of the whole design, and no separate flat-timing run is
 needed.
+
+## Release 1.3
+
+Release 1.3 adds the register `HDR_STRIDE` at offset 0x02C (interface
+chapter, section Registers), so that a frame's header array can be wider
+than the frame. Its reset value keeps the release 1.2 layout of headers. The
+frozen RTL and bench stay as they are, the change is a patch in `eco/` that
+`make` applies to a copy, and `make functional-eco` edits the rebuilt release
+1.2 database without moving any of its cells (run `eco-01`). Its own sign-off
+configuration, `signoff/rfc_eco.toml`, has the same limits, a `[frozen]`
+table that keeps pins, pin order, outline and placement, and bounds on the
+cells added, removed and moved and the nets rerouted. The change was
+reviewed by worked cases before the layout edit was finished (design review,
+E1 to E6): three faults of the ECO method were found and fixed.
+
+The record run `signoff-08` on a clean clone of bb6fbb7 gave SIGNOFF PASS on
+`signoff/rfc.toml` with the release 1.2 layout byte-identical to that of
+commit 0893c63, and SIGNOFF FAIL on `signoff/rfc_eco.toml`, with 28 checks
+passed and `gatesim` failed (the edges run fails on both netlists from every
+start state, while it passes on the RTL; cause not traced). Every own check
+passed on both layouts (7 and 8 of them). The views of the ECO layout were
+written and read back in run `handoff-07` (3,528 of 3,528 checks within
+10 ps), and `make handoff-checks` and `make handoff-readback-checks` passed.
+The release bars were not run, so release 1.3 is not made.
+
+| Figure | Release 1.2 (`signoff-07`) | ECO layout (`signoff-08`) |
+|---|---|---|
+| Cells added, removed, moved, resized | - | 1,184, 398, 0, 0 |
+| Nets rerouted | - | 2,913 |
+| Setup, worst (func, slow) | +84.0 ps | +38.2 ps |
+| Hold, worst (fast) | +6.6 ps | +5.8 ps |
+| CLK insertion and skew, slow / fast | 328.6 and 61.0 / 221.6 and 46.8 ps | 331.9 and 64.3 / 221.7 and 46.9 ps |
+| DIV2 insertion and skew, slow / fast | 314.1 and 47.5 / 209.9 and 36.5 ps | 314.1 and 47.5 / 209.9 and 36.5 ps |
+| DIV4 insertion and skew, slow / fast | 290.8 and 35.2 / 192.8 and 18.8 ps | 294.3 and 38.8 / 195.0 and 21.0 ps |
+| HCLK insertion and skew, slow / fast | 191.6 and 14.6 / 128.5 and 13.1 ps | 192.1 and 14.8 / 128.9 and 13.3 ps |
+| Crossing skew, worst slow | 54.7 ps | 65.2 ps (CLK>DIV2) |
+| Power at the workload | 64.41 mW | 64.47 mW |
+| Static drop, worst rail | 1.09% | 1.09% |
+| Mutants, control mutants | 100%, 95.0% | 100%, 95.0% |
+
+The clock figures of the ECO layout come from its clock report in runs
+`handoff-07` and `eco-01` (the same DEF as `signoff-08`), the others from
+the sign-off runs.
 
 ## Release 1.2
 
@@ -200,7 +248,8 @@ no register, and its hand-off read-back failed on 7 checks, whose cause run
 
 ## Open items
 
-Nothing stands in `signoff/pending`. A miss of a sign-off check stands there
+`signoff/pending` holds one row: the ECO configuration's gate-level
+simulation of the edges run fails (run `signoff-08`). A miss of a sign-off check stands there
 under its check's key, and a miss of an own check under a key of the
 project's own without a colon (such as `clock-report`), each with its figure
 and cause. These weaknesses remain:
