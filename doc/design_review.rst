@@ -568,3 +568,24 @@ ends and lengths (at most 790 + 54 flops).
      - Fixed as proposed. Each plane gets a copy of its gate for the column
        registers.
      - run ``eco-01``, the ECO's clock report
+   * - E7
+     - Found by the gate-level simulation of record run ``signoff-08``, not
+       by the review: the edges run failed on both netlists from every
+       start state, with padding slots next to headers holding
+       ``c73aff4af698562f`` or ``b31fc53a1cb878f9``. The block's writes
+       were correct: a monitor of the AXI write channel in a copy of the
+       RTL bench showed only the 24 header addresses, each with an 8-byte
+       strobe. The memory model merges a strobed write into the 128-bit beat
+       that it holds, or into zero for a beat that it does not hold, and
+       under random initialization (the netlist runs start so, the RTL runs
+       start at zero) the simulator returned the array's random default for
+       the beat it did not hold. A 16-line module shows the same. The two
+       values are the halves of that default. The padding check read those
+       halves as written.
+     - minor (bench)
+     - The bench patch writes a mark into every padding slot before the
+       frame, and the check compares each slot with its mark, so any write
+       there shows and no slot depends on the model's default. The frozen
+       memory model is not changed.
+     - ``test=edges`` and ``test=flush``, at zero and at random start, and
+       seen to fail on an RTL copy with the pad held at zero

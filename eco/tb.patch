@@ -1,6 +1,6 @@
-diff -ruN a/rfc_tb.sv b/rfc_tb.sv
---- a/tb/rfc_tb.sv	2026-12-24 10:52:41.783192117 +0000
-+++ b/tb/rfc_tb.sv	2026-12-24 11:49:58.233114418 +0000
+diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
+--- a/tb/rfc_tb.sv	2026-12-24 17:19:48.007778288 +0000
++++ b/tb/rfc_tb.sv	2026-12-24 17:19:56.968331669 +0000
 @@ -481,6 +481,7 @@
      reg_expect(REG_FRAME, 32'h0, "FRAME after reset");
      reg_expect(REG_CHROMA_HDR, 32'h0, "CHROMA_HDR after reset");
@@ -48,7 +48,7 @@ diff -ruN a/rfc_tb.sv b/rfc_tb.sv
      for (int n = 0; n < 16; n++) begin
        values[n] = random_word() | 32'hF000_0000;
        reg_write((n < 8 ? REG_HDR_BASE0 : REG_PAY_BASE0) + 12'(4 * (n % 8)), values[n]);
-@@ -2412,6 +2424,449 @@
+@@ -2412,6 +2424,474 @@
      wait_rows(2000);
      wait_installed(1);
      check_idle();
@@ -125,7 +125,25 @@ diff -ruN a/rfc_tb.sv b/rfc_tb.sv
 +                   writeback_keys.size() - first, layout_keys.size(), stray, missing));
 +  endfunction
 +
-+  // Header slots from the width to the pitch in every region row of a plane hold nothing
++  // Header slots from the width to the pitch in every region row of a plane hold a mark that the bench writes
++  // before the frame, so that any write there shows. A padding slot shares its 128-bit beat with a header, and
++  // the memory model merges a strobed header write into the beat it holds, so a beat that the model never held
++  // would take its other half from the array's default: under random initialization the simulator returned a
++  // random value there rather than the zero that the model asks for.
++  function automatic logic [63:0] padding_mark(input int fb, input int plane, input int rx, input int ry);
++    return {16'hBAD0, 4'(fb), 4'(plane), 12'(rx), 12'(ry), 16'h0DAB};
++  endfunction
++
++  function automatic void mark_padding(input int fb, input int plane, input int pitch);
++    logic [39:0] address;
++    for (int ry = 0; ry < plane_region_rows(frame_height, plane); ry++) begin
++      for (int rx = frame_width; rx < pitch; rx++) begin
++        address = header_address(hdr_base[fb], plane, chroma_hdr, pitch, rx, ry);
++        write_memory_header(address[39:3], padding_mark(fb, plane, rx, ry));
++      end
++    end
++  endfunction
++
 +  function automatic void check_padding(input int fb, input int plane, input int pitch, input string when);
 +    logic [39:0] address;
 +    int slots;
@@ -136,7 +154,7 @@ diff -ruN a/rfc_tb.sv b/rfc_tb.sv
 +      for (int rx = frame_width; rx < pitch; rx++) begin
 +        address = header_address(hdr_base[fb], plane, chroma_hdr, pitch, rx, ry);
 +        slots++;
-+        if (memory_header(address[39:3]) != 64'd0) begin
++        if (memory_header(address[39:3]) != padding_mark(fb, plane, rx, ry)) begin
 +          written++;
 +          if (written <= 3) fail($sformatf("%s: padding slot %0d,%0d of plane %0d at %h holds %h", when, rx, ry, plane,
 +                                           address, memory_header(address[39:3])));
@@ -204,6 +222,8 @@ diff -ruN a/rfc_tb.sv b/rfc_tb.sv
 +    note($sformatf("%s: compressing frame buffer %0d, each region fetched right behind", when, compressed));
 +    layout_keys.delete();
 +    expect_frame(compressed, pitch);
++    mark_padding(compressed, 0, pitch);
++    mark_padding(compressed, 1, pitch);
 +    first = writeback_keys.size();
 +    first_fill = fill_keys.size();
 +    fetch_on_complete = 1;
@@ -298,6 +318,7 @@ diff -ruN a/rfc_tb.sv b/rfc_tb.sv
 +    note("compressing 1023 regions and two more at stride 1100");
 +    layout_keys.delete();
 +    expect_headers(fb, 0, 1100, 1025);
++    mark_padding(fb, 0, 1100);
 +    first = writeback_keys.size();
 +    for (int n = 0; n < 1025; n++) begin
 +      compress_one(fb, 0, n % 1023, n / 1023, FLAT, n == 0);
@@ -438,7 +459,11 @@ diff -ruN a/rfc_tb.sv b/rfc_tb.sv
 +    preload_frame(5, 0, -1, 0);
 +    note("compressing five frame buffers at stride 6 into the same 12 sets");
 +    layout_keys.delete();
-+    for (int fb = 0; fb < 5; fb++) expect_frame(fb, 6);
++    for (int fb = 0; fb < 5; fb++) begin
++      expect_frame(fb, 6);
++      mark_padding(fb, 0, 6);
++      mark_padding(fb, 1, 6);
++    end
 +    first = writeback_keys.size();
 +    for (int fb = 0; fb < 5; fb++) begin
 +      compress_frame(fb, 0, MIXED);
@@ -498,9 +523,9 @@ diff -ruN a/rfc_tb.sv b/rfc_tb.sv
    endtask
  
    initial begin
-diff -ruN a/rfc_tb_ref_pkg.sv b/rfc_tb_ref_pkg.sv
---- a/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:52:41.783596415 +0000
-+++ b/tb/rfc_tb_ref_pkg.sv	2026-12-24 10:55:26.068390166 +0000
+diff -ruN a/tb/rfc_tb_ref_pkg.sv b/tb/rfc_tb_ref_pkg.sv
+--- a/tb/rfc_tb_ref_pkg.sv	2026-12-24 17:19:48.008137351 +0000
++++ b/tb/rfc_tb_ref_pkg.sv	2026-12-24 17:19:48.012043092 +0000
 @@ -21,6 +21,7 @@
    localparam logic [11:0] REG_FRAME = 12'h018;
    localparam logic [11:0] REG_CHROMA_HDR = 12'h01C;
@@ -526,9 +551,9 @@ diff -ruN a/rfc_tb_ref_pkg.sv b/rfc_tb_ref_pkg.sv
    endfunction
  
    function automatic logic [39:0] payload_address(input logic [27:0] base, input int beat);
-diff -ruN a/rfc_tb_sb_pkg.sv b/rfc_tb_sb_pkg.sv
---- a/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.783706149 +0000
-+++ b/tb/rfc_tb_sb_pkg.sv	2026-12-24 10:52:41.879101587 +0000
+diff -ruN a/tb/rfc_tb_sb_pkg.sv b/tb/rfc_tb_sb_pkg.sv
+--- a/tb/rfc_tb_sb_pkg.sv	2026-12-24 17:19:48.008199669 +0000
++++ b/tb/rfc_tb_sb_pkg.sv	2026-12-24 17:19:48.012183817 +0000
 @@ -19,6 +19,7 @@
    int frame_height = 1;
    int chroma_hdr = 0;

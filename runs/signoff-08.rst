@@ -44,6 +44,14 @@ the netlist runs start at random or at ones, and that no reset clears before
 the frame, is suspected. The cause was not traced, and the failure stands in
 ``signoff/pending``.
 
+Traced after this run (design review, E7): the block's writes were correct.
+The frozen memory model merges a header write into the beat it holds, or
+into zero for a beat it does not hold, and under the random start of the
+netlist runs the simulator returned the array's random default for that
+beat, so the padding half next to a header held a random value. The bench
+patch now marks every padding slot before the frame and checks the mark;
+the record is renewed in run ``signoff-09``.
+
 =================================  ================  ================
 Figure                             signoff-07 (1.2)  signoff-08 (ECO)
 =================================  ================  ================
