@@ -587,5 +587,10 @@ ends and lengths (at most 790 + 54 flops).
        frame, and the check compares each slot with its mark, so any write
        there shows and no slot depends on the model's default. The frozen
        memory model is not changed.
-     - ``test=edges`` and ``test=flush``, at zero and at random start, and
-       seen to fail on an RTL copy with the pad held at zero
+     - ``test=edges`` and ``test=flush`` passed on the patched RTL from a
+       zero and from a random start (direct simulator runs, not a sign-off
+       run). The check failed on a bench copy that writes zero into one
+       padding slot before it, a write that the former check (slot not
+       zero) could not see. An RTL copy with the pad held at zero stopped
+       on fetch errors before the check. Not yet run: the sign-off
+       gate-level simulation with this bench
