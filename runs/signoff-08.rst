@@ -50,7 +50,8 @@ into zero for a beat it does not hold, and under the random start of the
 netlist runs the simulator returned the array's random default for that
 beat, so the padding half next to a header held a random value. The bench
 patch now marks every padding slot before the frame and checks the mark;
-the record was not renewed.
+run ``gatesim-01`` passed on both netlists with it. The record was not
+renewed.
 
 =================================  ================  ================
 Figure                             signoff-07 (1.2)  signoff-08 (ECO)

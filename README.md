@@ -119,7 +119,8 @@ commit 0893c63, and SIGNOFF FAIL on `signoff/rfc_eco.toml`, with 28 checks
 passed and `gatesim` failed (the edges run failed on both netlists from every
 start state, while it passed on the RTL). The cause was the bench patch's
 padding check under a random start (design review, E7). The bench patch
-now marks the padding; the record has not been run again with it. Every own check
+now marks the padding, and run `gatesim-01` passed all 12 runs on both
+netlists from every start; the record has not been run again. Every own check
 passed on both layouts (7 and 8 of them). The views of the ECO layout were
 written and read back in run `handoff-07` (3,528 of 3,528 checks within
 10 ps), and `make handoff-checks` and `make handoff-readback-checks` passed.
@@ -250,9 +251,8 @@ no register, and its hand-off read-back failed on 7 checks, whose cause run
 
 ## Open items
 
-`signoff/pending` holds one row: the ECO configuration's gate-level
-simulation of the edges run failed in run `signoff-08`; the cause is traced
-to the bench and mended, but no sign-off run has confirmed it. A miss of a sign-off check stands there
+`signoff/pending` holds no row: the gate-level miss of run `signoff-08` is
+mended in the bench (run `gatesim-01`). A miss of a sign-off check stands there
 under its check's key, and a miss of an own check under a key of the
 project's own without a colon (such as `clock-report`), each with its figure
 and cause. These weaknesses remain:
