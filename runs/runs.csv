@@ -42,3 +42,4 @@ eco-01,functional ECO,+9.2,0,+7.0,0,0,-
 handoff-07,hand-off views,-,-,-,-,-,-
 signoff-08,sign-off,38.2,0,5.8,0,0,12795
 gatesim-01,gate-level simulation,-,-,-,-,-,-
+signoff-09,sign-off,38.2,0,5.8,0,0,12795
