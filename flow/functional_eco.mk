@@ -128,3 +128,21 @@ eco-own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-own-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco-own-checks: all $(words $(ECO_OWN_CHECKS)) pass"
+
+# Pictures of the ECO layout and of the cells that the ECO added and removed, for the documents
+PYTHON_EXE ?= python3
+
+.PHONY: eco-pictures doc-eco-pictures
+
+eco-pictures: $(ECO_LAYOUT_DIR)/rfc_routed.png $(ECO_LAYOUT_DIR)/rfc_eco_changes.png
+
+$(ECO_LAYOUT_DIR)/rfc_routed.png: scripts/picture.tcl $(ECO_DEF)
+	PICTURE_DEF=$(ECO_DEF) PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl
+
+$(ECO_LAYOUT_DIR)/rfc_eco_changes.png: scripts/eco_picture.py $(FINAL_DEF) $(ECO_DEF)
+	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_DEF) $(ECO_DEF) $(KIT_DIR)/lef $@
+
+doc-eco-pictures: eco-pictures
+	cp $(ECO_LAYOUT_DIR)/rfc_routed.png doc/images/rfc_routed.png
+	cp $(ECO_LAYOUT_DIR)/rfc_eco_changes.png doc/images/rfc_eco_changes.png
