@@ -595,3 +595,27 @@ ends and lengths (at most 790 + 54 flops).
        on fetch errors before the check. Sign-off gate-level simulation
        with this bench: run ``gatesim-01``, 12 runs on both netlists from
        every start, all passed
+   * - E8
+     - Found while tracing the shift of 11 to 15 ps at every ``CLK`` AXI port
+       between the port sheets of release 1.2 and of the ECO layout, not by
+       the review. The port sheet script and the hand-off's Liberty step read
+       the mode constraints before the wires. The constraints pick the
+       register that port budgets count from (the one nearest the mean clock
+       arrival) as they are read, so the sheet picked it on unextracted
+       delays, while the sign-off command picks it on the extracted layout.
+       On the ECO layout the sheet counted ``CLK`` ports from
+       ``u_issue.g_column[1].column_q[102]``, whose late arrival is 16.8 ps
+       after that of the register picked on the extracted layout, so
+       ``axi_arready`` read 64.9 ps of setup slack for 81.7 ps. Ports of
+       every clock moved, by up to 29.5 ps in the function mode and 52.1 ps
+       in the shift mode. The release 1.2 sheet has the same fault: it gives
+       the worst function-mode hold at the fast corner as 18.4 ps for
+       14.1 ps, and the shift-mode hold of the AXI read and response inputs
+       20.1 ps too high.
+     - major (hand-off)
+     - The port sheet script, the Liberty step and the ``scan_en`` report
+       read the wires before the constraints and again after them, since
+       the constraints' output loads are timed wrongly until the wires are
+       read again. The Liberty views do not depend on that register and
+       came out byte-identical.
+     - run ``handoff-08``, old and new sheets of both layouts

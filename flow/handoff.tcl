@@ -58,10 +58,13 @@ switch -- $step {
     set_thread_count $thread_count
 
     # Time the layout on its own wires
+    # The wires come before the constraints, which pick the register that port budgets count from as they are read,
+    # and again after them, since their output loads are timed wrongly until then.
+    source $platform_dir/setRC.tcl
+    read_spef $out_dir/rfc_$corner.spef
     set ::clock_tree_built 1
     read_sdc $::env(HANDOFF_SDC)
     set_propagated_clock [all_clocks]
-    source $platform_dir/setRC.tcl
     read_spef $out_dir/rfc_$corner.spef
 
     # Stop on a loaded net without wires

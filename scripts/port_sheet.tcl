@@ -20,10 +20,15 @@ foreach lib $slow_libs {
 }
 read_db $::env(SHEET_DB)
 set_thread_count $thread_count
+
+# Read the wires before and after the constraints
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they are
+# read, so they need the wires. Their output loads are timed wrongly until the wires are read again.
+source $platform_dir/setRC.tcl
+read_spef $::env(SHEET_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SHEET_SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
 read_spef $::env(SHEET_SPEF)
 
 # Find the clock pins

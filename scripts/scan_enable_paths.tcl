@@ -30,10 +30,13 @@ read_db $::env(REPORT_DB)
 set_thread_count $thread_count
 
 # Read the constraints behind the tree, so that the tester budget counts from the mean SCLK arrival
+# The wires come before them, because they pick the register nearest that mean as they are read, and again after
+# them, since their output loads are timed wrongly until then.
+source $platform_dir/setRC.tcl
+read_spef $::env(REPORT_SPEF)
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
 read_spef $::env(REPORT_SPEF)
 
 # Sort the pins that scan_en drives
