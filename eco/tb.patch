@@ -1,6 +1,6 @@
 diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
---- a/tb/rfc_tb.sv	2026-12-24 17:19:48.007778288 +0000
-+++ b/tb/rfc_tb.sv	2026-12-24 17:19:56.968331669 +0000
+--- a/tb/rfc_tb.sv	2026-12-24 21:25:47.799216596 +0000
++++ b/tb/rfc_tb.sv	2026-12-24 22:41:29.293597628 +0000
 @@ -481,6 +481,7 @@
      reg_expect(REG_FRAME, 32'h0, "FRAME after reset");
      reg_expect(REG_CHROMA_HDR, 32'h0, "CHROMA_HDR after reset");
@@ -33,7 +33,79 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
    endtask
  
    // div_phase against the divided edges, div_sync in and out of phase
-@@ -2334,6 +2338,14 @@
+@@ -2307,6 +2311,71 @@
+     check_headers(clk_count, "after a flush with its responses held");
+     check_counters();
+     check_idle();
++    replay_behind_fill();
++  endtask
++
++  // Evict one of five dirty headers in set 0 with its B response held, and give its frame buffer
++  task automatic evict_held(output int evicted_fb);
++    int first;
++    logic [36:0] key;
++
++    // Flush first, because the scoreboard cannot judge an old header written back while its region is taken again
++    flush();
++    axi_hold_writeback = 1;
++    first = writeback_aw_keys.size();
++    for (int fb = 0; fb < 5; fb++) compress_one(fb, 0, 0, 0, MIXED, 1);
++    wait_rows(8000);
++    wait_installed(regions_installed);
++    for (int cycle = 0; cycle < 2000 && writeback_aw_keys.size() == first; cycle++) @(posedge clk);
++    evicted_fb = 0;
++    if (writeback_aw_keys.size() == first) begin
++      fail("five dirty headers in one set evicted none");
++      return;
++    end
++    key = writeback_aw_keys[first];
++    if (regions.exists(key)) evicted_fb = regions[key].fb;
++    note($sformatf("header of frame buffer %0d at %h evicted, its response held", evicted_fb, {key, 3'b000}));
++  endtask
++
++  // Lookups of a header whose eviction waits for its B response park on the write-back, and replay on the
++  // response (run test=hazards). With two of them, the first misses again and opens a fill, and the second
++  // misses again and must park on that fill. A slow fill in miss entry 0 ends first, so a second lookup left
++  // waiting on entry 0 is never woken. With six slow fills in entries 0 to 5, a lone lookup takes entry 6,
++  // and it must leave its retry on the result of its own replay.
++  task automatic replay_behind_fill();
++    int evicted_fb;
++    note("lookups that miss again on their replay behind a write-back");
++    set_layout(4, 2, 0, 64);
++    for (int fb = 0; fb < 6; fb++) fresh_bases(fb);
++    reg_write(REG_CTRL, 32'h3);
++    preload_frame(5, 0, -1, 0);
++
++    // Hold entry 0 with a slow fill, then look up the evicted header twice
++    evict_held(evicted_fb);
++    axi_fill_extra = 400;
++    fetch_block(16, 0, 16, 16, 0, 5);
++    clk_wait(40);
++    fetch_block(0, 0, 16, 16, 0, evicted_fb);
++    fetch_block(4, 4, 8, 8, 0, evicted_fb);
++    clk_wait(60);
++    axi_hold_writeback = 0;
++    wait_fetches(3000);
++    axi_fill_extra = 0;
++
++    // Hold entries 0 to 5 with slow fills, then look up the next evicted header once
++    evict_held(evicted_fb);
++    axi_fill_extra = 400;
++    for (int k = 0; k < 6; k++) fetch_block(16 * ((k + 2) % 4), 16 * ((k + 2) / 4), 16, 16, 0, 5);
++    clk_wait(80);
++    fetch_block(0, 0, 16, 16, 0, evicted_fb);
++    clk_wait(60);
++    axi_hold_writeback = 0;
++    wait_fetches(3000);
++    axi_fill_extra = 0;
++    flush();
++    check_headers(clk_count, "after lookups behind a write-back");
++    check_counters();
++    check_idle();
+   endtask
+ 
+   // Register map, access rules and counters
+@@ -2334,6 +2403,14 @@
      reg_expect(REG_CHROMA_HDR, 32'h00FF_FFFF, "CHROMA_HDR");
      reg_write(REG_CHROMA_PAY, 32'hA5A5_A5A5);
      reg_expect(REG_CHROMA_PAY, 32'h00A5_A5A5, "CHROMA_PAY");
@@ -48,11 +120,12 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
      for (int n = 0; n < 16; n++) begin
        values[n] = random_word() | 32'hF000_0000;
        reg_write((n < 8 ? REG_HDR_BASE0 : REG_PAY_BASE0) + 12'(4 * (n % 8)), values[n]);
-@@ -2412,6 +2424,474 @@
+@@ -2412,6 +2489,734 @@
      wait_rows(2000);
      wait_installed(1);
      check_idle();
 +    stride_changes();
++    stride_in_flight();
 +  endtask
 +
 +  // Header rows at a stride
@@ -520,12 +593,271 @@ diff -ruN a/tb/rfc_tb.sv b/tb/rfc_tb.sv
 +    check_headers(clk_count, "after a flush with its responses held");
 +    check_counters();
 +    check_idle();
++  endtask
++
++  // Error flags on fetch response beats, counted while a test watches them
++  bit rsp_error_watch = 0;
++  int rsp_error_beats = 0;
++
++  always @(posedge clk) begin
++    if (rsp_error_watch && div2_edge && rst_n && fetch_rsp_valid && fetch_rsp_ready && fetch_rsp_error)
++      rsp_error_beats++;
++  end
++
++  // Preload a frame at two strides with the same headers and payloads, so that a fetch reads the same
++  // samples from either layout
++  task automatic preload_twice(input int fb, input int stride_a, input int stride_b);
++    unit_t stored [$];
++    unit_t units [4];
++    int pointer;
++    int index;
++    for (int pass = 0; pass < 2; pass++) begin
++      reg_write(REG_HDR_STRIDE, 32'(pass == 0 ? stride_a : stride_b));
++      index = 0;
++      for (int plane = 0; plane < 2; plane++) begin
++        pointer = plane ? 32'h4000 : 0;
++        for (int ry = 0; ry < plane_region_rows(frame_height, plane); ry++) begin
++          for (int rx = 0; rx < frame_width; rx++) begin
++            if (pass == 0) begin
++              make_region(-1, fb, plane, rx, ry, units);
++              for (int k = 0; k < 4; k++) stored.push_back(units[k]);
++            end else begin
++              for (int k = 0; k < 4; k++) units[k] = stored[4 * index + k];
++            end
++            preload_region(fb, plane, rx, ry, pointer, units);
++            pointer += regions[region_key(fb, plane, rx, ry)].beats;
++            index++;
++          end
++        end
++      end
++    end
++    reg_write(REG_HDR_STRIDE, 32'(stride_a));
++  endtask
++
++  // Regions of the frame in flight, recorded as the compressor port closes them. The scoreboard's keys for
++  // this frame follow the stride that it last saw written, so a region may open under one key and close
++  // under another, and its header is taken here instead.
++  region_t flight_regions [$];
++
++  task automatic record_flight(input int count);
++    region_t region;
++    int seen;
++    int plane;
++    int pointer;
++    seen = regions_total_done;
++    for (int cycle = 0; cycle < 40000 && flight_regions.size() < count; cycle++) begin
++      @(posedge clk);
++      if (regions_total_done == seen) continue;
++      seen = regions_total_done;
++      plane = last_done_plane;
++      region.beats = 0;
++      for (int k = 0; k < 4; k++) region.beats += unit_beats(comp_len[plane][k]);
++      pointer = (comp_pointer[plane] - region.beats) & 24'hFF_FFFF;
++      region.fb = last_done_fb;
++      region.plane = plane;
++      region.rx = last_done_rx;
++      region.ry = last_done_ry;
++      region.header = make_header(24'(pointer), comp_len[plane][0], comp_len[plane][1], comp_len[plane][2],
++                                  comp_len[plane][3]);
++      region.previous = region.header;
++      region.first_beat = payload_address(pay_base[region.fb], pointer) >> 4;
++      region.version = 2;
++      region.complete = 1;
++      region.failed = 0;
++      region.unknown = 1;
++      region.epoch = reset_epoch;
++      region.taken_cycle = clk_count;
++      flight_regions.push_back(region);
++    end
++  endtask
++
++  // A region row placed after a stride change starts at the new stride after the row before it, so row ry
++  // lies at c * old + (ry - c) * new for some c from 0 to ry. Every entry in the frame buffer's header area
++  // is marked unknown, and each recorded region is entered, also as unknown, at each of these places. Its
++  // write-backs can then land at any of them, and its headers stay out of the memory checks.
++  function automatic void place_in_flight(input int fb, input int stride_old, input int stride_new);
++    logic [36:0] key;
++    logic [36:0] low;
++    logic [36:0] high;
++    logic [39:0] address;
++    int start;
++    low = {hdr_base[fb], 9'd0};
++    high = {hdr_base[fb] + 28'h8000, 9'd0};
++    if (regions.first(key)) begin
++      do begin
++        if (key >= low && key < high) regions[key].unknown = 1;
++      end while (regions.next(key));
++    end
++    foreach (flight_regions[n]) begin
++      for (int c = 0; c <= flight_regions[n].ry; c++) begin
++        start = c * header_pitch(stride_old, frame_width) +
++                (flight_regions[n].ry - c) * header_pitch(stride_new, frame_width);
++        address = {hdr_base[fb], 12'h000} +
++                  40'(8 * (flight_regions[n].plane * chroma_hdr + start + flight_regions[n].rx));
++        regions[address[39:3]] = flight_regions[n];
++      end
++    end
++  endfunction
++
++  // HDR_STRIDE written while both ports carry traffic (run test=registers). Frame buffer 1 is compressed
++  // across the change. Frame buffers 2 and 3 are stored at both strides, 2 is fetched in its chroma plane
++  // throughout and 3 in its luma plane at the change. With a width of 4, strides 8 and 64 and chroma headers
++  // from 260, the places that either value can give a header never coincide for two regions, and no set of
++  // the cache takes more than two of this step's headers, so that no dirty header of frame buffer 1 is
++  // evicted before its places are entered.
++  task automatic stride_in_flight();
++    int first;
++    int first_fill;
++    int regions_before;
++    int old_layout;
++    int new_layout;
++    int elsewhere;
++    bit random_held;
++    logic [36:0] key;
++    logic [31:0] hits [2];
++    logic [31:0] misses [2];
++    string when;
++
++    // Set up the frame buffers at stride 8
++    set_layout(4, 4, 8, 260);
++    fresh_bases(1);
++    fresh_bases(2);
++    fresh_bases(3);
++    preload_twice(2, 8, 64);
++    preload_twice(3, 8, 64);
++    reg_write(REG_ERROR, 32'hF);
++    reg_write(REG_CTRL, 32'h3);
++
++    // Change the stride in mid-frame, with rows and fetches still queued
++    note("HDR_STRIDE from 8 to 64 while frame buffer 1 is compressed and frame buffers 2 and 3 are fetched");
++    regions_before = regions_total_done;
++    random_held = 0;
++    flight_regions.delete();
++    rsp_error_beats = 0;
++    rsp_error_watch = 1;
++    fork
++      record_flight(24);
++      begin
++        compress_frame(1, 0, MIXED);
++        compress_frame(1, 1, MIXED);
++      end
++      begin
++        for (int k = 0; k < 48; k++) begin
++          while (random_held) clk_wait(8);
++          fetch_block(random_range(-26, 68), random_range(-26, 36), random_range(1, 23), random_range(1, 23), 1, 2);
++          while (fetches_pushed - fetch_total_done > 4) clk_wait(8);
++          clk_wait(random_range(0, 24));
++        end
++      end
++      begin
++        while (regions_total_done - regions_before < 3) @(posedge clk);
++
++        // Stall blocks over region rows 1 to 3 of frame buffer 3 on slow header fills, so that the change
++        // meets a block in its walk
++        random_held = 1;
++        wait_fetches(4000);
++        axi_fill_extra = 400;
++        rsp_ready_pct = 0;
++        for (int k = 0; k < 12; k++) fetch_block(16 * (k % 3) + 7, 26, 23, 23, 0, 3);
++        clk_wait(200);
++        if (comp_rows_taken >= rows_pushed || fetch_total_done >= fetches_pushed)
++          fail($sformatf("stride change with %0d of %0d rows taken and %0d of %0d fetches answered, so a port was idle",
++                         comp_rows_taken, rows_pushed, fetch_total_done, fetches_pushed));
++        reg_write(REG_HDR_STRIDE, 32'd64);
++        note($sformatf("HDR_STRIDE written with %0d regions of frame buffer 1 in and %0d fetches open",
++                       regions_total_done - regions_before, fetches_pushed - fetch_total_done));
++        clk_wait(100);
++        axi_fill_extra = 0;
++        rsp_ready_pct = 100;
++        random_held = 0;
++      end
++    join
++
++    // Check that both ports finish and the block goes idle without an error
++    wait_rows(20000);
++    wait_fetches(20000);
++    rsp_error_watch = 0;
++    wait_installed(regions_installed);
++    check_idle();
++    reg_expect(REG_ERROR, 32'h0, "ERROR after the stride change");
++    reg_expect(REG_FB_WERR, 32'h0, "FB_WERR after the stride change");
++    if (rsp_error_beats != 0) fail($sformatf("%0d fetch response beats flagged an error across the stride change",
++                                             rsp_error_beats));
++    note($sformatf("traffic across the stride change ended with %0d rows and %0d fetches, no error",
++                   comp_rows_taken, fetch_total_done));
++
++    // Write back the frame in flight wherever either stride placed it
++    if (flight_regions.size() != 24)
++      fail($sformatf("%0d regions of the frame in flight recorded, expected 24", flight_regions.size()));
++    place_in_flight(1, 8, 64);
++    first = writeback_keys.size();
++    flush();
++    old_layout = 0;
++    new_layout = 0;
++    elsewhere = 0;
++    for (int k = first; k < writeback_keys.size(); k++) begin
++      key = writeback_keys[k];
++      if (!regions.exists(key)) continue;
++      if (key == region_key(1, regions[key].plane, regions[key].rx, regions[key].ry)) new_layout++;
++      else if ((key - region_key(1, regions[key].plane, 0, 0)) == 37'(8 * regions[key].ry + regions[key].rx))
++        old_layout++;
++      else elsewhere++;
++    end
++    note($sformatf("frame in flight: %0d regions, written back %0d times at the new layout, %0d at the old and %0d between",
++                   flight_regions.size(), new_layout, old_layout, elsewhere));
++
++    // Compress the frame again at stride 64 and fetch it with the preloaded one
++    when = "frame compressed again after the stride change";
++    note(when);
++    reg_write(REG_CTRL, 32'h0);
++    check_idle();
++    fresh_bases(4);
++    preload_frame(4, 0, -1, 0);
++    preload_frame(4, 1, -1, 32'h4000);
++    layout_keys.delete();
++    expect_frame(1, 64);
++    mark_padding(1, 0, 64);
++    mark_padding(1, 1, 64);
++    first = writeback_keys.size();
++    first_fill = fill_keys.size();
++    reg_write(REG_CTRL, 32'h3);
++    fetch_on_complete = 1;
++    fetches_pushed += 4 * (4 + 2);
++    compress_frame(1, 0, MIXED);
++    compress_frame(1, 1, MIXED);
++    wait_rows(20000);
++    wait_fetches(20000);
++    fetch_on_complete = 0;
++    wait_installed(regions_installed);
++    flush();
++    check_headers(clk_count, when);
++    check_writebacks(first, when);
++    check_padding(1, 0, 64, when);
++    check_padding(1, 1, 64, when);
++
++    expect_frame(2, 64);
++    expect_frame(4, 64);
++    reg_read(REG_CNT_HITS, hits[0]);
++    reg_read(REG_CNT_MISSES, misses[0]);
++    for (int pass = 0; pass < 2; pass++) begin
++      fetch_edges(1);
++      fetch_edges(2);
++      fetch_edges(4);
++      wait_fetches(60000);
++    end
++    reg_read(REG_CNT_HITS, hits[1]);
++    reg_read(REG_CNT_MISSES, misses[1]);
++    if (check_fills(first_fill, when) == 0 || hits[1] == hits[0] || misses[1] == misses[0])
++      fail($sformatf("%s: %0d hits and %0d misses, so hits and misses were not both checked", when,
++                     hits[1] - hits[0], misses[1] - misses[0]));
++    check_counters();
++    check_idle();
    endtask
  
    initial begin
 diff -ruN a/tb/rfc_tb_ref_pkg.sv b/tb/rfc_tb_ref_pkg.sv
---- a/tb/rfc_tb_ref_pkg.sv	2026-12-24 17:19:48.008137351 +0000
-+++ b/tb/rfc_tb_ref_pkg.sv	2026-12-24 17:19:48.012043092 +0000
+--- a/tb/rfc_tb_ref_pkg.sv	2026-12-24 21:25:47.799447252 +0000
++++ b/tb/rfc_tb_ref_pkg.sv	2026-12-24 21:25:47.807365006 +0000
 @@ -21,6 +21,7 @@
    localparam logic [11:0] REG_FRAME = 12'h018;
    localparam logic [11:0] REG_CHROMA_HDR = 12'h01C;
@@ -552,8 +884,8 @@ diff -ruN a/tb/rfc_tb_ref_pkg.sv b/tb/rfc_tb_ref_pkg.sv
  
    function automatic logic [39:0] payload_address(input logic [27:0] base, input int beat);
 diff -ruN a/tb/rfc_tb_sb_pkg.sv b/tb/rfc_tb_sb_pkg.sv
---- a/tb/rfc_tb_sb_pkg.sv	2026-12-24 17:19:48.008199669 +0000
-+++ b/tb/rfc_tb_sb_pkg.sv	2026-12-24 17:19:48.012183817 +0000
+--- a/tb/rfc_tb_sb_pkg.sv	2026-12-24 21:25:47.799475397 +0000
++++ b/tb/rfc_tb_sb_pkg.sv	2026-12-24 21:25:47.807541511 +0000
 @@ -19,6 +19,7 @@
    int frame_height = 1;
    int chroma_hdr = 0;
