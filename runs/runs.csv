@@ -44,3 +44,4 @@ signoff-08,sign-off,38.2,0,5.8,0,0,12795
 gatesim-01,gate-level simulation,-,-,-,-,-,-
 signoff-09,sign-off,38.2,0,5.8,0,0,12795
 handoff-08,hand-off port sheet,-,-,-,-,-,-
+mutants-02,testbench,-,-,-,-,-,-
