@@ -1,5 +1,5 @@
 clk-01: eight trunk taps
-=======================
+========================
 
 Placed design of the 70,334-cell netlist. Each clock had a three-level
 binary trunk with eight taps, a buffer at every branch point and the root at

@@ -1,5 +1,5 @@
 clk-04: CLK insertion delay after the grid change and on the 6:1 outline
-=======================================================================
+========================================================================
 
 Run ``signoff-03`` missed the CLK insertion limit at the slow corner, at
 361.0 ps on ``u_issue.g_lane[0].u_lane.queue_q[93]`` against 350 ps, while

@@ -56,14 +56,14 @@ again on this layout. Every check passed: floorplan check, feed points
 against the placed DEF, scan shift through all 24 chains, the four-state
 simulation, the clock report, the crossing report and the SLVT share (3.6%).
 
-=================================  =================  =================  =======
-Clock report                       Slow               Fast               Limit
-=================================  =================  =================  =======
-CLK insertion, skew                332.9, 29.8 ps     219.7, 20.1 ps     350, 80
-DIV2 insertion, skew               341.8, 23.2 ps     223.3, 13.5 ps     420, 80
-DIV4 insertion, skew               304.3, 16.2 ps     200.0, 12.7 ps     420, 80
-Crossing-register skew, worst      31.6 ps (CLK>DIV4) 22.3 ps (CLK>DIV4) 80
-=================================  =================  =================  =======
+=============================  ==================  ==================  =======
+Clock report                   Slow                Fast                Limit
+=============================  ==================  ==================  =======
+CLK insertion, skew            332.9, 29.8 ps      219.7, 20.1 ps      350, 80
+DIV2 insertion, skew           341.8, 23.2 ps      223.3, 13.5 ps      420, 80
+DIV4 insertion, skew           304.3, 16.2 ps      200.0, 12.7 ps      420, 80
+Crossing-register skew, worst  31.6 ps (CLK>DIV4)  22.3 ps (CLK>DIV4)  80
+=============================  ==================  ==================  =======
 
 The margin on the CLK insertion limit is 17.1 ps at the slow corner. The
 flow's own final report on the extracted layout reads setup +40.7 ps (CLK) and
