@@ -12,10 +12,11 @@ clock, one AHB clock and, for test, the scan clock.
 Release 1.3 adds the header row stride register ``HDR_STRIDE`` (interface
 chapter, section Registers) as a functional ECO on the release 1.2 layout,
 with no cell of that layout moved. The section Release 1.3 below gives its
-effect on the ports, clocks and crossings, and ``make handoff`` now writes the
-views of the ECO layout. The rest of this page describes release 1.2: every
-figure comes from the layout of run ``signoff-07``, unless the text or a
-table names another run. Release 1.2
+effect on the ports, clocks and crossings, with the port sheet to use, and
+``make handoff`` now writes the views of the ECO layout, which are the views
+to hand over. The rest of this page describes release 1.2: every figure
+comes from the layout of run ``signoff-07``, unless the text or a table names
+another run. Release 1.2
 builds the clock levels below the trunk taps by script and times ``scan_en``
 in the shift mode, and keeps the RTL of release 1.1. The layout was built
 with the layout scripts of commit b49d68a, whose post-route ECO takes the
@@ -423,6 +424,14 @@ the shift mode then. Setup and hold here are the worst of both corners, and
 the sheet gives each corner. The table is transcribed from
 ``port_sheet.txt``, which ``scripts/port_sheet.py`` writes. Times are in ps.
 
+This sheet was read with the constraints ahead of the wires, so each clock's
+ports count from a register picked on unextracted delays (design review, E8).
+Written again with the corrected script in run ``handoff-08``, the release
+1.2 sheet gives 80.3 ps of setup at ``axi_arready`` and 14.1 ps of hold at
+``axi_bid`` (FF) as the worst slacks of the functional mode, and 7.5 ps of
+hold at ``axi_bid`` in the shift mode. The section Release 1.3 has the
+corrected sheet of the ECO layout.
+
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
 Port                  Dir  Bits  Clock  Budget  Used SS  Used FF  Setup   Hold   Bits not timed
 ====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
@@ -726,40 +735,146 @@ offset 0x02C on the AHB-Lite port, reset to 0. With 0, or any value up to
 ``FRAME.WIDTH``, the block lays out headers as release 1.2 does, so software
 that never writes the register sees no change.
 
-The views were written from ``build/eco/final`` by ``make handoff`` and read
-back by ``make handoff-readback`` in run ``handoff-07``, and
-``make handoff-checks`` and ``make handoff-readback-checks`` passed: every
-check failed on its bad input. All 3,528 read-back checks lie within 10 ps of
-the port sheet, the largest at 4.2 ps (``fetch_req_tag[3]``, slow setup). The
-GDS carries 1,066 pin labels and matches the abstract.
+The views of release 1.3 were written from ``build/eco/final`` by ``make
+handoff`` and read back by ``make handoff-readback`` on a clean clone of the
+release commit in run ``release-1.3``, and written again with the corrected
+port sheet in run ``handoff-09``. Both runs give byte-identical views but for
+the sheet, and in both ``make handoff-checks`` and ``make
+handoff-readback-checks`` passed: every check failed on its bad input. All
+3,528 read-back checks lie within 10 ps of the port sheet, the largest at
+4.2 ps (``fetch_req_tag[3]``, slow setup). The GDS carries 1,066 pin labels
+and matches the abstract.
 
 Ports
 ~~~~~
 
-``scripts/port_sheet_diff.py`` compares the port sheet of the ECO layout
-with that of the release 1.2 layout, rebuilt from commit 0893c63 with the
-same hand-off scripts, bit by bit. No port misses its budget in either. The
-largest changes are listed below. Every ``CLK`` port of the AXI interface
-moved by 11 to 15 ps, inputs later and outputs earlier, with the same sign at
-every port. Port budgets count from the register that the sign-off
-constraints' helper finds nearest the mean ``CLK`` arrival, and that choice
-was made again on the ECO layout. The reason was not traced further.
+The port sheet of the ECO layout below is transcribed from ``port_sheet.txt``
+of run ``handoff-09``, in the functional mode, and it is the sheet to use with
+the release 1.3 views. It was written with the port sheet script that reads
+the wires before the constraints (design review, E8). Every sheet written
+by the earlier scripts, among them the release 1.2 table under Port timing
+above and the sheets of runs ``handoff-07`` and ``release-1.3``, counted each
+clock's ports from a register picked on unextracted delays, and their slacks are off by up to
+29.5 ps in the functional mode and 52.1 ps in the shift mode. The Liberty
+views do not depend on that register and are unchanged. Every port meets its
+budget: 126 ports met their budgets in both modes at both corners, and 26 are
+listed without a timed path. Setup and hold are the worst of both corners.
+Times are in ps.
 
-==================  ==========  ================  ===================
-Port                Slack       Change            After the ECO
-==================  ==========  ================  ===================
-``comp_ready``      setup SS    -134.1 ps         894.3 ps
-``div_sync``        setup SS    -29.9 ps          128.6 ps
-``axi_arready``     setup SS    -14.6 ps          64.9 ps
-``axi_rvalid``      setup SS    -14.1 ps          73.1 ps
-``axi_awaddr``      hold SS     -14.7 ps          85.6 ps
-``axi_wready``      setup SS    -14.7 ps          85.5 ps
-``fetch_req_*``     any         at most 6.2 ps    at least 108.5 ps
-``ahb_*``           any         at most 9.0 ps    at least 58.0 ps
-==================  ==========  ================  ===================
+====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
+Port                  Dir  Bits  Clock  Budget  Used SS  Used FF  Setup   Hold   Bits not timed
+====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
+``ahb_haddr``         in   12    HCLK   1250    627.8    349.5    622.2   94.9   2 not read
+``ahb_hrdata``        out  32    HCLK   1250    553.9    291.0    696.1   112.3
+``ahb_hready``        in   1     HCLK   1250    629.6    365.1    620.4   118.1
+``ahb_hreadyout``     out  1     HCLK   1250    531.8    290.3    718.2   170.8
+``ahb_hresp``         out  1     HCLK   1250    535.0    290.6    715.0   169.7
+``ahb_hsel``          in   1     HCLK   1250    630.9    366.1    619.1   118.9
+``ahb_hsize``         in   3     HCLK   1250    556.4    325.2    693.6   115.3
+``ahb_htrans``        in   2     HCLK   1250    629.8    364.7    620.2   117.7  1 not read
+``ahb_hwdata``        in   32    HCLK   1250    457.6    265.5    792.4   57.3   4 not read
+``ahb_hwrite``        in   1     HCLK   1250    589.7    326.7    660.3   120.6
+``ahb_irq``           out  1     HCLK   1250    505.0    275.0    745.0   156.7
+``axi_araddr``        out  40    CLK    440     222.1    128.4    226.8   41.2
+``axi_arburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
+``axi_arcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
+``axi_arid``          out  6     CLK    440     228.5    130.8    220.4   43.7
+``axi_arlen``         out  8     CLK    440     226.3    132.4    222.6   39.6
+``axi_arprot``        out  3     none   440     -        -        -       -      3 tied to 0
+``axi_arready``       in   1     CLK    400     407.2    229.1    81.7    20.9
+``axi_arsize``        out  3     CLK    440     265.6    149.7    183.3   42.6
+``axi_arvalid``       out  1     CLK    440     243.0    135.0    205.9   55.1
+``axi_awaddr``        out  40    CLK    440     302.9    165.6    146.0   46.1
+``axi_awburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
+``axi_awcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
+``axi_awid``          out  6     CLK    440     205.0    117.8    243.9   39.4
+``axi_awlen``         out  8     CLK    440     208.4    126.0    240.5   39.6
+``axi_awprot``        out  3     none   440     -        -        -       -      3 tied to 0
+``axi_awready``       in   1     CLK    400     385.3    222.5    103.6   27.2
+``axi_awsize``        out  3     CLK    440     210.4    122.4    238.5   40.1
+``axi_awvalid``       out  1     CLK    440     241.4    130.0    207.5   57.0
+``axi_bid``           in   6     CLK    400     269.3    148.2    219.6   13.7   5 not read
+``axi_bready``        out  1     CLK    440     211.5    127.9    237.4   49.0
+``axi_bresp``         in   2     CLK    400     278.5    152.8    210.4   17.5   1 not read
+``axi_bvalid``        in   1     CLK    400     318.2    173.6    170.7   16.0
+``axi_rdata``         in   128   CLK    400     326.0    186.0    162.9   14.8
+``axi_rid``           in   6     CLK    400     309.4    166.7    179.5   15.2
+``axi_rlast``         in   1     CLK    400     244.4    151.2    244.5   26.7
+``axi_rready``        out  1     CLK    440     269.5    151.7    179.4   68.0
+``axi_rresp``         in   2     CLK    400     290.1    163.9    198.8   16.2   1 not read
+``axi_rvalid``        in   1     CLK    400     399.0    232.6    89.9    39.9
+``axi_wdata``         out  128   CLK    440     229.2    129.9    219.7   40.6
+``axi_wlast``         out  1     CLK    440     196.0    117.9    252.9   47.7
+``axi_wready``        in   1     CLK    400     386.6    225.1    102.3   32.6
+``axi_wstrb``         out  16    CLK    440     212.0    123.2    236.9   40.6
+``axi_wvalid``        out  1     CLK    440     235.9    130.6    213.0   56.3
+``comp_data``         in   160   DIV4   1800    361.8    213.7    1393.8  26.4
+``comp_fb``           in   3     DIV4   1800    431.8    251.7    1323.8  63.8
+``comp_plane``        in   1     DIV4   1800    440.5    256.3    1315.1  75.3
+``comp_ready``        out  1     DIV4   1800    852.0    461.7    903.6   122.2
+``comp_sof``          in   1     DIV4   1800    436.0    253.7    1319.6  72.7
+``comp_valid``        in   1     DIV4   1800    784.7    426.4    970.9   29.4
+``div_phase``         out  2     CLK    440     323.6    188.5    125.3   89.9
+``div_sync``          in   1     CLK    400     343.5    191.8    145.4   31.5
+``fetch_req_fb``      in   3     DIV2   700     748.4    400.1    329.4   38.7
+``fetch_req_height``  in   5     DIV2   700     373.7    202.5    704.1   42.9
+``fetch_req_plane``   in   1     DIV2   700     765.5    403.2    312.3   58.3
+``fetch_req_ready``   out  1     DIV2   800     441.7    244.3    536.1   133.6
+``fetch_req_tag``     in   8     DIV2   700     381.4    206.0    696.4   37.9
+``fetch_req_valid``   in   1     DIV2   700     718.2    368.6    359.6   49.5
+``fetch_req_width``   in   5     DIV2   700     385.0    213.1    692.8   38.9
+``fetch_req_x``       in   14    DIV2   700     396.8    213.2    681.0   43.1
+``fetch_req_y``       in   14    DIV2   700     738.7    382.7    339.1   47.7
+``fetch_rsp_data``    out  256   DIV2   800     305.9    176.3    671.9   51.7   96 tied to 0
+``fetch_rsp_error``   out  1     DIV2   800     293.8    171.1    684.0   78.3
+``fetch_rsp_last``    out  1     DIV2   800     284.8    167.2    693.0   74.6
+``fetch_rsp_ready``   in   1     DIV2   700     774.9    398.7    302.9   36.8
+``fetch_rsp_tag``     out  8     DIV2   800     269.2    160.4    708.6   58.1
+``fetch_rsp_valid``   out  1     DIV2   800     332.6    191.3    645.2   94.0
+``hrst_n``            in   1     HCLK   1250    617.4    366.7    632.6   107.3
+====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
 
-``axi_arready`` stays the tightest port, now at 64.9 ps of setup slack at the
-slow corner, against 79.5 ps in release 1.2.
+The tightest ports are ``axi_arready``, with 81.7 ps of setup slack at SS
+into ``u_axi.u_ar.out_q[36]``, ``axi_rvalid`` (89.9 ps) and ``axi_wready``
+(102.3 ps). Hold is tightest on ``axi_bid``, with 13.7 ps at FF into
+``u_axi.b_header_q``, and on the other AXI read and response inputs (14.8 to
+17.5 ps).
+
+In the shift mode every data pin kept at least 7,177.6 ps of setup
+(``fetch_rsp_ready`` at SS) and 8.4 ps of hold (``axi_bid`` at FF), a path
+to which the sign-off command gives 5.8 ps (record run ``signoff-09``).
+``scan_in`` used 515.2 ps and ``scan_out`` 447.5 ps at SS. ``scan_en`` used
+2,079.4 ps at SS and kept 5,920.6 ps of setup at SS and 126.5 ps of hold at
+FF, and the ``scan_en`` report on the ECO layout gives the same worst pins
+(run ``handoff-08``).
+
+Against release 1.2, with both sheets written by the corrected script (run
+``handoff-08``), ``scripts/port_sheet_diff.py`` finds these changes of 10 ps
+or more in the functional mode, each the largest over the port's bits, with
+the worst slack of the port after the ECO. Of these ports only ``comp_ready``
+and ``div_sync`` lost slack.
+
+================================  ========  =================  =============
+Port                              Slack     Change             After the ECO
+================================  ========  =================  =============
+``comp_ready``                    setup SS  -134.1 ps          903.6 ps
+``div_sync``                      setup SS  -13.9 ps           145.4 ps
+``fetch_rsp_data``                setup SS  +21.3 ps           671.9 ps
+``fetch_rsp_tag``                 setup SS  +17.8 ps           708.6 ps
+``axi_wdata``, ``axi_wlast``      setup SS  +14.4 to +14.5 ps  219.7 ps
+``axi_awlen``                     setup SS  +14.4 ps           240.5 ps
+other ``axi_aw*`` and ``axi_w*``  setup SS  +10.6 to +10.7 ps  146.0 ps
+``axi_arready``                   setup SS  +1.4 ps            81.7 ps
+================================  ========  =================  =============
+
+The AXI ports' own paths did not change: ``axi_wdata[32]`` leaves at
+508.43 ps at SS on both layouts. Their budgets count from the register
+nearest the mean ``CLK`` arrival, ``u_issue.g_inbox[1].inbox_q[21]`` on
+release 1.2 and ``u_axi.u_w.spare_q[131]`` on the ECO layout. The new one
+shares the tree with the AXI write registers down to the stem, so the clock
+reconvergence credit on their outputs grows by 8.9 ps. ``comp_ready`` keeps
+its register, the ``DIV4`` reset synchronizer, and the cause of its change
+was not traced.
 
 Clocks and crossings
 ~~~~~~~~~~~~~~~~~~~~

@@ -45,3 +45,5 @@ gatesim-01,gate-level simulation,-,-,-,-,-,-
 signoff-09,sign-off,38.2,0,5.8,0,0,12795
 handoff-08,hand-off port sheet,-,-,-,-,-,-
 mutants-02,testbench,-,-,-,-,-,-
+release-1.3,sign-off (release),38.2,0,5.8,0,0,12795
+handoff-09,hand-off views,-,-,-,-,-,-

@@ -8,22 +8,20 @@ samples at any position for motion compensation. It is one flat ASAP7 block
 at 1.125 GHz, a strip six times as wide as it is tall, with 18 SRAM macros
 and its own 2:1 and 4:1 clock dividers.
 
-![Routed layout](doc/images/rfc_routed.png)
+![Routed layout of release 1.3](doc/images/rfc_routed.png)
 
-The block is signed off on the layout of run `signoff-07`, release 1.2
-(commit 0893c63): the sign-off command gave SIGNOFF PASS in both modes at both
-corners and all seven own checks passed. Release 1.2 rebuilt the clock tree
-below the trunk taps, which brought the `CLK` insertion back within its
-limit, at 328.6 ps.
+The block is signed off on the layout of release 1.3 (commit f4636a3): the
+release 1.2 layout with the header row stride register `HDR_STRIDE` added as
+a functional ECO, with no cell of that layout moved. Record run `signoff-09`
+gave SIGNOFF PASS on `signoff/rfc_eco.toml` in both modes at both corners,
+with all eight own checks passing, and the release bars passed on a clean
+clone of that commit (run `release-1.3`). The ECO database,
+`build/eco/final`, is the one to hand over, with the port sheet of run
+`handoff-09` (section Release 1.3).
 
-The header row stride register `HDR_STRIDE` is added as a functional ECO on
-that layout (section Release 1.3 below). The ECO layout is not signed off:
-its sign-off run `signoff-08` passed every check but one, the gate-level
-simulation of one testbench run, which stands in `signoff/pending`, and the
-release bars were not run on it. Until that item is closed, the database to
-hand over is release 1.2's, and the ECO layout is for evaluation. The release
-1.2 layout stays reproducible: `make` rebuilds it byte for byte from the
-frozen RTL and scripts (run `signoff-08`).
+Release 1.2 (commit 0893c63) stays reproducible: `make` rebuilds its layout
+byte for byte from the frozen RTL and scripts, and `signoff/rfc.toml` still
+gives SIGNOFF PASS on it (run `signoff-09`).
 
 ## RTL freeze
 
@@ -53,55 +51,68 @@ and the flow's repair of shift-mode hold at the data pins, and adds two tests
 to the testbench. Every check that the testbench made before stays as it
 was.
 
+Release 1.3 keeps the frozen RTL and bench of release 1.2 as they are and
+adds the header row stride register through the patches in `eco/` (section
+Release 1.3).
+
 ## Targets and results
 
-Every figure names the run that made it. Run `signoff-07` is
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit b49d68a, with
-12 jobs for the sign-off command: it rebuilt synthesis and the layout to GDS,
-ran the sign-off command and every own check, and recorded
-`runs/signoff.csv` (record `runs/signoff-07.rst`). "Layout report" is the
-final timing report of the layout that the same run built.
+Every figure names the run that made it, and all are of the release 1.3
+layout. Run `signoff-09` is `make signoff SIGNOFF_ARGS=--record` on a clean
+clone of commit 429c575, with 12 jobs for the sign-off command: it rebuilt
+synthesis and the release 1.2 layout to GDS, the patched copy, its synthesis
+and the functional ECO to GDS, ran the sign-off command and every own check
+on both layouts, and recorded `runs/signoff.csv` (record
+`runs/signoff-09.rst`). "ECO stage report" is the final timing report of the
+functional ECO stage of the same run.
 
 | Target | Limit | Result | Margin | Run | Status |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS rfc: 28 passed, 6 not applicable | | `signoff-07` | met |
-| Own checks | all pass | 7 of 7: floorplan, feed points, scan shift, four-state, clock report, crossing report, SLVT | | `signoff-07` | met |
-| Setup, sign-off, both modes | 0 ps | +84.0 ps (func, slow), +5,959.1 ps (shift, slow) | 84.0 ps | `signoff-07` | met |
-| Hold, sign-off | 0 ps | +6.6 ps (shift, fast) | 6.6 ps | `signoff-07` | met |
-| Setup, slow corner, extracted | 0 ps | CLK +64.3, DIV2 +127.4, DIV4 +421.9, HCLK +441.8, SCLK +5,088.9 | 64.3 ps | layout report, `signoff-07` | met |
-| Hold, fast corner, extracted | 0 ps | CLK +7.0, DIV2 +9.8, DIV4 +9.1, HCLK +6.5, SCLK +6.5 | 6.5 ps | layout report, `signoff-07` | met |
-| CLK insertion, skew (slow / fast) | 350 ps with 15 ps of margin, 80 ps | 328.6 / 61.0 ps, 221.6 / 46.8 ps | 21.4 ps | clock report, `signoff-07` | met, 6.4 ps inside the margin |
-| DIV2 insertion, skew (slow / fast) | 420 ps, 80 ps | 314.1 / 47.5 ps, 209.9 / 36.5 ps | 105.9 ps | clock report, `signoff-07` | met |
-| DIV4 insertion, skew (slow / fast) | 420 ps, 80 ps | 290.8 / 35.2 ps, 192.8 / 18.8 ps | 129.2 ps | clock report, `signoff-07` | met |
-| Skew at crossing registers (slow / fast) | 80 ps | worst 54.7 / 36.7 ps (DIV4>CLK) | 25.3 ps | clock report, `signoff-07` | met |
-| Crossing groups, worst setup / hold | 0 ps | all six groups met at both corners | | crossing report, `signoff-07` | met |
-| Gate enables, worst setup (slow) | 0 ps | CLK +166.3, DIV2 +381.6, DIV4 +2,142.9, HCLK +1,937.7 ps | 166.3 ps | `make enable-report`, `signoff-07` layout | met |
-| `scan_en` in the shift mode, worst setup / hold | 0 ps | +5,893.1 ps (slow), +145.9 ps (fast), at every scan flop and gate | 145.9 ps | `make scan-enable-report`, `signoff-07` layout | met |
-| Workload power | 80 mW (clocking chapter) | 64.41 mW | 15.6 mW | `signoff-07` | met |
-| Static IR drop | 3% a rail | VDD 0.96% (6.72 mV), VSS 1.09% (7.61 mV) at 64.41 mW | 1.91 points | `signoff-07` | met, estimate (typical-only macro power) |
-| Die area | 54,000 um2 | 53,581.5 um2, 567.000 x 94.500 um | 418.5 um2 | `signoff-07` | met |
-| SLVT share | 32% | 6.5% | | `scripts/slvt_share.py`, `signoff-07` | met |
-| Router and DRC markers | 0 | 0 router violations, 0 DRC violations | | `signoff-07` | met |
-| Scan chains | 24 chains, at most 1,000 flops | 24 chains, 17,288 scan flops, all shifted with every gate open | | `make scan-shift`, `signoff-07` | met |
-| Size | 100,000 locked | 62,727 cells after synthesis, 18 macros | | `signoff-07` | under the limit, over the 50,000 estimate (floorplan chapter, Size by unit) |
-| Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 | | testbench `test=workload`, `signoff-07` | met |
-| Decode throughput | 30.4 samples a DIV2 cycle | 30.86, 3.00 bubbles a fetch | | testbench `test=workload`, `signoff-07` | met |
-| Testbench | 12 runs pass | 12 of 12, and on the synthesized and final netlists | | `signoff-07`, and CI | met |
-| LANES = 1 and 3 | every run passes | 24 of 24, decode 16.00 and 36.45 | | `make bench-lanes` (`mutants-01`), CI | met |
-| Mutants | 85% and 70% of control | 100% and 95.0%, one survivor in control logic (open items) | | `signoff-07` | met |
-| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | | `signoff-07` | met |
-| Equivalence, own step | every point proved | placed against synthesized 38,271 of 38,271, RTL against placed 3,671 of 3,671 | | `make equiv` (`deadcells-01`), and CI | met |
-| Equivalence, sign-off | routed netlist equal to RTL | equiv 6 of 6 items, rtl 7 of 7 | | `signoff-07` | met |
-| Hand-off read-back | every check within 10 ps | 3,528 of 3,528 | | `handoff-06` | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS rfc_eco: 29 passed, 5 not applicable | | `signoff-09`, `release-1.3` | met |
+| Own checks | all pass | 8 of 8: removed-cell list, floorplan, feed points, scan shift, four-state, clock report, crossing report, SLVT | | `signoff-09` | met |
+| Frozen start (pins, pin order, outline, placement) | no change but the listed cells | 0 changes, 398 removed cells listed | | `signoff-09` | met |
+| Cells moved, removed, added; nets rerouted | 0; 398; 1,103 to 1,200; 3,000 | 0; 398; 1,184; 2,913 | | `signoff-09` | met |
+| Setup, sign-off, both modes | 0 ps | +38.2 ps (func, slow), +5,958.3 ps (shift, slow) | 38.2 ps | `signoff-09` | met |
+| Hold, sign-off | 0 ps | +5.8 ps (shift, fast), +7.0 ps (func, fast) | 5.8 ps | `signoff-09` | met |
+| Setup, slow corner, extracted | 0 ps | CLK +12.6, DIV2 +9.2, DIV4 +410.4, HCLK +441.8, SCLK +4,945.7 | 9.2 ps | ECO stage report, `signoff-09` | met |
+| Hold, fast corner, extracted | 0 ps | CLK +7.0, DIV2 +8.5, DIV4 +9.1, HCLK +19.6, SCLK +7.0 | 7.0 ps | ECO stage report, `signoff-09` | met |
+| CLK insertion, skew (slow / fast) | 350 ps with 15 ps of margin, 80 ps | 331.9 / 64.3 ps, 221.7 / 46.9 ps | 18.1 ps | clock report, `signoff-09` | met, 3.1 ps inside the margin |
+| DIV2 insertion, skew (slow / fast) | 420 ps, 80 ps | 314.1 / 47.5 ps, 209.9 / 36.5 ps | 105.9 ps | clock report, `signoff-09` | met |
+| DIV4 insertion, skew (slow / fast) | 420 ps, 80 ps | 294.3 / 38.8 ps, 195.0 / 21.0 ps | 125.7 ps | clock report, `signoff-09` | met |
+| Skew at crossing registers (slow / fast) | 80 ps | worst 65.2 / 44.7 ps (CLK>DIV2) | 14.8 ps | clock report, `signoff-09` | met |
+| Crossing groups, worst setup / hold | 0 ps | all six groups met at both corners; HCLK>CLK keeps 12.6 ps of its 888 ps bound | 12.6 ps | crossing report, `signoff-09` | met |
+| Gate enables, worst setup (slow) | 0 ps | CLK +162.9, DIV2 +381.8, DIV4 +2,142.9, HCLK +1,937.6 ps | 162.9 ps | `make enable-report`, `signoff-09` ECO layout | met |
+| `scan_en` in the shift mode, worst setup / hold | 0 ps | +5,920.6 ps (slow), +126.5 ps (fast), at every scan flop and gate | 126.5 ps | `make scan-enable-report`, `signoff-09` ECO layout (`handoff-08`) | met |
+| Workload power | 80 mW (clocking chapter) | 64.47 mW | 15.5 mW | `signoff-09` | met |
+| Static IR drop | 3% a rail | VDD 0.96% (6.72 mV), VSS 1.09% (7.61 mV) at 64.47 mW | 1.91 points | `signoff-09` | met, estimate (typical-only macro power) |
+| Die area | 54,000 um2 | 53,581.5 um2, 567.000 x 94.500 um | 418.5 um2 | `signoff-09` | met |
+| SLVT share | 32% | 6.5% | | `make eco-slvt-share`, `signoff-09` | met |
+| Router and DRC markers | 0 | 0 router violations, 0 DRC violations | | `signoff-09` | met |
+| Scan chains | 24 chains, at most 1,000 flops | 24 chains, 17,380 scan flops (796 at most), all shifted with every gate open | | `make eco-scan-shift`, `signoff-09` | met |
+| Size | 100,000 locked | 63,114 cells after synthesis, 18 macros | | `signoff-09` | under the limit, over the 50,000 estimate (floorplan chapter, Size by unit) |
+| Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 | | testbench `test=workload`, `signoff-09` | met |
+| Decode throughput | 30.4 samples a DIV2 cycle | 30.86, 3.00 bubbles a fetch | | testbench `test=workload`, `signoff-09` | met |
+| Testbench | 12 runs pass | 12 of 12 on the patched RTL, and on the synthesized and final netlists from every start | | `signoff-09`, and CI | met |
+| LANES = 1 and 3 | every run passes | not run on the patched copy; 24 of 24 on release 1.2 | | `make bench-lanes` (`mutants-01`) | open (open items) |
+| Mutants | 85% and 70% of control | 100% and 95.0%, one survivor in control logic (open items) | | `signoff-09` | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.6% branches | | `signoff-09` | met |
+| Equivalence, sign-off | routed netlist equal to RTL | equiv 6 of 6 items, rtl 7 of 7 | | `signoff-09` | met |
+| Hand-off read-back | every check within 10 ps | 3,528 of 3,528, the largest 4.2 ps | | `release-1.3`, `handoff-09` | met |
 
 Figures that depend on the SRAM macros rest on their typical-only timing and
 power views and are estimates. The block is flat, so the sign-off timing is
 the flat timing of the whole design, and no separate flat-timing run is
-needed.
+needed. The equivalence step's own register-paired proof could not serve the
+ECO's netlists (tools/README.rst), so the ECO stage checks its edit by
+simulation against the patched netlist (run `eco-01`) and the sign-off
+command proves the routed netlist (its rtl check proves 16,899 of 17,410
+registers' next states and compares the rest in 64 random runs of 20,000
+cycles).
 
 ## Release 1.3
 
-Release 1.3 adds the register `HDR_STRIDE` at offset 0x02C (interface
+Release 1.3 is commit f4636a3, the commit that holds the record of run
+`signoff-09`. It adds the register `HDR_STRIDE` at offset 0x02C (interface
 chapter, section Registers), so that a frame's header array can be wider
 than the frame. Its reset value keeps the release 1.2 layout of headers. The
 frozen RTL and bench stay as they are, the change is a patch in `eco/` that
@@ -111,39 +122,61 @@ configuration, `signoff/rfc_eco.toml`, has the same limits, a `[frozen]`
 table that keeps pins, pin order, outline and placement, and bounds on the
 cells added, removed and moved and the nets rerouted. The change was
 reviewed by worked cases before the layout edit was finished (design review,
-E1 to E6): three faults of the ECO method were found and fixed.
+E1 to E6), and three faults of the ECO method were found and fixed. The
+gate-level miss of run `signoff-08` was traced to the bench patch's padding
+check (E7), and the hand-off's port sheet was found to read its constraints
+ahead of the wires (E8).
 
-The record run `signoff-08` on a clean clone of bb6fbb7 gave SIGNOFF PASS on
-`signoff/rfc.toml` with the release 1.2 layout byte-identical to that of
-commit 0893c63, and SIGNOFF FAIL on `signoff/rfc_eco.toml`, with 28 checks
-passed and `gatesim` failed (the edges run failed on both netlists from every
-start state, while it passed on the RTL). The cause was the bench patch's
-padding check under a random start (design review, E7). The bench patch
-now marks the padding, and run `gatesim-01` passed all 12 runs on both
-netlists from every start; the record has not been run again. Every own check
-passed on both layouts (7 and 8 of them). The views of the ECO layout were
-written and read back in run `handoff-07` (3,528 of 3,528 checks within
-10 ps), and `make handoff-checks` and `make handoff-readback-checks` passed.
-The release bars were not run, so release 1.3 is not made.
+![Cells that the functional ECO added (red) and removed (blue), over the kept cells (light grey) and the macros (dark grey)](doc/images/rfc_eco_changes.png)
 
-| Figure | Release 1.2 (`signoff-07`) | ECO layout (`signoff-08`) |
+The picture is drawn by `make doc-eco-pictures` from the two layouts of run
+`signoff-09`. Most of the 1,184 new cells sit among the fetch, issue and
+register units, where the stride enters the header addresses.
+
+A clean clone of f4636a3 ran `make signoff SIGNOFF_ARGS=--release
+THREADS=12`, which rebuilt both layouts byte for byte and ran the release
+bars of both configurations with every own check, then `make handoff`,
+`make handoff-readback`, `make handoff-checks` and `make
+handoff-readback-checks` on the ECO layout (record `runs/release-1.3.rst`).
+The verdicts were `SIGNOFF PASS rfc_eco: 30 passed; not applicable: antenna,
+rebuilt, levels, faults` and `SIGNOFF PASS rfc: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`, each with its record check passing
+21 of 21 items. All 8 and 7 own checks passed, the read-back passed all 3,528
+checks (largest 4.2 ps), and every hand-off check failed on its bad input.
+The port sheet of that run reads its constraints ahead of the wires (design
+review, E8), so hand over the views of run `handoff-09`, which are
+byte-identical but for the corrected sheet. The commits after f4636a3 change
+the hand-off scripts, add the tests of run `mutants-02` to the bench patch
+and mend documents, and leave both layouts unchanged.
+
+| Figure | Release 1.2 (`signoff-07`) | Release 1.3 (`signoff-09`) |
 |---|---|---|
 | Cells added, removed, moved, resized | - | 1,184, 398, 0, 0 |
 | Nets rerouted | - | 2,913 |
+| Cells after synthesis, registers | 62,727, 17,294 | 63,114, 17,386 |
 | Setup, worst (func, slow) | +84.0 ps | +38.2 ps |
-| Hold, worst (fast) | +6.6 ps | +5.8 ps |
+| Setup, worst (shift, slow) | +5,959.1 ps | +5,958.3 ps |
+| Hold, worst (func, fast) | +6.6 ps | +7.0 ps |
+| Hold, worst (shift, fast) | +6.6 ps | +5.8 ps |
 | CLK insertion and skew, slow / fast | 328.6 and 61.0 / 221.6 and 46.8 ps | 331.9 and 64.3 / 221.7 and 46.9 ps |
 | DIV2 insertion and skew, slow / fast | 314.1 and 47.5 / 209.9 and 36.5 ps | 314.1 and 47.5 / 209.9 and 36.5 ps |
 | DIV4 insertion and skew, slow / fast | 290.8 and 35.2 / 192.8 and 18.8 ps | 294.3 and 38.8 / 195.0 and 21.0 ps |
 | HCLK insertion and skew, slow / fast | 191.6 and 14.6 / 128.5 and 13.1 ps | 192.1 and 14.8 / 128.9 and 13.3 ps |
-| Crossing skew, worst slow | 54.7 ps | 65.2 ps (CLK>DIV2) |
-| Power at the workload | 64.41 mW | 64.47 mW |
-| Static drop, worst rail | 1.09% | 1.09% |
+| Crossing skew, worst slow / fast | 54.7 / 36.7 ps | 65.2 / 44.7 ps (CLK>DIV2) |
+| HCLK>CLK bounded paths, slack of 888 ps | 178.1 ps | 12.6 ps |
+| Power at the workload, clock network | 64.41 mW, 10.11 mW | 64.47 mW, 10.13 mW |
+| Static drop, VDD / VSS | 0.96% / 1.09% | 0.96% / 1.09% |
 | Mutants, control mutants | 100%, 95.0% | 100%, 95.0% |
+| Lines, branches covered | 99.5%, 99.3% | 99.6%, 99.6% |
 
-The clock figures of the ECO layout come from its clock report in runs
-`handoff-07` and `eco-01` (the same DEF as `signoff-08`), the others from
-the sign-off runs.
+The sign-off figures come from the runs named in the header, the clock and
+crossing figures from their clock and crossing reports. Run `signoff-09`
+rebuilt the release 1.2 layout byte for byte (DEF sha256 `16b1b740...`), and
+its figures for `signoff/rfc.toml` equal those of run `signoff-07`. The
+functional setup margin falls to 38.2 ps on a new path from the AHB address
+register into the register read-back, `u_ahb.addr_q[2]` to
+`u_regs.rdata_q[4]`, and the latest `CLK` pin is now a register of
+`HDR_STRIDE`.
 
 ## Release 1.2
 
@@ -156,8 +189,8 @@ The verdict was `SIGNOFF PASS rfc: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults`, with its record check passing 21 of 21
 items. All seven own checks passed, the layout is byte-identical to that of
 run `signoff-07`, the views to those of run `handoff-06` (the GDS but for its
-dates), and the read-back passed all 3,528 checks. Everything after 0893c63
-is documents and records.
+dates), and the read-back passed all 3,528 checks. Later commits leave the
+release 1.2 build unchanged in effect (run `signoff-09`).
 
 Release 1.1 missed the `CLK` insertion limit: a gate copy hung below the tree
 builder's leaf level added a level instead of taking the place of one. Below
@@ -251,46 +284,79 @@ no register, and its hand-off read-back failed on 7 checks, whose cause run
 
 ## Open items
 
-`signoff/pending` holds no row: the gate-level miss of run `signoff-08` is
-mended in the bench (run `gatesim-01`). A miss of a sign-off check stands there
+`signoff/pending` holds no row. A miss of a sign-off check stands there
 under its check's key, and a miss of an own check under a key of the
 project's own without a colon (such as `clock-report`), each with its figure
-and cause. These weaknesses remain:
+and cause. These weaknesses remain in release 1.3:
 
-- The latest `CLK` and `DIV2` pins are macro clock pins, whose gates drive
-  25 fF, 8.7 ps and 17.1 ps after the latest registers. The `CLK` insertion
-  keeps 6.4 ps inside its 15 ps margin. The placement estimate overstates the routed insertion by about 30 ps (359.3 ps against 328.6 ps), because it
-  prices the stem and tap nets as M5 while they are routed on M6 and M7, so
-  structures are judged by their tap targets (clocking chapter, Known limits).
+- The latest `CLK` pin is a register of `HDR_STRIDE` (331.9 ps at the slow
+  corner), so the `CLK` insertion keeps 3.1 ps inside its 15 ps margin. On
+  release 1.2 the latest `CLK` and `DIV2` pins were macro clock pins. The
+  placement estimate overstates the routed insertion by about 30 ps, because
+  it prices the stem and tap nets as M5 while they are routed on M6 and M7,
+  so structures are judged by their tap targets (clocking chapter, Known
+  limits).
+- The configuration paths from `HCLK` into the register read-back keep
+  12.6 ps of their 888 ps bound on the ECO layout (178.1 ps on release 1.2),
+  through the read-back logic that the ECO copied whole.
+- Hold has 5.8 ps of margin at sign-off (`axi_bid[0]` in the shift mode at
+  the fast corner), and the functional setup 38.2 ps.
+- The port sheets of runs `handoff-07` and `release-1.3` and of release 1.2 read the
+  constraints ahead of the wires, so their port slacks are off by up to
+  29.5 ps in the functional mode (design review, E8). Use the sheet of run
+  `handoff-09`. In it `comp_ready` lost 134.1 ps of setup against release
+  1.2 (903.6 ps remain), and the cause was not traced.
+- One mutant survives the testbench in run `signoff-09` in both
+  configurations, so the mutant figures are 100% and 95.0% (bars 85% and
+  70%): bit 25 of `CNT_MISSES` stuck at 0. A write clears the counter and
+  nothing presets it, so the bit needs 2^25 missing lookups. At the `flush`
+  run's rate of about one miss in 4.3 ns that is about 144 ms of simulated
+  time, some 70 minutes of the bench in Verilator, against 40 s for all runs
+  together. No test through the ports reaches it within the bench's time.
+- A second draw of the mutant check (`--seed 2`) leaves two survivors in
+  frozen logic (run `mutants-02`). #8 inverts the miss table's replay entry
+  test for entry 6 alone, and the new replay steps of the hazards run do not
+  catch it, for a reason that was not found. #20 holds the read enable of
+  the first return buffer quarter at 1, which no test through the ports can
+  see, because the macro's read clock passes an edge only while that enable
+  or `scan_en` is 1.
+- The stride change under traffic (run `mutants-02`) came after release
+  1.3, so the record and release runs of that release did not run it. Two of
+  its parts were never seen to fail on a bad input: the wait for the
+  compressor's rows and the marking of the frame in flight.
+- The bench patch also changes two lines of the reference and scoreboard
+  packages, so that header addresses follow the stride (the `header_address`
+  argument and `region_key`). It adds no run, because the sign-off design
+  check allows at most 12.
+- `make bench-lanes` (the bench at `LANES` = 1 and 3) was not run on the
+  patched copy.
+- The equivalence step's register-paired proof ended inconclusive on the
+  ECO's netlists, so the ECO stage checks its edit by simulation against the
+  patched netlist, and the sign-off command's rtl check rests 511 of 55,034
+  compare points on random simulation.
+- The memory model of the frozen bench merges a partly written beat into
+  the simulator's default for an absent beat, which is random in the
+  netlist runs. No frozen check reads such a half today, as far as the runs
+  show, but a future check could (design review, E7).
 - The routing of the trunk roots varies with the cells around them: one build
   that repaired shift-mode hold at the data pins before routing put the
   latest `CLK` pin 11.5 ps later (run `tree-01`), so that repair is left to
   the post-route ECO. The wide trunks still jog to M7 at the M9 straps (run
   `clk-04`).
 - The tree below the taps takes 333 pad buffers, and the clock network draws
-  10.11 mW against 6.56 mW in release 1.1. The design review's C3 (pads in
+  10.13 mW against 6.56 mW in release 1.1. The design review's C3 (pads in
   front of leaf drivers) is not fixed.
 - The post-route ECO takes the data pins' shift-mode tester minimum 10 ps
   early, because its timer read those paths up to 6.5 ps better than the
   sign-off timer did. The cause of that difference was not traced.
-- Hold at the fast corner has 6.6 ps of margin at sign-off (integration
-  notes give the worst port hold).
-- One mutant survives the testbench in run `signoff-07`, so the mutant
-  figures are 100% and 95.0% (bars 85% and 70%): bit 25 of `CNT_MISSES`
-  stuck at 0. A write clears the counter and nothing presets it, so the bit
-  needs 2^25 missing lookups. At the `flush` run's rate of about one miss in
-  4.3 ns that is about 144 ms of simulated time, some 70 minutes of the
-  bench in Verilator, against 40 s for all runs together. No test through
-  the ports reaches it within the bench's time.
 - The macros have typical-only timing and power views, so macro paths, the
   drop and the power are estimates. The macro share of the power saving,
   52.5 mW, rests on the views' charge for every clock edge (clocking
-  chapter, Power and clock gating). The sign-off DRC leaves 72,970 markers
-  in 17 rules that stock blocks also break unjudged (its figure
-  `drc_stock_markers`).
+  chapter, Power and clock gating). The sign-off DRC leaves 74,609 markers
+  on the ECO layout (72,970 on release 1.2) in 17 rules that stock blocks
+  also break unjudged (its figure `drc_stock_markers`).
 - One output, `axi_arsize[1]`, is fed from the net of `scan_out[8]`, so its
   view assumes the constraints' 10 fF on that pin (integration notes).
-
 - The equivalence step proves registers one by one only from the synthesized
   to the placed netlist. With the unread register bits now gone from the RTL,
   the register-paired proof from the RTL was tried again and ended
@@ -326,7 +392,7 @@ survive a fresh clone.
 | `make eco-except` | the ECO's removed cells written into `signoff/rfc_eco.toml` |
 | `make feed-points` | the sign-off feed points, generated from the placed DEF into `signoff/rfc.toml` |
 | `make bench-lanes` | the top-level testbench at `LANES` = 1 and 3 through the simulator |
-| `make handoff` | the hand-off views: GDS, abstract LEF, Liberty at both corners, netlists, SPEF, both modes' SDCs and the port sheet |
+| `make handoff` | the hand-off views of the ECO layout (`HANDOFF_LAYOUT=build/final` gives release 1.2's): GDS, abstract LEF, Liberty at both corners, netlists, SPEF, both modes' SDCs and the port sheet |
 | `make handoff-readback` | the views read back as integration uses them |
 | `make crossing-report`, `make unit-size` | the crossing report and the size table of the units, with the clock gates of each domain |
 | `make dead-cells` | the cells that drive no register, macro or port, in the database of every layout stage |
@@ -339,6 +405,7 @@ survive a fresh clone.
 | `make scan-shift` | a pattern through every scan chain of the placed netlist |
 | `make xcheck` | the four-state simulation after reset |
 | `make routed-picture` | a picture of the routed layout |
+| `make eco-pictures`, `make doc-eco-pictures` | pictures of the ECO layout and of the cells that the ECO added and removed, copied into `doc/images` by the second |
 
 `scripts/clock_trace.tcl` prints the clock path of one register stage by
 stage, with each cell, wire length, layer and delay (see `runs/clk-04.rst`).
