@@ -97,3 +97,13 @@ min = 15.2
 [[goal]]
 figure = "die_area_um2"
 max = 54000
+
+# clock network power at the workload: 10.1 mW with the tree of release 1.2, 6.6 mW with that of release 1.1
+[[goal]]
+figure = "clock_power_mw"
+max = 7.5
+
+# power at the workload, so that the clock network's saving is not spent elsewhere
+[[goal]]
+figure = "power_mw"
+max = 62.5

@@ -21,6 +21,7 @@ package rfc_tb_ref_pkg;
   localparam logic [11:0] REG_FRAME = 12'h018;
   localparam logic [11:0] REG_CHROMA_HDR = 12'h01C;
   localparam logic [11:0] REG_CHROMA_PAY = 12'h020;
+  localparam logic [11:0] REG_HDR_STRIDE = 12'h02C;
   localparam logic [11:0] REG_HDR_BASE0 = 12'h040;
   localparam logic [11:0] REG_PAY_BASE0 = 12'h060;
   localparam logic [11:0] REG_CNT_REGIONS = 12'h080;
@@ -134,9 +135,14 @@ package rfc_tb_ref_pkg;
 
   // Header and payload addresses
   function automatic logic [39:0] header_address(input logic [27:0] base, input int plane,
-                                                 input int chroma_hdr, input int width,
+                                                 input int chroma_hdr, input int pitch,
                                                  input int rx, input int ry);
-    return ({base, 12'h000}) + 40'(8 * (plane * chroma_hdr + ry * width + rx));
+    return ({base, 12'h000}) + 40'(8 * (plane * chroma_hdr + ry * pitch + rx));
+  endfunction
+
+  // Header row pitch in regions, where a stride at or below the width leaves the width
+  function automatic int header_pitch(input int stride, input int width);
+    return max_int(stride, width);
   endfunction
 
   function automatic logic [39:0] payload_address(input logic [27:0] base, input int beat);

@@ -19,6 +19,7 @@ package rfc_tb_sb_pkg;
   int frame_height = 1;
   int chroma_hdr = 0;
   int chroma_pay = 0;
+  int hdr_stride = 0;
   logic [27:0] hdr_base [8] = '{default: '0};
   logic [27:0] pay_base [8] = '{default: '0};
 
@@ -230,7 +231,7 @@ package rfc_tb_sb_pkg;
 
   function automatic logic [36:0] region_key(input int fb, input int plane, input int rx, input int ry);
     logic [39:0] address;
-    address = header_address(hdr_base[fb], plane, chroma_hdr, frame_width, rx, ry);
+    address = header_address(hdr_base[fb], plane, chroma_hdr, header_pitch(hdr_stride, frame_width), rx, ry);
     return address[39:3];
   endfunction
 
@@ -716,6 +717,7 @@ package rfc_tb_sb_pkg;
       end
       REG_CHROMA_HDR: chroma_hdr = int'(data[23:0]);
       REG_CHROMA_PAY: chroma_pay = int'(data[23:0]);
+      REG_HDR_STRIDE: hdr_stride = int'(data[11:0]);
       REG_FLUSH: if (data[0]) flush_open = 1;
       REG_CNT_REGIONS: regions_installed = 0;
       REG_CNT_FETCHES: fetches_completed = 0;
@@ -751,6 +753,7 @@ package rfc_tb_sb_pkg;
     frame_height = 0;
     chroma_hdr = 0;
     chroma_pay = 0;
+    hdr_stride = 0;
     for (int n = 0; n < 8; n++) begin
       hdr_base[n] = '0;
       pay_base[n] = '0;
