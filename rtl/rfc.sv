@@ -108,6 +108,7 @@ module rfc #(
   logic [9:0]       cfg_height;
   logic [23:0]      cfg_chroma_hdr;
   logic [23:0]      cfg_chroma_pay;
+  logic [11:0]      cfg_hdr_stride;
   logic [7:0][27:0] cfg_hdr_base;
   logic [7:0][27:0] cfg_pay_base;
   logic [7:0]       cfg_fb_werr;
@@ -341,6 +342,8 @@ module rfc #(
     .cfg_hdr_base       (cfg_hdr_base),
     .cfg_chroma_hdr     (cfg_chroma_hdr),
     .cfg_chroma_pay     (cfg_chroma_pay),
+    .cfg_width          (cfg_width),
+    .cfg_hdr_stride     (cfg_hdr_stride),
     .accept_rows        (accept_rows),
     .accept_region      (accept_region),
     .buffer_idle        (buffer_idle),
@@ -455,6 +458,7 @@ module rfc #(
     .cfg_width        (cfg_width),
     .cfg_height       (cfg_height),
     .cfg_chroma_hdr   (cfg_chroma_hdr),
+    .cfg_hdr_stride   (cfg_hdr_stride),
     .cfg_hdr_base     (cfg_hdr_base),
     .cfg_fb_werr      (cfg_fb_werr),
     .fetch_req_valid  (fetch_req_valid),
@@ -810,6 +814,7 @@ module rfc #(
     .cfg_height             (cfg_height),
     .cfg_chroma_hdr         (cfg_chroma_hdr),
     .cfg_chroma_pay         (cfg_chroma_pay),
+    .cfg_hdr_stride         (cfg_hdr_stride),
     .cfg_hdr_base           (cfg_hdr_base),
     .cfg_pay_base           (cfg_pay_base),
     .cfg_fb_werr            (cfg_fb_werr),

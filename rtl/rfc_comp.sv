@@ -13,6 +13,8 @@ module rfc_comp (
   input  logic [7:0][27:0] cfg_hdr_base,
   input  logic [23:0]      cfg_chroma_hdr,
   input  logic [23:0]      cfg_chroma_pay,
+  input  logic [9:0]       cfg_width,
+  input  logic [11:0]      cfg_hdr_stride,
   input  logic             accept_rows,
   input  logic             accept_region,
   input  logic             buffer_idle,
@@ -40,6 +42,9 @@ module rfc_comp (
   logic [2:0]       in_fb_q;
   logic [23:0]      chroma_hdr_q;
   logic [23:0]      chroma_pay_q;
+  logic [9:0]       width_q;
+  logic [11:0]      stride_q;
+  logic [11:0]      pad_q;
   logic             index_valid_q;
   logic [23:0]      index_q;
   logic [27:0]      hdr_base_q;
@@ -62,6 +67,9 @@ module rfc_comp (
   logic [7:0]       coded_length;
   logic             drained;
   logic [1:0][23:0] next_index;
+  logic [1:0][9:0]  next_column;
+  logic [9:0]       region_column;
+  logic             row_end;
   logic             index_load;
   logic             clk_index;
   logic             header_addr_load;
@@ -115,15 +123,22 @@ module rfc_comp (
   always_ff @(posedge clk) begin
     chroma_hdr_q <= cfg_chroma_hdr;
     chroma_pay_q <= cfg_chroma_pay;
+    width_q <= cfg_width;
+    stride_q <= cfg_hdr_stride;
+    pad_q <= (stride_q > {2'd0, width_q}) ? stride_q - {2'd0, width_q} : 12'd0;
   end
 
   // Count the header index of each plane
-  // Regions arrive in raster order, so p * CHROMA_HDR + ry * WIDTH + rx grows by one a region.
+  // Regions arrive in raster order, so p * CHROMA_HDR + ry * S + rx grows by one a region, and by
+  // S - WIDTH more after the last region of a row. The column keeps counting against WIDTH.
   assign in_region_first = in_valid_q && in_row_q == 4'd0;
   assign region_index = in_sof_q ? (in_plane_q ? chroma_hdr_q : 24'd0) : next_index[in_plane_q];
+  assign region_column = in_sof_q ? 10'd0 : next_column[in_plane_q];
+  assign row_end = region_column == width_q - 10'd1;
 
   for (genvar p = 0; p < 2; p++) begin : g_plane
     logic [23:0] next_index_q;
+    logic [9:0]  col_q;
     logic        next_index_load;
     logic        clk_next_index;
 
@@ -139,12 +154,18 @@ module rfc_comp (
     always_ff @(posedge clk_next_index) begin
       if (rst) begin
         next_index_q <= '0;
+        col_q <= '0;
+      end else if (row_end) begin
+        next_index_q <= region_index + 24'd1 + 24'(pad_q);
+        col_q <= 10'd0;
       end else begin
         next_index_q <= region_index + 24'd1;
+        col_q <= region_column + 10'd1;
       end
     end
 
     assign next_index[p] = next_index_q;
+    assign next_column[p] = col_q;
   end
 
   always_ff @(posedge clk) begin

@@ -14,6 +14,7 @@ module rfc_fetch #(
   input  logic [9:0]                cfg_width,
   input  logic [9:0]                cfg_height,
   input  logic [23:0]               cfg_chroma_hdr,
+  input  logic [11:0]               cfg_hdr_stride,
   input  logic [7:0][27:0]          cfg_hdr_base,
   input  logic [7:0]                cfg_fb_werr,
 
@@ -109,6 +110,8 @@ module rfc_fetch #(
   logic [9:0]                     luma_last_q;
   logic [9:0]                     chroma_last_q;
   logic [9:0]                     chroma_rows_q;
+  logic [11:0]                    stride_q;
+  logic [11:0]                    row_stride_q;
 
   // Accepted request
   logic                           accept;
@@ -144,7 +147,7 @@ module rfc_fetch #(
   logic [2:0]                     unit_rows;
   logic [1:0]                     region_rows;
   logic [1:0]                     bank_origin;
-  logic [19:0]                    row_offset;
+  logic [21:0]                    row_offset;
   logic [36:0]                    hdr_first;
   logic [6:0][2:0][BANK_BITS-1:0] unit_bank;
   logic [6:0][2:0][3:0]           unit_slot;
@@ -163,13 +166,13 @@ module rfc_fetch #(
   logic [1:0]                     walk_first_q;
   logic [1:0]                     walk_last_q;
   logic [36:0]                    walk_base_q;
-  logic [9:0]                     walk_width_q;
+  logic [11:0]                    walk_width_q;
   logic [6:0][2:0][BANK_BITS-1:0] walk_bank_q;
   logic [6:0][2:0][3:0]           walk_slot_q;
   logic [2:0]                     walk_fb_q;
   logic [2:0]                     walk_seq_q;
   logic                           walk_error_q;
-  logic [10:0]                    walk_row_step;
+  logic [12:0]                    walk_row_step;
   logic                           walk_load;
   logic                           clk_walk;
   region_t                        walk_region;
@@ -271,6 +274,8 @@ module rfc_fetch #(
     luma_last_q <= height_q - 10'd1;
     chroma_last_q <= (height_q - 10'd1) >> 1;
     chroma_rows_q <= (height_q >> 1) + 10'(height_q[0]);
+    stride_q <= cfg_hdr_stride;
+    row_stride_q <= (stride_q > {2'd0, width_q}) ? stride_q : {2'd0, width_q};
   end
 
   // Take a request
@@ -334,7 +339,7 @@ module rfc_fetch #(
   );
 
   // Header address of the first region
-  assign row_offset = req_row_q * width_q;
+  assign row_offset = req_row_q * row_stride_q;
   assign hdr_first = {req_base_q, 9'd0} + 37'(req_offset_q) + 37'(row_offset) + 37'(ux_first);
 
   // Describe the block and its first region
@@ -381,7 +386,7 @@ module rfc_fetch #(
   end
 
   // Walk the remaining regions row by row
-  assign walk_row_step = (walk_row_q == 2'd2) ? {walk_width_q, 1'b0} : (walk_row_q == 2'd1) ? {1'b0, walk_width_q} : 11'd0;
+  assign walk_row_step = (walk_row_q == 2'd2) ? {walk_width_q, 1'b0} : (walk_row_q == 2'd1) ? {1'b0, walk_width_q} : 13'd0;
 
   always_comb begin
     walk_region = build_region(walk_bank_q, walk_slot_q, walk_row_q, walk_col_q, walk_rows_q, walk_first_q, walk_last_q);
@@ -431,7 +436,7 @@ module rfc_fetch #(
     walk_first_q <= uy_first[1:0];
     walk_last_q <= uy_last[1:0];
     walk_base_q <= hdr_first;
-    walk_width_q <= width_q;
+    walk_width_q <= row_stride_q;
     walk_bank_q <= unit_bank;
     walk_slot_q <= unit_slot;
     walk_fb_q <= req_fb_q;

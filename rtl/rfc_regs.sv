@@ -18,6 +18,7 @@ module rfc_regs (
   output logic [9:0]       cfg_height,
   output logic [23:0]      cfg_chroma_hdr,
   output logic [23:0]      cfg_chroma_pay,
+  output logic [11:0]      cfg_hdr_stride,
   output logic [7:0][27:0] cfg_hdr_base,
   output logic [7:0][27:0] cfg_pay_base,
   output logic [7:0]       cfg_fb_werr,
@@ -48,6 +49,7 @@ module rfc_regs (
   localparam logic [11:2] ADDR_FRAME = 10'h006;
   localparam logic [11:2] ADDR_CHROMA_HDR = 10'h007;
   localparam logic [11:2] ADDR_CHROMA_PAY = 10'h008;
+  localparam logic [11:2] ADDR_HDR_STRIDE = 10'h00B;
   localparam logic [11:2] ADDR_CNT_REGIONS = 10'h020;
   localparam logic [11:2] ADDR_CNT_FETCHES = 10'h021;
   localparam logic [11:2] ADDR_CNT_HITS = 10'h022;
@@ -67,6 +69,7 @@ module rfc_regs (
   logic [9:0]        height_q;
   logic [23:0]       chroma_hdr_q;
   logic [23:0]       chroma_pay_q;
+  logic [11:0]       stride_q;
   logic [7:0][27:0]  hdr_base;
   logic [7:0][27:0]  pay_base;
   logic [31:0]       cnt_regions_q;
@@ -95,6 +98,8 @@ module rfc_regs (
   logic              clk_chroma_hdr;
   logic              chroma_pay_load;
   logic              clk_chroma_pay;
+  logic              hdr_stride_load;
+  logic              clk_hdr_stride;
   logic              cnt_regions_load;
   logic              clk_cnt_regions;
   logic              cnt_fetches_load;
@@ -123,6 +128,7 @@ module rfc_regs (
       ADDR_FRAME,
       ADDR_CHROMA_HDR,
       ADDR_CHROMA_PAY,
+      ADDR_HDR_STRIDE,
       ADDR_CNT_REGIONS,
       ADDR_CNT_FETCHES,
       ADDR_CNT_HITS,
@@ -144,6 +150,7 @@ module rfc_regs (
       ADDR_FRAME: read_value = {6'd0, height_q, 6'd0, width_q};
       ADDR_CHROMA_HDR: read_value = {8'd0, chroma_hdr_q};
       ADDR_CHROMA_PAY: read_value = {8'd0, chroma_pay_q};
+      ADDR_HDR_STRIDE: read_value = {20'd0, stride_q};
       ADDR_CNT_REGIONS: read_value = cnt_regions_q;
       ADDR_CNT_FETCHES: read_value = cnt_fetches_q;
       ADDR_CNT_HITS: read_value = cnt_hits_q;
@@ -257,6 +264,23 @@ module rfc_regs (
       chroma_pay_q <= 24'd0;
     end else begin
       chroma_pay_q <= reg_wdata[23:0];
+    end
+  end
+
+  assign hdr_stride_load = rst || (write && reg_addr == ADDR_HDR_STRIDE);
+
+  rfc_icg u_gate_hdr_stride (
+    .clk     (clk),
+    .en      (hdr_stride_load),
+    .test_en (scan_en),
+    .gclk    (clk_hdr_stride)
+  );
+
+  always_ff @(posedge clk_hdr_stride) begin
+    if (rst) begin
+      stride_q <= 12'd0;
+    end else begin
+      stride_q <= reg_wdata[11:0];
     end
   end
 
@@ -450,6 +474,7 @@ module rfc_regs (
   assign cfg_height = height_q;
   assign cfg_chroma_hdr = chroma_hdr_q;
   assign cfg_chroma_pay = chroma_pay_q;
+  assign cfg_hdr_stride = stride_q;
   assign cfg_hdr_base = hdr_base;
   assign cfg_pay_base = pay_base;
   assign cfg_fb_werr = fb_werr_q;
