@@ -53,23 +53,3 @@ equiv-broken: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	@echo "eqcheck: a copy of $(PLACED_NETLIST) with one gate changed"
 	@$(EQUIV_RUN) build/eqcheck-broken $(SYNTH_NETLIST) build/synth/stages $(PLACED_NETLIST) $(RTL_FILES) \
 	  --broken AND2x2_ASAP7_75t_R=OR2x2_ASAP7_75t_R
-
-# Synthesis of the patched copy for the functional ECO
-# The same script and constraints as the frozen design, so that the two netlists differ only where the RTL does.
-ECO_SYNTH_NETLIST := build/eco/synth/rfc.v
-
-$(ECO_SYNTH_NETLIST): build/eco/synth/synth.done ;
-
-build/eco/synth/synth.done: build/eco/src.done $(call content,tools/synth.tcl $(FLOW_SDC))
-	@echo "eco-synth: gatesyn on the patched copy"
-	@rm -rf build/eco/synth/run
-	@mkdir -p build/eco/synth/run
-	@$(GATESYN) tools/synth.tcl build/eco/synth/run $(FLOW_SDC) $(ECO_RTL_FILES) > build/eco/synth/synth.log 2>&1 \
-	  || { tail -40 build/eco/synth/synth.log; exit 1; }
-	@grep -E "^synth:|FLOW-040|PROOF-001" build/eco/synth/synth.log || true
-	@for report in results.txt cell_usage.txt paths.txt estimate.txt counts.txt; do \
-	  mv build/eco/synth/run/$$report build/eco/synth/$$report; done
-	@if cmp -s build/eco/synth/run/rfc.v $(ECO_SYNTH_NETLIST); then echo "eco-synth: netlist unchanged"; \
-	  else mv build/eco/synth/run/rfc.v $(ECO_SYNTH_NETLIST); fi
-	@cat build/eco/synth/counts.txt
-	@touch $@
