@@ -37,46 +37,6 @@ build/hash/%.sha256: FORCE
 
 FORCE:
 
-# Functional ECO sources
-# The patches in eco/ apply to a copy of the frozen design and bench, which the ECO's sign-off configuration reads.
-# The frozen rtl/ and tb/ are never changed, so the release 1.2 layout rebuilds from them.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_CONFIG := signoff/rfc_eco.toml
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-FROZEN_SOURCES := $(shell find rtl tb -type f | sort)
-
-.PHONY: eco-src eco-bench eco-mutants eco-coverage
-
-eco-src: $(ECO_DIR)/src.done
-
-$(ECO_RTL_FILES) $(ECO_SRC)/design.json: $(ECO_DIR)/src.done ;
-
-$(ECO_DIR)/src.done: $(call content,$(ECO_PATCHES) eco/bench_runs.txt design.json scripts/eco_design.py $(FROZEN_SOURCES))
-	@rm -rf $(ECO_SRC) $@
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco-src: applying $$patch"; \
-	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch --batch < $$patch; \
-	done
-	@python3 scripts/eco_design.py design.json $(ECO_SRC) --bench-plusargs eco/bench_runs.txt -o $(ECO_SRC)/design.json
-	@touch $@
-
-# Testbench on the patched RTL
-eco-bench: $(ECO_DIR)/src.done
-	@echo "eco-bench: sign-off lock, design and bench checks of the patched copy"
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/rfc_eco.bench -j $(THREADS)
-
-eco-mutants: $(ECO_DIR)/src.done
-	@echo "eco-mutants: sign-off mutant check of the patched copy"
-	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/rfc_eco.mutants -j $(THREADS)
-
-eco-coverage: $(ECO_DIR)/src.done
-	@echo "eco-coverage: sign-off coverage check of the patched copy"
-	signoff run $(ECO_CONFIG) --only coverage --out build/signoff/rfc_eco.coverage -j $(THREADS)
-
 .PHONY: FORCE rtl-lint synth equiv early check-floorplan bench mutants coverage model ci signoff
 
 # Layout stages
@@ -102,9 +62,6 @@ FINAL_GDS := $(FINAL_DIR)/rfc_final.gds
 
 # Scan shift and four-state simulations
 include tools/sim.mk
-
-# Functional ECO stage
-include flow/functional_eco.mk
 
 # Hand-off views
 include flow/handoff.mk
@@ -186,7 +143,7 @@ check-feed-points: $(PLACED_DEF)
 	python3 scripts/feed_points.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --config $(SIGNOFF_CONFIG) --check
 
 # Continuous integration
-ci: bench bench-lanes eco-bench mutants coverage place check-floorplan check-feed-points equiv early
+ci: bench bench-lanes mutants coverage place check-floorplan check-feed-points equiv early
 	@echo "ci: every step passed"
 
 # Whole sign-off, outside CI
@@ -216,12 +173,9 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all $(words $(OWN_CHECKS)) pass"
 
-# The release 1.2 layout is rebuilt and judged first, then the functional ECO on it.
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_SYNTH_NETLIST) $(ECO_DIR)/src.done functional-eco functional-eco-gds
-	@echo "signoff: whole runs on $(FINAL_DEF) and $(ECO_DEF)"
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	@echo "signoff: whole run on $(FINAL_DEF)"
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) || { echo "signoff: the sign-off command failed on $(SIGNOFF_CONFIG)"; status=1; }; \
-	$(MAKE) --no-print-directory own-checks || { echo "signoff: an own check failed on the release 1.2 layout"; status=1; }; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) || { echo "signoff: the sign-off command failed on $(ECO_CONFIG)"; status=1; }; \
-	$(MAKE) --no-print-directory eco-own-checks || { echo "signoff: an own check failed on the ECO layout"; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) || { echo "signoff: the sign-off command failed"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks || { echo "signoff: an own check failed"; status=1; }; \
 	exit $$status

@@ -1,8 +1,7 @@
 # Hand-off views
 
 HANDOFF_DIR := build/handoff
-# The views are of the layout after the functional ECO. HANDOFF_LAYOUT=build/final gives those of release 1.2.
-HANDOFF_LAYOUT ?= $(ECO_LAYOUT_DIR)
+HANDOFF_LAYOUT ?= $(FINAL_DIR)
 HANDOFF_DB = $(HANDOFF_LAYOUT)/rfc_final.odb
 HANDOFF_DEF = $(HANDOFF_LAYOUT)/rfc_final.def
 HANDOFF_STA ?= sta -no_splash -exit
