@@ -9,25 +9,27 @@ reset enter at the middle of the south edge. The block makes its own ``DIV2``
 and ``DIV4`` clocks from ``clk`` with clock gates, so you give it one root
 clock, one AHB clock and, for test, the scan clock.
 
-Release 1.3 adds the header row stride register ``HDR_STRIDE`` (interface
-chapter, section Registers) as a functional ECO on the release 1.2 layout,
-with no cell of that layout moved. The section Release 1.3 below gives its
-effect on the ports, clocks and crossings, with the port sheet to use, and
-``make handoff`` now writes the views of the ECO layout, which are the views
-to hand over. The rest of this page describes release 1.2: every figure
-comes from the layout of run ``signoff-07``, unless the text or a table names
-another run. Release 1.2
+The header row stride register ``HDR_STRIDE`` (interface chapter, section
+Registers) is part of the RTL, and the layout is built from that RTL by the
+flow, as it was up to release 1.2. ``make signoff`` judges that layout and
+``make handoff`` writes its views, both from ``build/final``. No finished
+layout of this RTL has been signed off yet, so no figure on this page
+describes it. Release 1.3 added the register as a functional ECO on the
+release 1.2 layout, and the section Release 1.3 below keeps that release's
+effect on the ports, clocks and crossings and the port sheet of its views. The
+rest of this page describes release 1.2: every figure comes from the layout of
+run ``signoff-07``, unless the text or a table names another run. Release 1.2
 builds the clock levels below the trunk taps by script and times ``scan_en``
-in the shift mode, and keeps the RTL of release 1.1. The layout was built
-with the layout scripts of commit b49d68a, whose post-route ECO takes the
-tester's minimum at the data pins 10 ps early and adds 478 hold buffers on
-paths from those pins. Its hand-off views were written and read back in run
-``handoff-06``, with the hand-off and read-back scripts of run
-``handoff-03``. The layout has 80,112 standard cells (fill, taps and decaps
-left out) and 18 SRAM macros on a die of 567.000 x 94.500 um. The
-core is 562.680 x 90.180 um, with a margin of 2.16 um on every side, and the
-floorplan chapter derives it under Outline. The layout has the 24 scan
-chains of the interface chapter, and its views have 1,064 signal pins.
+in the shift mode, and keeps the RTL of release 1.1. The layout was built with
+the layout scripts of commit b49d68a, whose post-route ECO takes the tester's
+minimum at the data pins 10 ps early and adds 478 hold buffers on paths from
+those pins. Its hand-off views were written and read back in run
+``handoff-06``, with the hand-off and read-back scripts of run ``handoff-03``.
+The layout has 80,112 standard cells (fill, taps and decaps left out) and 18
+SRAM macros on a die of 567.000 x 94.500 um. The core is 562.680 x 90.180 um,
+with a margin of 2.16 um on every side, and the floorplan chapter derives it
+under Outline. The layout has the 24 scan chains of the interface chapter, and
+its views have 1,064 signal pins.
 
 Hand-off views
 --------------

@@ -422,13 +422,13 @@ and clock gating, with no exception. The 12-bit register in ``u_regs`` loads
 under its own clock gate on a write or a reset. The copies on ``DIV2`` and
 ``DIV4`` load in every cycle, so they stay on the free clock, and the
 compressor's column counts load with the header index under its gate. Every
-new flop is a scan flop on a chain of its own clock domain. The units page
-lists them. The register adds one gate to the ``CLK`` register gates that the
-specification's gate table counts.
+flop of the stride is a scan flop on a chain of its own clock domain. The
+units page lists them. The register's gate is one of the ``CLK`` register
+gates that the specification's gate table counts.
 
-The stride register was added after release 1.2 as a functional change.
-Release 1.2 forms every header address with ``FRAME.WIDTH``, which is the
-layout that the reset value gives.
+``HDR_STRIDE`` first appeared in release 1.3. A block of release 1.2 or
+earlier forms every header address with ``FRAME.WIDTH``, which is the layout
+that the reset value gives, so software written for it runs unchanged.
 
 Coded units
 ~~~~~~~~~~~

@@ -400,15 +400,12 @@ The RTL instantiates these gates, counted in the synthesized netlist by
 =========  ==============  ===========  =====================================
 Domain     Register gates  Macro gates  Units
 =========  ==============  ===========  =====================================
-``CLK``    195             18           issue, header cache, payload buffer,
+``CLK``    196             18           issue, header cache, payload buffer,
                                         AXI switch, return buffer, registers
 ``DIV2``   30              4            lanes, aligner, fetch front end
 ``DIV4``   20              0            compressor
 ``HCLK``   3               0            AHB slave, configuration crossing
 =========  ==============  ===========  =====================================
-
-The patched RTL of release 1.3 adds one ``CLK`` register gate, that of
-``HDR_STRIDE`` in the registers (196 in all), and no other.
 
 Each macro wrapper gates its macro's clock on access: ``ce`` on the
 single-port RAMs, and ``we`` and ``re`` on the register file's write and read
