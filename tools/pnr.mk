@@ -2,3 +2,7 @@
 
 PNR_TOOL ?= laypnr
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -exit
+
+# Estimates at the clock tree stage read the kit's extraction rules, so that the trunks' wide wires are priced as
+# extraction prices them
+export FLOW_ESTIMATE_HOOK := $(abspath tools/estimate.tcl)
