@@ -1,8 +1,14 @@
 # Slow and fast corners
 
 # Read both corners, a database behind the tree and the flow constraints
-# The macros have one typical view, which serves both corners.
 proc load_corners {db} {
+  load_corner_libraries $db
+  load_corner_constraints
+}
+
+# Read both corners and a database
+# The macros have one typical view, which serves both corners.
+proc load_corner_libraries {db} {
   define_corners slow fast
   foreach lib $::slow_libs {
     read_liberty -corner slow $lib
@@ -14,11 +20,30 @@ proc load_corners {db} {
   # Let the timer link both corners before the constraints are read, so that its notes on cells that differ
   # between the corners are not taken for constraint warnings
   report_wns
+}
 
+# Read the flow constraints behind the tree
+proc load_corner_constraints {} {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer M5
+}
+
+# Read extracted parasitics at both corners
+proc read_corner_spef {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Read the constraints on extracted wires
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they are
+# read, so the wires come first. The output loads are timed wrongly until the wires are read again.
+proc load_constraints_on_wires {spef} {
+  read_corner_spef $spef
+  load_corner_constraints
+  read_corner_spef $spef
 }
 
 # Print the worst setup and hold slack of each clock at each corner

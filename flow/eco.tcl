@@ -3,10 +3,26 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set ::tester_budget 1
-load_corners $::env(FLOW_ROUTE_DIR)/2_route.odb
+load_corner_libraries $::env(FLOW_ROUTE_DIR)/2_route.odb
 set route_dir $::env(FLOW_ROUTE_DIR)
 set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
+
+# Extract and read the parasitics of each corner
+proc extract {tag} {
+  set spef $::route_dir/eco_$tag.spef
+  extract_parasitics -ext_model_file $::rules -allow_connection_faults
+  write_spef $spef
+  read_corner_spef $spef
+  return $spef
+}
+
+# Read the constraints on the extracted routes
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they are
+# read, so the wires come first, and again after the constraints for the output loads.
+set spef [extract before]
+load_corner_constraints
+read_corner_spef $spef
 
 # Limits from the specification, in ps, and the margins kept at this stage
 set insertion_limit [dict create CLK 350 DIV2 420 DIV4 420]
@@ -21,16 +37,6 @@ set trim_rounds 3
 set port_hold_margin 10
 set tester_inputs [delete_from_list [all_inputs] [get_ports {clk hclk scan_clk rst_n scan_in* scan_en scan_mode}]]
 set_input_delay {*}[at_mean_arrival SCLK] -add_delay -min [expr {-$port_hold_margin}] $tester_inputs
-
-# Extract and read the parasitics of each corner
-proc extract {tag} {
-  set spef $::route_dir/eco_$tag.spef
-  extract_parasitics -ext_model_file $::rules -allow_connection_faults
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
 
 # Count the violations that the ECO can repair
 proc violations {} {
@@ -94,7 +100,6 @@ proc net_pins {} {
   return $nets
 }
 
-extract before
 set before [violations]
 puts "eco: before, [describe $before]"
 set original [snapshot]

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set ::tester_budget 1
-load_corners $::env(FLOW_ROUTE_DIR)/3_eco.odb
+load_corner_libraries $::env(FLOW_ROUTE_DIR)/3_eco.odb
 set final_dir $::env(FLOW_FINAL_DIR)
 
 # Fill every row
@@ -29,9 +29,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_conne
 write_spef $final_dir/rfc_final.spef
 
 # Time each corner on the extracted wires
-foreach corner {slow fast} {
-  read_spef -corner $corner $final_dir/rfc_final.spef
-}
+load_constraints_on_wires $final_dir/rfc_final.spef
 report_corners "final: extracted"
 set report $final_dir/timing.rpt
 report_check_types -violators -max_slew -max_capacitance -max_fanout -digits 1 > $report
