@@ -7,9 +7,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# Estimate clock wires on M5
+# Estimate clock wires on their layers
 # The platform's clock value is about 51 ohm/um, which would make the tree builder buffer far too often.
-set_wire_rc -clock -layer M5
+estimate_clock_layers
 
 # Collect the nets that drive register clock pins
 # These are the trunk taps, the gated nets below them and the HCLK root. The net that feeds the clock unit's own
@@ -417,129 +417,261 @@ proc mean_latency {names clock} {
   return [expr {$sum / [llength $names]}]
 }
 
-# Pad the early taps
-# The taps of each clock get the latency of that clock's latest tap. Padding CLK up to the later DIV2 tree put CLK
-# over its insertion limit, while the crossing registers stay well within the skew limit without it. Each round puts
-# one buffer behind every tap that is still early, weaker buffers for larger gaps. A tap or gate within 12 ps is
-# left, because the smallest pad adds about 16 ps and an early branch padded past the target raised the insertion.
+# Time the tree on the layers that it will be routed on
+# The nets above the leaf drivers go on the clock layers, so the estimate prices them there. Priced as M5, they made
+# the latest pin read 30 ps later than on the extracted layout.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-set taps {}
-foreach net [$block getNets] {
-  if {[regexp {^clock_trunk_(\w+)_\d+_\d+_net$} [$net getName]] && [lsearch -exact $clock_nets [$net getName]] >= 0} {
-    lappend taps [$net getName]
+estimate_clock_layers
+estimate_parasitics -placement
+
+# Read the mean rising latency of a clock at one pin
+proc pin_latency {name clock} {
+  tee -quiet -variable text [list report_arrival -digits 3 [get_pins $name]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "cts: no $clock arrival at $name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Read the worst rising slew on the loads of a net
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+  }
+  return $worst
+}
+
+# Map the tree
+# Every leaf driver gets one sample register, and every stem and branch the leaf drivers below it.
+set drivers [dict create]
+dict for {name clock} $gate_clocks {
+  set inst [$block findInst $name]
+  lassign [driver_pins $inst] input output
+  set sample ""
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      set sample [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      break
+    }
+  }
+  if {$sample ne ""} {
+    dict set drivers $name [list $clock $sample]
   }
 }
-set pad_tolerance 12.0
-set pad_count 0
-for {set round 1} {$round <= 8} {incr round} {
-  estimate_parasitics -placement
-  set latency [dict create]
-  foreach tap $taps {
-    regexp {^clock_trunk_([^_]+)_} $tap -> clock
-    set names [tap_sample [$block findNet $tap]]
-    dict set latency $tap [mean_latency $names [string toupper $clock]]
+set parents [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(stem|branch)_([a-z0-9]+)_} [$inst getName] -> level clock]} {
+    continue
   }
-  if {$round == 1} {
-    set targets [dict create]
-    dict for {tap value} $latency {
-      regexp {^clock_trunk_([^_]+)_} $tap -> clock
-      set clock [string toupper $clock]
-      if {![dict exists $targets $clock] || $value > [dict get $targets $clock]} {
-        dict set targets $clock $value
+  set leaves {}
+  foreach leaf [leaf_nets [[$inst findITerm Y] getNet] 1] {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $drivers [[$iterm getInst] getName]]} {
+        lappend leaves [[$iterm getInst] getName]
       }
     }
   }
-  set padded 0
-  dict for {tap value} $latency {
-    regexp {^clock_trunk_([^_]+)_} $tap -> clock
-    set gap [expr {[dict get $targets [string toupper $clock]] - $value}]
-    puts [format "cts: round %d %-22s %6.1f ps, %5.1f ps early" $round $tap $value $gap]
-    if {$gap <= $pad_tolerance} {
+  dict set parents [$inst getName] [list $level [string toupper $clock] $leaves]
+}
+puts "cts: [dict size $drivers] leaf drivers, [dict size $parents] stems and branches"
+
+# Try slower or faster cells on one tree cell
+# The cells are tried from the slowest, and the first whose latest register stays within the target and whose slew
+# stays within the limit is kept, so an early part of the tree gets the smallest cell that serves. A late leaf driver
+# tries the faster cells, and keeps the one that brings its registers earliest.
+proc leaves_latest {names} {
+  set latest -1e9
+  foreach name $names {
+    lassign [dict get $::drivers $name] clock sample
+    set latest [expr {max($latest, [pin_latency $sample $clock])}]
+  }
+  return $latest
+}
+
+proc resize_early {inst ladder leaves target} {
+  lassign [driver_pins $inst] input output
+  set original [$inst getMaster]
+  set before [leaves_latest $leaves]
+  foreach cell $ladder {
+    if {$cell eq [$original getName]} {
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    if {[leaves_latest $leaves] <= $target + $::size_tolerance
+      && [load_slew [[$inst findITerm $output] getNet]] <= $::tree_slew_limit} {
+      return [list $cell $before [leaves_latest $leaves]]
+    }
+  }
+  $inst swapMaster $original
+  return ""
+}
+
+proc resize_late {inst faster leaves gain} {
+  set original [$inst getMaster]
+  set best [leaves_latest $leaves]
+  set before $best
+  set best_cell ""
+  foreach cell $faster {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set value [leaves_latest $leaves]
+    if {$value < $best - $gain} {
+      set best $value
+      set best_cell $cell
+    }
+  }
+  if {$best_cell eq ""} {
+    $inst swapMaster $original
+    return ""
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best_cell]
+  return [list $best_cell $before $best]
+}
+
+# Find the latest leaf driver of each clock
+proc latest_by_clock {} {
+  set latest [dict create]
+  dict for {name entry} $::drivers {
+    lassign $entry clock sample
+    set value [pin_latency $sample $clock]
+    if {![dict exists $latest $clock] || $value > [lindex [dict get $latest $clock] 0]} {
+      dict set latest $clock [list $value $name]
+    }
+  }
+  return $latest
+}
+
+# Bring the latest leaf drivers forward
+# The latest leaf driver of each clock, then its branch, take a faster cell while that gains at least the least gain.
+# This ends when the latest of a clock gains too little.
+set late_count 0
+set branch_of [dict create]
+dict for {name entry} $parents {
+  lassign $entry kind clock leaves
+  if {$kind eq "branch"} {
+    foreach leaf $leaves {
+      dict set branch_of $leaf $name
+    }
+  }
+}
+set done {}
+for {set round 1} {$round <= $late_rounds} {incr round} {
+  set gained 0
+  dict for {clock entry} [latest_by_clock] {
+    if {$clock in $done} {
       continue
     }
-    if {$gap > 24} {
-      set cell BUFx4_ASAP7_75t_SL
-    } elseif {$gap > 14} {
-      set cell BUFx8_ASAP7_75t_SL
-    } else {
-      set cell BUFx16f_ASAP7_75t_SL
+    lassign $entry value name
+    set trials [list [list $name [list $name] [expr {[string match ICG* [[[$block findInst $name] getMaster] getName]] ? $gate_faster : $leaf_faster}]]]
+    if {[dict exists $branch_of $name]} {
+      set branch [dict get $branch_of $name]
+      lappend trials [list $branch [lindex [dict get $parents $branch] 2] $branch_faster]
     }
-    set driver [lindex [get_pins -of_objects [get_nets $tap] -filter "direction == output"] 0]
-    set box [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getBBox]
-    set tap_buffer [get_cells -of_objects $driver]
-    unset_dont_touch [get_nets $tap]
-    unset_dont_touch $tap_buffer
-    set pad [insert_buffer -net [get_nets $tap] -buffer_cell $cell -buffer_name clock_pad_$pad_count \
-      -net_name clock_pad_${pad_count}_net \
-      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
-    set_dont_touch $tap_buffer
-    incr pad_count
-    incr padded
+    set best_gain 0.0
+    foreach trial $trials {
+      lassign $trial cell_name leaves ladder
+      set change [resize_late [$block findInst $cell_name] $ladder [list $name] $late_gain]
+      if {$change ne ""} {
+        lassign $change cell before after
+        puts [format "cts: %s to %s, %s %.1f to %.1f ps" $cell_name $cell $name $before $after]
+        incr late_count
+        set best_gain 1.0
+        break
+      }
+    }
+    if {$best_gain == 0.0} {
+      lappend done $clock
+    } else {
+      incr gained
+    }
   }
-  if {$padded == 0} {
+  if {$gained == 0} {
     break
   }
 }
-puts "cts: $pad_count pad buffers, target latency [join [lmap {clock value} $targets {format "%s %.1f ps" $clock $value}] {, }]"
+puts "cts: $late_count late tree cells sized up"
 
-# Pad the early gated branches
-# Each round puts one buffer in front of every gate whose registers are still early against their clock's target,
-# weaker buffers for larger gaps. A gated branch later than the target is left and reported, because lifting the
-# target would lift the whole clock. HCLK has no trunk, and its target is the mean of its free registers.
-estimate_parasitics -placement
-dict set targets HCLK [mean_latency [free_samples $hclk_root] HCLK]
-set gate_pads 0
-for {set round 1} {$round <= 6} {incr round} {
-  if {$round > 1} {
-    estimate_parasitics -placement
-  }
-  set padded 0
-  dict for {name clock} $gate_clocks {
-    set gate [$block findInst $name]
-    lassign [driver_pins $gate] input output
-    set names [tap_sample [[$gate findITerm $output] getNet]]
-    if {[llength $names] == 0} {
-      continue
-    }
-    set gap [expr {[dict get $targets $clock] - [mean_latency $names $clock]}]
-    if {$gap <= $pad_tolerance} {
-      continue
-    }
-    if {$gap > 24} {
-      set cell BUFx4_ASAP7_75t_SL
-    } elseif {$gap > 14} {
-      set cell BUFx8_ASAP7_75t_SL
-    } else {
-      set cell BUFx16f_ASAP7_75t_SL
-    }
-    set box [$gate getBBox]
-    insert_buffer -load_pins [get_pins $name/$input] -buffer_cell $cell -buffer_name clock_pad_$pad_count \
-      -net_name clock_pad_${pad_count}_net -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    incr pad_count
-    incr gate_pads
-    incr padded
-  }
-  puts "cts: gate round $round, $padded gates padded"
-  if {$padded == 0} {
-    break
-  }
+# Set the targets
+# Each clock aims at its latest leaf driver, so that every earlier part of the tree can take a smaller cell.
+set targets [dict create]
+dict for {clock entry} [latest_by_clock] {
+  lassign $entry value name
+  dict set targets $clock [expr {$value - $late_tolerance}]
+  puts [format "cts: %-4s latest leaf driver %s at %.1f ps, target %.1f ps" $clock $name $value [dict get $targets $clock]]
 }
-puts "cts: $gate_pads pad buffers in front of register gates"
 
-# Report each clock's gated branches against its target
-estimate_parasitics -placement
-set spread [dict create]
-dict for {name clock} $gate_clocks {
-  set gate [$block findInst $name]
-  lassign [driver_pins $gate] input output
-  set names [tap_sample [[$gate findITerm $output] getNet]]
-  if {[llength $names] == 0} {
+# Slow the early stems, branches and leaf drivers
+# Coarse levels go first, so that a whole early stem is slowed by one smaller cell, not by each of its leaf drivers.
+set early_count 0
+foreach level {stem branch leaf} {
+  set candidates {}
+  if {$level eq "leaf"} {
+    dict for {name entry} $drivers {
+      lassign $entry clock sample
+      set ladder [expr {[string match ICG* [[[$block findInst $name] getMaster] getName]] ? $gate_slower : $leaf_slower}]
+      lappend candidates [list $name $clock [list $name] $ladder]
+    }
+  } else {
+    dict for {name entry} $parents {
+      lassign $entry kind clock leaves
+      if {$kind eq $level && [llength $leaves] > 0} {
+        lappend candidates [list $name $clock $leaves [set ${level}_slower]]
+      }
+    }
+  }
+  set changed 0
+  foreach candidate $candidates {
+    lassign $candidate name clock leaves ladder
+    set target [dict get $targets $clock]
+    if {[leaves_latest $leaves] >= $target - $early_tolerance} {
+      continue
+    }
+    set change [resize_early [$block findInst $name] $ladder $leaves $target]
+    if {$change ne ""} {
+      incr changed
+    }
+  }
+  puts "cts: $changed early ${level}s given slower cells"
+  incr early_count $changed
+}
+
+# Pad what sizing leaves early
+# A leaf driver that is still more than the pad tolerance early on its slowest cell gets a buffer in front.
+set pad_count 0
+dict for {name entry} $drivers {
+  lassign $entry clock sample
+  set gap [expr {[dict get $targets $clock] - [pin_latency $sample $clock]}]
+  if {$gap <= $pad_tolerance} {
     continue
   }
-  set gap [expr {[mean_latency $names $clock] - [dict get $targets $clock]}]
+  set cell [expr {$gap > 24 ? "BUFx2_ASAP7_75t_L" : ($gap > 16 ? "BUFx3_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL")}]
+  set inst [$block findInst $name]
+  lassign [driver_pins $inst] input output
+  set box [$inst getBBox]
+  insert_buffer -load_pins [get_pins $name/$input] -buffer_cell $cell -buffer_name clock_pad_$pad_count \
+    -net_name clock_pad_${pad_count}_net -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  puts [format "cts: %s padded with %s, %.1f ps early" $name $cell $gap]
+  incr pad_count
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_pad_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "cts: $pad_count pad buffers"
+
+# Report each clock's leaf drivers against its target
+estimate_parasitics -placement
+set spread [dict create]
+dict for {name entry} $drivers {
+  lassign $entry clock sample
+  set gap [expr {[pin_latency $sample $clock] - [dict get $targets $clock]}]
   if {![dict exists $spread $clock]} {
     dict set spread $clock [list $gap $gap 0]
   }
@@ -548,14 +680,8 @@ dict for {name clock} $gate_clocks {
 }
 dict for {clock entry} $spread {
   lassign $entry low high count
-  puts [format "cts: %-4s %4d gated branches from %+.1f to %+.1f ps of the %.1f ps target" $clock $count $low $high \
+  puts [format "cts: %-4s %4d leaf drivers from %+.1f to %+.1f ps of the %.1f ps target" $clock $count $low $high \
     [dict get $targets $clock]]
-}
-
-foreach inst [$block getInsts] {
-  if {[string match clock_pad_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
 }
 
 # Choose the level and size of each macro buffer or gate

@@ -88,6 +88,29 @@ set stem_span 100.0
 set stem_pull 0.5
 # A macro gate may hang on a stem net only within this many um of the stem
 set macro_stem_reach 50.0
+# Nets above the leaf drivers are routed on these layers
+set clock_layers M6-M7
+# Each leaf driver aims within these many ps of its clock's target. An early stem, branch or leaf driver takes the
+# slowest cell of its list that keeps its registers within the target and its loads' slew within the limit, and a
+# late branch or leaf driver the fastest that helps. A leaf driver still more than the pad tolerance early gets a pad.
+set early_tolerance 3.0
+set late_tolerance 4.0
+set late_gain 2.0
+set late_rounds 40
+set size_tolerance 1.0
+set pad_tolerance 12.0
+set tree_slew_limit 55.0
+set stem_slower {BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL}
+set branch_slower {BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+set branch_faster {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set leaf_slower {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_L
+  BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL}
+set leaf_faster {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set gate_slower {ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_L
+  ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_SL}
+set gate_faster {ICGx5_ASAP7_75t_SL}
 
 # Placement
 set place_density 0.60
@@ -104,6 +127,16 @@ proc load_stage {db} {
   read_db $db
   set_thread_count $::thread_count
   read_constraints
+}
+
+# Price the clock tree's wires on the layers that they are routed on
+# The tool's own estimate settings, if any, come from a hook.
+proc estimate_clock_layers {} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_wire_rc -clock -layer M5
+  if {[info exists ::env(FLOW_ESTIMATE_HOOK)] && $::env(FLOW_ESTIMATE_HOOK) ne ""} {
+    source $::env(FLOW_ESTIMATE_HOOK)
+  }
 }
 
 # Stop on a supply pin that is on no net, or a grid that is cut apart
