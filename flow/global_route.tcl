@@ -9,6 +9,14 @@ load_corners $::env(FLOW_CTS_DIR)/3_repair.odb
 set_routing_layers -signal $signal_layers -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# Hold the trunks to the clock layers
+# Left to the router, a trunk root took up to 76 um of M4 where its neighbours crowded M6, and its delay changed
+# from build to build. The tool's own net settings, if any, come from a hook.
+set trunk_nets [get_nets clock_trunk_*_net]
+if {[info exists ::env(FLOW_ROUTE_HOOK)] && $::env(FLOW_ROUTE_HOOK) ne ""} {
+  source $::env(FLOW_ROUTE_HOOK)
+}
+
 # Route and stop on any overflow
 set route_dir $::env(FLOW_ROUTE_DIR)
 global_route -congestion_report_file $route_dir/congestion.rpt -verbose
