@@ -448,7 +448,7 @@ proc load_slew {net} {
 }
 
 # Map the tree
-# Every leaf driver gets one sample register, and every stem and branch the leaf drivers below it.
+# Every leaf driver gets one sample register, and every stem and branch the leaf drivers and macro gates below it.
 set drivers [dict create]
 dict for {name clock} $gate_clocks {
   set inst [$block findInst $name]
@@ -462,25 +462,36 @@ dict for {name clock} $gate_clocks {
     }
   }
   if {$sample ne ""} {
-    dict set drivers $name [list $clock $sample]
+    dict set drivers $name [list $clock $sample register]
   }
 }
-set parents [dict create]
-foreach inst [$block getInsts] {
-  if {![regexp {^clock_(stem|branch)_([a-z0-9]+)_} [$inst getName] -> level clock]} {
-    continue
-  }
-  set leaves {}
-  foreach leaf [leaf_nets [[$inst findITerm Y] getNet] 1] {
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal] && [dict exists $drivers [[$iterm getInst] getName]]} {
-        lappend leaves [[$iterm getInst] getName]
-      }
+
+# Find the leaf drivers below a net, through buffers
+proc tree_drivers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $::drivers [$inst getName]]} {
+      lappend found [$inst getName]
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[tree_drivers [[$inst findITerm Y] getNet]]
     }
   }
-  dict set parents [$inst getName] [list $level [string toupper $clock] $leaves]
+  return $found
 }
-puts "cts: [dict size $drivers] leaf drivers, [dict size $parents] stems and branches"
+
+proc map_parents {} {
+  set parents [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_(stem|branch)_([a-z0-9]+)_} [$inst getName] -> level clock]} {
+      dict set parents [$inst getName] [list $level [string toupper $clock] [tree_drivers [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $parents
+}
 
 # Try slower or faster cells on one tree cell
 # The cells are tried from the slowest, and the first whose latest register stays within the target and whose slew
@@ -538,7 +549,10 @@ proc resize_late {inst faster leaves gain} {
 proc latest_by_clock {} {
   set latest [dict create]
   dict for {name entry} $::drivers {
-    lassign $entry clock sample
+    lassign $entry clock sample kind
+    if {$kind ne "register"} {
+      continue
+    }
     set value [pin_latency $sample $clock]
     if {![dict exists $latest $clock] || $value > [lindex [dict get $latest $clock] 0]} {
       dict set latest $clock [list $value $name]
@@ -547,142 +561,20 @@ proc latest_by_clock {} {
   return $latest
 }
 
-# Bring the latest leaf drivers forward
-# The latest leaf driver of each clock, then its branch, take a faster cell while that gains at least the least gain.
-# This ends when the latest of a clock gains too little.
-set late_count 0
-set branch_of [dict create]
-dict for {name entry} $parents {
-  lassign $entry kind clock leaves
-  if {$kind eq "branch"} {
-    foreach leaf $leaves {
-      dict set branch_of $leaf $name
-    }
-  }
-}
-set done {}
-for {set round 1} {$round <= $late_rounds} {incr round} {
-  set gained 0
+# Set first targets for the macro gates
+# Each clock aims at its latest leaf driver, less the late tolerance. HCLK aims at the mean of its free registers, so
+# that the shift mode's spread on SCLK does not grow.
+proc set_targets {} {
+  set targets [dict create]
   dict for {clock entry} [latest_by_clock] {
-    if {$clock in $done} {
-      continue
-    }
     lassign $entry value name
-    set trials [list [list $name [list $name] [expr {[string match ICG* [[[$block findInst $name] getMaster] getName]] ? $gate_faster : $leaf_faster}]]]
-    if {[dict exists $branch_of $name]} {
-      set branch [dict get $branch_of $name]
-      lappend trials [list $branch [lindex [dict get $parents $branch] 2] $branch_faster]
-    }
-    set best_gain 0.0
-    foreach trial $trials {
-      lassign $trial cell_name leaves ladder
-      set change [resize_late [$block findInst $cell_name] $ladder [list $name] $late_gain]
-      if {$change ne ""} {
-        lassign $change cell before after
-        puts [format "cts: %s to %s, %s %.1f to %.1f ps" $cell_name $cell $name $before $after]
-        incr late_count
-        set best_gain 1.0
-        break
-      }
-    }
-    if {$best_gain == 0.0} {
-      lappend done $clock
-    } else {
-      incr gained
-    }
+    dict set targets $clock [expr {$value - $::late_tolerance}]
+    puts [format "cts: %-4s latest leaf driver %s at %.1f ps, target %.1f ps" $clock $name $value [dict get $targets $clock]]
   }
-  if {$gained == 0} {
-    break
-  }
+  dict set targets HCLK [mean_latency [free_samples $::hclk_root] HCLK]
+  return $targets
 }
-puts "cts: $late_count late tree cells sized up"
-
-# Set the targets
-# Each clock aims at its latest leaf driver, so that every earlier part of the tree can take a smaller cell.
-set targets [dict create]
-dict for {clock entry} [latest_by_clock] {
-  lassign $entry value name
-  dict set targets $clock [expr {$value - $late_tolerance}]
-  puts [format "cts: %-4s latest leaf driver %s at %.1f ps, target %.1f ps" $clock $name $value [dict get $targets $clock]]
-}
-
-# Slow the early stems, branches and leaf drivers
-# Coarse levels go first, so that a whole early stem is slowed by one smaller cell, not by each of its leaf drivers.
-set early_count 0
-foreach level {stem branch leaf} {
-  set candidates {}
-  if {$level eq "leaf"} {
-    dict for {name entry} $drivers {
-      lassign $entry clock sample
-      set ladder [expr {[string match ICG* [[[$block findInst $name] getMaster] getName]] ? $gate_slower : $leaf_slower}]
-      lappend candidates [list $name $clock [list $name] $ladder]
-    }
-  } else {
-    dict for {name entry} $parents {
-      lassign $entry kind clock leaves
-      if {$kind eq $level && [llength $leaves] > 0} {
-        lappend candidates [list $name $clock $leaves [set ${level}_slower]]
-      }
-    }
-  }
-  set changed 0
-  foreach candidate $candidates {
-    lassign $candidate name clock leaves ladder
-    set target [dict get $targets $clock]
-    if {[leaves_latest $leaves] >= $target - $early_tolerance} {
-      continue
-    }
-    set change [resize_early [$block findInst $name] $ladder $leaves $target]
-    if {$change ne ""} {
-      incr changed
-    }
-  }
-  puts "cts: $changed early ${level}s given slower cells"
-  incr early_count $changed
-}
-
-# Pad what sizing leaves early
-# A leaf driver that is still more than the pad tolerance early on its slowest cell gets a buffer in front.
-set pad_count 0
-dict for {name entry} $drivers {
-  lassign $entry clock sample
-  set gap [expr {[dict get $targets $clock] - [pin_latency $sample $clock]}]
-  if {$gap <= $pad_tolerance} {
-    continue
-  }
-  set cell [expr {$gap > 24 ? "BUFx2_ASAP7_75t_L" : ($gap > 16 ? "BUFx3_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL")}]
-  set inst [$block findInst $name]
-  lassign [driver_pins $inst] input output
-  set box [$inst getBBox]
-  insert_buffer -load_pins [get_pins $name/$input] -buffer_cell $cell -buffer_name clock_pad_$pad_count \
-    -net_name clock_pad_${pad_count}_net -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  puts [format "cts: %s padded with %s, %.1f ps early" $name $cell $gap]
-  incr pad_count
-}
-foreach inst [$block getInsts] {
-  if {[string match clock_pad_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-puts "cts: $pad_count pad buffers"
-
-# Report each clock's leaf drivers against its target
-estimate_parasitics -placement
-set spread [dict create]
-dict for {name entry} $drivers {
-  lassign $entry clock sample
-  set gap [expr {[pin_latency $sample $clock] - [dict get $targets $clock]}]
-  if {![dict exists $spread $clock]} {
-    dict set spread $clock [list $gap $gap 0]
-  }
-  lassign [dict get $spread $clock] low high count
-  dict set spread $clock [list [expr {min($low, $gap)}] [expr {max($high, $gap)}] [incr count]]
-}
-dict for {clock entry} $spread {
-  lassign $entry low high count
-  puts [format "cts: %-4s %4d leaf drivers from %+.1f to %+.1f ps of the %.1f ps target" $clock $count $low $high \
-    [dict get $targets $clock]]
-}
+set targets [set_targets]
 
 # Choose the level and size of each macro buffer or gate
 # A macro buffer or gate on the output net of one of the three nearest branch buffers, in one of five or four sizes,
@@ -742,6 +634,175 @@ foreach pass {1 2} {
     puts [format "cts: pass %d %s %s from %s, macro latency %.1f ps" $pass $name $cell [$net getName] $best_value]
   }
 }
+
+# Add the macro gates to the tree map
+# A macro pin counts among the samples of its branch and stem, so that sizing never slows a macro past its target.
+dict for {name entry} $macro_choices {
+  lassign $entry clock choices
+  set inst [$block findInst $name]
+  lassign [driver_pins $inst] input output
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set drivers $name [list $clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] macro]
+      break
+    }
+  }
+}
+set parents [map_parents]
+puts "cts: [dict size $drivers] leaf drivers and macro gates, [dict size $parents] stems and branches"
+
+# Bring the latest leaf drivers forward
+# The latest leaf driver of each clock, then its branch, take a faster cell while that gains at least the least gain.
+# This ends when the latest of a clock gains too little.
+set parents [map_parents]
+set late_count 0
+set branch_of [dict create]
+dict for {name entry} $parents {
+  lassign $entry kind clock leaves
+  if {$kind eq "branch"} {
+    foreach leaf $leaves {
+      dict set branch_of $leaf $name
+    }
+  }
+}
+set done {}
+for {set round 1} {$round <= $late_rounds} {incr round} {
+  set gained 0
+  dict for {clock entry} [latest_by_clock] {
+    if {$clock in $done} {
+      continue
+    }
+    lassign $entry value name
+    set trials [list [list $name [list $name] [expr {[string match ICG* [[[$block findInst $name] getMaster] getName]] ? $gate_faster : $leaf_faster}]]]
+    if {[dict exists $branch_of $name]} {
+      set branch [dict get $branch_of $name]
+      lappend trials [list $branch [lindex [dict get $parents $branch] 2] $branch_faster]
+    }
+    set best_gain 0.0
+    foreach trial $trials {
+      lassign $trial cell_name leaves ladder
+      set change [resize_late [$block findInst $cell_name] $ladder [list $name] $late_gain]
+      if {$change ne ""} {
+        lassign $change cell before after
+        puts [format "cts: %s to %s, %s %.1f to %.1f ps" $cell_name $cell $name $before $after]
+        incr late_count
+        set best_gain 1.0
+        break
+      }
+    }
+    if {$best_gain == 0.0} {
+      lappend done $clock
+    } else {
+      incr gained
+    }
+  }
+  if {$gained == 0} {
+    break
+  }
+}
+puts "cts: $late_count late tree cells sized up"
+
+# Set the targets
+# Each clock aims at its latest leaf driver, so that every earlier part of the tree can take a smaller cell.
+set targets [set_targets]
+
+# Slow the early stems, branches and leaf drivers
+# Coarse levels go first, so that a whole early stem is slowed by one smaller cell, not by each of its leaf drivers.
+set early_count 0
+foreach level {stem branch leaf} {
+  set candidates {}
+  if {$level eq "leaf"} {
+    dict for {name entry} $drivers {
+      lassign $entry clock sample kind
+      set ladder [expr {[string match ICG* [[[$block findInst $name] getMaster] getName]] ? $gate_slower : $leaf_slower}]
+      lappend candidates [list $name $clock [list $name] $ladder]
+    }
+  } else {
+    dict for {name entry} $parents {
+      lassign $entry kind clock leaves
+      if {$kind eq $level && [llength $leaves] > 0} {
+        lappend candidates [list $name $clock $leaves [set ${level}_slower]]
+      }
+    }
+  }
+  set changed 0
+  foreach candidate $candidates {
+    lassign $candidate name clock leaves ladder
+    set target [dict get $targets $clock]
+    if {[leaves_latest $leaves] >= $target - $early_tolerance} {
+      continue
+    }
+    set change [resize_early [$block findInst $name] $ladder $leaves $target]
+    if {$change ne ""} {
+      incr changed
+    }
+  }
+  puts "cts: $changed early ${level}s given slower cells"
+  incr early_count $changed
+}
+
+# Pad what sizing leaves early
+# A leaf driver that is still more than the pad tolerance early on its slowest cell gets a buffer in front.
+set pad_count 0
+dict for {name entry} $drivers {
+  lassign $entry clock sample kind
+  if {$kind ne "register"} {
+    continue
+  }
+  set gap [expr {[dict get $targets $clock] - [pin_latency $sample $clock]}]
+  if {$gap <= $pad_tolerance} {
+    continue
+  }
+  set cell [expr {$gap > 24 ? "BUFx2_ASAP7_75t_L" : ($gap > 16 ? "BUFx3_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL")}]
+  set inst [$block findInst $name]
+  lassign [driver_pins $inst] input output
+  set box [$inst getBBox]
+  insert_buffer -load_pins [get_pins $name/$input] -buffer_cell $cell -buffer_name clock_pad_$pad_count \
+    -net_name clock_pad_${pad_count}_net -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  puts [format "cts: %s padded with %s, %.1f ps early" $name $cell $gap]
+  incr pad_count
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_pad_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "cts: $pad_count pad buffers"
+
+# Slow the leaf drivers once more
+# A pad changes the load of its branch, which moves the leaf drivers beside it.
+set changed 0
+dict for {name entry} $drivers {
+  lassign $entry clock sample kind
+  set target [dict get $targets $clock]
+  if {[leaves_latest [list $name]] >= $target - $early_tolerance} {
+    continue
+  }
+  set ladder [expr {[string match ICG* [[[$block findInst $name] getMaster] getName]] ? $gate_slower : $leaf_slower}]
+  if {[resize_early [$block findInst $name] $ladder [list $name] $target] ne ""} {
+    incr changed
+  }
+}
+puts "cts: $changed leaf drivers given slower cells after padding"
+
+# Report each clock's leaf drivers and macro gates against its target
+estimate_parasitics -placement
+set spread [dict create]
+dict for {name entry} $drivers {
+  lassign $entry clock sample kind
+  set gap [expr {[pin_latency $sample $clock] - [dict get $targets $clock]}]
+  if {![dict exists $spread $clock]} {
+    dict set spread $clock [list $gap $gap 0]
+  }
+  lassign [dict get $spread $clock] low high count
+  dict set spread $clock [list [expr {min($low, $gap)}] [expr {max($high, $gap)}] [incr count]]
+}
+dict for {clock entry} $spread {
+  lassign $entry low high count
+  puts [format "cts: %-4s %4d leaf drivers and macro gates from %+.1f to %+.1f ps of the %.1f ps target" $clock $count $low $high \
+    [dict get $targets $clock]]
+}
+
 dict for {name entry} $macro_choices {
   [$block findInst $name] setDoNotTouch 1
 }
