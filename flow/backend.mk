@@ -12,7 +12,8 @@ export FLOW_FINAL_DIR := $(abspath $(FINAL_DIR))
 BACKEND_SDC := $(patsubst $(CURDIR)/%,%,$(FLOW_SDC))
 BACKEND_COMMON := $(call content,flow/settings.tcl flow/corners.tcl $(BACKEND_SDC))
 
-.PHONY: cts route eco final gds backend-reports backend-checks routed-picture doc-routed-picture
+.PHONY: cts route eco final gds backend-reports backend-checks routed-picture doc-routed-picture tree-picture \
+  doc-tree-picture
 
 cts: $(CTS_DIR)/3_repair.odb
 route: $(ROUTE_DIR)/2_route.odb
@@ -115,6 +116,15 @@ $(FINAL_DIR)/rfc_routed.png: scripts/picture.tcl $(FINAL_DIR)/rfc_final.def
 
 doc-routed-picture: $(FINAL_DIR)/rfc_routed.png
 	cp $< doc/images/rfc_routed.png
+
+# Picture of the clock tree's drivers by stage, for the documents
+tree-picture: $(FINAL_DIR)/rfc_tree.png
+
+$(FINAL_DIR)/rfc_tree.png: scripts/tree_picture.py $(FINAL_DIR)/rfc_final.def
+	$${PYTHON_EXE:-python3} $< $(FINAL_DIR)/rfc_final.def $(KIT_DIR)/lef $@
+
+doc-tree-picture: $(FINAL_DIR)/rfc_tree.png
+	cp $< doc/images/rfc_tree.png
 
 backend-reports: $(FINAL_DIR)/clock_report.rpt $(FINAL_DIR)/crossing_report.rpt $(FINAL_DIR)/slvt_share.txt
 

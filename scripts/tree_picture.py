@@ -1,4 +1,4 @@
-"""Picture of a functional ECO"""
+"""Picture of the clock tree drivers by stage"""
 
 import glob
 import os
@@ -29,11 +29,11 @@ def read_def(path):
             elif inside and text.startswith("- "):
                 match = PLACED.match(text)
                 if not match:
-                    sys.exit(f"eco_picture: unparsed component line in {path}: {text}")
+                    sys.exit(f"tree_picture: unparsed component line in {path}: {text}")
                 name, master, x, y, orient = match.groups()
                 cells[name] = (master, int(x), int(y), orient)
     if die is None or not cells:
-        sys.exit(f"eco_picture: no die area or no components in {path}")
+        sys.exit(f"tree_picture: no die area or no components in {path}")
     return die, cells
 
 
@@ -51,34 +51,55 @@ def macro_sizes(lef_dir):
     return sizes
 
 
-# Read both layouts
-start_def, edited_def, lef_dir, picture = sys.argv[1:5]
-die, start = read_def(start_def)
-_, edited = read_def(edited_def)
-sizes = macro_sizes(lef_dir)
-added = [name for name, cell in edited.items() if name not in start and not FILL.match(cell[0])]
-removed = [name for name, cell in start.items() if name not in edited and not FILL.match(cell[0])]
-print(f"eco_picture: {len(added)} cells added, {len(removed)} removed")
+# Stages by instance name, drawn in this order so that the few upper cells lie on top
+STAGES = [
+    ("gates", re.compile(r"^ICG"), None, "#f0a030"),
+    ("leaf buffers", None, re.compile(r"^clock_leaf_"), "#30a030"),
+    ("pads", None, re.compile(r"^clock_pad_"), "#e02020"),
+    ("branches", None, re.compile(r"^clock_branch_"), "#1f4fd0"),
+    ("stems", None, re.compile(r"^clock_stem_"), "#8020c0"),
+    ("trunk and taps", None, re.compile(r"^clock_trunk_"), "#000000"),
+]
 
-# Draw the die, macros, kept cells, removed and added cells
+
+def stage_of(name, master):
+    for label, by_master, by_name, color in STAGES:
+        if by_name is not None and by_name.match(name):
+            return label
+    if master.startswith("ICG") and not name.startswith("u_clk."):
+        return "gates"
+    return None
+
+
+# Read the layout
+def_path, lef_dir, picture = sys.argv[1:4]
+die, cells = read_def(def_path)
+sizes = macro_sizes(lef_dir)
+counts = {label: 0 for label, *_ in STAGES}
+
+# Draw the die, macros, other cells and the tree drivers
 layout = db.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("eco")
-layers = {name: layout.layer(number, 0) for number, name in enumerate(["die", "macro", "kept", "removed", "added"], 1)}
+top = layout.create_cell("tree")
+names = ["die", "macro", "cells"] + [label for label, *_ in STAGES]
+layers = {name: layout.layer(number, 0) for number, name in enumerate(names, 1)}
 top.shapes(layers["die"]).insert(db.Box(*die))
-for name, (master, x, y, orient) in edited.items():
+for name, (master, x, y, orient) in cells.items():
     if FILL.match(master):
         continue
     width, height = sizes.get(master, (0.5, 0.27))
+    stage = stage_of(name, master)
     if width * height > 50:
         top.shapes(layers["macro"]).insert(db.Box(x, y, x + int(width * 1000), y + int(height * 1000)))
-    elif name not in start:
-        top.shapes(layers["added"]).insert(db.Box(x - 600, y - 600, x + 1100, y + 870))
+    elif stage is None:
+        top.shapes(layers["cells"]).insert(db.Box(x, y, x + 500, y + 270))
     else:
-        top.shapes(layers["kept"]).insert(db.Box(x, y, x + 500, y + 270))
-for name in removed:
-    master, x, y, orient = start[name]
-    top.shapes(layers["removed"]).insert(db.Box(x - 600, y - 600, x + 1100, y + 870))
+        counts[stage] += 1
+        grow = 1800 if stage in ("stems", "trunk and taps") else 900
+        top.shapes(layers[stage]).insert(db.Box(x - grow, y - grow, x + grow, y + grow))
+print("tree_picture: " + ", ".join(f"{count} {label}" for label, count in counts.items()))
+if counts["branches"] == 0 or counts["stems"] == 0:
+    sys.exit(f"tree_picture: {def_path} has no branch or stem buffers")
 
 # Render at a fixed width
 view = lay.LayoutView()
@@ -86,16 +107,16 @@ view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.clear_layers()
-styles = {"die": ("#000000", 1), "macro": ("#9a9a9a", 0), "kept": ("#d8d8d8", 0), "removed": ("#1f4fd0", 0),
-          "added": ("#e02020", 0)}
-for name, (color, hollow) in styles.items():
+styles = {"die": "#000000", "macro": "#9a9a9a", "cells": "#e4e4e4"}
+styles.update({label: color for label, _, _, color in STAGES})
+for name in names:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{layers[name] + 1}/0@1"
-    properties.fill_color = int(color[1:], 16)
-    properties.frame_color = int(color[1:], 16)
-    properties.dither_pattern = 1 if hollow else 0
+    properties.fill_color = int(styles[name][1:], 16)
+    properties.frame_color = int(styles[name][1:], 16)
+    properties.dither_pattern = 1 if name == "die" else 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
 view.save_image(picture, 1400, 260)
-print(f"eco_picture: wrote {picture}")
+print(f"tree_picture: wrote {picture}")
