@@ -122,11 +122,17 @@ model:
 	@exit 1
 endif
 
-# Sign-off power by group, from the power check of a sign-off run
+# Sign-off power by group and clock tree stage, from the power check of a sign-off run and its layout
+# POWER_DEF defaults to the DEF named in [files] of the configuration that made the run.
 POWER_RUN ?= build/signoff/rfc
+POWER_DEF ?= $(shell python3 -c 'import json, tomllib; name = json.load(open("$(POWER_RUN)/report.json"))["name"]; \
+  print(tomllib.load(open(f"signoff/{name}.toml", "rb"))["files"]["def"])' 2> /dev/null)
+POWER_SPLIT = python3 scripts/power_split.py --activity $(POWER_RUN)/activity/activity.tcl \
+  --report $(POWER_RUN)/report.json --limits signoff/rfc.limits.toml
+
 power-split:
-	python3 scripts/power_split.py --instances $(POWER_RUN)/power/instances.tsv \
-	  --activity $(POWER_RUN)/activity/activity.tcl --report $(POWER_RUN)/report.json --limits signoff/rfc.limits.toml
+	$(if $(POWER_DEF),,$(error power-split: no DEF is named for $(POWER_RUN), so give POWER_DEF))
+	$(POWER_SPLIT) --instances $(POWER_RUN)/power/instances.tsv --def $(POWER_DEF)
 
 # Supply feed points of the sign-off configuration, generated from the placed DEF
 feed-points: $(PLACED_DEF)
