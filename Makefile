@@ -129,10 +129,49 @@ POWER_DEF ?= $(shell python3 -c 'import json, tomllib; name = json.load(open("$(
   print(tomllib.load(open(f"signoff/{name}.toml", "rb"))["files"]["def"])' 2> /dev/null)
 POWER_SPLIT = python3 scripts/power_split.py --activity $(POWER_RUN)/activity/activity.tcl \
   --report $(POWER_RUN)/report.json --limits signoff/rfc.limits.toml
+POWER_CHECKS := build/power_split
 
 power-split:
 	$(if $(POWER_DEF),,$(error power-split: no DEF is named for $(POWER_RUN), so give POWER_DEF))
 	$(POWER_SPLIT) --instances $(POWER_RUN)/power/instances.tsv --def $(POWER_DEF)
+
+# Run the split on a bad copy, which must fail with the given message
+# A failure with any other message, such as a missing file, is not a catch.
+define power_split_fails
+	@if $(POWER_SPLIT) --instances $(2) --def $(3) > $(POWER_CHECKS)/$(1).log 2>&1; then \
+	  echo "power-split-checks: $(2) with $(3) passed"; exit 1; fi
+	@grep "$(4)" $(POWER_CHECKS)/$(1).log || { tail -n 2 $(POWER_CHECKS)/$(1).log; \
+	  echo "power-split-checks: $(1) failed without \"$(4)\""; exit 1; }
+endef
+
+# See the stage split pass on the run, then fail on copies with one fault each
+power-split-checks:
+	$(if $(POWER_DEF),,$(error power-split-checks: no DEF is named for $(POWER_RUN), so give POWER_DEF))
+	@rm -rf $(POWER_CHECKS)
+	@mkdir -p $(POWER_CHECKS)
+	@echo "power-split-checks: $(POWER_RUN) with $(POWER_DEF)"
+	@$(POWER_SPLIT) --instances $(POWER_RUN)/power/instances.tsv --def $(POWER_DEF) > $(POWER_CHECKS)/run.log 2>&1 || \
+	  { tail -n 2 $(POWER_CHECKS)/run.log; echo "power-split-checks: the run itself fails"; exit 1; }
+	@grep "sign-off clock_power_mw" $(POWER_CHECKS)/run.log
+	@awk -F '\t' -v OFS='\t' '!done && $$1 ~ /^clock_branch_/ { $$4 += 5e-5; $$6 += 5e-5; done = 1; \
+	  print "power-split-checks: a copy with 0.05 mW more switching power on " $$1 > "/dev/stderr" } { print }' \
+	  $(POWER_RUN)/power/instances.tsv > $(POWER_CHECKS)/power.tsv
+	$(call power_split_fails,power,$(POWER_CHECKS)/power.tsv,$(POWER_DEF),off the sign-off clock_power_mw)
+	@awk -F '\t' -v OFS='\t' '!done && $$1 ~ /^clock_stem_/ { sub(/^clock_stem_[a-z0-9]+_/, "clock_stem_div8_", $$1); \
+	  done = 1; print "power-split-checks: a copy with a stem of an unknown clock, " $$1 > "/dev/stderr" } \
+	  { print }' $(POWER_RUN)/power/instances.tsv > $(POWER_CHECKS)/clock.tsv
+	$(call power_split_fails,clock,$(POWER_CHECKS)/clock.tsv,$(POWER_DEF),names the clock div8)
+	@awk -F '\t' -v OFS='\t' '!done && $$1 ~ /^clock_leaf_/ { sub(/^clock_leaf_/, "clock_twig_", $$1); \
+	  done = 1; print "power-split-checks: a copy with a leaf buffer of no stage, " $$1 > "/dev/stderr" } \
+	  { print }' $(POWER_RUN)/power/instances.tsv > $(POWER_CHECKS)/stage.tsv
+	$(call power_split_fails,stage,$(POWER_CHECKS)/stage.tsv,$(POWER_DEF),in no tree stage)
+	@awk '!done && /^ *- / && match($$0, /\( clock_pad_[0-9]+ Y \)/) && (index($$0, " + ") || /;$$/) { \
+	  pad = substr($$0, RSTART, RLENGTH); rest = index($$0, " + ") ? substr($$0, index($$0, " + ")) : " ;"; \
+	  split($$0, tokens, " "); print "    - " tokens[2] " " pad rest; done = 1; \
+	  print "power-split-checks: a DEF copy whose net " tokens[2] " keeps only " pad > "/dev/stderr"; next } { print }' \
+	  $(POWER_DEF) > $(POWER_CHECKS)/pad.def
+	$(call power_split_fails,pad,$(POWER_RUN)/power/instances.tsv,$(POWER_CHECKS)/pad.def,reaches neither a stem)
+	@echo "power-split-checks: all 4 bad copies fail"
 
 # Supply feed points of the sign-off configuration, generated from the placed DEF
 feed-points: $(PLACED_DEF)
@@ -163,7 +202,7 @@ OWN_CHECKS := check-floorplan check-feed-points scan-shift xcheck clock-report c
 OWN_REPORTS = $(FINAL_DIR)/clock_report.rpt $(FINAL_DIR)/slvt_share.txt $(REPORTS_DIR)/crossing_report.rpt \
   $(REPORTS_DIR)/crossing_slow.rpt $(REPORTS_DIR)/crossing_fast.rpt
 
-.PHONY: own-checks clock-report slvt-share feed-points check-feed-points power-split
+.PHONY: own-checks clock-report slvt-share feed-points check-feed-points power-split power-split-checks
 
 clock-report: $(FINAL_DIR)/clock_report.rpt
 slvt-share: $(FINAL_DIR)/slvt_share.txt
