@@ -568,10 +568,13 @@ proc set_targets {} {
   set targets [dict create]
   dict for {clock entry} [latest_by_clock] {
     lassign $entry value name
-    dict set targets $clock [expr {$value - $::late_tolerance}]
+    if {$clock eq "HCLK"} {
+      dict set targets $clock [mean_latency [free_samples $::hclk_root] HCLK]
+    } else {
+      dict set targets $clock [expr {$value - $::late_tolerance}]
+    }
     puts [format "cts: %-4s latest leaf driver %s at %.1f ps, target %.1f ps" $clock $name $value [dict get $targets $clock]]
   }
-  dict set targets HCLK [mean_latency [free_samples $::hclk_root] HCLK]
   return $targets
 }
 set targets [set_targets]
