@@ -152,15 +152,15 @@ tap are clustered in the same way, and each cluster gets a ``BUFx6f`` leaf
 buffer at its centre. Every register then has exactly one leaf driver.
 
 The leaf drivers of a tap are halved along the longer side of their box into
-groups of at most 12 within 80 um, and each group gets a ``BUFx12f`` branch
-at its centre. The branches are grouped in the same way, at most 8 within
-100 um, under ``BUFx16f`` stems, and the tap drives the stems. A stem stands
-half way from its tap to the centre of its branches, so that the tap and the
-stem share the long wire between them. These figures are
-``gate_direct_sinks``, ``gate_direct_span`` and the ``branch_*`` and
-``stem_*`` settings in ``flow/settings.tcl``. Every register of a tap lies
-four cells below the tap input (tap, stem, branch and leaf driver), gated or
-free, unless it is padded as below.
+groups of at most 12 within 80 um, and each group gets a branch at its
+centre. The branches are grouped in the same way, at most 8 within 100 um,
+under stems, and the tap drives the stems. A stem stands half way from its
+tap to the centre of its branches, so that the tap and the stem share the
+long wire between them. These figures are ``gate_direct_sinks``,
+``gate_direct_span`` and the ``branch_*`` and ``stem_*`` settings in
+``flow/settings.tcl``. Every register of a tap lies four cells below the tap
+input (tap, stem, branch and leaf driver), gated or free, unless it is
+padded as below.
 
 In release 1.1 the tree builder built below each tap, with copies of at most
 32 registers among its sinks. It gave the heaviest taps four levels of its
@@ -172,38 +172,86 @@ the free registers under the builder made the taps later still (run
 ``CLK`` target of 324.7 ps, against 336.3 ps with the stems at the tap and
 333.8 ps with the stems at their branches.
 
-The taps differ in load (from 2 to 65 branches on ``CLK``), so their trees
-differ in latency. ``flow/cts.tcl`` measures the mean latency of one register
-of each leaf net below every tap at the slow corner and puts buffers between
-the tap and its stems until each tap lies within 12 ps of the latest tap of
-its own clock. It then does the same in front of every leaf driver whose
-registers are more than 12 ps early. The smallest pad adds about 16 ps, so a
-leaf driver closer than 12 ps would be padded past the target and could
-become the latest of its clock. ``HCLK`` has no trunk, and its target is the
-mean of its free registers. Padding every clock to the latest tap of all
-three lifted ``CLK`` toward the ``DIV2`` tree, whose limit is 420 ps, and put
-it over its own limit (run ``clk-04``). The crossing registers stay within
-54 ps of skew without that.
+Balancing by cell size
+~~~~~~~~~~~~~~~~~~~~~~
 
-The tree step of run ``signoff-07`` gave these targets at the placement
-estimate, with the leaf drivers after padding and the latest clock pin of
-each clock. The estimate prices every clock wire as M5, while the nets above
-the leaf drivers are routed on M6 and M7, so the latest pins read 30 to 40 ps
-later than on the extracted layout (see Insertion delay and skew).
+The taps differ in load (from 2 to 64 branches on ``CLK``), and the leaf
+drivers in load and in their distance from their branch, so the tree is
+balanced after it is built. Each stage starts on its fastest cell
+(``BUFx16f`` stems, ``BUFx12f`` branches, ``BUFx6f`` leaf buffers and
+``ICGx4`` copies, all SLVT), and ``flow/cts.tcl`` then slows every part of
+the tree that is early by giving it a smaller cell or an LVT one. A smaller
+cell draws less internal power and loads its parent less, so the balance
+saves power where the pads of release 1.2 spent it.
 
-=========  =========  ============  ==============  ============================
-Clock      Target     Leaf drivers  Spread against  Latest pin
-                                    the target
-=========  =========  ============  ==============  ============================
-``CLK``    324.7 ps   983           -12.0 to +26.7  359.3 ps, a header cache
-                                    ps              data macro
-``DIV2``   318.2 ps   381           -11.9 to +12.8  362.6 ps, a line store macro
-                                    ps
-``DIV4``   315.8 ps   259           -11.8 to +16.9  332.8 ps
-                                    ps
-``HCLK``   209.5 ps   13            -5.7 to +10.8   (tree builder)
-                                    ps
-=========  =========  ============  ==============  ============================
+The step times one register of every leaf driver, and the clock pin of every
+macro gate, at the slow corner on the estimate described below.
+
+1. The latest leaf driver of each clock, then its branch, tries the faster
+   cells of its list, and keeps one only if that gains at least 2 ps.
+2. Each clock aims at its latest leaf driver less 4 ps. ``HCLK`` aims at the
+   mean of its free registers, so that the shift mode's spread on ``SCLK``
+   does not grow.
+3. Stems first, then branches, then leaf drivers and macro gates: a cell
+   whose latest sampled pin is more than 3 ps ahead of the target tries the
+   cells of its list from the slowest, and keeps the first that leaves its
+   latest pin within 1 ps past the target and the slew at its loads within
+   55 ps. A branch that feeds a macro gate counts the macro pin, so it is
+   never slowed past the macro.
+4. A leaf driver that is still more than 12 ps early on its slowest cell
+   gets one pad in front (``BUFx4f`` SLVT, ``BUFx3`` SLVT or ``BUFx2`` LVT,
+   by the gap), and the leaf drivers are tried once more, because a pad
+   changes the load of its branch.
+
+=============  ============================================================
+Stage          Cells, slowest first
+=============  ============================================================
+Stems          ``BUFx4f``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``, ``BUFx16f``
+Branches       ``BUFx4f``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``; faster
+               ``BUFx16f`` and ``BUFx24``
+Leaf buffers   ``BUFx2``, ``BUFx3``, ``BUFx4f``, ``BUFx6f``; faster ``BUFx8``
+               and ``BUFx12f``
+Gate copies    ``ICGx1``, ``ICGx2``, ``ICGx3``, ``ICGx4``; faster ``ICGx5``
+=============  ============================================================
+
+Each size is tried in LVT ahead of SLVT, and the trunk, the taps and the
+faster cells stay SLVT. The macro gates are hung and sized before the
+balance (see Macros), so that the tree is balanced around them. The lists
+and tolerances are the ``*_slower``, ``*_faster`` and ``*_tolerance``
+settings in ``flow/settings.tcl``.
+
+Release 1.2 padded instead. It put buffers between a tap and its stems until
+each tap lay within 12 ps of the latest tap of its clock, and in front of
+every leaf driver more than 12 ps early. That took 333 pads, put 4,047
+``CLK`` registers one or two pads below their branch (design review, C3),
+and drew 2.5 mW of the 10.1 mW of its clock network (run ``signoff-09``).
+
+Placement estimate
+~~~~~~~~~~~~~~~~~~
+
+The tree step prices each clock net on the layers that it is routed on. The
+nets above the leaf drivers go on M6 and M7 (``set_routing_layers -clock``),
+and the router's estimate also reads the kit's extraction rules
+(``tools/estimate.tcl``), so that the trunks' 0.16 um wires are priced at
+their width. On the tree of run ``signoff-10``, whose step database and
+extracted layout share one placement, the estimate read the registers of
+each clock late by these means against the flow's extraction at the slow
+corner (run ``tree-02``):
+
+=====================================  ========  ========  ========  ========
+Estimate                               ``CLK``   ``DIV2``  ``DIV4``  ``HCLK``
+=====================================  ========  ========  ========  ========
+Every clock wire as M5 (release 1.2)   +41.0 ps  +38.4 ps  +32.6 ps  +24.1 ps
+Upper nets on M6 and M7                +14.8 ps  +13.3 ps  +7.1 ps   +5.8 ps
+Upper nets on M6 and M7, kit's rules   +3.5 ps   +3.4 ps   -5.3 ps   +2.3 ps
+=====================================  ========  ========  ========  ========
+
+With the layers alone, the whole remaining error lay in the two trunk levels
+above the taps (13.8 ps at the tap inputs, and within 1 ps more at every
+stage below), which carry the wide trunk rule. With the kit's rules the
+error sits at or above the taps and differs by tap, from -11 ps on the
+second ``DIV2`` and ``DIV4`` taps to +3 ps, so a tree is balanced to the
+estimate and judged on the extracted layout.
 
 Macros
 ~~~~~~
@@ -225,7 +273,13 @@ review, C2). A macro clock pin loads 25 fF, so the script tries ``ICGx2`` to
 nearest to the target of its clock, leaving out any size whose slew at the
 macro passes 50 ps at the slow corner. A second pass corrects for the macros
 that share a parent net. Gates on the tap net itself slowed the whole tap by
-up to 50 ps, so the tap net is never used.
+up to 50 ps, so the tap net is never used. The nets and sizes are chosen
+before the tree is balanced by size, and each macro pin then counts among
+the samples of its branch and stem. Chosen after the balance, as in the
+first trial of release 1.4, the gates landed on branches and stems that the
+balance had slowed, 10 to 22 ps after their targets, and one move left a
+branch with only 8 loads and the earliest registers of ``CLK`` (design
+review, T1 and T2).
 
 In run ``signoff-07`` every macro gate is an ``ICGx5``. A gate takes 44 ps to
 drive its macro pin, about 8 ps more than a copy takes to drive its 16
@@ -457,6 +511,55 @@ and meets the goal with 19.2 mW to spare. The layout of release 1.2 (run
 buffers, branches, stems, pads and copies of 16 registers, 5.23 mW in the
 registers, 2.49 mW of combinational logic and 46.59 mW in the macros. It
 meets the goal with 15.6 mW to spare.
+
+Power budget by stage
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification's goals for release 1.4 are 7.5 mW for the clock network
+and 62.5 mW in all at the workload. Built from the stride RTL with the
+release 1.2 scripts, the tree drew 10.67 mW and the block 64.96 mW (run
+``signoff-10``), so the tree had to give up 3.2 mW, and 2.5 mW of that had
+to stay off the total.
+
+The budget was set on the tree step database, before routing, with
+``scripts/tree_power.tcl``. It prices every cell at the typical corner on
+the step's estimate, with clock nets switching at their clock's rate and the
+timer's default activity elsewhere, so it does not see the workload's
+enables. On the tree of run ``signoff-10`` it read 2.5 to 2.8 times less
+than sign-off for every buffer stage and the same for the gate copies,
+whose clock input switches on every edge while their outputs follow the
+enables. Each stage of the new tree is therefore scaled by its own ratio on
+the old one.
+
+=============================  ==================  ===============  ===============  =========
+Stage                          Release 1.2 tree,   Step estimate,   Step estimate,   Budget
+                               sign-off            old tree         new tree         (scaled)
+                               (``signoff-10``)
+=============================  ==================  ===============  ===============  =========
+Trunk, taps and root           0.36 mW             0.15 mW          0.15 mW          0.36 mW
+Stems                          0.73 mW             0.28 mW          0.19 mW          0.49 mW
+Branches                       3.31 mW             1.27 mW          0.91 mW          2.38 mW
+Leaf buffers                   1.85 mW             0.72 mW          0.48 mW          1.23 mW
+Pads                           2.88 mW             1.04 mW          0.23 mW          0.63 mW
+Gate copies and macro gates    1.45 mW             1.45 mW          1.28 mW          1.28 mW
+``HCLK`` tree                  0.08 mW             0.05 mW          0.05 mW          0.09 mW
+All                            10.67 mW            4.95 mW          3.28 mW          6.46 mW
+=============================  ==================  ===============  ===============  =========
+
+The budget meets the 7.5 mW goal with 1.0 mW to spare, and takes 4.2 mW off
+the total, which gives about 60.8 mW against the 62.5 mW goal. The saving
+comes from the pads (2.3 mW) and from the smaller and LVT cells that took
+their place, whose internal power falls by about a fifth from SLVT to LVT and
+by about a third for each size step (``BUFx12f`` to ``BUFx8``, ``BUFx6f`` to
+``BUFx4f``). Leakage is under 1% of the tree's power at the typical corner.
+What remains is mostly switching power on the branch and leaf nets (2.5 mW),
+which the cells do not change.
+
+The structure was kept. Copies of 32 registers would halve the 1,374 copies
+and save perhaps 0.4 mW of their internal power, but a copy then drives
+twice the load and the leaf stage grows by about 17 ps, where ``CLK`` had
+20 ps left inside its budget. Of the copies, 159 drive four registers or
+fewer (design review, T8), which a merge of small clusters could save.
 
 Test enables
 ~~~~~~~~~~~~
