@@ -173,6 +173,12 @@ power-split-checks:
 	$(call power_split_fails,pad,$(POWER_RUN)/power/instances.tsv,$(POWER_CHECKS)/pad.def,reaches neither a stem)
 	@echo "power-split-checks: all 4 bad copies fail"
 
+# Clock tree power of the tree step's database at the typical corner, by stage
+tree-power: $(CTS_DIR)/2_cts.odb scripts/tree_power.tcl scripts/power_split.py
+	TREE_DB=$(CTS_DIR)/2_cts.odb TREE_OUT=$(CTS_DIR)/tree_power.tsv TREE_DEF=$(CTS_DIR)/tree_power.def \
+	  $(PNR_RUN) scripts/tree_power.tcl > $(CTS_DIR)/tree_power.log 2>&1 || { tail -20 $(CTS_DIR)/tree_power.log; exit 1; }
+	python3 scripts/power_split.py --tree-only --instances $(CTS_DIR)/tree_power.tsv --def $(CTS_DIR)/tree_power.def
+
 # Supply feed points of the sign-off configuration, generated from the placed DEF
 feed-points: $(PLACED_DEF)
 	python3 scripts/feed_points.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --config $(SIGNOFF_CONFIG) --write
@@ -202,7 +208,7 @@ OWN_CHECKS := check-floorplan check-feed-points scan-shift xcheck clock-report c
 OWN_REPORTS = $(FINAL_DIR)/clock_report.rpt $(FINAL_DIR)/slvt_share.txt $(REPORTS_DIR)/crossing_report.rpt \
   $(REPORTS_DIR)/crossing_slow.rpt $(REPORTS_DIR)/crossing_fast.rpt
 
-.PHONY: own-checks clock-report slvt-share feed-points check-feed-points power-split power-split-checks
+.PHONY: own-checks clock-report slvt-share feed-points check-feed-points power-split tree-power power-split-checks
 
 clock-report: $(FINAL_DIR)/clock_report.rpt
 slvt-share: $(FINAL_DIR)/slvt_share.txt

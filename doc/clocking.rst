@@ -522,7 +522,8 @@ release 1.2 scripts, the tree drew 10.67 mW and the block 64.96 mW (run
 to stay off the total.
 
 The budget was set on the tree step database, before routing, with
-``scripts/tree_power.tcl``. It prices every cell at the typical corner on
+``make tree-power`` (``scripts/tree_power.tcl``, then the split by stage of
+``scripts/power_split.py``). It prices every cell at the typical corner on
 the step's estimate, with clock nets switching at their clock's rate and the
 timer's default activity elsewhere, so it does not see the workload's
 enables. On the tree of run ``signoff-10`` it read 2.5 to 2.8 times less

@@ -393,9 +393,15 @@ the specification's, with 335 ps as the ``CLK`` insertion target after its
        ``u_axi.u_aw.out_q[34]`` at 308.9 ps, gated ``header_q[34]`` at
        363.2 ps).
      - moderate
-     - Not fixed. The padding stays as it was, with 333 pads in run
-       ``signoff-07``, and is listed in the clocking chapter's Known limits.
-     - run ``signoff-07``, clock report: ``CLK`` skew 61.0 ps slow and 46.8 ps fast, every skew limit met
+     - Not fixed in release 1.2 (333 pads in run ``signoff-07``). Closed
+       in release 1.4: the tree is balanced by cell size and pads only what
+       sizing leaves more than 12 ps early, one pad at most. On the release
+       1.4 layout 1,985 of 10,276 ``CLK`` registers, 16 ``DIV2`` and 10
+       ``DIV4`` sit behind one pad and none behind two, against 3,451, 360
+       and 33 (2 behind two) for the release 1.2 tree on the same
+       placement, and the pads draw 0.81 mW against 2.88 mW (review of the
+       tree balanced by size).
+     - run ``signoff-07``, clock report: ``CLK`` skew 61.0 ps slow and 46.8 ps fast, every skew limit met; run ``tree-03``, pads and registers behind them
    * - C4
      - Copies of 16 registers within 40 um give 1,087 copies against 581,
        and an enable or test enable net reaches every copy. The compressor's
@@ -619,3 +625,130 @@ ends and lengths (at most 790 + 54 flops).
        read again. The Liberty views do not depend on that register and
        came out byte-identical.
      - run ``handoff-08``, old and new sheets of both layouts
+
+Review of the tree balanced by size
+-----------------------------------
+
+Release 1.4 balances the tree below the taps by the size and threshold
+voltage of its stems, branches and leaf drivers instead of by pads (clocking
+chapter, Balancing by cell size). Before the tree was routed for release, a
+reviewer who had no part in it worked cases through the tree step's database
+of the first trial (run ``tree-02``, trial t1) and through the release 1.2
+tree on the same placement, at the slow, fast and typical corners with the
+functional and shift constraints, on the tree step's estimate. Hold was read
+before repair. The reviewer did not run the sign-off command and did not
+check the enables, the SLVT share or the power at the workload. No limit
+failed on the trial: ``CLK`` skew 36.5 ps at the slow corner and 39.0 ps at
+the fast one, crossing skew at most 44.4 ps, clock slew at most 42.5 ps at
+the typical corner, and the latest ``CLK`` register at 311.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A macro gate. The stems and branches were sized on the leaf drivers'
+       registers alone, and the macro gates were hung afterwards on
+       branches and stems that the balance had slowed. Every gate ended as
+       an ``ICGx5``, with no size left to choose, and 21 of 22 macro pins
+       read 10 to 16 ps after the ``CLK`` target or 19 to 22 ps after the
+       ``DIV2`` one at the slow corner. The return buffer macros behind
+       ``clock_branch_clk_2_33`` (``BUFx12f`` LVT) read 316.9 to 320.4 ps,
+       against 299.7 to 301.8 ps on the release 1.2 tree, and hold from
+       ``DIV2`` into their read address at the fast corner read -39.9 ps
+       before repair (-27.5 ps on the release 1.2 tree).
+     - minor
+     - The macro gates are hung and sized before the balance, and each
+       macro pin counts among the samples of its branch and stem, so that
+       neither is slowed past the macro.
+     - run ``tree-03``, clock report at both corners and sign-off
+       ``slack`` (hold) at the fast corner
+   * - T2
+     - A macro gate moved after the balance. The second sizing pass moved
+       the return buffer gates of the third quarter from
+       ``clock_branch_clk_3_0`` to ``clock_branch_clk_2_33``. The first kept
+       8 loads, and its 112 registers became the earliest of ``CLK`` at both
+       corners (286.3 to 294.7 ps at the slow corner, 12 to 20 ps ahead of
+       the target). The step's spread report was printed before the move,
+       so it did not show this.
+     - minor
+     - As T1. The spread report now comes after every change and counts
+       the macro gates.
+     - run ``tree-03``, the tree step's spread report and the clock report
+   * - T3
+     - The lightest ``CLK`` tap (1 stem, 2 branches, 258 registers). Its
+       stem was already on its slowest cell, and 256 of the registers sat
+       behind a pad. The heaviest tap (8 stems, 64 branches, 4,264 pins)
+       held the latest ``CLK`` register at the fast corner on an all-SLVT
+       path. The ``CLK`` leaf drivers ended from -20.6 to +3.7 ps of the
+       target, not within the -3 to +1 ps aimed at, partly because sizing a
+       leaf driver changes its branch's load and moves the leaf drivers
+       already sized beside it.
+     - minor
+     - ``BUFx4f`` joins the stem cells, and the leaf drivers are tried once
+       more after padding. The remaining spread is left, since every skew
+       limit holds with margin.
+     - run ``tree-03``, the tree step's spread report and the clock report
+   * - T4
+     - A gated group beside free registers, and the ``CLK>DIV2`` crossing
+       registers at the fast corner. The balance sizes at the slow corner
+       only, and LVT and SLVT paths scale apart: against each clock's mean,
+       all-SLVT paths moved +6.3 ps and all-LVT paths -4.8 ps from the slow
+       to the fast corner. On ``clock_branch_clk_0_7`` a free ``BUFx2`` LVT
+       leaf and an ``ICGx4`` SLVT copy swap order between the corners.
+       Crossing skew at the fast corner grew by 6 to 9 ps on ``CLK`` to and
+       from ``DIV2``, to at most 33.0 ps. ``CLK`` hold before repair was no
+       worse than on the release 1.2 tree (161 failing endpoints against
+       201).
+     - minor
+     - Not changed. The post-route ECO repairs hold at both corners, and
+       the clock and crossing reports judge both corners.
+     - run ``tree-03``, clock and crossing reports at the fast corner,
+       sign-off ``slack`` (hold) at the fast corner
+   * - T5
+     - The estimate's error differs by tap. On the release 1.2 tree, the
+       estimate less extraction is -10.9 ps on the second ``DIV2`` tap and
+       -11.0 ps on the second ``DIV4`` tap, against +0.3 to +3.3 ps on the
+       ``CLK`` taps, and within 1.2 ps inside any tap, so the error lies at
+       or above the taps.
+     - minor
+     - The clocking chapter says that a tree is balanced to the estimate
+       and judged on the extracted layout.
+     - run ``tree-02``, estimate against extraction; the clock report on
+       every routed layout
+   * - T6
+     - The shift mode on ``SCLK``. ``HCLK`` aimed at its latest leaf driver
+       less 4 ps, which lifted its mean from 202.3 to 212.0 ps, and its
+       registers came last on ``SCLK``. ``SCLK`` pins then spread over
+       78.2 ps at the fast corner (66.9 ps on the release 1.2 tree), and
+       shift-mode hold before repair from ``scan_in`` into ``HCLK``
+       registers read -103.9 ps on 36 endpoints (-82.7 ps on 10).
+     - minor
+     - ``HCLK`` aims at the mean of its free registers again.
+     - run ``tree-03``, sign-off ``slack`` (hold) in the shift mode at the
+       fast corner and the post-route ECO's log
+   * - T7
+     - The post-route ECO sizes up the leaf drivers of a clock that passes
+       its insertion limit, but its steps held only SLVT ``BUFx4`` to
+       ``BUFx16f`` and ``ICGx2`` to ``ICGx5``, so it could not size up the
+       new LVT and small cells. It was not triggered, because the latest
+       pin was a macro gate already at ``ICGx5``.
+     - none
+     - The ECO's steps hold every cell of the tree's lists, LVT before
+       SLVT.
+     - ``flow/eco.tcl``; not exercised, since no clock passed its limit
+   * - T8
+     - Power. Of 1,361 gates and copies, 159 drive four registers or fewer
+       and 64 a single register, 31 of those behind a pad, while the copy
+       size of 16 was chosen for speed and 1,481 of 1,688 leaf drivers were
+       then slowed. 115 of 227 branches ended at ``BUFx4f``, so a branch
+       fan-out above 12 looks affordable.
+     - minor
+     - Not changed in release 1.4, which meets its power goal with the
+       structure as it is (clocking chapter, Power budget by stage).
+     - run ``signoff-11``, sign-off ``goals``

@@ -244,7 +244,7 @@ def split_clock_tree(rows, def_path):
 
 
 def print_clock_tree(rows, def_path, figures):
-    if "clock_power_mw" not in figures:
+    if figures is not None and "clock_power_mw" not in figures:
         sys.exit("power_split: the report has no clock_power_mw")
     stages, registers = split_clock_tree(rows, def_path)
 
@@ -264,8 +264,12 @@ def print_clock_tree(rows, def_path, figures):
     print(f"  {'Stage':<26} {'Cells':>6} {'Internal':>11} {'Switching':>11} {'Leakage':>11} {'Total':>11}")
     for stage, (count, *power) in list(totals.items()) + [("all stages", sums)]:
         print(f"  {stage:<26} {count:6d} " + " ".join(f"{value * 1000:8.3f} mW" for value in power))
-    difference = sums[4] * 1000 - figures["clock_power_mw"]
-    print(f"  sign-off clock_power_mw {figures['clock_power_mw']:.3f} mW, difference {difference:+.4f} mW")
+    if figures is None:
+        print("  an estimate of a tree database, with no sign-off figure to compare")
+        difference = 0.0
+    else:
+        difference = sums[4] * 1000 - figures["clock_power_mw"]
+        print(f"  sign-off clock_power_mw {figures['clock_power_mw']:.3f} mW, difference {difference:+.4f} mW")
 
     print()
     print("Cells of each stage:")
@@ -290,12 +294,23 @@ def print_clock_tree(rows, def_path, figures):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--instances", required=True)
-    parser.add_argument("--activity", required=True)
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--limits", required=True)
+    parser.add_argument("--activity")
+    parser.add_argument("--report")
+    parser.add_argument("--limits")
     parser.add_argument("--top", type=int, default=20)
     parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--tree-only", action="store_true", help="split a tree estimate by stage alone")
     args = parser.parse_args()
+
+    # Split a tree estimate, which has no sign-off figures
+    if args.tree_only:
+        if not args.def_path or not os.path.isfile(args.def_path):
+            sys.exit("power_split: --tree-only needs the tree database's DEF")
+        print_clock_tree(read_instances(args.instances), args.def_path, None)
+        return
+    for name in ("activity", "report", "limits"):
+        if getattr(args, name) is None:
+            sys.exit(f"power_split: --{name} is needed")
 
     rows = read_instances(args.instances)
     activity = read_activity(args.activity)

@@ -14,6 +14,7 @@ foreach lib $slow_libs {
   read_liberty $typical
 }
 read_db $::env(TREE_DB)
+write_def $::env(TREE_DEF)
 set_thread_count $thread_count
 set ::clock_tree_built 1
 read_constraints

@@ -51,9 +51,18 @@ and the flow's repair of shift-mode hold at the data pins, and adds two tests
 to the testbench. Every check that the testbench made before stays as it
 was.
 
-Release 1.3 keeps the frozen RTL and bench of release 1.2 as they are and
-adds the header row stride register through the patches in `eco/` (section
-Release 1.3).
+Release 1.3 kept the frozen RTL and bench of release 1.2 as they were and
+added the header row stride register through a patch applied to a copy
+(section Release 1.3).
+
+Release 1.4 applies that patch to `rtl/` itself (commit f1dae30), and the
+bench in `tb/` is the bench of release 1.3 with its stride tests. The reason
+is the layout: release 1.4 builds a new layout from RTL to recover the clock
+network's power, and a layout built from the frozen RTL would lose the
+released function of release 1.3. No other RTL line changed. The functional
+ECO stage that edited the release 1.2 database goes with the patch, since
+every later layout is built from RTL; it stays in the history at commit
+f4636a3 for a future functional ECO.
 
 ## Targets and results
 
@@ -382,31 +391,30 @@ survive a fresh clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, the testbench at `LANES` = 1 and 3, the testbench of the patched copy, mutants, coverage, synthesis, layout through placement, floorplan and feed-point checks, equivalence, early sign-off |
-| `make signoff` | every stage of release 1.2 to GDS and the functional ECO on it, then the whole sign-off run of `signoff/rfc.toml` on the release 1.2 layout and of `signoff/rfc_eco.toml` on the ECO layout, each with every own check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
-| `make own-checks` | the own checks on the release 1.2 layout, each report made again: floorplan, feed points, scan shift, four-state simulation, clock report, crossing report, SLVT share |
-| `make eco-own-checks` | the same checks on the ECO layout, with the patched RTL and the ECO's chains, and the check that `signoff/rfc_eco.toml` lists exactly the cells that the ECO removed |
+| `make ci` | the test command: testbench, the testbench at `LANES` = 1 and 3, mutants, coverage, synthesis, layout through placement, floorplan and feed-point checks, equivalence, early sign-off |
+| `make signoff` | every stage to GDS, then the whole sign-off run of `signoff/rfc.toml` and every own check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
+| `make own-checks` | the own checks on the final layout, each report made again: floorplan, feed points, scan shift, four-state simulation, clock report, crossing report, SLVT share |
 | `make eco` | the post-route repair stage on the routed database |
-| `make functional-eco` | the functional ECO: the patches in `eco/` applied to a copy of the RTL and bench, the copy synthesized, the netlist difference, and the ECO stage on the release 1.2 database (`build/eco/final`) |
-| `make eco-bench`, `make eco-mutants` | the testbench checks and the mutants of the patched copy |
-| `make eco-except` | the ECO's removed cells written into `signoff/rfc_eco.toml` |
 | `make feed-points` | the sign-off feed points, generated from the placed DEF into `signoff/rfc.toml` |
 | `make bench-lanes` | the top-level testbench at `LANES` = 1 and 3 through the simulator |
-| `make handoff` | the hand-off views of the ECO layout (`HANDOFF_LAYOUT=build/final` gives release 1.2's): GDS, abstract LEF, Liberty at both corners, netlists, SPEF, both modes' SDCs and the port sheet |
+| `make handoff` | the hand-off views of `build/final`: GDS, abstract LEF, Liberty at both corners, netlists, SPEF, both modes' SDCs and the port sheet |
 | `make handoff-readback` | the views read back as integration uses them |
 | `make crossing-report`, `make unit-size` | the crossing report and the size table of the units, with the clock gates of each domain |
 | `make dead-cells` | the cells that drive no register, macro or port, in the database of every layout stage |
 | `make enable-report` | the worst clock gate enable paths of each clock, placed and on the final layout |
 | `make scan-enable-report` | the worst `scan_en` paths of the shift mode at both corners, by scan flop, gate and clock unit enable |
-| `make power-split` | the sign-off power by group, register group and macro, from a sign-off run's power check |
+| `make power-split` | the sign-off power by group, register group and macro, and the clock network by tree stage with its cells, from a sign-off run's power check and the layout's DEF (`POWER_RUN`, `POWER_DEF`) |
+| `make power-split-checks` | the split by tree stage on four bad copies, each of which must fail |
 | `make xcheck-gate-broken` | the four-state run on a copy with one unknown gate enable, which must fail |
 | `make model` | the header cache's Murphi models (outside CI) |
 | `make coverage` | line and branch coverage of the testbench runs |
 | `make scan-shift` | a pattern through every scan chain of the placed netlist |
 | `make xcheck` | the four-state simulation after reset |
-| `make routed-picture` | a picture of the routed layout |
-| `make eco-pictures`, `make doc-eco-pictures` | pictures of the ECO layout and of the cells that the ECO added and removed, copied into `doc/images` by the second |
+| `make routed-picture`, `make tree-picture` | pictures of the routed layout and of the clock tree's drivers by stage; `doc-routed-picture` and `doc-tree-picture` copy them into `doc/images` |
 
+`make tree-power` prices every cell of the tree step's database at the
+typical corner and splits the clock network by stage (clocking chapter,
+Power budget by stage).
 `scripts/clock_trace.tcl` prints the clock path of one register stage by
 stage, with each cell, wire length, layer and delay (see `runs/clk-04.rst`).
 
