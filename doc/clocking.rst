@@ -10,14 +10,16 @@ same cells and the same wire lengths. Below each tap, every register hangs
 on exactly one leaf driver: a copy of its register gate, or a leaf buffer
 that takes a cluster of free registers in the same way. The leaf drivers hang
 on branch buffers, and the branches on stem buffers that the tap drives, so
-every register lies four cells below its tap. Each macro gets its clock
+every register lies four cells below its tap. The tree is balanced by the
+size and threshold voltage of those cells, with a pad only where they do not
+reach. Each macro gets its clock
 through the gate of its own wrapper, which stands at the macro clock pin and
 is balanced against the flops. ``HCLK`` has its own test mux at the east end
 and a small tree from the tree builder.
 
 The layout scripts are ``flow/clock_trunk.tcl``, ``flow/cts.tcl`` and
-``flow/repair.tcl``. The figures in this chapter come from run ``signoff-07``,
-the layout of release 1.2, unless the text or a table names another run (see
+``flow/repair.tcl``. The figures in this chapter come from run ``signoff-11``,
+the layout of release 1.4, unless the text or a table names another run (see
 ``runs/``).
 
 Stages
@@ -61,7 +63,9 @@ so that the ECO repairs hold from and to them in the shift mode. In run
 changed nothing. The build of commit 02423ef, which had the same tree and no
 tester budget on the data pins, missed hold at the fast corner by 2.0 ps, and
 its ECO added 741 hold buffers and sized up 33 cells, after which hold read
-+6.6 ps with setup unchanged at +59.6 ps (run ``tree-01``).
++6.6 ps with setup unchanged at +59.6 ps (run ``tree-01``). In release 1.4 (run ``signoff-11``) the ECO
+found hold -2.0 ps at the fast corner, added 675 hold buffers and sized 26
+cells, and left hold at +2.1 ps and setup at +48.8 ps on its own extraction.
 
 Structure
 ---------
@@ -79,18 +83,16 @@ Trunk branches         2 x ``BUFx24`` SLVT         a quarter of the width in fro
                                                    each end, in the south row
 Taps                   up to 4 x ``BUFx16f`` SLVT  below the centre of each
                                                    quarter, in the south row
-Tap padding            ``BUFx4`` to ``BUFx16f``    beside the tap
-                       SLVT
-Stems                  ``BUFx16f`` SLVT            half way from the tap to the
-                                                   centre of their branches
-Branches               ``BUFx12f`` SLVT            at the centre of their leaf
-                                                   drivers
-Register gates and     ``ICGx4`` SLVT              at the centre of the registers
-their copies                                       that each copy drives
-Leaf buffers           ``BUFx6f`` SLVT             at the centre of the free
-                                                   registers that each drives
-Leaf padding           ``BUFx4`` to ``BUFx16f``    beside the leaf driver
-                       SLVT
+Stems                  ``BUFx4f`` to ``BUFx16f``,  half way from the tap to the
+                       LVT or SLVT                 centre of their branches
+Branches               ``BUFx4f`` to ``BUFx12f``,  at the centre of their leaf
+                       LVT or SLVT                 drivers
+Register gates and     ``ICGx1`` to ``ICGx5``,     at the centre of the registers
+their copies           LVT or SLVT                 that each copy drives
+Leaf buffers           ``BUFx2`` to ``BUFx6f``,    at the centre of the free
+                       LVT or SLVT                 registers that each drives
+Leaf padding           ``BUFx2`` LVT, ``BUFx3``    beside the leaf driver, one
+                       or ``BUFx4f`` SLVT          at most
 Macro gates            ``ICGx2`` to ``ICGx5``      at the macro clock pin
                        SLVT
 =====================  ==========================  ==============================
@@ -106,9 +108,14 @@ switches with ``scan_mode`` and stays RVT. Sign-off wants a buffer at every
 switching pin, clocks included, so a small buffer stands between the ``clk``
 pin and the mux, and another at the ``hclk`` pin.
 
-The layout of run ``signoff-07`` holds 248 register gates with 1,092 copies,
-296 leaf buffers, 224 branches, 41 stems, 22 macro gates, 3 tap pads and 330
-leaf pads.
+The layout of release 1.4 holds 249 register gates with 1,125 copies, 314
+leaf buffers, 227 branches, 40 stems, 22 macro gates and 246 leaf pads, and
+no tap pad (``make power-split`` on run ``signoff-11``). The balance left
+22 of the stems on ``BUFx16f`` SLVT and 43 of the branches on ``BUFx12f``
+SLVT. Of the leaf buffers 269 are ``BUFx2``, and of the gates and copies
+only 205 kept ``ICGx4`` or ``ICGx5``. The layout of release 1.2 (run
+``signoff-07``) held 1,092 copies, 296 leaf buffers, 224 branches, 41 stems,
+3 tap pads and 330 leaf pads, every one SLVT and on its fastest cell.
 
 Trunks
 ~~~~~~
@@ -281,7 +288,9 @@ balance had slowed, 10 to 22 ps after their targets, and one move left a
 branch with only 8 loads and the earliest registers of ``CLK`` (design
 review, T1 and T2).
 
-In run ``signoff-07`` every macro gate is an ``ICGx5``. A gate takes 44 ps to
+In release 1.4, 14 macro gates are ``ICGx4`` and 8 ``ICGx5``, and the latest
+``CLK`` pin is the data macro of the first header cache way (326.3 ps at the
+slow corner). In run ``signoff-07`` every macro gate is an ``ICGx5``. A gate takes 44 ps to
 drive its macro pin, about 8 ps more than a copy takes to drive its 16
 registers, so the macros are the latest pins of ``CLK`` and ``DIV2``. On the
 final layout at the slow corner the ``CLK`` macro pins lie between 290.1 ps
@@ -303,25 +312,26 @@ Stage budget
 The table compares the budget of the specification with the path of the
 latest ``CLK`` clock pin at the slow corner, from extracted parasitics, in
 release 1.1 (run ``signoff-06``, register ``u_hc.u_miss.g_entry[6].data_q[8]``)
-and release 1.2 (run ``signoff-07``, the data macro of the fourth header
-cache way, ``u_hc.g_way[3].u_data.u_macro/clk``). ``scripts/clock_trace.tcl``
+release 1.2 (run ``signoff-07``, the data macro of the fourth header
+cache way, ``u_hc.g_way[3].u_data.u_macro/clk``) and release 1.4 (run
+``signoff-11``, the data macro of the first way). ``scripts/clock_trace.tcl``
 gives each stage with its cell, wire length, layers and delay. Each figure is
 midway between the early and the late arrival, so the 5% derates cancel.
 Each stage counts from the input of its driver to the input of the next
 stage's driver, its wire included.
 
-==============================  =========  ==============  ==============
-Stage                           Budget     Release 1.1     Release 1.2
-==============================  =========  ==============  ==============
-Pin driver and pin buffer       26 ps      24.4 ps         25.7 ps
-Test mux                        36 ps      35.7 ps         34.3 ps
-Clock gate                      25 ps      26.2 ps         24.6 ps
-Trunk root and branch           90 ps      88.7 ps (1)     89.9 ps
-Tap                             40 ps      26.8 ps (1)     37.9 ps
-Stem and branch                 71 ps      118.8 ps (2)    70.3 ps
-Leaf driver                     47 ps      34.8 ps         45.9 ps
-Total (latest pin)              335 ps     355.4 ps        328.6 ps
-==============================  =========  ==============  ==============
+==============================  =========  ==============  ==============  ==============
+Stage                           Budget     Release 1.1     Release 1.2     Release 1.4
+==============================  =========  ==============  ==============  ==============
+Pin driver and pin buffer       26 ps      24.4 ps         25.7 ps         25.7 ps
+Test mux                        36 ps      35.7 ps         34.3 ps         35.3 ps
+Clock gate                      25 ps      26.2 ps         24.6 ps         26.4 ps
+Trunk root and branch           90 ps      88.7 ps (1)     89.9 ps         85.4 ps
+Tap                             40 ps      26.8 ps (1)     37.9 ps         31.8 ps
+Stem and branch                 71 ps      118.8 ps (2)    70.3 ps         75.8 ps
+Leaf driver                     47 ps      34.8 ps         45.9 ps         45.9 ps
+Total (latest pin)              335 ps     355.4 ps        328.6 ps        326.3 ps
+==============================  =========  ==============  ==============  ==============
 
 (1) In release 1.1 the trace counted the trunk from the gate output to the
 tap output, 115.5 ps, of which the tap took 26.8 ps to drive its own 44.5 um
@@ -336,7 +346,10 @@ latest pin is a macro, whose gate drives 25 fF, so its leaf driver is the one
 stage above that of a register. The latest ``CLK`` register,
 ``u_hc.action_entry[2]``, reads 319.9 ps.
 The padding and gate sizes are chosen on the placement estimate, and only
-the report on the extracted layout counts.
+the report on the extracted layout counts. In release 1.4 the tap stage is
+6.1 ps shorter and the stem and branch stage 5.5 ps longer than in release
+1.2. The latest pin's stem and branch kept their SLVT ``BUFx16f`` and
+``BUFx12f``.
 
 Insertion delay and skew
 ------------------------
@@ -352,68 +365,73 @@ ahead of the gates and is left out, as the report states. The limits are
 350 ps of insertion on ``CLK``, 420 ps on ``DIV2`` and ``DIV4``, and 80 ps of
 skew everywhere, at both corners.
 
-Run ``signoff-07``, slow corner (SS, 0.63 V, 100 C):
+Run ``signoff-11``, slow corner (SS, 0.63 V, 100 C):
 
 =========  ======  ==========  ==========  ==========  ========
 Clock      Pins    Earliest    Mean        Latest      Skew
 =========  ======  ==========  ==========  ==========  ========
-CLK        10,282  267.6 ps    296.3 ps    328.6 ps    61.0 ps
-DIV2       4,253   266.5 ps    277.5 ps    314.1 ps    47.5 ps
-DIV4       2,662   255.5 ps    274.4 ps    290.8 ps    35.2 ps
-HCLK       118     177.0 ps    185.4 ps    191.6 ps    14.6 ps
+CLK        10,294  297.6 ps    312.4 ps    326.3 ps    28.7 ps
+DIV2       4,279   288.5 ps    298.8 ps    318.1 ps    29.7 ps
+DIV4       2,716   275.0 ps    285.0 ps    292.5 ps    17.4 ps
+HCLK       118     209.2 ps    212.0 ps    216.0 ps    6.8 ps
 =========  ======  ==========  ==========  ==========  ========
 
-Run ``signoff-07``, fast corner (FF):
+Run ``signoff-11``, fast corner (FF):
 
 =========  ======  ==========  ==========  ==========  ========
 Clock      Pins    Earliest    Mean        Latest      Skew
 =========  ======  ==========  ==========  ==========  ========
-CLK        10,282  174.8 ps    198.6 ps    221.6 ps    46.8 ps
-DIV2       4,253   173.4 ps    182.0 ps    209.9 ps    36.5 ps
-DIV4       2,662   174.0 ps    183.8 ps    192.8 ps    18.8 ps
-HCLK       118     115.4 ps    122.6 ps    128.5 ps    13.1 ps
+CLK        10,294  191.1 ps    202.0 ps    220.2 ps    29.0 ps
+DIV2       4,279   187.1 ps    196.0 ps    213.1 ps    26.0 ps
+DIV4       2,716   175.2 ps    182.8 ps    189.7 ps    14.5 ps
+HCLK       118     141.1 ps    144.5 ps    149.3 ps    8.2 ps
 =========  ======  ==========  ==========  ==========  ========
 
 Every insertion and skew limit is met at both corners, and the ``CLK``
-insertion keeps 21.4 ps of margin. The ``CLK`` pins include the four write
-clocks of the return buffer's register files, which the register list of the
-timing views leaves out and the report now adds. The latest pins of ``CLK``
-and ``DIV2`` are macros (see Macros), and the latest registers read 319.9 ps
-and 297.0 ps. The ``CLK`` skew grew against release 1.1 (52.7 ps) because the
-mean fell further than the macros did.
+insertion keeps 23.7 ps of margin, 8.7 ps of it inside the 15 ps that runs
+have moved the latest pin. The ``CLK`` pins include the four write clocks of
+the return buffer's register files, which the register list of the timing
+views leaves out and the report adds. The latest pins of ``CLK`` and
+``DIV2`` are macros (see Macros). Against release 1.2 (run ``signoff-07``:
+``CLK`` 267.6 to 328.6 ps, skew 61.0 ps slow and 46.8 ps fast) the balance
+raised the earliest ``CLK`` pin by 30.0 ps and the mean by 16.1 ps, and
+halved the skew.
 
-Skew at the crossing registers, run ``signoff-07``:
+Skew at the crossing registers, run ``signoff-11``:
 
 ===========  ===============  ===============  ==========  ==========
 Group        Launch regs      Capture regs     Slow        Fast
 ===========  ===============  ===============  ==========  ==========
-CLK to DIV2  595              1,773            46.2 ps     34.1 ps
-DIV2 to CLK  95               1,026            42.9 ps     31.8 ps
-CLK to DIV4  275              78               35.6 ps     25.7 ps
-DIV4 to CLK  371              1,061            54.7 ps     36.7 ps
+CLK to DIV2  603              1,785            30.1 ps     24.4 ps
+DIV2 to CLK  95               1,022            27.0 ps     22.2 ps
+CLK to DIV4  297              100              38.1 ps     27.6 ps
+DIV4 to CLK  371              1,061            42.9 ps     34.4 ps
 ===========  ===============  ===============  ==========  ==========
 
 Paths that end at a clock gate's enable are timed against the gate's own
 clock pin, which is no register, so the crossing report counts them apart
-and leaves them out of the skew (96 ``CLK`` to ``DIV2``, 232 ``DIV2`` to
-``CLK`` and 228 ``DIV4`` to ``CLK``).
+and leaves them out of the skew (96 ``CLK`` to ``DIV2``, 228 ``DIV2`` to
+``CLK`` and 196 ``DIV4`` to ``CLK``).
 
-Worst slack of each crossing group, functional mode, run ``signoff-07``:
+Worst slack of each crossing group, functional mode, run ``signoff-11``:
 
 ===========  ==========  ==========  ==========  ==========
 Group        Setup slow  Hold slow   Setup fast  Hold fast
 ===========  ==========  ==========  ==========  ==========
-CLK to DIV2  294.8 ps    70.2 ps     488.5 ps    27.0 ps
-DIV2 to CLK  252.8 ps    82.0 ps     528.2 ps    28.5 ps
-CLK to DIV4  422.1 ps    74.6 ps     614.0 ps    29.1 ps
-DIV4 to CLK  119.0 ps    118.8 ps    453.6 ps    40.5 ps
+CLK to DIV2  281.9 ps    62.6 ps     478.3 ps    19.1 ps
+DIV2 to CLK  113.6 ps    79.3 ps     468.0 ps    26.1 ps
+CLK to DIV4  447.1 ps    60.6 ps     628.8 ps    22.5 ps
+DIV4 to CLK  102.4 ps    116.1 ps    454.4 ps    41.7 ps
 ===========  ==========  ==========  ==========  ==========
+
+The bounded paths from ``HCLK`` into ``CLK`` keep 110.1 ps of their 888 ps
+bound at the slow corner (12.6 ps on the ECO layout of release 1.3).
 
 ``scripts/crossing_report.tcl`` gives the worst setup and hold slack of each
 crossing group at each corner (table above), the bounded paths between
 ``HCLK`` and ``CLK``, and every exception of the functional constraints, and
 ``scripts/slvt_share.py`` the SLVT share of the final DEF (limit 32%), which
-is 5.9% in run ``signoff-07``. ``make backend-checks`` and
+is 4.3% in run ``signoff-11`` (5.9% in run ``signoff-07``). ``make backend-checks`` and
 ``make crossing-checks`` run them on bad inputs and fail unless each of them
 fails. ``make own-checks`` deletes the reports and makes them again, so a
 report kept from an earlier call cannot stand for the current layout.
@@ -562,6 +580,32 @@ twice the load and the leaf stage grows by about 17 ps, where ``CLK`` had
 20 ps left inside its budget. Of the copies, 159 drive four registers or
 fewer (design review, T8), which a merge of small clusters could save.
 
+The tree of release 1.4 draws 6.69 mW and the block 60.93 mW at the workload
+(run ``signoff-11``), against the budget of 6.46 mW. The pads draw 0.18 mW
+over budget, because the macro gates now keep their branches fast and 49
+more leaf drivers needed one. ``make power-split`` gives by stage:
+
+============================  =====  ========  =========  =======  ========
+Stage                         Cells  Internal  Switching  Leakage  Total
+============================  =====  ========  =========  =======  ========
+Root gates and test mux       6      0.011     0.010      0.000    0.021 mW
+Trunk roots and branches      10     0.136     0.080      0.001    0.217 mW
+Taps                          9      0.072     0.066      0.001    0.139 mW
+Stems                         40     0.233     0.292      0.001    0.526 mW
+Branches                      227    0.764     1.605      0.005    2.373 mW
+Leaf buffers                  314    0.356     0.859      0.002    1.217 mW
+Leaf pads                     246    0.551     0.260      0.003    0.814 mW
+Register gate copies          1,374  0.809     0.389      0.027    1.226 mW
+Macro gates                   22     0.027     0.037      0.001    0.065 mW
+``HCLK`` tree                 25     0.053     0.033      0.001    0.087 mW
+All stages                    2,274  3.012     3.632      0.041    6.685 mW
+============================  =====  ========  =========  =======  ========
+
+Against the same RTL through the release 1.2 scripts (run ``signoff-10``),
+the branches gave up 0.94 mW, the leaf buffers 0.64 mW, the pads 2.07 mW and
+the stems 0.20 mW, nearly all of it internal power. The switching power of
+the tree fell only from 4.0 to 3.6 mW.
+
 Test enables
 ~~~~~~~~~~~~
 
@@ -597,8 +641,8 @@ so the net was left as the repair built it.
 Known limits
 ------------
 
-* The latest pins of ``CLK`` and ``DIV2`` are macros, 8.7 ps and 17.1 ps
-  after the latest registers, because a macro gate drives 25 fF. A macro
+* The latest pins of ``CLK`` and ``DIV2`` are macros, because a macro gate
+  drives 25 fF. A macro
   gate on a stem net came earlier, but slowed every register below that
   stem (design review, C2), so stem nets far from the macro are not used.
 * Release 1.1 missed the ``CLK`` insertion limit with 355.4 ps. These
@@ -617,36 +661,36 @@ Known limits
   under the tree builder                    placement, against 355.5 ps without
                                             them (run ``tree-01``)
   Branches and stems by script, copies of   ``CLK`` target 324.7 ps at placement,
-  16 registers (built)                      latest pin 328.6 ps on the routed layout
+  16 registers, padded (release 1.2)        latest pin 328.6 ps on the routed layout
                                             (run ``signoff-07``)
+  The same, balanced by size (built)        latest pin 326.3 ps, skew 28.7 ps, clock
+                                            network 6.69 mW (run ``signoff-11``)
   ========================================  ==========================================
 
-* The placement estimate prices every clock wire as M5, while the nets above
-  the leaf drivers are routed on M6 and M7. The latest pin of ``CLK`` reads
-  359.3 ps at the estimate and 328.6 ps on the extracted layout of run
-  ``signoff-07``, so the estimate ranks structures but does not give the
-  final insertion. The tap targets (324.7 ps) came within 5 ps of the
-  extracted latest pin in both releases.
-* The padding takes 333 buffers, against 57 in release 1.1, and puts 4,047
-  ``CLK`` registers one or two pads below their branch in the trial of the
-  design review (C3). Those registers are then five or six cells below the
-  tap.
-* The routing of the trunk roots varies with the cells around them. A build
-  that repaired shift-mode hold on the data pins before routing had its right
-  root routed partly on M4 and M5 (34.3 ps of wire, against 17.2 ps on the
-  left root), and the latest ``CLK`` pin came 11.5 ps later (run
-  ``tree-01``). That repair is therefore left to the post-route ECO.
-* The padding can overshoot. In run ``signoff-05`` one pad lifted the tap
-  of the then latest register 6.2 ps past the target.
+* The tree step balances on its estimate at the slow corner. The estimate's
+  error differs by tap, from -11 ps on the second ``DIV2`` and ``DIV4`` taps
+  to +3 ps (design review, T5), and LVT and SLVT paths scale apart towards
+  the fast corner (T4), so only the clock report on the extracted layout
+  counts.
+* The balance does not close on its own tolerance. In run ``tree-03`` the
+  ``CLK`` leaf drivers ended from -19.4 to +13.5 ps of the target at the
+  step's estimate, the upper end a macro gate, and 246 leaf drivers still
+  needed a pad (1,985 ``CLK`` registers behind one pad, none behind two).
+  Sizing a leaf driver changes the load of its branch and moves the leaf
+  drivers already sized beside it.
+* The release 1.2 padding took 333 buffers and put 4,047 ``CLK`` registers
+  one or two pads below their branch (design review, C3, closed in
+  release 1.4).
+* The trunk nets are held to M6 and M7 by the router's own net setting
+  (run ``tree-02``). Left to the router, a trunk root took up to 76 um of M4
+  where its neighbours crowded M6, and one build of release 1.2 put the latest
+  ``CLK`` pin 11.5 ps later that way (run ``tree-01``).
 * The wide trunk rule still jogs to M7 at the M9 straps along each
   horizontal trunk (56 jogs on the root net in run ``signoff-04``). An M6
   blockage over the south rail did not move the trunks into the core margin
   (run ``clk-04``).
 * The macros have only a typical timing view, so every latency and slack
   that involves a macro is an estimate.
-* The padding, the gate copies and the macro gates are chosen on the
-  placement estimate at the slow corner. The fast corner is only measured
-  afterwards.
 * Clock slew at the typical corner (sign-off limit 60 ps) is not measured
   by these scripts. The sign-off clocks check, which covers it, passed in run
-  ``signoff-07``.
+  ``signoff-11``.
