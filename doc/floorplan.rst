@@ -510,16 +510,18 @@ The clock gates, which keep their RTL names, are counted by domain:
 ======  ==============  ===========  =====
 Domain  Register gates  Macro gates  Total
 ======  ==============  ===========  =====
-CLK     195             18           213
+CLK     196             18           214
 DIV2    30              4            34
 DIV4    20              0            20
 HCLK    3               0            3
-Total   248             22           270
+Total   249             22           271
 ======  ==============  ===========  =====
 
 The layout copies each register gate for the clock tree (the clocking
-chapter), so the routed netlist of release 1.2 holds 1,365 gate instances: the
-3 root gates, 248 register gates with 1,092 copies, and 22 macro gates.
+chapter), so the routed netlist of release 1.4 holds 1,399 gate instances: the
+3 root gates, 249 register gates with 1,125 copies, and 22 macro gates (1,365
+with 248 gates and 1,092 copies in release 1.2). The register gate of
+``HDR_STRIDE`` is the one ``CLK`` gate that release 1.4 adds.
 
 Against the estimate
 ~~~~~~~~~~~~~~~~~~~~

@@ -47,3 +47,7 @@ handoff-08,hand-off port sheet,-,-,-,-,-,-
 mutants-02,testbench,-,-,-,-,-,-
 release-1.3,sign-off (release),38.2,0,5.8,0,0,12795
 handoff-09,hand-off views,-,-,-,-,-,-
+signoff-10,sign-off,77.7,0,6.5,0,0,12864
+tree-02,sign-off,36.1,0,7.1,0,0,12876
+tree-03,sign-off,51.5,0,7.0,0,0,12739
+signoff-11,sign-off (record),51.5,0,7.0,0,0,12739
