@@ -11,12 +11,12 @@ clock, one AHB clock and, for test, the scan clock.
 
 The header row stride register ``HDR_STRIDE`` (interface chapter, section
 Registers) is part of the RTL, and the layout is built from that RTL by the
-flow, as it was up to release 1.2. ``make signoff`` judges that layout and
-``make handoff`` writes its views, both from ``build/final``. No finished
-layout of this RTL has been signed off yet, so no figure on this page
-describes it. Release 1.3 added the register as a functional ECO on the
-release 1.2 layout, and the section Release 1.3 below keeps that release's
-effect on the ports, clocks and crossings and the port sheet of its views. The
+flow. ``make signoff`` judges that layout and ``make handoff`` writes its
+views, both from ``build/final``. Release 1.4 is that layout, and the section
+Release 1.4 below gives what changes for a top against release 1.3, with the
+port sheet of its views. Release 1.3 added the register as a functional ECO
+on the release 1.2 layout, and the section Release 1.3 keeps that release's
+effect on the ports, clocks and crossings and the port sheet of its views.The
 rest of this page describes release 1.2: every figure comes from the layout of
 run ``signoff-07``, unless the text or a table names another run. Release 1.2
 builds the clock levels below the trunk taps by script and times ``scan_en``
@@ -916,3 +916,48 @@ Group          Timing        Endpoints  Setup SS  Hold SS
 The new stride copies add 12 ``CLK>DIV2`` and 22 ``CLK>DIV4`` endpoints, and
 13 ``HCLK>CLK`` endpoints come from the new register and its gate.
 
+Release 1.4
+-----------
+
+Release 1.4 is built from the RTL that carries ``HDR_STRIDE``, with the
+clock tree balanced by cell size (clocking chapter). The function, the
+registers and the port list are those of release 1.3, and the outline, the
+supply grid, the macro places and the edge region of every pin group are
+unchanged. The pins are placed anew inside their regions, however, because
+the pin step orders each region by the netlist, which synthesis of the new
+RTL changed. In the views of run ``signoff-11``'s layout, 967 of the 1,066
+pins lie elsewhere than in the release 1.3 abstract, by 4.0 um at the median
+and 185.1 um at most (``scan_out[14]``). Only the five fixed pins at the
+middle of the south edge (``clk``, ``rst_n``, ``div_sync``, ``scan_clk``,
+``scan_mode``), the unread inputs and some of the ``axi_aw`` group kept
+their places. A top built around the release 1.3 abstract must route to the
+new pins.
+
+Two outputs now lie behind another output's net: ``axi_wdata[98]`` behind
+``scan_out[1]`` and ``axi_awaddr[36]`` behind ``scan_out[6]``, where
+release 1.2 and 1.3 had ``axi_arsize[1]`` behind ``scan_out[8]``. Their
+views assume the constraints' 10 fF on those pins, as before.
+
+The port figures that change most, from ``port_sheet.txt`` of the release
+1.4 views against that of run ``handoff-09``, functional mode:
+
+=================  =============  ============  ============
+Port               Check          Release 1.3   Release 1.4
+=================  =============  ============  ============
+``axi_rvalid``     setup SS       +89.9 ps      +49.4 ps
+``axi_arready``    setup SS       +81.7 ps      +79.9 ps
+``axi_rdata``      hold FF        +14.8 ps      +13.6 ps
+``comp_ready``     setup SS       +903.6 ps     +1,009.2 ps
+=================  =============  ============  ============
+
+``axi_arready`` was the worst port setup of release 1.3, and ``axi_rvalid``
+is that of release 1.4.
+
+The AXI input ports lose setup because their budgets count from the mean
+``CLK`` latency, which the balanced tree raised by 16 ps, while the
+registers behind ``axi_rvalid`` stay early. Every port meets its budget in
+both modes at both corners. The clock report and the crossing report of the
+views are those of the clocking chapter (run ``signoff-11``): ``CLK``
+326.3 ps latest and 28.7 ps of skew at the slow corner, crossing skew at
+most 42.9 ps, and the ``HCLK>CLK`` bounded paths keep 110.1 ps of their
+888 ps bound.

@@ -80,5 +80,8 @@ arrival, so the pick follows the corner and the extraction, and the
 registers picked differ in their early arrival by a few picoseconds. The
 worst hold from a data pin at the fast corner read 12.1 ps in the flow's
 session with the wires read first and 7.7 ps with the constraints read
-first. The difference therefore does not go with the order, and the 10 ps
-margin stays.
+first. The port sheet of the same layout (``make handoff`` on the record
+run's clone, one corner a session, wires first) reads 10.0 ps there, 2.1 ps
+below the flow's session, where release 1.2 showed up to 6.5 ps between the
+flow and sign-off. The order accounts for part of the difference, the
+register picked for the rest, and the 10 ps margin stays.
