@@ -8,20 +8,19 @@ samples at any position for motion compensation. It is one flat ASAP7 block
 at 1.125 GHz, a strip six times as wide as it is tall, with 18 SRAM macros
 and its own 2:1 and 4:1 clock dividers.
 
-![Routed layout of release 1.3](doc/images/rfc_routed.png)
+![Routed layout of release 1.4](doc/images/rfc_routed.png)
 
-The block is signed off on the layout of release 1.3 (commit f4636a3): the
-release 1.2 layout with the header row stride register `HDR_STRIDE` added as
-a functional ECO, with no cell of that layout moved. Record run `signoff-09`
-gave SIGNOFF PASS on `signoff/rfc_eco.toml` in both modes at both corners,
-with all eight own checks passing, and the release bars passed on a clean
-clone of that commit (run `release-1.3`). The ECO database,
-`build/eco/final`, is the one to hand over, with the port sheet of run
-`handoff-09` (section Release 1.3).
+Release 1.4 builds a new layout from RTL that carries the header row stride
+register `HDR_STRIDE` of release 1.3, and recovers the clock network's power
+with a tree balanced by cell size instead of pads. Record run `signoff-11`
+gave SIGNOFF PASS on `signoff/rfc.toml` in both modes at both corners, with
+the new goals of 7.5 mW for the clock network and 62.5 mW in all, and all
+seven own checks passing. The release bars are recorded in
+`runs/release-1.4.rst` (section Release 1.4), and `build/final` is the
+database to hand over.
 
-Release 1.2 (commit 0893c63) stays reproducible: `make` rebuilds its layout
-byte for byte from the frozen RTL and scripts, and `signoff/rfc.toml` still
-gives SIGNOFF PASS on it (run `signoff-09`).
+Release 1.3 is commit f4636a3 and builds from that commit, release 1.2 is
+commit 0893c63, and both stay reproducible from their own checkouts.
 
 ## RTL freeze
 
@@ -66,68 +65,135 @@ f4636a3 for a future functional ECO.
 
 ## Targets and results
 
-Every figure names the run that made it, and all are of the release 1.3
-layout. Run `signoff-09` is `make signoff SIGNOFF_ARGS=--record` on a clean
-clone of commit 429c575, with 12 jobs for the sign-off command: it rebuilt
-synthesis and the release 1.2 layout to GDS, the patched copy, its synthesis
-and the functional ECO to GDS, ran the sign-off command and every own check
-on both layouts, and recorded `runs/signoff.csv` (record
-`runs/signoff-09.rst`). "ECO stage report" is the final timing report of the
-functional ECO stage of the same run.
+Every figure names the run that made it, and all are of the release 1.4
+layout. Run `signoff-11` is `make signoff SIGNOFF_ARGS=--record THREADS=8`
+on a clean clone of commit 944c8ff: it rebuilt synthesis and the layout to
+GDS, ran the sign-off command and every own check, and recorded
+`runs/signoff.csv` (record `runs/signoff-11.rst`). "Final report" is the
+flow's final timing report of the same run, on the flow's own extraction.
+Run `tree-03` built the same layout byte for byte, and the enable and
+`scan_en` reports were made on it.
 
 | Target | Limit | Result | Margin | Run | Status |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS rfc_eco: 29 passed, 5 not applicable | | `signoff-09`, `release-1.3` | met |
-| Own checks | all pass | 8 of 8: removed-cell list, floorplan, feed points, scan shift, four-state, clock report, crossing report, SLVT | | `signoff-09` | met |
-| Frozen start (pins, pin order, outline, placement) | no change but the listed cells | 0 changes, 398 removed cells listed | | `signoff-09` | met |
-| Cells moved, removed, added; nets rerouted | 0; 398; 1,103 to 1,200; 3,000 | 0; 398; 1,184; 2,913 | | `signoff-09` | met |
-| Setup, sign-off, both modes | 0 ps | +38.2 ps (func, slow), +5,958.3 ps (shift, slow) | 38.2 ps | `signoff-09` | met |
-| Hold, sign-off | 0 ps | +5.8 ps (shift, fast), +7.0 ps (func, fast) | 5.8 ps | `signoff-09` | met |
-| Setup, slow corner, extracted | 0 ps | CLK +12.6, DIV2 +9.2, DIV4 +410.4, HCLK +441.8, SCLK +4,945.7 | 9.2 ps | ECO stage report, `signoff-09` | met |
-| Hold, fast corner, extracted | 0 ps | CLK +7.0, DIV2 +8.5, DIV4 +9.1, HCLK +19.6, SCLK +7.0 | 7.0 ps | ECO stage report, `signoff-09` | met |
-| CLK insertion, skew (slow / fast) | 350 ps with 15 ps of margin, 80 ps | 331.9 / 64.3 ps, 221.7 / 46.9 ps | 18.1 ps | clock report, `signoff-09` | met, 3.1 ps inside the margin |
-| DIV2 insertion, skew (slow / fast) | 420 ps, 80 ps | 314.1 / 47.5 ps, 209.9 / 36.5 ps | 105.9 ps | clock report, `signoff-09` | met |
-| DIV4 insertion, skew (slow / fast) | 420 ps, 80 ps | 294.3 / 38.8 ps, 195.0 / 21.0 ps | 125.7 ps | clock report, `signoff-09` | met |
-| Skew at crossing registers (slow / fast) | 80 ps | worst 65.2 / 44.7 ps (CLK>DIV2) | 14.8 ps | clock report, `signoff-09` | met |
-| Crossing groups, worst setup / hold | 0 ps | all six groups met at both corners; HCLK>CLK keeps 12.6 ps of its 888 ps bound | 12.6 ps | crossing report, `signoff-09` | met |
-| Gate enables, worst setup (slow) | 0 ps | CLK +162.9, DIV2 +381.8, DIV4 +2,142.9, HCLK +1,937.6 ps | 162.9 ps | `make enable-report`, `signoff-09` ECO layout | met |
-| `scan_en` in the shift mode, worst setup / hold | 0 ps | +5,920.6 ps (slow), +126.5 ps (fast), at every scan flop and gate | 126.5 ps | `make scan-enable-report`, `signoff-09` ECO layout (`handoff-08`) | met |
-| Workload power | 80 mW (clocking chapter) | 64.47 mW | 15.5 mW | `signoff-09` | met |
-| Static IR drop | 3% a rail | VDD 0.96% (6.72 mV), VSS 1.09% (7.61 mV) at 64.47 mW | 1.91 points | `signoff-09` | met, estimate (typical-only macro power) |
-| Die area | 54,000 um2 | 53,581.5 um2, 567.000 x 94.500 um | 418.5 um2 | `signoff-09` | met |
-| SLVT share | 32% | 6.5% | | `make eco-slvt-share`, `signoff-09` | met |
-| Router and DRC markers | 0 | 0 router violations, 0 DRC violations | | `signoff-09` | met |
-| Scan chains | 24 chains, at most 1,000 flops | 24 chains, 17,380 scan flops (796 at most), all shifted with every gate open | | `make eco-scan-shift`, `signoff-09` | met |
-| Size | 100,000 locked | 63,114 cells after synthesis, 18 macros | | `signoff-09` | under the limit, over the 50,000 estimate (floorplan chapter, Size by unit) |
-| Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 | | testbench `test=workload`, `signoff-09` | met |
-| Decode throughput | 30.4 samples a DIV2 cycle | 30.86, 3.00 bubbles a fetch | | testbench `test=workload`, `signoff-09` | met |
-| Testbench | 12 runs pass | 12 of 12 on the patched RTL, and on the synthesized and final netlists from every start | | `signoff-09`, and CI | met |
-| LANES = 1 and 3 | every run passes | not run on the patched copy; 24 of 24 on release 1.2 | | `make bench-lanes` (`mutants-01`) | open (open items) |
-| Mutants | 85% and 70% of control | 100% and 95.0%, one survivor in control logic (open items) | | `signoff-09` | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.6% branches | | `signoff-09` | met |
-| Equivalence, sign-off | routed netlist equal to RTL | equiv 6 of 6 items, rtl 7 of 7 | | `signoff-09` | met |
-| Hand-off read-back | every check within 10 ps | 3,528 of 3,528, the largest 4.2 ps | | `release-1.3`, `handoff-09` | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS rfc: 28 passed (record run), 29 passed with the release bars | | `signoff-11`, `release-1.4` | met |
+| Own checks | all pass | 7 of 7: floorplan, feed points, scan shift, four-state, clock report, crossing report, SLVT | | `signoff-11` | met |
+| Clock network power at the workload | 7.5 mW | 6.69 mW | 0.81 mW | `signoff-11` | met |
+| Power at the workload | 62.5 mW | 60.93 mW | 1.57 mW | `signoff-11` | met |
+| Setup, sign-off, both modes | 0 ps | +51.5 ps (func, slow), +6,079.2 ps (shift, slow, from `scan_en`; +772.5 ps on the recovery of `rst_n`) | 51.5 ps | `signoff-11` | met |
+| Hold, sign-off | 0 ps | +7.0 ps (func and shift, fast) | 7.0 ps | `signoff-11` | met |
+| Setup, slow corner, extracted | 0 ps | CLK +48.8, DIV2 +122.7, DIV4 +446.8, HCLK +462.1, SCLK +5,016.7 | 48.8 ps | final report, `signoff-11` | met |
+| Hold, fast corner, extracted | 0 ps | CLK +7.3, DIV2 +9.4, DIV4 +9.9, HCLK +20.5, SCLK +7.3 | 7.3 ps | final report, `signoff-11` | met |
+| CLK insertion, skew (slow / fast) | 350 ps with 15 ps of margin, 80 ps | 326.3 / 28.7 ps, 220.2 / 29.0 ps | 23.7 ps | clock report, `signoff-11` | met, 8.7 ps beyond the margin |
+| DIV2 insertion, skew (slow / fast) | 420 ps, 80 ps | 318.1 / 29.7 ps, 213.1 / 26.0 ps | 101.9 ps | clock report, `signoff-11` | met |
+| DIV4 insertion, skew (slow / fast) | 420 ps, 80 ps | 292.5 / 17.4 ps, 189.7 / 14.5 ps | 127.5 ps | clock report, `signoff-11` | met |
+| Skew at crossing registers (slow / fast) | 80 ps | worst 42.9 / 34.4 ps (DIV4>CLK) | 37.1 ps | clock report, `signoff-11` | met |
+| Crossing groups, worst setup / hold | 0 ps | all six groups met at both corners; HCLK>CLK keeps 110.1 ps of its 888 ps bound | 19.1 ps (CLK>DIV2 hold, fast) | crossing report, `signoff-11` | met |
+| Gate enables, worst setup (slow) | 0 ps | CLK +119.3, DIV2 +331.8, DIV4 +2,183.9, HCLK +1,932.9 ps | 119.3 ps | `make enable-report`, `tree-03` | met |
+| `scan_en` in the shift mode, worst setup / hold | 0 ps | +6,063.0 ps (slow), +122.7 ps (fast), at every scan flop and gate | 122.7 ps | `make scan-enable-report`, `tree-03` | met |
+| Static IR drop | 3% a rail | VDD 0.96% (6.71 mV), VSS 1.18% (8.24 mV) at 60.93 mW | 1.82 points | `signoff-11` | met, estimate (typical-only macro power) |
+| Die area | 54,000 um2 | 53,581.5 um2, 567.000 x 94.500 um | 418.5 um2 | `signoff-11` | met |
+| SLVT share | 32% | 4.3% | | `make slvt-share`, `signoff-11` | met |
+| Router and DRC markers | 0 | 0 router violations, 0 DRC violations | | `signoff-11` | met |
+| Scan chains | 24 chains, at most 1,000 flops | 24 chains, 17,380 scan flops (791 at most), all shifted with every gate open | | `make scan-shift`, `signoff-11` | met |
+| Size | 100,000 locked | 63,114 cells after synthesis, 18 macros | | `signoff-11` | under the limit, over the 50,000 estimate (floorplan chapter, Size by unit) |
+| Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 | | testbench `test=workload`, `signoff-11` | met |
+| Decode throughput | 30.4 samples a DIV2 cycle | 30.86, 3.00 bubbles a fetch | | testbench `test=workload`, `signoff-11` | met |
+| Testbench | 12 runs pass | 12 of 12 on the RTL, and on the synthesized and final netlists from every start | | `signoff-11`, and CI | met |
+| LANES = 1 and 3 | every run passes | every run passes at both | | `make bench-lanes` in the CI dry run of the final commit | met |
+| Mutants | 85% and 70% of control | 100% and 95.0%, one survivor in control logic (open items) | | `signoff-11` | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.6% branches | | `signoff-11` | met |
+| Equivalence, sign-off | routed netlist equal to RTL | equiv 6 of 6 items, rtl 7 of 7 | | `signoff-11` | met |
+| Hand-off read-back | every check within 10 ps | 3,528 of 3,528, the largest 1.1 ps | 8.9 ps | `release-1.4` | met |
 
 Figures that depend on the SRAM macros rest on their typical-only timing and
 power views and are estimates. The block is flat, so the sign-off timing is
 the flat timing of the whole design, and no separate flat-timing run is
-needed. The equivalence step's own register-paired proof could not serve the
-ECO's netlists (tools/README.rst), so the ECO stage checks its edit by
-simulation against the patched netlist (run `eco-01`) and the sign-off
-command proves the routed netlist (its rtl check proves 16,899 of 17,410
-registers' next states and compares the rest in 64 random runs of 20,000
-cycles).
+needed. The sign-off command's rtl check proves 54,553 of 55,034 compare
+points and rests 481 on 20,000 random cycles.
+
+## Release 1.4
+
+Release 1.4 folds the patch of release 1.3 into the RTL (section RTL freeze)
+and builds the layout from it with these changes to the tree and the flow:
+
+- The tree below the taps keeps its structure (copies of 16 registers, leaf
+  buffers, branches of 12, stems of 8) but is balanced by the size and
+  threshold voltage of its stems, branches and leaf drivers, with a pad only
+  where these do not reach (clocking chapter, Balancing by cell size). The
+  power budget by stage was set on the tree step's database before routing
+  (clocking chapter, Power budget by stage), and the plan was reviewed by
+  worked cases on the first trial before the tree was routed for release
+  (design review, T1 to T8, which also closes C3).
+- The tree step prices each clock net on the layers that it is routed on
+  and reads the kit's extraction rules, which brings its estimate from 41 ps
+  to 3.5 ps of extraction on `CLK` (run `tree-02`).
+- The trunk nets are held to M6 and M7 in routing, where a trunk root had
+  taken up to 76 um of M4 (run `tree-02`).
+- The post-route ECO and the final report read the wires before the
+  constraints, as the hand-off scripts do since design review E8. The ECO's
+  10 ps margin on the data pins stays, because the difference to sign-off
+  lies in the register that the port budgets count from (run `tree-03`).
+- The functional ECO stage and the second sign-off configuration are gone.
+
+![The clock tree's drivers by stage: gates and copies (orange), leaf buffers (green), pads (red), branches (blue), stems (violet), trunk and taps (black), over the other cells (light grey) and the macros (dark grey)](doc/images/rfc_tree.png)
+
+The picture is drawn by `make doc-tree-picture` from the layout of run
+`signoff-11`.
+
+Release 1.4 is commit 36f44a3, the commit that holds the record of run
+`signoff-11`. A clean clone of it ran `make signoff SIGNOFF_ARGS=--release
+THREADS=12`, which rebuilt the layout byte for byte and gave `SIGNOFF PASS
+rfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
+with its record check passing 21 of 21 items and all seven own checks
+passing, then `make handoff`, `make handoff-readback`, `make handoff-checks`
+and `make handoff-readback-checks` (record `runs/release-1.4.rst`). The
+read-back passed all 3,528 checks (largest 1.1 ps), and every hand-off check
+failed on its bad input. The pins lie in the same edge regions as before but
+were placed anew inside them, so a top built around the release 1.3 abstract
+must route to the new pins (integration notes, Release 1.4). The commits
+after 36f44a3 change documents only.
+
+| Figure | Release 1.3 (`signoff-09`) | Release 1.4 (`signoff-11`) |
+|---|---|---|
+| Power at the workload, clock network | 64.47 mW, 10.13 mW | 60.93 mW, 6.69 mW |
+| Clock network: trunk, taps and root; stems; branches | 0.37, 0.75, 3.24 mW | 0.38, 0.53, 2.37 mW |
+| Clock network: leaf buffers; pads; gate copies and macro gates; HCLK | 1.77, 2.50, 1.44, 0.07 mW | 1.22, 0.81, 1.29, 0.09 mW |
+| Cells by tree stage: stems, branches, leaf buffers, pads, gates and copies | 41, 224, 296, 333, 1,365 | 40, 227, 314, 246, 1,396 |
+| Registers, logic, macros | 5.26, 2.49, 46.59 mW | 5.17, 2.49, 46.59 mW |
+| Setup, worst (func, slow) | +38.2 ps | +51.5 ps |
+| Setup, worst (shift, slow) | +5,958.3 ps | +6,079.2 ps |
+| Hold, worst (func, fast) | +7.0 ps | +7.0 ps |
+| Hold, worst (shift, fast) | +5.8 ps | +7.0 ps |
+| CLK insertion and skew, slow / fast | 331.9 and 64.3 / 221.7 and 46.9 ps | 326.3 and 28.7 / 220.2 and 29.0 ps |
+| DIV2 insertion and skew, slow / fast | 314.1 and 47.5 / 209.9 and 36.5 ps | 318.1 and 29.7 / 213.1 and 26.0 ps |
+| DIV4 insertion and skew, slow / fast | 294.3 and 38.8 / 195.0 and 21.0 ps | 292.5 and 17.4 / 189.7 and 14.5 ps |
+| HCLK insertion and skew, slow / fast | 192.1 and 14.8 / 128.9 and 13.3 ps | 216.0 and 6.8 / 149.3 and 8.2 ps |
+| Crossing skew, worst slow / fast | 65.2 / 44.7 ps | 42.9 / 34.4 ps |
+| HCLK>CLK bounded paths, slack of 888 ps | 12.6 ps | 110.1 ps |
+| Cell area (sign-off), utilization | 12,795 um2, 50% | 12,739 um2, 50% |
+| Static drop, VDD / VSS | 0.96% / 1.09% | 0.96% / 1.18% |
+| Mutants, control mutants | 100%, 95.0% | 100%, 95.0% |
+| Lines, branches covered | 99.6%, 99.6% | 99.6%, 99.6% |
+
+The release 1.3 figures come from run `signoff-09` (its ECO layout) and its
+reports, the release 1.4 figures from run `signoff-11`, its clock and
+crossing reports and `make power-split` on its power check. The release 1.3
+split by stage counts its 3 tap pads with the pads. The shift-mode setup row
+gives the worst path from `scan_en`. The recovery of `rst_n` into the reset
+synchronizers is the worst shift-mode check of release 1.4 at +772.5 ps, as
+in release 1.2 (+774.7 ps). The `HCLK` registers lie 24 ps later than in release 1.3, because its gates are slowed to the mean of its free registers instead of padded to it, and `HCLK` has no insertion limit.
 
 ## Release 1.3
 
 Release 1.3 is commit f4636a3, the commit that holds the record of run
 `signoff-09`. It adds the register `HDR_STRIDE` at offset 0x02C (interface
 chapter, section Registers), so that a frame's header array can be wider
-than the frame. Its reset value keeps the release 1.2 layout of headers. The
-frozen RTL and bench stay as they are, the change is a patch in `eco/` that
-`make` applies to a copy, and `make functional-eco` edits the rebuilt release
-1.2 database without moving any of its cells (run `eco-01`). Its own sign-off
-configuration, `signoff/rfc_eco.toml`, has the same limits, a `[frozen]`
+than the frame. Its reset value keeps the release 1.2 layout of headers. In
+release 1.3 the frozen RTL and bench stayed as they were, the change was a
+patch that `make` applied to a copy, and a functional ECO stage edited the
+rebuilt release 1.2 database without moving any of its cells (run `eco-01`).
+Its own sign-off configuration had the same limits, a `[frozen]`
 table that keeps pins, pin order, outline and placement, and bounds on the
 cells added, removed and moved and the nets rerouted. The change was
 reviewed by worked cases before the layout edit was finished (design review,
@@ -136,11 +202,10 @@ gate-level miss of run `signoff-08` was traced to the bench patch's padding
 check (E7), and the hand-off's port sheet was found to read its constraints
 ahead of the wires (E8).
 
-![Cells that the functional ECO added (red) and removed (blue), over the kept cells (light grey) and the macros (dark grey)](doc/images/rfc_eco_changes.png)
-
-The picture is drawn by `make doc-eco-pictures` from the two layouts of run
-`signoff-09`. Most of the 1,184 new cells sit among the fetch, issue and
-register units, where the stride enters the header addresses.
+The checkout of f4636a3 holds the patch, the ECO stage and its picture of
+the cells that the ECO added and removed. Most of the 1,184 new cells sit
+among the fetch, issue and register units, where the stride enters the
+header addresses.
 
 A clean clone of f4636a3 ran `make signoff SIGNOFF_ARGS=--release
 THREADS=12`, which rebuilt both layouts byte for byte and ran the release
@@ -296,81 +361,60 @@ no register, and its hand-off read-back failed on 7 checks, whose cause run
 `signoff/pending` holds no row. A miss of a sign-off check stands there
 under its check's key, and a miss of an own check under a key of the
 project's own without a colon (such as `clock-report`), each with its figure
-and cause. These weaknesses remain in release 1.3:
+and cause. These weaknesses remain in release 1.4:
 
-- The latest `CLK` pin is a register of `HDR_STRIDE` (331.9 ps at the slow
-  corner), so the `CLK` insertion keeps 3.1 ps inside its 15 ps margin. On
-  release 1.2 the latest `CLK` and `DIV2` pins were macro clock pins. The
-  placement estimate overstates the routed insertion by about 30 ps, because
-  it prices the stem and tap nets as M5 while they are routed on M6 and M7,
-  so structures are judged by their tap targets (clocking chapter, Known
-  limits).
-- The configuration paths from `HCLK` into the register read-back keep
-  12.6 ps of their 888 ps bound on the ECO layout (178.1 ps on release 1.2),
-  through the read-back logic that the ECO copied whole.
-- Hold has 5.8 ps of margin at sign-off (`axi_bid[0]` in the shift mode at
-  the fast corner), and the functional setup 38.2 ps.
-- The port sheets of runs `handoff-07` and `release-1.3` and of release 1.2 read the
-  constraints ahead of the wires, so their port slacks are off by up to
-  29.5 ps in the functional mode (design review, E8). Use the sheet of run
-  `handoff-09`. In it `comp_ready` lost 134.1 ps of setup against release
-  1.2 (903.6 ps remain), and the cause was not traced.
-- One mutant survives the testbench in run `signoff-09` in both
-  configurations, so the mutant figures are 100% and 95.0% (bars 85% and
-  70%): bit 25 of `CNT_MISSES` stuck at 0. A write clears the counter and
-  nothing presets it, so the bit needs 2^25 missing lookups. At the `flush`
-  run's rate of about one miss in 4.3 ns that is about 144 ms of simulated
-  time, some 70 minutes of the bench in Verilator, against 40 s for all runs
-  together. No test through the ports reaches it within the bench's time.
-- A second draw of the mutant check (`--seed 2`) leaves two survivors in
-  frozen logic (run `mutants-02`). #8 inverts the miss table's replay entry
-  test for entry 6 alone, and the new replay steps of the hazards run do not
-  catch it, for a reason that was not found. #20 holds the read enable of
-  the first return buffer quarter at 1, which no test through the ports can
-  see, because the macro's read clock passes an edge only while that enable
-  or `scan_en` is 1.
-- The stride change under traffic (run `mutants-02`) came after release
-  1.3, so the record and release runs of that release did not run it. Two of
-  its parts were never seen to fail on a bad input: the wait for the
-  compressor's rows and the marking of the frame in flight.
-- The bench patch also changes two lines of the reference and scoreboard
-  packages, so that header addresses follow the stride (the `header_address`
-  argument and `region_key`). It adds no run, because the sign-off design
-  check allows at most 12.
-- `make bench-lanes` (the bench at `LANES` = 1 and 3) was not run on the
-  patched copy.
-- The equivalence step's register-paired proof ended inconclusive on the
-  ECO's netlists, so the ECO stage checks its edit by simulation against the
-  patched netlist, and the sign-off command's rtl check rests 511 of 55,034
-  compare points on random simulation.
-- The memory model of the frozen bench merges a partly written beat into
-  the simulator's default for an absent beat, which is random in the
-  netlist runs. No frozen check reads such a half today, as far as the runs
-  show, but a future check could (design review, E7).
-- The routing of the trunk roots varies with the cells around them: one build
-  that repaired shift-mode hold at the data pins before routing put the
-  latest `CLK` pin 11.5 ps later (run `tree-01`), so that repair is left to
-  the post-route ECO. The wide trunks still jog to M7 at the M9 straps (run
-  `clk-04`).
-- The tree below the taps takes 333 pad buffers, and the clock network draws
-  10.13 mW against 6.56 mW in release 1.1. The design review's C3 (pads in
-  front of leaf drivers) is not fixed.
+- The tree is balanced on the tree step's estimate at the slow corner. That
+  estimate's error differs by tap (from -11 to +3 ps), and LVT and SLVT paths
+  scale apart towards the fast corner, so only the clock report of the
+  routed layout counts (design review, T4 and T5). The balance leaves the
+  `CLK` leaf drivers from -19.4 to +13.5 ps of their target at the estimate,
+  and 246 leaf drivers still carry a pad (run `tree-03`).
+- The latest `CLK` pin is the data macro of the first header cache way
+  (326.3 ps), so the `CLK` insertion keeps 8.7 ps beyond its 15 ps margin.
+- 159 gates and copies drive four registers or fewer, and 64 a single
+  register. Merging such clusters and wider branches would save more power,
+  and were not tried (design review, T8).
+- The worst functional setup, +51.5 ps, is the AXI read port (`axi_rvalid`
+  into the enables of `u_axi.r_data_q`), because the balance raised the mean
+  `CLK` latency that the port budgets count from while these registers stay
+  early (runs `tree-02` and `tree-03`). Hold has 7.0 ps of margin at
+  sign-off.
 - The post-route ECO takes the data pins' shift-mode tester minimum 10 ps
-  early, because its timer read those paths up to 6.5 ps better than the
-  sign-off timer did. The cause of that difference was not traced.
+  early. Reading the wires before the constraints did not remove the
+  difference to sign-off, which lies in the register that the port budgets
+  count from: the flow's timer and the sign-off command pick different
+  registers near the mean arrival (run `tree-03`).
+- One mutant survives the testbench in run `signoff-11`, so the mutant
+  figures are 100% and 95.0% (bars 85% and 70%): bit 25 of `CNT_MISSES`
+  stuck at 0. A write clears the counter and nothing presets it, so the bit
+  needs 2^25 missing lookups, about 144 ms of simulated time at the `flush`
+  run's rate. No test through the ports reaches it within the bench's time.
+- A second draw of the mutant check (`--seed 2`) leaves two survivors in
+  logic of release 1.2 (run `mutants-02`). #8 inverts the miss table's replay
+  entry test for entry 6 alone, and the replay steps of the hazards run do
+  not catch it, for a reason that was not found. #20 holds the read enable of
+  the first return buffer quarter at 1, which no test through the ports can
+  see. The bench is locked for release 1.4, so #8 keeps no new test.
+- Two parts of the stride change under traffic were never seen to fail on a
+  bad input: the wait for the compressor's rows and the marking of the frame
+  in flight (run `mutants-02`). The bench's scoreboard keys a region by the
+  stride that it last saw, so a region open across a stride change lands
+  under two keys, which the test works around.
+- The memory model of the bench merges a partly written beat into the
+  simulator's default for an absent beat, which is random in the netlist
+  runs. No check reads such a half today, as far as the runs show, but a
+  future check could (design review, E7).
+- The sign-off command's rtl check rests 481 of 55,034 compare points on
+  random simulation, and the equivalence step proves registers one by one
+  only from the synthesized to the placed netlist. The register-paired proof
+  from the RTL ended inconclusive (tools/README.rst).
+- The wide trunks still jog to M7 at the M9 straps (run `clk-04`).
 - The macros have typical-only timing and power views, so macro paths, the
-  drop and the power are estimates. The macro share of the power saving,
-  52.5 mW, rests on the views' charge for every clock edge (clocking
-  chapter, Power and clock gating). The sign-off DRC leaves 74,609 markers
-  on the ECO layout (72,970 on release 1.2) in 17 rules that stock blocks
-  also break unjudged (its figure `drc_stock_markers`).
-- One output, `axi_arsize[1]`, is fed from the net of `scan_out[8]`, so its
-  view assumes the constraints' 10 fF on that pin (integration notes).
-- The equivalence step proves registers one by one only from the synthesized
-  to the placed netlist. With the unread register bits now gone from the RTL,
-  the register-paired proof from the RTL was tried again and ended
-  inconclusive, with 2,788 registers of the RTL without a partner
-  (tools/README.rst).
+  drop and the power are estimates. The macro share of the power saving of
+  release 1.1, 52.5 mW, rests on the views' charge for every clock edge
+  (clocking chapter, Power and clock gating). The sign-off DRC leaves 73,705
+  markers in 17 rules that stock blocks also break unjudged (its figure
+  `drc_stock_markers`).
 - At `LANES` = 2 the simulator gives a decode figure of 31.28 and the sign-off
   run 30.86. The testbench passes a block's two random offsets as arguments of
   one call, and the two simulators evaluate them in opposite order, so they
@@ -386,6 +430,7 @@ and cause. These weaknesses remain in release 1.3:
 You need the installed tools that `tools/README.rst` lists (synthesis, the
 router, the simulator and the equivalence check), OpenROAD, Verilator, Yosys,
 KLayout, rumur, and the `signoff` command, which is the project's sign-off.
+Only its verdict SIGNOFF PASS signs the block off.
 Make `build` a link to a folder outside the checkout if you want builds to
 survive a fresh clone.
 
