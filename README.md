@@ -369,6 +369,14 @@ and cause. These weaknesses remain in release 1.4:
   routed layout counts (design review, T4 and T5). The balance leaves the
   `CLK` leaf drivers from -19.4 to +13.5 ps of their target at the estimate,
   and 246 leaf drivers still carry a pad (run `tree-03`).
+- The pins were placed anew inside their edge regions, because the pin step
+  orders each region by the netlist: 967 of 1,066 pins moved against the
+  release 1.3 abstract, by 4.0 um at the median and 185.1 um at most
+  (integration notes, Release 1.4). Holding them to the release 1.3 places
+  needs a pin table from that layout and a new build, which was not made.
+- Two outputs lie behind another output's net (`axi_wdata[98]` behind
+  `scan_out[1]`, `axi_awaddr[36]` behind `scan_out[6]`), so their views
+  assume the constraints' 10 fF on those pins.
 - The latest `CLK` pin is the data macro of the first header cache way
   (326.3 ps), so the `CLK` insertion keeps 8.7 ps beyond its 15 ps margin.
 - 159 gates and copies drive four registers or fewer, and 64 a single
