@@ -634,7 +634,8 @@ voltage of its stems, branches and leaf drivers instead of by pads (clocking
 chapter, Balancing by cell size). Before the tree was routed for release, a
 reviewer who had no part in it worked cases through the tree step's database
 of the first trial (run ``tree-02``, trial t1) and through the release 1.2
-tree on the same placement, at the slow, fast and typical corners with the
+tree on the same placement, while that trial was routed and signed off as a
+trial, at the slow, fast and typical corners with the
 functional and shift constraints, on the tree step's estimate. Hold was read
 before repair. The reviewer did not run the sign-off command and did not
 check the enables, the SLVT share or the power at the workload. No limit

@@ -1,5 +1,5 @@
 tree-03: the tree balanced by size, with the review's fixes
-==========================================================
+===========================================================
 
 Commit b05e696 carries the fixes of the review of the first trial (design
 review, T1 to T3, T6 and T7) and the trunk nets held to M6 and M7. A clean
