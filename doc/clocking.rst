@@ -169,6 +169,15 @@ long wire between them. These figures are ``gate_direct_sinks``,
 input (tap, stem, branch and leaf driver), gated or free, unless it is
 padded as below.
 
+.. figure:: images/rfc_tree.png
+   :alt: The clock tree's drivers by stage over the routed layout of release 1.4
+
+   The clock tree's drivers by stage on the layout of release 1.4 (run
+   ``signoff-11``): gates and copies (orange), leaf buffers (green), pads
+   (red), branches (blue), stems (violet), trunk and taps (black), over the
+   other cells (light grey) and the macros (dark grey). ``make tree-picture``
+   draws it from the final DEF, and ``make doc-tree-picture`` copies it here.
+
 In release 1.1 the tree builder built below each tap, with copies of at most
 32 registers among its sinks. It gave the heaviest taps four levels of its
 own and hung the copies below them, so a gated register lay five cells below
