@@ -9,27 +9,18 @@ reset enter at the middle of the south edge. The block makes its own ``DIV2``
 and ``DIV4`` clocks from ``clk`` with clock gates, so you give it one root
 clock, one AHB clock and, for test, the scan clock.
 
-The header row stride register ``HDR_STRIDE`` (interface chapter, section
-Registers) is part of the RTL, and the layout is built from that RTL by the
-flow. ``make signoff`` judges that layout and ``make handoff`` writes its
-views, both from ``build/final``. Release 1.4 is that layout, and the section
-Release 1.4 below gives what changes for a top against release 1.3, with the
-port sheet of its views. Release 1.3 added the register as a functional ECO
-on the release 1.2 layout, and the section Release 1.3 keeps that release's
-effect on the ports, clocks and crossings and the port sheet of its views.The
-rest of this page describes release 1.2: every figure comes from the layout of
-run ``signoff-07``, unless the text or a table names another run. Release 1.2
-builds the clock levels below the trunk taps by script and times ``scan_en``
-in the shift mode, and keeps the RTL of release 1.1. The layout was built with
-the layout scripts of commit b49d68a, whose post-route ECO takes the tester's
-minimum at the data pins 10 ps early and adds 478 hold buffers on paths from
-those pins. Its hand-off views were written and read back in run
-``handoff-06``, with the hand-off and read-back scripts of run ``handoff-03``.
-The layout has 80,112 standard cells (fill, taps and decaps left out) and 18
-SRAM macros on a die of 567.000 x 94.500 um. The core is 562.680 x 90.180 um,
-with a margin of 2.16 um on every side, and the floorplan chapter derives it
-under Outline. The layout has the 24 scan chains of the interface chapter, and
-its views have 1,064 signal pins.
+The block described here is release 1.4. Its layout is built by the flow from
+the RTL, which carries the header row stride register ``HDR_STRIDE``
+(interface chapter, section Registers). ``make signoff`` judges that layout
+and ``make handoff`` writes its views, both from ``build/final``. The record
+run of the layout is ``signoff-11``, and its views were written and read back
+in run ``release-1.4``. Figures on this page come from those two runs unless
+the text or a table names another run. The die is 567.000 x 94.500 um and the
+core 562.680 x 90.180 um, with a margin of 2.16 um on every side, which the
+floorplan chapter derives under Outline. The layout holds 18 SRAM macros and
+the 24 scan chains of the interface chapter, and its abstract has 1,066 pins.
+What earlier releases changed at the ports, and their figures, are kept under
+History at the end of this page.
 
 Hand-off views
 --------------
@@ -74,34 +65,29 @@ Each view is checked after it is written, and the target fails on any fault:
   direction and every shape of each pin, must equal the DEF's. Each signal
   pin must reach the outline, and M1 to M9 must be blocked over the whole
   die.
-* The physical netlist must hold as many instances as the DEF (935,919 on
-  run ``handoff-06``, fill and taps included).
+* The physical netlist must hold as many instances as the DEF, fill and taps
+  included.
 * Each Liberty view is read back by OpenSTA in a session of its own. Its pins
   must equal the ports of ``rfc.v`` in name and direction, every cell of
   ``rfc.v`` must have a Liberty view, and the view must hold setup, hold and
-  clock-to-output arcs (433, 408 and 996 in both views of run
-  ``handoff-06``). An output is then timed through the view with a
-  propagated clock, and the fast view must be faster than the slow one (on
-  run ``handoff-06``, ``clk`` to ``axi_arvalid`` took 447.8 ps slow and
-  272.6 ps fast).
+  clock-to-output arcs. An output is then timed through the view with a
+  propagated clock, and the fast view must be faster than the slow one.
 * Each Liberty session reads the SPEF onto the layout and stops on a loaded
   net without parasitics. Only tie cells and pins that drive nothing may lack
-  them (500 drivers on run ``handoff-06``).
+  them.
 
 The clock and crossing reports are written with the final stage and copied,
 and the target prints how many of their rows miss a limit. A report with a
 miss stops ``make`` once and is kept, so the next ``make handoff`` copies it
-and goes on. On run ``handoff-06`` neither report has a row that misses a
-limit. On run ``handoff-05`` the clock report had one, the ``CLK`` insertion
-of release 1.1 at the slow corner.
+and goes on. In run ``release-1.4`` neither report has a row that misses a
+limit.
 
 ``make handoff-checks`` gives each check a bad input and fails unless the
 check fails: an abstract 500 um wide without ``fetch_req_valid``, a Liberty
 view with that pin renamed, the slow view checked as the faster one, a port
 table with one setup slack of -5 ps, one with ``fetch_req_valid`` timed on
-``CLK``, and view constraints from an SDC without a load on the outputs. The
-target was not run in runs ``handoff-02``, ``handoff-05`` and ``handoff-06``.
-In run ``handoff-01``, with the same scripts, all six failed as they must.
+``CLK``, and view constraints from an SDC without a load on the outputs. In
+run ``release-1.4`` every check failed on its bad input, as it must.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -126,16 +112,18 @@ step and fails if any of them misses:
   asks of your top. The slack through the view must be within 10 ps of the
   sheet's.
 
-On run ``handoff-06`` every step passed. Through the views, all 1,764 setup
-and hold checks at each corner agree with the sheet within 10 ps. The
-largest difference is 4.2 ps (``fetch_req_tag[3]`` setup at SS), the largest
-on an output is 1.1 ps (``fetch_rsp_valid`` hold at SS), and the median
-difference is under 0.5 ps in each group. On run ``handoff-05`` the largest
-was 6.2 ps (``fetch_req_tag[1]`` setup at SS).
-``make handoff-readback-checks`` shows each read-back fail on a bad input,
-among them the slow view timed without derates and the slow view as the
-model writer left it, and the records of runs ``handoff-01`` and
-``handoff-03`` have the figures.
+In run ``release-1.4`` every step passed. All 3,528 setup and hold checks
+through the views agree with the sheet within 10 ps, the largest difference
+being 1.1 ps (``axi_rdata[82]``, slow input setup). The GDS matches the
+abstract, its outline and its 1,066 pin labels. The small top that the
+read-back routes to the abstract is also compared with the sheet, for the
+record only. 96 of its checks differ by more than 10 ps (up to 34.7 ps on
+``ahb_hrdata[2]``), because its own wires to the pins are part of those
+paths. ``make handoff-readback-checks`` shows each read-back fail on a bad
+input, among them the slow view timed without derates and the slow view as
+the model writer left it. In run ``release-1.4`` every read-back failed on
+its bad input, and the records of runs ``handoff-01`` and ``handoff-03``
+have the figures of each.
 
 Placing the block
 -----------------
@@ -147,35 +135,9 @@ because the block routes its signals on M1 to M7 and its supply grid on M8
 and M9. So you must route nothing across the block and place no cell on it.
 
 Signal pins stand on M5 and M7 along the north and south edges and on M4 and
-M6 along the east edge. The west edge has none. The table gives where each
-group of ports leaves the block on run ``signoff-07``, measured along its
-edge from the die origin. ``rfc_pins.txt`` has every port.
-
-===========================================  =====  ============  =============
-Ports                                        Edge   From (um)     To (um)
-===========================================  =====  ============  =============
-``comp_*``                                   north  63.248        135.948
-``fetch_req_*``                              north  141.132       143.916
-``div_phase``, ``fetch_rsp_*``               north  396.588       423.084
-``axi_aw*``, ``axi_w*``, ``axi_b*``          south  2.192         119.184
-``axi_ar*``, ``axi_r*``                      south  136.044       280.464
-``div_sync``, ``scan_clk``, ``clk``,         south  282.732       284.268
-``rst_n``, ``scan_mode``
-``scan_en``                                  south  286.572       286.572
-``scan_in``, ``scan_out``                    south  49.548        545.388
-``ahb_*``, ``hclk``, ``hrst_n``              east   2.028         92.304
-===========================================  =====  ============  =============
-
-The scan ports stand beside the ends of their chains, so they are spread
-along the whole south edge. The outline and the pin positions differ from
-those of run ``signoff-03`` (556.794 x 96.390 um), so a top that placed the
-earlier abstract must be placed and routed again. The outline of release 1.1
-is that of release 1.0, but the ``comp_*``, ``fetch_rsp_*`` and scan pins
-have moved, so a top built on the views of run ``handoff-03`` must be routed
-again. Release 1.2 keeps the outline of release 1.1, and every group in the
-table spans the same extent as on run ``signoff-06``. The single pins were
-not compared between the two releases, so route a top that was built on the
-views of run ``handoff-05`` again.
+M6 along the east edge. The west edge has none. The scan ports stand beside
+the ends of their chains, so they are spread along the whole south edge.
+``rfc_pins.txt`` has every port with its edge, layers and extent.
 
 The port budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and a load
 of 10 fF on each output. Every output leaves a register, except
@@ -229,16 +191,11 @@ Static drop is limited to 3% of the supply on each rail, which is 21 mV at
 0.70 V. That limit is the block's share, counted from the bump to the
 farthest cell. The drop from your supply to the bumps adds to it, so your own
 budget must leave the block its 3%. The sign-off drop check of run
-``signoff-07`` gave 0.96% on ``VDD`` (6.72 mV, at a return buffer register
-file on the south edge, x = 436.7 um) and 1.09% on ``VSS`` (7.61 mV, at the
-``CLK`` and ``DIV2`` trunk buffers in the south row, x = 425.0 um), with a
-total power of 64.41 mW at the workload and the typical corner. Of that,
-10.11 mW is in the clock network, 5.23 mW in the registers, 2.49 mW in the
-other logic and 46.59 mW in the macros. Release 1.1 (run
-``signoff-06``) drew 60.81 mW at the workload, of which 46.59 mW is in the
-macros, and dropped 0.96% and 1.15%. Release 1.0 drew 128.7 mW and dropped
-2.71% and 2.52%, because it clocked every macro and register on every
-edge. These figures rest on the macros'
+``signoff-11`` gave 0.96% on ``VDD`` (6.71 mV) and 1.18% on ``VSS``
+(8.24 mV), with a total power of 60.93 mW at the workload and the typical
+corner. Of that, 6.69 mW is in the clock network, 5.17 mW in the registers,
+2.49 mW in the other logic and 46.59 mW in the macros (``make power-split``
+on the power check of run ``signoff-11``). These figures rest on the macros'
 typical-only views and are estimates (see Estimates).
 
 Clocks
@@ -254,32 +211,20 @@ Pin               Period        Use
 
 Port budgets count from the mean clock arrival at the block's registers, so
 your registers that talk to the block must be clocked at that insertion
-delay. The table gives it from the ``clk`` and ``hclk`` pins on run
-``signoff-07``. The mean counts the macro clock pins, the write clocks of the
-return buffer's register files included, with the registers.
-
-=========  ==============  ==============  ==============  ==============
-Clock      Mean SS         Range SS        Mean FF         Range FF
-=========  ==============  ==============  ==============  ==============
-``CLK``    296.3 ps        267.6-328.6     198.6 ps        174.8-221.6
-``DIV2``   277.5 ps        266.5-314.1     182.0 ps        173.4-209.9
-``DIV4``   274.4 ps        255.5-290.8     183.8 ps        174.0-192.8
-``HCLK``   185.4 ps        177.0-191.6     122.6 ps        115.4-128.5
-=========  ==============  ==============  ==============  ==============
-
-The means at the slow corner are 28 to 39 ps earlier than in release 1.1
-(run ``signoff-06``, 325.2 ps on ``CLK``), so a top balanced to the clocks of
-release 1.1 must be balanced again.
+delay. The clocking chapter gives the mean, the earliest and the latest
+arrival of every clock from the ``clk`` and ``hclk`` pins at both corners,
+under Insertion delay and skew (run ``signoff-11``). The mean counts the
+macro clock pins, the write clocks of the return buffer's register files
+included, with the registers.
 
 The specification limits the insertion delay to 350 ps for ``CLK`` and 420 ps
 for ``DIV2`` and ``DIV4``, and the skew to 80 ps. Every insertion and skew
 limit is met at both corners. The latest ``CLK`` pin at the slow corner is at
-328.6 ps, 21.4 ps under the limit, and is the clock pin of the data macro of
-the fourth header cache way (``u_hc.g_way[3].u_data.u_macro``). The largest
-skew within a clock is 61.0 ps (``CLK``, slow corner), from a register at
-267.6 ps to that macro. Release 1.1 missed the ``CLK`` limit with 355.4 ps.
-The clock chapter gives the tree under Tree below the taps and the path of
-the latest pin under Stage budget.
+326.3 ps, 23.7 ps under the limit, and is the clock pin of the data macro of
+the first header cache way (``u_hc.g_way[0].u_data.u_macro``). The largest
+skew within a clock is 29.7 ps (``DIV2``, slow corner). The clocking chapter
+gives the tree under Tree below the taps and the path of the latest pin under
+Stage budget.
 
 Dividers
 ~~~~~~~~
@@ -288,9 +233,8 @@ Your own ``DIV2`` and ``DIV4`` must rise on the same root edges as the
 block's. Drive ``div_sync`` from the pulse that restarts your dividers, so
 that both restart on the root edge that follows the one that samples it, as
 the interface chapter states under Clocks and phases. The pulse is a ``CLK``
-input with a budget of 400 ps, and on run ``handoff-06`` it kept 158.5 ps of
-setup (SS) and 36.6 ps of hold (FF) margin. You may pulse it while ``rst_n``
-is low, and a pulse there never sets ``ERROR.SYNC``. A pulse outside reset that disagrees
+input with a budget of 400 ps. You may pulse it while ``rst_n`` is low, and a
+pulse there never sets ``ERROR.SYNC``. A pulse outside reset that disagrees
 with the running phase realigns the block, sets ``ERROR.SYNC`` and leaves
 data in flight on ``DIV2`` and ``DIV4`` undefined until the next ``rst_n``.
 
@@ -319,7 +263,7 @@ your ``DIV4`` to ``comp_*``        -end, into the block       4       3
 ``comp_*`` to your ``DIV4``        -start, out of the block   4       3
 =================================  =========================  ======  ======
 
-The read-back of run ``handoff-06`` gives every fetch and compressor pin of
+The read-back of run ``release-1.4`` gives every fetch and compressor pin of
 its wrapper these multiples on the root clock, and each of them agreed with
 the sheet within 10 ps at both corners. The form of the table, with a
 ``DIV2`` clock of your own, was tried only on a small wrapper of the slow
@@ -339,29 +283,27 @@ following when you time through the views:
   more setup and hold slack than flat timing.
 * Load each output with 10 fF, the load that the block was signed off with.
   The views give it as ``max_capacitance`` on every output, so your timer
-  reports a larger load. On run ``signoff-04``, 357 output nets also fed
-  logic inside the block, so a larger load slows paths that the views
-  cannot show.
-* One output, ``axi_arsize[1]``, is fed from the net of another output,
-  ``scan_out[8]``, through an inverter and its pin buffer. Its arcs in the
-  views assume 10 fF on ``scan_out[8]``. A Liberty arc depends on the load
-  of its own pin only, so the hand-off times these arcs again at that load,
-  which changed them by up to 50.4 ps (SS) on run ``handoff-06``. In
-  release 1.0 three other outputs (``axi_rready``, ``axi_wdata[117]`` and
-  ``axi_wstrb[10]``) were fed this way, and none of them is in this
-  netlist. On release 1.0, a scan
-  output without load took about 40 ps (SS) of hold slack from the output
-  behind it. That was not measured for ``axi_arsize[1]``, so keep the scan
-  outputs loaded as in the constraints, or time that output flat.
+  reports a larger load. On run ``signoff-04`` (release 1.0), 357 output nets
+  also fed logic inside the block, so a larger load slows paths that the
+  views cannot show.
+* Two outputs are fed from the net of another output: ``axi_wdata[98]``
+  from ``scan_out[1]`` and ``axi_awaddr[36]`` from ``scan_out[6]``. Their
+  arcs in the views assume the constraints' 10 fF on those scan outputs. A
+  Liberty arc depends on the load of its own pin only, so the hand-off times
+  these arcs again at that load. How much a scan output without load takes
+  from the output behind it was measured only on release 1.0 (History), so
+  keep the scan outputs loaded as in the constraints, or time those two
+  outputs flat.
 * The views were written without the driving cell of the SDC, and they leave
   out exceptions given with ``-through`` or ``-to``, here the bounds on
   ``scan_out``. The sheet was timed with that driving cell, so its times at
   an input pin hold the cell's delay, and the read-back gives each input the
   slew that the cell leaves at the pin rather than a driver of its own.
-  Five inputs (``ahb_haddr[9]``, ``ahb_hwdata[18,23]`` and
-  ``fetch_req_y[5,6]``) carry 2.4 to 8.9 fF of wire before their first
-  buffer on run ``signoff-04``, against a median of 0.4 fF, so your driver
-  sees that load there.
+  On run ``signoff-04`` (release 1.0), five inputs (``ahb_haddr[9]``,
+  ``ahb_hwdata[18,23]`` and ``fetch_req_y[5,6]``) carried 2.4 to 8.9 fF of
+  wire before their first buffer, against a median of 0.4 fF, so your driver
+  sees that load there. The pins have been placed anew since, and no run
+  records these loads on the layout of release 1.4.
 
 For sign-off at the top, time the block flat from ``rfc.v`` and the SPEF,
 with ``DIV2`` and ``DIV4`` created on the block's gate outputs as
@@ -415,6 +357,618 @@ register's clock from the mean arrival. Setup and hold give the worst slack
 over both corners, against the budget and against a hold budget of 0 ps. A
 hold margin tells how much earlier than the mean arrival your register may
 change the input, or how much later the block's output may be sampled.
+
+The sheet of release 1.4 comes from run ``release-1.4`` in both modes, timed
+by the router's own timer on the extracted layout of run ``signoff-11``, one
+session for each corner with propagated clocks and the 5% derates of the
+SDC. The script reads the wires before the constraints (design review, E8).
+The sheet is identical, column for column, to that of ``make handoff`` on
+the clone of run ``signoff-11``. Every port meets its budget in both modes at
+both corners.
+
+The table lists every port with its clock, its budget and the bits that are
+not timed. The port list, the clocks, the budgets and the untimed bits are
+those of the sheets of releases 1.2 and 1.3, which agree, and release 1.4
+keeps the ports and the function of release 1.3. The slacks of every bit at
+each corner are in ``port_sheet.txt`` and ``port_sheet.csv`` of the views,
+and they are not transcribed on this page for release 1.4. Times are in ps.
+
+====================  ===  ====  =====  ===========  ========================
+Port                  Dir  Bits  Clock  Budget (ps)  Bits not timed
+====================  ===  ====  =====  ===========  ========================
+``ahb_haddr``         in   12    HCLK   1250         2 not read
+``ahb_hrdata``        out  32    HCLK   1250
+``ahb_hready``        in   1     HCLK   1250
+``ahb_hreadyout``     out  1     HCLK   1250
+``ahb_hresp``         out  1     HCLK   1250
+``ahb_hsel``          in   1     HCLK   1250
+``ahb_hsize``         in   3     HCLK   1250
+``ahb_htrans``        in   2     HCLK   1250         1 not read
+``ahb_hwdata``        in   32    HCLK   1250         4 not read
+``ahb_hwrite``        in   1     HCLK   1250
+``ahb_irq``           out  1     HCLK   1250
+``axi_araddr``        out  40    CLK    440
+``axi_arburst``       out  2     none   440          1 tied to 0, 1 tied to 1
+``axi_arcache``       out  4     none   440          2 tied to 0, 2 tied to 1
+``axi_arid``          out  6     CLK    440
+``axi_arlen``         out  8     CLK    440
+``axi_arprot``        out  3     none   440          3 tied to 0
+``axi_arready``       in   1     CLK    400
+``axi_arsize``        out  3     CLK    440
+``axi_arvalid``       out  1     CLK    440
+``axi_awaddr``        out  40    CLK    440
+``axi_awburst``       out  2     none   440          1 tied to 0, 1 tied to 1
+``axi_awcache``       out  4     none   440          2 tied to 0, 2 tied to 1
+``axi_awid``          out  6     CLK    440
+``axi_awlen``         out  8     CLK    440
+``axi_awprot``        out  3     none   440          3 tied to 0
+``axi_awready``       in   1     CLK    400
+``axi_awsize``        out  3     CLK    440
+``axi_awvalid``       out  1     CLK    440
+``axi_bid``           in   6     CLK    400          5 not read
+``axi_bready``        out  1     CLK    440
+``axi_bresp``         in   2     CLK    400          1 not read
+``axi_bvalid``        in   1     CLK    400
+``axi_rdata``         in   128   CLK    400
+``axi_rid``           in   6     CLK    400
+``axi_rlast``         in   1     CLK    400
+``axi_rready``        out  1     CLK    440
+``axi_rresp``         in   2     CLK    400          1 not read
+``axi_rvalid``        in   1     CLK    400
+``axi_wdata``         out  128   CLK    440
+``axi_wlast``         out  1     CLK    440
+``axi_wready``        in   1     CLK    400
+``axi_wstrb``         out  16    CLK    440
+``axi_wvalid``        out  1     CLK    440
+``comp_data``         in   160   DIV4   1800
+``comp_fb``           in   3     DIV4   1800
+``comp_plane``        in   1     DIV4   1800
+``comp_ready``        out  1     DIV4   1800
+``comp_sof``          in   1     DIV4   1800
+``comp_valid``        in   1     DIV4   1800
+``div_phase``         out  2     CLK    440
+``div_sync``          in   1     CLK    400
+``fetch_req_fb``      in   3     DIV2   700
+``fetch_req_height``  in   5     DIV2   700
+``fetch_req_plane``   in   1     DIV2   700
+``fetch_req_ready``   out  1     DIV2   800
+``fetch_req_tag``     in   8     DIV2   700
+``fetch_req_valid``   in   1     DIV2   700
+``fetch_req_width``   in   5     DIV2   700
+``fetch_req_x``       in   14    DIV2   700
+``fetch_req_y``       in   14    DIV2   700
+``fetch_rsp_data``    out  256   DIV2   800          96 tied to 0
+``fetch_rsp_error``   out  1     DIV2   800
+``fetch_rsp_last``    out  1     DIV2   800
+``fetch_rsp_ready``   in   1     DIV2   700
+``fetch_rsp_tag``     out  8     DIV2   800
+``fetch_rsp_valid``   out  1     DIV2   800
+``hrst_n``            in   1     HCLK   1250
+====================  ===  ====  =====  ===========  ========================
+
+These ports have the least margin in the functional mode in the sheet of
+run ``release-1.4``:
+
+=================  =============  ============
+Port               Check          Slack
+=================  =============  ============
+``axi_rvalid``     setup SS       +49.4 ps
+``axi_arready``    setup SS       +79.9 ps
+``axi_rdata``      hold FF        +13.6 ps
+=================  =============  ============
+
+``axi_rvalid`` is the worst port setup. The AXI input ports count their
+budgets from the mean ``CLK`` latency, which the tree balanced by size raised
+by 16 ps against release 1.3, while the registers behind ``axi_rvalid`` (the
+enables of ``u_axi.r_data_q``) stay early. ``comp_ready`` keeps
++1,009.2 ps of setup at SS.
+
+In the shift mode every data pin takes the tester's budget of 2000 ps on
+``SCLK``, so an input may change from the mean ``SCLK`` arrival to 2000 ps
+after it. ``scan_mode`` is held at 1 there, and ``hrst_n`` reaches only logic
+that ``scan_mode`` holds, so neither is timed in that mode. ``rst_n`` is
+bounded as in the functional mode. ``scan_en`` takes the same budget, and
+its change between shift and capture is timed at every scan flop and gate
+test enable (clocking chapter, Test enables). On the release 1.4 layout the
+worst hold from a data pin at the fast corner reads 10.0 ps in the port sheet
+of ``make handoff`` on the clone of run ``signoff-11`` (run ``tree-03``). The
+post-route ECO takes the data pins' shift-mode tester minimum 10 ps early,
+because the flow's timer reads these paths better than the sign-off command
+does. The two pick different registers near the mean arrival to count the
+port budgets from (run ``tree-03``). The ``scan_en`` report
+on the release 1.4 layout gives +6,063.0 ps of setup at SS and +122.7 ps of
+hold at FF, at every scan flop and gate (run ``tree-03``).
+
+The sign-off command times the layout with OpenROAD, whose figures differ
+from those of the router's timer. The comparison of the two on the same
+paths was made on releases 1.0 and 1.2 only, and History gives it.
+
+Crossings and clock skew
+------------------------
+
+Paths between ``CLK`` and ``DIV2`` or ``DIV4`` are timed as synchronous, with
+no synchronizer and no multicycle exception. A ``CLK`` register on such a
+path is enabled only in the ``CLK`` cycle that ends with an edge of the
+divided clock, so every crossing is timed in one ``CLK`` period. ``HCLK``
+meets ``CLK`` only in the configuration crossing, whose paths are bounded
+instead of timed.
+
+``make crossing-report`` times the finished layout in one session for each
+corner, with the extracted parasitics and the functional constraints, and
+writes ``build/reports/crossing_report.rpt``. It reads the layout as it
+stands and never rebuilds it, so you can point it at another layout with
+``REPORT_LAYOUT``. The target fails when a group misses its slack or skew
+limit, when an exception has no written reason, or when the layout has no
+clock tree. ``crossing_report.rpt`` in the hand-off folder is a copy of it.
+
+The report on the final layout of run ``signoff-11`` meets every limit at
+both corners. The clocking chapter gives its worst setup and hold slack of
+each group at both corners and the skew at the crossing registers, under
+Insertion delay and skew. The largest crossing skew is 42.9 ps at the slow
+corner and 34.4 ps at the fast corner, both on ``DIV4>CLK``, against 80 ps.
+The bounded ``HCLK>CLK`` paths keep 110.1 ps of their 888 ps bound, and the
+tightest hold of the groups timed in one period is 19.1 ps on ``CLK>DIV2``
+at the fast corner. The endpoint counts and the pair columns of the report
+are not transcribed for release 1.4.
+
+Skew at the crossing registers is taken from the clock latency at each
+register's clock pin, midway between its early and late arrival so that the
+5% derates cancel. The launch registers of a group are the registers of the
+first clock in the fan-in of its endpoints, and the capture registers are
+those endpoints. Paths that end at a clock gate's enable are counted apart
+and left out of the skew, because a gate's enable is timed against the
+gate's own clock pin, which is not a register clock pin. The skew is the
+largest latency difference between any launch register and any capture
+register, and the limit is 80 ps at both corners.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The functional constraints hold no multicycle path, and the crossing report
+of run ``signoff-11`` confirms that every path between ``CLK``, ``DIV2`` and
+``DIV4`` is timed in one ``CLK`` period. These are all of their exceptions,
+each with the reason written above it in the SDC:
+
+==================================  ================  =========  ==============================
+Paths                               Setup             Hold       Reason
+==================================  ================  =========  ==============================
+Between ``HCLK`` and ``CLK``        at most 888 ps,   not timed  The clocks are asynchronous
+                                    clock latency                and meet only at the
+                                    ignored                      configuration crossing's
+                                                                 synchronizers and the data
+                                                                 that its handshake holds.
+From ``rst_n``                      at most 888 ps,   not timed  The reset is asynchronous and
+                                    clock latency                reaches only reset
+                                    ignored                      synchronizers.
+From ``scan_in``, to ``scan_out``   at most 2000 ps,  not timed  ``scan_en`` is 0 in this
+                                    clock latency                mode, so ``scan_in`` is never
+                                    ignored                      selected and ``scan_out``
+                                                                 carries no function.
+==================================  ================  =========  ==============================
+
+The report also compares each kind of exception in the SDC with those that
+the timer holds after reading it, so an exception added by a sourced file
+would show up as a miss.
+
+``make crossing-checks`` shows the report failing. On the placed database,
+whose clock gates still drive every register directly, it stops with "the
+clocks have no tree". It then changes the functional constraints to bound
+``HCLK>CLK`` at 300 ps, to drop the reason above the ``rst_n`` exceptions,
+to make the ``DIV2`` gate six times slower and to source a file with a
+multicycle path. The target is not part of ``make signoff``, and no record
+since run ``signoff-03`` shows it run, so it was not run on the layouts of
+runs ``signoff-04`` to ``signoff-07`` and, as far as the records show, not on
+that of run ``signoff-11`` either. On the layout of run ``signoff-03`` the
+report then gave nine misses, among them ``HCLK>CLK`` at -482.1 ps, both
+``rst_n`` exceptions without a reason, the multicycle path that the SDC text
+does not show, and ``CLK>DIV2`` skew of 152.0 ps.
+
+Estimates
+---------
+
+The SRAM macros have a typical timing view and power model only. These
+figures rest on them and are estimates:
+
+* Every slack and clock latency on a path through a macro, at both corners.
+  On run ``signoff-11`` this includes the latest ``CLK`` pin (the data macro
+  of the first header cache way), which sets the ``CLK`` insertion, and the
+  latest ``DIV2`` pin, which is also a macro (clocking chapter, Macros).
+* The power of Supply, with the macro power of 46.59 of the 60.93 mW, which
+  is what the macros' Liberty gives for their gated clocks plus the
+  specification's 2 mW for each macro.
+* The static drop of Supply, which takes that power.
+
+The port sheet depends on a macro view only through the mean clock arrival,
+which counts the macro clock pins, because every port path starts or ends at
+a register.
+
+Known limits
+------------
+
+* Run ``signoff-11`` passed every check of the sign-off command, and run
+  ``release-1.4`` passed it again with the release bars.
+* The figures of Estimates rest on typical-only macro views.
+* The slow and the fast SPEF hold the same parasitics.
+* The kit has no layout for the SRAM macros, so ``rfc.gds`` holds them as
+  empty cells. ``make handoff-readback`` checks the GDS outline and its pin
+  labels against the abstract, and nothing more of its geometry. On run
+  ``signoff-11`` the sign-off DRC and LVS passed, with the macros taken as
+  their LEF pins. DRC did not judge 73,705 markers in 17 rules that stock
+  blocks break too (its figure ``drc_stock_markers``). On the layouts of runs
+  ``signoff-04`` and ``signoff-07`` it ran the kit's deck on 114 of the die's
+  570 windows, and the window count of run ``signoff-11`` is not given here.
+  LVS traced the metal and vias to the cells' pins and extracted no device,
+  because the kit has no LVS deck.
+* The read-back top connects no supply and routes to 24 of the 1,064 signal
+  pins. The shift mode has no Liberty view, so only the functional mode was
+  read back.
+* The multicycle paths for the views were tried in the read-back wrapper on
+  the root clock, and with a ``DIV2`` clock of your own only on a wrapper of
+  the ``route-07`` views, never at a top.
+
+History
+-------
+
+The releases below are kept with the figures of their own runs, newest
+first. The release notes give every release with its commit and runs.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is built from the RTL that carries ``HDR_STRIDE``, with the
+clock tree balanced by cell size (clocking chapter). The function, the
+registers and the port list are those of release 1.3, and the outline, the
+supply grid, the macro places and the edge region of every pin group are
+unchanged. The pins are placed anew inside their regions, however, because
+the pin step orders each region by the netlist, which synthesis of the new
+RTL changed. In the views of run ``signoff-11``'s layout, 967 of the 1,066
+pins lie elsewhere than in the release 1.3 abstract, by 4.0 um at the median
+and 185.1 um at most (``scan_out[14]``). Only the five fixed pins at the
+middle of the south edge (``clk``, ``rst_n``, ``div_sync``, ``scan_clk``,
+``scan_mode``), the unread inputs and some of the ``axi_aw`` group kept
+their places. A top built around the release 1.3 abstract must route to the
+new pins.
+
+Two outputs now lie behind another output's net: ``axi_wdata[98]`` behind
+``scan_out[1]`` and ``axi_awaddr[36]`` behind ``scan_out[6]``, where
+release 1.2 and 1.3 had ``axi_arsize[1]`` behind ``scan_out[8]``. Their
+views assume the constraints' 10 fF on those pins, as before.
+
+The port figures that change most, from ``port_sheet.txt`` of the release
+1.4 views (run ``release-1.4``) against that of run ``handoff-09``,
+functional mode:
+
+=================  =============  ============  ============
+Port               Check          Release 1.3   Release 1.4
+=================  =============  ============  ============
+``axi_rvalid``     setup SS       +89.9 ps      +49.4 ps
+``axi_arready``    setup SS       +81.7 ps      +79.9 ps
+``axi_rdata``      hold FF        +14.8 ps      +13.6 ps
+``comp_ready``     setup SS       +903.6 ps     +1,009.2 ps
+=================  =============  ============  ============
+
+``axi_arready`` was the worst port setup of release 1.3, and ``axi_rvalid``
+is that of release 1.4.
+
+The AXI input ports lose setup because their budgets count from the mean
+``CLK`` latency, which the balanced tree raised by 16 ps, while the
+registers behind ``axi_rvalid`` stay early. Every port meets its budget in
+both modes at both corners. The clock report and the crossing report of the
+views are those of the clocking chapter (run ``signoff-11``): ``CLK``
+326.3 ps latest and 28.7 ps of skew at the slow corner, crossing skew at
+most 42.9 ps, and the ``HCLK>CLK`` bounded paths keep 110.1 ps of their
+888 ps bound.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is the release 1.2 layout with the functional ECO of run
+``eco-01``. The ports, the pin shapes, the outline and the place of every
+release 1.2 cell are unchanged, so a top that holds the release 1.2 abstract
+needs no floorplan change. The ECO adds the register ``HDR_STRIDE`` at
+offset 0x02C on the AHB-Lite port, reset to 0. With 0, or any value up to
+``FRAME.WIDTH``, the block lays out headers as release 1.2 does, so software
+that never writes the register sees no change.
+
+The views of release 1.3 were written from ``build/eco/final`` by ``make
+handoff`` and read back by ``make handoff-readback`` on a clean clone of the
+release commit in run ``release-1.3``, and written again with the corrected
+port sheet in run ``handoff-09``. Both runs give byte-identical views but for
+the sheet, and in both ``make handoff-checks`` and ``make
+handoff-readback-checks`` passed: every check failed on its bad input. All
+3,528 read-back checks lie within 10 ps of the port sheet, the largest at
+4.2 ps (``fetch_req_tag[3]``, slow setup). The GDS carries 1,066 pin labels
+and matches the abstract.
+
+Ports
+^^^^^
+
+The port sheet of the ECO layout below is transcribed from ``port_sheet.txt``
+of run ``handoff-09``, in the functional mode, and it is the sheet to use with
+the release 1.3 views. It was written with the port sheet script that reads
+the wires before the constraints (design review, E8). Every sheet written by
+the earlier scripts, among them the release 1.2 table under Release 1.2 and
+earlier below and the sheets of runs ``handoff-07`` and ``release-1.3``,
+counted each clock's ports from a register picked on unextracted delays, and
+their slacks are off by up to 29.5 ps in the functional mode and 52.1 ps in
+the shift mode. The Liberty views do not depend on that register and are
+unchanged. Every port meets its budget: 126 ports met their budgets in both
+modes at both corners, and 26 are listed without a timed path. Setup and hold
+are the worst of both corners. Times are in ps.
+
+====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
+Port                  Dir  Bits  Clock  Budget  Used SS  Used FF  Setup   Hold   Bits not timed
+====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
+``ahb_haddr``         in   12    HCLK   1250    627.8    349.5    622.2   94.9   2 not read
+``ahb_hrdata``        out  32    HCLK   1250    553.9    291.0    696.1   112.3
+``ahb_hready``        in   1     HCLK   1250    629.6    365.1    620.4   118.1
+``ahb_hreadyout``     out  1     HCLK   1250    531.8    290.3    718.2   170.8
+``ahb_hresp``         out  1     HCLK   1250    535.0    290.6    715.0   169.7
+``ahb_hsel``          in   1     HCLK   1250    630.9    366.1    619.1   118.9
+``ahb_hsize``         in   3     HCLK   1250    556.4    325.2    693.6   115.3
+``ahb_htrans``        in   2     HCLK   1250    629.8    364.7    620.2   117.7  1 not read
+``ahb_hwdata``        in   32    HCLK   1250    457.6    265.5    792.4   57.3   4 not read
+``ahb_hwrite``        in   1     HCLK   1250    589.7    326.7    660.3   120.6
+``ahb_irq``           out  1     HCLK   1250    505.0    275.0    745.0   156.7
+``axi_araddr``        out  40    CLK    440     222.1    128.4    226.8   41.2
+``axi_arburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
+``axi_arcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
+``axi_arid``          out  6     CLK    440     228.5    130.8    220.4   43.7
+``axi_arlen``         out  8     CLK    440     226.3    132.4    222.6   39.6
+``axi_arprot``        out  3     none   440     -        -        -       -      3 tied to 0
+``axi_arready``       in   1     CLK    400     407.2    229.1    81.7    20.9
+``axi_arsize``        out  3     CLK    440     265.6    149.7    183.3   42.6
+``axi_arvalid``       out  1     CLK    440     243.0    135.0    205.9   55.1
+``axi_awaddr``        out  40    CLK    440     302.9    165.6    146.0   46.1
+``axi_awburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
+``axi_awcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
+``axi_awid``          out  6     CLK    440     205.0    117.8    243.9   39.4
+``axi_awlen``         out  8     CLK    440     208.4    126.0    240.5   39.6
+``axi_awprot``        out  3     none   440     -        -        -       -      3 tied to 0
+``axi_awready``       in   1     CLK    400     385.3    222.5    103.6   27.2
+``axi_awsize``        out  3     CLK    440     210.4    122.4    238.5   40.1
+``axi_awvalid``       out  1     CLK    440     241.4    130.0    207.5   57.0
+``axi_bid``           in   6     CLK    400     269.3    148.2    219.6   13.7   5 not read
+``axi_bready``        out  1     CLK    440     211.5    127.9    237.4   49.0
+``axi_bresp``         in   2     CLK    400     278.5    152.8    210.4   17.5   1 not read
+``axi_bvalid``        in   1     CLK    400     318.2    173.6    170.7   16.0
+``axi_rdata``         in   128   CLK    400     326.0    186.0    162.9   14.8
+``axi_rid``           in   6     CLK    400     309.4    166.7    179.5   15.2
+``axi_rlast``         in   1     CLK    400     244.4    151.2    244.5   26.7
+``axi_rready``        out  1     CLK    440     269.5    151.7    179.4   68.0
+``axi_rresp``         in   2     CLK    400     290.1    163.9    198.8   16.2   1 not read
+``axi_rvalid``        in   1     CLK    400     399.0    232.6    89.9    39.9
+``axi_wdata``         out  128   CLK    440     229.2    129.9    219.7   40.6
+``axi_wlast``         out  1     CLK    440     196.0    117.9    252.9   47.7
+``axi_wready``        in   1     CLK    400     386.6    225.1    102.3   32.6
+``axi_wstrb``         out  16    CLK    440     212.0    123.2    236.9   40.6
+``axi_wvalid``        out  1     CLK    440     235.9    130.6    213.0   56.3
+``comp_data``         in   160   DIV4   1800    361.8    213.7    1393.8  26.4
+``comp_fb``           in   3     DIV4   1800    431.8    251.7    1323.8  63.8
+``comp_plane``        in   1     DIV4   1800    440.5    256.3    1315.1  75.3
+``comp_ready``        out  1     DIV4   1800    852.0    461.7    903.6   122.2
+``comp_sof``          in   1     DIV4   1800    436.0    253.7    1319.6  72.7
+``comp_valid``        in   1     DIV4   1800    784.7    426.4    970.9   29.4
+``div_phase``         out  2     CLK    440     323.6    188.5    125.3   89.9
+``div_sync``          in   1     CLK    400     343.5    191.8    145.4   31.5
+``fetch_req_fb``      in   3     DIV2   700     748.4    400.1    329.4   38.7
+``fetch_req_height``  in   5     DIV2   700     373.7    202.5    704.1   42.9
+``fetch_req_plane``   in   1     DIV2   700     765.5    403.2    312.3   58.3
+``fetch_req_ready``   out  1     DIV2   800     441.7    244.3    536.1   133.6
+``fetch_req_tag``     in   8     DIV2   700     381.4    206.0    696.4   37.9
+``fetch_req_valid``   in   1     DIV2   700     718.2    368.6    359.6   49.5
+``fetch_req_width``   in   5     DIV2   700     385.0    213.1    692.8   38.9
+``fetch_req_x``       in   14    DIV2   700     396.8    213.2    681.0   43.1
+``fetch_req_y``       in   14    DIV2   700     738.7    382.7    339.1   47.7
+``fetch_rsp_data``    out  256   DIV2   800     305.9    176.3    671.9   51.7   96 tied to 0
+``fetch_rsp_error``   out  1     DIV2   800     293.8    171.1    684.0   78.3
+``fetch_rsp_last``    out  1     DIV2   800     284.8    167.2    693.0   74.6
+``fetch_rsp_ready``   in   1     DIV2   700     774.9    398.7    302.9   36.8
+``fetch_rsp_tag``     out  8     DIV2   800     269.2    160.4    708.6   58.1
+``fetch_rsp_valid``   out  1     DIV2   800     332.6    191.3    645.2   94.0
+``hrst_n``            in   1     HCLK   1250    617.4    366.7    632.6   107.3
+====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
+
+The tightest ports are ``axi_arready``, with 81.7 ps of setup slack at SS
+into ``u_axi.u_ar.out_q[36]``, ``axi_rvalid`` (89.9 ps) and ``axi_wready``
+(102.3 ps). Hold is tightest on ``axi_bid``, with 13.7 ps at FF into
+``u_axi.b_header_q``, and on the other AXI read and response inputs (14.8 to
+17.5 ps).
+
+In the shift mode every data pin kept at least 7,177.6 ps of setup
+(``fetch_rsp_ready`` at SS) and 8.4 ps of hold (``axi_bid`` at FF), a path
+to which the sign-off command gives 5.8 ps (record run ``signoff-09``).
+``scan_in`` used 515.2 ps and ``scan_out`` 447.5 ps at SS. ``scan_en`` used
+2,079.4 ps at SS and kept 5,920.6 ps of setup at SS and 126.5 ps of hold at
+FF, and the ``scan_en`` report on the ECO layout gives the same worst pins
+(run ``handoff-08``).
+
+Against release 1.2, with both sheets written by the corrected script (run
+``handoff-08``), ``scripts/port_sheet_diff.py`` finds these changes of 10 ps
+or more in the functional mode, each the largest over the port's bits, with
+the worst slack of the port after the ECO. Of these ports only ``comp_ready``
+and ``div_sync`` lost slack.
+
+================================  ========  =================  =============
+Port                              Slack     Change             After the ECO
+================================  ========  =================  =============
+``comp_ready``                    setup SS  -134.1 ps          903.6 ps
+``div_sync``                      setup SS  -13.9 ps           145.4 ps
+``fetch_rsp_data``                setup SS  +21.3 ps           671.9 ps
+``fetch_rsp_tag``                 setup SS  +17.8 ps           708.6 ps
+``axi_wdata``, ``axi_wlast``      setup SS  +14.4 to +14.5 ps  219.7 ps
+``axi_awlen``                     setup SS  +14.4 ps           240.5 ps
+other ``axi_aw*`` and ``axi_w*``  setup SS  +10.6 to +10.7 ps  146.0 ps
+``axi_arready``                   setup SS  +1.4 ps            81.7 ps
+================================  ========  =================  =============
+
+The AXI ports' own paths did not change: ``axi_wdata[32]`` leaves at
+508.43 ps at SS on both layouts. Their budgets count from the register
+nearest the mean ``CLK`` arrival, ``u_issue.g_inbox[1].inbox_q[21]`` on
+release 1.2 and ``u_axi.u_w.spare_q[131]`` on the ECO layout. The new one
+shares the tree with the AXI write registers down to the stem, so the clock
+reconvergence credit on their outputs grows by 8.9 ps. ``comp_ready`` keeps
+its register, the ``DIV4`` reset synchronizer, and the cause of its change
+was not traced.
+
+Clocks and crossings
+^^^^^^^^^^^^^^^^^^^^
+
+The ECO hangs its 92 registers on the existing tree: the register of
+``HDR_STRIDE`` on a new gate beside a kept gate of ``CLK``, the stride copies
+of ``DIV2`` and ``DIV4`` on leaf buffers of their clocks, and the column
+counters on two new copies of their gates. The latest ``CLK`` pin is now a
+register of ``HDR_STRIDE``. The clock report of the ECO layout gives:
+
+=========  ==============  ==============  ==============  ==============
+Clock      Mean SS         Range SS        Mean FF         Range FF
+=========  ==============  ==============  ==============  ==============
+``CLK``    296.5 ps        267.6-331.9     198.7 ps        174.8-221.7
+``DIV2``   277.8 ps        266.5-314.1     182.3 ps        173.4-209.9
+``DIV4``   275.2 ps        255.5-294.3     184.2 ps        174.0-195.0
+``HCLK``   185.7 ps        177.3-192.1     122.8 ps        115.6-128.9
+=========  ==============  ==============  ==============  ==============
+
+The ``CLK`` skew is 64.3 ps at the slow corner (61.0 ps before). The crossing
+skew grows to 65.2 ps on ``CLK>DIV2`` (61.5 ps), against 80 ps. The crossing
+report of the ECO layout meets every limit. The configuration paths from
+``HCLK`` into the read-back now keep 12.6 ps of their 888 ps bound (178.1 ps
+before), through the new read-back logic, and are the tightest crossing.
+
+=============  ============  =========  ========  =========
+Group          Timing        Endpoints  Setup SS  Hold SS
+=============  ============  =========  ========  =========
+``CLK>DIV2``   one period    1,833      204.7 ps  69.0 ps
+``DIV2>CLK``   one period    1,166      251.6 ps  81.7 ps
+``CLK>DIV4``   one period    100        410.6 ps  61.9 ps
+``DIV4>CLK``   one period    1,319      118.0 ps  119.3 ps
+``HCLK>CLK``   888 ps bound  757        12.6 ps   not timed
+``CLK>HCLK``   888 ps bound  36         441.8 ps  not timed
+=============  ============  =========  ========  =========
+
+The new stride copies add 12 ``CLK>DIV2`` and 22 ``CLK>DIV4`` endpoints, and
+13 ``HCLK>CLK`` endpoints come from the new register and its gate.
+
+Release 1.2 and earlier
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 builds the clock levels below the trunk taps by script and times
+``scan_en`` in the shift mode, and keeps the RTL of release 1.1. Its figures
+come from the layout of run ``signoff-07``, unless the text or a table names
+another run. The layout was built with the layout scripts of commit b49d68a,
+whose post-route ECO takes the tester's minimum at the data pins 10 ps early
+and adds 478 hold buffers on paths from those pins. Its hand-off views were
+written and read back in run ``handoff-06``, with the hand-off and read-back
+scripts of run ``handoff-03``. The layout has 80,112 standard cells (fill,
+taps and decaps left out) and 18 SRAM macros, and its views have 1,064 signal
+pins.
+
+Hand-off checks
+^^^^^^^^^^^^^^^
+
+On run ``handoff-06`` the physical netlist held 935,919 instances, fill and
+taps included, as many as the DEF. Both Liberty views held 433 setup, 408
+hold and 996 clock-to-output arcs, and ``clk`` to ``axi_arvalid`` took
+447.8 ps slow and 272.6 ps fast. 500 drivers lacked parasitics, all of them
+tie cells and pins that drive nothing. Neither the clock nor the crossing
+report has a row that misses a limit. On run ``handoff-05`` the clock report
+had one, the ``CLK`` insertion of release 1.1 at the slow corner.
+``make handoff-checks`` was not run in runs ``handoff-02``, ``handoff-05``
+and ``handoff-06``. In run ``handoff-01``, with the same scripts, all six
+checks failed as they must.
+
+In the read-back of run ``handoff-06`` every step passed. Through the
+views, all 1,764 setup and hold checks at each corner agree with the sheet
+within 10 ps. The largest difference is 4.2 ps (``fetch_req_tag[3]`` setup at SS), the largest
+on an output is 1.1 ps (``fetch_rsp_valid`` hold at SS), and the median
+difference is under 0.5 ps in each group. On run ``handoff-05`` the largest
+was 6.2 ps (``fetch_req_tag[1]`` setup at SS).
+
+Pins
+^^^^
+
+The table gives where each group of ports leaves the block on run
+``signoff-07``, measured along its edge from the die origin.
+
+===========================================  =====  ============  =============
+Ports                                        Edge   From (um)     To (um)
+===========================================  =====  ============  =============
+``comp_*``                                   north  63.248        135.948
+``fetch_req_*``                              north  141.132       143.916
+``div_phase``, ``fetch_rsp_*``               north  396.588       423.084
+``axi_aw*``, ``axi_w*``, ``axi_b*``          south  2.192         119.184
+``axi_ar*``, ``axi_r*``                      south  136.044       280.464
+``div_sync``, ``scan_clk``, ``clk``,         south  282.732       284.268
+``rst_n``, ``scan_mode``
+``scan_en``                                  south  286.572       286.572
+``scan_in``, ``scan_out``                    south  49.548        545.388
+``ahb_*``, ``hclk``, ``hrst_n``              east   2.028         92.304
+===========================================  =====  ============  =============
+
+The outline and the pin positions differ from those of run ``signoff-03``
+(556.794 x 96.390 um), so a top that placed the earlier abstract must be
+placed and routed again. The outline of release 1.1 is that of release 1.0,
+but the ``comp_*``, ``fetch_rsp_*`` and scan pins have moved, so a top built
+on the views of run ``handoff-03`` must be routed again. Release 1.2 keeps
+the outline of release 1.1, and every group in the table spans the same
+extent as on run ``signoff-06``. The single pins were not compared between
+the two releases, so route a top that was built on the views of run
+``handoff-05`` again.
+
+Supply and clocks
+^^^^^^^^^^^^^^^^^
+
+The sign-off drop check of run ``signoff-07`` gave 0.96% on ``VDD``
+(6.72 mV, at a return buffer register file on the south edge, x = 436.7 um)
+and 1.09% on ``VSS`` (7.61 mV, at the ``CLK`` and ``DIV2`` trunk buffers in
+the south row, x = 425.0 um), with a total power of 64.41 mW at the workload
+and the typical corner. Of that, 10.11 mW is in the clock network, 5.23 mW in
+the registers, 2.49 mW in the other logic and 46.59 mW in the macros. Release
+1.1 (run ``signoff-06``) drew 60.81 mW at the workload, of which 46.59 mW is
+in the macros, and dropped 0.96% and 1.15%. Release 1.0 drew 128.7 mW and
+dropped 2.71% and 2.52%, because it clocked every macro and register on every
+edge. These figures rest on the macros' typical-only views and are
+estimates.
+
+The mean clock arrival on run ``signoff-07``, from the ``clk`` and ``hclk``
+pins:
+
+=========  ==============  ==============  ==============  ==============
+Clock      Mean SS         Range SS        Mean FF         Range FF
+=========  ==============  ==============  ==============  ==============
+``CLK``    296.3 ps        267.6-328.6     198.6 ps        174.8-221.6
+``DIV2``   277.5 ps        266.5-314.1     182.0 ps        173.4-209.9
+``DIV4``   274.4 ps        255.5-290.8     183.8 ps        174.0-192.8
+``HCLK``   185.4 ps        177.0-191.6     122.6 ps        115.4-128.5
+=========  ==============  ==============  ==============  ==============
+
+The means at the slow corner are 28 to 39 ps earlier than in release 1.1
+(run ``signoff-06``, 325.2 ps on ``CLK``), so a top balanced to the clocks of
+release 1.1 must be balanced again.
+
+On run ``signoff-07`` every insertion and skew limit is met at both corners.
+The latest ``CLK`` pin at the slow corner is at 328.6 ps, 21.4 ps under the
+limit, and is the clock pin of the data macro of the fourth header cache way
+(``u_hc.g_way[3].u_data.u_macro``). The largest skew within a clock is
+61.0 ps (``CLK``, slow corner), from a register at 267.6 ps to that macro.
+Release 1.1 missed the ``CLK`` limit with 355.4 ps. On run ``handoff-06``
+``div_sync`` kept 158.5 ps of setup (SS) and 36.6 ps of hold (FF) margin.
+
+Outputs behind other outputs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In releases 1.2 and 1.3 one output, ``axi_arsize[1]``, was fed from the net
+of another output, ``scan_out[8]``, through an inverter and its pin buffer.
+Its arcs in the views assume 10 fF on ``scan_out[8]``, and timing them again
+at that load changed them by up to 50.4 ps (SS) on run ``handoff-06``. In
+release 1.0 three other outputs (``axi_rready``, ``axi_wdata[117]`` and
+``axi_wstrb[10]``) were fed this way, and none of them is in the netlist of
+release 1.2. On release 1.0, a scan output without load took about 40 ps
+(SS) of hold slack from the output behind it. That was not measured for
+``axi_arsize[1]``.
+
+Port sheet of release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The sheet below comes from run ``handoff-06`` in the functional mode, timed
 by the router's own timer on the extracted layout of run ``signoff-07``, one
@@ -564,25 +1118,15 @@ sign-off timing starts at ``axi_rvalid``, with 58.1 ps into
 ``u_axi.r_data_q[9]``, while the sheet's worst bit of that port ends at
 ``u_axi.r_data_q[63]`` with 52.8 ps.
 
-Crossings and clock skew
-------------------------
+Crossings
+^^^^^^^^^
 
-Paths between ``CLK`` and ``DIV2`` or ``DIV4`` are timed as synchronous, with
-no synchronizer and no multicycle exception. A ``CLK`` register on such a
-path is enabled only in the ``CLK`` cycle that ends with an edge of the
-divided clock, so every crossing is timed in one ``CLK`` period. ``HCLK``
-meets ``CLK`` only in the configuration crossing, whose paths are bounded
-instead of timed.
-
-``make crossing-report`` times the finished layout in one session for each
-corner, with the extracted parasitics and the functional constraints, and
-writes ``build/reports/crossing_report.rpt``. It reads the layout as it
-stands and never rebuilds it, so you can point it at another layout with
-``REPORT_LAYOUT``. The target fails when a group misses its slack or skew
-limit, when an exception has no written reason, or when the layout has no
-clock tree. ``crossing_report.rpt`` in the hand-off folder is a copy of it.
-The figures below come from the report on the final layout of run
-``signoff-07``, which meets every limit at both corners.
+The figures below come from the crossing report on the final layout of run
+``signoff-07``, which meets every limit at both corners. In the skew table
+the gates column counts the paths that end at a clock gate's enable. The
+pair columns give capture less launch latency along the worst setup and hold
+path of each endpoint, so a positive figure means that the capturing clock
+arrives later.
 
 =============  ============  =========  ========  =========  ========  =========
 Group          Timing        Endpoints  Setup SS  Hold SS    Setup FF  Hold FF
@@ -604,18 +1148,6 @@ the register block's read data. Hold is tightest at the fast corner, with
 27.0 ps on ``CLK>DIV2`` from the issue unit's ``job_slot_q`` of lane 1 into
 that lane's ``queue_second_q``.
 
-Skew at the crossing registers is taken from the clock latency at each
-register's clock pin, midway between its early and late arrival so that the
-5% derates cancel. The launch registers of a group are the registers of the
-first clock in the fan-in of its endpoints, and the capture registers are
-those endpoints. Paths that end at a clock gate's enable are counted in the
-gates column and left out of the skew, because a gate's enable is timed
-against the gate's own clock pin, which is not a register clock pin. The
-skew is the largest latency difference between any launch register and any
-capture register, and the limit is 80 ps at both corners. The pair columns give capture less launch latency along the worst
-setup and hold path of each endpoint, so a positive figure means that the
-capturing clock arrives later.
-
 =============  ======  =======  =====  ========  =================  ========  =================
 Group          Launch  Capture  Gates  Skew SS   Pairs SS           Skew FF   Pairs FF
 =============  ======  =======  =====  ========  =================  ========  =================
@@ -631,70 +1163,15 @@ clock report gives the same skew figures. Its ``CLK`` register counts are
 four higher (595 and 1,026), because it adds the write clocks of the return
 buffer's register files.
 
-Timing exceptions
-~~~~~~~~~~~~~~~~~
+Estimates and limits
+^^^^^^^^^^^^^^^^^^^^
 
-The functional constraints hold no multicycle path, and the crossing report
-of run ``signoff-07`` confirms that every path between ``CLK``, ``DIV2`` and
-``DIV4`` is timed in one ``CLK`` period. These are all of their exceptions,
-each with the reason written above it in the SDC:
-
-==================================  ================  =========  ==============================
-Paths                               Setup             Hold       Reason
-==================================  ================  =========  ==============================
-Between ``HCLK`` and ``CLK``        at most 888 ps,   not timed  The clocks are asynchronous
-                                    clock latency                and meet only at the
-                                    ignored                      configuration crossing's
-                                                                 synchronizers and the data
-                                                                 that its handshake holds.
-From ``rst_n``                      at most 888 ps,   not timed  The reset is asynchronous and
-                                    clock latency                reaches only reset
-                                    ignored                      synchronizers.
-From ``scan_in``, to ``scan_out``   at most 2000 ps,  not timed  ``scan_en`` is 0 in this
-                                    clock latency                mode, so ``scan_in`` is never
-                                    ignored                      selected and ``scan_out``
-                                                                 carries no function.
-==================================  ================  =========  ==============================
-
-The report also compares each kind of exception in the SDC with those that
-the timer holds after reading it, so an exception added by a sourced file
-would show up as a miss.
-
-``make crossing-checks`` shows the report failing. On the placed database,
-whose clock gates still drive every register directly, it stops with "the
-clocks have no tree". It then changes the functional constraints to bound
-``HCLK>CLK`` at 300 ps, to drop the reason above the ``rst_n`` exceptions,
-to make the ``DIV2`` gate six times slower and to source a file with a
-multicycle path. The target is not part of ``make signoff``, and no record
-since run ``signoff-03`` shows it run, so it was not run on the layouts of
-runs ``signoff-04`` to ``signoff-07``. On the layout of
-run ``signoff-03`` the report then gave nine misses, among them ``HCLK>CLK`` at -482.1 ps, both
-``rst_n`` exceptions without a reason, the multicycle path that the SDC text
-does not show, and ``CLK>DIV2`` skew of 152.0 ps.
-
-Estimates
----------
-
-The SRAM macros have a typical timing view and power model only. These
-figures rest on them and are estimates:
-
-* Every slack and clock latency on a path through a macro, at both corners.
-  On run ``signoff-07`` this includes the latest ``CLK`` pin at both corners
-  (a header cache data macro), which sets the ``CLK`` insertion and skew,
-  the latest ``DIV2`` pin at both corners (a line store macro), which sets
-  the ``DIV2`` skew, and, at the fast corner, the worst ``CLK>DIV2`` setup
-  path (from a return buffer register file).
-* The power of Supply, with the macro power of 46.59 of the 64.41 mW, which
-  is what the macros' Liberty gives for their gated clocks plus the
-  specification's 2 mW for each macro.
-* The static drop of Supply, which takes that power.
-
-The port sheet depends on a macro view only through the mean clock arrival,
-which counts the macro clock pins, because every port path starts or ends at
-a register.
-
-Known limits
-------------
+On run ``signoff-07`` the macro estimates include the latest ``CLK`` pin at
+both corners (a header cache data macro), which sets the ``CLK`` insertion
+and skew, the latest ``DIV2`` pin at both corners (a line store macro), which
+sets the ``DIV2`` skew, and, at the fast corner, the worst ``CLK>DIV2`` setup
+path (from a return buffer register file). The macro power was 46.59 of the
+64.41 mW.
 
 * Run ``signoff-07`` passed every check of the sign-off command. An earlier
   whole run on commit fbe614b failed two of them: hold in the shift mode at
@@ -707,257 +1184,8 @@ Known limits
   On run ``signoff-07`` the worst hold in the shift mode is 6.6 ps at the
   fast corner, on a scan path in the AHB port, and ``axi_rid`` keeps
   29.5 ps of hold in the shift sheet of run ``handoff-06``.
-* The figures of Estimates rest on typical-only macro views.
-* The slow and the fast SPEF hold the same parasitics.
-* The kit has no layout for the SRAM macros, so ``rfc.gds`` holds them as
-  empty cells. ``make handoff-readback`` checks the GDS outline and its pin
-  labels against the abstract, and nothing more of its geometry. On run
-  ``signoff-07`` the sign-off DRC and LVS passed, with the macros taken as
-  their LEF pins. DRC ran the kit's deck on 114 of the die's 570 windows
-  and did not judge 72,970 markers in 17 rules that stock blocks break too.
-  LVS traced the metal and vias to the cells' pins and extracted no device,
-  because the kit has no LVS deck.
-* The outline changed with run ``signoff-04``, so the views of earlier runs
-  do not fit it.
-* The read-back top connects no supply and routes to 24 of the 1,064 signal
-  pins. The shift mode has no Liberty view, so only the functional mode was
-  read back.
-* The multicycle paths for the views were tried in the read-back wrapper on
-  the root clock, and with a ``DIV2`` clock of your own only on a wrapper of
-  the ``route-07`` views, never at a top.
 
-Release 1.3
------------
-
-Release 1.3 is the release 1.2 layout with the functional ECO of run
-``eco-01``. The ports, the pin shapes, the outline and the place of every
-release 1.2 cell are unchanged, so a top that holds the release 1.2 abstract
-needs no floorplan change. The ECO adds the register ``HDR_STRIDE`` at
-offset 0x02C on the AHB-Lite port, reset to 0. With 0, or any value up to
-``FRAME.WIDTH``, the block lays out headers as release 1.2 does, so software
-that never writes the register sees no change.
-
-The views of release 1.3 were written from ``build/eco/final`` by ``make
-handoff`` and read back by ``make handoff-readback`` on a clean clone of the
-release commit in run ``release-1.3``, and written again with the corrected
-port sheet in run ``handoff-09``. Both runs give byte-identical views but for
-the sheet, and in both ``make handoff-checks`` and ``make
-handoff-readback-checks`` passed: every check failed on its bad input. All
-3,528 read-back checks lie within 10 ps of the port sheet, the largest at
-4.2 ps (``fetch_req_tag[3]``, slow setup). The GDS carries 1,066 pin labels
-and matches the abstract.
-
-Ports
-~~~~~
-
-The port sheet of the ECO layout below is transcribed from ``port_sheet.txt``
-of run ``handoff-09``, in the functional mode, and it is the sheet to use with
-the release 1.3 views. It was written with the port sheet script that reads
-the wires before the constraints (design review, E8). Every sheet written
-by the earlier scripts, among them the release 1.2 table under Port timing
-above and the sheets of runs ``handoff-07`` and ``release-1.3``, counted each
-clock's ports from a register picked on unextracted delays, and their slacks are off by up to
-29.5 ps in the functional mode and 52.1 ps in the shift mode. The Liberty
-views do not depend on that register and are unchanged. Every port meets its
-budget: 126 ports met their budgets in both modes at both corners, and 26 are
-listed without a timed path. Setup and hold are the worst of both corners.
-Times are in ps.
-
-====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
-Port                  Dir  Bits  Clock  Budget  Used SS  Used FF  Setup   Hold   Bits not timed
-====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
-``ahb_haddr``         in   12    HCLK   1250    627.8    349.5    622.2   94.9   2 not read
-``ahb_hrdata``        out  32    HCLK   1250    553.9    291.0    696.1   112.3
-``ahb_hready``        in   1     HCLK   1250    629.6    365.1    620.4   118.1
-``ahb_hreadyout``     out  1     HCLK   1250    531.8    290.3    718.2   170.8
-``ahb_hresp``         out  1     HCLK   1250    535.0    290.6    715.0   169.7
-``ahb_hsel``          in   1     HCLK   1250    630.9    366.1    619.1   118.9
-``ahb_hsize``         in   3     HCLK   1250    556.4    325.2    693.6   115.3
-``ahb_htrans``        in   2     HCLK   1250    629.8    364.7    620.2   117.7  1 not read
-``ahb_hwdata``        in   32    HCLK   1250    457.6    265.5    792.4   57.3   4 not read
-``ahb_hwrite``        in   1     HCLK   1250    589.7    326.7    660.3   120.6
-``ahb_irq``           out  1     HCLK   1250    505.0    275.0    745.0   156.7
-``axi_araddr``        out  40    CLK    440     222.1    128.4    226.8   41.2
-``axi_arburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
-``axi_arcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
-``axi_arid``          out  6     CLK    440     228.5    130.8    220.4   43.7
-``axi_arlen``         out  8     CLK    440     226.3    132.4    222.6   39.6
-``axi_arprot``        out  3     none   440     -        -        -       -      3 tied to 0
-``axi_arready``       in   1     CLK    400     407.2    229.1    81.7    20.9
-``axi_arsize``        out  3     CLK    440     265.6    149.7    183.3   42.6
-``axi_arvalid``       out  1     CLK    440     243.0    135.0    205.9   55.1
-``axi_awaddr``        out  40    CLK    440     302.9    165.6    146.0   46.1
-``axi_awburst``       out  2     none   440     -        -        -       -      1 tied to 0, 1 tied to 1
-``axi_awcache``       out  4     none   440     -        -        -       -      2 tied to 0, 2 tied to 1
-``axi_awid``          out  6     CLK    440     205.0    117.8    243.9   39.4
-``axi_awlen``         out  8     CLK    440     208.4    126.0    240.5   39.6
-``axi_awprot``        out  3     none   440     -        -        -       -      3 tied to 0
-``axi_awready``       in   1     CLK    400     385.3    222.5    103.6   27.2
-``axi_awsize``        out  3     CLK    440     210.4    122.4    238.5   40.1
-``axi_awvalid``       out  1     CLK    440     241.4    130.0    207.5   57.0
-``axi_bid``           in   6     CLK    400     269.3    148.2    219.6   13.7   5 not read
-``axi_bready``        out  1     CLK    440     211.5    127.9    237.4   49.0
-``axi_bresp``         in   2     CLK    400     278.5    152.8    210.4   17.5   1 not read
-``axi_bvalid``        in   1     CLK    400     318.2    173.6    170.7   16.0
-``axi_rdata``         in   128   CLK    400     326.0    186.0    162.9   14.8
-``axi_rid``           in   6     CLK    400     309.4    166.7    179.5   15.2
-``axi_rlast``         in   1     CLK    400     244.4    151.2    244.5   26.7
-``axi_rready``        out  1     CLK    440     269.5    151.7    179.4   68.0
-``axi_rresp``         in   2     CLK    400     290.1    163.9    198.8   16.2   1 not read
-``axi_rvalid``        in   1     CLK    400     399.0    232.6    89.9    39.9
-``axi_wdata``         out  128   CLK    440     229.2    129.9    219.7   40.6
-``axi_wlast``         out  1     CLK    440     196.0    117.9    252.9   47.7
-``axi_wready``        in   1     CLK    400     386.6    225.1    102.3   32.6
-``axi_wstrb``         out  16    CLK    440     212.0    123.2    236.9   40.6
-``axi_wvalid``        out  1     CLK    440     235.9    130.6    213.0   56.3
-``comp_data``         in   160   DIV4   1800    361.8    213.7    1393.8  26.4
-``comp_fb``           in   3     DIV4   1800    431.8    251.7    1323.8  63.8
-``comp_plane``        in   1     DIV4   1800    440.5    256.3    1315.1  75.3
-``comp_ready``        out  1     DIV4   1800    852.0    461.7    903.6   122.2
-``comp_sof``          in   1     DIV4   1800    436.0    253.7    1319.6  72.7
-``comp_valid``        in   1     DIV4   1800    784.7    426.4    970.9   29.4
-``div_phase``         out  2     CLK    440     323.6    188.5    125.3   89.9
-``div_sync``          in   1     CLK    400     343.5    191.8    145.4   31.5
-``fetch_req_fb``      in   3     DIV2   700     748.4    400.1    329.4   38.7
-``fetch_req_height``  in   5     DIV2   700     373.7    202.5    704.1   42.9
-``fetch_req_plane``   in   1     DIV2   700     765.5    403.2    312.3   58.3
-``fetch_req_ready``   out  1     DIV2   800     441.7    244.3    536.1   133.6
-``fetch_req_tag``     in   8     DIV2   700     381.4    206.0    696.4   37.9
-``fetch_req_valid``   in   1     DIV2   700     718.2    368.6    359.6   49.5
-``fetch_req_width``   in   5     DIV2   700     385.0    213.1    692.8   38.9
-``fetch_req_x``       in   14    DIV2   700     396.8    213.2    681.0   43.1
-``fetch_req_y``       in   14    DIV2   700     738.7    382.7    339.1   47.7
-``fetch_rsp_data``    out  256   DIV2   800     305.9    176.3    671.9   51.7   96 tied to 0
-``fetch_rsp_error``   out  1     DIV2   800     293.8    171.1    684.0   78.3
-``fetch_rsp_last``    out  1     DIV2   800     284.8    167.2    693.0   74.6
-``fetch_rsp_ready``   in   1     DIV2   700     774.9    398.7    302.9   36.8
-``fetch_rsp_tag``     out  8     DIV2   800     269.2    160.4    708.6   58.1
-``fetch_rsp_valid``   out  1     DIV2   800     332.6    191.3    645.2   94.0
-``hrst_n``            in   1     HCLK   1250    617.4    366.7    632.6   107.3
-====================  ===  ====  =====  ======  =======  =======  ======  =====  ========================
-
-The tightest ports are ``axi_arready``, with 81.7 ps of setup slack at SS
-into ``u_axi.u_ar.out_q[36]``, ``axi_rvalid`` (89.9 ps) and ``axi_wready``
-(102.3 ps). Hold is tightest on ``axi_bid``, with 13.7 ps at FF into
-``u_axi.b_header_q``, and on the other AXI read and response inputs (14.8 to
-17.5 ps).
-
-In the shift mode every data pin kept at least 7,177.6 ps of setup
-(``fetch_rsp_ready`` at SS) and 8.4 ps of hold (``axi_bid`` at FF), a path
-to which the sign-off command gives 5.8 ps (record run ``signoff-09``).
-``scan_in`` used 515.2 ps and ``scan_out`` 447.5 ps at SS. ``scan_en`` used
-2,079.4 ps at SS and kept 5,920.6 ps of setup at SS and 126.5 ps of hold at
-FF, and the ``scan_en`` report on the ECO layout gives the same worst pins
-(run ``handoff-08``).
-
-Against release 1.2, with both sheets written by the corrected script (run
-``handoff-08``), ``scripts/port_sheet_diff.py`` finds these changes of 10 ps
-or more in the functional mode, each the largest over the port's bits, with
-the worst slack of the port after the ECO. Of these ports only ``comp_ready``
-and ``div_sync`` lost slack.
-
-================================  ========  =================  =============
-Port                              Slack     Change             After the ECO
-================================  ========  =================  =============
-``comp_ready``                    setup SS  -134.1 ps          903.6 ps
-``div_sync``                      setup SS  -13.9 ps           145.4 ps
-``fetch_rsp_data``                setup SS  +21.3 ps           671.9 ps
-``fetch_rsp_tag``                 setup SS  +17.8 ps           708.6 ps
-``axi_wdata``, ``axi_wlast``      setup SS  +14.4 to +14.5 ps  219.7 ps
-``axi_awlen``                     setup SS  +14.4 ps           240.5 ps
-other ``axi_aw*`` and ``axi_w*``  setup SS  +10.6 to +10.7 ps  146.0 ps
-``axi_arready``                   setup SS  +1.4 ps            81.7 ps
-================================  ========  =================  =============
-
-The AXI ports' own paths did not change: ``axi_wdata[32]`` leaves at
-508.43 ps at SS on both layouts. Their budgets count from the register
-nearest the mean ``CLK`` arrival, ``u_issue.g_inbox[1].inbox_q[21]`` on
-release 1.2 and ``u_axi.u_w.spare_q[131]`` on the ECO layout. The new one
-shares the tree with the AXI write registers down to the stem, so the clock
-reconvergence credit on their outputs grows by 8.9 ps. ``comp_ready`` keeps
-its register, the ``DIV4`` reset synchronizer, and the cause of its change
-was not traced.
-
-Clocks and crossings
-~~~~~~~~~~~~~~~~~~~~
-
-The ECO hangs its 92 registers on the existing tree: the register of
-``HDR_STRIDE`` on a new gate beside a kept gate of ``CLK``, the stride copies
-of ``DIV2`` and ``DIV4`` on leaf buffers of their clocks, and the column
-counters on two new copies of their gates. The latest ``CLK`` pin is now a
-register of ``HDR_STRIDE``. The clock report of the ECO layout gives:
-
-=========  ==============  ==============  ==============  ==============
-Clock      Mean SS         Range SS        Mean FF         Range FF
-=========  ==============  ==============  ==============  ==============
-``CLK``    296.5 ps        267.6-331.9     198.7 ps        174.8-221.7
-``DIV2``   277.8 ps        266.5-314.1     182.3 ps        173.4-209.9
-``DIV4``   275.2 ps        255.5-294.3     184.2 ps        174.0-195.0
-``HCLK``   185.7 ps        177.3-192.1     122.8 ps        115.6-128.9
-=========  ==============  ==============  ==============  ==============
-
-The ``CLK`` skew is 64.3 ps at the slow corner (61.0 ps before). The crossing
-skew grows to 65.2 ps on ``CLK>DIV2`` (61.5 ps), against 80 ps. The crossing
-report of the ECO layout meets every limit. The configuration paths from
-``HCLK`` into the read-back now keep 12.6 ps of their 888 ps bound (178.1 ps
-before), through the new read-back logic, and are the tightest crossing.
-
-=============  ============  =========  ========  =========
-Group          Timing        Endpoints  Setup SS  Hold SS
-=============  ============  =========  ========  =========
-``CLK>DIV2``   one period    1,833      204.7 ps  69.0 ps
-``DIV2>CLK``   one period    1,166      251.6 ps  81.7 ps
-``CLK>DIV4``   one period    100        410.6 ps  61.9 ps
-``DIV4>CLK``   one period    1,319      118.0 ps  119.3 ps
-``HCLK>CLK``   888 ps bound  757        12.6 ps   not timed
-``CLK>HCLK``   888 ps bound  36         441.8 ps  not timed
-=============  ============  =========  ========  =========
-
-The new stride copies add 12 ``CLK>DIV2`` and 22 ``CLK>DIV4`` endpoints, and
-13 ``HCLK>CLK`` endpoints come from the new register and its gate.
-
-Release 1.4
------------
-
-Release 1.4 is built from the RTL that carries ``HDR_STRIDE``, with the
-clock tree balanced by cell size (clocking chapter). The function, the
-registers and the port list are those of release 1.3, and the outline, the
-supply grid, the macro places and the edge region of every pin group are
-unchanged. The pins are placed anew inside their regions, however, because
-the pin step orders each region by the netlist, which synthesis of the new
-RTL changed. In the views of run ``signoff-11``'s layout, 967 of the 1,066
-pins lie elsewhere than in the release 1.3 abstract, by 4.0 um at the median
-and 185.1 um at most (``scan_out[14]``). Only the five fixed pins at the
-middle of the south edge (``clk``, ``rst_n``, ``div_sync``, ``scan_clk``,
-``scan_mode``), the unread inputs and some of the ``axi_aw`` group kept
-their places. A top built around the release 1.3 abstract must route to the
-new pins.
-
-Two outputs now lie behind another output's net: ``axi_wdata[98]`` behind
-``scan_out[1]`` and ``axi_awaddr[36]`` behind ``scan_out[6]``, where
-release 1.2 and 1.3 had ``axi_arsize[1]`` behind ``scan_out[8]``. Their
-views assume the constraints' 10 fF on those pins, as before.
-
-The port figures that change most, from ``port_sheet.txt`` of the release
-1.4 views against that of run ``handoff-09``, functional mode:
-
-=================  =============  ============  ============
-Port               Check          Release 1.3   Release 1.4
-=================  =============  ============  ============
-``axi_rvalid``     setup SS       +89.9 ps      +49.4 ps
-``axi_arready``    setup SS       +81.7 ps      +79.9 ps
-``axi_rdata``      hold FF        +14.8 ps      +13.6 ps
-``comp_ready``     setup SS       +903.6 ps     +1,009.2 ps
-=================  =============  ============  ============
-
-``axi_arready`` was the worst port setup of release 1.3, and ``axi_rvalid``
-is that of release 1.4.
-
-The AXI input ports lose setup because their budgets count from the mean
-``CLK`` latency, which the balanced tree raised by 16 ps, while the
-registers behind ``axi_rvalid`` stay early. Every port meets its budget in
-both modes at both corners. The clock report and the crossing report of the
-views are those of the clocking chapter (run ``signoff-11``): ``CLK``
-326.3 ps latest and 28.7 ps of skew at the slow corner, crossing skew at
-most 42.9 ps, and the ``HCLK>CLK`` bounded paths keep 110.1 ps of their
-888 ps bound.
+On run ``signoff-07`` the sign-off DRC ran the kit's deck on 114 of the die's
+570 windows and did not judge 72,970 markers in 17 rules that stock blocks
+break too. The outline changed with run ``signoff-04``, so the views of
+earlier runs do not fit it.
