@@ -137,7 +137,8 @@ and M9. So you must route nothing across the block and place no cell on it.
 Signal pins stand on M5 and M7 along the north and south edges and on M4 and
 M6 along the east edge. The west edge has none. The scan ports stand beside
 the ends of their chains, so they are spread along the whole south edge.
-``rfc_pins.txt`` has every port with its edge, layers and extent.
+``rfc_pins.txt`` has every port with its edge, layers and extent, and the
+section Pin map gives where each group of ports leaves the block.
 
 The port budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and a load
 of 10 fF on each output. Every output leaves a register, except
@@ -148,6 +149,11 @@ six bits of each 16-bit container of ``fetch_rsp_data``. These input bits are
 not read: ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:28]``,
 ``axi_bid[5:1]``, ``axi_bresp[0]`` and ``axi_rresp[0]``. The reasons are in
 the sign-off configuration.
+
+Pin map
+-------
+
+This section is generated from the floorplan's pin map.
 
 Supply
 ------
