@@ -13,12 +13,12 @@ and its own 2:1 and 4:1 clock dividers.
 ## Targets and results
 
 Release 1.4 (commit 36f44a3) is signed off, and `build/final` is the
-database to hand over. The release notes give every release with its commit,
-its runs and its figures against the release before. Every figure below names
-the run that made it, and all are of the release 1.4 layout. Run
-`signoff-11` is `make signoff SIGNOFF_ARGS=--record THREADS=8` on a clean
-clone of commit 944c8ff: it rebuilt synthesis and the layout to
-GDS, ran the sign-off command and every own check, and recorded
+database to hand over. The [release notes](doc/release_notes.rst) give every
+release with its commit, its runs and its figures against the release
+before. Every figure below names the run that made it, and all are of the
+release 1.4 layout. Run `signoff-11` is
+`make signoff SIGNOFF_ARGS=--record THREADS=8` on a clean clone of commit
+944c8ff: it rebuilt synthesis and the layout to GDS, ran the sign-off command and every own check, and recorded
 `runs/signoff.csv` (record `runs/signoff-11.rst`). "Final report" is the
 flow's final timing report of the same run, on the flow's own extraction.
 Run `tree-03` built the same layout byte for byte, and the enable and
