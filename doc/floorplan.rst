@@ -140,25 +140,110 @@ Two rules keep the router clean where signal wires reach the macros.
 Pins
 ----
 
-Pins are placed on M4 and M6 along the east edge and on M5 and M7 along the
-north and south edges, so no signal pin is above M7. The regions are derived
-from the macro positions.
+The pin map is a contract with the top. The pixel pipeline abuts the north
+edge and the memory fabric the south edge, so every pin has a fixed place
+that synthesis and placement never move. ``scripts/pin_map.py`` derives the
+map from the port list of the RTL top and writes ``flow/pin_map.csv`` (port,
+direction, edge, layer, position along the edge). The map is committed with
+its generator, and ``make check-pin-map`` fails when the committed map is not
+the generator's output. The pin stage places every pin where the map puts it
+and stops on a port that the map lacks or a map row without a port. The
+floorplan check compares the placed pins with the map and fails on a pin that
+is off it or missing.
 
-==========================================  =====  ==========================================  =====
-Ports                                       Edge   Region                                      Count
-==========================================  =====  ==========================================  =====
-``comp_*``                                  north  compression zone                            167
-``fetch_req_*``                             north  8 um band west of the header cache          52
-``fetch_rsp_*``, ``div_phase*``             north  gap between the line store pairs            270
-``axi_aw*``, ``axi_w*``, ``axi_b*``         south  compression zone, west of the payload       225
-                                                   buffer
-``axi_ar*``, ``axi_r*``                     south  centre zone, west of the middle             207
-``clk``, ``div_sync``, ``rst_n``,           south  fixed at the die middle, 0.384 um apart     5
+Each group of ports has an edge region, derived from the macro positions as
+before.
+
+==========================================  =====  ============================================  =====
+Ports                                       Edge   Region                                        Count
+==========================================  =====  ============================================  =====
+``comp_*``                                  north  compression zone, 2.16 to 127.95 um           167
+``fetch_req_*``                             north  16 um band west of the header cache,          52
+                                                   127.95 to 143.95 um
+``fetch_rsp_*``, ``div_phase*``             north  gap between the line store pairs,             270
+                                                   396.57 to 451.42 um
+``axi_aw*``, ``axi_w*``, ``axi_b*``         south  compression zone, west of the payload         225
+                                                   buffer, 2.16 to 119.24 um
+``axi_ar*``, ``axi_r*``                     south  centre zone, west of the middle,              207
+                                                   135.96 to 280.50 um
+``clk``, ``div_sync``, ``rst_n``,           south  fixed at the die middle, 0.384 um apart       5
 ``scan_clk``, ``scan_mode``
-``scan_en``, ``scan_in*``, ``scan_out*``    south  moved beside the ends of each chain after   49
-                                                   stitching
-``ahb_*``, ``hclk``, ``hrst_n``             east   whole edge                                  89
-==========================================  =====  ==========================================  =====
+``scan_en``, ``scan_in*``, ``scan_out*``    south  between the middle and the return buffer,     49
+                                                   286.50 to 398.60 um
+``ahb_*``, ``hclk``, ``hrst_n``             east   whole edge, 0 to 94.50 um                     89
+==========================================  =====  ============================================  =====
+
+Inside a region the map applies five rules.
+
+1. Every pin of the north and south edges is on M5, and every pin of the east
+   edge on M4, so that each bus crosses the edge on one layer and the top can
+   reach it with one access rule. No signal pin is above M7.
+2. Pins stand 0.144 um apart, three tracks of M5 or M4 (0.048 um), on the
+   tracks of their layer. The pitch comes from the densest region, the fetch
+   request band: 52 pins with their spares in 14 um (the band's 16 um less
+   1 um at each end) allow 0.146 um, and the next whole number of tracks
+   below is three. The same pitch on every edge leaves two free tracks
+   between neighbours for the top's router.
+3. A bus stands in bit order, bit 0 at the west end (at the south end on the
+   east edge).
+4. Each group has a field of fixed size, its bits first and spare slots after
+   them. A field holds the bus width and an eighth of it, and at least two
+   spares. The fields of a region stand side by side from a fixed anchor, the
+   group with the tightest budget or the nearest logic first, and the region
+   grows away from the anchor. A bus that grows into its spares, or a new
+   group at the far end, therefore moves no pin that is in the map.
+5. Every field stays 1 um, the width of a macro halo, inside the ends of
+   its region, so that no pin stands in front of a macro's halo or at a die
+   corner.
+
+=================  =====  =========  ==============================================  ===================
+Region             Edge   Anchor     Groups from the anchor                          Pins and spares, um
+=================  =====  =========  ==============================================  ===================
+compression        north  56.0 E     data, valid, ready, sof, plane, fb              56.028 to 84.252
+fetch request      north  142.95 W   valid, ready, plane, fb, tag, x, y, width,      132.972 to 142.908
+                                     height
+fetch response     north  397.57 E   ``div_phase``, valid, ready, last, error, tag,  397.596 to 442.668
+                                     data
+AXI write          south  118.24 W   wdata, wstrb, wlast, wvalid, wready, awvalid,   78.348 to 118.236
+                                     awready, awaddr, awid, awlen, awsize, awburst,
+                                     awcache, awprot, bvalid, bready, bid, bresp
+AXI read           south  279.50 W   rdata, rvalid, rlast, rid, rresp, rready,       243.036 to 279.468
+                                     arvalid, arready, araddr, arid, arlen, arsize,
+                                     arburst, arcache, arprot
+scan               south  287.50 E   ``scan_en``, ``scan_in``, ``scan_out``          287.532 to 295.596
+AHB                east   40.0 N     ``hclk``, ``hrst_n``, hsel, htrans, hwrite,     40.044 to 57.036
+                                     hsize, hready, haddr, hwdata, hreadyout,
+                                     hresp, hrdata, irq
+=================  =====  =========  ==============================================  ===================
+
+E, W and N give the direction in which a region grows from its anchor. The
+AXI write data leaves the payload buffers at the east end of the compression
+zone, so ``axi_wdata`` stands at the payload buffer and the address and
+response groups lie west of it. The AXI read data enters its registers just
+west of the middle, so ``axi_rdata`` ends 1 um west of the fixed pins. The
+fetch request band is 16 um wide, twice the macro band west of the header
+cache, so that every group has its spares. ``hclk`` and ``hrst_n`` stand at
+the AHB anchor, where a change of the AHB port never moves them. The
+compressor's data registers lie at the middle of the compression zone, and
+its control ports follow the data. The scan ports stand at the west end of
+their region, next to the fixed pins.
+
+``make pin-map`` writes the map again and stops when a pin of the committed
+map would move. ``make check-pin-map`` holds the committed map to the
+generator, writes a copy of the RTL top with five buses grown into their
+spares and sees that it moves no pin, and sees the generator stop on a copy
+of the map with one pin moved. A group that outgrows its field stops the
+generator, because every pin beyond it must move, and that change needs a
+new release of the map.
+
+Every output has a driver of its own, a cell whose output net holds that port
+and nothing else. The pin stage puts a buffer at each functional output, the
+stitching stage one at each scan output, and repair after the tree gives a
+new buffer to any output that has lost its own. Before this rule, an output
+could hang on the net of another output (``axi_wdata[98]`` behind
+``scan_out[1]`` in release 1.4), and its timing then depended on the load of
+both ports. The floorplan check fails on an output whose net holds another
+port, another load or a second driver.
 
 Power grid
 ----------
@@ -331,18 +416,17 @@ HCLK    118     1            118
 The longest chain has 790 flops, within the limit of 1,000.
 
 The first flop of each chain hangs on the net of its ``scan_in`` port, and
-the net of the last flop's output takes the name of its ``scan_out`` port.
+the last flop drives its ``scan_out`` port through a buffer of its own.
 The netlist that is written from the placed design reads a port only through
 the net that carries its name. A chain head on a net of another name leaves
 the port unread and the head undriven, as the sign-off structure check
 showed.
 
-Incremental placement then follows the new nets, and ``scan_in`` and
-``scan_out`` move to the south edge beside the ends of their chain. Each
-takes the nearest M5 track that lies outside the south macros and has a free
-track on each side, because the pin placer has already filled much of that
-edge. Two scan ports on the same track as an AXI port stopped global routing
-before this rule.
+The scan ports have fixed places in the scan region (section Pins). Chain
+``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, so the chains numbered
+from west to east meet their ports in the same order. The long wires between
+a chain and its ports are timed in shift mode only. Incremental placement
+then follows the new nets.
 
 ``build/place/chains.txt`` lists each chain (index, clock, length, ports) and
 then every flop from ``scan_in`` to ``scan_out``. The names are those of the

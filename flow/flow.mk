@@ -24,7 +24,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: floorplan global-place place place-report check-floorplan layout-picture doc-picture
+.PHONY: floorplan global-place place place-report check-floorplan layout-picture doc-picture pin-map check-pin-map
 
 floorplan: $(FLOORPLAN_DIR)/5_pdn.odb
 global-place: $(PLACE_DIR)/1_global_place.odb
@@ -40,7 +40,7 @@ $(FLOORPLAN_DIR)/2_scan_swap.odb: flow/scan_swap.tcl $(FLOORPLAN_DIR)/1_floorpla
 $(FLOORPLAN_DIR)/3_macros.odb: flow/macros.tcl $(FLOORPLAN_DIR)/2_scan_swap.odb
 	$(run_stage)
 
-$(FLOORPLAN_DIR)/4_pins.odb: flow/pins.tcl $(FLOORPLAN_DIR)/3_macros.odb
+$(FLOORPLAN_DIR)/4_pins.odb: flow/pins.tcl flow/ports.tcl flow/pin_map.csv $(FLOORPLAN_DIR)/3_macros.odb
 	$(run_stage)
 
 $(FLOORPLAN_DIR)/5_pdn.odb: flow/pdn.tcl $(FLOORPLAN_DIR)/4_pins.odb
@@ -58,11 +58,35 @@ $(PLACE_DIR)/3_place.odb: flow/place.tcl $(PLACE_DIR)/2_scan_stitch.odb
 $(PLACE_DIR)/timing.rpt: flow/report.tcl $(PLACE_DIR)/3_place.odb
 	$(run_stage)
 
+# Write the pin map from the port list, keeping every pin of the committed map where it is
+pin-map:
+	python3 scripts/pin_map.py --rtl rtl/rfc.sv --out build/floorplan/pin_map.csv --previous flow/pin_map.csv
+	cp build/floorplan/pin_map.csv flow/pin_map.csv
+
+# Hold the committed map to its generator, see that buses grown into their spares move no pin, and see the
+# generator stop on a map that it would move (one pin of a copy shifted to 1 um)
+PIN_PROBE := build/floorplan/pin_probe
+
+check-pin-map:
+	@mkdir -p $(PIN_PROBE)
+	python3 scripts/pin_map.py --rtl rtl/rfc.sv --out build/floorplan/pin_map.csv
+	@if cmp -s build/floorplan/pin_map.csv flow/pin_map.csv; then echo "pin map: flow/pin_map.csv is the generator's output"; \
+	else diff flow/pin_map.csv build/floorplan/pin_map.csv | head -20; echo "pin map: flow/pin_map.csv differs from the generator's output"; exit 1; fi
+	sed -e 's/\[5:0\]   axi_rid/[6:0]   axi_rid/; s/\[7:0\]   fetch_rsp_tag/[8:0]   fetch_rsp_tag/' \
+	  -e 's/\[11:0\]  ahb_haddr/[12:0]  ahb_haddr/; s/\[7:0\]   fetch_req_tag/[8:0]   fetch_req_tag/' \
+	  -e 's/\[159:0\] comp_data/[175:0] comp_data/' rtl/rfc.sv > $(PIN_PROBE)/rfc.sv
+	@test $$(diff rtl/rfc.sv $(PIN_PROBE)/rfc.sv | grep -c '^>') -eq 5 || { echo "pin map: the grown copy lacks a grown bus"; exit 1; }
+	python3 scripts/pin_map.py --rtl $(PIN_PROBE)/rfc.sv --out $(PIN_PROBE)/grown.csv --previous flow/pin_map.csv
+	sed 's/^axi_rdata\[7\],input,south,M5,[0-9.]*,/axi_rdata[7],input,south,M5,1.000,/' flow/pin_map.csv > $(PIN_PROBE)/moved.csv
+	@if python3 scripts/pin_map.py --rtl rtl/rfc.sv --out $(PIN_PROBE)/again.csv --previous $(PIN_PROBE)/moved.csv; then \
+	  echo "pin map: the generator kept a map that it moves"; exit 1; fi
+	@echo "pin map: the generator stopped on the moved copy as it must"
+
 # See the floorplan check fail on a broken copy of the placed design, then hold the design to its targets
-check-floorplan: $(PLACE_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/rfc_placed.def \
+check-floorplan: $(PLACE_DIR)/3_place.odb check-pin-map
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/rfc_placed.def --pin-map flow/pin_map.csv \
 	  --settings $(FLOW_SETTINGS) --chains $(PLACE_DIR)/chains.txt --break-copy $(PLACE_DIR)/broken
-	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/rfc_placed.def \
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/rfc_placed.def --pin-map flow/pin_map.csv \
 	  --settings $(FLOW_SETTINGS) --chains $(PLACE_DIR)/chains.txt
 
 layout-picture: $(PLACE_DIR)/rfc_placed.png

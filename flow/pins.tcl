@@ -1,6 +1,7 @@
 # Pin placement
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 load_stage $::env(FLOW_FLOORPLAN_DIR)/3_macros.odb
 
 set block [ord::get_db_block]
@@ -8,77 +9,58 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
-set core [$block getCoreArea]
-set x0 [expr {[$core xMin] / double($dbu)}]
-set middle [expr {$die_width / 2}]
 
-# Find the macro edges that bound the pin regions
-proc unit_edges {prefix} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp "^${prefix}\[./\]" [$inst getName]]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
-    }
+# Read the pin map
+set map_file [file join [file dirname [info script]] pin_map.csv]
+set file [open $map_file]
+set places {}
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match port,* $line]} {
+    continue
   }
-  return [lsort -real -index 0 $boxes]
+  lassign [split $line ,] name direction edge layer position
+  dict set places $name [list $direction $edge $layer $position]
 }
-set pbuf [unit_edges u_pbuf]
-set hc [unit_edges u_hc]
-set rbuf [unit_edges u_rbuf]
-set lstore [unit_edges u_lstore]
-set pbuf_west [lindex $pbuf 0 0]
-set hc_west [lindex $hc 0 0]
-set rbuf_west [lindex $rbuf 0 0]
-set gap_west [lindex $lstore 1 1]
-set gap_east [lindex $lstore 2 0]
+close $file
+puts "pins: [dict size $places] pins in $map_file"
 
-# Fix the root clock, sync and reset at the middle of the south edge, with the test clock pins beside them
-set fixed {div_sync scan_clk clk rst_n scan_mode}
-set spacing 0.384
-set offset [expr {-2 * $spacing}]
-foreach name $fixed {
-  place_pin -pin_name $name -layer [lindex $pin_ver_layers 0] -force_to_die_boundary \
-    -location [list [expr {$middle + $offset}] 0]
-  set offset [expr {$offset + $spacing}]
-}
-
-# Assign every other port to an edge region
-set regions [list \
-  {comp_*} [format "top:%.2f-%.2f" $x0 [expr {$hc_west - $fetch_req_width}]] \
-  {fetch_req_*} [format "top:%.2f-%.2f" [expr {$hc_west - $fetch_req_width}] $hc_west] \
-  {fetch_rsp_* div_phase*} [format "top:%.2f-%.2f" $gap_west $gap_east] \
-  {axi_aw* axi_w* axi_b*} [format "bottom:%.2f-%.2f" $x0 $pbuf_west] \
-  {axi_ar* axi_r*} [format "bottom:%.2f-%.2f" [lindex $pbuf 0 1] [expr {$middle - 3}]] \
-  {scan_en scan_in* scan_out*} [format "bottom:%.2f-%.2f" [expr {$middle + 3}] $rbuf_west] \
-  {ahb_* hclk hrst_n} [format "right:%.2f-%.2f" 0 $die_height] \
-]
-set assigned $fixed
-foreach {patterns region} $regions {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name] && [lsearch -exact $assigned $name] < 0} {
-        lappend names $name
-        lappend assigned $name
-      }
-    }
-  }
-  if {[llength $names] == 0} {
-    error "pins: no port matches $patterns"
-  }
-  puts "pins: [llength $names] ports of $patterns at $region"
-  set_io_pin_constraint -pin_names $names -region $region
-}
+# Hold the map and the netlist to the same ports
+set ports {}
 foreach bterm [$block getBTerms] {
-  if {[lsearch -exact $assigned [$bterm getName]] < 0 && [lsearch {POWER GROUND} [$bterm getSigType]] < 0} {
-    error "pins: port [$bterm getName] has no region"
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  lappend ports $name
+  if {![dict exists $places $name]} {
+    error "pins: port $name is not in the pin map"
+  }
+  set direction [string tolower [$bterm getIoType]]
+  if {$direction ne [lindex [dict get $places $name] 0]} {
+    error "pins: port $name is an $direction in the netlist and an [lindex [dict get $places $name] 0] in the pin map"
+  }
+}
+dict for {name place} $places {
+  if {[lsearch -exact $ports $name] < 0} {
+    error "pins: pin map row $name has no port"
   }
 }
 
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
+# Place every pin where the map puts it
+dict for {name place} $places {
+  lassign $place direction edge layer position
+  switch $edge {
+    north {set location [list $position $die_height]}
+    south {set location [list $position 0]}
+    east {set location [list $die_width $position]}
+    default {error "pins: $name has edge $edge"}
+  }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+}
+puts "pins: [dict size $places] pins placed from the map"
+
+# Give every functional output a buffer of its own
+# The scan outputs get theirs when the chains are stitched.
+puts "pins: [own_output_drivers {scan_out*}] outputs given a buffer of their own"
 
 write_db $::env(FLOW_FLOORPLAN_DIR)/4_pins.odb
