@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 load_corners $::env(FLOW_CTS_DIR)/2_cts.odb
 estimate_parasitics -placement
 report_corners "repair: before"
@@ -10,15 +11,16 @@ report_corners "repair: before"
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 # Buffer the ports that still meet logic
-# Sign-off wants a buffer at every switching port. Ports that already reach only buffers are left alone, and so
-# are the clock inputs, which the trunk stage has buffered.
+# Sign-off wants a buffer at every switching port. Inputs that already reach only buffers are left alone, and so
+# are the clock inputs, which the trunk stage has buffered. Every output gets a buffer that drives it alone.
 proc buffer_ports {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set port_count 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk hclk scan_clk}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk hclk scan_clk}
+        || [$bterm getIoType] eq "OUTPUT"} {
       continue
     }
     set buffered 1
@@ -45,6 +47,7 @@ proc buffer_ports {} {
       -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     incr port_count
   }
+  incr port_count [own_output_drivers]
 
   # Keep later repairs from taking the port buffers out again
   set port_buffers [get_cells -quiet port_buffer*]

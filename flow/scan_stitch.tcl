@@ -210,7 +210,8 @@ proc release_port {name} {
 
 # Keep each chain on the ports' own nets
 # The exported netlist reads a port only through the net that carries its name, so a chain head on a net of
-# another name leaves scan_in unread and the head undriven.
+# another name leaves scan_in unread and the head undriven. Each chain tail drives its scan output through a
+# buffer of its own, because the tail flop also feeds functional logic and may feed another output.
 proc input_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -233,14 +234,21 @@ proc input_net {name} {
   return $net
 }
 proc drive_output {name net} {
+  set block [ord::get_db_block]
   set bterm [release_port $name]
-  if {[llength [$net getBTerms]] > 0} {
-    error "scan: the chain tail net [$net getName] already drives a port"
-  }
-  if {![$net rename $name]} {
+  set clean [string map {\[ _ \] {}} $name]
+  set old [$block findNet $name]
+  if {$old ne "NULL" && ![$old rename ${clean}_released]} {
     error "scan: net $name is still in use"
   }
-  $bterm connect $net
+  set port_net [odb::dbNet_create $block $name]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_buffer_$clean]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
 }
 
 # Remove the buffers and inverters left without a load on a scan input's placeholder net
@@ -317,70 +325,6 @@ foreach name [lsort -unique $placeholders] {
   }
 }
 puts "scan: $dropped buffers and inverters removed from the scan inputs' placeholder nets"
-
-# Move each chain's ports to the south edge beside its ends
-# A port takes the nearest track that is clear of the south macros and has a free track to each side, because the
-# pin placer has already filled much of the edge.
-set pin_layer [[ord::get_db_tech] findLayer [lindex $pin_ver_layers 0]]
-set tracks [[$block findTrackGrid $pin_layer] getGridX]
-set track_step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-set die_bottom [[$block getDieArea] yMin]
-set taken {}
-foreach bterm [$block getBTerms] {
-  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box getTechLayer] eq $pin_layer && [$box yMin] == $die_bottom} {
-        lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-}
-set south_macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [[$block getCoreArea] yMin]} {
-    lappend south_macros [list [expr {[[$inst getBBox] xMin] - $dbu}] [expr {[[$inst getBBox] xMax] + $dbu}]]
-  }
-}
-proc free_track {x} {
-  global tracks track_step taken south_macros dbu
-  set nearest [expr {int(round(($x * $dbu - [lindex $tracks 0]) / double($track_step)))}]
-  for {set step 0} {$step < [llength $tracks]} {incr step} {
-    foreach index [list [expr {$nearest + $step}] [expr {$nearest - $step}]] {
-      set track [lindex $tracks $index]
-      if {$index < 0 || $track eq ""} {
-        continue
-      }
-      set clear 1
-      foreach range $south_macros {
-        if {$track > [lindex $range 0] && $track < [lindex $range 1]} {
-          set clear 0
-        }
-      }
-      foreach other $taken {
-        if {abs($track - $other) < 2 * $track_step} {
-          set clear 0
-        }
-      }
-      if {$clear} {
-        lappend taken $track
-        return [expr {$track / double($dbu)}]
-      }
-    }
-  }
-  error "scan: no free track on the south edge near x $x"
-}
-set index 0
-foreach chain $chain_list {
-  set ordered [lindex $chain 1]
-  place_pin -pin_name "scan_in\[$index\]" -layer [$pin_layer getName] -force_to_die_boundary \
-    -location [list [free_track [flop_x [lindex $ordered 0]]] 0]
-  place_pin -pin_name "scan_out\[$index\]" -layer [$pin_layer getName] -force_to_die_boundary \
-    -location [list [free_track [flop_x [lindex $ordered end]]] 0]
-  incr index
-}
 
 # Let the placer follow the new nets
 global_placement -incremental -timing_driven -density $place_density
