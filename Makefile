@@ -204,7 +204,7 @@ SIGNOFF_ARGS ?=
 
 # Own checks on the current layout
 # The reports are deleted first, because make would keep a report from an earlier call as up to date and hide a miss.
-OWN_CHECKS := check-floorplan check-feed-points scan-shift xcheck clock-report crossing-report slvt-share
+OWN_CHECKS := check-floorplan check-ports check-feed-points scan-shift xcheck clock-report crossing-report slvt-share
 OWN_REPORTS = $(FINAL_DIR)/clock_report.rpt $(FINAL_DIR)/slvt_share.txt $(REPORTS_DIR)/crossing_report.rpt \
   $(REPORTS_DIR)/crossing_slow.rpt $(REPORTS_DIR)/crossing_fast.rpt
 

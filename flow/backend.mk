@@ -12,7 +12,7 @@ export FLOW_FINAL_DIR := $(abspath $(FINAL_DIR))
 BACKEND_SDC := $(patsubst $(CURDIR)/%,%,$(FLOW_SDC))
 BACKEND_COMMON := $(call content,flow/settings.tcl flow/corners.tcl $(BACKEND_SDC))
 
-.PHONY: cts route eco final gds backend-reports backend-checks routed-picture doc-routed-picture tree-picture \
+.PHONY: cts route eco final gds check-ports backend-reports backend-checks routed-picture doc-routed-picture tree-picture \
   doc-tree-picture
 
 cts: $(CTS_DIR)/3_repair.odb
@@ -29,7 +29,7 @@ $(CTS_DIR)/1_clock_trunk.odb: flow/clock_trunk.tcl $(call content,flow/clock_tru
 $(CTS_DIR)/2_cts.odb: flow/cts.tcl $(call content,flow/cts.tcl) $(BACKEND_COMMON) $(CTS_DIR)/1_clock_trunk.odb
 	$(run_stage)
 
-$(CTS_DIR)/3_repair.odb: flow/repair.tcl $(call content,flow/repair.tcl) $(BACKEND_COMMON) $(CTS_DIR)/2_cts.odb
+$(CTS_DIR)/3_repair.odb: flow/repair.tcl $(call content,flow/repair.tcl flow/ports.tcl) $(BACKEND_COMMON) $(CTS_DIR)/2_cts.odb
 	$(run_stage)
 
 # Routing
@@ -152,3 +152,11 @@ backend-checks: $(PLACE_DIR)/3_place.odb $(FINAL_DIR)/rfc_final.def
 # Keep a report that shows a miss
 .PRECIOUS: $(CTS_DIR)/clock_report.rpt $(FINAL_DIR)/clock_report.rpt $(FINAL_DIR)/crossing_report.rpt \
   $(FINAL_DIR)/slvt_share.txt
+
+# See the port check fail on a broken copy of the final layout, then hold the final pins to the map and every
+# output to a buffer of its own
+check-ports: $(FINAL_DIR)/rfc_final.def check-pin-map
+	python3 scripts/check_floorplan.py --ports-only --def $(FINAL_DIR)/rfc_final.def --pin-map flow/pin_map.csv \
+	  --settings $(FLOW_SETTINGS) --break-copy $(FINAL_DIR)/broken
+	python3 scripts/check_floorplan.py --ports-only --def $(FINAL_DIR)/rfc_final.def --pin-map flow/pin_map.csv \
+	  --settings $(FLOW_SETTINGS)
