@@ -230,9 +230,8 @@ handoff-readback: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF_DIR)/r
 
 # See each read-back fail on a bad input
 # An abstract 500 um wide with ahb_hsel renamed against the GDS, an abstract with ahb_hsel moved under the
-# blockage in the middle of the die for the router, the fast view against the slow sheet, the slow view
-# timed without derates, and the slow view as the model writer left it, before the arcs of the outputs behind
-# another output were timed again.
+# blockage in the middle of the die for the router, the fast view against the slow sheet, and the slow view
+# timed without derates.
 READBACK_BROKEN := $(READBACK_DIR)/broken
 
 handoff-readback-checks: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF_DIR)/rfc_slow.lib $(HANDOFF_DIR)/rfc_fast.lib \
@@ -278,14 +277,4 @@ handoff-readback-checks: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF
 	  echo "handoff-readback-checks: the view comparison passed without derates"; exit 1; fi
 	@grep "derates\|largest\|checks" $(READBACK_BROKEN)/no_derate.log $(READBACK_BROKEN)/no_derate_compare.log \
 	  | cut -d: -f2-
-	@echo "handoff-readback-checks: slow view as the model writer left it"
-	@if READBACK_DESIGN=wrapper READBACK_CORNER=slow READBACK_LIB=$(HANDOFF_DIR)/rfc_slow.writer.lib \
-	  READBACK_SDC=$(HANDOFF_DIR)/rfc_func.sdc READBACK_SHEET=$(HANDOFF_DIR)/ports_func_slow.csv \
-	  READBACK_OUT=$(READBACK_BROKEN)/writer.csv $(HANDOFF_STA) scripts/readback_timing.tcl \
-	  > $(READBACK_BROKEN)/writer.log 2>&1 \
-	  && python3 scripts/readback_compare.py --sheet $(HANDOFF_DIR)/ports_func_slow.csv \
-	  --readback $(READBACK_BROKEN)/writer.csv --limits signoff/rfc.limits.toml --tolerance $(READBACK_TOLERANCE) \
-	  --out $(READBACK_BROKEN)/writer_compare.csv > $(READBACK_BROKEN)/writer_compare.log 2>&1; then \
-	  echo "handoff-readback-checks: the view comparison passed on the writer's own view"; exit 1; fi
-	@grep "largest\|checks" $(READBACK_BROKEN)/writer_compare.log
 	@echo "handoff-readback-checks: every read-back failed on its bad input"

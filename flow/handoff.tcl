@@ -90,17 +90,9 @@ switch -- $step {
     }
     puts "handoff: $bare drivers without wires, each a tie cell or driving nothing"
 
-    # Write the model and keep the writer's own copy for the read-back checks
-    set model $out_dir/rfc_$corner.lib
-    write_timing_model -library_name rfc_$corner $model
-    file copy -force $model $out_dir/rfc_$corner.writer.lib
-    puts "handoff: wrote $model"
-
-    # Find the outputs behind another output
-    # An output can be fed from the net of another output (axi_rready from axi_bready, axi_wdata[117] from
-    # scan_out[5]). The model writer times its arcs with a load on the output ahead that it chooses itself (none,
-    # the limit, or one that grows with the swept load), where flat timing has the load of the constraints.
-    # Time those arcs again below.
+    # Stop on an output behind another output
+    # Every output has a buffer of its own (floorplan, section Pins), so the model times each output on its own
+    # pin. An output fed from another output's net would get arcs timed with a load that the writer chooses.
     set ahead {}
     foreach port [all_outputs] {
       set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
@@ -114,174 +106,16 @@ switch -- $step {
         }
       }
     }
-    puts "handoff: [dict size $ahead] outputs behind another output[join [lmap {name first} $ahead {
-      format "\nhandoff:   %s behind %s" $name [join $first ", "]}] ""]"
+    if {[dict size $ahead] > 0} {
+      error "handoff: [dict size $ahead] outputs behind another output: [join [lmap {name first} $ahead {
+        format "%s behind %s" $name [join $first ", "]}] "; "]"
+    }
+    puts "handoff: no output behind another output"
 
-    # Read the templates and the clock-to-output tables of those outputs and of the outputs ahead
-    set file [open $model]
-    set lines [split [read $file] "\n"]
-    close $file
-    set checked [lsort -unique [concat {*}[dict values $ahead]]]
-    set templates {}
-    set template ""
-    set tables {}
-    set pin ""
-    for {set index 0} {$index < [llength $lines]} {incr index} {
-      set line [string trim [lindex $lines $index]]
-      if {[regexp {^lu_table_template\((\S+)\) \{$} $line -> template]} {
-        continue
-      }
-      if {$template ne ""} {
-        if {[regexp {^(variable_\d|index_\d)\s*[:(]\s*"?([^";)]*)"?\)?;$} $line -> key value]} {
-          dict set templates $template $key [split [string map {" " ""} $value] ,]
-        } elseif {$line eq "\}"} {
-          set template ""
-        }
-        continue
-      }
-      if {[regexp {^pin\("(.+)"\) \{$} $line -> name] && ([dict exists $ahead $name] || $name in $checked)} {
-        set pin $name
-        set depth 1
-        continue
-      }
-      if {$pin eq ""} {
-        continue
-      }
-      if {$line eq "timing() \{"} {
-        set group [dict create early 0 related "" type "" tables {}]
-      } elseif {[regexp {^related_pin : "(.+)";$} $line -> related]} {
-        dict set group related $related
-      } elseif {[regexp {^timing_type : (\S+);$} $line -> type]} {
-        dict set group type $type
-      } elseif {[string match "sdf_cond :*" $line]} {
-        dict set group early 1
-      } elseif {[regexp {^(cell_rise|cell_fall)\((\S+)\) \{$} $line -> kind name]} {
-        dict lappend group tables [list $kind $name [expr {$index + 1}]]
-      }
-      if {[string index $line end] eq "\{"} {
-        incr depth
-      } elseif {$line eq "\}"} {
-        incr depth -1
-        if {$depth == 1 && [info exists group]} {
-          dict lappend tables $pin $group
-          unset group
-        } elseif {$depth == 0} {
-          set pin ""
-        }
-      }
-    }
-    foreach name [concat [dict keys $ahead] $checked] {
-      if {![dict exists $tables $name]} {
-        error "handoff: $model has no clock-to-output arcs of $name"
-      }
-    }
-
-    # Take the load of every output from the constraints
-    set output_load ""
-    set file [open $::env(HANDOFF_SDC)]
-    while {[gets $file line] >= 0} {
-      regexp {^\s*set_load\s+([0-9.]+)\s+\[all_outputs\]} $line -> output_load
-    }
-    close $file
-    if {$output_load eq ""} {
-      error "handoff: $::env(HANDOFF_SDC) sets no load on all outputs"
-    }
-
-    # Time each table with every other output at the load of the constraints
-    # The model's clock-to-output arcs carry no derates and no exceptions to the pin, and its load axis counts the
-    # pin's own capacitance.
-    unset_timing_derate
-    set timed {}
-    dict for {name groups} $tables {
-      set port [get_ports $name]
-      unset_path_exceptions -to $port
-      if {[llength [lsort -unique [lmap group $groups {dict get $group related}]]] > 1} {
-        error "handoff: $name has arcs from several clock pins, which are not timed again"
-      }
-      foreach group $groups {
-        if {[dict get $group type] ne "rising_edge"} {
-          error "handoff: $name has a [dict get $group type] arc, which is not timed again"
-        }
-        set side [expr {[dict get $group early] ? "min" : "max"}]
-        foreach table [dict get $group tables] {
-          lassign $table kind template line
-          set axes [dict get $templates $template]
-          if {[dict get $axes variable_1] ne "input_net_transition"
-              || [dict get $axes variable_2] ne "total_output_net_capacitance"} {
-            error "handoff: table $template of $name has other axes"
-          }
-          set own [lindex [dict get $axes index_2] 0]
-          set edge [expr {$kind eq "cell_rise" ? "-rise_to" : "-fall_to"}]
-          set rows {}
-          foreach slew [dict get $axes index_1] {
-            set_input_transition $slew [get_ports [dict get $group related]]
-            set row {}
-            foreach load [dict get $axes index_2] {
-              set_load [expr {$load - $own}] $port
-              set path [lindex [find_timing_paths $edge $port -path_delay $side -unconstrained -sort_by_slack \
-                -group_path_count 1 -endpoint_path_count 1] 0]
-              if {$path eq ""} {
-                error "handoff: no $side path to $name"
-              }
-              lappend row [format %.2f [get_property [lindex [get_property $path points] end] arrival]]
-            }
-            lappend rows $row
-          }
-          dict set timed $line [list $name $rows]
-        }
-      }
-      set_load $output_load $port
-    }
-
-    # Replace the tables of the outputs behind, and compare those of the outputs ahead
-    # The writer's tables of an output ahead depend on no other pin, so both must agree within 1 ps.
-    set changed 0.0
-    set offset 0.0
-    set compared 0
-    set out {}
-    for {set index 0} {$index < [llength $lines]} {incr index} {
-      lappend out [lindex $lines $index]
-      if {![dict exists $timed [expr {$index + 1}]]} {
-        continue
-      }
-      lassign [dict get $timed [expr {$index + 1}]] name rows
-      set first [incr index]
-      while {[string trim [lindex $lines $index]] ne "\}"} {
-        incr index
-      }
-      set written [string map {"\",\"" ","} [join [lrange $lines $first [expr {$index - 1}]] ""]]
-      set values [regsub -all {[^0-9.,-]} $written ""]
-      set replace [dict exists $ahead $name]
-      if {!$replace} {
-        incr compared
-      }
-      foreach was [split [string trim $values ,] ,] now [concat {*}$rows] {
-        set difference [expr {$now - $was}]
-        if {$replace && abs($difference) > abs($changed)} {
-          set changed $difference
-        } elseif {!$replace && abs($difference) > abs($offset)} {
-          set offset $difference
-        }
-      }
-      if {$replace} {
-        lappend out " values([join [lmap row $rows {format {"%s"} [join $row ,]}] ",\\\n "]);"
-      } else {
-        lappend out {*}[lrange $lines $first [expr {$index - 1}]]
-      }
-      lappend out [lindex $lines $index]
-    }
-    puts [format "handoff: %d tables of the outputs ahead timed within %.2f ps of the model writer" $compared \
-      [expr {abs($offset)}]]
-    if {[dict size $ahead] > 0 && $compared == 0} {
-      error "handoff: no table of an output ahead could be compared with the model writer"
-    }
-    if {abs($offset) > 1.0} {
-      error "handoff: the arcs timed here differ from the model writer's by $offset ps where both must agree"
-    }
-    set file [open $model w]
-    puts -nonewline $file [join $out "\n"]
-    close $file
-    puts [format "handoff: arcs of the outputs behind timed again, largest change %+.1f ps" $changed]
+    # Write the model
+    set model $out_dir/rfc_$corner.lib
+    write_timing_model -library_name rfc_$corner $model
+    puts "handoff: wrote $model"
   }
 
   check_abstract {
