@@ -24,7 +24,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: floorplan global-place place place-report check-floorplan layout-picture doc-picture pin-map check-pin-map
+.PHONY: floorplan global-place place place-report check-floorplan layout-picture doc-picture pin-map check-pin-map doc-pin-table
 
 floorplan: $(FLOORPLAN_DIR)/5_pdn.odb
 global-place: $(PLACE_DIR)/1_global_place.odb
@@ -96,3 +96,8 @@ $(PLACE_DIR)/rfc_placed.png: scripts/picture.tcl $(PLACE_DIR)/3_place.odb
 
 doc-picture: $(PLACE_DIR)/rfc_placed.png
 	cp $< doc/images/rfc_placed.png
+
+# Write the pin tables of the integration notes from the map and the pins of release 1.4
+doc-pin-table:
+	python3 scripts/pin_table.py --map flow/pin_map.csv --previous doc/data/pins_release_1.4.csv \
+	  --previous-name "release 1.4" --out doc/pin_table.rst
