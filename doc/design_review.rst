@@ -753,3 +753,121 @@ the typical corner, and the latest ``CLK`` register at 311.1 ps.
      - Not changed in release 1.4, which meets its power goal with the
        structure as it is (clocking chapter, Power budget by stage).
      - run ``signoff-11``, sign-off ``goals``
+
+Review of the pin map
+---------------------
+
+Release 1.5 gives every pin a fixed place in a committed pin map (floorplan
+chapter, Pins). Before the release layout was built, a reviewer who had no
+part in the map worked seven cases through the first version of the map,
+against the routed layout of release 1.4 and a first placement on the map,
+timed with the slow libraries, the functional and shift constraints, the
+placement estimate and ideal clocks. That placement had no clock tree, timing
+repair or hold buffers, so the reviewer's figures compare the two layouts and
+are not sign-off figures. Hold, the fast corner and routing were not read.
+No budget was at risk in any case. The first version centred four regions
+and spaced groups by two empty slots without spares, with 0.3 um at the ends
+of each region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A port added later. One more bit of ``axi_rid`` moved 77 pins, a new
+       fetch response output all 270 of its region and a new AHB input all
+       89 of its region, ``hclk`` among them. One more bit of
+       ``fetch_req_tag`` stopped the generator, because the 8 um band had
+       0.056 um left.
+     - serious
+     - Each group has a field of fixed size with spares after its bits, and
+       the fields stand from a fixed anchor. The fetch request band is
+       16 um wide. The generator stops when a pin of the committed map would
+       move.
+     - ``make check-pin-map`` in CI: five buses grown into their spares move
+       no pin, and a copy of the map with one pin moved stops the generator
+   * - P2
+     - The longest scan chain. The scan ports stand together in their
+       region, so the wires from the chain ends to the ports add up to
+       9,222 um (1,858 um in release 1.4), up to 372 um long, because the
+       chains are slices along the whole strip.
+     - minor
+     - Not changed. The ports keep fixed places in the region that the
+       floorplan gives them, and the chain numbering follows the strip from
+       west to east, so the ports cannot follow a chain's content. The
+       wires are timed in the shift mode, with more than 6.5 ns of setup.
+     - sign-off ``slack`` in the shift mode and the scan shift own check
+   * - P3
+     - The AXI write data. The group order put ``axi_wdata`` farthest from
+       the payload buffer, and its mean wire doubled (19.2 um against
+       9.8 um).
+     - minor
+     - ``axi_wdata`` stands next to the payload buffer, with the address
+       and response groups west of it.
+     - run ``pins-01``, the port sheet
+   * - P4
+     - The AXI read data beat. ``axi_rvalid``, the worst port of release
+       1.4, drives 137 enables and stands at the end of the data group,
+       15.6 um from their centroid.
+     - minor
+     - Not changed, because splitting ``axi_rdata`` would break the bus's
+       bit order. ``axi_rvalid`` stands next to ``axi_rdata``.
+     - run ``pins-01``, the port sheet
+   * - P5
+     - ``axi_rready`` and ``axi_bready`` leave the same register and now
+       stand 152 um apart, and ``axi_rready`` loses 69 ps against release
+       1.4.
+     - minor
+     - Not changed, since it needs an RTL change. About 158 ps remain.
+     - the port sheet
+   * - P6
+     - Tied outputs. Each of the 114 tied outputs gets a ``BUFx2`` behind
+       its tie cell, as in release 1.4, and on switching outputs the port
+       buffer adds 63 to 83 ps that the port sheet counts.
+     - minor
+     - Not changed. The buffers keep the rule simple and are counted in the
+       budgets.
+     - the port sheet and the sign-off ``electrical`` check
+   * - P7
+     - ``hclk`` and ``hrst_n`` stood inside the AHB group list, so any
+       change of the AHB port moved the clock pin.
+     - minor
+     - Both stand at the AHB anchor.
+     - ``make check-pin-map``
+   * - P8
+     - Margins. 0.3 um at the ends of a region put ``fetch_req_height`` and
+       ``axi_awvalid`` inside the 1 um halo of the next macro.
+     - note
+     - Every field stays 1 um inside its region.
+     - the generator's check of each region
+   * - P9
+     - The integration notes still gave the release 1.4 pin layers and
+       ranges.
+     - note
+     - The notes take the map's rules and a table generated from it.
+     - ``make doc-pin-table``
+   * - P10
+     - The Scan table of the floorplan chapter did not match the new
+       placement, and the chapter said that both halves of a centred region
+       move by half, where the generator rounds to a track.
+     - note
+     - The table is renewed from run ``pins-01``, and no region is centred.
+     - run ``pins-01``
+   * - P11
+     - The AHB slave's registers stand 130 to 316 um from the east edge, so
+       the order of the AHB pins gains nothing.
+     - note
+     - None needed (at least 585 ps of slack).
+     - the port sheet
+   * - P12
+     - The compressor's control ports go to registers near x 205 um, and
+       the map adds about 50 um and 80 to 145 ps to them.
+     - note
+     - None needed (at least 884 ps of the 1,800 ps budget remain). The
+       control ports now follow the data, closer to those registers.
+     - the port sheet
