@@ -2314,10 +2314,9 @@ module rfc_tb #(
     replay_behind_fill();
   endtask
 
-  // Evict one of five dirty headers in set 0 with its B response held, and give its frame buffer
-  task automatic evict_held(output int evicted_fb);
+  // Evict one of five dirty headers in set 0 with its B response held, and give its frame buffer and key
+  task automatic evict_held(output int evicted_fb, output logic [36:0] key);
     int first;
-    logic [36:0] key;
 
     // Flush first, because the scoreboard cannot judge an old header written back while its region is taken again
     flush();
@@ -2328,6 +2327,7 @@ module rfc_tb #(
     wait_installed(regions_installed);
     for (int cycle = 0; cycle < 2000 && writeback_aw_keys.size() == first; cycle++) @(posedge clk);
     evicted_fb = 0;
+    key = '0;
     if (writeback_aw_keys.size() == first) begin
       fail("five dirty headers in one set evicted none");
       return;
@@ -2340,10 +2340,16 @@ module rfc_tb #(
   // Lookups of a header whose eviction waits for its B response park on the write-back, and replay on the
   // response (run test=hazards). With two of them, the first misses again and opens a fill, and the second
   // misses again and must park on that fill. A slow fill in miss entry 0 ends first, so a second lookup left
-  // waiting on entry 0 is never woken. With six slow fills in entries 0 to 5, a lone lookup takes entry 6,
-  // and it must leave its retry on the result of its own replay.
+  // waiting on entry 0 is never woken. A lone lookup behind six slow fills in entries 0 to 5 takes entry 6,
+  // and it must leave its retry on the result of its own replay, since no other replay resolves meanwhile.
+  // The fetch port has at most four requests in flight, so the six fills come from two blocks over four and
+  // two regions.
   task automatic replay_behind_fill();
     int evicted_fb;
+    logic [36:0] evicted_key;
+    int first_fill;
+    int released;
+    int found;
     note("lookups that miss again on their replay behind a write-back");
     set_layout(4, 2, 0, 64);
     for (int fb = 0; fb < 6; fb++) fresh_bases(fb);
@@ -2351,7 +2357,7 @@ module rfc_tb #(
     preload_frame(5, 0, -1, 0);
 
     // Hold entry 0 with a slow fill, then look up the evicted header twice
-    evict_held(evicted_fb);
+    evict_held(evicted_fb, evicted_key);
     axi_fill_extra = 400;
     fetch_block(16, 0, 16, 16, 0, 5);
     clk_wait(40);
@@ -2362,16 +2368,33 @@ module rfc_tb #(
     wait_fetches(3000);
     axi_fill_extra = 0;
 
-    // Hold entries 0 to 5 with slow fills, then look up the next evicted header once
-    evict_held(evicted_fb);
+    // Hold entries 0 to 5 with slow fills of every region of row 1 and regions 2 and 3 of row 0
+    evict_held(evicted_fb, evicted_key);
     axi_fill_extra = 400;
-    for (int k = 0; k < 6; k++) fetch_block(16 * ((k + 2) % 4), 16 * ((k + 2) / 4), 16, 16, 0, 5);
+    first_fill = fill_keys.size();
+    fetch_block(40, 8, 16, 16, 0, 5);
+    fetch_block(0, 24, 24, 8, 0, 5);
     clk_wait(80);
+
+    // Look up the evicted header once, then release its B response
     fetch_block(0, 0, 16, 16, 0, evicted_fb);
     clk_wait(60);
+    released = fill_keys.size();
     axi_hold_writeback = 0;
     wait_fetches(3000);
     axi_fill_extra = 0;
+
+    // Find the fill that the replay opened, which names the lookup's miss entry
+    found = -1;
+    for (int k = first_fill; k < fill_keys.size(); k++) if (fill_keys[k] == evicted_key) found = k;
+    if (released - first_fill != 6)
+      fail($sformatf("%0d slow header fills before the B response, expected 6", released - first_fill));
+    if (found < 0) fail($sformatf("no header fill at %h after its write-back", {evicted_key, 3'b000}));
+    else if (found < released) fail($sformatf("header fill at %h left before its B response", {evicted_key, 3'b000}));
+    else if (fill_ids[found] != 6'd38)
+      fail($sformatf("lone lookup replayed from miss entry %0d, not 6 (fill ID %0d)", fill_ids[found] - 6'd32,
+                     fill_ids[found]));
+    else note($sformatf("lone lookup parked on the write-back and replayed from miss entry %0d", fill_ids[found] - 6'd32));
     flush();
     check_headers(clk_count, "after lookups behind a write-back");
     check_counters();

@@ -216,6 +216,7 @@ module rfc_tb_axi_mem (
       if (axi_arlen != 8'd0) fail($sformatf("fill AR len %0d at %h", axi_arlen, axi_araddr));
       if (axi_araddr[2:0] != 3'd0) fail($sformatf("fill AR address %h not on a header", axi_araddr));
       fill_keys.push_back(axi_araddr[39:3]);
+      fill_ids.push_back(axi_arid);
     end else if (axi_arid < 6'd32) begin
       if (axi_arsize != 3'd4) fail($sformatf("payload AR size %0d at %h", axi_arsize, axi_araddr));
       if (axi_arlen > 8'd4) fail($sformatf("payload AR len %0d at %h", axi_arlen, axi_araddr));

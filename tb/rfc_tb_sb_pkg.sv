@@ -189,6 +189,7 @@ package rfc_tb_sb_pkg;
 
   // Header fills and write-back addresses as they are taken at AR and AW
   logic [36:0] fill_keys [$];
+  logic [5:0] fill_ids [$];
   logic [36:0] writeback_aw_keys [$];
   longint writeback_aw_cycles [$];
 
