@@ -3022,48 +3022,15 @@ module rfc_tb #(
     reg_write(REG_HDR_STRIDE, 32'(stride_a));
   endtask
 
-  // Regions of the frame in flight, recorded as the compressor port closes them. The scoreboard's keys for
-  // this frame follow the stride that it last saw written, so a region may open under one key and close
-  // under another, and its header is taken here instead.
-  region_t flight_regions [$];
-
-  task automatic record_flight(input int count);
-    region_t region;
-    int seen;
-    int plane;
-    int pointer;
-    seen = regions_total_done;
-    for (int cycle = 0; cycle < 40000 && flight_regions.size() < count; cycle++) begin
-      @(posedge clk);
-      if (regions_total_done == seen) continue;
-      seen = regions_total_done;
-      plane = last_done_plane;
-      region.beats = 0;
-      for (int k = 0; k < 4; k++) region.beats += unit_beats(comp_len[plane][k]);
-      pointer = (comp_pointer[plane] - region.beats) & 24'hFF_FFFF;
-      region.fb = last_done_fb;
-      region.plane = plane;
-      region.rx = last_done_rx;
-      region.ry = last_done_ry;
-      region.header = make_header(24'(pointer), comp_len[plane][0], comp_len[plane][1], comp_len[plane][2],
-                                  comp_len[plane][3]);
-      region.previous = region.header;
-      region.first_beat = payload_address(pay_base[region.fb], pointer) >> 4;
-      region.version = 2;
-      region.complete = 1;
-      region.failed = 0;
-      region.unknown = 1;
-      region.epoch = reset_epoch;
-      region.taken_cycle = clk_count;
-      flight_regions.push_back(region);
-    end
-  endtask
-
   // A region row placed after a stride change starts at the new stride after the row before it, so row ry
-  // lies at c * old + (ry - c) * new for some c from 0 to ry. Every entry in the frame buffer's header area
-  // is marked unknown, and each recorded region is entered, also as unknown, at each of these places. Its
-  // write-backs can then land at any of them, and its headers stay out of the memory checks.
-  function automatic void place_in_flight(input int fb, input int stride_old, input int stride_new);
+  // lies at c * old + (ry - c) * new for some c from 0 to ry. The scoreboard keys each region of the frame in
+  // flight once, where its own count of the compressor's header index puts it, which is one of these places.
+  // Each region is entered, as unknown, at every one of them. Its write-backs can then land at any of them,
+  // and its headers stay out of the memory checks.
+  function automatic void place_in_flight(input int fb, input int stride_old, input int stride_new,
+                                          input longint since);
+    region_t flight [$];
+    region_t region;
     logic [36:0] key;
     logic [36:0] low;
     logic [36:0] high;
@@ -3071,18 +3038,26 @@ module rfc_tb #(
     int start;
     low = {hdr_base[fb], 9'd0};
     high = {hdr_base[fb] + 28'h8000, 9'd0};
+
+    // Take the regions closed since the change began
     if (regions.first(key)) begin
       do begin
-        if (key >= low && key < high) regions[key].unknown = 1;
+        if (key >= low && key < high && regions[key].complete && regions[key].epoch == reset_epoch &&
+            regions[key].taken_cycle >= since)
+          flight.push_back(regions[key]);
       end while (regions.next(key));
     end
-    foreach (flight_regions[n]) begin
-      for (int c = 0; c <= flight_regions[n].ry; c++) begin
-        start = c * header_pitch(stride_old, frame_width) +
-                (flight_regions[n].ry - c) * header_pitch(stride_new, frame_width);
-        address = {hdr_base[fb], 12'h000} +
-                  40'(8 * (flight_regions[n].plane * chroma_hdr + start + flight_regions[n].rx));
-        regions[address[39:3]] = flight_regions[n];
+    if (flight.size() != 24)
+      fail($sformatf("%0d regions of the frame in flight closed under one key each, expected 24", flight.size()));
+
+    // Enter each region at every place that its row can have
+    foreach (flight[n]) begin
+      region = flight[n];
+      region.unknown = 1;
+      for (int c = 0; c <= region.ry; c++) begin
+        start = c * header_pitch(stride_old, frame_width) + (region.ry - c) * header_pitch(stride_new, frame_width);
+        address = header_at(hdr_base[fb], region.plane * chroma_hdr + start + region.rx);
+        regions[address[39:3]] = region;
       end
     end
   endfunction
@@ -3100,6 +3075,7 @@ module rfc_tb #(
     int old_layout;
     int new_layout;
     int elsewhere;
+    longint flight_start;
     bit random_held;
     logic [36:0] key;
     logic [31:0] hits [2];
@@ -3119,12 +3095,11 @@ module rfc_tb #(
     // Change the stride in mid-frame, with rows and fetches still queued
     note("HDR_STRIDE from 8 to 64 while frame buffer 1 is compressed and frame buffers 2 and 3 are fetched");
     regions_before = regions_total_done;
+    flight_start = clk_count;
     random_held = 0;
-    flight_regions.delete();
     rsp_error_beats = 0;
     rsp_error_watch = 1;
     fork
-      record_flight(24);
       begin
         compress_frame(1, 0, MIXED);
         compress_frame(1, 1, MIXED);
@@ -3175,9 +3150,7 @@ module rfc_tb #(
                    comp_rows_taken, fetch_total_done));
 
     // Write back the frame in flight wherever either stride placed it
-    if (flight_regions.size() != 24)
-      fail($sformatf("%0d regions of the frame in flight recorded, expected 24", flight_regions.size()));
-    place_in_flight(1, 8, 64);
+    place_in_flight(1, 8, 64, flight_start);
     first = writeback_keys.size();
     flush();
     old_layout = 0;
@@ -3192,7 +3165,7 @@ module rfc_tb #(
       else elsewhere++;
     end
     note($sformatf("frame in flight: %0d regions, written back %0d times at the new layout, %0d at the old and %0d between",
-                   flight_regions.size(), new_layout, old_layout, elsewhere));
+                   regions_total_done - regions_before, new_layout, old_layout, elsewhere));
 
     // Compress the frame again at stride 64 and fetch it with the preloaded one
     when = "frame compressed again after the stride change";

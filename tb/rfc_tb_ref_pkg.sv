@@ -134,10 +134,14 @@ package rfc_tb_ref_pkg;
   endfunction
 
   // Header and payload addresses
+  function automatic logic [39:0] header_at(input logic [27:0] base, input int index);
+    return ({base, 12'h000}) + 40'(8 * index);
+  endfunction
+
   function automatic logic [39:0] header_address(input logic [27:0] base, input int plane,
                                                  input int chroma_hdr, input int pitch,
                                                  input int rx, input int ry);
-    return ({base, 12'h000}) + 40'(8 * (plane * chroma_hdr + ry * pitch + rx));
+    return header_at(base, plane * chroma_hdr + ry * pitch + rx);
   endfunction
 
   // Header row pitch in regions, where a stride at or below the width leaves the width

@@ -64,6 +64,8 @@ package rfc_tb_sb_pkg;
   int comp_ry [2] = '{0, 0};
   int comp_pointer [2] = '{0, 0};
   int comp_row [2] = '{0, 0};
+  int comp_row_index [2] = '{0, 0};
+  logic [36:0] comp_key [2] = '{default: '0};
   unit_t comp_unit [2][4];
   int comp_len [2][4];
 
@@ -236,6 +238,15 @@ package rfc_tb_sb_pkg;
     return address[39:3];
   endfunction
 
+  // Key of the region that the compressor opens, from its own header index. The index steps by the pitch
+  // at the end of each region row, so a row opened after a stride change lies one new pitch after the row
+  // before it, as the compressor places it.
+  function automatic logic [36:0] comp_region_key(input int plane);
+    logic [39:0] address;
+    address = header_at(hdr_base[comp_fb[plane]], comp_row_index[plane] + comp_rx[plane]);
+    return address[39:3];
+  endfunction
+
   function automatic logic [63:0] memory_header(input logic [36:0] key);
     logic [35:0] beat;
     beat = key[36:1];
@@ -300,10 +311,14 @@ package rfc_tb_sb_pkg;
       comp_ry[plane] = 0;
       comp_pointer[plane] = (plane == 0) ? 0 : chroma_pay;
       comp_row[plane] = 0;
+      comp_row_index[plane] = plane * chroma_hdr;
     end
     comp_fb[plane] = request.fb;
     row = comp_row[plane];
-    key = region_key(comp_fb[plane], plane, comp_rx[plane], comp_ry[plane]);
+
+    // Key the region once, on its first row, and keep the key until it closes
+    if (row == 0) comp_key[plane] = comp_region_key(plane);
+    key = comp_key[plane];
 
     // Open the region on its first row
     if (row == 0) begin
@@ -364,6 +379,7 @@ package rfc_tb_sb_pkg;
       if (comp_rx[plane] == frame_width) begin
         comp_rx[plane] = 0;
         comp_ry[plane]++;
+        comp_row_index[plane] += header_pitch(hdr_stride, frame_width);
       end
       comp_row[plane] = 0;
     end else begin
