@@ -3137,6 +3137,7 @@ module rfc_tb #(
     join
 
     // Check that both ports finish and the block goes idle without an error
+    note($sformatf("%0d of %0d rows taken when the stride step ended", comp_rows_taken, rows_pushed));
     wait_rows(20000);
     wait_fetches(20000);
     rsp_error_watch = 0;
