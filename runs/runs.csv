@@ -52,3 +52,4 @@ tree-02,sign-off,36.1,0,7.1,0,0,12876
 tree-03,sign-off,51.5,0,7.0,0,0,12739
 signoff-11,sign-off (record),51.5,0,7.0,0,0,12739
 release-1.4,sign-off (release),51.5,0,7.0,0,0,12739
+mutants-03,testbench,-,-,-,-,-,-
