@@ -815,8 +815,10 @@ of each region.
        1.4, drives 137 enables and stands at the end of the data group,
        15.6 um from their centroid.
      - minor
-     - Not changed, because splitting ``axi_rdata`` would break the bus's
-       bit order. ``axi_rvalid`` stands next to ``axi_rdata``.
+     - ``axi_rvalid`` and ``axi_rlast`` stand between the two halves of
+       ``axi_rdata``, which keeps its bit order. The first build on the map
+       still had them at the end of the data group, and ``axi_rvalid`` read
+       34.0 ps of setup in its port sheet, against 49.4 ps for release 1.4.
      - run ``pins-01``, the port sheet
    * - P5
      - ``axi_rready`` and ``axi_bready`` leave the same register and now
