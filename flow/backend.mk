@@ -107,11 +107,11 @@ $(FINAL_DIR)/crossing_report.rpt: scripts/crossing_report.tcl $(FINAL_DIR)/rfc_f
 $(FINAL_DIR)/slvt_share.txt: scripts/slvt_share.py $(FINAL_DIR)/rfc_final.def
 	status=0; python3 $< $(FINAL_DIR)/rfc_final.def > $@.part || status=$$?; cat $@.part; mv $@.part $@; exit $$status
 
-# Picture of the routed layout, for the documents
+# Picture of the routed layout, small enough for the README
 routed-picture: $(FINAL_DIR)/rfc_routed.png
 
 $(FINAL_DIR)/rfc_routed.png: scripts/picture.tcl $(FINAL_DIR)/rfc_final.def
-	PICTURE_DEF=$(FINAL_DIR)/rfc_final.def PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FINAL_DIR)/rfc_final.def PICTURE_OUT=$@ PICTURE_WIDTH=960 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl
 
 doc-routed-picture: $(FINAL_DIR)/rfc_routed.png
