@@ -815,10 +815,12 @@ of each region.
        1.4, drives 137 enables and stands at the end of the data group,
        15.6 um from their centroid.
      - minor
-     - ``axi_rvalid`` and ``axi_rlast`` stand between the two halves of
-       ``axi_rdata``, which keeps its bit order. The first build on the map
-       still had them at the end of the data group, and ``axi_rvalid`` read
-       34.0 ps of setup in its port sheet, against 49.4 ps for release 1.4.
+     - Not changed. A build with ``axi_rvalid`` and ``axi_rlast`` between
+       the two halves of ``axi_rdata`` read 28.7 ps of setup for
+       ``axi_rvalid`` in its port sheet, against 34.0 ps without, because
+       the port loses its margin to the hold padding of its data pins and
+       not to its wire. The post-route ECO now repairs setup below 60 ps,
+       which takes the margin back.
      - run ``pins-01``, the port sheet
    * - P5
      - ``axi_rready`` and ``axi_bready`` leave the same register and now

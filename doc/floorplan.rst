@@ -185,9 +185,7 @@ Inside a region the map applies five rules.
    below is three. The same pitch on every edge leaves two free tracks
    between neighbours for the top's router.
 3. A bus stands in bit order, bit 0 at the west end (at the south end on the
-   east edge). ``axi_rdata`` is the one bus split in two halves, with
-   ``axi_rvalid`` and ``axi_rlast`` between them, because those two drive
-   the enables of every read data register.
+   east edge).
 4. Each group has a field of fixed size, its bits first and spare slots after
    them. A field holds the bus width and an eighth of it, and at least two
    spares. The fields of a region stand side by side from a fixed anchor, the
@@ -209,9 +207,9 @@ fetch response     north  397.57 E   ``div_phase``, valid, ready, last, error, t
 AXI write          south  118.24 W   wdata, wstrb, wlast, wvalid, wready, awvalid,   78.348 to 118.236
                                      awready, awaddr, awid, awlen, awsize, awburst,
                                      awcache, awprot, bvalid, bready, bid, bresp
-AXI read           south  279.50 W   rdata[127:64], rlast, rvalid, rdata[63:0],      243.036 to 279.468
-                                     rid, rresp, rready, arvalid, arready, araddr,
-                                     arid, arlen, arsize, arburst, arcache, arprot
+AXI read           south  279.50 W   rdata, rvalid, rlast, rid, rresp, rready,       243.036 to 279.468
+                                     arvalid, arready, araddr, arid, arlen, arsize,
+                                     arburst, arcache, arprot
 scan               south  287.50 E   ``scan_en``, ``scan_in``, ``scan_out``          287.532 to 295.596
 AHB                east   40.0 N     ``hclk``, ``hrst_n``, hsel, htrans, hwrite,     40.044 to 57.036
                                      hsize, hready, haddr, hwdata, hreadyout,
@@ -222,8 +220,7 @@ E, W and N give the direction in which a region grows from its anchor. The
 AXI write data leaves the payload buffers at the east end of the compression
 zone, so ``axi_wdata`` stands at the payload buffer and the address and
 response groups lie west of it. The AXI read data enters its registers just
-west of the middle, so ``axi_rdata`` ends 1 um west of the fixed pins, and
-``axi_rvalid`` stands at the centre of the registers that it enables. The
+west of the middle, so ``axi_rdata`` ends 1 um west of the fixed pins. The
 fetch request band is 16 um wide, twice the macro band west of the header
 cache, so that every group has its spares. ``hclk`` and ``hrst_n`` stand at
 the AHB anchor, where a change of the AHB port never moves them. The

@@ -17,8 +17,6 @@ MARGIN = 1.0
 # away from it (+1 towards east or north, -1 towards west or south). Each group has a field of fixed slots, its
 # bits from the west or south end and spares after them, so that a wider bus or a new group at the far end moves
 # no pin that is already in the map. A field was sized as the bus width and an eighth of it, at least two spares.
-# A group named with a bit range holds that slice of its bus: axi_rvalid and axi_rlast stand between the halves
-# of axi_rdata, because they drive the enables of every read data register.
 REGIONS = [
     ("compression", "north", 2.16, 127.95, 56.0, +1,
      [("comp_data", 180), ("comp_valid", 3), ("comp_ready", 3), ("comp_sof", 3), ("comp_plane", 3),
@@ -36,8 +34,7 @@ REGIONS = [
       ("axi_awsize", 5), ("axi_awburst", 4), ("axi_awcache", 6), ("axi_awprot", 5), ("axi_bvalid", 3),
       ("axi_bready", 3), ("axi_bid", 8), ("axi_bresp", 4)]),
     ("AXI read", "south", 135.96, 280.50, 279.50, -1,
-     [("axi_rdata[127:64]", 80), ("axi_rlast", 3), ("axi_rvalid", 3), ("axi_rdata[63:0]", 64), ("axi_rid", 8),
-      ("axi_rresp", 4), ("axi_rready", 3),
+     [("axi_rdata", 144), ("axi_rvalid", 3), ("axi_rlast", 3), ("axi_rid", 8), ("axi_rresp", 4), ("axi_rready", 3),
       ("axi_arvalid", 3), ("axi_arready", 3), ("axi_araddr", 45), ("axi_arid", 8), ("axi_arlen", 10),
       ("axi_arsize", 5), ("axi_arburst", 4), ("axi_arcache", 6), ("axi_arprot", 5)]),
     ("scan", "south", 286.50, 398.60, 287.50, +1,
@@ -90,14 +87,13 @@ def main():
     print(f"pin map: {len(ports)} ports, {sum(width for _, _, width in ports)} bits in {args.rtl}")
     rows = []
     used = set()
-    placed_bits = {}
 
     # Place the fixed pins
     for name, position in FIXED:
         if name not in by_name or by_name[name][1] != 1:
             sys.exit(f"pin map: fixed pin {name} is not a one-bit port")
         rows.append((name, by_name[name][0], "south", "M5", on_track("M5", position), "fixed"))
-        placed_bits[name] = {0}
+        used.add(name)
 
     # Lay out each region's groups in bit order, each in a field of its own width and spares
     for region, edge, low, high, anchor, direction, groups in REGIONS:
@@ -106,30 +102,24 @@ def main():
         reach = edge_low
         pins = 0
         for group, slots in groups:
-            slice_match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", group)
-            bus = slice_match.group(1) if slice_match else group
-            if bus not in by_name:
+            if group not in by_name:
                 sys.exit(f"pin map: group {group} of region {region} is no port")
-            port_direction, width = by_name[bus]
-            bits = range(int(slice_match.group(3)), int(slice_match.group(2)) + 1) if slice_match else range(width)
-            taken = placed_bits.setdefault(bus, set())
-            if taken & set(bits):
-                sys.exit(f"pin map: bits of {bus} are in two groups")
-            taken.update(bits)
-            if slice_match and int(slice_match.group(2)) >= width:
-                sys.exit(f"pin map: {group} reaches past the {width} bits of {bus}")
-            if not slice_match and width > slots or slice_match and len(bits) > slots:
-                sys.exit(f"pin map: {group} has {len(bits)} bits and its field {slots} slots, so the field must grow "
-                         "and every pin beyond it moves")
+            if group in used:
+                sys.exit(f"pin map: port {group} is in two groups")
+            used.add(group)
+            port_direction, width = by_name[group]
+            if width > slots:
+                sys.exit(f"pin map: {group} has {width} bits and its field {slots} slots, so the field must grow and "
+                         "every pin beyond it moves")
             if direction > 0:
                 first, reach = reach, reach + slots * PITCH
             else:
                 reach = reach - slots * PITCH
                 first = reach + PITCH
-            for index, bit in enumerate(bits):
-                name = f"{bus}[{bit}]" if width > 1 else bus
-                rows.append((name, port_direction, edge, layer, first + index * PITCH, region))
-            pins += len(bits)
+            for bit in range(width):
+                name = f"{group}[{bit}]" if width > 1 else group
+                rows.append((name, port_direction, edge, layer, first + bit * PITCH, region))
+            pins += width
         west, east = sorted((edge_low, reach - direction * PITCH))
         if west < low + MARGIN - 1e-9 or east > high - MARGIN + 1e-9:
             sys.exit(f"pin map: region {region} reaches {west:.3f} to {east:.3f} um, outside {low + MARGIN:.3f} to "
@@ -137,11 +127,6 @@ def main():
         print(f"pin map: {region:15s} {edge:5s} {layer} {len(groups):2d} groups, {pins:3d} pins, "
               f"{west:8.3f} to {east:8.3f} um with spares")
 
-    for name, (port_direction, width) in by_name.items():
-        if name in placed_bits and len(placed_bits[name]) == width:
-            used.add(name)
-        elif name in placed_bits:
-            sys.exit(f"pin map: {name} has {width - len(placed_bits[name])} bits in no group")
     missing = [name for name, _, _ in ports if name not in used]
     if missing:
         sys.exit(f"pin map: ports without a region: {' '.join(missing)}")
