@@ -14,7 +14,7 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) $(addprefix $(HANDOFF_DIR)/,rfc.gds rfc_slow.s
 
 handoff_run = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_DB=$(abspath $(HANDOFF_DB))
 
-.PHONY: handoff handoff-checks
+.PHONY: handoff handoff-checks doc-port-table
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
 	@echo "handoff: every view written and checked, from $(HANDOFF_LAYOUT)"
@@ -278,3 +278,8 @@ handoff-readback-checks: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF
 	@grep "derates\|largest\|checks" $(READBACK_BROKEN)/no_derate.log $(READBACK_BROKEN)/no_derate_compare.log \
 	  | cut -d: -f2-
 	@echo "handoff-readback-checks: every read-back failed on its bad input"
+
+# Port timing table of the integration notes, from the port sheet of a release run kept in doc/data
+doc-port-table:
+	python3 scripts/port_table.py --sheet doc/data/port_sheet_release_1.5.csv --source release-1.5 \
+	  --out doc/port_table.rst
