@@ -75,6 +75,9 @@ Each view is checked after it is written, and the target fails on any fault:
 * Each Liberty session reads the SPEF onto the layout and stops on a loaded
   net without parasitics. Only tie cells and pins that drive nothing may lack
   them.
+* Each Liberty session stops on an output that lies behind another output's
+  net. Every output has a buffer of its own (section Pin map), so the view
+  times each output on its own pin with the load that your top puts there.
 
 The clock and crossing reports are written with the final stage and copied,
 and the target prints how many of their rows miss a limit. A report with a
@@ -120,8 +123,7 @@ read-back routes to the abstract is also compared with the sheet, for the
 record only. 96 of its checks differ by more than 10 ps (up to 34.7 ps on
 ``ahb_hrdata[2]``), because its own wires to the pins are part of those
 paths. ``make handoff-readback-checks`` shows each read-back fail on a bad
-input, among them the slow view timed without derates and the slow view as
-the model writer left it. In run ``release-1.4`` every read-back failed on
+input, among them the slow view timed without derates. In run ``release-1.4`` every read-back failed on
 its bad input, and the records of runs ``handoff-01`` and ``handoff-03``
 have the figures of each.
 
@@ -316,17 +318,10 @@ following when you time through the views:
   more setup and hold slack than flat timing.
 * Load each output with 10 fF, the load that the block was signed off with.
   The views give it as ``max_capacitance`` on every output, so your timer
-  reports a larger load. On run ``signoff-04`` (release 1.0), 357 output nets
-  also fed logic inside the block, so a larger load slows paths that the
-  views cannot show.
-* Two outputs are fed from the net of another output: ``axi_wdata[98]``
-  from ``scan_out[1]`` and ``axi_awaddr[36]`` from ``scan_out[6]``. Their
-  arcs in the views assume the constraints' 10 fF on those scan outputs. A
-  Liberty arc depends on the load of its own pin only, so the hand-off times
-  these arcs again at that load. How much a scan output without load takes
-  from the output behind it was measured only on release 1.0 (History), so
-  keep the scan outputs loaded as in the constraints, or time those two
-  outputs flat.
+  reports a larger load. Every output net holds only its port and the
+  buffer that drives it (section Pin map), so a larger load slows that
+  buffer's arc alone, which the views show. On run ``signoff-04`` (release
+  1.0), 357 output nets also fed logic inside the block.
 * The views were written without the driving cell of the SDC, and they leave
   out exceptions given with ``-through`` or ``-to``, here the bounds on
   ``scan_out``. The sheet was timed with that driving cell, so its times at
