@@ -170,10 +170,11 @@ input (tap, stem, branch and leaf driver), gated or free, unless it is
 padded as below.
 
 .. figure:: images/rfc_tree.png
-   :alt: The clock tree's drivers by stage over the routed layout of release 1.4
+   :alt: The clock tree's drivers by stage over the routed layout of release 1.5
 
-   The clock tree's drivers by stage on the layout of release 1.4 (run
-   ``signoff-11``): gates and copies (orange), leaf buffers (green), pads
+   The clock tree's drivers by stage on the layout of release 1.5 (run
+   ``signoff-12``), 1,357 gates and copies, 310 leaf buffers, 259 pads, 213
+   branches and 36 stems: gates and copies (orange), leaf buffers (green), pads
    (red), branches (blue), stems (violet), trunk and taps (black), over the
    other cells (light grey) and the macros (dark grey). ``make tree-picture``
    draws it from the final DEF, and ``make doc-tree-picture`` copies it here.

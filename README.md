@@ -8,7 +8,7 @@ samples at any position for motion compensation. It is one flat ASAP7 block
 at 1.125 GHz, a strip six times as wide as it is tall, with 18 SRAM macros
 and its own 2:1 and 4:1 clock dividers.
 
-![Routed layout of release 1.4](doc/images/rfc_routed.png)
+![Routed layout of release 1.5](doc/images/rfc_routed.png)
 
 ## Targets and results
 
