@@ -449,8 +449,12 @@ Target                  What it does
 ``global-place``        timing- and routability-driven global placement
 ``place``               scan stitching, design repair, detailed placement, placed DEF and netlist
 ``place-report``        WNS and TNS per clock, the 20 worst paths, utilization, static drop
+``pin-map``             writes ``flow/pin_map.csv`` again and stops if a committed pin would move
+``check-pin-map``       holds the committed map to its generator, grows five buses into their
+                        spares and sees that no pin moves, and sees a moved copy stop the generator
 ``check-floorplan``     checks a broken copy of the placed design and requires it to fail, then
                         holds the placed design and the settings to the targets of this chapter
+``check-ports``         the same for the pins and output drivers of the final DEF
 ``layout-picture``      ``build/place/rfc_placed.png``, drawn offscreen
 ``doc-picture``         copies the picture to ``doc/images``
 ======================  ========================================================================
@@ -472,7 +476,9 @@ machine. Set ``FLOW_THREADS`` to change it.
 
 The floorplan check fails on every miss, macros closer than 0.096 um and pin
 edges off the M5 tracks included. Its broken copy turns one macro, moves one
-return buffer macro off the M5 tracks and puts ``clk`` on the north edge. The
+return buffer macro off the M5 tracks, puts ``clk`` on the north edge, moves
+``comp_data[3]`` one track off the map, drops ``axi_rdata[7]`` and puts
+``axi_wdata[5]`` on the net of ``axi_wdata[6]``. The
 chain length is the one miss that a row in ``signoff/pending`` can hold open,
 under the key ``floorplan-chain-length``, and a row under which the check
 passes fails it, so that the row is removed.
