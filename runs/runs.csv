@@ -54,3 +54,4 @@ signoff-11,sign-off (record),51.5,0,7.0,0,0,12739
 release-1.4,sign-off (release),51.5,0,7.0,0,0,12739
 mutants-03,testbench,-,-,-,-,-,-
 pins-01,sign-off (build A),33.1,0,6.7,0,0,12502
+signoff-12,sign-off (record),73.3,0,6.7,0,0,12528
