@@ -9,12 +9,12 @@ reset enter at the middle of the south edge. The block makes its own ``DIV2``
 and ``DIV4`` clocks from ``clk`` with clock gates, so you give it one root
 clock, one AHB clock and, for test, the scan clock.
 
-The block described here is release 1.4. Its layout is built by the flow from
+The block described here is release 1.5. Its layout is built by the flow from
 the RTL, which carries the header row stride register ``HDR_STRIDE``
-(interface chapter, section Registers). ``make signoff`` judges that layout
-and ``make handoff`` writes its views, both from ``build/final``. The record
-run of the layout is ``signoff-11``, and its views were written and read back
-in run ``release-1.4``. Figures on this page come from those two runs unless
+(interface chapter, section Registers), with every pin where the pin map puts
+it. ``make signoff`` judges that layout and ``make handoff`` writes its views,
+both from ``build/final``. The record run of the layout is ``signoff-12``,
+and its views were written and read back in run ``release-1.5``. Figures on this page come from those two runs unless
 the text or a table names another run. The die is 567.000 x 94.500 um and the
 core 562.680 x 90.180 um, with a margin of 2.16 um on every side, which the
 floorplan chapter derives under Outline. The layout holds 18 SRAM macros and
@@ -82,7 +82,7 @@ Each view is checked after it is written, and the target fails on any fault:
 The clock and crossing reports are written with the final stage and copied,
 and the target prints how many of their rows miss a limit. A report with a
 miss stops ``make`` once and is kept, so the next ``make handoff`` copies it
-and goes on. In run ``release-1.4`` neither report has a row that misses a
+and goes on. In run ``release-1.5`` neither report has a row that misses a
 limit.
 
 ``make handoff-checks`` gives each check a bad input and fails unless the
@@ -90,7 +90,7 @@ check fails: an abstract 500 um wide without ``fetch_req_valid``, a Liberty
 view with that pin renamed, the slow view checked as the faster one, a port
 table with one setup slack of -5 ps, one with ``fetch_req_valid`` timed on
 ``CLK``, and view constraints from an SDC without a load on the outputs. In
-run ``release-1.4`` every check failed on its bad input, as it must.
+run ``release-1.5`` every check failed on its bad input, as it must.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -123,7 +123,7 @@ read-back routes to the abstract is also compared with the sheet, for the
 record only. 96 of its checks differ by more than 10 ps (up to 34.7 ps on
 ``ahb_hrdata[2]``), because its own wires to the pins are part of those
 paths. ``make handoff-readback-checks`` shows each read-back fail on a bad
-input, among them the slow view timed without derates. In run ``release-1.4`` every read-back failed on
+input, among them the slow view timed without derates. In run ``release-1.5`` every read-back failed on
 its bad input, and the records of runs ``handoff-01`` and ``handoff-03``
 have the figures of each.
 
@@ -226,11 +226,11 @@ Static drop is limited to 3% of the supply on each rail, which is 21 mV at
 0.70 V. That limit is the block's share, counted from the bump to the
 farthest cell. The drop from your supply to the bumps adds to it, so your own
 budget must leave the block its 3%. The sign-off drop check of run
-``signoff-11`` gave 0.96% on ``VDD`` (6.71 mV) and 1.18% on ``VSS``
-(8.24 mV), with a total power of 60.93 mW at the workload and the typical
-corner. Of that, 6.69 mW is in the clock network, 5.17 mW in the registers,
-2.49 mW in the other logic and 46.59 mW in the macros (``make power-split``
-on the power check of run ``signoff-11``). These figures rest on the macros'
+``signoff-12`` gave 0.96% on ``VDD`` (6.72 mV) and 1.12% on ``VSS``
+(7.83 mV), with a total power of 60.80 mW at the workload and the typical
+corner. Of that, 6.53 mW is in the clock network, 5.23 mW in the registers,
+2.45 mW in the other logic and 46.59 mW in the macros (the power check of
+run ``signoff-12``). These figures rest on the macros'
 typical-only views and are estimates (see Estimates).
 
 Clocks
@@ -246,18 +246,26 @@ Pin               Period        Use
 
 Port budgets count from the mean clock arrival at the block's registers, so
 your registers that talk to the block must be clocked at that insertion
-delay. The clocking chapter gives the mean, the earliest and the latest
-arrival of every clock from the ``clk`` and ``hclk`` pins at both corners,
-under Insertion delay and skew (run ``signoff-11``). The mean counts the
-macro clock pins, the write clocks of the return buffer's register files
-included, with the registers.
+delay. The clock report of run ``signoff-12`` gives these arrivals from the
+``clk`` and ``hclk`` pins. The mean counts the macro clock pins, the write
+clocks of the return buffer's register files included, with the registers.
+
+=======  ==========================  ==========================
+Clock    Slow: mean, earliest,       Fast: mean, earliest,
+         latest (ps)                 latest (ps)
+=======  ==========================  ==========================
+CLK      285.5, 271.8, 306.6         183.0, 170.7, 205.0
+DIV2     290.3, 278.4, 308.1         188.9, 180.6, 203.9
+DIV4     296.6, 288.0, 308.0         193.7, 185.4, 204.2
+HCLK     187.9, 183.7, 198.3         124.1, 120.4, 132.9
+=======  ==========================  ==========================
 
 The specification limits the insertion delay to 350 ps for ``CLK`` and 420 ps
 for ``DIV2`` and ``DIV4``, and the skew to 80 ps. Every insertion and skew
 limit is met at both corners. The latest ``CLK`` pin at the slow corner is at
-326.3 ps, 23.7 ps under the limit, and is the clock pin of the data macro of
+306.6 ps, 43.4 ps under the limit, and is the clock pin of the data macro of
 the first header cache way (``u_hc.g_way[0].u_data.u_macro``). The largest
-skew within a clock is 29.7 ps (``DIV2``, slow corner). The clocking chapter
+skew within a clock is 34.8 ps (``CLK``, slow corner). The clocking chapter
 gives the tree under Tree below the taps and the path of the latest pin under
 Stage budget.
 
@@ -298,7 +306,7 @@ your ``DIV4`` to ``comp_*``        -end, into the block       4       3
 ``comp_*`` to your ``DIV4``        -start, out of the block   4       3
 =================================  =========================  ======  ======
 
-The read-back of run ``release-1.4`` gives every fetch and compressor pin of
+The read-back of run ``release-1.5`` gives every fetch and compressor pin of
 its wrapper these multiples on the root clock, and each of them agreed with
 the sheet within 10 ps at both corners. The form of the table, with a
 ``DIV2`` clock of your own, was tried only on a small wrapper of the slow
@@ -331,7 +339,7 @@ following when you time through the views:
   ``ahb_hwdata[18,23]`` and ``fetch_req_y[5,6]``) carried 2.4 to 8.9 fF of
   wire before their first buffer, against a median of 0.4 fF, so your driver
   sees that load there. The pins have been placed anew since, and no run
-  records these loads on the layout of release 1.4.
+  records these loads on the layout of release 1.5.
 
 For sign-off at the top, time the block flat from ``rfc.v`` and the SPEF,
 with ``DIV2`` and ``DIV4`` created on the block's gate outputs as
@@ -529,15 +537,13 @@ stands and never rebuilds it, so you can point it at another layout with
 limit, when an exception has no written reason, or when the layout has no
 clock tree. ``crossing_report.rpt`` in the hand-off folder is a copy of it.
 
-The report on the final layout of run ``signoff-11`` meets every limit at
-both corners. The clocking chapter gives its worst setup and hold slack of
-each group at both corners and the skew at the crossing registers, under
-Insertion delay and skew. The largest crossing skew is 42.9 ps at the slow
-corner and 34.4 ps at the fast corner, both on ``DIV4>CLK``, against 80 ps.
-The bounded ``HCLK>CLK`` paths keep 110.1 ps of their 888 ps bound, and the
-tightest hold of the groups timed in one period is 19.1 ps on ``CLK>DIV2``
+The report on the final layout of run ``signoff-12`` meets every limit at
+both corners. The largest crossing skew is 36.3 ps at the slow corner
+(``DIV2>CLK``) and 29.3 ps at the fast corner (``CLK>DIV2``), against 80 ps.
+The bounded ``HCLK>CLK`` paths keep 121.2 ps of their 888 ps bound, and the
+tightest hold of the groups timed in one period is 18.0 ps on ``CLK>DIV2``
 at the fast corner. The endpoint counts and the pair columns of the report
-are not transcribed for release 1.4.
+are in ``crossing_report.rpt`` of the views and are not transcribed here.
 
 Skew at the crossing registers is taken from the clock latency at each
 register's clock pin, midway between its early and late arrival so that the
@@ -598,10 +604,9 @@ The SRAM macros have a typical timing view and power model only. These
 figures rest on them and are estimates:
 
 * Every slack and clock latency on a path through a macro, at both corners.
-  On run ``signoff-11`` this includes the latest ``CLK`` pin (the data macro
-  of the first header cache way), which sets the ``CLK`` insertion, and the
-  latest ``DIV2`` pin, which is also a macro (clocking chapter, Macros).
-* The power of Supply, with the macro power of 46.59 of the 60.93 mW, which
+  On run ``signoff-12`` this includes the latest ``CLK`` pin (the data macro
+  of the first header cache way), which sets the ``CLK`` insertion.
+* The power of Supply, with the macro power of 46.59 of the 60.80 mW, which
   is what the macros' Liberty gives for their gated clocks plus the
   specification's 2 mW for each macro.
 * The static drop of Supply, which takes that power.
@@ -613,18 +618,18 @@ a register.
 Known limits
 ------------
 
-* Run ``signoff-11`` passed every check of the sign-off command, and run
-  ``release-1.4`` passed it again with the release bars.
+* Run ``signoff-12`` passed every check of the sign-off command, and run
+  ``release-1.5`` passed it again with the release bars.
 * The figures of Estimates rest on typical-only macro views.
 * The slow and the fast SPEF hold the same parasitics.
 * The kit has no layout for the SRAM macros, so ``rfc.gds`` holds them as
   empty cells. ``make handoff-readback`` checks the GDS outline and its pin
   labels against the abstract, and nothing more of its geometry. On run
-  ``signoff-11`` the sign-off DRC and LVS passed, with the macros taken as
-  their LEF pins. DRC did not judge 73,705 markers in 17 rules that stock
+  ``signoff-12`` the sign-off DRC and LVS passed, with the macros taken as
+  their LEF pins. DRC did not judge 72,568 markers in rules that stock
   blocks break too (its figure ``drc_stock_markers``). On the layouts of runs
   ``signoff-04`` and ``signoff-07`` it ran the kit's deck on 114 of the die's
-  570 windows, and the window count of run ``signoff-11`` is not given here.
+  570 windows, and the window count of run ``signoff-12`` is not given here.
   LVS traced the metal and vias to the cells' pins and extracted no device,
   because the kit has no LVS deck.
 * The read-back top connects no supply and routes to 24 of the 1,064 signal
