@@ -36,7 +36,7 @@ def main():
     args = parser.parse_args()
 
     with open(args.sheet) as text:
-        rows = list(csv.DictReader(text))
+        rows = list(csv.DictReader(line for line in text if not line.startswith("#")))
     if not rows or "setup_ss_ps" not in rows[0]:
         sys.exit(f"port table: {args.sheet} is no port sheet")
     print(f"port table: {len(rows)} rows of {args.sheet}")
