@@ -12,6 +12,7 @@ runs, and its figures against the release before it.
 =======  ========  ==============  ===============  ==========  ===============================
 Release  Commit    Record run      Release-bar run  Own checks  Hand-off read-back
 =======  ========  ==============  ===============  ==========  ===============================
+1.5      c73a5a2   ``signoff-12``  ``release-1.5``  8 of 8      3,528 of 3,528, largest 2.0 ps
 1.4      36f44a3   ``signoff-11``  ``release-1.4``  7 of 7      3,528 of 3,528, largest 1.1 ps
 1.3      f4636a3   ``signoff-09``  ``release-1.3``  8 and 7     3,528 of 3,528, largest 4.2 ps
 1.2      0893c63   ``signoff-07``  ``release-1.2``  7 of 7      3,528 of 3,528
@@ -22,6 +23,91 @@ Release  Commit    Record run      Release-bar run  Own checks  Hand-off read-ba
 Every release-bar run ended with SIGNOFF PASS. Release 1.1 missed the ``CLK``
 insertion limit in its clock report, and the read-back of release 1.0 failed,
 as the sections below describe.
+
+Release 1.5
+-----------
+
+Release 1.5 makes the pin map a committed part of the floorplan and rebuilds
+the layout on it, with every target and goal of release 1.4 held. The RTL is
+that of release 1.4. Record run ``signoff-12`` gave SIGNOFF PASS on
+``signoff/rfc.toml`` in both modes at both corners, with both power goals,
+and all eight own checks passed. ``build/final`` is the database to hand
+over.
+
+* Every pin stands where ``flow/pin_map.csv`` puts it (floorplan chapter,
+  Pins). The map is generated from the RTL top's ports by
+  ``scripts/pin_map.py`` and committed with it. Each bus stands in bit order
+  on M5 (north and south) or M4 (east) at 0.144 um, in a field with spare
+  slots from a fixed anchor, so that a wider bus or a new group moves no
+  pin. ``make check-pin-map`` shows it in CI. The floorplan check and the new
+  own check ``check-ports`` fail on a pin off the map or missing.
+* Every output has a buffer of its own, so no output lies behind another
+  output's net. The hand-off stops on such an output instead of timing its
+  arcs again, and the floorplan check fails on one.
+* A reviewer who had no part in the map worked seven cases through its first
+  version before the release layout was built (design review, P1 to P12).
+  Growth moved up to 270 pins in that version, so the fields with spares and
+  fixed anchors were added, and ``axi_wdata`` moved next to the payload
+  buffer.
+* The post-route ECO repairs setup below 60 ps, because on the first build
+  of the map the hold padding of the AXI read data pins took the margin of
+  ``axi_rvalid`` (run ``pins-01``).
+* The bench catches mutant #8 of the second draw, keys each scoreboard
+  region once across a stride change, and shows the stride step's wait for
+  the compressor's rows failing on a bad RTL copy (run ``mutants-03``).
+
+
+The figures of release 1.4 come from runs ``signoff-11`` and
+``release-1.4``, those of release 1.5 from runs ``signoff-12`` and
+``mutants-03``. Clock figures are those of the clock report, at the slow and
+the fast corner.
+
+======================================  ========================  ========================
+Figure                                  Release 1.4               Release 1.5
+======================================  ========================  ========================
+Pins moved against release 1.4          -                         1,057 of 1,064, 12.5 um
+                                                                  at the median, 254.9 um
+                                                                  at most
+Outputs behind another output's net     2                         0
+Setup, func / shift (slow)              +51.5 / +772.5 ps         +73.3 / +775.5 ps
+Hold, func / shift (fast)               +7.0 / +7.0 ps            +6.7 / +6.7 ps
+``CLK`` latest, skew, slow              326.3, 28.7 ps            306.6, 34.8 ps
+``CLK`` latest, skew, fast              220.2, 29.0 ps            205.0, 34.3 ps
+``DIV2`` latest, skew, slow             318.1, 29.7 ps            308.1, 29.8 ps
+``DIV2`` latest, skew, fast             213.1, 26.0 ps            203.9, 23.3 ps
+``DIV4`` latest, skew, slow             292.5, 17.4 ps            308.0, 20.0 ps
+``DIV4`` latest, skew, fast             189.7, 14.5 ps            204.2, 18.8 ps
+``HCLK`` latest, skew, slow             216.0, 6.8 ps             198.3, 14.6 ps
+Crossing skew, worst slow / fast        42.9 / 34.4 ps            36.3 / 29.3 ps
+Power at the workload                   60.93 mW                  60.80 mW
+Clock network                           6.69 mW                   6.53 mW
+Die, cell area (sign-off)               53,581.5 um2, 12,739 um2  53,581.5 um2, 12,528 um2
+Placed cells                            80,049                    79,199
+Mutants, default draw                   100%, control 95.0%       100%, control 95.0%
+Mutants, ``--seed 2``                   93.3%, control 100%       96.7%, control 100%
+                                        (``mutants-02``)
+Lines, branches covered                 99.6%, 99.6%              99.6%, 99.6%
+======================================  ========================  ========================
+
+The ``--seed 2`` draw of release 1.4 comes from run ``mutants-02``, which
+ran on the same RTL. Setup is 21.8 ps better than in release 1.4 because the
+post-route ECO now repairs setup below 60 ps (run ``pins-01``).
+Hold is 0.3 ps and the ``CLK`` skew 6.1 ps short of release 1.4, for the
+reasons that the record of run ``signoff-12`` gives. The pins moved once,
+onto the map, and a top built around the abstract of release 1.4 must route
+to them again (integration notes, Pin map).
+
+Release 1.5 is commit c73a5a2, the commit that holds the record of run
+``signoff-12``. A clean clone of it ran ``make signoff
+SIGNOFF_ARGS=--release THREADS=12``, which rebuilt the layout byte for byte
+(DEF sha256 ``78373636...``) and gave ``SIGNOFF PASS rfc: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``, with its record check
+passing 21 of 21 items and all eight own checks passing. It then ran ``make
+handoff``, ``make handoff-readback``, ``make handoff-checks`` and ``make
+handoff-readback-checks`` (run ``release-1.5``). The read-back passed all
+3,528 checks (largest 2.0 ps), no output lies behind another output, and
+every hand-off check failed on its bad input. Hand over ``build/final`` with
+the views of this run.
 
 Release 1.4
 -----------

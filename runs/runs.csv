@@ -55,3 +55,4 @@ release-1.4,sign-off (release),51.5,0,7.0,0,0,12739
 mutants-03,testbench,-,-,-,-,-,-
 pins-01,sign-off (build A),33.1,0,6.7,0,0,12502
 signoff-12,sign-off (record),73.3,0,6.7,0,0,12528
+release-1.5,sign-off (release),73.3,0,6.7,0,0,12528
