@@ -19,11 +19,12 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
 # which go by dates, are not redone for an unchanged netlist. The run's own stamp keeps it from repeating.
 $(SYNTH_NETLIST): build/synth/synth.done ;
 
-build/synth/synth.done: $(call content,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC))
+build/synth/synth.done: $(call content,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
 	@echo "synth: gatesyn on $(words $(RTL_FILES)) RTL files"
 	@rm -rf build/synth/run
 	@mkdir -p build/synth/run
-	@$(GATESYN) tools/synth.tcl build/synth/run $(FLOW_SDC) $(RTL_FILES) > build/synth/synth.log 2>&1 \
+	@RFC_CLK_PERIOD=$(FLOW_CLK_PERIOD) $(GATESYN) tools/synth.tcl build/synth/run $(FLOW_SDC) $(RTL_FILES) \
+	  > build/synth/synth.log 2>&1 \
 	  || { tail -40 build/synth/synth.log; exit 1; }
 	@grep -E "^synth:|FLOW-040|PROOF-001" build/synth/synth.log || true
 	@rm -rf build/synth/stages
