@@ -21,7 +21,22 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error design.json lists no RTL files)
 endif
 FLOW_SDC := constraints/rfc_flow.sdc
-SIGNOFF_CONFIG := signoff/rfc.toml
+
+# Speed grades
+# The layout closes against the 1.25 GHz grade (flow settings). GRADE picks the grade that sign-off and the
+# reports judge, and the constraints take its root clock period from RFC_CLK_PERIOD.
+GRADES := 1125 1250
+GRADE ?= 1250
+GRADE_PERIOD_1125 := 888.888
+GRADE_PERIOD_1250 := 800
+GRADE_CONFIG_1125 := signoff/rfc.toml
+GRADE_CONFIG_1250 := signoff/rfc_1250.toml
+ifeq ($(GRADE_CONFIG_$(GRADE)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+export RFC_CLK_PERIOD := $(GRADE_PERIOD_$(GRADE))
+SIGNOFF_CONFIG := $(GRADE_CONFIG_$(GRADE))
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 SYNTH_NETLIST := build/synth/rfc.v
 
@@ -37,7 +52,8 @@ build/hash/%.sha256: FORCE
 
 FORCE:
 
-.PHONY: FORCE rtl-lint synth equiv early check-floorplan bench mutants coverage model ci signoff
+.PHONY: FORCE rtl-lint synth equiv early check-floorplan bench mutants coverage model ci signoff grade-design \
+  check-grade-design
 
 # Layout stages
 FLOW_NETLIST := $(SYNTH_NETLIST)
@@ -90,28 +106,46 @@ synth: $(SYNTH_NETLIST)
 # Equivalence of the placed netlist with the RTL
 equiv: $(EQUIV_DONE)
 
-# Constraints and taps on the placed design
-early: build/signoff/early.done
+# Constraints and taps on the placed design, at both grades
+early: $(foreach grade,$(GRADES),build/signoff/early_$(grade).done)
 
-build/signoff/early.done: $(PLACED_DEF) $(call content,$(SIGNOFF_CONFIG) signoff/rfc.limits.toml design.json constraints/rfc_func.sdc constraints/rfc_shift.sdc)
-	@echo "early: sign-off constraints on $(PLACED_DEF)"
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS)
+build/signoff/early_%.done: $(PLACED_DEF) $(call content,signoff/rfc.toml signoff/rfc_1250.toml signoff/rfc_impl.toml \
+  signoff/rfc.limits.toml signoff/rfc_1250.limits.toml design.json designs/rfc_1250.json constraints/rfc_func.sdc \
+  constraints/rfc_shift.sdc)
+	@echo "early: $(GRADE_CONFIG_$*) on $(PLACED_DEF)"
+	RFC_CLK_PERIOD=$(GRADE_PERIOD_$*) signoff run $(GRADE_CONFIG_$*) --early $(PLACED_DEF) -j $(THREADS)
 	@touch $@
 
+# Design description of the 1.25 GHz grade, generated from design.json
+grade-design:
+	python3 scripts/grade_design.py --out designs/rfc_1250.json
+
+# Hold the committed description to its generator, and see the check fail on a copy with the 1.125 GHz period
+check-grade-design:
+	@mkdir -p build/signoff/broken
+	@sed 's/"period_ns": 0.8,/"period_ns": 0.8889,/' designs/rfc_1250.json > build/signoff/broken/rfc_1250.json
+	@if python3 scripts/grade_design.py --out build/signoff/broken/rfc_1250.json --check; then \
+	  echo "check-grade-design: a copy at the wrong period passed"; exit 1; fi
+	python3 scripts/grade_design.py --out designs/rfc_1250.json --check
+
 # Testbench on the RTL
+# The bench, mutants and coverage judge the function, which is the same at both grades, so they run once, with
+# the 1.125 GHz configuration. The whole sign-off of the 1.25 GHz grade runs the bench at its own period.
+FUNCTION_CONFIG := signoff/rfc.toml
+
 bench:
 	@echo "bench: sign-off lock, design and bench checks"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+	signoff run $(FUNCTION_CONFIG) --only lock,design,bench -j $(THREADS)
 
 # Mutants caught by the testbench, in a folder of their own so that they can run beside the bench
 mutants:
 	@echo "mutants: sign-off mutant check"
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/rfc.mutants -j $(THREADS)
+	signoff run $(FUNCTION_CONFIG) --only mutants --out build/signoff/rfc.mutants -j $(THREADS)
 
 # Line and branch coverage of the testbench runs, from RTL freeze on
 coverage:
 	@echo "coverage: sign-off coverage check"
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/rfc.coverage -j $(THREADS)
+	signoff run $(FUNCTION_CONFIG) --only coverage --out build/signoff/rfc.coverage -j $(THREADS)
 
 # Protocol models
 ifneq ($(wildcard formal/model.mk),)
@@ -123,12 +157,11 @@ model:
 endif
 
 # Sign-off power by group and clock tree stage, from the power check of a sign-off run and its layout
-# POWER_DEF defaults to the DEF named in [files] of the configuration that made the run.
-POWER_RUN ?= build/signoff/rfc
-POWER_DEF ?= $(shell python3 -c 'import json, tomllib; name = json.load(open("$(POWER_RUN)/report.json"))["name"]; \
-  print(tomllib.load(open(f"signoff/{name}.toml", "rb"))["files"]["def"])' 2> /dev/null)
+# POWER_DEF defaults to the DEF named in [files], which both configurations share.
+POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
+POWER_DEF ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(FEED_CONFIG)", "rb"))["files"]["def"])' 2> /dev/null)
 POWER_SPLIT = python3 scripts/power_split.py --activity $(POWER_RUN)/activity/activity.tcl \
-  --report $(POWER_RUN)/report.json --limits signoff/rfc.limits.toml
+  --report $(POWER_RUN)/report.json --limits signoff/$$(python3 -c 'import json; print(json.load(open("$(POWER_RUN)/report.json"))["name"])').limits.toml
 POWER_CHECKS := build/power_split
 
 power-split:
@@ -179,22 +212,24 @@ tree-power: $(CTS_DIR)/2_cts.odb scripts/tree_power.tcl scripts/power_split.py
 	  $(PNR_RUN) scripts/tree_power.tcl > $(CTS_DIR)/tree_power.log 2>&1 || { tail -20 $(CTS_DIR)/tree_power.log; exit 1; }
 	python3 scripts/power_split.py --tree-only --instances $(CTS_DIR)/tree_power.tsv --def $(CTS_DIR)/tree_power.def
 
-# Supply feed points of the sign-off configuration, generated from the placed DEF
+# Supply feed points of both sign-off configurations, generated from the placed DEF
+FEED_CONFIG := signoff/rfc_impl.toml
+
 feed-points: $(PLACED_DEF)
-	python3 scripts/feed_points.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --config $(SIGNOFF_CONFIG) --write
+	python3 scripts/feed_points.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --config $(FEED_CONFIG) --write
 
 # See the check fail on a copy with one point moved, then hold the configuration to the layout
 check-feed-points: $(PLACED_DEF)
 	@mkdir -p build/signoff/broken
-	@sed '0,/\["M9", [0-9.]*, /s//["M9", 1.000, /' $(SIGNOFF_CONFIG) > build/signoff/broken/rfc.toml
+	@sed '0,/\["M9", [0-9.]*, /s//["M9", 1.000, /' $(FEED_CONFIG) > build/signoff/broken/rfc_impl.toml
 	@if python3 scripts/feed_points.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) \
-	  --config build/signoff/broken/rfc.toml --check > build/signoff/broken/feed_points.log 2>&1; then \
+	  --config build/signoff/broken/rfc_impl.toml --check > build/signoff/broken/feed_points.log 2>&1; then \
 	  echo "check-feed-points: a copy with one point moved passed"; exit 1; fi
 	@grep "is stale" build/signoff/broken/feed_points.log
-	python3 scripts/feed_points.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --config $(SIGNOFF_CONFIG) --check
+	python3 scripts/feed_points.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --config $(FEED_CONFIG) --check
 
 # Continuous integration
-ci: bench bench-lanes mutants coverage place check-floorplan check-feed-points equiv early
+ci: bench bench-lanes mutants coverage place check-floorplan check-feed-points check-grade-design equiv early
 	@echo "ci: every step passed"
 
 # Whole sign-off, outside CI
@@ -204,14 +239,19 @@ SIGNOFF_ARGS ?=
 
 # Own checks on the current layout
 # The reports are deleted first, because make would keep a report from an earlier call as up to date and hide a miss.
-OWN_CHECKS := check-floorplan check-ports check-feed-points scan-shift xcheck clock-report crossing-report slvt-share
-OWN_REPORTS = $(FINAL_DIR)/clock_report.rpt $(FINAL_DIR)/slvt_share.txt $(REPORTS_DIR)/crossing_report.rpt \
-  $(REPORTS_DIR)/crossing_slow.rpt $(REPORTS_DIR)/crossing_fast.rpt
+# The crossing report reads the one-period bounds of the constraints, so it runs at each grade.
+OWN_CHECKS := check-floorplan check-ports check-feed-points scan-shift xcheck clock-report slvt-share \
+  $(foreach grade,$(GRADES),crossing-report-$(grade))
+OWN_REPORTS = $(FINAL_DIR)/clock_report.rpt $(FINAL_DIR)/slvt_share.txt \
+  $(foreach grade,$(GRADES),$(foreach name,report slow fast,build/reports/$(grade)/crossing_$(name).rpt))
 
 .PHONY: own-checks clock-report slvt-share feed-points check-feed-points power-split tree-power power-split-checks
 
 clock-report: $(FINAL_DIR)/clock_report.rpt
 slvt-share: $(FINAL_DIR)/slvt_share.txt
+
+crossing-report-%:
+	@$(MAKE) --no-print-directory crossing-report GRADE=$*
 
 own-checks:
 	@rm -f $(OWN_REPORTS)
@@ -224,9 +264,31 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all $(words $(OWN_CHECKS)) pass"
 
+# Both grades judge the same layout. Their runs go side by side, each with THREADS, and each logs to
+# build/signoff/NAME.log. With --record they go one after the other, because both write runs/signoff.csv.
+SIGNOFF_GRADES ?= $(GRADES)
+SIGNOFF_SERIAL := $(if $(findstring --record,$(SIGNOFF_ARGS)),1,)
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	@echo "signoff: whole run on $(FINAL_DEF)"
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) || { echo "signoff: the sign-off command failed"; status=1; }; \
+	@echo "signoff: whole runs of grades $(SIGNOFF_GRADES) on $(FINAL_DEF)"
+	@mkdir -p build/signoff
+	@status=0; pids=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  case $$grade in 1125) config=$(GRADE_CONFIG_1125); period=$(GRADE_PERIOD_1125);; \
+	    1250) config=$(GRADE_CONFIG_1250); period=$(GRADE_PERIOD_1250);; \
+	    *) echo "signoff: no grade $$grade"; exit 1;; esac; \
+	  log=build/signoff/$$(basename $$config .toml).log; \
+	  echo "signoff: $$config, log in $$log"; \
+	  if [ -n "$(SIGNOFF_SERIAL)" ]; then \
+	    RFC_CLK_PERIOD=$$period signoff run $$config $(SIGNOFF_ARGS) -j $(THREADS) > $$log 2>&1 \
+	      || { echo "signoff: $$config failed"; status=1; }; tail -n 3 $$log; \
+	  else \
+	    RFC_CLK_PERIOD=$$period signoff run $$config $(SIGNOFF_ARGS) -j $(THREADS) > $$log 2>&1 & pids="$$pids $$!:$$config"; \
+	  fi; \
+	done; \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || { echo "signoff: $${entry#*:} failed"; status=1; }; \
+	  tail -n 3 build/signoff/$$(basename $${entry#*:} .toml).log; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || { echo "signoff: an own check failed"; status=1; }; \
 	exit $$status

@@ -2,8 +2,17 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# The root clock period in ps comes from RFC_CLK_PERIOD, a mode variable of each sign-off configuration and an
+# environment variable of the flow and the reports: 888.888 at 1.125 GHz and 800 at 1.25 GHz (specification,
+# section Clocks). DIV2 and DIV4 follow it through their edges, and so does every bound of one CLK period.
+if {![info exists ::env(RFC_CLK_PERIOD)] || ![string is double -strict $::env(RFC_CLK_PERIOD)]} {
+  error "RFC_CLK_PERIOD is not set to a period in ps: set it for the speed grade (888.888 or 800)"
+}
+set clk_period $::env(RFC_CLK_PERIOD)
+
 # Root clock
-create_clock -name CLK -period 888.888 [get_ports clk]
+create_clock -name CLK -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks CLK]
 
 # Divided clocks
@@ -104,8 +113,8 @@ set_output_delay {*}$outside -add_delay -min 0 $ahb_outputs
 # Configuration crossing
 # Bound HCLK and CLK paths to one CLK period instead of timing them, because the two clocks are asynchronous
 # and meet only at the crossing's synchronizers and the data that its handshake holds.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks CLK]
-set_max_delay 888 -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks HCLK]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks CLK]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks HCLK]
 set_false_path -hold -from [get_clocks HCLK] -to [get_clocks CLK]
 set_false_path -hold -from [get_clocks CLK] -to [get_clocks HCLK]
 
@@ -113,7 +122,7 @@ set_false_path -hold -from [get_clocks CLK] -to [get_clocks HCLK]
 # Bound rst_n to one CLK period instead of timing it, because it is asynchronous and reaches only reset synchronizers.
 # The zero input delay only lets the flow's constraint check find every input clocked, since the bound overrides it.
 set_input_delay 0 -clock CLK [get_ports rst_n]
-set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan ports on SCLK

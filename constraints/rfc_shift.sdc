@@ -2,6 +2,15 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# The root clock period in ps comes from RFC_CLK_PERIOD, a mode variable of each sign-off configuration and an
+# environment variable of the flow and the reports: 888.888 at 1.125 GHz and 800 at 1.25 GHz (specification,
+# section Clocks). DIV2 and DIV4 follow it through their edges, and so does every bound of one CLK period.
+if {![info exists ::env(RFC_CLK_PERIOD)] || ![string is double -strict $::env(RFC_CLK_PERIOD)]} {
+  error "RFC_CLK_PERIOD is not set to a period in ps: set it for the speed grade (888.888 or 800)"
+}
+set clk_period $::env(RFC_CLK_PERIOD)
+
 # Scan clock
 create_clock -name SCLK -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 75 [get_clocks SCLK]
@@ -48,5 +57,5 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Asynchronous reset
 # Bound rst_n instead of timing it, because it is asynchronous and reaches only reset synchronizers.
-set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -14,6 +14,12 @@ export FLOW_PLACE_DIR := $(abspath $(PLACE_DIR))
 
 FLOW_SETTINGS := flow/settings.tcl
 
+# Root clock period of the layout's grade, in ps, from the settings
+FLOW_CLK_PERIOD := $(shell sed -n 's/^set ::flow_clk_period //p' $(FLOW_SETTINGS))
+ifeq ($(FLOW_CLK_PERIOD),)
+$(error $(FLOW_SETTINGS) sets no ::flow_clk_period)
+endif
+
 # Run one stage script, keep its log and add its runtime to the stage table
 define run_stage
 	@mkdir -p $(@D)

@@ -2,7 +2,7 @@
 
 # These targets read the layout and the netlist as they stand and never rebuild them, so that they can be
 # run on any finished layout. Set REPORT_LAYOUT to a folder that holds rfc_final.odb and rfc_final.spef.
-REPORTS_DIR := build/reports
+REPORTS_DIR := build/reports/$(GRADE)
 REPORT_LAYOUT ?= $(FINAL_DIR)
 REPORT_NETLIST ?= $(SYNTH_NETLIST)
 
@@ -48,7 +48,7 @@ crossing-checks:
 	  echo "crossing-checks: the report passed a design without a tree"; exit 1; fi
 	@grep "crossing_report: the clocks have no tree" $(REPORTS_BROKEN)/placed.log
 	@echo "crossing-checks: crossing report with a tightened bound, a missing reason, a slow DIV2 gate and a hidden multicycle path"
-	@sed -e 's/^set_max_delay 888 \(-ignore_clock_latency -from \[get_clocks HCLK\] -to \[get_clocks CLK\]\)/set_max_delay 300 \1/' \
+	@sed -e 's/^set_max_delay $$clk_period \(-ignore_clock_latency -from \[get_clocks HCLK\] -to \[get_clocks CLK\]\)/set_max_delay 300 \1/' \
 	  -e '/^# Bound rst_n to one CLK period/d' constraints/rfc_func.sdc > $(REPORTS_BROKEN)/rfc_func.sdc
 	@echo 'set_timing_derate -early 6.0 -cell_delay [get_cells u_clk.u_gate_div2.*]' >> $(REPORTS_BROKEN)/rfc_func.sdc
 	@echo 'set_timing_derate -late 6.0 -cell_delay [get_cells u_clk.u_gate_div2.*]' >> $(REPORTS_BROKEN)/rfc_func.sdc

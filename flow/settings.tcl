@@ -165,8 +165,13 @@ proc check_constraints {} {
   }
 }
 
+# Speed grade of the layout
+# Every stage closes against the 1.25 GHz grade, the tighter of the two, so that one layout serves both.
+set ::flow_clk_period 800
+
 # Read the SDC and stop on any warning, so that a name that matches nothing fails the stage
 proc read_constraints {} {
+  set ::env(RFC_CLK_PERIOD) $::flow_clk_period
   tee -quiet -variable sdc_log [list read_sdc $::env(FLOW_SDC)]
   set warnings [lsearch -all -inline -regexp [split $sdc_log "\n"] {(?i)warning|error}]
   if {[llength $warnings] > 0} {
