@@ -5,8 +5,10 @@ Kaduna-RFC compresses reference frames on their way to memory and
 decompresses the blocks that motion compensation fetches back. Each codec core
 of the 8K60 SoC has one. The block is a strip of ASAP7 standard cells and 18
 SRAM macros, six times as wide as it is tall, between the codec pixel pipeline
-on its north edge and the memory fabric endpoint on its south edge. It runs at
-1.125 GHz and makes its own 562.5 MHz and 281.25 MHz clocks with clock gates.
+on its north edge and the memory fabric endpoint on its south edge. Its root
+clock runs at 1.125 GHz, or at 1.25 GHz in the faster speed grade, and the
+block makes its own half-rate and quarter-rate clocks from it with clock
+gates.
 
 This chapter describes how the block works. The ports, registers and memory
 formats are in the interface chapter, the signals between units in the units
@@ -149,6 +151,53 @@ reach their lane within one ``CLK`` period.
 ``HCLK`` meets ``CLK`` only in the configuration crossing, through
 handshake synchronizers and held data.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block has two speed grades, and one final layout serves both. The grade
+sets the root clock alone, and ``DIV2`` and ``DIV4`` follow it:
+
+=========  ===========================  ===========================
+Clock      1.125 GHz grade              1.25 GHz grade
+=========  ===========================  ===========================
+``CLK``    888.888 ps, 1.125 GHz        800 ps, 1.25 GHz
+``DIV2``   1,777.777 ps, 562.5 MHz      1,600 ps, 625 MHz
+``DIV4``   3,555.555 ps, 281.25 MHz     3,200 ps, 312.5 MHz
+``HCLK``   2,500 ps, 400 MHz            2,500 ps, 400 MHz
+``SCLK``   10,000 ps, 100 MHz           10,000 ps, 100 MHz
+=========  ===========================  ===========================
+
+Every other figure of this chapter is the same at both grades: the clock
+uncertainties, the port budgets in ps, the insertion and skew limits of the
+clock tree budget, the outline, the macros and the pin map. The port budgets
+stay in ps because they stand for the neighbours' wires and the arrival of
+their clock leaves, and neither gets faster when the root clock does. What
+is timed in one ``CLK`` period shrinks with the grade: the crossings between
+``CLK`` and the divided clocks, the bounds on ``HCLK`` to ``CLK`` paths and
+on ``rst_n``, and the enable budget of the ``CLK`` gates (Enable timing).
+
+The constraints (``constraints/rfc_func.sdc``, ``rfc_shift.sdc`` and
+``rfc_flow.sdc``) take the root period in ps from the environment variable
+``RFC_CLK_PERIOD`` and stop when it is not set. It is 888.888 for the
+1.125 GHz grade and 800 for the 1.25 GHz grade. Two sign-off configurations
+judge the same layout, and each sets the variable as a mode variable of both
+modes:
+
+==========================  =========  ==================  ==========================
+Configuration               Grade      ``RFC_CLK_PERIOD``  Design description
+==========================  =========  ==================  ==========================
+``signoff/rfc.toml``        1.125 GHz  888.888             ``design.json``
+``signoff/rfc_1250.toml``   1.25 GHz   800                 ``designs/rfc_1250.json``
+==========================  =========  ==================  ==========================
+
+Both include ``signoff/rfc_impl.toml``, which holds everything that the
+grades share. ``designs/rfc_1250.json`` is generated from ``design.json`` by
+``scripts/grade_design.py``, which changes only the root clock, and
+``make check-grade-design`` fails when the committed copy differs. The
+Makefile variable ``GRADE`` (1125 or 1250) selects the grade that the reports
+and ``make signoff`` judge. The layout itself closes at 800 ps, the tighter
+grade, as the flow settings state.
+
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
 
@@ -264,10 +313,19 @@ An error response from memory sets a sticky bit in ``ERROR`` and, where
 Throughput
 ----------
 
-Two lanes rebuild 32 samples a ``DIV2`` cycle, which is 18 Gsamples/s. The
-compressor takes 16 samples a ``DIV4`` cycle, which is 4.5 Gsamples/s against
-the 3.0 Gsamples/s of 8K60. The specification's goals are 95% of these peaks,
-30.4 and 16 x 0.95 = 15.2.
+Two lanes rebuild 32 samples a ``DIV2`` cycle, and the compressor takes 16
+samples a ``DIV4`` cycle. At each grade these peaks give:
+
+======================  =====================  ===============  ===============
+Path                    Samples a cycle        1.125 GHz grade  1.25 GHz grade
+======================  =====================  ===============  ===============
+Decoding, two lanes     32 a ``DIV2`` cycle    18.0 Gsamples/s  20.0 Gsamples/s
+Compression             16 a ``DIV4`` cycle    4.5 Gsamples/s   5.0 Gsamples/s
+======================  =====================  ===============  ===============
+
+Both grades cover the 3.0 Gsamples/s that 8K60 needs for compression. The
+specification's goals are 95% of these peaks in samples a cycle, 30.4 and
+16 x 0.95 = 15.2, so they hold at either grade.
 
 A fetch takes the longest of three times, in ``DIV2`` cycles: its lane rows
 divided among the lanes, its aligner beats, and half its AXI read beats,
@@ -420,16 +478,20 @@ rising edge. The enable must therefore reach the gate a setup time before the
 edge at the gate, which comes ahead of the edge at the group's registers by
 the gate's own delay and the level below it. The flow uses SLVT gates, whose
 setup at the slow corner is 43 to 50 ps. The budget below also allows 10 ps
-for the derate on the early branch to the gate:
+for the derate on the early branch to the gate. The enable path is the period
+less these four terms, at each grade:
 
-=========  ==========  ===========  ==========  ==============  ======  ============
-Clock      Period      Uncertainty  Gate setup  Gate and level  Derate  Enable path
-=========  ==========  ===========  ==========  ==============  ======  ============
-``CLK``    888.9 ps    30 ps        50 ps       65 ps           10 ps   734 ps
-``DIV2``   1777.8 ps   40 ps        50 ps       65 ps           10 ps   1,613 ps
-``DIV4``   3555.6 ps   75 ps        50 ps       65 ps           10 ps   3,356 ps
-``HCLK``   2500 ps     75 ps        50 ps       65 ps           10 ps   2,300 ps
-=========  ==========  ===========  ==========  ==============  ======  ============
+=========  =========  ==========  ===========  ==========  ==============  ======  ============
+Clock      Grade      Period      Uncertainty  Gate setup  Gate and level  Derate  Enable path
+=========  =========  ==========  ===========  ==========  ==============  ======  ============
+``CLK``    1.125 GHz  888.9 ps    30 ps        50 ps       65 ps           10 ps   734 ps
+``CLK``    1.25 GHz   800 ps      30 ps        50 ps       65 ps           10 ps   645 ps
+``DIV2``   1.125 GHz  1777.8 ps   40 ps        50 ps       65 ps           10 ps   1,613 ps
+``DIV2``   1.25 GHz   1600 ps     40 ps        50 ps       65 ps           10 ps   1,435 ps
+``DIV4``   1.125 GHz  3555.6 ps   75 ps        50 ps       65 ps           10 ps   3,356 ps
+``DIV4``   1.25 GHz   3200 ps     75 ps        50 ps       65 ps           10 ps   3,000 ps
+``HCLK``   both       2500 ps     75 ps        50 ps       65 ps           10 ps   2,300 ps
+=========  =========  ==========  ===========  ==========  ==============  ======  ============
 
 The enable path is counted from the clock edge at the launching register to
 the gate's enable pin. Enables are taken from registers or shallow logic
