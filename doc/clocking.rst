@@ -473,6 +473,53 @@ packer and its 63 copies), which the repair stage buffers (design review, C4).
 The worst final enable is 61.8 ps better than in release 1.1 (run
 ``signoff-06``, +104.5 ps), a change whose cause was not traced.
 
+Budgets of one CLK period
+-------------------------
+
+The insertion and skew limits of the tree are in ps and hold unchanged at
+both speed grades (specification, Speed grades). These checks are timed in
+one ``CLK`` period instead, so each loses 88.9 ps at the 1.25 GHz grade:
+
+=======================================  ======================  ============  ==========  ===============================
+Check                                    Timed against           1.125 GHz     1.25 GHz    Judged by
+=======================================  ======================  ============  ==========  ===============================
+``DIV2>CLK`` and ``DIV4>CLK``            one ``CLK`` period      888.888 ps    800 ps      crossing report, sign-off setup
+``CLK>DIV2`` and ``CLK>DIV4``            one ``CLK`` period      888.888 ps    800 ps      crossing report, sign-off setup
+``HCLK>CLK`` and ``CLK>HCLK``            bound, latency ignored  888.888 ps    800 ps      crossing report, sign-off setup
+``rst_n`` into the reset synchronizers   bound, latency ignored  888.888 ps    800 ps      sign-off setup, port sheet
+``CLK`` gate enable                      period less 155 ps      734 ps        645 ps      enable report, sign-off setup
+=======================================  ======================  ============  ==========  ===============================
+
+The crossings are timed in one period because a ``CLK`` register on such a
+path is enabled only in the ``CLK`` cycle that ends with an edge of the
+divided clock. The bounds follow ``RFC_CLK_PERIOD`` in the constraints, as
+the clock does. The constraints of release 1.5 wrote them as 888 ps, which
+is the bound that the measured figures of this chapter refer to.
+
+The enable budget is the period less the uncertainty, the gate's setup, the
+gate and the level below it, and the derate allowance. At 800 ps that is
+800 - 30 - 50 - 65 - 10 = 645 ps for ``CLK``. The specification gives the
+divided clocks under Enable timing (1,435 ps on ``DIV2`` and 3,000 ps on
+``DIV4`` at the 1.25 GHz grade).
+
+The budget assumes that a gate's clock leads its registers by the whole
+75 ps of gate, level and derate, so it is a design rule for the RTL and not a
+check. The enable paths are judged by their slack, which ``make
+enable-report`` gives on the placed and the final layout and the sign-off
+timing checks at each grade. On the release 1.5 layout the worst ``CLK``
+enable, from ``u_hc.queue_head_addr[24]`` to copy 2 of
+``u_hc.u_gate_compare``, takes 653.9 ps from its launching clock pin, which
+is 8.9 ps over the 645 ps budget (design review, G7, timed on a copy of the
+database of run ``signoff-12`` with the sign-off parasitics). Its gate stands
+only 38.4 ps ahead of the launching register, so the path still keeps
++30.5 ps of setup slack in the timing run of that layout against the
+1.25 GHz constraints.
+
+On the same layout at 800 ps, the tightest crossing timed in one period is
+``DIV2>CLK`` with +28.2 ps, on the review's own timing of that database, and
+the bounded ``HCLK>CLK`` paths keep +43.7 ps in the timing run against the
+1.25 GHz constraints (design review, G6 and G9).
+
 Power and clock gating
 ----------------------
 
