@@ -9,13 +9,17 @@ reset enter at the middle of the south edge. The block makes its own ``DIV2``
 and ``DIV4`` clocks from ``clk`` with clock gates, so you give it one root
 clock, one AHB clock and, for test, the scan clock.
 
-The block described here is release 1.5. Its layout is built by the flow from
-the RTL, which carries the header row stride register ``HDR_STRIDE``
-(interface chapter, section Registers), with every pin where the pin map puts
-it. ``make signoff`` judges that layout and ``make handoff`` writes its views,
-both from ``build/final``. The record run of the layout is ``signoff-12``,
-and its views were written and read back in run ``release-1.5``. Figures on this page come from those two runs unless
-the text or a table names another run. The die is 567.000 x 94.500 um and the
+The block described here is release 1.6. It keeps the function, the
+registers, the outline, the macros and the pin map of release 1.5, and adds a
+1.25 GHz speed grade to the 1.125 GHz one (section Speed grades). Its layout
+is built by the flow from the RTL, which carries the header row stride
+register ``HDR_STRIDE`` (interface chapter, section Registers), with every
+pin where the pin map puts it, and closes at the 1.25 GHz grade. ``make
+signoff`` judges that layout and ``make handoff`` writes its views, both from
+``build/final``. Unless the text or a table names another run, the figures on
+this page are those of the release 1.5 layout at 1.125 GHz, from its record
+run ``signoff-12`` and from run ``release-1.5``, which wrote and read back its
+views. The die is 567.000 x 94.500 um and the
 core 562.680 x 90.180 um, with a margin of 2.16 um on every side, which the
 floorplan chapter derives under Outline. The layout holds 18 SRAM macros and
 the 24 scan chains of the interface chapter, and its abstract has 1,066 pins.
@@ -48,9 +52,12 @@ File                      Contents
                           the kit's rules
 ``rfc_fast.spef``         the same parasitics, because the kit has one set of
                           extraction rules
-``rfc_func.sdc``          constraints of the functional mode
-``rfc_shift.sdc``         constraints of the scan shift mode
-``port_sheet.txt``        the port timing sheet of this page
+``rfc_func_1125.sdc``     constraints of the functional mode at 1.125 GHz
+``rfc_func_1250.sdc``     constraints of the functional mode at 1.25 GHz
+``rfc_shift_1125.sdc``    constraints of the scan shift mode at 1.125 GHz
+``rfc_shift_1250.sdc``    constraints of the scan shift mode at 1.25 GHz
+``port_sheet_1125.txt``   the port timing sheet at 1.125 GHz
+``port_sheet_1250.txt``   the port timing sheet at 1.25 GHz
 ``port_sheet.csv``        the same sheet for every port bit
 ``ports_*.csv``           each mode and corner on its own, with the arrival,
                           required time and slew at every pin
@@ -111,7 +118,7 @@ step and fails if any of them misses:
 * Each Liberty view is wrapped with every pin and timed against the port
   sheet. Inputs get the arrival and the slew, and outputs the required
   time, that the sheet found at the pin. Every cell, the view included,
-  takes the design-wide derates of ``rfc_func.sdc``, as the next section
+  takes the design-wide derates of the functional SDC, as the next section
   asks of your top. The slack through the view must be within 10 ps of the
   sheet's.
 
@@ -126,6 +133,40 @@ paths. ``make handoff-readback-checks`` shows each read-back fail on a bad
 input, among them the slow view timed without derates. In run
 ``release-1.5`` every read-back failed on its bad input, and the records of runs ``handoff-01`` and ``handoff-03``
 have the figures of each.
+
+Speed grades
+------------
+
+The block runs with its root clock at 1.125 GHz or at 1.25 GHz
+(specification, section Speed grades). Both grades are judged on the same
+layout, so one set of views serves both: the GDS, the abstract, both
+netlists, the Liberty views and the SPEF. Only the constraints and the port
+sheet depend on the grade, and ``make handoff`` writes those of each grade
+beside that one set:
+
+=========  ==================================================  ========================
+Grade      Constraints                                         Port sheet
+=========  ==================================================  ========================
+1.125 GHz  ``rfc_func_1125.sdc``, ``rfc_shift_1125.sdc``       ``port_sheet_1125.txt``
+1.25 GHz   ``rfc_func_1250.sdc``, ``rfc_shift_1250.sdc``       ``port_sheet_1250.txt``
+=========  ==================================================  ========================
+
+Time your top with the constraints and the sheet of the grade that your part
+runs at. The port budgets, the clock uncertainties and the insertion and
+skew limits are in ps and are the same at both grades. What the block times
+in one ``CLK`` period gets shorter at 1.25 GHz: its crossings between
+``CLK`` and the divided clocks, and the bounds on ``HCLK`` to ``CLK`` paths
+and on ``rst_n`` (section Timing exceptions).
+
+The constraints in ``constraints/`` read the root period in ps from the
+environment variable ``RFC_CLK_PERIOD`` and stop when it is not set. Set it
+to 888.888 for 1.125 GHz or to 800 for 1.25 GHz before you read them in a
+timer session of your own. ``make`` sets it from ``GRADE`` (1125 or 1250,
+and 1250 when you give none) for the reports and ``make signoff``. The
+sign-off configurations ``signoff/rfc.toml`` (1.125 GHz) and
+``signoff/rfc_1250.toml`` (1.25 GHz) set it as a mode variable of both
+modes. The flow reads the constraints at 800 ps, the period of its settings,
+because the layout closes at the faster grade.
 
 Placing the block
 -----------------
@@ -236,13 +277,13 @@ typical-only views and are estimates (see Estimates).
 Clocks
 ------
 
-================  ============  =========================================
-Pin               Period        Use
-================  ============  =========================================
-``clk``           888.888 ps    root of ``CLK``, ``DIV2`` and ``DIV4``
-``hclk``          2500 ps       AHB-Lite, asynchronous to ``clk``
-``scan_clk``      10000 ps      scan shift only
-================  ============  =========================================
+================  ============  ============  =========================================
+Pin               1.125 GHz     1.25 GHz      Use
+================  ============  ============  =========================================
+``clk``           888.888 ps    800 ps        root of ``CLK``, ``DIV2`` and ``DIV4``
+``hclk``          2500 ps       2500 ps       AHB-Lite, asynchronous to ``clk``
+``scan_clk``      10000 ps      10000 ps      scan shift only
+================  ============  ============  =========================================
 
 Port budgets count from the mean clock arrival at the block's registers, so
 your registers that talk to the block must be clocked at that insertion
@@ -338,10 +379,10 @@ following when you time through the views:
   driver, and no run records these loads on the layout of release 1.5.
 
 For sign-off at the top, time the block flat from ``rfc.v`` and the SPEF,
-with ``DIV2`` and ``DIV4`` created on the block's gate outputs as
-``rfc_func.sdc`` does. Both SDC files source the sign-off command's helper
-``/opt/signoff/sdc.tcl``, which places the port budgets at the mean clock
-arrival.
+with ``DIV2`` and ``DIV4`` created on the block's gate outputs as the
+functional SDC of your grade does. The SDC files source the sign-off
+command's helper ``/opt/signoff/sdc.tcl``, which places the port budgets at
+the mean clock arrival.
 
 Resets
 ------
@@ -350,8 +391,9 @@ Resets
 Pin         Minimum length  Timing
 ==========  ==============  ===============================================
 ``rst_n``   32 ``clk``      asserted asynchronously, released through one
-            cycles          synchronizer a clock domain, bounded to 888 ps
-                            inside the block, no budget
+            cycles          synchronizer a clock domain, bounded to one
+                            ``CLK`` period inside the block (888.888 ps
+                            or 800 ps), no budget
 ``hrst_n``  4 ``hclk``      released synchronously to ``hclk``, an ``HCLK``
             cycles          input with a budget of 1250 ps
 ==========  ==============  ===============================================
@@ -393,10 +435,12 @@ change the input, or how much later the block's output may be sampled.
 The sheet of release 1.5 comes from run ``release-1.5`` in both modes, timed
 by the router's own timer on the extracted layout of run ``signoff-12``, one
 session for each corner with propagated clocks and the 5% derates of the
-SDC. The script reads the wires before the constraints (design review, E8).
-The sheet is identical, column for column, to that of ``make handoff`` on a
-build of the same scripts whose DEF is byte-identical to that of run
-``signoff-12``. Every port meets its budget in both modes at both corners.
+SDC, at 1.125 GHz. The script reads the wires before the constraints (design
+review, E8). The sheet is identical, column for column, to that of ``make
+handoff`` on a build of the same scripts whose DEF is byte-identical to that
+of run ``signoff-12``. Every port meets its budget in both modes at both
+corners. The sheet of the 1.25 GHz grade is timed in the same way with the
+constraints of that grade.
 
 The tables below give every port with its clock, its budget, the worst slack
 of its bits at each corner and the bits that are not timed. They are
@@ -406,7 +450,7 @@ generated by ``make doc-port-table`` from that sheet, which is kept as
 
 .. include:: port_table.rst
 
-These ports have the least margin in the functional mode:
+These ports have the least margin in the functional mode at 1.125 GHz:
 
 =================  =============  ============
 Port               Check          Slack
@@ -422,7 +466,10 @@ Port               Check          Slack
 the AXI budgets count from, and its data pins carry hold padding for the
 shift mode. The post-route ECO repairs setup below 60 ps, which lifted it
 from 34.0 ps on the first build of the pin map (run ``pins-01``).
-``comp_ready`` keeps +922.8 ps of setup at SS.
+``comp_ready`` keeps +922.8 ps of setup at SS. At 1.25 GHz the release 1.5
+layout misses on ``axi_rvalid`` and ``axi_awready``, by 15.6 ps and 14.5 ps
+at SS in the timing run of that layout against the constraints of that grade
+(design review, G1).
 
 In the shift mode every data pin takes the tester's budget of 2000 ps on
 ``SCLK``, so an input may change from the mean ``SCLK`` arrival to 2000 ps
@@ -464,7 +511,7 @@ limit, when an exception has no written reason, or when the layout has no
 clock tree. ``crossing_report.rpt`` in the hand-off folder is a copy of it.
 
 The report on the final layout of run ``signoff-12`` meets every limit at
-both corners. The largest crossing skew is 36.3 ps at the slow corner
+both corners at 1.125 GHz. The largest crossing skew is 36.3 ps at the slow corner
 (``DIV2>CLK``) and 29.3 ps at the fast corner (``CLK>DIV2``), against 80 ps.
 The bounded ``HCLK>CLK`` paths keep 121.2 ps of their 888 ps bound, and the
 tightest hold of the groups timed in one period is 18.0 ps on ``CLK>DIV2``
@@ -492,14 +539,15 @@ each with the reason written above it in the SDC:
 ==================================  ================  =========  ==============================
 Paths                               Setup             Hold       Reason
 ==================================  ================  =========  ==============================
-Between ``HCLK`` and ``CLK``        at most 888 ps,   not timed  The clocks are asynchronous
-                                    clock latency                and meet only at the
-                                    ignored                      configuration crossing's
-                                                                 synchronizers and the data
+Between ``HCLK`` and ``CLK``        at most one       not timed  The clocks are asynchronous
+                                    ``CLK`` period,              and meet only at the
+                                    clock latency                configuration crossing's
+                                    ignored                      synchronizers and the data
                                                                  that its handshake holds.
-From ``rst_n``                      at most 888 ps,   not timed  The reset is asynchronous and
-                                    clock latency                reaches only reset
-                                    ignored                      synchronizers.
+From ``rst_n``                      at most one       not timed  The reset is asynchronous and
+                                    ``CLK`` period,              reaches only reset
+                                    clock latency                synchronizers.
+                                    ignored
 From ``scan_in``, to ``scan_out``   at most 2000 ps,  not timed  ``scan_en`` is 0 in this
                                     clock latency                mode, so ``scan_in`` is never
                                     ignored                      selected and ``scan_out``
@@ -544,8 +592,11 @@ a register.
 Known limits
 ------------
 
-* Run ``signoff-12`` passed every check of the sign-off command, and run
-  ``release-1.5`` passed it again with the release bars.
+* Run ``signoff-12`` passed every check of the sign-off command at
+  1.125 GHz, and run ``release-1.5`` passed it again with the release bars.
+  The release 1.5 layout misses setup at 1.25 GHz, on 59 of 37,626
+  endpoints at SS in the timing run of that layout against the constraints
+  of that grade (design review, G1 to G4).
 * The figures of Estimates rest on typical-only macro views.
 * The slow and the fast SPEF hold the same parasitics.
 * The kit has no layout for the SRAM macros, so ``rfc.gds`` holds them as
