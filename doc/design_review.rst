@@ -875,3 +875,191 @@ of each region.
      - None needed (at least 884 ps of the 1,800 ps budget remain). The
        control ports now follow the data, closer to those registers.
      - the port sheet
+
+Review of the 1.25 GHz grade
+----------------------------
+
+Release 1.6 adds a 1.25 GHz speed grade that is judged on the same layout as
+the 1.125 GHz grade (specification, section Speed grades). Before any layout
+work for the grade, a reviewer who had no part in the plan worked ten cases
+through the release 1.5 layout at 800 ps. The reviewer read the plan
+(section Release 1.6: the 1.25 GHz speed grade), the specification (Clocks
+and dividers, Port budgets, Enable timing), the clocking chapter (Insertion
+delay and skew, Enable paths), the constraints, and the RTL of the header
+cache, the fetch issue, the lanes and the AXI switch. The figures come from
+three sources: the reports of run ``signoff-12`` (its sign-off timing at SS,
+TT and FF in both modes, its final timing report, its crossing report and
+its enable report), a timing run of the release 1.5 layout against the
+1.25 GHz constraints, in which 59 of 37,626 endpoints missed setup at SS,
+and the reviewer's own timing of a copy of the ``signoff-12`` database with
+the sign-off parasitics, at 800 ps at SS and at the fast corner in both
+modes, for the paths that the reports leave out. No layout was built and
+nothing was changed. The TT corner, the power at the grade, IR drop and the
+clock report at the grade were not checked.
+
+Figures are at SS and at 800 ps (1,600 ps on ``DIV2``). They come from the
+timing run at the grade, or from the reviewer's timing where that run's
+reports leave the path out, and the two agree with the sign-off timing of run
+``signoff-12`` to 0.1 ps. A figure marked "flow" comes from the final timing,
+crossing or enable report of run ``signoff-12``, whose own extraction reads
+most ``CLK`` and ``DIV2`` paths 10 to 17 ps worse, taken to 800 ps. Every
+figure on a path through a macro rests on the typical-only view and is an
+estimate. Hold does not change with the grade, because no hold check of
+either mode depends on the period (worst hold +6.7 ps at FF in run
+``signoff-12`` and in the timing run at the grade). The IDs G1 to G10 below
+belong to this review, not to the clock-gating review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``axi_rvalid`` into ``u_axi.r_data_q[15]`` reads -15.6 ps, and 47
+       endpoints behind ``axi_rvalid`` and 4 behind ``axi_awready``
+       (``u_axi.u_aw.out_q``) miss. Each port steers the load of a wide
+       register in the same cycle (137 and 57 multiplexers). Of the
+       318.9 ps that the ``axi_rvalid`` path takes after its input budget,
+       123.0 ps are three hold buffers behind the multiplexer, which the
+       ``axi_rdata`` leg needs and ``axi_rvalid`` shares. With them in place
+       that D pin keeps +35.0 ps of hold at FF in the functional mode and
+       +39.6 ps in the shift mode, so about 35 ps of their 49.4 ps at FF are
+       surplus. ``axi_awready`` carries two surplus hold buffers (66.1 ps at
+       SS, +33.0 ps of hold at FF).
+     - serious
+     - Open. Proposed: load ``r_id_q``, ``r_data_q``, ``r_resp_q`` and
+       ``r_last_q`` in every cycle, because ``axi_rready`` is 1 whenever the
+       block is out of reset and every consumer qualifies the data with
+       ``r_valid_q``, so that ``axi_rvalid`` reaches one flop. In
+       ``rfc_axi_slice``, take the output data from a two-entry buffer with
+       a registered read pointer, so that the port's ready loads only the
+       pointer and the valid bits (the AW outputs keep more than 97 ps for
+       the added select). In hold repair, pad only the data leg of a shared
+       endpoint, after tracing the padding to the sign-off reference
+       register and margin.
+     - sign-off setup at SS at the grade on the ``axi_rvalid`` and
+       ``axi_awready`` endpoints, sign-off hold at FF in both modes on the
+       ``axi_rdata`` pins, equivalence of the changed RTL
+   * - G2
+     - Tag compare and way select in the cycle after the SRAM read. The
+       pseudo-LRU read (``compare_set`` through the 256-set multiplexer to
+       the victim) lies in series with the way select and reads -5.5 ps
+       into ``u_hc.action_sel_valid`` and ``action_sel_tag[5]`` (flow
+       -22.5 ps). The tag macro path into ``action_sel_tag[5]`` keeps
+       +5.9 ps and the tag address path from ``compare_entry`` +4.6 ps,
+       both estimates.
+     - serious
+     - Open. Proposed: read the LRU bits in the SRAM read cycle, indexed by
+       ``issue_set`` beside the macros, and register the victim into the
+       compare stage, with a bypass from the compare and action stages when
+       they touch the same set. Select the way one-hot from ``hit_vec``,
+       since a valid cache never hits in two ways, which removes the
+       encoder and decoder in front of the 93-bit select. A hit reaches AR
+       valid in the same number of cycles.
+     - sign-off setup at SS at the grade on ``u_hc.action_*``, the bench's
+       header cache and ordering tests, equivalence of the changed RTL
+   * - G3
+     - The lane stage after the bit-pointer loop. ``unpack_window_q`` into
+       ``rebuild_values_q`` (width clamp, group offsets, 160-bit shift,
+       size select) reads -1.2 ps in ``u_lane[1]`` (flow -19.2 ps), and the
+       rebuild into ``row_samples_q`` keeps +2.2 ps. The fire stage in front
+       of it (``pointer_q`` into ``unpack_window_q``) keeps +565.5 ps.
+     - serious
+     - Open. Proposed: clamp the four width codes and form the group
+       offsets in the fire cycle, from the 16 bits that the pointer loop
+       already adds, and register them with the window. They lie beside
+       the loop's adder, not in series with it, so the loop does not grow,
+       and the unpack stage keeps only the shifts and the size select.
+     - sign-off setup at SS at the grade on ``DIV2``, placement timing of
+       the lanes, the bench's workload figures
+   * - G4
+     - The fetch issue's column load. ``u_issue.load_q[1]`` through the
+       16-entry header multiplexer, the unit beats and the offset adders
+       into ``g_column[0].column_q[96]`` reads -13.0 ps (flow -22.2 ps).
+       4 endpoints miss and 14 keep under 10 ps. The plan does not name
+       this path among its risks.
+     - serious
+     - Open. Proposed: compute each region's beats, offsets and bad flag
+       when its header is written into ``header_q`` and store them in the
+       table, so that the load selects finished fields. The bypass from
+       ``lk_rsp_data`` computes the same fields from a register, so a
+       header hit keeps its cycle count.
+     - sign-off setup at SS at the grade on ``u_issue.g_column``, the
+       bench's header-hit latency check
+   * - G5
+     - Other ``CLK`` paths of the same depth. 30 ``CLK`` register endpoints
+       keep under 10 ps and 241 under 30 ps, those of G2 and G4 included.
+       Among them are the miss table match (``compare_addr`` into
+       ``u_hc.u_miss.live_index``, +5.1 ps), the 32-bit hit counter
+       (``u_regs.cnt_hits_q``, +5.5 ps) and the walk into
+       ``u_issue.g_lane[0].u_lane.reads_q`` (+9.1 ps). The post-route ECO
+       repairs setup only below its own margin, so these set the grade once
+       G1 to G4 are fixed.
+     - serious
+     - Open. Proposed: read each at placement of the grade with the flow's
+       margin. Split the hit counter's increment with a registered carry
+       out of its low half, so that a read adds the pending carry.
+       Restructure the others only if placement shows them under 30 ps.
+     - placement timing at the grade, then sign-off setup at SS at the
+       grade
+   * - G6
+     - ``DIV2>CLK`` in one ``CLK`` period. ``u_lane[0].u_lane.lane_done``
+       into ``u_issue.g_lane[0].u_lane.room_q[2]`` keeps +28.2 ps (flow
+       +25.7 ps). ``DIV4>CLK`` keeps +69.6 ps (flow +65.9 ps) and is no
+       longer the tightest group.
+     - moderate
+     - Open. Proposed: capture ``lane_done`` in a ``CLK`` register enabled
+       in the phase that ends the ``DIV2`` cycle, and update ``room_q`` from
+       it. The crossing stays a single register-to-register path with no
+       multicycle exception, and the room count lags by one ``CLK`` cycle,
+       which the workload figures must confirm. In placement, keep
+       ``u_issue.g_lane`` near the lane that it counts.
+     - the crossing report at the grade at both corners
+   * - G7
+     - A ``CLK`` gate enable. The specification's enable budget is 645 ps at
+       800 ps. The worst ``CLK`` enable (``u_hc.queue_head_addr[24]`` to
+       copy 2 of ``u_hc.u_gate_compare``) takes 653.9 ps (flow 667.0 ps),
+       more than the budget. It keeps +30.5 ps of slack (flow +15.9 ps) only
+       because its gate stands 38.4 ps ahead of the registers, against the
+       75 ps that the budget allows.
+     - moderate
+     - Open. Proposed: take the enable of ``u_gate_compare`` from the
+       candidates, which are registers, as the read address already is,
+       and leave the stall terms (the 37-bit ``head_pending`` compare) on
+       ``compare_valid``. A stalled cycle then loads the compare stage once
+       for nothing.
+     - the enable report at 800 ps, placed and final, and sign-off setup at
+       the grade
+   * - G8
+     - A lane's bit-pointer loop. ``pointer_q[7]`` through the shifter, the
+       nibble sum and the adder back to itself keeps +66.0 ps at 1,600 ps.
+       The loop has no register that can move.
+     - minor
+     - Open. Proposed: keep each lane's pointer, window registers and
+       buffer registers in one placement region, so that the return
+       buffer's wiring does not spread the loop, and read the loop at
+       placement first.
+     - placement timing of the lanes at the grade, then sign-off setup at
+       the grade
+   * - G9
+     - The ``HCLK>CLK`` bound of one period, now 800 ps. The worst path
+       (``u_ahb.addr_q[11]`` through the register read decode into
+       ``u_regs.rdata_q[7]``) keeps +43.7 ps (flow +33.2 ps). The 121.2 ps
+       that run ``signoff-12`` reports against 888 ps is the slack, not the
+       delay used.
+     - minor
+     - None needed for the grade. Proposed if placement takes it under
+       30 ps: decode from a ``CLK`` copy of the address taken on the
+       synchronized request, so that the bound covers only held bits.
+     - the bounded paths of the crossing report at the grade
+   * - G10
+     - ``axi_rready`` and ``axi_bready`` leave ``u_axi.ready_q`` and stand
+       152 um apart (P5). They keep +74.6 ps and +79.1 ps of the 440 ps
+       output budget.
+     - minor
+     - Open. Proposed: one register for each output, placed at its pin.
+     - the port sheet at the grade
