@@ -509,8 +509,9 @@ enable-report`` gives on the placed and the final layout and the sign-off
 timing checks at each grade. On the release 1.5 layout the worst ``CLK``
 enable, from ``u_hc.queue_head_addr[24]`` to copy 2 of
 ``u_hc.u_gate_compare``, takes 653.9 ps from its launching clock pin, which
-is 8.9 ps over the 645 ps budget (design review, G7, timed on a copy of the
-database of run ``signoff-12`` with the sign-off parasitics). Its gate stands
+is 8.9 ps over the 645 ps budget (design review, Review of the 1.25 GHz
+grade, G7, timed on a copy of the database of run ``signoff-12`` with the
+sign-off parasitics). Its gate stands
 only 38.4 ps ahead of the launching register, so the path still keeps
 +30.5 ps of setup slack in the timing run of that layout against the
 1.25 GHz constraints.
@@ -518,7 +519,8 @@ only 38.4 ps ahead of the launching register, so the path still keeps
 On the same layout at 800 ps, the tightest crossing timed in one period is
 ``DIV2>CLK`` with +28.2 ps, on the review's own timing of that database, and
 the bounded ``HCLK>CLK`` paths keep +43.7 ps in the timing run against the
-1.25 GHz constraints (design review, G6 and G9).
+1.25 GHz constraints (design review, Review of the 1.25 GHz grade, G6 and
+G9).
 
 Power and clock gating
 ----------------------
