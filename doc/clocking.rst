@@ -519,7 +519,7 @@ only 38.4 ps ahead of the launching register, so the path still keeps
 On the same layout at 800 ps, the tightest crossing timed in one period is
 ``DIV2>CLK`` with +28.2 ps, on the review's own timing of that database, and
 the bounded ``HCLK>CLK`` paths keep +43.7 ps in the timing run against the
-1.25 GHz constraints (design review, Review of the 1.25 GHz grade, G6 and
+1.25 GHz constraints (design review, Review of the 1.25 GHz grade, S6 and
 G9).
 
 Power and clock gating

@@ -906,7 +906,7 @@ most ``CLK`` and ``DIV2`` paths 10 to 17 ps worse, taken to 800 ps. Every
 figure on a path through a macro rests on the typical-only view and is an
 estimate. Hold does not change with the grade, because no hold check of
 either mode depends on the period (worst hold +6.7 ps at FF in run
-``signoff-12`` and in the timing run at the grade). The IDs G1 to G10 below
+``signoff-12`` and in the timing run at the grade). The IDs S1 to S10 below
 belong to this review, not to the clock-gating review.
 
 .. list-table::
@@ -918,7 +918,7 @@ belong to this review, not to the clock-gating review.
      - Severity
      - Fix
      - Covered by
-   * - G1
+   * - S1
      - ``axi_rvalid`` into ``u_axi.r_data_q[15]`` reads -15.6 ps, and 47
        endpoints behind ``axi_rvalid`` and 4 behind ``axi_awready``
        (``u_axi.u_aw.out_q``) miss. Each port steers the load of a wide
@@ -944,7 +944,7 @@ belong to this review, not to the clock-gating review.
      - sign-off setup at SS at the grade on the ``axi_rvalid`` and
        ``axi_awready`` endpoints, sign-off hold at FF in both modes on the
        ``axi_rdata`` pins, equivalence of the changed RTL
-   * - G2
+   * - S2
      - Tag compare and way select in the cycle after the SRAM read. The
        pseudo-LRU read (``compare_set`` through the 256-set multiplexer to
        the victim) lies in series with the way select and reads -5.5 ps
@@ -962,7 +962,7 @@ belong to this review, not to the clock-gating review.
        valid in the same number of cycles.
      - sign-off setup at SS at the grade on ``u_hc.action_*``, the bench's
        header cache and ordering tests, equivalence of the changed RTL
-   * - G3
+   * - S3
      - The lane stage after the bit-pointer loop. ``unpack_window_q`` into
        ``rebuild_values_q`` (width clamp, group offsets, 160-bit shift,
        size select) reads -1.2 ps in ``u_lane[1]`` (flow -19.2 ps), and the
@@ -976,7 +976,7 @@ belong to this review, not to the clock-gating review.
        and the unpack stage keeps only the shifts and the size select.
      - sign-off setup at SS at the grade on ``DIV2``, placement timing of
        the lanes, the bench's workload figures
-   * - G4
+   * - S4
      - The fetch issue's column load. ``u_issue.load_q[1]`` through the
        16-entry header multiplexer, the unit beats and the offset adders
        into ``g_column[0].column_q[96]`` reads -13.0 ps (flow -22.2 ps).
@@ -990,15 +990,15 @@ belong to this review, not to the clock-gating review.
        header hit keeps its cycle count.
      - sign-off setup at SS at the grade on ``u_issue.g_column``, the
        bench's header-hit latency check
-   * - G5
+   * - S5
      - Other ``CLK`` paths of the same depth. 30 ``CLK`` register endpoints
-       keep under 10 ps and 241 under 30 ps, those of G2 and G4 included.
+       keep under 10 ps and 241 under 30 ps, those of S2 and S4 included.
        Among them are the miss table match (``compare_addr`` into
        ``u_hc.u_miss.live_index``, +5.1 ps), the 32-bit hit counter
        (``u_regs.cnt_hits_q``, +5.5 ps) and the walk into
        ``u_issue.g_lane[0].u_lane.reads_q`` (+9.1 ps). The post-route ECO
        repairs setup only below its own margin, so these set the grade once
-       G1 to G4 are fixed.
+       S1 to S4 are fixed.
      - serious
      - Open. Proposed: read each at placement of the grade with the flow's
        margin. Split the hit counter's increment with a registered carry
@@ -1006,7 +1006,7 @@ belong to this review, not to the clock-gating review.
        Restructure the others only if placement shows them under 30 ps.
      - placement timing at the grade, then sign-off setup at SS at the
        grade
-   * - G6
+   * - S6
      - ``DIV2>CLK`` in one ``CLK`` period. ``u_lane[0].u_lane.lane_done``
        into ``u_issue.g_lane[0].u_lane.room_q[2]`` keeps +28.2 ps (flow
        +25.7 ps). ``DIV4>CLK`` keeps +69.6 ps (flow +65.9 ps) and is no
@@ -1019,7 +1019,7 @@ belong to this review, not to the clock-gating review.
        which the workload figures must confirm. In placement, keep
        ``u_issue.g_lane`` near the lane that it counts.
      - the crossing report at the grade at both corners
-   * - G7
+   * - S7
      - A ``CLK`` gate enable. The specification's enable budget is 645 ps at
        800 ps. The worst ``CLK`` enable (``u_hc.queue_head_addr[24]`` to
        copy 2 of ``u_hc.u_gate_compare``) takes 653.9 ps (flow 667.0 ps),
@@ -1034,7 +1034,7 @@ belong to this review, not to the clock-gating review.
        for nothing.
      - the enable report at 800 ps, placed and final, and sign-off setup at
        the grade
-   * - G8
+   * - S8
      - A lane's bit-pointer loop. ``pointer_q[7]`` through the shifter, the
        nibble sum and the adder back to itself keeps +66.0 ps at 1,600 ps.
        The loop has no register that can move.
@@ -1045,7 +1045,7 @@ belong to this review, not to the clock-gating review.
        placement first.
      - placement timing of the lanes at the grade, then sign-off setup at
        the grade
-   * - G9
+   * - S9
      - The ``HCLK>CLK`` bound of one period, now 800 ps. The worst path
        (``u_ahb.addr_q[11]`` through the register read decode into
        ``u_regs.rdata_q[7]``) keeps +43.7 ps (flow +33.2 ps). The 121.2 ps
@@ -1056,7 +1056,7 @@ belong to this review, not to the clock-gating review.
        30 ps: decode from a ``CLK`` copy of the address taken on the
        synchronized request, so that the bound covers only held bits.
      - the bounded paths of the crossing report at the grade
-   * - G10
+   * - S10
      - ``axi_rready`` and ``axi_bready`` leave ``u_axi.ready_q`` and stand
        152 um apart (P5). They keep +74.6 ps and +79.1 ps of the 440 ps
        output budget.

@@ -469,7 +469,7 @@ from 34.0 ps on the first build of the pin map (run ``pins-01``).
 ``comp_ready`` keeps +922.8 ps of setup at SS. At 1.25 GHz the release 1.5
 layout misses on ``axi_rvalid`` and ``axi_awready``, by 15.6 ps and 14.5 ps
 at SS in the timing run of that layout against the constraints of that grade
-(design review, Review of the 1.25 GHz grade, G1).
+(design review, Review of the 1.25 GHz grade, S1).
 
 In the shift mode every data pin takes the tester's budget of 2000 ps on
 ``SCLK``, so an input may change from the mean ``SCLK`` arrival to 2000 ps
@@ -596,7 +596,7 @@ Known limits
   1.125 GHz, and run ``release-1.5`` passed it again with the release bars.
   The release 1.5 layout misses setup at 1.25 GHz, on 59 of 37,626
   endpoints at SS in the timing run of that layout against the constraints
-  of that grade (design review, Review of the 1.25 GHz grade, G1 to G4).
+  of that grade (design review, Review of the 1.25 GHz grade, S1 to S4).
 * The figures of Estimates rest on typical-only macro views.
 * The slow and the fast SPEF hold the same parasitics.
 * The kit has no layout for the SRAM macros, so ``rfc.gds`` holds them as
