@@ -510,7 +510,7 @@ timing checks at each grade. On the release 1.5 layout the worst ``CLK``
 enable, from ``u_hc.queue_head_addr[24]`` to copy 2 of
 ``u_hc.u_gate_compare``, takes 653.9 ps from its launching clock pin, which
 is 8.9 ps over the 645 ps budget (design review, Review of the 1.25 GHz
-grade, G7, timed on a copy of the database of run ``signoff-12`` with the
+grade, S7, timed on a copy of the database of run ``signoff-12`` with the
 sign-off parasitics). Its gate stands
 only 38.4 ps ahead of the launching register, so the path still keeps
 +30.5 ps of setup slack in the timing run of that layout against the
@@ -520,7 +520,7 @@ On the same layout at 800 ps, the tightest crossing timed in one period is
 ``DIV2>CLK`` with +28.2 ps, on the review's own timing of that database, and
 the bounded ``HCLK>CLK`` paths keep +43.7 ps in the timing run against the
 1.25 GHz constraints (design review, Review of the 1.25 GHz grade, S6 and
-G9).
+S9).
 
 Power and clock gating
 ----------------------
