@@ -129,7 +129,7 @@ set_false_path -hold -from [get_ports rst_n]
 set outside [at_mean_arrival SCLK]
 set scan_inputs [get_ports {scan_in* scan_en scan_mode}]
 set_input_delay {*}$outside -max 2000 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min 100 $scan_inputs
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
@@ -141,7 +141,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 if {[info exists ::tester_budget] && $::tester_budget} {
   set tester_inputs [delete_from_list [all_inputs] [get_ports {clk hclk scan_clk rst_n scan_in* scan_en scan_mode}]]
   set_input_delay {*}$outside -add_delay -max 2000 $tester_inputs
-  set_input_delay {*}$outside -add_delay -min 0 $tester_inputs
+  set_input_delay {*}$outside -add_delay -min 100 $tester_inputs
   set tester_outputs [delete_from_list [all_outputs] [get_ports scan_out*]]
   set_output_delay {*}$outside -add_delay -max 2000 $tester_outputs
   set_output_delay {*}$outside -add_delay -min 0 $tester_outputs

@@ -48,10 +48,12 @@ set_load 10 [all_outputs]
 
 # Tester pins on SCLK
 # The tester drives and strobes every data pin in this mode, scan_en included, so all of them take its budget.
+# It changes an input from 100 ps to 2000 ps after the mean SCLK arrival. The 100 ps keep the tester's change
+# clear of the spread of SCLK across the domains, which cost about 600 hold buffers at a minimum of 0.
 set outside [at_mean_arrival SCLK]
 set tester_inputs [delete_from_list [all_inputs] [get_ports {clk hclk scan_clk rst_n}]]
 set_input_delay {*}$outside -max 2000 $tester_inputs
-set_input_delay {*}$outside -min 0 $tester_inputs
+set_input_delay {*}$outside -min 100 $tester_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

@@ -11,6 +11,7 @@ set rules $platform_dir/rcx_patterns.rules
 # Extract and read the parasitics of each corner
 proc extract {tag} {
   set spef $::route_dir/eco_$tag.spef
+  set_cut_resistances
   extract_parasitics -ext_model_file $::rules -allow_connection_faults
   write_spef $spef
   read_corner_spef $spef
@@ -36,13 +37,6 @@ set hold_margin 2
 # from 27.7 to 55.1 ps on the same routed database.
 set setup_margin 60
 set trim_rounds 3
-
-# Hold margin on the data pins in the shift mode
-# The sign-off timer read the paths from the data pins on SCLK up to 6.5 ps worse than this stage did (run
-# signoff-07), so the ECO takes their tester minimum 10 ps early.
-set port_hold_margin 10
-set tester_inputs [delete_from_list [all_inputs] [get_ports {clk hclk scan_clk rst_n scan_in* scan_en scan_mode}]]
-set_input_delay {*}[at_mean_arrival SCLK] -add_delay -min [expr {-$port_hold_margin}] $tester_inputs
 
 # Count the violations that the ECO can repair
 proc violations {} {

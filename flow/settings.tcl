@@ -165,6 +165,30 @@ proc check_constraints {} {
   }
 }
 
+# Via resistance for extraction
+# The technology LEF gives the cuts no resistance, so extraction took every via as a short and read each clock
+# tree 8 to 11 ps earlier than sign-off does. Give each cut the kit's resistance from the platform's RC settings,
+# which are in kilohms and leave out V9, so V9 takes V8's value.
+proc set_cut_resistances {} {
+  set settings [open $::platform_dir/setRC.tcl]
+  set ohms [dict create]
+  foreach line [split [read $settings] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(V\d)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+      dict set ohms $layer [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $settings
+  if {![dict exists $ohms V8]} {
+    error "settings: $::platform_dir/setRC.tcl gives V8 no resistance"
+  }
+  dict set ohms V9 [dict get $ohms V8]
+  set tech [ord::get_db_tech]
+  dict for {layer value} $ohms {
+    [$tech findLayer $layer] setResistance $value
+  }
+  puts "settings: cut resistances [join [lmap {layer value} $ohms {format %s=%.1f $layer $value}] {, }] ohms"
+}
+
 # Speed grade of the layout
 # Every stage closes against the 1.25 GHz grade, the tighter of the two, so that one layout serves both.
 set ::flow_clk_period 800

@@ -26,11 +26,12 @@ name = "hrst_n"
 modes = ["func"]
 input_ns = [0.0, 1.250]
 
-# The tester strobes every data pin on SCLK in shift mode
+# The tester drives and strobes every data pin on SCLK in shift mode, and changes an input 100 ps to 2000 ps
+# after the mean SCLK arrival
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.1, 2.0]
 output_ns = [0.0, 2.0]
 
 # Drivers and loads of every port
