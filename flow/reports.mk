@@ -217,3 +217,57 @@ dead-cells-checks:
 	  echo "dead-cells-checks: the count passed a database with a cell that drives nothing"; exit 1; fi
 	@grep "cells drive no register" $(REPORTS_BROKEN)/dead_cells.log
 	@echo "dead-cells-checks: the count failed on its bad input"
+
+# Hold buffers of the final layout by check, mode and port group, at the fast corner
+# The post-route ECO's buffers come from its log, and every hold buffer of the layout from the final DEF.
+HOLD_DIR := $(REPORTS_DIR)/hold
+HOLD_LEFS = $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HOLD_ECO_LOG ?= $(ROUTE_DIR)/3_eco.log
+
+define hold_tables
+	@for mode in func shift; do \
+	  REPORT_DB=$(REPORT_LAYOUT)/rfc_final.odb REPORT_SPEF=$(REPORT_LAYOUT)/rfc_final.spef \
+	    REPORT_SDC=constraints/rfc_$$mode.sdc REPORT_CORNER=fast REPORT_BUFFERS=$(1)_names.txt \
+	    REPORT_OUT=$(1)_$$mode.tsv FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/hold_buffers.tcl \
+	    > $(1)_$$mode.log 2>&1 || { tail -n 3 $(1)_$$mode.log; exit 1; }; \
+	  tail -n 1 $(1)_$$mode.log; \
+	done
+	python3 scripts/hold_buffers.py --func $(1)_func.tsv --shift $(1)_shift.tsv --added $(1).txt --lef $(HOLD_LEFS) \
+	  | tee $(1).rpt
+endef
+
+.PHONY: hold-buffers hold-buffers-checks
+
+hold-buffers:
+	$(call need_files,$(REPORT_LAYOUT)/rfc_final.odb $(REPORT_LAYOUT)/rfc_final.spef $(REPORT_LAYOUT)/rfc_final.def \
+	  $(HOLD_ECO_LOG))
+	@mkdir -p $(HOLD_DIR)
+	@echo "hold-buffers: buffers that the post-route ECO added ($(HOLD_ECO_LOG))"
+	@awk '$$1 == "eco:" && $$2 == "added" && $$3 ~ /^hold/ { print $$3, $$4 }' $(HOLD_ECO_LOG) > $(HOLD_DIR)/eco.txt
+	@awk '{ print $$1 }' $(HOLD_DIR)/eco.txt > $(HOLD_DIR)/eco_names.txt
+	$(call hold_tables,$(HOLD_DIR)/eco)
+	@echo "hold-buffers: every hold buffer of $(REPORT_LAYOUT)/rfc_final.def"
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$2 ~ /^hold[0-9]+$$/ { print $$2, $$3 }' $(REPORT_LAYOUT)/rfc_final.def > $(HOLD_DIR)/all.txt
+	@awk '{ print $$1 }' $(HOLD_DIR)/all.txt > $(HOLD_DIR)/all_names.txt
+	$(call hold_tables,$(HOLD_DIR)/all)
+
+# See the count stop on a buffer that the layout lacks and on a path table without a buffer
+hold-buffers-checks:
+	$(call need_files,$(HOLD_DIR)/eco.txt $(HOLD_DIR)/eco_func.tsv $(HOLD_DIR)/eco_shift.tsv)
+	@mkdir -p $(REPORTS_BROKEN)
+	@echo "hold-buffers-checks: a list with a buffer that the layout lacks"
+	@{ head -n 3 $(HOLD_DIR)/eco_names.txt; echo hold_missing_buffer; } > $(REPORTS_BROKEN)/hold_names.txt
+	@if REPORT_DB=$(REPORT_LAYOUT)/rfc_final.odb REPORT_SPEF=$(REPORT_LAYOUT)/rfc_final.spef \
+	  REPORT_SDC=constraints/rfc_func.sdc REPORT_CORNER=fast REPORT_BUFFERS=$(REPORTS_BROKEN)/hold_names.txt \
+	  REPORT_OUT=$(REPORTS_BROKEN)/hold.tsv FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/hold_buffers.tcl \
+	  > $(REPORTS_BROKEN)/hold.log 2>&1; then echo "hold-buffers-checks: the count passed a missing buffer"; exit 1; fi
+	@grep "hold_buffers: 1 of 4 buffers are not in" $(REPORTS_BROKEN)/hold.log
+	@echo "hold-buffers-checks: a path table that lacks a buffer of the list"
+	@head -n -1 $(HOLD_DIR)/eco_func.tsv > $(REPORTS_BROKEN)/hold_func.tsv
+	@head -n -1 $(HOLD_DIR)/eco_shift.tsv > $(REPORTS_BROKEN)/hold_shift.tsv
+	@if python3 scripts/hold_buffers.py --func $(REPORTS_BROKEN)/hold_func.tsv --shift $(REPORTS_BROKEN)/hold_shift.tsv \
+	  --added $(HOLD_DIR)/eco.txt --lef $(HOLD_LEFS) > $(REPORTS_BROKEN)/hold_table.log 2>&1; then \
+	  echo "hold-buffers-checks: the table passed a missing row"; exit 1; fi
+	@grep "buffers have no row" $(REPORTS_BROKEN)/hold_table.log
+	@echo "hold-buffers-checks: the count failed on both bad inputs"
