@@ -6,14 +6,11 @@ set ::tester_budget 1
 load_corner_libraries $::env(FLOW_ROUTE_DIR)/2_route.odb
 set route_dir $::env(FLOW_ROUTE_DIR)
 set block [ord::get_db_block]
-set rules $platform_dir/rcx_patterns.rules
 
 # Extract and read the parasitics of each corner
 proc extract {tag} {
   set spef $::route_dir/eco_$tag.spef
-  set_cut_resistances
-  extract_parasitics -ext_model_file $::rules -allow_connection_faults
-  write_spef $spef
+  extract_routed $::route_dir/eco_$tag.def $spef
   read_corner_spef $spef
   return $spef
 }

@@ -23,11 +23,7 @@ write_def $final_dir/rfc_final.def
 write_verilog -remove_cells $fillers $final_dir/rfc_final.v
 
 # Extract
-# Keep the parasitics of a layout with shorts, so that timing can still be read. The router's checker counts the
-# shorts, and sign-off fails on them.
-set_cut_resistances
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
-write_spef $final_dir/rfc_final.spef
+extract_routed $final_dir/rfc_final.def $final_dir/rfc_final.spef
 
 # Time each corner on the extracted wires
 load_constraints_on_wires $final_dir/rfc_final.spef

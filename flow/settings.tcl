@@ -1,6 +1,7 @@
 # Layout settings
 
 # Kit
+set flow_dir [file dirname [file normalize [info script]]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
@@ -166,9 +167,8 @@ proc check_constraints {} {
 }
 
 # Via resistance for extraction
-# The technology LEF gives the cuts no resistance, so extraction took every via as a short and read each clock
-# tree 8 to 11 ps earlier than sign-off does. Give each cut the kit's resistance from the platform's RC settings,
-# which are in kilohms and leave out V9, so V9 takes V8's value.
+# The technology LEF gives the cuts no resistance. Give each cut the kit's resistance from the platform's RC
+# settings, which are in kilohms and leave out V9, so V9 takes V8's value.
 proc set_cut_resistances {} {
   set settings [open $::platform_dir/setRC.tcl]
   set ohms [dict create]
@@ -187,6 +187,21 @@ proc set_cut_resistances {} {
     [$tech findLayer $layer] setResistance $value
   }
   puts "settings: cut resistances [join [lmap {layer value} $ohms {format %s=%.1f $layer $value}] {, }] ohms"
+}
+
+# Extract a routed layout as sign-off does
+# The router's own extraction leaves the vias without resistance, which put every clock arrival 8 to 11 ps ahead
+# of sign-off's and moved the register that the port budgets count from. The DEF is extracted by OpenROAD with
+# the kit's via resistances instead (scripts/extract.tcl), which gives sign-off's mean clock arrivals.
+proc extract_routed {def spef} {
+  write_def $def
+  set script [file normalize [file join $::flow_dir .. scripts extract.tcl]]
+  set log [file rootname $spef].log
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_init -no_splash -threads $::thread_count \
+      -exit $script > $log 2>@1}]} {
+    error "extract: OpenROAD failed on $def, see $log"
+  }
+  puts "extract: $spef from $def"
 }
 
 # Speed grade of the layout

@@ -156,7 +156,15 @@ foreach {from to} {HCLK CLK CLK HCLK} {
     lassign $exception line_number text reason command
     if {$command eq "set_max_delay" && [regexp "\\-from \\\[get_clocks $from\\\]" $text]
         && [regexp "\\-to \\\[get_clocks $to\\\]" $text]} {
-      regexp {^set_max_delay\s+([-0-9.]+)} $text match bound
+      regexp {^set_max_delay\s+(\S+)} $text match bound
+      # Read a bound of one CLK period from the grade's period, as the constraints do
+      if {$bound eq "\$clk_period"} {
+        set bound $::env(RFC_CLK_PERIOD)
+      }
+      if {![string is double -strict $bound]} {
+        lappend misses "$group bound $bound at line $line_number cannot be read"
+        set bound {}
+      }
     }
   }
   if {$bound eq ""} {
