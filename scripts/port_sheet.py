@@ -25,21 +25,39 @@ INTERFACE = (
 # Reasons for a port bit without a timed path
 UNTIMED = ("constant", "unread", "held by case analysis", "clock pin")
 
+# Largest difference between a clock period of the tables and the limits, ps
+# The limits round a period to 0.1 ps (0.8889 ns for the constraints' 888.888 ps).
+PERIOD_TOLERANCE = 0.5
+
 # Ports that the constraints bound with a maximum delay in every mode instead of a budget
 BOUNDED = ("rst_n", "scan_in", "scan_out")
 
 
 def budget_entries(paths):
+    """Port budgets, clock periods in ps by mode and clock, and the listed constant or unread bits."""
     entries = []
+    periods = {}
     allowed = {"constant_output": set(), "unread_input": set()}
     for path in paths:
         with open(path, "rb") as file:
             config = tomllib.load(file)
-        entries += config.get("timing", {}).get("port", [])
-        for entry in config.get("allow", []):
-            if entry.get("what") in allowed:
-                allowed[entry["what"]].update(entry.get("names", []))
-    return entries, allowed
+        ports = config.get("timing", {}).get("port", [])
+        clocks = config.get("timing", {}).get("clock", [])
+        allows = [entry for entry in config.get("allow", []) if entry.get("what") in allowed]
+        if not ports and not clocks and not allows:
+            sys.exit(f"port_sheet: {path} holds no port budget, clock or allowed port")
+        entries += ports
+        for clock in clocks:
+            for mode in clock.get("modes", ["func", "shift"]):
+                periods.setdefault((mode, clock["name"]), 1000.0 * clock["period_ns"])
+        for entry in allows:
+            allowed[entry["what"]].update(entry.get("names", []))
+        print(f"port_sheet: {len(ports)} port budgets, {len(clocks)} clocks and {len(allows)} allowances from {path}")
+    if not entries:
+        sys.exit("port_sheet: the limits give no port budget")
+    if not periods:
+        sys.exit("port_sheet: the limits give no clock period")
+    return entries, periods, allowed
 
 
 def budget(entries, port, mode, direction):
@@ -88,7 +106,7 @@ def cell(value, width, digits=1):
     return f"{'-':>{width}}" if value is None else f"{value:{width}.{digits}f}"
 
 
-def check_port(mode, base, port, limit, allowed):
+def check_port(mode, base, port, limit, periods, allowed):
     """Gather one port's bits over both corners and list its faults."""
     direction = port["direction"]
     expected, edges = interface_clock(base, mode)
@@ -99,6 +117,7 @@ def check_port(mode, base, port, limit, allowed):
     hold = {corner: None for corner in CORNERS}
     register = {}
     period = None
+    timed_periods = set()
     for bit, corners in sorted(port["bits"].items()):
         for corner in CORNERS:
             if corner not in corners:
@@ -133,6 +152,7 @@ def check_port(mode, base, port, limit, allowed):
                 continue
             clocks.add(row["clock"])
             period = float(row["period_ps"])
+            timed_periods.add((row["clock"], period))
             if row["register_clock"] not in ("-", row["clock"]):
                 faults.append(f"{bit} is timed on {row['clock']} against a {row['register_clock']} register")
             slack = float(row["setup_ps"])
@@ -142,6 +162,13 @@ def check_port(mode, base, port, limit, allowed):
             slack = number(row["hold_ps"])
             if slack is not None and (hold[corner] is None or slack < hold[corner]):
                 hold[corner] = slack
+
+    # Hold the periods to the grade's limits, so that a table timed at another grade misses
+    for name, value in sorted(timed_periods):
+        if (mode, name) not in periods:
+            faults.append(f"timed on {name}, which the limits do not give in the {mode} mode")
+        elif abs(value - periods[(mode, name)]) > PERIOD_TOLERANCE:
+            faults.append(f"timed on {name} at {value:.1f} ps, the limits give {periods[(mode, name)]:.1f} ps")
     if len(clocks) > 1:
         faults.append("bits on several clocks: " + ", ".join(sorted(clocks)))
     clock = "/".join(sorted(clocks)) or "-"
@@ -170,12 +197,12 @@ def check_port(mode, base, port, limit, allowed):
 def main():
     parser = argparse.ArgumentParser(description="Merge the port timing of each corner into one sheet")
     parser.add_argument("tables", nargs="+", help="CSV tables of scripts/port_sheet.tcl")
-    parser.add_argument("--limits", nargs="+", required=True, help="sign-off files with [[timing.port]] budgets")
+    parser.add_argument("--limits", nargs="+", required=True, help="the grade's limits and the implementation file, with port budgets and clock periods")
     parser.add_argument("--out", required=True, help="the sheet")
     parser.add_argument("--bits", help="a CSV of every port bit at both corners")
     args = parser.parse_args()
 
-    entries, allowed = budget_entries(args.limits)
+    entries, periods, allowed = budget_entries(args.limits)
     rows = read_rows(args.tables)
 
     # Gather every bit by mode, port and corner
@@ -203,7 +230,7 @@ def main():
     misses = met = listed = 0
     for (mode, base), port in sorted(ports.items()):
         limit = budget(entries, base, mode, port["direction"])
-        result = check_port(mode, base, port, limit, allowed)
+        result = check_port(mode, base, port, limit, periods, allowed)
         high = None if limit is None else limit[1]
         used = {corner: None for corner in CORNERS}
         if result["period"] is not None and high is not None:
