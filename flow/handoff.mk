@@ -6,19 +6,46 @@ HANDOFF_DB = $(HANDOFF_LAYOUT)/rfc_final.odb
 HANDOFF_DEF = $(HANDOFF_LAYOUT)/rfc_final.def
 HANDOFF_STA ?= sta -no_splash -exit
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,rfc.lef rfc.v rfc_physical.v)
-HANDOFF_SHEETS := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_DIR)/ports_$(mode)_$(corner).csv))
-HANDOFF_CHECKS := $(addprefix $(HANDOFF_DIR)/,rfc.lef.check rfc_slow.lib.check rfc_fast.lib.check)
-HANDOFF_FILES := $(HANDOFF_VIEWS) $(addprefix $(HANDOFF_DIR)/,rfc.gds rfc_slow.spef rfc_fast.spef rfc_slow.lib \
-  rfc_fast.lib rfc_func.sdc rfc_shift.sdc port_sheet.txt port_sheet.csv crossing_report.rpt clock_report.rpt)
+# Speed grades
+# Both grades share the layout views. Each grade gets its own constraints, port tables, port sheet and crossing
+# report, and its port sheet is judged against the limits beside its configuration and the shared budgets.
+HANDOFF_IMPL := signoff/rfc_impl.toml
+grade_limits = $(patsubst %.toml,%.limits.toml,$(GRADE_CONFIG_$(1)))
+HANDOFF_GRADE_LIMITS := $(foreach grade,$(GRADES),$(grade):$(call grade_limits,$(grade)))
+HANDOFF_LAYOUT_GRADE := $(firstword $(foreach grade,$(GRADES),$(if $(filter $(FLOW_CLK_PERIOD),$(GRADE_PERIOD_$(grade))),$(grade))))
+ifeq ($(HANDOFF_LAYOUT_GRADE),)
+$(error no grade of $(GRADES) has the layout's root clock period of $(FLOW_CLK_PERIOD) ps)
+endif
 
-handoff_run = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_DB=$(abspath $(HANDOFF_DB))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,rfc.lef rfc.v rfc_physical.v)
+HANDOFF_GRADE_SDCS := $(foreach grade,$(GRADES),$(foreach mode,func shift,$(HANDOFF_DIR)/rfc_$(mode)_$(grade).sdc))
+HANDOFF_SHEETS := $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,slow fast,\
+  $(HANDOFF_DIR)/ports_$(mode)_$(corner)_$(grade).csv)))
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_DIR)/,rfc.lef.check rfc_slow.lib.check rfc_fast.lib.check)
+HANDOFF_PORT_SHEETS := $(foreach grade,$(GRADES),$(HANDOFF_DIR)/port_sheet_$(grade).txt)
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(addprefix $(HANDOFF_DIR)/,rfc.gds rfc_slow.spef rfc_fast.spef rfc_slow.lib \
+  rfc_fast.lib clock_report.rpt) $(HANDOFF_GRADE_SDCS) $(HANDOFF_PORT_SHEETS) $(HANDOFF_PORT_SHEETS:.txt=.csv) \
+  $(foreach grade,$(GRADES),$(HANDOFF_DIR)/crossing_report_$(grade).rpt)
+
+# Files of the hand-offs before the grades, which a reader could take for those of either grade
+HANDOFF_UNGRADED := $(addprefix $(HANDOFF_DIR)/,rfc_func.sdc rfc_shift.sdc port_sheet.txt port_sheet.csv \
+  port_sheet.log crossing_report.rpt $(foreach mode,func shift,$(foreach corner,slow fast,ports_$(mode)_$(corner).csv \
+  ports_$(mode)_$(corner).log)))
+
+handoff_run = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_DB=$(abspath $(HANDOFF_DB)) FLOW_THREADS=$(THREADS)
 
 .PHONY: handoff handoff-checks doc-port-table
 
+# Fail on a kept port sheet that shows a miss, because make does not write it again
 handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
-	@echo "handoff: every view written and checked, from $(HANDOFF_LAYOUT)"
-	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_FILES)) rfc_pins.txt | awk '{printf "handoff:   %-22s %12d bytes\n", $$9, $$5}'
+	@rm -f $(HANDOFF_UNGRADED)
+	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_FILES)) rfc_pins.txt | awk '{printf "handoff:   %-24s %12d bytes\n", $$9, $$5}'
+	@status=0; for sheet in $(HANDOFF_PORT_SHEETS); do \
+	  misses=$$(grep -c " miss: " $$sheet || true); \
+	  if [ "$$misses" != 0 ]; then echo "handoff: $$(basename $$sheet) has $$misses ports that miss"; status=1; fi; \
+	done; \
+	exit $$status
+	@echo "handoff: every view written and checked, from $(HANDOFF_LAYOUT), for grades $(GRADES)"
 
 # Abstract and netlists
 $(HANDOFF_DIR)/views.done: flow/handoff.tcl flow/settings.tcl $(HANDOFF_DB)
@@ -49,7 +76,10 @@ model_sdc = grep -v -E '^[[:space:]]*set_driving_cell' $(1) > $(2).part; \
   mv $(2).part $(2); \
   echo "handoff: outputs of the views limited to $$load fF"
 
-$(HANDOFF_DIR)/rfc_model.sdc: constraints/rfc_func.sdc flow/handoff.mk
+# One set of timing views serves both grades, written with the constraints of the grade that the layout closes
+# at. The model's arcs come from the cells, the tree and the wires, not from the root period: views written at
+# 888.888 and 800 ps differ only in the last digits of clk's minimum_period.
+$(HANDOFF_DIR)/rfc_model.sdc: $(HANDOFF_DIR)/rfc_func_$(HANDOFF_LAYOUT_GRADE).sdc flow/handoff.mk
 	@mkdir -p $(@D)
 	@$(call model_sdc,$<,$@)
 
@@ -61,43 +91,69 @@ $(HANDOFF_DIR)/rfc_%.lib: flow/handoff.tcl $(HANDOFF_DIR)/rfc_model.sdc $(HANDOF
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/liberty_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/liberty_$*.log; exit 1; }
 	@grep "^handoff:" $(HANDOFF_DIR)/liberty_$*.log
 
-# Copies of the mode constraints, the layout and the clock reports
-$(HANDOFF_DIR)/rfc_func.sdc $(HANDOFF_DIR)/rfc_shift.sdc: $(HANDOFF_DIR)/rfc_%.sdc: constraints/rfc_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Constraints of the grade $(3), from the SDC $(1) to $(2)
+# Set RFC_CLK_PERIOD at the top of the copy, because the constraints stop without it and a top reads the copy
+# on its own. An SDC that no longer reads the variable would keep its own period, so it stops the copy.
+grade_sdc = if ! grep -qF 'set clk_period $$::env(RFC_CLK_PERIOD)' $(1); then \
+    echo "handoff: $(1) does not take the root period from RFC_CLK_PERIOD"; exit 1; fi; \
+  { echo "\# Speed grade $(3): root clock period in ps, which the constraints below read"; \
+    echo "set ::env(RFC_CLK_PERIOD) $(GRADE_PERIOD_$(3))"; echo; cat $(1); } > $(2).part; \
+  mv $(2).part $(2); \
+  echo "handoff: $(notdir $(2)) with a root clock period of $(GRADE_PERIOD_$(3)) ps"
 
+$(HANDOFF_GRADE_SDCS): $(HANDOFF_DIR)/rfc_%.sdc: constraints/rfc_func.sdc constraints/rfc_shift.sdc flow/handoff.mk
+	@mkdir -p $(@D)
+	@$(call grade_sdc,constraints/rfc_$(word 1,$(subst _, ,$*)).sdc,$@,$(word 2,$(subst _, ,$*)))
+
+# Copies of the layout and the clock report
 $(HANDOFF_DIR)/rfc.gds: $(HANDOFF_LAYOUT)/rfc_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Say how many limits a report misses, because a report kept after a miss is not made again
-$(HANDOFF_DIR)/crossing_report.rpt $(HANDOFF_DIR)/clock_report.rpt: $(HANDOFF_DIR)/%: $(HANDOFF_LAYOUT)/%
+report_misses = echo "handoff: $(notdir $(1)) has $$(grep -c ' miss$$' $(1) || true) rows that miss a limit"
+
+$(HANDOFF_DIR)/clock_report.rpt: $(HANDOFF_LAYOUT)/clock_report.rpt
 	@mkdir -p $(@D)
 	cp $< $@
-	@echo "handoff: $(notdir $@) has $$(grep -c ' miss$$' $@ || true) rows that miss a limit"
+	@$(call report_misses,$@)
 
-# Port timing, one session for each mode and corner
+# Crossing report of each grade
+# The report checks the bounds of one CLK period, so each grade has its own, written by make crossing-report.
+HANDOFF_REPORTS ?= build/reports
+
+$(HANDOFF_DIR)/crossing_report_%.rpt: $(HANDOFF_REPORTS)/%/crossing_report.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+	@$(call report_misses,$@)
+
+$(HANDOFF_REPORTS)/%/crossing_report.rpt:
+	@echo "handoff: $@ is missing, so run make crossing-report GRADE=$* first"
+	@exit 1
+
+# Port timing, one session for each grade, mode and corner
 $(HANDOFF_SHEETS): $(HANDOFF_DIR)/ports_%.csv: scripts/port_sheet.tcl flow/settings.tcl $(HANDOFF_DB) \
-  $(HANDOFF_DIR)/rfc_slow.spef $(HANDOFF_DIR)/rfc_fast.spef $(HANDOFF_DIR)/rfc_func.sdc $(HANDOFF_DIR)/rfc_shift.sdc
-	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	SHEET_DB=$(HANDOFF_DB) SHEET_SPEF=$(HANDOFF_DIR)/rfc_$$corner.spef SHEET_SDC=$(HANDOFF_DIR)/rfc_$$mode.sdc \
-	  SHEET_MODE=$$mode SHEET_CORNER=$$corner SHEET_OUT=$@ $(PNR_RUN) $< > $(HANDOFF_DIR)/ports_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/ports_$*.log; exit 1; }
+  $(HANDOFF_DIR)/rfc_slow.spef $(HANDOFF_DIR)/rfc_fast.spef $(HANDOFF_GRADE_SDCS)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); grade=$(word 3,$(subst _, ,$*)); \
+	SHEET_DB=$(HANDOFF_DB) SHEET_SPEF=$(HANDOFF_DIR)/rfc_$$corner.spef SHEET_SDC=$(HANDOFF_DIR)/rfc_$${mode}_$$grade.sdc \
+	  SHEET_MODE=$$mode SHEET_CORNER=$$corner SHEET_OUT=$@ FLOW_THREADS=$(THREADS) $(PNR_RUN) $< \
+	  > $(HANDOFF_DIR)/ports_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/ports_$*.log; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/ports_$*.log
 
-# Port sheet against the budgets of the specification
+# Port sheet of each grade against its limits and the shared budgets
 # Keep a sheet that shows a miss.
-$(HANDOFF_DIR)/port_sheet.txt: scripts/port_sheet.py $(HANDOFF_SHEETS) signoff/rfc.limits.toml signoff/rfc.toml
-	@status=0; python3 $< $(HANDOFF_SHEETS) --limits signoff/rfc.limits.toml signoff/rfc.toml --out $@.part \
-	  --bits $(HANDOFF_DIR)/port_sheet.csv > $(HANDOFF_DIR)/port_sheet.log 2>&1 || status=$$?; \
-	grep "^port_sheet:" $(HANDOFF_DIR)/port_sheet.log || true; \
-	grep " miss: " $(HANDOFF_DIR)/port_sheet.log || true; \
+$(HANDOFF_DIR)/port_sheet_%.txt: scripts/port_sheet.py $(HANDOFF_SHEETS) $(foreach grade,$(GRADES),\
+  $(call grade_limits,$(grade))) $(HANDOFF_IMPL)
+	@status=0; python3 $< $(filter %_$*.csv,$(HANDOFF_SHEETS)) --limits $(call grade_limits,$*) $(HANDOFF_IMPL) \
+	  --out $@.part --bits $(HANDOFF_DIR)/port_sheet_$*.csv > $(HANDOFF_DIR)/port_sheet_$*.log 2>&1 || status=$$?; \
+	grep "^port_sheet:" $(HANDOFF_DIR)/port_sheet_$*.log || true; \
+	grep " miss: " $(HANDOFF_DIR)/port_sheet_$*.log || true; \
 	if [ -f $@.part ]; then mv $@.part $@; fi; \
 	exit $$status
 
-$(HANDOFF_DIR)/port_sheet.csv: $(HANDOFF_DIR)/port_sheet.txt ;
+$(HANDOFF_DIR)/port_sheet_%.csv: $(HANDOFF_DIR)/port_sheet_%.txt ;
 
-.PRECIOUS: $(HANDOFF_DIR)/port_sheet.txt $(HANDOFF_DIR)/port_sheet.csv
+.PRECIOUS: $(HANDOFF_DIR)/port_sheet_%.txt $(HANDOFF_DIR)/port_sheet_%.csv
 
 # Abstract and physical netlist against the DEF
 $(HANDOFF_DIR)/rfc.lef.check: flow/handoff.tcl $(HANDOFF_DIR)/views.done $(HANDOFF_DEF)
@@ -123,11 +179,12 @@ $(HANDOFF_DIR)/rfc_%.lib.check:
 
 # See each check fail on a bad input
 # A narrower abstract without one pin, a Liberty with one pin renamed, the slow view checked as the faster
-# one, a port table with one setup slack made negative, one with a fetch port on the root clock, and view
-# constraints without an output load.
+# one, grade constraints from an SDC with its own period, and view constraints without an output load. For
+# each grade a port table with one setup slack made negative, one with a fetch port on the root clock, and
+# tables of the other grade against its limits.
 HANDOFF_BROKEN := $(HANDOFF_DIR)/broken
 
-handoff-checks: $(HANDOFF_DIR)/views.done $(HANDOFF_DIR)/rfc_fast.lib.check $(HANDOFF_SHEETS)
+handoff-checks: $(HANDOFF_DIR)/views.done $(HANDOFF_DIR)/rfc_fast.lib.check $(HANDOFF_SHEETS) $(HANDOFF_GRADE_SDCS)
 	@mkdir -p $(HANDOFF_BROKEN)
 	@echo "handoff-checks: abstract 500 um wide and without fetch_req_valid"
 	@sed -e 's/^  SIZE [0-9.]* BY/  SIZE 500.000 BY/' -e '/^  PIN fetch_req_valid$$/,/^  END fetch_req_valid$$/d' \
@@ -150,24 +207,46 @@ handoff-checks: $(HANDOFF_DIR)/views.done $(HANDOFF_DIR)/rfc_fast.lib.check $(HA
 	  $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_BROKEN)/swapped.log 2>&1; then \
 	  echo "handoff-checks: the Liberty check passed swapped corners"; exit 1; fi
 	@grep -E "^handoff:|^Error" $(HANDOFF_BROKEN)/swapped.log | tail -2
-	@echo "handoff-checks: port table with one setup slack of -5 ps"
-	@awk -F, 'BEGIN { OFS = "," } NR > 1 && !done && $$8 != "-" { $$8 = "-5.0"; done = 1 } { print }' \
-	  $(HANDOFF_DIR)/ports_func_slow.csv > $(HANDOFF_BROKEN)/ports_func_slow.csv
-	@if python3 scripts/port_sheet.py $(HANDOFF_BROKEN)/ports_func_slow.csv $(HANDOFF_DIR)/ports_func_fast.csv \
-	  --limits signoff/rfc.limits.toml signoff/rfc.toml --out $(HANDOFF_BROKEN)/port_sheet.txt \
-	  > $(HANDOFF_BROKEN)/port_sheet.log 2>&1; then echo "handoff-checks: the port sheet passed"; exit 1; fi
-	@grep "^port_sheet:" $(HANDOFF_BROKEN)/port_sheet.log | tail -1
-	@echo "handoff-checks: port table with fetch_req_valid timed on CLK"
-	@for corner in slow fast; do \
-	  awk -F, 'BEGIN { OFS = "," } $$3 == "fetch_req_valid" { $$5 = "CLK"; $$7 = "CLK" } { print }' \
-	    $(HANDOFF_DIR)/ports_func_$$corner.csv > $(HANDOFF_BROKEN)/clock_$$corner.csv; \
+	@echo "handoff-checks: grade constraints from an SDC with the period written in"
+	@sed 's/^set clk_period .*/set clk_period 888.888/' constraints/rfc_func.sdc > $(HANDOFF_BROKEN)/fixed_period.sdc
+	@if ( $(call grade_sdc,$(HANDOFF_BROKEN)/fixed_period.sdc,$(HANDOFF_BROKEN)/rfc_func_fixed.sdc,1250) ) \
+	  > $(HANDOFF_BROKEN)/grade_sdc.log 2>&1; then echo "handoff-checks: the grade constraints passed"; exit 1; fi
+	@cat $(HANDOFF_BROKEN)/grade_sdc.log
+	@for entry in $(HANDOFF_GRADE_LIMITS); do \
+	  grade=$${entry%%:*}; limits=$${entry#*:}; \
+	  echo "handoff-checks: grade $$grade port table with one setup slack of -5 ps"; \
+	  awk -F, 'BEGIN { OFS = "," } NR > 1 && !done && $$8 != "-" { $$8 = "-5.0"; done = 1 } { print }' \
+	    $(HANDOFF_DIR)/ports_func_slow_$$grade.csv > $(HANDOFF_BROKEN)/ports_func_slow_$$grade.csv; \
+	  if python3 scripts/port_sheet.py $(HANDOFF_BROKEN)/ports_func_slow_$$grade.csv \
+	    $(HANDOFF_DIR)/ports_func_fast_$$grade.csv --limits $$limits $(HANDOFF_IMPL) \
+	    --out $(HANDOFF_BROKEN)/port_sheet_$$grade.txt > $(HANDOFF_BROKEN)/port_sheet_$$grade.log 2>&1; then \
+	    echo "handoff-checks: the grade $$grade port sheet passed"; exit 1; fi; \
+	  grep -o "miss: setup slack -5.0 ps at the slow corner" $(HANDOFF_BROKEN)/port_sheet_$$grade.log \
+	    || { echo "handoff-checks: the grade $$grade port sheet missed the -5 ps slack"; exit 1; }; \
+	  echo "handoff-checks: grade $$grade port table with fetch_req_valid timed on CLK"; \
+	  for corner in slow fast; do \
+	    awk -F, 'BEGIN { OFS = "," } $$3 == "fetch_req_valid" { $$5 = "CLK"; $$7 = "CLK" } { print }' \
+	      $(HANDOFF_DIR)/ports_func_$${corner}_$$grade.csv > $(HANDOFF_BROKEN)/clock_$${corner}_$$grade.csv; \
+	  done; \
+	  if python3 scripts/port_sheet.py $(HANDOFF_BROKEN)/clock_slow_$$grade.csv $(HANDOFF_BROKEN)/clock_fast_$$grade.csv \
+	    --limits $$limits $(HANDOFF_IMPL) --out $(HANDOFF_BROKEN)/port_clock_$$grade.txt \
+	    > $(HANDOFF_BROKEN)/port_clock_$$grade.log 2>&1; then \
+	    echo "handoff-checks: the grade $$grade port sheet passed a wrong clock"; exit 1; fi; \
+	  grep -o "fetch_req_valid .*miss: .*" $(HANDOFF_BROKEN)/port_clock_$$grade.log | grep -o "timed on CLK, the interface gives DIV2" \
+	    || { echo "handoff-checks: the grade $$grade port sheet missed the wrong clock"; exit 1; }; \
+	  for other in $(GRADES); do \
+	    if [ $$other = $$grade ]; then continue; fi; \
+	    echo "handoff-checks: grade $$other port tables against the limits of grade $$grade"; \
+	    if python3 scripts/port_sheet.py $(HANDOFF_DIR)/ports_func_slow_$$other.csv \
+	      $(HANDOFF_DIR)/ports_func_fast_$$other.csv --limits $$limits $(HANDOFF_IMPL) --out $(HANDOFF_BROKEN)/port_grade_$$grade.txt \
+	      > $(HANDOFF_BROKEN)/port_grade_$$grade.log 2>&1; then \
+	      echo "handoff-checks: the grade $$grade port sheet passed tables of grade $$other"; exit 1; fi; \
+	    grep -o "miss: timed on CLK at [0-9.]* ps, the limits give [0-9.]* ps" $(HANDOFF_BROKEN)/port_grade_$$grade.log \
+	      | sort | uniq -c || { echo "handoff-checks: the grade $$grade port sheet missed the other period"; exit 1; }; \
+	  done; \
 	done
-	@if python3 scripts/port_sheet.py $(HANDOFF_BROKEN)/clock_slow.csv $(HANDOFF_BROKEN)/clock_fast.csv \
-	  --limits signoff/rfc.limits.toml signoff/rfc.toml --out $(HANDOFF_BROKEN)/port_clock.txt \
-	  > $(HANDOFF_BROKEN)/port_clock.log 2>&1; then echo "handoff-checks: the port sheet passed a wrong clock"; exit 1; fi
-	@grep -o "fetch_req_valid .*miss: .*" $(HANDOFF_BROKEN)/port_clock.log | tr -s ' ' | cut -c1-160
 	@echo "handoff-checks: view constraints from an SDC without a load on the outputs"
-	@grep -v '^set_load' constraints/rfc_func.sdc > $(HANDOFF_BROKEN)/no_load.sdc
+	@grep -v '^set_load' $(HANDOFF_DIR)/rfc_func_$(HANDOFF_LAYOUT_GRADE).sdc > $(HANDOFF_BROKEN)/no_load.sdc
 	@if ( $(call model_sdc,$(HANDOFF_BROKEN)/no_load.sdc,$(HANDOFF_BROKEN)/rfc_model.sdc) ) \
 	  > $(HANDOFF_BROKEN)/model_sdc.log 2>&1; then echo "handoff-checks: the view constraints passed"; exit 1; fi
 	@cat $(HANDOFF_BROKEN)/model_sdc.log
@@ -175,16 +254,17 @@ handoff-checks: $(HANDOFF_DIR)/views.done $(HANDOFF_DIR)/rfc_fast.lib.check $(HA
 
 # Read-back of the views as integration uses them
 # The GDS against the abstract in KLayout, the abstract and the Liberty views in a small routed top, and every
-# pin of the views against the port sheet. Run every step, then fail on any miss.
+# pin of the views against the port sheet of each grade. Run every step, then fail on any miss.
 READBACK_DIR := $(HANDOFF_DIR)/readback
 READBACK_TOLERANCE := 10
 READBACK_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-HANDOFF_FUNC_SHEETS := $(HANDOFF_DIR)/ports_func_slow.csv $(HANDOFF_DIR)/ports_func_fast.csv
+HANDOFF_FUNC_SHEETS := $(filter $(HANDOFF_DIR)/ports_func_%,$(HANDOFF_SHEETS))
+READBACK_TOP_SHEET := $(HANDOFF_DIR)/ports_func_slow_$(HANDOFF_LAYOUT_GRADE).csv
 
 .PHONY: handoff-readback handoff-readback-checks
 
 handoff-readback: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF_DIR)/rfc_slow.lib $(HANDOFF_DIR)/rfc_fast.lib \
-  $(HANDOFF_DIR)/rfc_func.sdc $(HANDOFF_FUNC_SHEETS) scripts/readback_gds.py scripts/readback_top.tcl \
+  $(HANDOFF_GRADE_SDCS) $(HANDOFF_FUNC_SHEETS) scripts/readback_gds.py scripts/readback_top.tcl \
   scripts/readback_timing.tcl scripts/readback_compare.py
 	@mkdir -p $(READBACK_DIR)
 	@failed=""; \
@@ -192,50 +272,54 @@ handoff-readback: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF_DIR)/r
 	klayout -zz -r scripts/readback_gds.py -rd gds=$(HANDOFF_DIR)/rfc.gds -rd lef=$(HANDOFF_DIR)/rfc.lef \
 	  -rd tech=$(READBACK_TECH) -rd top=rfc > $(READBACK_DIR)/gds.log 2>&1 || failed="$$failed gds"; \
 	grep "^readback_gds:" $(READBACK_DIR)/gds.log | tail -4; \
-	echo "handoff-readback: abstract routed to in a small top"; \
+	echo "handoff-readback: abstract routed to in a small top, on the pins that grade $(HANDOFF_LAYOUT_GRADE) times"; \
 	READBACK_LEF=$(HANDOFF_DIR)/rfc.lef READBACK_DIR=$(abspath $(READBACK_DIR))/top \
-	  READBACK_SHEET=$(HANDOFF_DIR)/ports_func_slow.csv $(PNR_RUN) scripts/readback_top.tcl \
+	  READBACK_SHEET=$(READBACK_TOP_SHEET) FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/readback_top.tcl \
 	  > $(READBACK_DIR)/top.log 2>&1 || failed="$$failed top"; \
 	grep "^readback_top: [^ ]" $(READBACK_DIR)/top.log | tail -4; \
-	for corner in slow fast; do \
-	  echo "handoff-readback: routed top timed with the $$corner view"; \
-	  READBACK_DESIGN=top READBACK_CORNER=$$corner READBACK_LIB=$(HANDOFF_DIR)/rfc_$$corner.lib \
-	    READBACK_SDC=$(HANDOFF_DIR)/rfc_func.sdc \
-	    READBACK_DB=$(READBACK_DIR)/top/rfc_top.odb READBACK_SHEET=$(HANDOFF_DIR)/ports_func_$$corner.csv \
-	    READBACK_OUT=$(READBACK_DIR)/top_$$corner.csv $(PNR_RUN) scripts/readback_timing.tcl \
-	    > $(READBACK_DIR)/top_$$corner.log 2>&1 || failed="$$failed top_$$corner"; \
-	  grep "^readback_timing:" $(READBACK_DIR)/top_$$corner.log | tail -1; \
-	  echo "handoff-readback: every pin of the $$corner view in a wrapper"; \
-	  READBACK_DESIGN=wrapper READBACK_CORNER=$$corner READBACK_LIB=$(HANDOFF_DIR)/rfc_$$corner.lib \
-	    READBACK_SDC=$(HANDOFF_DIR)/rfc_func.sdc \
-	    READBACK_SHEET=$(HANDOFF_DIR)/ports_func_$$corner.csv READBACK_OUT=$(READBACK_DIR)/wrapper_$$corner.csv \
-	    $(HANDOFF_STA) scripts/readback_timing.tcl > $(READBACK_DIR)/wrapper_$$corner.log 2>&1 \
-	    || failed="$$failed wrapper_$$corner"; \
-	  grep "^readback_timing:" $(READBACK_DIR)/wrapper_$$corner.log | tail -1; \
+	for entry in $(HANDOFF_GRADE_LIMITS); do \
+	  grade=$${entry%%:*}; limits=$${entry#*:}; sdc=$(HANDOFF_DIR)/rfc_func_$$grade.sdc; \
+	  for corner in slow fast; do \
+	    echo "handoff-readback: routed top timed with the $$corner view and the grade $$grade constraints"; \
+	    READBACK_DESIGN=top READBACK_CORNER=$$corner READBACK_LIB=$(HANDOFF_DIR)/rfc_$$corner.lib READBACK_SDC=$$sdc \
+	      READBACK_DB=$(READBACK_DIR)/top/rfc_top.odb READBACK_SHEET=$(HANDOFF_DIR)/ports_func_$${corner}_$$grade.csv \
+	      READBACK_OUT=$(READBACK_DIR)/top_$${corner}_$$grade.csv FLOW_THREADS=$(THREADS) \
+	      $(PNR_RUN) scripts/readback_timing.tcl > $(READBACK_DIR)/top_$${corner}_$$grade.log 2>&1 \
+	      || failed="$$failed top_$${corner}_$$grade"; \
+	    grep "^readback_timing:" $(READBACK_DIR)/top_$${corner}_$$grade.log | tail -1; \
+	    echo "handoff-readback: every pin of the $$corner view in a wrapper, grade $$grade"; \
+	    READBACK_DESIGN=wrapper READBACK_CORNER=$$corner READBACK_LIB=$(HANDOFF_DIR)/rfc_$$corner.lib READBACK_SDC=$$sdc \
+	      READBACK_SHEET=$(HANDOFF_DIR)/ports_func_$${corner}_$$grade.csv \
+	      READBACK_OUT=$(READBACK_DIR)/wrapper_$${corner}_$$grade.csv $(HANDOFF_STA) scripts/readback_timing.tcl \
+	      > $(READBACK_DIR)/wrapper_$${corner}_$$grade.log 2>&1 || failed="$$failed wrapper_$${corner}_$$grade"; \
+	    grep "^readback_timing:" $(READBACK_DIR)/wrapper_$${corner}_$$grade.log | tail -1; \
+	  done; \
+	  echo "handoff-readback: routed top against the grade $$grade port sheet, for the record"; \
+	  python3 scripts/readback_compare.py \
+	    --sheet $(HANDOFF_DIR)/ports_func_slow_$$grade.csv $(HANDOFF_DIR)/ports_func_fast_$$grade.csv \
+	    --readback $(READBACK_DIR)/top_slow_$$grade.csv $(READBACK_DIR)/top_fast_$$grade.csv --limits $$limits \
+	    --tolerance $(READBACK_TOLERANCE) --out $(READBACK_DIR)/top_compare_$$grade.csv \
+	    > $(READBACK_DIR)/top_compare_$$grade.log 2>&1 || true; \
+	  grep "largest\|checks" $(READBACK_DIR)/top_compare_$$grade.log; \
+	  echo "handoff-readback: views against the grade $$grade port sheet within $(READBACK_TOLERANCE) ps"; \
+	  python3 scripts/readback_compare.py \
+	    --sheet $(HANDOFF_DIR)/ports_func_slow_$$grade.csv $(HANDOFF_DIR)/ports_func_fast_$$grade.csv \
+	    --readback $(READBACK_DIR)/wrapper_slow_$$grade.csv $(READBACK_DIR)/wrapper_fast_$$grade.csv --limits $$limits \
+	    --tolerance $(READBACK_TOLERANCE) --out $(READBACK_DIR)/compare_$$grade.csv \
+	    > $(READBACK_DIR)/compare_$$grade.log 2>&1 || failed="$$failed compare_$$grade"; \
+	  grep "largest\|checks" $(READBACK_DIR)/compare_$$grade.log; \
 	done; \
-	echo "handoff-readback: routed top against the port sheet, for the record"; \
-	python3 scripts/readback_compare.py --sheet $(HANDOFF_FUNC_SHEETS) \
-	  --readback $(READBACK_DIR)/top_slow.csv $(READBACK_DIR)/top_fast.csv --limits signoff/rfc.limits.toml \
-	  --tolerance $(READBACK_TOLERANCE) --out $(READBACK_DIR)/top_compare.csv > $(READBACK_DIR)/top_compare.log 2>&1 \
-	  || true; \
-	grep "largest\|checks" $(READBACK_DIR)/top_compare.log; \
-	echo "handoff-readback: views against the port sheet within $(READBACK_TOLERANCE) ps"; \
-	python3 scripts/readback_compare.py --sheet $(HANDOFF_FUNC_SHEETS) \
-	  --readback $(READBACK_DIR)/wrapper_slow.csv $(READBACK_DIR)/wrapper_fast.csv --limits signoff/rfc.limits.toml \
-	  --tolerance $(READBACK_TOLERANCE) --out $(READBACK_DIR)/compare.csv > $(READBACK_DIR)/compare.log 2>&1 \
-	  || failed="$$failed compare"; \
-	grep "largest\|checks" $(READBACK_DIR)/compare.log; \
 	if [ -n "$$failed" ]; then echo "handoff-readback: failed:$$failed"; exit 1; fi; \
-	echo "handoff-readback: every view read back as integration uses it"
+	echo "handoff-readback: every view read back as integration uses it, for grades $(GRADES)"
 
 # See each read-back fail on a bad input
-# An abstract 500 um wide with ahb_hsel renamed against the GDS, an abstract with ahb_hsel moved under the
-# blockage in the middle of the die for the router, the fast view against the slow sheet, and the slow view
-# timed without derates.
+# An abstract 500 um wide with ahb_hsel renamed against the GDS, and an abstract with ahb_hsel moved under the
+# blockage in the middle of the die for the router. For each grade the fast view against the slow sheet, the
+# slow view timed without derates, and the views timed with its constraints against the other grade's sheet.
 READBACK_BROKEN := $(READBACK_DIR)/broken
 
 handoff-readback-checks: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF_DIR)/rfc_slow.lib $(HANDOFF_DIR)/rfc_fast.lib \
-  $(HANDOFF_DIR)/rfc_func.sdc $(HANDOFF_FUNC_SHEETS)
+  $(HANDOFF_GRADE_SDCS) $(HANDOFF_FUNC_SHEETS)
 	@mkdir -p $(READBACK_BROKEN)
 	@echo "handoff-readback-checks: GDS against an abstract 500 um wide with ahb_hsel renamed"
 	@sed -e 's/^  SIZE [0-9.]* BY/  SIZE 500.000 BY/' -e 's/^\(  \(PIN\|END\) \)ahb_hsel$$/\1ahb_hselect/' \
@@ -247,36 +331,51 @@ handoff-readback-checks: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF
 	@echo "handoff-readback-checks: router top with ahb_hsel moved to the middle of the die"
 	@awk '/^  PIN ahb_hsel$$/ { inside = 1 } inside && $$1 == "RECT" { $$2 = 278.0; $$4 = 278.1; $$0 = "        " $$0 } \
 	  /^  END ahb_hsel$$/ { inside = 0 } { print }' $(HANDOFF_DIR)/rfc.lef > $(READBACK_BROKEN)/moved.lef
-	@awk -F, 'NR == 1 || $$3 == "ahb_hsel"' $(HANDOFF_DIR)/ports_func_slow.csv > $(READBACK_BROKEN)/moved_sheet.csv
+	@awk -F, 'NR == 1 || $$3 == "ahb_hsel"' $(READBACK_TOP_SHEET) > $(READBACK_BROKEN)/moved_sheet.csv
 	@if READBACK_LEF=$(READBACK_BROKEN)/moved.lef READBACK_DIR=$(abspath $(READBACK_BROKEN))/top \
-	  READBACK_SHEET=$(READBACK_BROKEN)/moved_sheet.csv $(PNR_RUN) scripts/readback_top.tcl \
+	  READBACK_SHEET=$(READBACK_BROKEN)/moved_sheet.csv FLOW_THREADS=$(THREADS) $(PNR_RUN) scripts/readback_top.tcl \
 	  > $(READBACK_BROKEN)/top.log 2>&1; then echo "handoff-readback-checks: the router top passed"; exit 1; fi
 	@grep -E "^readback_top: [^ ]|^Error" $(READBACK_BROKEN)/top.log | tail -2 | cut -c1-160
-	@echo "handoff-readback-checks: fast view against the slow sheet"
-	@awk -F, 'BEGIN { OFS = "," } NR > 1 { $$2 = "fast" } { print }' $(HANDOFF_DIR)/ports_func_slow.csv \
-	  > $(READBACK_BROKEN)/slow_as_fast.csv
-	@if READBACK_DESIGN=wrapper READBACK_CORNER=fast READBACK_LIB=$(HANDOFF_DIR)/rfc_fast.lib \
-	  READBACK_SDC=$(HANDOFF_DIR)/rfc_func.sdc \
-	  READBACK_SHEET=$(READBACK_BROKEN)/slow_as_fast.csv READBACK_OUT=$(READBACK_BROKEN)/wrapper.csv \
-	  $(HANDOFF_STA) scripts/readback_timing.tcl > $(READBACK_BROKEN)/wrapper.log 2>&1 \
-	  && python3 scripts/readback_compare.py --sheet $(READBACK_BROKEN)/slow_as_fast.csv \
-	  --readback $(READBACK_BROKEN)/wrapper.csv --limits signoff/rfc.limits.toml --tolerance $(READBACK_TOLERANCE) \
-	  --out $(READBACK_BROKEN)/compare.csv > $(READBACK_BROKEN)/compare.log 2>&1; then \
-	  echo "handoff-readback-checks: the view comparison passed"; exit 1; fi
-	@grep "largest\|checks" $(READBACK_BROKEN)/compare.log
-	@echo "handoff-readback-checks: slow view timed without derates"
-	@sed -E 's/^(set_timing_derate -(early|late)) [0-9.]+ (-cell_delay|-net_delay)$$/\1 1.00 \3/' \
-	  $(HANDOFF_DIR)/rfc_func.sdc > $(READBACK_BROKEN)/no_derate.sdc
-	@if READBACK_DESIGN=wrapper READBACK_CORNER=slow READBACK_LIB=$(HANDOFF_DIR)/rfc_slow.lib \
-	  READBACK_SDC=$(READBACK_BROKEN)/no_derate.sdc READBACK_SHEET=$(HANDOFF_DIR)/ports_func_slow.csv \
-	  READBACK_OUT=$(READBACK_BROKEN)/no_derate.csv $(HANDOFF_STA) scripts/readback_timing.tcl \
-	  > $(READBACK_BROKEN)/no_derate.log 2>&1 \
-	  && python3 scripts/readback_compare.py --sheet $(HANDOFF_DIR)/ports_func_slow.csv \
-	  --readback $(READBACK_BROKEN)/no_derate.csv --limits signoff/rfc.limits.toml --tolerance $(READBACK_TOLERANCE) \
-	  --out $(READBACK_BROKEN)/no_derate_compare.csv > $(READBACK_BROKEN)/no_derate_compare.log 2>&1; then \
-	  echo "handoff-readback-checks: the view comparison passed without derates"; exit 1; fi
-	@grep "derates\|largest\|checks" $(READBACK_BROKEN)/no_derate.log $(READBACK_BROKEN)/no_derate_compare.log \
-	  | cut -d: -f2-
+	@for entry in $(HANDOFF_GRADE_LIMITS); do \
+	  grade=$${entry%%:*}; limits=$${entry#*:}; sdc=$(HANDOFF_DIR)/rfc_func_$$grade.sdc; \
+	  echo "handoff-readback-checks: fast view against the slow sheet of grade $$grade"; \
+	  awk -F, 'BEGIN { OFS = "," } NR > 1 { $$2 = "fast" } { print }' $(HANDOFF_DIR)/ports_func_slow_$$grade.csv \
+	    > $(READBACK_BROKEN)/slow_as_fast_$$grade.csv; \
+	  if READBACK_DESIGN=wrapper READBACK_CORNER=fast READBACK_LIB=$(HANDOFF_DIR)/rfc_fast.lib READBACK_SDC=$$sdc \
+	    READBACK_SHEET=$(READBACK_BROKEN)/slow_as_fast_$$grade.csv READBACK_OUT=$(READBACK_BROKEN)/wrapper_$$grade.csv \
+	    $(HANDOFF_STA) scripts/readback_timing.tcl > $(READBACK_BROKEN)/wrapper_$$grade.log 2>&1 \
+	    && python3 scripts/readback_compare.py --sheet $(READBACK_BROKEN)/slow_as_fast_$$grade.csv \
+	    --readback $(READBACK_BROKEN)/wrapper_$$grade.csv --limits $$limits --tolerance $(READBACK_TOLERANCE) \
+	    --out $(READBACK_BROKEN)/compare_$$grade.csv > $(READBACK_BROKEN)/compare_$$grade.log 2>&1; then \
+	    echo "handoff-readback-checks: the grade $$grade view comparison passed"; exit 1; fi; \
+	  grep "largest\|checks" $(READBACK_BROKEN)/compare_$$grade.log; \
+	  echo "handoff-readback-checks: slow view timed without derates, grade $$grade"; \
+	  sed -E 's/^(set_timing_derate -(early|late)) [0-9.]+ (-cell_delay|-net_delay)$$/\1 1.00 \3/' $$sdc \
+	    > $(READBACK_BROKEN)/no_derate_$$grade.sdc; \
+	  if READBACK_DESIGN=wrapper READBACK_CORNER=slow READBACK_LIB=$(HANDOFF_DIR)/rfc_slow.lib \
+	    READBACK_SDC=$(READBACK_BROKEN)/no_derate_$$grade.sdc READBACK_SHEET=$(HANDOFF_DIR)/ports_func_slow_$$grade.csv \
+	    READBACK_OUT=$(READBACK_BROKEN)/no_derate_$$grade.csv $(HANDOFF_STA) scripts/readback_timing.tcl \
+	    > $(READBACK_BROKEN)/no_derate_$$grade.log 2>&1 \
+	    && python3 scripts/readback_compare.py --sheet $(HANDOFF_DIR)/ports_func_slow_$$grade.csv \
+	    --readback $(READBACK_BROKEN)/no_derate_$$grade.csv --limits $$limits --tolerance $(READBACK_TOLERANCE) \
+	    --out $(READBACK_BROKEN)/no_derate_compare_$$grade.csv > $(READBACK_BROKEN)/no_derate_compare_$$grade.log 2>&1; then \
+	    echo "handoff-readback-checks: the grade $$grade view comparison passed without derates"; exit 1; fi; \
+	  grep -h "derates\|largest\|checks" $(READBACK_BROKEN)/no_derate_$$grade.log \
+	    $(READBACK_BROKEN)/no_derate_compare_$$grade.log; \
+	  for other in $(GRADES); do \
+	    if [ $$other = $$grade ]; then continue; fi; \
+	    echo "handoff-readback-checks: slow view with the grade $$grade constraints against the grade $$other sheet"; \
+	    if READBACK_DESIGN=wrapper READBACK_CORNER=slow READBACK_LIB=$(HANDOFF_DIR)/rfc_slow.lib READBACK_SDC=$$sdc \
+	      READBACK_SHEET=$(HANDOFF_DIR)/ports_func_slow_$$other.csv READBACK_OUT=$(READBACK_BROKEN)/other_$$grade.csv \
+	      $(HANDOFF_STA) scripts/readback_timing.tcl > $(READBACK_BROKEN)/other_$$grade.log 2>&1 \
+	      && python3 scripts/readback_compare.py --sheet $(HANDOFF_DIR)/ports_func_slow_$$other.csv \
+	      --readback $(READBACK_BROKEN)/other_$$grade.csv --limits $$limits --tolerance $(READBACK_TOLERANCE) \
+	      --out $(READBACK_BROKEN)/other_compare_$$grade.csv > $(READBACK_BROKEN)/other_compare_$$grade.log 2>&1; then \
+	      echo "handoff-readback-checks: the grade $$grade view comparison passed the grade $$other sheet"; exit 1; fi; \
+	    grep -h "root clock\|largest\|checks" $(READBACK_BROKEN)/other_$$grade.log \
+	      $(READBACK_BROKEN)/other_compare_$$grade.log; \
+	  done; \
+	done
 	@echo "handoff-readback-checks: every read-back failed on its bad input"
 
 # Port timing table of the integration notes, from the port sheet of a release run kept in doc/data

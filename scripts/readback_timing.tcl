@@ -47,17 +47,24 @@ foreach lib $slow_libs {
 }
 read_liberty $::env(READBACK_LIB)
 
-# Read the design-wide derates of the block's constraints
-# The views carry them in their setup and hold arcs but not in their clock-to-output arcs, so the top derates
-# the view's delays as it derates its own cells.
+# Read the root clock period and the design-wide derates of the block's constraints
+# The hand-off fixes the period of its grade at the top of the constraints. The views carry the derates in
+# their setup and hold arcs but not in their clock-to-output arcs, so the top derates the view's delays as it
+# derates its own cells.
+set clk_period ""
 set derates {}
 set file [open $::env(READBACK_SDC)]
 while {[gets $file line] >= 0} {
+  regexp {^\s*set\s+::env\(RFC_CLK_PERIOD\)\s+([0-9.]+)\s*$} $line -> clk_period
   if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell_delay|net_delay)\s*$} $line -> side factor kind]} {
     dict set derates $kind $side $factor
   }
 }
 close $file
+if {$clk_period eq ""} {
+  error "readback_timing: $::env(READBACK_SDC) sets no RFC_CLK_PERIOD, so the grade is unknown"
+}
+puts "readback_timing: root clock period $clk_period ps from $::env(READBACK_SDC)"
 foreach kind {cell_delay net_delay} {
   foreach side {early late} {
     if {![dict exists $derates $kind $side]} {
@@ -122,7 +129,7 @@ dict for {kind sides} $derates {
 # Clocks at the block's pins
 # The clocks are propagated and have no uncertainty, because the view holds the block's own tree and the sheet's
 # times at the pins already hold the uncertainty.
-create_clock -name CLK -period 888.888 [get_ports clk]
+create_clock -name CLK -period $clk_period [get_ports clk]
 create_clock -name HCLK -period 2500 [get_ports hclk]
 set_propagated_clock [all_clocks]
 set root [dict create CLK {CLK 1} DIV2 {CLK 2} DIV4 {CLK 4} HCLK {HCLK 1}]
