@@ -19,8 +19,8 @@ def read_sheet(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("before", help="port_sheet.csv of the earlier layout")
-    parser.add_argument("after", help="port_sheet.csv of the later layout")
+    parser.add_argument("before", help="port sheet CSV of the earlier layout (port_sheet_GRADE.csv)")
+    parser.add_argument("after", help="port sheet CSV of the later layout, at the same grade")
     args = parser.parse_args()
 
     before = read_sheet(args.before)

@@ -30,7 +30,7 @@ def simple_table(header, body):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--sheet", required=True, help="port_sheet.csv of the hand-off views")
+    parser.add_argument("--sheet", required=True, help="port sheet CSV of one grade of the hand-off (port_sheet_GRADE.csv)")
     parser.add_argument("--source", required=True, help="the run that wrote the sheet, for the table's note")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
