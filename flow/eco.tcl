@@ -24,7 +24,10 @@ read_corner_spef $spef
 
 # Limits from the specification, in ps, and the margins kept at this stage
 set insertion_limit [dict create CLK 350 DIV2 420 DIV4 420]
-set insertion_margin [expr {[info exists ::env(ECO_INSERTION_MARGIN)] ? $::env(ECO_INSERTION_MARGIN) : 0.0}]
+# The insertion limits keep the clocking chapter's margin of 15 ps, by which runs of the same scripts have moved
+# the latest pin, and 5 ps more, because this stage read the latest CLK pin up to 2.3 ps earlier than the clock
+# report
+set insertion_margin [expr {[info exists ::env(ECO_INSERTION_MARGIN)] ? $::env(ECO_INSERTION_MARGIN) : 20.0}]
 set hold_margin 2
 
 # Setup margin
@@ -33,7 +36,7 @@ set hold_margin 2
 # Every path below 60 ps is repaired here, which sized 173 cells on the way and lifted this stage's worst setup
 # from 27.7 to 55.1 ps on the same routed database.
 set setup_margin 60
-set trim_rounds 3
+set trim_rounds 5
 
 # Count the violations that the ECO can repair
 proc violations {} {
