@@ -409,6 +409,16 @@ Ports                  Clock      Input      Output      Source
 ``scan_out``           ``SCLK``              2000 ps     tester
 =====================  =========  =========  ==========  ==================
 
+In the shift mode the tester drives and strobes every data pin on ``SCLK``
+as well, with the same budgets. It changes an input no earlier than 100 ps
+and no later than 2000 ps after the mean ``SCLK`` arrival. The 100 ps keep
+the change clear of the spread of ``SCLK`` over the domains in that mode, in
+which the registers of the divided clocks and of ``HCLK`` arrive up to 14 ps
+after the mean and the derates time the reference register early and the
+capturing register late. At a minimum of 0 ps the data pins of release 1.5
+needed about 600 hold buffers for the shift mode alone (run ``hold-01``).
+Every other input keeps a minimum of 0 ps at the mean arrival of its clock.
+
 ``div_sync`` comes from the clock controller mid-south, beside ``clk``, so it
 takes the AXI input budget. ``div_phase`` leaves from the north edge middle and
 takes the AXI output budget, because the codec compares it within one root
