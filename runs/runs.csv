@@ -56,3 +56,9 @@ mutants-03,testbench,-,-,-,-,-,-
 pins-01,sign-off (build A),33.1,0,6.7,0,0,12502
 signoff-12,sign-off (record),73.3,0,6.7,0,0,12528
 release-1.5,sign-off (release),73.3,0,6.7,0,0,12528
+grade-01,sign-off timing at 1.25 GHz (release 1.5 layout),-15.6,-367.9,6.7,-,-,12528
+grade-01,sign-off timing at 1.25 GHz (build A),22.3,0,3.9,-,-,-
+grade-01,sign-off timing at 1.25 GHz (build B),44.8,0,7.7,-,-,-
+grade-01,sign-off at 1.25 GHz (build C),42.8,0,7.6,0,0,12709
+signoff-13,sign-off (record 1.125 GHz),131.2,0,7.6,0,0,12709
+signoff-13,sign-off (record 1.25 GHz),42.4,0,7.6,0,0,12709
