@@ -18,9 +18,17 @@ is balanced against the flops. ``HCLK`` has its own test mux at the east end
 and a small tree from the tree builder.
 
 The layout scripts are ``flow/clock_trunk.tcl``, ``flow/cts.tcl`` and
-``flow/repair.tcl``. The figures in this chapter come from run ``signoff-11``,
-the layout of release 1.4, unless the text or a table names another run (see
-``runs/``).
+``flow/repair.tcl``. The figures in this chapter come from run ``signoff-13``,
+the record of release 1.6, unless the text or a table names another run (see
+``runs/``). Its layout is that of commit e67564d. Every stage of it closes
+at 800 ps, so one layout serves the 1.125 GHz and the 1.25 GHz grade, and
+the tables give both grades wherever the period matters. From release 1.6
+the flow extracts the routed layout in OpenROAD with the kit's via
+resistances, as sign-off does (runs ``hold-01`` and ``grade-01``). Release
+1.5 and earlier used the router's own extraction, which gave the vias no
+resistance and read every clock arrival 8 to 11 ps early, so take that into
+account when you compare the clock figures of run ``signoff-13`` with those
+of older runs.
 
 Stages
 ------
@@ -47,13 +55,19 @@ GDS                    ``flow/gds.py``             ``build/final/rfc_final.gds``
 Timing repair, routing and the final report load the slow and the fast
 corner together (``flow/corners.tcl``). Global routing stops on any overflow,
 and detailed routing refuses to start more than 20 ps short of setup or
-10 ps short of hold on the global routes. In run ``signoff-04`` the whole back
-end took about 9 minutes on 4 threads, 54 s of it in the ECO stage.
+10 ps short of hold on the global routes. In run ``signoff-13`` the stages
+from the trunks to the GDS took 15 minutes, 10 of them in the tree step and
+107 s in the ECO stage.
 
-The ECO stage extracts the routed design, reads the parasitics at both corners
-and repairs any setup, hold, slew, capacitance or fanout violation. Where a
-clock is over its insertion limit it sizes up the leaf buffers and gates that
-drive the latest registers, one step at a time, for up to three rounds. It
+The ECO stage extracts the routed design in OpenROAD with the kit's via
+resistances (``scripts/extract.tcl``), reads the parasitics at both corners
+and repairs any setup, hold, slew, capacitance or fanout violation. It then
+trims the clock. Where the latest pin of a clock lies past its insertion
+limit less 20 ps (330 ps on ``CLK``), it sizes up the leaf buffers and gates
+that drive the late pins, one step at a time, for up to five rounds. The
+20 ps are the 15 ps margin of the stage budget below and 5 ps more, because
+this stage reads the latest ``CLK`` pin up to 2.3 ps earlier than the clock
+report. A pad in front of a leaf driver is not sized. The stage
 legalizes only new and resized cells, routes the touched nets again and
 extracts once more, and it prints every change or that there was none. The ECO
 and the final report also give the data pins the tester's budget on ``SCLK``,
@@ -63,9 +77,16 @@ so that the ECO repairs hold from and to them in the shift mode. In run
 changed nothing. The build of commit 02423ef, which had the same tree and no
 tester budget on the data pins, missed hold at the fast corner by 2.0 ps, and
 its ECO added 741 hold buffers and sized up 33 cells, after which hold read
-+6.6 ps with setup unchanged at +59.6 ps (run ``tree-01``). In release 1.4 (run ``signoff-11``) the ECO
-found hold -2.0 ps at the fast corner, added 675 hold buffers and sized 26
-cells, and left hold at +2.1 ps and setup at +48.8 ps on its own extraction.
++6.6 ps with setup unchanged at +59.6 ps (run ``tree-01``).
+
+In run ``signoff-13`` the ECO found setup +13.5 ps at the slow corner and
+hold -1.6 ps at the fast corner on the 800 ps constraints. It added 1,559
+hold buffers and resized 307 cells, 29 of them clock trims, and left setup
+at +36.7 ps and hold at +7.6 ps. The latest ``CLK`` leaf read 335.0 ps in
+the first round of the trim and 332.3 ps in the fourth, where the only late
+drivers left were two gate copies already on ``ICGx5`` SLVT, the largest
+gate. The trim therefore stopped 2.3 ps short of 330 ps, and the clock
+report read the latest ``CLK`` pin at 334.5 ps.
 
 Structure
 ---------
@@ -103,19 +124,24 @@ three gates take the same cell, so that their delays track at every corner.
 The RTL builds the mux from one ``AO22x2`` and an inverter on the select,
 so each clock passes one AND-OR stage. Synthesis had mapped it to a
 three-level ``OA222``, which took 47 ps at the slow corner in run
-``signoff-04`` against 34.8 ps for the ``AO22x2`` now. The inverter only
+``signoff-04``, against 34.0 ps for the ``AO22x2`` in run ``signoff-13``
+(see Stage budget). The inverter only
 switches with ``scan_mode`` and stays RVT. Sign-off wants a buffer at every
 switching pin, clocks included, so a small buffer stands between the ``clk``
 pin and the mux, and another at the ``hclk`` pin.
 
-The layout of release 1.4 holds 249 register gates with 1,125 copies, 314
-leaf buffers, 227 branches, 40 stems, 22 macro gates and 246 leaf pads, and
-no tap pad (``make power-split`` on run ``signoff-11``). The balance left
-22 of the stems on ``BUFx16f`` SLVT and 43 of the branches on ``BUFx12f``
-SLVT. Of the leaf buffers 269 are ``BUFx2``, and of the gates and copies
-only 205 kept ``ICGx4`` or ``ICGx5``. The layout of release 1.2 (run
-``signoff-07``) held 1,092 copies, 296 leaf buffers, 224 branches, 41 stems,
-3 tap pads and 330 leaf pads, every one SLVT and on its fastest cell.
+The layout of release 1.6 holds 249 register gates with 1,109 copies, 291
+leaf buffers, 223 branches, 46 stems, 22 macro gates and 853 leaf pads, and
+no tap pad (the final DEF of run ``signoff-13``, split with ``make
+power-split``). The balance left
+18 of the stems on ``BUFx16f`` SLVT and 27 of the branches on ``BUFx12f``
+SLVT. Of the leaf buffers 259 are ``BUFx2``, and of the gates and copies
+only 154 kept ``ICGx4`` or ``ICGx5``. For comparison, the layout of release
+1.4 (run ``signoff-11``) held 1,125 copies, 314 leaf buffers, 227 branches,
+40 stems and 246 leaf pads, and that of release 1.2 (run ``signoff-07``)
+1,092 copies, 296 leaf buffers, 224 branches, 41 stems, 3 tap pads and 330
+leaf pads, every one SLVT and on its fastest cell. The number of pads is
+discussed under Known limits.
 
 Trunks
 ~~~~~~
@@ -178,6 +204,7 @@ padded as below.
    (red), branches (blue), stems (violet), trunk and taps (black), over the
    other cells (light grey) and the macros (dark grey). ``make tree-picture``
    draws it from the final DEF, and ``make doc-tree-picture`` copies it here.
+   It was not drawn again for release 1.6.
 
 In release 1.1 the tree builder built below each tap, with copies of at most
 32 registers among its sinks. It gave the heaviest taps four levels of its
@@ -268,7 +295,9 @@ above the taps (13.8 ps at the tap inputs, and within 1 ps more at every
 stage below), which carry the wide trunk rule. With the kit's rules the
 error sits at or above the taps and differs by tap, from -11 ps on the
 second ``DIV2`` and ``DIV4`` taps to +3 ps, so a tree is balanced to the
-estimate and judged on the extracted layout.
+estimate and judged on the extracted layout. The estimate's error was not
+measured again on the release 1.6 layout, whose extraction adds the via
+resistance.
 
 Macros
 ~~~~~~
@@ -298,15 +327,18 @@ balance had slowed, 10 to 22 ps after their targets, and one move left a
 branch with only 8 loads and the earliest registers of ``CLK`` (design
 review, T1 and T2).
 
-In release 1.4, 14 macro gates are ``ICGx4`` and 8 ``ICGx5``, and the latest
-``CLK`` pin is the data macro of the first header cache way (326.3 ps at the
-slow corner). In run ``signoff-07`` every macro gate is an ``ICGx5``. A gate takes 44 ps to
-drive its macro pin, about 8 ps more than a copy takes to drive its 16
-registers, so the macros are the latest pins of ``CLK`` and ``DIV2``. On the
-final layout at the slow corner the ``CLK`` macro pins lie between 290.1 ps
-(a return buffer write clock) and 328.6 ps (the data macro of the fourth
-header cache way), and the ``DIV2`` pins between 294.4 ps and 314.1 ps (the
-first line store bank of the first set).
+In release 1.6, 18 macro gates are ``ICGx4`` and 4 ``ICGx5``, all SLVT (run
+``signoff-13``). A gate takes about 44 ps to drive its macro pin, about 8 ps
+more than a copy takes to drive its 16 registers (run ``signoff-07``), so a
+macro tends to be the latest pin of its clock. In run ``signoff-13`` the
+latest ``DIV2`` pin is a macro, the first line store bank of the second set
+(323.0 ps at the slow corner). The latest ``CLK`` pin is a register of the
+miss queue, behind a leaf pad (see Stage budget), whereas in releases 1.2
+and 1.4 it was the data macro of a header cache way (328.6 ps in run
+``signoff-07``, 326.3 ps in run ``signoff-11``). The spread of the ``CLK``
+macro pins was not measured on the release 1.6 layout. In run
+``signoff-07`` they lay between 290.1 ps (a return buffer write clock) and
+328.6 ps at the slow corner.
 
 HCLK and the scan clock
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,45 +353,51 @@ Stage budget
 
 The table compares the budget of the specification with the path of the
 latest ``CLK`` clock pin at the slow corner, from extracted parasitics, in
-release 1.1 (run ``signoff-06``, register ``u_hc.u_miss.g_entry[6].data_q[8]``)
+release 1.1 (run ``signoff-06``, register ``u_hc.u_miss.g_entry[6].data_q[8]``),
 release 1.2 (run ``signoff-07``, the data macro of the fourth header
-cache way, ``u_hc.g_way[3].u_data.u_macro/clk``) and release 1.4 (run
-``signoff-11``, the data macro of the first way). ``scripts/clock_trace.tcl``
-gives each stage with its cell, wire length, layers and delay. Each figure is
-midway between the early and the late arrival, so the 5% derates cancel.
-Each stage counts from the input of its driver to the input of the next
-stage's driver, its wire included.
+cache way, ``u_hc.g_way[3].u_data.u_macro/clk``), release 1.4 (run
+``signoff-11``, the data macro of the first way) and release 1.6 (run
+``signoff-13``, register ``u_hc.u_miss.g_entry[5].data_q[37]``).
+``scripts/clock_trace.tcl`` gives each stage with its cell, wire length,
+layers and delay. Each figure is midway between the early and the late
+arrival, so the 5% derates cancel. Each stage counts from the input of its
+driver to the input of the next stage's driver, its wire included. The
+release 1.6 column rests on the OpenROAD extraction with via resistance, the
+older columns on the router's extraction.
 
-==============================  =========  ==============  ==============  ==============
-Stage                           Budget     Release 1.1     Release 1.2     Release 1.4
-==============================  =========  ==============  ==============  ==============
-Pin driver and pin buffer       26 ps      24.4 ps         25.7 ps         25.7 ps
-Test mux                        36 ps      35.7 ps         34.3 ps         35.3 ps
-Clock gate                      25 ps      26.2 ps         24.6 ps         26.4 ps
-Trunk root and branch           90 ps      88.7 ps (1)     89.9 ps         85.4 ps
-Tap                             40 ps      26.8 ps (1)     37.9 ps         31.8 ps
-Stem and branch                 71 ps      118.8 ps (2)    70.3 ps         75.8 ps
-Leaf driver                     47 ps      34.8 ps         45.9 ps         45.9 ps
-Total (latest pin)              335 ps     355.4 ps        328.6 ps        326.3 ps
-==============================  =========  ==============  ==============  ==============
+==============================  =========  ==============  ==============  ==============  ==============
+Stage                           Budget     Release 1.1     Release 1.2     Release 1.4     Release 1.6
+==============================  =========  ==============  ==============  ==============  ==============
+Pin driver and pin buffer       26 ps      24.4 ps         25.7 ps         25.7 ps         24.1 ps
+Test mux                        36 ps      35.7 ps         34.3 ps         35.3 ps         34.0 ps
+Clock gate                      25 ps      26.2 ps         24.6 ps         26.4 ps         25.0 ps
+Trunk root and branch           90 ps      88.7 ps (1)     89.9 ps         85.4 ps         92.3 ps
+Tap                             40 ps      26.8 ps (1)     37.9 ps         31.8 ps         36.1 ps
+Stem and branch                 71 ps      118.8 ps (2)    70.3 ps         75.8 ps         64.6 ps
+Leaf pad                        none       none            none            none            27.0 ps (3)
+Leaf driver                     47 ps      34.8 ps         45.9 ps         45.9 ps         31.4 ps
+Total (latest pin)              335 ps     355.4 ps        328.6 ps        326.3 ps        334.5 ps
+==============================  =========  ==============  ==============  ==============  ==============
 
 (1) In release 1.1 the trace counted the trunk from the gate output to the
 tap output, 115.5 ps, of which the tap took 26.8 ps to drive its own 44.5 um
-rise to mid height. (2) Four
-levels of the tree builder below the tap.
+rise to mid height. (2) Four levels of the tree builder below the tap.
+(3) A ``BUFx2`` LVT pad between the branch and the gate copy.
 
 The budget sums to 335 ps, the insertion limit of 350 ps less the 15 ps by
 which runs of the same scripts have moved the latest pin. The tap and the
-stems now carry the long wires of each slice, so the tap stage is 11.1 ps
-longer than in release 1.1, and the levels below it are 48.5 ps shorter. The
-latest pin is a macro, whose gate drives 25 fF, so its leaf driver is the one
-stage above that of a register. The latest ``CLK`` register,
-``u_hc.action_entry[2]``, reads 319.9 ps.
-The padding and gate sizes are chosen on the placement estimate, and only
-the report on the extracted layout counts. In release 1.4 the tap stage is
-6.1 ps shorter and the stem and branch stage 5.5 ps longer than in release
-1.2. The latest pin's stem and branch kept their SLVT ``BUFx16f`` and
-``BUFx12f``.
+stems now carry the long wires of each slice, so the tap stage is longer
+than in release 1.1, and the levels below it are much shorter. The padding
+and gate sizes are chosen on the placement estimate, and only the report on
+the extracted layout counts.
+
+In release 1.6 the latest pin is a register whose leaf driver, copy 6 of
+``u_hc.u_miss.g_entry[5].u_gate_data``, was padded by the balance and
+then sized up to ``ICGx5`` SLVT by the ECO's trim. The balance had slowed
+its stem to a ``BUFx6f`` LVT and its branch to a ``BUFx4f`` SLVT, so the
+stem and branch stage is 11.2 ps shorter than in release 1.4, and the pad
+adds 27.0 ps. The trunk root and branch stage is 2.3 ps over its budget,
+and the total is 0.5 ps inside it.
 
 Insertion delay and skew
 ------------------------
@@ -375,73 +413,96 @@ ahead of the gates and is left out, as the report states. The limits are
 350 ps of insertion on ``CLK``, 420 ps on ``DIV2`` and ``DIV4``, and 80 ps of
 skew everywhere, at both corners.
 
-Run ``signoff-11``, slow corner (SS, 0.63 V, 100 C):
+Run ``signoff-13``, slow corner (SS, 0.63 V, 100 C):
 
 =========  ======  ==========  ==========  ==========  ========
 Clock      Pins    Earliest    Mean        Latest      Skew
 =========  ======  ==========  ==========  ==========  ========
-CLK        10,294  297.6 ps    312.4 ps    326.3 ps    28.7 ps
-DIV2       4,279   288.5 ps    298.8 ps    318.1 ps    29.7 ps
-DIV4       2,716   275.0 ps    285.0 ps    292.5 ps    17.4 ps
-HCLK       118     209.2 ps    212.0 ps    216.0 ps    6.8 ps
+CLK        10,294  290.9 ps    312.9 ps    334.5 ps    43.6 ps
+DIV2       4,279   293.5 ps    302.2 ps    323.0 ps    29.5 ps
+DIV4       2,716   284.6 ps    293.9 ps    306.8 ps    22.2 ps
+HCLK       118     196.8 ps    200.5 ps    204.1 ps    7.3 ps
 =========  ======  ==========  ==========  ==========  ========
 
-Run ``signoff-11``, fast corner (FF):
+Run ``signoff-13``, fast corner (FF):
 
 =========  ======  ==========  ==========  ==========  ========
 Clock      Pins    Earliest    Mean        Latest      Skew
 =========  ======  ==========  ==========  ==========  ========
-CLK        10,294  191.1 ps    202.0 ps    220.2 ps    29.0 ps
-DIV2       4,279   187.1 ps    196.0 ps    213.1 ps    26.0 ps
-DIV4       2,716   175.2 ps    182.8 ps    189.7 ps    14.5 ps
-HCLK       118     141.1 ps    144.5 ps    149.3 ps    8.2 ps
+CLK        10,294  187.7 ps    204.3 ps    220.9 ps    33.2 ps
+DIV2       4,279   196.8 ps    204.1 ps    219.6 ps    22.8 ps
+DIV4       2,716   188.2 ps    195.2 ps    203.0 ps    14.8 ps
+HCLK       118     137.0 ps    140.4 ps    143.7 ps    6.7 ps
 =========  ======  ==========  ==========  ==========  ========
 
-Every insertion and skew limit is met at both corners, and the ``CLK``
-insertion keeps 23.7 ps of margin, 8.7 ps of it inside the 15 ps that runs
-have moved the latest pin. The ``CLK`` pins include the four write clocks of
-the return buffer's register files, which the register list of the timing
-views leaves out and the report adds. The latest pins of ``CLK`` and
-``DIV2`` are macros (see Macros). Against release 1.2 (run ``signoff-07``:
-``CLK`` 267.6 to 328.6 ps, skew 61.0 ps slow and 46.8 ps fast) the balance
-raised the earliest ``CLK`` pin by 30.0 ps and the mean by 16.1 ps, and
-halved the skew.
+Every insertion and skew limit is met at both corners. The ``CLK``
+insertion keeps 15.5 ps of margin, only 0.5 ps of it outside the 15 ps by
+which runs have moved the latest pin. The ``CLK`` pins include the four
+write clocks of the return buffer's register files, which the register list
+of the timing views leaves out and the report adds. The latest ``DIV2`` pin
+is a macro and the latest ``CLK`` pin a register (see Macros). The limits do
+not depend on the period, so these tables hold at both grades.
 
-Skew at the crossing registers, run ``signoff-11``:
+Against release 1.5 (run ``signoff-12``: latest ``CLK`` pin 306.6 ps slow
+and 205.0 ps fast, skew 34.8 and 34.3 ps) the latest ``CLK`` pin is
+27.9 ps later at the slow corner and 15.9 ps later at the fast one, and the
+skew is 8.8 ps wider at the slow corner. The new extraction accounts for 8 to
+11 ps of that. The rest was already there at the tree step, whose ``CLK``
+target, taken from its latest leaf driver at the placement estimate, was
+321.7 ps against 298.6 ps in run ``signoff-12``. The balance then left the
+``CLK`` leaf drivers from -38.9 to +3.9 ps of that target, and 853 leaf
+drivers of the four clocks got a pad (see Known limits). Why the latest leaf driver came out later on
+this placement was not traced.
+
+Skew at the crossing registers, run ``signoff-13``:
 
 ===========  ===============  ===============  ==========  ==========
 Group        Launch regs      Capture regs     Slow        Fast
 ===========  ===============  ===============  ==========  ==========
-CLK to DIV2  603              1,785            30.1 ps     24.4 ps
-DIV2 to CLK  95               1,022            27.0 ps     22.2 ps
-CLK to DIV4  297              100              38.1 ps     27.6 ps
-DIV4 to CLK  371              1,061            42.9 ps     34.4 ps
+CLK to DIV2  603              1,785            29.5 ps     21.7 ps
+DIV2 to CLK  95               1,022            30.1 ps     21.2 ps
+CLK to DIV4  297              100              25.2 ps     11.0 ps
+DIV4 to CLK  371              1,061            33.3 ps     19.7 ps
 ===========  ===============  ===============  ==========  ==========
 
+The worst crossing skew is 33.3 ps at the slow corner and 21.7 ps at the
+fast one, against 36.3 and 29.3 ps in release 1.5 (run ``signoff-12``).
 Paths that end at a clock gate's enable are timed against the gate's own
 clock pin, which is no register, so the crossing report counts them apart
-and leaves them out of the skew (96 ``CLK`` to ``DIV2``, 228 ``DIV2`` to
+and leaves them out of the skew (98 ``CLK`` to ``DIV2``, 232 ``DIV2`` to
 ``CLK`` and 196 ``DIV4`` to ``CLK``).
 
-Worst slack of each crossing group, functional mode, run ``signoff-11``:
+Worst slack of each crossing group in the functional mode, run
+``signoff-13``, at the 1.125 GHz and the 1.25 GHz grade. Hold does not
+depend on the period and reads the same at both grades. Hold between
+``HCLK`` and ``CLK`` is a false path.
 
-===========  ==========  ==========  ==========  ==========
-Group        Setup slow  Hold slow   Setup fast  Hold fast
-===========  ==========  ==========  ==========  ==========
-CLK to DIV2  281.9 ps    62.6 ps     478.3 ps    19.1 ps
-DIV2 to CLK  113.6 ps    79.3 ps     468.0 ps    26.1 ps
-CLK to DIV4  447.1 ps    60.6 ps     628.8 ps    22.5 ps
-DIV4 to CLK  102.4 ps    116.1 ps    454.4 ps    41.7 ps
-===========  ==========  ==========  ==========  ==========
+===========  ==========  ==========  ==========  ==========  ==========  ==========
+Group        Setup slow  Setup slow  Hold slow   Setup fast  Setup fast  Hold fast
+             1.125 GHz   1.25 GHz                1.125 GHz   1.25 GHz
+===========  ==========  ==========  ==========  ==========  ==========  ==========
+CLK to DIV2  324.5 ps    235.6 ps    67.4 ps     483.5 ps    394.6 ps    17.6 ps
+DIV2 to CLK  140.3 ps    51.4 ps     100.7 ps    493.5 ps    404.7 ps    38.8 ps
+CLK to DIV4  439.6 ps    350.7 ps    57.0 ps     633.1 ps    544.2 ps    17.9 ps
+DIV4 to CLK  170.1 ps    81.3 ps     109.1 ps    494.4 ps    405.5 ps    30.7 ps
+HCLK to CLK  170.9 ps    82.0 ps     none        505.8 ps    416.9 ps    none
+CLK to HCLK  356.0 ps    267.1 ps    none        645.8 ps    556.9 ps    none
+===========  ==========  ==========  ==========  ==========  ==========  ==========
 
-The bounded paths from ``HCLK`` into ``CLK`` keep 110.1 ps of their 888 ps
-bound at the slow corner (12.6 ps on the ECO layout of release 1.3).
+The ``HCLK`` rows are bounded paths, timed against a bound of one ``CLK``
+period (888.888 ps or 800 ps) with the clock latency ignored. The bounded
+paths from ``HCLK`` into ``CLK`` keep 170.9 ps of their bound at
+1.125 GHz, against 121.2 ps of 888 ps in release 1.5 (run ``signoff-12``).
+No crossing path is a multicycle path.
 
 ``scripts/crossing_report.tcl`` gives the worst setup and hold slack of each
 crossing group at each corner (table above), the bounded paths between
-``HCLK`` and ``CLK``, and every exception of the functional constraints, and
-``scripts/slvt_share.py`` the SLVT share of the final DEF (limit 32%), which
-is 4.3% in run ``signoff-11`` (5.9% in run ``signoff-07``). ``make backend-checks`` and
+``HCLK`` and ``CLK``, and every exception of the functional constraints.
+``make crossing-report`` runs it at the grade that ``GRADE`` names and
+writes ``build/reports/GRADE/crossing_report.rpt``.
+``scripts/slvt_share.py`` gives the SLVT share of the final DEF (limit 32%),
+which is 4.4% in run ``signoff-13`` (5.1% in release 1.5, run
+``signoff-12``). ``make backend-checks`` and
 ``make crossing-checks`` run them on bad inputs and fail unless each of them
 fails. ``make own-checks`` deletes the reports and makes them again, so a
 report kept from an earlier call cannot stand for the current layout.
