@@ -512,27 +512,34 @@ Enable paths
 
 ``make enable-report`` times the enable pin of every register and macro gate
 at the slow corner, once on the placed design with ideal clocks and once on
-the final layout with its extracted parasitics and the built tree, and prints
-the five worst of each clock into ``build/reports/enable_placed.rpt`` and
-``enable_final.rpt``. On the layout of run ``signoff-07``:
+the final layout with its extracted parasitics and the built tree, at the
+grade that ``GRADE`` names. It prints the five worst of each clock into
+``build/reports/GRADE/enable_placed.rpt`` and ``enable_final.rpt``. Set
+``REPORT_PLACED`` and ``REPORT_LAYOUT`` to time the databases of another
+build. On the placed and final databases of run ``signoff-13``:
 
-=========  ==================  ==============  ==================  ==============
-Clock      Gates (placed)      Worst, placed   Gates (final)       Worst, final
-=========  ==================  ==============  ==================  ==============
-``CLK``    213                 +216.7 ps       817                 +166.3 ps
-``DIV2``   34                  +464.0 ps       301                 +381.6 ps
-``DIV4``   20                  +2,317.4 ps     231                 +2,142.9 ps
-``HCLK``   3                   +2,050.0 ps     13                  +1,937.7 ps
-=========  ==================  ==============  ==================  ==============
+=========  ======  ======  ============  ============  ============  ============
+Clock      Gates   Gates   Worst,        Worst,        Worst,        Worst,
+           placed  final   placed        final         placed        final
+                           1.125 GHz     1.125 GHz     1.25 GHz      1.25 GHz
+=========  ======  ======  ============  ============  ============  ============
+``CLK``    214     825     +224.5 ps     +161.2 ps     +135.7 ps     +72.3 ps
+``DIV2``   34      301     +475.6 ps     +362.5 ps     +386.7 ps     +273.6 ps
+``DIV4``   20      246     +2,395.5 ps   +2,230.0 ps   +2,039.9 ps   +1,874.5 ps
+``HCLK``   3       8       +2,024.9 ps   +1,988.7 ps   +2,024.9 ps   +1,988.7 ps
+=========  ======  ======  ============  ============  ============  ============
 
 The final layout counts every copy of a gate. The worst ``CLK`` enable slack
-falls by 50 ps from placement to the final layout, mostly because a gate's
-clock arrives ahead of its registers or its macro by the gate's own delay and
-wire, which is what the specification's enable budget allows for. With copies
-of 16 registers one gate's enable drives up to 64 gates (the image gate of the
-packer and its 63 copies), which the repair stage buffers (design review, C4).
-The worst final enable is 61.8 ps better than in release 1.1 (run
-``signoff-06``, +104.5 ps), a change whose cause was not traced.
+falls by 63 ps from placement to the final layout at both grades, mostly
+because a gate's clock arrives ahead of its registers or its macro by the
+gate's own delay and wire, which is what the specification's enable budget
+allows for. With copies of 16 registers one gate's enable drives up to 64
+gates (the image gate of the packer and its 63 copies), which the repair
+stage buffers (design review, C4). The worst final ``CLK`` enable at
+1.125 GHz is 56.4 ps better than in release 1.5 (+104.8 ps on a build whose
+DEF is byte-identical to that of run ``signoff-12``). Every stage of the
+release 1.6 layout closes at 800 ps, which is the likely cause, but it was
+not traced.
 
 Budgets of one CLK period
 -------------------------
@@ -554,8 +561,10 @@ Check                                    Timed against           1.125 GHz     1
 The crossings are timed in one period because a ``CLK`` register on such a
 path is enabled only in the ``CLK`` cycle that ends with an edge of the
 divided clock. The bounds follow ``RFC_CLK_PERIOD`` in the constraints, as
-the clock does. The constraints of release 1.5 wrote them as 888 ps, which
-is the bound that the measured figures of this chapter refer to.
+the clock does, so the crossing report of run ``signoff-13`` times them
+against 888.888 ps and 800 ps. The constraints of release 1.5 wrote them as
+888 ps, and the figures of run ``signoff-12`` in this chapter refer to that
+bound.
 
 The enable budget is the period less the uncertainty, the gate's setup, the
 gate and the level below it, and the derate allowance. At 800 ps that is
@@ -582,6 +591,15 @@ On the same layout at 800 ps, the tightest crossing timed in one period is
 the bounded ``HCLK>CLK`` paths keep +43.7 ps in the timing run against the
 1.25 GHz constraints (design review, Review of the 1.25 GHz grade, S6 and
 S9).
+
+The release 1.6 layout closes at 800 ps and meets the enable budget. In run
+``signoff-13`` the worst ``CLK`` enable at the 1.25 GHz grade runs from
+``u_hc.queue_head_addr[14]`` to copy 8 of ``u_hc.u_gate_compare`` and takes
+589.6 ps from its launching clock pin, 55.4 ps inside the 645 ps budget,
+with +72.3 ps of slack (enable report, table above). The tightest crossing
+timed in one period is ``DIV2>CLK`` with +51.4 ps at 800 ps, and the bounded
+``HCLK>CLK`` paths keep +82.0 ps (crossing report, table under Insertion
+delay and skew).
 
 Power and clock gating
 ----------------------
@@ -731,32 +749,32 @@ Test enables
 
 The test enable of every gate, the three root gates included, is ``scan_en``,
 which the shift constraints time as a tester input on ``SCLK`` (2000 ps late,
-0 ps early, from the mean ``SCLK`` arrival at the registers). The flow's
+100 ps early, from the mean ``SCLK`` arrival at the registers). The flow's
 constraints give it the same budget, so timing repair and the ECO already see
 these paths. ``make scan-enable-report`` times ``scan_en`` at both corners to
 every scan flop, every gate and the ``CLK`` gate's enable register
-(``u_clk.clk_enable_q``). It writes ``build/reports/scan_enable_slow.rpt`` and
-``scan_enable_fast.rpt``, and fails on a negative slack or an untimed pin.
+(``u_clk.clk_enable_q``). It writes ``build/reports/GRADE/scan_enable_slow.rpt``
+and ``scan_enable_fast.rpt``, and fails on a negative slack or an untimed pin.
 ``make scan-enable-checks`` shows it failing on shift constraints that hold
-``scan_en`` at 1 and on a tester budget of 9000 ps. On the layout of run
-``shift-01``:
+``scan_en`` at 1 and on a tester budget of 9000 ps. On the final database of
+run ``signoff-13``:
 
 ======================  ======  ===========  =========  ===========  =========
 Endpoints               Pins    Setup slow   Hold slow  Setup fast   Hold fast
 ======================  ======  ===========  =========  ===========  =========
-Scan flops              17,288  6,144.5 ps   166.7 ps   7,038.4 ps   60.2 ps
-Gate test enables       854     6,414.8 ps   254.8 ps   7,168.4 ps   125.3 ps
-``CLK`` gate's enable   1       7,081.1 ps   605.3 ps   7,480.9 ps   329.9 ps
+Scan flops              17,380  6,611.6 ps   118.2 ps   7,271.1 ps   94.7 ps
+Gate test enables       1,383   6,733.0 ps   255.4 ps   7,329.2 ps   171.6 ps
+``CLK`` gate's enable   1       7,032.7 ps   738.2 ps   7,445.9 ps   446.8 ps
 ======================  ======  ===========  =========  ===========  =========
 
-The worst hold at both corners is at a miss entry of the header cache
-(``u_hc.u_miss.g_entry[2].data_q[55]``), whose clock comes 55 ps after the
-mean at FF. The worst setup at the slow corner ends at a lane's unpack
-window (``u_lane[1].u_lane.unpack_window_q[67]``). From the pin, ``scan_en``
-passes the pin buffer, nine hold buffers and 18 inverters and buffers of
-the repair before that flop, 1,632 ps at the slow corner. That is well
-inside the 7,925 ps that the tester budget and the setup uncertainty leave,
-so the net was left as the repair built it.
+The gate test enables count every gate and copy, the root and macro gates
+included. The worst hold at both corners is at ``u_issue.beat_q[5]``. The
+worst setup at the slow corner ends at a lane's row store
+(``u_lane[1].u_lane.row_samples_q[123]``). From the pin, ``scan_en`` passes
+the pin buffer and 19 inverters and buffers of the repair before that flop,
+1,179 ps at the slow corner. That is well inside the 7,925 ps that the
+tester budget and the setup uncertainty leave, so the net was left as the
+repair built it.
 
 Known limits
 ------------
