@@ -599,7 +599,8 @@ The release 1.6 layout closes at 800 ps and meets the enable budget. In run
 with +72.3 ps of slack (enable report, table above). The tightest crossing
 timed in one period is ``DIV2>CLK`` with +51.4 ps at 800 ps, and the bounded
 ``HCLK>CLK`` paths keep +82.0 ps (crossing report, table under Insertion
-delay and skew).
+delay and skew). Sign-off of the 1.25 GHz grade in the same run gives
++42.4 ps of setup and +7.6 ps of hold over the whole design.
 
 Power and clock gating
 ----------------------
@@ -652,8 +653,10 @@ lower enable duty than assumed
 Goal on ``power_mw``                       80.0 mW
 =========================================  ==========
 
-The goal stands in the sign-off configuration as a ``[[goal]]`` on
-``power_mw``, so every whole sign-off run judges it.
+This goal stood in the sign-off configuration as a ``[[goal]]`` on
+``power_mw`` up to release 1.5. Release 1.6 dropped it, because the tighter
+goals of each grade under Power budget by stage now stand there as
+``[[goal]]`` entries, so every whole sign-off run judges them.
 
 The gated layout of release 1.1 draws 60.41 mW (run ``power-02``): 6.13 mW
 in the clock network, 5.20 mW in the registers, 2.49 mW of combinational
@@ -671,8 +674,9 @@ meets the goal with 15.6 mW to spare.
 Power budget by stage
 ~~~~~~~~~~~~~~~~~~~~~
 
-The specification's goals for release 1.4 are 7.5 mW for the clock network
-and 62.5 mW in all at the workload. Built from the stride RTL with the
+The specification's goals, set for release 1.4, are 7.5 mW for the clock
+network and 62.5 mW in all at the workload. The 1.25 GHz grade scales them to
+8.3 mW and 69.4 mW. Built from the stride RTL with the
 release 1.2 scripts, the tree drew 10.67 mW and the block 64.96 mW (run
 ``signoff-10``), so the tree had to give up 3.2 mW, and 2.5 mW of that had
 to stay off the total.
@@ -712,37 +716,56 @@ by about a third for each size step (``BUFx12f`` to ``BUFx8``, ``BUFx6f`` to
 What remains is mostly switching power on the branch and leaf nets (2.5 mW),
 which the cells do not change.
 
-The structure was kept. Copies of 32 registers would halve the 1,374 copies
-and save perhaps 0.4 mW of their internal power, but a copy then drives
-twice the load and the leaf stage grows by about 17 ps, where ``CLK`` had
-20 ps left inside its budget. Of the copies, 159 drive four registers or
-fewer (design review, T8), which a merge of small clusters could save.
+The structure was kept. Copies of 32 registers would halve the gates and
+copies (1,374 in release 1.4) and save perhaps 0.4 mW of their internal
+power, but a copy then drives twice the load and the leaf stage grows by
+about 17 ps. ``CLK`` had 20 ps left inside its budget at the time, and it
+has 0.5 ps in run ``signoff-13``. In release 1.4, 159 gates and copies drove
+four registers or fewer (design review, T8), which a merge of small
+clusters could save.
 
-The tree of release 1.4 draws 6.69 mW and the block 60.93 mW at the workload
-(run ``signoff-11``), against the budget of 6.46 mW. The pads draw 0.18 mW
-over budget, because the macro gates now keep their branches fast and 49
-more leaf drivers needed one. ``make power-split`` gives by stage:
+In run ``signoff-13`` the sign-off command gives these figures at the
+workload:
+
+=========  ================  =======  ================  =======
+Grade      Clock network     Goal     Block             Goal
+=========  ================  =======  ================  =======
+1.125 GHz  7.34 mW           7.5 mW   61.61 mW          62.5 mW
+1.25 GHz   8.14 mW           8.3 mW   68.08 mW          69.4 mW
+=========  ================  =======  ================  =======
+
+Run ``signoff-13`` signed off the 1.125 GHz grade with SIGNOFF PASS. Its
+sign-off of the 1.25 GHz grade, on the byte-identical layout of the second
+clone, ended open on the testbench's sync run and the checks that need it
+(``signoff/pending``), and passed its goals and every timing, clock and
+power check. All four goals are met. At 1.125 GHz the clock network keeps
+0.16 mW to spare against 0.97 mW in release 1.5 (6.53 mW, run
+``signoff-12``), and the block 0.89 mW against 1.70 mW (60.80 mW). At
+1.25 GHz both keep 0.16 mW and 1.32 mW. The tree draws 0.88 mW more than
+the budget of 6.46 mW.
+``make power-split`` gives by stage at 1.125 GHz:
 
 ============================  =====  ========  =========  =======  ========
 Stage                         Cells  Internal  Switching  Leakage  Total
 ============================  =====  ========  =========  =======  ========
 Root gates and test mux       6      0.011     0.010      0.000    0.021 mW
-Trunk roots and branches      10     0.136     0.080      0.001    0.217 mW
-Taps                          9      0.072     0.066      0.001    0.139 mW
-Stems                         40     0.233     0.292      0.001    0.526 mW
-Branches                      227    0.764     1.605      0.005    2.373 mW
-Leaf buffers                  314    0.356     0.859      0.002    1.217 mW
-Leaf pads                     246    0.551     0.260      0.003    0.814 mW
-Register gate copies          1,374  0.809     0.389      0.027    1.226 mW
-Macro gates                   22     0.027     0.037      0.001    0.065 mW
-``HCLK`` tree                 25     0.053     0.033      0.001    0.087 mW
-All stages                    2,274  3.012     3.632      0.041    6.685 mW
+Trunk roots and branches      10     0.131     0.075      0.001    0.208 mW
+Taps                          9      0.071     0.072      0.001    0.144 mW
+Stems                         46     0.239     0.293      0.001    0.533 mW
+Branches                      223    0.621     1.110      0.004    1.735 mW
+Leaf buffers                  291    0.310     0.849      0.001    1.160 mW
+Leaf pads                     853    1.341     0.916      0.004    2.262 mW
+Register gates and copies     1,358  0.722     0.393      0.024    1.139 mW
+Macro gates                   22     0.029     0.037      0.001    0.067 mW
+``HCLK`` tree                 17     0.039     0.028      0.000    0.068 mW
+Scan clock buffer             1      0.000     0.000      0.000    0.000 mW
+All stages                    2,836  3.515     3.783      0.038    7.336 mW
 ============================  =====  ========  =========  =======  ========
 
-Against the same RTL through the release 1.2 scripts (run ``signoff-10``),
-the branches gave up 0.94 mW, the leaf buffers 0.64 mW, the pads 2.07 mW and
-the stems 0.20 mW, nearly all of it internal power. The switching power of
-the tree fell only from 4.0 to 3.6 mW.
+The stages sum to the sign-off figure within 0.0001 mW. Against release 1.4
+(run ``signoff-11``, 6.685 mW in all) the branches draw 0.64 mW less and the
+leaf pads 1.45 mW more, which is more than the whole increase of 0.65 mW.
+The pads draw 1.63 mW over their budget of 0.63 mW (see Known limits).
 
 Test enables
 ~~~~~~~~~~~~
@@ -779,10 +802,11 @@ repair built it.
 Known limits
 ------------
 
-* The latest pins of ``CLK`` and ``DIV2`` are macros, because a macro gate
-  drives 25 fF. A macro
-  gate on a stem net came earlier, but slowed every register below that
-  stem (design review, C2), so stem nets far from the macro are not used.
+* A macro gate drives 25 fF, so a macro tends to be the latest pin of its
+  clock, as the first line store bank of the second set is for ``DIV2`` in
+  run ``signoff-13``. A macro gate on a stem net came earlier, but slowed
+  every register below that stem (design review, C2), so stem nets far from
+  the macro are not used.
 * Release 1.1 missed the ``CLK`` insertion limit with 355.4 ps. These
   structures below the taps were tried before the one now built:
 
@@ -802,7 +826,9 @@ Known limits
   16 registers, padded (release 1.2)        latest pin 328.6 ps on the routed layout
                                             (run ``signoff-07``)
   The same, balanced by size (built)        latest pin 326.3 ps, skew 28.7 ps, clock
-                                            network 6.69 mW (run ``signoff-11``)
+                                            network 6.69 mW (run ``signoff-11``),
+                                            and 334.5 ps, 43.6 ps and 7.34 mW with
+                                            the new extraction (run ``signoff-13``)
   ========================================  ==========================================
 
 * The tree step balances on its estimate at the slow corner. The estimate's
@@ -810,25 +836,32 @@ Known limits
   to +3 ps (design review, T5), and LVT and SLVT paths scale apart towards
   the fast corner (T4), so only the clock report on the extracted layout
   counts.
-* The balance does not close on its own tolerance. In run ``tree-03`` the
-  ``CLK`` leaf drivers ended from -19.4 to +13.5 ps of the target at the
-  step's estimate, the upper end a macro gate, and 246 leaf drivers still
-  needed a pad (1,985 ``CLK`` registers behind one pad, none behind two).
-  Sizing a leaf driver changes the load of its branch and moves the leaf
-  drivers already sized beside it.
-* The release 1.2 padding took 333 buffers and put 4,047 ``CLK`` registers
-  one or two pads below their branch (design review, C3, closed in
-  release 1.4).
+* The balance does not close on its own tolerance. Sizing a leaf driver
+  changes the load of its branch and moves the leaf drivers already sized
+  beside it. In run ``tree-03`` the ``CLK`` leaf drivers ended from -19.4 to
+  +13.5 ps of the target at the step's estimate, the upper end a macro gate,
+  and 246 leaf drivers still needed a pad (1,985 ``CLK`` registers behind one
+  pad, none behind two).
+* The pads have come back. The release 1.2 padding took 333 buffers and put
+  4,047 ``CLK`` registers one or two pads below their branch (design review,
+  C3, closed in release 1.4 with 246 pads). In run ``signoff-13`` the tree
+  step's ``CLK`` target was 321.7 ps, the ``CLK`` leaf drivers ended from
+  -38.9 to +3.9 ps of it, and 853 leaf drivers of the four clocks got one
+  pad each. The pads draw 2.26 mW, 1.63 mW over their budget, and one of
+  them lies on the path of the latest ``CLK`` pin. The number of registers
+  behind a pad was not counted, and the cause of the later target was not
+  traced.
 * The trunk nets are held to M6 and M7 by the router's own net setting
   (run ``tree-02``). Left to the router, a trunk root took up to 76 um of M4
   where its neighbours crowded M6, and one build of release 1.2 put the latest
   ``CLK`` pin 11.5 ps later that way (run ``tree-01``).
 * The wide trunk rule still jogs to M7 at the M9 straps along each
-  horizontal trunk (56 jogs on the root net in run ``signoff-04``). An M6
+  horizontal trunk (56 jogs on the root net in run ``signoff-04``, not
+  counted since). An M6
   blockage over the south rail did not move the trunks into the core margin
   (run ``clk-04``).
 * The macros have only a typical timing view, so every latency and slack
   that involves a macro is an estimate.
 * Clock slew at the typical corner (sign-off limit 60 ps) is not measured
   by these scripts. The sign-off clocks check, which covers it, passed in run
-  ``signoff-11``.
+  ``signoff-13`` (19 of 19 items, ``clock_slew_ps`` 39.6 ps).
