@@ -931,19 +931,15 @@ belong to this review, not to the clock-gating review.
        surplus. ``axi_awready`` carries two surplus hold buffers (66.1 ps at
        SS, +33.0 ps of hold at FF).
      - serious
-     - Open. Proposed: load ``r_id_q``, ``r_data_q``, ``r_resp_q`` and
-       ``r_last_q`` in every cycle, because ``axi_rready`` is 1 whenever the
-       block is out of reset and every consumer qualifies the data with
-       ``r_valid_q``, so that ``axi_rvalid`` reaches one flop. In
-       ``rfc_axi_slice``, take the output data from a two-entry buffer with
-       a registered read pointer, so that the port's ready loads only the
-       pointer and the valid bits (the AW outputs keep more than 97 ps for
-       the added select). In hold repair, pad only the data leg of a shared
-       endpoint, after tracing the padding to the sign-off reference
-       register and margin.
-     - sign-off setup at SS at the grade on the ``axi_rvalid`` and
-       ``axi_awready`` endpoints, sign-off hold at FF in both modes on the
-       ``axi_rdata`` pins, equivalence of the changed RTL
+     - The RTL was not changed. Every layout stage now closes at 800 ps,
+       and the post-route ECO extracts as sign-off does, so its hold repair
+       no longer pads against clocks read 8 to 11 ps early (run
+       ``hold-01``). ``axi_rvalid`` into ``u_axi.r_data_q[57]`` is still
+       the worst ``CLK`` path, at +42.4 ps. The proposed RTL (an R channel
+       loaded every cycle, an output buffer with a registered read pointer)
+       stays open.
+     - run ``signoff-13``: setup at SS at the grade +42.4 ps, hold +7.6 ps
+       in both modes
    * - S2
      - Tag compare and way select in the cycle after the SRAM read. The
        pseudo-LRU read (``compare_set`` through the 256-set multiplexer to
@@ -953,15 +949,11 @@ belong to this review, not to the clock-gating review.
        +5.9 ps and the tag address path from ``compare_entry`` +4.6 ps,
        both estimates.
      - serious
-     - Open. Proposed: read the LRU bits in the SRAM read cycle, indexed by
-       ``issue_set`` beside the macros, and register the victim into the
-       compare stage, with a bypass from the compare and action stages when
-       they touch the same set. Select the way one-hot from ``hit_vec``,
-       since a valid cache never hits in two ways, which removes the
-       encoder and decoder in front of the 93-bit select. A hit reaches AR
-       valid in the same number of cycles.
-     - sign-off setup at SS at the grade on ``u_hc.action_*``, the bench's
-       header cache and ordering tests, equivalence of the changed RTL
+     - The RTL was not changed. On the layout closed at 800 ps no
+       ``CLK`` register endpoint keeps less than the AXI input of S1, so the
+       header cache paths keep at least +44.4 ps (run ``signoff-13``). The
+       proposed LRU read and one-hot select stay open.
+     - run ``signoff-13``, setup at SS at the grade
    * - S3
      - The lane stage after the bit-pointer loop. ``unpack_window_q`` into
        ``rebuild_values_q`` (width clamp, group offsets, 160-bit shift,
@@ -969,13 +961,11 @@ belong to this review, not to the clock-gating review.
        rebuild into ``row_samples_q`` keeps +2.2 ps. The fire stage in front
        of it (``pointer_q`` into ``unpack_window_q``) keeps +565.5 ps.
      - serious
-     - Open. Proposed: clamp the four width codes and form the group
-       offsets in the fire cycle, from the 16 bits that the pointer loop
-       already adds, and register them with the window. They lie beside
-       the loop's adder, not in series with it, so the loop does not grow,
-       and the unpack stage keeps only the shifts and the size select.
-     - sign-off setup at SS at the grade on ``DIV2``, placement timing of
-       the lanes, the bench's workload figures
+     - The RTL was not changed. The worst ``DIV2`` path at the grade is
+       the rebuild into ``row_samples_q`` at +110.4 ps, so the unpack stage
+       keeps more (run ``signoff-13``). The proposed offsets in the fire
+       cycle stay open.
+     - run ``signoff-13``, setup at SS at the grade
    * - S4
      - The fetch issue's column load. ``u_issue.load_q[1]`` through the
        16-entry header multiplexer, the unit beats and the offset adders
@@ -983,13 +973,11 @@ belong to this review, not to the clock-gating review.
        4 endpoints miss and 14 keep under 10 ps. The plan does not name
        this path among its risks.
      - serious
-     - Open. Proposed: compute each region's beats, offsets and bad flag
-       when its header is written into ``header_q`` and store them in the
-       table, so that the load selects finished fields. The bypass from
-       ``lk_rsp_data`` computes the same fields from a register, so a
-       header hit keeps its cycle count.
-     - sign-off setup at SS at the grade on ``u_issue.g_column``, the
-       bench's header-hit latency check
+     - The RTL was not changed. The column load keeps at least
+       +44.4 ps, as every ``CLK`` register endpoint but the AXI inputs of S1
+       does (run ``signoff-13``). The proposed fields stored with the header
+       stay open.
+     - run ``signoff-13``, setup at SS at the grade
    * - S5
      - Other ``CLK`` paths of the same depth. 30 ``CLK`` register endpoints
        keep under 10 ps and 241 under 30 ps, those of S2 and S4 included.
@@ -1000,25 +988,21 @@ belong to this review, not to the clock-gating review.
        repairs setup only below its own margin, so these set the grade once
        S1 to S4 are fixed.
      - serious
-     - Open. Proposed: read each at placement of the grade with the flow's
-       margin. Split the hit counter's increment with a registered carry
-       out of its low half, so that a read adds the pending carry.
-       Restructure the others only if placement shows them under 30 ps.
-     - placement timing at the grade, then sign-off setup at SS at the
-       grade
+     - Read at placement and after routing of the grade (run
+       ``grade-01``). No ``CLK`` register endpoint keeps under +44.4 ps at
+       sign-off, so nothing was restructured.
+     - run ``signoff-13``, setup at SS at the grade
    * - S6
      - ``DIV2>CLK`` in one ``CLK`` period. ``u_lane[0].u_lane.lane_done``
        into ``u_issue.g_lane[0].u_lane.room_q[2]`` keeps +28.2 ps (flow
        +25.7 ps). ``DIV4>CLK`` keeps +69.6 ps (flow +65.9 ps) and is no
        longer the tightest group.
      - moderate
-     - Open. Proposed: capture ``lane_done`` in a ``CLK`` register enabled
-       in the phase that ends the ``DIV2`` cycle, and update ``room_q`` from
-       it. The crossing stays a single register-to-register path with no
-       multicycle exception, and the room count lags by one ``CLK`` cycle,
-       which the workload figures must confirm. In placement, keep
-       ``u_issue.g_lane`` near the lane that it counts.
-     - the crossing report at the grade at both corners
+     - The RTL was not changed. In the crossing report of the release
+       layout at 800 ps ``DIV2>CLK`` keeps +51.4 ps at SS, and the skew at
+       its registers is 30.1 ps (run ``signoff-13``).
+     - the crossing report at the grade at both corners, run
+       ``signoff-13``
    * - S7
      - A ``CLK`` gate enable. The specification's enable budget is 645 ps at
        800 ps. The worst ``CLK`` enable (``u_hc.queue_head_addr[24]`` to
@@ -1027,24 +1011,21 @@ belong to this review, not to the clock-gating review.
        because its gate stands 38.4 ps ahead of the registers, against the
        75 ps that the budget allows.
      - moderate
-     - Open. Proposed: take the enable of ``u_gate_compare`` from the
-       candidates, which are registers, as the read address already is,
-       and leave the stall terms (the 37-bit ``head_pending`` compare) on
-       ``compare_valid``. A stalled cycle then loads the compare stage once
-       for nothing.
-     - the enable report at 800 ps, placed and final, and sign-off setup at
-       the grade
+     - The RTL was not changed. On the layout closed at 800 ps the worst
+       ``CLK`` enable (``u_hc.queue_head_addr[14]`` to copy 8 of
+       ``u_hc.u_gate_compare``) takes 589.6 ps, inside the 645 ps budget,
+       with +72.3 ps of slack in the enable report (run ``signoff-13``). The
+       proposed enable from the candidates stays open.
+     - the enable report at 800 ps on the layout of run ``signoff-13``
    * - S8
      - A lane's bit-pointer loop. ``pointer_q[7]`` through the shifter, the
        nibble sum and the adder back to itself keeps +66.0 ps at 1,600 ps.
        The loop has no register that can move.
      - minor
-     - Open. Proposed: keep each lane's pointer, window registers and
-       buffer registers in one placement region, so that the return
-       buffer's wiring does not spread the loop, and read the loop at
-       placement first.
-     - placement timing of the lanes at the grade, then sign-off setup at
-       the grade
+     - Nothing was changed. On the layout closed at 800 ps the loop
+       (``pointer_q[6]`` into ``pointer_q[7]``) keeps +125.5 ps at 1,600 ps
+       (run ``signoff-13``).
+     - run ``signoff-13``, setup at SS at the grade
    * - S9
      - The ``HCLK>CLK`` bound of one period, now 800 ps. The worst path
        (``u_ahb.addr_q[11]`` through the register read decode into
@@ -1052,10 +1033,9 @@ belong to this review, not to the clock-gating review.
        that run ``signoff-12`` reports against 888 ps is the slack, not the
        delay used.
      - minor
-     - None needed for the grade. Proposed if placement takes it under
-       30 ps: decode from a ``CLK`` copy of the address taken on the
-       synchronized request, so that the bound covers only held bits.
-     - the bounded paths of the crossing report at the grade
+     - None needed. The bounded paths keep +82.0 ps of the 800 ps bound in
+       the crossing report of the release layout (run ``signoff-13``).
+     - the crossing report at the grade, run ``signoff-13``
    * - S10
      - ``axi_rready`` and ``axi_bready`` leave ``u_axi.ready_q`` and stand
        152 um apart (P5). They keep +74.6 ps and +79.1 ps of the 440 ps
