@@ -122,6 +122,26 @@ all                                                5,030          6,599
 area                                               418.62 um2     538.63 um2
 ==================================  ======  =====  =============  =============
 
+The post-route ECO's own buffers, classed the same way:
+
+==================================  ======  =====  =============  =============
+Check, the ECO's hold buffers       Mode    Group  Release 1.5    Release 1.6
+==================================  ======  =====  =============  =============
+register to register                func    DIV2   330            127
+register to scan input              func    CLK    132            854
+input to register                   shift   comp   75             0
+register to scan input              func    DIV4   63             242
+register to scan input              func    DIV2   39             117
+input to register                   shift   fetch  17             0
+input to register                   shift   ahb    10             0
+register to register                func    CLK    5              87
+input to register                   func    axi    2              72
+input to register                   func    comp   0              16
+others                                             9              44
+all                                                682            1,559
+area                                               50.33 um2      114.70 um2
+==================================  ======  =====  =============  =============
+
 The shift mode's data pins need no buffer of their own now: 5 remain on
 ``scan_in`` pins, against 621 before (553 of them on ``comp_`` pins). The
 ``comp_`` inputs keep their padding, now for the functional mode, whose locked minimum of 0 ps at the
