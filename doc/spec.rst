@@ -195,8 +195,8 @@ grades share. ``designs/rfc_1250.json`` is generated from ``design.json`` by
 ``scripts/grade_design.py``, which changes only the root clock, and
 ``make check-grade-design`` fails when the committed copy differs. The
 Makefile variable ``GRADE`` (1125 or 1250) selects the grade that the reports
-and ``make signoff`` judge. The layout itself closes at 800 ps, the tighter
-grade, as the flow settings state.
+judge, and ``make signoff`` runs both configurations. The layout itself
+closes at 800 ps, the tighter grade, as the flow settings state.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
