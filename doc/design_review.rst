@@ -1041,5 +1041,8 @@ belong to this review, not to the clock-gating review.
        152 um apart (P5). They keep +74.6 ps and +79.1 ps of the 440 ps
        output budget.
      - minor
-     - Open. Proposed: one register for each output, placed at its pin.
-     - the port sheet at the grade
+     - Not changed, because both keep their budget at the grade: in the
+       port sheet of run ``release-1.6`` at 1.25 GHz ``axi_rready`` keeps
+       +148.6 ps and ``axi_bready`` +88.9 ps of setup at SS. One register
+       for each output, placed at its pin, stays open (P5).
+     - the port sheet at the grade, run ``release-1.6``

@@ -14,6 +14,7 @@ under Integration notes in its release, with the figures of its own runs.
 =======  ========  ==============  ===============  ==========  ===============================
 Release  Commit    Record run      Release-bar run  Own checks  Hand-off read-back
 =======  ========  ==============  ===============  ==========  ===============================
+1.6      b7821d2   ``signoff-13``  ``release-1.6``  9 of 9      3,528 of 3,528 a grade, 3.2 ps
 1.5      c73a5a2   ``signoff-12``  ``release-1.5``  8 of 8      3,528 of 3,528, largest 2.0 ps
 1.4      36f44a3   ``signoff-11``  ``release-1.4``  7 of 7      3,528 of 3,528, largest 1.1 ps
 1.3      f4636a3   ``signoff-09``  ``release-1.3``  8 and 7     3,528 of 3,528, largest 4.2 ps
@@ -22,9 +23,112 @@ Release  Commit    Record run      Release-bar run  Own checks  Hand-off read-ba
 1.0      249e0bf   ``signoff-04``  ``release-1.0``  7 of 7      failed on 7 checks
 =======  ========  ==============  ===============  ==========  ===============================
 
-Every release-bar run ended with SIGNOFF PASS. Release 1.1 missed the ``CLK``
-insertion limit in its clock report, and the read-back of release 1.0 failed,
-as the sections below describe.
+Every release-bar run of ``signoff/rfc.toml`` ended with SIGNOFF PASS.
+Release 1.1 missed the ``CLK`` insertion limit in its clock report, and the
+read-back of release 1.0 failed, as the sections below describe. The
+1.25 GHz grade of release 1.6 ended SIGNOFF OPEN in its record run and
+SIGNOFF FAIL under the release bars, on the locked testbench's sync run
+alone.
+
+Release 1.6
+-----------
+
+Release 1.6 adds the 1.25 GHz speed grade (``CLK`` 800 ps, ``DIV2`` 1,600 ps,
+``DIV4`` 3,200 ps) on one layout that both grades judge, with the RTL,
+outline, macros, pin map and tree structure of release 1.5. Record run
+``signoff-13`` gave SIGNOFF PASS on ``signoff/rfc.toml`` with both power
+goals, SIGNOFF OPEN on ``signoff/rfc_1250.toml`` with every target and goal
+of the grade met and only the locked testbench's sync run open, and all nine
+own checks passed. ``build/final`` is the database to hand over for both
+grades.
+
+* The constraints take the root period from ``RFC_CLK_PERIOD``, and every
+  bound of one ``CLK`` period follows it. ``signoff/rfc_1250.toml`` includes
+  the grade's locked limits and ``signoff/rfc_impl.toml``, which holds what
+  both configurations judge alike. ``designs/rfc_1250.json`` is generated
+  from ``design.json`` with the grade's period (``make check-grade-design``
+  in CI). The older 80 mW power goal is dropped.
+* Synthesis and every layout stage close at 800 ps. The setup repair of the
+  layout met the grade without a change of the RTL, so the RTL fixes that
+  the review of the grade proposed were not made (design review, Review of
+  the 1.25 GHz grade, S1 to S10, runs ``grade-01``).
+* The hold padding of the data pins was traced (run ``hold-01``). The
+  router's extraction gave the vias no resistance and read every clock
+  8 to 11 ps early, so the post-route ECO and the final stage now extract
+  the routed layout as sign-off does, and the flow's port budgets count from
+  a register within 0.1 ps of sign-off's mean. The shift mode's tester now
+  changes a data pin from 100 ps after the mean ``SCLK`` arrival, which
+  removes the 621 buffers that the data pins needed for that mode, and the
+  ECO's 10 ps early tester minimum is gone.
+* The post-route ECO trims the clock to 330 ps, so that the latest ``CLK``
+  pin keeps the clocking chapter's 15 ps margin on the new extraction.
+* ``make handoff`` writes each grade's SDCs, port sheet and crossing report
+  beside one set of layout views, and the read-back and the hand-off checks
+  run at both grades.
+* The integration notes describe the current release alone, and their
+  history moved into the release notes below.
+
+The figures of release 1.5 come from runs ``signoff-12`` and ``mutants-03``,
+those of release 1.6 from runs ``signoff-13`` and ``hold-01``. Clock figures
+are those of the clock report, at the slow and the fast corner. Release 1.5's
+clock report read the router's extraction, which put every clock 8 to 11 ps
+early (run ``hold-01``), so its insertion figures lie lower than they would
+on the extraction of release 1.6.
+
+======================================  ========================  ==========================
+Figure                                  Release 1.5               Release 1.6
+======================================  ========================  ==========================
+Setup, func / shift (slow), 1.125 GHz   +73.3 / +775.5 ps         +131.2 / +764.5 ps
+Setup, func / shift (slow), 1.25 GHz    -15.6 ps (func, run       +42.4 / +675.6 ps
+                                        ``grade-01``)
+Hold, func / shift (fast), both grades  +6.7 / +6.7 ps            +7.6 / +7.6 ps
+``CLK`` latest, skew, slow              306.6, 34.8 ps            334.5, 43.6 ps
+``CLK`` latest, skew, fast              205.0, 34.3 ps            220.9, 33.2 ps
+``DIV2`` latest, skew, slow             308.1, 29.8 ps            323.0, 29.5 ps
+``DIV2`` latest, skew, fast             203.9, 23.3 ps            219.6, 22.8 ps
+``DIV4`` latest, skew, slow             308.0, 20.0 ps            306.8, 22.2 ps
+``DIV4`` latest, skew, fast             204.2, 18.8 ps            203.0, 14.8 ps
+``HCLK`` latest, skew, slow             198.3, 14.6 ps            204.1, 7.3 ps
+Crossing skew, worst slow / fast        36.3 / 29.3 ps            33.3 / 21.7 ps
+Power at the workload, 1.125 GHz        60.80 mW                  61.61 mW (goal 62.5 mW)
+Power at the workload, 1.25 GHz         not judged                68.08 mW (goal 69.4 mW)
+Clock network, 1.125 GHz                6.53 mW                   7.34 mW (goal 7.5 mW)
+Clock network, 1.25 GHz                 not judged                8.14 mW (goal 8.3 mW)
+Hold buffers                            5,030, 418.62 um2         6,599, 538.63 um2
+Placed cells                            79,199                    81,292
+Cells after synthesis                   63,114                    63,101
+Die, cell area (sign-off)               53,581.5 um2, 12,528 um2  53,581.5 um2, 12,709 um2
+Mutants, default draw, 1.125 GHz        100%, control 95.0%       100%, control 95.0%
+Lines, branches covered, 1.125 GHz      99.6%, 99.6%              99.6%, 99.6%
+Mutants and coverage, 1.25 GHz          not judged                not judged (the checks
+                                                                  stop on the sync run)
+======================================  ========================  ==========================
+
+Hold regains release 1.4's +7.0 ps now that the ECO sees sign-off's
+parasitics. The clock network takes 0.81 mW more at 1.125 GHz and keeps
+0.16 mW of the goal at each grade, because the tree step aimed the ``CLK``
+leaf drivers 23 ps later than in release 1.5 and padded 853 of them, which
+was not traced (clocking chapter, Known limits). The hold buffers grew on
+the ``CLK`` register to register and scan input paths of the layout at
+800 ps, while those of the shift mode's data pins went (run ``hold-01``).
+The pins did not move, and ``flow/pin_map.csv`` is unchanged.
+
+Release 1.6 is commit b7821d2, the commit that holds the record of run
+``signoff-13``. A clean clone of it ran ``make signoff SIGNOFF_ARGS=--release
+THREADS=5``, which rebuilt the layout byte for byte (DEF sha256
+``6e00bf37...``) and ran both configurations side by side. It gave ``SIGNOFF
+PASS rfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``, with the record check passing 21 of 21 items. The release bars
+admit no open row, so the 1.25 GHz grade gave ``SIGNOFF FAIL rfc_1250 (not
+signed off): 25 passed; failed: bench, coverage, mutants, gatesim``, on the
+sync run of its pending rows alone, with its record check passing 21 of 21
+items and both goals met. All nine own checks passed. The run then wrote and
+read back the hand-off views of both grades with ``make handoff``, ``make
+handoff-readback``, ``make handoff-checks`` and ``make
+handoff-readback-checks`` (run ``release-1.6``). Both port sheets show no
+miss, the read-back passed all 3,528 checks at each grade (largest 3.2 ps),
+no output lies behind another output, and every hand-off check failed on its
+bad input. Hand over ``build/final`` with the views of this run.
 
 Release 1.5
 -----------

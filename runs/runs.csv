@@ -62,3 +62,5 @@ grade-01,sign-off timing at 1.25 GHz (build B),44.8,0,7.7,-,-,-
 grade-01,sign-off at 1.25 GHz (build C),42.8,0,7.6,0,0,12709
 signoff-13,sign-off (record 1.125 GHz),131.2,0,7.6,0,0,12709
 signoff-13,sign-off (record 1.25 GHz),42.4,0,7.6,0,0,12709
+release-1.6,sign-off (release 1.125 GHz),131.2,0,7.6,0,0,12709
+release-1.6,sign-off (release 1.25 GHz),42.4,0,7.6,0,0,12709
