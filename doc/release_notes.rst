@@ -111,6 +111,89 @@ handoff-readback-checks`` (run ``release-1.5``). The read-back passed all
 every hand-off check failed on its bad input. Hand over ``build/final`` with
 the views of this run.
 
+Integration notes
+~~~~~~~~~~~~~~~~~
+
+These were the integration notes' figures for the release 1.5 layout at
+1.125 GHz, from its record run ``signoff-12`` and from run ``release-1.5``,
+which wrote and read back its views.
+
+The clock report of run ``signoff-12`` read the router's own extraction,
+which put every clock 8 to 11 ps early (run ``hold-01``). It gave these
+arrivals from the ``clk`` and ``hclk`` pins, with the macro clock pins
+counted in the mean:
+
+=======  ==========================  ==========================
+Clock    Slow: mean, earliest,       Fast: mean, earliest,
+         latest (ps)                 latest (ps)
+=======  ==========================  ==========================
+CLK      285.5, 271.8, 306.6         183.0, 170.7, 205.0
+DIV2     290.3, 278.4, 308.1         188.9, 180.6, 203.9
+DIV4     296.6, 288.0, 308.0         193.7, 185.4, 204.2
+HCLK     187.9, 183.7, 198.3         124.1, 120.4, 132.9
+=======  ==========================  ==========================
+
+The latest ``CLK`` pin at the slow corner was the clock pin of the data macro
+of the first header cache way (``u_hc.g_way[0].u_data.u_macro``), 43.4 ps
+under the limit. The sign-off drop check of run ``signoff-12`` gave 0.96% on
+``VDD`` (6.72 mV) and 1.12% on ``VSS`` (7.83 mV) at 60.80 mW, of which
+6.53 mW was in the clock network, 5.23 mW in the registers, 2.45 mW in the
+other logic and 46.59 mW in the macros. Its DRC left 72,568 markers
+unjudged, in rules that stock blocks break too.
+
+The port sheet was timed at 1.125 GHz alone, by the router's own timer on
+the layout of run ``signoff-12`` as the router extracted it. It was
+identical, column for column, to that of ``make handoff`` on a build of the
+same scripts whose DEF was byte-identical to that of run ``signoff-12``.
+Commit c73a5a2 keeps it as ``doc/data/port_sheet_release_1.5.csv``. These
+ports had the least margin in the functional mode:
+
+=================  =============  ============
+Port               Check          Slack
+=================  =============  ============
+``axi_awready``    setup SS       +70.7 ps
+``axi_rvalid``     setup SS       +72.0 ps
+``axi_rvalid``     hold FF        +20.1 ps
+``axi_wready``     hold FF        +21.1 ps
+=================  =============  ============
+
+``axi_rvalid`` drives the enables of every read data register
+(``u_axi.r_data_q``), which stayed early against the mean ``CLK`` latency
+that the AXI budgets count from, and its data pins carried hold padding for
+the shift mode. The post-route ECO's setup repair below 60 ps had lifted it
+from 34.0 ps on the first build of the pin map (run ``pins-01``). Against
+the constraints of the 1.25 GHz grade the layout missed setup on 59 of
+37,626 endpoints at SS, ``axi_rvalid`` by 15.6 ps and ``axi_awready`` by
+14.5 ps (run ``grade-01``).
+
+In the shift mode the tester could change a data pin from the mean ``SCLK``
+arrival onwards. The worst hold from a data pin at the fast corner read
+13.6 ps in the sheet (``ahb_hwdata[19]``). The post-route ECO took that
+minimum 10 ps early, because the flow's timer and the sign-off command
+picked different registers near the mean arrival to count the port budgets
+from (run ``tree-03``). The ``scan_en`` report gave +5,986.5 ps of setup at
+SS and +41.9 ps of hold at FF at every scan flop and gate, on a build whose
+DEF was byte-identical to that of run ``signoff-12``. The router's timer and
+the sign-off command were not compared on the same paths of this layout.
+
+The crossing report of run ``signoff-12`` left the bounded ``HCLK>CLK``
+paths 121.2 ps of their 888 ps bound, and the tightest hold of the groups
+timed in one period was 18.0 ps (``CLK>DIV2``, fast corner). ``make
+crossing-checks`` on the same layout gave nine misses on its bad inputs,
+among them ``HCLK>CLK`` at -466.8 ps against the tightened bound, both
+``rst_n`` exceptions without a reason, ``CLK>DIV2`` and ``DIV2>CLK`` skew of
+151.6 and 159.2 ps, and the multicycle path of the sourced file, so the
+target passed.
+
+The read-back of run ``release-1.5`` found its largest difference to the
+sheet, 2.0 ps, on ``fetch_req_tag[2]`` (fast corner, input setup), and
+matched the GDS to the abstract's outline and its 1,066 pin labels. The
+small top, compared with the sheet for the record only, differed by more
+than 10 ps on 48 checks (up to 54.2 ps on ``div_phase[0]``), because its own
+wires to the pins are part of those paths. Every read-back check failed on
+its bad input, and the records of runs ``handoff-01`` and ``handoff-03``
+give the figures of each.
+
 Release 1.4
 -----------
 
