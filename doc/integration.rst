@@ -9,62 +9,71 @@ reset enter at the middle of the south edge. The block makes its own ``DIV2``
 and ``DIV4`` clocks from ``clk`` with clock gates, so you give it one root
 clock, one AHB clock and, for test, the scan clock.
 
-The block described here is release 1.6. It keeps the function, the
-registers, the outline, the macros and the pin map of release 1.5, and adds a
-1.25 GHz speed grade to the 1.125 GHz one (section Speed grades). Its layout
-is built by the flow from the RTL, which carries the header row stride
-register ``HDR_STRIDE`` (interface chapter, section Registers), with every
-pin where the pin map puts it, and closes at the 1.25 GHz grade. ``make
-signoff`` judges that layout and ``make handoff`` writes its views, both from
-``build/final``. Unless the text or a table names another run, the figures on
-this page are those of the release 1.5 layout at 1.125 GHz, from its record
-run ``signoff-12`` and from run ``release-1.5``, which wrote and read back its
-views. The die is 567.000 x 94.500 um and the
-core 562.680 x 90.180 um, with a margin of 2.16 um on every side, which the
-floorplan chapter derives under Outline. The layout holds 18 SRAM macros and
-the 24 scan chains of the interface chapter, and its abstract has 1,066 pins.
-What earlier releases changed at the ports, and their figures, are in the
-release notes.
+This page describes release 1.6. One layout serves two speed grades, with the
+root clock at 1.125 GHz (``CLK`` 888.888 ps) or at 1.25 GHz (``CLK``
+800 ps), and the flow closes it at the faster grade. The function, the
+registers, the outline, the macros and the pin map are those of release 1.5.
+``make signoff`` judges the layout in ``build/final`` at each grade, and
+``make handoff`` writes its views. The figures come from the record run
+``signoff-13``, which built the layout twice from clean clones and judged it
+once at each grade, and from run ``release-1.6``, which rebuilt it from a
+clean clone of the release commit and wrote and read back its views. Each
+figure names its run. The die is 567.000 x 94.500 um and the core
+562.680 x 90.180 um, with a margin of 2.16 um on every side (floorplan
+chapter, Outline). The layout holds 18 SRAM macros and 17,380 scan flops in
+the 24 chains of the interface chapter, and its abstract has 1,066 pins. The
+release notes give what earlier releases changed at the ports, with their
+figures.
 
 Hand-off views
 --------------
 
 ``make handoff`` reads the final database in ``build/final`` and writes the
 views below into ``build/handoff``. Set ``HANDOFF_LAYOUT`` to another folder
-that holds ``rfc_final.odb``, ``.def``, ``.spef``, ``.gds`` and the clock and
-crossing reports to take the views from there, as run ``handoff-02`` did with
-``HANDOFF_LAYOUT=build/layout``. There the target took about 100 s, judged
-from the times of the files that it wrote.
+that holds ``rfc_final.odb``, ``.def``, ``.spef``, ``.gds`` and the clock
+report to take the views from there. The crossing reports come from
+``build/reports/GRADE``, which ``make crossing-report GRADE=1125`` and
+``GRADE=1250`` write, and the target stops when one is missing.
 
-========================  ====================================================
-File                      Contents
-========================  ====================================================
-``rfc.gds``               the layout, a copy of the flow's GDS
-``rfc.lef``               the abstract, with every metal layer blocked over
-                          the die
-``rfc.v``                 the netlist without fill and taps, for simulation
-                          and timing
-``rfc_physical.v``        the netlist with every cell and its supply pins, for
-                          LVS
-``rfc_slow.lib``          timing view at SS, 0.63 V, 100 C
-``rfc_fast.lib``          timing view at FF
-``rfc_slow.spef``         the parasitics that the final stage extracted with
-                          the kit's rules
-``rfc_fast.spef``         the same parasitics, because the kit has one set of
-                          extraction rules
-``rfc_func_1125.sdc``     constraints of the functional mode at 1.125 GHz
-``rfc_func_1250.sdc``     constraints of the functional mode at 1.25 GHz
-``rfc_shift_1125.sdc``    constraints of the scan shift mode at 1.125 GHz
-``rfc_shift_1250.sdc``    constraints of the scan shift mode at 1.25 GHz
-``port_sheet_1125.txt``   the port timing sheet at 1.125 GHz
-``port_sheet_1250.txt``   the port timing sheet at 1.25 GHz
-``port_sheet.csv``        the same sheet for every port bit
-``ports_*.csv``           each mode and corner on its own, with the arrival,
-                          required time and slew at every pin
-``clock_report.rpt``      insertion delay and skew at both corners
-``crossing_report.rpt``   slack of the crossing groups at both corners
-``rfc_pins.txt``          each port's edge, layers and extent
-========================  ====================================================
+==================================  ==============================================
+File                                Contents
+==================================  ==============================================
+``rfc.gds``                         the layout, a copy of the flow's GDS
+``rfc.lef``                         the abstract, with every metal layer blocked
+                                    over the die
+``rfc.v``                           the netlist without fill and taps, for
+                                    simulation and timing
+``rfc_physical.v``                  the netlist with every cell and its supply
+                                    pins, for LVS
+``rfc_slow.lib``                    timing view at SS, 0.63 V, 100 C, functional
+                                    mode, for both grades
+``rfc_fast.lib``                    timing view at FF, functional mode, for both
+                                    grades
+``rfc_slow.spef``                   the parasitics that the final stage extracted
+                                    with the kit's rules
+``rfc_fast.spef``                   the same parasitics, because the kit has one
+                                    set of extraction rules
+``rfc_func_1125.sdc``               functional constraints at 1.125 GHz
+``rfc_shift_1125.sdc``              scan shift constraints at 1.125 GHz
+``rfc_func_1250.sdc``               functional constraints at 1.25 GHz
+``rfc_shift_1250.sdc``              scan shift constraints at 1.25 GHz
+``port_sheet_1125.txt``             the port timing sheet at 1.125 GHz
+``port_sheet_1125.csv``             the same sheet for every port bit
+``port_sheet_1250.txt``             the port timing sheet at 1.25 GHz
+``port_sheet_1250.csv``             the same sheet for every port bit
+``ports_MODE_CORNER_GRADE.csv``     each mode, corner and grade on its own, with
+                                    the arrival, required time and slew at every
+                                    pin
+``clock_report.rpt``                insertion delay and skew at both corners
+``crossing_report_1125.rpt``        slack and skew of the crossing groups at both
+                                    corners, at 1.125 GHz
+``crossing_report_1250.rpt``        the same at 1.25 GHz
+``rfc_pins.txt``                    each port's edge, layers and extent
+==================================  ==============================================
+
+``make handoff`` deletes the constraints, sheets and crossing report without
+a grade in their names that older hand-offs left in the folder, because you
+could take them for those of either grade.
 
 Each view is checked after it is written, and the target fails on any fault:
 
@@ -85,25 +94,28 @@ Each view is checked after it is written, and the target fails on any fault:
 * Each Liberty session stops on an output that lies behind another output's
   net. Every output has a buffer of its own (section Pin map), so the view
   times each output on its own pin with the load that your top puts there.
+* Each grade's constraints must read the root period from
+  ``RFC_CLK_PERIOD``, and the port sheet of each grade is judged against the
+  limits of that grade's sign-off configuration.
 
-The clock and crossing reports are written with the final stage and copied,
-and the target prints how many of their rows miss a limit. A report with a
-miss stops ``make`` once and is kept, so the next ``make handoff`` copies it
-and goes on. In run ``release-1.5`` neither report has a row that misses a
-limit.
+The clock and crossing reports are written with the final stage and by
+``make crossing-report``, and copied. The target prints how many of their
+rows miss a limit. A report with a miss stops ``make`` once and is kept, so
+the next ``make handoff`` copies it and goes on.
 
 ``make handoff-checks`` gives each check a bad input and fails unless the
 check fails: an abstract 500 um wide without ``fetch_req_valid``, a Liberty
-view with that pin renamed, the slow view checked as the faster one, a port
+view with that pin renamed, the slow view checked as the faster one, grade
+constraints from an SDC that writes its own period, and view constraints
+without a load on the outputs. For each grade it also gives the sheet a port
 table with one setup slack of -5 ps, one with ``fetch_req_valid`` timed on
-``CLK``, and view constraints from an SDC without a load on the outputs. In
-run ``release-1.5`` every check failed on its bad input, as it must.
+``CLK``, and the tables of the other grade against this grade's limits.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-readback`` reads each view the way you will use it, runs every
-step and fails if any of them misses:
+step at both grades and fails if any of them misses:
 
 * KLayout reads ``rfc.gds``. Its top cell must have the abstract's outline,
   and every pin of the abstract must have its label on its own layer inside
@@ -113,26 +125,25 @@ step and fails if any of them misses:
   track pitch and of the row height, and kit buffers drive or load two inputs
   and two outputs on each edge and layer. Detailed routing must end without
   violations, reach each pin on its own layer and leave the block clear.
-* The routed top is extracted and timed with each Liberty view, one corner a
-  session. Every chosen pin must have setup and hold paths through the view.
+* The routed top is extracted and timed with each Liberty view and the
+  functional constraints of each grade, one corner a session. Every chosen
+  pin must have setup and hold paths through the view.
 * Each Liberty view is wrapped with every pin and timed against the port
-  sheet. Inputs get the arrival and the slew, and outputs the required
-  time, that the sheet found at the pin. Every cell, the view included,
-  takes the design-wide derates of the functional SDC, as the next section
-  asks of your top. The slack through the view must be within 10 ps of the
-  sheet's.
+  sheet of each grade, with that grade's functional constraints. Inputs get
+  the arrival and the slew, and outputs the required time, that the sheet
+  found at the pin. Every cell, the view included, takes the design-wide
+  derates of the functional SDC, as the next sections ask of your top. The
+  slack through the view must be within 10 ps of the sheet's.
 
-In run ``release-1.5`` every step passed. All 3,528 setup and hold checks
-through the views agree with the sheet within 10 ps, the largest difference
-being 2.0 ps (``fetch_req_tag[2]``, fast input setup). The GDS matches the
-abstract, its outline and its 1,066 pin labels. The small top that the
-read-back routes to the abstract is also compared with the sheet, for the
-record only. 48 of its checks differ by more than 10 ps (up to 54.2 ps on
-``div_phase[0]``), because its own wires to the pins are part of those
-paths. ``make handoff-readback-checks`` shows each read-back fail on a bad
-input, among them the slow view timed without derates. In run
-``release-1.5`` every read-back failed on its bad input, and the records of runs ``handoff-01`` and ``handoff-03``
-have the figures of each.
+The small top is also compared with each sheet, for the record only, because
+its own wires to the pins are part of those paths.
+
+``make handoff-readback-checks`` shows each read-back fail on a bad input:
+the GDS against an abstract 500 um wide with ``ahb_hsel`` renamed, and the
+router top with ``ahb_hsel`` moved under the blockage in the middle of the
+die. For each grade it times the fast view against the slow sheet, the slow
+view without derates, and the views with that grade's constraints against
+the other grade's sheet.
 
 Speed grades
 ------------
@@ -140,33 +151,60 @@ Speed grades
 The block runs with its root clock at 1.125 GHz or at 1.25 GHz
 (specification, section Speed grades). Both grades are judged on the same
 layout, so one set of views serves both: the GDS, the abstract, both
-netlists, the Liberty views and the SPEF. Only the constraints and the port
-sheet depend on the grade, and ``make handoff`` writes those of each grade
-beside that one set:
+netlists, the Liberty views and the SPEF. The constraints, the port sheet and
+the crossing report depend on the grade, and ``make handoff`` writes those of
+each grade beside that one set:
 
-=========  ==================================================  ========================
-Grade      Constraints                                         Port sheet
-=========  ==================================================  ========================
-1.125 GHz  ``rfc_func_1125.sdc``, ``rfc_shift_1125.sdc``       ``port_sheet_1125.txt``
-1.25 GHz   ``rfc_func_1250.sdc``, ``rfc_shift_1250.sdc``       ``port_sheet_1250.txt``
-=========  ==================================================  ========================
+=========  ==============================================  ==========================  ==============================
+Grade      Constraints                                     Port sheet                  Crossing report
+=========  ==============================================  ==========================  ==============================
+1.125 GHz  ``rfc_func_1125.sdc``, ``rfc_shift_1125.sdc``   ``port_sheet_1125.txt``     ``crossing_report_1125.rpt``
+1.25 GHz   ``rfc_func_1250.sdc``, ``rfc_shift_1250.sdc``   ``port_sheet_1250.txt``     ``crossing_report_1250.rpt``
+=========  ==============================================  ==========================  ==============================
 
-Time your top with the constraints and the sheet of the grade that your part
-runs at. The port budgets, the clock uncertainties and the insertion and
-skew limits are in ps and are the same at both grades. What the block times
-in one ``CLK`` period gets shorter at 1.25 GHz: its crossings between
-``CLK`` and the divided clocks, and the bounds on ``HCLK`` to ``CLK`` paths
-and on ``rst_n`` (section Timing exceptions).
+Time your top with the files of the grade that your part runs at. Each of
+the four SDC files sets ``RFC_CLK_PERIOD`` at its top (888.888 or 800) and
+then reads it, so you can read the file as it is in a timer session of your
+own. The variable is an environment variable of the whole session, so keep
+one grade to a session: a file of the other grade read later sets the
+period again. The SDC files in ``constraints/`` stop when the variable is
+not set. ``make`` sets it from ``GRADE`` (1125 or 1250, and 1250 when you
+give none), and the sign-off configurations ``signoff/rfc.toml`` (1.125 GHz)
+and ``signoff/rfc_1250.toml`` (1.25 GHz) set it as a mode variable of both
+modes.
 
-The constraints in ``constraints/`` read the root period in ps from the
-environment variable ``RFC_CLK_PERIOD`` and stop when it is not set. Set it
-to 888.888 for 1.125 GHz or to 800 for 1.25 GHz before you read them in a
-timer session of your own. ``make`` sets it from ``GRADE`` (1125 or 1250,
-and 1250 when you give none) for the reports and ``make signoff``. The
-sign-off configurations ``signoff/rfc.toml`` (1.125 GHz) and
-``signoff/rfc_1250.toml`` (1.25 GHz) set it as a mode variable of both
-modes. The flow reads the constraints at 800 ps, the period of its settings,
-because the layout closes at the faster grade.
+The Liberty views are written with the 1.25 GHz constraints, because the
+layout closes at that grade. Their arcs come from the cells, the clock tree
+and the wires, not from the period, and views written at either period
+differ only in the last digits of the minimum period of ``clk``. Use them
+with the SDC of your grade.
+
+The port budgets, the clock uncertainties and the insertion and skew limits
+are in ps and are the same at both grades. What the block times in one
+``CLK`` period is 88.9 ps shorter at 1.25 GHz: its crossings between ``CLK``
+and the divided clocks, the bounds on ``HCLK`` to ``CLK`` paths and on
+``rst_n`` (section Timing exceptions), and the enable budget of the ``CLK``
+clock gates (clocking chapter, Budgets of one CLK period).
+
+The sign-off runs of run ``signoff-13`` gave these figures on the one
+layout:
+
+===============================  ========================  ========================================
+Figure                           1.125 GHz                 1.25 GHz
+===============================  ========================  ========================================
+Verdict                          SIGNOFF PASS, 28 checks   SIGNOFF OPEN, 24 checks passed, open:
+                                 passed                    bench, coverage, mutants, gatesim
+Setup, func / shift (SS)         +131.2 / +764.5 ps        +42.4 / +675.6 ps
+Hold, func and shift (FF)        +7.6 ps                   +7.6 ps
+Worst output setup (SS)          +173.2 ps                 +84.3 ps
+                                 (``div_phase[1]``)        (``div_phase[1]``)
+Power at the workload (TT)       61.61 mW                  68.08 mW
+===============================  ========================  ========================================
+
+The worst functional setup at both grades is ``axi_rvalid`` into
+``u_axi.r_data_q[57]``, and the worst shift-mode check is the recovery of
+``rst_n`` into the reset synchronizers. The checks that stay open at 1.25 GHz
+are those of the testbench, not of the layout (section Known limits).
 
 Placing the block
 -----------------
@@ -175,7 +213,7 @@ Place each copy in R0, with the north edge against the codec pixel pipeline
 and the south edge against the memory fabric endpoint. Other orientations
 have not been checked. The abstract blocks M1 to M9 over the whole die,
 because the block routes its signals on M1 to M7 and its supply grid on M8
-and M9. So you must route nothing across the block and place no cell on it.
+and M9. You must route nothing across the block and place no cell on it.
 
 Signal pins stand on M5 along the north and south edges and on M4 along the
 east edge, 0.144 um apart, at the places of the pin map (section Pin map).
@@ -216,12 +254,14 @@ floorplan chapter derives its rules under Pins. In short:
 
 The floorplan check and the own check ``check-ports`` fail on a placed or
 final pin that is off the map or missing, and on an output whose net holds
-anything but the port and its driver. The table below gives each group, and
-the second table how far each group moved against release 1.4, whose pin
-placer ordered each region by the netlist. Both are generated by
-``make doc-pin-table`` from the map and from the pins of the release 1.4
-layout (``doc/data/pins_release_1.4.csv``, extracted from the routed DEF of
-run ``release-1.4``).
+anything but the port and its driver. In run ``signoff-13`` all 1,064 signal
+pins stood on the map and each of the 612 outputs had a driver of its own.
+The map is unchanged in release 1.6, so a top routed to the abstract of
+release 1.5 reaches every pin.
+
+The table below gives each group. It is generated by ``make doc-pin-table``
+from the map, and its last lines compare the map with the pins of the
+release 1.4 layout, which the release notes explain under Release 1.5.
 
 .. include:: pin_table.rst
 
@@ -249,16 +289,18 @@ the straps at these points or more densely, because the block's drop holds
 only for that supply.
 
 The feed points are generated. ``scripts/feed_points.py`` derives them from
-the core and the M9 straps of the placed DEF and writes them into a marked
-block of the sign-off configuration as ``power.sources``, each point as
-layer, x and y in um from the die origin. ``make feed-points`` rewrites the
-block, and ``make check-feed-points``, which CI runs, fails when the block no
-longer matches the layout. The bump pitch, pad size and point spacing are
-``bump_pitch``, ``bump_size`` and ``feed_step`` in ``flow/settings.tcl``,
-and the rows and offsets above are fixed in the script. To try your own
-bumps, run the script with ``--write`` and ``--settings`` pointing at a copy
-of the settings with your values, then run the power and drop checks of the
-sign-off command again (``signoff run signoff/rfc.toml --only power,ir``).
+the core and the M9 straps of the placed DEF and writes them as
+``power.sources`` into a marked block of ``signoff/rfc_impl.toml``, which
+both sign-off configurations include. Each point is a layer, x and y in um
+from the die origin. ``make feed-points`` rewrites the block, and ``make
+check-feed-points``, which CI runs, fails when the block no longer matches
+the layout. The bump pitch, pad size and point spacing are ``bump_pitch``,
+``bump_size`` and ``feed_step`` in ``flow/settings.tcl``, and the rows and
+offsets above are fixed in the script. To try your own bumps, run the script
+with ``--write`` and ``--settings`` pointing at a copy of the settings with
+your values, then run the power and drop checks of your grade again
+(``signoff run signoff/rfc.toml --only power,ir``, or
+``RFC_CLK_PERIOD=800 signoff run signoff/rfc_1250.toml --only power,ir``).
 Leave ``flow/settings.tcl`` itself as it is, because ``make`` rebuilds the
 layout from the floorplan when that file changes. The drop figures below
 hold for the bumps above only.
@@ -266,13 +308,27 @@ hold for the bumps above only.
 Static drop is limited to 3% of the supply on each rail, which is 21 mV at
 0.70 V. That limit is the block's share, counted from the bump to the
 farthest cell. The drop from your supply to the bumps adds to it, so your own
-budget must leave the block its 3%. The sign-off drop check of run
-``signoff-12`` gave 0.96% on ``VDD`` (6.72 mV) and 1.12% on ``VSS``
-(7.83 mV), with a total power of 60.80 mW at the workload and the typical
-corner. Of that, 6.53 mW is in the clock network, 5.23 mW in the registers,
-2.45 mW in the other logic and 46.59 mW in the macros (the power check of
-run ``signoff-12``). These figures rest on the macros'
-typical-only views and are estimates (see Estimates).
+budget must leave the block its 3%. The power and drop checks of run
+``signoff-13`` take the workload at the typical corner with the root clock
+of each grade:
+
+==================================  ====================  ====================
+Figure                              1.125 GHz             1.25 GHz
+==================================  ====================  ====================
+Power at the workload               61.61 mW              68.08 mW
+Clock network                       7.34 mW               8.14 mW
+Registers                           5.22 mW               5.79 mW
+Other logic                         2.47 mW               2.73 mW
+Macros                              46.59 mW              51.43 mW
+Static drop, ``VDD``                0.96% (6.74 mV)       1.06% (7.44 mV)
+Static drop, ``VSS``                1.03% (7.20 mV)       1.14% (7.98 mV)
+==================================  ====================  ====================
+
+The worst ``VDD`` drop lies at the third return buffer register file
+(``u_rbuf.g_quarter[2].u_rf.u_macro``, at 436.672, 19.104 um) and the worst
+``VSS`` drop at the ``CLK`` trunk driver ``clock_trunk_clk_1_1`` (424.98,
+3.24 um), at both grades. The macro power and the drop rest on the macros'
+typical-only views and are estimates (section Estimates).
 
 Clocks
 ------
@@ -287,28 +343,48 @@ Pin               1.125 GHz     1.25 GHz      Use
 
 Port budgets count from the mean clock arrival at the block's registers, so
 your registers that talk to the block must be clocked at that insertion
-delay. The clock report of run ``signoff-12`` gives these arrivals from the
-``clk`` and ``hclk`` pins. The mean counts the macro clock pins, the write
-clocks of the return buffer's register files included, with the registers.
+delay. The arrivals do not depend on the grade. The clock report of run
+``signoff-13`` (``clock_report.rpt`` of the views) gives them from the
+``clk`` and ``hclk`` pins, on the layout extracted as sign-off extracts it.
+The mean counts the macro clock pins with the registers, the write clocks of
+the return buffer's register files included.
 
-=======  ==========================  ==========================
-Clock    Slow: mean, earliest,       Fast: mean, earliest,
-         latest (ps)                 latest (ps)
-=======  ==========================  ==========================
-CLK      285.5, 271.8, 306.6         183.0, 170.7, 205.0
-DIV2     290.3, 278.4, 308.1         188.9, 180.6, 203.9
-DIV4     296.6, 288.0, 308.0         193.7, 185.4, 204.2
-HCLK     187.9, 183.7, 198.3         124.1, 120.4, 132.9
-=======  ==========================  ==========================
+=======  ========================  ========================  =============
+Clock    Slow: mean, earliest,     Fast: mean, earliest,     Skew, slow /
+         latest (ps)               latest (ps)               fast (ps)
+=======  ========================  ========================  =============
+CLK      312.9, 290.9, 334.5       204.3, 187.7, 220.9       43.6 / 33.2
+DIV2     302.2, 293.5, 323.0       204.1, 196.8, 219.6       29.5 / 22.8
+DIV4     293.9, 284.6, 306.8       195.2, 188.2, 203.0       22.2 / 14.8
+HCLK     200.5, 196.8, 204.1       140.4, 137.0, 143.7       7.3 / 6.7
+=======  ========================  ========================  =============
 
 The specification limits the insertion delay to 350 ps for ``CLK`` and 420 ps
 for ``DIV2`` and ``DIV4``, and the skew to 80 ps. Every insertion and skew
 limit is met at both corners. The latest ``CLK`` pin at the slow corner is at
-306.6 ps, 43.4 ps under the limit, and is the clock pin of the data macro of
-the first header cache way (``u_hc.g_way[0].u_data.u_macro``). The largest
-skew within a clock is 34.8 ps (``CLK``, slow corner). The clocking chapter
-gives the tree under Tree below the taps and the path of the latest pin under
-Stage budget.
+334.5 ps, 15.5 ps under the limit and 0.5 ps inside the clocking chapter's
+budget of 335 ps. It is a register of the header cache's miss buffer
+(``u_hc.u_miss.g_entry[5].data_q[37]``). The latest ``DIV2`` pin is the
+clock pin of a lane store macro (``u_lstore.g_set[1].g_bank[0].u_ram``). The
+clocking chapter gives the tree under Tree below the taps and the path of the
+latest pin under Stage budget.
+
+The sign-off command also holds the clock pin of every port register to the
+mean arrival of its clock, within 5% of the clock's period. In run
+``signoff-13`` no port register lay outside that window:
+
+=======  ==============  =====================  ================  ================
+Clock    Port registers  Largest offset from    Window at         Window at
+                         the mean, SS / FF      1.125 GHz         1.25 GHz
+=======  ==============  =====================  ================  ================
+CLK      411             21.9 / 16.5 ps         44.4 ps           40.0 ps
+DIV2     638             8.7 / 5.3 ps           88.9 ps           80.0 ps
+DIV4     179             8.3 / 5.0 ps           177.8 ps          160.0 ps
+HCLK     81              3.7 / 3.5 ps           125.0 ps          125.0 ps
+=======  ==============  =====================  ================  ================
+
+The ``CLK`` register that lies farthest from the mean is an AXI write data
+register (``u_axi.u_w.out_q[17]``), early by 21.9 ps at SS.
 
 Dividers
 ~~~~~~~~
@@ -347,18 +423,13 @@ your ``DIV4`` to ``comp_*``        -end, into the block       4       3
 ``comp_*`` to your ``DIV4``        -start, out of the block   4       3
 =================================  =========================  ======  ======
 
-The read-back of run ``release-1.5`` gives every fetch and compressor pin of
-its wrapper these multiples on the root clock, and each of them agreed with
-the sheet within 10 ps at both corners. The form of the table, with a
-``DIV2`` clock of your own, was tried only on a small wrapper of the slow
-view of run ``route-07``, and its figures are not repeated here. Note the
-following when you time through the views:
+The multiples count root periods, so they are the same at both grades. Note
+the following when you time through the views:
 
 * Propagate your clocks. The views count the block's clock tree into their
   arcs only then. With an ideal clock, OpenSTA 3.1.0 took the tree out of the
   clock-to-output arcs, and with both views in one session it took the slow
-  tree out of the fast arcs. This was seen on the views of run ``route-07``
-  and has not been tried since.
+  tree out of the fast arcs (section Known limits).
 * Derate the views as your own cells, by 0.95 early and 1.05 late
   (``set_timing_derate -early 0.95 -late 1.05 -cell_delay`` covers them).
   The views carry the block's derates in their setup and hold arcs but not
@@ -376,7 +447,7 @@ following when you time through the views:
   an input pin hold the cell's delay, and the read-back gives each input the
   slew that the cell leaves at the pin rather than a driver of its own.
   The wire that an input carries ahead of its first buffer loads your
-  driver, and no run records these loads on the layout of release 1.5.
+  driver, and no run records these loads.
 
 For sign-off at the top, time the block flat from ``rfc.v`` and the SPEF,
 with ``DIV2`` and ``DIV4`` created on the block's gate outputs as the
@@ -415,82 +486,58 @@ transfer can still end with ERROR. Your software must wait that long after
 Port timing
 -----------
 
-The sheet gives, for each port, the clock and budget of the specification,
-the root edges on which a divided-clock port is driven and sampled (the
-``div_phase`` values of the interface chapter), what the block uses of the
-period, the setup and hold slack at each corner, and the first register of
-an input or the last register of an output, taken from its worst bit. Clock
-pins, tied or unread bits and ports without a budget are listed with the
-reason. ``make handoff`` fails on any miss, on a port timed on another clock
-than the interface gives, and on a tied or unread bit that the sign-off
-configuration does not list. ``port_sheet.csv`` has every bit. What the block
-uses is the period less the budget less the setup slack of the worst bit, so
-it holds the path from the pin to the register or from the register to the
-pin, the register's setup time, the clock uncertainty and the offset of the
-register's clock from the mean arrival. Setup and hold give the worst slack
-over both corners, against the budget and against a hold budget of 0 ps. A
-hold margin tells how much earlier than the mean arrival your register may
-change the input, or how much later the block's output may be sampled.
+Each grade's sheet gives, for each port, the clock and budget of the
+specification, the root edges on which a divided-clock port is driven and
+sampled (the ``div_phase`` values of the interface chapter), what the block
+uses of the period, the setup and hold slack at each corner, and the first
+register of an input or the last register of an output, taken from its worst
+bit. Clock pins, tied or unread bits and ports without a budget are listed
+with the reason. ``make handoff`` fails on any miss, on a port timed on
+another clock than the interface gives, and on a tied or unread bit that the
+sign-off configuration does not list. ``port_sheet_GRADE.csv`` has every
+bit. What the block uses is the period less the budget less the setup slack
+of the worst bit, so it holds the path from the pin to the register or from
+the register to the pin, the register's setup time, the clock uncertainty
+and the offset of the register's clock from the mean arrival. Setup and hold
+give the worst slack over both corners, against the budget and against a
+hold budget of 0 ps. A hold margin tells how much earlier than the mean
+arrival your register may change the input, or how much later the block's
+output may be sampled.
 
-The sheet of release 1.5 comes from run ``release-1.5`` in both modes, timed
-by the router's own timer on the extracted layout of run ``signoff-12``, one
-session for each corner with propagated clocks and the 5% derates of the
-SDC, at 1.125 GHz. The script reads the wires before the constraints (design
-review, E8). The sheet is identical, column for column, to that of ``make
-handoff`` on a build of the same scripts whose DEF is byte-identical to that
-of run ``signoff-12``. Every port meets its budget in both modes at both
-corners. The sheet of the 1.25 GHz grade is timed in the same way with the
-constraints of that grade.
+The sheets are timed by the router's own timer on the extracted layout, in
+one session for each grade, mode and corner, with propagated clocks and the
+5% derates of the grade's SDC. The extraction is that of the final stage,
+which reads the kit's via resistances as sign-off does. The script reads the
+wires before the constraints, because the constraints pick the register
+nearest the mean clock arrival as they are read (design review, E8), and
+that register lies within 0.1 ps of sign-off's mean at both corners (run
+``hold-01``). The budgets in ps are the same at both grades, so a port's
+setup slack at 1.25 GHz is its slack at 1.125 GHz less the shortening of its
+clock's period: 88.9 ps on ``CLK``, 177.8 ps on ``DIV2``, 355.6 ps on
+``DIV4`` and none on ``HCLK``. Hold does not change with the grade.
 
-The tables below give every port with its clock, its budget, the worst slack
-of its bits at each corner and the bits that are not timed. They are
-generated by ``make doc-port-table`` from that sheet, which is kept as
-``doc/data/port_sheet_release_1.5.csv``. The slacks of every bit are in
-``port_sheet.csv`` of the views.
+Shift mode
+~~~~~~~~~~
 
-.. include:: port_table.rst
+The shift mode is the same at both grades, because ``SCLK`` keeps its
+10,000 ps period, and its constraints differ only in the bound on ``rst_n``.
+Every data pin takes the tester's budget of 2000 ps on ``SCLK``. The tester
+must change an input no earlier than 100 ps and no later than 2000 ps after
+the mean ``SCLK`` arrival at the registers (specification, Port budgets), and
+strobes each output with the same budget. A test program that drives the
+pins at the ``SCLK`` edge breaks the 100 ps minimum, and the block has no
+hold padding that would cover it: of its hold buffers, only 5 serve the
+shift mode's inputs, all on ``scan_in`` pins (run ``hold-01``). The sign-off
+clocks check of run ``signoff-13`` puts the mean ``SCLK`` arrival at
+294.9 ps at SS and 193.4 ps at FF from ``scan_clk``.
 
-These ports have the least margin in the functional mode at 1.125 GHz:
-
-=================  =============  ============
-Port               Check          Slack
-=================  =============  ============
-``axi_awready``    setup SS       +70.7 ps
-``axi_rvalid``     setup SS       +72.0 ps
-``axi_rvalid``     hold FF        +20.1 ps
-``axi_wready``     hold FF        +21.1 ps
-=================  =============  ============
-
-``axi_rvalid`` drives the enables of every read data register
-(``u_axi.r_data_q``), which stay early against the mean ``CLK`` latency that
-the AXI budgets count from, and its data pins carry hold padding for the
-shift mode. The post-route ECO repairs setup below 60 ps, which lifted it
-from 34.0 ps on the first build of the pin map (run ``pins-01``).
-``comp_ready`` keeps +922.8 ps of setup at SS. At 1.25 GHz the release 1.5
-layout misses on ``axi_rvalid`` and ``axi_awready``, by 15.6 ps and 14.5 ps
-at SS in the timing run of that layout against the constraints of that grade
-(design review, Review of the 1.25 GHz grade, S1).
-
-In the shift mode every data pin takes the tester's budget of 2000 ps on
-``SCLK``, so an input may change from the mean ``SCLK`` arrival to 2000 ps
-after it. ``scan_mode`` is held at 1 there, and ``hrst_n`` reaches only logic
-that ``scan_mode`` holds, so neither is timed in that mode. ``rst_n`` is
-bounded as in the functional mode. ``scan_en`` takes the same budget, and
-its change between shift and capture is timed at every scan flop and gate
-test enable (clocking chapter, Test enables). On the release 1.5 layout the
-worst hold from a data pin at the fast corner reads 13.6 ps in the sheet
-(``ahb_hwdata[19]``). The post-route ECO takes the data pins' shift-mode
-tester minimum 10 ps early, because the flow's timer and the sign-off command
-pick different registers near the mean arrival to count the port budgets
-from (run ``tree-03``). The ``scan_en`` report on the release 1.5 layout
-gives +5,986.5 ps of setup at SS and +41.9 ps of hold at FF, at every scan
-flop and gate, from a build whose DEF is byte-identical to that of run
-``signoff-12``.
-
-The sign-off command times the layout with OpenROAD, whose figures differ
-from those of the router's timer. The two have not been compared on the same
-paths of the release 1.5 layout, and the release notes give the comparison
-made on earlier layouts (Release 1.2, Integration notes).
+``scan_mode`` is held at 1 in this mode, and ``hrst_n`` reaches only logic
+that ``scan_mode`` holds, so neither is timed there. ``rst_n`` is bounded to
+one ``CLK`` period as in the functional mode. ``scan_en`` takes the tester's
+budget too, and its change between shift and capture is timed at every scan
+flop and gate test enable (clocking chapter, Test enables). ``make
+scan-enable-report`` on the layout of run ``signoff-13`` gives +6,611.6 ps of
+setup at SS and +94.7 ps of hold at FF, at every scan flop and gate.
 
 Crossings and clock skew
 ------------------------
@@ -499,24 +546,47 @@ Paths between ``CLK`` and ``DIV2`` or ``DIV4`` are timed as synchronous, with
 no synchronizer and no multicycle exception. A ``CLK`` register on such a
 path is enabled only in the ``CLK`` cycle that ends with an edge of the
 divided clock, so every crossing is timed in one ``CLK`` period. ``HCLK``
-meets ``CLK`` only in the configuration crossing, whose paths are bounded
-instead of timed.
+meets ``CLK`` only in the configuration crossing, whose paths are bounded to
+one ``CLK`` period instead of timed.
 
-``make crossing-report`` times the finished layout in one session for each
-corner, with the extracted parasitics and the functional constraints, and
-writes ``build/reports/crossing_report.rpt``. It reads the layout as it
+``make crossing-report GRADE=1125`` (or ``1250``) times the finished layout
+in one session for each corner, with the extracted parasitics and the
+functional constraints of that grade, and writes
+``build/reports/GRADE/crossing_report.rpt``. It reads the layout as it
 stands and never rebuilds it, so you can point it at another layout with
 ``REPORT_LAYOUT``. The target fails when a group misses its slack or skew
 limit, when an exception has no written reason, or when the layout has no
-clock tree. ``crossing_report.rpt`` in the hand-off folder is a copy of it.
+clock tree. ``crossing_report_GRADE.rpt`` in the hand-off folder is a copy.
 
-The report on the final layout of run ``signoff-12`` meets every limit at
-both corners at 1.125 GHz. The largest crossing skew is 36.3 ps at the slow corner
-(``DIV2>CLK``) and 29.3 ps at the fast corner (``CLK>DIV2``), against 80 ps.
-The bounded ``HCLK>CLK`` paths keep 121.2 ps of their 888 ps bound, and the
-tightest hold of the groups timed in one period is 18.0 ps on ``CLK>DIV2``
-at the fast corner. The endpoint counts and the pair columns of the report
-are in ``crossing_report.rpt`` of the views and are not transcribed here.
+The reports of run ``signoff-13`` meet every limit at both corners and both
+grades. Setup is the worst at the slow corner and hold at the fast corner,
+and hold is the same at both grades:
+
+============  ========================  =========  ==========  ==========  =========
+Group         Timed                     Endpoints  Setup,      Setup,      Hold
+                                                   1.125 GHz   1.25 GHz
+============  ========================  =========  ==========  ==========  =========
+``CLK>DIV2``  one ``CLK`` period        1,834      +324.5 ps   +235.6 ps   +17.6 ps
+``DIV2>CLK``  one ``CLK`` period        1,166      +140.3 ps   +51.4 ps    +38.8 ps
+``CLK>DIV4``  one ``CLK`` period        100        +439.6 ps   +350.7 ps   +17.9 ps
+``DIV4>CLK``  one ``CLK`` period        1,303      +170.1 ps   +81.3 ps    +30.7 ps
+``HCLK>CLK``  bound of one ``CLK``      757        +170.9 ps   +82.0 ps    not timed
+              period
+``CLK>HCLK``  bound of one ``CLK``      36         +356.0 ps   +267.1 ps   not timed
+              period
+============  ========================  =========  ==========  ==========  =========
+
+The skew at the crossing registers is a property of the layout and the same
+at both grades:
+
+============  ======  =======  ===========  ===========
+Group         Launch  Capture  Skew, slow   Skew, fast
+============  ======  =======  ===========  ===========
+``CLK>DIV2``  603     1,785    29.5 ps      21.7 ps
+``DIV2>CLK``  95      1,022    30.1 ps      21.2 ps
+``CLK>DIV4``  297     100      25.2 ps      11.0 ps
+``DIV4>CLK``  371     1,061    33.3 ps      19.7 ps
+============  ======  =======  ===========  ===========
 
 Skew at the crossing registers is taken from the clock latency at each
 register's clock pin, midway between its early and late arrival so that the
@@ -526,13 +596,14 @@ those endpoints. Paths that end at a clock gate's enable are counted apart
 and left out of the skew, because a gate's enable is timed against the
 gate's own clock pin, which is not a register clock pin. The skew is the
 largest latency difference between any launch register and any capture
-register, and the limit is 80 ps at both corners.
+register, and the limit is 80 ps at both corners. The pair columns of the
+report, and the worst path of each group, are in the report itself.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-The functional constraints hold no multicycle path, and the crossing report
-of run ``signoff-12`` confirms that every path between ``CLK``, ``DIV2`` and
+The functional constraints hold no multicycle path, and the crossing reports
+of run ``signoff-13`` confirm that every path between ``CLK``, ``DIV2`` and
 ``DIV4`` is timed in one ``CLK`` period. These are all of their exceptions,
 each with the reason written above it in the SDC:
 
@@ -554,22 +625,18 @@ From ``scan_in``, to ``scan_out``   at most 2000 ps,  not timed  ``scan_en`` is 
                                                                  carries no function.
 ==================================  ================  =========  ==============================
 
-The report also compares each kind of exception in the SDC with those that
-the timer holds after reading it, so an exception added by a sourced file
-would show up as a miss.
+One ``CLK`` period is 888.888 ps at 1.125 GHz and 800 ps at 1.25 GHz. The
+report also compares each kind of exception in the SDC with those that the
+timer holds after reading it, so an exception added by a sourced file would
+show up as a miss.
 
 ``make crossing-checks`` shows the report failing. On the placed database,
 whose clock gates still drive every register directly, it stops with "the
 clocks have no tree". It then changes the functional constraints to bound
 ``HCLK>CLK`` at 300 ps, to drop the reason above the ``rst_n`` exceptions,
 to make the ``DIV2`` gate six times slower and to source a file with a
-multicycle path. The target is not part of ``make signoff``. On the release
-1.5 layout, from a build whose DEF is byte-identical to that of run
-``signoff-12``, the report gave nine misses on these inputs, among them
-``HCLK>CLK`` at -466.8 ps against the tightened bound, both ``rst_n``
-exceptions without a reason, ``CLK>DIV2`` and ``DIV2>CLK`` skew of 151.6 and
-159.2 ps, and the multicycle path that the SDC text does not show, so the
-target passed.
+multicycle path, and it passes only when the report finds each of these. The
+target is not part of ``make signoff``.
 
 Estimates
 ---------
@@ -578,40 +645,45 @@ The SRAM macros have a typical timing view and power model only. These
 figures rest on them and are estimates:
 
 * Every slack and clock latency on a path through a macro, at both corners.
-  On run ``signoff-12`` this includes the latest ``CLK`` pin (the data macro
-  of the first header cache way), which sets the ``CLK`` insertion.
-* The power of Supply, with the macro power of 46.59 of the 60.80 mW, which
-  is what the macros' Liberty gives for their gated clocks plus the
-  specification's 2 mW for each macro.
+  On run ``signoff-13`` this includes the latest ``DIV2`` pin (a lane store
+  macro), which sets the ``DIV2`` insertion.
+* The power of Supply, with the macro power of 46.59 of the 61.61 mW at
+  1.125 GHz and 51.43 of the 68.08 mW at 1.25 GHz. That is what the macros'
+  Liberty gives for their gated clocks, plus the specification's 2 mW for
+  each macro.
 * The static drop of Supply, which takes that power.
 
-The port sheet depends on a macro view only through the mean clock arrival,
+The port sheets depend on a macro view only through the mean clock arrival,
 which counts the macro clock pins, because every port path starts or ends at
 a register.
 
 Known limits
 ------------
 
-* Run ``signoff-12`` passed every check of the sign-off command at
-  1.125 GHz, and run ``release-1.5`` passed it again with the release bars.
-  The release 1.5 layout misses setup at 1.25 GHz, on 59 of 37,626
-  endpoints at SS in the timing run of that layout against the constraints
-  of that grade (design review, Review of the 1.25 GHz grade, S1 to S4).
+* The 1.125 GHz grade is signed off (run ``signoff-13``). The 1.25 GHz grade
+  is not: the locked testbench's sync run expects the phase field of STATUS
+  to show all four values in 16 reads on the 2.5 ns AHB clock, and at the
+  0.8 ns root period the reads start only in root phases 0 and 2. The run
+  fails on the RTL and both netlists, and the coverage and mutant checks,
+  which need every run to pass, stop on it. Every read matched the
+  testbench's phase model, and every timing, power, drop and layout check of
+  the grade passed (runs ``grade-01`` and ``signoff-13``).
 * The figures of Estimates rest on typical-only macro views.
 * The slow and the fast SPEF hold the same parasitics.
 * The kit has no layout for the SRAM macros, so ``rfc.gds`` holds them as
   empty cells. ``make handoff-readback`` checks the GDS outline and its pin
-  labels against the abstract, and nothing more of its geometry. On run
-  ``signoff-12`` the sign-off DRC and LVS passed, with the macros taken as
-  their LEF pins. DRC did not judge 72,568 markers in rules that stock
-  blocks break too (its figure ``drc_stock_markers``). The number of the
-  die's 570 windows that it ran the kit's deck on in run ``signoff-12`` is
-  not given here.
-  LVS traced the metal and vias to the cells' pins and extracted no device,
-  because the kit has no LVS deck.
-* The read-back top connects no supply and routes to 24 of the 1,064 signal
-  pins. The shift mode has no Liberty view, so only the functional mode was
-  read back.
-* The multicycle paths for the views were tried in the read-back wrapper on
-  the root clock, and with a ``DIV2`` clock of your own only on a wrapper of
-  the ``route-07`` views, never at a top.
+  labels against the abstract, and nothing more of its geometry. In run
+  ``signoff-13`` the sign-off DRC and LVS passed at both grades, with the
+  macros taken as their LEF pins. The DRC deck ran on 114 of the die's 570
+  windows and did not judge 72,347 markers in 18 rules that stock blocks
+  break too (its figure ``drc_stock_markers``). LVS traced the metal and
+  vias to the cells' pins and extracted no device, because the kit has no
+  LVS deck.
+* The shift mode has no Liberty view, so only the functional mode is read
+  back.
+* The multicycle paths for the views are tried in the read-back wrapper on
+  the root clock only. The form of the table with a ``DIV2`` clock of your
+  own, and the behaviour of OpenSTA with an ideal clock, were seen only on a
+  small wrapper of the slow view of run ``route-07``, before release 1.0,
+  and have not been tried on the views of release 1.6.
+* ``make crossing-checks`` was not run on the release 1.6 layout.
