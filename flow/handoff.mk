@@ -378,7 +378,9 @@ handoff-readback-checks: $(HANDOFF_DIR)/rfc.gds $(HANDOFF_DIR)/rfc.lef $(HANDOFF
 	done
 	@echo "handoff-readback-checks: every read-back failed on its bad input"
 
-# Port timing table of the integration notes, from the port sheet of a release run kept in doc/data
+# Port timing tables of the integration notes, one per grade, from the port sheets of a release run kept in doc/data
 doc-port-table:
-	python3 scripts/port_table.py --sheet doc/data/port_sheet_release_1.5.csv --source release-1.5 \
-	  --out doc/port_table.rst
+	python3 scripts/port_table.py --sheet doc/data/port_sheet_release_1.6_1125.csv --source "release-1.6 at 1.125 GHz" \
+	  --out doc/port_table_1125.rst
+	python3 scripts/port_table.py --sheet doc/data/port_sheet_release_1.6_1250.csv --source "release-1.6 at 1.25 GHz" \
+	  --out doc/port_table_1250.rst
