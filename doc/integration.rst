@@ -17,8 +17,9 @@ registers, the outline, the macros and the pin map are those of release 1.5.
 ``make handoff`` writes its views. The figures come from the record run
 ``signoff-13``, which built the layout twice from clean clones and judged it
 once at each grade, and from run ``release-1.6``, which rebuilt it from a
-clean clone of the release commit and wrote and read back its views. Each
-figure names its run. The die is 567.000 x 94.500 um and the core
+clean clone of the release commit (commit b7821d2) and wrote and read back
+its views. Both runs built the same DEF, byte for byte (sha256
+``6e00bf37...``). Each figure names its run. The die is 567.000 x 94.500 um and the core
 562.680 x 90.180 um, with a margin of 2.16 um on every side (floorplan
 chapter, Outline). The layout holds 18 SRAM macros and 17,380 scan flops in
 the 24 chains of the interface chapter, and its abstract has 1,066 pins. The
@@ -103,13 +104,23 @@ The clock and crossing reports are written with the final stage and by
 rows miss a limit. A report with a miss stops ``make`` once and is kept, so
 the next ``make handoff`` copies it and goes on.
 
+In run ``release-1.6`` every view passed. The abstract matched the DEF
+(567.000 x 94.500 um, 1,066 pins, M1 to M9 blocked), the physical netlist
+held 936,910 instances, and each Liberty view matched the 1,064 ports of the
+netlist with 433 setup, 408 hold and 996 clock-to-output arcs. No output lay
+behind another output's net, and neither the clock report nor either
+crossing report had a row that missed a limit. The clock and crossing
+reports are identical to those of run ``signoff-13``.
+
 ``make handoff-checks`` gives each check a bad input and fails unless the
 check fails: an abstract 500 um wide without ``fetch_req_valid``, a Liberty
 view with that pin renamed, the slow view checked as the faster one, grade
 constraints from an SDC that writes its own period, and view constraints
 without a load on the outputs. For each grade it also gives the sheet a port
 table with one setup slack of -5 ps, one with ``fetch_req_valid`` timed on
-``CLK``, and the tables of the other grade against this grade's limits.
+``CLK``, and the tables of the other grade against this grade's limits. In
+run ``release-1.6`` every check failed on its bad input, and the tables of
+each grade gave 29 misses against the other grade's period.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -135,15 +146,36 @@ step at both grades and fails if any of them misses:
   derates of the functional SDC, as the next sections ask of your top. The
   slack through the view must be within 10 ps of the sheet's.
 
-The small top is also compared with each sheet, for the record only, because
-its own wires to the pins are part of those paths.
+In run ``release-1.6`` every step passed at both grades. The GDS matched the
+abstract's outline and its 1,066 pin labels. The small top placed the block
+in a die of 626 x 146 um and reached all 12 chosen pins, in 6 groups of
+edge, layer and direction, on their own layers, with 28 nets routed on M2
+to M7 and no router violation. The views agreed with each grade's sheet:
+
+=======================================  ========================  ========================
+Read-back, run ``release-1.6``           1.125 GHz                 1.25 GHz
+=======================================  ========================  ========================
+Checks through the views within 10 ps    3,528 of 3,528            3,528 of 3,528
+Largest difference                       3.2 ps (``ahb_hwrite``,   3.2 ps (``ahb_hwrite``,
+                                         slow, input setup)        slow, input setup)
+Small top, checks beyond 10 ps           48 of 48, up to 63.9 ps   48 of 48, up to 63.9 ps
+=======================================  ========================  ========================
+
+The small top is compared with the sheet for the record only, because its
+own wires to the pins are part of those paths. Its largest difference is on
+``ahb_haddr[2]`` (slow corner, input setup).
 
 ``make handoff-readback-checks`` shows each read-back fail on a bad input:
 the GDS against an abstract 500 um wide with ``ahb_hsel`` renamed, and the
 router top with ``ahb_hsel`` moved under the blockage in the middle of the
 die. For each grade it times the fast view against the slow sheet, the slow
 view without derates, and the views with that grade's constraints against
-the other grade's sheet.
+the other grade's sheet. In run ``release-1.6`` every read-back failed on
+its bad input, alike at both grades. The GDS check found 3 faults, and the
+router top stopped in global routing. The fast view put 1,680 checks outside
+10 ps of the slow sheet, the view without derates 948 (every output), and
+the other grade's sheet 362 (input setup, by up to the 355.6 ps that
+``DIV4`` loses between the grades).
 
 Speed grades
 ------------
@@ -365,9 +397,9 @@ limit is met at both corners. The latest ``CLK`` pin at the slow corner is at
 334.5 ps, 15.5 ps under the limit and 0.5 ps inside the clocking chapter's
 budget of 335 ps. It is a register of the header cache's miss buffer
 (``u_hc.u_miss.g_entry[5].data_q[37]``). The latest ``DIV2`` pin is the
-clock pin of a lane store macro (``u_lstore.g_set[1].g_bank[0].u_ram``). The
-clocking chapter gives the tree under Tree below the taps and the path of the
-latest pin under Stage budget.
+clock pin of a lane store macro (``u_lstore.g_set[1].g_bank[0].u_ram.u_macro``).
+The clocking chapter gives the tree under Tree below the taps and the path of
+the latest pin under Stage budget.
 
 The sign-off command also holds the clock pin of every port register to the
 mean arrival of its clock, within 5% of the clock's period. In run
@@ -434,8 +466,9 @@ the following when you time through the views:
   (``set_timing_derate -early 0.95 -late 1.05 -cell_delay`` covers them).
   The views carry the block's derates in their setup and hold arcs but not
   in their clock-to-output arcs, and OpenSTA applies ``-cell_delay`` only to
-  the latter. Without it every output reads about 25 ps (SS) and 15 ps (FF)
-  more setup and hold slack than flat timing.
+  the latter. Without it the slow view gives every output more slack than
+  the sheet, a median of 23.4 ps of setup and 21.9 ps of hold and up to
+  41.4 ps (read-back checks of run ``release-1.6``).
 * Load each output with 10 fF, the load that the block was signed off with.
   The views give it as ``max_capacitance`` on every output, so your timer
   reports a larger load. Every output net holds only its port and the
@@ -446,8 +479,6 @@ the following when you time through the views:
   ``scan_out``. The sheet was timed with that driving cell, so its times at
   an input pin hold the cell's delay, and the read-back gives each input the
   slew that the cell leaves at the pin rather than a driver of its own.
-  The wire that an input carries ahead of its first buffer loads your
-  driver, and no run records these loads.
 
 For sign-off at the top, time the block flat from ``rfc.v`` and the SPEF,
 with ``DIV2`` and ``DIV4`` created on the block's gate outputs as the
@@ -516,6 +547,57 @@ setup slack at 1.25 GHz is its slack at 1.125 GHz less the shortening of its
 clock's period: 88.9 ps on ``CLK``, 177.8 ps on ``DIV2``, 355.6 ps on
 ``DIV4`` and none on ``HCLK``. Hold does not change with the grade.
 
+The tables below give every port with its clock, its budget, the worst slack
+of its bits at each corner and the bits that are not timed, for each grade.
+``make doc-port-table`` generates them from the sheets of run
+``release-1.6``, which are kept as ``doc/data/port_sheet_release_1.6_1125.csv``
+and ``doc/data/port_sheet_release_1.6_1250.csv``. The slacks of every bit are
+in ``port_sheet_GRADE.csv`` of the views. Every port meets its budget in both
+modes at both corners and both grades. In each sheet 126 rows of a port and
+mode meet their budgets, and 26 have no timed path.
+
+Ports at 1.125 GHz
+~~~~~~~~~~~~~~~~~~
+
+.. include:: port_table_1125.rst
+
+Ports at 1.25 GHz
+~~~~~~~~~~~~~~~~~
+
+.. include:: port_table_1250.rst
+
+Least margin
+~~~~~~~~~~~~
+
+These bits have the least margin in the functional mode, in the sheets of
+run ``release-1.6``:
+
+==================  ==================  ==========  ==========
+Bit                 Check               1.125 GHz   1.25 GHz
+==================  ==================  ==========  ==========
+``axi_rdata[93]``   input setup, SS     +125.1 ps   +36.2 ps
+``axi_rvalid``      input setup, SS     +128.6 ps   +39.7 ps
+``div_phase[1]``    output setup, SS    +134.5 ps   +45.6 ps
+``axi_rvalid``      input hold, FF      +13.4 ps    +13.4 ps
+``axi_awready``     input hold, FF      +14.4 ps    +14.4 ps
+``axi_awid[5]``     output hold, FF     +21.5 ps    +21.5 ps
+==================  ==================  ==========  ==========
+
+``axi_rvalid`` drives the enables of every read data register
+(``u_axi.r_data_q``), which stay early against the mean ``CLK`` latency that
+the AXI budgets count from. The AXI and compressor inputs carry hold buffers
+behind their pin buffers for the functional mode, because the derates time
+the reference register early and the capturing register late with no common
+path between them (run ``hold-01``). ``comp_ready`` keeps +1,085.4 ps of
+setup at SS at 1.125 GHz and +729.9 ps at 1.25 GHz.
+
+The sign-off command finds the same worst input path, ``axi_rvalid`` into
+``u_axi.r_data_q[57]``, at +131.2 ps and +42.4 ps (run ``signoff-13``), so
+the sheet reads it 2.6 and 2.7 ps tighter. On outputs the sheet is more
+cautious than sign-off. Sign-off gives ``div_phase[1]`` +173.2 ps of setup at
+SS at 1.125 GHz and ``axi_awid[5]`` +40.3 ps of hold at FF, 38.7 and 18.8 ps
+more than the sheet. The cause was not traced (section Known limits).
+
 Shift mode
 ~~~~~~~~~~
 
@@ -531,13 +613,21 @@ shift mode's inputs, all on ``scan_in`` pins (run ``hold-01``). The sign-off
 clocks check of run ``signoff-13`` puts the mean ``SCLK`` arrival at
 294.9 ps at SS and 193.4 ps at FF from ``scan_clk``.
 
+In the shift sheets of run ``release-1.6``, the same at both grades, the
+worst hold from a functional input is +97.6 ps at FF (``ahb_hwdata[10]``),
+so a tester change earlier than 2.4 ps after the mean arrival would break
+hold at that pin. The worst hold from a chain input is +48.1 ps at SS
+(``scan_in[15]``), and the worst hold at an output +23.1 ps at FF
+(``axi_awid[5]``).
+
 ``scan_mode`` is held at 1 in this mode, and ``hrst_n`` reaches only logic
 that ``scan_mode`` holds, so neither is timed there. ``rst_n`` is bounded to
 one ``CLK`` period as in the functional mode. ``scan_en`` takes the tester's
 budget too, and its change between shift and capture is timed at every scan
 flop and gate test enable (clocking chapter, Test enables). ``make
 scan-enable-report`` on the layout of run ``signoff-13`` gives +6,611.6 ps of
-setup at SS and +94.7 ps of hold at FF, at every scan flop and gate.
+setup at SS and +94.7 ps of hold at FF, at every scan flop and gate, and the
+shift sheets of run ``release-1.6`` give ``scan_en`` the same figures.
 
 Crossings and clock skew
 ------------------------
@@ -667,7 +757,10 @@ Known limits
   fails on the RTL and both netlists, and the coverage and mutant checks,
   which need every run to pass, stop on it. Every read matched the
   testbench's phase model, and every timing, power, drop and layout check of
-  the grade passed (runs ``grade-01`` and ``signoff-13``).
+  the grade passed (runs ``grade-01`` and ``signoff-13``). With the release
+  bars, run ``release-1.6`` gave SIGNOFF PASS at 1.125 GHz (29 checks
+  passed) and SIGNOFF FAIL at 1.25 GHz on the same four checks (25 passed),
+  and all nine own checks passed.
 * The figures of Estimates rest on typical-only macro views.
 * The slow and the fast SPEF hold the same parasitics.
 * The kit has no layout for the SRAM macros, so ``rfc.gds`` holds them as
@@ -679,8 +772,16 @@ Known limits
   break too (its figure ``drc_stock_markers``). LVS traced the metal and
   vias to the cells' pins and extracted no device, because the kit has no
   LVS deck.
-* The shift mode has no Liberty view, so only the functional mode is read
-  back.
+* The read-back top connects no supply and routes to 12 of the 1,064 signal
+  pins. The shift mode has no Liberty view, so only the functional mode is
+  read back.
+* On the worst output checks the port sheets read 38.7 ps less setup
+  (``div_phase[1]``) and 18.8 ps less hold (``axi_awid[5]``) than sign-off,
+  while the worst input path agrees within 2.7 ps (section Least margin).
+  The outputs were not compared further, and the cause was not traced. The
+  sheets lie on the safe side.
+* The wire that an input carries ahead of its first buffer is not reported,
+  so its load on your driver is not known.
 * The multicycle paths for the views are tried in the read-back wrapper on
   the root clock only. The form of the table with a ``DIV2`` clock of your
   own, and the behaviour of OpenSTA with an ideal clock, were seen only on a
