@@ -110,7 +110,7 @@ held 936,910 instances, and each Liberty view matched the 1,064 ports of the
 netlist with 433 setup, 408 hold and 996 clock-to-output arcs. No output lay
 behind another output's net, and neither the clock report nor either
 crossing report had a row that missed a limit. The clock and crossing
-reports are identical to those of run ``signoff-13``.
+reports agree with those of run ``signoff-13`` in every figure.
 
 ``make handoff-checks`` gives each check a bad input and fails unless the
 check fails: an abstract 500 um wide without ``fetch_req_valid``, a Liberty
@@ -483,8 +483,8 @@ the following when you time through the views:
 For sign-off at the top, time the block flat from ``rfc.v`` and the SPEF,
 with ``DIV2`` and ``DIV4`` created on the block's gate outputs as the
 functional SDC of your grade does. The SDC files source the sign-off
-command's helper ``/opt/signoff/sdc.tcl``, which places the port budgets at
-the mean clock arrival.
+command's Tcl library ``/opt/signoff/sdc.tcl``, which places the port budgets
+at the mean clock arrival.
 
 Resets
 ------
@@ -500,7 +500,7 @@ Pin         Minimum length  Timing
             cycles          input with a budget of 1250 ps
 ==========  ==============  ===============================================
 
-``rst_n`` is shared with the fabric endpoint, so outstanding AXI transactions
+``rst_n`` also resets the fabric endpoint, so outstanding AXI transactions
 end with it. After it rises the header cache clears itself for 256 ``CLK``
 cycles, and ``comp_ready`` and ``fetch_req_ready`` stay low until then. An
 ``hrst_n`` alone leaves the registers and the ``CLK`` logic as they are. In
