@@ -103,7 +103,7 @@ $(PLACE_DIR)/rfc_placed.png: scripts/picture.tcl $(PLACE_DIR)/3_place.odb
 doc-picture: $(PLACE_DIR)/rfc_placed.png
 	cp $< doc/images/rfc_placed.png
 
-# Write the pin tables of the integration notes from the map and the pins of release 1.4
+# Write the pin tables of the integration notes from the map and the pins of release 1.5
 doc-pin-table:
-	python3 scripts/pin_table.py --map flow/pin_map.csv --previous doc/data/pins_release_1.4.csv \
-	  --previous-name "release 1.4" --out doc/pin_table.rst
+	python3 scripts/pin_table.py --map flow/pin_map.csv --previous doc/data/pins_release_1.5.csv \
+	  --previous-name "release 1.5" --out doc/pin_table.rst
