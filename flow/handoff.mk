@@ -8,7 +8,7 @@ HANDOFF_STA ?= sta -no_splash -exit
 
 # Speed grades
 # Both grades share the layout views. Each grade gets its own constraints, port tables, port sheet and crossing
-# report, and its port sheet is judged against the limits beside its configuration and the shared budgets.
+# report, and its port sheet is judged against the limits beside its configuration and the budgets that both grades share.
 HANDOFF_IMPL := signoff/rfc_impl.toml
 grade_limits = $(patsubst %.toml,%.limits.toml,$(GRADE_CONFIG_$(1)))
 HANDOFF_GRADE_LIMITS := $(foreach grade,$(GRADES),$(grade):$(call grade_limits,$(grade)))
@@ -140,7 +140,7 @@ $(HANDOFF_SHEETS): $(HANDOFF_DIR)/ports_%.csv: scripts/port_sheet.tcl flow/setti
 	  > $(HANDOFF_DIR)/ports_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/ports_$*.log; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/ports_$*.log
 
-# Port sheet of each grade against its limits and the shared budgets
+# Port sheet of each grade against its limits and the budgets that both grades share
 # Keep a sheet that shows a miss.
 $(HANDOFF_DIR)/port_sheet_%.txt: scripts/port_sheet.py $(HANDOFF_SHEETS) $(foreach grade,$(GRADES),\
   $(call grade_limits,$(grade))) $(HANDOFF_IMPL)
