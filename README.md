@@ -21,9 +21,10 @@ of release 1.5. `signoff/rfc.toml` judges the 1.125 GHz grade and
 [release notes](doc/release_notes.rst) give every release with its commit,
 its runs and its figures against the release before. Every figure below
 names the run that made it, and all are of the release 1.6 layout. Run
-`signoff-13` is the record: two clean clones of commit e67564d, each of which
-built synthesis and the layout to GDS, ran one configuration with `--record`
-and every own check (record `runs/signoff-13.rst`). "Final report" is the
+`signoff-13` is the record: two clean clones that built synthesis and the
+layout to GDS from commit 963791d, were advanced to e67564d, which changes
+only `signoff/pending` and the specification, and each ran one configuration
+with `--record` and every own check (record `runs/signoff-13.rst`). "Final report" is the
 flow's final timing report of the same build, against the 1.25 GHz
 constraints, on the extraction that sign-off also uses. The enable,
 `scan_en` and hold buffer reports were made on the layout of run
