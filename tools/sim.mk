@@ -133,3 +133,32 @@ bench-lanes:
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-lanes: FAIL:$$failed"; exit 1; fi; \
 	echo "bench-lanes: PASS"
+
+# Top-level test benches beside the locked testbench
+# Each bench in tests/top runs at every lane count and at the root period of both grades. TOP_RTL lets the
+# benches run on another copy of the RTL, such as an earlier release's.
+TOP_DIR := build/top
+TOP_BENCHES ?= $(basename $(notdir $(wildcard tests/top/*_tb.sv)))
+TOP_LANES ?= 1 2 3
+TOP_PERIODS ?= 0.8889 0.8
+TOP_RTL ?= $(RTL_FILES)
+TOP_SUPPORT := tb/rfc_tb_ref_pkg.sv tb/rfc_tb_sb_pkg.sv tb/rfc_tb_ahb.sv tb/rfc_tb_axi_mem.sv tb/rfc_tb_comp.sv \
+  tb/rfc_tb_fetch.sv tb/rfc_tb_hit.sv
+
+.PHONY: top-tests
+top-tests:
+	@if [ -z "$(strip $(TOP_BENCHES))" ]; then echo "top-tests: no bench in tests/top"; echo "top-tests: FAIL"; exit 1; fi
+	@mkdir -p $(TOP_DIR)
+	@printf '%s\n' $(abspath $(wildcard tb/macros/*.v) $(TOP_RTL) $(TOP_SUPPORT)) > $(TOP_DIR)/files.f
+	@for bench in $(TOP_BENCHES); do printf '%s\n' $(abspath tests/top)/$$bench.sv > $(TOP_DIR)/$$bench.f; done
+	@echo "top-tests: $(words $(TOP_BENCHES)) benches at LANES $(TOP_LANES) and periods $(TOP_PERIODS) ns"
+	@status=0; for bench in $(TOP_BENCHES); do for lanes in $(TOP_LANES); do for period in $(TOP_PERIODS); do \
+	  echo "$$bench $$lanes $$period"; done; done; done \
+	  | xargs -P $(THREADS) -L 1 sh -c 'tools/top_run.sh $(TOP_DIR) $$0 $$1 $$2 $(TOP_DIR)/files.f' \
+	  > $(TOP_DIR)/verdicts.txt || status=$$?; \
+	sort $(TOP_DIR)/verdicts.txt; \
+	runs=$$(wc -l < $(TOP_DIR)/verdicts.txt); expected=$$(( $(words $(TOP_BENCHES)) * $(words $(TOP_LANES)) * $(words $(TOP_PERIODS)) )); \
+	passed=$$(awk '$$3 == "PASS"' $(TOP_DIR)/verdicts.txt | wc -l); \
+	if [ $$status != 0 ] || [ $$runs != $$expected ] || [ $$passed != $$expected ]; then \
+	  echo "top-tests: FAIL ($$passed of $$expected runs passed)"; exit 1; fi; \
+	echo "top-tests: PASS ($$runs runs)"
