@@ -21,6 +21,8 @@ module rfc_clk_unit (
   logic [1:0] phase_q;
   logic [1:0] phase_next;
   logic [1:0] div_phase_q;
+  logic [2:0] sync_history_q;
+  logic       restart;
   logic       sync_error_q;
 
   // Test clock mux
@@ -58,14 +60,24 @@ module rfc_clk_unit (
     .gclk    (clk_div4)
   );
 
+  // Keep the last three div_sync samples
+  always_ff @(posedge clk_main) begin
+    sync_history_q <= {sync_history_q[1:0], div_sync};
+  end
+
+  // Skip the restart after a recent pulse
+  // The restart lands on the third or fourth root edge after the rst_n fall, so it is dropped when any of
+  // the three edges before it sampled div_sync. A pulse taken since the fall then keeps the codec's alignment.
+  assign restart = rst_start && sync_history_q == 3'b000;
+
   // Phase counter next state
-  // A div_sync pulse wins over rst_start, because it is the pulse that the codec dividers follow.
+  // A div_sync pulse wins over the restart, because it is the pulse that the codec dividers follow.
   always_comb begin
     if (scan_mode) begin
       phase_next = phase_q;
     end else if (div_sync) begin
       phase_next = 2'd3;
-    end else if (rst_start) begin
+    end else if (restart) begin
       phase_next = 2'd0;
     end else begin
       phase_next = phase_q + 2'd1;
