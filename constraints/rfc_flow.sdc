@@ -119,11 +119,22 @@ set_false_path -hold -from [get_clocks HCLK] -to [get_clocks CLK]
 set_false_path -hold -from [get_clocks CLK] -to [get_clocks HCLK]
 
 # Asynchronous reset
-# Bound rst_n to one CLK period instead of timing it, because it is asynchronous and reaches only reset synchronizers.
+# Bound rst_n to one CLK period instead of timing it, because it is asynchronous. It reaches the reset synchronizers,
+# and through one gate each the codec port handshakes below.
 # The zero input delay only lets the flow's constraint check find every input clocked, since the bound overrides it.
 set_input_delay 0 -clock CLK [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# Bound rst_n to comp_ready, fetch_req_ready and fetch_rsp_valid by 400 ps at the pins, as in the functional mode.
+# Each bound adds the port's largest output delay here, the tester's where the ECO sets it, because the timer
+# subtracts the output delay from it.
+set reset_to_port 400
+set tester_output [expr {[info exists ::tester_budget] && $::tester_budget ? 2000 : 0}]
+set_max_delay [expr {$reset_to_port + max(1800, $tester_output)}] -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_ports comp_ready]
+set_max_delay [expr {$reset_to_port + max(800, $tester_output)}] -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_ports {fetch_req_ready fetch_rsp_valid}]
 
 # Scan ports on SCLK
 set outside [at_mean_arrival SCLK]

@@ -106,9 +106,18 @@ set_false_path -hold -from [get_clocks HCLK] -to [get_clocks CLK]
 set_false_path -hold -from [get_clocks CLK] -to [get_clocks HCLK]
 
 # Asynchronous reset
-# Bound rst_n to one CLK period instead of timing it, because it is asynchronous and reaches only reset synchronizers.
+# Bound rst_n to one CLK period instead of timing it, because it is asynchronous. It reaches the reset synchronizers,
+# and through one gate each the codec port handshakes below.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# Bound rst_n to comp_ready, fetch_req_ready and fetch_rsp_valid by 400 ps at the pins, so that a transfer passes
+# only on a port edge less than 400 ps plus the port's output budget after the fall. Each bound adds that budget,
+# because the timer subtracts the output delay from it.
+set reset_to_port 400
+set_max_delay [expr {$reset_to_port + 1800}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports comp_ready]
+set_max_delay [expr {$reset_to_port + 800}] -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_ports {fetch_req_ready fetch_rsp_valid}]
 
 # Scan chain ports
 # Bound the chain ports instead of timing them, because scan_en is 0 in this mode, so scan_in is never

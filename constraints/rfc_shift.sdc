@@ -58,6 +58,6 @@ set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Asynchronous reset
-# Bound rst_n instead of timing it, because it is asynchronous and reaches only reset synchronizers.
+# Bound rst_n instead of timing it, because it is asynchronous and, with scan_mode at 1, reaches only reset synchronizers.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

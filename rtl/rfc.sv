@@ -100,6 +100,10 @@ module rfc #(
   logic       rst_div4;
   logic       rst_hclk;
   logic       rst_start;
+  logic       port_enable;
+  logic       comp_ready_reg;
+  logic       fetch_req_ready_reg;
+  logic       fetch_rsp_valid_reg;
 
   // Configuration and events
   logic             cfg_comp_en;
@@ -315,18 +319,24 @@ module rfc #(
 
   // Reset unit
   rfc_reset u_rst (
-    .clk_main  (clk_main),
-    .clk_div2  (clk_div2),
-    .clk_div4  (clk_div4),
-    .rst_n     (rst_n),
-    .hrst_n    (hrst_n),
-    .scan_mode (scan_mode),
-    .rst_clk   (rst_clk),
-    .rst_div2  (rst_div2),
-    .rst_div4  (rst_div4),
-    .rst_hclk  (rst_hclk),
-    .rst_start (rst_start)
+    .clk_main    (clk_main),
+    .clk_div2    (clk_div2),
+    .clk_div4    (clk_div4),
+    .rst_n       (rst_n),
+    .hrst_n      (hrst_n),
+    .scan_mode   (scan_mode),
+    .rst_clk     (rst_clk),
+    .rst_div2    (rst_div2),
+    .rst_div4    (rst_div4),
+    .rst_hclk    (rst_hclk),
+    .rst_start   (rst_start),
+    .port_enable (port_enable)
   );
+
+  // Codec port handshakes, closed while rst_n is low
+  assign comp_ready = comp_ready_reg && port_enable;
+  assign fetch_req_ready = fetch_req_ready_reg && port_enable;
+  assign fetch_rsp_valid = fetch_rsp_valid_reg && port_enable;
 
   // Compressor
   rfc_comp u_comp (
@@ -334,7 +344,7 @@ module rfc #(
     .rst                (rst_div4),
     .scan_en            (scan_en),
     .comp_valid         (comp_valid),
-    .comp_ready         (comp_ready),
+    .comp_ready         (comp_ready_reg),
     .comp_data          (comp_data),
     .comp_plane         (comp_plane),
     .comp_sof           (comp_sof),
@@ -462,7 +472,7 @@ module rfc #(
     .cfg_hdr_base     (cfg_hdr_base),
     .cfg_fb_werr      (cfg_fb_werr),
     .fetch_req_valid  (fetch_req_valid),
-    .fetch_req_ready  (fetch_req_ready),
+    .fetch_req_ready  (fetch_req_ready_reg),
     .fetch_req_x      (fetch_req_x),
     .fetch_req_y      (fetch_req_y),
     .fetch_req_width  (fetch_req_width),
@@ -733,7 +743,7 @@ module rfc #(
     .ls_rd_en        (ls_rd_en),
     .ls_rd_row       (ls_rd_row),
     .ls_rd_data      (ls_rd_data),
-    .fetch_rsp_valid (fetch_rsp_valid),
+    .fetch_rsp_valid (fetch_rsp_valid_reg),
     .fetch_rsp_ready (fetch_rsp_ready),
     .fetch_rsp_data  (fetch_rsp_data),
     .fetch_rsp_last  (fetch_rsp_last),

@@ -538,8 +538,7 @@ module rfc_align #(
     end
   end
 
-  // Drop valid as soon as reset is asserted, so the codec takes no beat on the next DIV2 edge
-  assign fetch_rsp_valid = out_valid_q && !rst;
+  assign fetch_rsp_valid = out_valid_q;
   assign fetch_rsp_last = out_q.last;
   assign fetch_rsp_tag = out_q.tag;
   assign fetch_rsp_error = out_q.error;

@@ -274,7 +274,7 @@ module rfc_comp (
   end
 
   // Drop ready as soon as reset is asserted, because rst_n falls between DIV4 edges
-  assign comp_ready = ready_q && !rst;
+  assign comp_ready = ready_q;
   assign region_start = region_start_q;
   assign region_full = region_full_q;
   assign region_header_addr = header_addr_q;

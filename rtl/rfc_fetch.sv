@@ -573,8 +573,7 @@ module rfc_fetch #(
     end
   end
 
-  // Drop ready as soon as reset is asserted, because rst_n falls between DIV2 edges
-  assign fetch_req_ready = ready_q && !rst;
+  assign fetch_req_ready = ready_q;
   assign fetch_idle = idle_q;
 
   assign fd_valid = fd_valid_q;

@@ -11,7 +11,8 @@ module rfc_reset (
   output logic rst_div2,
   output logic rst_div4,
   output logic rst_hclk,
-  output logic rst_start
+  output logic rst_start,
+  output logic port_enable
 );
 
   logic rst_clk_sync;
@@ -57,5 +58,10 @@ module rfc_reset (
   end
 
   assign rst_start = rst_clk_sync && !rst_clk_seen_q && !scan_mode;
+
+  // Close the codec ports at the rst_n fall
+  // The pin gates the ready and valid outputs directly, because the domain resets clear their registers only on the
+  // next edge, which would still complete a transfer.
+  assign port_enable = rst_n || scan_mode;
 
 endmodule

@@ -42,13 +42,15 @@ foreach clock [all_clocks] {
 }
 
 # Find the worst path through a port on one side
+# An output's row takes its clocked paths only, because rst_n also reaches the codec port handshakes through a
+# gate under a bound of its own, which the row of rst_n shows.
 proc worst {port direction side} {
   if {$direction eq "input"} {
     set paths [find_timing_paths -from $port -path_delay $side -sort_by_slack -group_path_count 1 \
       -endpoint_path_count 1]
   } else {
-    set paths [find_timing_paths -to $port -path_delay $side -sort_by_slack -group_path_count 1 \
-      -endpoint_path_count 1]
+    set paths [find_timing_paths -from [all_clocks] -to $port -path_delay $side -sort_by_slack \
+      -group_path_count 1 -endpoint_path_count 1]
   }
   return [lindex $paths 0]
 }

@@ -214,9 +214,14 @@ set missing 0
 foreach item $pins {
   lassign $item bit direction clock port side
   set slack {}
+  # Take an output's clocked paths only, as the port sheet does
+  set launch {}
+  if {$side eq "-to"} {
+    set launch [list -from [all_clocks]]
+  }
   foreach delay {max min} {
-    set path [lindex [find_timing_paths $side $port -path_delay $delay -sort_by_slack -group_path_count 1 \
-      -endpoint_path_count 1] 0]
+    set path [lindex [find_timing_paths {*}$launch $side $port -path_delay $delay -sort_by_slack \
+      -group_path_count 1 -endpoint_path_count 1] 0]
     if {$path eq ""} {
       lappend slack -
       incr missing
