@@ -162,3 +162,41 @@ top-tests:
 	if [ $$status != 0 ] || [ $$runs != $$expected ] || [ $$passed != $$expected ]; then \
 	  echo "top-tests: FAIL ($$passed of $$expected runs passed)"; exit 1; fi; \
 	echo "top-tests: PASS ($$runs runs)"
+
+# Decoding rate of the workload run against the payload read latency
+# The workload run answers every read 20 CLK cycles after its AR. A copy of the testbench in the build folder
+# takes each latency of LATENCY_VALUES instead, and the run prints the decode rate that it measured.
+LATENCY_DIR := build/latency
+LATENCY_VALUES ?= 16 20 24 32 60 100
+LATENCY_LANES ?= 2
+
+.PHONY: workload-latency
+workload-latency:
+	@mkdir -p $(LATENCY_DIR)
+	@for latency in $(LATENCY_VALUES); do \
+	  mkdir -p $(LATENCY_DIR)/$$latency; \
+	  sed -e "/task automatic test_workload/,/endtask/s/^    axi_latency_min = 20;$$/    axi_latency_min = $$latency;/" \
+	      -e "/task automatic test_workload/,/endtask/s/^    axi_latency_max = 20;$$/    axi_latency_max = $$latency;/" \
+	      tb/rfc_tb.sv > $(LATENCY_DIR)/$$latency/rfc_tb.sv; \
+	  changed=$$(diff tb/rfc_tb.sv $(LATENCY_DIR)/$$latency/rfc_tb.sv | grep -c '^>' || true); \
+	  if [ $$latency != 20 ] && [ $$changed != 2 ]; then \
+	    echo "workload-latency: $$changed lines changed in the copy for latency $$latency, not 2"; exit 1; fi; \
+	  python3 -c 'import glob, json, os, sys; design = json.load(open("design.json")); \
+	    bench = [sys.argv[1] if name == "tb/rfc_tb.sv" else name for name in design["bench"]["files"]]; \
+	    files = sorted(glob.glob("tb/macros/*.v")) + design["files"] + bench; \
+	    print("\n".join(os.path.abspath(name) for name in files))' $(LATENCY_DIR)/$$latency/rfc_tb.sv \
+	    > $(LATENCY_DIR)/$$latency/files.f; \
+	done
+	@echo "workload-latency: workload run at LANES=$(LATENCY_LANES) with read latencies $(LATENCY_VALUES)"
+	@status=0; printf '%s\n' $(LATENCY_VALUES) | xargs -P $(THREADS) -I {} sh -c \
+	  'timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(LATENCY_DIR)/{}/files.f $(addprefix -v ,$(XCHECK_CELLS)) --top rfc_tb \
+	    --timescale 1ns/1ps --seed 1 -D RFC_TB_DIRECT -G LANES=$(LATENCY_LANES) +test=workload \
+	    +period_ns=$(LANES_PERIOD) > $(LATENCY_DIR)/{}/sim.log 2>&1' || status=$$?; \
+	for latency in $(LATENCY_VALUES); do \
+	  log=$(LATENCY_DIR)/$$latency/sim.log; \
+	  rate=$$(awk '$$1 == "FIGURE" && $$2 == "decode_samples_per_cycle" {print $$3}' $$log); \
+	  if [ -z "$$rate" ] || [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "workload-latency: latency $$latency: no passing run with a decode figure in $$log"; status=1; \
+	  else echo "workload-latency: latency $$latency CLK cycles: $$rate samples a DIV2 cycle"; fi; \
+	done; \
+	[ $$status = 0 ]
