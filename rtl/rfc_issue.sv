@@ -79,6 +79,7 @@ module rfc_issue #(
 
   typedef struct packed {
     logic [35:0]               base;
+    logic                      window_end;
     logic [3:0][3:0]           offset;
     logic [3:0][2:0]           beats;
     logic [3:0][1:0]           entries;
@@ -151,7 +152,6 @@ module rfc_issue #(
   logic [8:0]              unit_low;
   logic [27:0]             unit_high;
   logic [27:0]             high_next;
-  logic [27:0]             high_after;
   logic                    unit_split;
   logic [2:0]              first_beats;
   logic                    col_last;
@@ -342,6 +342,7 @@ module rfc_issue #(
 
   always_comb begin
     load_column.base = {cfg_pay_base[load_region.fb], 8'd0} + 36'(load_header[23:0]);
+    load_column.window_end = load_header[23:8] == 16'hFFFF;
     load_column.offset[0] = 4'd0;
     load_column.offset[1] = load_beats[0];
     load_column.offset[2] = load_beats[0] + load_beats[1];
@@ -410,10 +411,11 @@ module rfc_issue #(
   // Beat address of the unit, and its 4 KB line
   // The low byte and the line number are added apart, so that only short adds and
   // incrementers lie between the walk registers and the AR register.
+  // Payload addresses wrap modulo 2^24 beats, as the compressor writes them, so the line
+  // after the last one of the window is its first, PAY_BASE itself.
   assign unit_low = {1'b0, unit_column.base[7:0]} + 9'(unit_column.offset[unit_row]);
   assign unit_high = unit_column.base[35:8];
-  assign high_next = unit_high + 28'd1;
-  assign high_after = unit_high + 28'd2;
+  assign high_next = unit_column.window_end ? unit_high - 28'h000FFFF : unit_high + 28'd1;
   assign unit_split = {1'b0, unit_low[7:0]} + 9'(unit_beats) > 9'd256;
   assign first_beats = unit_split ? 3'(9'd256 - {1'b0, unit_low[7:0]}) : unit_beats;
   assign col_last = walk_col_q == row_cols_q - 2'd1;
@@ -429,9 +431,11 @@ module rfc_issue #(
 
   // Issue the payload read, or hand an error job straight to the queue
   // A burst must not cross a 4 KB line, so a unit that does is read in two bursts,
-  // and its job is queued with the first.
+  // and its job is queued with the first. The end of the window is a line end too.
+  // A unit that starts in the next line starts within its first 15 beats and has at most
+  // five, so it never splits, and a second burst always reads the next line.
   assign pr_ar_valid = unit_valid && !unit_bad && next_id_valid_q && (second_q || lane_room);
-  assign pr_ar_addr = second_q ? {unit_low[8] ? high_after : high_next, 12'd0}
+  assign pr_ar_addr = second_q ? {high_next, 12'd0}
                               : {unit_low[8] ? high_next : unit_high, unit_low[7:0], 4'd0};
   assign pr_ar_len = second_q ? unit_beats - first_beats - 3'd1 : first_beats - 3'd1;
   assign pr_ar_id = next_id_q;
