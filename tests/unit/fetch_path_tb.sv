@@ -439,6 +439,13 @@ module fetch_path_tb;
     return int'(mix({28'd0, beat} ^ salt ^ 64'h3)[15:0] % 1000) < read_error_rate;
   endfunction
 
+  // Find beat b of a unit, wrapping modulo 2^24 beats from the payload base
+  function automatic logic [35:0] payload_beat(input logic [27:0] base, input logic [23:0] pointer, input int b);
+    logic [23:0] wrapped;
+    wrapped = pointer + 24'(b);
+    return {base, 8'd0} + 36'(wrapped);
+  endfunction
+
   // Expected jobs, per lane, in order
   typedef struct {
     int          lane;
@@ -448,6 +455,8 @@ module fetch_path_tb;
     int          bank;
     int          len;
     bit          error;
+    logic [27:0] base;
+    logic [23:0] pointer;
     logic [35:0] beat;
     int          beats;
   } job_e;
@@ -525,11 +534,13 @@ module fetch_path_tb;
         job.slot = count[job.bank];
         count[job.bank]++;
         job.len = len[uy % 4];
-        job.beat = {cfg_pay_base[fb], 8'd0} + 36'(header[23:0]) + 36'(offset);
+        job.base = cfg_pay_base[fb];
+        job.pointer = header[23:0] + 24'(offset);
+        job.beat = payload_beat(job.base, job.pointer, 0);
         job.beats = ceil128(job.len);
         job.error = bad;
         for (int b = 0; b < job.beats && !bad; b++) begin
-          job.error = job.error || beat_fails(job.beat + 36'(b));
+          job.error = job.error || beat_fails(payload_beat(job.base, job.pointer, b));
         end
         error_units += job.error;
         job.lane = (LANES == 1) ? 0 : job.bank;
@@ -849,7 +860,7 @@ module fetch_path_tb;
               int entry;
               entry = int'(job_entry[lane]) + b / 2;
               entry = (entry >= (lane + 1) * RING) ? entry - RING : entry;
-              same = same && rbuf[entry][b % 2] == beat_data(want.beat + 36'(b));
+              same = same && rbuf[entry][b % 2] == beat_data(payload_beat(want.base, want.pointer, b));
             end
           end
           if (!same) begin
