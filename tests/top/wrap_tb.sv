@@ -569,12 +569,15 @@ module wrap_tb #(
     end
   endtask
 
-  // Every payload write beat lies on a beat of some region
+  // Every payload write stays inside 4 KB and lies on beats of some region
   int aw_checked = 0;
 
   task automatic check_write_bursts();
     logic [39:0] address;
     while (aw_checked < u_memory.aw_log.size()) begin
+      if (int'(u_memory.aw_log[aw_checked].addr[11:0]) + 16 * (u_memory.aw_log[aw_checked].len + 1) > 4096)
+        report_fail($sformatf("payload AW at %h len %0d crosses 4 KB", u_memory.aw_log[aw_checked].addr,
+                              u_memory.aw_log[aw_checked].len));
       for (int b = 0; b <= u_memory.aw_log[aw_checked].len; b++) begin
         address = u_memory.aw_log[aw_checked].addr + 40'(16 * b);
         if (!owner.exists(address[39:4])) begin
@@ -645,6 +648,8 @@ module wrap_tb #(
     owner_t first;
     owner_t here;
     if (rst_n && checks_on && axi_arvalid && axi_arready && axi_arid < 6'd32) begin
+      if (int'(axi_araddr[11:0]) + 16 * (int'(axi_arlen) + 1) > 4096)
+        report_fail($sformatf("%s: payload AR at %h len %0d crosses 4 KB", fetch_label, axi_araddr, axi_arlen));
       for (int b = 0; b <= int'(axi_arlen); b++) begin
         beat = axi_araddr + 40'(16 * b);
         if (!owner.exists(beat[39:4])) begin
