@@ -274,6 +274,8 @@ module rfc #(
   logic [LANES-1:0]         lane_done_set;
   logic [LANES-1:0]         lane_done_error;
   logic [LANES-1:0]         rbuf_rd_en;
+  logic [LANES-1:0]         rbuf_rd_wait;
+  logic [LANES-1:0]         rbuf_rd_grant;
   logic [LANES-1:0][6:0]    rbuf_rd_entry;
   logic [LANES-1:0][255:0]  rbuf_rd_data;
   logic [LANES-1:0]         ls_wr_en;
@@ -648,7 +650,9 @@ module rfc #(
     .rb_wr_half  (rb_wr_half),
     .rb_wr_data  (rb_wr_data),
     .rd_en       (rbuf_rd_en),
+    .rd_wait     (rbuf_rd_wait),
     .rd_entry    (rbuf_rd_entry),
+    .rd_grant    (rbuf_rd_grant),
     .rd_data     (rbuf_rd_data)
   );
 
@@ -661,7 +665,6 @@ module rfc #(
       .clk             (clk_div2),
       .rst             (rst_div2),
       .scan_en         (scan_en),
-      .phase           (phase),
       .job_valid       (job_valid[k]),
       .job_ready       (job_ready[k]),
       .job_entry       (job_entry[k]),
@@ -673,7 +676,9 @@ module rfc #(
       .job_turn        (job_turn[k]),
       .set_free        (set_free),
       .rd_en           (rbuf_rd_en[k]),
+      .rd_wait         (rbuf_rd_wait[k]),
       .rd_entry        (rbuf_rd_entry[k]),
+      .rd_grant        (rbuf_rd_grant[k]),
       .rd_data         (rbuf_rd_data[k]),
       .ls_wr_en        (ls_wr_en[k]),
       .ls_wr_set       (ls_wr_set[k]),

@@ -7,7 +7,6 @@ module rfc_lane #(
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
-  input  logic [1:0]   phase,
 
   input  logic         job_valid,
   output logic         job_ready,
@@ -21,7 +20,9 @@ module rfc_lane #(
   input  logic [1:0]   set_free,
 
   output logic         rd_en,
+  output logic         rd_wait,
   output logic [6:0]   rd_entry,
+  input  logic         rd_grant,
   input  logic [255:0] rd_data,
 
   output logic         ls_wr_en,
@@ -35,9 +36,10 @@ module rfc_lane #(
   output logic         lane_done_error
 );
 
-  // Lane 0 reads in the return buffer's held slot, one DIV2 cycle later than the others.
-  localparam int  READ_LATENCY = (INDEX == 0) ? 2 : 1;
-  localparam bit  SHARED_SLOT = (LANES == 3) && (INDEX != 0);
+  // Lane 0 reads in the return buffer's held slot, one DIV2 cycle later than the others. Three
+  // lanes share both slots, and either slot reaches them one DIV2 cycle later.
+  localparam bit  SHARED_SLOTS = LANES == 3;
+  localparam int  READ_LATENCY = (INDEX == 0 || SHARED_SLOTS) ? 2 : 1;
   localparam bit  SPARE = READ_LATENCY == 2;
   localparam int  RING_SIZE = (128 / LANES) / 2 * 2;
   localparam int  RING_END = (INDEX + 1) * RING_SIZE;
@@ -89,7 +91,8 @@ module rfc_lane #(
   logic [1:0]    target_entries;
   logic          target_valid;
   logic          slot_clear;
-  logic          read_turn;
+  logic          read_free;
+  logic          read_granted;
   logic          issue;
   logic          target_done;
   logic [7:0]    entry_sum;
@@ -248,32 +251,33 @@ module rfc_lane #(
   // The reader runs one unit ahead of the rows. It may overwrite an entry slot only if the
   // last row of the current unit is sure to leave the window before the new data lands.
   // A lane with its own read slot reads a unit's entries in consecutive cycles, so once
-  // row 0 has fired the other rows follow without a stall. A lane that shares its slot
-  // must also wait until every entry of the current unit has landed. The rows of a unit
-  // whose turn has not come can stall, so the reader moves past it only once its turn has come.
+  // row 0 has fired the other rows follow without a stall. A lane that shares the slots can
+  // wait for a grant, so it must also wait until every entry of the current unit has landed.
+  // The rows of a unit whose turn has not come can stall, so the reader moves past it only
+  // once its turn has come.
   assign target_entry = read_unit_q[0] ? queue_second_q.entry : queue_head_q.entry;
   assign target_entries = read_unit_q[0] ? queue_second_q.entries : queue_head_q.entries;
   assign target_valid = read_unit_q < queue_count_q;
 
-  if (READ_LATENCY == 2) begin : g_clear_late
-    assign slot_clear = read_unit_q == 2'd0 || (row_q != 2'd0 && head_granted);
-  end else if (!SHARED_SLOT) begin : g_clear_early
-    assign slot_clear = read_unit_q == 2'd0 || (row_q[1] && head_granted);
-  end else begin : g_clear_shared
+  if (SHARED_SLOTS) begin : g_clear_shared
     logic all_landed;
 
     assign all_landed = (landed_q & all_slots) == all_slots;
-    assign slot_clear = read_unit_q == 2'd0
-                     || (row_q == 2'd3 && head_granted)
-                     || (row_q == 2'd2 && all_landed && head_granted);
+    assign slot_clear = read_unit_q == 2'd0 || (row_q != 2'd0 && all_landed && head_granted);
+  end else if (READ_LATENCY == 2) begin : g_clear_late
+    assign slot_clear = read_unit_q == 2'd0 || (row_q != 2'd0 && head_granted);
+  end else begin : g_clear_early
+    assign slot_clear = read_unit_q == 2'd0 || (row_q[1] && head_granted);
   end
 
-  // Lanes 1 and 2 of three share a read slot, lane 1 in the DIV2 cycles after phase 3.
-  if (SHARED_SLOT) begin : g_turn_shared
-    assign read_turn = phase[1] == (INDEX == 1);
-  end else begin : g_turn_own
-    assign read_turn = 1'b1;
+  // Hold a refused read until the return buffer grants it
+  if (SHARED_SLOTS) begin : g_grant_shared
+    assign read_granted = rd_en && rd_grant;
+  end else begin : g_grant_own
+    assign read_granted = rd_en;
   end
+
+  assign read_free = !rd_en || read_granted;
 
   // Read the next unit's first entry into the spare buffer
   // Lane 0's data lands two cycles after its read. When the head unit waits for its turn, the
@@ -282,7 +286,7 @@ module rfc_lane #(
   // already for the new head, so it goes to slot 0.
   assign to_spare = SPARE && read_unit_q == 2'd1 && read_index_q == 2'd0 && !pop;
 
-  assign issue = target_valid && read_index_q < target_entries && read_turn && (to_spare ? spare_open : slot_clear);
+  assign issue = target_valid && read_index_q < target_entries && read_free && (to_spare ? spare_open : slot_clear);
   assign target_done = target_valid
                     && (read_index_q == target_entries || (issue && read_index_q + 2'd1 == target_entries));
 
@@ -300,10 +304,12 @@ module rfc_lane #(
       read_unit_q <= 2'd0;
       read_index_q <= 2'd0;
       rd_en <= 1'b0;
+      rd_wait <= 1'b0;
     end else begin
       read_unit_q <= read_unit_q + 2'(target_done) - 2'(pop);
       read_index_q <= target_done ? 2'd0 : read_index_q + 2'(issue);
-      rd_en <= issue;
+      rd_en <= issue || (rd_en && !read_granted);
+      rd_wait <= rd_en && !read_granted;
     end
   end
 
@@ -330,7 +336,7 @@ module rfc_lane #(
       if (rst) begin
         flight_valid_q <= 1'b0;
       end else begin
-        flight_valid_q <= rd_en;
+        flight_valid_q <= read_granted;
       end
     end
 

@@ -26,6 +26,8 @@ module dec_lane_tb;
   logic [127:0] rb_wr_data;
 
   logic [LANES-1:0]        rd_en;
+  logic [LANES-1:0]        rd_wait;
+  logic [LANES-1:0]        rd_grant;
   logic [LANES-1:0][6:0]   rd_entry;
   logic [LANES-1:0][255:0] rd_data;
 
@@ -149,7 +151,9 @@ module dec_lane_tb;
     .rb_wr_half  (rb_wr_half),
     .rb_wr_data  (rb_wr_data),
     .rd_en       (rd_en),
+    .rd_wait     (rd_wait),
     .rd_entry    (rd_entry),
+    .rd_grant    (rd_grant),
     .rd_data     (rd_data)
   );
 
@@ -161,7 +165,6 @@ module dec_lane_tb;
       .clk             (clk_div2),
       .rst             (rst_div2),
       .scan_en         (1'b0),
-      .phase           (phase),
       .job_valid       (job_valid[lane]),
       .job_ready       (job_ready[lane]),
       .job_entry       (job_entry[lane]),
@@ -173,7 +176,9 @@ module dec_lane_tb;
       .job_turn        (job_turn[lane]),
       .set_free        (set_free),
       .rd_en           (rd_en[lane]),
+      .rd_wait         (rd_wait[lane]),
       .rd_entry        (rd_entry[lane]),
+      .rd_grant        (rd_grant[lane]),
       .rd_data         (rd_data[lane]),
       .ls_wr_en        (ls_wr_en[lane]),
       .ls_wr_set       (ls_wr_set[lane]),

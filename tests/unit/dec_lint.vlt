@@ -1,9 +1,10 @@
 `verilator_config
 
-// Only the lanes that share the return buffer's read slot with three lanes read the phase
-lint_off -rule UNUSEDSIGNAL -file "*rtl/rfc_lane.sv" -match "*'phase'*"
+// Only three lanes share the return buffer's read slots, so only they take a grant
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rfc_lane.sv" -match "*'rd_grant'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rfc_rbuf.sv" -match "*'rd_wait'*"
 
-// The upper phase bit selects between lanes 1 and 2, which exist only with three lanes
+// The return buffer's slots alternate with the lower phase bit alone
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rfc_rbuf.sv" -match "*'phase'[1]*"
 
 // Each lane writes its own bank unless the block has a single lane
