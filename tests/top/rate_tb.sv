@@ -313,7 +313,8 @@ module rate_tb #(
       cycles++;
     end
     if (comp_rows_taken < rows_pushed)
-      test_fail($sformatf("compressor port took %0d of %0d rows in %0d CLK cycles", comp_rows_taken, rows_pushed, limit));
+      test_fail($sformatf("compressor port took %0d of %0d rows in %0d CLK cycles", comp_rows_taken, rows_pushed,
+                          limit));
   endtask
 
   task automatic wait_installed(input int count);
@@ -412,10 +413,10 @@ module rate_tb #(
   // Formula of each mix at LANES 1, 2 and 3 with every unit covered as the mix states
   // 16x2: four units, two beats. Lane rows 16, 8 and 8, read beats at most 16.
   // 16x23: 14 units in 7 unit rows, 23 beats. Lane rows 56, 28 and 20, read beats 42 at three a unit.
-  function automatic real derived_formula(input int height);
-    if (height == 2) return (LANES == 1) ? 256.0 / 16.0 : 256.0 / 8.0;
-    if (LANES == 1) return 896.0 / 56.0;
-    if (LANES == 2) return 896.0 / 28.0;
+  function automatic real derived_formula(input int height, input int lane_count);
+    if (height == 2) return (lane_count == 1) ? 256.0 / 16.0 : 256.0 / 8.0;
+    if (lane_count == 1) return 896.0 / 56.0;
+    if (lane_count == 2) return 896.0 / 28.0;
     return 896.0 / 23.0;
   endfunction
 
@@ -435,7 +436,9 @@ module rate_tb #(
     string name;
 
     name = $sformatf("%s_16x%0d", content, height);
-    progress($sformatf("%s: %0d requests of 16x%0d back to back", name, requests, height));
+    progress($sformatf("%s: %0d requests of 16x%0d back to back, formula %0.2f, %0.2f and %0.2f at LANES 1, 2 and 3",
+                       name, requests, height, derived_formula(height, 1), derived_formula(height, 2),
+                       derived_formula(height, 3)));
     first = done_units.size();
     for (int k = 0; k < requests; k++) begin
       // Pick two unit columns and, for 16x2, a unit row boundary, for 16x23, seven unit rows
@@ -448,7 +451,8 @@ module rate_tb #(
     end
     wait_fetches(400 * requests);
     if (done_units.size() - first != requests) begin
-      test_fail($sformatf("%s at LANES %0d: %0d of %0d fetches completed", name, LANES, done_units.size() - first, requests));
+      test_fail($sformatf("%s at LANES %0d: %0d of %0d fetches completed", name, LANES, done_units.size() - first,
+                          requests));
       return;
     end
 
@@ -470,9 +474,9 @@ module rate_tb #(
              rate >= goal ? "met" : "missed");
     $display("FIGURE %s_samples_per_cycle=%0.2f", name, rate);
     $display("FIGURE %s_formula_samples_per_cycle=%0.2f", name, formula);
-    if (formula < derived_formula(height) - 0.005 || formula > derived_formula(height) + 0.005)
+    if (formula < derived_formula(height, LANES) - 0.005 || formula > derived_formula(height, LANES) + 0.005)
       test_fail($sformatf("%s at LANES %0d: formula %0.2f from the headers, %0.2f derived for the mix", name, LANES,
-                          formula, derived_formula(height)));
+                          formula, derived_formula(height, LANES)));
     if (rate < goal)
       test_fail($sformatf("%s at LANES %0d decodes %0.2f samples a DIV2 cycle, below %0.2f (95%% of the formula %0.2f)",
                           name, LANES, rate, goal, formula));
@@ -526,8 +530,8 @@ module rate_tb #(
     // Require every measured lookup to hit
     reg_read(REG_CNT_MISSES, misses_after);
     reg_read(REG_CNT_HITS, hits);
-    progress($sformatf("payload reads: first R beat taken %0d to %0d CLK cycles after AR, waits behind other bursts included", read_wait_low,
-                       read_wait_high));
+    progress($sformatf("payload reads: first R beat taken %0d to %0d CLK cycles after AR, queueing on R included",
+                       read_wait_low, read_wait_high));
     progress($sformatf("header cache: %0d hits, %0d misses in all, %0d during the measurements", hits, misses_after,
                        misses_after - misses_before));
     if (misses_after != misses_before)
