@@ -304,13 +304,24 @@ module rfc_lane #(
       read_unit_q <= 2'd0;
       read_index_q <= 2'd0;
       rd_en <= 1'b0;
-      rd_wait <= 1'b0;
     end else begin
       read_unit_q <= read_unit_q + 2'(target_done) - 2'(pop);
       read_index_q <= target_done ? 2'd0 : read_index_q + 2'(issue);
       rd_en <= issue || (rd_en && !read_granted);
-      rd_wait <= rd_en && !read_granted;
     end
+  end
+
+  // Tell the return buffer that a read was refused
+  if (SHARED_SLOTS) begin : g_wait_shared
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rd_wait <= 1'b0;
+      end else begin
+        rd_wait <= rd_en && !read_granted;
+      end
+    end
+  end else begin : g_wait_own
+    assign rd_wait = 1'b0;
   end
 
   assign read_load = issue;
