@@ -125,7 +125,7 @@ module werr_tb #(
   wire div4_edge = rst_n && (div_phase === 2'd3);
   wire div2_edge = rst_n && (div_phase[0] === 1'b1);
 
-  // Report failures and progress
+  // Print failures and progress
   int failures = 0;
   string step = "";
 
