@@ -165,6 +165,7 @@ module rfc #(
   logic             ins_ready;
   logic [36:0]      ins_addr;
   logic [63:0]      ins_data;
+  logic             ins_lost;
   logic [7:0]       pend_valid;
   logic [7:0][36:0] pend_addr;
 
@@ -384,6 +385,7 @@ module rfc #(
     .ins_ready              (ins_ready),
     .ins_addr               (ins_addr),
     .ins_data               (ins_data),
+    .ins_lost               (ins_lost),
     .pend_valid             (pend_valid),
     .pend_addr              (pend_addr),
     .pw_aw_valid            (pw_aw_valid),
@@ -418,6 +420,7 @@ module rfc #(
     .ins_ready       (ins_ready),
     .ins_addr        (ins_addr),
     .ins_data        (ins_data),
+    .ins_lost        (ins_lost),
     .pend_valid      (pend_valid),
     .pend_addr       (pend_addr),
     .flush_start     (flush_start),

@@ -20,6 +20,10 @@ module rfc_hc_wbuf (
   output logic [2:0]   count,
   output logic         pop,
 
+  // Inserts that replace a header still in the buffer
+  input  logic         mark_valid,
+  input  logic [36:0]  mark_addr,
+
   // Write-back channels
   output logic         aw_valid,
   input  logic         aw_ready,
@@ -29,12 +33,15 @@ module rfc_hc_wbuf (
   output logic [63:0]  w_data,
   input  logic         b_valid,
   input  logic [1:0]   b_resp,
-  output logic         writeback_error
+  output logic         writeback_error,
+  output logic         lost,
+  output logic [36:0]  lost_addr
 );
 
   logic [3:0][36:0] addr;
   logic [3:0][63:0] data;
   logic [3:0]       valid;
+  logic [3:0]       replaced;
 
   // Pointers carry a wrap bit so that full and empty differ
   logic [2:0] head;
@@ -45,9 +52,15 @@ module rfc_hc_wbuf (
   logic [1:0] second;
   logic       match_now;
   logic [2:0] tail_next;
+  logic       b_error;
 
   assign count = tail - head;
   assign pop = b_valid;
+  assign b_error = b_valid && (b_resp == 2'b10 || b_resp == 2'b11);
+
+  // Report the header that a failed B loses, unless an insert has replaced it since
+  assign lost = b_error && !replaced[head[1:0]];
+  assign lost_addr = addr[head[1:0]];
 
   assign aw_valid = aw_ptr != tail;
   assign aw_addr = {addr[aw_ptr[1:0]], 3'b000};
@@ -105,6 +118,19 @@ module rfc_hc_wbuf (
     end
   end
 
+  // Mark entries that a newer insert has replaced
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (rst) begin
+        replaced[i] <= 1'b0;
+      end else if ((push_victim && tail[1:0] == 2'(i)) || (push_through && second == 2'(i))) begin
+        replaced[i] <= 1'b0;
+      end else if (mark_valid && valid[i] && addr[i] == mark_addr) begin
+        replaced[i] <= 1'b1;
+      end
+    end
+  end
+
   // Entry contents
   // A write-through in the same cycle as a victim goes to the entry after it.
   for (genvar i = 0; i < 4; i++) begin : g_entry
@@ -137,7 +163,7 @@ module rfc_hc_wbuf (
     if (rst) begin
       writeback_error <= 1'b0;
     end else begin
-      writeback_error <= b_valid && (b_resp == 2'b10 || b_resp == 2'b11);
+      writeback_error <= b_error;
     end
   end
 

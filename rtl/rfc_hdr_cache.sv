@@ -20,6 +20,7 @@ module rfc_hdr_cache (
   output logic          ins_ready,
   input  logic [36:0]   ins_addr,
   input  logic [63:0]   ins_data,
+  input  logic          ins_lost,
   input  logic [7:0]    pend_valid,
   input  logic [7:0][36:0] pend_addr,
 
@@ -60,6 +61,10 @@ module rfc_hdr_cache (
   localparam logic [2:0] OP_INSERT = 3'd3;
   localparam logic [2:0] OP_SCAN   = 3'd4;
 
+  // Lost headers, and the lookups that a lost header's error answer covers
+  localparam int         MARKS  = 4;
+  localparam logic [5:0] WINDOW = 6'd32;
+
   localparam logic [1:0] FLUSH_IDLE      = 2'd0;
   localparam logic [1:0] FLUSH_WAIT_PEND = 2'd1;
   localparam logic [1:0] FLUSH_SCAN      = 2'd2;
@@ -83,6 +88,7 @@ module rfc_hdr_cache (
   logic             insert_q_valid;
   logic [36:0]      insert_q_addr;
   logic [63:0]      insert_q_data;
+  logic             insert_q_lost;
   logic             head_pending;
   logic             queue_head_load;
   logic             clk_queue_head;
@@ -120,7 +126,9 @@ module rfc_hdr_cache (
   logic [2:0]  compare_entry;
   logic [63:0] compare_data;
   logic        compare_error;
+  logic        compare_mark;
   logic [7:0]  compare_set;
+  logic        compare_lost;
 
   logic [3:0][31:0] tag_rdata;
   logic [3:0][63:0] data_rdata;
@@ -145,6 +153,8 @@ module rfc_hdr_cache (
   logic [2:0]  action_entry;
   logic [63:0] action_data;
   logic        action_error;
+  logic        action_mark;
+  logic        action_lost;
   logic [7:0]  action_set;
   logic        action_hit;
   logic [1:0]  action_way;
@@ -157,6 +167,8 @@ module rfc_hdr_cache (
   logic        clk_action;
 
   logic        answer_hit;
+  logic        answer_lost;
+  logic        mark_insert;
   logic        install;
   logic        scan_clean;
   logic        tag_write;
@@ -182,6 +194,24 @@ module rfc_hdr_cache (
   logic [2:0]  wb_count;
   logic [2:0]  wb_count_next;
   logic        wb_pop;
+  logic        wb_lost;
+  logic [36:0] wb_lost_addr;
+
+  // Lost headers
+  logic [MARKS-1:0]        lost_valid;
+  logic [MARKS-1:0][36:0]  lost_addr;
+  logic                    lost_flood;
+  logic [5:0]              lost_window;
+  logic                    lost_free_any;
+  logic [1:0]              lost_low;
+  logic [1:0]              lost_high;
+  logic                    insert_known;
+  logic                    wb_known;
+  logic                    wb_keep;
+  logic                    lost_create;
+  logic                    lost_retire;
+  logic [MARKS-1:0]        lost_load_insert;
+  logic [MARKS-1:0]        lost_load_wb;
 
   // Flush
   logic [1:0]  flush_state;
@@ -303,6 +333,7 @@ module rfc_hdr_cache (
   always_ff @(posedge clk_insert) begin
     insert_q_addr <= ins_addr;
     insert_q_data <= ins_data;
+    insert_q_lost <= ins_lost;
   end
 
   // Hold a lookup whose region is taken but not installed
@@ -391,6 +422,7 @@ module rfc_hdr_cache (
     compare_entry <= pick_index;
     compare_data <= issue_data;
     compare_error <= fill_go && pick_error;
+    compare_mark <= insert_ok && insert_q_lost;
     compare_set <= issue_set;
   end
 
@@ -436,6 +468,16 @@ module rfc_hdr_cache (
     end
   end
 
+  // Match the lost headers, and the write-back that a failed B loses in this cycle
+  always_comb begin
+    compare_lost = lost_flood || (wb_lost && wb_lost_addr == compare_addr);
+    for (int k = 0; k < MARKS; k++) begin
+      if (lost_valid[k] && lost_addr[k] == compare_addr) begin
+        compare_lost = 1'b1;
+      end
+    end
+  end
+
   // Action stage registers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -461,6 +503,8 @@ module rfc_hdr_cache (
     action_entry <= compare_entry;
     action_data <= compare_data;
     action_error <= compare_error;
+    action_mark <= compare_mark;
+    action_lost <= compare_lost;
     action_set <= compare_set;
     action_hit <= hit_any;
     action_way <= sel_way;
@@ -472,11 +516,13 @@ module rfc_hdr_cache (
   end
 
   // Decide the action
-  assign answer_hit = action_valid && (action_op == OP_LOOKUP || action_op == OP_REPLAY) && action_hit;
-  assign install = action_valid && ((action_op == OP_FILL && !action_error) || action_op == OP_INSERT);
+  assign answer_lost = action_valid && (action_op == OP_LOOKUP || action_op == OP_REPLAY) && action_lost;
+  assign answer_hit = action_valid && (action_op == OP_LOOKUP || action_op == OP_REPLAY) && action_hit && !action_lost;
+  assign mark_insert = action_valid && action_op == OP_INSERT && action_mark;
+  assign supersede = action_valid && action_op == OP_INSERT && !action_mark;
+  assign install = (action_valid && action_op == OP_FILL && !action_error) || supersede;
   assign scan_clean = action_valid && action_op == OP_SCAN && action_sel_valid;
   assign tag_write = install || scan_clean;
-  assign supersede = action_valid && action_op == OP_INSERT;
   assign push_victim = (install && !action_hit && action_sel_valid && action_sel_dirty) || scan_clean;
   assign push_through = supersede && flush_busy;
 
@@ -495,9 +541,9 @@ module rfc_hdr_cache (
       lookup_hit <= 1'b0;
       lookup_miss <= 1'b0;
     end else begin
-      lk_rsp_valid <= answer_hit || (action_valid && action_op == OP_FILL) || (supersede && live_match);
-      lookup_hit <= action_valid && action_op == OP_LOOKUP && action_hit;
-      lookup_miss <= action_valid && action_op == OP_LOOKUP && !action_hit;
+      lk_rsp_valid <= answer_hit || answer_lost || (action_valid && action_op == OP_FILL) || (supersede && live_match);
+      lookup_hit <= action_valid && action_op == OP_LOOKUP && action_hit && !action_lost;
+      lookup_miss <= action_valid && action_op == OP_LOOKUP && (!action_hit || action_lost);
     end
     if (supersede) begin
       lk_rsp_id <= live_id;
@@ -509,8 +555,8 @@ module rfc_hdr_cache (
       lk_rsp_error <= action_error;
     end else begin
       lk_rsp_id <= action_id;
-      lk_rsp_data <= action_sel_data;
-      lk_rsp_error <= 1'b0;
+      lk_rsp_data <= action_lost ? 64'd0 : action_sel_data;
+      lk_rsp_error <= action_lost;
     end
   end
 
@@ -547,12 +593,13 @@ module rfc_hdr_cache (
     .action_addr   (action_addr),
     .live_match    (live_match),
     .live_id       (live_id),
-    .alloc_valid   (action_valid && action_op == OP_LOOKUP && !action_hit),
+    .alloc_valid   (action_valid && action_op == OP_LOOKUP && !action_hit && !action_lost),
     .alloc_id      (action_id),
-    .resolve_valid (action_valid && action_op == OP_REPLAY && !action_hit),
+    .resolve_valid (action_valid && action_op == OP_REPLAY && !action_hit && !action_lost),
     .resolve_index (action_entry),
     .wb_match      (wb_match),
-    .free_valid    ((action_valid && action_op == OP_REPLAY && action_hit) || (action_valid && action_op == OP_FILL)),
+    .free_valid    ((action_valid && action_op == OP_REPLAY && (action_hit || action_lost))
+                    || (action_valid && action_op == OP_FILL)),
     .free_index    (action_entry),
     .supersede     (supersede),
     .wb_pop        (wb_pop),
@@ -582,6 +629,8 @@ module rfc_hdr_cache (
     .match           (wb_match),
     .count           (wb_count),
     .pop             (wb_pop),
+    .mark_valid      (supersede),
+    .mark_addr       (action_addr),
     .aw_valid        (hw_aw_valid),
     .aw_ready        (hw_aw_ready),
     .aw_addr         (hw_aw_addr),
@@ -590,8 +639,99 @@ module rfc_hdr_cache (
     .w_data          (hw_w_data),
     .b_valid         (hw_b_valid),
     .b_resp          (hw_b_resp),
-    .writeback_error (writeback_error)
+    .writeback_error (writeback_error),
+    .lost            (wb_lost),
+    .lost_addr       (wb_lost_addr)
   );
+
+  // Lost headers
+  // A lost insert from the payload buffer and a failed write-back each add a header. An insert of the
+  // header removes it. All of them retire together once WINDOW lookups have left the queue after the
+  // last one was added, which covers every lookup of a fetch taken before FB_WERR was set.
+  always_comb begin
+    lost_free_any = 1'b0;
+    lost_low = 2'd0;
+    lost_high = 2'd0;
+    for (int k = MARKS - 1; k >= 0; k--) begin
+      if (!lost_valid[k]) begin
+        lost_free_any = 1'b1;
+        lost_low = 2'(k);
+      end
+    end
+    for (int k = 0; k < MARKS; k++) begin
+      if (!lost_valid[k]) begin
+        lost_high = 2'(k);
+      end
+    end
+    insert_known = 1'b0;
+    wb_known = mark_insert && action_addr == wb_lost_addr;
+    for (int k = 0; k < MARKS; k++) begin
+      if (lost_valid[k] && lost_addr[k] == action_addr) begin
+        insert_known = 1'b1;
+      end
+      if (lost_valid[k] && lost_addr[k] == wb_lost_addr) begin
+        wb_known = 1'b1;
+      end
+    end
+  end
+
+  // An insert in the same cycle is newer than the failed write-back
+  assign wb_keep = wb_lost && !(supersede && action_addr == wb_lost_addr);
+  assign lost_create = mark_insert || wb_keep;
+  assign lost_retire = lookup_go && lost_window == 6'd1 && !lost_create;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_window <= 6'd0;
+    end else if (lost_create) begin
+      lost_window <= WINDOW;
+    end else if (lookup_go && lost_window != 6'd0) begin
+      lost_window <= lost_window - 6'd1;
+    end
+  end
+
+  // Fall back to an error for every lookup in the window when the headers do not fit
+  always_ff @(posedge clk) begin
+    if (rst || lost_retire) begin
+      lost_flood <= 1'b0;
+    end else if ((mark_insert && !insert_known && !lost_free_any)
+              || (wb_keep && !wb_known && (!lost_free_any || (mark_insert && lost_low == lost_high)))) begin
+      lost_flood <= 1'b1;
+    end
+  end
+
+  for (genvar k = 0; k < MARKS; k++) begin : g_lost
+    logic        lost_load;
+    logic        clk_lost;
+    logic [36:0] lost_addr_q;
+
+    assign lost_load_insert[k] = mark_insert && lost_free_any && lost_low == 2'(k);
+    assign lost_load_wb[k] = wb_lost && lost_free_any && lost_high == 2'(k) && !(mark_insert && lost_low == lost_high);
+    assign lost_load = lost_load_insert[k] || lost_load_wb[k];
+
+    rfc_icg u_gate_lost (
+      .clk     (clk),
+      .en      (lost_load),
+      .test_en (scan_en),
+      .gclk    (clk_lost)
+    );
+
+    always_ff @(posedge clk_lost) begin
+      lost_addr_q <= lost_load_insert[k] ? action_addr : wb_lost_addr;
+    end
+
+    assign lost_addr[k] = lost_addr_q;
+
+    always_ff @(posedge clk) begin
+      if (rst || lost_retire) begin
+        lost_valid[k] <= 1'b0;
+      end else if ((lost_load_insert[k] && !insert_known) || (lost_load_wb[k] && wb_keep && !wb_known)) begin
+        lost_valid[k] <= 1'b1;
+      end else if (supersede && lost_valid[k] && lost_addr[k] == action_addr) begin
+        lost_valid[k] <= 1'b0;
+      end
+    end
+  end
 
   // Hold off the next scan step one more cycle, so that lookups still issue during a flush
   always_ff @(posedge clk) begin

@@ -21,6 +21,7 @@ module rfc_pbuf_track (
   input  logic             ins_ready,
   output logic [36:0]      ins_addr,
   output logic [63:0]      ins_data,
+  output logic             ins_lost,
   output logic [7:0]       pend_valid,
   output logic [7:0][36:0] pend_addr,
   output logic             pw_aw_valid,
@@ -66,6 +67,7 @@ module rfc_pbuf_track (
   logic             ins_valid_q;
   logic [36:0]      ins_addr_q;
   logic [63:0]      ins_data_q;
+  logic             ins_lost_q;
   logic             error_q;
   logic [2:0]       error_fb_q;
   logic             installed_q;
@@ -76,7 +78,6 @@ module rfc_pbuf_track (
   logic [2:0]       b_region;
   logic             head_used;
   logic             offer;
-  logic             drop;
   logic             release_head;
   logic [3:0]       alloc_next;
   logic [3:0]       head_next;
@@ -100,11 +101,12 @@ module rfc_pbuf_track (
   assign head_slot = head_q[2:0];
   assign split_slot = split_q[2:0];
 
-  // Install or drop the oldest region once its last B response is in
+  // Offer the oldest region once its last B response is in
+  // A failed region is offered too, marked lost, and stays pending until the cache takes it.
+  // The cache then answers its lookups with an error instead of an older header.
   assign head_used = head_q != alloc_q;
-  assign offer = head_used && done_q[head_slot] && !failed_q[head_slot];
-  assign drop = head_used && done_q[head_slot] && failed_q[head_slot];
-  assign release_head = (ins_valid_q && ins_ready) || drop;
+  assign offer = head_used && done_q[head_slot];
+  assign release_head = ins_valid_q && ins_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -128,6 +130,7 @@ module rfc_pbuf_track (
   always_ff @(posedge clk_ins) begin
     ins_addr_q <= addr[head_slot];
     ins_data_q <= header[head_slot];
+    ins_lost_q <= failed_q[head_slot];
   end
 
   // Count room for one more region after this cycle's events
@@ -176,7 +179,6 @@ module rfc_pbuf_track (
         ended_q[end_slot_q] <= 1'b1;
       end
       if (b_error) begin
-        full_q[b_region] <= 1'b0;
         failed_q[b_region] <= 1'b1;
       end
       if (pw_b_valid && queue_last[queue_b_q[2:0]]) begin
@@ -358,7 +360,7 @@ module rfc_pbuf_track (
       installed_q <= 1'b0;
     end else begin
       error_q <= b_error;
-      installed_q <= ins_valid_q && ins_ready;
+      installed_q <= ins_valid_q && ins_ready && !ins_lost_q;
     end
   end
 
@@ -371,6 +373,7 @@ module rfc_pbuf_track (
   assign ins_valid = ins_valid_q;
   assign ins_addr = ins_addr_q;
   assign ins_data = ins_data_q;
+  assign ins_lost = ins_lost_q;
   assign pend_valid = full_q;
   assign pend_addr = addr;
   assign pw_aw_valid = aw_valid_q;
