@@ -91,6 +91,7 @@ module comp_tb;
   logic ins_ready = 1'b0;
   logic [36:0] ins_addr;
   logic [63:0] ins_data;
+  logic ins_lost;
   logic [7:0] pend_valid;
   logic [7:0][36:0] pend_addr;
   logic pw_aw_valid;
@@ -159,6 +160,7 @@ module comp_tb;
     .ins_ready              (ins_ready),
     .ins_addr               (ins_addr),
     .ins_data               (ins_data),
+    .ins_lost               (ins_lost),
     .pend_valid             (pend_valid),
     .pend_addr              (pend_addr),
     .pw_aw_valid            (pw_aw_valid),
@@ -794,17 +796,7 @@ module comp_tb;
       end
       if (response.resp[1]) begin
         error_fbs.push_back(regions[first].fb);
-        if (!regions[first].unpended) begin
-          unpend(first);
-        end
       end
-    end
-
-    // A failed region leaves once all its responses are in
-    while (install_order.size() != 0 && regions[install_order[0]].failed
-           && regions[install_order[0]].acked == regions[install_order[0]].beats) begin
-      void'(install_order.pop_front());
-      failed_regions++;
     end
     if (responses.size() != 0 && responses[0].due <= cycle) begin
       pw_b_valid <= 1'b1;
@@ -838,9 +830,27 @@ module comp_tb;
       end
       if (n < 0) begin
         fail($sformatf("header %h installed with no region outstanding", ins_addr));
+      end else if (regions[n].failed) begin
+        // A failed region stays pending until the cache takes it as lost
+        if (ins_lost !== 1'b1) begin
+          fail($sformatf("region %0d offered as a header although its payload write failed", n));
+        end
+        if (ins_addr !== regions[n].hdr_addr) begin
+          fail($sformatf("lost region %0d header address %h, expected %h", n, ins_addr, regions[n].hdr_addr));
+        end
+        if (regions[n].acked != regions[n].beats) begin
+          fail($sformatf("lost region %0d offered after %0d of %0d beats acknowledged", n, regions[n].acked,
+                         regions[n].beats));
+        end
+        failed_regions++;
+        if (regions[n].unpended || !pend_model.exists(ins_addr)) begin
+          fail($sformatf("lost region %0d offered without a pending entry", n));
+        end else begin
+          unpend(n);
+        end
       end else begin
-        if (regions[n].failed) begin
-          fail($sformatf("region %0d installed although its payload write failed", n));
+        if (ins_lost !== 1'b0) begin
+          fail($sformatf("region %0d offered as lost although its payload was written", n));
         end
         if (ins_addr !== regions[n].hdr_addr) begin
           fail($sformatf("region %0d header address %h, expected %h", n, ins_addr, regions[n].hdr_addr));

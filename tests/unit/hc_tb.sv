@@ -17,6 +17,7 @@ module hc_tb;
   logic [63:0]   lk_rsp_data;
   logic          lk_rsp_error;
   logic          ins_valid = 1'b0;
+  logic          ins_lost = 1'b0;
   logic          ins_ready;
   logic [36:0]   ins_addr = '0;
   logic [63:0]   ins_data = '0;
@@ -379,7 +380,9 @@ module hc_tb;
 
     // Insert handshake clears the pending entry on the same edge
     if (ins_valid && out_q.ins_ready) begin
-      accepted_seq[regions[0].addr] = regions[0].seq;
+      if (!regions[0].failed) begin
+        accepted_seq[regions[0].addr] = regions[0].seq;
+      end
       pend_valid[regions[0].slot] <= 1'b0;
       regions.pop_front();
       ins_valid <= 1'b0;
@@ -484,16 +487,12 @@ module hc_tb;
       regions.push_back('{a, taken_seq[a], slot, cycle + 4 + latency(), 1'b0});
     end
 
-    // Compressor: a failed payload drops its region
+    // Compressor: a failed payload loses its region, which stays pending until its lost insert
     for (int i = 0; i < regions.size(); i++) begin
       if (!regions[i].failed && regions[i].due == cycle && chance(payload_error_rate)) begin
         regions[i].failed = 1'b1;
         poisoned[regions[i].addr] = 1'b1;
-        pend_valid[regions[i].slot] <= 1'b0;
       end
-    end
-    while (regions.size() > 0 && regions[0].failed) begin
-      void'(regions.pop_front());
     end
 
     // Compressor: offer the oldest header whose payload is written
@@ -502,6 +501,7 @@ module hc_tb;
       ins_valid <= 1'b1;
       ins_addr <= regions[0].addr;
       ins_data <= header(regions[0].addr, regions[0].seq);
+      ins_lost <= regions[0].failed;
     end
 
     // Fetch: offer a lookup
