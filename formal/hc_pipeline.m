@@ -60,11 +60,14 @@ type
     live: boolean;
     live_entry: Miss;
     in_wb: boolean;
+    mark: boolean;
+    lost: boolean;
   end;
 
   WbEntry: record
     addr: Addr;
     data: Ver;
+    replaced: boolean;
   end;
 
   Request: record
@@ -78,7 +81,7 @@ type
     minver: Ver;
   end;
 
-  RegionState: enum { G_IDLE, G_PEND, G_OFFER };
+  RegionState: enum { G_IDLE, G_PEND, G_OFFER, G_OFFER_LOST };
   FlushState: enum { F_IDLE, F_WAIT_PEND, F_SCAN, F_WAIT_B };
 
   Design: record
@@ -92,6 +95,8 @@ type
     ins_valid: boolean;
     ins_addr: Addr;
     ins_data: Ver;
+    ins_lost: boolean;
+    marker: array [Addr] of boolean;
     ar_valid: boolean;
     ar_entry: Miss;
     wb: array [0..NWB-1] of WbEntry;
@@ -128,6 +133,7 @@ var
   -- Reference values
   taken: array [Addr] of Ver;
   installed: array [Addr] of Ver;
+  lost: array [Addr] of boolean;
   poisoned: array [Addr] of boolean;
   need: array [Addr] of Ver;
 
@@ -151,6 +157,8 @@ begin
   undefine s.live;
   undefine s.live_entry;
   undefine s.in_wb;
+  undefine s.mark;
+  undefine s.lost;
 end;
 
 procedure clear_miss(var m: MissEntry);
@@ -225,7 +233,7 @@ begin
   if !out[id].busy then
     error "answer for a lookup that is not outstanding";
   endif;
-  if !err & !poisoned[out[id].addr] then
+  if !err then
     assert data >= out[id].minver "lookup returned a stale header";
     assert data <= installed[out[id].addr] "lookup returned a header that was never installed";
   endif;
@@ -241,6 +249,7 @@ begin
   endif;
   hc.wb[hc.wb_count].addr := a;
   hc.wb[hc.wb_count].data := v;
+  hc.wb[hc.wb_count].replaced := false;
   hc.wb_count := hc.wb_count + 1;
 end;
 
@@ -348,7 +357,12 @@ begin
   if old.action.valid then
     switch old.action.op
     case OP_LOOKUP, OP_REPLAY:
-      if old.action.hit then
+      if old.action.lost then
+        answer(old.action.id, 0, true);
+        if old.action.op = OP_REPLAY then
+          clear_miss(hc.miss[old.action.entry]);
+        endif;
+      elsif old.action.hit then
         answer(old.action.id, old.action.sel_data, false);
         hc.lru := 1 - old.action.way;
         if old.action.op = OP_REPLAY then
@@ -400,6 +414,12 @@ begin
       wake_miss(old.action.entry);
 
     case OP_INSERT:
+      if old.action.mark then
+        -- A lost region leaves a marker and touches nothing else
+        hc.marker[old.action.addr] := true;
+        lost[old.action.addr] := true;
+        installed[old.action.addr] := old.action.data;
+      else
       if !old.action.hit & old.action.sel_valid & old.action.sel_dirty then
         push_wb(old.action.sel_addr, old.action.sel_data);
       endif;
@@ -415,6 +435,13 @@ begin
       action_writes := true;
       hc.lru := 1 - old.action.way;
       installed[old.action.addr] := old.action.data;
+      hc.marker[old.action.addr] := false;
+      lost[old.action.addr] := false;
+      for i: 0..NWB-1 do
+        if i < old.wb_count & old.wb[i].addr = old.action.addr then
+          hc.wb[i].replaced := true;
+        endif;
+      endfor;
 
       -- The insert wins over a fill in flight
       k := NMISS;
@@ -436,6 +463,7 @@ begin
           hc.miss[k].drop := true;
           undefine hc.miss[k].id;
         endif;
+      endif;
       endif;
 
     case OP_SCAN:
@@ -476,6 +504,11 @@ begin
           hc.action.in_wb := true;
         endif;
       endfor;
+      hc.action.lost := old.marker[old.compare.addr]
+                      | (event = E_B_ERR & old.wb[0].addr = old.compare.addr & !old.wb[0].replaced);
+    endif;
+    if old.compare.op = OP_INSERT then
+      hc.action.mark := old.compare.mark;
     endif;
     if old.compare.op != OP_SCAN then
       hc.action.addr := old.compare.addr;
@@ -553,9 +586,11 @@ begin
     case OP_INSERT:
       hc.compare.addr := old.ins_addr;
       hc.compare.data := old.ins_data;
+      hc.compare.mark := old.ins_lost;
       hc.ins_valid := false;
       undefine hc.ins_addr;
       undefine hc.ins_data;
+      undefine hc.ins_lost;
     case OP_FILL:
       hc.compare.addr := old.miss[issue_entry].addr;
       hc.compare.id := old.miss[issue_entry].id;
@@ -659,6 +694,10 @@ begin
       mem[hc.wb[0].addr] := hc.wb[0].data;
     else
       poisoned[hc.wb[0].addr] := true;
+      if !hc.wb[0].replaced then
+        hc.marker[hc.wb[0].addr] := true;
+        lost[hc.wb[0].addr] := true;
+      endif;
     endif;
     for i: 0..NWB-2 do
       if i + 1 < hc.wb_count then
@@ -687,15 +726,14 @@ begin
     region_ver := taken[event_addr];
   elsif event = E_PAYLOAD_ERR then
     poisoned[region_addr] := true;
-    region := G_IDLE;
-    undefine region_addr;
-    undefine region_ver;
+    region := G_OFFER_LOST;
   elsif event = E_PAYLOAD_OK then
     region := G_OFFER;
-  elsif region = G_OFFER & !old.ins_valid then
+  elsif (region = G_OFFER | region = G_OFFER_LOST) & !old.ins_valid then
     hc.ins_valid := true;
     hc.ins_addr := region_addr;
     hc.ins_data := region_ver;
+    hc.ins_lost := region = G_OFFER_LOST;
     region := G_IDLE;
     undefine region_addr;
     undefine region_ver;
@@ -760,6 +798,7 @@ begin
   hc.ins_valid := false;
   undefine hc.ins_addr;
   undefine hc.ins_data;
+  undefine hc.ins_lost;
   hc.ar_valid := false;
   undefine hc.ar_entry;
   for i: 0..NWB-1 do
@@ -775,6 +814,8 @@ begin
     mem[a] := 0;
     taken[a] := 0;
     installed[a] := 0;
+    lost[a] := false;
+    hc.marker[a] := false;
     poisoned[a] := false;
     undefine need[a];
   endfor;
@@ -887,7 +928,12 @@ invariant "one copy of a header"
 
 invariant "cache and memory hold the last installed header"
   forall a: Addr do
-    poisoned[a] | current(a) = installed[a]
+    lost[a] | current(a) = installed[a]
+  endforall;
+
+invariant "a lost header keeps its marker"
+  forall a: Addr do
+    lost[a] -> hc.marker[a]
   endforall;
 
 invariant "one live fill per header"
@@ -921,6 +967,15 @@ cover "a full write-back buffer"
 
 cover "a lookup issued while a flush scans"
   hc.compare.valid & hc.compare.op = OP_LOOKUP & hc.flush_state = F_SCAN;
+
+cover "a lookup answered for a lost header"
+  hc.action.valid & (hc.action.op = OP_LOOKUP | hc.action.op = OP_REPLAY) & hc.action.lost;
+
+cover "a replayed lookup answered for a lost header"
+  hc.action.valid & hc.action.op = OP_REPLAY & hc.action.lost;
+
+cover "a lost region offered to the cache"
+  hc.action.valid & hc.action.op = OP_INSERT & hc.action.mark;
 
 cover "a dirty header evicted by a fill"
   hc.action.valid & hc.action.op = OP_FILL & !hc.action.hit & hc.action.sel_valid & hc.action.sel_dirty;
