@@ -53,8 +53,10 @@ Signal                 Dir  Width  Use here
 ``lk_ready``           out  1      low during reset and invalidation, and while the
                                    two-entry lookup queue is full
 ``lk_rsp_valid``       out  1      one answer per lookup, in any order
-``lk_rsp_error``       out  1      the fill failed, ``lk_rsp_data`` is 0
+``lk_rsp_error``       out  1      the fill failed or the header was lost to a
+                                   write error, ``lk_rsp_data`` is 0
 ``ins_valid``          in   1      header offered after its payload's B responses
+``ins_lost``           in   1      the offered region's payload write failed
 ``ins_ready``          out  1      low during reset and invalidation, and while the
                                    insert register is full
 ``pend_valid``         in   8      regions taken in full and not yet installed
@@ -62,7 +64,7 @@ Signal                 Dir  Width  Use here
 ``flush_busy``         out  1      high from the cycle after ``flush_start``
 ``flush_done``         out  1      pulse in the first cycle with ``flush_busy`` low
 ``init_busy``          out  1      high for 256 cycles after ``rst``
-``lookup_hit``         out  1      pulse per lookup answered on its first pass
+``lookup_hit``         out  1      pulse per lookup that hits on its first pass
 ``lookup_miss``        out  1      pulse per lookup that was not
 ``read_error``         out  1      pulse per fill response with SLVERR or DECERR
 ``writeback_error``    out  1      pulse per write-back B with SLVERR or DECERR
@@ -249,6 +251,20 @@ specification (section Ordering rules) are met through them.
    reason, one for a dirty victim and one for the header itself.
 8. A failed fill is never installed. Its lookup gets ``lk_rsp_error`` with zero
    data, and the next lookup of that header fills again.
+9. A header lost to a write error is answered with ``lk_rsp_error``. A region
+   whose payload write failed stays pending and is offered with ``ins_lost``.
+   Its insert writes no macro and adds the header to four lost-header
+   registers. A failed write-back adds its header too, unless an insert of the
+   header has passed the action stage since the push. The compare stage
+   matches every lookup and replay against these registers and against the
+   entry that a failing B frees in that cycle. The action stage answers a
+   match with zero data, allocates no miss entry and counts a lookup as a
+   miss. An insert of the header removes it, and all of them clear once 32
+   lookups have left the queue after the last loss. That covers every lookup
+   of a fetch taken before ``FB_WERR`` was set, because at most 24 region
+   descriptors wait ahead of the queue's head and one more lookup can leave
+   before the bit is set. A fifth loss while four headers are held turns every
+   lookup and replay into an error until they clear.
 
 Flush timing
 ------------
@@ -309,15 +325,15 @@ Both models check these properties:
   deadlock check. A ``cover`` for each collision of interest shows that it is
   reached, and an unreached ``cover`` fails the run.
 
-Results of the last ``make model``:
+Results of the last ``make model``, run with ``MODEL_THREADS=3``:
 
 =================  =======================================  ==========  =====  ======
 Model              Size                                     States      Time   Result
 =================  =======================================  ==========  =====  ======
-``hc_protocol``    1 set, 2 ways, 3 headers, 2 miss         6,762,792   55 s   pass
+``hc_protocol``    1 set, 2 ways, 3 headers, 2 miss         6,762,792   75 s   pass
                    entries, 2 write-back entries, 3
                    lookups, 2 regions, 1 flush
-``hc_pipeline``    1 set, 2 ways, 3 headers, 3 miss         7,542,347   80 s   pass
+``hc_pipeline``    1 set, 2 ways, 3 headers, 3 miss         10,489,574  134 s  pass
                    entries, 2 write-back entries, 3
                    lookups, 3 regions, 1 flush
 =================  =======================================  ==========  =====  ======
@@ -336,8 +352,11 @@ What the models leave out
   request) happen in each cycle. Back-pressure on the AXI channels and two
   outside events in one cycle are left to the testbench.
 * The pseudo-LRU victim is modeled exactly for two ways, but not for four.
-* A write-back error and a payload error mark the header as lost, and the
-  data check then skips it.
+* ``hc_protocol`` marks a header lost to a write error and skips it in the
+  data check. ``hc_pipeline`` models rule 9 and checks every answer without an
+  error, but holds any number of lost headers for as long as no insert
+  replaces them, so the four registers, the window of 32 lookups and the
+  fallback are not checked.
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
@@ -363,6 +382,10 @@ an insert keeps two buffer entries free            write-back buffer overflow
 the compare stage takes a fill opened in the       two live fills of one header
 same cycle
 the match leaves out the entry that B frees now    deadlock
+a lost region adds a lost header                   stale header returned
+a failed write-back adds a lost header             stale header returned
+the compare stage matches the entry that a         stale header returned
+failing B frees
 =================================================  ===================================
 
 Directed tests
