@@ -555,6 +555,7 @@ Check                                    Timed against           1.125 GHz     1
 ``CLK>DIV2`` and ``CLK>DIV4``            one ``CLK`` period      888.888 ps    800 ps      crossing report, sign-off setup
 ``HCLK>CLK`` and ``CLK>HCLK``            bound, latency ignored  888.888 ps    800 ps      crossing report, sign-off setup
 ``rst_n`` into the reset synchronizers   bound, latency ignored  888.888 ps    800 ps      sign-off setup, port sheet
+``rst_n`` to the codec port handshakes   bound, latency ignored  400 ps        400 ps      sign-off setup, port sheet
 ``CLK`` gate enable                      period less 155 ps      734 ps        645 ps      enable report, sign-off setup
 =======================================  ======================  ============  ==========  ===============================
 

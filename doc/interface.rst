@@ -65,10 +65,18 @@ Pin         Minimum length      Resets
 ==========  ==================  ==============================================
 
 ``rst_n`` is asserted asynchronously and released synchronously inside the
-block. The phase counter is set to phase 0 when ``rst_n`` falls and keeps
-running through the reset, so ``DIV2`` and ``DIV4`` clock their synchronous
-resets. The clock controller may pulse ``div_sync`` while ``rst_n`` is low,
-and a pulse during reset never sets ``ERROR.SYNC``.
+block. ``comp_ready``, ``fetch_req_ready`` and ``fetch_rsp_valid`` fall as
+soon as ``rst_n`` falls, within 400 ps at the pins, so no row, request or
+response beat is taken in reset (specification, section Port budgets). The phase counter keeps running through the reset, so ``DIV2`` and
+``DIV4`` clock their synchronous resets. It restarts at phase 0 on the third
+root edge after the fall of ``rst_n`` (the fourth, if the fall comes within a
+setup time of the first), unless ``div_sync`` was sampled at 1 on that edge or
+on one of the three root edges before it. A pulse sampled on any root edge
+after the fall therefore sets the phase that holds after it, so a codec
+divider that restarts on the pulses stays aligned if the clock controller
+pulses ``div_sync`` in every reset. A pulse during reset never sets
+``ERROR.SYNC``. A pulse on the first
+three root edges after ``rst_n`` rises may or may not set ``ERROR.SYNC``.
 
 ``rst_n`` is shared with the fabric endpoint, so the block abandons every
 outstanding AXI transaction and discards dirty headers. After ``rst_n`` rises
@@ -88,17 +96,18 @@ not exact. A transfer in flight when ``rst_n`` falls can still end OKAY up to
 the ``CLK`` side is already reset. A transfer that starts within 20 ns after
 ``rst_n`` rises can still end with ERROR, so software should wait that long
 before its first access. ``test=reset_clk`` holds the block to both windows.
-While either
-reset is asserted, no port behind it accepts a transfer. From the eighth
-``clk`` cycle of ``rst_n`` low on, ``comp_ready``, ``fetch_req_ready``,
-``fetch_rsp_valid``, ``fetch_rsp_last``, ``fetch_rsp_error``, ``axi_awvalid``,
-``axi_wvalid`` and ``axi_arvalid`` are 0. The data, tag and address outputs
+While either reset is asserted, no port behind it accepts a transfer. From
+the eighth ``clk`` cycle of ``rst_n`` low on, ``fetch_rsp_last``,
+``fetch_rsp_error``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` are
+0 as well. The data, tag and address outputs
 hold no defined value until their port's first transfer.
 
 Port list
 ---------
 
-Outputs are driven from registers, apart from the scan outputs.
+Outputs are driven from registers, apart from the scan outputs and
+``comp_ready``, ``fetch_req_ready`` and ``fetch_rsp_valid``, which ``rst_n``
+also clears directly.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,11 +195,13 @@ taller than 512 regions no block can start beyond column or row 8191, although
 ``FRAME`` accepts up to 1023 regions. The testbench fetches from no frame
 larger than 512 regions in either direction.
 
-A response has ``fetch_rsp_error`` set on every beat, with the affected rows
-as zeros, when a header fill or a payload read returned an error, when a
-header that the fetch needs has a unit length below 64 (never written) or
-above 640, or
-when ``FB_WERR`` has the frame buffer's bit set.
+A response has ``fetch_rsp_error`` set on every beat when a header fill or a
+payload read returned an error, when a header that the fetch needs has a unit
+length below 64 (never written) or above 640, or when ``FB_WERR`` has the
+frame buffer's bit set. The samples of a unit whose payload read failed, of
+every unit of a region whose header fill failed or whose header has a bad
+unit length, and of the whole response when ``FB_WERR`` flags it are 0; the
+other samples are undefined.
 
 A fetch of a frame buffer whose ``FB_WERR`` bit is set when the request is
 taken makes no header lookup and no payload read, so it adds nothing to
@@ -200,7 +211,8 @@ A fetch of a region whose last row the compressor port took at least one
 ``DIV4`` cycle before the fetch request, but whose header is not yet in the
 header cache, waits for that header, so it returns the new samples. A fetch
 accepted earlier than that may return either the old or the new header's
-samples.
+samples. Once a new frame of the frame buffer has overwritten a region's
+payload, a fetch that reads the old header returns undefined samples.
 
 AXI4 master (``CLK``)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -269,18 +281,27 @@ response. Writes to read-only fields are ignored.
 Registers
 ---------
 
-All registers are 32 bits on ``CLK`` and reset by ``rst_n``. Unlisted bits
-read 0.
+All registers are 32 bits on ``CLK``. ``rst_n`` resets every register to 0,
+and ``STATUS`` follows its fields. Unlisted bits read 0.
 
 ======  =================  ====  ===========================================
 Offset  Name               Type  Fields
 ======  =================  ====  ===========================================
-0x000   ``CTRL``           RW    [0] ``COMP_EN``, [1] ``FETCH_EN``
+0x000   ``CTRL``           RW    [0] ``COMP_EN``, [1] ``FETCH_EN``. 0
+                                 holds ``comp_ready`` or ``fetch_req_ready``
+                                 at 0; rows and requests already taken
+                                 complete
 0x004   ``FLUSH``          RW    [0] write 1 to start a flush, reads 1 until
-                                 it completes
+                                 it completes; a write of 1 while it reads 1
+                                 is ignored
 0x008   ``STATUS``         RO    [0] ``INIT``, [1] ``FLUSH``, [2]
                                  ``COMP_IDLE``, [3] ``FETCH_IDLE``,
-                                 [5:4] phase counter
+                                 [5:4] phase counter. ``COMP_IDLE`` is 0
+                                 while any row taken at the compressor
+                                 port, or its region, is still coded,
+                                 written or installed; ``FETCH_IDLE`` is 0
+                                 until every taken fetch has returned its
+                                 last beat
 0x00C   ``ERROR``          W1C   [0] ``RERR``, [1] ``WERR``, [2] ``SYNC``,
                                  [3] ``FLUSH_DONE``
 0x010   ``IRQ_EN``         RW    [3:0] enables for the bits of ``ERROR``
@@ -293,7 +314,7 @@ Offset  Name               Type  Fields
 0x020   ``CHROMA_PAY``     RW    [23:0] payload pointer of the chroma plane's
                                  first region, in 16-byte beats
 0x02C   ``HDR_STRIDE``     RW    [11:0] ``STRIDE``, pitch of the header rows
-                                 in regions (0 to 4095), reset value 0
+                                 in regions (0 to 4095)
 0x040   ``HDR_BASE0`` ..   RW    [27:0] address bits [39:12] of the frame
 0x05C   ``HDR_BASE7``            buffer's headers, at offset 0x040 + 4n
 0x060   ``PAY_BASE0`` ..   RW    [27:0] address bits [39:12] of the frame
@@ -351,7 +372,24 @@ coded unit is always shorter than 640 bits and at least 64 bits long, so a
 length below 64 marks a header that was never written.
 
 The payload pointer of a plane starts at 0 for luma and at ``CHROMA_PAY`` for
-chroma with each ``comp_sof``, and advances by the beats of each region.
+chroma with each ``comp_sof``, and advances by the beats of each region,
+modulo 2^24. Payload addresses wrap modulo 2^24 beats as well. Beat *b* of a
+region, counted across its units, lies at byte address::
+
+    (PAY_BASE[n] << 12) + 16 * ((P + b) mod 2^24)
+
+where ``P`` is the region's payload pointer, when the block writes it and
+when it reads it. The sum is taken modulo 2^40. The payloads of frame buffer
+*n* therefore stay in the 256 MB window that starts at ``PAY_BASE[n] << 12``,
+and no burst crosses the end of the window.
+
+Both planes share the window, and the block does not detect an overlap, so
+choose ``CHROMA_PAY`` to keep the chroma payload, taken modulo 2^24 beats,
+clear of the luma payload. A plane whose payload is longer than 2^24 beats
+wraps onto its own start and overwrites its earliest regions, whose fetches
+then return wrong samples with ``fetch_rsp_error`` at 0. A raw region takes
+20 beats, so this can happen to a plane of more than 838,860 regions, such as
+a raw luma plane of 1023 x 1023 regions (20,930,580 beats).
 
 Header row stride
 ~~~~~~~~~~~~~~~~~

@@ -146,7 +146,11 @@ other change only on common edges. Every such path is still timed in one
 The return buffer is read twice in every ``DIV2`` cycle. The read in the
 first ``CLK`` slot is held in a ``CLK`` register enabled in the second slot.
 The read in the second slot is captured from the macros by the lane. Both
-reach their lane within one ``CLK`` period.
+reach their lane within one ``CLK`` period. With one or two lanes each lane
+has a slot of its own. With three lanes both slots go to the lanes that have
+a read to make, and the second slot's address is held in a ``CLK`` register
+loaded at the ``DIV2`` edge, so both reads of a ``DIV2`` cycle reach their
+lanes at the same ``DIV2`` edge (units chapter, section Decompression side).
 
 ``HCLK`` meets ``CLK`` only in the configuration crossing, through
 handshake synchronizers and held data.
@@ -243,9 +247,11 @@ Reset       Minimum length          What it clears
 ``rst_n`` reaches the ``CLK``, ``DIV2`` and ``DIV4`` logic through reset
 synchronizers, two edges of each clock. Its minimum covers those two
 synchronizer stages on ``DIV4`` (eight root cycles), the deepest ``DIV4``
-pipeline, and the crossing handshake, with margin. The phase counter restarts
-at 0 when ``rst_n`` falls and runs through the reset, so the divided clocks
-clock their synchronous resets.
+pipeline, and the crossing handshake, with margin. The phase counter runs
+through the reset, so the divided clocks clock their synchronous resets, and
+restarts as the interface describes (section Resets). The fall reaches the
+counter through a two-flop synchronizer, and a history of the last three
+``div_sync`` samples keeps a pulse from being undone by the restart.
 
 A reset of one domain alone does this:
 
@@ -298,8 +304,9 @@ Errors
 An error response from memory sets a sticky bit in ``ERROR`` and, where
 ``IRQ_EN`` allows, the interrupt.
 
-* A failed header fill is never installed. Each fetch that needs it returns its
-  rows as zeros with ``fetch_rsp_error``.
+* A failed header fill is never installed. The fetch whose lookup sent the
+  fill returns that region's rows as zeros with ``fetch_rsp_error``; fetches
+  that waited for it fill the header again.
 * A failed payload read makes its unit's rows zeros and sets the fetch's error
   flag.
 * A failed payload write drops the region's header and sets the frame
@@ -327,10 +334,11 @@ Both grades cover the 3.0 Gsamples/s that 8K60 needs for compression. The
 specification's goals are 95% of these peaks in samples a cycle, 30.4 and
 16 x 0.95 = 15.2, so they hold at either grade.
 
-A fetch takes the longest of three times, in ``DIV2`` cycles: its lane rows
-divided among the lanes, its aligner beats, and half its AXI read beats,
-because the R channel delivers one beat a ``CLK`` cycle. The rate counts every
-row that the lanes rebuild.
+A fetch takes the longest of three times, in ``DIV2`` cycles: the rows of the
+lane that the bank rule (section Decompression) gives the most units, or all
+rows at ``LANES`` = 1, its aligner beats, and half its AXI read beats, because
+the R channel delivers one beat a ``CLK`` cycle. The rate counts every row
+that the lanes rebuild.
 
 Workload ceiling
 ~~~~~~~~~~~~~~~~
@@ -370,6 +378,9 @@ Requests in flight
 The fetch port takes a request while fewer than two taken requests wait for a
 line store set and the region walk of the previous request has begun. With
 two more requests holding the two sets, at most four fetches are in flight.
+The aligner's output can still hold three one-beat responses that no longer
+hold a set, so the port holds at most seven requests whose last beat has not
+been taken.
 A walk begins once the walk before it has ended and the front end's
 descriptor register is empty or passes its descriptor on in that cycle. It
 does not wait for room in the fetch issue. Ahead of the header lookups,
@@ -422,7 +433,11 @@ Every other input keeps a minimum of 0 ps at the mean arrival of its clock.
 ``div_sync`` comes from the clock controller mid-south, beside ``clk``, so it
 takes the AXI input budget. ``div_phase`` leaves from the north edge middle and
 takes the AXI output budget, because the codec compares it within one root
-cycle. ``rst_n`` is asynchronous and reaches only reset synchronizers.
+cycle. ``rst_n`` is asynchronous and is bound to one ``CLK`` period into the
+reset synchronizers. It also closes ``comp_ready``, ``fetch_req_ready`` and
+``fetch_rsp_valid`` through one gate each, within 400 ps at the pins, so a
+transfer can pass only on a port edge that comes less than 400 ps plus the
+port's output budget after the fall.
 
 Scan and clock gating
 ---------------------

@@ -293,11 +293,17 @@ Decompression side
 entries of 256 bits. Each ``DIV2`` cycle has two ``CLK`` read slots. Slot 0
 (phase 0 or 2) serves lane 0, and its data is held in a ``CLK`` register
 enabled in slot 1. Slot 1 serves lane 1, whose data is captured from the
-macros by the lane's ``DIV2`` register. With three lanes, lane 2 shares slot 1
-with lane 1 in alternate ``DIV2`` cycles. Each lane drives ``rd_en[k]`` and
-``rd_entry[k]`` from ``DIV2`` registers. Lanes 1 and 2 get ``rd_data[k]`` at
-their next ``DIV2`` edge, and lane 0 one ``DIV2`` edge later, because its read
-is held for a ``CLK`` cycle.
+macros by the lane's ``DIV2`` register. Each lane drives ``rd_en[k]`` and
+``rd_entry[k]`` from ``DIV2`` registers. With one or two lanes, lane 1 gets
+``rd_data[1]`` at its next ``DIV2`` edge, and lane 0 one ``DIV2`` edge later,
+because its read is held for a ``CLK`` cycle. With three lanes, both slots go
+to the lanes that request. When all three request, the highest-numbered
+lane that was not refused in the cycle before is refused. A refused lane holds
+``rd_en[k]`` until ``rd_grant[k]`` is 1 and drives ``rd_wait[k]`` in the cycle
+after the refusal, so it wins the next cycle. The address of the slot 1 read
+is then held in a ``CLK`` register loaded at the ``DIV2`` edge and read in the
+next ``DIV2`` cycle, so every lane gets ``rd_data[k]`` two ``DIV2`` edges after
+its request.
 
 ``rfc_lane`` (``u_lane[k]``, ``DIV2``) reads a job's entries, keeps a bit
 window and a bit pointer, and reconstructs one 16-sample row per ``DIV2``
