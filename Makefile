@@ -229,7 +229,7 @@ check-feed-points: $(PLACED_DEF)
 	python3 scripts/feed_points.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --config $(FEED_CONFIG) --check
 
 # Continuous integration
-ci: bench bench-lanes mutants coverage place check-floorplan check-feed-points check-grade-design equiv early
+ci: bench bench-lanes top-tests mutants coverage place check-floorplan check-feed-points check-grade-design equiv early
 	@echo "ci: every step passed"
 
 # Whole sign-off, outside CI
