@@ -165,9 +165,11 @@ top-tests:
 
 # Decoding rate of the workload run against the payload read latency
 # The workload run answers every read 20 CLK cycles after its AR. A copy of the testbench in the build folder
-# takes each latency of LATENCY_VALUES instead, and the run prints the decode rate that it measured.
+# takes each latency of LATENCY_VALUES instead, and each testbench seed of LATENCY_SEEDS draws other block positions. The
+# target prints the lowest and highest decode rate of each latency.
 LATENCY_DIR := build/latency
-LATENCY_VALUES ?= 16 20 24 32 60 100
+LATENCY_VALUES ?= 16 20 24 32 40 48 60 100
+LATENCY_SEEDS ?= 1 2 3 4
 LATENCY_LANES ?= 2
 
 .PHONY: workload-latency
@@ -187,16 +189,21 @@ workload-latency:
 	    print("\n".join(os.path.abspath(name) for name in files))' $(LATENCY_DIR)/$$latency/rfc_tb.sv \
 	    > $(LATENCY_DIR)/$$latency/files.f; \
 	done
-	@echo "workload-latency: workload run at LANES=$(LATENCY_LANES) with read latencies $(LATENCY_VALUES)"
-	@status=0; printf '%s\n' $(LATENCY_VALUES) | xargs -P $(THREADS) -I {} sh -c \
-	  'timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(LATENCY_DIR)/{}/files.f $(addprefix -v ,$(XCHECK_CELLS)) --top rfc_tb \
-	    --timescale 1ns/1ps --seed 1 -D RFC_TB_DIRECT -G LANES=$(LATENCY_LANES) +test=workload \
-	    +period_ns=$(LANES_PERIOD) > $(LATENCY_DIR)/{}/sim.log 2>&1' || status=$$?; \
+	@echo "workload-latency: workload run at LANES=$(LATENCY_LANES), read latencies $(LATENCY_VALUES), seeds $(LATENCY_SEEDS)"
+	@status=0; for latency in $(LATENCY_VALUES); do for seed in $(LATENCY_SEEDS); do echo "$$latency $$seed"; done; done \
+	  | xargs -P $(THREADS) -L 1 sh -c 'timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(LATENCY_DIR)/$$0/files.f \
+	    $(addprefix -v ,$(XCHECK_CELLS)) --top rfc_tb --timescale 1ns/1ps --seed 1 -D RFC_TB_DIRECT \
+	    -G LANES=$(LATENCY_LANES) +test=workload +seed=$$1 +period_ns=$(LANES_PERIOD) > $(LATENCY_DIR)/$$0/seed$$1.log 2>&1' \
+	  || status=$$?; \
 	for latency in $(LATENCY_VALUES); do \
-	  log=$(LATENCY_DIR)/$$latency/sim.log; \
-	  rate=$$(awk '$$1 == "FIGURE" && $$2 == "decode_samples_per_cycle" {print $$3}' $$log); \
-	  if [ -z "$$rate" ] || [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" != "BENCH PASS" ]; then \
-	    echo "workload-latency: latency $$latency: no passing run with a decode figure in $$log"; status=1; \
-	  else echo "workload-latency: latency $$latency CLK cycles: $$rate samples a DIV2 cycle"; fi; \
+	  rates=""; \
+	  for seed in $(LATENCY_SEEDS); do \
+	    log=$(LATENCY_DIR)/$$latency/seed$$seed.log; \
+	    rate=$$(awk '$$1 == "FIGURE" && $$2 == "decode_samples_per_cycle" {print $$3}' $$log); \
+	    if [ -z "$$rate" ] || [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	      echo "workload-latency: latency $$latency seed $$seed: no passing run with a decode figure in $$log"; status=1; \
+	    else rates="$$rates $$rate"; fi; \
+	  done; \
+	  echo "workload-latency: latency $$latency CLK cycles:$$rates samples a DIV2 cycle, lowest $$(printf '%s\n' $$rates | sort -n | head -n 1)"; \
 	done; \
 	[ $$status = 0 ]
