@@ -607,6 +607,9 @@ module comp_tb;
     end
   endtask
 
+  // The top gates comp_ready with rst_n, so the unit's own ready falls at the first DIV4 edge in reset
+  bit reset_seen = 1'b0;
+
   // Compressor driver and port checks, on DIV4 edges
   task automatic div4_edge();
     bit taken;
@@ -624,9 +627,10 @@ module comp_tb;
     if (taken && blocked_history[1]) begin
       fail("row taken while init or COMP_EN was holding the port");
     end
-    if ((rst_div4 || rst_clk) && comp_ready) begin
-      fail("comp_ready high in reset");
+    if (reset_seen && comp_ready) begin
+      fail("comp_ready high after a DIV4 edge in reset");
     end
+    reset_seen = rst_div4 || rst_clk;
     if (comp_valid && !comp_ready && send_row == 0 && blocked_history == 2'b00 && !rst_div4) begin
       region_stalls++;
     end
@@ -932,9 +936,10 @@ module comp_tb;
     end else begin
       if (phase == 2'd3) begin
         blocked_history = 2'b11;
-        if (comp_ready) begin
-          fail("comp_ready high in reset");
+        if (reset_seen && comp_ready) begin
+          fail("comp_ready high after a DIV4 edge in reset");
         end
+        reset_seen = 1'b1;
       end
       pw_aw_ready <= 1'b0;
       pw_w_ready <= 1'b0;
