@@ -833,6 +833,213 @@ module werr_tb #(
     wait_rows(4000);
   endtask
 
+  // Place a luma frame in memory directly, its payloads from a given beat on
+  function automatic void store_frame(input int version, input int fb, input int pointer);
+    code_t code;
+    logic [35:0] beat;
+    for (int y = 0; y < frame_height; y++) begin
+      for (int x = 0; x < frame_width; x++) begin
+        u_mem.write_header(header_location(fb, 0, x, y), region_header(version, fb, 0, x, y, pointer));
+        for (int k = 0; k < 4; k++) begin
+          code = code_unit(region_unit(version, fb, 0, x, y, k));
+          for (int b = 0; b < unit_beats(int'(code.len)); b++) begin
+            beat = payload_address(payload_base(fb), pointer) >> 4;
+            u_mem.memory[beat] = code.bits[128 * b +: 128];
+            pointer++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Count header lookups from CNT_HITS and CNT_MISSES
+  task automatic clear_lookups();
+    reg_write(REG_CNT_HITS, 32'h0);
+    reg_write(REG_CNT_MISSES, 32'h0);
+  endtask
+
+  task automatic read_lookups(output int lookups);
+    logic [31:0] hits;
+    logic [31:0] misses;
+    reg_read(REG_CNT_HITS, hits);
+    reg_read(REG_CNT_MISSES, misses);
+    lookups = int'(hits + misses);
+  endtask
+
+  // Clear FB_WERR bits and check that they read 0
+  task automatic clear_werr(input logic [7:0] bits);
+    logic [31:0] data;
+    reg_write(REG_FB_WERR, 32'(bits));
+    reg_read(REG_FB_WERR, data);
+    if ((data & 32'(bits)) !== 32'h0) fail($sformatf("FB_WERR reads %h after a write of %h", data, bits));
+  endtask
+
+  // Require no error flag on a completed fetch
+  function automatic void expect_clean(input int number, input string what);
+    int id;
+    id = number % FETCHES;
+    if (fetch_done[id] < 0) return;
+    if (fetch_errors[id] != 0)
+      fail($sformatf("%s: fetch_rsp_error 1 on %0d of %0d beats, expected 0", what, fetch_errors[id], fetch_beats[id]));
+    else progress($sformatf("%s: no error flag on %0d beats", what, fetch_beats[id]));
+  endfunction
+
+  // Fetch every region of a stored frame in turn, one header lookup each, and check the samples
+  task automatic other_lookups(input int version, input int fb, input int count);
+    int first;
+    int number;
+    int bad;
+    int rx;
+    int ry;
+    first = fetches_queued;
+    for (int n = 0; n < count; n++) begin
+      rx = n % frame_width;
+      ry = (n / frame_width) % frame_height;
+      number = queue_fetch(fb, 0, rx, ry);
+    end
+    wait_done(number, 300 * count);
+    bad = 0;
+    for (int n = first; n <= number; n++) begin
+      rx = (n - first) % frame_width;
+      ry = ((n - first) / frame_width) % frame_height;
+      if (fetch_done[n % FETCHES] >= 0 && (fetch_errors[n % FETCHES] != 0 || !fetch_matches(n, version, fb, 0, rx, ry)))
+        bad++;
+    end
+    if (bad != 0) fail($sformatf("%0d of %0d fetches of fb %0d returned the error flag or wrong samples", bad, count, fb));
+    else progress($sformatf("%0d fetches of fb %0d returned their samples without error", count, fb));
+  endtask
+
+  // Check that the lost header still answers with an error once FB_WERR is clear, and no longer after the window
+  task automatic window_checks(input int old_version, input int new_version, input int fb, input int rx, input int ry,
+                               input logic [7:0] bits, input int other_fb);
+    int number;
+    int lookups;
+    logic [31:0] data;
+
+    // Clear FB_WERR and fetch the lost region within the window
+    clear_werr(bits);
+    number = queue_fetch(fb, 0, rx, ry);
+    wait_done(number, 4000);
+    read_lookups(lookups);
+    progress($sformatf("%0d header lookups since the loss", lookups));
+    if (lookups >= 32) fail($sformatf("%0d header lookups since the loss before the fetch in the window, expected under 32",
+                                      lookups));
+    expect_error(number, old_version, new_version, fb, 0, rx, ry, "fetch of the lost region with FB_WERR clear");
+
+    // Spend the window on other regions
+    other_lookups(old_version, other_fb, 44);
+    read_lookups(lookups);
+    progress($sformatf("%0d header lookups since the loss", lookups));
+    if (lookups < 40) fail($sformatf("%0d header lookups since the loss, expected at least 40", lookups));
+    reg_read(REG_FB_WERR, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("FB_WERR reads %h after the window with no new write error", data));
+      clear_werr(8'hFF);
+    end
+
+    // Fetch the lost region after the window
+    number = queue_fetch(fb, 0, rx, ry);
+    wait_done(number, 4000);
+    expect_clean(number, "fetch of the lost region after the window");
+  endtask
+
+  // Case D: a payload write fails as in case A, then FB_WERR is cleared before and after the window of 32 lookups
+  task automatic payload_window(input int trial, input int fb, input int rx, input int ry, input int delay);
+    int serials [16];
+    int target;
+    int number;
+    int old_version;
+    int new_version;
+    int other_fb;
+    logic [39:0] first;
+    old_version = 10 * trial + 1;
+    new_version = 10 * trial + 2;
+    other_fb = (fb + 3) % 8;
+    step = $sformatf("case D trial %0d (fb %0d, region (%0d,%0d), %0d DIV4 cycles)", trial, fb, rx, ry, delay);
+    progress($sformatf("%s: start", step));
+    start_up(2, 2, 0);
+
+    // Write the old frame and store another frame buffer's frame
+    queue_frame(old_version, fb, serials);
+    wait_rows(4000);
+    flush();
+    check_memory_headers(old_version, fb, "old frame after its flush");
+    store_frame(old_version, other_fb, 32'h2000);
+    reg_write(REG_ERROR, 32'hF);
+
+    // Compress the new frame, holding the region's B
+    first = payload_address(payload_base(fb), region_pointer(new_version, fb, 0, rx, ry));
+    u_mem.arm(0, 6'd0, first, region_beats(new_version, fb, 0, rx, ry), RESP_SLVERR);
+    queue_frame(new_version, fb, serials);
+    target = serials[ry * frame_width + rx];
+    wait_region(target, 4000);
+    fetch_after(target, delay, fb, 0, rx, ry, number);
+    check_taken_after(number, target);
+    expect_waiting(number, 300, "fetch of the region");
+    if (!u_mem.holds_matched(0)) fail("no payload burst of the region reached the held B response");
+    expect_no_werr();
+
+    // Answer SLVERR, counting lookups from here
+    clear_lookups();
+    progress("payload B answered SLVERR");
+    u_mem.release_hold(0);
+    wait_done(number, 4000);
+    expect_error(number, old_version, new_version, fb, 0, rx, ry, "fetch that waited for the lost header");
+    expect_werr(8'(1 << fb));
+    wait_rows(4000);
+
+    window_checks(old_version, new_version, fb, rx, ry, 8'(1 << fb), other_fb);
+  endtask
+
+  // Case D with a failed write-back as in case B
+  task automatic writeback_window(input int trial, input int fb, input int width, input int column, input int lag);
+    int serials [16];
+    int number;
+    int old_version;
+    int new_version;
+    int other_fb;
+    old_version = 10 * trial + 1;
+    new_version = 10 * trial + 2;
+    other_fb = (fb + 3) % 8;
+    step = $sformatf("case D trial %0d (fb %0d, write-back of column %0d of %0d, fetch %0d cycles after it)", trial, fb,
+                     column, width, lag);
+    progress($sformatf("%s: start", step));
+    start_up(width, 5, 256);
+
+    // Store version 1 of both frame buffers
+    store_frame(old_version, fb, 32'h2000);
+    store_frame(old_version, other_fb, 32'h2000);
+
+    // Compress version 2, holding the B of the column's first write-back
+    u_mem.arm_exact(0, 6'd1, header_location(fb, 0, column, 0), RESP_SLVERR);
+    queue_frame(new_version, fb, serials);
+    for (int n = 0; n < 8000 && !u_mem.holds_matched(0); n++) @(posedge clk);
+    if (!u_mem.holds_matched(0)) begin
+      fail($sformatf("five inserts into the set of column %0d wrote back no header of region (%0d,0)", column, column));
+      u_mem.release_hold(0);
+      return;
+    end
+    progress($sformatf("header of region (%0d,0) written back, its B held", column));
+
+    // Fetch the evicted region
+    clk_wait(lag);
+    number = queue_fetch(fb, 0, column, 0);
+    wait_taken(number, 200);
+    expect_waiting(number, 500, "fetch of the evicted region");
+    expect_no_werr();
+
+    // Answer SLVERR, counting lookups from here
+    clear_lookups();
+    progress("write-back B answered SLVERR");
+    u_mem.release_hold(0);
+    wait_done(number, 4000);
+    expect_error(number, old_version, new_version, fb, 0, column, 0, "fetch that waited for the written-back header");
+    expect_werr(8'hFF);
+    wait_rows(4000);
+
+    window_checks(old_version, new_version, fb, column, 0, 8'hFF, other_fb);
+  endtask
+
   // Stop a hung run
   initial begin
     #200000.0;
@@ -861,6 +1068,10 @@ module werr_tb #(
     queued_lookup(7, 4, 0, 0, 2);
     queued_lookup(8, 1, 1, 0, 5);
     queued_lookup(9, 6, 0, 1, 3);
+
+    payload_window(10, 2, 0, 1, 3);
+    payload_window(11, 5, 1, 0, 6);
+    writeback_window(12, 3, 2, 1, 20);
 
     step = "end";
     progress($sformatf("%0d checks failed in %0.1f us", failures, ($realtime - started) / 1000.0));
