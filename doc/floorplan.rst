@@ -601,11 +601,11 @@ The clock gates, which keep their RTL names, are counted by domain:
 ======  ==============  ===========  =====
 Domain  Register gates  Macro gates  Total
 ======  ==============  ===========  =====
-CLK     196             18           214
+CLK     200             18           218
 DIV2    30              4            34
 DIV4    20              0            20
 HCLK    3               0            3
-Total   249             22           271
+Total   253             22           275
 ======  ==============  ===========  =====
 
 The layout copies each register gate for the clock tree (the clocking

@@ -197,11 +197,11 @@ larger than 512 regions in either direction.
 
 A response has ``fetch_rsp_error`` set on every beat when a header fill or a
 payload read returned an error, when a header that the fetch needs has a unit
-length below 64 (never written) or above 640, or when ``FB_WERR`` has the
-frame buffer's bit set. The samples of a unit whose payload read failed, of
-every unit of a region whose header fill failed or whose header has a bad
-unit length, and of the whole response when ``FB_WERR`` flags it are 0; the
-other samples are undefined.
+length below 64 (never written) or above 640 or was lost to a write error, or
+when ``FB_WERR`` has the frame buffer's bit set. The samples of a unit whose
+payload read failed, of every unit of a region whose header fill failed, was
+lost or has a bad unit length, and of the whole response when ``FB_WERR``
+flags it are 0; the other samples are undefined.
 
 A fetch of a frame buffer whose ``FB_WERR`` bit is set when the request is
 taken makes no header lookup and no payload read, so it adds nothing to
@@ -209,7 +209,11 @@ taken makes no header lookup and no payload read, so it adds nothing to
 
 A fetch of a region whose last row the compressor port took at least one
 ``DIV4`` cycle before the fetch request, but whose header is not yet in the
-header cache, waits for that header, so it returns the new samples. A fetch
+header cache, waits for that header, so it returns the new samples. If that
+header is lost to a write error, because the region's payload write or the
+header's write-back fails, the fetch returns the region's rows as zeros with
+``fetch_rsp_error``, also when it was taken before ``FB_WERR`` was set
+(specification, section Errors). A fetch
 accepted earlier than that may return either the old or the new header's
 samples. Once a new frame of the frame buffer has overwritten a region's
 payload, a fetch that reads the old header returns undefined samples.

@@ -279,9 +279,11 @@ The testbench run that tests each is named in the design review chapter.
 2. A fetch of a region that the compressor port has taken in full, but whose
    header is not yet installed, waits for that header. The payload buffer
    lists such regions (at most 8), and a lookup that matches one stalls until
-   it is installed or dropped.
+   it is installed, or until its payload write fails, when the lookup returns
+   an error.
 3. A miss on a header whose write-back is in flight takes the buffered copy,
-   or waits for the B response.
+   or waits for the B response. If that response is an error, the lookup
+   returns an error instead of the copy in memory.
 4. A compressor insert to a header with a fill in flight wins. The fill's
    data is dropped and the waiting lookup gets the inserted header.
 5. A flush covers every region taken at the compressor port before the flush
@@ -309,24 +311,33 @@ An error response from memory sets a sticky bit in ``ERROR`` and, where
   that waited for it fill the header again.
 * A failed payload read makes its unit's rows zeros and sets the fetch's error
   flag.
-* A failed payload write drops the region's header and sets the frame
-  buffer's bit in ``FB_WERR``. Every fetch of that frame buffer then returns
-  the error flag until software clears the bit.
-* A failed header write-back sets every bit of ``FB_WERR``, because the cache
+* A failed payload write loses the region's header and sets the frame
+  buffer's bit in ``FB_WERR``. Every fetch of that frame buffer taken after
+  the bit is set returns the error flag until software clears the bit.
+* A failed header write-back loses the header, unless a newer one was
+  inserted meanwhile, and sets every bit of ``FB_WERR``, because the cache
   keeps no frame buffer index with a header.
+* The header cache answers every lookup of a lost header with an error until
+  an insert replaces it or 32 lookups have followed the loss, so a fetch taken
+  before ``FB_WERR`` was set that needs the header returns its rows as zeros
+  with the error flag. More than four losses within one such window turn
+  every lookup into an error until the window ends (header cache chapter,
+  ordering rule 9).
 * A header with a unit length below 64 was never written. Its fetch returns
   zeros with the error flag.
 
 Throughput
 ----------
 
-Two lanes rebuild 32 samples a ``DIV2`` cycle, and the compressor takes 16
+Each lane rebuilds 16 samples a ``DIV2`` cycle, and the compressor takes 16
 samples a ``DIV4`` cycle. At each grade these peaks give:
 
 ======================  =====================  ===============  ===============
 Path                    Samples a cycle        1.125 GHz grade  1.25 GHz grade
 ======================  =====================  ===============  ===============
+Decoding, one lane      16 a ``DIV2`` cycle    9.0 Gsamples/s   10.0 Gsamples/s
 Decoding, two lanes     32 a ``DIV2`` cycle    18.0 Gsamples/s  20.0 Gsamples/s
+Decoding, three lanes   48 a ``DIV2`` cycle    27.0 Gsamples/s  30.0 Gsamples/s
 Compression             16 a ``DIV4`` cycle    4.5 Gsamples/s   5.0 Gsamples/s
 ======================  =====================  ===============  ===============
 
@@ -338,7 +349,14 @@ A fetch takes the longest of three times, in ``DIV2`` cycles: the rows of the
 lane that the bank rule (section Decompression) gives the most units, or all
 rows at ``LANES`` = 1, its aligner beats, and half its AXI read beats, because
 the R channel delivers one beat a ``CLK`` cycle. The rate counts every row
-that the lanes rebuild.
+that the lanes rebuild. Three lanes decode at this formula wherever the
+return buffer's two reads a ``DIV2`` cycle suffice, which holds for units of
+up to two entries (512 bits). On smooth content whose units take three beats
+(two entries), back-to-back 16x2 blocks across a unit row boundary decode
+33.4 samples a ``DIV2`` cycle at three lanes against a formula of 32.0, and
+16x23 blocks 39.0 against 39.0, where two lanes give 32.0 for both
+(``rate_tb``, run ``function-01``). A run can pass the formula, because
+consecutive fetches overlap in the two line store sets.
 
 Workload ceiling
 ~~~~~~~~~~~~~~~~
@@ -360,6 +378,12 @@ Weighted by their odds, a fetch rebuilds 589 samples in 18.8 cycles, so the
 workload's ceiling is 31.3 samples a cycle. One bubble a fetch would bring it
 to 29.7, below the goal. The lanes must therefore fetch each unit's first
 entries ahead and change sets without a bubble.
+
+The goal holds while memory answers a payload read within 40 ``CLK`` cycles
+of its AR. The workload run answers every read after 20 cycles. With the
+latency changed in copies of the testbench and four testbench seeds (run
+``function-01``), the lowest rate was 30.84 samples a cycle from 16 to 32
+cycles, 30.55 at 40, 30.04 at 48, 28.56 at 60 and 22.98 at 100.
 
 Payload bandwidth bound
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -176,13 +176,15 @@ Makefile and both sign-off configurations set.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, the testbench at `LANES` = 1 and 3, mutants, coverage, synthesis, layout through placement, the pin map, floorplan and feed-point checks, the 1.25 GHz design description, equivalence, early sign-off of both grades |
+| `make ci` | the test command: testbench, the testbench at `LANES` = 1 and 3, the top-level test benches, mutants, coverage, synthesis, layout through placement, the pin map, floorplan and feed-point checks, the 1.25 GHz design description, equivalence, early sign-off of both grades |
 | `make signoff` | every stage to GDS, then the whole sign-off runs of `signoff/rfc.toml` and `signoff/rfc_1250.toml` side by side (`SIGNOFF_GRADES=1125` or `1250` picks one) and every own check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and runs the grades one after the other, `--release` applies the release bars). Each run takes about 9 GB of memory |
 | `make own-checks` | the own checks on the final layout, each report made again: floorplan, pins and output drivers of the final DEF, feed points, scan shift, four-state simulation, clock report, SLVT share, and the crossing report at each grade |
 | `make pin-map`, `make check-pin-map` | write the pin map from the RTL top's ports without moving a committed pin; hold the committed map to its generator and show that grown buses move no pin |
 | `make eco` | the post-route repair stage on the routed database |
 | `make feed-points` | the sign-off feed points, generated from the placed DEF into `signoff/rfc_impl.toml`, which both configurations include |
 | `make bench-lanes` | the top-level testbench at `LANES` = 1 and 3 through the simulator |
+| `make top-tests` | the top-level test benches of `tests/top` (phase counter and port handshakes at the `rst_n` fall, headers lost to write errors, payload addresses across pointer 2^24, decode rate against the throughput formula) at `LANES` = 1, 2 and 3 and both grades' root periods (`TOP_RTL` runs them on another copy of the RTL) |
+| `make workload-latency` | the workload run's decode rate at several payload read latencies and testbench seeds, on copies of the testbench |
 | `make handoff` | the hand-off views of `build/final`: GDS, abstract LEF, Liberty at both corners, netlists, SPEF, and for each grade both modes' SDCs, the port sheet and the crossing report |
 | `make handoff-readback` | the views read back as integration uses them, against each grade's port sheet |
 | `make hold-buffers` | every hold buffer of the final layout, and the post-route ECO's, by check, mode and port group (`hold-buffers-checks` shows it failing on bad inputs) |
