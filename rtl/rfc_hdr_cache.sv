@@ -206,6 +206,7 @@ module rfc_hdr_cache (
   logic [1:0]              lost_low;
   logic [1:0]              lost_high;
   logic                    insert_known;
+  logic                    insert_new;
   logic                    wb_known;
   logic                    wb_keep;
   logic                    lost_create;
@@ -675,6 +676,9 @@ module rfc_hdr_cache (
     end
   end
 
+  // A lost insert of a header already held takes no register
+  assign insert_new = mark_insert && !insert_known;
+
   // An insert in the same cycle is newer than the failed write-back
   assign wb_keep = wb_lost && !(supersede && action_addr == wb_lost_addr);
   assign lost_create = mark_insert || wb_keep;
@@ -694,8 +698,8 @@ module rfc_hdr_cache (
   always_ff @(posedge clk) begin
     if (rst || lost_retire) begin
       lost_flood <= 1'b0;
-    end else if ((mark_insert && !insert_known && !lost_free_any)
-              || (wb_keep && !wb_known && (!lost_free_any || (mark_insert && lost_low == lost_high)))) begin
+    end else if ((insert_new && !lost_free_any)
+              || (wb_keep && !wb_known && (!lost_free_any || (insert_new && lost_low == lost_high)))) begin
       lost_flood <= 1'b1;
     end
   end
@@ -705,8 +709,8 @@ module rfc_hdr_cache (
     logic        clk_lost;
     logic [36:0] lost_addr_q;
 
-    assign lost_load_insert[k] = mark_insert && lost_free_any && lost_low == 2'(k);
-    assign lost_load_wb[k] = wb_lost && lost_free_any && lost_high == 2'(k) && !(mark_insert && lost_low == lost_high);
+    assign lost_load_insert[k] = insert_new && lost_free_any && lost_low == 2'(k);
+    assign lost_load_wb[k] = wb_lost && lost_free_any && lost_high == 2'(k) && !(insert_new && lost_low == lost_high);
     assign lost_load = lost_load_insert[k] || lost_load_wb[k];
 
     rfc_icg u_gate_lost (
@@ -725,7 +729,7 @@ module rfc_hdr_cache (
     always_ff @(posedge clk) begin
       if (rst || lost_retire) begin
         lost_valid[k] <= 1'b0;
-      end else if ((lost_load_insert[k] && !insert_known) || (lost_load_wb[k] && wb_keep && !wb_known)) begin
+      end else if (lost_load_insert[k] || (lost_load_wb[k] && wb_keep && !wb_known)) begin
         lost_valid[k] <= 1'b1;
       end else if (supersede && lost_valid[k] && lost_addr[k] == action_addr) begin
         lost_valid[k] <= 1'b0;
