@@ -1046,3 +1046,59 @@ belong to this review, not to the clock-gating review.
        +148.6 ps and ``axi_bready`` +88.9 ps of setup at SS. One register
        for each output, placed at its pin, stays open (P5).
      - the port sheet at the grade, run ``release-1.6``
+
+Review of the reset, lost-header, wrap and read-slot changes
+------------------------------------------------------------
+
+The specification changed in five places after release 1.6: the phase
+counter's restart at an ``rst_n`` fall, the codec port handshakes gated with
+the ``rst_n`` pin, the answer to lookups of headers lost to write errors,
+payload addresses that wrap modulo 2^24 beats, and the read slots at three
+lanes (run ``function-01``). A reviewer who had no part in these changes read
+the requirements, the specification, the interface, the header cache and
+units chapters, the constraints and the RTL of the changed units, and worked
+the cases by hand through the RTL. No simulation, synthesis or timing run
+was made for the review. The reviewer recomputed the bound of the
+lost-header window (at most 25 lookups after a loss, against 32) and found it
+sound, as well as the restart edge, the pin constraints at both grades, the
+compare stage's new match, the 4 KB splits at the end of the payload window
+and the refuse rule at three lanes. The IDs R1 to R3 belong to this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Three lost-header registers hold H1 to H3. In one cycle a lost insert
+       of H1 reaches the action stage and the write-back of a new header H4
+       fails. The insert, although H1 is already held, claimed the free
+       register in the exclusion of the write-back's load, so H4 took no
+       register and the fallback started with four headers lost. Every
+       lookup of every frame buffer then got an error for 32 lookups.
+     - moderate
+     - A lost insert of a header that a register already holds takes no
+       register and counts for no fallback (commit 40eb028).
+     - ``hc_tb``, directed test of the collision
+   * - R2
+     - The specification said that a lost header is answered with an error
+       until 32 lookups have followed its loss and that more than four
+       losses start the fallback. The window restarts at every loss, and a
+       header lost again does not count twice.
+     - moderate
+     - The specification (section Errors) now says "after the most recent
+       loss of any header" and "lost while four other lost headers are
+       held".
+     - documents
+   * - R3
+     - The interface said that no row, request or beat is taken in reset.
+       The pins fall within 400 ps, so a codec edge up to 400 ps plus the
+       port's output budget after the fall can still complete a transfer,
+       which the block, already in reset, discards.
+     - moderate
+     - The interface (section Resets) states that window.
+     - documents

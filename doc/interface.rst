@@ -66,8 +66,11 @@ Pin         Minimum length      Resets
 
 ``rst_n`` is asserted asynchronously and released synchronously inside the
 block. ``comp_ready``, ``fetch_req_ready`` and ``fetch_rsp_valid`` fall as
-soon as ``rst_n`` falls, within 400 ps at the pins, so no row, request or
-response beat is taken in reset (specification, section Port budgets). The phase counter keeps running through the reset, so ``DIV2`` and
+soon as ``rst_n`` falls, within 400 ps at the pins (specification, section
+Port budgets). A transfer can complete at the pins only on a port edge less
+than 400 ps plus the port's output budget after the fall, which at either
+grade is at most one edge of the port's clock, and the block discards that
+transfer, because its logic is already in reset. The phase counter keeps running through the reset, so ``DIV2`` and
 ``DIV4`` clock their synchronous resets. It restarts at phase 0 on the third
 root edge after the fall of ``rst_n`` (the fourth, if the fall comes within a
 setup time of the first), unless ``div_sync`` was sampled at 1 on that edge or

@@ -318,11 +318,12 @@ An error response from memory sets a sticky bit in ``ERROR`` and, where
   inserted meanwhile, and sets every bit of ``FB_WERR``, because the cache
   keeps no frame buffer index with a header.
 * The header cache answers every lookup of a lost header with an error until
-  an insert replaces it or 32 lookups have followed the loss, so a fetch taken
-  before ``FB_WERR`` was set that needs the header returns its rows as zeros
-  with the error flag. More than four losses within one such window turn
-  every lookup into an error until the window ends (header cache chapter,
-  ordering rule 9).
+  an insert replaces the header, or until 32 lookups have left its queue
+  after the most recent loss of any header. A fetch taken before ``FB_WERR``
+  was set that needs the header therefore returns its rows as zeros with the
+  error flag. When a header is lost while four other lost headers are held,
+  every lookup gets an error until those 32 lookups have passed (header cache
+  chapter, ordering rule 9).
 * A header with a unit length below 64 was never written. Its fetch returns
   zeros with the error flag.
 
