@@ -3,16 +3,18 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${HC_BUILD:-$root/build/unit_hc/sim}
-tests=${HC_TESTS:-"hit_latency fill_collide back_to_back insert_wins wb_pop_race wb_inflight pend_wait errors reset_mid flush flush_pend flush_full_buffer random random_errors random_flush"}
+rtl=${HC_RTL:-$root/rtl}
+jobs=${HC_JOBS:-4}
+tests=${HC_TESTS:-"hit_latency fill_collide back_to_back insert_wins wb_pop_race wb_inflight pend_wait errors lost_collide lost_fourth lost_fifth reset_mid flush flush_pend flush_full_buffer random random_errors random_flush"}
 seeds=${HC_SEEDS:-"1 2 3"}
 
 mkdir -p "$out"
-echo "hc_run: building in $out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+echo "hc_run: building in $out from $rtl"
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
   --top-module hc_tb -Mdir "$out/obj" -o hc_tb \
   "$root/tests/unit/hc_tb.sv" \
-  "$root/rtl/rfc_hdr_cache.sv" "$root/rtl/rfc_hc_miss.sv" "$root/rtl/rfc_hc_wbuf.sv" "$root/rtl/rfc_hc_lru.sv" \
-  "$root/rtl/rfc_ram_256x32.sv" "$root/rtl/rfc_ram_256x64.sv" "$root/rtl/rfc_icg.sv" \
+  "$rtl/rfc_hdr_cache.sv" "$rtl/rfc_hc_miss.sv" "$rtl/rfc_hc_wbuf.sv" "$rtl/rfc_hc_lru.sv" \
+  "$rtl/rfc_ram_256x32.sv" "$rtl/rfc_ram_256x64.sv" "$rtl/rfc_icg.sv" \
   "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "$root/tb/macros/fakeram7_256x32.v" "$root/tb/macros/fakeram_256x64.v" \
   > "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; echo "hc_run: build failed"; exit 1; }

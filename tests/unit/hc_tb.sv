@@ -137,6 +137,9 @@ module hc_tb;
   bit      hold_payload;
   bit      ar_seen [8];
   bit      r_force_error;
+  bit      b_force_error;
+  bit      lose_payload [logic [36:0]];
+  bit      answer_error [16];
   bit      written_back [logic [36:0]];
   bit      busy_before;
   int      init_end;
@@ -325,6 +328,7 @@ module hc_tb;
 
     // Responses and pulses
     if (out_q.lk_rsp_valid) begin
+      answer_error[out_q.lk_rsp_id] = out_q.lk_rsp_error;
       check_answer(out_q.lk_rsp_id, out_q.lk_rsp_data, out_q.lk_rsp_error);
     end
     hit_pulses += int'(out_q.lookup_hit);
@@ -448,7 +452,7 @@ module hc_tb;
     hw_b_valid <= 1'b0;
     if (writes.size() > 0 && writes[0].due <= cycle && !hold_b) begin
       hw_b_valid <= 1'b1;
-      if (chance(b_error_rate)) begin
+      if (chance(b_error_rate) || b_force_error) begin
         hw_b_resp <= 2'b10;
         poisoned[writes[0].addr] = 1'b1;
         b_errors_sent++;
@@ -489,7 +493,8 @@ module hc_tb;
 
     // Compressor: a failed payload loses its region, which stays pending until its lost insert
     for (int i = 0; i < regions.size(); i++) begin
-      if (!regions[i].failed && regions[i].due == cycle && chance(payload_error_rate)) begin
+      if (!regions[i].failed && regions[i].due == cycle
+          && (chance(payload_error_rate) || lose_payload.exists(regions[i].addr))) begin
         regions[i].failed = 1'b1;
         poisoned[regions[i].addr] = 1'b1;
       end
@@ -908,6 +913,162 @@ module hc_tb;
     b_error_rate = 0;
   endtask
 
+  // Look a header up and require an answer with or without lk_rsp_error
+  task automatic expect_lookup(logic [36:0] a, logic [3:0] id, bit want_error, string label);
+    lookup(a, id);
+    wait_answer(id, 500);
+    if (outstanding[id].busy) begin
+      return;
+    end
+    $display("hc_tb: lookup of %s (%h) answered with lk_rsp_error %0d", label, a, answer_error[id]);
+    if (answer_error[id] != want_error) begin
+      fail($sformatf("lookup of %s (%h) answered with lk_rsp_error %0d, expected %0d",
+                     label, a, answer_error[id], want_error));
+    end
+  endtask
+
+  // Take a region whose payload write fails and wait for its lost insert to pass the action stage
+  task automatic lose_region(logic [36:0] a);
+    lose_payload[a] = 1'b1;
+    region_queue.push_back(a);
+    while (region_queue.size() > 0 || regions.size() > 0 || ins_valid || dut.insert_q_valid) @(negedge clk);
+    wait_cycles(4);
+  endtask
+
+  // Fill the lost-header registers
+  // Mode 0 meets a failed write-back with a lost insert of a header already held, mode 1 fails the
+  // write-back alone, and mode 2 then loses a fifth header.
+  task automatic scenario_lost_registers(int mode);
+    logic [36:0] lost [4];
+    logic [36:0] cached;
+    logic [36:0] other;
+    int insert_cycle;
+    int action_cycle;
+    int b_cycle;
+    int start;
+
+    for (int k = 0; k < 3; k++) begin
+      lost[k] = {29'h0abc_0100 + 29'(k), 8'h70 + 8'(k)};
+    end
+    lost[3] = {29'h0abc_0200, 8'h60};
+    cached = {29'h0abc_0300, 8'h74};
+    other = {29'h0abc_0400, 8'h75};
+
+    // Install the headers that stay readable
+    region_queue.push_back(cached);
+    region_queue.push_back(other);
+    wait_idle(2000);
+
+    // Dirty H4, evict it and hold its B
+    hold_b = 1'b1;
+    evict_dirty(lost[3]);
+    while (region_queue.size() > 0 || regions.size() > 0 || ins_valid || dut.insert_q_valid) @(negedge clk);
+    wait_cycles(latency_max + 10);
+    if (writes.size() != 1 || writes[0].addr != lost[3] || dut.wb_count != 3'd1) begin
+      fail("the write-back of H4 is not the only one waiting for B");
+    end
+
+    // Lose H1 to H3, which take registers 0 to 2
+    for (int k = 0; k < 3; k++) begin
+      lose_region(lost[k]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (!dut.lost_valid[k] || dut.lost_addr[k] != lost[k]) begin
+        fail($sformatf("lost-header register %0d does not hold H%0d", k, k + 1));
+      end
+    end
+    if (dut.lost_valid != 4'b0111 || dut.lost_flood) begin
+      fail($sformatf("lost-header registers %b, fallback %0d, before the write-back fails", dut.lost_valid, dut.lost_flood));
+    end
+
+    // Bring back a lost insert of H1 to meet the failed B
+    if (mode == 0) begin
+      hold_payload = 1'b1;
+      lose_payload[lost[0]] = 1'b1;
+      region_queue.push_back(lost[0]);
+      while (!(regions.size() > 0 && regions[0].failed && regions[0].due < cycle)) @(negedge clk);
+      hold_payload = 1'b0;
+      while (!(ins_valid && ins_ready)) @(negedge clk);
+
+      // The insert reaches the action stage in the cycle after the second edge that follows its handshake.
+      // The B that the bench drives after that second edge is seen in the same cycle.
+      insert_cycle = cycle + 1;
+      wait_cycles(2);
+      b_force_error = 1'b1;
+      hold_b = 1'b0;
+    end else begin
+      b_force_error = 1'b1;
+      hold_b = 1'b0;
+    end
+
+    // Find the cycles of the lost insert and the failed B in the design
+    action_cycle = -1;
+    b_cycle = -1;
+    start = cycle;
+    while (cycle - start < 8) begin
+      @(negedge clk);
+      if (dut.mark_insert && dut.action_addr == lost[0] && action_cycle < 0) begin
+        action_cycle = cycle;
+        if (!dut.insert_known) begin
+          fail("the lost insert of H1 did not find H1 held");
+        end
+      end
+      if (dut.wb_lost && b_cycle < 0) begin
+        b_cycle = cycle;
+        if (dut.wb_lost_addr != lost[3]) begin
+          fail($sformatf("the failed B lost %h instead of H4", dut.wb_lost_addr));
+        end
+        if (dut.lost_valid != 4'b0111) begin
+          fail($sformatf("lost-header registers %b when the B failed", dut.lost_valid));
+        end
+      end
+    end
+    b_force_error = 1'b0;
+    if (b_cycle < 0) begin
+      fail("the write-back of H4 did not fail");
+    end
+    if (mode == 0) begin
+      $display("hc_tb: insert taken after cycle %0d, lost insert in the action stage in cycle %0d, failed B in cycle %0d",
+               insert_cycle, action_cycle, b_cycle);
+      if (action_cycle < 0 || action_cycle != b_cycle) begin
+        fail("the lost insert of H1 and the failed B of H4 did not meet in one cycle");
+      end
+    end else if (action_cycle >= 0) begin
+      fail("a lost insert of H1 reached the action stage");
+    end
+    wait_cycles(4);
+    $display("hc_tb: lost-header registers %b, fallback %0d", dut.lost_valid, dut.lost_flood);
+    if (dut.lost_valid != 4'b1111 || dut.lost_addr[3] != lost[3] || dut.lost_flood) begin
+      fail("H4 did not take the free register 3 without the fallback");
+    end
+
+    // Lose a fifth header
+    if (mode == 2) begin
+      lose_region(cached);
+      $display("hc_tb: after the fifth loss, registers %b, fallback %0d", dut.lost_valid, dut.lost_flood);
+    end
+
+    // Answer the unrelated header, then the lost ones
+    expect_lookup(other, 4'd1, mode == 2, "unrelated header");
+    expect_lookup(cached, 4'd2, mode == 2, "H5");
+    for (int k = 0; k < 4; k++) begin
+      expect_lookup(lost[k], 4'(3 + k), 1'b1, $sformatf("H%0d", k + 1));
+    end
+
+    // The registers retire 32 lookups after the last loss
+    for (int i = 0; i < 32; i++) begin
+      lookup(other, 4'(8 + i % 4));
+      if (i % 4 == 3) begin
+        wait_answer(4'd11, 500);
+      end
+    end
+    expect_lookup(other, 4'd1, 1'b0, "unrelated header after the window");
+    if (dut.lost_valid != 4'b0000 || dut.lost_flood) begin
+      fail($sformatf("lost-header registers %b, fallback %0d, after the window", dut.lost_valid, dut.lost_flood));
+    end
+    wait_idle(4000);
+  endtask
+
   // Flush while regions are pending and the compressor keeps inserting
   task automatic scenario_flush();
     for (int i = 0; i < 12; i++) begin
@@ -1018,6 +1179,9 @@ module hc_tb;
       "wb_inflight": scenario_wb_inflight();
       "pend_wait": scenario_pend_wait();
       "errors": scenario_errors();
+      "lost_collide": scenario_lost_registers(0);
+      "lost_fourth": scenario_lost_registers(1);
+      "lost_fifth": scenario_lost_registers(2);
       "reset_mid": scenario_reset_mid();
       "flush": scenario_flush();
       "flush_pend": scenario_flush_pend();
