@@ -443,6 +443,19 @@ Test                   What it sets up and what must hold
 ``flush_full_buffer``  Three write-backs are held at AW, a flush starts, and a
                        header is inserted into a set of dirty ways. No write-back
                        may be lost.
+``lost_fourth``        Three lost-header registers hold H1 to H3 and the
+                       write-back of a dirty H4 fails. H4 must take the fourth
+                       register without the fallback, a lookup of a header in
+                       the cache must be answered without ``lk_rsp_error``, and
+                       lookups of H1 to H4 with it.
+``lost_collide``       As ``lost_fourth``, with a second lost insert of H1 in the
+                       action stage in the cycle of H4's failed B. The test
+                       checks in the design that the two met, and the answers
+                       must be the same as in ``lost_fourth`` (review finding
+                       R1).
+``lost_fifth``         A fifth header is lost after H1 to H4. Every lookup must
+                       be answered with ``lk_rsp_error`` until 32 lookups have
+                       left the queue, and a lookup after that without it.
 =====================  ===========================================================
 
 The random tests (``random``, ``random_errors``, ``random_flush``) mix
@@ -461,15 +474,18 @@ Running the testbench
 
 ``tests/unit/hc_run.sh`` builds the testbench with Verilator in
 ``build/unit_hc/sim`` and runs every test, the random ones with seeds 1 to 3
-(set ``HC_SEEDS`` or ``HC_TESTS`` to change this). Add ``+verbose`` to a run
+(set ``HC_SEEDS`` or ``HC_TESTS`` to change this, ``HC_RTL`` to build from
+another RTL folder and ``HC_JOBS`` for the build threads, 4 by default). Add
+``+verbose`` to a run
 to print every handshake. It ends with a line ``N passed, N failed`` and exits
 non-zero on a failure.
 
 ===================================  ======  ======  =================================
 Run                                  Passed  Failed  Notes
 ===================================  ======  ======  =================================
-``hc_run.sh``, seeds 1 to 8          36      0       Verilator
-every test, seed 3                   15      0       four-state simulator
+``hc_run.sh``, seeds 1 to 8          39      0       Verilator, run ``function-01``
+every test, seed 3                   15      0       four-state simulator, before
+                                                     the lost-header tests
 ===================================  ======  ======  =================================
 
 A random run of about 21,000 cycles answers about 3,900 lookups (70% hits)
