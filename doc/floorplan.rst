@@ -407,14 +407,14 @@ by the wrappers' flop name ``stage1_q``.
 ======  ======  ===========  =================
 Clock   Flops   Chains       Flops a chain
 ======  ======  ===========  =================
-CLK     10,275  13           790 or 791
+CLK     10,449  13           803 or 804
 DIV2    4,273   6            712 or 713
 DIV4    2,714   4            678 or 679
 HCLK    118     1            118
 ======  ======  ===========  =================
 
-The longest chain has 791 flops, within the limit of 1,000 (stitching log
-of run ``pins-01``).
+The longest chain has 804 flops, within the limit of 1,000 (stitching log
+of run ``signoff-14``).
 
 The first flop of each chain hangs on the net of its ``scan_in`` port, and
 the last flop drives its ``scan_out`` port through a buffer of its own.

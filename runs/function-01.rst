@@ -187,7 +187,8 @@ On the mended RTL: ``make rtl-lint`` clean, ``make xcheck`` pass, the unit
 benches of the touched units pass (``infra_run.sh`` 6 of 6, ``fetch_run.sh``
 28 of 28, ``dec_run.sh`` 21 of 21, ``comp_bench.sh`` 7 of 7, and
 ``hc_run.sh`` 39 of 39 with seeds 1 to 8), and the locked testbench passes
-17 of 17 runs (bench decode 30.86, compression 16.00). The compressor bench
+17 of 17 runs (bench decode 30.86, compression 16.00), as it does on the
+final RTL in run ``signoff-14``. The compressor bench
 expected the unit's own ``comp_ready`` to fall with its reset; the top now
 closes the port with the pin, so it expects the fall at the first ``DIV4``
 edge in reset. ``comp_tb``, ``hc_tb``,

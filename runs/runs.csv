@@ -64,3 +64,6 @@ signoff-13,sign-off (record 1.125 GHz),131.2,0,7.6,0,0,12709
 signoff-13,sign-off (record 1.25 GHz),42.4,0,7.6,0,0,12709
 release-1.6,sign-off (release 1.125 GHz),131.2,0,7.6,0,0,12709
 release-1.6,sign-off (release 1.25 GHz),42.4,0,7.6,0,0,12709
+function-01,testbench and unit benches (RTL),-,-,-,-,-,-
+signoff-14,sign-off (record 1.125 GHz),113.6,0,6.5,0,0,12857
+signoff-14,sign-off (record 1.25 GHz),24.7,0,6.5,0,0,12857

@@ -9,60 +9,69 @@ with a root clock of 1.125 GHz, or 1.25 GHz in the faster speed grade, on one
 layout: a strip six times as wide as it is tall, with 18 SRAM macros and its
 own 2:1 and 4:1 clock dividers.
 
-![Routed layout of release 1.6](doc/images/rfc_routed.png)
+![Routed layout of the signed-off design](doc/images/rfc_routed.png)
 
 ## Targets and results
 
-Release 1.6 (commit b7821d2) is signed off at 1.125 GHz, and `build/final`
-is the database to hand over, for both speed grades. It closes the layout at
-the 1.25 GHz grade (`CLK` 800 ps), with the RTL, outline, macros and pin map
-of release 1.5. `signoff/rfc.toml` judges the 1.125 GHz grade and
-`signoff/rfc_1250.toml` the 1.25 GHz grade on the same files. The
-[release notes](doc/release_notes.rst) give every release with its commit,
-its runs and its figures against the release before. Every figure below
-names the run that made it, and all are of the release 1.6 layout. Run
-`signoff-13` is the record: two clean clones that built synthesis and the
-layout to GDS from commit 963791d, were advanced to e67564d, which changes
-only `signoff/pending` and the specification, and each ran one configuration
-with `--record` and every own check (record `runs/signoff-13.rst`). "Final report" is the
-flow's final timing report of the same build, against the 1.25 GHz
-constraints, on the extraction that sign-off also uses. The enable,
-`scan_en` and hold buffer reports were made on the layout of run
-`signoff-13`.
+The design at commit 40eb028 is signed off at 1.125 GHz, and `build/final`
+of its layout is the database to hand over, for both speed grades. It holds
+five mends to the RTL of release 1.6, each found at the block's ports and
+each held by a top-level test bench in `tests/top` (run `function-01`): the
+phase counter keeps a `div_sync` pulse taken just after an `rst_n` fall,
+`comp_ready`, `fetch_req_ready` and `fetch_rsp_valid` close with the `rst_n`
+pin, a fetch that needs a header lost to a write error returns the error
+flag, payload addresses wrap modulo 2^24 beats on both sides, and three lanes
+share the return buffer's read slots. The design went through a new layout,
+closed at 800 ps as before. Release 1.6 (commit b7821d2) is the last release,
+and its hand-off views do not hold these mends; `make handoff` writes the
+views of the current layout. The [release notes](doc/release_notes.rst)
+give every release with its commit, runs and figures.
+
+`signoff/rfc.toml` judges the 1.125 GHz grade and `signoff/rfc_1250.toml`
+the 1.25 GHz grade on the same files. Every figure below names the run that
+made it, and all are of this layout. Run `signoff-14` is the record: two
+clean clones of commit 40eb028 each built synthesis and the layout to GDS and
+ran one configuration with `--record` and every own check (record
+`runs/signoff-14.rst`). "Final report" is the flow's final timing report of
+the same build, against the 1.25 GHz constraints, on the extraction that
+sign-off also uses. The enable, `scan_en` and hold buffer reports were made
+on the layout of run `signoff-14`.
 
 | Target | Limit | 1.125 GHz | 1.25 GHz | Run | Status |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS rfc: 28 passed (record), SIGNOFF PASS rfc: 29 passed with the release bars | SIGNOFF OPEN rfc_1250: 24 passed, open: bench, coverage, mutants, gatesim (record), SIGNOFF FAIL rfc_1250 with the release bars, which admit no open row: 25 passed, failed on the same four checks | `signoff-13`, `release-1.6` | met at 1.125 GHz; open at 1.25 GHz on the locked testbench's sync run |
-| Own checks | all pass | 9 of 9: floorplan, pins and output drivers, feed points, scan shift, four-state, clock report, SLVT, crossing report at each grade | same | `signoff-13` | met |
-| Pin map | every pin on the map | 1,064 of 1,064 pins where `flow/pin_map.csv` puts them, 612 of 612 outputs on a driver of their own | same layout | `make check-ports`, `signoff-13` | met |
-| Clock network power at the workload | 7.5 mW; 8.3 mW | 7.34 mW | 8.14 mW | `signoff-13` | met, 0.16 mW of margin at each grade |
-| Power at the workload | 62.5 mW; 69.4 mW | 61.61 mW | 68.08 mW | `signoff-13` | met |
-| Setup, sign-off, func / shift (slow) | 0 ps | +131.2 / +764.5 ps | +42.4 / +675.6 ps | `signoff-13` | met |
-| Hold, sign-off, func and shift (fast) | 0 ps | +7.6 ps | +7.6 ps | `signoff-13` | met, 0.6 ps above release 1.4 |
-| Setup, slow corner, extracted | 0 ps | not timed: the flow closes at 800 ps | CLK +36.9, DIV2 +110.3, DIV4 +350.4, HCLK +267.1, SCLK +5,318.7 ps | final report, `signoff-13` | met |
-| Hold, fast corner, extracted | 0 ps | CLK +7.6, DIV2 +8.1, DIV4 +8.2, HCLK +13.7, SCLK +7.6 ps | same | final report, `signoff-13` | met |
-| CLK insertion, skew (slow / fast) | 350 ps with 15 ps of margin, 80 ps | 334.5 / 43.6 ps, 220.9 / 33.2 ps | same layout | clock report, `signoff-13` | met, 0.5 ps inside the margin |
-| DIV2 insertion, skew (slow / fast) | 420 ps, 80 ps | 323.0 / 29.5 ps, 219.6 / 22.8 ps | same layout | clock report, `signoff-13` | met |
-| DIV4 insertion, skew (slow / fast) | 420 ps, 80 ps | 306.8 / 22.2 ps, 203.0 / 14.8 ps | same layout | clock report, `signoff-13` | met |
-| Skew at crossing registers (slow / fast) | 80 ps | worst 33.3 / 21.7 ps (DIV4>CLK, CLK>DIV2) | same layout | clock report, `signoff-13` | met |
-| Crossing groups, worst setup / hold | 0 ps | +140.3 ps (DIV2>CLK) / +17.6 ps (CLK>DIV2, fast); HCLK>CLK keeps 170.9 ps of its 888.888 ps bound | +51.4 ps (DIV2>CLK) / +17.6 ps; HCLK>CLK keeps 82.0 ps of its 800 ps bound | crossing report at each grade, `signoff-13` | met |
-| Gate enables, worst setup (slow) | 0 ps | CLK +161.2 ps | CLK +72.3 ps | `make enable-report` | met |
-| `scan_en` in the shift mode, worst setup / hold | 0 ps | +6,611.6 ps (slow), +94.7 ps (fast), at every scan flop and gate | same | `make scan-enable-report` | met |
-| Static IR drop | 3% a rail | VDD 0.96%, VSS 1.03% at 61.61 mW | VDD 1.06%, VSS 1.14% at 68.08 mW | `signoff-13` | met, estimate (typical-only macro power) |
-| Die area | 54,000 um2 | 53,581.5 um2, 567.000 x 94.500 um | same | `signoff-13` | met |
-| SLVT share | 32% | 4.4% | same | `make slvt-share`, `signoff-13` | met |
-| Router and DRC markers | 0 | 0 router violations, 0 DRC violations | same | `signoff-13` | met |
-| Scan chains | 24 chains, at most 1,000 flops | 24 chains, 17,380 scan flops, all shifted with every gate open | same | `make scan-shift`, `signoff-13` | met |
-| Hold buffers | | 6,599, 538.63 um2 (5,030 in release 1.5) | same | `make hold-buffers`, `hold-01` | see the open items |
-| Size | 100,000 locked | 63,101 cells after synthesis, 18 macros | same | `signoff-13` | under the limit, over the 50,000 estimate (floorplan chapter, Size by unit) |
-| Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 (4.5 Gsamples/s) | 16.00 (5.0 Gsamples/s) | testbench `test=workload`, `signoff-13` | met |
-| Decode throughput | 30.4 samples a DIV2 cycle | 30.86 (17.4 Gsamples/s), 3.00 bubbles a fetch | 30.86 (19.3 Gsamples/s) | testbench `test=workload`, `signoff-13` | met |
-| Testbench | 12 runs pass | 12 of 12 on the RTL, and on the synthesized and final netlists from every start | 11 of 12: the sync run fails its all-phases check (open item) | `signoff-13`, and CI | met at 1.125 GHz |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS rfc: 28 passed (record) | SIGNOFF OPEN rfc_1250: 24 passed, open: bench, coverage, mutants, gatesim (record) | `signoff-14` | met at 1.125 GHz; open at 1.25 GHz on the locked testbench's sync run |
+| Own checks | all pass | 9 of 9: floorplan, pins and output drivers, feed points, scan shift, four-state, clock report, SLVT, crossing report at each grade | same | `signoff-14` | met |
+| Top-level test benches | every run passes | 24 of 24 runs (4 benches at `LANES` 1 to 3 and both periods) | same runs | `make top-tests`, `function-01` | met |
+| Pin map | every pin on the map | 1,064 of 1,064 pins where `flow/pin_map.csv` puts them, 612 of 612 outputs on a driver of their own | same layout | own checks, `signoff-14` | met |
+| Clock network power at the workload | 7.5 mW; 8.3 mW | 6.60 mW | 7.32 mW | `signoff-14` | met |
+| Power at the workload | 62.5 mW; 69.4 mW | 60.94 mW | 67.33 mW | `signoff-14` | met |
+| Setup, sign-off, func / shift (slow) | 0 ps | +113.6 / +740.6 ps | +24.7 / +651.7 ps | `signoff-14` | met |
+| Hold, sign-off, func and shift (fast) | 0 ps | +6.5 ps | +6.5 ps | `signoff-14` | met, 1.1 ps below release 1.6 |
+| `rst_n` to the codec port handshakes | 400 ps at the pins | +164.9 ps of the bound (`fetch_rsp_valid`, slow) | same paths | `signoff-14` | met |
+| Setup, slow corner, extracted | 0 ps | not timed: the flow closes at 800 ps | CLK +22.4, DIV2 +109.5, DIV4 +355.4, HCLK +265.8, SCLK +164.9 ps | final report, `signoff-14` | met |
+| Hold, fast corner, extracted | 0 ps | CLK +6.5, DIV2 +6.7, DIV4 +9.7, HCLK +11.7, SCLK +6.5 ps | same | final report, `signoff-14` | met |
+| CLK insertion, skew (slow / fast) | 350 ps with 15 ps of margin, 80 ps | 317.5 / 33.8 ps, 217.3 / 32.1 ps | same layout | clock report, `signoff-14` | met |
+| DIV2 insertion, skew (slow / fast) | 420 ps, 80 ps | 305.8 / 32.0 ps, 206.3 / 28.8 ps | same layout | clock report, `signoff-14` | met |
+| DIV4 insertion, skew (slow / fast) | 420 ps, 80 ps | 299.3 / 16.8 ps, 207.5 / 27.0 ps | same layout | clock report, `signoff-14` | met |
+| Skew at crossing registers (slow / fast) | 80 ps | worst 39.7 / 38.0 ps (CLK>DIV2) | same layout | clock report, `signoff-14` | met |
+| Crossing groups, worst setup / hold | 0 ps | +127.9 ps (DIV4>CLK) / +47.5 ps (CLK>DIV4); HCLK>CLK keeps 169.6 ps of its 888.888 ps bound | +39.1 ps (DIV4>CLK) / +47.5 ps; HCLK>CLK keeps 80.8 ps of its 800 ps bound | crossing report at each grade, `signoff-14` | met |
+| Gate enables, worst setup (slow) | 0 ps | CLK +149.1 ps | CLK +60.2 ps | `make enable-report` | met |
+| `scan_en` in the shift mode, worst setup / hold | 0 ps | +6,009.7 ps (slow), +112.1 ps (fast), at every scan flop and gate | same | `make scan-enable-report` | met |
+| Static IR drop | 3% a rail | VDD 0.96%, VSS 0.97% at 60.94 mW | VDD 1.06%, VSS 1.08% at 67.33 mW | `signoff-14` | met, estimate (typical-only macro power) |
+| Die area | 54,000 um2 | 53,581.5 um2, 567.000 x 94.500 um | same | `signoff-14` | met |
+| SLVT share | 32% | 4.6% | same | `make slvt-share`, `signoff-14` | met |
+| Router and DRC markers | 0 | 0 router violations, 0 DRC violations | same | `signoff-14` | met |
+| Scan chains | 24 chains, at most 1,000 flops | 24 chains, 17,554 scan flops, all shifted with every gate open | same | `make scan-shift`, `signoff-14` | met |
+| Hold buffers | | 5,555, 453.02 um2 (6,599 in release 1.6) | same | `make hold-buffers`, `signoff-14` | see the open items |
+| Size | 100,000 locked | 65,474 cells after synthesis, 18 macros | same | `signoff-14` | under the limit, over the 50,000 estimate (floorplan chapter, Size by unit) |
+| Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 (4.5 Gsamples/s) | 16.00 (5.0 Gsamples/s) | testbench `test=workload`, `signoff-14` | met |
+| Decode throughput | 30.4 samples a DIV2 cycle, with payload reads answered within 40 CLK cycles | 30.86 (17.4 Gsamples/s) at 20 cycles, 3.00 bubbles a fetch | 30.86 (19.3 Gsamples/s) | testbench `test=workload`, `signoff-14`; read latency, `function-01` | met |
+| Testbench | 12 runs pass | 12 of 12 on the RTL, and on the synthesized and final netlists from every start | 11 of 12: the sync run fails its all-phases check (open item) | `signoff-14` | met at 1.125 GHz |
 | LANES = 1 and 3 | every run passes | every run passes at both | | `make bench-lanes` in the CI dry run of the final commit | met |
-| Mutants | 85% and 70% of control | 100% and 95.0% (default draw) | not judged: the check stops on the sync run | `signoff-13` | met at 1.125 GHz |
-| Coverage | 90% lines and branches | 99.6% lines, 99.6% branches | not judged: the check stops on the sync run | `signoff-13` | met at 1.125 GHz |
-| Equivalence, sign-off | routed netlist equal to RTL | equiv 6 of 6 items, rtl 7 of 7 | same | `signoff-13` | met |
-| Hand-off read-back | every check within 10 ps | 3,528 of 3,528, the largest 3.2 ps | 3,528 of 3,528, the largest 3.2 ps | `release-1.6` | met |
+| Mutants | 85% and 70% of control | 100% and 95.0% (default draw) | not judged: the check stops on the sync run | `signoff-14` | met at 1.125 GHz |
+| Coverage | 90% lines and branches | 99.1% lines, 99.0% branches | not judged: the check stops on the sync run | `signoff-14` | met at 1.125 GHz |
+| Equivalence, sign-off | routed netlist equal to RTL | equiv 6 of 6 items, rtl 7 of 7 | same | `signoff-14` | met |
+| Hand-off read-back | every check within 10 ps | 3,528 of 3,528, the largest 3.6 ps | 3,528 of 3,528, the largest 3.6 ps | `make handoff-readback` on the layout of `signoff-14` | met |
 
 Figures that depend on the SRAM macros rest on their typical-only timing and
 power views and are estimates. The block is flat, so the sign-off timing is
@@ -76,7 +85,7 @@ needed. Throughput in Gsamples/s is the per-cycle figure at the grade's
 the 1.125 GHz sign-off. A miss of a sign-off check stands there under its
 check's key, and a miss of an own check under a key of the project's own
 without a colon (such as `clock-report`), each with its figure and cause.
-These weaknesses remain in release 1.6:
+These weaknesses remain:
 
 - The 1.25 GHz grade is not signed off. The locked testbench's sync run
   reads STATUS 16 times on its 2.5 ns AHB clock and expects the phase field
@@ -84,25 +93,41 @@ These weaknesses remain in release 1.6:
   root phases 0 and 2, so the run fails on the RTL and both netlists, and
   the coverage and mutant checks, which need every run to pass, stop on it.
   Every read matched the testbench's phase model, and every other check of
-  the grade passed (runs `grade-01`, `signoff-13`). The testbench is locked,
+  the grade passed (runs `grade-01`, `signoff-14`). The testbench is locked,
   so the check stays as it is.
-- The clock network keeps 0.16 mW of its goal at each grade (7.34 of
-  7.5 mW, 8.14 of 8.3 mW). The tree step aimed the `CLK` leaf drivers at
-  321.7 ps against 298.6 ps in release 1.5, on its estimate before routing,
-  and padded 853 leaf drivers (246 in release 1.4), which draw 2.26 mW. The
-  cause of the later target was not traced (clocking chapter, Known
-  limits).
-- The `CLK` skew is 43.6 ps at the slow corner in the clock report, against
-  34.8 ps in release 1.5, whose report read the router's extraction (run
-  `signoff-13`). The limit is 80 ps.
-- The layout has 6,599 hold buffers (538.63 um2) against 5,030 in release
-  1.5. The shift mode's data pins no longer need any (621 before), but the
-  `CLK` register to register and scan input paths need 1,956 more at 800
-  ps, and the functional inputs keep theirs, because the locked minimum of
-  0 ps at the mean arrival is timed from a reference register at its early
-  arrival against a capturing register at its late one. A trial without the
-  router's padding at global route left 5,852 with +7.07 ps of hold, and
-  was not taken (runs `hold-01`, `grade-01`).
+- Hold keeps +6.5 ps at the fast corner, 1.1 ps less than release 1.6
+  (run `signoff-14`). The worst path in sign-off is a scan input inside the
+  AXI read address slice (`u_axi.u_ar.out_q[28]` to `spare_q[2]`), and in the
+  flow's final report the `axi_rdata` inputs.
+- The layout has 5,555 hold buffers (453.02 um2), fewer than the 6,599 of
+  release 1.6 but more than the 5,030 of release 1.5. The functional inputs
+  keep theirs, because the locked minimum of 0 ps at the mean arrival is
+  timed from a reference register at its early arrival against a capturing
+  register at its late one (runs `hold-01`, `signoff-14`).
+- The tree step padded 293 leaf drivers on this placement, against 853 in
+  release 1.6, and the clock network draws 6.60 mW against 7.34 mW (run
+  `signoff-14`). Why the tree step padded fewer drivers was not traced, so
+  the margin to the clock power goals can shrink again on another placement.
+- A lost header's error answer ends 32 lookups after the latest loss
+  (header cache chapter, ordering rule 9). That this covers every fetch
+  taken before `FB_WERR` was set rests on the chapter's count of the
+  descriptors that can wait, which the review of the change recomputed
+  (design review, R1 to R3). The protocol model holds lost headers without
+  that limit, so the window and the fallback after a fifth loss are not
+  model-checked. After the window, and once software clears `FB_WERR`, a
+  fetch of the lost region returns the older header's samples without the
+  error flag. More than four losses within one window flag every fetch, of
+  every frame buffer, until the window ends.
+- A codec edge up to 400 ps plus the port's output budget after the `rst_n`
+  fall can still complete a transfer at the pins, which the block, already
+  in reset, discards (interface, section Resets).
+- Only two lanes are laid out. Synthesis of three lanes at 800 ps put a
+  `DIV2` path into lane 0's buffer at -120 ps before repair, so a
+  three-lane layout needs its own closure (run `function-01`).
+- The locked testbench's scoreboard wraps a unit's first payload beat at
+  2^24 but counts the unit's other beats linearly, so it would misjudge a
+  unit whose beats pass pointer 2^24. None of its runs reaches that case;
+  `wrap_tb` checks it with a memory of its own.
 - In the flow's merged constraints `SCLK` also reaches the registers through
   the logic that the free `scan_mode` leaves open, up to 2.7 ns late, so the
   flow's tester reference register is not sign-off's. With the tester's
@@ -113,7 +138,7 @@ These weaknesses remain in release 1.6:
   test program that drives the pins at the clock edge breaks this.
 - The RTL changes that the review of the grade proposed (design review,
   S1 to S7) were not made, because the layout closed at 800 ps without them.
-  The AXI input paths keep +42.4 ps at the grade.
+  The AXI input paths keep +24.7 ps at the grade (run `signoff-14`).
 - The scan ports stand together in their region, 287.5 to 295.6 um on the
   south edge, while the chains are slices along the whole strip, so the
   wires from the chain ends to the ports add up to about 9,200 um and reach
@@ -124,14 +149,16 @@ These weaknesses remain in release 1.6:
 - 159 gates and copies drove four registers or fewer in the review of
   release 1.4. Merging such clusters and wider branches would save more
   power, and were not tried (design review, T8).
-- One mutant survives the default draw, so the mutant figures are 100% and
-  95.0% (bars 85% and 70%): bit 25 of `CNT_MISSES` stuck at 0. A write
-  clears the counter and nothing presets it, so the bit needs 2^25 missing
-  lookups, about 144 ms of simulated time at the `flush` run's rate. No test
-  through the ports reaches it within the bench's time.
-- The second draw (`--seed 2`) leaves #20, the read enable of the first
-  return buffer quarter held at 1, which no test through the ports can see
-  (run `mutants-02`). It was not run again on this release.
+- One mutant survives the default draw of the sign-off check, so the
+  mutant figures are 100% and 95.0% (bars 85% and 70%): the lost-header
+  window counter held (`lost_window - 6'd0`), because the locked testbench
+  loses no header. Case D of `werr_tb` fails on that mutant, but the
+  sign-off check runs only the locked testbench (run `function-01`). The
+  second draw (`--seed 2`) was not run on this design.
+- Coverage of the locked testbench fell to 99.1% of lines and 99.0% of
+  branches (99.6% in release 1.6), because it makes no lost header. The
+  top-level test benches reach that logic, but coverage is not measured on
+  them.
 - The scoreboard takes the stride at its own row end, a few cycles apart
   from the block, so the stride change under traffic accepts a write-back at
   any place that a row can have and does not check that each row lies at
@@ -140,8 +167,8 @@ These weaknesses remain in release 1.6:
   simulator's default for an absent beat, which is random in the netlist
   runs. No check reads such a half today, as far as the runs show, but a
   future check could (design review, E7).
-- The sign-off command's rtl check rests 490 of 55,034 compare points on
-  random simulation (run `signoff-13`), and the equivalence step proves
+- The sign-off command's rtl check rests 447 of 55,556 compare points on
+  random simulation (run `signoff-14`), and the equivalence step proves
   registers one by one only from the synthesized to the placed netlist. The
   register-paired proof from the RTL ended inconclusive (tools/README.rst).
 - The wide trunks still jog to M7 at the M9 straps (run `clk-04`).
