@@ -110,6 +110,27 @@ lookups. On the copy with the held counter all six runs fail case D::
     TEST FAIL: case D trial 10 (fb 2, region (0,1), 3 DIV4 cycles): fetch of the lost region
       after the window: fetch_rsp_error 1 on 16 of 16 beats, expected 0
 
+On the final RTL (commit 40eb028) the sign-off mutant check leaves the
+held window counter alive in its default draw (100% and 95.0%, run
+``signoff-14``). Its second draw, ``signoff run signoff/rfc.toml --only
+mutants --seed 2`` on the clone of that run, caught 27 of 30 and 18 of 20
+control mutants (90% and 90%, bars 85% and 70%) and left five alive. Applied
+by hand to copies of the RTL and run with ``make top-tests`` at two lanes and
+0.8 ns, four of them fail a top-level bench:
+
+=======================================================  =============================
+Survivor of the second draw                              First failing check
+=======================================================  =============================
+``u_hc.u_wbuf.head[0]`` at 0 in the lost header address  ``werr_tb`` case B
+``port_enable`` at 1 in ``comp_ready``                   ``reset_tb``, ``comp_ready`` 1
+                                                         at e1 to e7
+``lost_free_any`` inverted in a write-back's load        ``werr_tb`` case B
+``insert_new`` at 0 in a lost insert's load              ``werr_tb`` case A
+=======================================================  =============================
+
+The fifth, the read enable of the first return buffer quarter held at 1, is
+the one that run ``mutants-02`` found no test through the ports can see.
+
 Payload addresses at pointer 2^24
 ---------------------------------
 

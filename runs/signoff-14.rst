@@ -85,5 +85,6 @@ Reports made on the layout of the first clone after its run:
   ``fetch_rsp_valid`` (+164.9 ps).
 * ``make routed-picture``: the README's picture.
 
-Not run on this layout: the release bars (``--release``), the second mutant
-draw (``--seed 2``) and ``make power-split``.
+The second mutant draw (``--seed 2``) ran on the first clone afterwards
+(run ``function-01``). Not run on this layout: the release bars
+(``--release``) and ``make power-split``.

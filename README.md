@@ -154,7 +154,10 @@ These weaknesses remain:
   window counter held (`lost_window - 6'd0`), because the locked testbench
   loses no header. Case D of `werr_tb` fails on that mutant, but the
   sign-off check runs only the locked testbench (run `function-01`). The
-  second draw (`--seed 2`) was not run on this design.
+  second draw (`--seed 2`) gives 90% and 90%. Four of its five survivors
+  fail a top-level bench when applied by hand, and the fifth, the read
+  enable of the first return buffer quarter held at 1, no test through the
+  ports can see (runs `mutants-02`, `function-01`).
 - Coverage of the locked testbench fell to 99.1% of lines and 99.0% of
   branches (99.6% in release 1.6), because it makes no lost header. The
   top-level test benches reach that logic, but coverage is not measured on
