@@ -136,8 +136,10 @@ bench-lanes:
 
 # Top-level test benches beside the locked testbench
 # Each bench in tests/top runs at every lane count and at the root period of both grades. TOP_RTL lets the
-# benches run on another copy of the RTL, such as an earlier release's.
-TOP_DIR := build/top
+# benches run on another copy of the RTL, such as an earlier release's. TOP_PLUSARGS go to every run; give such runs a
+# TOP_DIR of their own.
+TOP_DIR ?= build/top
+TOP_PLUSARGS ?=
 TOP_BENCHES ?= $(basename $(notdir $(wildcard tests/top/*_tb.sv)))
 TOP_LANES ?= 1 2 3
 TOP_PERIODS ?= 0.8889 0.8
@@ -154,7 +156,7 @@ top-tests:
 	@echo "top-tests: $(words $(TOP_BENCHES)) benches at LANES $(TOP_LANES) and periods $(TOP_PERIODS) ns"
 	@status=0; for bench in $(TOP_BENCHES); do for lanes in $(TOP_LANES); do for period in $(TOP_PERIODS); do \
 	  echo "$$bench $$lanes $$period"; done; done; done \
-	  | xargs -P $(THREADS) -L 1 sh -c 'tools/top_run.sh $(TOP_DIR) $$0 $$1 $$2 $(TOP_DIR)/files.f' \
+	  | xargs -P $(THREADS) -L 1 sh -c 'TOP_PLUSARGS="$(TOP_PLUSARGS)" tools/top_run.sh $(TOP_DIR) $$0 $$1 $$2 $(TOP_DIR)/files.f' \
 	  > $(TOP_DIR)/verdicts.txt || status=$$?; \
 	sort $(TOP_DIR)/verdicts.txt; \
 	runs=$$(wc -l < $(TOP_DIR)/verdicts.txt); expected=$$(( $(words $(TOP_BENCHES)) * $(words $(TOP_LANES)) * $(words $(TOP_PERIODS)) )); \
@@ -166,30 +168,37 @@ top-tests:
 # Decoding rate of the workload run against the payload read latency
 # The workload run answers every read 20 CLK cycles after its AR. A copy of the testbench in the build folder
 # takes each latency of LATENCY_VALUES instead, and each testbench seed of LATENCY_SEEDS draws other block positions. The
-# target prints the lowest and highest decode rate of each latency.
-LATENCY_DIR := build/latency
+# target prints the lowest and highest decode rate of each latency. The testbench makes a seed odd, so seeds 2k and 2k+1
+# draw the same positions. Memory answers due reads in AR order, or with LATENCY_ORDER = any in a random ID order, beat by
+# beat, as the testbench's random run does.
+LATENCY_DIR ?= build/latency
 LATENCY_VALUES ?= 16 20 24 32 40 48 60 100
 LATENCY_SEEDS ?= 1 2 3 4
 LATENCY_LANES ?= 2
+LATENCY_ORDER ?= ar
 
 .PHONY: workload-latency
 workload-latency:
 	@mkdir -p $(LATENCY_DIR)
-	@for latency in $(LATENCY_VALUES); do \
+	@case "$(LATENCY_ORDER)" in ar) shuffle="";; any) shuffle=" axi_shuffle = 1;";; \
+	  *) echo "workload-latency: LATENCY_ORDER is $(LATENCY_ORDER), not ar or any"; exit 1;; esac; \
+	for latency in $(LATENCY_VALUES); do \
 	  mkdir -p $(LATENCY_DIR)/$$latency; \
 	  sed -e "/task automatic test_workload/,/endtask/s/^    axi_latency_min = 20;$$/    axi_latency_min = $$latency;/" \
-	      -e "/task automatic test_workload/,/endtask/s/^    axi_latency_max = 20;$$/    axi_latency_max = $$latency;/" \
+	      -e "/task automatic test_workload/,/endtask/s/^    axi_latency_max = 20;$$/    axi_latency_max = $$latency;$$shuffle/" \
 	      tb/rfc_tb.sv > $(LATENCY_DIR)/$$latency/rfc_tb.sv; \
 	  changed=$$(diff tb/rfc_tb.sv $(LATENCY_DIR)/$$latency/rfc_tb.sv | grep -c '^>' || true); \
-	  if [ $$latency != 20 ] && [ $$changed != 2 ]; then \
-	    echo "workload-latency: $$changed lines changed in the copy for latency $$latency, not 2"; exit 1; fi; \
+	  if [ $$latency = 20 ]; then expected=0; else expected=2; fi; \
+	  if [ -n "$$shuffle" ] && [ $$latency = 20 ]; then expected=1; fi; \
+	  if [ $$changed != $$expected ]; then \
+	    echo "workload-latency: $$changed lines changed in the copy for latency $$latency, not $$expected"; exit 1; fi; \
 	  python3 -c 'import glob, json, os, sys; design = json.load(open("design.json")); \
 	    bench = [sys.argv[1] if name == "tb/rfc_tb.sv" else name for name in design["bench"]["files"]]; \
 	    files = sorted(glob.glob("tb/macros/*.v")) + design["files"] + bench; \
 	    print("\n".join(os.path.abspath(name) for name in files))' $(LATENCY_DIR)/$$latency/rfc_tb.sv \
 	    > $(LATENCY_DIR)/$$latency/files.f; \
 	done
-	@echo "workload-latency: workload run at LANES=$(LATENCY_LANES), read latencies $(LATENCY_VALUES), seeds $(LATENCY_SEEDS)"
+	@echo "workload-latency: workload run at LANES=$(LATENCY_LANES), read latencies $(LATENCY_VALUES), seeds $(LATENCY_SEEDS), reads answered in $(if $(filter any,$(LATENCY_ORDER)),any order,AR order)"
 	@status=0; for latency in $(LATENCY_VALUES); do for seed in $(LATENCY_SEEDS); do echo "$$latency $$seed"; done; done \
 	  | xargs -P $(THREADS) -L 1 sh -c 'timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(LATENCY_DIR)/$$0/files.f \
 	    $(addprefix -v ,$(XCHECK_CELLS)) --top rfc_tb --timescale 1ns/1ps --seed 1 -D RFC_TB_DIRECT \
