@@ -176,6 +176,8 @@ module rate_tb #(
   int fetches_pushed = 0;
   int rows_pushed = 0;
   int unsigned seed = 32'h3C6E_F372;
+  int seed_arg = 0;
+  bit any_order = 0;
   realtime run_limit_ns = 2000000.0;
 
   function automatic int unsigned random_word();
@@ -477,7 +479,10 @@ module rate_tb #(
     if (formula < derived_formula(height, LANES) - 0.005 || formula > derived_formula(height, LANES) + 0.005)
       test_fail($sformatf("%s at LANES %0d: formula %0.2f from the headers, %0.2f derived for the mix", name, LANES,
                           formula, derived_formula(height, LANES)));
-    if (rate < goal)
+    if (any_order)
+      progress($sformatf("%s at LANES %0d: goal not judged, since the formula is stated for reads answered in AR order",
+                         name, LANES));
+    else if (rate < goal)
       test_fail($sformatf("%s at LANES %0d decodes %0.2f samples a DIV2 cycle, below %0.2f (95%% of the formula %0.2f)",
                           name, LANES, rate, goal, formula));
   endtask
@@ -493,12 +498,28 @@ module rate_tb #(
     fetch_gap_pct = 0;
     comp_gap_pct = 0;
     if ($value$plusargs("requests=%d", requests)) progress($sformatf("%0d requests a mix", requests));
+    // +seed=N draws other block positions; +any_order answers due payload reads in a random ID order, beat by beat;
+    // +latency_min=N and +latency_max=N set the read latency range in CLK cycles
+    if ($value$plusargs("seed=%d", seed_arg)) begin
+      seed = seed ^ (32'h9E37_79B9 * seed_arg);
+      if (seed == 0) seed = 32'h3C6E_F372;
+      progress($sformatf("seed %0d", seed_arg));
+    end
+    any_order = $test$plusargs("any_order");
+    axi_shuffle = any_order;
+    void'($value$plusargs("latency_min=%d", axi_latency_min));
+    void'($value$plusargs("latency_max=%d", axi_latency_max));
+    if (axi_latency_min < 1 || axi_latency_max < axi_latency_min) begin
+      test_fail($sformatf("read latency %0d to %0d CLK cycles is no range", axi_latency_min, axi_latency_max));
+      finish_run();
+    end
     if (requests <= WARM_FETCHES) begin
       test_fail($sformatf("+requests=%0d leaves no fetch after the %0d warm-up fetches", requests, WARM_FETCHES));
       finish_run();
     end
-    progress($sformatf("LANES %0d, CLK period %0.3f ns, payload reads answered 2 to 8 CLK cycles after AR", LANES,
-                       clk_low + clk_high));
+    progress($sformatf("LANES %0d, CLK period %0.3f ns, payload reads answered %0d to %0d CLK cycles after AR, %s",
+                       LANES, clk_low + clk_high, axi_latency_min, axi_latency_max,
+                       any_order ? "in any order among those due" : "in AR order"));
 
     start_up();
     wait_init();
