@@ -31,8 +31,8 @@ First review
      - An out-of-phase ``div_sync`` during traffic shortens a ``DIV4`` cycle
        to 889 ps, and the counter had no defined start.
      - serious
-     - The counter restarts at phase 0 when ``rst_n`` falls and runs through
-       reset. A pulse out of phase outside reset sets ``ERROR.SYNC`` and the
+     - The counter restarts at phase 0 in reset, as the interface states
+       (section Resets), and runs through reset. A pulse out of phase outside reset sets ``ERROR.SYNC`` and the
        interrupt.
      - ``test=sync``, the four-state simulation
    * - R3

@@ -137,14 +137,16 @@ Signal                 Width  Meaning
 ``ins_ready``          1      from ``u_hc``
 ``ins_addr``           37     header address bits [39:3]
 ``ins_data``           64     the header
+``ins_lost``           1      with ``ins_valid``: the region's payload write
+                              failed, so the header is lost
 ``pend_valid``         8      regions taken in full whose header is not
                               installed yet
 ``pend_addr``          8x37   their header addresses
 =====================  =====  ==============================================
 
 A header is offered only after the B responses of all its payload bursts.
-A region whose payload write failed is not installed, and its pending entry
-is dropped when the error is seen. The compressor port stalls while all
+A region whose payload write failed stays pending and is offered with
+``ins_lost`` (header cache chapter, ordering rule 9). The compressor port stalls while all
 eight pending entries are in use.
 
 ``u_pbuf`` to ``u_axi`` (``CLK``): ``pw_aw_valid``, ``pw_aw_ready``,
@@ -167,7 +169,8 @@ Signal                 Width  Meaning
 ``lk_rsp_valid``       1      an answer, always accepted
 ``lk_rsp_id``          4      the request's tag
 ``lk_rsp_data``        64     the header
-``lk_rsp_error``       1      the fill failed, data is 0
+``lk_rsp_error``       1      the fill failed or the header was lost to a
+                              write error, data is 0
 =====================  =====  ==============================================
 
 Answers may come out of order: a hit can pass a miss. A lookup whose address

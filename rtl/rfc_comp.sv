@@ -273,7 +273,7 @@ module rfc_comp (
     end
   end
 
-  // Drop ready as soon as reset is asserted, because rst_n falls between DIV4 edges
+  // The registered ready; the top level closes the port with the rst_n pin
   assign comp_ready = ready_q;
   assign region_start = region_start_q;
   assign region_full = region_full_q;
