@@ -350,14 +350,20 @@ A fetch takes the longest of three times, in ``DIV2`` cycles: the rows of the
 lane that the bank rule (section Decompression) gives the most units, or all
 rows at ``LANES`` = 1, its aligner beats, and half its AXI read beats, because
 the R channel delivers one beat a ``CLK`` cycle. The rate counts every row
-that the lanes rebuild. Three lanes decode at this formula wherever the
-return buffer's two reads a ``DIV2`` cycle suffice, which holds for units of
-up to two entries (512 bits). On smooth content whose units take three beats
+that the lanes rebuild. With payload reads answered in AR order, three lanes
+decode at this formula wherever the return buffer's two reads a ``DIV2``
+cycle suffice, which holds for units of up to two entries (512 bits). On smooth content whose units take three beats
 (two entries), back-to-back 16x2 blocks across a unit row boundary decode
 33.4 samples a ``DIV2`` cycle at three lanes against a formula of 32.0, and
 16x23 blocks 39.0 against 39.0, where two lanes give 32.0 for both
 (``rate_tb``, run ``function-01``). A run can pass the formula, because
-consecutive fetches overlap in the two line store sets.
+consecutive fetches overlap in the two line store sets. AXI lets memory
+answer reads of different IDs in any order, and every payload read has an ID
+of its own. Answered in a random order among the reads that are due, beat by
+beat (the testbench's memory model), 2 to 8 or 5 to 8 cycles after AR, 16x2
+blocks decode 30.3 to 31.8 samples a cycle at three lanes and 31.0 to 31.6
+at two, down to 5.3% below the formula of 32.0, and 16x23 blocks keep the
+formula (``rate_tb``, ten seeds, run ``function-02``).
 
 Workload ceiling
 ~~~~~~~~~~~~~~~~
@@ -380,11 +386,22 @@ workload's ceiling is 31.3 samples a cycle. One bubble a fetch would bring it
 to 29.7, below the goal. The lanes must therefore fetch each unit's first
 entries ahead and change sets without a bubble.
 
-The goal holds while memory answers a payload read within 40 ``CLK`` cycles
-of its AR. The workload run answers every read after 20 cycles. With the
-latency changed in copies of the testbench and four testbench seeds (run
-``function-01``), the lowest rate was 30.84 samples a cycle from 16 to 32
-cycles, 30.55 at 40, 30.04 at 48, 28.56 at 60 and 22.98 at 100.
+The goal holds while memory answers payload reads in the order of their ARs
+within 40 ``CLK`` cycles, and in any order within 32. The workload run
+answers every read after 20 cycles. With the latency changed in copies of the
+testbench and ten testbench seeds (run ``function-02``), the lowest rate in
+samples a ``DIV2`` cycle was:
+
+==================  ===========  ==========================================
+Latency, ``CLK``    AR order     Any order among the reads that are due
+==================  ===========  ==========================================
+16 to 32            30.77        30.68
+40                  30.55        30.16
+48                  29.85        29.14
+==================  ===========  ==========================================
+
+The testbench's memory model answers in any order by taking a random ID
+among the due reads for each beat. Other answer orders were not measured.
 
 Payload bandwidth bound
 ~~~~~~~~~~~~~~~~~~~~~~~

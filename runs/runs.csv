@@ -67,3 +67,4 @@ release-1.6,sign-off (release 1.25 GHz),42.4,0,7.6,0,0,12709
 function-01,testbench and unit benches (RTL),-,-,-,-,-,-
 signoff-14,sign-off (record 1.125 GHz),113.6,0,6.5,0,0,12857
 signoff-14,sign-off (record 1.25 GHz),24.7,0,6.5,0,0,12857
+function-02,workload and rate_tb against the order of read answers (RTL),-,-,-,-,-,-

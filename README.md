@@ -22,7 +22,8 @@ phase counter keeps a `div_sync` pulse taken just after an `rst_n` fall,
 pin, a fetch that needs a header lost to a write error returns the error
 flag, payload addresses wrap modulo 2^24 beats on both sides, and three lanes
 share the return buffer's read slots. The design went through a new layout,
-closed at 800 ps as before. Release 1.6 (commit b7821d2) is the last release,
+closed at 800 ps as before. Later commits change the RTL only in a comment,
+and synthesis gives a byte-identical netlist (run `function-02`). Release 1.6 (commit b7821d2) is the last release,
 and its hand-off views do not hold these mends; `make handoff` writes the
 views of the current layout. The [release notes](doc/release_notes.rst)
 give every release with its commit, runs and figures.
@@ -65,7 +66,7 @@ on the layout of run `signoff-14`.
 | Hold buffers | | 5,555, 453.02 um2 (6,599 in release 1.6) | same | `make hold-buffers`, `signoff-14` | see the open items |
 | Size | 100,000 locked | 65,474 cells after synthesis, 18 macros | same | `signoff-14` | under the limit, over the 50,000 estimate (floorplan chapter, Size by unit) |
 | Compressor throughput | 15.2 samples a DIV4 cycle | 16.00 (4.5 Gsamples/s) | 16.00 (5.0 Gsamples/s) | testbench `test=workload`, `signoff-14` | met |
-| Decode throughput | 30.4 samples a DIV2 cycle, with payload reads answered within 40 CLK cycles | 30.86 (17.4 Gsamples/s) at 20 cycles, 3.00 bubbles a fetch | 30.86 (19.3 Gsamples/s) | testbench `test=workload`, `signoff-14`; read latency, `function-01` | met |
+| Decode throughput | 30.4 samples a DIV2 cycle, with payload reads answered in AR order within 40 CLK cycles (in any order, within 32) | 30.86 (17.4 Gsamples/s) at 20 cycles, 3.00 bubbles a fetch | 30.86 (19.3 Gsamples/s) | testbench `test=workload`, `signoff-14`; read latency and order, `function-02` | met |
 | Testbench | 12 runs pass | 12 of 12 on the RTL, and on the synthesized and final netlists from every start | 11 of 12: the sync run fails its all-phases check (open item) | `signoff-14` | met at 1.125 GHz |
 | LANES = 1 and 3 | every run passes | every run passes at both | | `make bench-lanes` in the CI dry run of the final commit | met |
 | Mutants | 85% and 70% of control | 100% and 95.0% (default draw) | not judged: the check stops on the sync run | `signoff-14` | met at 1.125 GHz |
