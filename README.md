@@ -189,6 +189,10 @@ These weaknesses remain:
   figure, and `make bench-lanes` runs a different draw from sign-off.
 - One random draw of the workload in 21 has a fetch mix whose two-set ceiling
   (30.27) lies below the goal. The sign-off run uses the default draw.
+- With payload reads answered in any order, the decode goal holds only up to
+  32 CLK cycles of read latency (30.16 at 40), and smooth 16x2 blocks decode
+  down to 5.3% below the formula. Only the testbench's memory model, a random
+  due ID for each beat, was measured (run `function-02`).
 - Fetch coordinates reach 8191, so in frames of more than 512 regions across
   or down no block can start beyond that column or row.
 
