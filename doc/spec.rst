@@ -389,19 +389,11 @@ entries ahead and change sets without a bubble.
 The goal holds while memory answers payload reads in the order of their ARs
 within 40 ``CLK`` cycles, and in any order within 32. The workload run
 answers every read after 20 cycles. With the latency changed in copies of the
-testbench and ten testbench seeds (run ``function-02``), the lowest rate in
-samples a ``DIV2`` cycle was:
-
-==================  ===========  ==========================================
-Latency, ``CLK``    AR order     Any order among the reads that are due
-==================  ===========  ==========================================
-16 to 32            30.77        30.68
-40                  30.55        30.16
-48                  29.85        29.14
-==================  ===========  ==========================================
-
-The testbench's memory model answers in any order by taking a random ID
-among the due reads for each beat. Other answer orders were not measured.
+testbench and ten testbench seeds (run ``function-02``), the lowest rate was
+30.77 samples a cycle from 16 to 32 cycles, 30.55 at 40 and 29.85 at 48 in
+AR order, and 30.68, 30.16 and 29.14 in any order, for which the testbench's
+memory model takes a random ID among the due reads for each beat. Other
+answer orders were not measured.
 
 Payload bandwidth bound
 ~~~~~~~~~~~~~~~~~~~~~~~
