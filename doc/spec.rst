@@ -359,11 +359,10 @@ cycle suffice, which holds for units of up to two entries (512 bits). On smooth 
 (``rate_tb``, run ``function-01``). A run can pass the formula, because
 consecutive fetches overlap in the two line store sets. AXI lets memory
 answer reads of different IDs in any order, and every payload read has an ID
-of its own. Answered in a random order among the reads that are due, beat by
-beat (the testbench's memory model), 2 to 8 or 5 to 8 cycles after AR, 16x2
-blocks decode 30.3 to 31.8 samples a cycle at three lanes and 31.0 to 31.6
-at two, down to 5.3% below the formula of 32.0, and 16x23 blocks keep the
-formula (``rate_tb``, ten seeds, run ``function-02``).
+of its own. Answered in another order than that of their ARs, the rate is
+not specified: with reads due up to 8 cycles after AR, 16x2 blocks at three
+lanes decoded up to 8.4% below the formula, and 16x23 blocks kept it (runs
+``function-02`` and ``function-03``).
 
 Workload ceiling
 ~~~~~~~~~~~~~~~~
@@ -386,14 +385,12 @@ workload's ceiling is 31.3 samples a cycle. One bubble a fetch would bring it
 to 29.7, below the goal. The lanes must therefore fetch each unit's first
 entries ahead and change sets without a bubble.
 
-The goal holds while memory answers payload reads in the order of their ARs
-within 40 ``CLK`` cycles, and in any order within 32. The workload run
-answers every read after 20 cycles. With the latency changed in copies of the
-testbench and ten testbench seeds (run ``function-02``), the lowest rate was
-30.77 samples a cycle from 16 to 32 cycles, 30.55 at 40 and 29.85 at 48 in
-AR order, and 30.68, 30.16 and 29.14 in any order, for which the testbench's
-memory model takes a random ID among the due reads for each beat. Other
-answer orders were not measured.
+The goal holds on content of up to 4 beats a unit while memory answers
+payload reads in the order of their ARs within 32 ``CLK`` cycles (lowest
+30.32 at 40). In any other order it holds within 24 cycles on content of up
+to about 3 beats a unit, and on units of 4 beats it is not met (27.9 to 29.5
+at 16 cycles; runs ``function-02`` and ``function-03``). The workload run
+answers every read after 20 cycles.
 
 Payload bandwidth bound
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,8 +12,8 @@ a comment in the compressor unit. Synthesis of 5cee485 in the same clone
 The testbench's memory model answers in AR order by finishing the oldest due
 read before the next. In any order (``axi_shuffle``, as its random run does)
 it takes, for each R beat, a random ID among the reads that are due, so
-bursts of different IDs interleave beat by beat. Other answer orders were
-not measured.
+bursts of different IDs interleave beat by beat. This run measured no
+other answer order and no other content (run ``function-03`` does).
 
 Workload run against the read latency
 -------------------------------------
@@ -39,8 +39,8 @@ Latency (``CLK``)   AR order        Any order
 48                  29.85 to 31.09  29.14 to 30.68
 ==================  ==============  ==============
 
-The goal of 30.4 holds up to 40 cycles in AR order and up to 32 cycles in
-any order.
+On the workload's content, the goal of 30.4 holds up to 40 cycles in AR
+order and up to 32 cycles in any order.
 
 Back-to-back fetches against the formula
 ----------------------------------------

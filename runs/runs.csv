@@ -68,3 +68,4 @@ function-01,testbench and unit benches (RTL),-,-,-,-,-,-
 signoff-14,sign-off (record 1.125 GHz),113.6,0,6.5,0,0,12857
 signoff-14,sign-off (record 1.25 GHz),24.7,0,6.5,0,0,12857
 function-02,workload and rate_tb against the order of read answers (RTL),-,-,-,-,-,-
+function-03,decode rates by content and answer order (RTL; benches not in the repository),-,-,-,-,-,-,-
